@@ -1,0 +1,99 @@
+# ============================================================================
+# Makefile : lint, test, synthesis, pack, place and route, models
+# ============================================================================
+
+PYTHON  ?= /usr/bin/python3
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+JOBS    ?= 8
+export TMPDIR := /tmp
+
+RTL_FILES := rtl/pkg/ie_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+             $(sort $(filter-out rtl/pkg/% rtl/common/% rtl/top/%,$(wildcard rtl/*/*.sv))) \
+             $(sort $(wildcard rtl/top/*.sv))
+LPF     := constraints/ie_top.lpf
+DEVICE  := --85k --package CABGA554 --speed 7
+
+.PHONY: all ci lint test model-test unit tb tb-long synth pack pnr pnr-seeds ooc model \
+        pins-check faults budgets clean
+
+all: ci
+
+# ============================================================================
+# CI set
+# ============================================================================
+ci: lint pins-check test synth pack faults
+
+# ============================================================================
+# Lint
+# ============================================================================
+lint:
+	verilator --lint-only -Wall lint/verilator.vlt $(RTL_FILES) --top-module ie_top
+	@echo "lint: ie_top clean"
+
+pins-check:
+	$(PYTHON) scripts/gen_pins.py --check
+
+# ============================================================================
+# Tests
+# ============================================================================
+test: model-test unit tb
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+unit:
+	@set -e; for script in $(sort $(wildcard tb/unit/*/run.sh)); do \
+	  echo "== $$script"; bash $$script; done
+
+tb:
+	bash tb/top/run.sh short
+
+tb-long:
+	bash tb/top/run.sh long
+
+# ============================================================================
+# Synthesis and pack
+# ============================================================================
+synth:
+	$(PYTHON) scripts/stage.py synth $(RTL_FILES) scripts/synth.sh -- bash scripts/synth.sh
+
+pack: synth
+	$(PYTHON) scripts/stage.py pack build/synth/ie_top.json $(LPF) -- \
+	  bash -c 'mkdir -p build/pack && nextpnr-ecp5 $(DEVICE) --json build/synth/ie_top.json \
+	    --lpf $(LPF) --pack-only -l build/pack/pack.log > /dev/null && \
+	    grep -A30 "Device utilisation" build/pack/pack.log | head -30'
+
+# ============================================================================
+# Full-size place and route, outside CI
+# ============================================================================
+pnr: synth
+	$(PYTHON) scripts/stage.py pnr-$(SEED) build/synth/ie_top.json $(LPF) scripts/pnr.sh -- \
+	  bash scripts/pnr.sh $(SEED)
+
+pnr-seeds: synth
+	@for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed & done; wait
+	$(PYTHON) scripts/pnr_summary.py $(addprefix build/pnr/seed,$(SEEDS))
+
+ooc:
+	bash scripts/ooc_all.sh
+
+# ============================================================================
+# Murphi models, outside CI
+# ============================================================================
+include model/murphi/model.mk
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+faults:
+	$(PYTHON) scripts/faults.py run
+
+budgets:
+	$(PYTHON) scripts/budgets.py
+
+clean:
+	rm -rf build/*
+
+print-rtl:
+	@echo $(RTL_FILES)

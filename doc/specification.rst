@@ -1,0 +1,602 @@
+##########################################
+Integrity Engine Specification, Release 1.0
+##########################################
+
+.. sectnum::
+
+.. contents::
+   :local:
+   :depth: 1
+
+Design
+======
+
+The integrity engine is the FPGA image of a storage-offload NIC. It sits between four gigabit
+Ethernet ports and the storage controller SoC, on an LFE5U-85F in the CABGA554 package, speed
+grade 7. Every block on the wire carries its data and a protection information field (PI). The
+engine checks every block, splits a write into a data region and a metadata region of host memory,
+each reached through its own page list, and merges a read from the two regions back into wire
+blocks. The SoC is reached over a 12-lane LVDS host link in each direction. A 16-bit SDR SDRAM holds
+the context table and the page lists. There is no processor in the device, and the SoC reaches
+every register over the host link.
+
+The main units are the MAC (``gmac``, four), the transport parser and builder (``xport``, four), the
+protection lanes (``pi_lane``, one per port and direction), the split and merge buffers
+(``split_merge``, four), the write and read resolvers (``resolver``, two), the context cache
+(``ctx_cache``), the host link (``hostlink``) and the table controller (``table_ctrl``). The core
+runs at 75 MHz with a 16-bit lane per port and direction and a shared 64-bit path to the link.
+
+Byte order is big-endian in every multi-byte field of the wire, the PI and the link, unless a
+field says otherwise. Bit 0 is the least significant bit.
+
+Wire Transport Format
+=====================
+
+Frames
+------
+
+A transport frame is an Ethernet II frame with EtherType 0x88B5. Its payload starts with a 32-byte
+transport header, followed by the frame's blocks. Each block is its data (512 or 4,096 bytes)
+immediately followed by its PI (8 bytes for format 1, 16 bytes for format 2). A frame carries at
+most 4,096 data bytes, so it holds one 4,096-byte block or one to eight 512-byte blocks, all of one
+I/O and with consecutive block indices. A frame never carries padding after its last block.
+
+The transport header is given in the table below. Offsets are from the first byte after the
+EtherType.
+
+=======  =====  ================  ============================================================
+Offset   Bytes  Field             Meaning
+=======  =====  ================  ============================================================
+0        1      ``version_type``  bits 7:4 version (1), bits 3:0 type (1 data, 2 control)
+1        1      ``flags``         bit 0 last frame of the I/O, bit 1 PI format 2, others 0
+2        2      ``block_count``   blocks in this frame, 1 to 8
+4        2      ``context``       context number, 0 to 65,535
+6        2      ``reserved``      0
+8        4      ``first_block``   index of the frame's first block within the I/O
+12       4      ``io_tag``        copied from the context's application tag field, informative
+16       16     ``reserved``      0
+=======  =====  ================  ============================================================
+
+A data frame received for a write I/O is matched to the I/O by its ``context`` field. The device
+accepts it only if the context is active and pinned, belongs to this port, is a write, and the
+frame's ``first_block`` equals the next block the I/O expects. A data frame that fails this match
+is dropped and counted (``rx_unmatched``). Every other frame is a control frame.
+
+A read I/O sends its blocks in data frames built by the device with the same header. The device
+sets ``flags`` bit 0 on the last frame. A read frame carries eight 512-byte blocks or one 4,096-byte
+block, and the last frame of an I/O carries the rest. Its destination address is entry ``peer`` of
+the peer address table (``PEER_MAC``) and its source address the port's own address
+(``PORT_OWN_MAC``).
+
+Control frames
+--------------
+
+Every received frame that is not a transport data frame of type 1 and passes its FCS (ARP, LLDP,
+the transport's own exchanges) is passed to the SoC. The device writes it into the next slot of the
+control receive ring in host memory and then posts a completion entry of kind control (section
+Completion ring). A frame longer than 2,040 bytes is dropped and counted. The SoC sends a control
+frame by writing it into its port's control transmit window and then writing its length to the
+port's ``CTRL_TX_DOORBELL`` register. The MAC adds the preamble, padding and FCS.
+
+Protection Formats
+==================
+
+Format 1
+--------
+
+Format 1 is the release 1.0 format. Its 8-byte PI follows each block's data.
+
+=======  =====  ==============  =================================================================
+Offset   Bytes  Field           Meaning
+=======  =====  ==============  =================================================================
+0        2      ``guard``       CRC-16 of the block's data bytes
+2        2      ``app_tag``     application tag
+4        4      ``ref_tag``     reference tag
+=======  =====  ==============  =================================================================
+
+The guard is a CRC-16 with polynomial 0x8BB7, initial value 0x0000, no reflection of input or
+output, and no final XOR, computed over the block's data bytes in wire order. Its check value for
+the ASCII string ``123456789`` is 0xD0DB. The guard does not cover the PI. Format 1 has no escape
+value, so an application tag of 0xFFFF is checked like any other.
+
+Format 2
+--------
+
+Format 2 is the field-upgrade format. Its PI is 16 bytes: a 32-bit guard at offset 0, the 16-bit
+application tag at offset 4, a 48-bit reference tag at offset 6, and 4 reserved bytes. The MAC, the
+transport, the split and merge buffers and the resolvers of release 1.0 carry 16-byte PI. The
+release 1.0 lanes cannot compute the format 2 guard, so a format 2 context is accepted at start only
+with every check disabled and the out action *pass* (the PI is carried unchanged). Any other format
+2 context is refused at start with status ``INVALID``.
+
+Per-I/O actions
+---------------
+
+Each I/O enables its checks and chooses its out action in its context. The checks apply to the PI
+as it arrives at the lane (from the wire for a write, from host memory for a read), for block *i*
+of the I/O (``i`` counted from 0):
+
+* guard check: the received guard equals the guard computed over the received data;
+* application tag check: ``(app_tag XOR ctx.app_tag) AND ctx.app_mask`` is zero;
+* reference tag check: the received reference tag equals ``(ctx.ref_seed_in + i) mod 2**32``.
+
+The out action gives the PI that leaves the lane (into host memory for a write, onto the wire for a
+read):
+
+========  ======  ===============================================================================
+Action    Code    Outgoing PI
+========  ======  ===============================================================================
+pass      0       the received PI unchanged
+remap     1       received guard and application tag, reference tag ``ctx.ref_seed_out + i``
+insert    2       computed guard, ``ctx.app_tag``, reference tag ``ctx.ref_seed_out + i``
+========  ======  ===============================================================================
+
+Code 3 is refused at start with status ``INVALID``. The checks are evaluated in the order guard,
+application tag, reference tag, and the first that fails names the error. A block that fails any
+check is never written to host memory for a write and never sent with a good FCS for a read. The
+I/O ends with the failing block's index and the check that failed (section Completion ring).
+
+Address Split
+=============
+
+Host memory is divided into 4 KiB pages. A region's page list is an array of 64-bit host page
+addresses in SDRAM, one entry per page, whose bits 11:0 are zero. The context gives each region the
+table word address of its page list and the byte offset into its first page.
+
+For block *i* of an I/O with block size *B* and PI size *P*, the data offset is
+``d = data_offset + i * B`` and the metadata offset is ``m = md_offset + i * P``. The data of the
+block starts at byte ``d mod 4096`` of page ``floor(d / 4096)`` of the data list, and its PI at byte
+``m mod 4096`` of page ``floor(m / 4096)`` of the metadata list. The data offset must be a multiple
+of 8 and the metadata offset a multiple of *P*, so a PI never crosses a page edge. A start whose
+context breaks either rule is refused with status ``INVALID``.
+
+A frame's blocks are contiguous in both regions, so the data of a frame is coalesced into one
+segment per data page it touches, and its PI into one segment per metadata page. A frame's data
+segment ends where the data offset carries into the next page and its PI segment ends where the
+metadata offset carries, and the rest of each starts a second segment at the next page of its list.
+A frame therefore has one or two data segments and one or two PI segments, in that order. A write
+frame is committed from the split buffer only when its FCS and every block check have passed, so a
+frame that holds a failing block writes nothing, and ``blocks_done`` counts the blocks of the frames
+before it. Every
+segment is contiguous in one host page and becomes one or more link packets. The reference model
+(``model/ie_model.py``) is the bit-exact definition of this split.
+
+Contexts and Tables
+===================
+
+Context layout
+--------------
+
+A context is 256 bits, held as four 64-bit table words. Word *w* of context *n* is table word
+``4n + w``. The fields are given below, as bit ranges within each word.
+
+====  ========  ===================  ==========================================================
+Word  Bits      Field                Meaning
+====  ========  ===================  ==========================================================
+0     0         ``valid``            1 for a context that can be started
+0     1         ``direction``        0 write (wire to host), 1 read (host to wire)
+0     3:2       ``port``             port 0 to 3
+0     4         ``block_size``       0 for 512 bytes, 1 for 4,096 bytes
+0     5         ``pi_format``        0 for format 1 (8 bytes), 1 for format 2 (16 bytes)
+0     6         ``check_guard``      guard check enabled
+0     7         ``check_app``        application tag check enabled
+0     8         ``check_ref``        reference tag check enabled
+0     10:9      ``out_action``       0 pass, 1 remap, 2 insert
+0     15:11     ``peer``             read: the partner's entry in the peer address table
+0     31:16     ``app_tag``          expected and inserted application tag
+0     47:32     ``app_mask``         application tag check mask
+0     63:48     upgrade reserve      bits 47:32 of the format 2 reference seed in, 0
+1     31:0      ``ref_seed_in``      expected reference tag of block 0
+1     63:32     ``ref_seed_out``     reference tag of block 0 for remap and insert
+2     31:0      ``length``           I/O length in blocks, 1 or more
+2     47:32     upgrade reserve      bits 47:32 of the format 2 reference seed out, 0
+2     59:48     ``data_offset``      byte offset into the first data page
+2     63:60     reserved             0
+3     23:0      ``data_list``        table word address of the data page list
+3     35:24     ``md_offset``        byte offset into the first metadata page
+3     59:36     ``md_list``          table word address of the metadata page list
+3     63:60     reserved             0
+====  ========  ===================  ==========================================================
+
+Reserved bits are written as 0 and ignored on read. The two upgrade reserves and 8 reserved bits
+leave room for the field upgrade's wider reference tags without moving a field.
+
+SDRAM table layout
+------------------
+
+The SDRAM is a 512 Mbit part organized as 4 banks of 8,192 rows of 1,024 16-bit columns. The table
+is an array of 1,048,576 table words of 64 bits. Table word *k* occupies the eight 16-bit columns
+starting at SDRAM column address ``8k`` (bank, row and column taken in that order from the high
+bits). The first four columns hold the data, least significant 16 bits first, the fifth holds the
+8 check bits in its bits 7:0, and the last three are unused. Unused bits are written as 0 and ignored
+on read. The table fills a quarter of the SDRAM, so it lies in bank 0. The areas are given below.
+
+=====================  ==========================================================
+Table word address     Contents
+=====================  ==========================================================
+0x00000 to 0x3FFFF     65,536 contexts of four words
+0x40000 to 0xFFFFF     page-list entries (786,432 host pages)
+=====================  ==========================================================
+
+Each table word carries a SECDED code of 8 check bits, computed when the word is written and checked
+on every read. The code is an extended Hamming code over a 71-position codeword. Check bit *j* (0 to
+6) sits at position 2\ :sup:`j`, and data bit *k* at the (*k* + 1)-th position that is not a power of
+two (data bit 0 at position 3, bit 4 at 9, bit 63 at 71). Check bit *j* is the even parity of the
+data bits whose position has bit *j* set, and check bit 7 is the even parity of all 64 data bits and
+check bits 0 to 6. On read, the syndrome *s* is the recomputed check bits 6:0 XOR the stored ones
+and *q* the parity of all 72 bits. A word with *q* = 0 and *s* = 0 is clean. With *q* = 1, *s* = 0
+names check bit 7, a power of two names that check bit and a data position names that data bit,
+which is corrected. Every other combination is uncorrectable. For example, the data word 1 has check
+byte 0x83 and the all-ones word 0xFF. A single-bit error is corrected and counted, and a
+double-bit error is reported as uncorrectable. An uncorrectable context fill refuses the start with
+status ``ECC``, an uncorrectable page-list fill ends the I/O with status ``ECC``, and an
+uncorrectable table-window read returns a completion with status ``ECC``.
+
+Contexts, Starts and Completions
+================================
+
+Ownership
+---------
+
+A context belongs to the SoC while it is idle and to the device while it is active. The SoC writes
+an idle context and its page lists through the table window, and then posts a start to the command
+queue of the context's port by writing the context number to ``CMD_START``. Only a start makes a
+context active, and only its completion makes it idle again.
+
+Context pipeline
+----------------
+
+The context cache holds 1,024 contexts in 256 sets of four ways. The set of context *n* is
+``n mod 256``. The pair (set, way) that holds an active context is its *slot*, a 10-bit number
+``4 * set + way``. The pipeline has four stages (tag lookup, data read, ECC correction and update,
+write back), takes one request per cycle, and stalls a request in stage 1 while its set is held in
+stages 2 to 4. There is no bypass. Its requests are given below.
+
+==============  ===============================================================================
+Request         Effect
+==============  ===============================================================================
+start           hit on an idle copy or miss with a free way: pin, mark active, return fields
+lookup          a frame's match: hit on a pinned active copy returns its fields, otherwise miss
+table write     one context word from the table window, to SDRAM and to an unpinned cached copy
+unpin           ends an I/O: clear the active mark and the pin of a slot
+fill return     four words from SDRAM for a way marked filling
+==============  ===============================================================================
+
+A start that misses takes an unpinned way of its set (the least recently used), marks it filling,
+issues a fill and waits in the miss queue. Later requests for the same context wait behind the
+fill. A start that finds all four ways of its set pinned or filling is refused at once with status
+``BUSY`` and never waits in the pipeline, so the SoC can have at most four active contexts per set.
+A start of a context that is already active is refused with ``ACTIVE``. A start of a context whose
+``valid`` bit is 0, whose ``length`` is 0, whose port differs from the queue's port, or that breaks
+a rule of sections Protection Formats or Address Split is refused with ``INVALID``. The entry of a
+refused start names the port of the queue that took it, direction 0, and 0 in ``block`` and
+``blocks_done``. Lookups never allocate a way.
+
+A table write to the context area enters the pipeline as a request. It is refused when its context
+is active: the SDRAM is not written, the ``TABLE_REFUSED`` status bit is set and the word address is
+kept in ``TABLE_ERROR``. Otherwise it updates a cached unpinned copy if there is one and is passed to
+the SDRAM request queue. Table writes, context fills and page-list fills pass through one in-order
+SDRAM request queue, so a fill never passes an earlier write.
+
+Page-list caches
+----------------
+
+Each resolver has a data and a metadata page-list cache of 2,048 entries in lines of eight entries.
+A line is tagged with the slot of the I/O that filled it and the line's index within that I/O's
+list, so two I/Os that are active at once can never share a line. When an I/O ends, its resolver
+invalidates every line of its slot in both caches and waits for the slot's outstanding fills to
+return (and drops their data). Only then is the unpin sent to the context pipeline, so a new I/O
+can take the slot only after every line of the previous one is gone.
+
+Completion ring
+---------------
+
+Every started I/O ends with exactly one completion entry, and every received control frame adds
+one. The entries are written as posted writes into a ring of 16-byte entries in host memory, whose
+base and size the SoC sets. The entry of an I/O travels in its own port's queue behind the I/O's
+last data and PI segments, and posted writes stay in order on the link, so the SoC never sees a
+completion before the data it covers. The entry is given below.
+
+=======  =====  ===============  ===============================================================
+Offset   Bytes  Field            Meaning
+=======  =====  ===============  ===============================================================
+0        2      ``context``      context number
+2        1      ``status``       completion status (table below)
+3        1      ``flags``        bit 0 phase, bits 2:1 port, bit 3 direction, bit 4 control frame
+4        4      ``block``        failing block index, or the block count of a good I/O
+8        4      ``blocks_done``  blocks written or sent as good
+12       2      ``length``       control frame: its length in bytes
+14       2      ``slot``         control frame: its control ring slot
+=======  =====  ===============  ===============================================================
+
+The phase bit is 1 in the first pass around the ring and toggles at each wrap, so the SoC sees a
+new entry without reading ``CPL_HEAD``. The ring is empty when ``CPL_HEAD`` equals ``CPL_TAIL``, and
+the device keeps at most one entry fewer than the ring's size unread. The device never writes an entry into a slot that the SoC
+has not freed by advancing ``CPL_TAIL``, and it holds the port's queue while the ring is full. The
+status codes are given below.
+
+====  ===============  =========================================================================
+Code  Name             Meaning
+====  ===============  =========================================================================
+0     ``GOOD``         every block written or sent, every check passed
+1     ``GUARD``        guard check failed at block ``block``
+2     ``APP_TAG``      application tag check failed at block ``block``
+3     ``REF_TAG``      reference tag check failed at block ``block``
+4     ``ABORTED``      stopped by ``CMD_ABORT``
+5     ``BUSY``         start refused, all four ways of the set pinned
+6     ``ACTIVE``       start refused, the context is already active
+7     ``INVALID``      start refused, the context breaks a rule
+8     ``ECC``          uncorrectable table word
+9     ``PORT_RESET``   the port's receive or transmit domain was reset during the I/O
+10    ``TABLE_LOST``   the SDRAM domain was reset during the I/O
+11    ``LINK_RESET``   the link session was renewed during the I/O
+====  ===============  =========================================================================
+
+A refused start writes its entry at once, without touching the context.
+
+Abort
+-----
+
+``CMD_ABORT`` with a context number stops the I/O if that context is active on the port. The I/O
+accepts no further frame. Its already queued writes are issued, and its outstanding reads return
+and are dropped. Only then are its page-list lines invalidated, its context unpinned and its
+``ABORTED`` entry queued. Read tags of the I/O are not reused before its reads have returned. An
+abort of a context that is not active on the port is ignored and counted.
+
+Host Link
+=========
+
+Physical layer
+--------------
+
+Each direction has 12 data lanes and a forwarded clock, LVDS at 2.5 V. Each lane carries 8b/10b
+symbols at 500 Mb/s, sent DDR on the 250 MHz forwarded clock, bit *a* of each 10-bit symbol first.
+The transmitter gears 4 bits per lane per 125 MHz cycle into ODDRX2F. The receiver captures with
+IDDRX2F behind a DELAYF per lane, and each lane keeps its own running disparity. The 12 symbols sent
+at the same time form a *column*, with lane 0 first. A column leaves every 20 ns, so the link moves
+600 MB/s of bytes each way. The control symbols are given below.
+
+========  ======  ==============================================================
+Symbol    Name    Use
+========  ======  ==============================================================
+K28.5     COM     ordered-set and lock column
+K28.3     IDL     idle column
+K27.7     STP     start of a packet, always in lane 0
+K28.2     SDP     start of a link control word, always in lane 0
+K29.7     END     end of a packet
+K23.7     PAD     fills a column after END
+========  ======  ==============================================================
+
+Training
+--------
+
+Training uses two ordered sets of four columns, sent on every lane at once. Column 0 is COM on every
+lane, column 1 carries the lane number (D-symbol 0 to 11) on each lane, and columns 2 and 3 carry
+D10.2 (TS1) or D5.2 (TS2) on every lane.
+
+At first training each receiver sweeps the DELAYF taps of every lane, finds the widest range of
+taps over which the lane decodes a stable comma alignment with no code or disparity error, and sets
+the centre of that range. It then aligns each lane's symbol boundary to the comma and removes the
+lane-to-lane skew by aligning the COM columns of the ordered sets. A side sends TS1 until its
+receiver is aligned and deskewed and sees correct lane numbers, and then sends TS2. It enters the
+up state when it has received eight consecutive TS2 and sent at least sixteen TS2.
+
+A retrain is started by the loss of lane lock (a code or disparity error on any lane, or a COM
+column not seen on all lanes at once), by a deskew failure, by the fourth replay of the same packet,
+or by TS1 received in the up state. A retrain resets the two PHYs only. It reloads the last good
+taps and must reach the up state within the retrain bound of section Budgets. When a quick retrain
+with the last good taps has not locked within 20 µs, the receiver runs the full tap sweep, with the
+data link layer's state kept and the ports paused, so taps that have drifted with temperature are
+found again. In the up state the transmitter sends a COM column at least once every 1,024 columns,
+between packets.
+
+While the link is out of the up state, and while the SoC withholds posted credit for more than
+1,024 core cycles with a posted packet waiting, every MAC sends PAUSE frames with a quanta of 0xFFFF
+and refreshes them every 16,384 port transmit cycles. A PAUSE with a quanta of 0 follows the
+release. PAUSE is sent as soon as its condition arises, not at a FIFO threshold.
+
+Framing
+-------
+
+In the up state every column is an idle column, a COM column, a link control word, or part of a
+packet. A packet starts with STP in lane 0 of a column and fills lanes in order. Its bytes are the
+2-byte sequence field (bits 11:0 the sequence number, bits 15:12 zero), the 16-byte transaction
+header, the payload, and the 4-byte LCRC. END follows the LCRC at once and PAD fills the rest of the
+column. A packet of *L* payload bytes therefore takes ``24 + L`` symbols. The LCRC is CRC-32 with
+polynomial 0x04C11DB7, initial value 0xFFFFFFFF, reflected input and output, and final XOR
+0xFFFFFFFF (the Ethernet FCS), over the sequence field, the header and the payload, sent least
+significant byte first.
+
+A link control word takes exactly one column: SDP in lane 0, nine content bytes in lanes 1 to 9,
+and a CRC-16 of the nine bytes in lanes 10 and 11 (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR, most significant byte in lane 10). The words are given below.
+
+=======  =======  ==============================================================================
+Byte 0   Name     Content of bytes 1 to 8
+=======  =======  ==============================================================================
+0x00     ACK      bytes 1-2: sequence number, every packet up to it is acknowledged
+0x10     NAK      bytes 1-2: last good sequence number, replay from the next
+0x20     UPDATE   byte 1: posted header limit, bytes 2-3: posted data limit, byte 4: non-posted
+                  header limit
+0x30     INIT     bytes 1-2: own session, bytes 3-4: the peer's session as last seen (0 none),
+                  bytes 5-6: next expected sequence number
+=======  =======  ==============================================================================
+
+Unused bytes are 0. A link control word with a bad CRC-16 is dropped and counted.
+
+Data link layer
+---------------
+
+The data link layer runs in ``clk_core`` on 96-bit columns, so a retrain does not touch it. The
+transmitter numbers packets with a 12-bit sequence number and keeps each in the replay buffer until
+it is acknowledged. At most 2,047 packets are unacknowledged, and the replay buffer holds 512
+columns. The receiver accepts a packet whose sequence number is the one it expects and whose LCRC is
+good, returns coalesced ACKs (at least one per eight accepted packets and within 256 columns of an
+accepted packet), drops a duplicate and answers it with an ACK, and drops a packet with a bad LCRC,
+a broken frame or a sequence number ahead of the expected one and answers with one NAK until a
+packet is accepted again. The transmitter purges acknowledged packets on ACK, replays from the
+packet after the NAK's sequence number on NAK, and replays every unacknowledged packet when no ACK
+has advanced for 4,096 core cycles. The fourth replay without progress starts a retrain.
+
+A packet is acknowledged when the receiving data link layer returns an ACK (or an INIT) whose
+sequence number covers it, and from then on it is never lost. The data link layer keeps its
+sequence numbers, replay buffer, receive queues and credit totals across a retrain, and only a core
+reset or a session change clears it.
+
+Sessions
+--------
+
+Each side has a nonzero 16-bit session number, which changes at every reset of its data link layer.
+The device keeps the counter that gives its session outside the core reset. After the PHY reaches
+the up state each side sends INIT every 64 columns, carrying its own session, the peer's session as
+it last saw it, and its next expected sequence number, and it sends no packet. A side that receives
+an INIT whose own session differs from the peer session it remembers, or whose remembered session
+differs from its own, has met a new peer or lost its own state. It clears its data link layer
+(sequence numbers to 0, replay buffer and receive queues emptied, credit totals to 0), fails every
+active I/O with status ``LINK_RESET`` without writing any data for it, and records the peer's
+session. An I/O failed this way gets no completion entry, because the ring belongs to the peer's
+previous session, and is counted in ``LINK_FAILED_IO``. When a side has received an INIT that names
+its own session and matches the remembered peer, the exchange is complete: it purges its replay
+buffer up to the INIT's expected sequence number, replays from there, sends its credit totals, and
+resumes. An ordinary retrain keeps both sessions, so it replays without loss.
+
+Credits
+-------
+
+Each receiver advertises cumulative credit limits in UPDATE words for its posted and non-posted
+queues: posted headers (8-bit counter), posted data in 16-byte units rounded up (12-bit counter),
+and non-posted headers (8-bit counter). A transmitter sends a packet only when its cumulative
+consumed count plus the packet's need does not pass the limit, in modulo arithmetic over half the
+counter range. Completion credit is unlimited in both directions, because each side reserves the
+space for its own reads at issue. A receiver sends UPDATE at least every 256 columns while its
+limits have moved, and always after a session exchange.
+
+Transaction layer
+-----------------
+
+The 16-byte transaction header is given below.
+
+=======  =====  =========================================================================
+Offset   Bytes  Field
+=======  =====  =========================================================================
+0        1      type: 0x01 MWR (posted write), 0x02 MRD (read), 0x03 CPL (completion with data),
+                0x04 CPLE (completion without data)
+1        1      tag (MRD, CPL, CPLE)
+2        2      length in bytes, a multiple of 8: payload of MWR and CPL, requested of MRD
+4        8      MWR and MRD: address, 8-byte aligned. CPL and CPLE: bytes 4-5 offset of this
+                completion's payload within the request, byte 6 status (0 good, 1 unsupported,
+                2 not ready, 3 ECC), byte 7 bit 0 last completion of the request
+12       4      reserved, 0
+=======  =====  =========================================================================
+
+The sizes are given below. They follow from the derivation in section Budgets.
+
+==========================================  =========
+Size                                        Bytes
+==========================================  =========
+device MWR payload, at most                 1,024
+device MRD request, at most (a page segment) 4,096
+SoC completion payload, at most             4,096
+SoC MWR payload to the device, at most      256
+device register completion payload          8
+==========================================  =========
+
+A device MWR never crosses a 4 KiB host page and starts a new packet at every 1,024-byte boundary
+of its segment's host address. The device issues one MRD per page segment of each region, and its
+tag names the port, the merge slot, the region and the segment. Completions return in any order and
+are written straight into their reserved merge slots. The SoC's writes to the device target the
+register space of section Registers (``doc/interface.rst``), its reads return one CPL of 8 bytes.
+
+Ordering
+--------
+
+Posted writes stay in order in each direction, and a non-posted request never passes a posted write.
+In the device's transmit direction no completion passes a posted write. In the device's receive
+direction completions for the device's own reads pass posted writes and go straight to their
+reserved merge slots, because a posted write can be held for the whole SDRAM initialization after an
+SDRAM domain reset while the completions already have their space reserved.
+
+Flash and Images
+================
+
+Layout
+------
+
+The 128 Mbit configuration flash is laid out as below. Each slot is 4 MiB because an uncompressed
+LFE5U-85F image is about 2.2 MB.
+
+=======================  ================================================================
+Range                    Contents
+=======================  ================================================================
+0x000000 to 0x3FEFFF     upgrade slot, the image that configures normally
+0x3FF000 to 0x3FFFFF     boot record of the upgrade image
+0x400000 to 0x7FFFFF     golden image (release 1.0)
+0xFF0000 to 0xFFFFFF     sector holding the jump table to the golden image
+=======================  ================================================================
+
+The device configures from address 0 and reaches the golden image through the jump table only when
+configuration from address 0 fails. Release 1.0 ships in both slots.
+
+Access rules
+------------
+
+The SoC reaches the flash through the ``FLASH_CMD`` and ``FLASH_DATA`` registers. The flash access
+logic passes only the opcodes READ (0x03), RDSR (0x05), RDID (0x9F), WREN (0x06), page program
+(0x02), sector erase (0x20) and block erase (0xD8). It refuses a program or erase whose range touches
+0x400000 to 0x7FFFFF or 0xFF0000 to 0xFFFFFF, chip erase, status-register writes and every other
+opcode, sets ``FLASH_STATUS.refused`` and sends nothing to the flash. The board also sets the flash's
+block protection over the same ranges.
+
+Trial boot
+----------
+
+The SoC writes an upgrade image, and then programs the trial word 0x5452_4941_4C31_0001 at 0x3FF000
+to mark it on trial. After configuration the device reads the boot record. The image is on trial when
+the trial word is present, the confirm word at 0x3FF008 is still erased, and the first 16 bytes at
+address 0 are not erased. A trial image starts the trial timer (2**32 core cycles, about 57 s). The
+SoC confirms a good image by writing ``TRIAL_CONFIRM``, and the device then programs the confirm word
+0x434F_4E46_4952_4D31. When the timer expires first, the device erases the sector at address 0, waits
+for the erase to finish, and drives ``reconfig_n`` low, which is wired to PROGRAMN. Configuration
+from address 0 then fails and the golden image configures. The golden image finds the first sector
+erased and does not start the timer. The fall-back itself needs a board and has not been run.
+
+Version register
+----------------
+
+``ID_VERSION`` holds the device identifier 0x4945 in bits 63:48, the image format in bits 47:40
+(1), the major and minor release in bits 31:24 and 23:16, and the build in bits 15:0. The SoC tells
+the golden image from an upgrade by this register.
+
+Resets
+======
+
+Each clock domain has its own reset, asserted asynchronously and released synchronously. A
+dual-clock FIFO whose other side is in reset shows not-ready, so no port accepts a transfer while
+the logic behind it is in reset. The effect of each reset alone is given below.
+
+================  ================================================================================
+Domain            Effect of its reset alone
+================  ================================================================================
+core              every unit of the core and the data link layer is cleared, the session changes,
+                  every active I/O is lost, ports drop received frames until the release
+port receive p    the frame in progress is ended with a reset mark and dropped, its I/O fails with
+                  ``PORT_RESET``
+port transmit     every frame in progress on the wire is cut (the partner sees a bad FCS), their
+                  read I/Os fail with ``PORT_RESET``, PAUSE frames stop
+link transmit     a retrain, nothing acknowledged is lost
+link receive      a retrain, nothing acknowledged is lost
+SDRAM             the SDRAM is initialized again, ``TABLE_LOST`` is set until the SoC clears it,
+                  every active I/O fails with ``TABLE_LOST``, cached page-list lines and unpinned
+                  contexts are dropped, table writes wait and table reads complete with status
+                  not ready until the initialization ends
+================  ================================================================================
+
+The SoC can pulse the reset of any one domain through ``RESET_REQUEST``. The request is stretched
+to 32 cycles of the reference clock in a domain that only the board reset clears, so a core reset
+request does not cut itself short. An access in the first cycle after a reset ends is served
+normally.
+
+Budgets
+=======
+
+.. include:: budgets.rst

@@ -1,0 +1,109 @@
+// ============================================================================
+// async_fifo.sv : dual-clock FIFO with Gray-coded pointers
+// ============================================================================
+
+// Either side's reset flushes both sides, so neither side accepts a transfer
+// while the other is in reset. Both resets must stay asserted for at least
+// four cycles of the slower clock so that the flush reaches the far side.
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 16
+) (
+  input  logic             write_clk,
+  input  logic             write_rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             full,
+  output logic [$clog2(DEPTH):0] write_level,
+
+  input  logic             read_clk,
+  input  logic             read_rst,
+  input  logic             pop,
+  output logic [WIDTH-1:0] pop_data,
+  output logic             empty
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  // ==========================================================================
+  // Reset crossing
+  // ==========================================================================
+  logic read_in_reset_w;
+  logic write_in_reset_r;
+  logic write_flush;
+  logic read_flush;
+
+  sync_bits #(.RESET_VALUE(1'b1)) u_read_reset_to_write (
+    .clk (write_clk), .rst (write_rst), .in (read_rst), .out (read_in_reset_w)
+  );
+
+  sync_bits #(.RESET_VALUE(1'b1)) u_write_reset_to_read (
+    .clk (read_clk), .rst (read_rst), .in (write_rst), .out (write_in_reset_r)
+  );
+
+  assign write_flush = write_rst | read_in_reset_w;
+  assign read_flush  = read_rst  | write_in_reset_r;
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+  logic [WIDTH-1:0] memory [DEPTH];
+  logic [AW:0]      write_bin, write_gray;
+  logic [AW:0]      read_bin,  read_gray;
+  logic [AW:0]      read_gray_w, write_gray_r;
+  logic [AW:0]      read_bin_w,  write_bin_r;
+
+  always_ff @(posedge write_clk)
+    if (push && !full)
+      memory[write_bin[AW-1:0]] <= push_data;
+
+  assign pop_data = memory[read_bin[AW-1:0]];
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+  function automatic logic [AW:0] gray_to_bin(input logic [AW:0] gray);
+    logic [AW:0] bin;
+    bin[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--)
+      bin[i] = bin[i+1] ^ gray[i];
+    return bin;
+  endfunction
+
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+    end else if (push && !full) begin
+      write_bin  <= write_bin + 1'b1;
+      write_gray <= (write_bin + 1'b1) ^ ((write_bin + 1'b1) >> 1);
+    end
+
+  sync_bits #(.WIDTH(AW + 1)) u_read_ptr_to_write (
+    .clk (write_clk), .rst (write_flush), .in (read_gray), .out (read_gray_w)
+  );
+
+  assign read_bin_w  = gray_to_bin(read_gray_w);
+  assign write_level = write_bin - read_bin_w;
+  assign full        = write_flush || write_level == DEPTH[AW:0];
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+  always_ff @(posedge read_clk or posedge read_flush)
+    if (read_flush) begin
+      read_bin  <= '0;
+      read_gray <= '0;
+    end else if (pop && !empty) begin
+      read_bin  <= read_bin + 1'b1;
+      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
+    end
+
+  sync_bits #(.WIDTH(AW + 1)) u_write_ptr_to_read (
+    .clk (read_clk), .rst (read_flush), .in (write_gray), .out (write_gray_r)
+  );
+
+  assign write_bin_r = gray_to_bin(write_gray_r);
+  assign empty       = read_flush || write_bin_r == read_bin;
+
+endmodule

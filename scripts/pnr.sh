@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh : full-size place and route on one seed
+# ============================================================================
+set -euo pipefail
+
+seed=${1:-1}
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json build/synth/ie_top.json --lpf constraints/ie_top.lpf \
+  --placer static --seed "$seed" \
+  --write "$out/routed.json" --report "$out/report.json" \
+  --textcfg "$out/ie_top.config" \
+  -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
+
+/usr/bin/python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt"
+if [ -f "$out/routed.json" ]; then
+  /usr/bin/python3 scripts/place_png.py "$out/routed.json" "$out/placement.png"
+fi
+exit $status

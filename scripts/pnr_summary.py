@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# ============================================================================
+# pnr_summary.py : clock and utilisation figures from nextpnr logs
+# ============================================================================
+"""usage: pnr_summary.py RUN_FOLDER...
+
+Reads each folder's pnr.log and prints the utilisation, each clock's achieved
+frequency against its constraint, and the run's verdict. A log without the
+expected sections is an error, never a pass.
+"""
+
+import re
+import sys
+
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+USE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO|DCCA):\s+(\d+)/\s*(\d+)")
+HOLD = re.compile(r"(hold|min delay).*?(-?[0-9.]+) ns", re.IGNORECASE)
+
+
+def summarize(folder):
+    try:
+        with open(f"{folder}/pnr.log") as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        print(f"{folder}: no log ({error})")
+        return False
+
+    clocks = {}
+    usage = {}
+    for line in lines:
+        match = FMAX.search(line)
+        if match:
+            clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
+        match = USE.search(line)
+        if match:
+            usage[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    routed = any("Routing complete" in line for line in lines)
+    errors = [line.strip() for line in lines if line.startswith("ERROR")]
+
+    print(f"== {folder}")
+    for kind, (used, total) in sorted(usage.items()):
+        print(f"  {kind:12s} {used:6d} / {total:6d}  {100.0 * used / total:5.1f} %")
+    for clock, (fmax, verdict, target) in sorted(clocks.items()):
+        print(f"  {clock:40s} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
+    for error in errors:
+        print(f"  {error}")
+    if not clocks or not usage:
+        print("  log lacks the utilisation or clock sections")
+        return False
+    passed = routed and not errors and all(v == "PASS" for _, v, _ in clocks.values())
+    print(f"  routed: {'yes' if routed else 'no'}  verdict: {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit(__doc__)
+    results = [summarize(folder) for folder in sys.argv[1:]]
+    sys.exit(0 if all(results) else 1)
+
+
+if __name__ == "__main__":
+    main()
