@@ -59,10 +59,8 @@ synth:
 	$(PYTHON) scripts/stage.py synth $(RTL_FILES) scripts/synth.sh -- bash scripts/synth.sh
 
 pack: synth
-	$(PYTHON) scripts/stage.py pack build/synth/ie_top.json $(LPF) -- \
-	  bash -c 'mkdir -p build/pack && nextpnr-ecp5 $(DEVICE) --json build/synth/ie_top.json \
-	    --lpf $(LPF) --pack-only -l build/pack/pack.log > /dev/null && \
-	    grep -A30 "Device utilisation" build/pack/pack.log | head -30'
+	$(PYTHON) scripts/stage.py pack build/synth/ie_top.json $(LPF) scripts/pack.sh -- \
+	  bash scripts/pack.sh
 
 # ============================================================================
 # Full-size place and route, outside CI

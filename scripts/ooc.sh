@@ -11,9 +11,10 @@ outdir=$3
 seed=$4
 shift 4
 mkdir -p "$outdir"
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 TMPDIR=/tmp yosys -q -l "$outdir/synth.log" -p "
-  read_slang -D SYNTHESIS $*
+  read_slang -D SYNTHESIS -v $cells $*
   hierarchy -top $top
   synth_ecp5 -nowidelut -top $top -json $outdir/$top.json
   tee -o $outdir/stat.txt stat

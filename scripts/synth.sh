@@ -6,9 +6,10 @@ set -euo pipefail
 
 mkdir -p build/synth
 files=$(make -s --no-print-directory print-rtl)
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 yosys -q -l build/synth/synth.log -p "
-  read_slang -D SYNTHESIS $files
+  read_slang -D SYNTHESIS -v $cells $files
   hierarchy -check -top ie_top
   synth_ecp5 -nowidelut -top ie_top -json build/synth/ie_top.json
   tee -o build/synth/stat.txt stat
