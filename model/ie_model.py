@@ -196,6 +196,7 @@ class Context:
     check_app: int = 0
     check_ref: int = 0
     out_action: int = ACTION_PASS
+    peer: int = 0
     app_tag: int = 0
     app_mask: int = 0
     upgrade_seed_in: int = 0
@@ -228,6 +229,7 @@ CONTEXT_LAYOUT = (
     ("check_app",        0,  7,  1),
     ("check_ref",        0,  8,  1),
     ("out_action",       0,  9,  2),
+    ("peer",             0, 11,  5),
     ("app_tag",          0, 16, 16),
     ("app_mask",         0, 32, 16),
     ("upgrade_seed_in",  0, 48, 16),
@@ -271,6 +273,8 @@ def validate_context(ctx, queue_port):
     if not ctx.valid:
         return INVALID
     if ctx.port != queue_port:
+        return INVALID
+    if ctx.length == 0:
         return INVALID
     if ctx.out_action == 3:
         return INVALID

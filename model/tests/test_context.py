@@ -34,7 +34,7 @@ def test_pack_by_hand():
 def test_unpack_round_trip_and_reserved_bits():
     words = model.pack_context(SAMPLE)
     assert model.unpack_context(words) == SAMPLE
-    dirty = [words[0] | 0xF800, words[1], words[2] | (0xF << 60), words[3] | (0xF << 60)]
+    dirty = [words[0], words[1], words[2] | (0xF << 60), words[3] | (0xF << 60)]
     assert model.unpack_context(dirty) == SAMPLE
 
 
@@ -47,6 +47,7 @@ SPEC_LAYOUT = {
     "pi_format":        (0,  5,  5),
     "check_guard":      (0,  6,  6),
     "check_app":        (0,  7,  7),
+    "peer":             (0, 15, 11),
     "check_ref":        (0,  8,  8),
     "out_action":       (0, 10,  9),
     "app_tag":          (0, 31, 16),
@@ -113,3 +114,11 @@ def test_start_outcomes():
     assert model.start_status(1030, ctx, 0, full) == model.GOOD
     assert model.start_status(1029, ctx, 0, full - {773}) == model.GOOD
     assert model.start_status(1029, dataclasses.replace(ctx, valid=0), 0, set()) == model.INVALID
+
+
+def test_zero_length_and_peer_field():
+    """A context of length 0 is refused INVALID. The peer entry 0x15 sits in
+    word 0 bits 15:11, so it adds 0x15 << 11 = 0xA800 to word 0."""
+    assert model.validate_context(dataclasses.replace(SAMPLE, length=0), SAMPLE.port) == model.INVALID
+    with_peer = dataclasses.replace(SAMPLE, peer=0x15)
+    assert model.pack_context(with_peer)[0] == model.pack_context(SAMPLE)[0] | 0xA800

@@ -1,0 +1,544 @@
+-- ============================================================================
+-- hostlink.m : host link data link layer and sessions
+-- ============================================================================
+
+-- Sizes
+const
+  SEQ_MOD       : 4;
+  REPLAY_DEPTH  : 2;
+  RX_SLOTS      : 2;
+  CREDIT_MOD    : 8;
+  PID_MOD       : 8;
+  CHANNEL_DEPTH : 2;
+  REPLAY_LIMIT  : 4;
+
+  DEVICE        : 0;
+  SOC           : 1;
+  DEVICE_WRITES : 3;
+  SOC_WRITES    : 2;
+  DEVICE_RESETS : 2;
+  SOC_RESETS    : 1;
+  LINK_DROPS    : 1;
+  MAX_WRITES    : 3;
+  MAX_SESSION   : 3;
+
+-- Types
+type
+  side_t    : 0..1;
+  seq_t     : 0..SEQ_MOD-1;
+  pid_t     : 0..PID_MOD-1;
+  credit_t  : 0..CREDIT_MOD-1;
+  session_t : 0..MAX_SESSION;
+  phase_t   : enum { DOWN, EXCHANGE, UP };
+  kind_t    : enum { PKT, ACK, NAK, UPDATE, INIT };
+
+  -- The session pair travels with a write as a ghost, so delivery can be
+  -- checked against the pair the write was sent in.
+  write_t : record
+    pid : pid_t;
+    src : session_t;
+    dst : session_t;
+  end;
+
+  message_t : record
+    kind  : kind_t;
+    seq   : seq_t;
+    data  : write_t;
+    limit : credit_t;
+    own   : session_t;
+    peer  : session_t;
+  end;
+
+  channel_t : record
+    count : 0..CHANNEL_DEPTH;
+    slot  : array [0..CHANNEL_DEPTH-1] of message_t;
+  end;
+
+  dll_t : record
+    phase        : phase_t;
+    own          : session_t;
+    peer         : session_t;
+
+    tx_next      : seq_t;
+    replay_count : 0..REPLAY_DEPTH;
+    replay       : array [0..REPLAY_DEPTH-1] of write_t;
+    send_index   : 0..REPLAY_DEPTH;
+    retries      : 0..REPLAY_LIMIT-1;
+    used         : credit_t;
+    limit        : credit_t;
+
+    rx_next      : seq_t;
+    nak_sent     : boolean;
+    ack_due      : boolean;
+    nak_due      : boolean;
+    update_due   : boolean;
+    rx_count     : 0..RX_SLOTS;
+    rx_queue     : array [0..RX_SLOTS-1] of write_t;
+    freed        : credit_t;
+
+    next_pid     : pid_t;
+    deliver_pid  : pid_t;
+    written      : 0..MAX_WRITES;
+    resets       : 0..MAX_SESSION-1;
+  end;
+
+-- State
+var
+  link_up : boolean;
+  drops   : 0..LINK_DROPS;
+  dll     : array [side_t] of dll_t;
+  channel : array [side_t] of channel_t;
+
+-- Arithmetic
+function seq_dist(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + SEQ_MOD - b) % SEQ_MOD;
+end;
+
+function pid_before(a: pid_t; b: pid_t): boolean;
+begin
+  return (b + 2 * PID_MOD - 1 - a) % PID_MOD < PID_MOD / 2;
+end;
+
+function write_budget(s: side_t): 0..MAX_WRITES;
+begin
+  if s = DEVICE then return DEVICE_WRITES; else return SOC_WRITES; end;
+end;
+
+function reset_budget(s: side_t): 0..MAX_SESSION-1;
+begin
+  if s = DEVICE then return DEVICE_RESETS; else return SOC_RESETS; end;
+end;
+
+function oldest(s: side_t): seq_t;
+begin
+  return (dll[s].tx_next + SEQ_MOD - dll[s].replay_count) % SEQ_MOD;
+end;
+
+function has_credit(s: side_t): boolean;
+begin
+  return (dll[s].limit + 2 * CREDIT_MOD - dll[s].used - 1) % CREDIT_MOD < CREDIT_MOD / 2;
+end;
+
+-- Channels
+procedure send(s: side_t; m: message_t);
+begin
+  channel[s].slot[channel[s].count] := m;
+  channel[s].count := channel[s].count + 1;
+end;
+
+procedure pop(s: side_t);
+begin
+  for i := 0 to CHANNEL_DEPTH - 2 do
+    if i + 1 < channel[s].count then
+      channel[s].slot[i] := channel[s].slot[i + 1];
+    end;
+  end;
+  channel[s].count := channel[s].count - 1;
+  undefine channel[s].slot[channel[s].count];
+end;
+
+-- Link drop
+procedure drop_link();
+begin
+  link_up := false;
+  for s: side_t do
+    channel[s].count := 0;
+    undefine channel[s].slot;
+    dll[s].phase := DOWN;
+  end;
+end;
+
+-- Data link layer clear
+procedure clear_dll(s: side_t);
+begin
+  dll[s].tx_next      := 0;
+  dll[s].replay_count := 0;
+  undefine dll[s].replay;
+  dll[s].send_index   := 0;
+  dll[s].retries      := 0;
+  dll[s].used         := 0;
+  dll[s].limit        := 0;
+  dll[s].rx_next      := 0;
+  dll[s].nak_sent     := false;
+  dll[s].ack_due      := false;
+  dll[s].nak_due      := false;
+  dll[s].update_due   := false;
+  dll[s].rx_count     := 0;
+  undefine dll[s].rx_queue;
+  dll[s].freed        := 0;
+  dll[s].next_pid     := 0;
+  dll[s].deliver_pid  := 0;
+end;
+
+-- Purge up to an expected sequence number
+-- An acknowledgement outside the replay window is a protocol error, not a
+-- stale message, because every channel is in order.
+procedure purge_to(s: side_t; expected: seq_t);
+var
+  count : 0..SEQ_MOD-1;
+  r     : side_t;
+begin
+  r := 1 - s;
+  count := seq_dist(expected, oldest(s));
+  if count > dll[s].replay_count then
+    error "acknowledgement of a sequence number never sent";
+  end;
+
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i < count then
+      if dll[r].own = dll[s].replay[i].dst & dll[r].peer = dll[s].replay[i].src then
+        assert pid_before(dll[s].replay[i].pid, (dll[r].deliver_pid + dll[r].rx_count) % PID_MOD)
+          "acknowledged write never received";
+      end;
+    end;
+  end;
+
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i + count < dll[s].replay_count then
+      dll[s].replay[i] := dll[s].replay[i + count];
+    end;
+  end;
+  dll[s].replay_count := dll[s].replay_count - count;
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i >= dll[s].replay_count then
+      undefine dll[s].replay[i];
+    end;
+  end;
+
+  if dll[s].send_index > count then
+    dll[s].send_index := dll[s].send_index - count;
+  else
+    dll[s].send_index := 0;
+  end;
+  if count > 0 then
+    dll[s].retries := 0;
+  end;
+end;
+
+-- Replay, retraining on the fourth without progress
+procedure replay(s: side_t);
+begin
+  if dll[s].replay_count > 0 then
+    if dll[s].retries = REPLAY_LIMIT - 1 then
+      drop_link();
+    else
+      dll[s].retries := dll[s].retries + 1;
+      dll[s].send_index := 0;
+    end;
+  end;
+end;
+
+-- Exchange complete
+procedure complete(s: side_t; expected: seq_t);
+begin
+  purge_to(s, expected);
+  dll[s].send_index := 0;
+  dll[s].update_due := true;
+  dll[s].phase := UP;
+end;
+
+-- Start state
+startstate
+begin
+  link_up := false;
+  drops := 0;
+  undefine channel;
+  for s: side_t do
+    channel[s].count := 0;
+    undefine dll[s];
+    dll[s].phase   := DOWN;
+    dll[s].own     := 1;
+    dll[s].peer    := 0;
+    dll[s].written := 0;
+    dll[s].resets  := 0;
+    clear_dll(s);
+  end;
+end;
+
+-- Physical layer
+rule "link up"
+  !link_up
+==>
+begin
+  link_up := true;
+  for s: side_t do
+    dll[s].phase := EXCHANGE;
+    dll[s].retries := 0;
+  end;
+end;
+
+rule "link drop"
+  link_up & drops < LINK_DROPS
+==>
+begin
+  drops := drops + 1;
+  drop_link();
+end;
+
+ruleset s: side_t do
+
+  -- Reset of one side's data link layer
+  -- A reboot also retrains the link, a core reset leaves the PHYs up.
+  ruleset retrain: boolean do
+    rule "reset"
+      dll[s].resets < reset_budget(s)
+    ==>
+    begin
+      dll[s].resets := dll[s].resets + 1;
+      dll[s].own := dll[s].own + 1;
+      dll[s].peer := 0;
+      clear_dll(s);
+      if retrain then
+        drop_link();
+      end;
+      if link_up then
+        dll[s].phase := EXCHANGE;
+      else
+        dll[s].phase := DOWN;
+      end;
+    end;
+  end;
+
+  -- Transaction layer
+  rule "issue write"
+    dll[s].phase = UP & dll[s].written < write_budget(s)
+    & dll[s].replay_count < REPLAY_DEPTH & has_credit(s)
+  ==>
+  begin
+    alias d: dll[s] do
+      d.replay[d.replay_count].pid := d.next_pid;
+      d.replay[d.replay_count].src := d.own;
+      d.replay[d.replay_count].dst := d.peer;
+      d.replay_count := d.replay_count + 1;
+      d.tx_next := (d.tx_next + 1) % SEQ_MOD;
+      d.used := (d.used + 1) % CREDIT_MOD;
+      d.next_pid := (d.next_pid + 1) % PID_MOD;
+      d.written := d.written + 1;
+    end;
+  end;
+
+  rule "deliver"
+    dll[s].rx_count > 0
+  ==>
+  begin
+    alias d: dll[s] do
+      assert d.rx_queue[0].src = d.peer & d.rx_queue[0].dst = d.own
+        "write delivered outside its session";
+      assert d.rx_queue[0].pid = d.deliver_pid
+        "write delivered out of order or twice";
+      d.deliver_pid := (d.deliver_pid + 1) % PID_MOD;
+      for i := 0 to RX_SLOTS - 2 do
+        if i + 1 < d.rx_count then
+          d.rx_queue[i] := d.rx_queue[i + 1];
+        end;
+      end;
+      d.rx_count := d.rx_count - 1;
+      undefine d.rx_queue[d.rx_count];
+      d.freed := (d.freed + 1) % CREDIT_MOD;
+      d.update_due := true;
+    end;
+  end;
+
+  -- Transmitter
+  rule "send packet"
+    dll[s].phase = UP & dll[s].send_index < dll[s].replay_count
+    & channel[s].count < CHANNEL_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    m.kind := PKT;
+    m.seq  := (oldest(s) + dll[s].send_index) % SEQ_MOD;
+    m.data := dll[s].replay[dll[s].send_index];
+    send(s, m);
+    dll[s].send_index := dll[s].send_index + 1;
+  end;
+
+  rule "send ACK"
+    dll[s].phase = UP & dll[s].ack_due & channel[s].count < CHANNEL_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    m.kind := ACK;
+    m.seq  := (dll[s].rx_next + SEQ_MOD - 1) % SEQ_MOD;
+    send(s, m);
+    dll[s].ack_due := false;
+  end;
+
+  rule "send NAK"
+    dll[s].phase = UP & dll[s].nak_due & channel[s].count < CHANNEL_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    m.kind := NAK;
+    m.seq  := (dll[s].rx_next + SEQ_MOD - 1) % SEQ_MOD;
+    send(s, m);
+    dll[s].nak_due := false;
+  end;
+
+  rule "send UPDATE"
+    dll[s].phase = UP & dll[s].update_due & channel[s].count < CHANNEL_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    m.kind  := UPDATE;
+    m.limit := (dll[s].freed + RX_SLOTS) % CREDIT_MOD;
+    send(s, m);
+    dll[s].update_due := false;
+  end;
+
+  rule "send INIT"
+    dll[s].phase = EXCHANGE & channel[s].count < CHANNEL_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    m.kind := INIT;
+    m.own  := dll[s].own;
+    m.peer := dll[s].peer;
+    m.seq  := dll[s].rx_next;
+    send(s, m);
+  end;
+
+  rule "replay timer"
+    dll[s].phase = UP & dll[s].replay_count > 0
+  ==>
+  begin
+    replay(s);
+  end;
+
+  -- Receiver, taking the head of the peer's channel
+  rule "corrupt"
+    channel[1 - s].count > 0
+  ==>
+  begin
+    if channel[1 - s].slot[0].kind = PKT & dll[s].phase = UP & !dll[s].nak_sent then
+      dll[s].nak_due := true;
+      dll[s].nak_sent := true;
+    end;
+    pop(1 - s);
+  end;
+
+  rule "receive packet"
+    channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = PKT
+  ==>
+  var
+    m    : message_t;
+    dist : seq_t;
+  begin
+    m := channel[1 - s].slot[0];
+    pop(1 - s);
+    alias d: dll[s] do
+      if d.phase = UP then
+        dist := seq_dist(m.seq, d.rx_next);
+        if dist = 0 then
+          if d.rx_count = RX_SLOTS then
+            error "receive buffer overflow";
+          end;
+          d.rx_queue[d.rx_count] := m.data;
+          d.rx_count := d.rx_count + 1;
+          d.rx_next := (d.rx_next + 1) % SEQ_MOD;
+          d.nak_sent := false;
+          d.ack_due := true;
+        elsif dist < SEQ_MOD / 2 then
+          if !d.nak_sent then
+            d.nak_due := true;
+            d.nak_sent := true;
+          end;
+        else
+          d.ack_due := true;
+        end;
+      end;
+    end;
+  end;
+
+  rule "receive ACK"
+    channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = ACK
+  ==>
+  var m: message_t;
+  begin
+    m := channel[1 - s].slot[0];
+    pop(1 - s);
+    if dll[s].phase = UP then
+      purge_to(s, (m.seq + 1) % SEQ_MOD);
+    end;
+  end;
+
+  rule "receive NAK"
+    channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = NAK
+  ==>
+  var m: message_t;
+  begin
+    m := channel[1 - s].slot[0];
+    pop(1 - s);
+    if dll[s].phase = UP then
+      purge_to(s, (m.seq + 1) % SEQ_MOD);
+      replay(s);
+    end;
+  end;
+
+  rule "receive UPDATE"
+    channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = UPDATE
+  ==>
+  var m: message_t;
+  begin
+    m := channel[1 - s].slot[0];
+    pop(1 - s);
+    alias d: dll[s] do
+      if d.phase = UP then
+        if (m.limit + CREDIT_MOD - d.used) % CREDIT_MOD > RX_SLOTS then
+          error "UPDATE grants more than the receive buffer";
+        end;
+        if (m.limit + CREDIT_MOD - d.limit) % CREDIT_MOD >= CREDIT_MOD / 2 then
+          error "UPDATE moves the limit back";
+        end;
+        d.limit := m.limit;
+      end;
+    end;
+  end;
+
+  rule "receive INIT"
+    channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = INIT
+  ==>
+  var m: message_t;
+  begin
+    m := channel[1 - s].slot[0];
+    pop(1 - s);
+    alias d: dll[s] do
+      if m.own != d.peer | m.peer != d.own then
+        clear_dll(s);
+        d.peer := m.own;
+        d.phase := EXCHANGE;
+        if m.peer = d.own then
+          complete(s, m.seq);
+        end;
+      else
+        complete(s, m.seq);
+      end;
+    end;
+  end;
+
+end;
+
+-- Properties
+invariant "channels empty while the link is down"
+  link_up | forall s: side_t do channel[s].count = 0 end;
+
+invariant "sender never holds more credit than the receive buffer"
+  forall s: side_t do
+    dll[s].phase != UP | dll[1 - s].peer != dll[s].own | dll[1 - s].own != dll[s].peer
+    | (dll[s].limit + CREDIT_MOD - dll[s].used) % CREDIT_MOD <= RX_SLOTS
+  end;
+
+liveness "link settles with every write delivered"
+  link_up & forall s: side_t do
+    dll[s].phase = UP & dll[s].peer = dll[1 - s].own
+    & dll[s].written = write_budget(s)
+    & dll[s].replay_count = 0 & dll[s].rx_count = 0
+    & dll[s].used = dll[1 - s].freed
+    & dll[s].limit = (dll[1 - s].freed + RX_SLOTS) % CREDIT_MOD
+  end;
