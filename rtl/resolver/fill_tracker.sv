@@ -1,0 +1,246 @@
+// ============================================================================
+// fill_tracker.sv : outstanding page-list line fills
+// ============================================================================
+
+module fill_tracker
+  import ie_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // allocation and consumption by the last pipeline stage
+  input  logic [1:0]            stage_port,
+  input  logic [1:0]            alloc,
+  input  logic [1:0][7:0]       alloc_line,
+  input  logic [1:0][8:0]       alloc_high,
+  input  logic [1:0][19:0]      alloc_word,
+  input  slot_t                 alloc_slot,
+  input  logic [1:0]            consume,
+
+  // release and flush
+  input  logic                  release_mark,
+  input  slot_t                 release_mark_slot,
+  input  logic                  flush_mark,
+  output logic                  marked_pending,
+
+  // entry status, entry index {cache, port}
+  output logic [7:0]            busy,
+  output logic [7:0][7:0]       busy_line,
+  output logic [PORTS-1:0]      port_pending,
+
+  // fill data into the entry RAMs
+  output logic [1:0]            entry_write,
+  output logic [10:0]           entry_write_addr,
+  output logic [52:0]           entry_write_data,
+
+  // finished line, tag write request
+  output logic                  finish_write,
+  output logic                  finish_cache,
+  output logic [7:0]            finish_line,
+  output logic [19:0]           finish_tag,
+
+  // table port
+  output logic                  table_req_valid,
+  input  logic                  table_req_ready,
+  output table_req_t            table_req,
+  input  logic                  table_rsp_valid,
+  input  table_rsp_t            table_rsp
+);
+
+  typedef enum logic [1:0] {
+    FREE     = 2'd0,
+    PENDING  = 2'd1,
+    RETURNED = 2'd2
+  } fill_state_e;
+
+  fill_state_e      state [8];
+  logic [7:0]       sent;
+  logic [7:0]       drop;
+  logic [7:0]       mark;
+  logic [7:0][2:0]  count;
+  logic [7:0][7:0]  line;
+  logic [7:0][8:0]  high;
+  slot_t [7:0]      slot;
+  logic [7:0][19:0] word;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  logic [7:0] pending;
+
+  always_comb
+    for (int e = 0; e < 8; e++) begin
+      pending[e] = state[e] == PENDING;
+      busy[e]    = state[e] != FREE;
+    end
+
+  assign busy_line      = line;
+  assign marked_pending = |(mark & pending);
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      port_pending[p] = pending[p] || pending[4 + p];
+
+  // ==========================================================================
+  // Fill data
+  // ==========================================================================
+  logic       response_valid;
+  table_rsp_t response;
+  logic [2:0] response_entry;
+  logic       response_take;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      response_valid <= 1'b0;
+    else
+      response_valid <= table_rsp_valid;
+
+  always_ff @(posedge clk)
+    response <= table_rsp;
+
+  assign response_entry = response.tag[2:0];
+  assign response_take  = response_valid && pending[response_entry];
+
+  always_comb begin
+    entry_write                     = '0;
+    entry_write[response_entry[2]]  = response_take;
+  end
+
+  assign entry_write_addr = {line[response_entry], count[response_entry]};
+  assign entry_write_data = {response.ecc_error, response.data[63:12]};
+
+  // The tag write lands two cycles after the last word, on the same edge as
+  // the entry turns RETURNED, so a woken port never reads the old tag.
+  logic       finish_valid;
+  logic [2:0] finish_entry;
+  logic       settle_valid;
+  logic [2:0] settle_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      finish_valid <= 1'b0;
+      settle_valid <= 1'b0;
+    end else begin
+      finish_valid <= response_take && count[response_entry] == 3'd7;
+      settle_valid <= finish_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    finish_entry <= response_entry;
+    settle_entry <= finish_entry;
+  end
+
+  assign finish_write = finish_valid && !drop[finish_entry];
+  assign finish_cache = finish_entry[2];
+  assign finish_line  = line[finish_entry];
+  assign finish_tag   = {1'b1, slot[finish_entry], high[finish_entry]};
+
+  // ==========================================================================
+  // Fill requests
+  // ==========================================================================
+  // The next entry to send is picked one cycle ahead, so at most one request
+  // leaves every two cycles. A fill takes eight response cycles anyway.
+  logic       send_found;
+  logic [2:0] send_entry;
+  logic       pick_valid;
+  logic [2:0] pick_entry;
+  logic       send_load;
+
+  always_comb begin
+    send_found = 1'b0;
+    send_entry = '0;
+    for (int e = 7; e >= 0; e--)
+      if (pending[e] && !sent[e]) begin
+        send_found = 1'b1;
+        send_entry = 3'(e);
+      end
+  end
+
+  assign send_load = !table_req_valid || table_req_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pick_valid      <= 1'b0;
+      table_req_valid <= 1'b0;
+    end else begin
+      if (send_load)
+        table_req_valid <= pick_valid;
+      if (!pick_valid)
+        pick_valid <= send_found;
+      else if (send_load)
+        pick_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!pick_valid)
+      pick_entry <= send_entry;
+    if (send_load) begin
+      table_req.write <= 1'b0;
+      table_req.word  <= word[pick_entry];
+      table_req.count <= 4'd8;
+      table_req.wdata <= '0;
+      table_req.tag   <= {1'b0, pick_entry};
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int e = 0; e < 8; e++)
+        state[e] <= FREE;
+      sent  <= '0;
+      drop  <= '0;
+      mark  <= '0;
+      count <= '0;
+    end else
+      for (int e = 0; e < 8; e++) begin
+        if (consume[e / 4] && stage_port == 2'(e % 4) && state[e] == RETURNED)
+          state[e] <= FREE;
+
+        if (settle_valid && settle_entry == 3'(e)) begin
+          if (drop[e])
+            state[e] <= FREE;
+          else
+            state[e] <= RETURNED;
+        end
+
+        if (response_take && response_entry == 3'(e))
+          count[e] <= count[e] + 3'd1;
+
+        if (pick_valid && send_load && pick_entry == 3'(e))
+          sent[e] <= 1'b1;
+
+        if (release_mark)
+          mark[e] <= pending[e] && slot[e] == release_mark_slot;
+        if (release_mark && pending[e] && slot[e] == release_mark_slot)
+          drop[e] <= 1'b1;
+        if (flush_mark && pending[e])
+          drop[e] <= 1'b1;
+
+        if (alloc[e / 4] && stage_port == 2'(e % 4)) begin
+          state[e] <= PENDING;
+          sent[e]  <= 1'b0;
+          drop[e]  <= 1'b0;
+          mark[e]  <= 1'b0;
+          count[e] <= '0;
+        end
+      end
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < 8; e++)
+      if (alloc[e / 4] && stage_port == 2'(e % 4)) begin
+        line[e] <= alloc_line[e / 4];
+        high[e] <= alloc_high[e / 4];
+        word[e] <= alloc_word[e / 4];
+        slot[e] <= alloc_slot;
+      end
+
+  // response fields not used: last (eight words are counted) and tag bit 3
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_response;
+  assign unused_response = response.last ^ response.tag[3] ^ ^response.data[11:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,104 @@
+// ============================================================================
+// reset_ctrl.sv : per-domain resets and the session counter
+// ============================================================================
+
+// Runs on the reference clock, which only the board reset clears. Each
+// domain's reset request is stretched to 32 reference cycles, so a request
+// that resets the logic that made it is never cut short.
+module reset_ctrl #(
+  parameter int DOMAINS = 8
+) (
+  input  logic               clk_ref,
+  input  logic               board_reset_n,
+  input  logic               pll_a_lock,
+  input  logic               pll_b_lock,
+
+  input  logic               clk_core,
+  input  logic               rst_core_board,     // board and PLL reset of clk_core only
+  input  logic [DOMAINS-1:0] request_core,       // pulses in clk_core
+
+  output logic [DOMAINS-1:0] reset_async,        // to each domain's reset_sync
+  output logic [15:0]        session_seed
+);
+
+  localparam int CORE  = 0;
+  localparam int SDRAM = 7;
+
+  // ==========================================================================
+  // Power-on hold
+  // ==========================================================================
+  logic       rst_ref;
+  logic [4:0] power_count;
+  logic       clocks_ready;
+
+  reset_sync u_ref_reset (
+    .clk       (clk_ref),
+    .rst_async (~board_reset_n),
+    .rst       (rst_ref)
+  );
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref)
+      power_count <= '0;
+    else if (power_count != '1)
+      power_count <= power_count + 1'b1;
+
+  assign clocks_ready = power_count == '1;
+
+  // ==========================================================================
+  // Requests into the reference domain
+  // ==========================================================================
+  logic [DOMAINS-1:0] request_ref;
+  logic [DOMAINS-1:0] stretching;
+  logic [4:0]         stretch_count [DOMAINS];
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_domain
+    pulse_sync u_request (
+      .src_clk   (clk_core),
+      .src_rst   (rst_core_board),
+      .src_pulse (request_core[domain]),
+      .dst_clk   (clk_ref),
+      .dst_rst   (rst_ref),
+      .dst_pulse (request_ref[domain])
+    );
+
+    always_ff @(posedge clk_ref or posedge rst_ref)
+      if (rst_ref) begin
+        stretching[domain]    <= 1'b0;
+        stretch_count[domain] <= '0;
+      end else if (request_ref[domain]) begin
+        stretching[domain]    <= 1'b1;
+        stretch_count[domain] <= '0;
+      end else if (stretching[domain]) begin
+        stretch_count[domain] <= stretch_count[domain] + 1'b1;
+        if (stretch_count[domain] == '1)
+          stretching[domain] <= 1'b0;
+      end
+  end
+
+  // ==========================================================================
+  // Domain resets
+  // ==========================================================================
+  always_comb
+    for (int domain = 0; domain < DOMAINS; domain++)
+      reset_async[domain] = rst_ref | ~clocks_ready | stretching[domain]
+                          | (domain == SDRAM ? ~pll_b_lock : ~pll_a_lock);
+
+  // ==========================================================================
+  // Session counter
+  // ==========================================================================
+  // Counts core resets, so the link sees a new session after each one. The
+  // value only changes while the core is held in reset.
+  logic core_reset_q;
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) begin
+      session_seed <= 16'd1;
+      core_reset_q <= 1'b1;
+    end else begin
+      core_reset_q <= reset_async[CORE];
+      if (reset_async[CORE] && !core_reset_q)
+        session_seed <= (session_seed == 16'hFFFF) ? 16'd1 : session_seed + 1'b1;
+    end
+
+endmodule
