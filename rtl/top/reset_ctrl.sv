@@ -18,11 +18,20 @@ module reset_ctrl #(
   input  logic [DOMAINS-1:0] request_core,       // pulses in clk_core
 
   output logic [DOMAINS-1:0] reset_async,        // to each domain's reset_sync
+  output logic               board_reset_async,  // board and PLL only
+  output logic               link_eclk_stop,
+  output logic               link_divider_reset,
   output logic [15:0]        session_seed
 );
 
   localparam int CORE  = 0;
+  localparam int LINK  = 6;
   localparam int SDRAM = 7;
+
+  typedef enum logic [1:0] {LINK_HOLD, LINK_DIVIDE, LINK_START, LINK_RUN} link_step_e;
+
+  link_step_e link_step;
+  logic [2:0] link_count;
 
   // ==========================================================================
   // Power-on hold
@@ -79,10 +88,45 @@ module reset_ctrl #(
   // ==========================================================================
   // Domain resets
   // ==========================================================================
+  logic [DOMAINS-1:0] domain_hold;
+
   always_comb
     for (int domain = 0; domain < DOMAINS; domain++)
-      reset_async[domain] = rst_ref | ~clocks_ready | stretching[domain]
+      domain_hold[domain] = rst_ref | ~clocks_ready | stretching[domain]
                           | (domain == SDRAM ? ~pll_b_lock : ~pll_a_lock);
+
+  assign board_reset_async = rst_ref | ~clocks_ready | ~pll_a_lock;
+
+  always_comb begin
+    reset_async       = domain_hold;
+    reset_async[LINK] = link_step != LINK_RUN;
+  end
+
+  // ==========================================================================
+  // Edge-clock start sequence of the link
+  // ==========================================================================
+  // The dividers are released with their edge clocks stopped, and the edge
+  // clocks started before the PHY resets end, so every gearbox starts on the
+  // same edge-clock phase.
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) begin
+      link_step  <= LINK_HOLD;
+      link_count <= '0;
+    end else if (domain_hold[LINK]) begin
+      link_step  <= LINK_HOLD;
+      link_count <= '0;
+    end else begin
+      link_count <= link_count + 1'b1;
+      if (link_count == '1)
+        case (link_step)
+          LINK_HOLD:   link_step <= LINK_DIVIDE;
+          LINK_DIVIDE: link_step <= LINK_START;
+          default:     link_step <= LINK_RUN;
+        endcase
+    end
+
+  assign link_eclk_stop     = link_step == LINK_HOLD || link_step == LINK_DIVIDE;
+  assign link_divider_reset = link_step == LINK_HOLD;
 
   // ==========================================================================
   // Session counter
