@@ -14,7 +14,7 @@ RTL_FILES := rtl/pkg/ie_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
 LPF     := constraints/ie_top.lpf
 DEVICE  := --85k --package CABGA554 --speed 7
 
-.PHONY: all ci lint test model-test unit tb tb-long synth pack pnr pnr-seeds ooc model \
+.PHONY: all ci lint test model-test unit spec tb tb-long synth pack pnr pnr-seeds ooc model \
         pins-check faults budgets clean
 
 all: ci
@@ -37,14 +37,16 @@ pins-check:
 # ============================================================================
 # Tests
 # ============================================================================
-test: model-test unit tb
+test: model-test unit spec tb
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 unit:
-	@set -e; for script in $(sort $(wildcard tb/unit/*/run.sh)); do \
-	  echo "== $$script"; bash $$script; done
+	$(PYTHON) scripts/run_suites.py $(sort $(wildcard tb/unit/*/run.sh))
+
+spec:
+	$(PYTHON) scripts/run_suites.py $(sort $(wildcard tb/spec/*/run.sh))
 
 tb:
 	bash tb/top/run.sh short

@@ -5,10 +5,14 @@
 // Either side's reset flushes both sides, so neither side accepts a transfer
 // while the other is in reset. Both resets must stay asserted for at least
 // four cycles of the slower clock so that the flush reaches the far side.
+// The far pointer is converted to binary one cycle after it is synchronized,
+// which keeps the flags off the Gray decode and only makes them later.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16
 ) (
+  // Each reset is also sampled by the other side's synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             write_clk,
   input  logic             write_rst,
   input  logic             push,
@@ -18,6 +22,7 @@ module async_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic             pop,
   output logic [WIDTH-1:0] pop_data,
   output logic             empty
@@ -83,7 +88,12 @@ module async_fifo #(
     .clk (write_clk), .rst (write_flush), .in (read_gray), .out (read_gray_w)
   );
 
-  assign read_bin_w  = gray_to_bin(read_gray_w);
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush)
+      read_bin_w <= '0;
+    else
+      read_bin_w <= gray_to_bin(read_gray_w);
+
   assign write_level = write_bin - read_bin_w;
   assign full        = write_flush || write_level == DEPTH[AW:0];
 
@@ -103,7 +113,12 @@ module async_fifo #(
     .clk (read_clk), .rst (read_flush), .in (write_gray), .out (write_gray_r)
   );
 
-  assign write_bin_r = gray_to_bin(write_gray_r);
-  assign empty       = read_flush || write_bin_r == read_bin;
+  always_ff @(posedge read_clk or posedge read_flush)
+    if (read_flush)
+      write_bin_r <= '0;
+    else
+      write_bin_r <= gray_to_bin(write_gray_r);
+
+  assign empty = read_flush || write_bin_r == read_bin;
 
 endmodule

@@ -1,0 +1,332 @@
+// ============================================================================
+// pi_lane.sv : block guard and tag checks, PI remap or insert
+// ============================================================================
+
+module pi_lane
+  import ie_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  // Frame setup, taken before the frame's first beat
+  input  logic          setup_valid,
+  output logic          setup_ready,
+  input  logic [4:0]    setup_header_beats,
+  input  logic          setup_stop_on_error,
+  input  logic          setup_block_size,
+  input  logic          setup_pi_format,
+  input  logic          setup_check_guard,
+  input  logic          setup_check_app,
+  input  logic          setup_check_ref,
+  input  logic [1:0]    setup_out_action,
+  input  logic [15:0]   setup_app_tag,
+  input  logic [15:0]   setup_app_mask,
+  input  logic [31:0]   setup_ref_seed_in,
+  input  logic [31:0]   setup_ref_seed_out,
+  input  logic [31:0]   setup_first_block,
+  input  logic [3:0]    setup_block_count,
+
+  input  beat_t         in_beat,
+  input  logic          in_valid,
+  output logic          in_ready,
+
+  output beat_t         out_beat,
+  output logic          out_valid,
+  input  logic          out_ready,
+  output logic [1:0]    out_kind,
+  output logic          out_complete,
+
+  output block_result_t result,
+  output logic          result_valid
+);
+
+  localparam logic [1:0] KIND_OTHER = 2'd0;
+  localparam logic [1:0] KIND_DATA  = 2'd1;
+  localparam logic [1:0] KIND_PI    = 2'd2;
+
+  typedef enum logic [2:0] {
+    LANE_IDLE,
+    LANE_HEADER,
+    LANE_DATA,
+    LANE_PI,
+    LANE_TRAILER,
+    LANE_DISCARD
+  } lane_state_e;
+
+  lane_state_e state;
+
+  // ==========================================================================
+  // Frame settings
+  // ==========================================================================
+  logic        stop_on_error;
+  logic        block_size;
+  logic        pi_format;
+  logic        check_guard;
+  logic        check_app;
+  logic        check_ref;
+  logic        change_ref;
+  logic        insert;
+  logic [15:0] app_tag;
+  logic [15:0] app_mask;
+  logic [31:0] ref_expected;
+  logic [31:0] ref_out;
+  logic [31:0] block_index;
+
+  logic [4:0]  header_left;
+  logic [10:0] data_count;
+  logic [2:0]  pi_count;
+  logic [3:0]  blocks_left;
+
+  logic        guard_bad;
+  logic        app_bad;
+  logic        ref_high_bad;
+
+  // ==========================================================================
+  // Guard
+  // ==========================================================================
+  logic        take;
+  logic [15:0] guard;
+
+  assign take = in_valid && in_ready;
+
+  pi_guard u_guard (
+    .clk     (clk),
+    .rst     (rst),
+    .enable  (take && state == LANE_DATA),
+    .restart (data_count == '0),
+    .data    (in_beat.data),
+    .guard   (guard)
+  );
+
+  // ==========================================================================
+  // Beat classification and PI fields
+  // ==========================================================================
+  logic        last_data_beat;
+  logic        last_pi_beat;
+  logic        last_block;
+  logic [15:0] pi_word;
+  logic [15:0] out_word;
+  logic        ref_low_bad;
+  status_e     verdict;
+  logic        failing;
+
+  assign last_data_beat = data_count == (block_size ? 11'd2047 : 11'd255);
+  assign last_pi_beat   = pi_count == (pi_format ? 3'd7 : 3'd3);
+  assign last_block     = blocks_left == 4'd1;
+
+  // PI fields are big-endian, and data[7:0] holds the earlier byte
+  assign pi_word     = {in_beat.data[7:0], in_beat.data[15:8]};
+  assign ref_low_bad = check_ref && pi_word != ref_expected[15:0];
+
+  always_comb begin
+    verdict = ST_GOOD;
+    if (guard_bad)
+      verdict = ST_GUARD;
+    else if (app_bad)
+      verdict = ST_APP_TAG;
+    else if (ref_high_bad || ref_low_bad)
+      verdict = ST_REF_TAG;
+  end
+
+  assign failing = !pi_format && verdict != ST_GOOD;
+
+  always_comb begin
+    out_word = pi_word;
+    if (!pi_format)
+      case (pi_count[1:0])
+        2'd0: if (insert)     out_word = guard;
+        2'd1: if (insert)     out_word = app_tag;
+        2'd2: if (change_ref) out_word = ref_out[31:16];
+        2'd3: if (change_ref) out_word = ref_out[15:0];
+      endcase
+  end
+
+  // ==========================================================================
+  // Handshakes
+  // ==========================================================================
+  // The input does not look at the output's ready: a beat taken while the
+  // output waits goes to the skid register
+  logic skid_valid;
+
+  assign setup_ready = state == LANE_IDLE;
+  assign in_ready    = state == LANE_DISCARD || (state != LANE_IDLE && !skid_valid);
+
+  // ==========================================================================
+  // Frame walk
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state         <= LANE_IDLE;
+      stop_on_error <= 1'b0;
+      block_size    <= 1'b0;
+      pi_format     <= 1'b0;
+      check_guard   <= 1'b0;
+      check_app     <= 1'b0;
+      check_ref     <= 1'b0;
+      change_ref    <= 1'b0;
+      insert        <= 1'b0;
+      header_left   <= '0;
+      data_count    <= '0;
+      pi_count      <= '0;
+      blocks_left   <= '0;
+      guard_bad     <= 1'b0;
+      app_bad       <= 1'b0;
+      ref_high_bad  <= 1'b0;
+    end else begin
+      if (setup_valid && setup_ready) begin
+        stop_on_error <= setup_stop_on_error;
+        block_size    <= setup_block_size;
+        pi_format     <= setup_pi_format;
+        // Format 2 guards are not computed here, so its PI is carried unchanged
+        check_guard   <= setup_check_guard && !setup_pi_format;
+        check_app     <= setup_check_app && !setup_pi_format;
+        check_ref     <= setup_check_ref && !setup_pi_format;
+        change_ref    <= !setup_pi_format && (setup_out_action == ACTION_REMAP
+                                           || setup_out_action == ACTION_INSERT);
+        insert        <= !setup_pi_format && setup_out_action == ACTION_INSERT;
+        header_left   <= setup_header_beats;
+        data_count    <= '0;
+        pi_count      <= '0;
+        blocks_left   <= setup_block_count;
+        guard_bad     <= 1'b0;
+        app_bad       <= 1'b0;
+        ref_high_bad  <= 1'b0;
+        if (setup_header_beats != '0)
+          state <= LANE_HEADER;
+        else if (setup_block_count != '0)
+          state <= LANE_DATA;
+        else
+          state <= LANE_TRAILER;
+      end
+
+      if (take)
+        case (state)
+          LANE_HEADER: begin
+            header_left <= header_left - 1'b1;
+            if (header_left == 5'd1)
+              state <= blocks_left != '0 ? LANE_DATA : LANE_TRAILER;
+          end
+
+          LANE_DATA: begin
+            data_count <= data_count + 1'b1;
+            if (last_data_beat) begin
+              state    <= LANE_PI;
+              pi_count <= '0;
+            end
+          end
+
+          LANE_PI: begin
+            pi_count <= pi_count + 1'b1;
+            case (pi_count[1:0])
+              2'd0: guard_bad    <= check_guard && pi_word != guard;
+              2'd1: app_bad      <= check_app && ((pi_word ^ app_tag) & app_mask) != '0;
+              2'd2: ref_high_bad <= check_ref && pi_word != ref_expected[31:16];
+              default: ;
+            endcase
+            if (last_pi_beat) begin
+              data_count   <= '0;
+              blocks_left  <= blocks_left - 1'b1;
+              guard_bad    <= 1'b0;
+              app_bad      <= 1'b0;
+              ref_high_bad <= 1'b0;
+              state        <= last_block ? LANE_TRAILER : LANE_DATA;
+              if (failing && stop_on_error && !in_beat.eop)
+                state <= LANE_DISCARD;
+            end
+          end
+
+          default: ;
+        endcase
+
+      if (take && in_beat.eop)
+        state <= LANE_IDLE;
+    end
+
+  // ==========================================================================
+  // Block counters, no reset needed
+  // ==========================================================================
+  always_ff @(posedge clk)
+    if (setup_valid && setup_ready) begin
+      app_tag      <= setup_app_tag;
+      app_mask     <= setup_app_mask;
+      ref_expected <= setup_ref_seed_in + setup_first_block;
+      ref_out      <= setup_ref_seed_out + setup_first_block;
+      block_index  <= setup_first_block;
+    end else if (take && state == LANE_PI && last_pi_beat) begin
+      ref_expected <= ref_expected + 1'b1;
+      ref_out      <= ref_out + 1'b1;
+      block_index  <= block_index + 1'b1;
+    end
+
+  // ==========================================================================
+  // Output and skid registers
+  // ==========================================================================
+  logic       emit;
+  logic       cut_here;
+  logic       out_free;
+  beat_t      next_beat;
+  logic [1:0] next_kind;
+  logic       next_complete;
+  beat_t      skid_beat;
+  logic [1:0] skid_kind;
+  logic       skid_complete;
+
+  assign emit     = take && state != LANE_DISCARD;
+  assign cut_here = state == LANE_PI && last_pi_beat && failing && stop_on_error;
+  assign out_free = !out_valid || out_ready;
+
+  always_comb begin
+    next_beat     = in_beat;
+    next_kind     = KIND_OTHER;
+    next_complete = state == LANE_PI && last_pi_beat && last_block;
+    case (state)
+      LANE_DATA: next_kind = KIND_DATA;
+      LANE_PI: begin
+        next_kind      = KIND_PI;
+        next_beat.data = {out_word[7:0], out_word[15:8]};
+      end
+      default: ;
+    endcase
+    if (cut_here) begin
+      next_beat.eop    = 1'b1;
+      next_beat.odd    = 1'b0;
+      next_beat.status = BEAT_ERROR;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_valid    <= 1'b0;
+      skid_valid   <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid  <= skid_valid || emit;
+        skid_valid <= 1'b0;
+      end else if (emit)
+        skid_valid <= 1'b1;
+      result_valid <= take && state == LANE_PI && last_pi_beat;
+    end
+
+  always_ff @(posedge clk) begin
+    if (out_free && skid_valid) begin
+      out_beat     <= skid_beat;
+      out_kind     <= skid_kind;
+      out_complete <= skid_complete;
+    end else if (out_free && emit) begin
+      out_beat     <= next_beat;
+      out_kind     <= next_kind;
+      out_complete <= next_complete;
+    end
+    if (!out_free && emit) begin
+      skid_beat     <= next_beat;
+      skid_kind     <= next_kind;
+      skid_complete <= next_complete;
+    end
+    if (emit) begin
+      result.block  <= block_index;
+      result.status <= pi_format ? ST_GOOD : verdict;
+    end
+  end
+
+endmodule

@@ -1,0 +1,262 @@
+// ============================================================================
+// merge_stream.sv : read frame out of a merge slot
+// ============================================================================
+
+module merge_stream
+  import ie_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         command_valid,
+  output logic         command_ready,
+  input  logic [1:0]   command_slot,
+  input  logic         command_block_size,
+  input  logic         command_pi_format,
+  input  logic [3:0]   command_block_count,
+
+  output logic [2:0]   header_index,
+  input  logic [63:0]  header_word,
+
+  output logic         data_read,
+  output logic [10:0]  data_address,
+  input  logic [63:0]  data_word,
+  output logic         pi_read,
+  output logic [5:0]   pi_address,
+  input  logic [63:0]  pi_word,
+
+  output beat_t        beat,
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic         done,
+  output logic [1:0]   done_slot
+);
+
+  typedef enum logic [1:0] {
+    SOURCE_HEADER,
+    SOURCE_DATA,
+    SOURCE_PI
+  } source_e;
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_HEADER,
+    WALK_DATA,
+    WALK_PI
+  } walk_e;
+
+  typedef struct packed {
+    logic [63:0] word;
+    logic [1:0]  last_beat;
+    logic        last;
+  } item_t;
+
+  // ==========================================================================
+  // Word walk
+  // ==========================================================================
+  walk_e        walk;
+  logic [1:0]   slot;
+  logic         block_size;
+  logic         pi_format;
+  logic [3:0]   blocks_left;
+  logic [2:0]   header_pointer;
+  logic [8:0]   data_pointer;
+  logic [8:0]   block_word;
+  logic [3:0]   pi_pointer;
+  logic         pi_word_index;
+
+  logic         stage_valid;
+  source_e      stage_source;
+  logic [1:0]   stage_last_beat;
+  logic         stage_last;
+  logic [63:0]  stage_header;
+  logic         queue_valid;
+  item_t        queue_item;
+
+  logic [2:0]   fifo_level;
+  logic         fifo_empty;
+  // The issue count keeps the queue from ever filling
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         fifo_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         fifo_pop;
+  item_t        fifo_head;
+  item_t        fifo_in;
+
+  logic         issue;
+  logic         last_block_word;
+  logic         last_pi_word;
+  logic         last_block;
+
+  assign command_ready   = walk == WALK_IDLE;
+  assign issue           = walk != WALK_IDLE
+                        && ({1'b0, fifo_level} + 4'(stage_valid) + 4'(queue_valid)) < 4'd4;
+  assign last_block_word = block_word == (block_size ? 9'd511 : 9'd63);
+  assign last_pi_word    = pi_word_index == pi_format;
+  assign last_block      = blocks_left == 4'd1;
+
+  assign header_index = header_pointer;
+  assign data_read    = issue && walk == WALK_DATA;
+  assign data_address = {slot, data_pointer};
+  assign pi_read      = issue && walk == WALK_PI;
+  assign pi_address   = {slot, pi_pointer};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      walk          <= WALK_IDLE;
+      slot          <= '0;
+      block_size    <= 1'b0;
+      pi_format     <= 1'b0;
+      blocks_left   <= '0;
+      header_pointer <= '0;
+      data_pointer  <= '0;
+      block_word    <= '0;
+      pi_pointer    <= '0;
+      pi_word_index <= 1'b0;
+      stage_valid   <= 1'b0;
+      stage_source  <= SOURCE_HEADER;
+      stage_last_beat <= '0;
+      stage_last    <= 1'b0;
+      done          <= 1'b0;
+      done_slot     <= '0;
+    end else begin
+      stage_valid <= issue;
+      done        <= 1'b0;
+
+      if (command_valid && command_ready) begin
+        walk          <= WALK_HEADER;
+        slot          <= command_slot;
+        block_size    <= command_block_size;
+        pi_format     <= command_pi_format;
+        blocks_left   <= command_block_count;
+        header_pointer <= '0;
+        data_pointer  <= '0;
+        block_word    <= '0;
+        pi_pointer    <= '0;
+        pi_word_index <= 1'b0;
+      end
+
+      if (issue) begin
+        stage_last_beat <= 2'd3;
+        stage_last      <= 1'b0;
+        case (walk)
+          WALK_HEADER: begin
+            stage_source <= SOURCE_HEADER;
+            header_pointer <= header_pointer + 1'b1;
+            // The 46-byte Ethernet and transport header ends 3 beats into word 5
+            if (header_pointer == 3'd5) begin
+              stage_last_beat <= 2'd2;
+              walk            <= WALK_DATA;
+            end
+          end
+
+          WALK_DATA: begin
+            stage_source <= SOURCE_DATA;
+            data_pointer <= data_pointer + 1'b1;
+            block_word   <= block_word + 1'b1;
+            if (last_block_word) begin
+              block_word <= '0;
+              walk       <= WALK_PI;
+            end
+          end
+
+          WALK_PI: begin
+            stage_source  <= SOURCE_PI;
+            pi_pointer    <= pi_pointer + 1'b1;
+            pi_word_index <= ~pi_word_index;
+            if (last_pi_word) begin
+              pi_word_index <= 1'b0;
+              blocks_left   <= blocks_left - 1'b1;
+              walk          <= WALK_DATA;
+              if (last_block) begin
+                stage_last <= 1'b1;
+                walk       <= WALK_IDLE;
+                done       <= 1'b1;
+                done_slot  <= slot;
+              end
+            end
+          end
+
+          default: ;
+        endcase
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (issue)
+      stage_header <= header_word;
+
+  // ==========================================================================
+  // Word queue and beat serializer
+  // ==========================================================================
+  always_comb begin
+    fifo_in.last_beat = stage_last_beat;
+    fifo_in.last      = stage_last;
+    case (stage_source)
+      SOURCE_DATA: fifo_in.word = data_word;
+      SOURCE_PI:   fifo_in.word = pi_word;
+      default:     fifo_in.word = stage_header;
+    endcase
+  end
+
+  // Block RAM output is registered once before the queue
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      queue_valid <= 1'b0;
+    else
+      queue_valid <= stage_valid;
+
+  always_ff @(posedge clk)
+    queue_item <= fifo_in;
+
+  fifo_sync #(
+    .WIDTH ($bits(item_t)),
+    .DEPTH (4)
+  ) u_words (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (queue_valid),
+    .push_data (queue_item),
+    .full      (fifo_full),
+    .pop       (fifo_pop),
+    .pop_data  (fifo_head),
+    .empty     (fifo_empty),
+    .level     (fifo_level)
+  );
+
+  // Beats leave through a register
+  logic [1:0] beat_index;
+  logic       in_frame;
+  logic       beat_load;
+  logic       beat_take;
+  logic       last_of_word;
+
+  assign beat_load    = !beat_valid || beat_ready;
+  assign beat_take    = !fifo_empty && beat_load;
+  assign last_of_word = beat_index == fifo_head.last_beat;
+  assign fifo_pop     = beat_take && last_of_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      beat_valid <= 1'b0;
+      beat_index <= '0;
+      in_frame   <= 1'b0;
+    end else begin
+      if (beat_load)
+        beat_valid <= !fifo_empty;
+      if (beat_take) begin
+        beat_index <= last_of_word ? 2'd0 : beat_index + 1'b1;
+        in_frame   <= !(fifo_head.last && last_of_word);
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (beat_take) begin
+      beat.data   <= fifo_head.word[16 * beat_index +: 16];
+      beat.sop    <= !in_frame;
+      beat.eop    <= fifo_head.last && last_of_word;
+      beat.odd    <= 1'b0;
+      beat.status <= BEAT_GOOD;
+    end
+
+endmodule

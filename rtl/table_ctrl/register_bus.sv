@@ -1,0 +1,476 @@
+// ============================================================================
+// register_bus.sv : register decoder, global registers and table window
+// ============================================================================
+
+// Targets: 0 host link, 1 to 4 transport of port 0 to 3, 5 to 8 MAC of port 0
+// to 3, 9 flash access.
+module register_bus
+  import ie_pkg::*;
+#(
+  parameter int TARGETS = 10
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // from the host link
+  input  logic                   reg_req_valid,
+  output logic                   reg_req_ready,
+  input  reg_req_t               reg_req,
+  output logic                   reg_rsp_valid,
+  input  logic                   reg_rsp_ready,
+  output reg_rsp_t               reg_rsp,
+
+  // to the register targets
+  output reg_req_t               target_req,
+  output logic [TARGETS-1:0]     target_req_valid,
+  input  logic [TARGETS-1:0]     target_req_ready,
+  input  logic [TARGETS-1:0]     target_rsp_valid,
+  input  reg_rsp_t [TARGETS-1:0] target_rsp,
+  output logic [TARGETS-1:0]     target_rsp_ready,
+
+  // table window, context area
+  output logic                   ctx_req_valid,
+  input  logic                   ctx_req_ready,
+  output ctx_req_t               ctx_req,
+  input  logic                   ctx_rsp_valid,
+  input  ctx_rsp_t               ctx_rsp,
+
+  // table window, table queue
+  output logic                   window_req_valid,
+  input  logic                   window_req_ready,
+  output table_req_t             window_req,
+  input  logic                   window_rsp_valid,
+  input  table_rsp_t             window_rsp,
+  input  logic                   window_rsp_lost,
+  input  logic                   context_write_accepted,
+
+  // status sources
+  input  logic                   table_ready,
+  input  logic                   table_lost,
+  input  logic                   ecc_corrected,
+  input  logic                   ecc_uncorrectable,
+  input  logic                   link_up,
+  input  logic                   session_renewed,
+  input  logic                   trial_running,
+  input  logic                   flash_busy,
+  output logic                   trial_confirm,
+  output logic [7:0]             reset_request,
+
+  // completion and control receive rings
+  output logic [63:0]            cpl_base,
+  output logic [3:0]             cpl_size,
+  output logic [11:0]            cpl_tail,
+  output logic                   cpl_tail_write,
+  input  logic [11:0]            cpl_head,
+  output logic [63:0]            ctrl_base,
+  output logic [3:0]             ctrl_size,
+  output logic [7:0]             ctrl_tail,
+  output logic                   ctrl_tail_write,
+  input  logic [7:0]             ctrl_head,
+
+  // MDIO master
+  output logic                   mdio_start,
+  output logic                   mdio_read,
+  output logic [4:0]             mdio_phy,
+  output logic [4:0]             mdio_register,
+  output logic [15:0]            mdio_wdata,
+  input  logic                   mdio_busy,
+  input  logic                   mdio_done,
+  input  logic [15:0]            mdio_rdata
+);
+
+  localparam int TARGET_LINK  = 0;
+  localparam int TARGET_XPORT = 1;
+  localparam int TARGET_GMAC  = 5;
+  localparam int TARGET_FLASH = 9;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_DECODE,
+    S_FORWARD,
+    S_TARGET_WAIT,
+    S_TABLE_ISSUE,
+    S_TABLE_WAIT,
+    S_RESPOND
+  } state_e;
+
+  state_e   state;
+  reg_req_t current;
+
+  // ==========================================================================
+  // Address decode
+  // ==========================================================================
+  logic        is_global;
+  logic        is_target;
+  logic        is_table;
+  logic [3:0]  target_index;
+  logic [19:0] table_word;
+  logic        table_context;
+
+  always_comb begin
+    is_global    = current.addr[31:8] == 24'd0 && current.addr[7:3] <= 5'd15;
+    is_target    = 1'b1;
+    target_index = 4'(TARGET_FLASH);
+    if (current.addr[31:8] == 24'h000001)
+      target_index = 4'(TARGET_LINK);
+    else if (current.addr[31:10] == 22'h4)
+      target_index = current.addr[7] ? 4'(TARGET_GMAC) + 4'(current.addr[9:8])
+                                     : 4'(TARGET_XPORT) + 4'(current.addr[9:8]);
+    else if (current.addr[31:13] == 19'h1)
+      target_index = 4'(TARGET_XPORT) + 4'(current.addr[12:11]);
+    else if (current.addr[31:12] != 20'h10)
+      is_target = 1'b0;
+    is_table      = current.addr[31:23] == 9'b0000_0001_0;
+    table_word    = current.addr[22:3];
+    table_context = table_word < 20'(CTX_AREA_WORDS);
+  end
+
+  // ==========================================================================
+  // Posted table write
+  // ==========================================================================
+  // One table write is held here and answered at once. The next register
+  // write is taken only when this one has entered the context pipeline or
+  // the table queue, so writes keep their link order. Reads of other
+  // registers go on meanwhile.
+  logic        holder_valid;
+  logic        holder_context;
+  logic [19:0] holder_word;
+  logic [63:0] holder_data;
+  logic        load_holder;
+  logic        pending_full;
+  logic        pending_empty;
+  logic [19:0] pending_word;
+  logic [3:0]  pending_level;
+  logic [4:0]  context_writes;
+  logic        ctx_accepted;
+  logic        ctx_refused;
+  logic        read_issue;
+
+  assign ctx_req_valid = holder_valid && holder_context && !pending_full;
+  assign ctx_accepted  = ctx_req_valid && ctx_req_ready;
+  assign ctx_refused   = ctx_rsp_valid && !pending_empty && ctx_rsp.status == ST_ACTIVE;
+
+  always_comb begin
+    ctx_req            = '0;
+    ctx_req.op         = CTX_TWRITE;
+    ctx_req.context_id = holder_word[17:2];
+    ctx_req.word       = holder_word[1:0];
+    ctx_req.wdata      = holder_data;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      holder_valid <= 1'b0;
+    else if (load_holder)
+      holder_valid <= 1'b1;
+    else if (ctx_accepted || (window_req_valid && window_req_ready && window_req.write))
+      holder_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (load_holder) begin
+      holder_context <= table_context;
+      holder_word    <= table_word;
+      holder_data    <= current.wdata;
+    end
+
+  // Word addresses of context writes waiting for the pipeline's answer
+  fifo_sync #(
+    .WIDTH (20),
+    .DEPTH (8)
+  ) u_pending (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (ctx_accepted),
+    .push_data (holder_word),
+    .full      (pending_full),
+    .pop       (ctx_rsp_valid),
+    .pop_data  (pending_word),
+    .empty     (pending_empty),
+    .level     (pending_level)
+  );
+
+  // A table-window read waits until every accepted context write has either
+  // been refused or reached the table queue, so it cannot pass one of them.
+  logic [5:0] writes_next;
+
+  assign writes_next = {1'b0, context_writes} + (ctx_accepted ? 6'd1 : 6'd0)
+                       - (ctx_refused ? 6'd1 : 6'd0) - (context_write_accepted ? 6'd1 : 6'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      context_writes <= '0;
+    else
+      context_writes <= writes_next[5] ? 5'd0 : writes_next[4:0];
+
+  assign read_issue       = state == S_TABLE_ISSUE && !holder_valid && context_writes == '0 && table_ready;
+  assign window_req_valid = (holder_valid && !holder_context) || read_issue;
+
+  always_comb begin
+    window_req       = '0;
+    window_req.count = 4'd1;
+    window_req.wdata = holder_data;
+    window_req.write = holder_valid;
+    window_req.word  = holder_valid ? holder_word : table_word;
+  end
+
+  // ==========================================================================
+  // Global registers
+  // ==========================================================================
+  logic        table_lost_flag;
+  logic        table_refused;
+  logic        session_flag;
+  logic        unmapped_write;
+  logic [19:0] table_error;
+  logic [31:0] corrected_count;
+  logic [31:0] uncorrectable_count;
+  logic [15:0] mdio_data;
+  logic [7:0]  status;
+  logic [63:0] global_rdata;
+  logic        global_write;
+  logic        unmapped_seen;
+  logic [63:0] wdata;
+  logic [4:0]  global_index;
+
+  assign wdata        = current.wdata;
+  assign global_index = current.addr[7:3];
+  assign global_write = state == S_DECODE && current.write && is_global;
+  assign unmapped_seen = state == S_DECODE && current.write && !is_global && !is_target && !is_table;
+
+  assign status = {flash_busy, unmapped_write, session_flag, table_refused, trial_running,
+                   table_lost_flag, table_ready, link_up};
+
+  always_comb
+    case (global_index)
+      5'd0:    global_rdata = ID_VERSION_VALUE;
+      5'd1:    global_rdata = {56'd0, status};
+      5'd3:    global_rdata = cpl_base;
+      5'd4:    global_rdata = {60'd0, cpl_size};
+      5'd5:    global_rdata = {52'd0, cpl_head};
+      5'd6:    global_rdata = {52'd0, cpl_tail};
+      5'd7:    global_rdata = ctrl_base;
+      5'd8:    global_rdata = {60'd0, ctrl_size};
+      5'd9:    global_rdata = {56'd0, ctrl_head};
+      5'd10:   global_rdata = {56'd0, ctrl_tail};
+      5'd12:   global_rdata = {44'd0, table_error};
+      5'd13:   global_rdata = {uncorrectable_count, corrected_count};
+      5'd14:   global_rdata = {32'd0, mdio_busy, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_data};
+      default: global_rdata = 64'd0;
+    endcase
+
+  function automatic logic [3:0] clamp(input logic [63:0] value, input logic [3:0] low,
+                                      input logic [3:0] high);
+    if (value[63:4] != '0 || value[3:0] > high)
+      return high;
+    if (value[3:0] < low)
+      return low;
+    return value[3:0];
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cpl_base        <= '0;
+      cpl_size        <= 4'd4;
+      cpl_tail        <= '0;
+      cpl_tail_write  <= 1'b0;
+      ctrl_base       <= '0;
+      ctrl_size       <= 4'd1;
+      ctrl_tail       <= '0;
+      ctrl_tail_write <= 1'b0;
+      trial_confirm   <= 1'b0;
+      reset_request   <= '0;
+      mdio_start      <= 1'b0;
+      mdio_read       <= 1'b0;
+      mdio_phy        <= '0;
+      mdio_register   <= '0;
+      mdio_data       <= '0;
+    end else begin
+      cpl_tail_write  <= 1'b0;
+      ctrl_tail_write <= 1'b0;
+      trial_confirm   <= 1'b0;
+      reset_request   <= '0;
+      mdio_start      <= 1'b0;
+
+      if (mdio_done && mdio_read)
+        mdio_data <= mdio_rdata;
+
+      if (global_write)
+        case (global_index)
+          5'd3: cpl_base <= {wdata[63:12], 12'd0};
+          5'd4: cpl_size <= clamp(wdata, 4'd4, 4'd12);
+          5'd6: begin
+            cpl_tail       <= wdata[11:0];
+            cpl_tail_write <= 1'b1;
+          end
+          5'd7: ctrl_base <= {wdata[63:12], 12'd0};
+          5'd8: ctrl_size <= clamp(wdata, 4'd1, 4'd8);
+          5'd10: begin
+            ctrl_tail       <= wdata[7:0];
+            ctrl_tail_write <= 1'b1;
+          end
+          5'd11: trial_confirm <= wdata[31:0] == TRIAL_CONFIRM_KEY;
+          5'd15: reset_request <= wdata[7:0];
+          5'd14:
+            if (!mdio_busy) begin
+              mdio_start    <= 1'b1;
+              mdio_read     <= wdata[26];
+              mdio_phy      <= wdata[25:21];
+              mdio_register <= wdata[20:16];
+              mdio_data     <= wdata[15:0];
+            end
+          default: ;
+        endcase
+    end
+
+  assign mdio_wdata = mdio_data;
+
+  // Sticky flags, cleared by writing 1 to their bit in CONTROL. A new event
+  // in the same cycle wins over the clear.
+  logic [6:0] clear;
+
+  assign clear = (global_write && global_index == 5'd2) ? wdata[6:0] : 7'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      table_lost_flag <= 1'b0;
+      table_refused   <= 1'b0;
+      session_flag    <= 1'b0;
+      unmapped_write  <= 1'b0;
+      table_error     <= '0;
+    end else begin
+      table_lost_flag <= table_lost      || (table_lost_flag && !clear[2]);
+      table_refused   <= ctx_refused     || (table_refused   && !clear[4]);
+      session_flag    <= session_renewed || (session_flag    && !clear[5]);
+      unmapped_write  <= unmapped_seen   || (unmapped_write  && !clear[6]);
+      if (ctx_refused)
+        table_error <= pending_word;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      corrected_count     <= '0;
+      uncorrectable_count <= '0;
+    end else begin
+      if (ecc_corrected && corrected_count != '1)
+        corrected_count <= corrected_count + 1'b1;
+      if (ecc_uncorrectable && uncorrectable_count != '1)
+        uncorrectable_count <= uncorrectable_count + 1'b1;
+    end
+
+  // ==========================================================================
+  // Request sequence
+  // ==========================================================================
+  logic [63:0]  rsp_data;
+  reg_status_e  rsp_status;
+  logic [TARGETS-1:0] target;
+  logic [63:0]        target_data;
+  reg_status_e        target_status;
+  logic               target_answered;
+
+  // Nothing is taken while the bus is in reset
+  logic running;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+
+  assign reg_req_ready = running && state == S_IDLE && !(reg_req.write && holder_valid);
+  assign load_holder   = state == S_DECODE && current.write && is_table;
+  assign target_req    = current;
+
+  // The target is held one-hot, so its answer is picked by an AND-OR tree
+  assign target_req_valid = (state == S_FORWARD)     ? target : '0;
+  assign target_rsp_ready = (state == S_TARGET_WAIT) ? target : '0;
+  assign target_answered  = |(target & target_rsp_valid);
+
+  always_comb begin
+    target_data   = '0;
+    target_status = REG_OK;
+    for (int i = 0; i < TARGETS; i++)
+      if (target[i]) begin
+        target_data   = target_data | target_rsp[i].rdata;
+        target_status = reg_status_e'(target_status | target_rsp[i].status);
+      end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state      <= S_IDLE;
+      current    <= '0;
+      target     <= '0;
+      rsp_data   <= '0;
+      rsp_status <= REG_OK;
+    end else begin
+      case (state)
+        S_IDLE:
+          if (reg_req_valid && reg_req_ready) begin
+            current <= reg_req;
+            state   <= S_DECODE;
+          end
+
+        S_DECODE: begin
+          rsp_data   <= 64'd0;
+          rsp_status <= REG_OK;
+          target     <= TARGETS'(1) << target_index;
+          if (is_global) begin
+            rsp_data <= current.write ? 64'd0 : global_rdata;
+            state    <= S_RESPOND;
+          end else if (is_target) begin
+            state <= S_FORWARD;
+          end else if (is_table) begin
+            state <= current.write ? S_RESPOND : S_TABLE_ISSUE;
+          end else begin
+            rsp_status <= REG_UNSUPPORTED;
+            state      <= S_RESPOND;
+          end
+        end
+
+        S_FORWARD:
+          if (|(target & target_req_ready))
+            state <= S_TARGET_WAIT;
+
+        S_TARGET_WAIT:
+          if (target_answered) begin
+            rsp_data   <= target_data;
+            rsp_status <= target_status;
+            state      <= S_RESPOND;
+          end
+
+        S_TABLE_ISSUE:
+          if (!table_ready) begin
+            rsp_status <= REG_NOT_READY;
+            state      <= S_RESPOND;
+          end else if (read_issue && window_req_ready) begin
+            state <= S_TABLE_WAIT;
+          end
+
+        S_TABLE_WAIT:
+          if (window_rsp_valid) begin
+            rsp_data   <= window_rsp.data;
+            rsp_status <= window_rsp_lost     ? REG_NOT_READY :
+                          window_rsp.ecc_error ? REG_ECC : REG_OK;
+            state      <= S_RESPOND;
+          end
+
+        S_RESPOND:
+          if (reg_rsp_ready)
+            state <= S_IDLE;
+
+        default:
+          state <= S_IDLE;
+      endcase
+    end
+
+  assign reg_rsp_valid  = state == S_RESPOND;
+  assign reg_rsp.rdata  = rsp_data;
+  assign reg_rsp.status = rsp_status;
+
+  // The context pipeline's slot and fields are not needed for a table write
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_rsp;
+  assign unused_rsp = ^{ctx_rsp.slot, ctx_rsp.fields, window_rsp.last, window_rsp.tag,
+                        pending_level, clear[3], clear[1:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

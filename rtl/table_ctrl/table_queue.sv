@@ -1,0 +1,339 @@
+// ============================================================================
+// table_queue.sv : in-order table request queue and its clock crossings
+// ============================================================================
+
+// Requesters: 0 context cache, 1 write resolver, 2 read resolver, 3 table
+// window. Only requesters 0 and 3 write; the resolvers' write bit is ignored.
+module table_queue
+  import ie_pkg::*;
+#(
+  parameter int REQUEST_DEPTH  = 16,
+  parameter int RESPONSE_DEPTH = 16,
+  parameter int TRACK_DEPTH    = 16
+) (
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+  input  logic                clk_core,
+  input  logic                rst_core,
+
+  input  logic [3:0]          request_valid,
+  output logic [3:0]          request_ready,
+  input  table_req_t [3:0]    request,
+
+  output logic [3:0]          response_valid,
+  output table_rsp_t          response,
+  output logic                response_lost,
+
+  output logic                table_ready,
+  output logic                table_lost,
+  output logic                ecc_corrected,
+  output logic                ecc_uncorrectable,
+  output logic                context_write_accepted,
+
+  // ==========================================================================
+  // SDRAM side
+  // ==========================================================================
+  input  logic                clk_sdram,
+  input  logic                rst_sdram,
+  input  logic                init_done,
+  output logic                core_in_reset,
+
+  output logic                request_empty,
+  input  logic                request_pop,
+  output logic                request_write,
+  output logic [19:0]         request_word,
+  output logic [3:0]          request_count,
+  output logic [63:0]         request_wdata,
+
+  input  logic                response_push,
+  input  logic [63:0]         response_data,
+  input  logic                response_corrected,
+  input  logic                response_uncorrectable,
+  output logic [$clog2(RESPONSE_DEPTH):0] response_level
+);
+
+  localparam int REQUEST_BITS  = 1 + 20 + 4 + 64;
+  localparam int RESPONSE_BITS = 64 + 2;
+  localparam int TRACK_BITS    = 2 + 4 + 4;
+
+  // ==========================================================================
+  // SDRAM state seen from the core
+  // ==========================================================================
+  // TABLE_LOST is raised when the SDRAM domain enters reset or when its
+  // initialization is undone, whichever the core sees first.
+  logic ready_sync;
+  logic ready_before;
+  logic sdram_in_reset;
+  logic reset_before;
+  logic lost_event;
+  logic draining;
+
+  sync_bits u_ready_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .in  (init_done),
+    .out (ready_sync)
+  );
+
+  sync_bits #(.RESET_VALUE(1'b1)) u_reset_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .in  (rst_sdram),
+    .out (sdram_in_reset)
+  );
+
+  sync_bits #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+    .clk (clk_sdram),
+    .rst (rst_sdram),
+    .in  (rst_core),
+    .out (core_in_reset)
+  );
+
+  assign lost_event = (ready_before && !ready_sync) || (sdram_in_reset && !reset_before);
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      ready_before <= 1'b0;
+      reset_before <= 1'b1;
+      table_lost   <= 1'b0;
+    end else begin
+      ready_before <= ready_sync;
+      reset_before <= sdram_in_reset;
+      table_lost   <= lost_event;
+    end
+
+  assign table_ready = ready_sync && !sdram_in_reset;
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+  // The winner goes into a staging register and is pushed into the crossing
+  // on a later cycle, so no port's valid reaches the FIFO write. The room
+  // check is registered, with a place kept for the push under way; the
+  // table-ready flag is a register already and opens the queue in its first
+  // cycle.
+  logic [REQUEST_BITS-1:0]        request_in;
+  logic [REQUEST_BITS-1:0]        request_out;
+  logic [$clog2(REQUEST_DEPTH):0] request_level;
+  logic                           request_full;
+  logic [$clog2(TRACK_DEPTH):0]   track_level;
+  logic [3:0]                     grant;
+  logic [1:0]                     last_grant;
+  logic                           open;
+  logic                           room;
+  logic                           chosen_write;
+  logic [1:0]                     chosen_port;
+  logic                           stage_valid;
+  logic                           stage_write;
+  logic [19:0]                    stage_word;
+  logic [3:0]                     stage_count;
+  logic [3:0]                     stage_tag;
+  logic [1:0]                     stage_port;
+  logic [63:0]                    stage_wdata;
+  logic                           push;
+  logic                           stage_drop;
+
+  function automatic logic writes(input int port, input logic write);
+    return (port == 0 || port == 3) && write;
+  endfunction
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      room <= 1'b0;
+    else
+      room <= !draining && !lost_event
+              && request_level <= ($bits(request_level))'(REQUEST_DEPTH - 2)
+              && track_level <= ($bits(track_level))'(TRACK_DEPTH - 2);
+
+  assign open = room && table_ready;
+
+  always_comb begin
+    grant = '0;
+    for (int offset = 4; offset >= 1; offset--)
+      if (request_valid[2'(int'(last_grant) + offset)])
+        grant = 4'b0001 << 2'(int'(last_grant) + offset);
+  end
+
+  assign request_ready = open ? grant : 4'b0000;
+
+  always_comb begin
+    chosen_write = 1'b0;
+    chosen_port  = '0;
+    for (int p = 0; p < 4; p++)
+      if (grant[p]) begin
+        chosen_write = writes(p, request[p].write);
+        chosen_port  = 2'(p);
+      end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      last_grant <= '0;
+    else if (|request_ready)
+      last_grant <= chosen_port;
+
+  assign context_write_accepted = request_ready[0] && request[0].write;
+
+  // A staged request is pushed while the queue is open. After an SDRAM reset
+  // it is dropped instead, and a staged read joins the reads to be failed.
+  assign push       = stage_valid && open;
+  assign stage_drop = stage_valid && draining;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      stage_valid <= 1'b0;
+    else if (|request_ready)
+      stage_valid <= 1'b1;
+    else if (push || stage_drop)
+      stage_valid <= 1'b0;
+
+  always_ff @(posedge clk_core)
+    if (|request_ready) begin
+      stage_write <= chosen_write;
+      stage_port  <= chosen_port;
+      for (int p = 0; p < 4; p++)
+        if (grant[p]) begin
+          stage_word  <= request[p].word;
+          stage_count <= (request[p].count == 4'd0) ? 4'd1 : request[p].count;
+          stage_tag   <= request[p].tag;
+        end
+      stage_wdata <= grant[0] ? request[0].wdata : request[3].wdata;
+    end
+
+  // ==========================================================================
+  // Request crossing
+  // ==========================================================================
+  assign request_in = {stage_write, stage_word, stage_count, stage_wdata};
+
+  async_fifo #(
+    .WIDTH (REQUEST_BITS),
+    .DEPTH (REQUEST_DEPTH)
+  ) u_request_fifo (
+    .write_clk   (clk_core),
+    .write_rst   (rst_core),
+    .push        (push),
+    .push_data   (request_in),
+    .full        (request_full),
+    .write_level (request_level),
+    .read_clk    (clk_sdram),
+    .read_rst    (rst_sdram),
+    .pop         (request_pop),
+    .pop_data    (request_out),
+    .empty       (request_empty)
+  );
+
+  assign {request_write, request_word, request_count, request_wdata} = request_out;
+
+  // ==========================================================================
+  // Reads in flight
+  // ==========================================================================
+  logic                  track_empty;
+  logic                  track_full;
+  logic                  track_pop;
+  logic [TRACK_BITS-1:0] track_out;
+  logic [1:0]            head_port;
+  logic [3:0]            head_tag;
+  logic [3:0]            head_count;
+  logic [3:0]            delivered;
+  logic                  head_last;
+
+  fifo_sync #(
+    .WIDTH (TRACK_BITS),
+    .DEPTH (TRACK_DEPTH)
+  ) u_track (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .push      ((push || stage_drop) && !stage_write),
+    .push_data ({stage_port, stage_tag, stage_count}),
+    .full      (track_full),
+    .pop       (track_pop),
+    .pop_data  (track_out),
+    .empty     (track_empty),
+    .level     (track_level)
+  );
+
+  assign {head_port, head_tag, head_count} = track_out;
+  assign head_last = delivered + 1'b1 == head_count;
+
+  // ==========================================================================
+  // Response crossing
+  // ==========================================================================
+  logic                     response_empty;
+  logic [RESPONSE_BITS-1:0] response_out;
+  logic [63:0]              word_data;
+  logic                     word_corrected;
+  logic                     word_uncorrectable;
+  logic                     serve;
+  logic                     response_full;
+
+  async_fifo #(
+    .WIDTH (RESPONSE_BITS),
+    .DEPTH (RESPONSE_DEPTH)
+  ) u_response_fifo (
+    .write_clk   (clk_sdram),
+    .write_rst   (rst_sdram),
+    .push        (response_push),
+    .push_data   ({response_data, response_corrected, response_uncorrectable}),
+    .full        (response_full),
+    .write_level (response_level),
+    .read_clk    (clk_core),
+    .read_rst    (rst_core),
+    .pop         (!response_empty),
+    .pop_data    (response_out),
+    .empty       (response_empty)
+  );
+
+  assign {word_data, word_corrected, word_uncorrectable} = response_out;
+
+  // The queues' levels stand in for their full flags, and the sequencer
+  // reserves response space before it reads
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_levels;
+  assign unused_levels = ^{request_full, track_full, response_full};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ==========================================================================
+  // Delivery
+  // ==========================================================================
+  // A word that arrives with no read waiting for it, or while the reads in
+  // flight are being failed, is dropped. After an SDRAM reset every read in
+  // flight completes word by word with ecc_error set.
+  assign serve     = !track_empty && (draining || !response_empty);
+  assign track_pop = serve && head_last;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      draining <= 1'b0;
+    else if (lost_event)
+      draining <= 1'b1;
+    else if (track_empty && !stage_valid)
+      draining <= 1'b0;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      delivered <= '0;
+    else if (serve)
+      delivered <= head_last ? 4'd0 : delivered + 1'b1;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      response_valid    <= '0;
+      response_lost     <= 1'b0;
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      response_valid    <= serve ? 4'b0001 << head_port : 4'b0000;
+      response_lost     <= draining;
+      ecc_corrected     <= serve && !draining && word_corrected;
+      ecc_uncorrectable <= serve && !draining && word_uncorrectable;
+    end
+
+  always_ff @(posedge clk_core) begin
+    response.data      <= draining ? 64'd0 : word_data;
+    response.ecc_error <= draining || word_uncorrectable;
+    response.last      <= head_last;
+    response.tag       <= head_tag;
+  end
+
+endmodule

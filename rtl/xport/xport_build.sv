@@ -1,0 +1,909 @@
+// ============================================================================
+// xport_build.sv : read frame builder, transmit lane and control transmit
+// ============================================================================
+
+module xport_build
+  import ie_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // Read I/Os from the command queue
+  input  logic             read_io_valid,
+  output logic             read_io_ready,
+  input  logic [5:0]       read_io_entry,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [5:0]       read_entry,
+  input  logic             read_done,
+  input  logic             read_active,
+  input  context_id_t      read_context,
+  output logic             event_valid,
+  input  logic             event_ready,
+  output logic [1:0]       event_kind,
+  output logic [5:0]       event_entry,
+  output logic [31:0]      event_value,
+  output status_e          event_status,
+  output logic             event_drop,
+  input  logic             ended_valid,
+  input  logic [5:0]       ended_entry,
+  input  logic             ended_drop,
+  output logic [4:0]       hold,
+  output logic [4:0][5:0]  hold_entry,
+
+  // Context lookups
+  output logic             lookup_valid,
+  input  logic             lookup_ready,
+  output context_id_t      lookup_context,
+  input  logic             lookup_done,
+  input  ctx_rsp_t         lookup_rsp,
+
+  // Read resolver
+  output resolve_req_t     resolve_req,
+  output logic             resolve_valid,
+  input  logic             resolve_ready,
+  input  seg_t             answer,
+  input  logic             answer_valid,
+  output logic             answer_ready,
+
+  // Host link
+  output seg_t             read_seg,
+  output logic             read_seg_valid,
+  input  logic             read_seg_ready,
+
+  // Merge buffer
+  output logic             merge_open_valid,
+  output logic [1:0]       merge_open_slot,
+  output logic             merge_expect_valid,
+  output logic [1:0]       merge_expect_slot,
+  output logic [9:0]       merge_expect_words,
+  output logic             merge_expect_final,
+  input  logic [2:0]       merge_complete,
+  output logic             stream_valid,
+  input  logic             stream_ready,
+  output logic [1:0]       stream_slot,
+  output logic             stream_block_size,
+  output logic             stream_pi_format,
+  output logic [3:0]       stream_block_count,
+  input  logic [2:0]       stream_header_index,
+  output logic [63:0]      stream_header_word,
+  input  beat_t            stream_beat,
+  input  logic             stream_beat_valid,
+  output logic             stream_beat_ready,
+  input  logic             stream_done,
+  input  logic [1:0]       stream_done_slot,
+
+  // MAC transmit
+  output beat_t            tx_beat,
+  output logic             tx_valid,
+  input  logic             tx_ready,
+  input  logic             port_tx_reset,
+  input  logic             session_renewed,
+
+  input  logic [47:0]      peer_address,
+  input  logic [47:0]      own_address,
+
+  // Control transmit window
+  input  logic             window_write,
+  input  logic [7:0]       window_row,
+  input  logic [63:0]      window_data,
+  input  logic             doorbell_valid,
+  input  logic [11:0]      doorbell_length,
+  output logic             control_busy,
+
+  output block_result_t    lane_result,
+  output logic             lane_result_valid
+);
+
+  localparam logic [1:0] PORT_ID = 2'(PORT);
+
+  localparam logic [1:0] EVENT_DONE   = 2'd1;
+  localparam logic [1:0] EVENT_FINISH = 2'd2;
+
+  // An I/O that ends while the builder holds it is seen here
+  function automatic logic ends(input logic [5:0] entry);
+    return ended_valid && ended_entry == entry;
+  endfunction
+
+  // ==========================================================================
+  // Lane settings of the two newest read I/Os
+  // ==========================================================================
+  typedef struct packed {
+    context_id_t context_id;
+    logic        block_size;
+    logic        pi_format;
+    logic        check_guard;
+    logic        check_app;
+    logic        check_ref;
+    logic [1:0]  out_action;
+    logic [15:0] app_tag;
+    logic [15:0] app_mask;
+    logic [31:0] ref_seed_in;
+    logic [31:0] ref_seed_out;
+  } lane_set_t;
+
+  lane_set_t [1:0] lane_set;
+
+  typedef enum logic [1:0] {
+    SENT_IDLE,
+    SENT_DONE,
+    SENT_FINISH
+  } sent_state_e;
+
+  sent_state_e     sent_state;
+  logic            transmit_finish;
+  logic            refused_finish;
+  logic            answer_finish;
+  logic            answer_event_taken;
+  logic            refused_taken;
+  logic            lane_slots_full;
+
+  // ==========================================================================
+  // Merge slots
+  // ==========================================================================
+  logic [2:0]       slot_busy;
+  logic [2:0]       slot_fetching;
+  logic [2:0]       slot_abandoned;
+  logic [2:0]       slot_drop;
+  logic [2:0][5:0]  slot_entry;
+  logic [2:0]       slot_set;
+  logic [2:0][31:0] slot_first;
+  logic [2:0][31:0] slot_limit;
+  logic [2:0][3:0]  slot_count;
+  logic [2:0]       slot_last;
+  logic [2:0]       slot_read_out;
+  logic [2:0]       slot_sent;
+  logic [2:0]       slot_release;
+
+  logic [1:0]       credits;
+  logic [1:0]       credits_returned;
+  logic [1:0]       free_slot;
+
+  always_comb begin
+    free_slot = 2'd0;
+    for (int s = 2; s >= 0; s--)
+      if (!slot_busy[s])
+        free_slot = 2'(s);
+  end
+
+  // Slots in issue order, walked by the answers and by the streamer
+  logic [3:0][1:0] order;
+  logic [1:0]      issue_pointer;
+  logic [1:0]      answer_pointer;
+  logic [1:0]      stream_pointer;
+  logic [1:0]      answer_slot;
+  logic [1:0]      stream_head;
+  logic            answer_pending;
+  logic            stream_pending;
+
+  assign answer_slot    = order[answer_pointer];
+  assign stream_head    = order[stream_pointer];
+  assign answer_pending = answer_pointer != issue_pointer;
+  assign stream_pending = stream_pointer != answer_pointer;
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    BUILD_IDLE,
+    BUILD_READ,
+    BUILD_READ_WAIT,
+    BUILD_LOOKUP,
+    BUILD_LOOKUP_WAIT,
+    BUILD_PREPARE,
+    BUILD_ISSUE,
+    BUILD_REFUSED
+  } build_state_e;
+
+  build_state_e build_state;
+  logic [5:0]   current_entry;
+  logic         current_active;
+  logic         current_set;
+  context_id_t  current_context;
+  slot_t        current_slot;
+  logic         current_block_size;
+  logic         current_pi_format;
+  logic [11:0]  current_data_offset;
+  logic [11:0]  current_md_offset;
+  logic [23:0]  current_data_list;
+  logic [23:0]  current_md_list;
+  logic [31:0]  current_next;
+  logic [31:0]  current_left;
+  logic         left_none;
+  logic         left_many;
+  logic         left_eight;
+  logic         left_one;
+  logic         frame_last_now;
+  logic [3:0]   frame_blocks;
+  logic [1:0]   set_in_use;
+  logic         free_set;
+  logic         set_available;
+  logic         issue;
+  logic         lookup_good;
+
+  always_comb begin
+    set_in_use = '0;
+    if (build_state != BUILD_IDLE)
+      set_in_use[current_set] = 1'b1;
+    for (int s = 0; s < 3; s++)
+      if (slot_busy[s])
+        set_in_use[slot_set[s]] = 1'b1;
+  end
+
+  assign free_set      = set_in_use[0];
+  assign set_available = !set_in_use[free_set];
+
+  // Flags of the blocks left are taken a cycle after the count changes. Two
+  // issues are never in consecutive cycles, so they are always current.
+  always_ff @(posedge clk) begin
+    left_none  <= current_left == '0;
+    left_many  <= current_left[31:3] != '0;
+    left_eight <= current_left == 32'd8;
+    left_one   <= current_left == 32'd1;
+  end
+
+  assign frame_blocks   = current_block_size ? 4'd1 : left_many ? 4'd8 : current_left[3:0];
+  assign frame_last_now = current_block_size ? left_one : !left_many || left_eight;
+
+  assign issue = build_state == BUILD_ISSUE && current_active && !ends(current_entry)
+              && !left_none && credits != '0 && !resolve_valid;
+
+  assign read_io_ready  = build_state == BUILD_IDLE && set_available;
+  assign read_valid     = build_state == BUILD_READ;
+  assign read_entry     = current_entry;
+  assign lookup_valid   = build_state == BUILD_LOOKUP;
+  assign lookup_context = current_context;
+  assign lookup_good    = lookup_rsp.status == ST_GOOD && lookup_rsp.fields.port == PORT_ID
+                       && lookup_rsp.fields.direction == DIR_READ;
+
+  assign hold[3]       = build_state != BUILD_IDLE;
+  assign hold_entry[3] = current_entry;
+  assign hold[4]       = event_valid;
+  assign hold_entry[4] = event_entry;
+  for (genvar s = 0; s < 3; s++) begin : g_hold
+    assign hold[s]       = slot_busy[s];
+    assign hold_entry[s] = slot_entry[s];
+  end
+
+  assign merge_open_valid = issue;
+  assign merge_open_slot  = free_slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      build_state    <= BUILD_IDLE;
+      current_entry  <= '0;
+      current_active <= 1'b0;
+      current_set    <= 1'b0;
+      resolve_valid  <= 1'b0;
+    end else begin
+      if (ends(current_entry))
+        current_active <= 1'b0;
+
+      if (resolve_valid && resolve_ready)
+        resolve_valid <= 1'b0;
+      if (issue)
+        resolve_valid <= 1'b1;
+
+      case (build_state)
+        BUILD_IDLE:
+          if (read_io_valid && set_available) begin
+            current_entry <= read_io_entry;
+            current_set   <= free_set;
+            build_state   <= BUILD_READ;
+          end
+
+        BUILD_READ:
+          if (read_ready)
+            build_state <= BUILD_READ_WAIT;
+
+        // An I/O aborted while it waited in the order queue is skipped
+        BUILD_READ_WAIT:
+          if (read_done) begin
+            current_active <= read_active && !ends(current_entry);
+            build_state    <= read_active && !ends(current_entry) ? BUILD_LOOKUP : BUILD_IDLE;
+          end
+
+        BUILD_LOOKUP:
+          if (lookup_ready)
+            build_state <= BUILD_LOOKUP_WAIT;
+
+        BUILD_LOOKUP_WAIT:
+          if (lookup_done)
+            build_state <= lookup_good ? BUILD_PREPARE : BUILD_REFUSED;
+
+        BUILD_PREPARE:
+          build_state <= BUILD_ISSUE;
+
+        BUILD_ISSUE:
+          if (!current_active || (left_none && !resolve_valid))
+            build_state <= BUILD_IDLE;
+
+        default:
+          if (refused_taken)
+            build_state <= BUILD_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (read_done && build_state == BUILD_READ_WAIT)
+      current_context <= read_context;
+
+    if (lookup_done && build_state == BUILD_LOOKUP_WAIT) begin
+      current_slot        <= lookup_rsp.slot;
+      current_block_size  <= lookup_rsp.fields.block_size;
+      current_pi_format   <= lookup_rsp.fields.pi_format;
+      current_data_offset <= lookup_rsp.fields.data_offset;
+      current_md_offset   <= lookup_rsp.fields.md_offset;
+      current_data_list   <= lookup_rsp.fields.data_list;
+      current_md_list     <= lookup_rsp.fields.md_list;
+      current_next        <= '0;
+      current_left        <= lookup_rsp.fields.length;
+      lane_set[current_set].context_id   <= current_context;
+      lane_set[current_set].block_size   <= lookup_rsp.fields.block_size;
+      lane_set[current_set].pi_format    <= lookup_rsp.fields.pi_format;
+      lane_set[current_set].check_guard  <= lookup_rsp.fields.check_guard;
+      lane_set[current_set].check_app    <= lookup_rsp.fields.check_app;
+      lane_set[current_set].check_ref    <= lookup_rsp.fields.check_ref;
+      lane_set[current_set].out_action   <= lookup_rsp.fields.out_action;
+      lane_set[current_set].app_tag      <= lookup_rsp.fields.app_tag;
+      lane_set[current_set].app_mask     <= lookup_rsp.fields.app_mask;
+      lane_set[current_set].ref_seed_in  <= lookup_rsp.fields.ref_seed_in;
+      lane_set[current_set].ref_seed_out <= lookup_rsp.fields.ref_seed_out;
+    end
+
+    if (issue) begin
+      current_next <= current_next + 32'(frame_blocks);
+      current_left <= current_left - 32'(frame_blocks);
+
+      resolve_req             <= '0;
+      resolve_req.port        <= PORT_ID;
+      resolve_req.slot        <= current_slot;
+      resolve_req.direction   <= DIR_READ;
+      resolve_req.block_size  <= current_block_size;
+      resolve_req.pi_format   <= current_pi_format;
+      resolve_req.data_offset <= current_data_offset;
+      resolve_req.md_offset   <= current_md_offset;
+      resolve_req.data_list   <= current_data_list;
+      resolve_req.md_list     <= current_md_list;
+      resolve_req.first_block <= current_next;
+      resolve_req.block_count <= frame_blocks;
+      resolve_req.buf_slot    <= free_slot;
+
+      slot_entry[free_slot] <= current_entry;
+      slot_set[free_slot]   <= current_set;
+      slot_first[free_slot] <= current_next;
+      slot_limit[free_slot] <= current_next + 32'(frame_blocks);
+      slot_count[free_slot] <= frame_blocks;
+      slot_last[free_slot]  <= frame_last_now;
+      order[issue_pointer]  <= free_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Read answers to the host link, counted against the merge slot
+  // ==========================================================================
+  logic       answer_discard;
+  logic       answer_take;
+
+  // Read segments leave through a register, so the output arbiter sees a
+  // valid that does not depend on this cycle's answer
+  logic read_load;
+
+  assign read_load      = !read_seg_valid || read_seg_ready;
+  assign answer_discard = slot_drop[answer_slot];
+  assign answer_finish  = answer_pending && answer_valid && answer.error;
+  assign answer_ready   = answer_pending
+                       && (answer.error ? answer_event_taken
+                         : answer_discard ? 1'b1 : read_load);
+  assign answer_take    = answer_valid && answer_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      read_seg_valid <= 1'b0;
+    else if (session_renewed)
+      read_seg_valid <= 1'b0;
+    else if (answer_take && !answer.error && !answer_discard)
+      read_seg_valid <= 1'b1;
+    else if (read_seg_ready)
+      read_seg_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (answer_take && !answer.error && !answer_discard)
+      read_seg <= answer;
+
+  assign merge_expect_valid = answer_take;
+  assign merge_expect_slot  = answer_slot;
+  assign merge_expect_words = answer.error || answer_discard ? 10'd0 : answer.length[12:3];
+  assign merge_expect_final = answer.frame_last || answer.error;
+
+  // ==========================================================================
+  // Streaming in issue order
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    STREAM_IDLE,
+    STREAM_LOAD,
+    STREAM_START
+  } stream_state_e;
+
+  stream_state_e stream_state;
+  logic          stream_accepted;
+  logic          setup_accepted;
+  logic          lane_setup_ready;
+  logic          lane_setup_valid;
+  logic          head_ready;
+  logic          head_dropped;
+  logic          stream_start;
+
+  logic [1:0]    frame_slot;
+  lane_set_t     frame_set;
+  logic [47:0]   frame_peer;
+  logic [47:0]   frame_own;
+  logic [5:0]    frame_entry;
+  logic [31:0]   frame_first;
+  logic [31:0]   frame_limit;
+  logic [3:0]    frame_count;
+  logic          frame_last;
+
+  // Reads of the link's previous session never return, so a session change
+  // gives up the slots still fetching
+  assign head_ready   = stream_pending && slot_fetching[stream_head]
+                     && (merge_complete[stream_head] || slot_abandoned[stream_head]);
+  assign head_dropped = head_ready && (slot_drop[stream_head] || slot_abandoned[stream_head]);
+
+  // A frame is taken from the head, then its fields are loaded once the
+  // streamer has fetched the previous frame's header
+  logic stream_load;
+
+  assign stream_start = stream_state == STREAM_IDLE && head_ready && !head_dropped;
+  assign stream_load  = stream_state == STREAM_LOAD && stream_ready && !lane_slots_full;
+
+  assign stream_valid       = stream_state == STREAM_START && !stream_accepted;
+  assign lane_setup_valid   = stream_state == STREAM_START && !setup_accepted;
+  assign stream_slot        = frame_slot;
+  assign stream_block_size  = frame_set.block_size;
+  assign stream_pi_format   = frame_set.pi_format;
+  assign stream_block_count = frame_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stream_state    <= STREAM_IDLE;
+      stream_accepted <= 1'b0;
+      setup_accepted  <= 1'b0;
+      frame_slot      <= '0;
+    end else
+      case (stream_state)
+        STREAM_IDLE: begin
+          stream_accepted <= 1'b0;
+          setup_accepted  <= 1'b0;
+          if (stream_start) begin
+            stream_state <= STREAM_LOAD;
+            frame_slot   <= stream_head;
+          end
+        end
+
+        STREAM_LOAD:
+          if (stream_load)
+            stream_state <= STREAM_START;
+
+        default: begin
+          if (stream_valid && stream_ready)
+            stream_accepted <= 1'b1;
+          if (lane_setup_valid && lane_setup_ready)
+            setup_accepted <= 1'b1;
+          if ((stream_accepted || (stream_valid && stream_ready))
+              && (setup_accepted || (lane_setup_valid && lane_setup_ready)))
+            stream_state <= STREAM_IDLE;
+        end
+      endcase
+
+  always_ff @(posedge clk)
+    if (stream_load) begin
+      frame_set   <= lane_set[slot_set[frame_slot]];
+      frame_peer  <= peer_address;
+      frame_own   <= own_address;
+      frame_entry <= slot_entry[frame_slot];
+      frame_first <= slot_first[frame_slot];
+      frame_limit <= slot_limit[frame_slot];
+      frame_count <= slot_count[frame_slot];
+      frame_last  <= slot_last[frame_slot];
+    end
+
+  // Header of a read frame, byte k in bits 8k+7 to 8k
+  logic [383:0] header_bytes;
+  logic [7:0]   header_flags;
+
+  always_comb begin
+    header_flags = {6'd0, frame_set.pi_format, frame_last};
+    header_bytes = '0;
+    for (int k = 0; k < 6; k++) begin
+      header_bytes[8 * k +: 8]       = frame_peer[8 * (5 - k) +: 8];
+      header_bytes[8 * (6 + k) +: 8] = frame_own[8 * (5 - k) +: 8];
+    end
+    header_bytes[96  +: 8] = ETHERTYPE_TRANSPORT[15:8];
+    header_bytes[104 +: 8] = ETHERTYPE_TRANSPORT[7:0];
+    header_bytes[112 +: 8] = {TRANSPORT_VERSION, TYPE_DATA};
+    header_bytes[120 +: 8] = header_flags;
+    header_bytes[136 +: 8] = {4'd0, frame_count};
+    header_bytes[144 +: 8] = frame_set.context_id[15:8];
+    header_bytes[152 +: 8] = frame_set.context_id[7:0];
+    header_bytes[176 +: 8] = frame_first[31:24];
+    header_bytes[184 +: 8] = frame_first[23:16];
+    header_bytes[192 +: 8] = frame_first[15:8];
+    header_bytes[200 +: 8] = frame_first[7:0];
+    header_bytes[224 +: 8] = frame_set.app_tag[15:8];
+    header_bytes[232 +: 8] = frame_set.app_tag[7:0];
+  end
+
+  always_comb
+    case (stream_header_index)
+      3'd0:    stream_header_word = header_bytes[0   +: 64];
+      3'd1:    stream_header_word = header_bytes[64  +: 64];
+      3'd2:    stream_header_word = header_bytes[128 +: 64];
+      3'd3:    stream_header_word = header_bytes[192 +: 64];
+      3'd4:    stream_header_word = header_bytes[256 +: 64];
+      default: stream_header_word = header_bytes[320 +: 64];
+    endcase
+
+  // ==========================================================================
+  // Transmit lane
+  // ==========================================================================
+  beat_t lane_out;
+  logic  lane_out_valid;
+  logic  lane_out_ready;
+  // Kind and completeness matter only on the receive side
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] lane_out_kind;
+  logic       lane_out_complete;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  pi_lane u_lane (
+    .clk                 (clk),
+    .rst                 (rst),
+    .setup_valid         (lane_setup_valid),
+    .setup_ready         (lane_setup_ready),
+    .setup_header_beats  (5'd23),
+    .setup_stop_on_error (1'b1),
+    .setup_block_size    (frame_set.block_size),
+    .setup_pi_format     (frame_set.pi_format),
+    .setup_check_guard   (frame_set.check_guard),
+    .setup_check_app     (frame_set.check_app),
+    .setup_check_ref     (frame_set.check_ref),
+    .setup_out_action    (frame_set.out_action),
+    .setup_app_tag       (frame_set.app_tag),
+    .setup_app_mask      (frame_set.app_mask),
+    .setup_ref_seed_in   (frame_set.ref_seed_in),
+    .setup_ref_seed_out  (frame_set.ref_seed_out),
+    .setup_first_block   (frame_first),
+    .setup_block_count   (frame_count),
+    .in_beat             (stream_beat),
+    .in_valid            (stream_beat_valid),
+    .in_ready            (stream_beat_ready),
+    .out_beat            (lane_out),
+    .out_valid           (lane_out_valid),
+    .out_ready           (lane_out_ready),
+    .out_kind            (lane_out_kind),
+    .out_complete        (lane_out_complete),
+    .result              (lane_result),
+    .result_valid        (lane_result_valid)
+  );
+
+  // ==========================================================================
+  // Control transmit window
+  // ==========================================================================
+  logic        window_high;
+  logic [7:0]  window_high_row;
+  logic [31:0] window_high_data;
+  logic        control_read;
+  logic [8:0]  control_read_row;
+  logic [31:0] control_word;
+
+  ram_sdp #(.WIDTH(32), .DEPTH(512)) u_window (
+    .write_clk    (clk),
+    .write_enable (window_write || window_high),
+    .write_addr   (window_write ? {window_row, 1'b0} : {window_high_row, 1'b1}),
+    .write_data   (window_write ? window_data[31:0] : window_high_data),
+    .read_clk     (clk),
+    .read_enable  (control_read),
+    .read_addr    (control_read_row),
+    .read_data    (control_word)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      window_high <= 1'b0;
+    else
+      window_high <= window_write;
+
+  always_ff @(posedge clk)
+    if (window_write) begin
+      window_high_row  <= window_row;
+      window_high_data <= window_data[63:32];
+    end
+
+  // ==========================================================================
+  // MAC transmit: data frames from the lane, control frames between them
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    MUX_IDLE,
+    MUX_DATA,
+    MUX_FETCH,
+    MUX_CONTROL
+  } mux_state_e;
+
+  mux_state_e  mux_state;
+  logic        reset_seen;
+  logic        reset_edge;
+  logic        cut_data;
+  logic        control_odd;
+  logic [10:0] control_beat;
+  logic [10:0] control_last_beat;
+  logic        control_take;
+  beat_t       control_out;
+  logic        data_end;
+
+  assign reset_edge        = port_tx_reset && !reset_seen;
+  assign control_take      = mux_state == MUX_CONTROL && tx_ready;
+  assign control_read      = mux_state == MUX_FETCH || (control_take && control_beat[0]);
+  assign control_read_row  = mux_state == MUX_FETCH ? 9'd0 : control_beat[9:1] + 1'b1;
+
+  assign control_out.data   = control_beat[0] ? control_word[31:16] : control_word[15:0];
+  assign control_out.sop    = control_beat == '0;
+  assign control_out.eop    = control_beat == control_last_beat;
+  assign control_out.odd    = control_beat == control_last_beat && control_odd;
+  assign control_out.status = BEAT_GOOD;
+
+  // A frame end waits while the previous one's queue events are still out
+  assign lane_out_ready = mux_state == MUX_DATA && (tx_ready || cut_data)
+                       && !(lane_out.eop && sent_state != SENT_IDLE);
+  assign tx_beat        = mux_state == MUX_CONTROL ? control_out : lane_out;
+  assign tx_valid       = mux_state == MUX_CONTROL || (mux_state == MUX_DATA && lane_out_valid
+                                                     && !cut_data);
+  assign data_end       = lane_out_valid && lane_out_ready && lane_out.eop;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mux_state      <= MUX_IDLE;
+      reset_seen     <= 1'b0;
+      cut_data       <= 1'b0;
+      control_busy      <= 1'b0;
+      control_odd       <= 1'b0;
+      control_last_beat <= '0;
+      control_beat      <= '0;
+    end else begin
+      reset_seen <= port_tx_reset;
+
+      if (doorbell_valid && !control_busy && doorbell_length != '0
+          && doorbell_length <= 12'd2048) begin
+        control_busy      <= 1'b1;
+        control_odd       <= doorbell_length[0];
+        control_last_beat <= 11'((doorbell_length + 12'd1) >> 1) - 11'd1;
+      end
+
+      case (mux_state)
+        MUX_IDLE: begin
+          control_beat <= '0;
+          cut_data     <= 1'b0;
+          if (control_busy)
+            mux_state <= MUX_FETCH;
+          else if (lane_out_valid)
+            mux_state <= MUX_DATA;
+        end
+
+        MUX_DATA: begin
+          if (reset_edge)
+            cut_data <= 1'b1;
+          if (data_end)
+            mux_state <= MUX_IDLE;
+        end
+
+        MUX_FETCH:
+          mux_state <= MUX_CONTROL;
+
+        default:
+          if (reset_edge || (control_take && control_out.eop)) begin
+            mux_state    <= MUX_IDLE;
+            control_busy <= 1'b0;
+          end else if (control_take)
+            control_beat <= control_beat + 1'b1;
+      endcase
+    end
+
+  // ==========================================================================
+  // Frame ends: queue events, slot release and credits
+  // ==========================================================================
+  typedef struct packed {
+    logic [1:0]  slot;
+    logic [5:0]  entry;
+    logic [31:0] limit;
+    logic        last;
+  } lane_frame_t;
+
+  lane_frame_t lane_frame_in;
+  lane_frame_t lane_frame;
+  logic [5:0]  sent_entry;
+  logic [31:0] sent_limit;
+  logic        sent_last;
+  logic        sent_cut;
+  logic        sent_failed;
+  status_e     sent_status;
+  logic [31:0] sent_block;
+  logic        lane_failed;
+  status_e     lane_fail_status;
+  logic [31:0] lane_fail_block;
+  logic        lane_failing;
+  logic        event_load;
+  logic        sent_event;
+
+  assign lane_failing = lane_result_valid && lane_result.status != ST_GOOD;
+
+  // Frames inside the lane, the oldest at its output
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       lane_slots_empty;
+  logic [1:0] lane_slots_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign lane_frame_in = '{slot: frame_slot, entry: frame_entry, limit: frame_limit,
+                           last: frame_last};
+
+  fifo_sync #(.WIDTH($bits(lane_frame_t)), .DEPTH(2)) u_lane_frames (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (lane_setup_valid && lane_setup_ready),
+    .push_data (lane_frame_in),
+    .full      (lane_slots_full),
+    .pop       (data_end),
+    .pop_data  (lane_frame),
+    .empty     (lane_slots_empty),
+    .level     (lane_slots_level)
+  );
+
+  // One event register: frame ends first, then resolver errors, then refusals
+  assign transmit_finish    = sent_state == SENT_FINISH && (sent_failed || sent_cut || sent_last);
+  assign refused_finish     = build_state == BUILD_REFUSED;
+  assign sent_event         = (sent_state == SENT_DONE && !sent_failed && !sent_cut)
+                           || transmit_finish;
+  assign event_load         = !event_valid || event_ready;
+  assign answer_event_taken = event_load && !sent_event;
+  assign refused_taken      = event_load && !sent_event && !answer_finish;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_valid  <= 1'b0;
+      event_kind   <= EVENT_DONE;
+      event_entry  <= '0;
+      event_value  <= '0;
+      event_status <= ST_GOOD;
+      event_drop   <= 1'b0;
+    end else if (event_load) begin
+      event_valid <= sent_event || answer_finish || refused_finish;
+      event_kind  <= EVENT_FINISH;
+      event_value <= '0;
+      event_drop  <= 1'b1;
+      if (sent_event) begin
+        event_entry  <= sent_entry;
+        event_value  <= sent_failed ? sent_block : sent_limit;
+        event_status <= sent_failed ? sent_status : sent_cut ? ST_PORT_RESET : ST_GOOD;
+        event_drop   <= sent_failed || sent_cut;
+        if (sent_state == SENT_DONE)
+          event_kind <= EVENT_DONE;
+      end else if (answer_finish) begin
+        event_entry  <= slot_entry[answer_slot];
+        event_status <= ST_ECC;
+      end else begin
+        event_entry  <= current_entry;
+        event_status <= ST_TABLE_LOST;
+      end
+    end
+
+  logic [2:0] freed;
+
+  always_comb
+    for (int s = 0; s < 3; s++)
+      freed[s] = slot_busy[s] && ((slot_read_out[s] && slot_sent[s]) || slot_release[s]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_busy        <= '0;
+      slot_fetching    <= '0;
+      slot_abandoned   <= '0;
+      slot_drop        <= '0;
+      slot_read_out    <= '0;
+      slot_sent        <= '0;
+      slot_release     <= '0;
+      credits          <= 2'd3;
+      credits_returned <= '0;
+      issue_pointer    <= '0;
+      answer_pointer   <= '0;
+      stream_pointer   <= '0;
+      sent_state       <= SENT_IDLE;
+      sent_entry       <= '0;
+      sent_limit       <= '0;
+      sent_last        <= 1'b0;
+      sent_cut         <= 1'b0;
+      sent_failed      <= 1'b0;
+      sent_status      <= ST_GOOD;
+      sent_block       <= '0;
+      lane_failed      <= 1'b0;
+      lane_fail_status <= ST_GOOD;
+      lane_fail_block  <= '0;
+    end else begin
+      // Credits come back one cycle after their slot is freed
+      credits_returned <= 2'(freed[0]) + 2'(freed[1]) + 2'(freed[2]);
+      credits          <= credits - 2'(issue) + credits_returned;
+
+      for (int k = 0; k < 3; k++)
+        if (ended_valid && ended_drop && ended_entry == slot_entry[k])
+          slot_drop[k] <= 1'b1;
+
+      if (session_renewed) begin
+        slot_abandoned <= slot_fetching;
+        slot_drop      <= slot_drop | slot_fetching;
+      end
+
+      if (issue) begin
+        slot_busy[free_slot]      <= 1'b1;
+        slot_fetching[free_slot]  <= 1'b1;
+        slot_abandoned[free_slot] <= 1'b0;
+        slot_drop[free_slot]      <= 1'b0;
+        slot_read_out[free_slot]  <= 1'b0;
+        slot_sent[free_slot]      <= 1'b0;
+        slot_release[free_slot]   <= 1'b0;
+        issue_pointer             <= issue_pointer + 1'b1;
+      end
+
+      if (answer_take && merge_expect_final)
+        answer_pointer <= answer_pointer + 1'b1;
+
+      if (head_dropped && stream_state == STREAM_IDLE) begin
+        slot_fetching[stream_head] <= 1'b0;
+        slot_release[stream_head]  <= 1'b1;
+        stream_pointer             <= stream_pointer + 1'b1;
+      end else if (stream_start) begin
+        slot_fetching[stream_head] <= 1'b0;
+        stream_pointer             <= stream_pointer + 1'b1;
+      end
+
+      if (stream_done)
+        slot_read_out[stream_done_slot] <= 1'b1;
+
+      for (int s = 0; s < 3; s++)
+        if (freed[s]) begin
+          slot_busy[s]    <= 1'b0;
+          slot_release[s] <= 1'b0;
+        end
+
+      if (lane_failing && !lane_failed && !data_end) begin
+        lane_failed      <= 1'b1;
+        lane_fail_status <= lane_result.status;
+        lane_fail_block  <= lane_result.block;
+      end
+
+      case (sent_state)
+        SENT_IDLE:
+          if (data_end) begin
+            sent_state  <= SENT_DONE;
+            sent_entry  <= lane_frame.entry;
+            sent_limit  <= lane_frame.limit;
+            sent_last   <= lane_frame.last;
+            sent_cut    <= cut_data || reset_edge;
+            // The failing block's result can come with the frame's last beat
+            sent_failed <= lane_failed || lane_failing;
+            sent_status <= lane_failed ? lane_fail_status : lane_result.status;
+            sent_block  <= lane_failed ? lane_fail_block : lane_result.block;
+            lane_failed <= 1'b0;
+            slot_sent[lane_frame.slot] <= 1'b1;
+          end
+
+        SENT_DONE:
+          if (sent_failed || sent_cut || event_load)
+            sent_state <= SENT_FINISH;
+
+        default:
+          if (!transmit_finish || event_load)
+            sent_state <= SENT_IDLE;
+      endcase
+    end
+
+endmodule

@@ -1,0 +1,879 @@
+// ============================================================================
+// xport_receive.sv : transport parser, write frames and control receive
+// ============================================================================
+
+module xport_receive
+  import ie_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // MAC receive
+  input  beat_t            rx_beat,
+  input  logic             rx_valid,
+  output logic             rx_ready,
+
+  // Context lookups
+  output logic             lookup_valid,
+  input  logic             lookup_ready,
+  output context_id_t      lookup_context,
+  input  logic             lookup_done,
+  input  ctx_rsp_t         lookup_rsp,
+
+  // Command queue
+  output logic             search_valid,
+  input  logic             search_ready,
+  output context_id_t      search_context,
+  input  logic             search_done,
+  input  logic             search_found,
+  input  logic [5:0]       search_entry,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [5:0]       read_entry,
+  input  logic             read_done,
+  input  logic [31:0]      read_data,
+  output logic             event_valid,
+  input  logic             event_ready,
+  output logic [1:0]       event_kind,
+  output logic [5:0]       event_entry,
+  output logic [31:0]      event_value,
+  output status_e          event_status,
+  output logic             event_drop,
+  input  logic             ended_valid,
+  input  logic [5:0]       ended_entry,
+  input  logic             ended_drop,
+  output logic [4:0]       hold,
+  output logic [4:0][5:0]  hold_entry,
+  output logic             control_valid,
+  input  logic             control_ready,
+  output logic [11:0]      control_length,
+
+  // Write resolver
+  output resolve_req_t     resolve_req,
+  output logic             resolve_valid,
+  input  logic             resolve_ready,
+  input  seg_t             answer,
+  input  logic             answer_valid,
+  output logic             answer_ready,
+
+  // Host link
+  output seg_t             write_seg,
+  output logic             write_seg_valid,
+  input  logic             write_seg_ready,
+  input  logic             slot_free_valid,
+  input  logic [1:0]       slot_free_slot,
+  input  logic             session_renewed,
+
+  // Split buffer and control staging
+  output logic             split_start,
+  output logic [1:0]       split_slot,
+  output logic             split_valid,
+  output logic             split_pi,
+  output logic [15:0]      split_data,
+  output logic             staging_start,
+  output logic             staging_valid,
+  output logic [15:0]      staging_data,
+
+  output logic [47:0]      peer_address,
+  output logic [47:0]      own_address,
+  output logic             unmatched,
+  output logic             control_dropped,
+  output block_result_t    lane_result,
+  output logic             lane_result_valid
+);
+
+  localparam logic [1:0] PORT_ID = 2'(PORT);
+  localparam int         HEADER_BEATS = 23;
+
+  localparam logic [1:0] EVENT_NEXT   = 2'd0;
+  localparam logic [1:0] EVENT_DONE   = 2'd1;
+  localparam logic [1:0] EVENT_FINISH = 2'd2;
+
+  // ==========================================================================
+  // Parser
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    PARSE_HEADER,
+    PARSE_CONTROL,
+    PARSE_MATCH,
+    PARSE_SETUP,
+    PARSE_BODY,
+    PARSE_DROP,
+    PARSE_FLUSH
+  } parse_state_e;
+
+  typedef enum logic [2:0] {
+    MATCH_WAIT,
+    MATCH_READ,
+    MATCH_READ_WAIT,
+    MATCH_CHECK,
+    MATCH_DECIDE
+  } match_state_e;
+
+  parse_state_e parse_state;
+  match_state_e match_state;
+  logic         rx_take;
+  logic         lane_in_ready;
+  logic [4:0]   beat_count;
+  logic [11:0]  frame_bytes;
+  logic         is_transport;
+  logic         is_data;
+  logic [47:0]  frame_destination;
+  logic [47:0]  frame_source;
+  logic         frame_pi_format;
+  logic [15:0]  frame_block_count;
+  context_id_t  frame_context;
+  logic [31:0]  frame_first;
+  logic         staging_on;
+  logic         staging_ok;
+  logic         staging_busy;
+  logic         frame_end;
+  logic         frame_good;
+  logic [15:0]  beat_word;
+
+  assign beat_word  = {rx_beat.data[7:0], rx_beat.data[15:8]};
+  assign rx_take    = rx_valid && rx_ready;
+  assign frame_end  = rx_take && rx_beat.eop;
+  assign frame_good = rx_beat.status == BEAT_GOOD;
+
+  always_comb
+    case (parse_state)
+      PARSE_HEADER, PARSE_CONTROL, PARSE_DROP: rx_ready = 1'b1;
+      PARSE_BODY:                              rx_ready = lane_in_ready;
+      default:                                 rx_ready = 1'b0;
+    endcase
+
+  // Control staging takes every beat of a frame until it is known as data
+  assign staging_start = rx_take && parse_state == PARSE_HEADER && beat_count == '0;
+  assign staging_ok    = parse_state == PARSE_HEADER && beat_count == '0 ? !staging_busy
+                                                                           : staging_on;
+  assign staging_valid = rx_take && (parse_state == PARSE_HEADER || parse_state == PARSE_CONTROL)
+                      && staging_ok;
+  assign staging_data  = rx_beat.data;
+
+  // ==========================================================================
+  // Lookup and search requests
+  // ==========================================================================
+  logic lookup_wait;
+  logic lookup_have;
+  logic search_wait;
+  logic search_have;
+  logic requests_idle;
+  logic issue_requests;
+
+  assign requests_idle  = !lookup_valid && !lookup_wait && !search_valid && !search_wait;
+  assign issue_requests = rx_take && parse_state == PARSE_HEADER && beat_count == 5'd9 && is_data;
+
+  assign lookup_context = frame_context;
+  assign search_context = frame_context;
+
+  // Fields of the looked-up context
+  status_e     found_status;
+  slot_t       found_slot;
+  // The answer is kept whole, its reserved and upgrade bits go unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t    found;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        found_active;
+  logic [5:0]  found_entry;
+  logic [31:0] found_next;
+  logic        match_ok;
+  logic        frame_ends_io;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lookup_valid <= 1'b0;
+      lookup_wait  <= 1'b0;
+      lookup_have  <= 1'b0;
+      search_valid <= 1'b0;
+      search_wait  <= 1'b0;
+      search_have  <= 1'b0;
+    end else begin
+      if (issue_requests) begin
+        lookup_valid <= 1'b1;
+        search_valid <= 1'b1;
+        lookup_have  <= 1'b0;
+        search_have  <= 1'b0;
+      end
+      if (lookup_valid && lookup_ready) begin
+        lookup_valid <= 1'b0;
+        lookup_wait  <= 1'b1;
+      end
+      if (lookup_done) begin
+        lookup_wait <= 1'b0;
+        lookup_have <= 1'b1;
+      end
+      if (search_valid && search_ready) begin
+        search_valid <= 1'b0;
+        search_wait  <= 1'b1;
+      end
+      if (search_done) begin
+        search_wait <= 1'b0;
+        search_have <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (lookup_done) begin
+      found_status <= lookup_rsp.status;
+      found_slot   <= lookup_rsp.slot;
+      found        <= lookup_rsp.fields;
+    end
+    if (read_done)
+      found_next <= read_data;
+  end
+
+  // An I/O that ends while one of its frames is on the way is seen here
+  function automatic logic ends(input logic [5:0] entry);
+    return ended_valid && ended_entry == entry;
+  endfunction
+
+  // ==========================================================================
+  // Split slots
+  // ==========================================================================
+  logic [2:0]      slot_used;
+  logic [2:0]      slot_pending;
+  logic [2:0]      slot_drop;
+  logic [2:0][5:0] slot_entry;
+  logic [1:0]      free_slot;
+  logic            slot_available;
+
+  always_comb begin
+    free_slot      = 2'd0;
+    slot_available = 1'b0;
+    for (int s = 2; s >= 0; s--)
+      if (!slot_used[s] && !slot_pending[s]) begin
+        free_slot      = 2'(s);
+        slot_available = 1'b1;
+      end
+  end
+
+  // ==========================================================================
+  // Commit of a frame that has left the lane
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    COMMIT_IDLE,
+    COMMIT_FRAME,
+    COMMIT_REQUEST,
+    COMMIT_NEXT,
+    COMMIT_FINISH
+  } commit_state_e;
+
+  commit_state_e commit_state;
+  logic [1:0]    commit_slot;
+  logic [5:0]    commit_entry;
+  logic          commit_active;
+  logic [31:0]   commit_limit;
+  logic          commit_last;
+  logic [3:0]    commit_count;
+  logic          commit_request;
+  logic          commit_next;
+  logic          commit_finish;
+  status_e       commit_status;
+  logic [31:0]   commit_block;
+  logic [31:0]   commit_done;
+  resolve_req_t  commit_fields;
+
+  logic [3:0]    blocks_seen;
+  logic          fail_seen;
+  status_e       fail_status;
+  logic [31:0]   fail_block;
+
+  // The lane's sop and odd bits carry nothing the commit needs
+  /* verilator lint_off UNUSEDSIGNAL */
+  beat_t         lane_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          lane_out_valid;
+  logic [1:0]    lane_out_kind;
+  logic          lane_out_complete;
+  logic          lane_setup_ready;
+  logic          lane_setup_valid;
+
+  // The resolve request of the previous frame is built from the commit fields
+  assign lane_setup_valid = parse_state == PARSE_SETUP && !resolve_valid;
+
+  pi_lane u_lane (
+    .clk                 (clk),
+    .rst                 (rst),
+    .setup_valid         (lane_setup_valid),
+    .setup_ready         (lane_setup_ready),
+    .setup_header_beats  (5'd0),
+    .setup_stop_on_error (1'b0),
+    .setup_block_size    (found.block_size),
+    .setup_pi_format     (found.pi_format),
+    .setup_check_guard   (found.check_guard),
+    .setup_check_app     (found.check_app),
+    .setup_check_ref     (found.check_ref),
+    .setup_out_action    (found.out_action),
+    .setup_app_tag       (found.app_tag),
+    .setup_app_mask      (found.app_mask),
+    .setup_ref_seed_in   (found.ref_seed_in),
+    .setup_ref_seed_out  (found.ref_seed_out),
+    .setup_first_block   (frame_first),
+    .setup_block_count   (frame_block_count[3:0]),
+    .in_beat             (rx_beat),
+    .in_valid            (rx_valid && parse_state == PARSE_BODY),
+    .in_ready            (lane_in_ready),
+    .out_beat            (lane_out),
+    .out_valid           (lane_out_valid),
+    .out_ready           (1'b1),
+    .out_kind            (lane_out_kind),
+    .out_complete        (lane_out_complete),
+    .result              (lane_result),
+    .result_valid        (lane_result_valid)
+  );
+
+  assign split_valid = lane_out_valid && lane_out_kind != 2'd0;
+  assign split_pi    = lane_out_kind == 2'd2;
+  assign split_data  = lane_out.data;
+  assign split_start = lane_setup_valid && lane_setup_ready;
+  assign split_slot  = free_slot;
+
+  // Outcome of the frame at its last beat out of the lane
+  logic          lane_end;
+  logic          lane_failing;
+  logic          fail_now;
+  logic [3:0]    good_blocks;
+  logic          frame_cut;
+  logic          frame_usable;
+
+  assign lane_end     = commit_state == COMMIT_FRAME && lane_out_valid && lane_out.eop;
+  assign lane_failing = lane_result_valid && lane_result.status != ST_GOOD;
+  assign fail_now     = fail_seen || lane_failing;
+  // The good blocks ahead of a failing one are still written
+  // A frame with a failing block is not committed at all, so the I/O's done
+  // count stays at the frame's first block
+  assign good_blocks  = fail_now ? '0 : commit_count;
+  assign frame_cut    = lane_out.status == BEAT_CUT;
+  assign frame_usable = lane_out.status == BEAT_GOOD && lane_out_complete && commit_active
+                     && !ends(commit_entry);
+
+  // ==========================================================================
+  // Write answers, each held back one segment so that an error can still
+  // mark the last forwarded segment as the frame's last
+  // ==========================================================================
+  typedef struct packed {
+    logic [1:0]  slot;
+    logic [5:0]  entry;
+    logic [31:0] done;
+  } outstanding_t;
+
+  outstanding_t outstanding_in;
+  outstanding_t head;
+  logic         outstanding_push;
+  logic         outstanding_empty;
+  logic         outstanding_full;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]   outstanding_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         outstanding_pop;
+
+  fifo_sync #(.WIDTH($bits(outstanding_t)), .DEPTH(4)) u_outstanding (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (outstanding_push),
+    .push_data (outstanding_in),
+    .full      (outstanding_full),
+    .pop       (outstanding_pop),
+    .pop_data  (head),
+    .empty     (outstanding_empty),
+    .level     (outstanding_level)
+  );
+
+  // The newest forwarded segment always stays here until the frame ends,
+  // so it can still be made the frame's last
+  logic held_valid;
+  seg_t held;
+  logic newest_valid;
+  seg_t newest;
+  logic final_seen;
+  logic error_seen;
+  logic closed;
+  logic forwarded_any;
+  logic discard_now;
+  logic answer_normal;
+  logic answer_take;
+  logic held_push;
+  logic newest_moves;
+  logic forward_end;
+  logic forward_event;
+  logic forward_complete;
+  logic event_load;
+  logic commit_event;
+
+  assign discard_now   = closed || slot_drop[head.slot];
+  assign answer_normal = !answer.error && !discard_now;
+
+  assign write_seg       = held;
+  assign write_seg_valid = held_valid && (held.frame_last || newest_valid);
+  assign held_push       = write_seg_valid && write_seg_ready;
+  assign newest_moves    = newest_valid && (!held_valid || held_push);
+  assign answer_ready    = !outstanding_empty && !final_seen && (!newest_valid || newest_moves);
+  assign answer_take     = answer_valid && answer_ready;
+
+  assign forward_end      = final_seen && !held_valid && !newest_valid;
+  assign forward_event    = forward_end && (error_seen || !closed);
+  assign forward_complete = forward_end && (!forward_event || (event_load && !commit_event));
+  assign outstanding_pop  = forward_complete;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_valid    <= 1'b0;
+      newest_valid  <= 1'b0;
+      final_seen    <= 1'b0;
+      error_seen    <= 1'b0;
+      closed        <= 1'b0;
+      forwarded_any <= 1'b0;
+    end else begin
+      if (newest_moves)
+        held_valid <= 1'b1;
+      else if (held_push)
+        held_valid <= 1'b0;
+      if (newest_moves)
+        newest_valid <= 1'b0;
+      if (answer_take) begin
+        if (answer.frame_last || answer.error)
+          final_seen <= 1'b1;
+        if (answer.error)
+          error_seen <= 1'b1;
+        if (answer_normal) begin
+          newest_valid  <= 1'b1;
+          forwarded_any <= 1'b1;
+        end else
+          closed <= 1'b1;
+      end
+      if (forward_complete) begin
+        final_seen    <= 1'b0;
+        error_seen    <= 1'b0;
+        closed        <= 1'b0;
+        forwarded_any <= 1'b0;
+      end
+
+      // The link drops the previous session's segments and frees no slot
+      if (session_renewed) begin
+        held_valid    <= 1'b0;
+        newest_valid  <= 1'b0;
+        forwarded_any <= 1'b0;
+        closed        <= 1'b1;
+      end
+    end
+
+  // An error or a dropped I/O makes the newest forwarded segment the last
+  logic mark_last;
+
+  assign mark_last = answer_take && !answer_normal;
+
+  always_ff @(posedge clk) begin
+    if (newest_moves) begin
+      held <= newest;
+      if (mark_last)
+        held.frame_last <= 1'b1;
+    end else if (mark_last && held_valid)
+      held.frame_last <= 1'b1;
+
+    if (answer_take && answer_normal)
+      newest <= answer;
+  end
+
+  // ==========================================================================
+  // Queue events: the commit's first, then the answers'
+  // ==========================================================================
+  assign commit_event = (commit_state == COMMIT_NEXT && commit_next)
+                     || (commit_state == COMMIT_FINISH && commit_finish);
+  assign event_load   = !event_valid || event_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_valid  <= 1'b0;
+      event_kind   <= EVENT_NEXT;
+      event_entry  <= '0;
+      event_value  <= '0;
+      event_status <= ST_GOOD;
+      event_drop   <= 1'b0;
+    end else if (event_load) begin
+      event_valid <= commit_event || forward_event;
+      if (commit_event) begin
+        event_kind   <= commit_state == COMMIT_NEXT ? EVENT_NEXT : EVENT_FINISH;
+        event_entry  <= commit_entry;
+        event_value  <= commit_state == COMMIT_NEXT ? commit_limit : commit_block;
+        event_status <= commit_status;
+        event_drop   <= 1'b0;
+      end else begin
+        event_kind   <= error_seen ? EVENT_FINISH : EVENT_DONE;
+        event_entry  <= head.entry;
+        event_value  <= head.done;
+        event_status <= ST_ECC;
+        event_drop   <= 1'b1;
+      end
+    end
+
+  assign resolve_req = commit_fields;
+
+  assign outstanding_in.slot  = commit_slot;
+  assign outstanding_in.entry = commit_entry;
+  assign outstanding_in.done  = commit_done;
+  assign outstanding_push     = commit_state == COMMIT_REQUEST && commit_request
+                             && !resolve_valid && !outstanding_full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      commit_state   <= COMMIT_IDLE;
+      commit_request <= 1'b0;
+      commit_next    <= 1'b0;
+      commit_finish  <= 1'b0;
+      commit_status  <= ST_GOOD;
+      commit_block   <= '0;
+      commit_done    <= '0;
+      commit_active  <= 1'b0;
+      resolve_valid  <= 1'b0;
+      blocks_seen    <= '0;
+      fail_seen      <= 1'b0;
+      fail_status    <= ST_GOOD;
+      fail_block     <= '0;
+      slot_used      <= '0;
+      slot_pending   <= '0;
+      slot_drop      <= '0;
+      slot_entry     <= '0;
+    end else begin
+      if (resolve_valid && resolve_ready)
+        resolve_valid <= 1'b0;
+
+      if (lane_result_valid && commit_state == COMMIT_FRAME) begin
+        blocks_seen <= blocks_seen + 1'b1;
+        if (!fail_seen && lane_failing) begin
+          fail_seen   <= 1'b1;
+          fail_status <= lane_result.status;
+          fail_block  <= lane_result.block;
+        end
+      end
+
+      for (int k = 0; k < 3; k++)
+        if (ended_valid && ended_drop && ended_entry == slot_entry[k])
+          slot_drop[k] <= 1'b1;
+
+      if (commit_state != COMMIT_IDLE && ends(commit_entry))
+        commit_active <= 1'b0;
+
+      if (split_start) begin
+        slot_used[free_slot]    <= 1'b1;
+        slot_pending[free_slot] <= 1'b1;
+        slot_drop[free_slot]    <= 1'b0;
+        slot_entry[free_slot]   <= found_entry;
+        commit_active           <= found_active && !ends(found_entry);
+      end
+
+      if (slot_free_valid && slot_free_slot != 2'd3)
+        slot_used[slot_free_slot] <= 1'b0;
+
+      if (forward_complete) begin
+        slot_pending[head.slot] <= 1'b0;
+        if (!forwarded_any)
+          slot_used[head.slot] <= 1'b0;
+      end
+
+      if (session_renewed) begin
+        slot_drop <= slot_drop | slot_pending;
+        slot_used <= slot_pending;
+      end
+
+      case (commit_state)
+        COMMIT_IDLE:
+          if (split_start) begin
+            commit_state <= COMMIT_FRAME;
+            blocks_seen  <= '0;
+            fail_seen    <= 1'b0;
+          end
+
+        COMMIT_FRAME:
+          if (lane_end) begin
+            commit_request <= 1'b0;
+            commit_next    <= 1'b0;
+            commit_finish  <= 1'b0;
+            commit_state   <= COMMIT_REQUEST;
+            commit_done    <= commit_limit;
+            if (frame_cut) begin
+              commit_finish <= 1'b1;
+              commit_status <= ST_PORT_RESET;
+              commit_block  <= '0;
+            end else if (frame_usable) begin
+              commit_request <= good_blocks != '0;
+              if (fail_now) begin
+                commit_finish <= 1'b1;
+                commit_status <= fail_seen ? fail_status : lane_result.status;
+                commit_block  <= fail_seen ? fail_block : lane_result.block;
+                commit_done   <= commit_limit - 32'(commit_count);
+              end else begin
+                commit_next   <= 1'b1;
+                commit_finish <= commit_last;
+                commit_status <= ST_GOOD;
+                commit_block  <= commit_limit;
+              end
+            end
+            if (!frame_usable || good_blocks == '0) begin
+              slot_used[commit_slot]    <= 1'b0;
+              slot_pending[commit_slot] <= 1'b0;
+            end
+          end
+
+        COMMIT_REQUEST:
+          if (!commit_request || outstanding_push) begin
+            if (commit_request)
+              resolve_valid <= 1'b1;
+            commit_request <= 1'b0;
+            commit_state   <= COMMIT_NEXT;
+          end
+
+        COMMIT_NEXT:
+          if (!commit_next || event_load) begin
+            commit_next  <= 1'b0;
+            commit_state <= COMMIT_FINISH;
+          end
+
+        default:
+          if (!commit_finish || event_load) begin
+            commit_finish <= 1'b0;
+            commit_state  <= COMMIT_IDLE;
+          end
+      endcase
+    end
+
+  // ==========================================================================
+  // Match and parse
+  // ==========================================================================
+  logic        count_ok;
+  logic [32:0] frame_limit;
+
+  assign count_ok    = frame_block_count != '0
+                    && frame_block_count <= (found.block_size ? 16'd1 : 16'd8);
+  assign frame_limit = {1'b0, frame_first} + 33'(frame_block_count);
+
+  assign read_valid = match_state == MATCH_READ;
+  assign read_entry = found_entry;
+
+  logic hold_match;
+
+  // Slots, the frame being matched and the event on its way hold their I/O
+  assign hold[2:0]       = slot_pending;
+  assign hold_entry[2:0] = slot_entry;
+  assign hold[3]         = hold_match || (search_done && search_found);
+  assign hold_entry[3]   = hold_match ? found_entry : search_entry;
+  assign hold[4]         = event_valid;
+  assign hold_entry[4]   = event_entry;
+
+  logic learn;
+
+  // Only unicast transport frames teach the addresses of read frames
+  assign learn = frame_end && frame_good && is_transport && !frame_destination[40]
+              && (parse_state != PARSE_HEADER || beat_count > 5'd6);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      parse_state       <= PARSE_HEADER;
+      match_state       <= MATCH_WAIT;
+      beat_count        <= '0;
+      frame_bytes       <= '0;
+      is_transport      <= 1'b0;
+      is_data           <= 1'b0;
+      staging_on        <= 1'b0;
+      found_active      <= 1'b0;
+      found_entry       <= '0;
+      frame_ends_io     <= 1'b0;
+      match_ok          <= 1'b0;
+      hold_match        <= 1'b0;
+      unmatched         <= 1'b0;
+      peer_address      <= '0;
+      own_address       <= '0;
+      commit_slot       <= '0;
+      commit_entry      <= '0;
+      commit_limit      <= '0;
+      commit_last       <= 1'b0;
+      commit_count      <= '0;
+    end else begin
+      unmatched <= 1'b0;
+
+      if (rx_take) begin
+        frame_bytes <= frame_bytes + (rx_beat.eop && rx_beat.odd ? 12'd1 : 12'd2);
+        if (frame_bytes[11] && frame_bytes[10])
+          frame_bytes <= frame_bytes;
+      end
+      if (frame_end)
+        frame_bytes <= '0;
+
+      if (learn) begin
+        peer_address <= frame_source;
+        own_address  <= frame_destination;
+      end
+
+      if (search_done) begin
+        found_active <= search_found && !ends(search_entry);
+        found_entry  <= search_entry;
+        hold_match   <= search_found;
+      end else if (ends(found_entry))
+        found_active <= 1'b0;
+
+      case (parse_state)
+        PARSE_HEADER:
+          if (rx_take) begin
+            beat_count <= beat_count + 1'b1;
+            if (beat_count == '0) begin
+              staging_on   <= !staging_busy;
+              is_transport <= 1'b0;
+              is_data      <= 1'b0;
+            end
+            if (beat_count == 5'd6)
+              is_transport <= beat_word == ETHERTYPE_TRANSPORT;
+            if (beat_count == 5'd7)
+              is_data <= is_transport && beat_word[15:12] == TRANSPORT_VERSION
+                      && beat_word[11:8] == TYPE_DATA;
+
+            if (rx_beat.eop) begin
+              beat_count <= '0;
+              if (is_data) begin
+                unmatched   <= frame_good;
+                parse_state <= PARSE_FLUSH;
+              end
+            end else if (beat_count == 5'(HEADER_BEATS - 1)) begin
+              beat_count  <= '0;
+              parse_state <= is_data ? PARSE_MATCH : PARSE_CONTROL;
+              match_state <= MATCH_WAIT;
+            end
+          end
+
+        PARSE_CONTROL:
+          if (frame_end)
+            parse_state <= PARSE_HEADER;
+
+        PARSE_MATCH:
+          case (match_state)
+            MATCH_WAIT:
+              if (lookup_have && search_have && commit_state == COMMIT_IDLE)
+                match_state <= found_active ? MATCH_READ : MATCH_CHECK;
+
+            MATCH_READ:
+              if (read_ready)
+                match_state <= MATCH_READ_WAIT;
+
+            MATCH_READ_WAIT:
+              if (read_done)
+                match_state <= MATCH_CHECK;
+
+            MATCH_CHECK: begin
+              match_state <= MATCH_DECIDE;
+              match_ok      <= found_status == ST_GOOD && found.port == PORT_ID
+                            && found.direction == DIR_WRITE && found_active
+                            && found_next == frame_first
+                            && count_ok && frame_pi_format == found.pi_format
+                            && frame_limit <= {1'b0, found.length};
+              frame_ends_io <= frame_limit[31:0] == found.length;
+            end
+
+            default:
+              if (!match_ok || !found_active) begin
+                parse_state <= PARSE_DROP;
+                hold_match  <= 1'b0;
+              end else if (slot_available)
+                parse_state <= PARSE_SETUP;
+          endcase
+
+        PARSE_SETUP:
+          if (split_start) begin
+            parse_state   <= PARSE_BODY;
+            hold_match    <= 1'b0;
+            commit_slot   <= free_slot;
+            commit_entry  <= found_entry;
+            commit_limit  <= frame_limit[31:0];
+            commit_last   <= frame_ends_io;
+            commit_count  <= frame_block_count[3:0];
+          end
+
+        PARSE_BODY:
+          if (frame_end)
+            parse_state <= PARSE_HEADER;
+
+        PARSE_DROP:
+          if (frame_end) begin
+            parse_state <= PARSE_HEADER;
+            unmatched   <= frame_good;
+          end
+
+        default:
+          if (requests_idle) begin
+            parse_state <= PARSE_HEADER;
+            hold_match  <= 1'b0;
+          end
+      endcase
+
+      if (lane_end && !frame_cut && lane_out.status == BEAT_GOOD && !lane_out_complete)
+        unmatched <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (split_start) begin
+      commit_fields             <= '0;
+      commit_fields.port        <= PORT_ID;
+      commit_fields.slot        <= found_slot;
+      commit_fields.direction   <= DIR_WRITE;
+      commit_fields.block_size  <= found.block_size;
+      commit_fields.pi_format   <= found.pi_format;
+      commit_fields.data_offset <= found.data_offset;
+      commit_fields.md_offset   <= found.md_offset;
+      commit_fields.data_list   <= found.data_list;
+      commit_fields.md_list     <= found.md_list;
+      commit_fields.first_block <= frame_first;
+      commit_fields.buf_slot    <= free_slot;
+    end else if (lane_end)
+      commit_fields.block_count <= good_blocks;
+
+  // Header fields, big-endian on the wire
+  always_ff @(posedge clk)
+    if (rx_take && parse_state == PARSE_HEADER)
+      case (beat_count)
+        5'd0:  frame_destination[47:32] <= beat_word;
+        5'd1:  frame_destination[31:16] <= beat_word;
+        5'd2:  frame_destination[15:0]  <= beat_word;
+        5'd3:  frame_source[47:32]      <= beat_word;
+        5'd4:  frame_source[31:16]      <= beat_word;
+        5'd5:  frame_source[15:0]       <= beat_word;
+        5'd7:  frame_pi_format          <= beat_word[1];
+        5'd8:  frame_block_count        <= beat_word;
+        5'd9:  frame_context            <= beat_word;
+        5'd11: frame_first[31:16]       <= beat_word;
+        5'd12: frame_first[15:0]        <= beat_word;
+        default: ;
+      endcase
+
+  // ==========================================================================
+  // Staged control frames, handed to the queue's ring engine
+  // ==========================================================================
+  logic        control_end;
+  logic [11:0] control_total;
+  logic        control_take;
+
+  assign control_end   = frame_end && (parse_state == PARSE_CONTROL
+                                    || (parse_state == PARSE_HEADER && !is_data));
+  assign control_total = frame_bytes + (rx_beat.odd ? 12'd1 : 12'd2);
+  assign control_take  = control_end && frame_good && staging_ok && control_total <= 12'd2040
+                      && !control_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      control_valid   <= 1'b0;
+      control_length  <= '0;
+      control_dropped <= 1'b0;
+      staging_busy    <= 1'b0;
+    end else begin
+      control_dropped <= control_end && frame_good && !control_take;
+      if (control_valid && control_ready)
+        control_valid <= 1'b0;
+      if (slot_free_valid && slot_free_slot == 2'd3)
+        staging_busy <= 1'b0;
+      if (control_take) begin
+        control_valid  <= 1'b1;
+        control_length <= control_total;
+        staging_busy   <= 1'b1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,132 @@
+// ============================================================================
+// port_pair.sv : one port's xport and split_merge, for tests and timing
+// ============================================================================
+
+module port_pair
+  import ie_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // MAC
+  input  beat_t        rx_beat,
+  input  logic         rx_valid,
+  output logic         rx_ready,
+  output beat_t        tx_beat,
+  output logic         tx_valid,
+  input  logic         tx_ready,
+  input  logic         port_tx_reset,
+
+  // Context cache
+  output ctx_req_t     ctx_req,
+  output logic         ctx_req_valid,
+  input  logic         ctx_req_ready,
+  input  ctx_rsp_t     ctx_rsp,
+  input  logic         ctx_rsp_valid,
+  output logic         ctx_rsp_ready,
+
+  // Write resolver
+  output resolve_req_t write_req,
+  output logic         write_req_valid,
+  input  logic         write_req_ready,
+  input  seg_t         write_answer,
+  input  logic         write_answer_valid,
+  output logic         write_answer_ready,
+  output slot_t        write_release,
+  output logic         write_release_valid,
+  input  logic         write_release_ready,
+  input  slot_t        write_released,
+  input  logic         write_released_valid,
+  output logic         write_released_ready,
+
+  // Read resolver
+  output resolve_req_t read_req,
+  output logic         read_req_valid,
+  input  logic         read_req_ready,
+  input  seg_t         read_answer,
+  input  logic         read_answer_valid,
+  output logic         read_answer_ready,
+  output slot_t        read_release,
+  output logic         read_release_valid,
+  input  logic         read_release_ready,
+  input  slot_t        read_released,
+  input  logic         read_released_valid,
+  output logic         read_released_ready,
+
+  // Host link queue of this port
+  output seg_t         seg,
+  output logic         seg_valid,
+  input  logic         seg_ready,
+  input  logic         slot_free_valid,
+  input  logic [1:0]   slot_free_slot,
+
+  // Host link payload reads and read completions
+  input  payload_req_t payload_req,
+  input  logic         payload_req_valid,
+  output logic         payload_req_ready,
+  output logic [63:0]  payload_data,
+  output logic         payload_valid,
+  input  logic         payload_ready,
+  input  merge_write_t merge_write,
+  input  logic         merge_write_valid,
+
+  // Completion and control receive rings
+  output logic         entry_request,
+  input  logic         entry_grant,
+  input  logic [63:0]  entry_address,
+  input  logic         entry_phase,
+  output logic         control_request,
+  input  logic         control_grant,
+  input  logic [63:0]  control_address,
+  input  logic [7:0]   control_index,
+
+  // Link and table events
+  input  logic         session_renewed,
+  input  logic         table_lost,
+  output logic         link_failed_io,
+
+  // Port registers and control transmit window
+  input  reg_req_t     reg_req,
+  input  logic         reg_req_valid,
+  output logic         reg_req_ready,
+  output reg_rsp_t     reg_rsp,
+  output logic         reg_rsp_valid,
+  input  logic         reg_rsp_ready
+);
+
+  logic          split_start;
+  logic [1:0]    split_slot;
+  logic          split_valid;
+  logic          split_pi;
+  logic [15:0]   split_data;
+  logic          staging_start;
+  logic          staging_valid;
+  logic [15:0]   staging_data;
+  logic          merge_open_valid;
+  logic [1:0]    merge_open_slot;
+  logic          merge_expect_valid;
+  logic [1:0]    merge_expect_slot;
+  logic [9:0]    merge_expect_words;
+  logic          merge_expect_final;
+  logic [2:0]    merge_complete;
+  logic          stream_valid;
+  logic          stream_ready;
+  logic [1:0]    stream_slot;
+  logic          stream_block_size;
+  logic          stream_pi_format;
+  logic [3:0]    stream_block_count;
+  logic [2:0]    stream_header_index;
+  logic [63:0]   stream_header_word;
+  beat_t         stream_beat;
+  logic          stream_beat_valid;
+  logic          stream_beat_ready;
+  logic          stream_done;
+  logic [1:0]    stream_done_slot;
+
+  xport #(.PORT(PORT)) u_xport (.*);
+
+  split_merge u_split_merge (.*);
+
+endmodule
