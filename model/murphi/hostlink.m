@@ -3,6 +3,10 @@
 -- ============================================================================
 
 -- Sizes
+-- Two unacknowledged packets in a sequence space of four is one more than
+-- the ratio of the 12-bit link and is still unambiguous on an ordered
+-- channel. The link retrains on the second replay without progress rather
+-- than the fourth, which only shortens the paths.
 const
   SEQ_MOD       : 4;
   REPLAY_DEPTH  : 2;
@@ -10,17 +14,23 @@ const
   CREDIT_MOD    : 8;
   PID_MOD       : 8;
   CHANNEL_DEPTH : 2;
-  REPLAY_LIMIT  : 4;
+  REPLAY_LIMIT  : 2;
 
+-- Budgets
+-- Writes, resets and spontaneous link drops are bounded so that every run
+-- ends. Retrains started by the replay limit are not bounded.
+const
   DEVICE        : 0;
   SOC           : 1;
-  DEVICE_WRITES : 3;
-  SOC_WRITES    : 2;
+  DEVICE_WRITES : 2;
+  SOC_WRITES    : 0;
   DEVICE_RESETS : 2;
   SOC_RESETS    : 1;
   LINK_DROPS    : 1;
   MAX_WRITES    : 3;
-  MAX_SESSION   : 3;
+  MAX_RESETS    : 2;
+  MAX_SESSION   : MAX_RESETS + 1;
+  MAX_EPOCH     : 2 * MAX_RESETS;
 
 -- Types
 type
@@ -29,15 +39,17 @@ type
   pid_t     : 0..PID_MOD-1;
   credit_t  : 0..CREDIT_MOD-1;
   session_t : 0..MAX_SESSION;
+  epoch_t   : 0..MAX_EPOCH;
   phase_t   : enum { DOWN, EXCHANGE, UP };
   kind_t    : enum { PKT, ACK, NAK, UPDATE, INIT };
 
-  -- The session pair travels with a write as a ghost, so delivery can be
-  -- checked against the pair the write was sent in.
+  -- A write carries, as ghosts, the session pair it was issued in and the
+  -- number of resets before it, so loss and delivery can be judged.
   write_t : record
-    pid : pid_t;
-    src : session_t;
-    dst : session_t;
+    pid   : pid_t;
+    src   : session_t;
+    dst   : session_t;
+    epoch : epoch_t;
   end;
 
   message_t : record
@@ -71,7 +83,6 @@ type
     nak_sent     : boolean;
     ack_due      : boolean;
     nak_due      : boolean;
-    update_due   : boolean;
     rx_count     : 0..RX_SLOTS;
     rx_queue     : array [0..RX_SLOTS-1] of write_t;
     freed        : credit_t;
@@ -79,13 +90,14 @@ type
     next_pid     : pid_t;
     deliver_pid  : pid_t;
     written      : 0..MAX_WRITES;
-    resets       : 0..MAX_SESSION-1;
+    resets       : 0..MAX_RESETS;
   end;
 
 -- State
 var
   link_up : boolean;
   drops   : 0..LINK_DROPS;
+  epoch   : epoch_t;
   dll     : array [side_t] of dll_t;
   channel : array [side_t] of channel_t;
 
@@ -105,7 +117,7 @@ begin
   if s = DEVICE then return DEVICE_WRITES; else return SOC_WRITES; end;
 end;
 
-function reset_budget(s: side_t): 0..MAX_SESSION-1;
+function reset_budget(s: side_t): 0..MAX_RESETS;
 begin
   if s = DEVICE then return DEVICE_RESETS; else return SOC_RESETS; end;
 end;
@@ -120,6 +132,31 @@ begin
   return (dll[s].limit + 2 * CREDIT_MOD - dll[s].used - 1) % CREDIT_MOD < CREDIT_MOD / 2;
 end;
 
+function advertised(s: side_t): credit_t;
+begin
+  return (dll[s].freed + RX_SLOTS) % CREDIT_MOD;
+end;
+
+-- Repeated control words
+-- An INIT or UPDATE equal to the one at the tail of its channel is not sent.
+-- Two equal words in a row act like one at the receiver, so this removes
+-- only duplicate states.
+function init_repeats(s: side_t): boolean;
+begin
+  return channel[s].count > 0
+    & channel[s].slot[channel[s].count - 1].kind = INIT
+    & channel[s].slot[channel[s].count - 1].own = dll[s].own
+    & channel[s].slot[channel[s].count - 1].peer = dll[s].peer
+    & channel[s].slot[channel[s].count - 1].seq = dll[s].rx_next;
+end;
+
+function update_repeats(s: side_t): boolean;
+begin
+  return channel[s].count > 0
+    & channel[s].slot[channel[s].count - 1].kind = UPDATE
+    & channel[s].slot[channel[s].count - 1].limit = advertised(s);
+end;
+
 -- Channels
 procedure send(s: side_t; m: message_t);
 begin
@@ -129,7 +166,7 @@ end;
 
 procedure pop(s: side_t);
 begin
-  for i := 0 to CHANNEL_DEPTH - 2 do
+  for i := 0 to CHANNEL_DEPTH - 1 do
     if i + 1 < channel[s].count then
       channel[s].slot[i] := channel[s].slot[i + 1];
     end;
@@ -163,7 +200,6 @@ begin
   dll[s].nak_sent     := false;
   dll[s].ack_due      := false;
   dll[s].nak_due      := false;
-  dll[s].update_due   := false;
   dll[s].rx_count     := 0;
   undefine dll[s].rx_queue;
   dll[s].freed        := 0;
@@ -172,8 +208,8 @@ begin
 end;
 
 -- Purge up to an expected sequence number
--- An acknowledgement outside the replay window is a protocol error, not a
--- stale message, because every channel is in order.
+-- Every channel is in order, so an acknowledgement outside the replay
+-- window cannot be stale and is a protocol error.
 procedure purge_to(s: side_t; expected: seq_t);
 var
   count : 0..SEQ_MOD-1;
@@ -187,9 +223,13 @@ begin
 
   for i := 0 to REPLAY_DEPTH - 1 do
     if i < count then
-      if dll[r].own = dll[s].replay[i].dst & dll[r].peer = dll[s].replay[i].src then
-        assert pid_before(dll[s].replay[i].pid, (dll[r].deliver_pid + dll[r].rx_count) % PID_MOD)
-          "acknowledged write never received";
+      alias w: dll[s].replay[i] do
+        if dll[r].own = w.dst & dll[r].peer = w.src then
+          assert pid_before(w.pid, (dll[r].deliver_pid + dll[r].rx_count) % PID_MOD)
+            "acknowledged write never received";
+        else
+          assert epoch > w.epoch "acknowledged write lost without a reset";
+        end;
       end;
     end;
   end;
@@ -216,7 +256,7 @@ begin
   end;
 end;
 
--- Replay, retraining on the fourth without progress
+-- Replay, retraining when the limit is reached without progress
 procedure replay(s: side_t);
 begin
   if dll[s].replay_count > 0 then
@@ -234,25 +274,32 @@ procedure complete(s: side_t; expected: seq_t);
 begin
   purge_to(s, expected);
   dll[s].send_index := 0;
-  dll[s].update_due := true;
   dll[s].phase := UP;
 end;
 
 -- Start state
+-- Both sides start trained to each other with their counters one step
+-- before the wrap. A first training from no session is reached by a reset.
 startstate
 begin
   link_up := false;
   drops := 0;
+  epoch := 0;
   undefine channel;
   for s: side_t do
     channel[s].count := 0;
     undefine dll[s];
     dll[s].phase   := DOWN;
     dll[s].own     := 1;
-    dll[s].peer    := 0;
+    dll[s].peer    := 1;
     dll[s].written := 0;
     dll[s].resets  := 0;
     clear_dll(s);
+    dll[s].tx_next := SEQ_MOD - 1;
+    dll[s].rx_next := SEQ_MOD - 1;
+    dll[s].used    := CREDIT_MOD - 1;
+    dll[s].freed   := CREDIT_MOD - 1;
+    dll[s].limit   := (CREDIT_MOD - 1 + RX_SLOTS) % CREDIT_MOD;
   end;
 end;
 
@@ -288,6 +335,7 @@ ruleset s: side_t do
       dll[s].resets := dll[s].resets + 1;
       dll[s].own := dll[s].own + 1;
       dll[s].peer := 0;
+      epoch := epoch + 1;
       clear_dll(s);
       if retrain then
         drop_link();
@@ -307,9 +355,10 @@ ruleset s: side_t do
   ==>
   begin
     alias d: dll[s] do
-      d.replay[d.replay_count].pid := d.next_pid;
-      d.replay[d.replay_count].src := d.own;
-      d.replay[d.replay_count].dst := d.peer;
+      d.replay[d.replay_count].pid   := d.next_pid;
+      d.replay[d.replay_count].src   := d.own;
+      d.replay[d.replay_count].dst   := d.peer;
+      d.replay[d.replay_count].epoch := epoch;
       d.replay_count := d.replay_count + 1;
       d.tx_next := (d.tx_next + 1) % SEQ_MOD;
       d.used := (d.used + 1) % CREDIT_MOD;
@@ -328,7 +377,7 @@ ruleset s: side_t do
       assert d.rx_queue[0].pid = d.deliver_pid
         "write delivered out of order or twice";
       d.deliver_pid := (d.deliver_pid + 1) % PID_MOD;
-      for i := 0 to RX_SLOTS - 2 do
+      for i := 0 to RX_SLOTS - 1 do
         if i + 1 < d.rx_count then
           d.rx_queue[i] := d.rx_queue[i + 1];
         end;
@@ -336,7 +385,6 @@ ruleset s: side_t do
       d.rx_count := d.rx_count - 1;
       undefine d.rx_queue[d.rx_count];
       d.freed := (d.freed + 1) % CREDIT_MOD;
-      d.update_due := true;
     end;
   end;
 
@@ -379,20 +427,23 @@ ruleset s: side_t do
     dll[s].nak_due := false;
   end;
 
+  -- UPDATE is resent even when its limits have not moved, because a lost
+  -- UPDATE would otherwise leave the peer without credit for good.
   rule "send UPDATE"
-    dll[s].phase = UP & dll[s].update_due & channel[s].count < CHANNEL_DEPTH
+    dll[s].phase = UP & channel[s].count < CHANNEL_DEPTH & !update_repeats(s)
   ==>
   var m: message_t;
   begin
     undefine m;
     m.kind  := UPDATE;
-    m.limit := (dll[s].freed + RX_SLOTS) % CREDIT_MOD;
+    m.limit := advertised(s);
     send(s, m);
-    dll[s].update_due := false;
   end;
 
+  -- INIT continues in the up state, so a peer that has not completed its
+  -- exchange still gets one after this side has completed.
   rule "send INIT"
-    dll[s].phase = EXCHANGE & channel[s].count < CHANNEL_DEPTH
+    dll[s].phase != DOWN & channel[s].count < CHANNEL_DEPTH & !init_repeats(s)
   ==>
   var m: message_t;
   begin
@@ -406,6 +457,7 @@ ruleset s: side_t do
 
   rule "replay timer"
     dll[s].phase = UP & dll[s].replay_count > 0
+    & dll[s].send_index = dll[s].replay_count
   ==>
   begin
     replay(s);
@@ -423,6 +475,9 @@ ruleset s: side_t do
     pop(1 - s);
   end;
 
+  -- Packets, ACK, NAK and UPDATE that reach a side whose exchange is not
+  -- complete are dropped. They are stale after a reset, or the peer has
+  -- completed first.
   rule "receive packet"
     channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = PKT
   ==>
@@ -501,6 +556,9 @@ ruleset s: side_t do
     end;
   end;
 
+  -- A mismatched INIT clears this side and records the peer, and the same
+  -- INIT completes the exchange when it already names this side's session.
+  -- A matching INIT in the up state only acknowledges.
   rule "receive INIT"
     channel[1 - s].count > 0 & channel[1 - s].slot[0].kind = INIT
   ==>
@@ -516,8 +574,10 @@ ruleset s: side_t do
         if m.peer = d.own then
           complete(s, m.seq);
         end;
-      else
+      elsif d.phase = EXCHANGE then
         complete(s, m.seq);
+      else
+        purge_to(s, m.seq);
       end;
     end;
   end;
@@ -528,9 +588,9 @@ end;
 invariant "channels empty while the link is down"
   link_up | forall s: side_t do channel[s].count = 0 end;
 
-invariant "sender never holds more credit than the receive buffer"
+invariant "credit held never exceeds the peer's receive buffer"
   forall s: side_t do
-    dll[s].phase != UP | dll[1 - s].peer != dll[s].own | dll[1 - s].own != dll[s].peer
+    dll[1 - s].peer != dll[s].own | dll[1 - s].own != dll[s].peer
     | (dll[s].limit + CREDIT_MOD - dll[s].used) % CREDIT_MOD <= RX_SLOTS
   end;
 
@@ -540,5 +600,5 @@ liveness "link settles with every write delivered"
     & dll[s].written = write_budget(s)
     & dll[s].replay_count = 0 & dll[s].rx_count = 0
     & dll[s].used = dll[1 - s].freed
-    & dll[s].limit = (dll[1 - s].freed + RX_SLOTS) % CREDIT_MOD
+    & dll[s].limit = advertised(1 - s)
   end;

@@ -10,7 +10,7 @@ mkdir -p "$out"
 cd "$root"
 
 # SECDED against the reference model's encoder and decoder
-python3 tb/unit/table_ctrl/secded_vectors.py > "$out/secded_vectors.hex"
+/usr/bin/python3 tb/unit/table_ctrl/secded_vectors.py > "$out/secded_vectors.hex"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -Mdir "$out/secded" --top-module tb_secded -o tb_secded \
