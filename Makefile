@@ -13,6 +13,7 @@ RTL_FILES := rtl/pkg/ie_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
              $(sort $(wildcard rtl/top/*.sv))
 LPF     := constraints/ie_top.lpf
 DEVICE  := --85k --package CABGA554 --speed 7
+CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci lint test model-test unit spec tb tb-long synth pack pnr pnr-seeds ooc model \
         pins-check faults budgets clean
@@ -28,7 +29,7 @@ ci: lint pins-check test synth pack faults
 # Lint
 # ============================================================================
 lint:
-	verilator --lint-only -Wall lint/verilator.vlt $(RTL_FILES) --top-module ie_top
+	verilator --lint-only -Wall lint/verilator.vlt $(RTL_FILES) $(CELLS) --top-module ie_top
 	@echo "lint: ie_top clean"
 
 pins-check:

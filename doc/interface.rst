@@ -128,7 +128,7 @@ Offset      Name              Type  Content
                                     bit 63 start
 0x008       ``FLASH_STATUS``  RO    bit 0 busy, 1 refused, 2 done, bits 15:8 last opcode
 0x100       ``FLASH_DATA``    RW    256 bytes, program data before a program, read data after a
-                                    read, byte 0 in bits 7:0 of the first word
+                                    read, flash byte 0 in bits 63:56 of the first word
 ==========  ================  ====  ==============================================================
 
 The table window starts at 0x0100_0000 and maps table word *k* at 0x0100_0000 + 8*k*. A write

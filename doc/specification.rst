@@ -596,6 +596,99 @@ to 32 cycles of the reference clock in a domain that only the board reset clears
 request does not cut itself short. An access in the first cycle after a reset ends is served
 normally.
 
+Detailed Behaviour
+==================
+
+This section settles the behaviour that verification needs and that the sections above leave open.
+
+Receive path
+------------
+
+The MAC accepts any number of preamble bytes before the SFD. A frame is cut with an error status
+when it is shorter than 64 bytes or longer than 4,352 bytes (destination address to FCS), when RX_ER
+is seen, or when its FCS is wrong. EtherType 0x8808 frames are consumed by the MAC, and only a PAUSE
+(opcode 1) with a good FCS, addressed to 01-80-C2-00-00-01 or to the port, acts on the transmitter.
+The RX FIFO keeps 8 entries in reserve. A frame that finds no room for its first word is dropped whole
+and counted as cut, and a frame that runs out of room ends with a cut status, so an earlier frame is
+never touched.
+
+A data frame is unmatched, dropped and counted in ``RX_UNMATCHED`` bits 31:0 when its context is not
+active on the port for that direction, when its ``first_block`` is not the next block of the I/O,
+when its ``flags`` bit 1 differs from the context's PI format, when its ``block_count`` is not 1 to
+8 (exactly 1 for 4,096-byte blocks), when it runs past the I/O's length, or when its length does not
+match its block count. A data frame with a bad FCS is dropped and its I/O continues. A control frame
+that arrives while the control staging buffer is busy, or that is longer than 2,040 bytes, is dropped
+and counted in ``RX_UNMATCHED`` bits 63:32. One control frame is staged at a time. Its ring slot is
+``CTRL_BASE + 2,048 * slot``, its segment length is the frame length rounded up to 8, and its
+completion entry carries context 0, status ``GOOD`` and direction 0.
+
+Transmit path
+-------------
+
+The MAC starts a frame once the whole frame or 256 bytes are buffered, pads it with zeros to 60
+bytes, and leaves a gap of exactly 12 bytes. A frame whose last beat carries an error or cut status,
+or that underruns, is sent with the bitwise complement of its FCS and counted in ``MAC_TX_ERRORS``.
+A received PAUSE holds data frames, never PAUSE frames, for its quanta times 512 bit times, and a new
+PAUSE replaces the time left. The device's PAUSE frames go to 01-80-C2-00-00-01 with 42 bytes of zero
+padding. A read frame's addresses are learned from the last good transport frame received on the
+port (destination from its source and source from its destination), and are zero before the first.
+A control frame from the transmit window goes out at the next frame boundary, ahead of waiting data
+frames. A doorbell while the window is busy, or with a length of 0 or over 2,048, is ignored.
+
+I/O ends
+--------
+
+The ``block`` field of an entry is the failing block's index for ``GUARD``, ``APP_TAG`` and
+``REF_TAG`` and equals ``blocks_done`` for every other status. On the read side any failure ends the
+frame at the failing block with an inverted FCS, later frames are dropped once their reads return,
+and ``blocks_done`` counts the blocks of frames sent with a good FCS. A lookup that misses for a
+pinned read context fails the I/O with ``TABLE_LOST``, and an uncorrectable page-list entry fails it
+with ``ECC``. A merge credit returns when its frame has been handed to the MAC and the slot has been
+read out. At a session renewal every I/O held in a port's queue fails silently, including one already
+ending, and the host link drops every segment still queued for the old I/Os.
+
+Registers
+---------
+
+Writing ``CPL_BASE`` or ``CPL_SIZE`` resets the ring's head and tail and sets the phase to 1, and the
+control ring behaves alike. ``CPL_SIZE`` is clamped to 4 to 12 and ``CTRL_SIZE`` to 1 to 8, and the
+low 12 bits of both bases read as 0. Write-only registers read as 0, writes to read-only registers
+are ignored, and both answer ``OK``. Unmapped addresses answer unsupported, and a write to one also
+sets ``STATUS`` bit 6. The 64-bit counters wrap, ``BLOCKS_CHECKED`` counts every block completed in
+either lane, and ``ECC_COUNT`` saturates. A register value travels in the link payload with its
+bits 63:56 in byte 0. Word *n* of ``FLASH_DATA`` holds flash bytes 8\ *n* to 8\ *n* + 7 with the first in bits 63:56,
+so the payload bytes of a window access are the flash bytes in order.
+
+Table access
+------------
+
+Every table word is one burst of eight columns, and DQM masks the columns and bits that are not
+used, so they are never written. Refresh runs between requests. After an SDRAM reset, each read in
+flight returns its remaining words with an error mark and window reads in flight answer not ready.
+Errors in check bits count as corrected. The register decoder handles one access at a time and
+accepts the next register write only when the previous table write has reached the context pipeline
+or the SDRAM queue.
+
+Page-list caches
+----------------
+
+Each cache is direct mapped with 256 lines of eight entries, indexed by the line number of the list
+XOR the slot. A frame looks up every page it needs before any of its segments is sent. A frame whose
+page-list entry is uncorrectable gives a single segment marked as an error, with length 0. A table
+word address is taken modulo 2\ :sup:`20`, and bits 11:0 of a page-list entry are ignored. A release
+takes 264 cycles when no fill of its slot is in flight and at most 536 cycles otherwise, plus the
+releases of other ports ahead of it.
+
+Flash
+-----
+
+A flash command is refused while another is running, including the boot-record reads. The address
+is sent only for READ, page program, sector erase and block erase. The protection check uses the
+64 KiB block of the address. ``FLASH_STATUS.refused`` clears on the next accepted command and
+``done`` clears when a command starts. The SPI clock is ``clk_core`` divided by 4, with at least 8
+cycles between commands, and MDC is ``clk_core`` divided by 30. The trial timer starts after the two
+boot-record reads, and ``TRIAL_CONFIRM`` is ignored unless the timer runs.
+
 Budgets
 =======
 

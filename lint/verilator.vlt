@@ -7,3 +7,9 @@
 // Shared package constants are used by some units only
 lint_off -rule UNUSEDPARAM -file "*ie_pkg.sv"
 lint_off -rule DECLFILENAME
+
+// Primitive black boxes of the Yosys ECP5 library
+lint_off -file "*/ecp5/cells_bb.v"
+
+// Unused outputs are left open by name on purpose
+lint_off -rule PINCONNECTEMPTY

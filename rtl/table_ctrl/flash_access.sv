@@ -244,7 +244,7 @@ module flash_access
   logic [63:0] ram_write_data;
   logic [4:0]  ram_read_address;
   logic [63:0] ram_read_data;
-  logic [63:8] assembly;
+  logic [55:0] assembly;
   logic [63:0] shifted;
   logic [2:0]  flush_left;
   logic [4:0]  word_index;
@@ -260,16 +260,16 @@ module flash_access
   assign data_access = offset[11:8] == 4'h1;
   assign soc_start   = cmd_write && req_ready && !busy && cmd_allowed && !cmd_protected;
 
-  // Received bytes of a SoC command shift into a word from the top, so byte
-  // 0 ends in bits 7:0. After the last byte of a short read, zero bytes are
-  // shifted in until the word is complete; the engine's closing gap is
-  // longer than that.
+  // Received bytes of a SoC command shift into a word from the bottom, so
+  // byte 0 ends in bits 63:56. After the last byte of a short read, zero
+  // bytes are shifted in until the word is complete; the engine's closing
+  // gap is longer than that.
   assign soc_byte = rx_valid && soc_owns;
-  assign shifted  = {(flush_left != 3'd0) ? 8'h00 : rx_data, assembly[63:8]};
+  assign shifted  = {assembly, (flush_left != 3'd0) ? 8'h00 : rx_data};
 
   always_ff @(posedge clk)
     if (soc_byte || flush_left != 3'd0)
-      assembly <= shifted[63:8];
+      assembly <= shifted[55:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -313,7 +313,7 @@ module flash_access
   // significant byte first.
   always_ff @(posedge clk)
     if (soc_owns)
-      tx_data <= ram_read_data[8*next_index[2:0] +: 8];
+      tx_data <= ram_read_data[8*(3'd7 - next_index[2:0]) +: 8];
     else
       tx_data <= 8'(CONFIRM_WORD >> (6'd56 - {next_index[2:0], 3'b000}));
 

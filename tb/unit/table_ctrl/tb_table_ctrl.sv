@@ -767,22 +767,22 @@ module tb_table_ctrl;
     // ------------------------------------------------------------------------
     flash_command(8'h9F, 24'd0, 3, flash_status);
     reg_read(REG_FLASH_BASE + 32'(FLASH_DATA), rdata, status);
-    check(rdata[23:0] == 24'h18_40EF && flash_status[2] && !flash_status[1], "RDID");
+    check(rdata[63:40] == 24'hEF_4018 && flash_status[2] && !flash_status[1], "RDID");
 
     flash_command(8'h03, 24'h10_0000, 20, flash_status);
     reg_read(REG_FLASH_BASE + 32'(FLASH_DATA), rdata, status);
-    check(rdata == 64'hA7A6_A5A4_A3A2_A1A0, "READ word 0");
+    check(rdata == 64'hA0A1_A2A3_A4A5_A6A7, "READ word 0");
     reg_read(REG_FLASH_BASE + 32'(FLASH_DATA) + 16, rdata, status);
-    check(rdata == 64'h0000_0000_B3B2_B1B0, "READ short last word");
+    check(rdata == 64'hB0B1_B2B3_0000_0000, "READ short last word");
 
-    reg_write(REG_FLASH_BASE + 32'(FLASH_DATA), 64'h0706_0504_0302_0100);
-    reg_write(REG_FLASH_BASE + 32'(FLASH_DATA) + 8, 64'h0F0E_0D0C_0B0A_0908);
+    reg_write(REG_FLASH_BASE + 32'(FLASH_DATA), 64'h0001_0203_0405_0607);
+    reg_write(REG_FLASH_BASE + 32'(FLASH_DATA) + 8, 64'h0809_0A0B_0C0D_0E0F);
     flash_command(8'h06, 24'd0, 0, flash_status);
     flash_command(8'h02, 24'h20_0010, 16, flash_status);
     do begin
       flash_command(8'h05, 24'd0, 1, flash_status);
       reg_read(REG_FLASH_BASE + 32'(FLASH_DATA), rdata, status);
-    end while (rdata[0]);
+    end while (rdata[56]);
     check(u_flash.peek(32'h20_0010) == 8'h00 && u_flash.peek(32'h20_001F) == 8'h0F, "page program");
 
     commands_before = u_flash.commands;
