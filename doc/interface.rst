@@ -147,8 +147,8 @@ Requests                                         Outcome
 table write and start of the same idle context   ordered by their arrival on the link: a write posted before
                                                  the start is seen by the start's fill or updates the cached
                                                  copy first, and a write after it is refused as active
-table write and fill of the same context         the write waits behind the fill in stage 1, then updates the
-                                                 filled copy and goes to SDRAM after the fill's read
+table write and fill of the same context         the fill belongs to a start that came first, so the write is
+                                                 refused ACTIVE and SDRAM keeps the filled data
 table write and eviction of the same context     the eviction drops a clean copy, the write goes to SDRAM only,
                                                  and the next fill reads the new word
 two starts on one set, one way left              the first in pipeline order takes the way, the second is

@@ -262,9 +262,12 @@ unpin           ends an I/O: clear the active mark and the pin of a slot
 fill return     four words from SDRAM for a way marked filling
 ==============  ===============================================================================
 
-A start that misses takes an unpinned way of its set (the least recently used), marks it filling,
-issues a fill and waits in the miss queue. Later requests for the same context wait behind the
-fill. A start that finds all four ways of its set pinned or filling is refused at once with status
+A start that misses takes an unpinned way of its set (the first empty way, or else the least
+recently started), marks it filling, issues a fill and waits in the miss queue. A request that meets
+a filling way is answered at once: a second start of that context is refused ``ACTIVE``, a lookup
+misses, and a table write is refused ``ACTIVE``, because the fill belongs to a start that came first
+in link order. An uncorrectable fill word refuses the start with ``ECC`` and drops the way, ahead of
+any ``INVALID`` decision. A start refused ``INVALID`` leaves its filled copy as a clean idle way. A start that finds all four ways of its set pinned or filling is refused at once with status
 ``BUSY`` and never waits in the pipeline, so the SoC can have at most four active contexts per set.
 A start of a context that is already active is refused with ``ACTIVE``. A start of a context whose
 ``valid`` bit is 0, whose ``length`` is 0, whose port differs from the queue's port, or that breaks

@@ -1,0 +1,950 @@
+// ============================================================================
+// ctx_cache.sv : context cache, four-stage pipeline with ECC
+// ============================================================================
+
+module ctx_cache
+  import ie_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // ==========================================================================
+  // Requesters: ports 0 to 3, table window 4
+  // ==========================================================================
+  input  logic     [PORTS:0]  req_valid,
+  output logic     [PORTS:0]  req_ready,
+  input  ctx_req_t [PORTS:0]  req,
+  output logic     [PORTS:0]  rsp_valid,
+  input  logic     [PORTS:0]  rsp_ready,
+  output ctx_rsp_t            rsp,
+
+  // ==========================================================================
+  // Table queue
+  // ==========================================================================
+  output logic                table_req_valid,
+  input  logic                table_req_ready,
+  output table_req_t          table_req,
+  input  logic                table_rsp_valid,
+  input  table_rsp_t          table_rsp,
+
+  // ==========================================================================
+  // SDRAM domain reset and cache RAM errors
+  // ==========================================================================
+  input  logic                flush,
+  output logic                ecc_corrected,
+  output logic                ecc_uncorrectable
+);
+
+  localparam int REQUESTERS = PORTS + 1;
+  localparam int WINDOW     = PORTS;
+  localparam int OUT_DEPTH  = 16;
+  localparam int FILL_DEPTH = 16;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    WAY_INVALID = 2'd0,
+    WAY_VALID   = 2'd1,
+    WAY_FILLING = 2'd2,
+    WAY_ACTIVE  = 2'd3
+  } way_state_e;
+
+  // One order bit per pair of ways (01, 02, 03, 12, 13, 23), set when the
+  // lower way was started more recently than the higher one
+  typedef struct packed {
+    logic       [5:0]      order;
+    way_state_e [3:0]      state;
+    logic       [3:0][7:0] tag;
+  } set_entry_t;
+
+  typedef enum logic [2:0] {
+    OP_START  = 3'd0,
+    OP_LOOKUP = 3'd1,
+    OP_TWRITE = 3'd2,
+    OP_UNPIN  = 3'd3,
+    OP_FILL   = 3'd4,
+    OP_SWEEP  = 3'd5
+  } op_e;
+
+  typedef enum logic [3:0] {
+    DO_SWEEP       = 4'd0,
+    START_ACTIVE   = 4'd1,
+    START_BUSY     = 4'd2,
+    START_HIT      = 4'd3,
+    START_ALLOCATE = 4'd4,
+    FILL_RETURN    = 4'd5,
+    LOOKUP_HIT     = 4'd6,
+    LOOKUP_MISS    = 4'd7,
+    WRITE_REFUSED  = 4'd8,
+    WRITE_UPDATE   = 4'd9,
+    WRITE_THROUGH  = 4'd10,
+    UNPIN_ACTIVE   = 4'd11,
+    UNPIN_NOTHING  = 4'd12
+  } decision_e;
+
+  // word[0] of a sweep marks the clearing sweep after reset
+  typedef struct packed {
+    logic       valid;
+    op_e        op;
+    logic [2:0] requester;
+    logic [7:0] set_index;
+    logic [7:0] tag;
+    logic [1:0] port;
+    logic       direction;
+    logic [1:0] word;
+    logic [1:0] way;
+  } request_t;
+
+  function automatic logic [2:0] pair_bit(input int low, input int high);
+    return low == 0 ? 3'(high - 1) : low == 1 ? 3'(high + 1) : 3'd5;
+  endfunction
+
+  function automatic logic [5:0] touch(input logic [5:0] order, input logic [1:0] way);
+    logic [5:0] result = order;
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++)
+        if (way == 2'(a))
+          result[pair_bit(a, b)] = 1'b1;
+        else if (way == 2'(b))
+          result[pair_bit(a, b)] = 1'b0;
+    return result;
+  endfunction
+
+  // Codeword position of each data bit, powers of two skipped
+  function automatic logic [63:0][6:0] data_positions();
+    logic [63:0][6:0] positions = '0;
+    int               index     = 0;
+    for (int position = 3; position < 72; position++)
+      if ((position & (position - 1)) != 0) begin
+        positions[index] = 7'(position);
+        index++;
+      end
+    return positions;
+  endfunction
+
+  localparam logic [63:0][6:0] POSITIONS = data_positions();
+
+  // ==========================================================================
+  // Pipeline registers and the global hold
+  // ==========================================================================
+  request_t    s0, s1, s2, s3, s4;
+  set_entry_t  s1_entry, s2_entry, s3_entry, s4_entry;
+  decision_e   s2_decision, s3_decision;
+  logic        advance;
+  logic        s1_move;
+  logic        s0_move;
+  logic        s0_take;
+  logic        s1_stall;
+
+  // S4 results, registered at the end of S3
+  status_e     s4_status;
+  logic        s4_respond;
+  logic        s4_park;
+  logic        s4_write_state;
+  way_state_e  s4_new_state;
+  logic        s4_set_tag;
+  logic        s4_touch;
+  logic        s4_push_fill;
+  logic        s4_push_write;
+  logic        s4_update;
+  logic        s4_corrected;
+  logic        s4_uncorrectable;
+  logic [255:0] s4_data;
+  logic        s4_fire;
+
+  // A response that its requester does not take holds every stage, so the
+  // write back of stage 4 happens once, in the cycle the response leaves
+  assign advance = !(s4.valid && s4_respond && !rsp_ready[s4.requester]);
+  assign s4_fire = s4.valid && advance;
+
+  // ==========================================================================
+  // Requesters
+  // ==========================================================================
+  logic     [REQUESTERS-1:0] held;
+  request_t [REQUESTERS-1:0] waiting;
+  logic     [REQUESTERS-1:0] in_flight;
+  logic     [PORTS-1:0]      parked;
+  logic                      write_pending;
+  logic     [63:0]           window_data;
+  logic     [7:0]            window_check;
+
+  // Fill entries, one per port
+  logic     [PORTS-1:0]      fill_done;
+  logic     [PORTS-1:0]      fill_error;
+  logic     [PORTS-1:0]      fill_lost;
+  slot_t    [PORTS-1:0]      fill_slot;
+
+  logic                      out_pop;
+  logic                      out_pop_write;
+
+  assign req_ready = ~held;
+
+  // Ports carry starts, lookups and unpins; the window carries table writes,
+  // whose data is kept apart
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic request_t take(input ctx_req_t incoming, input int r);
+    request_t result = '0;
+    result.requester = 3'(r);
+    result.tag       = incoming.context_id[15:8];
+    result.set_index = incoming.context_id[7:0];
+    result.port      = incoming.port;
+    result.direction = incoming.direction;
+    result.word      = incoming.word;
+    result.way       = incoming.slot[1:0];
+    if (r == WINDOW)
+      result.op = OP_TWRITE;
+    else
+      case (incoming.op)
+        CTX_START:  result.op = OP_START;
+        CTX_LOOKUP: result.op = OP_LOOKUP;
+        CTX_TWRITE: result.op = OP_TWRITE;
+        default: begin
+          result.op        = OP_UNPIN;
+          result.set_index = incoming.slot[9:2];
+        end
+      endcase
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Ports send no write data, the window sends nothing but table writes
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_request;
+  assign unused_request = ^{req[0].wdata, req[1].wdata, req[2].wdata, req[3].wdata,
+                            req[WINDOW].slot, req[WINDOW].op, req[WINDOW].direction};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < REQUESTERS; r++)
+      if (req_valid[r] && !held[r])
+        waiting[r] <= take(req[r], r);
+
+  // Table write data and its check bits, for the RAM and for SDRAM
+  logic [7:0] window_code;
+
+  secded_encode u_window_encode (
+    .data  (req[WINDOW].wdata),
+    .check (window_code)
+  );
+
+  always_ff @(posedge clk)
+    if (req_valid[WINDOW] && !held[WINDOW]) begin
+      window_data  <= req[WINDOW].wdata;
+      window_check <= window_code;
+    end
+
+  // ==========================================================================
+  // Arbitration into stage 0
+  // ==========================================================================
+  // A flush or reset sweep goes first, then a start whose fill is in the
+  // RAM, then the requesters round-robin.
+  logic                    sweeping;
+  logic                    sweep_clear;
+  logic [7:0]              sweep_set;
+  logic [REQUESTERS-1:0]   eligible;
+  logic [PORTS-1:0]        fill_ready;
+  logic [REQUESTERS-1:0]   after_last;    // requesters after the last one granted
+  logic [REQUESTERS-1:0]   candidates;
+  logic [2:0]              grant;
+  logic                    grant_any;
+  logic [1:0]              fill_grant;
+
+  always_comb begin
+    for (int r = 0; r < REQUESTERS; r++)
+      eligible[r] = held[r] && !in_flight[r];
+    eligible[PORTS-1:0] &= ~parked;
+    eligible[WINDOW]    &= !write_pending;
+    fill_ready = held[PORTS-1:0] & parked & fill_done;
+
+    candidates = |(eligible & after_last) ? eligible & after_last : eligible;
+    grant      = '0;
+    for (int r = REQUESTERS - 1; r >= 0; r--)
+      if (candidates[r])
+        grant = 3'(r);
+    grant_any = |eligible;
+
+    fill_grant = '0;
+    for (int p = PORTS - 1; p >= 0; p--)
+      if (fill_ready[p])
+        fill_grant = 2'(p);
+  end
+
+  // ==========================================================================
+  // Stage 0 and the tag read
+  // ==========================================================================
+  logic       tags_write;
+  set_entry_t tags_read;
+  set_entry_t entry_new;
+
+  context_tags #(.WIDTH($bits(set_entry_t))) u_tags (
+    .clk          (clk),
+    .write_enable (tags_write),
+    .write_set    (s4.set_index),
+    .write_data   (entry_new),
+    .read_set     (s0.set_index),
+    .read_data    (tags_read)
+  );
+
+  assign s1_move = s1.valid && !s1_stall && advance;
+  assign s0_move = s0.valid && advance && (!s1.valid || s1_move);
+  assign s0_take = advance && (!s0.valid || s0_move);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s0          <= '0;
+      after_last  <= '0;
+      sweeping    <= 1'b1;
+      sweep_clear <= 1'b1;
+      sweep_set   <= '0;
+    end else begin
+      if (s0_move)
+        s0.valid <= 1'b0;
+      if (s0_take) begin
+        if (sweeping) begin
+          s0           <= '0;
+          s0.valid     <= 1'b1;
+          s0.op        <= OP_SWEEP;
+          s0.set_index <= sweep_set;
+          s0.word      <= {1'b0, sweep_clear};
+          sweep_set    <= sweep_set + 1'b1;
+          if (sweep_set == 8'hFF)
+            sweeping <= 1'b0;
+        end else if (|fill_ready) begin
+          s0       <= waiting[fill_grant];
+          s0.valid <= 1'b1;
+          s0.op    <= OP_FILL;
+        end else if (grant_any) begin
+          s0       <= waiting[grant];
+          s0.valid <= 1'b1;
+          for (int r = 0; r < REQUESTERS; r++)
+            after_last[r] <= r > int'(grant);
+        end
+      end
+      if (flush) begin
+        sweeping  <= 1'b1;
+        sweep_set <= '0;
+      end
+      if (sweeping && sweep_set == 8'hFF && s0_take && !flush)
+        sweep_clear <= 1'b0;
+    end
+
+  // ==========================================================================
+  // Stage 1: tag lookup
+  // ==========================================================================
+  // The set entry is read in stage 0 and kept current in stage 1 by taking
+  // every stage 4 write to the same set, so the decision uses the tags as
+  // they are once no later stage holds the set.
+  logic [3:0]  s1_match;
+  logic [3:0]  hit;
+  logic        hit_any;
+  logic [1:0]  hit_way;
+  way_state_e  hit_state;
+  logic [3:0]  free_way;
+  logic [3:0]  empty_way;
+  logic [3:0]  oldest;
+  logic [3:0][3:0] newer;     // [a][b]: way a started after way b
+  logic [1:0]  victim;
+  logic [1:0]  chosen_way;
+  decision_e   decision;
+  logic        set_held;
+  logic        queue_short;
+  logic [$clog2(OUT_DEPTH):0] out_level;
+
+  always_comb begin
+    hit_way = '0;
+    for (int w = 3; w >= 0; w--) begin
+      hit[w]       = s1_entry.state[w] != WAY_INVALID && s1_match[w];
+      free_way[w]  = !s1_entry.state[w][1];
+      empty_way[w] = s1_entry.state[w] == WAY_INVALID;
+      if (hit[w])
+        hit_way = 2'(w);
+    end
+    hit_any   = |hit;
+    hit_state = s1_entry.state[hit_way];
+
+    newer = '0;
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++) begin
+        newer[a][b] = s1_entry.order[pair_bit(a, b)];
+        newer[b][a] = !s1_entry.order[pair_bit(a, b)];
+      end
+    for (int w = 0; w < 4; w++) begin
+      oldest[w] = free_way[w];
+      for (int other = 0; other < 4; other++)
+        if (other != w && free_way[other] && !newer[other][w])
+          oldest[w] = 1'b0;
+    end
+    victim = '0;
+    for (int w = 3; w >= 0; w--)
+      if (oldest[w])
+        victim = 2'(w);
+    if (|empty_way)
+      for (int w = 3; w >= 0; w--)
+        if (empty_way[w])
+          victim = 2'(w);
+
+    case (s1.op)
+      OP_START:  decision = hit_any ? (hit_state[1] ? START_ACTIVE : START_HIT)
+                                    : (|free_way ? START_ALLOCATE : START_BUSY);
+      OP_FILL:   decision = FILL_RETURN;
+      OP_LOOKUP: decision = hit_any && hit_state == WAY_ACTIVE ? LOOKUP_HIT : LOOKUP_MISS;
+      OP_TWRITE: decision = int'(s1.requester) != WINDOW || (hit_any && hit_state[1])
+                            ? WRITE_REFUSED : hit_any ? WRITE_UPDATE : WRITE_THROUGH;
+      OP_UNPIN:  decision = s1_entry.state[s1.way] == WAY_ACTIVE ? UNPIN_ACTIVE : UNPIN_NOTHING;
+      default:   decision = DO_SWEEP;
+    endcase
+
+    chosen_way = s1.op == OP_UNPIN ? s1.way : hit_any ? hit_way : victim;
+  end
+
+  // A request that may need an SDRAM queue entry waits in stage 1 until the
+  // queue has room for it and for every such request ahead of it. With one
+  // request per requester the queue never holds more than five entries, so
+  // this wait is a safeguard. The level is registered, one cycle late, and
+  // the margin is one entry wider for that cycle.
+  logic queue_low;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      queue_low <= 1'b0;
+    else
+      queue_low <= out_level > ($clog2(OUT_DEPTH) + 1)'(OUT_DEPTH - 5);
+
+  assign queue_short = queue_low && (s1.op == OP_START || s1.op == OP_TWRITE);
+
+  assign set_held = (s2.valid && s2.set_index == s1.set_index)
+                    || (s3.valid && s3.set_index == s1.set_index)
+                    || (s4.valid && s4.set_index == s1.set_index);
+  assign s1_stall = set_held || queue_short;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s1 <= '0;
+    else if (s0_move)
+      s1 <= s0;
+    else if (s1_move)
+      s1.valid <= 1'b0;
+
+  // The tag compare is taken into the stage 1 register with the entry, so
+  // stage 1 only combines it with the way states before the RAM address
+  function automatic logic [3:0] tag_match(input logic [3:0][7:0] tags, input logic [7:0] tag);
+    logic [3:0] match;
+    for (int w = 0; w < 4; w++)
+      match[w] = tags[w] == tag;
+    return match;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (s0_move) begin
+      if (tags_write && s4.set_index == s0.set_index) begin
+        s1_entry <= entry_new;
+        s1_match <= tag_match(entry_new.tag, s0.tag);
+      end else begin
+        s1_entry <= tags_read;
+        s1_match <= tag_match(tags_read.tag, s0.tag);
+      end
+    end else if (tags_write && s4.set_index == s1.set_index) begin
+      s1_entry <= entry_new;
+      s1_match <= tag_match(entry_new.tag, s1.tag);
+    end
+
+  // ==========================================================================
+  // Stage 2: data read
+  // ==========================================================================
+  logic [3:0][71:0] ram_read;
+  logic [3:0][71:0] ram_write_data;
+  logic [3:0]       ram_write;
+  slot_t            ram_write_slot;
+
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    context_ram u_ram (
+      .clk          (clk),
+      .write_enable (ram_write[w]),
+      .write_slot   (ram_write_slot),
+      .write_data   (ram_write_data[w]),
+      .read_enable  (advance),
+      .read_slot    ({s1.set_index, chosen_way}),
+      .read_data    (ram_read[w])
+    );
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s2 <= '0;
+    else if (advance) begin
+      s2       <= s1;
+      s2.valid <= s1_move;
+      s2.way   <= chosen_way;
+    end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      s2_entry    <= s1_entry;
+      s2_decision <= decision;
+    end
+
+  // Syndrome and parity, each as XORs of about twelve bits, finished in
+  // stage 3 so that stage 2 holds only the RAM read and two LUT levels.
+  // Part p of syndrome bit j takes every third bit that check bit j covers.
+  function automatic logic [6:0][2:0][71:0] syndrome_masks();
+    logic [6:0][2:0][71:0] masks = '0;
+    for (int j = 0; j < 7; j++) begin
+      int seen = 0;
+      for (int k = 0; k < 72; k++)
+        if ((k < 64 && POSITIONS[k][j]) || k == 64 + j) begin
+          masks[j][seen % 3][k] = 1'b1;
+          seen++;
+        end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [6:0][2:0][71:0] SYNDROME_MASKS = syndrome_masks();
+
+  logic [3:0][6:0][2:0] syndrome_parts;
+  logic [3:0][5:0]      parity_parts;
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      for (int j = 0; j < 7; j++)
+        for (int part = 0; part < 3; part++)
+          syndrome_parts[w][j][part] = ^(ram_read[w] & SYNDROME_MASKS[j][part]);
+      for (int part = 0; part < 6; part++)
+        parity_parts[w][part] = ^ram_read[w][12 * part +: 12];
+    end
+
+  // ==========================================================================
+  // Stage 3: ECC correction and update
+  // ==========================================================================
+  logic [3:0][63:0]      s3_raw;
+  logic [3:0][6:0][2:0]  s3_syndrome_parts;
+  logic [3:0][5:0]       s3_parity;
+  logic [3:0][6:0]       s3_syndrome;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s3 <= '0;
+    else if (advance)
+      s3 <= s2;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      s3_entry    <= s2_entry;
+      s3_decision <= s2_decision;
+      for (int w = 0; w < 4; w++) begin
+        s3_raw[w]            <= ram_read[w][63:0];
+        s3_syndrome_parts[w] <= syndrome_parts[w];
+        s3_parity[w]         <= parity_parts[w];
+      end
+    end
+
+  // The flip of data bit k is the product of two partial decodes of the
+  // syndrome. A double error may flip a wrong bit, but it is also reported
+  // uncorrectable, so its data is never used.
+  logic [3:0][7:0]  syndrome_low;
+  logic [3:0][15:0] syndrome_high;
+  logic [3:0][63:0] corrected;
+  logic [3:0]       word_odd;
+  logic [3:0]       word_corrected;
+  logic [3:0]       word_uncorrectable;
+  // Only the fields that a start checks are looked at here
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t         fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             startable;
+  logic             lookup_match;
+  logic             read_bad;
+  logic             fill_bad;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      for (int j = 0; j < 7; j++)
+        s3_syndrome[w][j] = ^s3_syndrome_parts[w][j];
+      for (int i = 0; i < 8; i++)
+        syndrome_low[w][i] = s3_syndrome[w][2:0] == 3'(i);
+      for (int j = 0; j < 16; j++)
+        syndrome_high[w][j] = s3_syndrome[w][6:3] == 4'(j);
+      for (int k = 0; k < 64; k++)
+        corrected[w][k] = s3_raw[w][k] ^ (syndrome_low[w][POSITIONS[k][2:0]]
+                                          & syndrome_high[w][POSITIONS[k][6:3]]);
+      word_odd[w]           = ^s3_parity[w];
+      word_corrected[w]     = word_odd[w] && s3_syndrome[w] <= 7'd71;
+      word_uncorrectable[w] = word_odd[w] ? s3_syndrome[w] > 7'd71 : s3_syndrome[w] != 7'd0;
+    end
+    fields = corrected;
+
+    // A format 2 context starts only with every check off and the action pass
+    startable = fields.valid && fields.length != '0 && fields.port == s3.port
+                && fields.out_action != 2'd3 && fields.data_offset[2:0] == '0
+                && (fields.pi_format ? fields.md_offset[3:0] == '0
+                                       && fields.out_action == ACTION_PASS && !fields.check_guard
+                                       && !fields.check_app && !fields.check_ref
+                                     : fields.md_offset[2:0] == '0);
+    lookup_match = fields.port == s3.port && fields.direction == s3.direction;
+    read_bad     = |word_uncorrectable;
+    fill_bad     = fill_error[s3.requester[1:0]] || fill_lost[s3.requester[1:0]];
+  end
+
+  // Outcome of the request
+  status_e    status;
+  logic       respond;
+  logic       park;
+  logic       write_state;
+  way_state_e new_state;
+  logic       set_tag;
+  logic       touch_way;
+  logic       push_fill;
+  logic       push_write;
+  logic       update;
+  logic       reads_data;
+
+  always_comb begin
+    status      = ST_GOOD;
+    respond     = 1'b1;
+    park        = 1'b0;
+    write_state = 1'b0;
+    new_state   = WAY_VALID;
+    set_tag     = 1'b0;
+    touch_way   = 1'b0;
+    push_fill   = 1'b0;
+    push_write  = 1'b0;
+    update      = 1'b0;
+    reads_data  = 1'b0;
+
+    case (s3_decision)
+      START_ACTIVE:   status = ST_ACTIVE;
+      START_BUSY:     status = ST_BUSY;
+
+      // An idle copy with an uncorrectable word is filled again in its way
+      START_HIT: begin
+        reads_data = 1'b1;
+        if (read_bad) begin
+          respond     = 1'b0;
+          park        = 1'b1;
+          write_state = 1'b1;
+          new_state   = WAY_FILLING;
+          push_fill   = 1'b1;
+        end else if (startable) begin
+          write_state = 1'b1;
+          new_state   = WAY_ACTIVE;
+          touch_way   = 1'b1;
+        end else
+          status = ST_INVALID;
+      end
+
+      START_ALLOCATE: begin
+        respond     = 1'b0;
+        park        = 1'b1;
+        write_state = 1'b1;
+        new_state   = WAY_FILLING;
+        set_tag     = 1'b1;
+        touch_way   = 1'b1;
+        push_fill   = 1'b1;
+      end
+
+      FILL_RETURN: begin
+        reads_data  = 1'b1;
+        write_state = 1'b1;
+        if (fill_bad || read_bad) begin
+          status    = ST_ECC;
+          new_state = WAY_INVALID;
+        end else if (startable)
+          new_state = WAY_ACTIVE;
+        else begin
+          status    = ST_INVALID;
+          new_state = WAY_VALID;
+        end
+      end
+
+      LOOKUP_HIT: begin
+        reads_data = 1'b1;
+        status     = read_bad ? ST_ECC : lookup_match ? ST_GOOD : ST_MISS;
+      end
+
+      LOOKUP_MISS:    status = ST_MISS;
+      WRITE_REFUSED:  status = ST_ACTIVE;
+
+      WRITE_UPDATE: begin
+        push_write = 1'b1;
+        update     = 1'b1;
+      end
+
+      WRITE_THROUGH:  push_write = 1'b1;
+
+      UNPIN_ACTIVE: begin
+        write_state = 1'b1;
+        new_state   = WAY_VALID;
+      end
+
+      UNPIN_NOTHING:  status = ST_GOOD;
+      default:        respond = 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Stage 4: write back and response
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s4                <= '0;
+      s4_respond        <= 1'b0;
+      s4_park           <= 1'b0;
+      s4_write_state    <= 1'b0;
+      s4_set_tag        <= 1'b0;
+      s4_touch          <= 1'b0;
+      s4_push_fill      <= 1'b0;
+      s4_push_write     <= 1'b0;
+      s4_update         <= 1'b0;
+      s4_corrected      <= 1'b0;
+      s4_uncorrectable  <= 1'b0;
+    end else if (advance) begin
+      s4                <= s3;
+      s4_respond        <= s3.valid && respond;
+      s4_park           <= s3.valid && park;
+      s4_write_state    <= s3.valid && write_state;
+      s4_set_tag        <= s3.valid && set_tag;
+      s4_touch          <= s3.valid && touch_way;
+      s4_push_fill      <= s3.valid && push_fill;
+      s4_push_write     <= s3.valid && push_write;
+      s4_update         <= s3.valid && update;
+      s4_corrected      <= s3.valid && reads_data && |word_corrected;
+      s4_uncorrectable  <= s3.valid && reads_data && read_bad;
+    end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      s4_entry     <= s3_entry;
+      s4_status    <= status;
+      s4_new_state <= new_state;
+      s4_data      <= corrected;
+    end
+
+  // Set entry written back
+  always_comb begin
+    entry_new = s4_entry;
+    if (s4.op == OP_SWEEP) begin
+      for (int w = 0; w < 4; w++)
+        if (s4.word[0] || s4_entry.state[w] == WAY_VALID)
+          entry_new.state[w] = WAY_INVALID;
+      if (s4.word[0])
+        entry_new.order = '0;
+    end
+    if (s4_write_state)
+      entry_new.state[s4.way] = s4_new_state;
+    if (s4_set_tag)
+      entry_new.tag[s4.way] = s4.tag;
+    if (s4_touch)
+      entry_new.order = touch(s4_entry.order, s4.way);
+  end
+
+  assign tags_write = s4_fire && (s4.op == OP_SWEEP || s4_write_state);
+
+  always_comb
+    for (int r = 0; r < REQUESTERS; r++)
+      rsp_valid[r] = s4.valid && s4_respond && int'(s4.requester) == r;
+
+  // The port and direction of a request are not needed after stage 3
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_stage4;
+  assign unused_stage4 = ^{s4.port, s4.direction};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign rsp.status = s4_status;
+  assign rsp.slot   = {s4.set_index, s4.way};
+  assign rsp.fields = s4_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      ecc_corrected     <= s4_fire && s4_corrected;
+      ecc_uncorrectable <= s4_fire && s4_uncorrectable;
+    end
+
+  // ==========================================================================
+  // Requester state
+  // ==========================================================================
+  // A requester has one request in the pipeline at a time, so its responses
+  // stay in order and a parked start cannot be passed by its own port. The
+  // window also keeps its write data until the table queue has taken it.
+  logic [REQUESTERS-1:0] load;
+  logic [2:0]            granted;
+  logic                  granted_any;
+  logic                  granted_fill;
+
+  always_comb begin
+    load = req_valid & ~held;
+    granted      = grant;
+    granted_fill = 1'b0;
+    granted_any  = s0_take && !sweeping && (|fill_ready || grant_any);
+    if (|fill_ready) begin
+      granted      = {1'b0, fill_grant};
+      granted_fill = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held          <= '0;
+      in_flight     <= '0;
+      parked        <= '0;
+      write_pending <= 1'b0;
+    end else begin
+      held <= held | load;
+
+      if (granted_any) begin
+        in_flight[granted] <= 1'b1;
+        if (granted_fill)
+          parked[granted[1:0]] <= 1'b0;
+      end
+
+      if (s4_fire && s4.op != OP_SWEEP) begin
+        in_flight[s4.requester] <= 1'b0;
+        if (s4_park)
+          parked[s4.requester[1:0]] <= 1'b1;
+        else if (s4_push_write)
+          write_pending <= 1'b1;
+        else
+          held[s4.requester] <= 1'b0;
+      end
+
+      if (out_pop_write) begin
+        write_pending  <= 1'b0;
+        held[WINDOW]   <= 1'b0;
+      end
+    end
+
+  // ==========================================================================
+  // SDRAM requests, in pipeline order
+  // ==========================================================================
+  logic       out_full;
+  logic       out_empty;
+  logic       out_write;
+  logic [15:0] out_context;
+  logic [1:0] out_word;
+  logic [1:0] out_tag;
+
+  fifo_sync #(
+    .WIDTH (21),
+    .DEPTH (OUT_DEPTH)
+  ) u_out (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (s4_fire && (s4_push_fill || s4_push_write)),
+    .push_data ({s4_push_write, s4.tag, s4.set_index, s4.word, s4.requester[1:0]}),
+    .full      (out_full),
+    .pop       (out_pop),
+    .pop_data  ({out_write, out_context, out_word, out_tag}),
+    .empty     (out_empty),
+    .level     (out_level)
+  );
+
+  assign table_req_valid = !out_empty;
+  assign out_pop         = table_req_valid && table_req_ready;
+  assign out_pop_write   = out_pop && out_write;
+
+  always_comb begin
+    table_req       = '0;
+    table_req.write = out_write;
+    table_req.word  = out_write ? {2'b00, out_context, out_word} : {2'b00, out_context, 2'b00};
+    table_req.count = out_write ? 4'd1 : 4'd4;
+    table_req.wdata = window_data;
+    table_req.tag   = {2'b00, out_tag};
+  end
+
+  // ==========================================================================
+  // Fill words into the RAM
+  // ==========================================================================
+  // Fill words take their check bits on arrival and wait in a FIFO for a
+  // cycle in which stage 4 does not write the RAM. The FIFO holds every word
+  // of the four fills that can be outstanding at once.
+  logic        fill_full;
+  logic        fill_empty;
+  logic [63:0] fill_data;
+  logic [7:0]  fill_check;
+  logic [7:0]  arriving_check;
+  logic        fill_word_error;
+  logic        fill_last;
+  logic [1:0]  fill_tag;
+  logic        drain;
+  logic        update_now;
+  logic [1:0]  drain_word;
+  logic [$clog2(FILL_DEPTH):0] fill_level;
+
+  secded_encode u_fill_encode (
+    .data  (table_rsp.data),
+    .check (arriving_check)
+  );
+
+  fifo_sync #(
+    .WIDTH (76),
+    .DEPTH (FILL_DEPTH)
+  ) u_fill (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (table_rsp_valid),
+    .push_data ({table_rsp.tag[1:0], table_rsp.ecc_error, table_rsp.last, arriving_check,
+                 table_rsp.data}),
+    .full      (fill_full),
+    .pop       (drain),
+    .pop_data  ({fill_tag, fill_word_error, fill_last, fill_check, fill_data}),
+    .empty     (fill_empty),
+    .level     (fill_level)
+  );
+
+  // The FIFO and the queue are sized so they never fill, which the
+  // simulation checks
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_fifo;
+  assign unused_fifo = ^{fill_level, table_rsp.tag[3:2]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if ((table_rsp_valid && fill_full) || (s4_fire && (s4_push_fill || s4_push_write) && out_full))
+      $fatal(1, "ctx_cache: FIFO overflow");
+`endif
+
+  // A table write held in stage 4 by its requester writes its word again
+  // each cycle, which changes nothing
+  assign update_now     = s4.valid && s4_update;
+  assign drain          = !fill_empty && !update_now;
+  assign ram_write_slot = update_now ? {s4.set_index, s4.way} : fill_slot[fill_tag];
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      ram_write_data[w] = update_now ? {window_check, window_data} : {fill_check, fill_data};
+      ram_write[w]      = update_now ? s4.word == 2'(w) : drain && drain_word == 2'(w);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      drain_word <= '0;
+      fill_done  <= '0;
+      fill_error <= '0;
+      fill_lost  <= '0;
+      fill_slot  <= '0;
+    end else begin
+      if (drain) begin
+        drain_word <= fill_last ? 2'd0 : drain_word + 1'b1;
+        if (fill_word_error)
+          fill_error[fill_tag] <= 1'b1;
+        if (fill_last)
+          fill_done[fill_tag] <= 1'b1;
+      end
+
+      if (s4_fire && s4_park) begin
+        fill_slot[s4.requester[1:0]]  <= {s4.set_index, s4.way};
+        fill_done[s4.requester[1:0]]  <= 1'b0;
+        fill_error[s4.requester[1:0]] <= 1'b0;
+        fill_lost[s4.requester[1:0]]  <= flush;
+      end
+
+      // A fill that is queued or in flight at a flush reads a lost table
+      if (flush)
+        fill_lost <= '1;
+    end
+
+endmodule
