@@ -23,9 +23,10 @@ The pin net feeds only PLL A and ``ref_buffer``. When fabric flip-flops hang on 
 itself, nextpnr promotes it to the primary network and feeds PLL A from there instead of the
 dedicated input, so the fabric and PLL B take ``clk_ref``, never ``ref_clk_25``.
 
-The nets below are declared at the top level of ``ie_top`` with exactly these names, because
-``constraints/ie_top.lpf`` constrains them by name and nextpnr only warns about a FREQUENCY NET that
-names a missing net. ``scripts/pack_pins.sh`` fails on that warning.
+The nets below are declared at the top level of ``ie_top`` with exactly these names, except the
+link clocks, which are constrained by their names inside ``u_hostlink``. ``constraints/ie_top.lpf``
+constrains them by name and nextpnr only warns about a FREQUENCY NET that names a missing net, so
+``scripts/pack.sh`` fails on that warning.
 
 Clocks
 ======
@@ -230,8 +231,9 @@ design has not been routed, and no script extracts the routed delays of these pa
 Runs
 ====
 
-The settings above were run through the pin fixture (``tests/pins/pin_check_top.sv``) with
-``scripts/pack_pins.sh``. Yosys 0.69 and nextpnr-ecp5 0.11.1 packed it with the committed LPF
+The settings above were first run through a pin fixture with the ports of ``ie_top`` and the real
+I/O, edge-clock and PLL primitives, which the whole design has since replaced in ``scripts/pack.sh``.
+Yosys 0.69 and nextpnr-ecp5 0.11.1 packed the fixture with the committed LPF
 without a warning (2 of 4 EHXPLLL, 2 of 10 ECLKSYNCB, 2 of 4 CLKDIVF, 12 of 56 DCCA), and a full
 route with seed 1 and ``ecppack`` also passed without a warning. With the FREQUENCY NET lines taken
 out of the LPF, nextpnr derived 250, 125, 125 and 75 MHz for the PLL A outputs, 250 MHz for both

@@ -19,7 +19,7 @@ PACKAGE = "CABGA554"
 PLAN = REPO / "constraints" / "pin_plan.csv"
 LPF = REPO / "constraints" / "ie_top.lpf"
 PIN_DOC = REPO / "doc" / "pins.rst"
-TOP = REPO / "tests" / "pins" / "pin_check_top.sv"
+TOP = REPO / "rtl" / "top" / "ie_top.sv"
 
 # ----------------------------------------------------------------------------
 # Top-level ports of ie_top (frozen at release)
@@ -82,9 +82,9 @@ CLOCKS = {
     "rgmii_rx3": [("PORT", "rgmii_rxc[3]", 125)],
     "rgmii_tx":  [("NET", "clk_port_tx", 125), ("NET", "clk_port_tx90", 125)],
     "phy_mgmt":  [],
-    "link_tx":   [("NET", "eclk_link_tx", 250), ("NET", "clk_link_tx", 125)],
-    "link_rx":   [("PORT", "link_rx_clk", 250), ("NET", "eclk_link_rx", 250),
-                  ("NET", "clk_link_rx", 125)],
+    "link_tx":   [("NET", "u_hostlink.eclk_link_tx", 250), ("NET", "u_hostlink.clk_link_tx", 125)],
+    "link_rx":   [("PORT", "link_rx_clk", 250), ("NET", "u_hostlink.eclk_link_rx", 250),
+                  ("NET", "u_hostlink.clk_link_rx", 125)],
     "sdram":     [("NET", "clk_sdram", 100), ("NET", "clk_sdram_shift", 100)],
     "flash":     [],
 }
@@ -226,7 +226,7 @@ def parse_top_ports(top_path):
     except OSError as error:
         raise PlanError(f"cannot read top-level source {top_path}: {error.strerror}")
     text = re.sub(r"//[^\n]*", "", text)
-    header = re.search(r"module\s+ie_top\s*\((.*?)\)\s*;", text, re.S)
+    header = re.search(r"module\s+ie_top\s*(?:import\s+[\w:*]+\s*;\s*)?\((.*?)\)\s*;", text, re.S)
     if not header:
         raise PlanError(f"{top_path}: no ANSI header of module ie_top found")
     ports = []
@@ -579,12 +579,10 @@ def write_pin_doc(rows, balls):
         "  direction of each port. Trellis sets DRIVE only on 3.3 V pins, so the 2.5 V outputs",
         "  keep the default drive and are given only a slew rate.",
         "",
-        "``scripts/pack_pins.sh`` then synthesizes ``tests/pins/pin_check_top.sv``, a fixture with",
-        "the ports of ``ie_top`` and the real I/O, edge-clock and PLL primitives, packs it with the",
-        "LPF, routes it and runs ``ecppack`` on the result. Any nextpnr warning fails the run,",
-        "which includes a FREQUENCY NET whose net does not exist. The route and ``ecppack`` are",
-        "there because pack alone accepts an unknown BEL name, and nextpnr accepts a true LVDS",
-        "output on a C ball that only ``ecppack`` refuses.",
+        "``scripts/pack.sh`` packs the whole design with the LPF, and any nextpnr warning fails the",
+        "run, which includes a FREQUENCY NET whose net does not exist. Pack alone accepts an unknown",
+        "BEL name and a true LVDS output on a C ball, which only placement and ``ecppack`` refuse,",
+        "so the full-size place and route (``scripts/pnr.sh``) ends with ``ecppack``.",
     ]
     return "\n".join(out) + "\n"
 

@@ -20,4 +20,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 if [ -f "$out/routed.json" ]; then
   /usr/bin/python3 scripts/place_png.py "$out/routed.json" "$out/placement.png"
 fi
+if [ -f "$out/ie_top.config" ]; then
+  ecppack "$out/ie_top.config" "$out/ie_top.bit" && echo "ecppack: bitstream written"
+fi
 exit $status
