@@ -296,8 +296,9 @@ Completion ring
 
 Every started I/O ends with exactly one completion entry, and every received control frame adds
 one. The entries are written as posted writes into a ring of 16-byte entries in host memory, whose
-base and size the SoC sets. The entry of an I/O travels in its own port's queue behind the I/O's
-last data and PI segments, and posted writes stay in order on the link, so the SoC never sees a
+base and size the SoC sets. The entry of an I/O is queued only after its context has been unpinned,
+so a SoC that rewrites and restarts the context on seeing the entry is never refused. It travels in
+its own port's queue behind the I/O's last data and PI segments, and posted writes stay in order on the link, so the SoC never sees a
 completion before the data it covers. The entry is given below.
 
 =======  =====  ===============  ===============================================================
@@ -461,7 +462,11 @@ session. An I/O failed this way gets no completion entry, because the ring belon
 previous session, and is counted in ``LINK_FAILED_IO``. When a side has received an INIT that names
 its own session and matches the remembered peer, the exchange is complete: it purges its replay
 buffer up to the INIT's expected sequence number, replays from there, sends its credit totals, and
-resumes. An ordinary retrain keeps both sessions, so it replays without loss.
+resumes. In the up state each side goes on sending INIT at least once every 1,024 columns, because
+the peer may not yet have received an INIT that names its session. An INIT that matches in the up
+state only acknowledges, with no replay and no UPDATE. A side still in its exchange drops packets,
+ACK, NAK and UPDATE without answering them. An ordinary retrain keeps both sessions, so it replays
+without loss.
 
 Credits
 -------
@@ -471,8 +476,9 @@ queues: posted headers (8-bit counter), posted data in 16-byte units rounded up 
 and non-posted headers (8-bit counter). A transmitter sends a packet only when its cumulative
 consumed count plus the packet's need does not pass the limit, in modulo arithmetic over half the
 counter range. Completion credit is unlimited in both directions, because each side reserves the
-space for its own reads at issue. A receiver sends UPDATE at least every 256 columns while its
-limits have moved, and always after a session exchange.
+space for its own reads at issue. A receiver sends UPDATE at least once every 256 columns in the
+up state, whether or not its limits have moved, and at once after a session exchange, so a lost
+UPDATE is always repaired.
 
 Transaction layer
 -----------------

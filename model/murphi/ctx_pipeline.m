@@ -1,471 +1,642 @@
 -- ============================================================================
--- ctx_pipeline.m : context pipeline with page-list release, cycle by cycle
+-- ctx_pipeline.m : context cache pipeline, cycle by cycle
 -- ============================================================================
 
+-- Sizes
+-- Every context maps to the one set, so every request in stages 2 to 4
+-- holds the set of the request in stage 1.
 const
-  WAYS:   2;     -- one set of two ways, so a third start collides
-  CTXS:   3;     -- three contexts, all in that set
-  GENS:   2;     -- data generations of a context in SDRAM
-  EPOCHS: 2;     -- starts of a slot, to tell its I/Os apart
-  LINES:  1;     -- page-list cache lines
-  QDEPTH: 2;     -- in-order SDRAM request queue
-  BUDGET: 7;     -- link requests in one run
+  WAYS        : 2;
+  CONTEXTS    : 3;
+  MISS_DEPTH  : 2;
+  SDRAM_DEPTH : 2;
+  LINES       : 2;
 
+-- Types
 type
-  way_t:   0..WAYS-1;
-  ctx_t:   0..CTXS-1;
-  gen_t:   0..GENS-1;
-  epoch_t: 0..EPOCHS-1;
-  line_t:  0..LINES-1;
-  stage_t: 1..4;
-  qidx_t:  0..QDEPTH-1;
-  qcount_t: 0..QDEPTH;
+  context_t : scalarset(CONTEXTS);
+  way_t     : 0..WAYS-1;
+  line_t    : 0..LINES-1;
+  stage_t   : 1..4;
 
-  op_t:     enum { START, LOOKUP, TWRITE, UNPIN, FILLRET };
-  result_t: enum { R_HIT, R_MISS, R_BUSY, R_ACTIVE, R_REFUSED, R_WRITE, R_FILL, R_UNPIN, R_NOLOOK };
-  io_t:     enum { IDLE, STARTING, ACTIVE, RELEASING, UNPINNING };
-
-  req_t: record
-    op:     op_t;
-    ctx:    ctx_t;
-    gen:    gen_t;
-    way:    way_t;
-    result: result_t;
-    lookup_active: boolean;   -- the I/O was active when its lookup was issued
+  request_kind_t : enum { NONE, START, LOOKUP, TABLE_WRITE, UNPIN, FILL };
+  request_t : record
+    kind : request_kind_t;
+    ctx  : context_t;
+    way  : way_t;
   end;
 
-  way_r: record
-    valid:   boolean;
-    ctx:     ctx_t;
-    gen:     gen_t;
-    pinned:  boolean;
-    filling: boolean;
+  way_state_t : record
+    valid   : boolean;
+    pinned  : boolean;
+    filling : boolean;
+    ctx     : context_t;
+    fresh   : boolean;
   end;
 
-  sq_r: record
-    isfill: boolean;
-    ctx:    ctx_t;
-    gen:    gen_t;
-    way:    way_t;
+  miss_t : record
+    ctx       : context_t;
+    way       : way_t;
+    filled    : boolean;
+    returning : boolean;
+    fresh     : boolean;
   end;
 
-  line_r: record
-    valid: boolean;
-    slot:  way_t;
-    epoch: epoch_t;
+  sdram_kind_t : enum { CONTEXT_WRITE, CONTEXT_FILL, LIST_WRITE, LIST_FILL };
+  sdram_t : record
+    kind : sdram_kind_t;
+    ctx   : context_t;
+    fresh : boolean;
+    way   : way_t;
+    io    : boolean;
   end;
 
-  plfill_r: record
-    busy:    boolean;
-    epoch:   epoch_t;
-    dropped: boolean;
+  slot_state_t : enum { FREE, FILLING, RUNNING, RELEASING, UNPINNING };
+
+  line_state_t : record
+    valid : boolean;
+    slot  : way_t;
+    io    : boolean;
+    fresh : boolean;
   end;
 
+-- State
+-- Each copy of a context or page list carries a ghost flag that is true
+-- while it equals the newest write accepted in link order. table_fresh and
+-- list_fresh are those flags for the SDRAM. active, owned and slot_io are
+-- ghosts too: the device's and the SoC's view of ownership, and the I/O
+-- that holds each slot.
 var
-  stage:    array [stage_t] of req_t;    -- undefined when empty
-  busy:     array [stage_t] of boolean;
-  input:    req_t;
-  input_full: boolean;
-  fillret:  req_t;
-  fillret_full: boolean;
-  ways:     array [way_t] of way_r;
-  lru:      way_t;                       -- way to evict next
-  sq:       array [qidx_t] of sq_r;
-  sq_count: qcount_t;
-  sdram:    array [ctx_t] of gen_t;
-  expected: array [ctx_t] of gen_t;      -- newest write in link order
-  io:       array [ctx_t] of io_t;
-  io_way:   array [ctx_t] of way_t;
-  epoch:    array [way_t] of epoch_t;
-  lines:    array [line_t] of line_r;
-  plfill:   array [way_t] of plfill_r;
-  budget:   0..BUDGET;
-  seen_frame: array [ctx_t] of boolean;  -- an I/O ends only after its data passed
-  pl_issued:  array [way_t] of boolean;
+  stage        : array [stage_t] of request_t;
+  way          : array [way_t] of way_state_t;
+  miss_count   : 0..MISS_DEPTH;
+  miss         : array [0..MISS_DEPTH-1] of miss_t;
+  sdram_count  : 0..SDRAM_DEPTH;
+  sdram        : array [0..SDRAM_DEPTH-1] of sdram_t;
+  table_fresh  : array [context_t] of boolean;
+  list_fresh   : array [context_t] of boolean;
+  slot         : array [way_t] of slot_state_t;
+  list_pending : array [way_t] of boolean;
+  line         : array [line_t] of line_state_t;
 
--- ============================================================================
--- Helpers
--- ============================================================================
-function way_of(c: ctx_t): 0..WAYS;
+  active       : array [context_t] of boolean;
+  owned        : array [context_t] of boolean;
+  slot_io      : array [way_t] of boolean;
+
+-- Table queries
+function holds(w: way_t; c: context_t): boolean;
+begin
+  return (way[w].valid | way[w].filling) & way[w].ctx = c;
+end;
+
+-- A filling way counts as active. A second start is refused ACTIVE, a table
+-- write is refused and a lookup misses, so no request waits behind a fill.
+function is_busy(c: context_t): boolean;
+begin
+  return exists w: way_t do holds(w, c) & (way[w].pinned | way[w].filling) end;
+end;
+
+function has_idle_copy(c: context_t): boolean;
+begin
+  return exists w: way_t do holds(w, c) & !way[w].pinned & !way[w].filling end;
+end;
+
+function eligible(w: way_t): boolean;
+begin
+  return !way[w].pinned & !way[w].filling;
+end;
+
+function any_eligible(): boolean;
+begin
+  return exists w: way_t do eligible(w) end;
+end;
+
+-- A start that misses needs a way and a miss queue entry. Without both it is
+-- refused BUSY at once, so it never waits in the pipeline.
+function start_allocates(r: request_t): boolean;
+begin
+  return r.kind = START & !is_busy(r.ctx) & !has_idle_copy(r.ctx)
+    & any_eligible() & miss_count < MISS_DEPTH;
+end;
+
+function needs_sdram(r: request_t): boolean;
+begin
+  return start_allocates(r) | (r.kind = TABLE_WRITE & !is_busy(r.ctx));
+end;
+
+function set_held(): boolean;
+begin
+  return stage[2].kind != NONE | stage[3].kind != NONE | stage[4].kind != NONE;
+end;
+
+function write_back_stalls(): boolean;
+begin
+  return stage[4].kind != NONE & needs_sdram(stage[4]) & sdram_count = SDRAM_DEPTH;
+end;
+
+function stage1_free_next(): boolean;
+begin
+  return stage[1].kind = NONE | (!set_held() & !write_back_stalls());
+end;
+
+function slot_of(c: context_t): slot_state_t;
 begin
   for w: way_t do
-    if ways[w].valid & ways[w].ctx = c then return w; endif;
-  endfor;
-  return WAYS;
+    if holds(w, c) & (way[w].pinned | way[w].filling) then
+      return slot[w];
+    end;
+  end;
+  return FREE;
 end;
 
-function sq_full(): boolean;
+function list_hit(s: way_t): boolean;
 begin
-  return sq_count = QDEPTH;
+  return exists l: line_t do line[l].valid & line[l].slot = s end;
 end;
 
-procedure sq_push(isfill: boolean; c: ctx_t; g: gen_t; w: way_t);
+-- SDRAM request queue
+procedure sdram_push(kind: sdram_kind_t; c: context_t; w: way_t; io: boolean);
 begin
-  assert !sq_full() "SDRAM queue overflow";
-  sq[sq_count].isfill := isfill;
-  sq[sq_count].ctx := c;
-  sq[sq_count].gen := g;
-  sq[sq_count].way := w;
-  sq_count := sq_count + 1;
+  assert sdram_count < SDRAM_DEPTH "SDRAM request queue overflow";
+  undefine sdram[sdram_count];
+  sdram[sdram_count].kind := kind;
+  sdram[sdram_count].ctx  := c;
+  if kind = CONTEXT_WRITE | kind = LIST_WRITE then
+    sdram[sdram_count].fresh := true;
+  end;
+  if kind = CONTEXT_FILL | kind = LIST_FILL then
+    sdram[sdram_count].way := w;
+  end;
+  if kind = LIST_FILL then
+    sdram[sdram_count].io := io;
+  end;
+  sdram_count := sdram_count + 1;
 end;
 
-function held_later(): boolean;
+procedure sdram_pop();
 begin
-  -- one set, so any request in stages 2 to 4 holds it
-  return busy[2] | busy[3] | busy[4];
+  for i := 0 to SDRAM_DEPTH - 1 do
+    if i + 1 < sdram_count then
+      sdram[i] := sdram[i + 1];
+    end;
+  end;
+  sdram_count := sdram_count - 1;
+  undefine sdram[sdram_count];
 end;
 
--- ============================================================================
--- Stage 1 decision, taken on the tags of a set that no later stage holds
--- ============================================================================
-function decide(r: req_t): req_t;
-var d: req_t; w: 0..WAYS; free: 0..WAYS;
+-- New data written
+-- Every older copy of the context or list becomes stale. A cached unpinned
+-- copy is updated along with the write.
+procedure new_table_data(c: context_t);
 begin
-  d := r;
-  w := way_of(r.ctx);
-  switch r.op
+  table_fresh[c] := false;
+  for i := 0 to SDRAM_DEPTH - 1 do
+    if i < sdram_count then
+      if sdram[i].kind = CONTEXT_WRITE & sdram[i].ctx = c then
+        sdram[i].fresh := false;
+      end;
+    end;
+  end;
+  for i := 0 to MISS_DEPTH - 1 do
+    if i < miss_count then
+      if miss[i].ctx = c & miss[i].filled then
+        miss[i].fresh := false;
+      end;
+    end;
+  end;
+  for w: way_t do
+    if holds(w, c) & way[w].valid then
+      way[w].fresh := true;
+    end;
+  end;
+end;
+
+procedure new_list_data(c: context_t);
+begin
+  list_fresh[c] := false;
+  for i := 0 to SDRAM_DEPTH - 1 do
+    if i < sdram_count then
+      if sdram[i].kind = LIST_WRITE & sdram[i].ctx = c then
+        sdram[i].fresh := false;
+      end;
+    end;
+  end;
+  for l: line_t do
+    if line[l].valid then
+      if way[line[l].slot].ctx = c then
+        line[l].fresh := false;
+      end;
+    end;
+  end;
+end;
+
+-- I/O start on a slot
+procedure begin_io(w: way_t);
+begin
+  assert way[w].fresh "start returned stale context data";
+  slot[w] := RUNNING;
+  slot_io[w] := !slot_io[w];
+end;
+
+-- Write back, stage 4
+procedure write_back(victim: way_t);
+var
+  r : request_t;
+  c : context_t;
+  w : way_t;
+begin
+  r := stage[4];
+  undefine stage[4];
+  stage[4].kind := NONE;
+
+  switch r.kind
   case START:
-    if w != WAYS & (ways[w].pinned | ways[w].filling) then
-      d.result := R_ACTIVE;
-    elsif w != WAYS then
-      d.result := R_HIT; d.way := w;
+    c := r.ctx;
+    if is_busy(c) then
+      assert active[c] "start refused ACTIVE on an idle context";
+    elsif has_idle_copy(c) then
+      assert !active[c] "idle copy of an active context";
+      for x: way_t do
+        if holds(x, c) then
+          way[x].pinned := true;
+          w := x;
+        end;
+      end;
+      active[c] := true;
+      begin_io(w);
+    elsif start_allocates(r) then
+      assert eligible(victim) "pinned or filling way evicted";
+      undefine way[victim];
+      way[victim].valid   := false;
+      way[victim].pinned  := false;
+      way[victim].filling := true;
+      way[victim].ctx     := c;
+      slot[victim] := FILLING;
+      undefine miss[miss_count];
+      miss[miss_count].ctx       := c;
+      miss[miss_count].way       := victim;
+      miss[miss_count].filled    := false;
+      miss[miss_count].returning := false;
+      miss_count := miss_count + 1;
+      sdram_push(CONTEXT_FILL, c, victim, false);
+      active[c] := true;
     else
-      free := WAYS;
-      if !ways[lru].pinned & !ways[lru].filling then free := lru;
-      else
-        for x: way_t do
-          if !ways[x].pinned & !ways[x].filling then free := x; endif;
-        endfor;
-      endif;
-      if free = WAYS then d.result := R_BUSY;
-      else d.result := R_MISS; d.way := free;
-      endif;
-    endif;
+      assert !active[c] "start refused BUSY on an active context";
+      owned[c] := true;
+    end;
+
   case LOOKUP:
-    if w != WAYS & ways[w].pinned & !ways[w].filling then
-      d.result := R_HIT; d.way := w;
+    c := r.ctx;
+    if exists x: way_t do holds(x, c) & way[x].pinned end then
+      assert active[c] "lookup hit an inactive context";
+      for x: way_t do
+        if holds(x, c) & way[x].pinned then
+          assert way[x].fresh "lookup returned stale context data";
+        end;
+      end;
     else
-      d.result := R_NOLOOK;
-    endif;
-  case TWRITE:
-    if w != WAYS & (ways[w].pinned | ways[w].filling) then
-      d.result := R_REFUSED;
+      assert !(active[c] & (slot_of(c) = RUNNING | slot_of(c) = RELEASING))
+        "lookup of a running I/O missed";
+    end;
+
+  case TABLE_WRITE:
+    c := r.ctx;
+    if is_busy(c) then
+      assert active[c] "table write refused on an idle context";
     else
-      d.result := R_WRITE;
-      if w != WAYS then d.way := w; endif;
-    endif;
+      assert !active[c] "table write to an active context";
+      new_table_data(c);
+      sdram_push(CONTEXT_WRITE, c, 0, false);
+    end;
+
   case UNPIN:
-    d.result := R_UNPIN;
-  case FILLRET:
-    d.result := R_FILL;
-  endswitch;
-  return d;
-end;
-
--- a stage-1 request that needs an SDRAM queue entry waits for one
-function needs_queue(d: req_t): boolean;
-begin
-  return d.result = R_MISS | d.result = R_WRITE;
-end;
-
-function can_advance(): boolean;
-begin
-  return busy[1] & !held_later() & !(needs_queue(stage[1]) & sq_full());
-end;
-
--- ============================================================================
--- Stage 4 write back and responses
--- ============================================================================
-procedure retire(r: req_t);
-var c: ctx_t;
-begin
-  c := r.ctx;
-  switch r.result
-  case R_HIT:
-    if r.op = START then
-      assert ways[r.way].valid & ways[r.way].ctx = c "start hit lost its way";
-      assert ways[r.way].gen = expected[c] "start returned stale context data";
-      ways[r.way].pinned := true;
-      io[c] := ACTIVE;
-      io_way[c] := r.way;
-      epoch[r.way] := (epoch[r.way] + 1) % EPOCHS;
-      lru := (r.way + 1) % WAYS;
-      seen_frame[c] := false;
-      pl_issued[r.way] := false;
-    else
-      assert io[c] != IDLE & io[c] != STARTING "lookup hit on an idle context";
-      seen_frame[c] := true;
-    endif;
-  case R_NOLOOK:
-    assert !(r.lookup_active & io[c] = ACTIVE) "lookup missed an active context";
-  case R_MISS:
-    assert !ways[r.way].pinned & !ways[r.way].filling "evicted a pinned or filling way";
-    ways[r.way].valid := true;
-    ways[r.way].ctx := c;
-    ways[r.way].filling := true;
-    ways[r.way].pinned := false;
-    undefine ways[r.way].gen;
-    sq_push(true, c, 0, r.way);
-    io_way[c] := r.way;
-    lru := (r.way + 1) % WAYS;
-  case R_BUSY:
-    for w: way_t do
-      assert ways[w].pinned | ways[w].filling "BUSY with a free way";
-    endfor;
-    if io[c] = STARTING then io[c] := IDLE; undefine io_way[c]; endif;
-  case R_ACTIVE:
-    assert io[c] != IDLE "start refused ACTIVE on an idle context";
-  case R_REFUSED:
-    assert io[c] != IDLE "table write refused on an idle context";
-  case R_WRITE:
-    assert io[c] = IDLE | io[c] = STARTING "table write accepted for an active context";
-    if way_of(c) != WAYS then
-      ways[r.way].gen := r.gen;
-    endif;
-    sq_push(false, c, r.gen, 0);
-  case R_FILL:
-    assert ways[r.way].filling & ways[r.way].ctx = c "fill return without its way";
-    assert r.gen = expected[c] "fill passed an earlier table write";
-    ways[r.way].gen := r.gen;
-    ways[r.way].filling := false;
-    ways[r.way].pinned := true;
-    io[c] := ACTIVE;
-    epoch[r.way] := (epoch[r.way] + 1) % EPOCHS;
-    seen_frame[c] := false;
-    pl_issued[r.way] := false;
-  case R_UNPIN:
-    assert ways[r.way].pinned & ways[r.way].ctx = c "unpin of a way that is not pinned";
+    w := r.way;
+    assert slot[w] = UNPINNING & way[w].valid & way[w].pinned "unpin of a slot not being released";
     for l: line_t do
-      assert !(lines[l].valid & lines[l].slot = r.way) "unpin before the slot's lines were invalidated";
-    endfor;
-    assert !plfill[r.way].busy "unpin with a page-list fill in flight";
-    ways[r.way].pinned := false;
-    io[c] := IDLE;
-    undefine io_way[c];
-  endswitch;
+      assert !(line[l].valid & line[l].slot = w) "unpin before the slot's page-list lines are gone";
+    end;
+    way[w].pinned := false;
+    active[way[w].ctx] := false;
+    owned[way[w].ctx] := true;
+    slot[w] := FREE;
+
+  case FILL:
+    assert miss_count > 0 & miss[0].filled & miss[0].returning "fill return without data";
+    w := miss[0].way;
+    assert way[w].filling & way[w].ctx = miss[0].ctx "fill return for a way not filling";
+    way[w].valid   := true;
+    way[w].filling := false;
+    way[w].pinned  := true;
+    way[w].fresh   := miss[0].fresh;
+    begin_io(w);
+    for i := 0 to MISS_DEPTH - 1 do
+      if i + 1 < miss_count then
+        miss[i] := miss[i + 1];
+      end;
+    end;
+    miss_count := miss_count - 1;
+    undefine miss[miss_count];
+  else
+    error "unknown request in stage 4";
+  end;
 end;
 
--- ============================================================================
+-- One clock of the pipeline
+-- The set interlock looks at stages 2 to 4 as they are at the start of the
+-- cycle, so a request leaves stage 1 only after the write back before it.
+procedure clock(victim: way_t; incoming: request_t);
+var
+  held    : boolean;
+  stalled : boolean;
+begin
+  held := set_held();
+  stalled := write_back_stalls();
+
+  if !stalled then
+    if stage[4].kind != NONE then
+      write_back(victim);
+    end;
+    stage[4] := stage[3];
+    stage[3] := stage[2];
+    undefine stage[2];
+    stage[2].kind := NONE;
+    if stage[1].kind != NONE & !held then
+      stage[2] := stage[1];
+      undefine stage[1];
+      stage[1].kind := NONE;
+    end;
+  end;
+
+  if incoming.kind != NONE then
+    assert stage[1].kind = NONE "request entered an occupied stage 1";
+    stage[1] := incoming;
+  end;
+end;
+
+-- Victim choice
+-- The victim only matters to a start that allocates in stage 4, so the
+-- other cycles are generated once.
+function victim_ok(victim: way_t): boolean;
+begin
+  if stage[4].kind != NONE & start_allocates(stage[4]) & !write_back_stalls() then
+    return eligible(victim);
+  else
+    return victim = 0;
+  end;
+end;
+
 -- Start state
--- ============================================================================
 startstate
-  for s: stage_t do undefine stage[s]; busy[s] := false; endfor;
-  undefine input; input_full := false;
-  undefine fillret; fillret_full := false;
+begin
+  for s: stage_t do
+    undefine stage[s];
+    stage[s].kind := NONE;
+  end;
   for w: way_t do
-    ways[w].valid := false; undefine ways[w].ctx; undefine ways[w].gen;
-    ways[w].pinned := false; ways[w].filling := false;
-    epoch[w] := 0;
-    plfill[w].busy := false; undefine plfill[w].epoch; plfill[w].dropped := false;
-  endfor;
-  lru := 0;
-  budget := BUDGET;
-  for c: ctx_t do seen_frame[c] := false; endfor;
-  for w: way_t do pl_issued[w] := false; endfor;
-  for i: qidx_t do undefine sq[i]; endfor;
-  sq_count := 0;
-  for c: ctx_t do sdram[c] := 0; expected[c] := 0; io[c] := IDLE; undefine io_way[c]; endfor;
-  for l: line_t do lines[l].valid := false; undefine lines[l].slot; undefine lines[l].epoch; endfor;
-endstartstate;
-
--- ============================================================================
--- Clock: every stage moves at once
--- ============================================================================
--- A cycle in which nothing can move is not a step, so a stall that never
--- clears shows up as a deadlock.
-rule "cycle"
-  busy[2] | busy[3] | busy[4] | can_advance() | (!busy[1] & (input_full | fillret_full))
-==>
-var d: req_t; take_fill: boolean;
-begin
-  if busy[4] then retire(stage[4]); endif;
-  stage[4] := stage[3]; busy[4] := busy[3];
-  stage[3] := stage[2]; busy[3] := busy[2];
-  if can_advance() then
-    stage[2] := stage[1]; busy[2] := true;
-    undefine stage[1]; busy[1] := false;
-  else
-    undefine stage[2]; busy[2] := false;
-  endif;
-  if !busy[4] then undefine stage[4]; endif;
-  if !busy[3] then undefine stage[3]; endif;
-
-  -- stage 1 takes a fill return first, then the arbiter's request
-  if !busy[1] & (fillret_full | input_full) & !held_later() then
-    take_fill := fillret_full;
-    if take_fill then
-      d := decide(fillret); undefine fillret; fillret_full := false;
-    else
-      d := decide(input); undefine input; input_full := false;
-    endif;
-    stage[1] := d; busy[1] := true;
-  endif;
+    undefine way[w];
+    way[w].valid   := false;
+    way[w].pinned  := false;
+    way[w].filling := false;
+    slot[w] := FREE;
+    list_pending[w] := false;
+    slot_io[w] := false;
+  end;
+  miss_count := 0;
+  undefine miss;
+  sdram_count := 0;
+  undefine sdram;
+  for l: line_t do
+    undefine line[l];
+    line[l].valid := false;
+  end;
+  for c: context_t do
+    table_fresh[c] := true;
+    list_fresh[c] := true;
+    active[c] := false;
+    owned[c] := true;
+  end;
 end;
 
--- ============================================================================
--- Requests in link order
--- ============================================================================
-ruleset c: ctx_t do
-  rule "SoC writes an idle context"
-    !input_full & io[c] = IDLE & budget > 0
+-- Cycles, each with at most one request entering stage 1
+ruleset victim: way_t do
+
+  rule "cycle"
+    victim_ok(victim)
   ==>
+  var r: request_t;
   begin
-    budget := budget - 1;
-    expected[c] := (expected[c] + 1) % GENS;
-    undefine input;
-    input.op := TWRITE; input.ctx := c; input.gen := expected[c];
-    input.lookup_active := false;
-    input_full := true;
+    undefine r;
+    r.kind := NONE;
+    clock(victim, r);
   end;
 
-  rule "SoC writes an active context, to be refused"
-    !input_full & io[c] = ACTIVE & budget > 0
-  ==>
-  begin
-    budget := budget - 1;
-    undefine input;
-    input.op := TWRITE; input.ctx := c; input.gen := (expected[c] + 1) % GENS;
-    input.lookup_active := false;
-    input_full := true;
+  -- Start posted by the SoC for a context it owns
+  ruleset c: context_t do
+    rule "cycle with start"
+      victim_ok(victim) & stage1_free_next() & owned[c]
+    ==>
+    var r: request_t;
+    begin
+      undefine r;
+      r.kind := START;
+      r.ctx := c;
+      owned[c] := false;
+      clock(victim, r);
+    end;
   end;
 
-  rule "SoC starts a context"
-    !input_full & (io[c] = IDLE | io[c] = ACTIVE) & budget > 0
-  ==>
-  begin
-    budget := budget - 1;
-    if io[c] = IDLE then io[c] := STARTING; endif;
-    undefine input;
-    input.op := START; input.ctx := c; input.lookup_active := false;
-    input_full := true;
+  -- Second start of a context whose first start was taken
+  ruleset c: context_t do
+    rule "cycle with second start"
+      victim_ok(victim) & stage1_free_next() & !owned[c] & active[c]
+      & (slot_of(c) = FILLING | slot_of(c) = RUNNING | slot_of(c) = RELEASING)
+    ==>
+    var r: request_t;
+    begin
+      undefine r;
+      r.kind := START;
+      r.ctx := c;
+      clock(victim, r);
+    end;
   end;
 
-  rule "a frame looks its context up"
-    !input_full & budget > 0
-  ==>
-  begin
-    budget := budget - 1;
-    undefine input;
-    input.op := LOOKUP; input.ctx := c; input.lookup_active := io[c] = ACTIVE;
-    input_full := true;
+  -- Frame lookup, for a context that a start has taken
+  ruleset c: context_t do
+    rule "cycle with lookup"
+      victim_ok(victim) & stage1_free_next() & active[c]
+    ==>
+    var r: request_t;
+    begin
+      undefine r;
+      r.kind := LOOKUP;
+      r.ctx := c;
+      clock(victim, r);
+    end;
   end;
 
-  rule "an I/O ends and releases its slot"
-    io[c] = ACTIVE & seen_frame[c]
-  ==>
-  begin
-    io[c] := RELEASING;
-  end;
-endruleset;
-
--- ============================================================================
--- Page-list caches
--- ============================================================================
-ruleset c: ctx_t do
-  rule "release sweep invalidates the slot's lines"
-    io[c] = RELEASING
-  ==>
-  var w: way_t;
-  begin
-    w := io_way[c];
-    for l: line_t do
-      if lines[l].valid & lines[l].slot = w then
-        lines[l].valid := false; undefine lines[l].slot; undefine lines[l].epoch;
-      endif;
-    endfor;
-    if plfill[w].busy then plfill[w].dropped := true; endif;
-    if !plfill[w].busy & !input_full then
-      undefine input;
-      input.op := UNPIN; input.ctx := c; input.way := w; input.lookup_active := false;
-      input_full := true;
-      io[c] := UNPINNING;
-    endif;
+  ruleset c: context_t do
+    rule "cycle with table write"
+      victim_ok(victim) & stage1_free_next()
+    ==>
+    var r: request_t;
+    begin
+      undefine r;
+      r.kind := TABLE_WRITE;
+      r.ctx := c;
+      clock(victim, r);
+    end;
   end;
 
-  rule "active I/O issues a page-list fill"
-    io[c] = ACTIVE & !plfill[io_way[c]].busy & !pl_issued[io_way[c]]
-  ==>
-  begin
-    pl_issued[io_way[c]] := true;
-    plfill[io_way[c]].busy := true;
-    plfill[io_way[c]].epoch := epoch[io_way[c]];
-    plfill[io_way[c]].dropped := false;
+  -- Unpin, sent once the slot's page-list lines and fills are gone
+  ruleset s: way_t do
+    rule "cycle with unpin"
+      victim_ok(victim) & stage1_free_next()
+      & slot[s] = RELEASING & !list_pending[s]
+    ==>
+    var r: request_t;
+    begin
+      undefine r;
+      r.kind := UNPIN;
+      r.way := s;
+      slot[s] := UNPINNING;
+      clock(victim, r);
+    end;
   end;
 
-  rule "active I/O looks up a page-list line"
-    io[c] = ACTIVE
+  rule "cycle with fill return"
+    victim_ok(victim) & stage1_free_next()
+    & miss_count > 0 & miss[0].filled & !miss[0].returning
   ==>
+  var r: request_t;
   begin
-    for l: line_t do
-      if lines[l].valid & lines[l].slot = io_way[c] then
-        assert lines[l].epoch = epoch[io_way[c]] "I/O hit a page-list line of an earlier I/O";
-      endif;
-    endfor;
+    undefine r;
+    r.kind := FILL;
+    r.way := miss[0].way;
+    miss[0].returning := true;
+    clock(victim, r);
   end;
-endruleset;
 
-ruleset w: way_t; l: line_t do
-  rule "page-list fill returns"
-    plfill[w].busy
-  ==>
-  begin
-    if !plfill[w].dropped then
-      lines[l].valid := true; lines[l].slot := w; lines[l].epoch := plfill[w].epoch;
-    endif;
-    plfill[w].busy := false; undefine plfill[w].epoch; plfill[w].dropped := false;
-  end;
-endruleset;
-
--- ============================================================================
--- SDRAM queue, in order
--- ============================================================================
-rule "SDRAM serves the head of its queue"
-  sq_count > 0 & !(sq[0].isfill & fillret_full)
-==>
-begin
-  if sq[0].isfill then
-    undefine fillret;
-    fillret.op := FILLRET; fillret.ctx := sq[0].ctx; fillret.way := sq[0].way;
-    fillret.gen := sdram[sq[0].ctx]; fillret.lookup_active := false;
-    fillret_full := true;
-  else
-    sdram[sq[0].ctx] := sq[0].gen;
-  endif;
-  for i: qidx_t do
-    if i < QDEPTH - 1 then sq[i] := sq[i + 1]; endif;
-  endfor;
-  undefine sq[QDEPTH - 1];
-  sq_count := sq_count - 1;
 end;
 
--- ============================================================================
+-- SDRAM, taking the head of its queue
+-- Returned context data waits in its miss queue entry, so the queue never
+-- waits for the pipeline.
+ruleset l: line_t do
+  rule "SDRAM"
+    sdram_count > 0 & (l = 0 | sdram[0].kind = LIST_FILL)
+  ==>
+  var
+    e     : sdram_t;
+    found : boolean;
+  begin
+    e := sdram[0];
+    sdram_pop();
+    switch e.kind
+    case CONTEXT_WRITE:
+      table_fresh[e.ctx] := e.fresh;
+    case LIST_WRITE:
+      list_fresh[e.ctx] := e.fresh;
+    case CONTEXT_FILL:
+      found := false;
+      for i := 0 to MISS_DEPTH - 1 do
+        if !found & i < miss_count then
+          if !miss[i].filled then
+            assert miss[i].way = e.way & miss[i].ctx = e.ctx "fills out of order";
+            miss[i].filled := true;
+            miss[i].fresh := table_fresh[e.ctx];
+            found := true;
+          end;
+        end;
+      end;
+      assert found "fill without a miss queue entry";
+    case LIST_FILL:
+      list_pending[e.way] := false;
+      if slot[e.way] = RUNNING then
+        line[l].valid := true;
+        line[l].slot  := e.way;
+        line[l].io    := e.io;
+        line[l].fresh := list_fresh[e.ctx];
+      end;
+    end;
+  end;
+end;
+
+-- Page-list writes by the SoC, for contexts it owns
+ruleset c: context_t do
+  rule "page-list write"
+    owned[c] & sdram_count < SDRAM_DEPTH
+  ==>
+  begin
+    new_list_data(c);
+    sdram_push(LIST_WRITE, c, 0, false);
+  end;
+end;
+
+-- Resolver, per slot
+ruleset s: way_t do
+  rule "page-list miss"
+    slot[s] = RUNNING & !list_hit(s) & !list_pending[s] & sdram_count < SDRAM_DEPTH
+  ==>
+  begin
+    sdram_push(LIST_FILL, way[s].ctx, s, slot_io[s]);
+    list_pending[s] := true;
+  end;
+
+  -- I/O end, invalidating the slot's lines first
+  rule "I/O end"
+    slot[s] = RUNNING
+  ==>
+  begin
+    for l: line_t do
+      if line[l].valid & line[l].slot = s then
+        undefine line[l];
+        line[l].valid := false;
+      end;
+    end;
+    slot[s] := RELEASING;
+  end;
+end;
+
 -- Properties
--- ============================================================================
-invariant "one copy per context"
-  forall w1: way_t do forall w2: way_t do
-    (w1 != w2 & ways[w1].valid & ways[w2].valid) -> ways[w1].ctx != ways[w2].ctx
-  endforall endforall;
+invariant "at most one copy per context"
+  forall a: way_t do forall b: way_t do
+    a = b | !((way[a].valid | way[a].filling) & (way[b].valid | way[b].filling)
+              & way[a].ctx = way[b].ctx)
+  end end;
 
-invariant "a pinned way belongs to an active I/O"
+invariant "pinned and filling ways belong to active contexts"
   forall w: way_t do
-    ways[w].pinned -> (io[ways[w].ctx] = ACTIVE | io[ways[w].ctx] = RELEASING
-                       | io[ways[w].ctx] = UNPINNING)
-  endforall;
+    !(way[w].pinned | way[w].filling) | active[way[w].ctx]
+  end;
 
-invariant "an active I/O holds a pinned way"
-  forall c: ctx_t do
-    io[c] = ACTIVE -> (ways[io_way[c]].valid & ways[io_way[c]].ctx = c & ways[io_way[c]].pinned)
-  endforall;
+invariant "a running I/O keeps its pinned way"
+  forall w: way_t do
+    (slot[w] = FREE | slot[w] = FILLING) | (way[w].valid & way[w].pinned)
+  end;
 
--- liveness "the pipeline and the SDRAM queue drain"
---   drained
+invariant "cached copies hold the newest data"
+  forall w: way_t do
+    !way[w].valid | way[w].fresh
+  end;
 
--- The run ends when its link requests are spent and everything has drained.
--- Any other state without a move is a deadlock.
-rule "run complete"
-  budget = 0 & !busy[1] & !busy[2] & !busy[3] & !busy[4] & !input_full & !fillret_full
-  & sq_count = 0 & forall w: way_t do !plfill[w].busy endforall
-  & forall c: ctx_t do io[c] = IDLE | (io[c] = ACTIVE & !seen_frame[c]) endforall
-==>
-begin
-end;
+invariant "SDRAM holds the newest data once its writes drain"
+  forall c: context_t do
+    (exists i: 0..SDRAM_DEPTH-1 do
+       i < sdram_count & sdram[i].kind = CONTEXT_WRITE & sdram[i].ctx = c end)
+    | table_fresh[c]
+  end;
+
+invariant "the SoC never owns an active context"
+  forall c: context_t do !(owned[c] & active[c]) end;
+
+invariant "page-list lines belong to the running I/O of their slot"
+  forall l: line_t do
+    !line[l].valid
+    | (slot[line[l].slot] = RUNNING & line[l].io = slot_io[line[l].slot]
+       & line[l].fresh)
+  end;
+
+liveness "pipeline drains"
+  stage[1].kind = NONE & stage[2].kind = NONE & stage[3].kind = NONE & stage[4].kind = NONE
+  & miss_count = 0 & sdram_count = 0
+  & forall w: way_t do slot[w] = FREE | slot[w] = RUNNING end;

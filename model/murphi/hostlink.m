@@ -87,6 +87,7 @@ type
     rx_queue     : array [0..RX_SLOTS-1] of write_t;
     freed        : credit_t;
 
+    -- Ghosts
     next_pid     : pid_t;
     deliver_pid  : pid_t;
     written      : 0..MAX_WRITES;
@@ -94,6 +95,7 @@ type
   end;
 
 -- State
+-- epoch counts the resets so far and is a ghost.
 var
   link_up : boolean;
   drops   : 0..LINK_DROPS;
