@@ -91,6 +91,7 @@ def check_for(path):
     if path.startswith("constraints/"):
         return "make pins-check"
     unit = path.split("/")[1]
+    unit = {"xport": "port", "split_merge": "port", "pi_lane": "port"}.get(unit, unit)
     script = f"tb/unit/{unit}/run.sh"
     if os.path.exists(script):
         return f"bash {script}"
