@@ -292,7 +292,10 @@ module xport_receive
   logic          lane_setup_valid;
 
   // The resolve request of the previous frame is built from the commit fields
-  assign lane_setup_valid = parse_state == PARSE_SETUP && !resolve_valid;
+  // The commit registers belong to the frame in the lane until its commit
+  // ends, so the next frame enters the lane only then
+  assign lane_setup_valid = parse_state == PARSE_SETUP && !resolve_valid
+                         && commit_state == COMMIT_IDLE;
 
   pi_lane u_lane (
     .clk                 (clk),
@@ -451,12 +454,14 @@ module xport_receive
         forwarded_any <= 1'b0;
       end
 
-      // The link drops the previous session's segments and frees no slot
+      // The link drops the previous session's segments and frees no slot.
+      // Only a frame already being forwarded is closed, because a closed
+      // forwarder with nothing outstanding would swallow the next I/O's frame.
       if (session_renewed) begin
         held_valid    <= 1'b0;
         newest_valid  <= 1'b0;
         forwarded_any <= 1'b0;
-        closed        <= 1'b1;
+        closed        <= !outstanding_empty;
       end
     end
 

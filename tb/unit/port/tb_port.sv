@@ -343,6 +343,7 @@ module tb_port;
   read_pending_t read_pending [$];
   int            read_index = 0;
   bit            drop_reads = 1'b0;
+  bit            hold_payload = 1'b0;
 
   assign seg_ready     = 1'b1;
   assign payload_ready = (cycle % 5) != 3;
@@ -356,7 +357,7 @@ module tb_port;
 
     case (link_state)
       0:
-        if (link_queue.size() > 0) begin
+        if (link_queue.size() > 0 && !hold_payload) begin
           link_current = link_queue.pop_front();
           case (link_current.kind)
             SEG_RING: begin
@@ -958,6 +959,42 @@ module tb_port;
     wait_until(entries_before + 1, "read after the session change", tx_frames);
     wait_entries(9);
     check_entry(8, 16'h0307, ST_GOOD, DIR_READ, 8, 8, "read after session");
+
+    // ------------------------------------------------------------------------
+    // Four write frames back to back while the host link holds its payload
+    // reads, so the fourth waits for a split slot and must not overwrite one
+    // whose payload is still unread
+    // ------------------------------------------------------------------------
+    contexts[16'h0509] = make_context(16'h0509, DIR_WRITE, ACTION_PASS, 32);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h0509);
+    wait_started(1);
+    hold_payload = 1'b1;
+    fork
+      for (int f = 0; f < 4; f++) begin
+        build_data_frame(16'h0509, 8 * f, 8, -1);
+        send_frame(BEAT_GOOD);
+      end
+      begin
+        repeat (30000) @(posedge clk);
+        hold_payload = 1'b0;
+      end
+    join
+    wait_entries(10);
+    check_entry(9, 16'h0509, ST_GOOD, DIR_WRITE, 32, 32, "four frames");
+    c = contexts[16'h0509];
+    for (int b = 0; b < 32; b++) begin
+      same = 1'b1;
+      for (int j = 0; j < 512; j++)
+        if (!host_equal(data_address(c, b) + 64'(j), data_byte(16'h0509, b, j)))
+          same = 1'b0;
+      check(same, $sformatf("four frames: block %0d data in host memory", b));
+    end
+
+    // Every split slot is free once the port is idle, including those of
+    // frames that were dropped or failed
+    repeat (200) @(posedge clk);
+    check(dut.u_xport.u_receive.slot_used == '0 && dut.u_xport.u_receive.slot_pending == '0,
+          "idle: every split slot free");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
