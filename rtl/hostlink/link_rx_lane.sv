@@ -1,0 +1,261 @@
+// ============================================================================
+// link_rx_lane.sv : one receive lane, delay, capture, alignment, checks
+// ============================================================================
+
+module link_rx_lane (
+  input  logic        clk,              // clk_link_rx
+  input  logic        eclk,             // eclk_link_rx
+  input  logic        rst,
+  input  logic        pin,
+
+  input  logic        tap_load,         // pulse: delay back to tap 0
+  input  logic        tap_move,         // pulse: one tap more delay
+
+  input  logic        realign,          // follow the comma to a new bit phase
+  output logic        code_valid,
+  output logic [10:0] code,             // {error, 10-bit code with a first}
+  output logic        misaligned,       // comma seen at another bit phase
+  output logic        locked,
+
+  input  logic        window_open,
+  output logic        window_good,
+  output logic [3:0]  phase
+);
+
+  localparam logic [9:0] COM_NEGATIVE = 10'b0011111010;
+  localparam logic [9:0] COM_POSITIVE = 10'b1100000101;
+
+  // ==========================================================================
+  // Delay control
+  // ==========================================================================
+  logic [1:0] load_hold;
+  logic [1:0] move_hold;
+  logic       delayed;
+  logic       delay_limit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      load_hold <= '0;
+      move_hold <= '0;
+    end else begin
+      if (tap_load)
+        load_hold <= 2'd2;
+      else if (load_hold != 2'd0)
+        load_hold <= load_hold - 2'd1;
+      if (tap_move)
+        move_hold <= 2'd2;
+      else if (move_hold != 2'd0)
+        move_hold <= move_hold - 2'd1;
+    end
+
+  DELAYF #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (0)
+  ) u_delay (
+    .A         (pin),
+    .LOADN     (load_hold == 2'd0),
+    .MOVE      (move_hold != 2'd0),
+    .DIRECTION (1'b0),
+    .Z         (delayed),
+    .CFLAG     (delay_limit)
+  );
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+  logic [3:0]  captured;
+  logic [15:0] history;
+  logic [3:0]  position;
+
+  IDDRX2F u_iddr (
+    .D       (delayed),
+    .SCLK    (clk),
+    .ECLK    (eclk),
+    .RST     (rst),
+    .ALIGNWD (1'b0),
+    .Q0      (captured[3]),
+    .Q1      (captured[2]),
+    .Q2      (captured[1]),
+    .Q3      (captured[0])
+  );
+
+  // The oldest bit sits highest. The four newest bits have stream positions
+  // position to position + 3, counted modulo one symbol.
+  always_ff @(posedge clk)
+    history <= {history[11:0], captured};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      position <= '0;
+    else
+      position <= (position >= 4'd6) ? position - 4'd6 : position + 4'd4;
+
+  // ==========================================================================
+  // Comma search and symbol selection
+  // ==========================================================================
+  logic [9:0] candidate [4];
+  logic [3:0] comma_at;
+  logic [3:0] comma_phase;
+  logic       comma_found;
+  logic [3:0] emit_offset;
+  logic [9:0] raw;
+  logic       raw_valid;
+  logic       realigned;
+
+  function automatic logic [3:0] mod10(input logic [4:0] value);
+    return (value >= 5'd10) ? 4'(value - 5'd10) : value[3:0];
+  endfunction
+
+  always_comb begin
+    comma_found = 1'b0;
+    comma_phase = '0;
+    for (int j = 0; j < 4; j++) begin
+      candidate[j] = history[12-j -: 10];
+      comma_at[j]  = candidate[j][9:3] == 7'b0011111 || candidate[j][9:3] == 7'b1100000;
+    end
+    for (int j = 3; j >= 0; j--)
+      if (comma_at[j]) begin
+        comma_found = 1'b1;
+        comma_phase = mod10(5'(position) + 5'(j));
+      end
+  end
+
+  assign emit_offset = mod10(5'(phase) + 5'd10 - 5'(position));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase      <= '0;
+      raw_valid  <= 1'b0;
+      realigned  <= 1'b0;
+      misaligned <= 1'b0;
+    end else begin
+      raw_valid  <= emit_offset <= 4'd3;
+      realigned  <= 1'b0;
+      misaligned <= 1'b0;
+      if (comma_found && comma_phase != phase) begin
+        if (realign) begin
+          phase     <= comma_phase;
+          realigned <= 1'b1;
+        end else begin
+          misaligned <= 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    raw <= candidate[emit_offset[1:0]];
+
+  // ==========================================================================
+  // Code and disparity check
+  // ==========================================================================
+  // Every 6b code of weight 2, 3 or 4 is valid except 000011 and 111100, and
+  // every 4b code except 0000 and 1111. The sub-block classes are registered
+  // first, so the running disparity loop is short. The running disparity
+  // follows the received sub-blocks, so it recovers after an error.
+  logic [2:0] ones6;
+  logic [2:0] ones4;
+  logic       class_valid;
+  logic [9:0] class_raw;
+  logic       positive6;
+  logic       negative6;
+  logic       positive4;
+  logic       negative4;
+  logic       invalid;
+  logic       balanced_high6;                // 111000, only after a negative part
+  logic       balanced_low6;                 // 000111, only after a positive part
+  logic       balanced_high4;                // 1100
+  logic       balanced_low4;                 // 0011
+  logic       rd;
+  logic       rd6;
+  logic       rd_next;
+  logic       disparity_error;
+
+  assign ones6 = 3'(raw[9]) + 3'(raw[8]) + 3'(raw[7]) + 3'(raw[6]) + 3'(raw[5]) + 3'(raw[4]);
+  assign ones4 = 3'(raw[3]) + 3'(raw[2]) + 3'(raw[1]) + 3'(raw[0]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      class_valid <= 1'b0;
+    else
+      class_valid <= raw_valid;
+
+  always_ff @(posedge clk) begin
+    class_raw      <= raw;
+    positive6      <= ones6 == 3'd4;
+    negative6      <= ones6 == 3'd2;
+    positive4      <= ones4 == 3'd3;
+    negative4      <= ones4 == 3'd1;
+    invalid        <= ones6 < 3'd2 || ones6 > 3'd4 || raw[9:4] == 6'b000011 ||
+                      raw[9:4] == 6'b111100 || raw[3:0] == 4'b0000 || raw[3:0] == 4'b1111;
+    balanced_high6 <= raw[9:4] == 6'b111000;
+    balanced_low6  <= raw[9:4] == 6'b000111;
+    balanced_high4 <= raw[3:0] == 4'b1100;
+    balanced_low4  <= raw[3:0] == 4'b0011;
+  end
+
+  assign rd6     = positive6 ? 1'b1 : negative6 ? 1'b0 : rd;
+  assign rd_next = positive4 ? 1'b1 : negative4 ? 1'b0 : rd6;
+
+  assign disparity_error = (positive6 && rd) || (negative6 && !rd) ||
+                           (balanced_high6 && rd) || (balanced_low6 && !rd) ||
+                           (positive4 && rd6) || (negative4 && !rd6) ||
+                           (balanced_high4 && rd6) || (balanced_low4 && !rd6);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rd         <= 1'b0;
+      code_valid <= 1'b0;
+    end else begin
+      code_valid <= class_valid;
+      if (class_valid)
+        rd <= rd_next;
+    end
+
+  always_ff @(posedge clk)
+    if (class_valid)
+      code <= {invalid || disparity_error, class_raw};
+
+  // ==========================================================================
+  // Lock and tap judgement
+  // ==========================================================================
+  // Lock is four clean commas in a row at one bit phase. A tap is good when
+  // its window saw a clean comma, no bad code and no change of bit phase.
+  logic       clean_comma;
+  logic       bad_symbol;
+  logic [2:0] comma_run;
+  logic       window_error;
+  logic       window_comma;
+  logic [3:0] window_phase;
+
+  assign clean_comma = code_valid && !code[10] && (code[9:0] == COM_NEGATIVE || code[9:0] == COM_POSITIVE);
+  assign bad_symbol  = code_valid && code[10];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      comma_run <= '0;
+    else if (realigned || misaligned || bad_symbol)
+      comma_run <= '0;
+    else if (clean_comma && comma_run != 3'd4)
+      comma_run <= comma_run + 3'd1;
+
+  assign locked = comma_run == 3'd4;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_error <= 1'b0;
+      window_comma <= 1'b0;
+      window_phase <= '0;
+    end else if (window_open) begin
+      window_error <= 1'b0;
+      window_comma <= 1'b0;
+      window_phase <= phase;
+    end else begin
+      if (realigned || misaligned || bad_symbol || delay_limit)
+        window_error <= 1'b1;
+      if (clean_comma)
+        window_comma <= 1'b1;
+    end
+
+  assign window_good = window_comma && !window_error && window_phase == phase;
+
+endmodule

@@ -1,0 +1,616 @@
+// ============================================================================
+// link_tl_rx.sv : transaction layer receive, queues, register master
+// ============================================================================
+
+module link_tl_rx
+  import ie_pkg::*;
+(
+  input  logic               clk,                 // clk_core
+  input  logic               rst,
+
+  // Accepted packets from the data link layer, verdict with the last column
+  input  logic               rx_valid,
+  output logic               rx_ready,
+  input  logic [95:0]        rx_data,
+  input  logic               rx_first,
+  input  logic               rx_last,
+  input  logic               rx_good,
+  input  logic               rx_abort,            // drop the open packet, no data
+
+  // Credits freed in the posted and non-posted queues
+  output logic               free_posted,
+  output logic [8:0]         free_posted_units,
+  output logic               free_nonposted,
+
+  // Register bus master
+  output logic               reg_req_valid,
+  input  logic               reg_req_ready,
+  output reg_req_t           reg_req,
+  input  logic               reg_rsp_valid,
+  input  reg_rsp_t           reg_rsp,
+
+  // Register completions to the transmit side
+  output logic               reg_cpl_valid,
+  input  logic               reg_cpl_ready,
+  output logic [7:0]         reg_cpl_tag,
+  output logic [1:0]         reg_cpl_status,
+  output logic [63:0]        reg_cpl_data,
+
+  // Read tags
+  input  logic               tag_write,
+  input  logic [5:0]         tag_write_index,
+  input  logic [9:0]         tag_write_base,
+  output logic               tag_release,
+  output logic [5:0]         tag_release_index,
+
+  // Completion data to the merge slots
+  output logic [PORTS-1:0]   merge_valid,
+  output merge_write_t       merge_write [PORTS],
+  output logic [PORTS-1:0]   read_error_valid,
+  output logic [1:0]         read_error_slot [PORTS],
+
+  input  logic               session_clear
+);
+
+  localparam logic [7:0] TYPE_MWR  = 8'h01;
+  localparam logic [7:0] TYPE_MRD  = 8'h02;
+  localparam logic [7:0] TYPE_CPL  = 8'h03;
+  localparam logic [7:0] TYPE_CPLE = 8'h04;
+
+  // ==========================================================================
+  // Packet routing
+  // ==========================================================================
+  logic [7:0] first_type;
+  logic       to_completion;
+  logic       to_request;
+  logic       route_completion;
+  logic       route_request;
+
+  assign first_type    = rx_data[31:24];
+  assign to_completion = first_type == TYPE_CPL || first_type == TYPE_CPLE;
+  assign to_request    = first_type == TYPE_MWR || first_type == TYPE_MRD;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      route_completion <= 1'b0;
+      route_request    <= 1'b0;
+    end else if (rx_valid && rx_ready) begin
+      if (rx_first) begin
+        route_completion <= to_completion;
+        route_request    <= to_request;
+      end
+    end
+
+  logic is_completion;
+  logic is_request;
+
+  assign is_completion = rx_first ? to_completion : route_completion;
+  assign is_request    = rx_first ? to_request    : route_request;
+
+  // ==========================================================================
+  // Completion ring, whole packet columns
+  // ==========================================================================
+  logic [8:0]  cpl_write_ptr;
+  logic [9:0]  cpl_start;
+  logic [9:0]  cpl_commit;
+  logic [9:0]  cpl_write_count;
+  logic [9:0]  cpl_read_count;
+  logic        cpl_space;
+  logic        cpl_write;
+  logic        cpl_read_enable;
+  logic [8:0]  cpl_read_ptr;
+  logic [96:0] cpl_read_row;
+
+  // A session change empties both rings once the register master is idle
+  typedef enum logic [3:0] {
+    M_IDLE,
+    M_SUMMARY_WAIT,
+    M_SUMMARY,
+    M_FETCH,
+    M_WRITE_WAIT,
+    M_WRITE,
+    M_READ,
+    M_WAIT,
+    M_COMPLETE
+  } master_e;
+
+  master_e     master;
+  logic flushing;
+
+  // Room is registered and kept three rows short, for the column in flight
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      cpl_space <= 1'b1;
+    else
+      cpl_space <= (cpl_write_count - cpl_read_count) < 10'd509;
+  assign cpl_write = rx_valid && rx_ready && is_completion;
+
+  ram_sdp #(.WIDTH(97), .DEPTH(512)) u_completion_ring (
+    .write_clk    (clk),
+    .write_enable (cpl_write && !rx_abort),
+    .write_addr   (cpl_write_ptr),
+    .write_data   ({rx_last, rx_data}),
+    .read_clk     (clk),
+    .read_enable  (cpl_read_enable),
+    .read_addr    (cpl_read_ptr),
+    .read_data    (cpl_read_row)
+  );
+
+  // A packet that fails its verdict is dropped by moving the write pointer
+  // back to its first column.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cpl_write_count <= '0;
+      cpl_start       <= '0;
+      cpl_commit      <= '0;
+    end else if (flushing && master == M_IDLE) begin
+      cpl_write_count <= '0;
+      cpl_commit      <= '0;
+    end else if (cpl_write) begin
+      if (rx_first)
+        cpl_start <= cpl_write_count;
+      if (rx_last && rx_good) begin
+        cpl_write_count <= cpl_write_count + 10'd1;
+        cpl_commit      <= cpl_write_count + 10'd1;
+      end else if (rx_last)
+        cpl_write_count <= rx_first ? cpl_write_count : cpl_start;
+      else
+        cpl_write_count <= cpl_write_count + 10'd1;
+    end
+
+  assign cpl_write_ptr = cpl_write_count[8:0];
+
+  // ==========================================================================
+  // Request ring, one summary word and the payload words per packet
+  // ==========================================================================
+  // Summary word: bit 63 upper address bits not zero, bit 62 read, bits 55:48
+  // tag, bits 44:32 length, bits 31:0 address.
+  logic        words_in_valid;
+  logic        words_in_ready;
+  logic        words_out_valid;
+  logic [63:0] words_out_data;
+  logic        request_header;
+  logic [63:0] summary;
+  logic [8:0]  request_words_left;
+  logic        request_write;
+  logic [63:0] request_write_data;
+  logic [9:0]  req_write_count;
+  logic [9:0]  req_start;
+  logic [9:0]  req_commit;
+  logic [9:0]  req_read_count;
+  logic        req_space;
+  logic        req_flush;
+  logic        req_verdict_pending;
+  logic        req_verdict_good;
+  logic [12:0] header_length;
+  logic        request_is_read;
+  logic [7:0]  header_tag;
+  logic [7:0]  header_address;
+  logic        header_high;
+  logic        second_column;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      req_space <= 1'b1;
+    else
+      req_space <= (req_write_count - req_read_count) < 10'd506;
+
+  assign words_in_valid = rx_valid && !rx_abort && is_request && !req_verdict_pending && req_space;
+
+  link_rx_words u_words (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (words_in_valid),
+    .in_ready  (words_in_ready),
+    .in_data   (rx_data),
+    .in_first  (rx_first),
+    .out_valid (words_out_valid),
+    .out_ready (1'b1),
+    .out_data  (words_out_data)
+  );
+
+  // Header fields sit in the first column and the first three lanes of the
+  // second, which is also where the summary word is written.
+  always_ff @(posedge clk)
+    if (rx_valid && rx_ready && is_request) begin
+      if (rx_first) begin
+        request_is_read <= first_type == TYPE_MRD;
+        header_tag      <= rx_data[39:32];
+        header_length   <= {rx_data[44:40], rx_data[55:48]};
+        header_high     <= rx_data[87:56] != 32'd0;
+        header_address  <= rx_data[95:88];
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      second_column <= 1'b0;
+    else if (rx_valid && rx_ready)
+      second_column <= rx_first;
+
+  assign summary = {header_high, request_is_read, 6'd0, header_tag, 3'd0, header_length,
+                    header_address, rx_data[7:0], rx_data[15:8], rx_data[23:16]};
+
+  assign request_header = rx_valid && rx_ready && !rx_abort && is_request && second_column;
+
+  always_comb begin
+    request_write      = 1'b0;
+    request_write_data = words_out_data;
+    if (request_header) begin
+      request_write      = 1'b1;
+      request_write_data = summary;
+    end else if (words_out_valid && request_words_left != 9'd0)
+      request_write = 1'b1;
+  end
+
+  // The verdict is applied once the words of the packet have left the gear
+  assign req_flush = req_verdict_pending && !words_out_valid && words_in_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      req_write_count     <= '0;
+      req_start           <= '0;
+      req_commit          <= '0;
+      req_verdict_pending <= 1'b0;
+      req_verdict_good    <= 1'b0;
+      request_words_left  <= '0;
+    end else if (flushing && master == M_IDLE) begin
+      req_write_count     <= '0;
+      req_start           <= '0;
+      req_commit          <= '0;
+      req_verdict_pending <= 1'b0;
+      request_words_left  <= '0;
+    end else begin
+      if (request_write)
+        req_write_count <= req_write_count + 10'd1;
+      if (request_header)
+        request_words_left <= request_is_read ? 9'd0 : 9'(header_length >> 3);
+      else if (words_out_valid && request_words_left != 9'd0)
+        request_words_left <= request_words_left - 9'd1;
+
+      if (rx_valid && rx_ready && is_request && rx_first)
+        req_start <= req_write_count;
+      if (rx_valid && rx_ready && is_request && rx_last) begin
+        req_verdict_pending <= 1'b1;
+        req_verdict_good    <= rx_good;
+      end
+
+      if (req_flush) begin
+        req_verdict_pending <= 1'b0;
+        request_words_left  <= '0;
+        if (req_verdict_good)
+          req_commit <= req_write_count;
+        else
+          req_write_count <= req_start;
+      end
+    end
+
+  // ==========================================================================
+  // Input acceptance
+  // ==========================================================================
+  // A full ring holds the link back, which only happens when the peer sends
+  // beyond its credit.
+  always_comb begin
+    if (flushing)
+      rx_ready = 1'b0;
+    else if (rx_abort)
+      rx_ready = !req_verdict_pending && words_in_ready;
+    else if (is_completion)
+      rx_ready = cpl_space;
+    else if (is_request)
+      rx_ready = !req_verdict_pending && req_space && words_in_ready;
+    else
+      rx_ready = 1'b1;
+  end
+
+  logic [8:0] req_write_ptr;
+  logic       req_read_enable;
+  logic [8:0] req_read_ptr;
+  logic [63:0] req_read_word;
+  logic [63:0] req_word;
+
+  assign req_write_ptr = req_write_count[8:0];
+
+  // The block RAM output is registered before the master uses it
+  always_ff @(posedge clk)
+    req_word <= req_read_word;
+
+  ram_sdp #(.WIDTH(64), .DEPTH(512)) u_request_ring (
+    .write_clk    (clk),
+    .write_enable (request_write),
+    .write_addr   (req_write_ptr),
+    .write_data   (request_write_data),
+    .read_clk     (clk),
+    .read_enable  (req_read_enable),
+    .read_addr    (req_read_ptr),
+    .read_data    (req_read_word)
+  );
+
+  // ==========================================================================
+  // Register master
+  // ==========================================================================
+  logic        master_read;
+  logic        master_high;
+  logic [7:0]  master_tag;
+  logic [12:0] master_length;
+  logic [31:0] master_address;
+  logic [8:0]  master_words;
+  logic [63:0] master_data;
+  logic [1:0]  master_status;
+  logic        cpl_queue_full;
+  logic        cpl_queue_empty;
+  logic        cpl_queue_push;
+
+  assign req_read_ptr    = req_read_count[8:0];
+  assign req_read_enable = (master == M_IDLE && req_read_count != req_commit) ||
+                           (master == M_FETCH);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      master         <= M_IDLE;
+      req_read_count <= '0;
+      master_words   <= '0;
+      master_status  <= '0;
+      flushing       <= 1'b0;
+    end else begin
+      if (session_clear)
+        flushing <= 1'b1;
+
+      unique case (master)
+        M_IDLE:
+          if (flushing) begin
+            req_read_count <= '0;
+            flushing       <= 1'b0;
+          end else if (req_read_count != req_commit) begin
+            req_read_count <= req_read_count + 10'd1;
+            master         <= M_SUMMARY_WAIT;
+          end
+
+        M_SUMMARY_WAIT:
+          master <= M_SUMMARY;
+
+        M_WRITE_WAIT:
+          master <= M_WRITE;
+
+        M_SUMMARY: begin
+          master_words <= req_word[62] ? 9'd0 : 9'(req_word[44:32] >> 3);
+          if (req_word[62])
+            master <= M_READ;
+          else
+            master <= (req_word[44:35] == 10'd0) ? M_IDLE : M_FETCH;
+        end
+
+        M_FETCH: begin
+          req_read_count <= req_read_count + 10'd1;
+          master_words   <= master_words - 9'd1;
+          master         <= flushing ? M_IDLE : M_WRITE_WAIT;
+        end
+
+        M_WRITE:
+          if (master_high || (reg_req_valid && reg_req_ready))
+            master <= master_high ? ((master_words == 9'd0) ? M_IDLE : M_FETCH) : M_WAIT;
+
+        M_READ:
+          if (flushing)
+            master <= M_IDLE;
+          else if (master_high || master_length != 13'd8) begin
+            master_status <= 2'(REG_UNSUPPORTED);
+            master        <= M_COMPLETE;
+          end else if (reg_req_valid && reg_req_ready)
+            master <= M_WAIT;
+
+        M_WAIT:
+          if (reg_rsp_valid) begin
+            master_status <= reg_rsp.status;
+            if (master_read)
+              master <= M_COMPLETE;
+            else
+              master <= (master_words == 9'd0) ? M_IDLE : M_FETCH;
+          end
+
+        default:
+          if (!cpl_queue_full)
+            master <= M_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (master == M_SUMMARY) begin
+      master_read    <= req_word[62];
+      master_high    <= req_word[63];
+      master_tag     <= req_word[55:48];
+      master_length  <= req_word[44:32];
+      master_address <= req_word[31:0];
+    end
+    if (master == M_WRITE && (master_high || (reg_req_valid && reg_req_ready)))
+      master_address <= master_address + 32'd8;
+    if (master == M_WAIT && reg_rsp_valid)
+      master_data <= reg_rsp.rdata;
+  end
+
+  assign reg_req_valid = (master == M_WRITE && !master_high) ||
+                         (master == M_READ && !master_high && master_length == 13'd8);
+  assign reg_req       = '{
+    write: master == M_WRITE,
+    addr:  master_address,
+    wdata: req_word
+  };
+
+  // Posted credit comes back when the write is done, non-posted credit when
+  // its completion leaves for the link.
+  assign free_posted       = !master_read && master_words == 9'd0 &&
+                             ((master == M_WAIT && reg_rsp_valid) ||
+                              (master == M_WRITE && master_high)) ||
+                             (master == M_SUMMARY && !req_word[62] &&
+                              req_word[44:35] == 10'd0);
+  assign free_posted_units = (master == M_SUMMARY) ? 9'((req_word[44:32] + 13'd15) >> 4) :
+                                                     9'((master_length + 13'd15) >> 4);
+  assign free_nonposted    = reg_cpl_valid && reg_cpl_ready;
+
+  // ==========================================================================
+  // Register completion queue
+  // ==========================================================================
+  assign cpl_queue_push = master == M_COMPLETE && !cpl_queue_full;
+
+  // Only the full and empty flags of the queue are used
+  /* verilator lint_off PINCONNECTEMPTY */
+  fifo_sync #(.WIDTH(74), .DEPTH(4)) u_completion_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (cpl_queue_push),
+    .push_data ({master_tag, master_status, master_data}),
+    .full      (cpl_queue_full),
+    .pop       (reg_cpl_ready),
+    .pop_data  ({reg_cpl_tag, reg_cpl_status, reg_cpl_data}),
+    .empty     (cpl_queue_empty),
+    .level     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign reg_cpl_valid = !cpl_queue_empty;
+
+  // ==========================================================================
+  // Completion drain into the merge slots
+  // ==========================================================================
+  // Rows are read one at a time into the word gear. A packet's header row
+  // waits until the gear has passed every word of the packet before it.
+  logic [9:0]  tag_base [64];
+  logic        row_valid;
+  logic        row_accept;
+  logic        row_is_header;
+  logic        packet_closing;
+  logic        gear_ready;
+  logic        gear_idle;
+  logic        gear_out_valid;
+  logic [63:0] gear_out_data;
+  logic [5:0]  drain_tag;
+  logic [12:0] drain_offset;
+  logic [9:0]  drain_words;
+  logic        drain_final;
+  logic        drain_error;
+  logic        drain_done;
+  logic [7:0]  row_type;
+  logic [7:0]  row_tag;
+  logic [12:0] row_length;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] row_offset;               // a request spans at most 4,096 bytes
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  row_status;
+  logic        row_final;
+  logic        row_last;
+  logic [12:0] drain_start;
+  logic        drain_header;
+  logic [7:0]  drain_type;
+  logic [7:0]  drain_status;
+  logic [1:0]  drain_spare;
+  logic [12:0] drain_length;
+
+  always_ff @(posedge clk)
+    if (tag_write)
+      tag_base[tag_write_index] <= tag_write_base;
+
+  assign row_type   = cpl_read_row[31:24];
+  assign row_tag    = cpl_read_row[39:32];
+  assign row_length = {cpl_read_row[44:40], cpl_read_row[55:48]};
+  assign row_offset = {cpl_read_row[63:56], cpl_read_row[71:64]};
+  assign row_status = cpl_read_row[79:72];
+  assign row_final  = cpl_read_row[80];
+  assign row_last   = cpl_read_row[96];
+
+  link_rx_words u_drain_words (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (row_valid && !(row_is_header && !gear_idle)),
+    .in_ready  (gear_ready),
+    .in_data   (cpl_read_row[95:0]),
+    .in_first  (row_is_header),
+    .out_valid (gear_out_valid),
+    .out_ready (1'b1),
+    .out_data  (gear_out_data)
+  );
+
+  assign gear_idle       = !gear_out_valid && gear_ready && !packet_closing;
+  assign row_accept      = row_valid && gear_ready && !(row_is_header && !gear_idle);
+  assign cpl_read_enable = (!row_valid || row_accept) && cpl_read_count != cpl_commit;
+  assign cpl_read_ptr    = cpl_read_count[8:0];
+  assign drain_done      = packet_closing && !gear_out_valid && gear_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cpl_read_count <= '0;
+      row_valid      <= 1'b0;
+      row_is_header  <= 1'b1;
+      packet_closing <= 1'b0;
+      drain_words    <= '0;
+    end else if (flushing && master == M_IDLE) begin
+      cpl_read_count <= '0;
+      row_valid      <= 1'b0;
+      row_is_header  <= 1'b1;
+      packet_closing <= 1'b0;
+      drain_words    <= '0;
+    end else begin
+      if (cpl_read_enable)
+        cpl_read_count <= cpl_read_count + 10'd1;
+      if (cpl_read_enable)
+        row_valid <= 1'b1;
+      else if (row_accept)
+        row_valid <= 1'b0;
+
+      if (row_accept) begin
+        row_is_header <= row_last;
+        if (row_last)
+          packet_closing <= 1'b1;
+      end
+      if (drain_header)
+        drain_words <= (drain_type == TYPE_CPL && drain_status == 8'd0 && drain_spare == 2'd0) ?
+                       10'(drain_length >> 3) : 10'd0;
+
+      if (gear_out_valid && drain_words != 10'd0)
+        drain_words <= drain_words - 10'd1;
+
+      if (drain_done)
+        packet_closing <= 1'b0;
+    end
+
+  // The header fields are registered straight from the block RAM, and the
+  // tag's base is added in the next cycle, before the first payload word.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      drain_header <= 1'b0;
+    else
+      drain_header <= row_accept && row_is_header;
+
+  always_ff @(posedge clk)
+    if (row_accept && row_is_header) begin
+      drain_tag     <= {row_tag[7:3], row_tag[0]};
+      drain_start <= row_offset[12:0];
+      drain_type   <= row_type;
+      drain_status <= row_status;
+      drain_spare  <= row_tag[2:1];
+      drain_length <= row_length;
+      drain_final   <= row_final;
+    end else if (drain_header) begin
+      drain_offset <= {tag_base[drain_tag], 3'b000} + drain_start;
+      drain_error  <= drain_type == TYPE_CPLE || drain_status != 8'd0 || drain_spare != 2'd0;
+    end
+    else if (gear_out_valid && drain_words != 10'd0)
+      drain_offset <= drain_offset + 13'd8;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_merge
+    assign merge_valid[port] = gear_out_valid && drain_words != 10'd0 &&
+                               drain_tag[5:4] == 2'(port);
+    assign merge_write[port] = '{
+      buf_slot: drain_tag[3:2],
+      region:   drain_tag[1],
+      offset:   drain_offset,
+      data:     gear_out_data
+    };
+    assign read_error_valid[port] = drain_done && drain_error && drain_tag[5:4] == 2'(port);
+    assign read_error_slot[port]  = drain_tag[3:2];
+  end
+
+  assign tag_release       = drain_done && drain_final;
+  assign tag_release_index = drain_tag;
+
+
+endmodule

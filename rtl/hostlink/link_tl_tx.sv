@@ -1,0 +1,440 @@
+// ============================================================================
+// link_tl_tx.sv : transaction layer transmit, arbitration and packets
+// ============================================================================
+
+module link_tl_tx
+  import ie_pkg::*;
+(
+  input  logic               clk,                 // clk_core
+  input  logic               rst,
+
+  // Port segment queues
+  input  logic [PORTS-1:0]   seg_valid,
+  output logic [PORTS-1:0]   seg_ready,
+  input  seg_t               seg [PORTS],
+
+  // Payload reads from the port buffers
+  output logic [PORTS-1:0]   payload_req_valid,
+  input  logic [PORTS-1:0]   payload_req_ready,
+  output payload_req_t       payload_req [PORTS],
+  input  logic [PORTS-1:0]   payload_valid,
+  output logic [PORTS-1:0]   payload_ready,
+  input  logic [63:0]        payload_data [PORTS],
+
+  // Split slot release after a frame's last write segment
+  output logic [PORTS-1:0]   slot_free_valid,
+  output seg_kind_e          slot_free_kind [PORTS],
+  output logic [1:0]         slot_free_slot [PORTS],
+
+  // Register completions from the receive side
+  input  logic               reg_cpl_valid,
+  output logic               reg_cpl_ready,
+  input  logic [7:0]         reg_cpl_tag,
+  input  logic [1:0]         reg_cpl_status,
+  input  logic [63:0]        reg_cpl_data,
+
+  // Read tags
+  output logic               tag_write,
+  output logic [5:0]         tag_write_index,
+  output logic [9:0]         tag_write_base,      // merge offset in 8-byte words
+  input  logic               tag_release,
+  input  logic [5:0]         tag_release_index,
+  input  logic               session_clear,
+
+  // Packets to the data link layer, header words first
+  output logic               tlp_valid,
+  input  logic               tlp_ready,
+  output logic [63:0]        tlp_data,
+  output logic               tlp_first,
+  output logic               tlp_last,
+  output logic [1:0]         tlp_class,           // 0 posted, 1 non-posted, 2 completion
+  output logic [12:0]        tlp_payload,         // payload bytes, with the first word
+  output logic [8:0]         tlp_units            // posted data credit, with the first word
+);
+
+  localparam logic [7:0] TYPE_MWR  = 8'h01;
+  localparam logic [7:0] TYPE_MRD  = 8'h02;
+  localparam logic [7:0] TYPE_CPL  = 8'h03;
+  localparam logic [7:0] TYPE_CPLE = 8'h04;
+
+  localparam logic [1:0] CLASS_POSTED     = 2'd0;
+  localparam logic [1:0] CLASS_NONPOSTED  = 2'd1;
+  localparam logic [1:0] CLASS_COMPLETION = 2'd2;
+
+  localparam int SOURCES    = PORTS + 1;
+  localparam int SOURCE_CPL = PORTS;
+
+  typedef enum logic [3:0] {
+    S_PICK,
+    S_TAKE,
+    S_PLAN,
+    S_SIZE,
+    S_HEADER0,
+    S_HEADER1,
+    S_PAYLOAD,
+    S_INLINE0,
+    S_INLINE1
+  } state_e;
+
+  state_e state;
+
+  // ==========================================================================
+  // Current segment
+  // ==========================================================================
+  logic [2:0]   source;
+  seg_kind_e    kind;
+  logic [63:0]  address;
+  logic [12:0]  remaining;
+  logic [12:0]  buf_offset;
+  logic [1:0]   buf_slot;
+  logic         frame_last;
+  logic [12:0]  packet_length;
+  logic [8:0]   packet_units;
+  logic [7:0]   packet_tag;
+  logic [1:0]   cpl_status;
+  logic         request_done;
+  logic         is_read;
+  logic         is_ring;
+  logic         is_cpl;
+  logic         cpl_with_data;
+
+  assign is_read       = kind == SEG_READ_DATA || kind == SEG_READ_PI;
+  assign is_ring       = kind == SEG_RING;
+  assign cpl_with_data = cpl_status == 2'd0;
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+  logic [SOURCES-1:0] requests;
+  logic [2:0]         last_grant;
+  logic [2:0]         grant;
+  logic               grant_valid;
+
+  assign requests = {reg_cpl_valid, seg_valid};
+
+  always_comb begin
+    grant       = '0;
+    grant_valid = 1'b0;
+    for (int step = SOURCES; step >= 1; step--) begin
+      logic [3:0] candidate;
+      candidate = 4'(last_grant) + 4'(step);
+      if (candidate >= 4'(SOURCES))
+        candidate = candidate - 4'(SOURCES);
+      if (requests[candidate[2:0]]) begin
+        grant       = candidate[2:0];
+        grant_valid = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read request coalescing
+  // ==========================================================================
+  // A read segment that continues the previous one in host memory, in the
+  // same page and in the same merge region is folded into one request.
+  seg_kind_e   next_kind;
+  logic [63:0] next_address;
+  logic [12:0] next_length;
+  logic [1:0]  next_slot;
+  logic [12:0] next_offset;
+  logic        next_last;
+  logic        next_error;
+  logic        coalesce;
+  logic [12:0] read_end;
+
+  // One view of the port queues serves the pick, the coalescing and the
+  // inline words of a completion entry, which stays queued until it is sent.
+  seg_t view;
+
+  assign view         = seg[source[1:0]];
+  assign next_kind    = view.kind;
+  assign next_address = view.host_addr;
+  assign next_length  = view.length;
+  assign next_slot    = view.buf_slot;
+  assign next_offset  = view.buf_offset;
+  assign next_last    = view.frame_last;
+  assign next_error   = view.error;
+  assign read_end     = {1'b0, address[11:0]} + remaining;
+
+  assign coalesce = state == S_PLAN && is_read && !frame_last && !is_cpl &&
+                    seg_valid[source[1:0]] && !next_error &&
+                    next_kind == kind && next_slot == buf_slot &&
+                    !read_end[12] && next_address == {address[63:12], read_end[11:0]} &&
+                    next_offset == buf_offset + remaining &&
+                    {1'b0, remaining} + {1'b0, next_length} <= 14'd4096;
+
+  // Read tags: {port, merge slot, region, two spare zero bits, segment}
+  logic [63:0] tag_busy;
+  logic [5:0]  tag_index0;
+  logic [5:0]  tag_index1;
+  logic        tag_free;
+  logic [5:0]  tag_index;
+
+  assign tag_index0 = {source[1:0], buf_slot, kind == SEG_READ_PI, 1'b0};
+  assign tag_index1 = {source[1:0], buf_slot, kind == SEG_READ_PI, 1'b1};
+  assign tag_free   = !tag_busy[tag_index0] || !tag_busy[tag_index1];
+  assign tag_index  = !tag_busy[tag_index0] ? tag_index0 : tag_index1;
+
+  // ==========================================================================
+  // Packet size
+  // ==========================================================================
+  // A write packet ends at the next 1,024-byte boundary of the host address,
+  // which also keeps it inside its 4 KiB page.
+  logic [10:0] to_boundary;
+  logic [12:0] write_length;
+
+  assign to_boundary  = 11'd1024 - {1'b0, address[9:0]};
+  assign write_length = (remaining < 13'(to_boundary)) ? remaining : 13'(to_boundary);
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+  logic header_accept;
+  logic last_accept;
+
+  assign header_accept = tlp_valid && tlp_ready && tlp_first;
+  assign last_accept   = tlp_valid && tlp_ready && tlp_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= S_PICK;
+      source       <= '0;
+      last_grant   <= 3'(SOURCES - 1);
+      request_done <= 1'b0;
+      tag_busy     <= '0;
+      kind         <= SEG_WRITE_DATA;
+      remaining    <= '0;
+      frame_last   <= 1'b0;
+      buf_slot     <= '0;
+      is_cpl       <= 1'b0;
+    end else begin
+      unique case (state)
+        S_PICK: begin
+          if (grant_valid) begin
+            source     <= grant;
+            last_grant <= grant;
+            is_cpl     <= grant == 3'(SOURCE_CPL);
+            state      <= S_TAKE;
+          end
+        end
+
+        S_TAKE: begin
+          if (is_cpl) begin
+            state <= S_SIZE;
+          end else if (next_error) begin
+            state <= S_PICK;
+          end else begin
+            kind       <= next_kind;
+            remaining  <= next_length;
+            frame_last <= next_last;
+            buf_slot   <= next_slot;
+            state      <= S_PLAN;
+          end
+        end
+
+        S_PLAN: begin
+          request_done <= 1'b0;
+          if (coalesce) begin
+            remaining  <= remaining + next_length;
+            frame_last <= next_last;
+          end else if (!is_read || tag_free) begin
+            state <= S_SIZE;
+          end
+        end
+
+        S_SIZE: begin
+          state <= S_HEADER0;
+        end
+
+        S_HEADER0: begin
+          if (payload_req_valid[source[1:0]] && payload_req_ready[source[1:0]])
+            request_done <= 1'b1;
+          if (header_accept)
+            state <= S_HEADER1;
+        end
+
+        S_HEADER1: begin
+          if (payload_req_valid[source[1:0]] && payload_req_ready[source[1:0]])
+            request_done <= 1'b1;
+          if (tlp_ready) begin
+            if (is_cpl)
+              state <= cpl_with_data ? S_INLINE0 : S_PICK;
+            else if (is_read)
+              state <= S_PICK;
+            else if (is_ring)
+              state <= S_INLINE0;
+            else
+              state <= S_PAYLOAD;
+          end
+        end
+
+        S_PAYLOAD: begin
+          if (payload_req_valid[source[1:0]] && payload_req_ready[source[1:0]])
+            request_done <= 1'b1;
+          if (last_accept) begin
+            remaining    <= remaining - packet_length;
+            request_done <= 1'b0;
+            state        <= (remaining == packet_length) ? S_PICK : S_SIZE;
+          end
+        end
+
+        S_INLINE0: begin
+          if (tlp_ready)
+            state <= is_cpl ? S_PICK : S_INLINE1;
+        end
+
+        default: begin
+          if (tlp_ready)
+            state <= S_PICK;
+        end
+      endcase
+
+      if (state == S_HEADER0 && header_accept && is_read && !is_cpl)
+        tag_busy[tag_index] <= 1'b1;
+      if (tag_release)
+        tag_busy[tag_release_index] <= 1'b0;
+
+      // A new session drops every outstanding read with its I/O
+      if (session_clear)
+        tag_busy <= '0;
+    end
+
+  // Address, offset and inline data of the segment. Segments never cross a
+  // host page, so only the low twelve address bits move.
+  always_ff @(posedge clk) begin
+    if (state == S_TAKE) begin
+      if (is_cpl) begin
+        packet_tag <= reg_cpl_tag;
+        cpl_status <= reg_cpl_status;
+      end else begin
+        address    <= next_address;
+        buf_offset <= next_offset;
+      end
+    end
+
+    // The packet's size is fixed a cycle ahead of its header
+    if (state == S_SIZE) begin
+      if (is_cpl)
+        packet_length <= cpl_with_data ? 13'd8 : 13'd0;
+      else
+        packet_length <= is_read ? remaining : is_ring ? 13'd16 : write_length;
+      packet_units <= (is_read || is_cpl) ? 9'd0 :
+                      is_ring ? 9'd1 : 9'((write_length + 13'd15) >> 4);
+    end
+
+    if (state == S_PAYLOAD && last_accept) begin
+      address[11:0] <= address[11:0] + packet_length[11:0];
+      buf_offset <= buf_offset + packet_length;
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+  logic [7:0]  packet_type;
+  logic [12:0] header_length;
+  logic [9:0]  words_left;
+
+  always_comb begin
+    if (is_cpl)
+      packet_type = cpl_with_data ? TYPE_CPL : TYPE_CPLE;
+    else if (is_read)
+      packet_type = TYPE_MRD;
+    else
+      packet_type = TYPE_MWR;
+  end
+
+  assign header_length = packet_length;
+
+  always_comb begin
+    tlp_valid   = 1'b0;
+    tlp_data    = '0;
+    tlp_first   = 1'b0;
+    tlp_last    = 1'b0;
+    tlp_class   = is_cpl ? CLASS_COMPLETION : is_read ? CLASS_NONPOSTED : CLASS_POSTED;
+    tlp_payload = (is_read || is_cpl && !cpl_with_data) ? 13'd0 : header_length;
+    tlp_units   = packet_units;
+
+    unique case (state)
+      S_HEADER0: begin
+        tlp_valid = 1'b1;
+        tlp_first = 1'b1;
+        if (is_cpl)
+          tlp_data = {7'd0, 1'b1, 6'd0, cpl_status, 8'd0, 8'd0,
+                      header_length[7:0], 3'd0, header_length[12:8], packet_tag, packet_type};
+        else
+          tlp_data = {address[39:32], address[47:40], address[55:48], address[63:56],
+                      header_length[7:0], 3'd0, header_length[12:8],
+                      is_read ? {tag_index[5:1], 2'b00, tag_index[0]} : 8'd0, packet_type};
+      end
+      S_HEADER1: begin
+        tlp_valid = 1'b1;
+        tlp_last  = is_read || (is_cpl && !cpl_with_data);
+        if (!is_cpl)
+          tlp_data = {32'd0, address[7:0], address[15:8], address[23:16], address[31:24]};
+      end
+      S_PAYLOAD: begin
+        tlp_valid = payload_valid[source[1:0]];
+        tlp_data  = payload_data[source[1:0]];
+        tlp_last  = words_left == 10'd0;
+      end
+      S_INLINE0: begin
+        tlp_valid = 1'b1;
+        tlp_data  = is_cpl ? reg_cpl_data : view.inline_data[63:0];
+        tlp_last  = is_cpl;
+      end
+      S_INLINE1: begin
+        tlp_valid = 1'b1;
+        tlp_data  = view.inline_data[127:64];
+        tlp_last  = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  // The last payload word of a packet is counted on the port's stream
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      words_left <= '0;
+    else if (state == S_HEADER1 && tlp_ready)
+      words_left <= 10'((packet_length >> 3) - 13'd1);
+    else if (state == S_PAYLOAD && tlp_valid && tlp_ready)
+      words_left <= words_left - 10'd1;
+
+  assign reg_cpl_ready = is_cpl && tlp_ready &&
+                         ((state == S_INLINE0) || (state == S_HEADER1 && !cpl_with_data));
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic selected;
+
+    assign selected = source == 3'(port) && !is_cpl;
+
+    assign seg_ready[port] = (state == S_TAKE && selected &&
+                              (next_kind != SEG_RING || next_error)) ||
+                             (coalesce && selected) ||
+                             (state == S_INLINE1 && tlp_ready && selected);
+
+    assign payload_req_valid[port] = selected && !request_done && !is_read && !is_ring &&
+                                     (state == S_HEADER0 || state == S_HEADER1 ||
+                                      state == S_PAYLOAD);
+    assign payload_req[port] = '{
+      source:   (kind == SEG_WRITE_PI) ? SRC_SPLIT_PI :
+                (kind == SEG_CTRL_RX)  ? SRC_CTRL : SRC_SPLIT_DATA,
+      buf_slot: buf_slot,
+      offset:   buf_offset,
+      length:   packet_length
+    };
+    assign payload_ready[port] = selected && state == S_PAYLOAD && tlp_ready;
+
+    assign slot_free_valid[port] = selected && frame_last && !is_read && !is_ring &&
+                                   state == S_PAYLOAD && last_accept &&
+                                   remaining == packet_length;
+    assign slot_free_kind[port]  = kind;
+    assign slot_free_slot[port]  = buf_slot;
+  end
+
+  assign tag_write       = state == S_HEADER0 && header_accept && is_read && !is_cpl;
+  assign tag_write_index = tag_index;
+  assign tag_write_base  = buf_offset[12:3];
+
+endmodule

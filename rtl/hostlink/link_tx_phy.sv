@@ -1,0 +1,292 @@
+// ============================================================================
+// link_tx_phy.sv : link transmit PHY, encoding, gearing and training sets
+// ============================================================================
+
+module link_tx_phy (
+  input  logic         clk,             // clk_link_tx
+  input  logic         eclk,            // eclk_link_tx
+  input  logic         rst,
+
+  input  logic         fifo_empty,
+  input  logic [108:0] fifo_data,       // {open, k[11:0], data[95:0]}
+  output logic         fifo_pop,
+
+  input  logic         send_ts2,
+  input  logic         count_ts2,
+  input  logic         up,
+  output logic         ts2_sent_enough,
+
+  output logic [11:0]  link_tx,
+  output logic         link_tx_clk
+);
+
+  localparam int LANES = 12;
+
+  localparam logic [7:0] SYM_COM  = 8'hBC;  // K28.5
+  localparam logic [7:0] SYM_IDL  = 8'h7C;  // K28.3
+  localparam logic [7:0] SYM_TS1  = 8'h4A;  // D10.2
+  localparam logic [7:0] SYM_TS2  = 8'h45;  // D5.2
+
+  // A COM column is forced between packets once this many columns have gone
+  // without one, which keeps the spacing under 1,024 with the longest packet.
+  localparam int COM_DUE = 896;
+
+  // ==========================================================================
+  // Column schedule
+  // ==========================================================================
+  // Two 10-bit symbols per lane leave in five 4-bit cycles, so a column is
+  // fetched in phases 3 and 0.
+  logic [2:0] phase;
+  logic       fetch;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      phase <= '0;
+    else
+      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+
+  assign fetch = phase == 3'd3 || phase == 3'd0;
+
+  // ==========================================================================
+  // Column source
+  // ==========================================================================
+  logic        sending_up;
+  logic [1:0]  set_column;
+  logic        set_is_ts2;
+  logic [4:0]  ts2_count;
+  logic [9:0]  com_gap;
+  logic        packet_open;
+  logic [95:0] column_data;
+  logic [11:0] column_k;
+
+  function automatic logic [95:0] fill(input logic [7:0] symbol);
+    return {LANES{symbol}};
+  endfunction
+
+  function automatic logic [95:0] lane_numbers();
+    logic [95:0] column;
+    for (int lane = 0; lane < LANES; lane++)
+      column[8*lane +: 8] = 8'(lane);
+    return column;
+  endfunction
+
+  logic        com_forced;
+
+  assign com_forced = com_gap >= 10'(COM_DUE) && !packet_open;
+
+  // One column waits in a stage register in front of the schedule. Columns
+  // queued while the link is down are dropped, and the data link layer
+  // replays what they carried.
+  logic         staged_valid;
+  logic [108:0] staged;
+  logic         draining;
+  logic         consume;
+
+  assign draining = !sending_up && !up;
+  assign consume  = sending_up && up && fetch && !com_forced && staged_valid;
+  assign fifo_pop = !fifo_empty && (draining || !staged_valid || consume);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      staged_valid <= 1'b0;
+    else if (draining)
+      staged_valid <= 1'b0;
+    else if (fifo_pop)
+      staged_valid <= 1'b1;
+    else if (consume)
+      staged_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fifo_pop)
+      staged <= fifo_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sending_up  <= 1'b0;
+      set_column  <= '0;
+      set_is_ts2  <= 1'b0;
+      ts2_count   <= '0;
+      com_gap     <= '0;
+      packet_open <= 1'b0;
+    end else begin
+      if (!count_ts2)
+        ts2_count <= '0;
+
+      if (fetch) begin
+        if (!sending_up || !up) begin
+          sending_up  <= 1'b0;
+          set_column  <= set_column + 2'd1;
+          com_gap     <= '0;
+          packet_open <= 1'b0;
+          if (set_column == 2'd0 || sending_up)
+            set_is_ts2 <= send_ts2;
+          if (sending_up)
+            set_column <= 2'd1;
+
+          // Count a TS2 when its last column leaves, and switch to the up
+          // state only at an ordered-set boundary.
+          if (set_column == 2'd3 && !sending_up) begin
+            if (set_is_ts2 && count_ts2 && ts2_count != 5'd16)
+              ts2_count <= ts2_count + 5'd1;
+            if (up)
+              sending_up <= 1'b1;
+          end
+        end else if (com_forced) begin
+          com_gap <= '0;
+        end else begin
+          com_gap <= com_gap + 10'd1;
+          if (staged_valid)
+            packet_open <= staged[108];
+        end
+      end
+    end
+
+  assign ts2_sent_enough = ts2_count == 5'd16;
+
+  always_ff @(posedge clk)
+    if (fetch) begin
+      if (!sending_up || !up) begin
+        if (set_column == 2'd0 || sending_up) begin
+          column_data <= fill(SYM_COM);
+          column_k    <= '1;
+        end else if (set_column == 2'd1) begin
+          column_data <= lane_numbers();
+          column_k    <= '0;
+        end else begin
+          column_data <= fill(set_is_ts2 ? SYM_TS2 : SYM_TS1);
+          column_k    <= '0;
+        end
+      end else if (com_forced) begin
+        column_data <= fill(SYM_COM);
+        column_k    <= '1;
+      end else if (staged_valid) begin
+        column_data <= staged[95:0];
+        column_k    <= staged[107:96];
+      end else begin
+        column_data <= fill(SYM_IDL);
+        column_k    <= '1;
+      end
+    end
+
+  // ==========================================================================
+  // Encoders, gears and output registers
+  // ==========================================================================
+  // Each encoder serves an even and an odd lane. The lane's byte is
+  // registered, then prepared, then finished with the running disparity, one
+  // cycle each. The odd lanes run one cycle behind, four bit times later on
+  // the wire, which the receiver's deskew absorbs.
+  logic select_odd;
+  logic finish_even;
+  logic finish_odd;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      select_odd  <= 1'b0;
+      finish_even <= 1'b0;
+      finish_odd  <= 1'b0;
+    end else begin
+      select_odd  <= phase == 3'd4 || phase == 3'd1;
+      finish_even <= phase == 3'd0 || phase == 3'd2;
+      finish_odd  <= phase == 3'd1 || phase == 3'd3;
+    end
+
+  logic [9:0] lane_code [LANES];
+  logic       lane_rd [LANES];
+
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : g_pair
+    logic [7:0]  pair_data;
+    logic        pair_k;
+    logic [17:0] prepared_next;
+    logic [17:0] prepared;
+    logic [9:0]  code_next;
+    logic        rd_next;
+
+    always_ff @(posedge clk) begin
+      pair_data <= select_odd ? column_data[16*pair+8 +: 8] : column_data[16*pair +: 8];
+      pair_k    <= select_odd ? column_k[2*pair+1] : column_k[2*pair];
+      prepared  <= prepared_next;
+    end
+
+    link_encoder u_encoder (
+      .data            (pair_data),
+      .k               (pair_k),
+      .prepared        (prepared_next),
+      .finish_prepared (prepared),
+      .rd_in           (finish_odd ? lane_rd[2*pair+1] : lane_rd[2*pair]),
+      .code            (code_next),
+      .rd_out          (rd_next)
+    );
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        lane_rd[2*pair]   <= 1'b0;
+        lane_rd[2*pair+1] <= 1'b0;
+      end else if (finish_even) begin
+        lane_rd[2*pair] <= rd_next;
+      end else if (finish_odd) begin
+        lane_rd[2*pair+1] <= rd_next;
+      end
+
+    always_ff @(posedge clk)
+      if (finish_even)
+        lane_code[2*pair] <= code_next;
+      else if (finish_odd)
+        lane_code[2*pair+1] <= code_next;
+  end
+
+  // The gear of an even lane loads in phases 2 and 4, of an odd lane in
+  // phases 3 and 0
+  logic [2:0] gear_even;
+  logic [2:0] gear_odd;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      gear_even <= 3'd3;
+      gear_odd  <= 3'd2;
+    end else begin
+      gear_even <= (gear_even == 3'd4) ? 3'd0 : gear_even + 3'd1;
+      gear_odd  <= (gear_odd == 3'd4) ? 3'd0 : gear_odd + 3'd1;
+    end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [2:0] lane_phase;
+    logic [9:0] code;
+    logic [7:0] hold;
+    logic [3:0] nibble;
+
+    assign lane_phase = (lane % 2 == 1) ? gear_odd : gear_even;
+    assign code       = lane_code[lane];
+
+    always_ff @(posedge clk) begin
+      unique case (lane_phase)
+        3'd0: begin nibble <= code[9:6];              hold <= {code[5:0], 2'b00}; end
+        3'd2: begin nibble <= {hold[7:6], code[9:8]}; hold <= code[7:0];          end
+        default: begin nibble <= hold[7:4];           hold <= {hold[3:0], 4'b0000}; end
+      endcase
+    end
+
+    ODDRX2F u_oddr (
+      .SCLK (clk),
+      .ECLK (eclk),
+      .RST  (rst),
+      .D0   (nibble[3]),
+      .D1   (nibble[2]),
+      .D2   (nibble[1]),
+      .D3   (nibble[0]),
+      .Q    (link_tx[lane])
+    );
+  end
+
+  // Forwarded clock, edge aligned with the data
+  ODDRX2F u_clock_oddr (
+    .SCLK (clk),
+    .ECLK (eclk),
+    .RST  (rst),
+    .D0   (1'b0),
+    .D1   (1'b1),
+    .D2   (1'b0),
+    .D3   (1'b1),
+    .Q    (link_tx_clk)
+  );
+
+endmodule

@@ -1,0 +1,273 @@
+// ============================================================================
+// tb_hostlink_cases.svh : smoke test cases after training
+// ============================================================================
+
+    // ------------------------------------------------------------------------
+    // Taps found by the sweep
+    // ------------------------------------------------------------------------
+    for (int side = 0; side < SIDES; side++) begin
+      logic [63:0] low;
+      logic [63:0] high;
+      target_access(side, 1'b0, 32'h120, '0, low);
+      target_access(side, 1'b0, 32'h128, '0, high);
+      $display("  side %0d taps, lane 11 first: %h %h", side, high[31:0], low);
+    end
+
+    // ------------------------------------------------------------------------
+    // Session exchange
+    // ------------------------------------------------------------------------
+    fork
+      wait (!pause_request[0] && !pause_request[1]);
+      #20us;
+    join_any
+    check(!pause_request[0] && !pause_request[1], "session exchange completes and PAUSE is released");
+
+    // ------------------------------------------------------------------------
+    // Packets each way
+    // ------------------------------------------------------------------------
+    begin
+      seg_t ring;
+      seg_t read;
+      int   free_count;
+
+      send_segment(0, write_segment(64'h0001_0000, 64, 0, 0, 1'b0));
+      expect_writes(0, 64'h0001_0000, 64, 0, 0, expected[1]);
+      send_segment(0, write_segment(64'h0001_0300, 1536, 0, 64, 1'b1));
+      expect_writes(0, 64'h0001_0300, 1536, 0, 64, expected[1]);
+
+      ring             = '0;
+      ring.kind        = SEG_RING;
+      ring.host_addr   = 64'h0002_0040;
+      ring.length      = 13'd16;
+      ring.inline_data = {64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210};
+      send_segment(0, ring);
+      expected[1].push_back('{addr: 32'h0002_0040, data: 64'hFEDC_BA98_7654_3210});
+      expected[1].push_back('{addr: 32'h0002_0048, data: 64'h0123_4567_89AB_CDEF});
+
+      read            = '0;
+      read.kind       = SEG_READ_DATA;
+      read.host_addr  = 64'h0000_5000;
+      read.length     = 13'd8;
+      read.buf_slot   = 2'd1;
+      read.buf_offset = 13'h40;
+      read.frame_last = 1'b1;
+      send_segment(0, read);
+
+      send_segment(1, write_segment(64'h0003_0000, 256, 2, 0, 1'b1));
+      expect_writes(1, 64'h0003_0000, 256, 2, 0, expected[0]);
+
+      fork
+        wait (writes[1].size() >= expected[1].size() && writes[0].size() >= expected[0].size() &&
+              merges[0].size() >= 1);
+        #100us;
+      join_any
+      check(same_writes(1, expected[1]), "device 0 writes arrive at device 1 in order");
+      check(requests[1].size() == 6 &&
+            requests[1][1].addr == 32'h0001_0300 && requests[1][1].length == 256 &&
+            requests[1][2].addr == 32'h0001_0400 && requests[1][2].length == 1024 &&
+            requests[1][3].addr == 32'h0001_0800 && requests[1][3].length == 256 &&
+            requests[1][4].length == 16 && requests[1][5].read && requests[1][5].length == 8,
+            "write segment split into packets at each 1 KiB boundary");
+      foreach (requests[1][i])
+        $display("  device 1 received %s %h, %0d bytes", requests[1][i].read ? "MRD" : "MWR",
+                 requests[1][i].addr, requests[1][i].length);
+      check(slot_frees[0] == 1 && slot_frees[1] == 1, "slot freed after the frame's last write segment");
+      check(same_writes(0, expected[0]), "device 1 writes arrive at device 0");
+      check(merges[0].size() == 1 && merges[0][0].buf_slot == 2'd1 && merges[0][0].region == 1'b0 &&
+            merges[0][0].offset == 13'h40 && merges[0][0].data == 64'hFEED_0001_0000_5000,
+            "read request answered by a completion into its merge slot");
+      wait_cycles(0, 600);
+      check(g_side[0].u_hostlink.u_dll.replay_empty && g_side[1].u_hostlink.u_dll.replay_empty,
+            "every packet acknowledged on both sides");
+    end
+
+    // ------------------------------------------------------------------------
+    // Bad LCRC: NAK and replay
+    // ------------------------------------------------------------------------
+    begin
+      logic [63:0] errors_before;
+      logic [63:0] errors_after;
+      logic [63:0] sender_before;
+      logic [63:0] sender_after;
+      bit          corrupted;
+
+      target_access(1, 1'b0, 32'h110, '0, errors_before);
+      target_access(0, 1'b0, 32'h110, '0, sender_before);
+      send_segment(0, write_segment(64'h0004_0000, 2048, 0, 0, 1'b1));
+      expect_writes(0, 64'h0004_0000, 2048, 0, 0, expected[1]);
+
+      // Flip one payload bit behind the PHY, so only the LCRC can see it
+      corrupted = 1'b0;
+      while (!corrupted) begin
+        @(negedge clk_core[1]);
+        if (!g_side[1].u_hostlink.rx_fifo_empty && !g_side[1].u_hostlink.rx_fifo_out[96] &&
+            g_side[1].u_hostlink.rx_fifo_out[107:96] == '0) begin
+          force g_side[1].u_hostlink.rx_fifo_out[40] = !g_side[1].u_hostlink.u_rx_fifo.pop_data[40];
+          @(posedge clk_core[1]);
+          corrupted = g_side[1].u_hostlink.rx_fifo_pop;
+          #1;
+          release g_side[1].u_hostlink.rx_fifo_out[40];
+        end
+      end
+
+      fork
+        wait (writes[1].size() >= expected[1].size());
+        #100us;
+      join_any
+      wait_cycles(1, 600);
+      target_access(1, 1'b0, 32'h110, '0, errors_after);
+      target_access(0, 1'b0, 32'h110, '0, sender_after);
+      check(errors_after[15:0] == errors_before[15:0] + 16'd1, "bad LCRC answered by one NAK");
+      check(sender_after[31:16] > sender_before[31:16], "NAK starts a replay at the sender");
+      check(same_writes(1, expected[1]), "replayed writes arrive once and in order");
+    end
+
+    // ------------------------------------------------------------------------
+    // Retrain in mid-traffic
+    // ------------------------------------------------------------------------
+    begin
+      logic [63:0] state_before;
+      logic [63:0] state_after;
+      time         retrain_time;
+
+      target_access(0, 1'b0, 32'h100, '0, state_before);
+      fork
+        begin
+          send_segment(0, write_segment(64'h0005_0000, 2048, 1, 0, 1'b1));
+          send_segment(0, write_segment(64'h0006_0000, 2048, 2, 0, 1'b1));
+        end
+        begin
+          time down_at;
+          wait (writes[1].size() >= expected[1].size() + 100);
+          target_access(0, 1'b1, 32'h130, 64'd1, read_value);
+          wait (!link_up[0]);
+          down_at = $time;
+          wait (link_up[0] && link_up[1]);
+          retrain_time = $time - down_at;
+        end
+      join
+      expect_writes(0, 64'h0005_0000, 2048, 1, 0, expected[1]);
+      expect_writes(0, 64'h0006_0000, 2048, 2, 0, expected[1]);
+      send_segment(1, write_segment(64'h0007_0000, 512, 0, 0, 1'b1));
+      expect_writes(1, 64'h0007_0000, 512, 0, 0, expected[0]);
+
+      fork
+        wait (writes[1].size() >= expected[1].size() && writes[0].size() >= expected[0].size());
+        #200us;
+      join_any
+      target_access(0, 1'b0, 32'h100, '0, state_after);
+      check(state_after[31:16] == state_before[31:16] + 16'd1 && state_after[4],
+            "retrain in mid-traffic brings the link back up");
+      $display("  link down for %0t", retrain_time);
+      check(retrain_time < 40us, "retrain within the 40 us bound");
+      check(same_writes(1, expected[1]), "no write lost or repeated across the retrain");
+      check(same_writes(0, expected[0]), "traffic the other way after the retrain");
+    end
+
+    // ------------------------------------------------------------------------
+    // Link reset of one side in mid-traffic: taps kept, nothing lost
+    // ------------------------------------------------------------------------
+    begin
+      time down_at;
+      time reset_time;
+
+      fork
+        send_segment(1, write_segment(64'h0008_0000, 1024, 1, 0, 1'b1));
+        begin
+          wait (writes[0].size() >= expected[0].size() + 50);
+          @(negedge clk_core[1]);
+          rst_link_async[1] = 1'b1;
+          down_at = $time;
+          #200ns;
+          rst_link_async[1] = 1'b0;
+          wait (link_up[0] && link_up[1] && !pause_request[0] && !pause_request[1]);
+          reset_time = $time - down_at;
+        end
+      join
+      expect_writes(1, 64'h0008_0000, 1024, 1, 0, expected[0]);
+      fork
+        wait (writes[0].size() >= expected[0].size());
+        #100us;
+      join_any
+      $display("  link reset to session up again in %0t", reset_time);
+      check(reset_time < 40us, "link reset recovers within the 40 us bound without a sweep");
+      check(same_writes(0, expected[0]), "no write lost or repeated across a link reset");
+      check(renewals[0] == 1 && renewals[1] == 1, "a link reset keeps both sessions");
+    end
+
+    // ------------------------------------------------------------------------
+    // Core reset of one side: new session, the other side renews too
+    // ------------------------------------------------------------------------
+    begin
+      logic [63:0] sessions;
+
+      @(negedge clk_core[1]);
+      session_seed[1] = 16'h2002;
+      rst_core[1]     = 1'b1;
+      repeat (8) @(negedge clk_core[1]);
+      rst_core[1]     = 1'b0;
+      writes[1].delete();
+      expected[1].delete();
+      fork
+        wait (renewals[0] == 2 && !pause_request[0] && !pause_request[1]);
+        #50us;
+      join_any
+      target_access(0, 1'b0, 32'h108, '0, sessions);
+      check(renewals[0] == 2 && sessions[31:16] == 16'h2002 && sessions[15:0] == 16'h1001,
+            "core reset renews the session on the other side");
+      send_segment(0, write_segment(64'h0009_0000, 128, 0, 0, 1'b1));
+      expect_writes(0, 64'h0009_0000, 128, 0, 0, expected[1]);
+      fork
+        wait (writes[1].size() >= expected[1].size());
+        #50us;
+      join_any
+      check(same_writes(1, expected[1]), "traffic resumes in the new session");
+    end
+
+    // ------------------------------------------------------------------------
+    // Lost UPDATE with no later credit movement (model finding M-1)
+    // ------------------------------------------------------------------------
+    // Every UPDATE to device 0 is lost until device 1 has drained all that the
+    // old limit allowed, so only a repeated UPDATE lets the rest through.
+    begin
+      seg_t ring;
+      int   last_size;
+      int   quiet;
+
+      ring        = '0;
+      ring.kind   = SEG_RING;
+      ring.length = 13'd16;
+      for (int i = 0; i < 20; i++) begin
+        expected[1].push_back('{addr: 32'h000A_0000 + 32'(16 * i), data: 64'h5500_0000 + 64'(i)});
+        expected[1].push_back('{addr: 32'h000A_0008 + 32'(16 * i), data: 64'(i)});
+      end
+      drop_updates = 1'b1;
+      fork
+        for (int i = 0; i < 20; i++) begin
+          ring.host_addr   = 64'h000A_0000 + 64'(16 * i);
+          ring.inline_data = {64'(i), 64'h5500_0000 + 64'(i)};
+          send_segment(0, ring);
+        end
+        begin
+          last_size = -1;
+          quiet     = 0;
+          while (quiet < 600) begin
+            wait_cycles(1, 1);
+            if (writes[1].size() == last_size)
+              quiet++;
+            else begin
+              quiet     = 0;
+              last_size = writes[1].size();
+            end
+          end
+          drop_updates = 1'b0;
+        end
+      join
+      fork
+        wait (writes[1].size() >= expected[1].size());
+        #40us;
+      join_any
+      check(dropped_updates > 0 && last_size < expected[1].size(),
+            "UPDATE words lost while the sender waited for credit");
+      check(same_writes(1, expected[1]), "posted writes resume after a lost UPDATE");
+    end
