@@ -425,15 +425,22 @@ module link_tl_rx
     if (master == M_WRITE && (master_high || (reg_req_valid && reg_req_ready)))
       master_address <= master_address + 32'd8;
     if (master == M_WAIT && reg_rsp_valid)
-      master_data <= reg_rsp.rdata;
+      master_data <= byte_swap(reg_rsp.rdata);
   end
+
+  // A register value travels with its bits 63:56 in payload byte 0, while
+  // payload words carry byte 0 in bits 7:0
+  function automatic logic [63:0] byte_swap(input logic [63:0] word);
+    for (int b = 0; b < 8; b++)
+      byte_swap[8*b +: 8] = word[8*(7-b) +: 8];
+  endfunction
 
   assign reg_req_valid = (master == M_WRITE && !master_high) ||
                          (master == M_READ && !master_high && master_length == 13'd8);
   assign reg_req       = '{
     write: master == M_WRITE,
     addr:  master_address,
-    wdata: req_word
+    wdata: byte_swap(req_word)
   };
 
   // Posted credit comes back when the write is done, non-posted credit when

@@ -211,6 +211,13 @@ module tb_hostlink;
   write_record_t writes [SIDES][$];
   int            reads  [SIDES];
 
+  // Register values travel with bits 63:56 in payload byte 0, so the log
+  // and the answers are kept in payload word order
+  function automatic logic [63:0] byte_swap(input logic [63:0] word);
+    for (int b = 0; b < 8; b++)
+      byte_swap[8*b +: 8] = word[8*(7-b) +: 8];
+  endfunction
+
   for (genvar side = 0; side < SIDES; side++) begin : g_bus
     assign reg_req_ready[side] = 1'b1;
     initial reads[side] = 0;
@@ -218,9 +225,9 @@ module tb_hostlink;
       reg_rsp_valid[side] <= reg_req_valid[side];
       if (reg_req_valid[side]) begin
         reg_rsp[side].status <= REG_OK;
-        reg_rsp[side].rdata  <= {32'hFEED_0000 | 32'(side), reg_req[side].addr};
+        reg_rsp[side].rdata  <= byte_swap({32'hFEED_0000 | 32'(side), reg_req[side].addr});
         if (reg_req[side].write)
-          writes[side].push_back('{addr: reg_req[side].addr, data: reg_req[side].wdata});
+          writes[side].push_back('{addr: reg_req[side].addr, data: byte_swap(reg_req[side].wdata)});
         else
           reads[side]++;
       end
