@@ -21,25 +21,28 @@ so that every frame also costs a context write, a page-list write, a start, a co
 their acknowledgements. The device-to-SoC direction carries the write packets, one read request per
 page segment, completion entries, ACK and UPDATE words and COM columns. The SoC-to-device direction
 carries the read completions, the SoC's table writes and starts, ACK and UPDATE words and COM
-columns. Every packet costs 24 symbols and is padded to whole 12-byte columns. The occupancy of
+columns. Both directions also carry an UPDATE every 256 columns and an INIT every 1,024 columns,
+which the link protocol needs in the up state (0.5 %). Every packet costs 24 symbols and is padded
+to whole 12-byte columns. The occupancy of
 both directions for the candidate sizes is given below.
 
 =========  ===========  ==============  =================  =================
 MWR max    CPL max      I/O length      device to SoC      SoC to device
 =========  ===========  ==============  =================  =================
-512        512          1 frame         92.8 %             95.1 %
-512        512          16 frames       91.0 %             89.8 %
-1,024      1,024        1 frame         90.6 %             93.0 %
-1,024      4,096        1 frame         90.4 %             91.1 %
-1,024      4,096        2 frames        89.4 %             88.3 %
-1,024      4,096        16 frames       88.6 %             85.8 %
+512        512          1 frame         93.2 %             95.6 %
+512        512          16 frames       91.4 %             90.2 %
+1,024      1,024        1 frame         91.1 %             93.5 %
+1,024      4,096        1 frame         90.8 %             91.5 %
+1,024      4,096        2 frames        89.9 %             88.7 %
+1,024      4,096        16 frames       89.1 %             86.2 %
 =========  ===========  ==============  =================  =================
 
 The device therefore writes packets of at most 1,024 bytes and issues one read request per page
 segment, which the SoC answers with completions of up to 4,096 bytes. Both directions keep the
-required 10 % headroom for I/Os of two frames (8 KiB) and more. At one-frame I/Os on every port in
-both directions the headroom falls to 9.6 % and 8.9 %, because the per-I/O table writes and
-completion entries then recur every frame. This is listed as unmet in the known issues.
+required 10 % headroom for I/Os of two frames (8 KiB) and more, the device-to-SoC direction by
+0.1 %. At one-frame I/Os on every port in both directions the headroom falls to 9.2 % and 8.5 %,
+because the per-I/O table writes and completion entries then recur every frame. This is listed as
+unmet in the known issues.
 
 Read merge buffer
 -----------------

@@ -86,7 +86,7 @@ def link_budget(mps, cpl_max, io_frames, block=512, pi=8, data_offset=2056, md_o
     acks_out = math.ceil(inbound_packets / 4) * WORD_BYTES
     updates_out = WORD_BYTES
     outbound = writes + requests + ring + acks_out + updates_out
-    outbound *= 1 + 1 / 1024         # COM column
+    outbound *= 1 + 1 / 1024 + 1 / 1024 + 1 / 256   # COM, INIT and UPDATE columns
 
     # SoC to device
     completions = sum(
@@ -96,7 +96,7 @@ def link_budget(mps, cpl_max, io_frames, block=512, pi=8, data_offset=2056, md_o
     outbound_packets = sum(math.ceil(length / mps) + 1 for length, _ in segments) + 2
     acks_in = math.ceil(outbound_packets / 4) * WORD_BYTES
     inbound = completions + table + acks_in + WORD_BYTES
-    inbound *= 1 + 1 / 1024
+    inbound *= 1 + 1 / 1024 + 1 / 1024 + 1 / 256
 
     out_mbs = 4 * outbound / frame_ns * 1000
     in_mbs = 4 * inbound / frame_ns * 1000

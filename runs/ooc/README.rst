@@ -1,0 +1,35 @@
+#############################
+Out-of-Context Unit Timing
+#############################
+
+Each core unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed with
+``nextpnr-ecp5 --out-of-context --placer static`` by ``scripts/ooc_all.sh`` (through
+``scripts/ooc.sh``), on the RTL of commit 62dec62, two seeds side by side. The target is a third
+above the 75 MHz core clock, so that the whole device can take back the margin. The routed figures
+are given below. The xport figures include its two protection lanes.
+
+=============  =========  =========  =====  ===============  ===============
+Unit           LUT cells  FF         EBR    Seed 1 (MHz)     Seed 2 (MHz)
+=============  =========  =========  =====  ===============  ===============
+pi_lane        683        266        0      114.40           117.48
+split_merge    2,577      1,393      13     117.33           118.15
+xport          5,048      4,504      2      105.78           105.19
+resolver       2,155      2,240      16     122.34           121.67
+ctx_cache      3,759      1,279      16     97.81 (miss)     105.71
+=============  =========  =========  =====  ===============  ===============
+
+Every unit but ctx_cache on seed 1 meets 100 MHz. The ctx_cache path that misses runs from the
+stage-3 outcome into the stage-4 state register (10.22 ns, 7.68 ns of it routing), so the unit has
+no margin left for the whole device.
+
+The MAC, the host link and the table controller hold DDR, delay or I/O-register cells, which
+nextpnr refuses out of context. They were timed during their design in wrappers with fabric
+stand-ins for those cells (not part of the flow): the MAC at 174.7 to 186.1 MHz on ``rgmii_rxc``,
+195.6 to 205.3 MHz on ``clk_port_tx`` and 116.3 to 130.8 MHz on ``clk_core``; the host link at 142
+to 147 MHz on its 125 MHz clocks and 92.5 to 95.8 MHz on ``clk_core``; the table controller at
+108.3 to 116.9 MHz on ``clk_sdram`` against a 133 MHz target and 103.6 to 111.6 MHz on
+``clk_core``. Those three units are timed for the release only in the whole design.
+
+The sizes are well above the plan's estimates for the xport (1,500 LUTs and two lanes of 900),
+split_merge (1,500), ctx_cache (2,500) and the host link (4,500 estimated, 11,719 measured). The
+estimates are kept as they are and the differences are listed in the README.
