@@ -55,6 +55,9 @@ module register_bus
   input  logic                   flash_busy,
   output logic                   trial_confirm,
   output logic [7:0]             reset_request,
+  output logic                   peer_write,
+  output logic [4:0]             peer_write_index,
+  output logic [47:0]            peer_write_value,
 
   // completion and control receive rings
   output logic [63:0]            cpl_base,
@@ -101,6 +104,7 @@ module register_bus
   // Address decode
   // ==========================================================================
   logic        is_global;
+  logic        is_peer;
   logic        is_target;
   logic        is_table;
   logic [3:0]  target_index;
@@ -109,6 +113,7 @@ module register_bus
 
   always_comb begin
     is_global    = current.addr[31:8] == 24'd0 && current.addr[7:3] <= 5'd15;
+    is_peer      = current.addr[31:8] == 24'h000008;
     is_target    = 1'b1;
     target_index = 4'(TARGET_FLASH);
     if (current.addr[31:8] == 24'h000001)
@@ -234,7 +239,21 @@ module register_bus
   assign wdata        = current.wdata;
   assign global_index = current.addr[7:3];
   assign global_write = state == S_DECODE && current.write && is_global;
-  assign unmapped_seen = state == S_DECODE && current.write && !is_global && !is_target && !is_table;
+  assign unmapped_seen = state == S_DECODE && current.write && !is_global && !is_peer && !is_target
+                       && !is_table;
+
+  // ==========================================================================
+  // Peer address table, copied into every port as it is written
+  // ==========================================================================
+  logic [47:0] peer_table [32];
+
+  assign peer_write       = state == S_DECODE && current.write && is_peer;
+  assign peer_write_index = current.addr[7:3];
+  assign peer_write_value = current.wdata[47:0];
+
+  always_ff @(posedge clk)
+    if (peer_write)
+      peer_table[peer_write_index] <= peer_write_value;
 
   assign status = {flash_busy, unmapped_write, session_flag, table_refused, trial_running,
                    table_lost_flag, table_ready, link_up};
@@ -415,6 +434,9 @@ module register_bus
           target     <= TARGETS'(1) << target_index;
           if (is_global) begin
             rsp_data <= current.write ? 64'd0 : global_rdata;
+            state    <= S_RESPOND;
+          end else if (is_peer) begin
+            rsp_data <= current.write ? 64'd0 : {16'd0, peer_table[current.addr[7:3]]};
             state    <= S_RESPOND;
           end else if (is_target) begin
             state <= S_FORWARD;

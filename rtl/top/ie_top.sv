@@ -131,6 +131,9 @@ module ie_top
   logic session_renewed;
   logic table_lost;
   logic port_tx_in_reset;
+  logic        peer_write;
+  logic [4:0]  peer_write_index;
+  logic [47:0] peer_write_value;
 
   sync_bits #(.RESET_VALUE(1'b1)) u_port_tx_reset_core (
     .clk (clk_core), .rst (rst_core), .in (rst_port_tx), .out (port_tx_in_reset)
@@ -261,6 +264,9 @@ module ie_top
     .session_renewed     (session_renewed),
     .table_lost          (table_lost),
     .reset_request       (reset_request),
+    .peer_write          (peer_write),
+    .peer_write_index    (peer_write_index),
+    .peer_write_value    (peer_write_value),
     .cpl_base            (),
     .cpl_size            (),
     .cpl_tail            (),
@@ -585,6 +591,9 @@ module ie_top
       .control_grant        (control_grant[port]),
       .control_address      (control_address),
       .control_index        (control_index),
+      .peer_write           (peer_write),
+      .peer_write_index     (peer_write_index),
+      .peer_write_value     (peer_write_value),
       .session_renewed      (session_renewed),
       .table_lost           (table_lost),
       .link_failed_io       (failed_io[port]),

@@ -109,6 +109,11 @@ module xport
   input  logic [63:0]   control_address,
   input  logic [7:0]    control_index,
 
+  // Peer address table writes, broadcast by the register decoder
+  input  logic          peer_write,
+  input  logic [4:0]    peer_write_index,
+  input  logic [47:0]   peer_write_value,
+
   // Link and table events
   input  logic          session_renewed,
   input  logic          table_lost,
@@ -206,6 +211,17 @@ module xport
 
   logic [47:0]     peer_address;
   logic [47:0]     own_address;
+  logic [4:0]      peer_index;
+  logic [47:0]     peer_table [32];
+
+  // ==========================================================================
+  // Peer address table, a copy per port of the decoder's PEER_MAC
+  // ==========================================================================
+  always_ff @(posedge clk)
+    if (peer_write)
+      peer_table[peer_write_index] <= peer_write_value;
+
+  assign peer_address = peer_table[peer_index];
   logic            unmatched;
   logic            control_dropped;
   // Block results are only counted here
@@ -419,8 +435,6 @@ module xport
     .staging_start        (staging_start),
     .staging_valid        (staging_valid),
     .staging_data         (staging_data),
-    .peer_address         (peer_address),
-    .own_address          (own_address),
     .unmatched            (unmatched),
     .control_dropped      (control_dropped),
     .lane_result          (receive_result),
@@ -490,6 +504,7 @@ module xport
     .tx_ready            (tx_ready),
     .port_tx_reset       (port_tx_reset),
     .session_renewed     (session_renewed),
+    .peer_index          (peer_index),
     .peer_address        (peer_address),
     .own_address         (own_address),
     .window_write        (window_write),
@@ -622,13 +637,21 @@ module xport
   assign access_window = access.addr[13];
   assign access_offset = access.addr[7:0];
 
+  // Register values carry the first frame byte in bits 63:56, the staging
+  // buffer wants it in bits 7:0
+  function automatic logic [63:0] byte_swap(input logic [63:0] word);
+    for (int b = 0; b < 8; b++)
+      byte_swap[8*b +: 8] = word[8*(7-b) +: 8];
+  endfunction
+
   assign window_row  = access.addr[10:3];
-  assign window_data = access.wdata;
+  assign window_data = byte_swap(access.wdata);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       access_state    <= ACCESS_IDLE;
       access          <= '0;
+      own_address     <= '0;
       reg_rsp_valid   <= 1'b0;
       reg_rsp         <= '0;
       start_valid     <= 1'b0;
@@ -691,6 +714,11 @@ module xport
                 reg_rsp.rdata <= {16'd0, ref_errors, app_errors, guard_errors};
               8'h38:
                 reg_rsp.rdata <= {32'd0, aborts_ignored};
+              PORT_OWN_MAC: begin
+                reg_rsp.rdata <= {16'd0, own_address};
+                if (access.write)
+                  own_address <= access.wdata[47:0];
+              end
               default:
                 reg_rsp.status <= REG_UNSUPPORTED;
             endcase

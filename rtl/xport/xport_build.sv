@@ -82,6 +82,7 @@ module xport_build
   input  logic             port_tx_reset,
   input  logic             session_renewed,
 
+  output logic [4:0]       peer_index,
   input  logic [47:0]      peer_address,
   input  logic [47:0]      own_address,
 
@@ -122,6 +123,7 @@ module xport_build
     logic [15:0] app_mask;
     logic [31:0] ref_seed_in;
     logic [31:0] ref_seed_out;
+    logic [4:0]  peer;
   } lane_set_t;
 
   lane_set_t [1:0] lane_set;
@@ -341,6 +343,7 @@ module xport_build
       current_next        <= '0;
       current_left        <= lookup_rsp.fields.length;
       lane_set[current_set].context_id   <= current_context;
+      lane_set[current_set].peer         <= lookup_rsp.fields.peer;
       lane_set[current_set].block_size   <= lookup_rsp.fields.block_size;
       lane_set[current_set].pi_format    <= lookup_rsp.fields.pi_format;
       lane_set[current_set].check_guard  <= lookup_rsp.fields.check_guard;
@@ -437,7 +440,10 @@ module xport_build
   logic          stream_start;
 
   logic [1:0]    frame_slot;
+  // The peer index of a frame is used at its load only
+  /* verilator lint_off UNUSEDSIGNAL */
   lane_set_t     frame_set;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]   frame_peer;
   logic [47:0]   frame_own;
   logic [5:0]    frame_entry;
@@ -497,6 +503,9 @@ module xport_build
             stream_state <= STREAM_IDLE;
         end
       endcase
+
+  // The peer table is read with the index of the frame about to stream
+  assign peer_index = lane_set[slot_set[frame_slot]].peer;
 
   always_ff @(posedge clk)
     if (stream_load) begin

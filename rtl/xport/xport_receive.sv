@@ -76,8 +76,6 @@ module xport_receive
   output logic             staging_valid,
   output logic [15:0]      staging_data,
 
-  output logic [47:0]      peer_address,
-  output logic [47:0]      own_address,
   output logic             unmatched,
   output logic             control_dropped,
   output block_result_t    lane_result,
@@ -120,8 +118,6 @@ module xport_receive
   logic [11:0]  frame_bytes;
   logic         is_transport;
   logic         is_data;
-  logic [47:0]  frame_destination;
-  logic [47:0]  frame_source;
   logic         frame_pi_format;
   logic [15:0]  frame_block_count;
   context_id_t  frame_context;
@@ -667,12 +663,6 @@ module xport_receive
   assign hold[4]         = event_valid;
   assign hold_entry[4]   = event_entry;
 
-  logic learn;
-
-  // Only unicast transport frames teach the addresses of read frames
-  assign learn = frame_end && frame_good && is_transport && !frame_destination[40]
-              && (parse_state != PARSE_HEADER || beat_count > 5'd6);
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       parse_state       <= PARSE_HEADER;
@@ -688,8 +678,6 @@ module xport_receive
       match_ok          <= 1'b0;
       hold_match        <= 1'b0;
       unmatched         <= 1'b0;
-      peer_address      <= '0;
-      own_address       <= '0;
       commit_slot       <= '0;
       commit_entry      <= '0;
       commit_limit      <= '0;
@@ -705,11 +693,6 @@ module xport_receive
       end
       if (frame_end)
         frame_bytes <= '0;
-
-      if (learn) begin
-        peer_address <= frame_source;
-        own_address  <= frame_destination;
-      end
 
       if (search_done) begin
         found_active <= search_found && !ends(search_entry);
@@ -835,12 +818,6 @@ module xport_receive
   always_ff @(posedge clk)
     if (rx_take && parse_state == PARSE_HEADER)
       case (beat_count)
-        5'd0:  frame_destination[47:32] <= beat_word;
-        5'd1:  frame_destination[31:16] <= beat_word;
-        5'd2:  frame_destination[15:0]  <= beat_word;
-        5'd3:  frame_source[47:32]      <= beat_word;
-        5'd4:  frame_source[31:16]      <= beat_word;
-        5'd5:  frame_source[15:0]       <= beat_word;
         5'd7:  frame_pi_format          <= beat_word[1];
         5'd8:  frame_block_count        <= beat_word;
         5'd9:  frame_context            <= beat_word;

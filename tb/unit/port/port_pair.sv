@@ -83,6 +83,9 @@ module port_pair
   input  logic [7:0]   control_index,
 
   // Link and table events
+  input  logic         peer_write,
+  input  logic [4:0]    peer_write_index,
+  input  logic [47:0]   peer_write_value,
   input  logic         session_renewed,
   input  logic         table_lost,
   output logic         link_failed_io,

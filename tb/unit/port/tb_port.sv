@@ -83,6 +83,9 @@ module tb_port;
   logic [63:0]  control_address;
   logic [7:0]   control_index;
   logic         session_renewed = 1'b0;
+  logic         peer_write = 1'b0;
+  logic [4:0]   peer_write_index = '0;
+  logic [47:0]  peer_write_value = '0;
   logic         table_lost = 1'b0;
   logic         link_failed_io;
   reg_req_t     reg_req;
@@ -678,6 +681,15 @@ module tb_port;
     contexts[16'h0307] = make_context(16'h0307, DIR_READ, ACTION_REMAP, 8);
     contexts[16'h0408] = make_context(16'h0408, DIR_READ, ACTION_PASS, 8);
 
+    // Read frames are addressed from the peer table and the port's own address
+    @(posedge clk);
+    peer_write       <= 1'b1;
+    peer_write_index <= 5'd0;
+    peer_write_value <= PARTNER_ADDRESS;
+    @(posedge clk);
+    peer_write       <= 1'b0;
+    reg_write(PORT_BASE + 32'(PORT_OWN_MAC), {16'd0, OUR_ADDRESS});
+
     // ------------------------------------------------------------------------
     // Write of one frame of eight 512-byte blocks, PI inserted over wrong
     // guards that are not checked
@@ -776,7 +788,7 @@ module tb_port;
       for (int k = 0; k < 6; k++)
         if (tx_last[k] != PARTNER_ADDRESS[8 * (5 - k) +: 8] || tx_last[6 + k] != OUR_ADDRESS[8 * (5 - k) +: 8])
           same = 1'b0;
-      check(same, "read: addresses learned from the partner");
+      check(same, "read: addresses from the peer table and PORT_OWN_MAC");
       check(tx_last[12] == 8'h88 && tx_last[13] == 8'hB5 && tx_last[14] == 8'h11,
             "read: EtherType and version");
       check(tx_last[15] == 8'h01, "read: last-frame flag");
@@ -899,7 +911,7 @@ module tb_port;
     for (int w = 0; w < 8; w++) begin
       value = '0;
       for (int k = 0; k < 8; k++)
-        if (8 * w + k < 61) value[8 * k +: 8] = frame[8 * w + k];
+        if (8 * w + k < 61) value[8 * (7 - k) +: 8] = frame[8 * w + k];
       reg_write(REG_CTRL_TX_BASE + 32'h800 * PORT + 32'(8 * w), value);
     end
     entries_before = tx_frames;
