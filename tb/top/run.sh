@@ -1,0 +1,150 @@
+#!/bin/bash
+# ============================================================================
+# run.sh : build and run the top-level testbench
+# ============================================================================
+# Usage: run.sh short | long | coverage | TEST...
+# COVERAGE_TESTS narrows the coverage run to the tests it names.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+mode=${1:-short}
+build=${BUILD_DIR:-$root/build/tb/top}
+jobs=${JOBS:-8}
+coverage_target=${COVERAGE_TARGET:-90}
+
+short_tests="smoke case:write_single_page case:read_single_page case:write_pi_split \
+case:read_app_tag_error reset_port_rx flash"
+
+scenarios="smoke reset_core reset_port_rx reset_port_tx reset_link reset_link_tx reset_link_rx \
+reset_sdram link_drop soc_reboot lane_delay abort busy last_frame_miss flash"
+
+# ============================================================================
+# Sources
+# ============================================================================
+rtl_files="rtl/pkg/ie_pkg.sv $(ls rtl/common/*.sv 2>/dev/null | sort) \
+$(ls rtl/*/*.sv 2>/dev/null | grep -v -e '^rtl/pkg/' -e '^rtl/common/' -e '^rtl/top/' | sort) \
+$(ls rtl/top/*.sv 2>/dev/null | sort)"
+tb_files="$(ls tb/prims/*.sv | sort) tb/models/rgmii_phy_model.sv tb/models/sdram_model.sv \
+tb/models/spi_flash_model.sv tb/soc/soc_link_pkg.sv tb/soc/soc_partner.sv tb/top/tb_case_pkg.sv \
+tb/top/tb_top.sv"
+required="rtl/pkg/ie_pkg.sv rtl/top/ie_top.sv tb/top/tb_runner.svh tb/top/tb_scenarios.svh \
+tests/cases/index.txt $tb_files"
+
+missing=0
+for file in $required; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL build: missing $file"
+    missing=1
+  fi
+done
+if [ $missing -ne 0 ]; then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# ============================================================================
+# Build
+# ============================================================================
+build_bench() {
+  local dir=$1
+  shift
+  mkdir -p "$dir"
+  local start=$SECONDS
+  if ! verilator --binary --timing -O1 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ps/1ps --top-module tb_top -Mdir "$dir" -j 0 -Itb/top "$@" \
+      lint/verilator.vlt $rtl_files $tb_files > "$dir/build.log" 2>&1; then
+    grep -E '%Error' "$dir/build.log" | head -20
+    echo "FAIL build: see $dir/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  echo "build: $((SECONDS - start)) s in $dir"
+}
+
+# ============================================================================
+# Tests, run side by side
+# ============================================================================
+run_one() {
+  local binary=$1 logs=$2 extra=$3 test=$4
+  local name=${test//:/_}
+  local log="$logs/$name.log"
+  local limit=1800 sim_us=6000
+  case "$test" in
+    line_rate) limit=10800; sim_us=40000 ;;
+    case:read_fragmented|case:write_fragmented|case:context_rewrite) sim_us=8000 ;;
+  esac
+  local start=$SECONDS
+  timeout "$limit" "$binary" +test="$test" +cases="$root/tests/cases" +timeout_us=$sim_us +verilator+error+limit+100 \
+    $(eval echo "$extra") > "$log" 2>&1
+  local code=$?
+  local result
+  result=$(grep -m1 '^RESULT ' "$log")
+  if [ $code -eq 124 ]; then
+    echo "FAIL $test: wall-clock timeout after ${limit} s ($((SECONDS - start)) s)"
+  elif [ -z "$result" ]; then
+    echo "FAIL $test: no result, exit code $code, see $log"
+  else
+    echo "${result#RESULT } [$((SECONDS - start)) s]"
+    grep '^LINE RATE' "$log" | sed 's/^/    /'
+  fi
+}
+export -f run_one
+export root
+
+run_tests() {
+  local binary=$1 logs=$2 extra=$3
+  shift 3
+  mkdir -p "$logs"
+  local results="$logs/results.txt"
+  printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ "$binary" "$logs" "$extra" {} \
+    | tee "$results"
+  local passed failed
+  passed=$(grep -c '^PASS ' "$results")
+  failed=$(grep -c '^FAIL ' "$results")
+  if [ $((passed + failed)) -eq 0 ]; then failed=1; echo "FAIL: no test ran"; fi
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+all_cases() {
+  grep -v '^#' tests/cases/index.txt | sed -e 's/\.case$//' -e 's/^/case:/'
+}
+
+case "$mode" in
+  short)
+    build_bench "$build"
+    run_tests "$build/Vtb_top" "$build/logs_short" "" $short_tests
+    ;;
+  long)
+    build_bench "$build"
+    run_tests "$build/Vtb_top" "$build/logs_long" "" $(all_cases) $scenarios line_rate
+    ;;
+  coverage)
+    cover="$build/coverage"
+    build_bench "$cover" --coverage-line
+    rm -f "$cover"/logs/*.dat
+    run_tests "$cover/Vtb_top" "$cover/logs" '+verilator+coverage+file+$logs/$name.dat' \
+      ${COVERAGE_TESTS:-$(all_cases) $scenarios}
+    status=$?
+    if ! ls "$cover"/logs/*.dat > /dev/null 2>&1; then
+      echo "FAIL coverage: no coverage data written"
+      exit 1
+    fi
+    verilator_coverage --write-info "$cover/coverage.info" "$cover"/logs/*.dat > /dev/null
+    verilator_coverage --annotate "$cover/annotated" "$cover"/logs/*.dat > /dev/null
+    awk -v target="$coverage_target" '
+      /^SF:/ { keep = index($0, "/rtl/") > 0 || $0 ~ /^SF:rtl\// }
+      /^DA:/ && keep { split(substr($0, 4), field, ","); total++; if (field[2] > 0) hit++ }
+      END {
+        if (total == 0) { print "FAIL coverage: no RTL lines in the report"; exit 1 }
+        printf "RTL line coverage: %.1f %% (%d of %d lines), target %d %%\n", 100 * hit / total, hit, total, target
+        if (100 * hit / total < target) { print "FAIL coverage: below the target"; exit 1 }
+      }' "$cover/coverage.info" || status=1
+    exit $status
+    ;;
+  *)
+    build_bench "$build"
+    run_tests "$build/Vtb_top" "$build/logs" "" "$@"
+    ;;
+esac

@@ -1,0 +1,868 @@
+// ============================================================================
+// tb_scenarios.svh : directed scenarios beyond the case files
+// ============================================================================
+
+  localparam longint unsigned SCENARIO_RING = 64'h0000_0070_0000_0000;
+
+  // ==========================================================================
+  // Reset probes
+  // ==========================================================================
+  function automatic bit reset_level(input string domain, input int port = 0);
+    case (domain)
+      "core":    return `TB_RESET_CORE;
+      "port_tx": return `TB_RESET_PORT_TX;
+      "port_rx": return `TB_RESET_PORT_RX[port];
+      "link_tx": return `TB_RESET_LINK_TX;
+      "link_rx": return `TB_RESET_LINK_RX;
+      "sdram":   return `TB_RESET_SDRAM;
+      default:   return 1'b0;
+    endcase
+  endfunction
+
+  // Polled in 2 ns steps, below one period of the fastest domain clock
+  task automatic wait_reset(input string domain, input int port, input bit level, input real timeout_us);
+    realtime deadline = $realtime + timeout_us * 1.0e6;
+    while (reset_level(domain, port) != level && $realtime < deadline) #2ns;
+    if (reset_level(domain, port) != level)
+      note_error($sformatf("%s reset did not %s within %0.0f us", domain, level ? "assert" : "release",
+                           timeout_us));
+  endtask
+
+  // A forced reset, released just after an edge of its own clock
+  task automatic force_reset(input string domain, input real hold_us);
+    case (domain)
+      "link_tx": force `TB_RESET_LINK_TX = 1'b1;
+      "link_rx": force `TB_RESET_LINK_RX = 1'b1;
+      "port_tx": force `TB_RESET_PORT_TX = 1'b1;
+      default: note_error({"no forced reset for ", domain});
+    endcase
+    #(hold_us * 1.0e6);
+    case (domain)
+      "link_tx": begin @(posedge `TB_CLOCK_LINK_TX); #100; release `TB_RESET_LINK_TX; end
+      "link_rx": begin @(posedge `TB_CLOCK_LINK_RX); #100; release `TB_RESET_LINK_RX; end
+      "port_tx": begin @(posedge `TB_CLOCK_PORT_TX); #100; release `TB_RESET_PORT_TX; end
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Traffic sets
+  // ==========================================================================
+  io_plan plans [$];
+  int     plan_first_frame [$];
+  int     plan_first_order;
+
+  task automatic begin_traffic();
+    plans.delete();
+    plan_first_frame.delete();
+    plan_first_order = soc.host_write_log.size();
+  endtask
+
+  task automatic add_io(io_plan plan, input bit send = 1'b1);
+    load_io(plan);
+    if (plan.ctx.direction) preload_io(plan);
+    plans.push_back(plan);
+    plan_first_frame.push_back(seen_frames[plan.ctx.port].size());
+    start_io(plan);
+    if (send && !plan.ctx.direction) queue_io_frames(plan);
+  endtask
+
+  // Every I/O of the set checked; want is the status each must end with,
+  // or -1 for any, checked against what it wrote or sent
+  task automatic verify_traffic(input int want [$], input string what);
+    foreach (plans[i]) begin
+      string name = $sformatf("%s I/O 0x%04x", what, plans[i].context_number);
+      int    status = i < want.size() ? want[i] : STATUS_GOOD;
+      if (plans[i].ctx.direction) verify_read_io(plans[i], plan_first_frame[i], name, status);
+      else verify_write_io(plans[i], plan_first_order, name, status);
+    end
+  endtask
+
+  task automatic wait_traffic(input real timeout_us, input string what);
+    wait_ports_idle(timeout_us);
+    wait_entries(plans.size(), timeout_us, what);
+    wait_quiet(5.0, 100.0);
+  endtask
+
+  function automatic int frames_of(input int port, input int context_number);
+    int count = 0;
+    foreach (seen_frames[port][f]) begin
+      header_t header = get_header(seen_frames[port][f].payload);
+      if (header.ok && header.context_number == context_number) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic standard_start(input string step);
+    bring_up();
+    current_step = step;
+    setup_ring(SCENARIO_RING, 6);
+    begin_traffic();
+  endtask
+
+  // ==========================================================================
+  // Smoke: registers, table window, one I/O each way
+  // ==========================================================================
+  task automatic scenario_smoke();
+    logic [63:0] value;
+    logic [7:0]  status;
+    int          want [$];
+    standard_start("smoke");
+
+    reg_read(LINK_STATE, value);
+    expect_that(value[4], $sformatf("LINK_STATE 0x%0h without the up bit", value));
+    reg_read(STATUS, value);
+    expect_that(value[0] && value[1], $sformatf("STATUS 0x%0h without link up and table ready", value));
+    reg_write(TABLE_WINDOW + 8 * 'hFFFF0, 64'hA5A5_0123_4567_89AB);
+    reg_read(TABLE_WINDOW + 8 * 'hFFFF0, value);
+    expect_that(value == 64'hA5A5_0123_4567_89AB, $sformatf("table window reads back 0x%016h", value));
+    reg_read_status('h0F00, value, status);
+    expect_that(status == 8'd1, $sformatf("unmapped read completes with status %0d", status));
+
+    add_io(new_io('h0031, 1'b0, 0, 1'b0, 16, 512, 4088));
+    add_io(new_io('h0032, 1'b1, 1, 1'b0, 8, 256, 64));
+    wait_traffic(1000.0, "smoke");
+    verify_traffic(want, "smoke");
+  endtask
+
+  // ==========================================================================
+  // Core reset in mid-traffic
+  // ==========================================================================
+  task automatic scenario_reset_core();
+    logic [63:0] session_before;
+    logic [63:0] value;
+    bit          ready;
+    int          entries_before;
+    int          order_before;
+    bytes_t      probe;
+    io_plan      probe_plan;
+    int          want [$];
+
+    standard_start("core reset");
+    reg_read(LINK_SESSION, session_before);
+    for (int p = 0; p < 4; p++) add_io(new_io('h0100 + p, 1'b0, p, 1'b0, 24, 64 * p, 8 * p));
+    #40us;
+
+    // port 0 quiet, so that its first frame after the release is the probe
+    port_hold[0] = 1'b1;
+    while (port_busy[0]) #100ns;
+    send_queue[0].delete();
+    entries_before = entries.size();
+    soc.expect_clean_link = 1'b0;
+    reg_post(RESET_REQUEST, 64'h1);
+    wait_reset("core", 0, 1'b1, 20.0);
+    order_before = soc.host_write_log.size();
+    wait_reset("core", 0, 1'b0, 20.0);
+
+    // a frame that starts in the first port cycle after the release
+    probe_plan = new_io('h0777, 1'b0, 0, 1'b0, 8);
+    probe_plan.frame(0, probe, 1'b0);
+    queue_frame(0, probe, 1'b0);
+    port_gap_zero[0] = 1'b1;
+    port_hold[0]     = 1'b0;
+
+    current_step = "core reset: link after the reset";
+    soc.wait_link_ready(400000, ready);
+    expect_that(ready, "link not ready 400 us after the core reset");
+    if (!ready) return;
+    soc.expect_clean_link = 1'b1;
+    reg_read(LINK_SESSION, value);
+    expect_that(value[15:0] != session_before[15:0], "own session unchanged by the core reset");
+    reg_read(port_register(0, RX_UNMATCHED), value);
+    expect_that(value == 1, $sformatf("port 0 RX_UNMATCHED %0d after the first-cycle frame", value));
+    reg_read(port_register(0, MAC_RX_FRAMES), value);
+    expect_that(value == 1, $sformatf("port 0 MAC_RX_FRAMES %0d after the first-cycle frame", value));
+
+    // the lost I/Os write nothing more and end no entry
+    wait_ports_idle(500.0);
+    #50us;
+    expect_that(entries.size() == entries_before, "entry written for an I/O lost by the core reset");
+    for (int i = order_before; i < soc.host_write_log.size(); i++)
+      foreach (plans[k])
+        if (plans[k].owns(soc.host_write_log[i].address))
+          note_error($sformatf("write at 0x%0h for a lost I/O after the core reset", soc.host_write_log[i].address));
+
+    // the device works again
+    current_step = "core reset: new I/O";
+    wait_table_ready(2000.0);
+    for (int i = 0; i < 32; i++) reg_post(PEER_MAC + 8 * i, peer_mac(i));
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, PORT_OWN_MAC), own_mac(p));
+    setup_ring(SCENARIO_RING, 6);
+    begin_traffic();
+    add_io(new_io('h0110, 1'b0, 0, 1'b0, 16));
+    add_io(new_io('h0111, 1'b1, 3, 1'b1, 2));
+    wait_traffic(1000.0, "after the core reset");
+    verify_traffic(want, "after the core reset");
+  endtask
+
+  task automatic wait_table_ready(input real timeout_us);
+    logic [63:0] value;
+    realtime     deadline = $realtime + timeout_us * 1.0e6;
+    value = '0;
+    while (!value[1] && $realtime < deadline) begin
+      reg_read(STATUS, value);
+      if (!value[1]) #5us;
+    end
+    expect_that(value[1], $sformatf("table not ready %0.0f us after the reset", timeout_us));
+  endtask
+
+  // ==========================================================================
+  // Port receive reset of port 1 in mid-frame
+  // ==========================================================================
+  task automatic scenario_reset_port_rx();
+    io_plan  cut_io;
+    io_plan  probe_io;
+    bytes_t  probe;
+    int      want [$];
+    realtime start;
+
+    standard_start("port receive reset");
+    for (int p = 0; p < 4; p++) add_io(new_io('h0200 + p, 1'b0, p, 1'b0, 48, 1024, 4000));
+    cut_io   = plans[1];
+    probe_io = new_io('h0210, 1'b0, 1, 1'b0, 8);
+    load_io(probe_io);
+    start_io(probe_io);
+
+    // inside the third frame of port 1
+    start = $realtime;
+    while (send_queue[1].size() > 3 && $realtime - start < 500.0e6) #1us;
+    #10us;
+    expect_that(port_busy[1], "port 1 not in a frame at the reset");
+    port_hold[1] = 1'b1;
+    reg_post(RESET_REQUEST, 64'h1 << 3);
+    wait_reset("port_rx", 1, 1'b1, 20.0);
+    port_cuts[1]++;
+    wait_reset("port_rx", 1, 1'b0, 20.0);
+
+    // the probe frame starts in the first cycle after the release
+    send_queue[1].delete();
+    probe_io.frame(0, probe, 1'b0);
+    queue_frame(1, probe, 1'b0);
+    port_gap_zero[1] = 1'b1;
+    port_hold[1]     = 1'b0;
+
+    plans.push_back(probe_io);
+    plan_first_frame.push_back(0);
+    wait_traffic(2000.0, "port receive reset");
+    want = '{STATUS_GOOD, STATUS_PORT_RESET, STATUS_GOOD, STATUS_GOOD, STATUS_GOOD};
+    verify_traffic(want, "port receive reset");
+  endtask
+
+  // ==========================================================================
+  // Port transmit reset under read load, then a long forced reset
+  // ==========================================================================
+  task automatic scenario_reset_port_tx();
+    int     want [$];
+    int     port_reset_count = 0;
+    io_plan late;
+    int     first_seen;
+    realtime released;
+
+    standard_start("port transmit reset");
+    for (int p = 0; p < 4; p++) add_io(new_io('h0300 + p, 1'b1, p, 1'b0, 48, 512 * p, 8 * p));
+    while (seen_frames[0].size() < 1 && $realtime < 1.0e9) #1us;
+    #15us;
+    reg_post(RESET_REQUEST, 64'h1 << 1);
+    wait_reset("port_tx", 0, 1'b1, 20.0);
+    wait_reset("port_tx", 0, 1'b0, 20.0);
+    wait_traffic(2000.0, "port transmit reset");
+    foreach (plans[i]) want.push_back(-1);
+    verify_traffic(want, "port transmit reset");
+    foreach (plans[i]) begin
+      int index = entry_index(plans[i].context_number);
+      if (index < 0) continue;
+      if (entry_status(entries[index].entry) == STATUS_PORT_RESET) port_reset_count++;
+      else expect_that(entry_status(entries[index].entry) == STATUS_GOOD,
+                       $sformatf("read I/O 0x%04x ends with status %0d", plans[i].context_number,
+                                 entry_status(entries[index].entry)));
+    end
+    expect_that(port_reset_count > 0, "no read I/O failed by the port transmit reset");
+
+    // a read whose frame waits for the end of a long transmit reset
+    current_step = "forced port transmit reset";
+    begin_traffic();
+    late = new_io('h0310, 1'b1, 2, 1'b0, 8);
+    first_seen = seen_frames[2].size();
+    fork
+      force_reset("port_tx", 40.0);
+      begin
+        #2us;
+        add_io(late);
+      end
+    join
+    released = $realtime;
+    wait_traffic(500.0, "after the forced port transmit reset");
+    want.delete();
+    verify_traffic(want, "after the forced port transmit reset");
+    if (seen_frames[2].size() > first_seen)
+      expect_that(seen_frames[2][first_seen].start_time - released < 2.0e6,
+                  $sformatf("waiting frame starts %0.0f ns after the release",
+                            (seen_frames[2][first_seen].start_time - released) / 1000.0));
+  endtask
+
+  // ==========================================================================
+  // Link resets: request bit 6, or one PHY domain forced
+  // ==========================================================================
+  task automatic scenario_reset_link(input string domain);
+    logic [63:0] state_before;
+    logic [63:0] session_before;
+    logic [63:0] value;
+    int          retrains_before;
+    int          clears_before;
+    int          want [$];
+    logic [63:0] during;
+    logic [7:0]  during_status;
+
+    standard_start({"link reset ", domain});
+    reg_read(LINK_STATE, state_before);
+    reg_read(LINK_SESSION, session_before);
+    retrains_before = soc.retrain_count;
+    clears_before   = soc.session_clears;
+    for (int p = 0; p < 4; p++) add_io(new_io('h0400 + p, 1'b0, p, p[0], p[0] ? 6 : 40, 3000, 4064));
+    add_io(new_io('h0410, 1'b1, 1, 1'b0, 24));
+    #60us;
+
+    // a register read issued into the outage is replayed after it
+    soc.expect_clean_link = 1'b0;
+    fork
+      begin
+        if (domain == "request") begin
+          reg_post(RESET_REQUEST, 64'h1 << 6);
+          wait_reset("link_tx", 0, 1'b1, 20.0);
+          wait_reset("link_rx", 0, 1'b0, 100.0);
+        end else
+          force_reset(domain, 2.0);
+      end
+      begin
+        #300ns;
+        reg_read_status(ID_VERSION, during, during_status);
+      end
+    join
+    expect_that(during_status == READ_GOOD && during == VERSION_1_0,
+                $sformatf("read across the link reset: status %0d, 0x%016h", during_status, during));
+    soc.expect_clean_link = 1'b1;
+
+    wait_traffic(2000.0, {"link reset ", domain});
+    verify_traffic(want, {"link reset ", domain});
+    reg_read(LINK_STATE, value);
+    expect_that(value[31:16] > state_before[31:16], $sformatf("LINK_STATE retrains %0d, %0d before",
+                                                              value[31:16], state_before[31:16]));
+    reg_read(LINK_SESSION, value);
+    expect_that(value[15:0] == session_before[15:0], "own session changed by a link reset");
+    expect_that(soc.session_clears == clears_before, "link reset cleared the partner's link layer");
+    expect_that(soc.retrain_count > retrains_before, "partner saw no retrain");
+    expect_that(soc.last_outage_ps <= 40_000_000, $sformatf("retrain took %0.1f us",
+                                                            soc.last_outage_ps / 1.0e6));
+  endtask
+
+  // ==========================================================================
+  // SDRAM reset under read load
+  // ==========================================================================
+  task automatic scenario_reset_sdram();
+    logic [63:0] value;
+    logic [63:0] state_before;
+    logic [7:0]  status;
+    int          want [$];
+    bit          saw_not_ready = 1'b0;
+
+    standard_start("sdram reset");
+    reg_read(LINK_STATE, state_before);
+    for (int p = 0; p < 4; p++) add_io(new_io('h0500 + p, 1'b1, p, p[1], p[1] ? 8 : 64, 1000, 2048));
+    add_io(new_io('h0510, 1'b0, 0, 1'b0, 24));
+    #40us;
+
+    reg_post(RESET_REQUEST, 64'h1 << 7);
+    wait_reset("sdram", 0, 1'b1, 20.0);
+    wait_reset("sdram", 0, 1'b0, 20.0);
+
+    // during the initialization: writes wait, reads complete not ready
+    reg_post(TABLE_WINDOW + 8 * 'hFFF00, 64'h0BAD_CAFE_1234_5678);
+    reg_read_status(TABLE_WINDOW + 8 * 'hFFF01, value, status);
+    saw_not_ready = status == READ_NOT_READY;
+    reg_read(STATUS, value);
+    expect_that(value[2], $sformatf("STATUS 0x%0h without table lost", value));
+    if (!value[1]) expect_that(saw_not_ready, $sformatf("table read during the initialization: status %0d", status));
+    wait_table_ready(2000.0);
+    reg_read_status(TABLE_WINDOW + 8 * 'hFFF00, value, status);
+    expect_that(status == READ_GOOD && value == 64'h0BAD_CAFE_1234_5678,
+                $sformatf("table write of the initialization reads back 0x%016h, status %0d", value, status));
+
+    wait_traffic(2000.0, "sdram reset");
+    foreach (plans[i]) want.push_back(STATUS_TABLE_LOST);
+    verify_traffic(want, "sdram reset");
+    reg_read(LINK_STATE, value);
+    expect_that(value[31:16] == state_before[31:16], "link retrained during the sdram reset");
+    reg_write(CONTROL, 64'h4);
+    reg_read(STATUS, value);
+    expect_that(!value[2], "table lost not cleared by CONTROL");
+
+    current_step = "sdram reset: new I/O";
+    begin_traffic();
+    add_io(new_io('h0520, 1'b1, 2, 1'b0, 16));
+    add_io(new_io('h0521, 1'b0, 3, 1'b1, 3));
+    wait_traffic(1000.0, "after the sdram reset");
+    want.delete();
+    verify_traffic(want, "after the sdram reset");
+  endtask
+
+  // ==========================================================================
+  // Link dropped under four-port write load
+  // ==========================================================================
+  task automatic scenario_link_drop();
+    logic [63:0] value;
+    int          want [$];
+    longint      drop_ns = 5000;
+
+    standard_start("link drop");
+    for (int p = 0; p < 4; p++) add_io(new_io('h0600 + p, 1'b0, p, 1'b0, 64, 4000 - 8 * p, 3072 + 8 * p));
+    #70us;
+    soc.expect_clean_link = 1'b0;
+    soc.drop_link(int'(drop_ns));
+    while (!soc.exchange_complete && $realtime < 5.0e9) #1us;
+    soc.expect_clean_link = 1'b1;
+    wait_traffic(3000.0, "link drop");
+    verify_traffic(want, "link drop");
+    expect_that(soc.last_outage_ps - drop_ns * 1000 <= 40_000_000,
+                $sformatf("retrain after the drop took %0.1f us", (soc.last_outage_ps - drop_ns * 1000) / 1.0e6));
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_register(p, MAC_PAUSE), value);
+      expect_that(value[31:0] > 0, $sformatf("port %0d sent no PAUSE during the outage", p));
+      reg_read(port_register(p, 'h88), value);
+      expect_that(value[63:32] == 0, $sformatf("port %0d cut or overflowed %0d frames", p, value[63:32]));
+    end
+  endtask
+
+  // ==========================================================================
+  // SoC reboot with I/Os active
+  // ==========================================================================
+  task automatic scenario_soc_reboot();
+    logic [63:0] value;
+    logic [63:0] failed_before;
+    bit          ready;
+    int          entries_before;
+    int          reboot_order;
+    int          want [$];
+
+    standard_start("soc reboot");
+    reg_read(LINK_FAILED_IO, failed_before);
+    for (int p = 0; p < 4; p++) add_io(new_io('h0700 + p, 1'b0, p, 1'b0, 48));
+    #60us;
+    for (int p = 0; p < 4; p++) send_queue[p].delete();
+    entries_before = entries.size();
+    ring_on      = 1'b0;
+    reboot_order = soc.host_write_log.size();
+    soc.expect_clean_link = 1'b0;
+    soc.reboot();
+    soc.wait_link_ready(400000, ready);
+    expect_that(ready, "link not ready 400 us after the SoC reboot");
+    if (!ready) return;
+    soc.expect_clean_link = 1'b1;
+    wait_ports_idle(200.0);
+    #50us;
+
+    for (int i = reboot_order; i < soc.host_write_log.size(); i++) begin
+      foreach (plans[k])
+        if (plans[k].owns(soc.host_write_log[i].address))
+          note_error($sformatf("write at 0x%0h of an old I/O after the reboot", soc.host_write_log[i].address));
+      if (ring_owns(soc.host_write_log[i].address))
+        note_error("completion entry written into the old ring after the reboot");
+    end
+    reg_read(LINK_FAILED_IO, value);
+    expect_that(value - failed_before == 4, $sformatf("LINK_FAILED_IO grew by %0d, 4 I/Os were active",
+                                                      value - failed_before));
+    reg_read(STATUS, value);
+    expect_that(value[5], "session renewed not set");
+
+    current_step = "soc reboot: new I/O";
+    for (int i = 0; i < 32; i++) reg_post(PEER_MAC + 8 * i, peer_mac(i));
+    setup_ring(SCENARIO_RING + 'h10000, 6);
+    begin_traffic();
+    add_io(new_io('h0710, 1'b0, 1, 1'b0, 16));
+    add_io(new_io('h0711, 1'b1, 2, 1'b0, 16));
+    wait_traffic(1000.0, "after the reboot");
+    verify_traffic(want, "after the reboot");
+  endtask
+
+  // ==========================================================================
+  // Lane delay moved after first training
+  // ==========================================================================
+  task automatic scenario_lane_delay();
+    logic [63:0] taps_before;
+    logic [63:0] taps_after;
+    logic [63:0] state_before;
+    logic [63:0] value;
+    int          want [$];
+
+    standard_start("lane delay");
+    reg_read('h0120, taps_before);
+    reg_read(LINK_STATE, state_before);
+    for (int p = 0; p < 4; p++) add_io(new_io('h0800 + p, 1'b0, p, 1'b1, 8, 520, 4072));
+    #30us;
+    soc.expect_clean_link = 1'b0;
+    soc.set_lane_delay(5, 900);
+    #100us;
+    while (!soc.exchange_complete && $realtime < 5.0e9) #1us;
+    soc.expect_clean_link = 1'b1;
+    wait_traffic(3000.0, "lane delay");
+    verify_traffic(want, "lane delay");
+    reg_read(LINK_STATE, value);
+    expect_that(value[4] && value[31:16] > state_before[31:16], $sformatf("LINK_STATE 0x%0h after the lane moved", value));
+    reg_read('h0120, taps_after);
+    expect_that(taps_after[47:40] != taps_before[47:40], $sformatf("lane 5 tap stays at %0d", taps_after[47:40]));
+  endtask
+
+  // ==========================================================================
+  // Abort mid-I/O, then the pages reused
+  // ==========================================================================
+  task automatic scenario_abort();
+    io_plan      write_io;
+    io_plan      reuse_io;
+    io_plan      read_io;
+    logic [63:0] value;
+    int          want [$];
+    int          first_entry;
+
+    standard_start("abort");
+    write_io = new_io('h0900, 1'b0, 2, 1'b0, 48, 256, 1024);
+    read_io  = new_io('h0901, 1'b1, 3, 1'b0, 64);
+    add_io(write_io, 1'b0);
+    add_io(read_io);
+    queue_io_frames(write_io, 0, 2);
+    wait_ports_idle(200.0);
+    #2us;
+    reg_write(port_register(2, CMD_ABORT), write_io.context_number);
+    while (frames_of(3, read_io.context_number) < 2 && $realtime < 2.0e9) #1us;
+    reg_write(port_register(3, CMD_ABORT), read_io.context_number);
+    wait_entries(2, 500.0, "aborts");
+    want = '{STATUS_ABORTED, STATUS_ABORTED};
+    wait_quiet(5.0, 100.0);
+    verify_traffic(want, "abort");
+
+    // aborting an idle context is counted
+    reg_read(port_register(0, 'h38), value);
+    reg_write(port_register(0, CMD_ABORT), 16'h0999);
+    #5us;
+    begin
+      logic [63:0] after;
+      reg_read(port_register(0, 'h38), after);
+      expect_that(after == value + 1, $sformatf("ABORTS_IGNORED %0d after %0d", after, value));
+    end
+
+    // the aborted write's pages, written again by a new I/O
+    current_step = "abort: pages reused";
+    first_entry = entries.size();
+    begin_traffic();
+    reuse_io = new_io('h0902, 1'b0, 2, 1'b0, 48, 256, 1024);
+    reuse_io.data_pages = write_io.data_pages;
+    reuse_io.md_pages   = write_io.md_pages;
+    add_io(reuse_io);
+    wait_traffic(1000.0, "pages reused");
+    want.delete();
+    verify_traffic(want, "pages reused");
+  endtask
+
+  // ==========================================================================
+  // Fifth start on a full set
+  // ==========================================================================
+  task automatic scenario_busy();
+    io_plan  fifth;
+    int      want [$];
+    int      index;
+    int      set_five [4] = '{5, 261, 517, 773};
+
+    standard_start("fifth start");
+    foreach (set_five[i]) add_io(new_io(set_five[i], 1'b0, i, 1'b0, 8), 1'b0);
+    fifth = new_io(1029, 1'b0, 0, 1'b0, 8);
+    load_io(fifth);
+    start_io(fifth);
+    index = -1;
+    foreach (entries[i]) if (entry_context(entries[i].entry) == 1029) index = i;
+    expect_that(index >= 0 && entry_status(entries[index].entry) == STATUS_BUSY,
+                "fifth start on set 5 not refused BUSY");
+    if (index >= 0)
+      expect_that(entries[index].entry == make_entry(1029, STATUS_BUSY, 1'b1, 0, 1'b0, 0, 0),
+                  $sformatf("BUSY entry %s", entry_text(entries[index].entry)));
+    expect_that(ports_idle(), "frames sent before the BUSY entry");
+
+    foreach (plans[i]) queue_io_frames(plans[i]);
+    wait_traffic(1000.0, "full set");
+    verify_traffic(want, "full set");
+
+    current_step = "fifth start after the set drains";
+    begin_traffic();
+    add_io(fifth);
+    wait_traffic(500.0, "fifth start");
+    verify_traffic(want, "fifth start");
+  endtask
+
+  // ==========================================================================
+  // Last frame waiting for a page-list fill under four-port load
+  // ==========================================================================
+  task automatic scenario_last_frame_miss();
+    int want [$];
+    standard_start("last frame page-list miss");
+
+    // 72 blocks at data offset 3584 span ten data pages, so the last frame
+    // needs the second page-list line
+    for (int p = 0; p < 4; p++) add_io(new_io('h0A00 + p, 1'b0, p, 1'b0, 72, 3584, 3584));
+    wait_traffic(3000.0, "page-list miss");
+    verify_traffic(want, "page-list miss");
+  endtask
+
+  // ==========================================================================
+  // Flash: refused erases and programs, and the allowed ones
+  // ==========================================================================
+  task automatic flash_command(input logic [7:0] opcode, input logic [23:0] address, input int bytes,
+                               output logic [63:0] status);
+    realtime deadline;
+    reg_write(FLASH_CMD, {1'b1, 22'b0, 9'(bytes), address, opcode});
+    deadline = $realtime + 1000.0e6;
+    status = 64'h1;
+    while (status[0] && $realtime < deadline) begin
+      #2us;
+      reg_read(FLASH_STATUS, status);
+    end
+    expect_that(!status[0], $sformatf("flash opcode %02x still busy", opcode));
+  endtask
+
+  task automatic scenario_flash();
+    logic [63:0] status;
+    logic [63:0] value;
+    int          selects;
+    int          erases;
+
+    logic [7:0]  opcodes [$];
+    logic [23:0] addresses [$];
+    int          lengths [$];
+
+    standard_start("flash");
+
+    // golden range, jump-table sector, chip erase, status write, others
+    opcodes   = '{8'h20,     8'h20,     8'hD8,     8'h20,     8'hD8,     8'h02,     8'h02,
+                  8'h02,     8'hC7,     8'h60,     8'h01,     8'hB7};
+    addresses = '{24'h400000, 24'h7FF000, 24'h410000, 24'hFF0000, 24'hFF0000, 24'h400100, 24'h3FFFF8,
+                  24'hFFFF00, 24'h000000, 24'h000000, 24'h000000, 24'h000000};
+    lengths   = '{0,         0,         0,         0,         0,         16,        16,
+                  8,         0,         0,         1,         0};
+
+    #20us;
+    selects = flash_selects;
+    foreach (opcodes[i]) begin
+      flash_command(opcodes[i], addresses[i], lengths[i], status);
+      expect_that(status[1], $sformatf("flash opcode %02x at 0x%06x not refused", opcodes[i], addresses[i]));
+      expect_that(flash_selects == selects, $sformatf("flash opcode %02x at 0x%06x reached the flash",
+                                                      opcodes[i], addresses[i]));
+      selects = flash_selects;
+    end
+
+    // allowed: identification, write enable and an erase in the upgrade slot
+    flash_command(8'h9F, 24'h0, 3, status);
+    expect_that(!status[1] && status[2], $sformatf("RDID status 0x%0h", status));
+    reg_read(FLASH_DATA, value);
+    expect_that(value[23:0] == {flash.JEDEC_ID[7:0], flash.JEDEC_ID[15:8], flash.JEDEC_ID[23:16]},
+                $sformatf("RDID returns 0x%06h", value[23:0]));
+    erases = flash.erases;
+    flash_command(8'h06, 24'h0, 0, status);
+    flash_command(8'h20, 24'h01_0000, 0, status);
+    expect_that(!status[1], "sector erase in the upgrade slot refused");
+    #25us;
+    expect_that(flash.erases == erases + 1, "sector erase in the upgrade slot not sent");
+  endtask
+
+  // ==========================================================================
+  // Line rate: four ports reading and writing at once, both block sizes
+  // ==========================================================================
+  task automatic line_rate_phase(input bit block_size, input int frames, input int base);
+    int      want [$];
+    realtime start;
+    realtime finish;
+    longint  columns_tx [5];
+    longint  columns_rx [5];
+    real     occupancy_tx;
+    real     occupancy_rx;
+    real     total_tx;
+    real     total_rx;
+    int unsigned length = block_size ? frames : 8 * frames;
+
+    begin_traffic();
+    for (int c = 0; c < 5; c++) begin
+      columns_tx[c] = soc.tx_columns[c];
+      columns_rx[c] = soc.rx_columns[c];
+    end
+    start = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      add_io(new_io(base + 2 * p, 1'b0, p, block_size, length, 1000, 2040));
+      add_io(new_io(base + 2 * p + 1, 1'b1, p, block_size, length, 1000, 2040));
+    end
+    wait_traffic(4000.0, "line rate");
+    finish = $realtime;
+    verify_traffic(want, $sformatf("line rate %0d", block_size ? 4096 : 512));
+
+    // frame spacing of each read stream against the wire
+    for (int p = 0; p < 4; p++) begin
+      real first_start = -1.0;
+      real last_start;
+      int  count = 0;
+      real ideal = (46.0 + 8.0 + 12.0 + 4.0 + real'(frame_blocks(plans[2 * p + 1].ctx)) *
+                    (block_bytes(plans[2 * p + 1].ctx) + 8)) * 8.0 * 1000.0;
+      foreach (seen_frames[p][f]) begin
+        header_t header = get_header(seen_frames[p][f].payload);
+        if (!header.ok || header.context_number != base + 2 * p + 1) continue;
+        if (first_start < 0.0) first_start = seen_frames[p][f].start_time;
+        last_start = seen_frames[p][f].start_time;
+        count++;
+      end
+      if (count > 1) begin
+        real rate = ideal * (count - 1) / (last_start - first_start);
+        $display("LINE RATE port %0d block %0d: read frames at %0.1f %% of the wire, %0.1f MB/s of data",
+                 p, block_bytes(plans[2 * p + 1].ctx), 100.0 * rate,
+                 real'(length) * block_bytes(plans[2 * p + 1].ctx) * (count - 1) / count /
+                 ((last_start - first_start) / 1.0e12) / 1.0e6);
+        expect_that(rate >= 0.98, $sformatf("port %0d read frames at %0.1f %% of line rate", p, 100.0 * rate));
+      end
+    end
+    total_tx = 0.0;
+    total_rx = 0.0;
+    for (int c = 0; c < 5; c++) begin
+      total_tx += soc.tx_columns[c] - columns_tx[c];
+      total_rx += soc.rx_columns[c] - columns_rx[c];
+    end
+    occupancy_tx = 1.0 - (soc.tx_columns[1] - columns_tx[1]) / total_tx;
+    occupancy_rx = 1.0 - (soc.rx_columns[1] - columns_rx[1]) / total_rx;
+    $display("LINE RATE block %0d: %0.1f us, link occupancy device to SoC %0.1f %%, SoC to device %0.1f %%",
+             block_size ? 4096 : 512, (finish - start) / 1.0e6, 100.0 * occupancy_rx, 100.0 * occupancy_tx);
+  endtask
+
+  task automatic scenario_line_rate();
+    standard_start("line rate");
+    line_rate_phase(1'b0, 16, 'h0C00);
+    line_rate_phase(1'b1, 16, 'h0D00);
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+  // Each test runs in its own process, which keeps the generated code of
+  // one test apart from the others.
+  int    selected  = -1;
+  bit    test_done = 1'b0;
+  string case_path;
+
+  localparam string SCENARIOS [16] = '{"smoke", "reset_core", "reset_port_rx", "reset_port_tx", "reset_link", "reset_link_tx", "reset_link_rx", "reset_sdram", "link_drop", "soc_reboot", "lane_delay", "abort", "busy", "last_frame_miss", "flash", "line_rate"};
+
+  task automatic run_test(input string name);
+    string cases;
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    if (name.len() > 5 && name.substr(0, 4) == "case:") begin
+      case_path = $sformatf("%s/%s.case", cases, name.substr(5, name.len() - 1));
+      selected  = 0;
+    end else
+      foreach (SCENARIOS[i]) if (SCENARIOS[i] == name) selected = i + 1;
+    if (selected < 0) begin
+      note_error({"unknown test ", name});
+      return;
+    end
+    wait (test_done);
+  endtask
+
+  initial begin : run_case_test
+    wait (selected == 0);
+    run_case(case_path);
+    test_done = 1'b1;
+  end
+
+  initial begin : run_smoke
+    wait (selected == 1);
+    scenario_smoke();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_core
+    wait (selected == 2);
+    scenario_reset_core();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_port_rx
+    wait (selected == 3);
+    scenario_reset_port_rx();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_port_tx
+    wait (selected == 4);
+    scenario_reset_port_tx();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_link
+    wait (selected == 5);
+    scenario_reset_link("request");
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_link_tx
+    wait (selected == 6);
+    scenario_reset_link("link_tx");
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_link_rx
+    wait (selected == 7);
+    scenario_reset_link("link_rx");
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_sdram
+    wait (selected == 8);
+    scenario_reset_sdram();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_link_drop
+    wait (selected == 9);
+    scenario_link_drop();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_soc_reboot
+    wait (selected == 10);
+    scenario_soc_reboot();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_lane_delay
+    wait (selected == 11);
+    scenario_lane_delay();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_abort
+    wait (selected == 12);
+    scenario_abort();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_busy
+    wait (selected == 13);
+    scenario_busy();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_last_frame_miss
+    wait (selected == 14);
+    scenario_last_frame_miss();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_flash
+    wait (selected == 15);
+    scenario_flash();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_line_rate
+    wait (selected == 16);
+    scenario_line_rate();
+    test_done = 1'b1;
+  end
