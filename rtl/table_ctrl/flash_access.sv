@@ -203,8 +203,10 @@ module flash_access
   // ==========================================================================
   // Access rules
   // ==========================================================================
-  // Program and erase ranges never span more than one 64 KiB block, and both
-  // protected ranges are whole blocks, so the block of the address decides.
+  // Erase ranges never span more than one 64 KiB block, and both protected
+  // ranges are whole blocks, so the block of the address decides. A program
+  // is judged by both ends of its byte range, so one that would wrap within
+  // its page into the golden range is refused as well.
   logic [7:0]  cmd_opcode;
   logic [23:0] cmd_address;
   logic [8:0]  cmd_count;
@@ -234,7 +236,15 @@ module flash_access
     endcase
   end
 
-  assign cmd_protected = cmd_modifies && (cmd_address[23:22] == 2'b01 || cmd_address[23:16] == 8'hFF);
+  // Only the block bits of the last byte take part in the check
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] cmd_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cmd_last      = {1'b0, cmd_address} + 25'(cmd_count) - 25'(cmd_count != 9'd0);
+  assign cmd_protected = cmd_modifies && (cmd_address[23:22] == 2'b01 || cmd_address[23:16] == 8'hFF
+                         || (cmd_opcode == OP_PROGRAM && (cmd_last[24:22] == 3'b001
+                                                          || cmd_last[24:16] == 9'h0FF)));
 
   // ==========================================================================
   // Register access

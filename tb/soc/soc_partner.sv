@@ -1584,6 +1584,9 @@ module soc_partner
     longint unsigned deadline;
     link_packet      packet;
 
+    // The simulator may keep locals of an automatic task between calls
+    handles.delete();
+    offset = 0;
     while (offset < data.size()) begin
       chunk = TX_MWR_BYTES - int'((address + longint'(offset)) % TX_MWR_BYTES);
       if (chunk > data.size() - offset) chunk = data.size() - offset;
@@ -1612,10 +1615,16 @@ module soc_partner
 
   task automatic read_bytes(input longint unsigned address, input int length,
                             output byte unsigned data [$], output logic [7:0] status);
-    read_request     request = new;
-    link_packet      packet = new;
-    int              tag = -1;
-    longint unsigned deadline = $time + longint'(REQUEST_TIMEOUT_NS) * 1000;
+    read_request     request;
+    link_packet      packet;
+    int              tag;
+    longint unsigned deadline;
+
+    request  = new;
+    packet   = new;
+    tag      = -1;
+    deadline = $time + longint'(REQUEST_TIMEOUT_NS) * 1000;
+    data.delete();
 
     while (tag < 0) begin
       for (int candidate = 0; candidate < 256; candidate++)
@@ -1650,6 +1659,8 @@ module soc_partner
 
   task automatic reg_write(input longint unsigned address, input logic [63:0] value);
     byte unsigned data [$];
+    // The simulator keeps this queue between calls, so it is emptied here
+    data.delete();
     for (int i = 7; i >= 0; i--) data.push_back(value[8*i +: 8]);
     write_bytes(address, data, 1'b1);
   endtask
@@ -1657,6 +1668,7 @@ module soc_partner
   task automatic reg_read(input longint unsigned address, output logic [63:0] value,
                           output logic [7:0] status);
     byte unsigned data [$];
+    data.delete();
     read_bytes(address, 8, data, status);
     value = '0;
     if (data.size() == 8) foreach (data[i]) value = {value[55:0], data[i]};

@@ -78,6 +78,8 @@
       request = access_queue.pop_front();
       if (request.kind == ACCESS_POST) begin
         byte unsigned data [$];
+        // The block is static, so its queue is emptied for every request
+        data.delete();
         for (int i = 7; i >= 0; i--) data.push_back(request.value[8*i +: 8]);
         soc.write_bytes(request.address, data, 1'b0);
         request.done = 1'b1;
@@ -163,9 +165,11 @@
     forever begin
       #100ns;
       while (ring_on) begin
-        longint unsigned address = ring_base + 16 * longint'(ring_head);
+        longint unsigned address;
         logic [127:0]    entry;
         seen_entry       seen;
+        // Variables of a static block are initialized once, so this is an assignment
+        address = ring_base + 16 * longint'(ring_head);
         for (int i = 0; i < 16; i++) entry[127 - 8*i -: 8] = soc.mem_byte(address + i);
         if (entry[96] != ring_phase) break;
         seen          = new;

@@ -659,8 +659,8 @@
     flash_command(8'h9F, 24'h0, 3, status);
     expect_that(!status[1] && status[2], $sformatf("RDID status 0x%0h", status));
     reg_read(FLASH_DATA, value);
-    expect_that(value[23:0] == {flash.JEDEC_ID[7:0], flash.JEDEC_ID[15:8], flash.JEDEC_ID[23:16]},
-                $sformatf("RDID returns 0x%06h", value[23:0]));
+    // FLASH_DATA holds the first byte read in bits 63:56
+    expect_that(value[63:40] == flash.JEDEC_ID, $sformatf("RDID returns 0x%06h", value[63:40]));
     erases = flash.erases;
     flash_command(8'h06, 24'h0, 0, status);
     flash_command(8'h20, 24'h01_0000, 0, status);
