@@ -11,7 +11,7 @@ mkdir -p "$out"
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/ie_top.json --lpf constraints/ie_top.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
   --write "$out/routed.json" --report "$out/report.json" \
   --textcfg "$out/ie_top.config" \
   -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
