@@ -428,13 +428,6 @@ module link_tl_rx
       master_data <= byte_swap(reg_rsp.rdata);
   end
 
-  // A register value travels with its bits 63:56 in payload byte 0, while
-  // payload words carry byte 0 in bits 7:0
-  function automatic logic [63:0] byte_swap(input logic [63:0] word);
-    for (int b = 0; b < 8; b++)
-      byte_swap[8*b +: 8] = word[8*(7-b) +: 8];
-  endfunction
-
   assign reg_req_valid = (master == M_WRITE && !master_high) ||
                          (master == M_READ && !master_high && master_length == 13'd8);
   assign reg_req       = '{

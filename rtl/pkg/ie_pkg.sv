@@ -286,6 +286,13 @@ package ie_pkg;
   localparam logic [11:0] FLASH_STATUS       = 12'h008;
   localparam logic [11:0] FLASH_DATA         = 12'h100;
 
+  // A register value travels with bits 63:56 in payload byte 0, and payload
+  // words carry byte 0 in bits 7:0
+  function automatic logic [63:0] byte_swap(input logic [63:0] word);
+    for (int b = 0; b < 8; b++)
+      byte_swap[8*b +: 8] = word[8*(7-b) +: 8];
+  endfunction
+
   localparam logic [63:0] ID_VERSION_VALUE   = 64'h4945_0100_0100_0001;
   localparam logic [63:0] TRIAL_WORD         = 64'h5452_4941_4C31_0001;
   localparam logic [63:0] CONFIRM_WORD       = 64'h434F_4E46_4952_4D31;

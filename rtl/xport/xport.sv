@@ -637,13 +637,6 @@ module xport
   assign access_window = access.addr[13];
   assign access_offset = access.addr[7:0];
 
-  // Register values carry the first frame byte in bits 63:56, the staging
-  // buffer wants it in bits 7:0
-  function automatic logic [63:0] byte_swap(input logic [63:0] word);
-    for (int b = 0; b < 8; b++)
-      byte_swap[8*b +: 8] = word[8*(7-b) +: 8];
-  endfunction
-
   assign window_row  = access.addr[10:3];
   assign window_data = byte_swap(access.wdata);
 
