@@ -10,8 +10,9 @@ Findings
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it by hand. A second reading of the plan against the requirements added the findings R2-1
 to R2-6. Each finding below gives its failing case, its severity, the fix taken, and the test or run
-that covers it with that test's state. A state of *open* means that the covering test does not run
-yet, and the known issues of the README give the reason.
+that covers it with that test's state, from the testbench's long mode on commit fb89f7c. A state
+of *open* means that the covering test fails or has not run, and the README's known issues give
+the reason.
 
 Plan review
 ===========
@@ -33,54 +34,56 @@ The findings of the first review are given below.
      - serious
      - The frame streams once through the lane into the MAC, a failing block ends it with an
        inverted FCS, and the merge buffer holds three frames.
-     - Budget arithmetic (specification, Budgets, read merge buffer). Testbench case of a corrupt
-       guard in the last block of a read frame. Full-length read run at line rate: open.
+     - Budget arithmetic (specification, Budgets, read merge buffer). Testbench case
+       ``read_guard_error`` passes. Full-length read run at line rate: open.
    * - DR-2
      - With 512-byte blocks and a metadata offset of 4,064 a coalesced PI write runs past the page
        edge into the physically next page.
      - serious
      - A frame's PI segment ends at the metadata carry and is split there.
-     - Reference model tests of the split. Testbench cases with the metadata edge inside a frame,
-       write and read.
+     - Reference model tests of the split pass. Testbench cases ``write_pi_split`` and
+       ``read_pi_split`` pass.
    * - DR-3
      - A completion entry or an abort overtakes the I/O's last data on the link.
      - serious
      - Completion and abort entries travel in the I/O's own port queue behind its last segment,
        and an abort waits for queued writes and outstanding reads.
-     - Testbench case of a last frame with a page-list miss under load, and of an abort mid-I/O:
-       open.
+     - Testbench scenario ``last_frame_miss`` passes. Scenario ``abort`` fails: its entry counts
+       more blocks than were sent (open).
    * - DR-4
      - A reused context hits its previous I/O's cached copy or page-list lines.
      - serious
      - Every table write to the context area passes through the context pipeline. Page-list lines
        are tagged with the slot and invalidated before the unpin (see R2-1).
-     - Context pipeline model (Murphi). Testbench case of a context rewritten and restarted.
+     - Context pipeline model (Murphi) passes. Testbench case ``context_rewrite`` passes.
    * - DR-5
      - A start on a fully pinned set stalls stage 1 and deadlocks the frames that would free it.
      - serious
      - Such a start is refused BUSY at once, frame lookups never allocate.
-     - Context pipeline model (deadlock). Testbench case of a fifth start on a full set.
+     - Context pipeline model (deadlock) passes. Testbench case ``busy_full_set`` passes; scenario
+       ``busy`` fails, the refused fifth start writes no entry (open).
    * - DR-6
      - The layout never falls back to the golden image and the jump table can be erased.
      - serious
      - Upgrade slot at 0, golden at 0x400000, jump table in the top sector, 4 MiB slots, program
        and erase refused in the golden range and the top sector.
-     - Unit test of refused commands in the flash access logic. The release flash image with
-       ecpmulti: open. The fall-back itself needs a board and has not been run.
+     - Table controller unit test and testbench scenario ``flash`` pass. The release flash image
+       with ecpmulti: open. The fall-back itself needs a board and has not been run.
    * - DR-7
      - A second guard does not fit a tenth of lane growth, and 16-byte PI would change the MAC,
        transport and buffers.
      - serious
      - The MAC, transport, buffers and resolvers carry 16-byte PI in release 1.0, and the growth
        arithmetic is in the specification.
-     - Testbench case of format 2 frames with 16-byte PI. Synthesis figures of the lanes.
+     - Testbench cases ``format2_write`` and ``format2_read`` pass. The lane is 683 LUTs out of
+       context (runs/ooc).
    * - DR-8
      - A full tap sweep at every retrain and a PAUSE sent only at a FIFO threshold drop write
        frames during a long link stall.
      - serious
      - A retrain reuses the last good taps within 40 µs, PAUSE is sent as soon as the link leaves
        the up state.
-     - Testbench case of the link dropped mid-transfer under write load.
+     - Testbench scenario ``link_drop`` passes.
    * - DR-9
      - The outbound link budget left out read requests, completion entries and ACKs.
      - moderate
@@ -108,41 +111,43 @@ The cases of the second reading are given below.
      - serious
      - Lines are tagged with the slot of the pinned context. The slot is unpinned only after its
        lines are invalidated and its fills returned.
-     - Context pipeline model (data property). Resolver unit test of a release followed by a new
-       I/O on the same slot.
+     - Context pipeline model (data property) passes. Resolver unit test of a release followed by
+       a new I/O on the same slot passes.
    * - R2-2
      - Read completions held behind a posted table write during an SDRAM initialization overflow
        the link receive buffers, because completion credit is unlimited.
      - serious
      - In the device's receive direction completions pass posted writes and go straight to their
        reserved merge slots.
-     - Link message model (ordering). Testbench case of an SDRAM reset under read load: open.
+     - Testbench scenario ``reset_sdram`` under read load: not finished in the long run (open).
    * - R2-3
      - After a reset of one side's link layer the sequence numbers no longer match, so the link
        cannot resume or replays writes from before the reset.
      - serious
      - A session exchange in INIT after every link-up. A mismatch clears both link layers and
        fails the active I/Os before any packet.
-     - Link message model (resets of either side). Testbench case of a SoC reboot: open.
+     - Link message model with resets of either side passes. Testbench scenario ``soc_reboot``
+       fails: an I/O active across the reboot completes GOOD (open).
    * - R2-4
      - Taps that drift with temperature make every quick retrain fail, and the full sweep ran only
        at first training.
      - serious
      - A quick retrain that does not lock within 20 µs falls back to the full sweep with the data
        link state kept and the ports paused.
-     - Testbench case with a lane delay moved after first training: open.
+     - Testbench scenario ``lane_delay`` fails: no retrain is seen after the move (open).
    * - R2-5
      - An intact upgrade image whose host link does not train never falls back to the golden
        image.
      - serious
      - A trial image erases its first sector and pulls PROGRAMN through ``reconfig_n`` unless the
        SoC confirms it within the trial time. The pin is reserved in release 1.0.
-     - Unit test of the trial timer with a short time. The fall-back on a board has not been run.
+     - Table controller unit test of the trial timer with a short time passes. The fall-back on a
+       board has not been run.
    * - R2-6
      - With two split slots a 40 µs retrain can lose a write frame when PAUSE waits behind a read
        frame.
      - serious
      - Three split slots per port (8 more EBR), and the retrain bound derived from the worst
        buffer state.
-     - Budget arithmetic (specification, Budgets, write buffers). Testbench case of the link
-       dropped mid-transfer under write load.
+     - Budget arithmetic (specification, Budgets, write buffers). Testbench scenario ``link_drop``
+       passes.

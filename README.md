@@ -44,6 +44,75 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the commit named in each run record under runs/.
+The figures below come from commit fb89f7c for the simulations, from the commits named in
+runs/ooc/README.rst and runs/pnr/README.rst for timing, and from runs/model/README.rst for the
+models. `make ci` ran on a fresh clone of commit edbbfc8 with an empty HOME.
+
+| Item | State |
+|---|---|
+| Specification, interfaces, register map, budgets | written (doc/) |
+| Reference model | 76 hand-worked tests pass; 27 generated cases |
+| Murphi models | both pass `make model` (largest 5.9 million states); four rules of the plan corrected from them |
+| Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
+| Unit testbenches | MAC 168 x 2, port path 178, resolver 2,286, context cache 3,331, table controller 621, host link 22, link partner 31, primitives 49, case checker 421: all pass |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592 pass; link codes 65,244 pass and 54 fail (known issue 6) |
+| Top-level testbench, short (CI) | 7 passed, 0 failed: smoke, write and read single page, write PI split, read application tag error, port receive reset, flash rules |
+| Top-level testbench, long | 34 passed, 6 failed of the tests run (known issue 3); the full-length rate run has not completed |
+| Planted faults | 4 of 4 caught (three RTL, one LPF site) |
+| Synthesis | 42,363 LUT4, 4,295 CCU2C, 1,312 DPR16X4, 41,842 FF, 134 DP16KD; 61,116 LUT cells after pack (73 %) |
+| Out of context | every core unit meets 100 MHz except the context cache on one of two seeds (97.8 MHz) |
+| Full-size place and route | failed: not routed on two seeds, clk_core 41.35 MHz at placement (known issue 1) |
+
+The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
+
+1. **Timing is not closed, and the design does not route.** The first full-size run (runs/pnr) left
+   6,500 to 12,000 overused wires with router2, and placement estimates clk_core at 41.35 MHz
+   against 75 MHz, the port and link clocks at 50 to 103 MHz against 125 MHz and clk_sdram at
+   91.5 MHz against 100 MHz. Every core unit meets 100 MHz alone, so the cause lies in the whole
+   device: unregistered valid and ready paths between units, the shared register request bus,
+   and 73 % LUT use. Hold has not been reported, because nothing routed. The four-seed release
+   runs have not been made.
+2. **LUT use is above the plan's estimates:** 61,116 LUT cells against 48,100. The port path
+   (xport with its lanes 5,048 per port, split_merge 2,577), the host link (11,719) and the context
+   cache (3,766, its tags in distributed RAM) exceed their estimates. EBR use is 134 against 132,
+   because the control staging buffers sit in split_merge.
+3. **Top-level tests that fail in long mode:** `case:read_ref_tag_error` (a third read frame is
+   sent after the failing frame), `reset_core` (a frame in the first cycle after a core reset is
+   not counted as unmatched), `soc_reboot` (an I/O active across the SoC's reboot is completed GOOD
+   instead of failing), `lane_delay` (no retrain is seen after a lane delay moves), `busy` (the
+   refused fifth start writes no entry), `abort` (the ABORTED entry counts 32 blocks where 24 were
+   sent). The port transmit reset, SDRAM reset and full-length rate tests of long mode had not
+   finished when these figures were taken. These tests stay in the long mode as they are.
+4. **Full-length rate runs not done:** DR-1 (four ports reading at line rate) and DR-9 (link
+   occupancy at line rate) have no measured figure yet.
+5. **Link budget:** with one-frame I/Os on every port in both directions, the link keeps 9.2 % and
+   8.5 % headroom against the required 10 % (doc/budgets.rst). I/Os of two frames or more keep it.
+6. **The link receive lane accepts 54 invalid 8b/10b codes** (valid sub-blocks in pairings that the
+   code never uses), found by the independent test tb/spec/link_codes, which stays in as a listed
+   miss (tests/known_misses.txt). The packet LCRC still catches the corrupted byte, but such an
+   error neither drops lane lock nor marks a tap as bad during the sweep.
+7. **Read completion errors are not reported to the port.** The host link flags a CPLE or a
+   completion with bad status per port, but the port has no input for it, so such an I/O waits
+   for data that never comes.
+8. **Field upgrade growth:** the lane is 683 LUTs, so a tenth is 68 LUTs, and the narrowest wider
+   guard (32 bits) with the wider reference tag needs about 140. The limit is expected to be
+   missed by the upgrade.
+9. **Port transmit reset:** only the frame being handed to the MAC when the reset hits is cut; a
+   frame already in the MAC's transmit buffer can still complete GOOD.
+10. **Not run:** line coverage (80.8 % on two tests; the 90 % target is not measured on the full
+    set), the smoke test on the synthesized netlist, the four-state Icarus run after reset, the
+    bitstream and the flash image with ecpmulti, the clock-crossing bounds in routed delays, and the
+    golden fall-back and trial boot on a board. The MAC, host link and table controller were not
+    timed out of context by the committed flow, because nextpnr refuses their DDR, delay and I/O
+    register cells there.
+11. **I/O timing is derived by hand** (doc/io_timing.rst) from assumed data-sheet figures,
+    because nextpnr does not time I/O. The RGMII transmit margin is the thinnest at 0.25 ns.
+12. **Tool limits:** Yosys provides the ECP5 DDR, edge-clock, delay and PLL cells only as black
+    boxes, so simulation uses the project's own models in tb/prims. `BB` is missing from the Yosys
+    ECP5 cell library, so the SDRAM data and MDIO use inferred tristates. Verilator 5.046 evaluates
+    a variable initializer in a static block once, which the testbench avoids by assigning such
+    variables where they are used.
+13. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
+    which are kept as they are.
