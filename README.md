@@ -46,7 +46,9 @@ run again only when the content of its inputs changes.
 
 The figures below come from commit fb89f7c for the simulations, from the commits named in
 runs/ooc/README.rst and runs/pnr/README.rst for timing, and from runs/model/README.rst for the
-models. `make ci` ran on a fresh clone of commit edbbfc8 with an empty HOME.
+models. `.ci/run` ran on a fresh clone of commit edbbfc8 with an empty HOME in about 19 minutes:
+lint, pin check, model tests, unit and specification suites, the short testbench, synthesis, pack
+and the planted faults all passed.
 
 | Item | State |
 |---|---|
@@ -59,7 +61,7 @@ models. `make ci` ran on a fresh clone of commit edbbfc8 with an empty HOME.
 | Top-level testbench, short (CI) | 7 passed, 0 failed: smoke, write and read single page, write PI split, read application tag error, port receive reset, flash rules |
 | Top-level testbench, long | 34 passed, 6 failed of the tests run (known issue 3); the full-length rate run has not completed |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
-| Synthesis | 42,363 LUT4, 4,295 CCU2C, 1,312 DPR16X4, 41,842 FF, 134 DP16KD; 61,116 LUT cells after pack (73 %) |
+| Synthesis | 43,007 LUT4, 4,317 CCU2C, 1,432 DPR16X4, 41,816 FF, 134 DP16KD; 62,532 LUT cells after pack (74 %), the CI run on commit edbbfc8 |
 | Out of context | every core unit meets 100 MHz except the context cache on one of two seeds (97.8 MHz) |
 | Full-size place and route | failed: not routed on two seeds, clk_core 41.35 MHz at placement (known issue 1) |
 
@@ -74,7 +76,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    device: unregistered valid and ready paths between units, the shared register request bus,
    and 73 % LUT use. Hold has not been reported, because nothing routed. The four-seed release
    runs have not been made.
-2. **LUT use is above the plan's estimates:** 61,116 LUT cells against 48,100. The port path
+2. **LUT use is above the plan's estimates:** 62,532 LUT cells against 48,100. The port path
    (xport with its lanes 5,048 per port, split_merge 2,577), the host link (11,719) and the context
    cache (3,766, its tags in distributed RAM) exceed their estimates. EBR use is 134 against 132,
    because the control staging buffers sit in split_merge.
