@@ -119,7 +119,8 @@ The cases of the second reading are given below.
      - serious
      - In the device's receive direction completions pass posted writes and go straight to their
        reserved merge slots.
-     - Testbench scenario ``reset_sdram`` under read load: not finished in the long run (open).
+     - Testbench scenario ``reset_sdram`` under read load fails: register reads time out after
+       the reset (open).
    * - R2-3
      - After a reset of one side's link layer the sequence numbers no longer match, so the link
        cannot resume or replays writes from before the reset.

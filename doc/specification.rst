@@ -698,6 +698,32 @@ is sent only for READ, page program, sector erase and block erase. The protectio
 cycles between commands, and MDC is ``clk_core`` divided by 30. The trial timer starts after the two
 boot-record reads, and ``TRIAL_CONFIRM`` is ignored unless the timer runs.
 
+Host link
+---------
+
+Training counts sixteen TS2 sent from the first TS2 received, and eight consecutive TS2 received
+stay counted until then. The tap sweep waits 12 cycles of ``clk_link_rx`` after each tap step and
+judges the tap over the next 40 cycles. A tap is good when the lane sees a clean comma, no code or
+disparity error, no change of bit phase and no CFLAG. The chosen window keeps one bit phase and
+holds at least 4 taps, and its centre is the start plus half the length less one. A lane without
+such a window repeats the whole sweep, which takes about 57 µs. DELAYF direction 0 adds delay, and
+the core keeps the last good taps across a receive reset, so only a core reset forgets them. A
+quick retrain counts as locked when it reaches the TS2 phase. The receiver deskews up to 8
+symbols, and odd lanes leave 4 bit times after even lanes because they share an encoder.
+
+In the up state a COM column is forced between packets after 896 columns without one. Only MWR
+and CPL carry a payload, and a length above 4,096 is rejected. At most 63 packets are
+unacknowledged. ACK goes out after 8 accepted packets or 128 core cycles and on a duplicate, and
+control words go out in the order NAK, ACK, UPDATE, INIT. INIT is sent every 96 core cycles during
+the exchange and every 1,500 in the up state, UPDATE at least every 320 core cycles. The device
+advertises 16 posted headers, 224 posted data units and 4 non-posted headers. Posted credit
+returns when the write's register accesses are done, non-posted credit when its completion
+leaves. The fourth replay without progress starts a retrain instead. The register master handles
+one access at a time and splits a longer MWR into 8-byte register writes. A read that is not 8
+bytes, or an address above 4 GiB, answers unsupported. Contiguous read segments of one kind and
+slot are merged into one MRD within a page when the next is already queued. Tags name the port,
+the slot, the region and the segment, and a tag is freed only by the completion marked last.
+
 Budgets
 =======
 
