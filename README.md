@@ -85,8 +85,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    not counted as unmatched), `soc_reboot` (an I/O active across the SoC's reboot is completed GOOD
    instead of failing), `lane_delay` (no retrain is seen after a lane delay moves), `busy` (the
    refused fifth start writes no entry), `abort` (the ABORTED entry counts 32 blocks where 24 were
-   sent), `reset_port_tx` and `reset_sdram` (register reads time out after the domain's reset,
-   so the device stops answering on the link). The full-length rate test had not finished when
+   sent), `reset_port_tx` and `reset_sdram` (the link partner first sees a register completion
+   whose header announces 8 bytes but which carries none, and later register reads time out). The full-length rate test had not finished when
    these figures were taken. These tests stay in the long mode as they are.
 4. **Full-length rate runs not done:** DR-1 (four ports reading at line rate) and DR-9 (link
    occupancy at line rate) have no measured figure yet.
