@@ -7,9 +7,8 @@ Design Review Record
 Findings
 ========
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
-through it by hand. A second reading of the plan against the requirements added the findings R2-1
-to R2-6. Each finding below gives its failing case, its severity, the fix taken, and the test or run
+The plan was reviewed before design work by working concrete cases through it by hand. A second
+reading of the plan against the requirements added the findings R2-1 to R2-6. Each finding below gives its failing case, its severity, the fix taken, and the test or run
 that covers it with that test's state, from the testbench's long mode on commit fb89f7c. A state
 of *open* means that the covering test fails or has not run, and the README's known issues give
 the reason.

@@ -27,7 +27,7 @@ package tb_case_pkg;
   localparam int FCS_BAD      = 2;
 
   // ==========================================================================
-  // Text helpers
+  // Text utilities
   // ==========================================================================
   function automatic bit hex_digit(input byte character, output int value);
     if (character >= "0" && character <= "9") value = character - "0";

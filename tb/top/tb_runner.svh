@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_runner.svh : register access, completion ring, case runner, I/O helpers
+// tb_runner.svh : register access, completion ring, case runner, I/O utilities
 // ============================================================================
 
   // ==========================================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// ctx_tb_pkg.sv : SECDED and context helpers for the context cache test
+// ctx_tb_pkg.sv : SECDED and context utilities for the context cache test
 // ============================================================================
 
 package ctx_tb_pkg;

@@ -91,7 +91,7 @@ module tb_gmac
   longint tx_pause_count = 0;
 
   // ==========================================================================
-  // Frame helpers
+  // Frame utilities
   // ==========================================================================
   function automatic void make_frame(output logic [7:0] frame[$], input int length,
                                      input int seed);

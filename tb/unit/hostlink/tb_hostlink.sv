@@ -301,7 +301,7 @@ module tb_hostlink;
   end
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus utilities
   // ==========================================================================
   task automatic send_segment(input int side, input seg_t value);
     @(negedge clk_core[side]);

@@ -57,13 +57,13 @@ and the planted faults all passed.
 | Murphi models | both pass `make model` (largest 5.9 million states); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
 | Unit testbenches | MAC 168 x 2, port path 178, resolver 2,286, context cache 3,331, table controller 621, host link 22, link partner 31, primitives 49, case checker 421: all pass |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592 pass; link codes 65,244 pass and 54 fail (known issue 6) |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592 pass; link codes 65,244 pass and 54 fail (known issues, item 6) |
 | Top-level testbench, short (CI) | 7 passed, 0 failed: smoke, write and read single page, write PI split, read application tag error, port receive reset, flash rules |
-| Top-level testbench, long | 34 passed, 8 failed (known issue 3); the full-length rate run has not completed |
+| Top-level testbench, long | 34 passed, 8 failed (known issues, item 3); the full-length rate run has not completed |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Synthesis | 43,007 LUT4, 4,317 CCU2C, 1,432 DPR16X4, 41,816 FF, 134 DP16KD; 62,532 LUT cells after pack (74 %), the CI run on commit edbbfc8 |
 | Out of context | every core unit meets 100 MHz except the context cache on one of two seeds (97.8 MHz) |
-| Full-size place and route | failed: not routed on two seeds, clk_core 41.35 MHz at placement (known issue 1) |
+| Full-size place and route | failed: not routed on two seeds, clk_core 41.35 MHz at placement (known issues, item 1) |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
