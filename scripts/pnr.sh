@@ -5,7 +5,7 @@
 set -euo pipefail
 
 seed=${1:-1}
-out=build/pnr/seed$seed
+out=${PNR_DIR:-build/pnr/seed$seed}
 mkdir -p "$out"
 
 # The floorplan needs the heap placer: the static placer does not converge with region
@@ -23,14 +23,39 @@ export PNR_OUT=$out
 rm -f "$out/placed_paths.txt"
 
 status=0
-# A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
-timeout "${PNR_TIMEOUT:-75m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json build/synth/ie_top.json --lpf constraints/ie_top.lpf \
-  "${place_options[@]}" --router router2 --seed "$seed" \
-  --pre-route scripts/placed_paths.py --router2-heatmap "$out/heat/" \
-  --write "$out/routed.json" --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/ie_top.config" \
-  -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?
+# Placement and routing run as two nextpnr calls on the placed design, so that the router's
+# settings are its own: router2 scales the congestion cost of an arc by 1 - criticality^2
+# (at least 0.05), and with clk_core far below its target the near-critical arcs ignore
+# congestion and the overuse stops falling (runs/pnr/final.rst). ROUTE_TMDRIV=0, the default,
+# routes for congestion alone; the placement stays timing-driven.
+# ROUTE_FROM=folder routes the placement of another run again.
+rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
+if [ -n "${ROUTE_FROM:-}" ]; then
+  if [ "$ROUTE_FROM" != "$out" ]; then
+    cp "$ROUTE_FROM/placed.json" "$ROUTE_FROM/place.log" "$out/" || status=$?
+  fi
+  : > "$out/stdout.txt"
+else
+  rm -f "$out/placed.json"
+  timeout "${PLACE_TIMEOUT:-60m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json build/synth/ie_top.json --lpf constraints/ie_top.lpf \
+    "${place_options[@]}" --seed "$seed" --no-route --write "$out/placed.json" \
+    -l "$out/place.log" > "$out/stdout.txt" 2>&1 || status=$?
+fi
+if [ $status = 0 ]; then
+  /usr/bin/python3 scripts/route_settings.py "$out/placed.json" "$out/place.log" \
+    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-0}" || status=$?
+fi
+if [ $status = 0 ]; then
+  # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
+  timeout "${PNR_TIMEOUT:-90m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$out/placed_route.json" --lpf constraints/ie_top.lpf --lpf "$out/derived.lpf" --no-pack --no-place \
+    --seed "$seed" --pre-route scripts/placed_paths.py --router2-heatmap "$out/heat/" \
+    --write "$out/routed.json" --report "$out/report.json" --detailed-timing-report \
+    --textcfg "$out/ie_top.config" \
+    -l "$out/route.log" >> "$out/stdout.txt" 2>&1 || status=$?
+fi
+cat "$out/place.log" "$out/route.log" > "$out/pnr.log" 2>/dev/null || true
 
 /usr/bin/python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt"
 [ -f "$out/placed_paths.txt" ] && cat "$out/placed_paths.txt"
