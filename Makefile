@@ -17,7 +17,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
-        crossings-netlist crossings-test clean
+        crossings-netlist crossings-test hold clean
 
 all: ci
 
@@ -115,6 +115,10 @@ crossings-netlist: pack
 
 crossings-test:
 	bash scripts/crossings_test.sh
+
+# Hold slack of the same-clock paths of one routed seed
+hold:
+	$(PYTHON) scripts/hold_check.py $(RUN)/routed.json $(RUN)/report.json
 
 area:
 	$(PYTHON) scripts/area_table.py --output runs/area/area_table.rst

@@ -63,5 +63,44 @@ else
   failures=$((failures + 1))
 fi
 
+# ============================================================================
+# Hold check: capture clock on the global network, and delayed through LUTs
+# ============================================================================
+for variant in global fabric; do
+  define=""
+  [ $variant = fabric ] && define="-DFABRIC_CLOCK"
+  if ! yosys -q -l "$out/synth_hold_$variant.log" -p "read_verilog $define $cases/hold_skew.v;
+       synth_ecp5 -top hold_skew -json $out/hold_skew_$variant.json" > /dev/null; then
+    echo "FAIL  synthesis of hold_skew ($variant)"
+    failures=$((failures + 1))
+    continue
+  fi
+  if ! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --router router2 --seed 1 \
+       --json "$out/hold_skew_$variant.json" --lpf $cases/hold_skew.lpf \
+       --write "$out/hold_routed_$variant.json" --report "$out/hold_report_$variant.json" \
+       --detailed-timing-report -l "$out/pnr_hold_$variant.log" > /dev/null 2>&1; then
+    echo "FAIL  place and route of hold_skew ($variant)"
+    failures=$((failures + 1))
+  fi
+done
+expect pass hold_global /usr/bin/python3 scripts/hold_check.py "$out/hold_routed_global.json" \
+  "$out/hold_report_global.json"
+expect fail hold_fabric /usr/bin/python3 scripts/hold_check.py "$out/hold_routed_fabric.json" \
+  "$out/hold_report_fabric.json"
+if ! grep -q "hold violations" "$out/hold_fabric.txt"; then
+  echo "FAIL  hold_fabric failed without a hold violation"
+  failures=$((failures + 1))
+fi
+
+# Report without the detailed net timings
+/usr/bin/python3 - "$out/hold_report_global.json" "$out/hold_report_short.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+report.pop("detailed_net_timings", None)
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+expect fail hold_short_report /usr/bin/python3 scripts/hold_check.py "$out/hold_routed_global.json" \
+  "$out/hold_report_short.json"
+
 echo "flow self-test: $failures failures"
 [ $failures -eq 0 ]
