@@ -354,6 +354,133 @@ failing on an unsynchronized path (in both forms), a planted bound, an extra row
 line and a report without the detailed net timings. The runs of the check and their results are
 recorded in ``runs/crossings/README.rst``.
 
+Hold Check
+==========
+
+The release needs hold met on every clock. ``scripts/hold_check.py`` computes it from the routed
+design, because nextpnr's own hold report does not cover this design (section nextpnr and Hold
+below). ``make hold SEED=n`` runs it on ``routed.json`` and ``report.json`` of
+``build/pnr/seed$(SEED)``, and ``RUN=folder`` on another run of ``scripts/pnr.sh``.
+
+Method
+------
+
+The check starts at every register input that has a hold time and walks back through logic to the
+register and RAM outputs that reach it. The least arrival time of a path is the sum of the least
+clock-to-output and cell delays of the Trellis timing database for speed grade 7 and the least
+routed delay of each net. A net's delay to a sink is summed over the pips of its ``ROUTING``
+attribute in ``routed.json``, each pip taking the least of the three figures of its Trellis pip
+class. The fanout term and the 10 % margin that nextpnr adds are left out, and a pip without a
+class (clock network and dedicated wires) counts as zero, so every figure is a lower bound. The
+router permutes LUT inputs, so a sink is matched to the nearest leaf wire of its slice, not of its
+pin. The detailed net timings of ``report.json`` give the timer's least arrival at each endpoint
+(not a delay per net). Where the timer's arrival is shorter, it is taken instead, and an endpoint
+that the report times within one clock but the walk does not reach fails the check. The cells and
+figures are given below (min and max are the first and last of the database's three figures).
+
+=====================================  ==========================================  ============
+Cell and arc                           Use                                         Figure (ns)
+=====================================  ==========================================  ============
+Flip-flop, clock to Q                  start, min                                  0.378
+Distributed RAM, write clock to F      start, min                                  0.806
+Block RAM, clock to DO                 start, min, port A and B                    4.804, 5.020
+                                       without output register, with it            0.800, 0.781
+LUT, any input to F                    logic, min                                  0.176
+Carry, FCI to F                        logic, min                                  0.211
+Flip-flop M, DI, CE, LSR               hold, max                                   0.269, 0.268,
+                                                                                   0.133, 0
+Distributed RAM WAD, WD, WRE           hold, max, to the write clock               0.320, 0.260,
+                                                                                   0
+Block RAM inputs                       hold, max, per pin                          0 to 0.357
+=====================================  ==========================================  ============
+
+A clock is traced from each register's clock pin back through DCCA buffers, edge-clock buffers and
+LUTs to its root, which is a pin, a PLL output or a clock divider. Two registers with the same root
+and edge are in one clock. Opposite edges of one clock get half the period of the report's
+constraint, and every other pair is a crossing of section Clock-Domain Crossings and is left out.
+The hold slack of a path is its least arrival less the capture register's hold time and the skew
+between the two clock pins. nextpnr and the Trellis database give no delay for the primary clock
+network, so the skew between two sinks of one primary clock net is taken as the assumed figure
+below, and as zero when both registers share one clock pin (one slice). When the clocks of a path's
+two registers part on a way through logic or general routing, the skew is not bounded and the
+check fails, printing the least delay of that way.
+
+====  ==============================================================  ==========
+ID    Figure                                                          Value
+====  ==============================================================  ==========
+H1    spread of one primary clock net's arrival over its sinks        0.30 ns
+====  ==============================================================  ==========
+
+H1 is assumed, as typical of an ECP5 device of speed grade 7. It is not taken from a document that
+the project holds, and the device-wide figure of the family data sheet may be larger. A device-wide
+bound is pessimistic for neighbouring registers, which share all of the clock tree but its last
+branches. The check's result depends on it. On commit 8b837fb the good test design below passes up to
+0.364 ns and shows 18 violations among 78 endpoints at 0.42 ns, and the two-clock design of the
+crossing check shows 21 among 231.
+
+The check prints, per clock, the endpoints checked, the worst hold slack and its path, and counts
+the endpoints left out as crossings or as I/O paths. It fails on any violation, on a missing file,
+report section or database figure, on a routing or report entry that it cannot read, on a path
+through a cell without a timing model, on a combinational loop, and on a clock with no endpoint
+checked.
+
+nextpnr and Hold
+----------------
+
+nextpnr-ecp5 0.11.1 has a hold check. It prints ``N Hold/min time violations`` only when N is
+above zero, and each violation is an error unless ``--timing-allow-fail`` is given. Whether it
+catches a real hold hazard was tried on ``tests/cases/flow/hold_skew.v``. A flip-flop drives a
+second one directly, and with ``FABRIC_CLOCK`` the second one's clock passes a chain of LUTs
+(``DELAY_STAGES``, six by default) on general routing, so the capture edge comes nanoseconds after
+the launch edge. Each variant was placed and routed with ``nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --router router2`` on commit 8b837fb, and the results are given below.
+
+==============================  ======  ============================  ===========================
+Variant                         Seed    nextpnr hold report           ``hold_check.py``
+==============================  ======  ============================  ===========================
+global capture clock            1       none, exit 0                  pass, worst slack 0.064 ns
+six LUTs                        1, 2,   none, exit 0                  fail, slack -2.715 ns
+                                3                                     (seed 1)
+twelve LUTs                     1       none, exit 0                  fail, slack -4.687 ns
+twelve LUTs                     2       1 violation, on the reverse   fail, slack -4.375 ns
+                                        pair, exit 1
+==============================  ======  ============================  ===========================
+
+On the six-LUT variant the log relates the two clock nets and then says nothing about hold::
+
+    Info: Clock to clock delay posedge $glbnet$clk$TRELLIS_IO_IN -> posedge clk_capture              : 1.25 ns
+
+The 1.25 ns is the LUTs' cell delay alone, while the check puts the routed chain at 2.963 ns at
+least. With twelve LUTs and seed 2 the one violation reported is on the pair that has none::
+
+    Info: 1 Hold/min time violations (showing 10 worst paths):
+    ERROR: Hold/min time violation for path 'posedge clk_capture' -> 'posedge $glbnet$clk$TRELLIS_IO_IN':
+    Info: clk-to-clk -2.50 -2.50 Net  (61,4) -> (60,22)
+
+and the same run adds the 2.50 ns to the data arrival of ``clk`` to ``clk_capture`` as if the
+capture clock came earlier (``clk-to-clk  2.50  2.50`` at the head of that path). So nextpnr
+takes a clock delayed through logic as early, and it never reported the real violation, whose
+launch register sits on ``clk`` and whose capture register sits on ``clk_capture``. Within one clock
+net it gives every sink the same clock arrival, so its check compares only the least data arrival
+with the hold time, and the clock-to-output of 0.378 ns alone exceeds every fabric hold time above.
+Every register clock of ``ie_top`` is a primary net from a pin, a PLL output or a divider, which
+nextpnr does not relate to each other, so its hold report covers no path of the design, and the
+absence of a ``Hold/min`` line in a full-size log shows nothing.
+
+Not Covered
+-----------
+
+The check leaves out the paths below, and counts them in its output.
+
+* I/O paths. A path from a pin or an I/O register (IDDR, ODDR and I/O flip-flops), or to one, is
+  budgeted by hand in ``doc/io_timing.rst``. The fabric paths between I/O registers and fabric
+  registers of one clock are therefore not checked either.
+* Crossings, which section Clock-Domain Crossings bounds.
+* Paths from sources without a timing arc (PLL lock, DELAYF flags).
+
+The skew of the primary clock network is assumed (H1), not derived from the routed clock tree, and
+the check has not been run on the full design, because no full-size run has routed.
+
 Runs
 ====
 

@@ -32,8 +32,9 @@ tests, the unit testbenches and the short top-level testbench, synthesizes the w
 it for the device with every port constrained, checks the packed netlist's clock crossings
 against doc/clocks.rst, runs the crossing check on a small two-clock design with its bad inputs,
 checks that the planted faults are caught, and runs the flow self-test, which routes a small PLL
-design, traces its reference path and builds and checks a flash image from its bitstream, each
-also on a planted bad input. Longer runs are separate targets, run outside CI:
+design, traces its reference path and builds and checks a flash image from its bitstream, and
+routes a register pair for the hold check, each also on a planted bad input. Longer runs are
+separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
@@ -43,6 +44,7 @@ also on a planted bad input. Longer runs are separate targets, run outside CI:
 | `make flash-image SEED=n` | release flash image from a routed seed's bitstream with ecpmulti, read back and checked |
 | `make ooc` | each unit alone, out of context |
 | `make crossings SEED=n` | routed clock crossings of one seed against doc/clocks.rst (`RUN=folder` for another run) |
+| `make hold SEED=n` | hold slack of every same-clock path of one routed seed from its routed delays, with an assumed primary clock skew (`RUN=folder` for another run) |
 | `make tb-long` | every case and scenario, and the full-length rate runs |
 | `make coverage` | line coverage of `rtl/` by every case and scenario but the rate run, fails below 90 % |
 | `make netlist-smoke` | the smoke test on the synthesized netlist (after `make synth`) |
@@ -80,7 +82,8 @@ self-test all passed.
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
-| Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address |
+| Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
+| Hold | `scripts/hold_check.py` on the routed test pair (commit 8b837fb): worst slack 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. Not run on the full design, nothing routed. nextpnr 0.11.1's own hold report covers no path of the design (doc/clocks.rst, known issues, item 19) |
 | Synthesis | 47,979 LUT4, 4,450 CCU2C, 736 DPR16X4, 53,890 FF, 162 DP16KD on commit 14e9e9f (runs/pnr/final.rst); area per unit in runs/area |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | failed on every run: not routed, clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
@@ -153,13 +156,14 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    its last FCS byte out, so a frame that left the wire whole in the last few cycles before a
    transmit reset can still be reported lost and fail its I/O with `PORT_RESET`.
 9. **Not run:** the bitstream, the release flash image and the PLL B reference path of the full
-   design, and the clock-crossing bounds in routed delays, because nothing routed; the flow steps
-   are shown on small routed test designs (`make flow-selftest`, `make crossings-test`). The
-   golden fall-back and trial boot have not been run on a board. The trial boot timer (2^32 core
-   cycles) is beyond simulation, so its lines stay unreached in the coverage. ecpmulti 1.4 stops
-   with one input and a golden image, so `scripts/flash_image.py` gives it the release image
-   twice and erases the extra golden copy it writes at 0x800000. The golden image's boot address
-   written by ecpmulti then points at that erased area, which the flash map does not use.
+   design, the clock-crossing bounds in routed delays and the hold check, because nothing routed;
+   the flow steps are shown on small routed test designs (`make flow-selftest`, `make
+   crossings-test`). The golden fall-back and trial boot have not been run on a board. The trial
+   boot timer (2^32 core cycles) is beyond simulation, so its lines stay unreached in the coverage.
+   ecpmulti 1.4 stops with one input and a golden image, so `scripts/flash_image.py` gives it the
+   release image twice and erases the extra golden copy it writes at 0x800000. The golden image's
+   boot address written by ecpmulti then points at that erased area, which the flash map does not
+   use.
 10. **I/O timing is derived by hand** (doc/io_timing.rst) from assumed data-sheet figures,
     because nextpnr does not time I/O. The RGMII transmit margin is the thinnest at 0.25 ns.
 11. **Tool limits:** Yosys provides the ECP5 DDR, edge-clock, delay and PLL cells only as black
@@ -199,3 +203,13 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 18. **Unused register copies:** `register_bus` keeps its own copies of the ring registers, which
     `ie_top` leaves open because `reg_split` sends those addresses to `cpl_ring`. Their lines are
     excluded from the coverage with that reason.
+19. **Hold rests on an assumed clock skew.** nextpnr-ecp5 0.11.1 gives every sink of one clock net
+    the same clock arrival and relates no two clocks of the design, so its hold report says nothing
+    about `ie_top`; on a test pair with the capture clock delayed through LUTs it reported no
+    violation, or one on the reverse pair (doc/clocks.rst, section Hold Check).
+    `scripts/hold_check.py` computes hold from the routed delays instead, but neither nextpnr nor
+    the Trellis database gives the delay of the primary clock network, so the check applies an
+    assumed skew of 0.30 ns to every register pair that does not share a clock pin. The test pair
+    passes up to 0.364 ns, and at 0.42 ns 18 of its 78 endpoints fail, so the verdict on the full
+    design depends on that figure until clock-tree delays are available. The check counts, but does
+    not check, the paths between I/O registers and fabric registers.
