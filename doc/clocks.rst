@@ -385,6 +385,8 @@ Flip-flop, clock to Q                  start, min                               
 Distributed RAM, write clock to F      start, min                                  0.806
 Block RAM, clock to DO                 start, min, port A and B                    4.804, 5.020
                                        without output register, with it            0.800, 0.781
+I/O register, clock to RXDATA, INFF   start, min, IDDRX1F, IDDRX2F, IREG          0.318, 0.403,
+                                                                                   0.419
 LUT, any input to F                    logic, min                                  0.176
 Carry, FCI to F                        logic, min                                  0.211
 Flip-flop M, DI, CE, LSR               hold, max                                   0.269, 0.268,
@@ -392,6 +394,7 @@ Flip-flop M, DI, CE, LSR               hold, max                                
 Distributed RAM WAD, WD, WRE           hold, max, to the write clock               0.320, 0.260,
                                                                                    0
 Block RAM inputs                       hold, max, per pin                          0 to 0.357
+I/O register TXDATA, CE, LSR           hold, max, where the database gives one     0 to 0.069
 =====================================  ==========================================  ============
 
 A clock is traced from each register's clock pin back through DCCA buffers, edge-clock buffers and
@@ -472,9 +475,11 @@ Not Covered
 
 The check leaves out the paths below, and counts them in its output.
 
-* I/O paths. A path from a pin or an I/O register (IDDR, ODDR and I/O flip-flops), or to one, is
-  budgeted by hand in ``doc/io_timing.rst``. The fabric paths between I/O registers and fabric
-  registers of one clock are therefore not checked either.
+* I/O paths. A path from a pin, or from a pin to an I/O register (IDDR, ODDR and I/O flip-flops),
+  is budgeted by hand in ``doc/io_timing.rst``. The fabric paths from an I/O register's outputs
+  are checked, and so are those into its TXDATA, CE and LSR inputs where the database gives a
+  hold time. It gives none for ODDRX1F and for the LSR of the DDR modes, so those inputs are only
+  counted.
 * Crossings, which section Clock-Domain Crossings bounds.
 * Paths from sources without a timing arc (PLL lock, DELAYF flags).
 

@@ -106,6 +106,27 @@ class Database:
             raise Failure(f"timing database: no hold time for {pin} in {cell}")
         return max(found)
 
+    def io_modes(self, parameters):
+        """Database cells of the halves of an I/O register's mode."""
+        keys = []
+        for part in parameters.get("MODE", "").strip().split("_"):
+            for key in (f"IOLOGIC:MODE={part}", f"IOLOGIC:MODE={part}F"):
+                if key in self.cells:
+                    keys.append(key)
+        return keys
+
+    def io_arc(self, parameters, port):
+        found = [min(entry["rising"][0], entry["falling"][0]) for key in self.io_modes(parameters)
+                 for entry in self.cells[key] if entry["type"] == "IOPath"
+                 and entry["from_pin"] == "CLK" and entry["to_pin"] == port]
+        return min(found) if found else None
+
+    def io_hold(self, parameters, port):
+        found = [max(entry["hold"]) for key in self.io_modes(parameters) for entry in self.cells[key]
+                 if entry["type"] == "SetupHold" and entry["pin"] == port
+                 and entry["clock"] == ["posedge", "CLK"]]
+        return max(found) if found else None
+
     def block_ram(self, parameters):
         return f"DP16KD:REGMODE_A={parameters.get('REGMODE_A', 'NOREG')}," \
                f"REGMODE_B={parameters.get('REGMODE_B', 'NOREG')}"
@@ -305,8 +326,8 @@ class Clocks:
         self.design = design
         self.sources = {}
 
-    def edge(self, cell, port):
-        parameter, plain = CLOCK_MUX[port]
+    def edge(self, cell, port, parameter=None):
+        parameter, plain = (parameter, port) if parameter else CLOCK_MUX[port]
         value = self.design.cells[cell]["parameters"].get(parameter, plain).strip()
         if value == plain:
             return "posedge"
@@ -363,8 +384,9 @@ class Clocks:
             raise Failure(f"clock net {self.design.net_name[bit]} is part of a loop")
         return result
 
-    def register(self, cell, port):
-        """Clock of a register clock pin, or None when it has none."""
+    def register(self, cell, port, parameter=None):
+        """Clock of a register clock pin, or None when it has none. An I/O
+        register names the clock inversion of its side in parameter."""
         bit = self.design.bit(cell, port)
         if bit is None:
             return None
@@ -372,11 +394,11 @@ class Clocks:
         _, local = self.design.sink(bit, cell)
         tile, site = self.design.tile(cell)
         return {
-            "domain": (root, self.edge(cell, port), self.design.net_name[bit]),
+            "domain": (root, self.edge(cell, port, parameter), self.design.net_name[bit]),
             "fabric": fabric,
             "local": local,
             "delay": delay,
-            "pin": f"{tile}/{site.split('.')[0]}/{port}",
+            "pin": f"{tile}/{site.split('.')[0]}/{parameter or port}",
         }
 
 
@@ -395,17 +417,21 @@ class Arrivals:
         self.excluded = {"pins": set(), "I/O registers": set(), "untimed sources": set()}
 
     def start(self, cell, port):
-        """Clock pin and clock-to-output delay of a timing start point."""
+        """Clock pin, clock-to-output delay and, for an I/O register, the
+        clock inversion parameter of a timing start point."""
         info = self.design.cells[cell]
         kind = info["type"]
         if kind == "TRELLIS_FF" and port == "Q":
-            return "CLK", self.database.clock_to_q
+            return "CLK", self.database.clock_to_q, None
         if kind == "TRELLIS_COMB" and info["parameters"].get("MODE") == "DPRAM" and port == "F":
-            return "WCK", self.database.ram_write_to_read
+            return "WCK", self.database.ram_write_to_read, None
         if kind == "DP16KD":
             side = port[2]
             key = self.database.block_ram(info["parameters"])
-            return f"CLK{side}", self.database.arc(key, f"CLK{side}", port)
+            return f"CLK{side}", self.database.arc(key, f"CLK{side}", port), None
+        if kind in IO_REGISTERS:
+            delay = self.database.io_arc(info["parameters"], port)
+            return ("CLK", delay, "CLKIMUX") if delay is not None else None
         return None
 
     def arcs(self, cell, port):
@@ -413,7 +439,7 @@ class Arrivals:
         info = self.design.cells[cell]
         kind = info["type"]
         database = self.database
-        if kind == "TRELLIS_FF" or kind == "DP16KD":
+        if kind in ("TRELLIS_FF", "DP16KD") or kind in IO_REGISTERS:
             return []
         if kind == "TRELLIS_RAMW":
             return [(other, 0) for other, direction in info["port_directions"].items()
@@ -452,15 +478,15 @@ class Arrivals:
     def of_output(self, cell, port):
         design = self.design
         kind = design.cells[cell]["type"]
-        group = "pins" if kind == "TRELLIS_IO" else "I/O registers" if kind in IO_REGISTERS \
-            else "untimed sources" if kind in UNTIMED_SOURCES else None
+        start = self.start(cell, port)
+        group = "pins" if kind == "TRELLIS_IO" else "untimed sources" if kind in UNTIMED_SOURCES \
+            else "I/O registers" if kind in IO_REGISTERS and not start else None
         if group:
             self.excluded[group].add(cell)
             return {("excluded", group): [(0, None, None)]}
         found = {}
-        start = self.start(cell, port)
         if start:
-            clock = self.clocks.register(cell, start[0])
+            clock = self.clocks.register(cell, start[0], start[2])
             if clock:
                 entry = (start[1] + clock["delay"], clock["pin"], ("start", cell, port, start[1], clock))
                 merge(found, clock["domain"], entry)
@@ -518,8 +544,11 @@ def path_lines(trace):
 # Endpoints
 # ============================================================================
 def endpoints(design, database):
-    """Register inputs with a hold time: (cell, port, clock port, hold ps)."""
+    """Register inputs with a hold time: (cell, port, clock port, hold ps,
+    clock inversion parameter of an I/O register), and the I/O register
+    inputs that the database gives no hold time."""
     found = []
+    unknown = []
     for cell, info in design.cells.items():
         kind = info["type"]
         connected = [port for port, bits in info["connections"].items()
@@ -529,7 +558,7 @@ def endpoints(design, database):
             holds = database.hold_times["TRELLIS_FF"]
             for port in connected:
                 if port in holds:
-                    found.append((cell, port, "CLK", holds[port]))
+                    found.append((cell, port, "CLK", holds[port], None))
                 elif port != "CLK":
                     raise Failure(f"no hold time for {port} of {cell}")
         elif kind == "TRELLIS_COMB" and info["parameters"].get("MODE") == "DPRAM":
@@ -537,7 +566,7 @@ def endpoints(design, database):
             for port in connected:
                 name = re.sub(r"\d$", "", port)
                 if name in holds:
-                    found.append((cell, port, "WCK", holds[name]))
+                    found.append((cell, port, "WCK", holds[name], None))
         elif kind == "DP16KD":
             key = database.block_ram(info["parameters"])
             for port in connected:
@@ -546,8 +575,17 @@ def endpoints(design, database):
                 side = re.match(r"^(DI|AD|CE|OCE|WE|CS|RST)([AB])\d*$", port)
                 if not side:
                     raise Failure(f"cannot tell the clock of {cell}.{port}")
-                found.append((cell, port, f"CLK{side.group(2)}", database.hold(key, port)))
-    return found
+                found.append((cell, port, f"CLK{side.group(2)}", database.hold(key, port), None))
+        elif kind in IO_REGISTERS:
+            for port in connected:
+                if not re.match(r"^(TXDATA\d|CE|LSR)$", port):
+                    continue
+                hold = database.io_hold(info["parameters"], port)
+                if hold is None:
+                    unknown.append((cell, port))
+                else:
+                    found.append((cell, port, "CLK", hold, "CLKOMUX"))
+    return found, unknown
 
 
 # ============================================================================
@@ -607,8 +645,9 @@ def check(routed_path, report_path):
     from_report = 0
     fabric = {}
     checked_keys = set()
-    for cell, port, clock_port, hold in endpoints(design, database):
-        capture = clocks.register(cell, clock_port)
+    checked, no_hold = endpoints(design, database)
+    for cell, port, clock_port, hold, parameter in checked:
+        capture = clocks.register(cell, clock_port, parameter)
         if capture is None:
             continue
         root, edge, net = capture["domain"]
@@ -668,10 +707,12 @@ def check(routed_path, report_path):
     # Endpoints that the report times in one clock and the check does not reach
     for key in reported:
         if key not in checked_keys and key not in outside and key[0] in design.cells \
-                and design.cells[key[0]]["type"] in ("TRELLIS_FF", "DP16KD", "TRELLIS_COMB"):
+                and key not in no_hold:
             errors.append(f"report times {key[0]}.{key[1]} within one clock, the check does not")
 
     print_results(results, fabric, arrivals, cross, outside, unclocked, from_report, errors)
+    if no_hold:
+        print(f"{len(no_hold)} I/O register inputs without a hold time in the database, not checked")
     return errors
 
 

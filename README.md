@@ -211,5 +211,6 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     the Trellis database gives the delay of the primary clock network, so the check applies an
     assumed skew of 0.30 ns to every register pair that does not share a clock pin. The test pair
     passes up to 0.364 ns, and at 0.42 ns 18 of its 78 endpoints fail, so the verdict on the full
-    design depends on that figure until clock-tree delays are available. The check counts, but does
-    not check, the paths between I/O registers and fabric registers.
+    design depends on that figure until clock-tree delays are available. The database gives no hold
+    time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
+    counted but not checked.
