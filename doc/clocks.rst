@@ -383,9 +383,10 @@ Cell and arc                           Use                                      
 =====================================  ==========================================  ============
 Flip-flop, clock to Q                  start, min                                  0.378
 Distributed RAM, write clock to F      start, min                                  0.806
-Block RAM, clock to DO                 start, min, port A and B                    4.804, 5.020
-                                       without output register, with it            0.800, 0.781
-I/O register, clock to RXDATA, INFF   start, min, IDDRX1F, IDDRX2F, IREG          0.318, 0.403,
+Block RAM, clock to DO                 start, min, port A and B, no output         4.804, 5.020
+                                       register
+Block RAM, clock to output register    start, min, port A and B                    0.800, 0.781
+I/O register, clock to RXDATA, INFF    start, min, IDDRX1F, IDDRX2F, IREG          0.318, 0.403,
                                                                                    0.419
 LUT, any input to F                    logic, min                                  0.176
 Carry, FCI to F                        logic, min                                  0.211
