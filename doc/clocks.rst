@@ -418,9 +418,9 @@ H1    spread of one primary clock net's arrival over its sinks        0.30 ns
 H1 is assumed, as typical of an ECP5 device of speed grade 7. It is not taken from a document that
 the project holds, and the device-wide figure of the family data sheet may be larger. A device-wide
 bound is pessimistic for neighbouring registers, which share all of the clock tree but its last
-branches. The check's result depends on it. On commit 8b837fb the good test design below passes up to
-0.364 ns and shows 18 violations among 78 endpoints at 0.42 ns, and the two-clock design of the
-crossing check shows 21 among 231.
+branches, and the check's result depends on it. On commit 639cf1e the good test design below
+passes up to 0.363 ns and shows 18 violations among 78 endpoints at 0.42 ns, and the two-clock
+design of the crossing check shows 21 among 231.
 
 The check prints, per clock, the endpoints checked, the worst hold slack and its path, and counts
 the endpoints left out as crossings or as I/O paths. It fails on any violation, on a missing file,
@@ -437,16 +437,18 @@ catches a real hold hazard was tried on ``tests/cases/flow/hold_skew.v``. A flip
 second one directly, and with ``FABRIC_CLOCK`` the second one's clock passes a chain of LUTs
 (``DELAY_STAGES``, six by default) on general routing, so the capture edge comes nanoseconds after
 the launch edge. Each variant was placed and routed with ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --router router2`` on commit 8b837fb, and the results are given below.
+--speed 7 --router router2`` on commit 639cf1e, and the results are given below. The last column
+gives the worst hold slack and the least delay of the capture clock's way through the LUTs.
 
 ==============================  ======  ============================  ===========================
 Variant                         Seed    nextpnr hold report           ``hold_check.py``
 ==============================  ======  ============================  ===========================
-global capture clock            1       none, exit 0                  pass, worst slack 0.064 ns
-six LUTs                        1, 2,   none, exit 0                  fail, slack -2.715 ns
-                                3                                     (seed 1)
-twelve LUTs                     1       none, exit 0                  fail, slack -4.687 ns
-twelve LUTs                     2       1 violation, on the reverse   fail, slack -4.375 ns
+global capture clock            1       none, exit 0                  pass, 0.064 ns
+six LUTs                        1       none, exit 0                  fail, -2.715 ns, 2.963 ns
+six LUTs                        2       none, exit 0                  fail, -3.240 ns, 3.642 ns
+six LUTs                        3       none, exit 0                  fail, -3.562 ns, 3.811 ns
+twelve LUTs                     1       none, exit 0                  fail, -4.687 ns, 4.930 ns
+twelve LUTs                     2       1 violation, on the reverse   fail, -4.375 ns, 4.622 ns
                                         pair, exit 1
 ==============================  ======  ============================  ===========================
 
@@ -454,19 +456,20 @@ On the six-LUT variant the log relates the two clock nets and then says nothing 
 
     Info: Clock to clock delay posedge $glbnet$clk$TRELLIS_IO_IN -> posedge clk_capture              : 1.25 ns
 
-The 1.25 ns is the LUTs' cell delay alone, while the check puts the routed chain at 2.963 ns at
-least. With twelve LUTs and seed 2 the one violation reported is on the pair that has none::
+The 1.25 ns is the LUTs' cell delay alone, without the routes between them. With twelve LUTs and
+seed 2 the one violation reported is on the pair that has none::
 
     Info: 1 Hold/min time violations (showing 10 worst paths):
     ERROR: Hold/min time violation for path 'posedge clk_capture' -> 'posedge $glbnet$clk$TRELLIS_IO_IN':
     Info: clk-to-clk -2.50 -2.50 Net  (61,4) -> (60,22)
 
-and the same run adds the 2.50 ns to the data arrival of ``clk`` to ``clk_capture`` as if the
-capture clock came earlier (``clk-to-clk  2.50  2.50`` at the head of that path). So nextpnr
+The same run adds the 2.50 ns to the data arrival from ``clk`` to ``clk_capture``, as if the
+capture clock came earlier (``clk-to-clk  2.50  2.50`` at the head of that path). nextpnr thus
 takes a clock delayed through logic as early, and it never reported the real violation, whose
 launch register sits on ``clk`` and whose capture register sits on ``clk_capture``. Within one clock
 net it gives every sink the same clock arrival, so its check compares only the least data arrival
-with the hold time, and the clock-to-output of 0.378 ns alone exceeds every fabric hold time above.
+with the hold time, and a flip-flop's clock-to-output of 0.378 ns alone exceeds every hold time in
+the table of section Method.
 Every register clock of ``ie_top`` is a primary net from a pin, a PLL output or a divider, which
 nextpnr does not relate to each other, so its hold report covers no path of the design, and the
 absence of a ``Hold/min`` line in a full-size log shows nothing.
