@@ -296,17 +296,17 @@ class Design:
     def sink(self, bit, cell, port=None):
         """Least routed delay in ps from the driver of a net to a sink cell,
         and whether every way there uses general routing. The sink is taken
-        as the nearest leaf wire that belongs to the cell's slice or block
-        RAM pin, else to its tile, else to the net (clock wires are named in
-        other tiles). The router permutes LUT inputs, so a slice leaf is
-        matched by its slice, not by its pin."""
+        as the nearest leaf wire in the cell's tile that belongs to its slice
+        or block RAM pin or cannot be placed, else in its tile, else in the
+        net (clock wires are named in other tiles). The router permutes LUT
+        inputs, so a slice leaf is matched by its slice, not by its pin."""
         leaves = self.tree(bit)
         if not leaves:
             raise Failure(f"routed design: net {self.net_name[bit]} has no sink wires")
         tile, site = self.tile(cell)
         candidates = leaves.get(tile, [])
         wanted = site.split(".")[0] if site.startswith("SLICE") else port
-        owned = [leaf for leaf in candidates if wanted and owner(leaf[2]) == wanted]
+        owned = [leaf for leaf in candidates if wanted and owner(leaf[2]) in (wanted, None)]
         candidates = owned or candidates or [leaf for each in leaves.values() for leaf in each]
         return min(each[0] for each in candidates), all(each[1] for each in candidates)
 
