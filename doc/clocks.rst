@@ -418,7 +418,7 @@ H1    spread of one primary clock net's arrival over its sinks        0.30 ns
 H1 is assumed, as typical of an ECP5 device of speed grade 7. It is not taken from a document that
 the project holds, and the device-wide figure of the family data sheet may be larger. A device-wide
 bound is pessimistic for neighbouring registers, which share all of the clock tree but its last
-branches, and the check's result depends on it. On commit 639cf1e the good test design below
+branches, and the check's result depends on it. On commit 129b875 the good test design below
 passes up to 0.363 ns and shows 18 violations among 78 endpoints at 0.42 ns, and the two-clock
 design of the crossing check shows 21 among 231.
 
@@ -437,7 +437,7 @@ catches a real hold hazard was tried on ``tests/cases/flow/hold_skew.v``. A flip
 second one directly, and with ``FABRIC_CLOCK`` the second one's clock passes a chain of LUTs
 (``DELAY_STAGES``, six by default) on general routing, so the capture edge comes nanoseconds after
 the launch edge. Each variant was placed and routed with ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --router router2`` on commit 639cf1e, and the results are given below. The last column
+--speed 7 --router router2`` on commit 129b875, and the results are given below. The last column
 gives the worst hold slack and the least delay of the capture clock's way through the LUTs.
 
 ==============================  ======  ============================  ===========================

@@ -83,7 +83,7 @@ self-test all passed.
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | `scripts/hold_check.py` on the routed test pair (commit 639cf1e): worst slack 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. Not run on the full design, nothing routed. nextpnr 0.11.1's own hold report covers no path of the design (doc/clocks.rst, known issues, item 19) |
+| Hold | `scripts/hold_check.py` on the routed test pair (commit 129b875): worst slack 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. Not run on the full design, nothing routed. nextpnr 0.11.1's own hold report covers no path of the design (doc/clocks.rst, known issues, item 19) |
 | Synthesis | 47,979 LUT4, 4,450 CCU2C, 736 DPR16X4, 53,890 FF, 162 DP16KD on commit 14e9e9f (runs/pnr/final.rst); area per unit in runs/area |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | failed on every run: not routed, clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
