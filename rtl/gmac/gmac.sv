@@ -51,6 +51,26 @@ module gmac
   localparam int LW         = $clog2(FIFO_DEPTH) + 1;
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  // Every user in a port domain takes a copy of the same depth, so the domain
+  // leaves reset on one edge, and the other domains sample a copy.
+  logic [2:0] rst_rx;
+  logic [2:0] rst_tx;
+
+  reset_fanout #(.COPIES(3)) u_rx_reset_fanout (
+    .clk      (rgmii_rxc),
+    .rst      (rst_port_rx),
+    .rst_copy (rst_rx)
+  );
+
+  reset_fanout #(.COPIES(3)) u_tx_reset_fanout (
+    .clk      (clk_port_tx),
+    .rst      (rst_port_tx),
+    .rst_copy (rst_tx)
+  );
+
+  // ==========================================================================
   // Receive, rgmii_rxc
   // ==========================================================================
   logic          rx_push;
@@ -72,7 +92,7 @@ module gmac
     .FIFO_DEPTH      (FIFO_DEPTH)
   ) u_rx (
     .rx_clk         (rgmii_rxc),
-    .rx_rst         (rst_port_rx),
+    .rx_rst         (rst_rx[0]),
     .rgmii_rx_ctl   (rgmii_rx_ctl),
     .rgmii_rxd      (rgmii_rxd),
     .push           (rx_push),
@@ -103,7 +123,7 @@ module gmac
     .DEPTH (FIFO_DEPTH)
   ) u_rx_fifo (
     .write_clk   (rgmii_rxc),
-    .write_rst   (rst_port_rx),
+    .write_rst   (rst_rx[1]),
     .push        (rx_push),
     .push_data   (rx_push_data),
     .hold        (rx_hold),
@@ -145,7 +165,7 @@ module gmac
   logic        tx_crossing_full;
 
   sync_bits #(.RESET_VALUE(1'b1)) u_tx_reset_to_core (
-    .clk (clk_core), .rst (rst_core), .in (rst_port_tx), .out (tx_in_reset)
+    .clk (clk_core), .rst (rst_core), .in (rst_tx[2]), .out (tx_in_reset)
   );
 
   gmac_tx_write u_tx_write (
@@ -195,7 +215,7 @@ module gmac
     .full        (tx_crossing_full),
     .write_level (),
     .read_clk    (clk_port_tx),
-    .read_rst    (rst_port_tx),
+    .read_rst    (rst_tx[1]),
     .pop         (tx_entry_pop),
     .pop_data    (tx_entry),
     .empty       (tx_entry_empty)
@@ -203,7 +223,7 @@ module gmac
   /* verilator lint_on PINCONNECTEMPTY */
 
   sync_bits #(.RESET_VALUE(1'b1)) u_core_reset_to_tx (
-    .clk (clk_port_tx), .rst (rst_port_tx), .in (rst_core), .out (core_in_reset_tx)
+    .clk (clk_port_tx), .rst (rst_tx[1]), .in (rst_core), .out (core_in_reset_tx)
   );
 
   // ==========================================================================
@@ -217,28 +237,28 @@ module gmac
   logic [1:0]  report_toggle;
 
   sync_bits u_pause_request (
-    .clk (clk_port_tx), .rst (rst_port_tx), .in (pause_request), .out (pause_request_tx)
+    .clk (clk_port_tx), .rst (rst_tx[2]), .in (pause_request), .out (pause_request_tx)
   );
 
   pulse_sync u_pause_received (
     .src_clk   (rgmii_rxc),
-    .src_rst   (rst_port_rx),
+    .src_rst   (rst_rx[2]),
     .src_pulse (rx_pause_received),
     .dst_clk   (clk_port_tx),
-    .dst_rst   (rst_port_tx),
+    .dst_rst   (rst_tx[2]),
     .dst_pulse (pause_received_tx)
   );
 
   // Held stable from a cycle before the pulse until the next PAUSE frame
   sync_bits #(.WIDTH(16)) u_pause_quanta (
-    .clk (clk_port_tx), .rst (rst_port_tx), .in (rx_pause_quanta), .out (pause_quanta_tx)
+    .clk (clk_port_tx), .rst (rst_tx[2]), .in (rx_pause_quanta), .out (pause_quanta_tx)
   );
 
   gmac_tx #(
     .SOURCE_ADDRESS (SOURCE_ADDRESS)
   ) u_tx (
     .tx_clk         (clk_port_tx),
-    .tx_rst         (rst_port_tx),
+    .tx_rst         (rst_tx[0]),
     .tx90_clk       (clk_port_tx90),
     .report_rst     (report_reset_tx),
     .rgmii_txc      (rgmii_txc),
@@ -291,8 +311,8 @@ module gmac
   gmac_counters u_counters (
     .clk             (clk_core),
     .rst             (rst_core),
-    .rx_rst          (rst_port_rx),
-    .tx_rst          (rst_port_tx),
+    .rx_rst          (rst_rx[2]),
+    .tx_rst          (rst_tx[2]),
     .rx_gray         (rx_event_gray),
     .tx_gray         (tx_event_gray),
     .rx_cut_by_reset (rx_cut_by_reset),

@@ -115,6 +115,23 @@ module hostlink
     .rst       (rst_link_rx)
   );
 
+  // The PHYs make their own copies, of the same depth, so the whole domain
+  // leaves reset on the same edge.
+  logic [2:0] rst_tx_copy;
+  logic [4:0] rst_rx_copy;
+
+  reset_fanout #(.COPIES(3)) u_tx_reset_fanout (
+    .clk      (clk_link_tx),
+    .rst      (rst_link_tx),
+    .rst_copy (rst_tx_copy)
+  );
+
+  reset_fanout #(.COPIES(5)) u_rx_reset_fanout (
+    .clk      (clk_link_rx),
+    .rst      (rst_link_rx),
+    .rst_copy (rst_rx_copy)
+  );
+
   // ==========================================================================
   // Transmit PHY
   // ==========================================================================
@@ -142,7 +159,7 @@ module hostlink
     .full        (),
     .write_level (tx_fifo_level),
     .read_clk    (clk_link_tx),
-    .read_rst    (rst_link_tx),
+    .read_rst    (rst_tx_copy[0]),
     .pop         (tx_fifo_pop),
     .pop_data    (tx_fifo_out),
     .empty       (tx_fifo_empty)
@@ -153,28 +170,28 @@ module hostlink
   // PHY up is a state flip-flop (one-hot) and goes to the core unregistered,
   // because the data link layer must see it no later than the first column
   // out of the receive FIFO; one receive cycle more stops every read.
-  always_ff @(posedge clk_link_rx or posedge rst_link_rx)
-    if (rst_link_rx)
+  always_ff @(posedge clk_link_rx or posedge rst_rx_copy[0])
+    if (rst_rx_copy[0])
       training_rx_held <= '0;
     else
       training_rx_held <= training_rx;
 
-  always_ff @(posedge clk_link_tx or posedge rst_link_tx)
-    if (rst_link_tx)
+  always_ff @(posedge clk_link_tx or posedge rst_tx_copy[1])
+    if (rst_tx_copy[1])
       ts2_sent_enough_held <= 1'b0;
     else
       ts2_sent_enough_held <= ts2_sent_enough_tx;
 
   sync_bits #(.WIDTH(3)) u_training_to_tx (
     .clk (clk_link_tx),
-    .rst (rst_link_tx),
+    .rst (rst_tx_copy[2]),
     .in  (training_rx_held),
     .out (training_tx)
   );
 
   sync_bits u_ts2_to_rx (
     .clk (clk_link_rx),
-    .rst (rst_link_rx),
+    .rst (rst_rx_copy[0]),
     .in  (ts2_sent_enough_held),
     .out (ts2_sent_enough_rx)
   );
@@ -241,7 +258,7 @@ module hostlink
 
   async_fifo #(.WIDTH(109), .DEPTH(16)) u_rx_fifo (
     .write_clk   (clk_link_rx),
-    .write_rst   (rst_link_rx),
+    .write_rst   (rst_rx_copy[1]),
     .push        (rx_fifo_push),
     .push_data   (rx_fifo_data),
     .full        (rx_fifo_full),
@@ -255,7 +272,7 @@ module hostlink
 
   async_fifo #(.WIDTH(13), .DEPTH(16)) u_report_fifo (
     .write_clk   (clk_link_rx),
-    .write_rst   (rst_link_rx),
+    .write_rst   (rst_rx_copy[2]),
     .push        (report_push),
     .push_data   (report_data),
     .full        (report_full),
@@ -275,7 +292,7 @@ module hostlink
     .full        (restore_full),
     .write_level (),
     .read_clk    (clk_link_rx),
-    .read_rst    (rst_link_rx),
+    .read_rst    (rst_rx_copy[3]),
     .pop         (restore_pop),
     .pop_data    (restore_data),
     .empty       (restore_empty)
@@ -288,7 +305,7 @@ module hostlink
     .src_rst   (rst_core),
     .src_pulse (retrain_core),
     .dst_clk   (clk_link_rx),
-    .dst_rst   (rst_link_rx),
+    .dst_rst   (rst_rx_copy[4]),
     .dst_pulse (retrain_rx)
   );
 

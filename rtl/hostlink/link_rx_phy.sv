@@ -56,6 +56,20 @@ module link_rx_phy (
   state_e state;
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  logic [LANES:0] rst_copy;
+  logic           phy_rst;
+
+  reset_fanout #(.COPIES(LANES + 1)) u_reset_fanout (
+    .clk      (clk),
+    .rst      (rst),
+    .rst_copy (rst_copy)
+  );
+
+  assign phy_rst = rst_copy[LANES];
+
+  // ==========================================================================
   // Lanes
   // ==========================================================================
   logic             tap_load;
@@ -74,7 +88,7 @@ module link_rx_phy (
     link_rx_lane u_lane (
       .clk          (clk),
       .eclk         (eclk),
-      .rst          (rst),
+      .rst          (rst_copy[lane]),
       .pin          (link_rx[lane]),
       .tap_load     (tap_load),
       .tap_move     (tap_move[lane]),
@@ -136,8 +150,8 @@ module link_rx_phy (
       if (lane_code_valid[lane] && !full)
         memory[write_ptr[2:0]] <= lane_code[lane];
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge phy_rst)
+      if (phy_rst) begin
         write_ptr <= '0;
         read_ptr  <= '0;
       end else if (!deskew_enable) begin
@@ -151,8 +165,8 @@ module link_rx_phy (
       end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       all_at_com <= 1'b0;
       at_com     <= '0;
       pop_gap    <= 1'b0;
@@ -183,8 +197,8 @@ module link_rx_phy (
       for (int lane = 0; lane < LANES; lane++)
         raw_column[lane] <= lane_head[lane];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       raw_first    <= 1'b0;
       raw_second   <= 1'b0;
       raw_third    <= 1'b0;
@@ -320,8 +334,8 @@ module link_rx_phy (
     end
 
   // Ordered-set tracking: set_column counts the columns seen after a COM
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       set_column        <= '0;
       set_is_ts2        <= 1'b0;
       ts1_received      <= 1'b0;
@@ -367,8 +381,8 @@ module link_rx_phy (
   end
 
   // Registered, so the state machine sees a loss one cycle late
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
       lock_lost <= 1'b0;
     else
       lock_lost <= symbol_error || lane_misaligned != '0 || lane_overflow != '0 ||
@@ -416,8 +430,8 @@ module link_rx_phy (
   logic        restore_valid;
   logic [11:0] restore_entry;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
       restore_valid <= 1'b0;
     else
       restore_valid <= !restore_empty;
@@ -430,16 +444,16 @@ module link_rx_phy (
 
   // A retrain in the up state starts the quick path with the current taps.
   // Its causes are registered, so it acts a cycle late.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
       retrain <= 1'b0;
     else
       retrain <= state == ST_UP && !retrain &&
                  (lock_lost || ts1_received || retrain_request || (column_push && column_full));
 
   // Registered, so a sweep starts a cycle after its cause
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
       sweep_start <= 1'b0;
     else
       sweep_start <= !sweep_start &&
@@ -449,8 +463,8 @@ module link_rx_phy (
                        state != ST_SWEEP) ||
                       (state == ST_SWEEP && sweep_judged && !sweep_found));
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       state         <= ST_RESTORE;
       step_timer    <= '0;
       train_timer   <= '0;
@@ -681,8 +695,8 @@ module link_rx_phy (
     end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       judge        <= J_IDLE;
       judge_lane   <= '0;
       judge_step   <= '0;
@@ -757,8 +771,8 @@ module link_rx_phy (
   logic [3:0] report_lane;
   logic       report_full_q;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       reported_state <= ST_RESTORE;
       state_pending  <= 1'b1;
       taps_pending   <= 1'b0;

@@ -32,6 +32,22 @@ module link_tx_phy (
   localparam int COM_DUE = 896;
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  logic [1:0] rst_copy;
+  logic       phy_rst;
+  logic       oddr_rst;
+
+  reset_fanout #(.COPIES(2)) u_reset_fanout (
+    .clk      (clk),
+    .rst      (rst),
+    .rst_copy (rst_copy)
+  );
+
+  assign phy_rst  = rst_copy[0];
+  assign oddr_rst = rst_copy[1];
+
+  // ==========================================================================
   // Column schedule
   // ==========================================================================
   // Two 10-bit symbols per lane leave in five 4-bit cycles, so a column is
@@ -39,8 +55,8 @@ module link_tx_phy (
   logic [2:0] phase;
   logic       fetch;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
       phase <= '0;
     else
       phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
@@ -86,8 +102,8 @@ module link_tx_phy (
   assign consume  = sending_up && up && fetch && !com_forced && staged_valid;
   assign fifo_pop = !fifo_empty && (draining || !staged_valid || consume);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
       staged_valid <= 1'b0;
     else if (draining)
       staged_valid <= 1'b0;
@@ -100,8 +116,8 @@ module link_tx_phy (
     if (fifo_pop)
       staged <= fifo_data;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       sending_up  <= 1'b0;
       set_column  <= '0;
       set_is_ts2  <= 1'b0;
@@ -179,8 +195,8 @@ module link_tx_phy (
   logic finish_even;
   logic finish_odd;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       select_odd  <= 1'b0;
       finish_even <= 1'b0;
       finish_odd  <= 1'b0;
@@ -217,8 +233,8 @@ module link_tx_phy (
       .rd_out          (rd_next)
     );
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge phy_rst)
+      if (phy_rst) begin
         lane_rd[2*pair]   <= 1'b0;
         lane_rd[2*pair+1] <= 1'b0;
       end else if (finish_even) begin
@@ -239,8 +255,8 @@ module link_tx_phy (
   logic [2:0] gear_even;
   logic [2:0] gear_odd;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
       gear_even <= 3'd3;
       gear_odd  <= 3'd2;
     end else begin
@@ -268,7 +284,7 @@ module link_tx_phy (
     ODDRX2F u_oddr (
       .SCLK (clk),
       .ECLK (eclk),
-      .RST  (rst),
+      .RST  (oddr_rst),
       .D0   (nibble[3]),
       .D1   (nibble[2]),
       .D2   (nibble[1]),
@@ -281,7 +297,7 @@ module link_tx_phy (
   ODDRX2F u_clock_oddr (
     .SCLK (clk),
     .ECLK (eclk),
-    .RST  (rst),
+    .RST  (oddr_rst),
     .D0   (1'b0),
     .D1   (1'b1),
     .D2   (1'b0),
