@@ -83,12 +83,17 @@ pack: synth
 # ============================================================================
 pnr: synth
 	$(PYTHON) scripts/stage.py pnr-$(SEED) build/synth/ie_top.json $(LPF) scripts/pnr.sh \
-	  scripts/floorplan.py scripts/placed_paths.py -- \
+	  scripts/floorplan.py scripts/placed_paths.py scripts/ebr_place.py constraints/ebr_rows.csv \
+	  scripts/route_settings.py -- \
 	  bash scripts/pnr.sh $(SEED)
 
 pnr-seeds: synth
 	@for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed & done; wait
 	$(PYTHON) scripts/pnr_summary.py $(addprefix build/pnr/seed,$(SEEDS))
+
+# Block RAM sites balanced over the rows, from the placement of one run
+ebr-rows:
+	$(PYTHON) scripts/ebr_rows.py $(RUN)/placed.json constraints/ebr_rows.csv
 
 pll-arc:
 	$(PYTHON) scripts/pll_arc.py build/pnr/seed$(SEED)/routed.json

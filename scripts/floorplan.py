@@ -5,6 +5,7 @@
 # ports' banks on the top edge, the link transmit lanes on the left, the link
 # receive lanes in the upper right and the SDRAM in the lower right.
 
+import os
 import sys
 
 # Regions
@@ -115,3 +116,7 @@ empty = [name for name, count in counts.items() if count == 0]
 if empty:
     print(f"floorplan: ERROR no cells in {', '.join(empty)}")
     sys.exit(1)
+
+# Block RAM sites, unless the run leaves them to the placer
+if os.environ.get("EBR_ROWS", "1") == "1":
+    exec(open("scripts/ebr_place.py").read())

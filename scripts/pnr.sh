@@ -10,7 +10,12 @@ mkdir -p "$out"
 
 # The floorplan needs the heap placer: the static placer does not converge with region
 # constraints.
-place_options=(--placer static)
+# Block RAM sites of constraints/ebr_rows.csv are fixed before placement unless EBR_ROWS=0;
+# the floorplan script fixes them itself.
+place_options=(--placer "${PLACER:-static}")
+if [ "${EBR_ROWS:-1}" = 1 ]; then
+  place_options+=(--pre-place scripts/ebr_place.py)
+fi
 if [ "${FLOORPLAN:-1}" = 1 ]; then
   place_options=(--placer heap --pre-place scripts/floorplan.py)
 fi

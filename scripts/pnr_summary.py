@@ -80,6 +80,14 @@ def congestion(folder):
             totals[key] = totals.get(key, 0) + value
     overall = sum(totals.values())
     regions = floorplan_regions()
+    # Bands of rows, to show the block RAM rows of the die (y 22, 46, 70 and 82)
+    band = 6
+    rows = {}
+    for column in grid:
+        for y, value in enumerate(column):
+            rows[y // band * band] = rows.get(y // band * band, 0) + value
+    bands = "  ".join(f"{y}-{y + band - 1}: {value}" for y, value in sorted(rows.items()) if value)
+    print(f"  congestion by rows: {bands}")
     print(f"  congestion: {overall} overused wires in {os.path.basename(last)}, worst {block}x{block} blocks:")
     for (x, y), value in sorted(totals.items(), key=lambda item: -item[1])[:5]:
         inside = [name for name, (x0, y0, x1, y1) in regions.items()
@@ -90,12 +98,17 @@ def congestion(folder):
 
 
 def summarize(folder):
-    try:
-        with open(f"{folder}/pnr.log") as handle:
-            lines = handle.readlines()
-    except OSError as error:
-        print(f"{folder}: no log ({error})")
-        return False
+    # A run in progress has its place and route logs only
+    lines = []
+    names = ["pnr.log"] if os.path.exists(f"{folder}/pnr.log") else ["place.log", "route.log"]
+    for name in names:
+        try:
+            with open(f"{folder}/{name}") as handle:
+                lines += handle.readlines()
+        except OSError as error:
+            if name != "route.log":
+                print(f"{folder}: no log ({error})")
+                return False
 
     clocks = {}
     usage = {}
