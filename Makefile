@@ -96,14 +96,14 @@ ebr-rows:
 	$(PYTHON) scripts/ebr_rows.py $(RUN)/placed.json constraints/ebr_rows.csv
 
 pll-arc:
-	$(PYTHON) scripts/pll_arc.py build/pnr/seed$(SEED)/routed.json
+	$(PYTHON) scripts/pll_arc.py $(RUN)/routed.json
 
 flow-selftest:
 	bash scripts/flow_selftest.sh
 
 flash-image:
 	mkdir -p build/flash
-	$(PYTHON) scripts/flash_image.py build build/pnr/seed$(SEED)/ie_top.bit build/flash/image.bin
+	$(PYTHON) scripts/flash_image.py build $(RUN)/ie_top.bit build/flash/image.bin
 
 ooc:
 	bash scripts/ooc_all.sh

@@ -44,7 +44,7 @@ else
   rm -f "$out/placed.json"
   timeout "${PLACE_TIMEOUT:-60m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json build/synth/ie_top.json --lpf constraints/ie_top.lpf \
-    "${place_options[@]}" --seed "$seed" --no-route --write "$out/placed.json" \
+    "${place_options[@]}" ${PLACE_EXTRA:-} --seed "$seed" --no-route --write "$out/placed.json" \
     -l "$out/place.log" > "$out/stdout.txt" 2>&1 || status=$?
 fi
 if [ $status = 0 ]; then
