@@ -8,15 +8,15 @@ seed=${1:-1}
 out=${PNR_DIR:-build/pnr/seed$seed}
 mkdir -p "$out"
 
-# The floorplan needs the heap placer: the static placer does not converge with region
-# constraints.
+# The floorplan (FLOORPLAN=1) needs the heap placer, because the static placer does not converge
+# with region constraints. It is off by default: its runs routed worse (runs/pnr/rows.rst).
 # Block RAM sites of constraints/ebr_rows.csv are fixed before placement unless EBR_ROWS=0;
 # the floorplan script fixes them itself.
 place_options=(--placer "${PLACER:-static}")
 if [ "${EBR_ROWS:-1}" = 1 ]; then
   place_options+=(--pre-place scripts/ebr_place.py)
 fi
-if [ "${FLOORPLAN:-1}" = 1 ]; then
+if [ "${FLOORPLAN:-0}" = 1 ]; then
   place_options=(--placer heap --pre-place scripts/floorplan.py)
 fi
 
@@ -28,11 +28,9 @@ export PNR_OUT=$out
 rm -f "$out/placed_paths.txt"
 
 status=0
-# Placement and routing run as two nextpnr calls on the placed design, so that the router's
-# settings are its own: router2 scales the congestion cost of an arc by 1 - criticality^2
-# (at least 0.05), and with clk_core far below its target the near-critical arcs ignore
-# congestion and the overuse stops falling (runs/pnr/final.rst). ROUTE_TMDRIV=0, the default,
-# routes for congestion alone; the placement stays timing-driven.
+# Placement and routing run as two nextpnr calls, so that one placement can be routed again
+# with other router settings. Routing is not timing-driven unless ROUTE_TMDRIV=1: it reached the
+# same overuse with shorter iterations (runs/pnr/rows.rst). The placement stays timing-driven.
 # ROUTE_FROM=folder routes the placement of another run again.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
 if [ -n "${ROUTE_FROM:-}" ]; then

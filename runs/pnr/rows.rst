@@ -1,0 +1,99 @@
+##################################################################
+Full-Size Place and Route, Router Weights and Block RAM Rows
+##################################################################
+
+The runs of this record took up the routing of the full design after ``final.rst``, where router2
+stopped falling at 50,000 to 74,000 overused wires. Placement and routing now run as two nextpnr
+calls (``scripts/pnr.sh``), so that one placement can be routed with other router settings, and
+the placer's clock constraints are carried into the routing call (``scripts/route_settings.py``).
+No run routed. The routing cause was narrowed down and one fix, balanced block RAM rows, took the
+overuse down by a quarter to a third. The figures are nextpnr's placement estimates and router2's
+overuse per iteration.
+
+Runs
+====
+
+Two netlists were used: commit f2aa3e1 (the design of ``final.rst`` with its later fixes) and
+commit 2f6ba48, which adds reset copies in the MAC port domains and both host link domains. The
+runs are given below. Every run used router2 without timing-driven routing (see Cause) and no
+allow-fail or allow-unconstrained option, and was stopped once its overuse had risen for two
+iterations.
+
+=======  ========  ===================  ==================  ==========  ===========  ==========
+Run      Netlist   Placer               Block RAM per row   Iteration   Least        clk_core
+                                        (y 22, 46, 70, 82)  5           (iteration)  (MHz)
+=======  ========  ===================  ==================  ==========  ===========  ==========
+seed1    f2aa3e1   static               45, 52, 16, 49      57,375      57,375 (5)   39.80
+seed3    f2aa3e1   heap, floorplan      52, 30, 52, 28      --          61,987 (4)   49.45
+seed2    2f6ba48   static               46, 38, 33, 45      44,899      44,583 (6)   40.62
+ebr1     2f6ba48   static               41, 41, 39, 41      33,835      31,237 (7)   43.64
+ebr3     2f6ba48   static               41, 41, 39, 41      35,596      32,977 (7)   39.68
+heap5    2f6ba48   heap                 41, 41, 39, 41      35,064      32,259 (7)   47.94
+nt7      2f6ba48   static, not timing-  41, 41, 39, 41      37,402      35,564 (7)   31.87
+                   driven
+hb6      2f6ba48   heap, density 0.8    41, 41, 39, 41      35,959      33,842 (7)   46.21
+=======  ========  ===================  ==================  ==========  ===========  ==========
+
+The placement of ebr3 was also routed with router1, which had 76,042 of its arcs left to route
+after 28 minutes and was stopped.
+
+Cause
+=====
+
+Router2 weighs the congestion cost of an arc by 1 - c\ :sup:`2`, where c is the arc's
+criticality, down to 0.05. With clk_core 40 % below its target many arcs are near-critical, so the
+first guess was that they ignore congestion. Routing without timing gave the same curve as the
+timing-driven runs of ``final.rst`` (114,162, 80,371, 64,488, 58,051 and 57,375 overused wires in
+the first five iterations, against 109,693, 79,109, 62,419, 54,052 and 50,916), so the router's
+weights are not the cause. Routing stays without timing, because it is no worse and each
+iteration is shorter.
+
+The router2 heat maps put the overuse on the block RAM rows. In seed1, row 46 held 52 of its 52
+block RAMs, and the rows of tiles around y 22 and y 46 carried two to four times the overuse of
+the rest of the die. The overuse per band of six tile rows at the last iteration is given below.
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Run        12-17   18-23   24-29   36-41   42-47   48-53   66-71   72-77
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+seed1      3,452   10,166  8,910   11,492  19,727  15,525  6,454   6,539
+ebr1       3,415   6,362   6,826   5,677   7,724   5,615   6,739   5,454
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Every wire type is overused in the same proportion (ebr1, iteration 10: 7,990 V02, 6,868 H02,
+5,265 H06, 4,839 local, 3,383 V06), and tiles with all eight LUTs in use carry 6.3 overused wires
+on average against 3.6 to 4.7 in half-empty tiles (heap5). The demand exceeds the wires over most
+of the die by about 2.5 %, and more on the block RAM rows.
+
+Fixes
+=====
+
+Block RAM rows
+--------------
+
+``scripts/ebr_rows.py`` reads a placement, moves block RAMs out of any row above the average
+(41 per row for 162 RAMs) into the next row with room, choosing the RAMs nearest in x to a free
+site, and writes ``constraints/ebr_rows.csv``. ``scripts/ebr_place.py`` fixes those sites before
+placement, with either placer. The committed sites come from the placement of seed2. With
+the rows balanced, the static placer's wire length fell from 678,879 to 618,595 and 629,928, and
+the overuse after five iterations from 44,899 to 33,835 and 35,596.
+
+Placer settings
+---------------
+
+With the rows fixed, the heap placer (heap5) ended at the same overuse as the static one, and a
+placement without timing (nt7) used the least wire (602,071) and still did not route better, which
+shows that the shortage is local rather than in total wire length. A heap placement with its
+density limited to 0.8 (hb6) ended at the same overuse as well.
+
+Reset copies
+------------
+
+Commit 2f6ba48 gives every user in the MAC port domains and the link domains its own reset copy.
+clk_link_rx rose from 56 to 78 MHz (f2aa3e1) to 69 to 116 MHz at placement, because the receive
+reset no longer drives the receive FIFOs and lanes from one flip-flop.
+
+What was not measured
+=====================
+
+No run routed, so there is no routed timing, hold figure, routed crossing bound, PLL B arc,
+bitstream or flash image of the design. The clock figures are placement estimates.
