@@ -122,6 +122,10 @@ def summarize(folder):
     iters = [tuple(int(g) for g in m.groups()) for m in map(ITER.search, lines) if m]
     holds = [int(m.group(1)) for m in map(HOLD.search, lines) if m]
     routed = any("Routing complete" in line for line in lines)
+    # nextpnr leaves a global net that finds no free index to general routing without a
+    # warning, so every buffer must have its "routing clock net" line
+    globals_routed = [line.split("routing clock net ")[1].split(" using")[0]
+                      for line in lines if "routing clock net " in line]
     errors = [line.strip() for line in lines if line.startswith("ERROR")]
 
     print(f"== {folder}")
@@ -134,6 +138,12 @@ def summarize(folder):
         print(f"  router2: {len(iters)} iterations, overused wires first {iters[0][2]}, "
               f"least {best[2]} (iter {best[0]}), last {iters[-1][2]}")
     congestion(folder)
+    buffers = usage.get("DCCA", (0, 0))[0]
+    global_fault = any("Routing globals" in line for line in lines) and len(globals_routed) != buffers
+    if any("Routing globals" in line for line in lines):
+        print(f"  globals: {len(globals_routed)} of {buffers} buffered nets on the primary clock network")
+    if global_fault:
+        print("  globals: FAIL, the other buffered nets were left to general routing")
     if routed:
         # nextpnr prints the hold line only when a violation exists
         print(f"  hold: {holds[-1] if holds else 0} violations reported")
@@ -143,7 +153,8 @@ def summarize(folder):
     if not clocks or not usage:
         print("  log lacks the utilisation or clock sections")
         return False
-    passed = routed and not errors and all(v == "PASS" for _, v, _ in clocks.values())
+    passed = (routed and not errors and not global_fault
+              and all(v == "PASS" for _, v, _ in clocks.values()))
     print(f"  routed: {'yes' if routed else 'no'}  verdict: {'PASS' if passed else 'FAIL'}")
     return passed
 

@@ -26,6 +26,54 @@ DERIVED = re.compile(r"Derived frequency constraint of ([0-9.]+) MHz for net (\S
 GIVEN = re.compile(r"constraining clock net '([^']+)' to ([0-9.]+) MHz")
 
 
+# Sinks that nextpnr-ecp5 0.11.1 reaches from any of the 16 primary clock nets. A net with
+# any other sink (block RAM clocks, LSR, PLL inputs) needs one of the eight nets that also reach
+# the fabric.
+CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("TRELLIS_RAMW", "WCK"),
+              ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
+
+
+def global_order(top):
+    """Renames the DCCA buffers so that nextpnr routes the fabric-reaching nets first.
+
+    nextpnr 0.11.1 gives the global nets out in falling order of their buffers' names and takes
+    the lowest free index for each, so clock-only nets use up the eight fabric-reaching indices
+    and a later net that needs one (clk_core, whose sinks include block RAM clocks) is left to
+    general routing without a warning. Buffers whose nets reach the fabric are renamed to sort
+    first, clocks before resets and larger nets first.
+    """
+    sinks = {}
+    for name, cell in top["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                continue
+            for bit in bits:
+                sinks.setdefault(bit, []).append((cell["type"], port))
+    buffers = []
+    for name, cell in top["cells"].items():
+        if cell["type"] != "DCCA":
+            continue
+        bit = cell["connections"]["CLKO"][0]
+        users = sinks.get(bit, [])
+        fabric = sum(1 for user in users if user not in CLOCK_PINS)
+        clocks = len(users) - fabric
+        buffers.append((name, fabric, clocks, len(users)))
+    reaching = sorted((b for b in buffers if b[1]), key=lambda b: (b[2] == 0, -b[3], b[0]))
+    if len(reaching) > 8:
+        sys.exit(f"route_settings: {len(reaching)} global nets reach the fabric, only 8 can: "
+                 f"{', '.join(b[0] for b in reaching)}")
+    cells = top["cells"]
+    lines = []
+    for rank, (name, fabric, clocks, total) in enumerate(reaching):
+        new_name = f"~global_{99 - rank:02d}_{name}"
+        cells[new_name] = cells.pop(name)
+        lines.append(f"global {rank}: {name} ({clocks} clock sinks, {fabric} other)")
+    for name, fabric, clocks, total in buffers:
+        if not fabric:
+            lines.append(f"global, clock sinks only: {name} ({clocks})")
+    return lines
+
+
 def main():
     if len(sys.argv) != 6 or sys.argv[5] not in ("0", "1"):
         sys.exit(__doc__)
@@ -66,8 +114,11 @@ def main():
         sys.exit("route_settings: no global clock net found for any constraint")
     with open(output_lpf, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    order = global_order(tops[0])
     with open(output, "w") as handle:
         json.dump(design, handle)
+    for line in order:
+        print(f"route_settings: {line}")
     print(f"route_settings: {settings['router']}, timing-driven routing {timing_driven}, "
           f"{len(lines) - 1} clock constraints ({global_copies} on global nets) in {output_lpf}")
 

@@ -130,26 +130,14 @@ module ie_top
   localparam int UNIT_SPLIT_MERGE    = UNIT_XPORT + PORTS;
   localparam int CORE_UNITS          = UNIT_SPLIT_MERGE + PORTS;
 
-  logic [CORE_UNITS-1:0] rst_core_copy;
   logic [CORE_UNITS-1:0] rst_core_unit;
   logic [PORTS-1:0]      rst_port_tx_unit;
   logic [PORTS-1:0]      rst_port_rx_unit;
   logic                  rst_sdram_unit;
 
   reset_fanout #(.COPIES(CORE_UNITS)) u_core_fanout (
-    .clk (clk_core), .rst (rst_core), .rst_copy (rst_core_copy)
+    .clk (clk_core), .rst (rst_core), .rst_copy (rst_core_unit)
   );
-
-  // The transports' copies reach about 3,000 flip-flops each, all through
-  // their LSR pins and over the whole die, so they take the four primary
-  // clock nets that the clocks leave free.
-  for (genvar unit = 0; unit < CORE_UNITS; unit++) begin : g_core_reset
-    if (unit >= UNIT_XPORT && unit < UNIT_XPORT + PORTS) begin : g_global
-      DCCA u_buffer (.CLKI(rst_core_copy[unit]), .CE(1'b1), .CLKO(rst_core_unit[unit]));
-    end else begin : g_local
-      assign rst_core_unit[unit] = rst_core_copy[unit];
-    end
-  end
   reset_fanout #(.COPIES(PORTS)) u_port_tx_fanout (
     .clk (clk_port_tx), .rst (rst_port_tx), .rst_copy (rst_port_tx_unit)
   );
