@@ -420,7 +420,8 @@ the project holds, and the device-wide figure of the family data sheet may be la
 bound is pessimistic for neighbouring registers, which share all of the clock tree but its last
 branches, and the check's result depends on it. On commit 129b875 the good test design below
 passes up to 0.363 ns and shows 18 violations among 78 endpoints at 0.42 ns, and the two-clock
-design of the crossing check shows 21 among 231.
+design of the crossing check shows 21 among 231. The value of 0.30 ns was set after the good
+design had failed at 0.42 ns, so it is not independent of that design.
 
 The check prints, per clock, the endpoints checked, the worst hold slack and its path, and counts
 the endpoints left out as crossings or as I/O paths. It fails on any violation, on a missing file,

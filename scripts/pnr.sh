@@ -30,7 +30,10 @@ rm -f "$out/placed_paths.txt"
 status=0
 # Placement and routing run as two nextpnr calls, so that one placement can be routed again
 # with other router settings. Routing is not timing-driven unless ROUTE_TMDRIV=1: it reached the
-# same overuse with shorter iterations (runs/pnr/rows.rst). The placement stays timing-driven.
+# same overuse with shorter iterations. The present-congestion weight of router2 rises by 0.5
+# per iteration instead of 2, which took the least overuse down by a sixth (runs/pnr/rows.rst).
+# The placement stays timing-driven.
+export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.5}
 # ROUTE_FROM=folder routes the placement of another run again.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
 if [ -n "${ROUTE_FROM:-}" ]; then

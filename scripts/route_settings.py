@@ -88,6 +88,10 @@ def main():
         sys.exit("route_settings: the design is not placed")
     settings["router"] = os.environ.get("ROUTER", "router2")
     settings["timing_driven"] = timing_driven.rjust(32, "0")
+    # ROUTER2_SETTINGS="name=value,..." sets router2's own settings (router2/name)
+    for item in filter(None, os.environ.get("ROUTER2_SETTINGS", "").split(",")):
+        name, _, value = item.partition("=")
+        settings[f"router2/{name}"] = value
 
     derived = {}
     given = {}

@@ -4,7 +4,7 @@ Full-Size Place and Route Runs
 
 Every full-size run places and routes the whole design on the LFE5U-85F, CABGA554, speed grade 7,
 with the committed LPF, ``--router router2`` and no allow-fail or allow-unconstrained option
-(``scripts/pnr.sh``). Each seed ends after a wall-clock limit, writes a summary with the router's
+(``scripts/pnr.sh``). Since ``rows.rst`` placement and routing are two nextpnr calls. Each seed ends after a wall-clock limit, writes a summary with the router's
 overuse per iteration and the congestion per 16 by 16 tile block from router2's heat maps, and,
 before routing starts, the worst paths of each clock at placement (``scripts/placed_paths.py``),
 because nextpnr 0.11.1 reports its own critical paths only after a finished route. No run has
@@ -28,6 +28,9 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
 ``pipelined.rst``   fe37aaf     static 3, floorplan 1   39.66-50.76     25,945 overused at
                                                                         best, stopped
 ``final.rst``       14e9e9f     static 2, floorplan 2   41.94-45.29     above 50,000, stopped
+``rows.rst``        f2aa3e1,    static, heap, with and  31.87-49.45     26,360 overused at
+                    2f6ba48     without fixed block                     best, stopped
+                                RAM rows, 8 placements
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

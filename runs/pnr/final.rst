@@ -9,8 +9,7 @@ between the banks and the table controller into the SDRAM corner. Synthesis give
 seeds 3 and 4 with the floorplan and the heap placer, all with router2 and no allow-fail or
 allow-unconstrained option. The run failed. No seed routed, and ``clk_core``, ``clk_link_rx``,
 ``clk_link_tx`` and ``clk_port_tx`` miss their targets at placement on every seed. The placement
-of seed 4 is shown in ``placement.png`` (MAC red, transport orange, split and merge green,
-resolvers blue, context cache violet, host link pink, table controller cyan, glue grey).
+of seed 4 was shown in ``placement.png``, which now holds that of ``rows.rst``.
 
 Clocks at placement
 ===================

@@ -38,7 +38,8 @@ separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed, with the floorplan and `--placer heap` (`FLOORPLAN=0` for `--placer static`) |
+| `make pnr SEED=n` | full-size place and route on one seed: static placer with the block RAM sites of constraints/ebr_rows.csv, then router2 on the placed design (`FLOORPLAN=1` for the floorplan and `--placer heap`; `ROUTE_FROM=folder` routes a placement again) |
+| `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with the summary of all four |
 | `make pll-arc SEED=n` | PLL B's reference path in a routed seed, fails on any general-routing wire |
 | `make flash-image SEED=n` | release flash image from a routed seed's bitstream with ecpmulti, read back and checked |
@@ -84,9 +85,9 @@ self-test all passed.
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | `scripts/hold_check.py` on the routed test pair (commit 129b875): worst slack 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. Not run on the full design, nothing routed. nextpnr 0.11.1's own hold report covers no path of the design (doc/clocks.rst, known issues, item 19) |
-| Synthesis | 47,979 LUT4, 4,450 CCU2C, 736 DPR16X4, 53,890 FF, 162 DP16KD on commit 14e9e9f (runs/pnr/final.rst); area per unit in runs/area |
+| Synthesis | 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/rows.rst); area per unit in runs/area (commit 26e41ad) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
-| Full-size place and route | failed on every run: not routed, clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
+| Full-size place and route | failed on every run: not routed, least overuse 26,360 wires (commit 2f6ba48, runs/pnr/rows.rst); clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
 | Clock crossings | netlist form passes on commit bc04f54 (CI); routed bounds not checked, nothing routed (runs/crossings, known issues, item 13) |
 | Bitstream and flash image | not made for the design, nothing routed; both steps shown on the routed test design of the flow self-test |
 
@@ -95,23 +96,23 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 ## Known issues
 
 1. **Timing is not closed, and the design does not route.** No full-size run has routed, so no
-   seed meets its clocks, hold is not reported, and the release runs on four seeds are not met
-   (runs/pnr). The baseline of commit e984f3a came closest to routing (176 overused wires at
-   iteration 45 on seed 4), and placement put clk_core at 41 to 44 MHz against 75 MHz. Three
-   attempts on clk_core followed, each from the worst paths of the run before: registered unit
-   boundaries, a register bus pipeline and per-unit reset trees; a floorplan with the heap placer;
-   and a second stage beside each port for the interfaces that crossed the die. The best
-   clk_core figure is 50.76 MHz at placement (commit fe37aaf, seed 3), limited by paths that are
-   75 to 90 % routing between the host link, the resolvers and a port's transport on a die that
-   is 73 to 76 % full (61,775 to 63,704 of 83,640 logic cells). The floorplan meets every port clock and clk_sdram at placement, while
-   clk_link_rx stays at 59 to 80 MHz (the receive reset and PHY-up flip-flops drive the receive
-   FIFOs across the die) and clk_link_tx at 85 to 125 MHz. The added flip-flops made routing
-   harder: above 25,000 overused wires after ten iterations, against 3,500 to 6,000 in the
-   baseline. Out of context, the host link's 125 MHz clocks miss the target of a third above
-   their clock (150.2 to 151.5 MHz on TX and 128.8 to 130.1 MHz on RX against 166.7 MHz). The
-   next steps are reset nets on the global network (a DCCA-buffered reset routes to the LSR pins,
-   seen in a test design), replicated registers on every wide fanout, and fewer cells in the port
-   path and the host link.
+   seed meets its clocks, and the release runs on four seeds are not met (runs/pnr). On the netlist
+   of commit 2f6ba48 router2's overuse stops falling at 26,360 to 28,456 wires after 16 or 17
+   iterations on three placements and then grows again (runs/pnr/rows.rst). It was 44,583 before
+   the block RAM rows were balanced and 31,000 to 36,000 with router2's default weights, on every
+   placement tried (static and heap placers, density 0.8, placement without timing). Every wire type is overused, over most of the die, by about 2.5 % of the
+   wires in use, and most on the block RAM rows. Routing without timing gave the same curve as
+   the timing-driven runs, and putting clk_core on the clock network, which nextpnr had silently
+   left to the general router in every run, did not change the overuse either. The three
+   attempts on clk_core (registered unit boundaries with a register bus pipeline and reset trees;
+   a floorplan with the heap placer; a second stage beside each port) are recorded with the best
+   figure of 50.76 MHz at placement against 75 MHz (commit fe37aaf, seed 3), limited by paths that
+   are 75 to 90 % routing between the host link, the resolvers and a port's transport on a die
+   that is 76 % full (63,641 of 83,640 logic cells). The reset copies of commit 2f6ba48 raised
+   clk_link_rx from 56 to 78 MHz to 69 to 116 MHz at placement, and the other clocks stay at
+   80 to 175 MHz against 125 MHz depending on the placement. Routing needs fewer wires: fewer
+   logic cells in the port path and the host link, fewer flip-flops with resets and enables, or
+   fewer block RAM pins per row.
 2. **LUT use is above the plan's estimates:** 63,704 LUT cells after pack against 48,100 on
    commit 14e9e9f (61,775 on commit 26e41ad, before the stages between the transport and its
    buffers and beside the ports). The port path (xport with its lanes 5,100 LUT sites per port
@@ -210,7 +211,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     `scripts/hold_check.py` computes hold from the routed delays instead, but neither nextpnr nor
     the Trellis database gives the delay of the primary clock network, so the check applies an
     assumed skew of 0.30 ns to every register pair that does not share a clock pin. The test pair
-    passes up to 0.363 ns, and at 0.42 ns 18 of its 78 endpoints fail, so the verdict on the full
-    design depends on that figure until clock-tree delays are available. The database gives no hold
+    passes up to 0.363 ns, and at 0.42 ns 18 of its 78 endpoints fail. The 0.30 ns was set after
+    that failure, so it is not independent of the test pair, and the verdict on the full design
+    depends on that figure until clock-tree delays are available. The database gives no hold
     time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
     counted but not checked.
