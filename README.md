@@ -61,23 +61,21 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit bc04f54
-with an empty HOME in 17 min 32 s, while the long testbench shared the machine (17 min 11 s on
-commit 6935e71 beside four full-size place-and-route runs):
-lint, pin check, model tests, unit and specification suites, the short testbench, synthesis, pack,
-the clock-crossing check of the netlist and its self-test, the planted faults and the flow
-self-test all passed.
+A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit cb2ea27
+with an empty HOME and an empty build folder in 10 min 22 s: lint, pin check, model tests, unit
+and specification suites, the short testbench, synthesis, pack, the clock-crossing check of the
+netlist and its self-test, the planted faults and the flow self-test all passed.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, register map, budgets | written (doc/) |
-| Reference model | 77 tests pass, 27 generated cases (commit bc04f54) |
+| Reference model | 77 tests pass, 27 generated cases (commit cb2ea27) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC 178 x 2, host link 46, port path 234, resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit bc04f54) |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (commit bc04f54) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits 6935e71 and bc04f54 |
-| Top-level testbench, long | 48 passed, 0 failed on commit bc04f54, every case and scenario with both rate runs (JOBS=5) |
+| Unit testbenches | MAC 178 x 2, host link 46, port path 234, resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (commit cb2ea27) |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54 and cb2ea27 |
+| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
@@ -88,7 +86,7 @@ self-test all passed.
 | Synthesis | 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/rows.rst); area per unit in runs/area (commit 26e41ad) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | failed on every run: not routed, least overuse 26,360 wires (commit 2f6ba48, runs/pnr/rows.rst); clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
-| Clock crossings | netlist form passes on commit bc04f54 (CI); routed bounds not checked, nothing routed (runs/crossings, known issues, item 13) |
+| Clock crossings | netlist form passes on commit cb2ea27 (CI); routed bounds not checked, nothing routed (runs/crossings, known issues, item 13) |
 | Bitstream and flash image | not made for the design, nothing routed; both steps shown on the routed test design of the flow self-test |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
