@@ -479,8 +479,6 @@ module ie_top
   seg_t         [1:0][PORTS-1:0] resolver_seg;
   logic         [1:0][PORTS-1:0] port_answer_valid, port_answer_ready;
   seg_t         [1:0][PORTS-1:0] port_answer;
-  logic         [1:0][PORTS-1:0] middle_answer_valid, middle_answer_ready;
-  seg_t         [1:0][PORTS-1:0] middle_answer;
   logic         [1:0][PORTS-1:0] port_release_valid, port_release_ready;
   slot_t        [1:0][PORTS-1:0] port_release;
   logic         [1:0][PORTS-1:0] resolver_release_valid, resolver_release_ready;
@@ -512,21 +510,6 @@ module ie_top
         .in_valid  (resolver_seg_valid[direction][port]),
         .in_ready  (resolver_seg_ready[direction][port]),
         .in_data   (resolver_seg[direction][port]),
-        .in_keep   (1'b1),
-        .out_valid (middle_answer_valid[direction][port]),
-        .out_ready (middle_answer_ready[direction][port]),
-        .out_data  (middle_answer[direction][port])
-      );
-
-      // A second stage beside the port, because the resolvers sit in the
-      // middle of the die and the answer's ready fans out across the port
-      skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_answer_port (
-        .clk       (clk_core),
-        .rst       (rst_core_unit[UNIT_XPORT + port]),
-        .flush     (1'b0),
-        .in_valid  (middle_answer_valid[direction][port]),
-        .in_ready  (middle_answer_ready[direction][port]),
-        .in_data   (middle_answer[direction][port]),
         .in_keep   (1'b1),
         .out_valid (port_answer_valid[direction][port]),
         .out_ready (port_answer_ready[direction][port]),
@@ -585,8 +568,6 @@ module ie_top
   seg_t         [PORTS-1:0] port_seg;
   logic         [PORTS-1:0] link_seg_valid, link_seg_ready;
   seg_t                     link_seg [PORTS];
-  logic         [PORTS-1:0] middle_seg_valid, middle_seg_ready, middle_seg_keep;
-  seg_t                     middle_seg [PORTS];
   logic         [PORTS-1:0] link_payload_req_valid, link_payload_req_ready;
   payload_req_t             link_payload_req [PORTS];
   logic         [PORTS-1:0] buffer_payload_req_valid, buffer_payload_req_ready;
@@ -619,9 +600,8 @@ module ie_top
   for (genvar port = 0; port < PORTS; port++) begin : g_link_port
     assign port_seg_keep[port] = port_seg[port].kind == SEG_CTRL_RX;
 
-    // Two stages, one beside the port and one beside the host link, because
-    // the ready of a single stage crossed the die into the builder's enables
-    skid_buffer #(.WIDTH($bits(seg_t))) u_seg_port (
+    // One entry, because a port sends a few segments per frame
+    skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_seg (
       .clk       (clk_core),
       .rst       (rst_core_unit[UNIT_HOSTLINK]),
       .flush     (seg_flush),
@@ -629,21 +609,6 @@ module ie_top
       .in_ready  (port_seg_ready[port]),
       .in_data   (port_seg[port]),
       .in_keep   (port_seg_keep[port]),
-      .out_valid (middle_seg_valid[port]),
-      .out_ready (middle_seg_ready[port]),
-      .out_data  (middle_seg[port])
-    );
-
-    assign middle_seg_keep[port] = middle_seg[port].kind == SEG_CTRL_RX;
-
-    skid_buffer #(.WIDTH($bits(seg_t))) u_seg (
-      .clk       (clk_core),
-      .rst       (rst_core_unit[UNIT_HOSTLINK]),
-      .flush     (seg_flush),
-      .in_valid  (middle_seg_valid[port]),
-      .in_ready  (middle_seg_ready[port]),
-      .in_data   (middle_seg[port]),
-      .in_keep   (middle_seg_keep[port]),
       .out_valid (link_seg_valid[port]),
       .out_ready (link_seg_ready[port]),
       .out_data  (link_seg[port])
