@@ -717,9 +717,10 @@ control ring behaves alike. ``CPL_SIZE`` is clamped to 4 to 12 and ``CTRL_SIZE``
 low 12 bits of both bases read as 0. Write-only registers read as 0, writes to read-only registers
 are ignored, and both answer ``OK``. Unmapped addresses answer unsupported, and a write to one also
 sets ``STATUS`` bit 6. The 64-bit counters wrap, ``BLOCKS_CHECKED`` counts every block completed in
-either lane, and ``ECC_COUNT`` saturates. A register value travels in the link payload with its
-bits 63:56 in byte 0. Word *n* of ``FLASH_DATA`` holds flash bytes 8\ *n* to 8\ *n* + 7 with the first in bits 63:56,
-so the payload bytes of a window access are the flash bytes in order.
+either lane, and ``ECC_COUNT`` saturates. A read returns both halves of a 64-bit counter as of the
+same update. A register value travels in the link payload with its bits 63:56 in byte 0. Word *n*
+of ``FLASH_DATA`` holds flash bytes 8\ *n* to 8\ *n* + 7 with the first in bits 63:56, so the
+payload bytes of a window access are the flash bytes in order.
 
 Table access
 ------------
