@@ -58,7 +58,7 @@ The packed design uses 71 % of the LUT cells and 77 % of the 208 EBR.
 The read error path and frame reports of the main line (commit e7333df: 46,192 LUT4, 4,390 CCU2C,
 1,048 DPR16X4, 49,272 FF, 150 DP16KD) were merged in afterwards. The merge (commit 26e41ad) gives
 46,122 LUT4, 4,426 CCU2C, 736 DPR16X4, 49,814 FF and 162 DP16KD, and 61,775 LUT cells (73 %)
-after pack. ``area_table.rst`` is of that merge.
+after pack. ``area_table.rst`` was of that merge until commit d97b9b5 (section 4).
 
 Against the Estimates
 =====================
@@ -76,3 +76,49 @@ copy per read. The host link's dual-clock column FIFOs (109 bits, 16 deep, 56 DP
 8 EBR for about 340 LUT sites and a prefetch stage at each read side, and were left as they are.
 No further cell was found that is implementation overhead rather than function, and the
 estimates are kept as they are.
+
+MAC Counters in Block RAM
+=========================
+
+The design does not route because routing demand exceeds the wires by a few percent over the whole
+die, so cells that hold no function were looked for again. Each port's ``gmac_counters`` kept its
+seven frame counters (320 bits) in flip-flops with an adder each and a 64-bit read multiplexer, for
+792 LUT sites and 565 flip-flops. On commit d97b9b5 the counters are ten 32-bit words of one block
+RAM, updated by a read-modify-write sequencer that visits each word once every ten cycles and adds
+a 5-bit total of the events since the last visit. A register read takes both halves from the
+sequencer's write stream of one round.
+
+The table below gives the gmac figures per port from ``scripts/area_table.py --top gmac`` on
+commit 2694835 and on commit d97b9b5.
+
+================  =====  =====  =======  ======  ======  =========
+Module            LUT4   CCU2C  DPR16X4  FF      DP16KD  LUT sites
+================  =====  =====  =======  ======  ======  =========
+counters, before  472    160    0        565     0       792
+counters, after   116    38     0        269     1       192
+gmac, before      1,289  272    5        1,428   4       1,863
+gmac, after       937    150    5        1,132   5       1,267
+================  =====  =====  =======  ======  ======  =========
+
+The four ports save 2,384 LUT sites and 1,184 flip-flops in the hierarchical synthesis (gmac
+7,319 to 5,051 LUT sites in ``area_table.rst``) and take four more EBR. The whole-design synthesis
+gives the totals below.
+
+===========  ==========  ==========
+Cell         2694835     d97b9b5
+===========  ==========  ==========
+LUT4         47,912      47,412
+CCU2C        4,452       3,963
+DPR16X4      736         736
+TRELLIS_FF   54,004      53,099
+DP16KD       162         166
+===========  ==========  ==========
+
+The flat synthesis saves fewer LUT4 than the hierarchical one (500 against 1,408), so the gain in
+LUT sites there is 1,478. After pack the design takes 62,171 logic cells (74 %), against 63,641 on
+commit 2694835. ``constraints/ebr_rows.csv`` was generated again from a static placement (seed 2)
+of commit d97b9b5 with at most 42 block RAMs per row, because 166 RAMs do not fit in four rows of
+41. ``scripts/ebr_place.py`` fixed all 166 sites from it at the start of a placement run, which was
+then stopped. Routing, and the timing of the path from the block RAM output through the 32-bit
+adder, were not run.
+

@@ -72,18 +72,18 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Reference model | 77 tests pass, 27 generated cases (commit cb2ea27) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC 178 x 2, host link 46, port path 234, resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
+| Unit testbenches | MAC 178 x 2 and MAC counters 7,754 x 2 (commit d97b9b5), host link 46, port path 234, resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (commit cb2ea27) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54 and cb2ea27 |
-| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27 and d97b9b5 |
+| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5 |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
-| Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output); fails on a planted unknown reset value; 4 to 9 min, outside CI |
+| Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | `scripts/hold_check.py` on the routed test pair (commit 129b875): worst slack 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. Not run on the full design, nothing routed. nextpnr 0.11.1's own hold report covers no path of the design (doc/clocks.rst, known issues, item 19) |
-| Synthesis | 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/rows.rst); area per unit in runs/area (commit 26e41ad) |
+| Synthesis | 47,412 LUT4, 3,963 CCU2C, 736 DPR16X4, 53,099 FF, 166 DP16KD on commit d97b9b5, 62,171 logic cells after pack (74 %); 47,912 LUT4, 4,452 CCU2C, 54,004 FF, 162 DP16KD before the MAC counters moved into block RAM (commit 2f6ba48, runs/pnr/rows.rst); area per unit in runs/area (commit d97b9b5) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | failed on every run: not routed, least overuse 26,360 wires (commit 2f6ba48, runs/pnr/rows.rst); clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
 | Clock crossings | netlist form passes on commit cb2ea27 (CI); routed bounds not checked, nothing routed (runs/crossings, known issues, item 13) |
@@ -115,9 +115,10 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    commit 14e9e9f (61,775 on commit 26e41ad, before the stages between the transport and its
    buffers and beside the ports). The port path (xport with its lanes 5,100 LUT sites per port
    against 3,300 on commit 6b5e90c) and the host link (12,406 against 4,500) exceed their
-   estimates (runs/area). EBR use is 162 against the plan's 124, because the control staging
+   estimates (runs/area). EBR use is 166 against the plan's 124, because the control staging
    buffers sit in split_merge (134 EBR), commit 8e5f31d moved the split_merge PI buffers into 16
-   EBR (150), and the context cache's tags and the peer tables took 12 more.
+   EBR (150), the context cache's tags and the peer tables took 12 more, and the MAC counters 4
+   more (commit d97b9b5).
 3. **A frame failed while the port forwards it can still be written in part.** On commit 7057820
    all 44 cases and scenarios pass in long mode. `reset_sdram` failed on commit e7333df: the SDRAM
    reset's sweep failed a write I/O while its port was still forwarding the frame's nine block
