@@ -845,6 +845,9 @@
     int          frames;
     int          want [$];
     byte unsigned page [$];
+    longint unsigned read_only      [3];
+    string           read_only_name [3];
+    longint unsigned unmapped       [3];
     standard_start("registers");
 
     // MDIO write, read-back, another PHY, a start while busy
@@ -926,6 +929,44 @@
     expect_that(read_status == 8'd1, $sformatf("unmapped link offset completes with status %0d", read_status));
     reg_read_status(port_register(2, 'h78), value, read_status);
     expect_that(read_status == 8'd1, $sformatf("unmapped port offset completes with status %0d", read_status));
+
+    // Writes to read-only registers are ignored and leave STATUS bit 6 clear
+    current_step = "read-only and unmapped writes";
+    // Function results are set apart, because an assignment pattern simulates them as 0
+    read_only      = '{LINK_STATE, LINK_SESSION, 0};
+    read_only[2]   = port_register(1, MAC_RX_FRAMES);
+    read_only_name = '{"LINK_STATE", "LINK_SESSION", "port 1 MAC_RX_FRAMES"};
+    unmapped       = '{'h0F00, 'h0138, 0};
+    unmapped[2]    = port_register(2, 'h78);
+    reg_write(CONTROL, 64'h40);
+    reg_read(STATUS, value);
+    expect_that(!value[6], $sformatf("STATUS 0x%0h keeps bit 6 after CONTROL bit 6", value));
+    foreach (read_only[i]) begin
+      logic [63:0] previous;
+      reg_read(read_only[i], previous);
+      reg_write(read_only[i], ~previous);
+      reg_read(read_only[i], value);
+      expect_that(value == previous, $sformatf("%s reads 0x%0h after a write, 0x%0h before", read_only_name[i],
+                                               value, previous));
+      reg_read(STATUS, value);
+      expect_that(!value[6], $sformatf("STATUS 0x%0h shows an unmapped write after a write to %s", value,
+                                       read_only_name[i]));
+    end
+
+    // An unmapped read leaves STATUS bit 6 clear, a write sets it until CONTROL clears it
+    foreach (unmapped[i]) begin
+      reg_read_status(unmapped[i], value, read_status);
+      reg_read(STATUS, value);
+      expect_that(!value[6], $sformatf("STATUS 0x%0h shows an unmapped write after a read of 0x%0h", value,
+                                       unmapped[i]));
+      reg_write(unmapped[i], 64'hFFFF_FFFF_FFFF_FFFF);
+      reg_read(STATUS, value);
+      expect_that(value[6], $sformatf("STATUS 0x%0h without bit 6 after a write to unmapped 0x%0h", value,
+                                      unmapped[i]));
+      reg_write(CONTROL, 64'h40);
+      reg_read(STATUS, value);
+      expect_that(!value[6], $sformatf("STATUS 0x%0h keeps bit 6 after CONTROL bit 6", value));
+    end
 
     // The rings work again after new settings
     current_step = "registers traffic";

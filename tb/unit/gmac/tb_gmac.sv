@@ -276,12 +276,13 @@ module tb_gmac
   // Register access
   // ==========================================================================
   task automatic reg_access(input logic write, input logic [7:0] offset,
-                            output logic [63:0] data, output reg_status_e status);
+                            output logic [63:0] data, output reg_status_e status,
+                            input logic [63:0] write_data = 64'h0);
     bit taken;
     core_cycle();
     reg_req.write = write;
     reg_req.addr  = REG_PORT_BASE + {24'h0, offset};
-    reg_req.wdata = 64'h0;
+    reg_req.wdata = write_data;
     reg_req_valid = 1'b1;
     do begin
       @(negedge clk_core);
@@ -588,8 +589,19 @@ module tb_gmac
     check_counter(8'hA0, {32'(rx_pause_count), 32'(tx_pause_count)}, "MAC_PAUSE");
     reg_access(1'b0, 8'hA8, value, status);
     check(status == REG_UNSUPPORTED, "read of an unused offset");
-    reg_access(1'b1, 8'h80, value, status);
-    check(status == REG_UNSUPPORTED, "write to a counter");
+    reg_access(1'b1, 8'hA8, value, status, 64'hFFFF_FFFF_FFFF_FFFF);
+    check(status == REG_UNSUPPORTED, "write to an unused offset");
+
+    // Counters are read-only, so a write answers OK and changes nothing
+    for (int offset = 8'h80; offset <= 8'hA0; offset += 8) begin
+      logic [63:0] previous;
+      reg_access(1'b0, 8'(offset), previous, status);
+      reg_access(1'b1, 8'(offset), value, status, ~previous);
+      check(status == REG_OK, $sformatf("write to a counter at 0x%h answers %s", 8'(offset), status.name()));
+      reg_access(1'b0, 8'(offset), value, status);
+      check(status == REG_OK && value == previous,
+            $sformatf("write to a counter at 0x%h: 0x%h before, 0x%h after", 8'(offset), previous, value));
+    end
     check(phy.captured_errors == 0, "TX_ER never asserted");
     check(phy.captured_frames() == 0, $sformatf("%0d unexpected tx frames", phy.captured_frames()));
 

@@ -135,12 +135,13 @@ module tb_gmac_counters
   // Register access
   // ==========================================================================
   task automatic reg_access(input logic write, input logic [7:0] offset_in_port,
-                            output logic [63:0] data, output reg_status_e status);
+                            output logic [63:0] data, output reg_status_e status,
+                            input logic [63:0] write_data = 64'h0);
     bit taken;
     @(negedge clk);
     req.write = write;
     req.addr  = REG_PORT_BASE + {24'h0, offset_in_port};
-    req.wdata = 64'h0;
+    req.wdata = write_data;
     req_valid = 1'b1;
     do begin
       taken = req_ready;
@@ -373,8 +374,24 @@ module tb_gmac_counters
     check_exact("after traffic past a core reset");
     reg_access(1'b0, 8'hA8, value, status);
     check(status == REG_UNSUPPORTED && value == 64'h0, "read of an unused offset");
-    reg_access(1'b1, 8'h80, value, status);
-    check(status == REG_UNSUPPORTED && value == 64'h0, "write to a counter");
+    reg_access(1'b1, 8'hA8, value, status, 64'hFFFF_FFFF_FFFF_FFFF);
+    check(status == REG_UNSUPPORTED, "write to an unused offset");
+
+    // Counters are read-only, so a write answers OK and changes nothing
+    for (int index = 0; index < 5; index++) begin
+      logic [7:0]  address;
+      int          low;
+      int          high;
+      logic [63:0] previous;
+      register_counters(index, address, low, high);
+      reg_access(1'b0, address, previous, status);
+      reg_access(1'b1, address, value, status, ~previous);
+      check(status == REG_OK, $sformatf("write to a counter at 0x%h answers %s", address, status.name()));
+      reg_access(1'b0, address, value, status);
+      check(status == REG_OK && value == previous,
+            $sformatf("write to a counter at 0x%h: 0x%h before, 0x%h after", address, previous, value));
+    end
+    check_exact("after writes to the counters");
     $display("core reset done: %0d passed, %0d failed", passed, failed);
 
     $display("%0d passed, %0d failed", passed, failed);
