@@ -268,7 +268,7 @@ module gmac_counters
     if (req_valid && req_ready) begin
       wanted     <= decoded;
       rsp.rdata  <= '0;
-      rsp.status <= req.write || !known ? REG_UNSUPPORTED : REG_OK;
+      rsp.status <= known ? REG_OK : REG_UNSUPPORTED;
     end else begin
       if (pending && write_live && write_slot == {wanted, 1'b0})
         rsp.rdata[31:0] <= write_word;

@@ -116,10 +116,8 @@ module link_regs
       reg_rsp.status <= REG_OK;
       if (!local_hit)
         reg_rsp.status <= REG_UNSUPPORTED;
-      else if (reg_req.write) begin
-        if (offset != OFFSET_RETRAIN)
-          reg_rsp.status <= REG_UNSUPPORTED;
-      end else begin
+      else
+        // Writes to the read-only registers are dropped and answer OK
         unique case (offset)
           OFFSET_STATE:     reg_rsp.rdata <= {32'd0, retrains, 11'd0, link_up, train_state};
           OFFSET_SESSION:   reg_rsp.rdata <= {32'd0, peer_session, own_session};
@@ -130,7 +128,6 @@ module link_regs
           OFFSET_RETRAIN:   reg_rsp.rdata <= '0;
           default:          reg_rsp.status <= REG_UNSUPPORTED;
         endcase
-      end
     end
 
 endmodule

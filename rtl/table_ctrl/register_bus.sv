@@ -248,8 +248,6 @@ module register_bus
   assign wdata        = current.wdata;
   assign global_index = current.addr[7:3];
   assign global_write = state == S_DECODE && current.write && is_global;
-  assign unmapped_seen = state == S_DECODE && current.write && !is_global && !is_peer && !is_target
-                       && !is_table;
 
   // ==========================================================================
   // Peer address table, copied into every port as it is written
@@ -424,6 +422,12 @@ module register_bus
   assign target_req_valid = (state == S_FORWARD)     ? target : '0;
   assign target_rsp_ready = (state == S_TARGET_WAIT) ? target : '0;
   assign target_answered  = |(target & target_rsp_valid);
+
+  // A write that a unit answers unsupported counts as unmapped too
+  assign unmapped_seen = current.write
+                         && ((state == S_DECODE && !is_global && !is_peer && !is_target && !is_table)
+                          || (state == S_TARGET_WAIT && target_answered
+                              && target_status == REG_UNSUPPORTED));
 
   always_comb begin
     target_data   = '0;
