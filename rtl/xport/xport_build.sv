@@ -131,8 +131,11 @@ module xport_build
   } lane_set_t;
 
   // One set per merge slot, so three one-frame I/Os can fill the three
-  // slots at once
-  lane_set_t [2:0] lane_set;
+  // slots at once. The sets are in LUT RAM, because a set is never written
+  // while a busy slot still names it.
+  (* ram_style = "distributed" *) lane_set_t lane_set [3];
+  lane_set_t lane_set_new;
+  logic      lane_set_write;
 
   typedef enum logic [1:0] {
     SENT_IDLE,
@@ -345,6 +348,20 @@ module xport_build
       endcase
     end
 
+  assign lane_set_write = lookup_done && build_state == BUILD_LOOKUP_WAIT;
+  assign lane_set_new   = '{context_id:   current_context,
+                            block_size:   lookup_rsp.fields.block_size,
+                            pi_format:    lookup_rsp.fields.pi_format,
+                            check_guard:  lookup_rsp.fields.check_guard,
+                            check_app:    lookup_rsp.fields.check_app,
+                            check_ref:    lookup_rsp.fields.check_ref,
+                            out_action:   lookup_rsp.fields.out_action,
+                            app_tag:      lookup_rsp.fields.app_tag,
+                            app_mask:     lookup_rsp.fields.app_mask,
+                            ref_seed_in:  lookup_rsp.fields.ref_seed_in,
+                            ref_seed_out: lookup_rsp.fields.ref_seed_out,
+                            peer:         lookup_rsp.fields.peer};
+
   always_ff @(posedge clk) begin
     if (read_done && build_state == BUILD_READ_WAIT)
       current_context <= read_context;
@@ -359,19 +376,10 @@ module xport_build
       current_md_list     <= lookup_rsp.fields.md_list;
       current_next        <= '0;
       current_left        <= lookup_rsp.fields.length;
-      lane_set[current_set].context_id   <= current_context;
-      lane_set[current_set].peer         <= lookup_rsp.fields.peer;
-      lane_set[current_set].block_size   <= lookup_rsp.fields.block_size;
-      lane_set[current_set].pi_format    <= lookup_rsp.fields.pi_format;
-      lane_set[current_set].check_guard  <= lookup_rsp.fields.check_guard;
-      lane_set[current_set].check_app    <= lookup_rsp.fields.check_app;
-      lane_set[current_set].check_ref    <= lookup_rsp.fields.check_ref;
-      lane_set[current_set].out_action   <= lookup_rsp.fields.out_action;
-      lane_set[current_set].app_tag      <= lookup_rsp.fields.app_tag;
-      lane_set[current_set].app_mask     <= lookup_rsp.fields.app_mask;
-      lane_set[current_set].ref_seed_in  <= lookup_rsp.fields.ref_seed_in;
-      lane_set[current_set].ref_seed_out <= lookup_rsp.fields.ref_seed_out;
     end
+
+    if (lane_set_write)
+      lane_set[current_set] <= lane_set_new;
 
     if (issue) begin
       current_next <= current_next + 32'(frame_blocks);
@@ -457,10 +465,8 @@ module xport_build
   logic          stream_start;
 
   logic [1:0]    frame_slot;
-  // The peer index of a frame is used at its load only
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]    frame_set_index;
   lane_set_t     frame_set;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]   frame_peer;
   logic [47:0]   frame_own;
   logic [5:0]    frame_entry;
@@ -498,14 +504,16 @@ module xport_build
       stream_accepted <= 1'b0;
       setup_accepted  <= 1'b0;
       frame_slot      <= '0;
+      frame_set_index <= '0;
     end else
       case (stream_state)
         STREAM_IDLE: begin
           stream_accepted <= 1'b0;
           setup_accepted  <= 1'b0;
           if (stream_start) begin
-            stream_state <= STREAM_LOAD;
-            frame_slot   <= stream_head;
+            stream_state    <= STREAM_LOAD;
+            frame_slot      <= stream_head;
+            frame_set_index <= slot_set[stream_head];
           end
         end
 
@@ -524,12 +532,13 @@ module xport_build
         end
       endcase
 
-  // The peer table is read with the index of the frame about to stream
-  assign peer_index = lane_set[slot_set[frame_slot]].peer;
+  // The lane set of the frame about to stream is read in place. Its slot
+  // stays busy until the frame is sent, so the set does not change under it.
+  assign frame_set  = lane_set[frame_set_index];
+  assign peer_index = frame_set.peer;
 
   always_ff @(posedge clk)
     if (stream_load) begin
-      frame_set   <= lane_set[slot_set[frame_slot]];
       frame_peer  <= peer_address;
       frame_own   <= own_address;
       frame_entry <= slot_entry[frame_slot];
