@@ -651,6 +651,7 @@ module xport_queue
   end
 
   // Entry fields are big-endian in the ring, byte 0 in bits 7:0
+  logic         entry_phase;
   logic [127:0] entry_bytes;
   logic [7:0]   entry_flags;
   logic [15:0]  entry_length_field;
@@ -658,7 +659,7 @@ module xport_queue
   context_id_t  entry_context_field;
 
   always_comb begin
-    entry_flags         = {3'b000, entry_control, entry_direction, PORT_ID, ring_phase};
+    entry_flags         = {3'b000, entry_control, entry_direction, PORT_ID, entry_phase};
     entry_length_field  = entry_control ? {4'd0, entry_length} : '0;
     entry_slot_field    = entry_control ? {8'd0, entry_slot} : '0;
     entry_context_field = entry_control ? '0 : entry_context;
@@ -670,24 +671,37 @@ module xport_queue
                    entry_context_field[7:0], entry_context_field[15:8]};
   end
 
-  // Fields a kind does not use are left as they are
   logic ring_load_control;
   logic ring_load_entry;
 
   assign ring_load_control = ring_state == RING_CONTROL_SLOT && control_grant;
   assign ring_load_entry   = ring_state == RING_REQUEST && ring_grant;
 
+  // The entry registers hold still from the ring grant until the segment is
+  // taken, so the inline entry is built from them in place. Only the ring's
+  // phase is taken at the grant.
+  seg_kind_e   ring_kind;
+  logic [63:0] ring_host_addr;
+  logic [12:0] ring_length;
+  logic        ring_last;
+
   always_ff @(posedge clk)
     if (ring_load_control || ring_load_entry) begin
-      ring_seg.kind        <= ring_load_control ? SEG_CTRL_RX : SEG_RING;
-      ring_seg.host_addr   <= ring_load_control ? control_address : ring_address;
-      ring_seg.length      <= ring_load_control ? {1'b0, entry_length + 12'd7} & 13'h1FF8 : 13'd16;
-      ring_seg.buf_slot    <= 2'd3;
-      ring_seg.buf_offset  <= '0;
-      ring_seg.frame_last  <= ring_load_control;
-      ring_seg.error       <= 1'b0;
-      ring_seg.inline_data <= entry_bytes;
+      ring_kind      <= ring_load_control ? SEG_CTRL_RX : SEG_RING;
+      ring_host_addr <= ring_load_control ? control_address : ring_address;
+      ring_length    <= ring_load_control ? {1'b0, entry_length + 12'd7} & 13'h1FF8 : 13'd16;
+      ring_last      <= ring_load_control;
+      entry_phase    <= ring_phase;
     end
+
+  assign ring_seg = '{kind:        ring_kind,
+                      host_addr:   ring_host_addr,
+                      length:      ring_length,
+                      buf_slot:    2'd3,
+                      buf_offset:  '0,
+                      frame_last:  ring_last,
+                      error:       1'b0,
+                      inline_data: entry_bytes};
 
   // ==========================================================================
   // Aborts and sweeps
