@@ -161,7 +161,6 @@ module xport_build
   logic [2:0][5:0]  slot_entry;
   logic [2:0][1:0]  slot_set;
   logic [2:0][31:0] slot_first;
-  logic [2:0][31:0] slot_limit;
   logic [2:0][3:0]  slot_count;
   logic [2:0]       slot_last;
   logic [2:0]       slot_read_out;
@@ -402,7 +401,6 @@ module xport_build
       slot_entry[free_slot] <= current_entry;
       slot_set[free_slot]   <= current_set;
       slot_first[free_slot] <= current_next;
-      slot_limit[free_slot] <= current_next + 32'(frame_blocks);
       slot_count[free_slot] <= frame_blocks;
       slot_last[free_slot]  <= frame_last_now;
       order[issue_pointer]  <= free_slot;
@@ -532,20 +530,21 @@ module xport_build
         end
       endcase
 
-  // The lane set of the frame about to stream is read in place. Its slot
-  // stays busy until the frame is sent, so the set does not change under it.
-  assign frame_set  = lane_set[frame_set_index];
-  assign peer_index = frame_set.peer;
+  // The lane set and the slot fields of the frame about to stream are read
+  // in place. Its slot stays busy until the frame is sent, so neither changes
+  // under it.
+  assign frame_set   = lane_set[frame_set_index];
+  assign peer_index  = frame_set.peer;
+  assign frame_entry = slot_entry[frame_slot];
+  assign frame_first = slot_first[frame_slot];
+  assign frame_count = slot_count[frame_slot];
+  assign frame_last  = slot_last[frame_slot];
+  assign frame_limit = frame_first + 32'(frame_count);
 
   always_ff @(posedge clk)
     if (stream_load) begin
-      frame_peer  <= peer_address;
-      frame_own   <= own_address;
-      frame_entry <= slot_entry[frame_slot];
-      frame_first <= slot_first[frame_slot];
-      frame_limit <= slot_limit[frame_slot];
-      frame_count <= slot_count[frame_slot];
-      frame_last  <= slot_last[frame_slot];
+      frame_peer <= peer_address;
+      frame_own  <= own_address;
     end
 
 `ifndef SYNTHESIS
