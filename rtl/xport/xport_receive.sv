@@ -381,12 +381,13 @@ module xport_receive
     .level     (outstanding_level)
   );
 
-  // The newest forwarded segment always stays here until the frame ends,
-  // so it can still be made the frame's last
+  // The newest forwarded segment always stays here until the next answer
+  // shows that it is not the frame's last. The next answer waits in the
+  // resolver's output stage meanwhile, so it needs no copy here.
   logic held_valid;
   seg_t held;
-  logic newest_valid;
-  seg_t newest;
+  logic answer_open;
+  logic next_normal;
   logic final_seen;
   logic error_seen;
   logic closed;
@@ -395,7 +396,6 @@ module xport_receive
   logic answer_normal;
   logic answer_take;
   logic held_push;
-  logic newest_moves;
   logic forward_end;
   logic forward_event;
   logic forward_complete;
@@ -405,14 +405,15 @@ module xport_receive
   assign discard_now   = closed || slot_drop[head.slot];
   assign answer_normal = !answer.error && !discard_now;
 
+  assign answer_open     = !outstanding_empty && !final_seen;
+  assign next_normal     = answer_valid && answer_open && answer_normal;
   assign write_seg       = held;
-  assign write_seg_valid = held_valid && (held.frame_last || newest_valid);
+  assign write_seg_valid = held_valid && (held.frame_last || next_normal);
   assign held_push       = write_seg_valid && write_seg_ready;
-  assign newest_moves    = newest_valid && (!held_valid || held_push);
-  assign answer_ready    = !outstanding_empty && !final_seen && (!newest_valid || newest_moves);
+  assign answer_ready    = answer_open && (!answer_normal || !held_valid || held_push);
   assign answer_take     = answer_valid && answer_ready;
 
-  assign forward_end      = final_seen && !held_valid && !newest_valid;
+  assign forward_end      = final_seen && !held_valid;
   assign forward_event    = forward_end && (error_seen || !closed);
   assign forward_complete = forward_end && (!forward_event || (event_load && !commit_event));
   assign outstanding_pop  = forward_complete;
@@ -420,25 +421,20 @@ module xport_receive
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       held_valid    <= 1'b0;
-      newest_valid  <= 1'b0;
       final_seen    <= 1'b0;
       error_seen    <= 1'b0;
       closed        <= 1'b0;
       forwarded_any <= 1'b0;
     end else begin
-      if (newest_moves)
-        held_valid <= 1'b1;
-      else if (held_push)
+      if (held_push)
         held_valid <= 1'b0;
-      if (newest_moves)
-        newest_valid <= 1'b0;
       if (answer_take) begin
         if (answer.frame_last || answer.error)
           final_seen <= 1'b1;
         if (answer.error)
           error_seen <= 1'b1;
         if (answer_normal) begin
-          newest_valid  <= 1'b1;
+          held_valid    <= 1'b1;
           forwarded_any <= 1'b1;
         end else
           closed <= 1'b1;
@@ -455,7 +451,6 @@ module xport_receive
       // forwarder with nothing outstanding would swallow the next I/O's frame.
       if (session_renewed) begin
         held_valid    <= 1'b0;
-        newest_valid  <= 1'b0;
         forwarded_any <= 1'b0;
         closed        <= !outstanding_empty;
       end
@@ -466,17 +461,11 @@ module xport_receive
 
   assign mark_last = answer_take && !answer_normal;
 
-  always_ff @(posedge clk) begin
-    if (newest_moves) begin
-      held <= newest;
-      if (mark_last)
-        held.frame_last <= 1'b1;
-    end else if (mark_last && held_valid)
-      held.frame_last <= 1'b1;
-
+  always_ff @(posedge clk)
     if (answer_take && answer_normal)
-      newest <= answer;
-  end
+      held <= answer;
+    else if (mark_last && held_valid)
+      held.frame_last <= 1'b1;
 
   // ==========================================================================
   // Queue events: the commit's first, then the answers'
