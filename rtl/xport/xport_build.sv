@@ -466,7 +466,6 @@ module xport_build
   logic [1:0]    frame_set_index;
   lane_set_t     frame_set;
   logic [47:0]   frame_peer;
-  logic [47:0]   frame_own;
   logic [5:0]    frame_entry;
   logic [31:0]   frame_first;
   logic [31:0]   frame_limit;
@@ -541,11 +540,13 @@ module xport_build
   assign frame_last  = slot_last[frame_slot];
   assign frame_limit = frame_first + 32'(frame_count);
 
+  // The peer address is kept from the load, because a table write to its
+  // entry changes the block RAM output under the frame, and in the write's
+  // own cycle that output is not defined. The header takes the own address
+  // register as the stream command leaves.
   always_ff @(posedge clk)
-    if (stream_load) begin
+    if (stream_load)
       frame_peer <= peer_address;
-      frame_own  <= own_address;
-    end
 
 `ifndef SYNTHESIS
   // The register stage in front of split_merge returns a slot's completion
@@ -577,7 +578,7 @@ module xport_build
     header_bytes = '0;
     for (int k = 0; k < 6; k++) begin
       header_bytes[8 * k +: 8]       = frame_peer[8 * (5 - k) +: 8];
-      header_bytes[8 * (6 + k) +: 8] = frame_own[8 * (5 - k) +: 8];
+      header_bytes[8 * (6 + k) +: 8] = own_address[8 * (5 - k) +: 8];
     end
     header_bytes[96  +: 8] = ETHERTYPE_TRANSPORT[15:8];
     header_bytes[104 +: 8] = ETHERTYPE_TRANSPORT[7:0];
