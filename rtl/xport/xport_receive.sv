@@ -119,7 +119,8 @@ module xport_receive
   logic         is_transport;
   logic         is_data;
   logic         frame_pi_format;
-  logic [15:0]  frame_block_count;
+  logic [3:0]   frame_block_count;
+  logic         frame_count_large;
   context_id_t  frame_context;
   logic [31:0]  frame_first;
   logic         staging_on;
@@ -269,6 +270,7 @@ module xport_receive
   logic          commit_finish;
   status_e       commit_status;
   logic [31:0]   commit_block;
+  logic          commit_short;
   logic [31:0]   commit_done;
   resolve_req_t  commit_fields;
 
@@ -311,7 +313,7 @@ module xport_receive
     .setup_ref_seed_in   (found.ref_seed_in),
     .setup_ref_seed_out  (found.ref_seed_out),
     .setup_first_block   (frame_first),
-    .setup_block_count   (frame_block_count[3:0]),
+    .setup_block_count   (frame_block_count),
     .in_beat             (rx_beat),
     .in_valid            (rx_valid && parse_state == PARSE_BODY),
     .in_ready            (lane_in_ready),
@@ -503,6 +505,9 @@ module xport_receive
 
   assign outstanding_in.slot  = commit_slot;
   assign outstanding_in.entry = commit_entry;
+  // The commit's limit and count hold still until the next frame enters the
+  // lane, so the done count is formed from them
+  assign commit_done          = commit_short ? commit_limit - 32'(commit_count) : commit_limit;
   assign outstanding_in.done  = commit_done;
   assign outstanding_push     = commit_state == COMMIT_REQUEST && commit_request
                              && !resolve_valid && !outstanding_full;
@@ -515,7 +520,7 @@ module xport_receive
       commit_finish  <= 1'b0;
       commit_status  <= ST_GOOD;
       commit_block   <= '0;
-      commit_done    <= '0;
+      commit_short   <= 1'b0;
       commit_active  <= 1'b0;
       resolve_valid  <= 1'b0;
       blocks_seen    <= '0;
@@ -582,7 +587,7 @@ module xport_receive
             commit_next    <= 1'b0;
             commit_finish  <= 1'b0;
             commit_state   <= COMMIT_REQUEST;
-            commit_done    <= commit_limit;
+            commit_short   <= 1'b0;
             if (frame_cut) begin
               commit_finish <= 1'b1;
               commit_status <= ST_PORT_RESET;
@@ -593,7 +598,7 @@ module xport_receive
                 commit_finish <= 1'b1;
                 commit_status <= fail_seen ? fail_status : lane_result.status;
                 commit_block  <= fail_seen ? fail_block : lane_result.block;
-                commit_done   <= commit_limit - 32'(commit_count);
+                commit_short  <= 1'b1;
               end else begin
                 commit_next   <= 1'b1;
                 commit_finish <= commit_last;
@@ -635,8 +640,10 @@ module xport_receive
   logic        count_ok;
   logic [32:0] frame_limit;
 
-  assign count_ok    = frame_block_count != '0
-                    && frame_block_count <= (found.block_size ? 16'd1 : 16'd8);
+  // A header count above 15 is kept only as a flag, because it fails the
+  // count check whatever its value
+  assign count_ok    = !frame_count_large && frame_block_count != '0
+                    && frame_block_count <= (found.block_size ? 4'd1 : 4'd8);
   assign frame_limit = {1'b0, frame_first} + 33'(frame_block_count);
 
   assign read_valid = match_state == MATCH_READ;
@@ -762,7 +769,7 @@ module xport_receive
             commit_entry  <= found_entry;
             commit_limit  <= frame_limit[31:0];
             commit_last   <= frame_ends_io;
-            commit_count  <= frame_block_count[3:0];
+            commit_count  <= frame_block_count;
           end
 
         PARSE_BODY:
@@ -808,7 +815,10 @@ module xport_receive
     if (rx_take && parse_state == PARSE_HEADER)
       case (beat_count)
         5'd7:  frame_pi_format          <= beat_word[1];
-        5'd8:  frame_block_count        <= beat_word;
+        5'd8: begin
+          frame_block_count <= beat_word[3:0];
+          frame_count_large <= beat_word[15:4] != '0;
+        end
         5'd9:  frame_context            <= beat_word;
         5'd11: frame_first[31:16]       <= beat_word;
         5'd12: frame_first[15:0]        <= beat_word;
