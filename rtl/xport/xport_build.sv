@@ -160,10 +160,19 @@ module xport_build
   logic [2:0]       slot_drop;
   logic [2:0][5:0]  slot_entry;
   logic [2:0][1:0]  slot_set;
-  logic [2:0][31:0] slot_first;
-  logic [2:0][3:0]  slot_count;
-  logic [2:0]       slot_last;
   logic [2:0]       slot_read_out;
+
+  // Block range of each slot's frame in LUT RAM. It is read at the streaming
+  // frame's slot, and at the head slot while the streamer is idle.
+  typedef struct packed {
+    logic [31:0] first;
+    logic [3:0]  count;
+    logic        last;
+  } slot_frame_t;
+
+  (* ram_style = "distributed" *) slot_frame_t slot_frame [3];
+  slot_frame_t slot_read;
+  logic [1:0]  slot_read_index;
   logic [2:0]       slot_sent;
   logic [2:0]       slot_release;
 
@@ -400,9 +409,7 @@ module xport_build
 
       slot_entry[free_slot] <= current_entry;
       slot_set[free_slot]   <= current_set;
-      slot_first[free_slot] <= current_next;
-      slot_count[free_slot] <= frame_blocks;
-      slot_last[free_slot]  <= frame_last_now;
+      slot_frame[free_slot] <= '{first: current_next, count: frame_blocks, last: frame_last_now};
       order[issue_pointer]  <= free_slot;
     end
   end
@@ -531,13 +538,16 @@ module xport_build
 
   // The lane set and the slot fields of the frame about to stream are read
   // in place. Its slot stays busy until the frame is sent, so neither changes
-  // under it.
+  // under it. A failed head is taken only while the streamer is idle.
+  assign slot_read_index = stream_state == STREAM_IDLE ? stream_head : frame_slot;
+  assign slot_read       = slot_frame[slot_read_index];
+
   assign frame_set   = lane_set[frame_set_index];
   assign peer_index  = frame_set.peer;
   assign frame_entry = slot_entry[frame_slot];
-  assign frame_first = slot_first[frame_slot];
-  assign frame_count = slot_count[frame_slot];
-  assign frame_last  = slot_last[frame_slot];
+  assign frame_first = slot_read.first;
+  assign frame_count = slot_read.count;
+  assign frame_last  = slot_read.last;
   assign frame_limit = frame_first + 32'(frame_count);
 
   // The peer address is kept from the load, because a table write to its
@@ -892,7 +902,7 @@ module xport_build
                 number: handed_count};
     if (!data_end)
       wire_in = '{entry:  failed_entry,
-                  value:  slot_first[stream_head],
+                  value:  slot_read.first,
                   last:   1'b0,
                   cut:    1'b0,
                   failed: 1'b1,
