@@ -270,7 +270,8 @@ module xport_receive
   logic          commit_finish;
   status_e       commit_status;
   logic [31:0]   commit_block;
-  logic          commit_short;
+  logic          commit_failed;
+  logic          commit_good;
   logic [31:0]   commit_done;
   resolve_req_t  commit_fields;
 
@@ -505,9 +506,10 @@ module xport_receive
 
   assign outstanding_in.slot  = commit_slot;
   assign outstanding_in.entry = commit_entry;
-  // The commit's limit and count hold still until the next frame enters the
-  // lane, so the done count is formed from them
-  assign commit_done          = commit_short ? commit_limit - 32'(commit_count) : commit_limit;
+  // The commit's limit, count and failing block hold still until the next
+  // frame enters the lane, so the done count and the block are formed there
+  assign commit_done          = commit_failed ? commit_limit - 32'(commit_count) : commit_limit;
+  assign commit_block         = commit_failed ? fail_block : commit_good ? commit_limit : '0;
   assign outstanding_in.done  = commit_done;
   assign outstanding_push     = commit_state == COMMIT_REQUEST && commit_request
                              && !resolve_valid && !outstanding_full;
@@ -519,8 +521,8 @@ module xport_receive
       commit_next    <= 1'b0;
       commit_finish  <= 1'b0;
       commit_status  <= ST_GOOD;
-      commit_block   <= '0;
-      commit_short   <= 1'b0;
+      commit_good    <= 1'b0;
+      commit_failed  <= 1'b0;
       commit_active  <= 1'b0;
       resolve_valid  <= 1'b0;
       blocks_seen    <= '0;
@@ -587,23 +589,22 @@ module xport_receive
             commit_next    <= 1'b0;
             commit_finish  <= 1'b0;
             commit_state   <= COMMIT_REQUEST;
-            commit_short   <= 1'b0;
+            commit_failed  <= 1'b0;
+            commit_good    <= 1'b0;
             if (frame_cut) begin
               commit_finish <= 1'b1;
               commit_status <= ST_PORT_RESET;
-              commit_block  <= '0;
             end else if (frame_usable) begin
               commit_request <= good_blocks != '0;
               if (fail_now) begin
                 commit_finish <= 1'b1;
                 commit_status <= fail_seen ? fail_status : lane_result.status;
-                commit_block  <= fail_seen ? fail_block : lane_result.block;
-                commit_short  <= 1'b1;
+                commit_failed <= 1'b1;
               end else begin
                 commit_next   <= 1'b1;
                 commit_finish <= commit_last;
                 commit_status <= ST_GOOD;
-                commit_block  <= commit_limit;
+                commit_good   <= 1'b1;
               end
             end
             if (!frame_usable || good_blocks == '0) begin
