@@ -225,13 +225,6 @@ module xport_build
   logic         current_active;
   logic [1:0]   current_set;
   context_id_t  current_context;
-  slot_t        current_slot;
-  logic         current_block_size;
-  logic         current_pi_format;
-  logic [11:0]  current_data_offset;
-  logic [11:0]  current_md_offset;
-  logic [23:0]  current_data_list;
-  logic [23:0]  current_md_list;
   logic [31:0]  current_next;
   logic [31:0]  current_left;
   logic         left_none;
@@ -273,8 +266,8 @@ module xport_build
     left_one   <= current_left == 32'd1;
   end
 
-  assign frame_blocks   = current_block_size ? 4'd1 : left_many ? 4'd8 : current_left[3:0];
-  assign frame_last_now = current_block_size ? left_one : !left_many || left_eight;
+  assign frame_blocks   = resolve_req.block_size ? 4'd1 : left_many ? 4'd8 : current_left[3:0];
+  assign frame_last_now = resolve_req.block_size ? left_one : !left_many || left_eight;
 
   assign issue = build_state == BUILD_ISSUE && current_active && !ends(current_entry)
               && !(head_failed && failed_entry == current_entry)
@@ -283,7 +276,7 @@ module xport_build
   assign read_io_ready  = build_state == BUILD_IDLE && set_available;
   assign read_valid     = build_state == BUILD_READ;
   assign read_entry     = current_entry;
-  assign lookup_valid   = build_state == BUILD_LOOKUP;
+  assign lookup_valid   = build_state == BUILD_LOOKUP && !resolve_valid;
   assign lookup_context = current_context;
   assign lookup_good    = lookup_rsp.status == ST_GOOD && lookup_rsp.fields.port == PORT_ID
                        && lookup_rsp.fields.direction == DIR_READ;
@@ -335,8 +328,10 @@ module xport_build
             build_state    <= read_active && !ends(current_entry) ? BUILD_LOOKUP : BUILD_IDLE;
           end
 
+        // The context's fields go straight into the resolve request, so the
+        // lookup waits until an aborted I/O's last request has been taken
         BUILD_LOOKUP:
-          if (lookup_ready)
+          if (lookup_ready && !resolve_valid)
             build_state <= BUILD_LOOKUP_WAIT;
 
         BUILD_LOOKUP_WAIT:
@@ -375,15 +370,19 @@ module xport_build
       current_context <= read_context;
 
     if (lookup_done && build_state == BUILD_LOOKUP_WAIT) begin
-      current_slot        <= lookup_rsp.slot;
-      current_block_size  <= lookup_rsp.fields.block_size;
-      current_pi_format   <= lookup_rsp.fields.pi_format;
-      current_data_offset <= lookup_rsp.fields.data_offset;
-      current_md_offset   <= lookup_rsp.fields.md_offset;
-      current_data_list   <= lookup_rsp.fields.data_list;
-      current_md_list     <= lookup_rsp.fields.md_list;
-      current_next        <= '0;
-      current_left        <= lookup_rsp.fields.length;
+      current_next <= '0;
+      current_left <= lookup_rsp.fields.length;
+
+      resolve_req             <= '0;
+      resolve_req.port        <= PORT_ID;
+      resolve_req.slot        <= lookup_rsp.slot;
+      resolve_req.direction   <= DIR_READ;
+      resolve_req.block_size  <= lookup_rsp.fields.block_size;
+      resolve_req.pi_format   <= lookup_rsp.fields.pi_format;
+      resolve_req.data_offset <= lookup_rsp.fields.data_offset;
+      resolve_req.md_offset   <= lookup_rsp.fields.md_offset;
+      resolve_req.data_list   <= lookup_rsp.fields.data_list;
+      resolve_req.md_list     <= lookup_rsp.fields.md_list;
     end
 
     if (lane_set_write)
@@ -393,16 +392,6 @@ module xport_build
       current_next <= current_next + 32'(frame_blocks);
       current_left <= current_left - 32'(frame_blocks);
 
-      resolve_req             <= '0;
-      resolve_req.port        <= PORT_ID;
-      resolve_req.slot        <= current_slot;
-      resolve_req.direction   <= DIR_READ;
-      resolve_req.block_size  <= current_block_size;
-      resolve_req.pi_format   <= current_pi_format;
-      resolve_req.data_offset <= current_data_offset;
-      resolve_req.md_offset   <= current_md_offset;
-      resolve_req.data_list   <= current_data_list;
-      resolve_req.md_list     <= current_md_list;
       resolve_req.first_block <= current_next;
       resolve_req.block_count <= frame_blocks;
       resolve_req.buf_slot    <= free_slot;
