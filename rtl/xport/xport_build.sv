@@ -813,6 +813,22 @@ module xport_build
     logic [11:0] number;
   } wire_frame_t;
 
+  // The reported outcome of a waiting frame is read only when it is the
+  // oldest, so it is kept in LUT RAM
+  typedef struct packed {
+    logic [5:0]  entry;
+    logic        report;
+    logic [11:0] number;
+  } wire_tag_t;
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic        last;
+    logic        cut;
+    logic        failed;
+    status_e     status;
+  } wire_result_t;
+
   logic [5:0]  sent_entry;
   logic [31:0] sent_value;
   logic        sent_last;
@@ -859,8 +875,10 @@ module xport_build
   // Every frame that reaches the MAC whole takes the next sequence number,
   // control frames too, and the MAC reports them in that order. A frame cut
   // on its way in, or a failed read frame that is never sent, needs no report.
-  wire_frame_t [1:0] wire_frame;
+  wire_tag_t [1:0]   wire_frame;
   wire_frame_t       wire_in;
+  (* ram_style = "distributed" *) wire_result_t wire_result [2];
+  wire_result_t      wire_oldest;
   logic [1:0]        wire_valid;
   logic [1:0]        wire_resolved;
   logic [1:0]        wire_good;
@@ -901,8 +919,14 @@ module xport_build
   end
 
   always_ff @(posedge clk)
-    if (wire_push)
-      wire_frame[wire_write] <= wire_in;
+    if (wire_push) begin
+      wire_frame[wire_write]  <= '{entry: wire_in.entry, report: wire_in.report,
+                                   number: wire_in.number};
+      wire_result[wire_write] <= '{value: wire_in.value, last: wire_in.last, cut: wire_in.cut,
+                                   failed: wire_in.failed, status: wire_in.status};
+    end
+
+  assign wire_oldest = wire_result[wire_read];
 
   // A transmit reset loses every frame not yet reported, and the MAC holds
   // back reports that arrive around it
@@ -1104,11 +1128,11 @@ module xport_build
           if (wire_take) begin
             sent_state  <= SENT_DONE;
             sent_entry  <= wire_frame[wire_read].entry;
-            sent_value  <= wire_frame[wire_read].value;
-            sent_last   <= wire_frame[wire_read].last;
-            sent_cut    <= wire_frame[wire_read].cut || wire_lost;
-            sent_failed <= wire_frame[wire_read].failed;
-            sent_status <= wire_frame[wire_read].status;
+            sent_value  <= wire_oldest.value;
+            sent_last   <= wire_oldest.last;
+            sent_cut    <= wire_oldest.cut || wire_lost;
+            sent_failed <= wire_oldest.failed;
+            sent_status <= wire_oldest.status;
           end
 
         SENT_DONE:
