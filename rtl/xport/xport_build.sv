@@ -131,8 +131,11 @@ module xport_build
   } lane_set_t;
 
   // One set per merge slot, so three one-frame I/Os can fill the three
-  // slots at once
-  lane_set_t [2:0] lane_set;
+  // slots at once. The sets are in LUT RAM, because a set is never written
+  // while a busy slot still names it.
+  (* ram_style = "distributed" *) lane_set_t lane_set [3];
+  lane_set_t lane_set_new;
+  logic      lane_set_write;
 
   typedef enum logic [1:0] {
     SENT_IDLE,
@@ -157,11 +160,19 @@ module xport_build
   logic [2:0]       slot_drop;
   logic [2:0][5:0]  slot_entry;
   logic [2:0][1:0]  slot_set;
-  logic [2:0][31:0] slot_first;
-  logic [2:0][31:0] slot_limit;
-  logic [2:0][3:0]  slot_count;
-  logic [2:0]       slot_last;
   logic [2:0]       slot_read_out;
+
+  // Block range of each slot's frame in LUT RAM. It is read at the streaming
+  // frame's slot, and at the head slot while the streamer is idle.
+  typedef struct packed {
+    logic [31:0] first;
+    logic [3:0]  count;
+    logic        last;
+  } slot_frame_t;
+
+  (* ram_style = "distributed" *) slot_frame_t slot_frame [3];
+  slot_frame_t slot_read;
+  logic [1:0]  slot_read_index;
   logic [2:0]       slot_sent;
   logic [2:0]       slot_release;
 
@@ -214,13 +225,6 @@ module xport_build
   logic         current_active;
   logic [1:0]   current_set;
   context_id_t  current_context;
-  slot_t        current_slot;
-  logic         current_block_size;
-  logic         current_pi_format;
-  logic [11:0]  current_data_offset;
-  logic [11:0]  current_md_offset;
-  logic [23:0]  current_data_list;
-  logic [23:0]  current_md_list;
   logic [31:0]  current_next;
   logic [31:0]  current_left;
   logic         left_none;
@@ -262,8 +266,8 @@ module xport_build
     left_one   <= current_left == 32'd1;
   end
 
-  assign frame_blocks   = current_block_size ? 4'd1 : left_many ? 4'd8 : current_left[3:0];
-  assign frame_last_now = current_block_size ? left_one : !left_many || left_eight;
+  assign frame_blocks   = resolve_req.block_size ? 4'd1 : left_many ? 4'd8 : current_left[3:0];
+  assign frame_last_now = resolve_req.block_size ? left_one : !left_many || left_eight;
 
   assign issue = build_state == BUILD_ISSUE && current_active && !ends(current_entry)
               && !(head_failed && failed_entry == current_entry)
@@ -272,7 +276,7 @@ module xport_build
   assign read_io_ready  = build_state == BUILD_IDLE && set_available;
   assign read_valid     = build_state == BUILD_READ;
   assign read_entry     = current_entry;
-  assign lookup_valid   = build_state == BUILD_LOOKUP;
+  assign lookup_valid   = build_state == BUILD_LOOKUP && !resolve_valid;
   assign lookup_context = current_context;
   assign lookup_good    = lookup_rsp.status == ST_GOOD && lookup_rsp.fields.port == PORT_ID
                        && lookup_rsp.fields.direction == DIR_READ;
@@ -324,8 +328,10 @@ module xport_build
             build_state    <= read_active && !ends(current_entry) ? BUILD_LOOKUP : BUILD_IDLE;
           end
 
+        // The context's fields go straight into the resolve request, so the
+        // lookup waits until an aborted I/O's last request has been taken
         BUILD_LOOKUP:
-          if (lookup_ready)
+          if (lookup_ready && !resolve_valid)
             build_state <= BUILD_LOOKUP_WAIT;
 
         BUILD_LOOKUP_WAIT:
@@ -345,58 +351,54 @@ module xport_build
       endcase
     end
 
+  assign lane_set_write = lookup_done && build_state == BUILD_LOOKUP_WAIT;
+  assign lane_set_new   = '{context_id:   current_context,
+                            block_size:   lookup_rsp.fields.block_size,
+                            pi_format:    lookup_rsp.fields.pi_format,
+                            check_guard:  lookup_rsp.fields.check_guard,
+                            check_app:    lookup_rsp.fields.check_app,
+                            check_ref:    lookup_rsp.fields.check_ref,
+                            out_action:   lookup_rsp.fields.out_action,
+                            app_tag:      lookup_rsp.fields.app_tag,
+                            app_mask:     lookup_rsp.fields.app_mask,
+                            ref_seed_in:  lookup_rsp.fields.ref_seed_in,
+                            ref_seed_out: lookup_rsp.fields.ref_seed_out,
+                            peer:         lookup_rsp.fields.peer};
+
   always_ff @(posedge clk) begin
     if (read_done && build_state == BUILD_READ_WAIT)
       current_context <= read_context;
 
     if (lookup_done && build_state == BUILD_LOOKUP_WAIT) begin
-      current_slot        <= lookup_rsp.slot;
-      current_block_size  <= lookup_rsp.fields.block_size;
-      current_pi_format   <= lookup_rsp.fields.pi_format;
-      current_data_offset <= lookup_rsp.fields.data_offset;
-      current_md_offset   <= lookup_rsp.fields.md_offset;
-      current_data_list   <= lookup_rsp.fields.data_list;
-      current_md_list     <= lookup_rsp.fields.md_list;
-      current_next        <= '0;
-      current_left        <= lookup_rsp.fields.length;
-      lane_set[current_set].context_id   <= current_context;
-      lane_set[current_set].peer         <= lookup_rsp.fields.peer;
-      lane_set[current_set].block_size   <= lookup_rsp.fields.block_size;
-      lane_set[current_set].pi_format    <= lookup_rsp.fields.pi_format;
-      lane_set[current_set].check_guard  <= lookup_rsp.fields.check_guard;
-      lane_set[current_set].check_app    <= lookup_rsp.fields.check_app;
-      lane_set[current_set].check_ref    <= lookup_rsp.fields.check_ref;
-      lane_set[current_set].out_action   <= lookup_rsp.fields.out_action;
-      lane_set[current_set].app_tag      <= lookup_rsp.fields.app_tag;
-      lane_set[current_set].app_mask     <= lookup_rsp.fields.app_mask;
-      lane_set[current_set].ref_seed_in  <= lookup_rsp.fields.ref_seed_in;
-      lane_set[current_set].ref_seed_out <= lookup_rsp.fields.ref_seed_out;
+      current_next <= '0;
+      current_left <= lookup_rsp.fields.length;
+
+      resolve_req             <= '0;
+      resolve_req.port        <= PORT_ID;
+      resolve_req.slot        <= lookup_rsp.slot;
+      resolve_req.direction   <= DIR_READ;
+      resolve_req.block_size  <= lookup_rsp.fields.block_size;
+      resolve_req.pi_format   <= lookup_rsp.fields.pi_format;
+      resolve_req.data_offset <= lookup_rsp.fields.data_offset;
+      resolve_req.md_offset   <= lookup_rsp.fields.md_offset;
+      resolve_req.data_list   <= lookup_rsp.fields.data_list;
+      resolve_req.md_list     <= lookup_rsp.fields.md_list;
     end
+
+    if (lane_set_write)
+      lane_set[current_set] <= lane_set_new;
 
     if (issue) begin
       current_next <= current_next + 32'(frame_blocks);
       current_left <= current_left - 32'(frame_blocks);
 
-      resolve_req             <= '0;
-      resolve_req.port        <= PORT_ID;
-      resolve_req.slot        <= current_slot;
-      resolve_req.direction   <= DIR_READ;
-      resolve_req.block_size  <= current_block_size;
-      resolve_req.pi_format   <= current_pi_format;
-      resolve_req.data_offset <= current_data_offset;
-      resolve_req.md_offset   <= current_md_offset;
-      resolve_req.data_list   <= current_data_list;
-      resolve_req.md_list     <= current_md_list;
       resolve_req.first_block <= current_next;
       resolve_req.block_count <= frame_blocks;
       resolve_req.buf_slot    <= free_slot;
 
       slot_entry[free_slot] <= current_entry;
       slot_set[free_slot]   <= current_set;
-      slot_first[free_slot] <= current_next;
-      slot_limit[free_slot] <= current_next + 32'(frame_blocks);
-      slot_count[free_slot] <= frame_blocks;
-      slot_last[free_slot]  <= frame_last_now;
+      slot_frame[free_slot] <= '{first: current_next, count: frame_blocks, last: frame_last_now};
       order[issue_pointer]  <= free_slot;
     end
   end
@@ -457,12 +459,9 @@ module xport_build
   logic          stream_start;
 
   logic [1:0]    frame_slot;
-  // The peer index of a frame is used at its load only
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]    frame_set_index;
   lane_set_t     frame_set;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]   frame_peer;
-  logic [47:0]   frame_own;
   logic [5:0]    frame_entry;
   logic [31:0]   frame_first;
   logic [31:0]   frame_limit;
@@ -498,14 +497,16 @@ module xport_build
       stream_accepted <= 1'b0;
       setup_accepted  <= 1'b0;
       frame_slot      <= '0;
+      frame_set_index <= '0;
     end else
       case (stream_state)
         STREAM_IDLE: begin
           stream_accepted <= 1'b0;
           setup_accepted  <= 1'b0;
           if (stream_start) begin
-            stream_state <= STREAM_LOAD;
-            frame_slot   <= stream_head;
+            stream_state    <= STREAM_LOAD;
+            frame_slot      <= stream_head;
+            frame_set_index <= slot_set[stream_head];
           end
         end
 
@@ -524,20 +525,27 @@ module xport_build
         end
       endcase
 
-  // The peer table is read with the index of the frame about to stream
-  assign peer_index = lane_set[slot_set[frame_slot]].peer;
+  // The lane set and the slot fields of the frame about to stream are read
+  // in place. Its slot stays busy until the frame is sent, so neither changes
+  // under it. A failed head is taken only while the streamer is idle.
+  assign slot_read_index = stream_state == STREAM_IDLE ? stream_head : frame_slot;
+  assign slot_read       = slot_frame[slot_read_index];
 
+  assign frame_set   = lane_set[frame_set_index];
+  assign peer_index  = frame_set.peer;
+  assign frame_entry = slot_entry[frame_slot];
+  assign frame_first = slot_read.first;
+  assign frame_count = slot_read.count;
+  assign frame_last  = slot_read.last;
+  assign frame_limit = frame_first + 32'(frame_count);
+
+  // The peer address is kept from the load, because a table write to its
+  // entry changes the block RAM output under the frame, and in the write's
+  // own cycle that output is not defined. The header takes the own address
+  // register as the stream command leaves.
   always_ff @(posedge clk)
-    if (stream_load) begin
-      frame_set   <= lane_set[slot_set[frame_slot]];
-      frame_peer  <= peer_address;
-      frame_own   <= own_address;
-      frame_entry <= slot_entry[frame_slot];
-      frame_first <= slot_first[frame_slot];
-      frame_limit <= slot_limit[frame_slot];
-      frame_count <= slot_count[frame_slot];
-      frame_last  <= slot_last[frame_slot];
-    end
+    if (stream_load)
+      frame_peer <= peer_address;
 
 `ifndef SYNTHESIS
   // The register stage in front of split_merge returns a slot's completion
@@ -569,7 +577,7 @@ module xport_build
     header_bytes = '0;
     for (int k = 0; k < 6; k++) begin
       header_bytes[8 * k +: 8]       = frame_peer[8 * (5 - k) +: 8];
-      header_bytes[8 * (6 + k) +: 8] = frame_own[8 * (5 - k) +: 8];
+      header_bytes[8 * (6 + k) +: 8] = own_address[8 * (5 - k) +: 8];
     end
     header_bytes[96  +: 8] = ETHERTYPE_TRANSPORT[15:8];
     header_bytes[104 +: 8] = ETHERTYPE_TRANSPORT[7:0];
@@ -805,6 +813,22 @@ module xport_build
     logic [11:0] number;
   } wire_frame_t;
 
+  // The reported outcome of a waiting frame is read only when it is the
+  // oldest, so it is kept in LUT RAM
+  typedef struct packed {
+    logic [5:0]  entry;
+    logic        report;
+    logic [11:0] number;
+  } wire_tag_t;
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic        last;
+    logic        cut;
+    logic        failed;
+    status_e     status;
+  } wire_result_t;
+
   logic [5:0]  sent_entry;
   logic [31:0] sent_value;
   logic        sent_last;
@@ -851,8 +875,10 @@ module xport_build
   // Every frame that reaches the MAC whole takes the next sequence number,
   // control frames too, and the MAC reports them in that order. A frame cut
   // on its way in, or a failed read frame that is never sent, needs no report.
-  wire_frame_t [1:0] wire_frame;
+  wire_tag_t [1:0]   wire_frame;
   wire_frame_t       wire_in;
+  (* ram_style = "distributed" *) wire_result_t wire_result [2];
+  wire_result_t      wire_oldest;
   logic [1:0]        wire_valid;
   logic [1:0]        wire_resolved;
   logic [1:0]        wire_good;
@@ -883,7 +909,7 @@ module xport_build
                 number: handed_count};
     if (!data_end)
       wire_in = '{entry:  failed_entry,
-                  value:  slot_first[stream_head],
+                  value:  slot_read.first,
                   last:   1'b0,
                   cut:    1'b0,
                   failed: 1'b1,
@@ -893,8 +919,14 @@ module xport_build
   end
 
   always_ff @(posedge clk)
-    if (wire_push)
-      wire_frame[wire_write] <= wire_in;
+    if (wire_push) begin
+      wire_frame[wire_write]  <= '{entry: wire_in.entry, report: wire_in.report,
+                                   number: wire_in.number};
+      wire_result[wire_write] <= '{value: wire_in.value, last: wire_in.last, cut: wire_in.cut,
+                                   failed: wire_in.failed, status: wire_in.status};
+    end
+
+  assign wire_oldest = wire_result[wire_read];
 
   // A transmit reset loses every frame not yet reported, and the MAC holds
   // back reports that arrive around it
@@ -1096,11 +1128,11 @@ module xport_build
           if (wire_take) begin
             sent_state  <= SENT_DONE;
             sent_entry  <= wire_frame[wire_read].entry;
-            sent_value  <= wire_frame[wire_read].value;
-            sent_last   <= wire_frame[wire_read].last;
-            sent_cut    <= wire_frame[wire_read].cut || wire_lost;
-            sent_failed <= wire_frame[wire_read].failed;
-            sent_status <= wire_frame[wire_read].status;
+            sent_value  <= wire_oldest.value;
+            sent_last   <= wire_oldest.last;
+            sent_cut    <= wire_oldest.cut || wire_lost;
+            sent_failed <= wire_oldest.failed;
+            sent_status <= wire_oldest.status;
           end
 
         SENT_DONE:

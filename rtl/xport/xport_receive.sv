@@ -119,7 +119,8 @@ module xport_receive
   logic         is_transport;
   logic         is_data;
   logic         frame_pi_format;
-  logic [15:0]  frame_block_count;
+  logic [3:0]   frame_block_count;
+  logic         frame_count_large;
   context_id_t  frame_context;
   logic [31:0]  frame_first;
   logic         staging_on;
@@ -269,6 +270,8 @@ module xport_receive
   logic          commit_finish;
   status_e       commit_status;
   logic [31:0]   commit_block;
+  logic          commit_failed;
+  logic          commit_good;
   logic [31:0]   commit_done;
   resolve_req_t  commit_fields;
 
@@ -311,7 +314,7 @@ module xport_receive
     .setup_ref_seed_in   (found.ref_seed_in),
     .setup_ref_seed_out  (found.ref_seed_out),
     .setup_first_block   (frame_first),
-    .setup_block_count   (frame_block_count[3:0]),
+    .setup_block_count   (frame_block_count),
     .in_beat             (rx_beat),
     .in_valid            (rx_valid && parse_state == PARSE_BODY),
     .in_ready            (lane_in_ready),
@@ -381,12 +384,13 @@ module xport_receive
     .level     (outstanding_level)
   );
 
-  // The newest forwarded segment always stays here until the frame ends,
-  // so it can still be made the frame's last
+  // The newest forwarded segment always stays here until the next answer
+  // shows that it is not the frame's last. The next answer waits in the
+  // resolver's output stage meanwhile, so it needs no copy here.
   logic held_valid;
   seg_t held;
-  logic newest_valid;
-  seg_t newest;
+  logic answer_open;
+  logic next_normal;
   logic final_seen;
   logic error_seen;
   logic closed;
@@ -395,7 +399,6 @@ module xport_receive
   logic answer_normal;
   logic answer_take;
   logic held_push;
-  logic newest_moves;
   logic forward_end;
   logic forward_event;
   logic forward_complete;
@@ -405,14 +408,15 @@ module xport_receive
   assign discard_now   = closed || slot_drop[head.slot];
   assign answer_normal = !answer.error && !discard_now;
 
+  assign answer_open     = !outstanding_empty && !final_seen;
+  assign next_normal     = answer_valid && answer_open && answer_normal;
   assign write_seg       = held;
-  assign write_seg_valid = held_valid && (held.frame_last || newest_valid);
+  assign write_seg_valid = held_valid && (held.frame_last || next_normal);
   assign held_push       = write_seg_valid && write_seg_ready;
-  assign newest_moves    = newest_valid && (!held_valid || held_push);
-  assign answer_ready    = !outstanding_empty && !final_seen && (!newest_valid || newest_moves);
+  assign answer_ready    = answer_open && (!answer_normal || !held_valid || held_push);
   assign answer_take     = answer_valid && answer_ready;
 
-  assign forward_end      = final_seen && !held_valid && !newest_valid;
+  assign forward_end      = final_seen && !held_valid;
   assign forward_event    = forward_end && (error_seen || !closed);
   assign forward_complete = forward_end && (!forward_event || (event_load && !commit_event));
   assign outstanding_pop  = forward_complete;
@@ -420,25 +424,20 @@ module xport_receive
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       held_valid    <= 1'b0;
-      newest_valid  <= 1'b0;
       final_seen    <= 1'b0;
       error_seen    <= 1'b0;
       closed        <= 1'b0;
       forwarded_any <= 1'b0;
     end else begin
-      if (newest_moves)
-        held_valid <= 1'b1;
-      else if (held_push)
+      if (held_push)
         held_valid <= 1'b0;
-      if (newest_moves)
-        newest_valid <= 1'b0;
       if (answer_take) begin
         if (answer.frame_last || answer.error)
           final_seen <= 1'b1;
         if (answer.error)
           error_seen <= 1'b1;
         if (answer_normal) begin
-          newest_valid  <= 1'b1;
+          held_valid    <= 1'b1;
           forwarded_any <= 1'b1;
         end else
           closed <= 1'b1;
@@ -455,7 +454,6 @@ module xport_receive
       // forwarder with nothing outstanding would swallow the next I/O's frame.
       if (session_renewed) begin
         held_valid    <= 1'b0;
-        newest_valid  <= 1'b0;
         forwarded_any <= 1'b0;
         closed        <= !outstanding_empty;
       end
@@ -466,17 +464,11 @@ module xport_receive
 
   assign mark_last = answer_take && !answer_normal;
 
-  always_ff @(posedge clk) begin
-    if (newest_moves) begin
-      held <= newest;
-      if (mark_last)
-        held.frame_last <= 1'b1;
-    end else if (mark_last && held_valid)
-      held.frame_last <= 1'b1;
-
+  always_ff @(posedge clk)
     if (answer_take && answer_normal)
-      newest <= answer;
-  end
+      held <= answer;
+    else if (mark_last && held_valid)
+      held.frame_last <= 1'b1;
 
   // ==========================================================================
   // Queue events: the commit's first, then the answers'
@@ -514,6 +506,10 @@ module xport_receive
 
   assign outstanding_in.slot  = commit_slot;
   assign outstanding_in.entry = commit_entry;
+  // The commit's limit, count and failing block hold still until the next
+  // frame enters the lane, so the done count and the block are formed there
+  assign commit_done          = commit_failed ? commit_limit - 32'(commit_count) : commit_limit;
+  assign commit_block         = commit_failed ? fail_block : commit_good ? commit_limit : '0;
   assign outstanding_in.done  = commit_done;
   assign outstanding_push     = commit_state == COMMIT_REQUEST && commit_request
                              && !resolve_valid && !outstanding_full;
@@ -525,8 +521,8 @@ module xport_receive
       commit_next    <= 1'b0;
       commit_finish  <= 1'b0;
       commit_status  <= ST_GOOD;
-      commit_block   <= '0;
-      commit_done    <= '0;
+      commit_good    <= 1'b0;
+      commit_failed  <= 1'b0;
       commit_active  <= 1'b0;
       resolve_valid  <= 1'b0;
       blocks_seen    <= '0;
@@ -593,23 +589,22 @@ module xport_receive
             commit_next    <= 1'b0;
             commit_finish  <= 1'b0;
             commit_state   <= COMMIT_REQUEST;
-            commit_done    <= commit_limit;
+            commit_failed  <= 1'b0;
+            commit_good    <= 1'b0;
             if (frame_cut) begin
               commit_finish <= 1'b1;
               commit_status <= ST_PORT_RESET;
-              commit_block  <= '0;
             end else if (frame_usable) begin
               commit_request <= good_blocks != '0;
               if (fail_now) begin
                 commit_finish <= 1'b1;
                 commit_status <= fail_seen ? fail_status : lane_result.status;
-                commit_block  <= fail_seen ? fail_block : lane_result.block;
-                commit_done   <= commit_limit - 32'(commit_count);
+                commit_failed <= 1'b1;
               end else begin
                 commit_next   <= 1'b1;
                 commit_finish <= commit_last;
                 commit_status <= ST_GOOD;
-                commit_block  <= commit_limit;
+                commit_good   <= 1'b1;
               end
             end
             if (!frame_usable || good_blocks == '0) begin
@@ -646,8 +641,10 @@ module xport_receive
   logic        count_ok;
   logic [32:0] frame_limit;
 
-  assign count_ok    = frame_block_count != '0
-                    && frame_block_count <= (found.block_size ? 16'd1 : 16'd8);
+  // A header count above 15 is kept only as a flag, because it fails the
+  // count check whatever its value
+  assign count_ok    = !frame_count_large && frame_block_count != '0
+                    && frame_block_count <= (found.block_size ? 4'd1 : 4'd8);
   assign frame_limit = {1'b0, frame_first} + 33'(frame_block_count);
 
   assign read_valid = match_state == MATCH_READ;
@@ -773,7 +770,7 @@ module xport_receive
             commit_entry  <= found_entry;
             commit_limit  <= frame_limit[31:0];
             commit_last   <= frame_ends_io;
-            commit_count  <= frame_block_count[3:0];
+            commit_count  <= frame_block_count;
           end
 
         PARSE_BODY:
@@ -819,7 +816,10 @@ module xport_receive
     if (rx_take && parse_state == PARSE_HEADER)
       case (beat_count)
         5'd7:  frame_pi_format          <= beat_word[1];
-        5'd8:  frame_block_count        <= beat_word;
+        5'd8: begin
+          frame_block_count <= beat_word[3:0];
+          frame_count_large <= beat_word[15:4] != '0;
+        end
         5'd9:  frame_context            <= beat_word;
         5'd11: frame_first[31:16]       <= beat_word;
         5'd12: frame_first[15:0]        <= beat_word;
