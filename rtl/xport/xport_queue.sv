@@ -249,6 +249,7 @@ module xport_queue
   logic [16:0] bank_write_data;
   logic [3:0]  search_hit;
   context_id_t search_key;
+  context_id_t abort_key;
   logic [3:0]  hit_direction;
   logic        search_direction;
 
@@ -299,7 +300,7 @@ module xport_queue
           search_row <= '0;
           if (abort_search_valid && !filling) begin
             search_state <= SEARCH_ABORT;
-            search_key   <= abort_context;
+            search_key   <= abort_key;
           end else if (search_valid && search_ready) begin
             search_state <= SEARCH_RECEIVE;
             search_key   <= search_context;
@@ -752,6 +753,7 @@ module xport_queue
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       abort_state   <= ABORT_IDLE;
+      abort_key     <= '0;
       abort_entry   <= '0;
       abort_drop    <= 1'b0;
       abort_ignored <= 1'b0;
@@ -759,8 +761,10 @@ module xport_queue
       abort_ignored <= 1'b0;
       case (abort_state)
         ABORT_IDLE:
-          if (abort_valid)
+          if (abort_valid) begin
             abort_state <= ABORT_REQUEST;
+            abort_key   <= abort_context;
+          end
 
         ABORT_REQUEST:
           if (search_state == SEARCH_IDLE && !filling)
