@@ -700,6 +700,9 @@ module tb_port;
   context_t    c;
   bit          same;
   bit          untouched;
+  logic [63:0] ignored_before;
+  int          waited_from;
+  int          abort_pair [2] = '{16'h0E12, 16'h0F13};
 
   initial begin
     // Guard self-check against the specification's check value
@@ -1201,6 +1204,79 @@ module tb_port;
     repeat (200) @(posedge clk);
     check(ring_entries.size() == entries_before && failed_io == 1,
           "session: end under way gives no entry and is counted");
+
+    // ------------------------------------------------------------------------
+    // Two aborts back to back while a frame's search holds the queue, so the
+    // second is written before the first abort's own search has started
+    // ------------------------------------------------------------------------
+    contexts[16'h0E12] = make_context(16'h0E12, DIR_WRITE, ACTION_PASS, 16);
+    contexts[16'h0F13] = make_context(16'h0F13, DIR_WRITE, ACTION_PASS, 16);
+    contexts[16'h1014] = make_context(16'h1014, DIR_WRITE, ACTION_PASS, 8);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h0E12);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h0F13);
+    wait_started(2);
+    build_data_frame(16'h0E12, 0, 8, -1);
+    send_frame(BEAT_GOOD);
+    build_data_frame(16'h0F13, 0, 8, -1);
+    send_frame(BEAT_GOOD);
+    repeat (6000) @(posedge clk);
+    reg_read(PORT_BASE + 32'h38, ignored_before);
+    entries_before = ring_entries.size();
+
+    // A frame of a context that is not started searches all 16 rows
+    build_data_frame(16'h1014, 0, 8, -1);
+    send_frame(BEAT_GOOD);
+    // The start cycle is assigned, not given as a block variable's initial
+    // value, because the simulator evaluates that again on every loop pass
+    waited_from = cycle;
+    while (!dut.u_xport.u_receive.search_valid && cycle - waited_from < 20000)
+      @(posedge clk);
+    check(dut.u_xport.u_receive.search_valid, "two aborts: frame search requested");
+    fork
+      begin
+        reg_write(PORT_BASE + 32'(PORT_CMD_ABORT), 64'h0E12);
+        reg_write(PORT_BASE + 32'(PORT_CMD_ABORT), 64'h0F13);
+      end
+      begin
+        while (!(dut.u_xport.abort_valid && dut.u_xport.abort_context == 16'h0F13)
+               && cycle - waited_from < 20000)
+          @(posedge clk);
+        check(dut.u_xport.abort_valid
+              && dut.u_xport.u_queue.abort_state == dut.u_xport.u_queue.ABORT_REQUEST,
+              "two aborts: second written while the first waits for its search");
+      end
+    join
+
+    waited_from = cycle;
+    while (ring_entries.size() < entries_before + 2 && cycle - waited_from < 20000)
+      @(posedge clk);
+    check(ring_entries.size() == entries_before + 2,
+          $sformatf("two aborts: two entries written (%0d)", ring_entries.size() - entries_before));
+    foreach (abort_pair[i]) begin
+      int index;
+      index = -1;
+      for (int k = entries_before; k < ring_entries.size(); k++)
+        if ({ring_entries[k][7:0], ring_entries[k][15:8]} == abort_pair[i])
+          index = k;
+      check(index >= 0, $sformatf("two aborts: entry of context %04h", abort_pair[i]));
+      if (index >= 0) begin
+        logic [127:0] e;
+        e = ring_entries[index];
+        check(e[23:16] == 8'(ST_ABORTED) && e[31:25] == {4'd0, DIR_WRITE, 2'(PORT)}
+              && {e[39:32], e[47:40], e[55:48], e[63:56]} == 32'd8
+              && {e[71:64], e[79:72], e[87:80], e[95:88]} == 32'd8,
+              $sformatf("two aborts: context %04h ABORTED after its 8 blocks (status %0d)",
+                        abort_pair[i], e[23:16]));
+      end
+    end
+
+    repeat (200) @(posedge clk);
+    reg_read(PORT_BASE + 32'h38, value);
+    check(value == ignored_before, $sformatf("two aborts: ABORTS_IGNORED %0d, was %0d",
+                                             value, ignored_before));
+    reg_read(PORT_BASE + 32'(PORT_CMD_STATUS), value);
+    check(value[6:0] == 7'd0, $sformatf("two aborts: %0d started I/Os held", value[6:0]));
+    check(!pinned[16'h0E12] && !pinned[16'h0F13], "two aborts: both contexts unpinned");
 
     // Every split slot is free once the port is idle, including those of
     // frames that were dropped or failed
