@@ -192,6 +192,23 @@ long mode but the rate runs, ``JOBS=2``   46 passed, 0 failed
 No synthesis of commit 14e9e9f was run, so the change in LUT4 and FF against commit 7057820
 (46,844 and 50,348) belongs to the merges as a whole and was not split by commit.
 
+Later Area Changes
+==================
+
+Three changes for routing touched the paths of the rate runs: the link segment stage became a single
+entry and the second stages beside the ports were removed (commit 164296d), the MAC counters moved
+into block RAM (commit d97b9b5, merged as 422d46c), and the transport's staging copies moved into
+distributed RAM or were removed (commit a82ed32). The long mode of the top-level testbench, rate
+runs included, was run on each with ``JOBS=5`` or ``JOBS=4``, as given below.
+
+=======  ================  ============================================================
+Commit   Long mode         Rate runs
+=======  ================  ============================================================
+164296d  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
+d97b9b5  48 passed         both pass, the percentages were not kept
+a82ed32  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
+=======  ================  ============================================================
+
 Link Headroom
 =============
 
