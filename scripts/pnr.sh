@@ -12,7 +12,7 @@ mkdir -p "$out"
 # with region constraints. It is off by default: its runs routed worse (runs/pnr/rows.rst).
 # Block RAM sites of constraints/ebr_rows.csv are fixed before placement unless EBR_ROWS=0;
 # the floorplan script fixes them itself.
-place_options=(--placer "${PLACER:-static}")
+place_options=(--placer "${PLACER:-heap}")
 if [ "${EBR_ROWS:-1}" = 1 ]; then
   place_options+=(--pre-place scripts/ebr_place.py)
 fi
@@ -30,10 +30,11 @@ rm -f "$out/placed_paths.txt"
 status=0
 # Placement and routing run as two nextpnr calls, so that one placement can be routed again
 # with other router settings. Routing is not timing-driven unless ROUTE_TMDRIV=1: it reached the
-# same overuse with shorter iterations. The present-congestion weight of router2 rises by 0.5
-# per iteration instead of 2, which took the least overuse down by a sixth (runs/pnr/rows.rst).
-# The placement stays timing-driven.
-export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.5}
+# same overuse with shorter iterations. The heap placer left a third less overuse than the static
+# one, the present-congestion weight of router2 rises by 0.25 per iteration instead of 2, and an
+# arc may leave its net's box by 8 tiles instead of 3, because two nets kept trading one wire in
+# the crowded transport regions (runs/pnr/cuts.rst). The placement stays timing-driven.
+export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.25,bbMargin/x=8,bbMargin/y=8}
 # ROUTE_FROM=folder routes the placement of another run again.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
 if [ -n "${ROUTE_FROM:-}" ]; then
@@ -54,7 +55,7 @@ if [ $status = 0 ]; then
 fi
 if [ $status = 0 ]; then
   # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
-  timeout "${PNR_TIMEOUT:-90m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  timeout "${PNR_TIMEOUT:-240m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$out/placed_route.json" --lpf constraints/ie_top.lpf --lpf "$out/derived.lpf" --no-pack --no-place \
     --seed "$seed" --pre-route scripts/placed_paths.py --router2-heatmap "$out/heat/" \
     --write "$out/routed.json" --report "$out/report.json" --detailed-timing-report \
