@@ -673,11 +673,15 @@ def check(routed_path, report_path):
                 offset = period(report, net) / 2
             candidates = [(time + route, pin, trace) for time, pin, trace in entries]
             known = reported.get((cell, port))
+            if known is not None:
+                # The report's arrival starts at the launch clock pin, so a
+                # launch clock through fabric is added to it
+                known = known * 1000 + path_start(entries[0][2])[4]["delay"]
             if launch[2] == net and not offset and known is not None \
-                    and known * 1000 < candidates[0][0] - 1:
+                    and known < candidates[0][0] - 1:
                 # The timer found a shorter path than the cell and pip figures
                 # give; its arrival is taken, with the skew of another pin
-                candidates.insert(0, (known * 1000, None, entries[0][2]))
+                candidates.insert(0, (known, None, entries[0][2]))
                 from_report += 1
             for arrival, pin, trace in candidates:
                 _, start, _, _, source = path_start(trace)
