@@ -71,9 +71,9 @@ The findings of the first review are given below.
        and erase refused in the golden range and the top sector.
      - Table controller unit test and testbench scenario ``flash`` pass. ecpmulti builds the
        release flash image and ``scripts/flash_image.py`` reads it back against the flash map,
-       shown on the routed test design of ``make flow-selftest`` (commit 6935e71). The design's
-       own image is open, because the design has not routed. The fall-back itself needs a board
-       and has not been run.
+       shown on the routed test design of ``make flow-selftest`` (commit 6935e71) and on the
+       routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst), whose timing fails. The fall-back
+       itself needs a board and has not been run.
    * - DR-7
      - A second guard does not fit a tenth of lane growth, and 16-byte PI would change the MAC,
        transport and buffers.

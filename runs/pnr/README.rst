@@ -4,11 +4,12 @@ Full-Size Place and Route Runs
 
 Every full-size run places and routes the whole design on the LFE5U-85F, CABGA554, speed grade 7,
 with the committed LPF, ``--router router2`` and no allow-fail or allow-unconstrained option
-(``scripts/pnr.sh``). Since ``rows.rst`` placement and routing are two nextpnr calls. Each seed ends after a wall-clock limit, writes a summary with the router's
-overuse per iteration and the congestion per 16 by 16 tile block from router2's heat maps, and,
-before routing starts, the worst paths of each clock at placement (``scripts/placed_paths.py``),
-because nextpnr 0.11.1 reports its own critical paths only after a finished route. No run has
-routed, so no seed meets its clocks and the release runs are not met.
+(``scripts/pnr.sh``). Since ``rows.rst``, placement and routing are two nextpnr calls. Each seed
+ends after a wall-clock limit, writes a summary with the router's overuse per iteration and the
+congestion per 16 by 16 tile block from router2's heat maps, and, before routing starts, the worst
+paths of each clock at placement (``scripts/placed_paths.py``), because nextpnr 0.11.1 reports its
+own critical paths only after a finished route. Only seed 3 of commit 1fbda06 has routed
+(``routed.rst``), and no seed meets its clocks, so the release runs are not met.
 
 Runs
 ====
@@ -31,6 +32,9 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
 ``rows.rst``        f2aa3e1,    static, heap, with and  31.87-49.45     26,360 overused at
                     2f6ba48     without fixed block                     best, stopped
                                 RAM rows, 8 placements
+``routed.rst``      164296d to  static 2, heap 11       39.43-53.31     seed 3 of 1fbda06
+                    1fbda06                                             routed, clk_core
+                                                                        45.23 MHz routed
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

@@ -38,8 +38,9 @@ separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed: static placer with the block RAM sites of constraints/ebr_rows.csv, then router2 on the placed design (`FLOORPLAN=1` for the floorplan and `--placer heap`; `ROUTE_FROM=folder` routes a placement again) |
+| `make pnr SEED=n` | full-size place and route on one seed: heap placer at density 0.8 with the block RAM sites of constraints/ebr_rows.csv, then router2 on the placed design (`PLACER=static`, `FLOORPLAN=1` for the floorplan; `ROUTE_FROM=folder` routes a placement again), about 30 min for a seed that routes |
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
+| `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with the summary of all four |
 | `make pll-arc SEED=n` | PLL B's reference path in a routed seed, fails on any general-routing wire |
 | `make flash-image SEED=n` | release flash image from a routed seed's bitstream with ecpmulti, read back and checked |
@@ -61,8 +62,9 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit cb2ea27
-with an empty HOME and an empty build folder in 10 min 22 s: lint, pin check, model tests, unit
+A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit f880647
+with an empty HOME and an empty build folder in 19 min 8 s, on a machine busy with place and route
+runs (10 min 22 s on commit cb2ea27 on an idle one): lint, pin check, model tests, unit
 and specification suites, the short testbench, synthesis, pack, the clock-crossing check of the
 netlist and its self-test, the planted faults and the flow self-test all passed.
 
@@ -72,53 +74,48 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Reference model | 77 tests pass, 27 generated cases (commit cb2ea27) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC 178 x 2 and MAC counters 7,754 x 2 (commit d97b9b5), host link 46, port path 234, resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
+| Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (commit cb2ea27) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27 and d97b9b5 |
-| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5 |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d and f880647 (CI dry run); `registers` 110 checks on commit 69b2b78 |
+| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
-| Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both); fails on a planted unknown reset value; 4 to 9 min, outside CI |
+| Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | `scripts/hold_check.py` on the routed test pair (commit 129b875): worst slack 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. Not run on the full design, nothing routed. nextpnr 0.11.1's own hold report covers no path of the design (doc/clocks.rst, known issues, item 19) |
-| Synthesis | 47,412 LUT4, 3,963 CCU2C, 736 DPR16X4, 53,099 FF, 166 DP16KD on commit d97b9b5, 62,171 logic cells after pack (74 %); 47,912 LUT4, 4,452 CCU2C, 54,004 FF, 162 DP16KD before the MAC counters moved into block RAM (commit 2f6ba48, runs/pnr/rows.rst); area per unit in runs/area (commit d97b9b5) |
+| Hold | on the routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, but `make hold` fails, because 36 delay and input register pins of the link receive lanes are timed by the report and not reached by the check (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
-| Full-size place and route | failed on every run: not routed, least overuse 26,360 wires (commit 2f6ba48, runs/pnr/rows.rst); clk_core 50.76 MHz at best at placement against 75 MHz (runs/pnr, known issues, item 1) |
-| Clock crossings | netlist form passes on commit cb2ea27 (CI); routed bounds not checked, nothing routed (runs/crossings, known issues, item 13) |
-| Bitstream and flash image | not made for the design, nothing routed; both steps shown on the routed test design of the flow self-test |
+| Full-size place and route | seed 3 of commit 1fbda06 routes (router2 iteration 121, 29 min) and fails four clocks in the routed timing: clk_core 45.23 MHz against 75, clk_link_tx 82.40 and clk_link_rx 83.49 against 125, clk_port_tx 115.07 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4: see known issues, item 1 |
+| Clock crossings | netlist form passes on commit f880647 (CI dry run); on the routed seed 3 of commit 1fbda06, 25 of 27 listed crossings are within their bounds, the report reset (clk_core to clk_port_tx) is 8.51 ns against 8.00 ns and the PLL lock crossing is not found, so `make crossings` fails (known issues, item 13) |
+| Bitstream and flash image | the routed seed 3 of commit 1fbda06 packs into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **Timing is not closed, and the design does not route.** No full-size run has routed, so no
-   seed meets its clocks, and the release runs on four seeds are not met (runs/pnr). On the netlist
-   of commit 2f6ba48 router2's overuse stops falling at 26,360 to 28,456 wires after 16 or 17
-   iterations on three placements and then grows again (runs/pnr/rows.rst). It was 44,583 before
-   the block RAM rows were balanced and 31,000 to 36,000 with router2's default weights, on every
-   placement tried (static and heap placers, density 0.8, placement without timing). Every wire type is overused, over most of the die, by about 2.5 % of the
-   wires in use, and most on the block RAM rows. Routing without timing gave the same curve as
-   the timing-driven runs, and putting clk_core on the clock network, which nextpnr had silently
-   left to the general router in every run, did not change the overuse either. The three
-   attempts on clk_core (registered unit boundaries with a register bus pipeline and reset trees;
-   a floorplan with the heap placer; a second stage beside each port) are recorded with the best
-   figure of 50.76 MHz at placement against 75 MHz (commit fe37aaf, seed 3), limited by paths that
-   are 75 to 90 % routing between the host link, the resolvers and a port's transport on a die
-   that is 76 % full (63,641 of 83,640 logic cells). The reset copies of commit 2f6ba48 raised
-   clk_link_rx from 56 to 78 MHz to 69 to 116 MHz at placement, and the other clocks stay at
-   80 to 175 MHz against 125 MHz depending on the placement. Routing needs fewer wires: fewer
-   logic cells in the port path and the host link, fewer flip-flops with resets and enables, or
-   fewer block RAM pins per row.
-2. **LUT use is above the plan's estimates:** 63,704 LUT cells after pack against 48,100 on
-   commit 14e9e9f (61,775 on commit 26e41ad, before the stages between the transport and its
-   buffers and beside the ports). The port path (xport with its lanes 5,100 LUT sites per port
-   against 3,300 on commit 6b5e90c) and the host link (12,406 against 4,500) exceed their
-   estimates (runs/area). EBR use is 166 against the plan's 124, because the control staging
-   buffers sit in split_merge (134 EBR), commit 8e5f31d moved the split_merge PI buffers into 16
-   EBR (150), the context cache's tags and the peer tables took 12 more, and the MAC counters 4
-   more (commit d97b9b5).
+1. **Timing is not closed.** The design routes on seed 3 of commit 1fbda06 (runs/pnr/routed.rst),
+   but four clocks miss their targets in the routed timing: clk_core 45.23 MHz against 75 MHz,
+   clk_link_tx 82.40 MHz and clk_link_rx 83.49 MHz against 125 MHz, and clk_port_tx 115.07 MHz
+   against 125 MHz. So no seed meets its clocks, and the release runs on four seeds are not met.
+   The worst clk_core path (22.11 ns) is 90 % routing, from port 3's payload stage into the link's
+   transmit packet count, and the link clocks are limited by routing inside the transmit FIFO and
+   a receive lane. The three attempts on clk_core (registered unit boundaries with a register bus
+   pipeline and reset trees; a floorplan with the heap placer; a second stage beside each port)
+   are recorded with the best figure of 50.76 MHz at placement (commit fe37aaf, seed 3), limited
+   by paths that are 75 to 90 % routing between units on a die that is 71 to 76 % full. Routing
+   was not timing-driven in any full-size run. Of the other seeds with the committed settings,
+   seed 1 (r6h1) had 4,734 overused wires at iteration 49 when this list was written, and seeds 2
+   and 4 (r7h2, r7h4) were still running; with density 0.9, seeds 2 and 4 ended at 1,053 and 337
+   overused wires, and on commit a82ed32 seed 1 came down to 28 and then grew again. Routing
+   therefore rests on one seed, and the density setting on that one run.
+2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
+   48,100 in the plan. The host link (12,600 LUT sites against 4,500) and each port with its two
+   lanes (5,356 against 3,300) exceed their estimates (runs/area). EBR use is 166 against the
+   plan's 124, because the control staging buffers sit in split_merge (134 EBR), commit 8e5f31d
+   moved the split_merge PI buffers into 16 EBR (150), the context cache's tags and the peer
+   tables took 12 more, and the MAC counters 4.
 3. **A frame failed while the port forwards it can still be written in part.** On commit 7057820
    all 44 cases and scenarios pass in long mode. `reset_sdram` failed on commit e7333df: the SDRAM
    reset's sweep failed a write I/O while its port was still forwarding the frame's nine block
@@ -155,10 +152,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 8. **Port transmit reset is conservative.** A read frame counts as sent only when the MAC reports
    its last FCS byte out, so a frame that left the wire whole in the last few cycles before a
    transmit reset can still be reported lost and fail its I/O with `PORT_RESET`.
-9. **Not run:** the bitstream, the release flash image and the PLL B reference path of the full
-   design, the clock-crossing bounds in routed delays and the hold check, because nothing routed;
-   the flow steps are shown on small routed test designs (`make flow-selftest`, `make
-   crossings-test`). The golden fall-back and trial boot have not been run on a board. The trial
+9. **Not run:** the golden fall-back and trial boot on a board. The bitstream, flash image and
+   PLL B reference path were made from the one routed seed only, whose timing fails. The trial
    boot timer (2^32 core cycles) is beyond simulation, so its lines stay unreached in the coverage.
    ecpmulti 1.4 stops with one input and a golden image, so `scripts/flash_image.py` gives it the
    release image twice and erases the extra golden copy it writes at 0x800000. The golden image's
@@ -175,12 +170,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     block once, which the testbench avoids by assigning such variables where they are used.
 12. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
     which are kept as they are.
-13. **Clock-crossing bounds are not checked on the full design.** `make crossings` needs a routed
-    run, and none has routed. At placement, seed 4 of commit e325eaa puts four clock pairs over
-    their 8 ns bound (up to 11.04 ns, clk_core to clk_link_rx) and seed 1 of commit 578362d seven
-    (up to 12.81 ns, rgmii_rxc[1] to clk_core), so the synchronizers will probably need placing
-    near their sources (runs/crossings). The storage of the distributed-RAM FIFOs and the edge-clock
-    controls have no timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
+13. **Two clock crossings fail in the routed design.** On seed 3 of commit 1fbda06, the report
+    reset crossing from clk_core to clk_port_tx (port 1) is 8.51 ns against its 8.00 ns bound, and
+    `scripts/crossings.py` finds no path for the PLL lock crossing listed in doc/clocks.rst, so
+    `make crossings` fails. The other 25 listed crossings are within their bounds
+    (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
+    have no timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
     clk_core through separate synchronizers, and one receive cycle more on PHY up stops every read
@@ -215,3 +210,21 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     depends on that figure until clock-tree delays are available. The database gives no hold
     time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
     counted but not checked.
+20. **The hold check does not reach the link receive delay pins.** The timing report times the
+    DI, LOADN and MOVE inputs of the 12 link receive lanes' delay and input registers within one
+    clock, and `scripts/hold_check.py` has no rule for them, so it reports 36 errors and fails on
+    the routed design. Their hold is unchecked.
+21. **Tests written with the code:** the MAC counter bench (tb/unit/gmac/tb_gmac_counters.sv) was
+    written with the block RAM counters it tests. The MAC bench's own counter checks, written
+    earlier from the specification, pass on the new counters. The host link bench does not check
+    register answers, and at the top level a register write gets no answer, so a write to a
+    read-only register answering unsupported is seen only in the MAC benches.
+22. **Transport changes of commit a82ed32:** a frame header now carries the own address as it is
+    when the stream command is taken, not when the frame was loaded, so a register write to
+    PORT_OWN_MAC in those few cycles lands in that frame. A port's write answers wait one segment
+    sooner in the answer stage. No test sends a header block count above 15, which the new
+    saturating count handles.
+23. **Bench loops without their own time-out:** Verilator 5.046 evaluates `int start = cycle;`,
+    declared in a block of an `initial` process, again on every pass of a timed waiting loop, so
+    `cycle - start` stays 0 and the time-outs of several loops in the port bench (and possibly in
+    other benches) never fire. Only the bench's watchdog ends such a hung run.
