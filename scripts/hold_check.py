@@ -578,7 +578,7 @@ def endpoints(design, database):
                 found.append((cell, port, f"CLK{side.group(2)}", database.hold(key, port), None))
         elif kind in IO_REGISTERS:
             for port in connected:
-                if not re.match(r"^(TXDATA\d|CE|LSR)$", port):
+                if not re.match(r"^(TXDATA\d|CE|LSR|DI|LOADN|MOVE|DIRECTION|SLIP)$", port):
                     continue
                 hold = database.io_hold(info["parameters"], port)
                 if hold is None:

@@ -84,7 +84,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | on the routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, but `make hold` fails, because 36 delay and input register pins of the link receive lanes are timed by the report and not reached by the check (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Hold | on the routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | seed 3 of commit 1fbda06 routes (router2 iteration 121, 29 min) and fails four clocks in the routed timing: clk_core 45.23 MHz against 75, clk_link_tx 82.40 and clk_link_rx 83.49 against 125, clk_port_tx 115.07 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4: see known issues, item 1 |
@@ -210,10 +210,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     depends on that figure until clock-tree delays are available. The database gives no hold
     time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
     counted but not checked.
-20. **The hold check does not reach the link receive delay pins.** The timing report times the
-    DI, LOADN and MOVE inputs of the 12 link receive lanes' delay and input registers within one
-    clock, and `scripts/hold_check.py` has no rule for them, so it reports 36 errors and fails on
-    the routed design. Their hold is unchecked.
+20. **The link receive delay and input register pins are not checked for hold.** The timing
+    report times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes'
+    input logic within one clock, and the Trellis database gives them no hold time. The hold check
+    first failed on them (36 errors on the routed seed 3 of commit 1fbda06) and now lists them
+    with the other I/O register inputs that have no hold time (232 in all), unchecked.
 21. **Tests written with the code:** the MAC counter bench (tb/unit/gmac/tb_gmac_counters.sv) was
     written with the block RAM counters it tests. The MAC bench's own counter checks, written
     earlier from the specification, pass on the new counters. The host link bench does not check
