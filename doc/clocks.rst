@@ -374,8 +374,9 @@ class. The fanout term and the 10 % margin that nextpnr adds are left out, and a
 class (clock network and dedicated wires) counts as zero, so every figure is a lower bound. The
 router permutes LUT inputs, so a sink is matched to the nearest leaf wire of its slice, not of its
 pin. The detailed net timings of ``report.json`` give the timer's least arrival at each endpoint
-(not a delay per net). Where the timer's arrival is shorter, it is taken instead, and an endpoint
-that the report times within one clock but the walk does not reach fails the check. The cells and
+(not a delay per net), counted from the launch clock pin, so a launch clock's delay through the
+fabric is added to it. Where the timer's arrival is then shorter, it is taken instead, and an
+endpoint that the report times within one clock but the walk does not reach fails the check. The cells and
 figures are given below (min and max are the first and last of the database's three figures).
 
 =====================================  ==========================================  ============
@@ -483,13 +484,15 @@ The check leaves out the paths below, and counts them in its output.
 * I/O paths. A path from a pin, or from a pin to an I/O register (IDDR, ODDR and I/O flip-flops),
   is budgeted by hand in ``doc/io_timing.rst``. The fabric paths from an I/O register's outputs
   are checked, and so are those into its TXDATA, CE and LSR inputs where the database gives a
-  hold time. It gives none for ODDRX1F and for the LSR of the DDR modes, so those inputs are only
-  counted.
+  hold time. It gives none for ODDRX1F, for the LSR of the DDR modes and for the delay and input
+  register pins of the link receive lanes (DI, LOADN, MOVE, DIRECTION, SLIP), so those inputs are
+  only counted.
 * Crossings, which section Clock-Domain Crossings bounds.
 * Paths from sources without a timing arc (PLL lock, DELAYF flags).
 
-The skew of the primary clock network is assumed (H1), not derived from the routed clock tree, and
-the check has not been run on the full design, because no full-size run has routed.
+The skew of the primary clock network is assumed (H1), not derived from the routed clock tree. On
+the routed seed 3 of commit 1fbda06 every clock has at least 0.060 ns of hold slack with that skew
+(runs/pnr/routed.rst).
 
 Runs
 ====
