@@ -12,12 +12,7 @@ mkdir -p "$out"
 # with region constraints. It is off by default: its runs routed worse (runs/pnr/rows.rst).
 # Block RAM sites of constraints/ebr_rows.csv are fixed before placement unless EBR_ROWS=0;
 # the floorplan script fixes them itself.
-# The heap placer keeps a fifth of each region free (density 0.8), because full tiles carried
-# the most overuse (runs/pnr/rows.rst).
 place_options=(--placer "${PLACER:-heap}")
-if [ "${PLACER:-heap}" = heap ]; then
-  place_options+=(--placer-heap-beta "${HEAP_DENSITY:-0.8}")
-fi
 if [ "${EBR_ROWS:-1}" = 1 ]; then
   place_options+=(--pre-place scripts/ebr_place.py)
 fi

@@ -40,11 +40,11 @@ placement left three heap placements at 20,303 to 24,268 overused wires.
 Flow Changes
 ============
 
-Router2's heat maps put the remaining overuse in the transport regions, where the placer filled
-whole tiles, and the curves fell to a least and then grew again. The flow now uses the heap
-placer with a density of 0.8, a present-congestion weight rising by 0.25 per iteration, and a box
-margin of 8 tiles instead of 3 around each net (``scripts/pnr.sh``), so that two nets that trade
-one wire can leave their boxes. Each setting was compared on one netlist, as given below.
+Router2's heat maps put the remaining overuse in the transport regions, and the curves fell to a
+least and then grew again. The flow now uses the heap placer, a present-congestion weight rising by
+0.25 per iteration, and a box margin of 8 tiles instead of 3 around each net (``scripts/pnr.sh``),
+so that two nets that trade one wire can leave their boxes. Each setting was compared on one
+netlist, as given below.
 
 =====================  =====================================  ================  ===============
 Setting                Runs                                   Least before      Least after
@@ -52,11 +52,14 @@ Setting                Runs                                   Least before      
 heap placer            r1s1, r1s2 against r1h3 (164296d)      12,796, 13,720    8,828
 weight rise 0.25       r1h3 against r1h3q (same placement)    8,828             7,641
 box margin 8           r3h1 against r3h1b (same placement)    9,217             7,185
-density 0.8            r5h2, r5h4 against r6h3 (1fbda06)      1,053, 337        0 (routed)
 =====================  =====================================  ================  ===============
 
-The density comparison is of different seeds, and seed 1 at density 0.8 (r6h1) had 4,819 overused
-wires at iteration 47, so it rests on one routed run.
+The heap placer's density option (``--placer-heap-beta``) has no effect in nextpnr-ecp5 0.11.1.
+Seeds 2 and 4 placed at 0.8 (r7h2, r7h4) gave exactly the placements of r5h2 and r5h4 at the
+default of 0.9, with the same wire length (535,852 and 532,765) and the same router curve, so the
+option was taken out of the flow again. The routed seed 3 (r6h3, placed with the option) and the
+unrouted seeds differ by the seed alone, and run hb6 of ``rows.rst`` was a heap placement of
+another seed, not one of lower density.
 
 Runs
 ====
@@ -71,17 +74,17 @@ Run      Netlist  Placer        Router2     Iteration   Least             clk_co
 =======  =======  ============  ==========  ==========  ================  ==========
 r1s1     164296d  static        0.5, 3      20,704      13,720 (26)       39.43
 r1s2     164296d  static        0.5, 3      20,398      12,796 (27)       41.40
-r1h3     164296d  heap 0.9      0.5, 3      20,158      8,828 (32)        49.05
+r1h3     164296d  heap          0.5, 3      20,158      8,828 (32)        49.05
 r1h3q    164296d  r1h3          0.25, 3     27,624      7,641 (54)        49.05
-r3h1     422d46c  heap 0.9      0.25, 3     27,951      9,217 (47)        53.31
+r3h1     422d46c  heap          0.25, 3     27,951      9,217 (47)        53.31
 r3h1b    422d46c  r3h1          0.25, 8     26,933      7,185 (59)        53.31
-r3h3     422d46c  heap 0.9      0.25, 3     27,567      8,390 (49)        52.15
-r4h1     a82ed32  heap 0.9      0.25, 8     21,851      28 (126)          46.51
-r4h3     a82ed32  heap 0.9      0.25, 8     22,617      1,144 (79)        44.60
-r5h2     1fbda06  heap 0.9      0.25, 8     23,531      1,053 (71)        44.72
-r5h4     1fbda06  heap 0.9      0.25, 8     22,352      337 (77)          49.42
-r6h1     1fbda06  heap 0.8      0.25, 8     24,431      see Seeds         50.49
-r6h3     1fbda06  heap 0.8      0.25, 8     21,881      0 (121)           45.30
+r3h3     422d46c  heap          0.25, 3     27,567      8,390 (49)        52.15
+r4h1     a82ed32  heap          0.25, 8     21,851      28 (126)          46.51
+r4h3     a82ed32  heap          0.25, 8     22,617      1,144 (79)        44.60
+r5h2     1fbda06  heap          0.25, 8     23,531      1,053 (71)        44.72
+r5h4     1fbda06  heap          0.25, 8     22,352      337 (77)          49.42
+r6h1     1fbda06  heap          0.25, 8     24,431      4,019 (57)        50.49
+r6h3     1fbda06  heap          0.25, 8     21,881      0 (121)           45.30
 =======  =======  ============  ==========  ==========  ================  ==========
 
 The router column gives the weight rise per iteration and the box margin. Run r4h1 came down to
@@ -151,9 +154,19 @@ with its bad inputs still failing.
 Seeds
 =====
 
-Seeds 1, 2 and 4 with the flow's settings (r6h1, r7h2, r7h4) are listed in the README with their
-state at the time of the record. No seed meets its clocks, so the closure runs on four seeds are
-not met.
+The four seeds of commit 1fbda06 with the flow's settings are given below. Seed 3 was run again
+with ``make pnr SEED=3``, whose placement and router curve matched r6h3 iteration for iteration.
+
+====  =========  ==============================================
+Seed  Run        Outcome
+====  =========  ==============================================
+1     r6h1       4,019 overused wires at iteration 57, stopped at 75
+2     r5h2       1,053 at iteration 71, stopped at 103
+3     r6h3       routed at iteration 121, four clocks fail
+4     r5h4       337 at iteration 77, stopped at 137
+====  =========  ==============================================
+
+No seed meets its clocks, and only one routes, so the closure runs on four seeds are not met.
 
 What Was Not Measured
 =====================

@@ -38,7 +38,7 @@ separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed: heap placer at density 0.8 with the block RAM sites of constraints/ebr_rows.csv, then router2 on the placed design (`PLACER=static`, `FLOORPLAN=1` for the floorplan; `ROUTE_FROM=folder` routes a placement again), about 30 min for a seed that routes |
+| `make pnr SEED=n` | full-size place and route on one seed: heap placer with the block RAM sites of constraints/ebr_rows.csv, then router2 on the placed design (`PLACER=static`, `FLOORPLAN=1` for the floorplan; `ROUTE_FROM=folder` routes a placement again), about 30 min for a seed that routes |
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with the summary of all four |
@@ -87,7 +87,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Hold | on the routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes (router2 iteration 121, 29 min) and fails four clocks in the routed timing: clk_core 45.23 MHz against 75, clk_link_tx 82.40 and clk_link_rx 83.49 against 125, clk_port_tx 115.07 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4: see known issues, item 1 |
+| Full-size place and route | seed 3 of commit 1fbda06 routes (router2 iteration 121, 29 min) and fails four clocks in the routed timing: clk_core 45.23 MHz against 75, clk_link_tx 82.40 and clk_link_rx 83.49 against 125, clk_port_tx 115.07 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (least 4,019, 1,053 and 337 overused wires); `make pnr SEED=3` reproduced the routed run |
 | Clock crossings | netlist form passes on commit f880647 (CI dry run); on the routed seed 3 of commit 1fbda06, 25 of 27 listed crossings are within their bounds, the report reset (clk_core to clk_port_tx) is 8.51 ns against 8.00 ns and the PLL lock crossing is not found, so `make crossings` fails (known issues, item 13) |
 | Bitstream and flash image | the routed seed 3 of commit 1fbda06 packs into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
@@ -105,11 +105,10 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    pipeline and reset trees; a floorplan with the heap placer; a second stage beside each port)
    are recorded with the best figure of 50.76 MHz at placement (commit fe37aaf, seed 3), limited
    by paths that are 75 to 90 % routing between units on a die that is 71 to 76 % full. Routing
-   was not timing-driven in any full-size run. Of the other seeds with the committed settings,
-   seed 1 (r6h1) had 4,734 overused wires at iteration 49 when this list was written, and seeds 2
-   and 4 (r7h2, r7h4) were still running; with density 0.9, seeds 2 and 4 ended at 1,053 and 337
-   overused wires, and on commit a82ed32 seed 1 came down to 28 and then grew again. Routing
-   therefore rests on one seed, and the density setting on that one run.
+   was not timing-driven in any full-size run. The other seeds of commit 1fbda06 with the
+   committed settings did not route: their least overuse was 4,019 (seed 1), 1,053 (seed 2) and
+   337 (seed 4) wires before router2's curve turned up again, and on commit a82ed32 seed 1 came
+   down to 28 and then grew. Routing therefore rests on one seed.
 2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
    48,100 in the plan. The host link (12,600 LUT sites against 4,500) and each port with its two
    lanes (5,356 against 3,300) exceed their estimates (runs/area). EBR use is 166 against the
