@@ -138,7 +138,7 @@ Check                          Outcome
                                listed as not checked
 ``make crossings``             FAIL: the report reset crossing, clk_core to clk_port_tx, is
                                8.51 ns against its 8.00 ns bound, and the PLL lock crossing
-                               is not found in the routed design; the other 25 listed
+                               is not found in the routed design; the other 24 listed
                                crossings are within their bounds
 =============================  =========================================================
 

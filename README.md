@@ -88,7 +88,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | seed 3 of commit 1fbda06 routes (router2 iteration 121, 29 min) and fails four clocks in the routed timing: clk_core 45.23 MHz against 75, clk_link_tx 82.40 and clk_link_rx 83.49 against 125, clk_port_tx 115.07 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (least 4,019, 1,053 and 337 overused wires); `make pnr SEED=3` reproduced the routed run |
-| Clock crossings | netlist form passes on commit f880647 (CI dry run); on the routed seed 3 of commit 1fbda06, 25 of 27 listed crossings are within their bounds, the report reset (clk_core to clk_port_tx) is 8.51 ns against 8.00 ns and the PLL lock crossing is not found, so `make crossings` fails (known issues, item 13) |
+| Clock crossings | netlist form passes on commit f880647 (CI dry run); on the routed seed 3 of commit 1fbda06, 24 of 26 listed crossings are within their bounds, the report reset (clk_core to clk_port_tx) is 8.51 ns against 8.00 ns and the PLL lock crossing is not found, so `make crossings` fails (known issues, item 13) |
 | Bitstream and flash image | the routed seed 3 of commit 1fbda06 packs into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
@@ -172,7 +172,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 13. **Two clock crossings fail in the routed design.** On seed 3 of commit 1fbda06, the report
     reset crossing from clk_core to clk_port_tx (port 1) is 8.51 ns against its 8.00 ns bound, and
     `scripts/crossings.py` finds no path for the PLL lock crossing listed in doc/clocks.rst, so
-    `make crossings` fails. The other 25 listed crossings are within their bounds
+    `make crossings` fails. The other 24 listed crossings are within their bounds
     (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
     have no timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
