@@ -29,11 +29,11 @@ rm -f "$out/placed_paths.txt"
 
 status=0
 # Placement and routing run as two nextpnr calls, so that one placement can be routed again
-# with other router settings. Routing is not timing-driven unless ROUTE_TMDRIV=1: it reached the
-# same overuse with shorter iterations. The heap placer left a third less overuse than the static
-# one, the present-congestion weight of router2 rises by 0.25 per iteration instead of 2, and an
-# arc may leave its net's box by 8 tiles instead of 3, because two nets kept trading one wire in
-# the crowded transport regions (runs/pnr/cuts.rst). The placement stays timing-driven.
+# with other router settings. The heap placer left a third less overuse than the static one, the
+# present-congestion weight of router2 rises by 0.25 per iteration instead of 2, and an arc may
+# leave its net's box by 8 tiles instead of 3, because two nets kept trading one wire in the
+# crowded transport regions. Routing is timing-driven unless ROUTE_TMDRIV=0, which routed the
+# same placement in fewer iterations but left clk_core at 45 MHz instead of 55 (runs/pnr/routed.rst).
 export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.25,bbMargin/x=8,bbMargin/y=8}
 # ROUTE_FROM=folder routes the placement of another run again.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
@@ -51,7 +51,7 @@ else
 fi
 if [ $status = 0 ]; then
   /usr/bin/python3 scripts/route_settings.py "$out/placed.json" "$out/place.log" \
-    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-0}" || status=$?
+    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-1}" || status=$?
 fi
 if [ $status = 0 ]; then
   # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
@@ -64,7 +64,8 @@ if [ $status = 0 ]; then
 fi
 cat "$out/place.log" "$out/route.log" > "$out/pnr.log" 2>/dev/null || true
 
-/usr/bin/python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt"
+# A failed summary still leaves the picture and the bitstream of a routed run
+/usr/bin/python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt" || status=1
 [ -f "$out/placed_paths.txt" ] && cat "$out/placed_paths.txt"
 if [ -f "$out/routed.json" ]; then
   /usr/bin/python3 scripts/place_png.py "$out/routed.json" "$out/placement.png"
