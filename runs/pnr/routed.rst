@@ -8,8 +8,8 @@ The runs of ``rows.rst`` ended at 24,568 to 28,456 overused wires on the netlist
 25,945, and the second stages beside the ports (53,890) stayed above 50,000. The second stages had
 not raised ``clk_core`` (``final.rst``). This record removes flip-flops that are implementation
 rather than function and widens the router's search, after which seed 3 of commit 1fbda06 routed.
-It is the first full-size route of the design. Four clocks miss their targets in the routed
-timing, so the run fails.
+It is the first full-size route of the design. Routed again with timing-driven routing, the same
+placement gives clk_core 54.81 MHz, but four clocks still miss their targets, so the run fails.
 
 Netlist Changes
 ===============
@@ -95,67 +95,85 @@ least.
 Routed Seed
 ===========
 
-Seed 3 of commit 1fbda06 (r6h3) routed at iteration 121, with 10 min of placement and 19 min of
-routing. It uses 59,667 of 83,640 logic cells (71.3 %), 44,893 flip-flops and 166 of 208 block
-RAMs. nextpnr's routed timing is given below::
+Seed 3 of commit 1fbda06 routed at iteration 121 without timing-driven routing (r6h3), with
+10 min of placement and 19 min of routing. The same placement routed with timing-driven routing
+(r6h3t) took 177 iterations and 24 min, and is the flow's default now. The design uses 59,667 of
+83,640 logic cells (71.3 %), 44,893 flip-flops and 166 of 208 block RAMs. The routed timing of
+both runs is given below.
 
-    ERROR: Max frequency for clock                   '$glbnet$clk_core': 45.23 MHz (FAIL at 75.00 MHz)
-    ERROR: Max frequency for clock                '$glbnet$clk_port_tx': 115.07 MHz (FAIL at 125.00 MHz)
-    ERROR: Max frequency for clock     '$glbnet$u_hostlink.clk_link_tx': 82.40 MHz (FAIL at 125.00 MHz)
-    ERROR: Max frequency for clock     '$glbnet$u_hostlink.clk_link_rx': 83.49 MHz (FAIL at 125.00 MHz)
-    Info: Max frequency for clock                  '$glbnet$clk_sdram': 115.69 MHz (PASS at 100.00 MHz)
-    Info: Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 131.51 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock '$glbnet$rgmii_rxc[1]$TRELLIS_IO_IN': 147.58 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock '$glbnet$rgmii_rxc[2]$TRELLIS_IO_IN': 161.73 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock '$glbnet$rgmii_rxc[3]$TRELLIS_IO_IN': 141.52 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock                            'clk_ref': 164.34 MHz (PASS at 25.00 MHz)
+=====================  ======  =========  ==========
+Clock                  Target  r6h3       r6h3t
+                       (MHz)   (MHz)      (MHz)
+=====================  ======  =========  ==========
+``clk_core``           75      45.23      54.81
+``clk_port_tx``        125     115.07     109.60
+``clk_link_tx``        125     82.40      108.58
+``clk_link_rx``        125     83.49      105.33
+``clk_sdram``          100     115.69     129.10
+``rgmii_rxc[0]``       125     131.51     150.38
+``rgmii_rxc[1]``       125     147.58     161.34
+``rgmii_rxc[2]``       125     161.73     172.12
+``rgmii_rxc[3]``       125     141.52     161.06
+``clk_ref``            25      164.34     174.40
+=====================  ======  =========  ==========
 
-The worst path of each failing clock is mostly routing, as given below.
+The report lines of r6h3t for the four failing clocks are::
+
+    ERROR: Max frequency for clock     '$glbnet$u_hostlink.clk_link_rx': 105.33 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock                '$glbnet$clk_port_tx': 109.60 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock     '$glbnet$u_hostlink.clk_link_tx': 108.58 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock                   '$glbnet$clk_core': 54.81 MHz (FAIL at 75.00 MHz)
+
+The worst path of each failing clock in r6h3t is mostly routing, as given below.
 
 ===============  ========  ========  ==========================================================
 Clock            Path      Routing   From, to
 ===============  ========  ========  ==========================================================
-clk_core         22.11 ns  19.99 ns  port 3's payload stage (``g_link_port[3].u_payload``) into
-                                     the link transmit packet count (``u_hostlink.u_tl_tx``)
-clk_link_tx      12.14 ns  10.43 ns  link transmit FIFO read control, inside the FIFO
-clk_link_rx      11.98 ns  10.27 ns  receive lane 4 symbol register to its invalid-code flag
-clk_port_tx      8.69 ns   7.19 ns   port 3 MAC transmit PAUSE count
+clk_core         18.25 ns  16.33 ns  port 3's queue state RAM (``u_xport.u_queue``) through the
+                                     link segment handshake into the builder's read segment
+clk_port_tx      9.12 ns   7.62 ns   port 3 MAC transmit PAUSE count
+clk_link_rx      9.49 ns   6.95 ns   receive lane 7 history register to its phase choice
+clk_link_tx      9.21 ns   7.50 ns   link transmit FIFO read control, inside the FIFO
 ===============  ========  ========  ==========================================================
 
-The routed design was checked as given below.
+Without timing-driven routing the worst clk_core path (22.11 ns, 19.99 ns of routing) ran from
+port 3's payload stage into the link transmit packet count. The routed designs were checked as
+given below.
 
-=============================  =========================================================
-Check                          Outcome
-=============================  =========================================================
-``ecppack``                    bitstream written (not committed)
-``make flash-image``           release image built with ecpmulti and read back: upgrade at
-                               0x00011d, golden at 0x40011d, jump table at 0xffff00 reading
-                               from 0x400000, layout matches the flash map
-``make pll-arc``               PASS, PLL B's reference reaches CLKI over 12 clock-network wires
-``make hold``                  PASS: every clock has at least 0.060 ns with the assumed
-                               0.30 ns skew (clk_core 0.060, the others 0.064 to 0.074); 232
-                               I/O register inputs without a hold time in the database are
-                               listed as not checked
-``make crossings``             FAIL: the report reset crossing, clk_core to clk_port_tx, is
-                               8.51 ns against its 8.00 ns bound, and the PLL lock crossing
-                               is not found in the routed design; the other 24 listed
-                               crossings are within their bounds
-=============================  =========================================================
+=====================  =================================  =================================
+Check                  r6h3                               r6h3t
+=====================  =================================  =================================
+``ecppack``            bitstream written (not committed)  bitstream written (not committed)
+``make flash-image``   layout matches the flash map       layout matches the flash map
+``make pll-arc``       PASS, 12 clock-network wires       PASS
+``make hold``          PASS, every clock 0.060 ns or      PASS, every clock 0.060 ns or
+                       more                               more
+``make crossings``     FAIL: report reset 8.51 ns         FAIL: PLL lock crossing not found;
+                       against 8.00 ns, PLL lock          report reset 6.30 ns, every other
+                       crossing not found                 listed crossing within its bound
+=====================  =================================  =================================
 
-The hold check first failed with 37 errors. Of these, 275 violations on ``rgmii_rxc[3]`` (worst
--0.850 ns) had arrivals from the timing report, which starts at the launch clock pin, while the
-capture side still carried the clock's 1.021 ns through the fabric. The check now adds the launch
-clock's fabric delay to a reported arrival. The other 36 errors were the DI, LOADN and MOVE inputs
-of the link receive lanes' input logic, which the report times within one clock and which the
-check had no rule for. The Trellis database gives them no hold time, so they are now listed with
-the other I/O register inputs without one and are not checked. The flow self-test passes again
-with its bad inputs still failing.
+The flash image check reads back the upgrade bitstream at 0x00011d, the golden bitstream at
+0x40011d and the jump table at 0xffff00 pointing at 0x400000. The hold figures use the assumed
+0.30 ns skew of the primary clock network, and 232 I/O register inputs without a hold time in the
+database are listed as not checked. The PLL lock has no timing arc in nextpnr, so its crossing has
+no entry in the routed report, and the check fails on it as a listed crossing it cannot find.
+
+The hold check first failed on r6h3 with 37 errors. Of these, 275 violations on ``rgmii_rxc[3]``
+(worst -0.850 ns) had arrivals from the timing report, which starts at the launch clock pin, while
+the capture side still carried the clock's 1.021 ns through the fabric. The check now adds the
+launch clock's fabric delay to a reported arrival. The other 36 errors were the DI, LOADN and MOVE
+inputs of the link receive lanes' input logic, which the report times within one clock and which
+the check had no rule for. The Trellis database gives them no hold time, so they are now listed
+with the other I/O register inputs without one and are not checked. The flow self-test passes
+again with its bad inputs still failing.
 
 Seeds
 =====
 
 The four seeds of commit 1fbda06 with the flow's settings are given below. Seed 3 was run again
-with ``make pnr SEED=3``, whose placement and router curve matched r6h3 iteration for iteration.
+with ``make pnr SEED=3`` before routing became timing-driven, and its placement and router curve
+matched r6h3 iteration for iteration. Seeds 1, 2 and 4 ran without timing-driven routing.
 
 ====  =========  ==============================================
 Seed  Run        Outcome
@@ -171,7 +189,6 @@ No seed meets its clocks, and only one routes, so the closure runs on four seeds
 What Was Not Measured
 =====================
 
-Routing was not timing-driven, so the routed figures are of a route that took no account of the
-critical paths. Hold rests on the assumed primary clock skew of doc/clocks.rst. The routed run has
-not been repeated from a clean checkout, and whether nextpnr gives the same route for the same
-inputs was not tested.
+Hold rests on the assumed primary clock skew of doc/clocks.rst. The routed runs were made in the
+working checkout, not a clean one, and the timing-driven route of ``make pnr SEED=3`` was not
+compared with r6h3t when this record was written.

@@ -84,31 +84,31 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | on the routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes (router2 iteration 121, 29 min) and fails four clocks in the routed timing: clk_core 45.23 MHz against 75, clk_link_tx 82.40 and clk_link_rx 83.49 against 125, clk_port_tx 115.07 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (least 4,019, 1,053 and 337 overused wires); `make pnr SEED=3` reproduced the routed run |
-| Clock crossings | netlist form passes on commit f880647 (CI dry run); on the routed seed 3 of commit 1fbda06, 24 of 26 listed crossings are within their bounds, the report reset (clk_core to clk_port_tx) is 8.51 ns against 8.00 ns and the PLL lock crossing is not found, so `make crossings` fails (known issues, item 13) |
-| Bitstream and flash image | the routed seed 3 of commit 1fbda06 packs into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
+| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (least 4,019, 1,053 and 337 overused wires); `make pnr SEED=3` reproduced the routed run |
+| Clock crossings | netlist form passes on commit f880647 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06, 25 of 26 listed crossings are within their bounds and the PLL lock crossing, which has no timing arc, is not found, so `make crossings` fails; without timing-driven routing the report reset (clk_core to clk_port_tx) was also over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
+| Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
 1. **Timing is not closed.** The design routes on seed 3 of commit 1fbda06 (runs/pnr/routed.rst),
-   but four clocks miss their targets in the routed timing: clk_core 45.23 MHz against 75 MHz,
-   clk_link_tx 82.40 MHz and clk_link_rx 83.49 MHz against 125 MHz, and clk_port_tx 115.07 MHz
-   against 125 MHz. So no seed meets its clocks, and the release runs on four seeds are not met.
-   The worst clk_core path (22.11 ns) is 90 % routing, from port 3's payload stage into the link's
-   transmit packet count, and the link clocks are limited by routing inside the transmit FIFO and
-   a receive lane. The three attempts on clk_core (registered unit boundaries with a register bus
-   pipeline and reset trees; a floorplan with the heap placer; a second stage beside each port)
-   are recorded with the best figure of 50.76 MHz at placement (commit fe37aaf, seed 3), limited
-   by paths that are 75 to 90 % routing between units on a die that is 71 to 76 % full. Routing
-   was not timing-driven in any full-size run. The other seeds of commit 1fbda06 with the
-   committed settings did not route: their least overuse was 4,019 (seed 1), 1,053 (seed 2) and
-   337 (seed 4) wires before router2's curve turned up again, and on commit a82ed32 seed 1 came
-   down to 28 and then grew. Routing therefore rests on one seed.
+   but with timing-driven routing four clocks miss their targets: clk_core 54.81 MHz against
+   75 MHz, and clk_port_tx 109.60 MHz, clk_link_tx 108.58 MHz and clk_link_rx 105.33 MHz against
+   125 MHz. So no seed meets its clocks, and the release runs on four seeds are not met. The worst
+   clk_core path (18.25 ns) is 89 % routing, from port 3's queue state RAM through the link
+   segment handshake into the builder, and the other three clocks are limited by routing inside
+   the MAC transmit PAUSE count, a link receive lane and the link transmit FIFO, all of which
+   meet their clocks out of context. The three attempts on clk_core (registered unit boundaries
+   with a register bus pipeline and reset trees; a floorplan with the heap placer; a second stage
+   beside each port) are recorded, limited by paths that are 75 to 90 % routing between units on
+   a die that is 71 to 76 % full; 54.81 MHz routed is now the best figure. The other seeds of
+   commit 1fbda06 did not route without timing-driven routing: their least overuse was 4,019
+   (seed 1), 1,053 (seed 2) and 337 (seed 4) wires before router2's curve turned up again, and on
+   commit a82ed32 seed 1 came down to 28 and then grew. Routing therefore rests on one seed.
 2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
    48,100 in the plan. The host link (12,600 LUT sites against 4,500) and each port with its two
    lanes (5,356 against 3,300) exceed their estimates (runs/area). EBR use is 166 against the
@@ -169,11 +169,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     block once, which the testbench avoids by assigning such variables where they are used.
 12. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
     which are kept as they are.
-13. **Two clock crossings fail in the routed design.** On seed 3 of commit 1fbda06, the report
-    reset crossing from clk_core to clk_port_tx (port 1) is 8.51 ns against its 8.00 ns bound, and
-    `scripts/crossings.py` finds no path for the PLL lock crossing listed in doc/clocks.rst, so
-    `make crossings` fails. The other 24 listed crossings are within their bounds
-    (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
+13. **The routed crossing check fails.** On the timing-driven route of seed 3 of commit 1fbda06,
+    `scripts/crossings.py` finds no path for the PLL lock crossing listed in doc/clocks.rst,
+    because the PLL's LOCK output has no timing arc in nextpnr, so `make crossings` fails. The
+    other 25 listed crossings are within their bounds. Without timing-driven routing the report
+    reset crossing from clk_core to clk_port_tx (port 1) was 8.51 ns against its 8.00 ns bound, so
+    that bound depends on the route (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
     have no timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
