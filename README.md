@@ -62,9 +62,8 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit f880647
-with an empty HOME and an empty build folder in 19 min 8 s, on a machine busy with place and route
-runs (10 min 22 s on commit cb2ea27 on an idle one): lint, pin check, model tests, unit
+A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit a6f9773
+with an empty HOME and an empty build folder in 12 min 35 s, beside place and route runs: lint, pin check, model tests, unit
 and specification suites, the short testbench, synthesis, pack, the clock-crossing check of the
 netlist and its self-test, the planted faults and the flow self-test all passed.
 
@@ -76,7 +75,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
 | Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (commit cb2ea27) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d and f880647 (CI dry run); `registers` 110 checks on commit 69b2b78 |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647 and a6f9773 (CI dry runs); `registers` 110 checks on commit 69b2b78 |
 | Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
@@ -88,7 +87,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (least 4,019, 1,053 and 337 overused wires); `make pnr SEED=3` reproduced the routed run |
-| Clock crossings | netlist form passes on commit f880647 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06, 25 of 26 listed crossings are within their bounds and the PLL lock crossing, which has no timing arc, is not found, so `make crossings` fails; without timing-driven routing the report reset (clk_core to clk_port_tx) was also over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
+| Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06, 25 of 26 listed crossings are within their bounds and the PLL lock crossing, which has no timing arc, is not found, so `make crossings` fails; without timing-driven routing the report reset (clk_core to clk_port_tx) was also over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
