@@ -64,8 +64,8 @@ another seed, not one of lower density.
 Runs
 ====
 
-Every run used router2 without timing-driven routing and without an allow-fail or
-allow-unconstrained option, with the block RAM sites of ``constraints/ebr_rows.csv``. The figures
+Every run used router2 without an allow-fail or allow-unconstrained option, with the block RAM
+sites of ``constraints/ebr_rows.csv``, and without timing-driven routing unless the text says so. The figures
 are router2's overused wires and nextpnr's ``clk_core`` estimate at placement.
 
 =======  =======  ============  ==========  ==========  ================  ==========
@@ -171,24 +171,28 @@ again with its bad inputs still failing.
 Seeds
 =====
 
-The four seeds of commit 1fbda06 with the flow's settings are given below. Seed 3 was run again
-with ``make pnr SEED=3`` before routing became timing-driven, and its placement and router curve
-matched r6h3 iteration for iteration. Seeds 1, 2 and 4 ran without timing-driven routing.
+The four seeds of commit 1fbda06 are given below, with and without timing-driven routing. Each
+run of a seed routed the placement that ``make pnr`` gives for it. ``make pnr SEED=3`` with the
+committed flow gave the route of r6h3t again, with the same router curve and the same bitstream,
+and before routing became timing-driven it had given r6h3 again in the same way.
 
-====  =========  ==============================================
-Seed  Run        Outcome
-====  =========  ==============================================
-1     r6h1       4,019 overused wires at iteration 57, stopped at 75
-2     r5h2       1,053 at iteration 71, stopped at 103
-3     r6h3       routed at iteration 121, four clocks fail
-4     r5h4       337 at iteration 77, stopped at 137
-====  =========  ==============================================
+====  ===========================  ============================================
+Seed  Without timing-driven        Timing-driven
+      routing                      routing
+====  ===========================  ============================================
+1     4,019 at iteration 57 (r6h1) 6,162 at iteration 68, still falling when this
+                                   record was written (r8s1)
+2     1,053 at iteration 71 (r5h2) 3,227 at iteration 84, stopped at 96 (r8s2)
+3     routed at iteration 121      routed at iteration 177 (r6h3t)
+      (r6h3)
+4     337 at iteration 77 (r5h4)   167 at iteration 104, stopped at 181 (r8s4)
+====  ===========================  ============================================
 
-No seed meets its clocks, and only one routes, so the closure runs on four seeds are not met.
+The figures of the unrouted seeds are their least overused wires. No seed meets its clocks, and
+only seed 3 routes, so the closure runs on four seeds are not met.
 
 What Was Not Measured
 =====================
 
 Hold rests on the assumed primary clock skew of doc/clocks.rst. The routed runs were made in the
-working checkout, not a clean one, and the timing-driven route of ``make pnr SEED=3`` was not
-compared with r6h3t when this record was written.
+working checkout, not a clean one.

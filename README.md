@@ -86,7 +86,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (least 4,019, 1,053 and 337 overused wires); `make pnr SEED=3` reproduced the routed run |
+| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06, 25 of 26 listed crossings are within their bounds and the PLL lock crossing, which has no timing arc, is not found, so `make crossings` fails; without timing-driven routing the report reset (clk_core to clk_port_tx) was also over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
@@ -105,9 +105,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    with a register bus pipeline and reset trees; a floorplan with the heap placer; a second stage
    beside each port) are recorded, limited by paths that are 75 to 90 % routing between units on
    a die that is 71 to 76 % full; 54.81 MHz routed is now the best figure. The other seeds of
-   commit 1fbda06 did not route without timing-driven routing: their least overuse was 4,019
-   (seed 1), 1,053 (seed 2) and 337 (seed 4) wires before router2's curve turned up again, and on
-   commit a82ed32 seed 1 came down to 28 and then grew. Routing therefore rests on one seed.
+   commit 1fbda06 did not route: their least overuse was 4,019 (seed 1), 1,053 (seed 2) and 337
+   (seed 4) wires without timing-driven routing and 3,227 (seed 2) and 167 (seed 4) with it before
+   router2's curve turned up again; seed 1 with timing-driven routing was still running at 6,162
+   when this list was written, and on commit a82ed32 seed 1 came down to 28 and then grew. Routing
+   therefore rests on one seed. `make pnr SEED=3` gives the routed seed again, bitstream for
+   bitstream.
 2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
    48,100 in the plan. The host link (12,600 LUT sites against 4,500) and each port with its two
    lanes (5,356 against 3,300) exceed their estimates (runs/area). EBR use is 166 against the
