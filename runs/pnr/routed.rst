@@ -174,19 +174,17 @@ Seeds
 The four seeds of commit 1fbda06 are given below, with and without timing-driven routing. Each
 run of a seed routed the placement that ``make pnr`` gives for it. ``make pnr SEED=3`` with the
 committed flow gave the route of r6h3t again, with the same router curve and the same bitstream,
-and before routing became timing-driven it had given r6h3 again in the same way.
+and before routing became timing-driven it had given the router curve and timing of r6h3 again.
 
-====  ===========================  ============================================
-Seed  Without timing-driven        Timing-driven
-      routing                      routing
-====  ===========================  ============================================
-1     4,019 at iteration 57 (r6h1) 6,162 at iteration 68, still falling when this
-                                   record was written (r8s1)
-2     1,053 at iteration 71 (r5h2) 3,227 at iteration 84, stopped at 96 (r8s2)
-3     routed at iteration 121      routed at iteration 177 (r6h3t)
-      (r6h3)
-4     337 at iteration 77 (r5h4)   167 at iteration 104, stopped at 181 (r8s4)
-====  ===========================  ============================================
+====  =================================  ====================================================
+Seed  Without timing-driven routing      Timing-driven routing
+====  =================================  ====================================================
+1     4,019 at iteration 57 (r6h1)       6,162 at iteration 68, still falling when this
+                                         record was written (r8s1)
+2     1,053 at iteration 71 (r5h2)       3,227 at iteration 84, stopped at 96 (r8s2)
+3     routed at iteration 121 (r6h3)     routed at iteration 177 (r6h3t)
+4     337 at iteration 77 (r5h4)         167 at iteration 104, stopped at 181 (r8s4)
+====  =================================  ====================================================
 
 The figures of the unrouted seeds are their least overused wires. No seed meets its clocks, and
 only seed 3 routes, so the closure runs on four seeds are not met.
