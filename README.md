@@ -70,11 +70,11 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Item | State |
 |---|---|
 | Specification, interfaces, register map, budgets | written (doc/) |
-| Reference model | 77 tests pass, 27 generated cases (commit cb2ea27) |
+| Reference model | 77 tests pass, 27 generated cases (CI dry run on commit a6f9773) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI run on commit cb2ea27) |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (commit cb2ea27) |
+| Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry run on commit a6f9773) |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry run on commit a6f9773) |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647 and a6f9773 (CI dry runs); `registers` 110 checks on commit 69b2b78 |
 | Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
