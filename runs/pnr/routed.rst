@@ -179,8 +179,7 @@ and before routing became timing-driven it had given the router curve and timing
 ====  =================================  ====================================================
 Seed  Without timing-driven routing      Timing-driven routing
 ====  =================================  ====================================================
-1     4,019 at iteration 57 (r6h1)       6,162 at iteration 68, still falling when this
-                                         record was written (r8s1)
+1     4,019 at iteration 57 (r6h1)       6,162 at iteration 68, stopped at 70 (r8s1)
 2     1,053 at iteration 71 (r5h2)       3,227 at iteration 84, stopped at 96 (r8s2)
 3     routed at iteration 121 (r6h3)     routed at iteration 177 (r6h3t)
 4     337 at iteration 77 (r5h4)         167 at iteration 104, stopped at 181 (r8s4)

@@ -106,9 +106,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    beside each port) are recorded, limited by paths that are 75 to 90 % routing between units on
    a die that is 71 to 76 % full; 54.81 MHz routed is now the best figure. The other seeds of
    commit 1fbda06 did not route: their least overuse was 4,019 (seed 1), 1,053 (seed 2) and 337
-   (seed 4) wires without timing-driven routing and 3,227 (seed 2) and 167 (seed 4) with it before
-   router2's curve turned up again; seed 1 with timing-driven routing was still running at 6,162
-   when this list was written, and on commit a82ed32 seed 1 came down to 28 and then grew. Routing
+   (seed 4) wires without timing-driven routing and 6,162, 3,227 and 167 with it before router2's
+   curve turned up again, and on commit a82ed32 seed 1 came down to 28 and then grew. Routing
    therefore rests on one seed. `make pnr SEED=3` gives the routed seed again, bitstream for
    bitstream.
 2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
