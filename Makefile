@@ -15,7 +15,7 @@ LPF     := constraints/ie_top.lpf
 DEVICE  := --85k --package CABGA554 --speed 7
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all ci lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr \
+.PHONY: all ci lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
         crossings-netlist crossings-test hold ebr-rows ebr-extend clean
 
@@ -94,6 +94,11 @@ pnr-seeds: synth
 # Block RAM sites balanced over the rows, from the placement of one run
 ebr-rows:
 	$(PYTHON) scripts/ebr_rows.py $(RUN)/placed.json constraints/ebr_rows.csv
+
+# Each port's block RAMs in its band of columns below its pins, the other units in the lower rows
+ebr-bands: synth
+	$(PYTHON) scripts/ebr_rows.py --bands constraints/ebr_rows.csv build/synth/ie_top.json \
+	  constraints/ebr_rows.csv
 
 # Sites kept, new block RAMs of the synthesized netlist added beside their unit
 ebr-extend: synth

@@ -4,6 +4,7 @@
 # ============================================================================
 """usage: ebr_rows.py PLACED_JSON OUTPUT_CSV [ROW_LIMIT]
        ebr_rows.py --extend SITES_CSV NETLIST_JSON OUTPUT_CSV
+       ebr_rows.py --bands SITES_CSV NETLIST_JSON OUTPUT_CSV
 
 Reads the block RAM (DP16KD) sites of a placed design and moves RAMs out of
 rows that hold more than ROW_LIMIT (default: the RAM count over the row count,
@@ -16,6 +17,13 @@ With --extend, the RAMs of a synthesized netlist that SITES_CSV names keep
 their sites, RAMs it lacks are dropped, and each new RAM takes the free site
 nearest to the sites of the RAMs whose names share the longest prefix with
 its own, in a row that holds less than one RAM over the average.
+
+With --bands, each port's RAMs take the sites of its own band of columns
+below its RGMII pins in the two upper rows: the MAC, transport and split
+RAMs in the row nearest the pins, the rest of its split and merge RAMs in the
+row below. The other units fill the two lower rows column by column, each
+from its own first column. Fails when a port has more RAMs than its band has
+sites, when a RAM belongs to no listed unit, or when two units meet.
 """
 
 import json
@@ -82,9 +90,93 @@ def extend(sites_csv, netlist_json, output_csv):
         print(f"  {name} at X{x}/Y{y}/{suffix}")
 
 
+# Port bands, left to right, as the ports' RGMII pins lie on the top edge
+# (doc/floorplan.rst): port 1, port 0, port 2, port 3
+BAND_ORDER = (1, 0, 2, 3)
+PORT = re.compile(r"^g_port\[(\d)\]\.")
+CORE_COLUMNS = {"u_hostlink.": 0, "g_resolver[0].": 8, "g_resolver[1].": 16, "u_ctx_cache.": 24,
+                "u_table_ctrl.": 46}
+NEAR_PINS = re.compile(r"^g_port\[\d\]\.(u_gmac|u_xport|u_split_merge\.(u_staging|u_split_pi))\.")
+
+
+def read_sites(sites_csv):
+    kept = {}
+    with open(sites_csv) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                name, bel = line.strip().split(",")
+                match = BEL.match(bel)
+                if not match:
+                    sys.exit(f"ebr_rows: unparsed site {bel} in {sites_csv}")
+                kept[name] = (int(match.group(1)), int(match.group(2)), match.group(3))
+    return kept
+
+
+def bands(sites_csv, netlist_json, output_csv):
+    kept = read_sites(sites_csv)
+    with open(netlist_json) as handle:
+        design = json.load(handle)
+    rams = sorted(name for module in design["modules"].values()
+                  for name, cell in module.get("cells", {}).items() if cell["type"] == "DP16KD")
+    if not rams:
+        sys.exit("ebr_rows: the netlist has no block RAM")
+    columns = sorted({(x, suffix) for x, _, suffix in kept.values()})
+    rows = sorted({y for _, y, _ in kept.values()})
+    if len(rows) != 4 or len(columns) % len(BAND_ORDER):
+        sys.exit(f"ebr_rows: expected four rows and whole bands, found rows {rows}, "
+                 f"{len(columns)} columns")
+    upper, lower = rows[:2], rows[2:]
+    width = len(columns) // len(BAND_ORDER)
+    sites = {}
+    for band, port in enumerate(BAND_ORDER):
+        band_columns = columns[band * width:(band + 1) * width]
+        own = [name for name in rams if PORT.match(name) and int(PORT.match(name).group(1)) == port]
+        near = [name for name in own if NEAR_PINS.match(name)]
+        far = [name for name in own if not NEAR_PINS.match(name)]
+        # The near row takes the far RAMs that do not fit the far row
+        spill = max(0, len(far) - width)
+        near, far = near + far[:spill], far[spill:]
+        if len(near) > width:
+            sys.exit(f"ebr_rows: port {port} has {len(own)} block RAMs, its band {2 * width} sites")
+        for row, names in ((upper[0], near), (upper[1], far)):
+            for (x, suffix), name in zip(band_columns, names):
+                sites[name] = (x, row, suffix)
+    # The other units fill the lower rows column by column from their first
+    # column: the host link's RAMs by its transmit pins on the left, the
+    # resolvers and the context cache between the ports' bands and the
+    # table controller, which is by the SDRAM pins on the right
+    lower_columns = {}
+    for name in (name for name in rams if not PORT.match(name)):
+        unit = next((unit for unit in CORE_COLUMNS if name.startswith(unit)), None)
+        if unit is None:
+            sys.exit(f"ebr_rows: block RAM {name} belongs to no port and no listed unit")
+        lower_columns.setdefault(unit, []).append(name)
+    for unit, names in lower_columns.items():
+        first = CORE_COLUMNS[unit]
+        for index, name in enumerate(names):
+            column = first + index // len(lower)
+            if column >= len(columns):
+                sys.exit(f"ebr_rows: {unit} runs past the last column")
+            site = (columns[column][0], lower[index % len(lower)], columns[column][1])
+            if site in sites.values():
+                sys.exit(f"ebr_rows: {name} of {unit} meets another unit at {site}")
+            sites[name] = site
+    with open(output_csv, "w") as handle:
+        handle.write("# Generated by scripts/ebr_rows.py --bands: each port's block RAMs in its band "
+                     "below its pins, the other block RAMs in the lower rows\n")
+        for name in rams:
+            x, y, suffix = sites[name]
+            handle.write(f"{name},X{x}/Y{y}/{suffix}\n")
+    print(f"ebr_rows: {len(rams)} block RAMs, bands of {width} columns, "
+          f"{sum(1 for name in rams if PORT.match(name))} in the port bands")
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--extend":
         extend(*sys.argv[2:])
+        return
+    if len(sys.argv) == 5 and sys.argv[1] == "--bands":
+        bands(*sys.argv[2:])
         return
     if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)

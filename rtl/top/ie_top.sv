@@ -164,27 +164,27 @@ module ie_top
   // Status lines between units pass one register, and each line reaches
   // all its units in the same cycle.
   logic        link_up_link, link_up;
-  logic        pause_request_link, pause_request;
+  logic        pause_request_link;
   logic        session_renewed_link, session_renewed;
   logic        table_lost_table, table_lost;
   logic [7:0]  reset_request_table;
-  logic        peer_write_table, peer_write;
-  logic [4:0]  peer_write_index_table, peer_write_index;
-  logic [47:0] peer_write_value_table, peer_write_value;
+  logic        peer_write_table;
+  logic [4:0]  peer_write_index_table;
+  logic [47:0] peer_write_value_table;
 
-  pipe_register #(.WIDTH(3)) u_link_status (
+  // The ports take their own copies of these lines (g_port)
+  pipe_register #(.WIDTH(2)) u_link_status (
     .clk (clk_core),
     .rst (rst_core_unit[UNIT_HOSTLINK]),
-    .in  ({link_up_link, pause_request_link, session_renewed_link}),
-    .out ({link_up, pause_request, session_renewed})
+    .in  ({link_up_link, session_renewed_link}),
+    .out ({link_up, session_renewed})
   );
 
-  pipe_register #(.WIDTH(1 + 8 + 1 + 5 + 48)) u_table_status (
+  pipe_register #(.WIDTH(1 + 8)) u_table_status (
     .clk (clk_core),
     .rst (rst_core_unit[UNIT_TABLE]),
-    .in  ({table_lost_table, reset_request_table, peer_write_table, peer_write_index_table,
-           peer_write_value_table}),
-    .out ({table_lost, reset_request, peer_write, peer_write_index, peer_write_value})
+    .in  ({table_lost_table, reset_request_table}),
+    .out ({table_lost, reset_request})
   );
 
   // ==========================================================================
@@ -331,8 +331,9 @@ module ie_top
     .out (ctx_rsp_valid)
   );
 
+  // The window's answer; each port keeps its own copy (g_port)
   always_ff @(posedge clk_core)
-    if (|cache_rsp_valid)
+    if (cache_rsp_valid[WINDOW])
       ctx_rsp <= cache_rsp;
 
   // Fills and writes of the cache, page-list fills of the write and the read
@@ -669,6 +670,9 @@ module ie_top
       .out (read_error_valid[port])
     );
 
+    // The link writes the same completion to every port, so each port's copy
+    // is kept apart from the others (see pipe_register)
+    (* keep *)
     always_ff @(posedge clk_core) begin
       merge_write[port]      <= link_merge_write[port];
       read_error_slot[port]  <= link_read_error_slot[port];
@@ -794,6 +798,33 @@ module ie_top
     beat_t        rx_beat, tx_beat;
     logic         ctx_rsp_ready;
 
+    // Copies of the shared status lines and of the context answer beside the
+    // port, loaded in the same cycle as the shared registers
+    logic         session_renewed_port, table_lost_port, pause_request_port;
+    logic         peer_write_port;
+    logic [4:0]   peer_write_index_port;
+    logic [47:0]  peer_write_value_port;
+    ctx_rsp_t     ctx_rsp_port;
+
+    pipe_register #(.WIDTH(2), .KEEP(1'b1)) u_link_status_copy (
+      .clk (clk_core),
+      .rst (rst_core_unit[UNIT_HOSTLINK]),
+      .in  ({pause_request_link, session_renewed_link}),
+      .out ({pause_request_port, session_renewed_port})
+    );
+
+    pipe_register #(.WIDTH(1 + 1 + 5 + 48), .KEEP(1'b1)) u_table_status_copy (
+      .clk (clk_core),
+      .rst (rst_core_unit[UNIT_TABLE]),
+      .in  ({table_lost_table, peer_write_table, peer_write_index_table, peer_write_value_table}),
+      .out ({table_lost_port, peer_write_port, peer_write_index_port, peer_write_value_port})
+    );
+
+    // Read only with its valid, which comes from the same answer
+    always_ff @(posedge clk_core)
+      if (cache_rsp_valid[port])
+        ctx_rsp_port <= cache_rsp;
+
     logic         split_start, split_valid, split_pi;
     logic [1:0]   split_slot;
     logic [15:0]  split_data;
@@ -899,7 +930,7 @@ module ie_top
       .tx_report_valid (mac_report_valid),
       .tx_report_good  (mac_report_good),
       .tx_report_flush (mac_report_flush),
-      .pause_request (pause_request),
+      .pause_request (pause_request_port),
       .reg_req_valid (target_req_valid[1 + PORTS + port]),
       .reg_req_ready (target_req_ready[1 + PORTS + port]),
       .reg_req       (target_req[1 + PORTS + port]),
@@ -924,7 +955,7 @@ module ie_top
       .ctx_req              (unit_ctx_req[port]),
       .ctx_req_valid        (unit_ctx_req_valid[port]),
       .ctx_req_ready        (unit_ctx_req_ready[port]),
-      .ctx_rsp              (ctx_rsp),
+      .ctx_rsp              (ctx_rsp_port),
       .ctx_rsp_valid        (ctx_rsp_valid[port]),
       .ctx_rsp_ready        (ctx_rsp_ready),
       .write_req            (port_resolve[0][port]),
@@ -992,11 +1023,11 @@ module ie_top
       .control_grant        (control_grant[port]),
       .control_address      (control_address),
       .control_index        (control_index),
-      .peer_write           (peer_write),
-      .peer_write_index     (peer_write_index),
-      .peer_write_value     (peer_write_value),
-      .session_renewed      (session_renewed),
-      .table_lost           (table_lost),
+      .peer_write           (peer_write_port),
+      .peer_write_index     (peer_write_index_port),
+      .peer_write_value     (peer_write_value_port),
+      .session_renewed      (session_renewed_port),
+      .table_lost           (table_lost_port),
       .link_failed_io       (port_failed_io[port]),
       .reg_req              (target_req[1 + port]),
       .reg_req_valid        (target_req_valid[1 + port]),

@@ -557,7 +557,9 @@ module xport
   logic grant_read;
   logic seg_load;
 
-  assign seg_load    = !seg_valid || seg_ready;
+  // The segment stage holds one entry with a registered ready, so that the
+  // link's ready reaches no source here. The link's stage beside it passes
+  // one segment every second cycle too.
   assign grant_ring  = ring_seg_valid && !session_renewed;
   assign grant_write = !ring_waiting && !ring_seg_valid && !session_renewed && write_seg_valid
                     && !read_seg_valid;
@@ -567,38 +569,29 @@ module xport
   assign write_seg_ready = grant_write && seg_load;
   assign read_seg_ready  = grant_read && seg_load;
 
+  // Inline data matters for ring entries only, so it is not multiplexed
+  seg_t selected;
+
+  always_comb begin
+    selected             = grant_ring ? ring_seg : grant_write ? write_seg : read_seg;
+    selected.error       = 1'b0;
+    selected.inline_data = ring_seg.inline_data;
+  end
+
   // A segment still waiting at a session change belongs to the old session.
   // A control frame goes on, because only the link frees its staging buffer.
-  logic stale_waiting;
-
-  assign stale_waiting = seg.kind != SEG_CTRL_RX;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      seg_valid <= 1'b0;
-    else if (session_renewed && stale_waiting && seg_valid && !seg_ready)
-      seg_valid <= 1'b0;
-    else if (seg_load)
-      seg_valid <= grant_ring || grant_write || grant_read;
-
-  // Inline data matters for ring entries only, so it is not multiplexed
-  /* verilator lint_off UNUSEDSIGNAL */
-  seg_t selected;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign selected = grant_ring ? ring_seg : grant_write ? write_seg : read_seg;
-
-  always_ff @(posedge clk)
-    if (seg_load) begin
-      seg.kind        <= selected.kind;
-      seg.host_addr   <= selected.host_addr;
-      seg.length      <= selected.length;
-      seg.buf_slot    <= selected.buf_slot;
-      seg.buf_offset  <= selected.buf_offset;
-      seg.frame_last  <= selected.frame_last;
-      seg.error       <= 1'b0;
-      seg.inline_data <= ring_seg.inline_data;
-    end
+  skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_seg (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (session_renewed),
+    .in_valid  (grant_ring || grant_write || grant_read),
+    .in_ready  (seg_load),
+    .in_data   (selected),
+    .in_keep   (selected.kind == SEG_CTRL_RX),
+    .out_valid (seg_valid),
+    .out_ready (seg_ready),
+    .out_data  (seg)
+  );
 
   // ==========================================================================
   // Counters
