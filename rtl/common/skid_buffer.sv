@@ -59,16 +59,16 @@ module skid_buffer #(
         in_ready <= out_free ? !(skid_stays && in_stays) : !(skid_stays || in_stays);
       end
 
+    // The data registers load whenever their entry is free to take a value,
+    // whatever in_valid is, so that in_valid reaches no enable of a data
+    // register. An entry left invalid holds a value nobody reads.
     always_ff @(posedge clk) begin
-      if (out_free && skid_stays) begin
-        out_data <= skid_data;
-        out_keep <= skid_keep;
-      end else if (out_free && in_stays) begin
-        out_data <= in_data;
-        out_keep <= in_keep;
+      if (out_free) begin
+        out_data <= skid_stays ? skid_data : in_data;
+        out_keep <= skid_stays ? skid_keep : in_keep;
       end
 
-      if (in_stays && ((out_free && skid_stays) || !out_free)) begin
+      if (!skid_valid || out_free) begin
         skid_data <= in_data;
         skid_keep <= in_keep;
       end
@@ -83,8 +83,10 @@ module skid_buffer #(
         in_ready  <= !(in_stays || (out_valid && !out_ready && (!flush || out_keep)));
       end
 
+    // in_ready is high exactly while the entry is empty, so the data
+    // register loads then, whatever in_valid is
     always_ff @(posedge clk)
-      if (in_take) begin
+      if (in_ready) begin
         out_data <= in_data;
         out_keep <= in_keep;
       end

@@ -569,11 +569,13 @@ module xport
   assign write_seg_ready = grant_write && seg_load;
   assign read_seg_ready  = grant_read && seg_load;
 
-  // Inline data matters for ring entries only, so it is not multiplexed
+  // Inline data matters for ring entries only, so it is not multiplexed.
+  // The multiplexer selects on the sources' valids rather than the grants,
+  // because a write segment's valid comes from the resolver's answer stage.
   seg_t selected;
 
   always_comb begin
-    selected             = grant_ring ? ring_seg : grant_write ? write_seg : read_seg;
+    selected             = ring_seg_valid ? ring_seg : read_seg_valid ? read_seg : write_seg;
     selected.error       = 1'b0;
     selected.inline_data = ring_seg.inline_data;
   end
