@@ -347,12 +347,31 @@ of the netlist form, it fails when a delay is over its row's bound (the endpoint
 setup, and the worst path of each clock pair with setup), when the log and the report disagree on
 the clock pairs, and when a run has not routed.
 
+nextpnr has no timing arc from the LOCK output of an EHXPLLL, so the report holds no figure for
+the PLL lock row. The routed form therefore bounds that row from ``routed.json`` itself. It
+follows the ``ROUTING`` pips of the net on each LOCK pin back from every flip-flop that the net
+drives, and each flip-flop must match the row. A pip takes the largest of the three delay figures
+of its Trellis class for speed grade 7, times the factor of 1.1 that nextpnr applies, plus the
+largest fanout figure of the class for each pip of the net that leaves the same wire. A pip that
+Trellis leaves without a class, such as the PLL's own LOCK output wire, takes nextpnr's default of
+50 ps. The sum is nextpnr's own delay model and no more, because the database fit holds some
+classes at zero. To confirm that the script reads the model as nextpnr does, the same sum is
+formed on the net after each lock flip-flop, which the timer does see, and it must agree with the
+report's arrival less the flip-flop's clock-to-Q within 0.02 ns. The row fails when a LOCK net
+drives anything but a flip-flop, when its routing cannot be read, is cut or does not reach the
+flip-flop's slice, when a pip's class is missing from the database, and when the sums disagree.
+On run r6h3t (seed 3 of commit 1fbda06) the lock nets of PLL A and PLL B sum to 5.759 ns over 25
+pips and 4.102 ns over 18 pips, against the bound of 40.000 ns.
+
 Both forms fail when a bound is above the smaller period of its clocks and when a line of the log,
 the report or the tables cannot be read. ``make crossings-test`` places and routes a small design
-with two clocks from pins (``tests/cases/crossings``) and shows the script passing on it and
-failing on an unsynchronized path (in both forms), a planted bound, an extra row, a garbled log
-line and a report without the detailed net timings. The runs of the check and their results are
-recorded in ``runs/crossings/README.rst``.
+with two clocks from pins and a PLL whose LOCK output alone is used (``tests/cases/crossings``).
+It shows the script passing on it and failing on an unsynchronized path (in both forms), a planted
+bound, an extra row, a garbled log line and a report without the detailed net timings. For the
+lock net it shows the script failing on a bound below the routed sum, a routing with one pip taken
+out, a timing database without the span classes, a report 1 ns late on the net after the lock
+flip-flop and a run without ``routed.json``. The runs of the check and their results are recorded
+in ``runs/crossings/README.rst``.
 
 Hold Check
 ==========

@@ -12,6 +12,13 @@ listed crossing is not found, when a routed delay is over its bound, when a
 bound is looser than the smaller period of its two clocks, or when a line of
 the log, the report or the tables cannot be read.
 
+The timer has no arc from a PLL's LOCK output, so the net on each EHXPLLL
+LOCK pin is timed from its pips in routed.json and the Trellis timing
+database, to every flip-flop that it drives. That fails when the net drives
+anything but a flip-flop, when its routing cannot be read or does not reach
+a flip-flop, when a pip class is not in the database, or when the same sum
+on the net after each flip-flop disagrees with the report.
+
 With --netlist it reads a packed netlist (nextpnr --pack-only --write)
 instead, traces every register input back through logic to the clocks that
 launch it, and checks only that every crossing is listed and found.
@@ -23,6 +30,9 @@ after any neighbouring net. Other cells keep their own names.
 import json
 import re
 import sys
+from collections import Counter
+
+from pip_timing import TIMING, UNCLASSED_PS, Failure, PipTiming, owner, pip_class, routing_steps
 
 CLOCK_EVENT = r"(?:posedge|negedge) \S+|<async>"
 MAX_DELAY = re.compile(rf"^Info: Max delay ({CLOCK_EVENT})\s+-> ({CLOCK_EVENT})\s*: (-?[0-9.]+) ns$")
@@ -30,10 +40,11 @@ EVENT = re.compile(r"^(posedge|negedge) (\S+)$")
 LITERAL = re.compile(r"``([^`]+)``")
 ARROWS = {"→": False, "↔": True}
 COPIES = re.compile(r"×\s*(\d+)\s*$")
+BEL = re.compile(r"^(X\d+/Y\d+)/(SLICE[A-D])\.")
 
-
-class Failure(Exception):
-    pass
+# Largest difference between the summed pips of a timed net and the
+# report, in ps. nextpnr keeps each pip figure in whole picoseconds.
+AGREEMENT_PS = 20
 
 
 # ============================================================================
@@ -299,6 +310,141 @@ def path_endpoints(report, clocks, names):
 
 
 # ============================================================================
+# PLL lock nets
+# ============================================================================
+def clock_to_q():
+    """Greatest flip-flop clock-to-Q in ps, as nextpnr takes it."""
+    try:
+        with open(f"{TIMING}/cells.json") as handle:
+            entries = json.load(handle)["SLOGICB"]
+        found = [min(entry["rising"][2], entry["falling"][2]) for entry in entries
+                 if entry["type"] == "IOPath" and entry["from_pin"] == "CLK"
+                 and re.fullmatch(r"Q[01]", entry["to_pin"])]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"timing database: {error}")
+    if not found:
+        raise Failure("timing database: no clock-to-Q of SLOGICB")
+    return max(found)
+
+
+def routed_delay(steps, net, cell, info, timing):
+    """Greatest routed delay in ps from the driver of a net to a slice cell,
+    over the net's leaf wires in that slice, with the pips counted, those of
+    them without a class, and the wire that the walk ends on."""
+    bel = BEL.match(info.get("attributes", {}).get("NEXTPNR_BEL", ""))
+    if not bel:
+        raise Failure(f"routed.json: {cell} is not placed in a slice")
+    fanout = Counter(step[0] for step in steps.values() if step)
+    leaves = [wire for wire in steps if wire not in fanout and wire.rsplit("/", 1)[0] == bel.group(1)
+              and owner(wire.rsplit("/", 1)[1]) == bel.group(2)]
+    if not leaves:
+        raise Failure(f"routed.json: routing of {net} does not reach {cell} "
+                      f"({bel.group(1)}/{bel.group(2)})")
+    worst = None
+    for leaf in leaves:
+        delay, pips, unclassed, wire = 0.0, 0, 0, leaf
+        while steps[wire] is not None:
+            source_wire, source, sink = steps[wire]
+            if f"X{sink[0]}/Y{sink[1]}/{sink[2]}" != wire:
+                raise Failure(f"routed.json: the pip of {net} into {wire} drives another wire")
+            if source_wire not in steps:
+                raise Failure(f"routed.json: routing of {net} is cut at {source_wire}")
+            delay += timing.most(source, sink, fanout[source_wire])
+            pips += 1
+            unclassed += pip_class(*source, *sink) is None
+            wire = source_wire
+            if pips > len(steps):
+                raise Failure(f"routed.json: routing loop in {net}")
+        if worst is None or delay > worst[0]:
+            worst = (delay, pips, unclassed, wire)
+    return worst
+
+
+def lock_endpoints(routed, report, clocks, names):
+    """Every flip-flop on the LOCK net of a PLL, with the routed delay to it,
+    and the errors of the comparison with the report."""
+    timing = PipTiming()
+    try:
+        module = next(iter(routed["modules"].values()))
+        cells = module["cells"]
+        nets = {}
+        for name, net in module["netnames"].items():
+            routing = net.get("attributes", {}).get("ROUTING")
+            for bit in net["bits"]:
+                if routing is not None or bit not in nets:
+                    nets[bit] = (name, routing)
+        sinks = {}
+        for cell, info in cells.items():
+            for port, bits in info["connections"].items():
+                if info["port_directions"].get(port) == "input":
+                    for bit in bits:
+                        sinks.setdefault(bit, []).append((cell, port))
+    except (KeyError, StopIteration, TypeError, AttributeError):
+        raise Failure("routed.json: cannot read its cells and nets")
+    timed = {(net.get("driver"), net.get("port")): net for net in report["detailed_net_timings"]}
+
+    found = []
+    errors = []
+    for pll, info in sorted(cells.items()):
+        if info["type"] != "EHXPLLL":
+            continue
+        bits = info["connections"].get("LOCK") or []
+        if not bits or isinstance(bits[0], str) or not sinks.get(bits[0]):
+            continue
+        net, routing = nets[bits[0]]
+        if routing is None:
+            raise Failure(f"routed.json: LOCK net {net} of {pll} has no routing")
+        steps = routing_steps(routing, net)
+        for cell, port in sinks[bits[0]]:
+            kind = cells[cell]["type"]
+            if kind != "TRELLIS_FF":
+                raise Failure(f"LOCK net {net} of {pll} drives {cell}.{port}, a {kind}, "
+                              "which the routed check cannot bound")
+            delay, pips, unclassed, start = routed_delay(steps, net, cell, cells[cell], timing)
+            if "LOCK" not in start.rsplit("/", 1)[1]:
+                raise Failure(f"routed.json: routing of {net} starts at {start}, not at a LOCK pin")
+            clock = cells[cell]["connections"].get("CLK") or [None]
+            if clock[0] not in nets:
+                raise Failure(f"routed.json: {cell} has no clock net")
+            found.append({
+                "launch": (None, None),
+                "capture": clock_name(f"posedge {nets[clock[0]][0]}", clocks),
+                "cell": names.get(cell, cell),
+                "port": port,
+                "delay": delay / 1000,
+                "untimed": True,
+                "pll": pll,
+                "pips": pips,
+                "unclassed": unclassed,
+                "next": next_stage(cell, cells, nets, timed, timing, errors),
+            })
+    return found, errors
+
+
+def next_stage(cell, cells, nets, timed, timing, errors):
+    """The same sum on the net from a lock flip-flop's output, against the
+    report's arrival less clock-to-Q, in ns."""
+    output = cells[cell]["connections"].get("Q") or [None]
+    entry = timed.get((cell, "Q"))
+    if output[0] not in nets or nets[output[0]][1] is None or entry is None:
+        raise Failure(f"no timed, routed net on {cell}.Q to check the pip sum against the report")
+    net, routing = nets[output[0]]
+    steps = routing_steps(routing, net)
+    compared = []
+    for endpoint in entry["endpoints"]:
+        delay = endpoint["delay"]
+        reported = (max(delay) if isinstance(delay, list) else float(delay)) * 1000 - clock_to_q()
+        summed = routed_delay(steps, net, endpoint["cell"], cells[endpoint["cell"]], timing)[0]
+        if abs(summed - reported) > AGREEMENT_PS:
+            errors.append(f"pip sum disagrees with the report on {net} to {endpoint['cell']}."
+                          f"{endpoint['port']}: {summed / 1000:.3f} ns, report {reported / 1000:.3f} ns")
+        compared.append((summed / 1000, reported / 1000))
+    if not compared:
+        raise Failure(f"report.json: net {net} has no endpoint to check the pip sum against")
+    return max(compared)
+
+
+# ============================================================================
 # Packed netlist
 # ============================================================================
 def netlist_endpoints(netlist, clocks):
@@ -470,18 +616,21 @@ def check(run, document):
     with open(f"{run}/pnr.log") as handle:
         pairs = final_timing(handle.readlines())
     report = read_json(f"{run}/report.json")
-    names = register_names(read_json(f"{run}/routed.json"))
+    routed = read_json(f"{run}/routed.json")
+    names = register_names(routed)
 
-    # Endpoints of every cross-clock arrival
+    # Endpoints of every cross-clock arrival, and of the PLL lock nets
     endpoints = routed_endpoints(report, clocks, names)
+    locks, lock_errors = lock_endpoints(routed, report, clocks, names)
+    errors += lock_errors
     endpoint_pairs = set()
     unlisted = {}
-    for endpoint in endpoints:
+    for endpoint in endpoints + locks:
         crossing, direction, index = match(crossings, endpoint)
         where = f"{endpoint['cell']}.{endpoint['port']}"
         pair = f"{label(endpoint['launch']) if endpoint['launch'] else 'several clocks'} -> " \
                f"{label(endpoint['capture'])}"
-        if endpoint["launch"] is not None:
+        if endpoint["launch"] is not None and not endpoint.get("untimed"):
             endpoint_pairs.add((label(endpoint["launch"]), label(endpoint["capture"])))
         if crossing is None:
             group = (pair, re.sub(r"\[\d+\]", "[*]", where))
@@ -543,6 +692,10 @@ def check(run, document):
               f"{crossing['bound']:9.2f}")
     print(f"{len(endpoints)} cross-clock endpoints, {len(log_pairs)} clock pairs, "
           f"{outputs} output pairs not checked")
+    for lock in locks:
+        print(f"{lock['pll']}.LOCK -> {lock['cell']}.{lock['port']}: {lock['delay']:.3f} ns over "
+              f"{lock['pips']} pips, {lock['unclassed']} of them unclassed at {UNCLASSED_PS:.0f} ps "
+              f"(next net {lock['next'][0]:.3f} ns, report {lock['next'][1]:.3f} ns)")
     return errors
 
 

@@ -24,19 +24,15 @@ import json
 import re
 import sys
 
-TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_7"
+from pip_timing import TIMING, Failure, PipTiming, owner, routing_steps
 
 # Assumed spread of the arrival of one clock over its primary network sinks.
 # nextpnr gives no delay for the clock network, so one bound is applied to
 # every pair of registers that do not share a clock pin.
 PRIMARY_SKEW = 0.30
 
-PIP = re.compile(r"^X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\S+)->(-?\d+)_(-?\d+)_(\S+)$")
-WIRE = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
 GENERAL_WIRE = re.compile(r"^[HV]0\d")
-CELL_INPUT = re.compile(r"^(J?[ABCDM]|CLK|LSR|CE)\d")
-CELL_OUTPUT = re.compile(r"^(J?[FQ]|CLK\d)")
 EVENT = re.compile(r"^(posedge|negedge) (\S+)$")
 
 # Sources without a timing arc to the fabric, and the I/O cells whose paths
@@ -47,10 +43,6 @@ IO_REGISTERS = {"IOLOGIC", "SIOLOGIC"}
 CLOCK_BUFFERS = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "A"}
 
 
-class Failure(Exception):
-    pass
-
-
 # ============================================================================
 # Timing database
 # ============================================================================
@@ -59,10 +51,9 @@ class Database:
         try:
             with open(f"{TIMING}/cells.json") as handle:
                 self.cells = json.load(handle)
-            with open(f"{TIMING}/interconnect.json") as handle:
-                self.pips = json.load(handle)
         except (OSError, ValueError) as error:
             raise Failure(f"timing database: {error}")
+        self.pip_timing = PipTiming()
         self.lut = self.arc("SLOGICB", r"[ABCD][01]", r"F[01]")
         self.lut_mux = self.arc("SLOGICB", r"[ABCD][01]", r"OFX0")
         self.mux_select = self.arc("SLOGICB", r"M[01]", r"OFX[01]")
@@ -132,66 +123,9 @@ class Database:
                f"REGMODE_B={parameters.get('REGMODE_B', 'NOREG')}"
 
     def pip(self, source, sink):
-        """Least delay in ps of one pip, from the class that Trellis gives it.
-        Pips without a class (clock network, dedicated wires) count as 0."""
-        name = pip_class(*source, *sink)
-        if name is None or name not in self.pips:
-            return 0
-        return min(self.pips[name]["delay"])
-
-
-def span(wire):
-    if wire[0] in "HV" and wire[1:3].isdigit():
-        return f"span{wire[2]}{wire[0].lower()}{wire[3].lower()}"
-    return None
-
-
-def pip_class(source_x, source_y, source, sink_x, sink_y, sink):
-    if "FCO" in source or "FCI" in sink or "F5" in source or "FX" in source or "FX" in sink:
-        return None
-    for wire in (source, sink):
-        if re.match(r"^[HV]06", wire) and not wire.endswith("03"):
-            return None
-        if re.match(r"^[HV]02", wire) and not wire.endswith("01"):
-            return None
-    if source.endswith("_SLICE") or source.startswith("MUX") or sink.endswith("_SLICE"):
-        return "slice_internal"
-    if source.endswith("_EBR") or sink.endswith("_EBR"):
-        return None
-    offset = ""
-    if sink_y != source_y:
-        offset += f"{'n' if sink_y < source_y else 's'}{abs(sink_y - source_y)}"
-    if sink_x != source_x:
-        offset += f"{'w' if sink_x < source_x else 'e'}{abs(sink_x - source_x)}"
-    offset = f"_{offset}" if offset else ""
-    if CELL_INPUT.match(sink):
-        if CELL_OUTPUT.match(source):
-            return f"{source[:-1].lower()}_to_{sink[:-1].lower()}"
-        if span(source):
-            return f"{span(source)}_to_{sink[:-1].lower()}{offset}"
-        return None
-    if span(sink):
-        if CELL_OUTPUT.match(source):
-            return f"{source[:-1].lower()}_to_{span(sink)}{offset}"
-        if span(source):
-            return f"{span(source)}_to_{span(sink)}{offset}"
-    return None
-
-
-SLICE_PIN = re.compile(r"^(?:J?([ABCDM]|DI)([0-7])|(CE|LSR|CLK)([0-3]))_SLICE$")
-BLOCK_RAM_PIN = re.compile(r"^J?(\w+?)_EBR$")
-
-
-def owner(wire):
-    """Slice letter or block RAM pin that a leaf wire belongs to."""
-    match = SLICE_PIN.match(wire)
-    if match:
-        index = int(match.group(2)) // 2 if match.group(2) else int(match.group(4))
-        return "SLICE" + "ABCD"[index]
-    match = BLOCK_RAM_PIN.match(wire)
-    if match:
-        return match.group(1)
-    return None
+        """Least delay in ps of one pip. Pips without a class in the database
+        (clock network, dedicated wires) count as 0."""
+        return self.pip_timing.least(source, sink)
 
 
 # ============================================================================
@@ -245,26 +179,9 @@ class Design:
         routing = self.routing.get(bit)
         if routing is None:
             raise Failure(f"routed design: net {self.net_name.get(bit, bit)} has no routing")
-        fields = routing.split(";")
-        if len(fields) % 3 != 0:
-            raise Failure(f"routed design: ROUTING of {self.net_name[bit]} is not in triples")
         parent = {}
-        for index in range(0, len(fields) - 2, 3):
-            wire, pip = fields[index], fields[index + 1]
-            wire_match = WIRE.match(wire)
-            if not wire_match:
-                raise Failure(f"routed design: cannot read wire '{wire}' of {self.net_name[bit]}")
-            if not pip:
-                parent.setdefault(wire, None)
-                continue
-            match = PIP.match(pip)
-            if not match:
-                raise Failure(f"routed design: cannot read pip '{pip}' of {self.net_name[bit]}")
-            x, y = int(match.group(1)), int(match.group(2))
-            source = (x + int(match.group(3)), y + int(match.group(4)), match.group(5))
-            sink = (x + int(match.group(6)), y + int(match.group(7)), match.group(8))
-            parent[wire] = (f"X{source[0]}/Y{source[1]}/{source[2]}",
-                            self.database.pip(source, sink))
+        for wire, step in routing_steps(routing, self.net_name[bit]).items():
+            parent[wire] = (step[0], self.database.pip(step[1], step[2])) if step else None
         delay = {}
         through = {}
         for wire in parent:

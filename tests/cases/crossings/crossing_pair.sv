@@ -69,6 +69,46 @@ module crossing_pair (
   );
 
   // ==========================================================================
+  // PLL lock into the slow side
+  // ==========================================================================
+  // The PLL runs from the slow clock and only its LOCK output is used
+  logic pll_feedback;
+  logic pll_lock;
+  logic lock_slow;
+
+  EHXPLLL #(
+    .CLKI_DIV     (1),
+    .CLKFB_DIV    (1),
+    .FEEDBK_PATH  ("INT_OP"),
+    .CLKOP_ENABLE ("ENABLED"), .CLKOP_DIV (8), .CLKOP_CPHASE (7), .CLKOP_FPHASE (0)
+  ) u_pll (
+    .CLKI         (clk_slow),
+    .CLKFB        (pll_feedback),
+    .CLKINTFB     (pll_feedback),
+    .CLKOP        (),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (pll_lock),
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  sync_bits u_lock (.clk(clk_slow), .rst(rst_slow), .in(pll_lock), .out(lock_slow));
+
+  // ==========================================================================
   // Fast side sink, and a level back to the slow side
   // ==========================================================================
   logic [7:0] sum;
@@ -96,9 +136,9 @@ module crossing_pair (
   always_ff @(posedge clk_slow)
     raw_slow <= ^sum;
 
-  assign slow_out = parity_slow ^ raw_slow;
+  assign slow_out = parity_slow ^ lock_slow ^ raw_slow;
 `else
-  assign slow_out = parity_slow;
+  assign slow_out = parity_slow ^ lock_slow;
 `endif
 
 endmodule
