@@ -2,10 +2,13 @@
 # ebr_place.py : fixes block RAM sites before placement
 # ============================================================================
 # Runs inside nextpnr-ecp5 (--pre-place, or from scripts/floorplan.py). The
-# sites come from constraints/ebr_rows.csv. A RAM of the design without a
-# site, or a site for a cell the design lacks, stops the run.
+# sites come from constraints/ebr_rows.csv, or from the file that EBR_SITES
+# names. A RAM of the design without a site, or a site for a cell the design
+# lacks, stops the run.
 
-SITES = "constraints/ebr_rows.csv"
+import os
+
+SITES = os.environ.get("EBR_SITES", "constraints/ebr_rows.csv")
 
 wanted = {}
 with open(SITES) as handle:

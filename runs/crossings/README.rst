@@ -108,9 +108,34 @@ clk_core → clk_port_tx    9.05          8.000
 clk_core → rgmii_rxc[1]   8.06          8.000
 ========================  ============  ========
 
+Routed Seed
+===========
+
+Seed 3 of commit 1fbda06 routed with timing-driven routing (run r6h3t of ``runs/pnr/routed.rst``).
+nextpnr has no timing arc from a PLL's LOCK output, so the routed check now sums the delays of the
+lock net's own pips from the Trellis speed-7 interconnect figures, at their largest value with
+nextpnr's 1.1 factor, and compares the sum with the lock row's bound. The same sum taken on the
+net after each lock flip-flop, which nextpnr does time, must agree with the report within 0.02 ns,
+so a misread database fails the check. ``make crossings RUN=build/pnr/r6h3t`` on commit 39f522a
+gave the following lines::
+
+    PLL lock                                             2      5.76     40.00
+    499 cross-clock endpoints, 34 clock pairs, 3 output pairs not checked
+    u_clock_gen.pll_a.LOCK -> u_reset_ctrl.u_lock.meta[0].M: 5.759 ns over 25 pips, 1 of them unclassed at 50 ps (next net 1.573 ns, report 1.569 ns)
+    u_clock_gen.pll_b.LOCK -> u_reset_ctrl.u_lock.meta[1].M: 4.102 ns over 18 pips, 1 of them unclassed at 50 ps (next net 0.363 ns, report 0.361 ns)
+    crossings: PASS
+
+Every listed crossing of that route is within its bound. Before the change the check failed with
+``missing: PLL lock, <async> -> clk_ref: 0 of 1 found``. The self-test plants five faults in the
+new path (a bound below the routed delay, a cut lock route, a database without span classes, a
+report that disagrees with the pip sum, a missing routed design), and each fails.
+
 Not Checked
 ===========
 
-No routed delay of the full design has been compared with its bound. The distributed-RAM storage
+The lock figure rests on nextpnr's delay model, not on data-sheet figures. Some pip classes of the
+database are fitted to zero, the LOCK output pip has no class and counts as 50 ps, and no delay is
+added for the PLL's own LOCK output. A lock net that passes through logic before its first
+flip-flop fails the check instead of being bounded. The distributed-RAM storage
 of the dual-clock FIFOs and the edge-clock controls are not seen by the timer and are covered only
 by the design rules of ``doc/clocks.rst``.
