@@ -5,8 +5,9 @@
 // Either side's reset flushes both sides, so neither side accepts a transfer
 // while the other is in reset. Both resets must stay asserted for at least
 // four cycles of the slower clock so that the flush reaches the far side.
-// The far pointer is converted to binary one cycle after it is synchronized,
-// which keeps the flags off the Gray decode and only makes them later.
+// The read pointer is converted to binary one cycle after it is synchronized,
+// which keeps the write level off the Gray decode and only makes it later.
+// Both flags are registered and equal the level compares in every cycle.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16
@@ -75,13 +76,25 @@ module async_fifo #(
     return bin;
   endfunction
 
+  // The full flag is registered like the empty flag of the read side. In
+  // the Gray code a full FIFO shows the far pointer with its two top bits
+  // inverted.
+  logic [AW:0] write_gray_next;
+  logic [AW:0] read_gray_full;
+  logic        write_full;
+  logic        write_take;
+
+  assign write_take = push && !full;
+
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush) begin
-      write_bin  <= '0;
-      write_gray <= '0;
-    end else if (push && !full) begin
-      write_bin  <= write_bin + 1'b1;
-      write_gray <= (write_bin + 1'b1) ^ ((write_bin + 1'b1) >> 1);
+      write_bin       <= '0;
+      write_gray      <= '0;
+      write_gray_next <= (AW + 1)'(1);
+    end else if (write_take) begin
+      write_bin       <= write_bin + 1'b1;
+      write_gray      <= write_gray_next;
+      write_gray_next <= (write_bin + (AW + 1)'(2)) ^ ((write_bin + (AW + 1)'(2)) >> 1);
     end
 
   sync_bits #(.WIDTH(AW + 1)) u_read_ptr_to_write (
@@ -94,19 +107,46 @@ module async_fifo #(
     else
       read_bin_w <= gray_to_bin(read_gray_w);
 
+  assign read_gray_full = read_gray_w ^ ((AW + 1)'(3) << (AW - 1));
+
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush)
+      write_full <= 1'b0;
+    else if (write_take)
+      write_full <= write_gray_next == read_gray_full;
+    else
+      write_full <= write_gray == read_gray_full;
+
   assign write_level = write_bin - read_bin_w;
-  assign full        = write_flush || write_level == DEPTH[AW:0];
+  assign full        = write_flush || write_full;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge write_clk)
+    if (!write_flush && write_full != (write_level == DEPTH[AW:0]))
+      $error("async_fifo: registered full flag differs from the pointers");
+`endif
 
   // ==========================================================================
   // Read side
   // ==========================================================================
+  // The empty flag is registered. Both outcomes of a pop are compared in
+  // the Gray code ahead of the pop, so a late pop only selects one of them.
+  // The flag equals write_bin_r == read_bin in every cycle.
+  logic [AW:0] read_gray_next;
+  logic        read_empty;
+  logic        read_take;
+
+  assign read_take = pop && !empty;
+
   always_ff @(posedge read_clk or posedge read_flush)
     if (read_flush) begin
-      read_bin  <= '0;
-      read_gray <= '0;
-    end else if (pop && !empty) begin
-      read_bin  <= read_bin + 1'b1;
-      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
+      read_bin       <= '0;
+      read_gray      <= '0;
+      read_gray_next <= (AW + 1)'(1);
+    end else if (read_take) begin
+      read_bin       <= read_bin + 1'b1;
+      read_gray      <= read_gray_next;
+      read_gray_next <= (read_bin + (AW + 1)'(2)) ^ ((read_bin + (AW + 1)'(2)) >> 1);
     end
 
   sync_bits #(.WIDTH(AW + 1)) u_write_ptr_to_read (
@@ -115,10 +155,24 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or posedge read_flush)
     if (read_flush)
+      read_empty <= 1'b1;
+    else if (read_take)
+      read_empty <= write_gray_r == read_gray_next;
+    else
+      read_empty <= write_gray_r == read_gray;
+
+  assign empty = read_flush || read_empty;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge read_clk or posedge read_flush)
+    if (read_flush)
       write_bin_r <= '0;
     else
       write_bin_r <= gray_to_bin(write_gray_r);
 
-  assign empty = read_flush || write_bin_r == read_bin;
+  always_ff @(posedge read_clk)
+    if (!read_flush && read_empty != (write_bin_r == read_bin))
+      $error("async_fifo: registered empty flag differs from the pointers");
+`endif
 
 endmodule

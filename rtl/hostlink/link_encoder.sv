@@ -19,22 +19,12 @@ module link_encoder (
   // ==========================================================================
   // Prepare
   // ==========================================================================
-  logic [4:0] x;
-  logic [2:0] y;
-  logic [5:0] table6;
-  logic       flip6;
-  logic [3:0] table4;
-  logic       flip4;
-  logic       k28;
-  logic       alternate_low;           // A7 needed after a negative 6b part
-  logic       alternate_high;          // A7 needed after a positive 6b part
-
-  assign x   = data[4:0];
-  assign y   = data[7:5];
-  assign k28 = k && x == 5'd28;
-
-  // 5b/6b, negative-disparity column
-  always_comb begin
+  // {table6, flip6, unbalanced6, alternate_low, alternate_high, k28}, the
+  // 6b code in the negative-disparity column. The A7 forms of D.x.7 are
+  // settled in the finish half.
+  function automatic logic [10:0] prepare6(input logic control, input logic [4:0] x);
+    logic [5:0] table6;
+    logic       flip6;
     flip6 = 1'b1;
     unique case (x)
       5'd0:  table6 = 6'b100111;
@@ -65,16 +55,23 @@ module link_encoder (
       5'd25: begin table6 = 6'b100110; flip6 = 1'b0; end
       5'd26: begin table6 = 6'b010110; flip6 = 1'b0; end
       5'd27: table6 = 6'b110110;
-      5'd28: if (k) table6 = 6'b001111;
+      5'd28: if (control) table6 = 6'b001111;
              else begin table6 = 6'b001110; flip6 = 1'b0; end
       5'd29: table6 = 6'b101110;
       5'd30: table6 = 6'b011110;
       default: table6 = 6'b101011;
     endcase
-  end
+    // D.07 is balanced in both columns
+    return {table6, flip6, flip6 && x != 5'd7,
+            control || x == 5'd17 || x == 5'd18 || x == 5'd20,
+            control || x == 5'd11 || x == 5'd13 || x == 5'd14,
+            control && x == 5'd28};
+  endfunction
 
-  // 3b/4b, negative-disparity column
-  always_comb begin
+  // {table4, flip4, unbalanced4, seven}, D.x.3 balanced in both columns
+  function automatic logic [6:0] prepare4(input logic [2:0] y);
+    logic [3:0] table4;
+    logic       flip4;
     flip4 = 1'b1;
     unique case (y)
       3'd0: table4 = 4'b1011;
@@ -86,15 +83,33 @@ module link_encoder (
       3'd6: begin table4 = 4'b0110; flip4 = 1'b0; end
       default: table4 = 4'b1110;
     endcase
-  end
+    return {table4, flip4, flip4 && y != 3'd3, y == 3'd7};
+  endfunction
 
-  // Whether D.x.7 takes the alternate code is settled in the finish half
-  assign alternate_low  = k || x == 5'd17 || x == 5'd18 || x == 5'd20;
-  assign alternate_high = k || x == 5'd11 || x == 5'd13 || x == 5'd14;
+  // The 6b half is a table over {k, x} filled during elaboration. Written
+  // as a case on the byte it mapped to five LUT levels, as a table to three.
+  typedef logic [10:0] table6_t [64];
 
-  // D.07 and D.x.3 are balanced in both columns
-  assign prepared = {table6, flip6, flip6 && x != 5'd7, table4, flip4, flip4 && y != 3'd3,
-                     y == 3'd7, k28 && !flip4, alternate_low, alternate_high};
+  function automatic table6_t fill6();
+    table6_t entries;
+    for (int i = 0; i < 64; i++)
+      entries[i] = prepare6(i[5], i[4:0]);
+    return entries;
+  endfunction
+
+  localparam table6_t TABLE6 = fill6();
+
+  logic [10:0] part6;
+  logic [6:0]  part4;
+  logic        k28;
+
+  assign part6 = TABLE6[{k, data[4:0]}];
+  assign part4 = prepare4(data[7:5]);
+  assign k28   = part6[0];
+
+  // {table6, flip6, unbalanced6, table4, flip4, unbalanced4, seven,
+  //  k28_balanced, alternate_low, alternate_high}
+  assign prepared = {part6[10:3], part4, k28 && !part4[2], part6[2:1]};
 
   // ==========================================================================
   // Finish

@@ -93,10 +93,16 @@ module link_rx_lane (
   // ==========================================================================
   // Comma search and symbol selection
   // ==========================================================================
+  // The search result is registered and acts one cycle later. Its bit phase
+  // is absolute, so it is still valid then. The emit offset is
+  // mod10(phase + 10 - position), kept in a register. A comma taken in
+  // candidate j gives offset j + 2 two cycles later, whether or not the
+  // phase changes.
   logic [9:0] candidate [4];
   logic [3:0] comma_at;
-  logic [3:0] comma_phase;
   logic       comma_found;
+  logic [3:0] comma_phase;
+  logic [1:0] comma_slot;
   logic [3:0] emit_offset;
   logic [9:0] raw;
   logic       raw_valid;
@@ -106,32 +112,44 @@ module link_rx_lane (
     return (value >= 5'd10) ? 4'(value - 5'd10) : value[3:0];
   endfunction
 
-  always_comb begin
-    comma_found = 1'b0;
-    comma_phase = '0;
+  always_comb
     for (int j = 0; j < 4; j++) begin
       candidate[j] = history[12-j -: 10];
       comma_at[j]  = candidate[j][9:3] == 7'b0011111 || candidate[j][9:3] == 7'b1100000;
     end
-    for (int j = 3; j >= 0; j--)
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      comma_found <= 1'b0;
+    else
+      comma_found <= comma_at != '0;
+
+  // The lowest candidate wins. Without a comma the result is not used, so
+  // it loads in every cycle.
+  always_ff @(posedge clk) begin
+    comma_phase <= mod10(5'(position) + 5'd3);
+    comma_slot  <= 2'd3;
+    for (int j = 2; j >= 0; j--)
       if (comma_at[j]) begin
-        comma_found = 1'b1;
-        comma_phase = mod10(5'(position) + 5'(j));
+        comma_phase <= mod10(5'(position) + 5'(j));
+        comma_slot  <= 2'(j);
       end
   end
 
-  assign emit_offset = mod10(5'(phase) + 5'd10 - 5'(position));
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      phase      <= '0;
-      raw_valid  <= 1'b0;
-      realigned  <= 1'b0;
-      misaligned <= 1'b0;
+      phase       <= '0;
+      emit_offset <= '0;
+      raw_valid   <= 1'b0;
+      realigned   <= 1'b0;
+      misaligned  <= 1'b0;
     end else begin
-      raw_valid  <= emit_offset <= 4'd3;
-      realigned  <= 1'b0;
-      misaligned <= 1'b0;
+      raw_valid   <= emit_offset <= 4'd3;
+      realigned   <= 1'b0;
+      misaligned  <= 1'b0;
+      emit_offset <= (emit_offset >= 4'd4) ? emit_offset - 4'd4 : emit_offset + 4'd6;
+      if (comma_found && realign)
+        emit_offset <= 4'(comma_slot) + 4'd2;
       if (comma_found && comma_phase != phase) begin
         if (realign) begin
           phase     <= comma_phase;
@@ -142,6 +160,12 @@ module link_rx_lane (
       end
     end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && emit_offset != mod10(5'(phase) + 5'd10 - 5'(position)))
+      $error("link_rx_lane: emit offset differs from the phase and position");
+`endif
+
   always_ff @(posedge clk)
     raw <= candidate[emit_offset[1:0]];
 
@@ -151,12 +175,50 @@ module link_rx_lane (
   // Every 6b code of weight 2, 3 or 4 is valid except 000011 and 111100, and
   // every 4b code except 0000 and 1111. Only the 4b codes 0111, 1000, 1110
   // and 0001 are restricted in their pairing, by the last two bits of the 6b
-  // code, its weight and K28 (pairing_error). Pairings that are wrong only in
-  // disparity are left to the disparity check. The sub-block classes are
-  // registered first, so the running disparity loop is short. The running
-  // disparity follows the received sub-blocks, so it recovers after an error.
-  logic [2:0] ones6;
-  logic [2:0] ones4;
+  // code, its weight and K28. Pairings that are wrong only in disparity are
+  // left to the disparity check. The sub-block classes are registered first,
+  // so the running disparity loop is short. The running disparity follows
+  // the received sub-blocks, so it recovers after an error.
+  //
+  // The 6b classes come from a table filled during elaboration, which maps
+  // to three LUT levels where the weight adder took five:
+  // {invalid, positive, negative, 111000, 000111, and the pairings that fail
+  // with 0111, 1000, 1110 and 0001 (A7 and P7 forms of D.x.7 and K.x.7)}.
+  function automatic logic [8:0] classify6(input logic [5:0] code6);
+    int ones;
+    ones = 0;
+    for (int i = 0; i < 6; i++)
+      ones += int'(code6[i]);
+    return {ones < 2 || ones > 4 || code6 == 6'b000011 || code6 == 6'b111100,
+            ones == 4, ones == 2, code6 == 6'b111000, code6 == 6'b000111,
+            !(code6[1:0] == 2'b11 || (code6[1:0] == 2'b01 && ones == 2) || code6 == 6'b110000),
+            !(code6[1:0] == 2'b00 || (code6[1:0] == 2'b10 && ones == 4) || code6 == 6'b001111),
+            code6[1:0] == 2'b11 || code6 == 6'b110000,
+            code6[1:0] == 2'b00 || code6 == 6'b001111};
+  endfunction
+
+  typedef logic [8:0] class_table_t [64];
+
+  function automatic class_table_t fill_classes();
+    class_table_t entries;
+    for (int i = 0; i < 64; i++)
+      entries[i] = classify6(6'(i));
+    return entries;
+  endfunction
+
+  localparam class_table_t CLASS6 = fill_classes();
+
+  logic [8:0] class6;
+  logic       invalid6;
+  logic       pairs_0111;
+  logic       pairs_1000;
+  logic       pairs_1110;
+  logic       pairs_0001;
+  logic       invalid_code;
+  logic [3:0] pairs;
+  logic [3:0] pair_code;
+  logic       class_com;
+  logic       code_com;
   logic       class_valid;
   logic [9:0] class_raw;
   logic       positive6;
@@ -164,7 +226,6 @@ module link_rx_lane (
   logic       positive4;
   logic       negative4;
   logic       invalid;
-  logic       pairing_error;
   logic       balanced_high6;                // 111000, only after a negative part
   logic       balanced_low6;                 // 000111, only after a positive part
   logic       balanced_high4;                // 1100
@@ -174,17 +235,9 @@ module link_rx_lane (
   logic       rd_next;
   logic       disparity_error;
 
-  assign ones6 = 3'(raw[9]) + 3'(raw[8]) + 3'(raw[7]) + 3'(raw[6]) + 3'(raw[5]) + 3'(raw[4]);
-  assign ones4 = 3'(raw[3]) + 3'(raw[2]) + 3'(raw[1]) + 3'(raw[0]);
-
-  // A7 and P7 forms of D.x.7, K.x.7 and the K28 4b codes
-  assign pairing_error =
-      (raw[3:0] == 4'b0111 && !(raw[5:4] == 2'b11 || (raw[5:4] == 2'b01 && ones6 == 3'd2) ||
-                                raw[9:4] == 6'b110000)) ||
-      (raw[3:0] == 4'b1000 && !(raw[5:4] == 2'b00 || (raw[5:4] == 2'b10 && ones6 == 3'd4) ||
-                                raw[9:4] == 6'b001111)) ||
-      (raw[3:0] == 4'b1110 && (raw[5:4] == 2'b11 || raw[9:4] == 6'b110000)) ||
-      (raw[3:0] == 4'b0001 && (raw[5:4] == 2'b00 || raw[9:4] == 6'b001111));
+  assign class6 = CLASS6[raw[9:4]];
+  assign {invalid6, pairs_0111, pairs_1000, pairs_1110, pairs_0001} =
+         {class6[8], class6[3:0]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -194,18 +247,22 @@ module link_rx_lane (
 
   always_ff @(posedge clk) begin
     class_raw      <= raw;
-    positive6      <= ones6 == 3'd4;
-    negative6      <= ones6 == 3'd2;
-    positive4      <= ones4 == 3'd3;
-    negative4      <= ones4 == 3'd1;
-    invalid        <= ones6 < 3'd2 || ones6 > 3'd4 || raw[9:4] == 6'b000011 ||
-                      raw[9:4] == 6'b111100 || raw[3:0] == 4'b0000 || raw[3:0] == 4'b1111 ||
-                      pairing_error;
-    balanced_high6 <= raw[9:4] == 6'b111000;
-    balanced_low6  <= raw[9:4] == 6'b000111;
+    positive6      <= class6[7];
+    negative6      <= class6[6];
+    positive4      <= raw[3:0] inside {4'b0111, 4'b1011, 4'b1101, 4'b1110};
+    negative4      <= raw[3:0] inside {4'b1000, 4'b0100, 4'b0010, 4'b0001};
+    invalid_code   <= invalid6 || raw[3:0] == 4'b0000 || raw[3:0] == 4'b1111;
+    pairs          <= {pairs_0111, pairs_1000, pairs_1110, pairs_0001};
+    pair_code      <= {raw[3:0] == 4'b0111, raw[3:0] == 4'b1000, raw[3:0] == 4'b1110,
+                       raw[3:0] == 4'b0001};
+    class_com      <= raw == COM_NEGATIVE || raw == COM_POSITIVE;
+    balanced_high6 <= class6[5];
+    balanced_low6  <= class6[4];
     balanced_high4 <= raw[3:0] == 4'b1100;
     balanced_low4  <= raw[3:0] == 4'b0011;
   end
+
+  assign invalid = invalid_code || (pairs & pair_code) != '0;
 
   assign rd6     = positive6 ? 1'b1 : negative6 ? 1'b0 : rd;
   assign rd_next = positive4 ? 1'b1 : negative4 ? 1'b0 : rd6;
@@ -226,8 +283,10 @@ module link_rx_lane (
     end
 
   always_ff @(posedge clk)
-    if (class_valid)
-      code <= {invalid || disparity_error, class_raw};
+    if (class_valid) begin
+      code     <= {invalid || disparity_error, class_raw};
+      code_com <= class_com;
+    end
 
   // ==========================================================================
   // Lock and tap judgement
@@ -241,7 +300,7 @@ module link_rx_lane (
   logic       window_comma;
   logic [3:0] window_phase;
 
-  assign clean_comma = code_valid && !code[10] && (code[9:0] == COM_NEGATIVE || code[9:0] == COM_POSITIVE);
+  assign clean_comma = code_valid && !code[10] && code_com;
   assign bad_symbol  = code_valid && code[10];
 
   always_ff @(posedge clk or posedge rst)

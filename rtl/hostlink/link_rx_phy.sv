@@ -109,11 +109,14 @@ module link_rx_phy (
   // Each lane queues its codes. While deskewing, a lane drops codes until a
   // COM is at its head, and once every head is a COM the lanes are read in
   // step, at most every other cycle. A lane that overflows has more skew than
-  // the buffer holds.
+  // the buffer holds. Each entry carries a COM flag formed on the way in, so
+  // the head needs no compare, and the buffers follow the deskew states one
+  // cycle late.
   localparam logic [9:0] COM_NEGATIVE = 10'b0011111010;
   localparam logic [9:0] COM_POSITIVE = 10'b1100000101;
 
   logic             deskew_enable;
+  logic             deskew_on;
   logic             lockstep;
   logic [LANES-1:0] lane_empty;
   logic [LANES-1:0] lane_overflow;
@@ -132,29 +135,29 @@ module link_rx_phy (
   assign column_pop = lockstep && all_ready && !pop_gap;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_deskew
-    logic [10:0] memory [8];
+    logic [11:0] memory [8];
     logic [3:0]  write_ptr;
     logic [3:0]  read_ptr;
     logic        full;
+    logic        head_com;
 
     assign lane_empty[lane]    = write_ptr == read_ptr;
     assign full                = (write_ptr - read_ptr) == 4'd8;
-    assign lane_head[lane]     = memory[read_ptr[2:0]];
-    assign lane_at_com[lane]   = !lane_empty[lane] &&
-                                 (lane_head[lane][9:0] == COM_NEGATIVE ||
-                                  lane_head[lane][9:0] == COM_POSITIVE);
-    assign lane_pop[lane]      = lockstep ? column_pop : (!lane_empty[lane] && !lane_at_com[lane]);
-    assign lane_overflow[lane] = lane_code_valid[lane] && full && deskew_enable;
+    assign {head_com, lane_head[lane]} = memory[read_ptr[2:0]];
+    assign lane_at_com[lane]   = !lane_empty[lane] && head_com;
+    assign lane_pop[lane]      = lockstep ? column_pop : (!lane_empty[lane] && !head_com);
+    assign lane_overflow[lane] = lane_code_valid[lane] && full && deskew_on;
 
     always_ff @(posedge clk)
       if (lane_code_valid[lane] && !full)
-        memory[write_ptr[2:0]] <= lane_code[lane];
+        memory[write_ptr[2:0]] <= {lane_code[lane][9:0] == COM_NEGATIVE ||
+                                   lane_code[lane][9:0] == COM_POSITIVE, lane_code[lane]};
 
     always_ff @(posedge clk or posedge phy_rst)
       if (phy_rst) begin
         write_ptr <= '0;
         read_ptr  <= '0;
-      end else if (!deskew_enable) begin
+      end else if (!deskew_on) begin
         write_ptr <= '0;
         read_ptr  <= '0;
       end else begin
@@ -167,13 +170,15 @@ module link_rx_phy (
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
+      deskew_on  <= 1'b0;
       all_at_com <= 1'b0;
       at_com     <= '0;
       pop_gap    <= 1'b0;
       all_ready  <= 1'b0;
     end else begin
+      deskew_on  <= deskew_enable;
       at_com     <= lane_at_com;
-      all_at_com <= deskew_enable && !lockstep && at_com == '1;
+      all_at_com <= deskew_on && !lockstep && at_com == '1;
       pop_gap    <= column_pop;
       all_ready  <= lane_empty == '0;
     end
@@ -367,26 +372,54 @@ module link_rx_phy (
   assign skip_column = all_com || all_idl || (set_column == 2'd1 && lane_numbers) ||
                        set_column == 2'd2 || set_column == 2'd3;
 
+  // Whether a column goes to the core is decided from the matches a cycle
+  // ahead. The set position cannot change in between, because columns are
+  // at least two cycles apart.
+  logic column_keep;
+
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      column_keep <= 1'b0;
+    else
+      column_keep <= raw_third && !(match_com == '1 || match_idl ||
+                                    (set_column == 2'd1 && match_number == '1) ||
+                                    set_column == 2'd2 || set_column == 2'd3);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (state == ST_UP && column_keep != (column_valid && !skip_column))
+      $error("link_rx_phy: registered column decision differs from the checks");
+`endif
+
   // ==========================================================================
   // Lock loss
   // ==========================================================================
-  logic symbol_error;
-  logic lock_lost;
+  // The faults of each lane are registered first and then combined, so the
+  // state machine sees a lane's loss two cycles late
+  logic [LANES-1:0] lane_bad;
+  logic [LANES-1:0] lane_fault;
+  logic             symbol_error;
+  logic             lock_lost;
 
-  always_comb begin
-    symbol_error = 1'b0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane_code_valid[lane] && lane_code[lane][10])
-        symbol_error = 1'b1;
-  end
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
+      lane_bad     <= '0;
+      lane_fault   <= '0;
+      symbol_error <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_bad[lane]   <= lane_code_valid[lane] && lane_code[lane][10];
+        lane_fault[lane] <= (lane_code_valid[lane] && lane_code[lane][10]) ||
+                            lane_misaligned[lane] || lane_overflow[lane];
+      end
+      symbol_error <= lane_bad != '0;
+    end
 
-  // Registered, so the state machine sees a loss one cycle late
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst)
       lock_lost <= 1'b0;
     else
-      lock_lost <= symbol_error || lane_misaligned != '0 || lane_overflow != '0 ||
-                   (column_valid && any_com && !all_com) || lane_number_error;
+      lock_lost <= lane_fault != '0 || (column_valid && any_com && !all_com) || lane_number_error;
 
   // ==========================================================================
   // Training state machine
@@ -404,10 +437,14 @@ module link_rx_phy (
   logic        ts2_seen;
   logic        retrain;
   logic        sweep_start;
+  logic        load_start;
+  logic        train_expired;
+  logic        restore_expired;
   logic        sweep_judged;
   logic        sweep_found;
   logic        window_close;
   logic        step_now;
+  logic        all_locked;
 
   assign realign       = state == ST_ALIGN || state == ST_SWEEP;
   assign deskew_enable = state == ST_DESKEW || state == ST_TS1 || state == ST_TS2 || state == ST_UP;
@@ -415,9 +452,26 @@ module link_rx_phy (
   assign count_ts2     = state == ST_TS2 && ts2_seen;
   assign up            = state == ST_UP;
 
-  // Sweep: each tap settles for 12 cycles and is judged over a 40-cycle window
-  assign window_open  = state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd12;
-  assign window_close = state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd52;
+  // Sweep: each tap settles for 12 cycles and is judged over a 40-cycle window.
+  // Both window edges are registered, formed a cycle ahead. In the sweep the
+  // step timer restarts only at step 55 or with a new sweep, so the early
+  // form is exact.
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
+      window_open  <= 1'b0;
+      window_close <= 1'b0;
+    end else begin
+      window_open  <= state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd11 && !sweep_start;
+      window_close <= state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd51 && !sweep_start;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (window_open != (state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd12) ||
+        window_close != (state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd52))
+      $error("link_rx_phy: registered window edge differs from the step timer");
+`endif
+
   assign step_now     = step_timer == 6'd55;
 
   always_comb
@@ -442,6 +496,13 @@ module link_rx_phy (
   assign restore_pop = !restore_empty;
   assign restore_bad = restore_entry[11] == 1'b0;
 
+  // Lock of every lane, registered because the lanes spread over the side
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      all_locked <= 1'b0;
+    else
+      all_locked <= lane_locked == '1;
+
   // A retrain in the up state starts the quick path with the current taps.
   // Its causes are registered, so it acts a cycle late.
   always_ff @(posedge clk or posedge phy_rst)
@@ -451,17 +512,37 @@ module link_rx_phy (
       retrain <= state == ST_UP && !retrain &&
                  (lock_lost || ts1_received || retrain_request || (column_push && column_full));
 
-  // Registered, so a sweep starts a cycle after its cause
+  // Registered, so a sweep or a tap load starts a cycle after its cause. The
+  // timer limits are registered as well and act a cycle later.
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
+      train_expired   <= 1'b0;
+      restore_expired <= 1'b0;
+    end else begin
+      train_expired   <= train_timer == 12'(TRAIN_LIMIT) && state != ST_TS2 && state != ST_UP &&
+                         state != ST_SWEEP;
+      restore_expired <= restore_timer == 9'd511;
+    end
+
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst)
       sweep_start <= 1'b0;
     else
       sweep_start <= !sweep_start &&
-                     ((state == ST_RESTORE && ((restore_valid && restore_bad) ||
-                                               (!restore_valid && restore_timer == 9'd511))) ||
-                      (train_timer == 12'(TRAIN_LIMIT) && state != ST_TS2 && state != ST_UP &&
-                       state != ST_SWEEP) ||
+                     ((state == ST_RESTORE && !load_start &&
+                       ((restore_valid && restore_bad) || (!restore_valid && restore_expired))) ||
+                      train_expired ||
                       (state == ST_SWEEP && sweep_judged && !sweep_found));
+
+  // The restore sends exactly twelve entries, so none arrives in the cycle
+  // before the load starts
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      load_start <= 1'b0;
+    else
+      load_start <= !load_start &&
+                    ((state == ST_RESTORE && restore_valid && !restore_bad && restore_count == 4'd11) ||
+                     (state == ST_SWEEP && sweep_judged && sweep_found));
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
@@ -488,17 +569,8 @@ module link_rx_phy (
       unique case (state)
         ST_RESTORE: begin
           restore_timer <= restore_timer + 9'd1;
-          if (restore_valid && !restore_bad) begin
+          if (restore_valid && !restore_bad)
             restore_count <= restore_count + 4'd1;
-            if (restore_count == 4'd11) begin
-              good_valid  <= 1'b1;
-              state       <= ST_LOAD;
-              step_timer  <= '0;
-              load_step   <= '0;
-              train_timer <= '0;
-              tap_load    <= 1'b1;
-            end
-          end
         end
 
         ST_SWEEP: begin
@@ -506,14 +578,6 @@ module link_rx_phy (
             step_timer <= '0;
             if (!sweep_tap[7])
               sweep_tap <= sweep_tap + 8'd1;
-          end
-          if (sweep_judged && sweep_found) begin
-            good_valid  <= 1'b1;
-            state       <= ST_LOAD;
-            step_timer  <= '0;
-            load_step   <= '0;
-            train_timer <= '0;
-            tap_load    <= 1'b1;
           end
         end
 
@@ -530,7 +594,7 @@ module link_rx_phy (
         end
 
         ST_ALIGN: begin
-          if (lane_locked == '1)
+          if (all_locked)
             state <= ST_DESKEW;
         end
 
@@ -587,6 +651,15 @@ module link_rx_phy (
       if (state != ST_RESTORE)
         restore_count <= '0;
 
+      if (load_start) begin
+        good_valid  <= 1'b1;
+        state       <= ST_LOAD;
+        step_timer  <= '0;
+        load_step   <= '0;
+        train_timer <= '0;
+        tap_load    <= 1'b1;
+      end
+
       // A quick retrain that has not locked in time falls back to a sweep
       if (sweep_start) begin
         state       <= ST_SWEEP;
@@ -633,8 +706,10 @@ module link_rx_phy (
   logic [LANES-2:0] centre_found;
 
   // An update takes three cycles: read the entry, form the new run, then
-  // compare with the widest and write.
+  // compare with the widest and write. A centre takes three as well: read
+  // the entry, form the centre, then write the tap.
   logic [1:0] judge_step;
+  logic [6:0] centre;
 
   always_ff @(posedge clk) begin
     entry          <= run_table[judge_lane];
@@ -679,6 +754,7 @@ module link_rx_phy (
     held_length <= new_length;
     held_start  <= new_start;
     held_phase  <= new_phase;
+    centre      <= best_start + 7'((best_length - 8'd1) >> 1);
   end
 
   always_comb begin
@@ -730,12 +806,12 @@ module link_rx_phy (
           end
         end
         default: begin
-          judge_step <= judge_step ^ 2'd1;
-          if (judge_step[0]) begin
+          judge_step <= (judge_step == 2'd2) ? 2'd0 : judge_step + 2'd1;
+          if (judge_step == 2'd2) begin
             centre_found <= {centre_found[LANES-3:0], best_length >= 8'd4};
             judge_lane   <= judge_lane + 4'd1;
           end
-          if (judge_step[0] && judge_lane == 4'(LANES - 1)) begin
+          if (judge_step == 2'd2 && judge_lane == 4'(LANES - 1)) begin
             judge        <= J_IDLE;
             sweep_judged <= 1'b1;
             sweep_found  <= best_length >= 8'd4 && centre_found == '1;
@@ -750,13 +826,13 @@ module link_rx_phy (
       if (state == ST_RESTORE && restore_valid && !restore_bad &&
           restore_entry[10:7] == 4'(lane))
         good_tap[lane] <= restore_entry[6:0];
-      else if (judge == J_CENTRE && judge_step[0] && judge_lane == 4'(lane))
-        good_tap[lane] <= best_start + 7'((best_length - 8'd1) >> 1);
+      else if (judge == J_CENTRE && judge_step == 2'd2 && judge_lane == 4'(lane))
+        good_tap[lane] <= centre;
 
   // ==========================================================================
   // Columns to the core
   // ==========================================================================
-  assign column_push = state == ST_UP && column_valid && !skip_column;
+  assign column_push = state == ST_UP && column_keep;
   assign column_data = {|column_error, column_k, column_bytes};
 
   // ==========================================================================

@@ -48,6 +48,26 @@ module link_tx_phy (
   assign oddr_rst = rst_copy[1];
 
   // ==========================================================================
+  // Training levels
+  // ==========================================================================
+  // They come from the receive side through a synchronizer and are
+  // registered again next to their users, which a cycle more does not harm.
+  logic send_ts2_q;
+  logic count_ts2_q;
+  logic up_q;
+
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
+      send_ts2_q  <= 1'b0;
+      count_ts2_q <= 1'b0;
+      up_q        <= 1'b0;
+    end else begin
+      send_ts2_q  <= send_ts2;
+      count_ts2_q <= count_ts2;
+      up_q        <= up;
+    end
+
+  // ==========================================================================
   // Column schedule
   // ==========================================================================
   // Two 10-bit symbols per lane leave in five 4-bit cycles, so a column is
@@ -56,12 +76,13 @@ module link_tx_phy (
   logic       fetch;
 
   always_ff @(posedge clk or posedge phy_rst)
-    if (phy_rst)
+    if (phy_rst) begin
       phase <= '0;
-    else
+      fetch <= 1'b1;
+    end else begin
       phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
-
-  assign fetch = phase == 3'd3 || phase == 3'd0;
+      fetch <= phase == 3'd2 || phase == 3'd4;
+    end
 
   // ==========================================================================
   // Column source
@@ -86,9 +107,25 @@ module link_tx_phy (
     return column;
   endfunction
 
+  // The gap changes only in fetch cycles, which are at least two cycles
+  // apart, so its registered compare is current at every fetch.
+  logic        com_due;
   logic        com_forced;
 
-  assign com_forced = com_gap >= 10'(COM_DUE) && !packet_open;
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      com_due <= 1'b0;
+    else
+      com_due <= com_gap >= 10'(COM_DUE);
+
+  assign com_forced = com_due && !packet_open;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (fetch != (phase == 3'd3 || phase == 3'd0) ||
+        (fetch && com_due != (com_gap >= 10'(COM_DUE))))
+      $error("link_tx_phy: registered fetch or COM flag differs from its source");
+`endif
 
   // One column waits in a stage register in front of the schedule. Columns
   // queued while the link is down are dropped, and the data link layer
@@ -98,8 +135,8 @@ module link_tx_phy (
   logic         draining;
   logic         consume;
 
-  assign draining = !sending_up && !up;
-  assign consume  = sending_up && up && fetch && !com_forced && staged_valid;
+  assign draining = !sending_up && !up_q;
+  assign consume  = sending_up && up_q && fetch && !com_forced && staged_valid;
   assign fifo_pop = !fifo_empty && (draining || !staged_valid || consume);
 
   always_ff @(posedge clk or posedge phy_rst)
@@ -125,26 +162,26 @@ module link_tx_phy (
       com_gap     <= '0;
       packet_open <= 1'b0;
     end else begin
-      if (!count_ts2)
+      if (!count_ts2_q)
         ts2_count <= '0;
 
       if (fetch) begin
-        if (!sending_up || !up) begin
+        if (!sending_up || !up_q) begin
           sending_up  <= 1'b0;
           set_column  <= set_column + 2'd1;
           com_gap     <= '0;
           packet_open <= 1'b0;
           if (set_column == 2'd0 || sending_up)
-            set_is_ts2 <= send_ts2;
+            set_is_ts2 <= send_ts2_q;
           if (sending_up)
             set_column <= 2'd1;
 
-          // Count a TS2 when its last column leaves, and switch to the up
+          // Count a TS2 when its last column leaves, and switch to the up_q
           // state only at an ordered-set boundary.
           if (set_column == 2'd3 && !sending_up) begin
-            if (set_is_ts2 && count_ts2 && ts2_count != 5'd16)
+            if (set_is_ts2 && count_ts2_q && ts2_count != 5'd16)
               ts2_count <= ts2_count + 5'd1;
-            if (up)
+            if (up_q)
               sending_up <= 1'b1;
           end
         end else if (com_forced) begin
@@ -161,7 +198,7 @@ module link_tx_phy (
 
   always_ff @(posedge clk)
     if (fetch) begin
-      if (!sending_up || !up) begin
+      if (!sending_up || !up_q) begin
         if (set_column == 2'd0 || sending_up) begin
           column_data <= fill(SYM_COM);
           column_k    <= '1;
