@@ -156,7 +156,11 @@ Host link     LUT cells  FF     EBR   clk_core s1    clk_core s2    link TX s1/s
 ============  =========  =====  ====  =============  =============  ===============  ===============
 d952a75       12,209     5,943  8     92.82 (miss)   98.88 (miss)   149.01/152.95    116.47/116.29
 a9feb46       12,466     6,100  8     108.70         110.82         151.49/150.20    130.14/128.78
+aa997a5       12,643     6,214  8     88.31 (miss)   91.45 (miss)   156.89/147.49    113.68/118.19
+886dfa2       12,390     6,495  8     96.30 (miss)   92.03 (miss)   204.42/179.53    163.37/162.39
 ============  =========  =====  ====  =============  =============  ===============  ===============
+
+The last two rows are described in section Host Link Clocks.
 
 The host link's ``clk_core`` paths that limit it now run from the source select of the
 transaction layer through the segment view into the registered request sums (9.20 ns and
@@ -210,6 +214,60 @@ table_ctrl     clk_sdram 151.45, 136.69; clk_core 110.47, 101.52
 =============  ======================================================================
 
 None of these changes has been placed in the whole device.
+
+Host Link Clocks
+================
+
+The host link's own clocks must meet a third above 125 MHz out of context, 166.7 MHz. The host
+link entry of ``make ooc`` (``scripts/ooc.sh`` with the stand-ins, seeds 1 and 2) was run on the
+main line at commit aa997a5 and on commit 886dfa2, which changes only the link PHYs, the 8b/10b
+halves and ``async_fifo``. The routed figures are in the host link table above (rows aa997a5 and
+886dfa2).
+
+On aa997a5 the receive clock was limited by the comma search of each lane, whose four 7-bit
+compares, priority and bit phase fed the enable of the phase register in the same cycle. The
+transmit clock was limited by the prepare half of the encoder, which a case on the byte mapped to
+six LUT levels, and by the pop of the transmit FIFO, which waited for the synchronized up level,
+the fetch decode and the empty compare:
+
+.. code-block:: text
+
+   Source u_rx_phy.g_lane[10].u_lane.history_TRELLIS_FF_Q_12.Q
+   Sink   u_rx_phy.g_lane[10].u_lane.phase_TRELLIS_FF_Q_2.CE
+   2.33 ns logic, 6.47 ns routing
+   Max frequency for clock  'link_rx_clk': 113.68 MHz (FAIL at 166.72 MHz)
+   Source u_tx_phy.g_pair[4].pair_data_TRELLIS_FF_Q_3.Q
+   Sink   u_tx_phy.g_pair[4].u_encoder.p_unbalanced6_TRELLIS_FF_Q.DI
+   Max frequency for clock 'pll_link_250': 156.89 MHz (FAIL at 166.72 MHz)
+
+The comma search now registers its result (found, absolute bit phase, candidate) and the phase
+follows a cycle later. The emit offset is kept in its own register, and a comma taken in candidate
+*j* sets it to *j* + 2. The encoder and decoder halves and the 6b code classes are tables filled
+during elaboration. As a case statement the decoder became a ROM, and synthesis moved its code
+register behind it into the cycle of the lane select. The pairing check of the 8b/10b code is
+finished in the code stage. The deskew entries carry a COM flag, each lane's faults are registered
+before the lock loss, and the column decision, the sweep window edges, the tap load, the timer
+limits, the tap centre and the transmit fetch, COM-due flag and training levels are registered.
+``async_fifo`` registers its empty and full flags from Gray compares of both outcomes of a pop or
+push. Each registered flag has a simulation check against the expression it replaces. The
+encoder, the decoder and the class stage were proved equal to the old RTL with a Yosys SAT
+miter, which fails with one table entry changed.
+
+The lane latency, the sweep windows and the columns to the core are unchanged. Lock loss reaches
+the training state machine a cycle later, the deskew buffers follow the training states a cycle
+later, and a phase change, a tap load after the restore or the sweep, and the quick-retrain and
+restore time-outs act a cycle later. The centre of the swept taps takes three cycles per lane
+instead of two.
+
+On 886dfa2 the transmit clock meets 166.7 MHz on both seeds. The receive clock misses by 2 to 3 %.
+Its limiting paths run from the received code through the class table into the registered pairing
+flags (6.12 ns, six LUT levels), and from the judge state into the tap register (6.16 ns). The
+table maps to three LUT levels when it is synthesized alone, so the extra levels come from the
+mapping of the whole unit, whose longest paths are in ``clk_core``. ``clk_core`` is below 100 MHz
+on both trees (88.31 and 91.45 MHz before, 96.30 and 92.03 MHz after, from the data link layer's
+credit limits into its word register), which this change does not touch. The change costs 281
+flip-flops and saves 253 LUT cells. The whole device has not been placed with it, and the other
+units were not run again.
 
 Host Link, Session Change Rules
 ========================
