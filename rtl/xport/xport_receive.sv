@@ -212,8 +212,10 @@ module xport_receive
       end
     end
 
+  // The fields load on every cycle of the wait, so the answer's valid
+  // reaches no enable. The last load is the answer's own cycle.
   always_ff @(posedge clk) begin
-    if (lookup_done) begin
+    if (lookup_wait) begin
       found_status <= lookup_rsp.status;
       found_slot   <= lookup_rsp.slot;
       found        <= lookup_rsp.fields;
@@ -386,7 +388,9 @@ module xport_receive
 
   // The newest forwarded segment always stays here until the next answer
   // shows that it is not the frame's last. The next answer waits in the
-  // resolver's output stage meanwhile, so it needs no copy here.
+  // resolver's output stage meanwhile, so it needs no copy here. The
+  // register loads the answer whenever it is empty, so that no handshake
+  // reaches its enable, and a normal answer is taken only then.
   logic held_valid;
   seg_t held;
   logic answer_open;
@@ -413,7 +417,7 @@ module xport_receive
   assign write_seg       = held;
   assign write_seg_valid = held_valid && (held.frame_last || next_normal);
   assign held_push       = write_seg_valid && write_seg_ready;
-  assign answer_ready    = answer_open && (!answer_normal || !held_valid || held_push);
+  assign answer_ready    = answer_open && (!answer_normal || !held_valid);
   assign answer_take     = answer_valid && answer_ready;
 
   assign forward_end      = final_seen && !held_valid;
@@ -465,9 +469,9 @@ module xport_receive
   assign mark_last = answer_take && !answer_normal;
 
   always_ff @(posedge clk)
-    if (answer_take && answer_normal)
+    if (!held_valid)
       held <= answer;
-    else if (mark_last && held_valid)
+    else if (mark_last)
       held.frame_last <= 1'b1;
 
   // ==========================================================================
@@ -794,8 +798,9 @@ module xport_receive
         unmatched <= 1'b1;
     end
 
+  // The request fields load while no commit holds them
   always_ff @(posedge clk)
-    if (split_start) begin
+    if (commit_state == COMMIT_IDLE && !resolve_valid) begin
       commit_fields             <= '0;
       commit_fields.port        <= PORT_ID;
       commit_fields.slot        <= found_slot;
@@ -851,10 +856,11 @@ module xport_receive
         control_valid <= 1'b0;
       if (slot_free_valid && slot_free_slot == 2'd3)
         staging_busy <= 1'b0;
-      if (control_take) begin
-        control_valid  <= 1'b1;
+      if (!control_valid)
         control_length <= control_total;
-        staging_busy   <= 1'b1;
+      if (control_take) begin
+        control_valid <= 1'b1;
+        staging_busy  <= 1'b1;
       end
     end
 
