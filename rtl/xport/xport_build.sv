@@ -269,9 +269,15 @@ module xport_build
   assign frame_blocks   = resolve_req.block_size ? 4'd1 : left_many ? 4'd8 : current_left[3:0];
   assign frame_last_now = resolve_req.block_size ? left_one : !left_many || left_eight;
 
-  assign issue = build_state == BUILD_ISSUE && current_active && !ends(current_entry)
-              && !(head_failed && failed_entry == current_entry)
-              && !left_none && credits != '0 && !resolve_valid;
+  // The block counters advance on the local part of the decision alone. When
+  // the I/O ends in that cycle instead, the builder leaves it and the
+  // counters are not read again.
+  logic issue_local;
+
+  assign issue_local = build_state == BUILD_ISSUE && current_active && !left_none
+                    && credits != '0 && !resolve_valid;
+  assign issue       = issue_local && !ends(current_entry)
+                    && !(head_failed && failed_entry == current_entry);
 
   assign read_io_ready  = build_state == BUILD_IDLE && set_available;
   assign read_valid     = build_state == BUILD_READ;
@@ -351,7 +357,7 @@ module xport_build
       endcase
     end
 
-  assign lane_set_write = lookup_done && build_state == BUILD_LOOKUP_WAIT;
+  assign lane_set_write = build_state == BUILD_LOOKUP_WAIT;
   assign lane_set_new   = '{context_id:   current_context,
                             block_size:   lookup_rsp.fields.block_size,
                             pi_format:    lookup_rsp.fields.pi_format,
@@ -365,15 +371,17 @@ module xport_build
                             ref_seed_out: lookup_rsp.fields.ref_seed_out,
                             peer:         lookup_rsp.fields.peer};
 
+  // Fields of the context answer load on every cycle of the wait, the last
+  // time in the answer's own cycle, and the lane set of the waiting I/O is
+  // written likewise. No busy slot names that set.
   always_ff @(posedge clk) begin
     if (read_done && build_state == BUILD_READ_WAIT)
       current_context <= read_context;
 
-    if (lookup_done && build_state == BUILD_LOOKUP_WAIT) begin
+    if (build_state == BUILD_LOOKUP_WAIT) begin
       current_next <= '0;
       current_left <= lookup_rsp.fields.length;
 
-      resolve_req             <= '0;
       resolve_req.port        <= PORT_ID;
       resolve_req.slot        <= lookup_rsp.slot;
       resolve_req.direction   <= DIR_READ;
@@ -388,19 +396,27 @@ module xport_build
     if (lane_set_write)
       lane_set[current_set] <= lane_set_new;
 
-    if (issue) begin
+    if (issue_local) begin
       current_next <= current_next + 32'(frame_blocks);
       current_left <= current_left - 32'(frame_blocks);
+    end
 
+    // The frame's fields load while the request and the slots they go to
+    // are free, so that the issue decision reaches no enable here
+    if (!resolve_valid) begin
       resolve_req.first_block <= current_next;
       resolve_req.block_count <= frame_blocks;
       resolve_req.buf_slot    <= free_slot;
-
-      slot_entry[free_slot] <= current_entry;
-      slot_set[free_slot]   <= current_set;
-      slot_frame[free_slot] <= '{first: current_next, count: frame_blocks, last: frame_last_now};
-      order[issue_pointer]  <= free_slot;
     end
+
+    for (int s = 0; s < 3; s++)
+      if (!slot_busy[s]) begin
+        slot_entry[s] <= current_entry;
+        slot_set[s]   <= current_set;
+      end
+    if (!slot_busy[free_slot])
+      slot_frame[free_slot] <= '{first: current_next, count: frame_blocks, last: frame_last_now};
+    order[issue_pointer] <= free_slot;
   end
 
   // ==========================================================================
@@ -410,10 +426,12 @@ module xport_build
   logic       answer_take;
 
   // Read segments leave through a register, so the output arbiter sees a
-  // valid that does not depend on this cycle's answer
+  // valid that does not depend on this cycle's answer. The register loads
+  // the answer whenever it is empty and takes a segment only then, so no
+  // handshake reaches its enable.
   logic read_load;
 
-  assign read_load      = !read_seg_valid || read_seg_ready;
+  assign read_load      = !read_seg_valid;
   assign answer_discard = slot_drop[answer_slot];
   assign answer_finish  = answer_pending && answer_valid && answer.error;
   assign answer_ready   = answer_pending
@@ -432,7 +450,7 @@ module xport_build
       read_seg_valid <= 1'b0;
 
   always_ff @(posedge clk)
-    if (answer_take && !answer.error && !answer_discard)
+    if (read_load)
       read_seg <= answer;
 
   assign merge_expect_valid = answer_take;
