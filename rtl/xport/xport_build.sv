@@ -163,7 +163,7 @@ module xport_build
   logic [2:0]       slot_read_out;
 
   // Block range of each slot's frame in LUT RAM. It is read at the streaming
-  // frame's slot, and at the head slot while the streamer is idle.
+  // frame's slot, and its first block at the head slot for a failed head.
   typedef struct packed {
     logic [31:0] first;
     logic [3:0]  count;
@@ -172,7 +172,7 @@ module xport_build
 
   (* ram_style = "distributed" *) slot_frame_t slot_frame [3];
   slot_frame_t slot_read;
-  logic [1:0]  slot_read_index;
+  logic [31:0] head_first;
   logic [2:0]       slot_sent;
   logic [2:0]       slot_release;
 
@@ -545,9 +545,10 @@ module xport_build
 
   // The lane set and the slot fields of the frame about to stream are read
   // in place. Its slot stays busy until the frame is sent, so neither changes
-  // under it. A failed head is taken only while the streamer is idle.
-  assign slot_read_index = stream_state == STREAM_IDLE ? stream_head : frame_slot;
-  assign slot_read       = slot_frame[slot_read_index];
+  // under it. The failed head's read has a port of its own, so that the
+  // head pointer reaches none of the lane's setup adders.
+  assign slot_read  = slot_frame[frame_slot];
+  assign head_first = slot_frame[stream_head].first;
 
   assign frame_set   = lane_set[frame_set_index];
   assign peer_index  = frame_set.peer;
@@ -927,7 +928,7 @@ module xport_build
                 number: handed_count};
     if (!data_end)
       wire_in = '{entry:  failed_entry,
-                  value:  slot_read.first,
+                  value:  head_first,
                   last:   1'b0,
                   cut:    1'b0,
                   failed: 1'b1,
