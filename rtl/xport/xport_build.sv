@@ -926,7 +926,7 @@ module xport_build
                 status: lane_failed ? lane_fail_status : lane_result.status,
                 report: !cut_data && !reset_edge && !frame_drop,
                 number: handed_count};
-    if (!data_end)
+    if (lane_slots_empty)
       wire_in = '{entry:  failed_entry,
                   value:  head_first,
                   last:   1'b0,
@@ -937,8 +937,12 @@ module xport_build
                   number: handed_count};
   end
 
+  // The entry at the write pointer is free whenever a frame can be pushed,
+  // so it loads on every such cycle and only the valid bits wait for the push.
+  // A failed head is pushed only while the lane holds no frame, which
+  // selects its fields.
   always_ff @(posedge clk)
-    if (wire_push) begin
+    if (!wire_valid[wire_write]) begin
       wire_frame[wire_write]  <= '{entry: wire_in.entry, report: wire_in.report,
                                    number: wire_in.number};
       wire_result[wire_write] <= '{value: wire_in.value, last: wire_in.last, cut: wire_in.cut,
@@ -959,7 +963,8 @@ module xport_build
       handed_count   <= '0;
       reported_count <= '0;
     end else begin
-      handed_count <= handed_count + 12'(handed);
+      if (handed)
+        handed_count <= handed_count + 1'b1;
       if (tx_report_flush)
         reported_count <= handed_count;
       else if (tx_report_valid)
