@@ -502,10 +502,16 @@ module xport_queue
   logic [31:0]  end_done;
   status_e      end_status;
   logic [31:0]  end_block;
+  logic         end_check_failed;
   logic         end_silent;
   logic         end_renewed;
   logic         sweeping;
   logic [5:0]   sweep_index;
+
+  // The failing block is chosen from the registered status, because the
+  // row read arrives late in its cycle
+  assign end_check_failed = end_status == ST_GUARD || end_status == ST_APP_TAG
+                         || end_status == ST_REF_TAG;
 
   // Sweeps and the scan share one read of the entry state
   assign probe_index  = sweeping ? sweep_index : scan_index;
@@ -643,7 +649,7 @@ module xport_queue
       entry_status    <= ring_from_end ? end_status : ring_from_start ? start_status : ST_GOOD;
       entry_direction <= ring_from_end && end_direction;
       entry_control   <= !ring_from_end && !ring_from_start;
-      entry_block     <= ring_from_end ? end_block : '0;
+      entry_block     <= ring_from_end ? (end_check_failed ? end_block : end_done) : '0;
       entry_done      <= ring_from_end ? end_done : '0;
       entry_length    <= control_length;
     end
@@ -1061,8 +1067,7 @@ module xport_queue
           end_status <= status_e'(read_data[35:32]);
           // An I/O failed by a session change gets no completion entry
           end_silent <= read_data[35:32] == ST_LINK_RESET;
-          end_block  <= read_data[35:32] == ST_GUARD || read_data[35:32] == ST_APP_TAG
-                     || read_data[35:32] == ST_REF_TAG ? read_data[31:0] : end_done;
+          end_block  <= read_data[31:0];
         end
 
         END_RELEASE:
