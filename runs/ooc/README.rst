@@ -66,6 +66,8 @@ after          3,793      1,274  107.62         109.28
 
 The other units were not run again, and the whole device has not been placed with this change.
 
+Host Link, Session Change Rules
+===============================
 
 The rules that drop the work under way at a session change add terms to the transaction layer's
 state machine, so the host link was run alone with ``scripts/ooc.sh`` and the fabric stand-ins,
@@ -210,6 +212,3 @@ table_ctrl     clk_sdram 151.45, 136.69; clk_core 110.47, 101.52
 =============  ======================================================================
 
 None of these changes has been placed in the whole device.
-
-Host Link, Session Change Rules
-========================
