@@ -212,3 +212,75 @@ table_ctrl     clk_sdram 151.45, 136.69; clk_core 110.47, 101.52
 =============  ======================================================================
 
 None of these changes has been placed in the whole device.
+
+Transport, Handshakes off the Wide Enables
+==========================================
+
+In the routed device the transport held about 1,400 of the ``clk_core`` endpoints that missed
+13.33 ns. Most were clock enables of wide registers (the held write segment, the read segment, the
+resolve request, the block counters and the looked-up context fields), each reached from a
+handshake of another unit through one long net and several LUT levels. Out of context the xport
+had fallen to 88.28 and 93.82 MHz on commit aa997a5, below its 100 MHz target, with the two
+critical paths below.
+
+.. code-block:: text
+
+   seed 1  u_receive.u_outstanding.read_ptr -> u_receive.held LSR    11.33 ns, 2.69 logic, 10 cells
+   seed 2  u_build stream head -> issue -> u_build.resolve_req CE    10.66 ns, 2.33 logic, 10 cells
+
+Each wide register now loads whenever its content is free, and only its valid waits for the
+handshake. The held write segment loads the resolver answer while it is empty, and a normal answer
+is taken only then, one cycle after the previous segment leaves. The read segment register does
+the same. The context fields load on every cycle that their lookup is awaited, the resolve request
+and slot fields while their request and slot are free, and the report entries of transmitted
+frames while their entry is empty. The block counters of a read I/O advance on the local part of
+the issue decision, because an I/O that ends in that cycle is left by the builder and its counters
+are not read again. The transmit lane's reference tag adders read the streaming frame's own slot,
+and a failed head has a read port of its own. The queue chooses a completion's failing block from
+the registered status instead of behind the row RAM output. No flip-flop was added.
+
+The routed figures of commit a9c30ab are given below, with those of commit aa997a5. They come from
+``scripts/ooc.sh`` (xport with its two lanes, 100 MHz, seeds 1 and 2), with the worst path of each
+endpoint register taken from the routed delays.
+
+=========================  ================  ================
+Run                        aa997a5           a9c30ab
+=========================  ================  ================
+Seed 1 (MHz)               88.28             111.07
+Seed 2 (MHz)               93.82             109.76
+LUT cells, FF              5,405, 3,494      5,452, 3,494
+Endpoints over 9 ns, seeds  386, 249          12, 9
+=========================  ================  ================
+
+The worst path into each changed register on seed 1 is given below, in ns and cells (LUT, carry
+and RAM cells with the start flip-flop).
+
+=====================================  ==================  ==================
+Endpoint                               aa997a5             a9c30ab
+=====================================  ==================  ==================
+``u_receive.held`` enable              10.36, 11           7.13, 7
+``u_build.read_seg`` enable            9.10, 8             2.92, 1
+``u_build.resolve_req`` enable         10.73, 10           4.04, 2
+``u_build.current_left`` enable        10.25, 10           5.67, 4
+``u_build.current_next`` enable        10.06, 10           5.18, 4
+``u_build.slot_entry`` enable          10.09, 10           2.46, 1
+``u_build.u_lane.ref_expected`` data   11.09, 37           7.99, 33
+``u_build.u_lane.ref_out`` data        10.91, 37           7.98, 35
+``u_build.handed_count`` data          9.35, 20            3.62, 12
+``u_build.wire_frame`` enable          8.72, 9             3.65, 3
+``u_receive.control_length`` enable    8.55, 9             2.03, 1
+``u_queue.end_block`` data             9.04, 4             7.81, 2
+=====================================  ==================  ==================
+
+The remaining held enable of 7 cells is its ``frame_last`` bit alone, which an error answer still
+sets. The other 95 bits take their enable straight from ``held_valid``, and the 205 context field
+bits from ``lookup_wait``. Out of context the context answer valid is a port, so the gain on the
+long net from the context cache is not seen here. The limiting paths are now inside the receive
+lane (9.00 ns into ``next_beat``) and from the write answer through the outstanding queue into the
+command queue's event write (9.11 ns). The whole device has not been placed with these changes.
+
+The answer taken one cycle later costs no rate. On commit a9c30ab ``tb/top/run.sh line_rate
+line_rate_small`` kept every read stream at 100.00 % and every write stream at 99.99 to 100.01 % of
+line rate, with no PAUSE frame, and the short set, the port unit testbench (245 tests) and the
+scenarios of aborts, busy sets, SoC reboot, transmit and core resets, link drops and read errors
+passed.
