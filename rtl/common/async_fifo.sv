@@ -133,7 +133,9 @@ module async_fifo #(
   // the Gray code ahead of the pop, so a late pop only selects one of them.
   // The flag equals write_bin_r == read_bin in every cycle.
   logic [AW:0] read_gray_next;
-  logic        read_empty;
+  // Starts empty, as the configured device does, so that a simulation in
+  // which the resets arrive after the first read clock starts consistent
+  logic        read_empty = 1'b1;
   logic        read_take;
 
   assign read_take = pop && !empty;
