@@ -135,7 +135,9 @@ module async_fifo #(
   logic [AW:0] read_gray_next;
   // Starts empty, as the configured device does, so that a simulation in
   // which the resets arrive after the first read clock starts consistent
+  /* verilator lint_off PROCASSINIT */
   logic        read_empty = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic        read_take;
 
   assign read_take = pop && !empty;
