@@ -228,9 +228,12 @@ module fill_tracker
         end
       end
 
+  // The fields of an entry load whenever its port is in the last stage and
+  // the entry is free or consumed there, which covers every allocation. The
+  // enable is then a few registers and not the allocation decision.
   always_ff @(posedge clk)
     for (int e = 0; e < 8; e++)
-      if (alloc[e / 4] && stage_port == 2'(e % 4)) begin
+      if (stage_port == 2'(e % 4) && (state[e] == FREE || consume[e / 4])) begin
         line[e] <= alloc_line[e / 4];
         high[e] <= alloc_high[e / 4];
         word[e] <= alloc_word[e / 4];

@@ -617,9 +617,13 @@ module resolver
         else if (seg_ready[p])
           seg_valid[p] <= 1'b0;
 
+  // An output register loads whenever its port holds no segment, because
+  // write_out3 needs that too. Its enable is then one local register and not
+  // the stage 3 decision.
   always_ff @(posedge clk)
-    if (write_out3)
-      out[port3] <= segment3;
+    for (int p = 0; p < PORTS; p++)
+      if (!seg_valid[p])
+        out[p] <= segment3;
 
   for (genvar p = 0; p < PORTS; p++) begin : output_port
     assign seg[p].kind        = out[p].pi ? PI_KIND : DATA_KIND;
