@@ -168,6 +168,8 @@ module link_dll (
   logic        start_allowed;
   logic        packet_start;
   logic        clear;
+  logic        clear_next;
+  logic        clear_tx;
   logic        purge;
   logic [11:0] purge_to;
   logic        purge_progress;
@@ -187,7 +189,8 @@ module link_dll (
     .tlp_payload    (beat_payload),
     .start_allowed  (start_allowed),
     .packet_start   (packet_start),
-    .clear          (clear),
+    .clear          (clear_tx),
+    .clear_next     (clear_next),
     .purge          (purge),
     .purge_to       (purge_to),
     .purge_progress (purge_progress),
@@ -255,6 +258,17 @@ module link_dll (
   logic [15:0] new_peer;
   logic [27:0] update_limits;
 
+  // The transmit half has its own copy of the clear, so the copies each
+  // reach a smaller group of registers
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      clear_tx <= 1'b0;
+    else
+      clear_tx <= clear_next;
+
+  assign clear_next = got_init && !session_match;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       clear      <= 1'b0;
@@ -263,7 +277,7 @@ module link_dll (
       got_nak    <= 1'b0;
       got_update <= 1'b0;
     end else begin
-      clear      <= got_init && !session_match;
+      clear      <= clear_next;
       complete   <= got_init && ((!session_match && own_match) ||
                                  (session_match && phase == PH_EXCHANGE));
       purge      <= got_ack || (word_valid_q && word_type == WORD_NAK && phase == PH_UP) ||
@@ -348,9 +362,6 @@ module link_dll (
   logic [7:0]  update_age;
   logic        moved;
   logic        half_waiting;
-  logic [7:0]  freed_headers;
-  logic [11:0] freed_units;
-  logic [7:0]  freed_nonposted;
   logic [7:0]  limit_headers;
   logic [11:0] limit_units;
   logic [7:0]  limit_nonposted;
@@ -360,17 +371,14 @@ module link_dll (
   logic        ack_wanted;
   logic [7:0]  taken_type;
 
-  assign limit_headers   = freed_headers + 8'(POSTED_HEADERS);
-  assign limit_units     = freed_units + 12'(POSTED_UNITS);
-  assign limit_nonposted = freed_nonposted + 8'(NONPOSTED_HEADERS);
   assign advertised      = {limit_headers, limit_units, 4'd0, limit_nonposted};
   assign moved           = advertised != advertised_sent;
-  assign half_waiting    = 8'(limit_headers - advertised_sent[31:24]) >= 8'(POSTED_HEADERS / 2) ||
-                           12'(limit_units - advertised_sent[23:12]) >= 12'(POSTED_UNITS / 2) ||
-                           8'(limit_nonposted - advertised_sent[7:0]) >= 8'(NONPOSTED_HEADERS / 2);
 
   // Freed credit is gathered into one UPDATE, and sent at once only when
   // half of a limit waits, so a burst of the peer's writes never stalls.
+  // half_waiting is a cycle late. It only counts together with the gap
+  // timer, which restarts with every word that carries the limits, so it
+  // can delay an UPDATE by a cycle but never add one.
   // An UPDATE is repeated even when the limits have not moved, so one that
   // is lost cannot hold the peer's credit back for good.
   assign update_due      = update_force || update_timer == 11'(UPDATE_UP - 1) ||
@@ -450,9 +458,10 @@ module link_dll (
       update_timer    <= '0;
       update_age      <= '0;
       advertised_sent <= '0;
-      freed_headers   <= '0;
-      freed_units     <= '0;
-      freed_nonposted <= '0;
+      half_waiting    <= 1'b0;
+      limit_headers   <= 8'(POSTED_HEADERS);
+      limit_units     <= 12'(POSTED_UNITS);
+      limit_nonposted <= 8'(NONPOSTED_HEADERS);
     end else if (clear) begin
       rx_next         <= '0;
       nak_sent        <= 1'b0;
@@ -463,9 +472,10 @@ module link_dll (
       update_force    <= complete;
       update_age      <= '0;
       advertised_sent <= '0;
-      freed_headers   <= '0;
-      freed_units     <= '0;
-      freed_nonposted <= '0;
+      half_waiting    <= 1'b0;
+      limit_headers   <= 8'(POSTED_HEADERS);
+      limit_units     <= 12'(POSTED_UNITS);
+      limit_nonposted <= 8'(NONPOSTED_HEADERS);
     end else begin
       // Packet verdicts
       if (verdict && phase == PH_UP) begin
@@ -512,11 +522,15 @@ module link_dll (
 
       // Credit freed by the transaction layer
       if (free_posted) begin
-        freed_headers <= freed_headers + 8'd1;
-        freed_units   <= freed_units + 12'(free_posted_units);
+        limit_headers <= limit_headers + 8'd1;
+        limit_units   <= limit_units + 12'(free_posted_units);
       end
       if (free_nonposted)
-        freed_nonposted <= freed_nonposted + 8'd1;
+        limit_nonposted <= limit_nonposted + 8'd1;
+
+      half_waiting <= 8'(limit_headers - advertised_sent[31:24]) >= 8'(POSTED_HEADERS / 2) ||
+                      12'(limit_units - advertised_sent[23:12]) >= 12'(POSTED_UNITS / 2) ||
+                      8'(limit_nonposted - advertised_sent[7:0]) >= 8'(NONPOSTED_HEADERS / 2);
 
       if (word_taken) begin
         unique case (taken_type)

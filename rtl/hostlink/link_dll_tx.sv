@@ -18,6 +18,7 @@ module link_dll_tx (
 
   // Sequence numbers and replay
   input  logic         clear,            // new session: forget everything
+  input  logic         clear_next,       // clear in the next cycle
   input  logic         purge,
   input  logic [11:0]  purge_to,         // next sequence number the peer expects
   output logic         purge_progress,
@@ -122,24 +123,41 @@ module link_dll_tx (
                          (10'd512 - (tail - head)) >= space_needed &&
                          12'(next_seq - oldest_seq) < 12'(WINDOW);
 
+  // A clear due in the next cycle is folded in as well, so a registered
+  // start_ok alone accepts the header. The header it was judged on stays in
+  // the slice, because nothing else takes a word in the idle state.
   always_ff @(posedge clk or posedge rst)
     if (rst)
       start_ok <= 1'b0;
     else
       start_ok <= start_ok_next && tlp_valid && tlp_first && assemble == A_IDLE &&
-                  !discard && !packet_start && !clear;
+                  !discard && !packet_start && !clear && !clear_next;
 
   always_comb begin
     if (discard)
       tlp_ready = 1'b1;
     else if (assemble == A_IDLE)
-      tlp_ready = tlp_first && start_ok && !clear;
+      tlp_ready = start_ok;
     else
       tlp_ready = assemble == A_WORDS;
   end
 
-  assign word_accept  = tlp_valid && tlp_ready && !discard;
-  assign packet_start = word_accept && assemble == A_IDLE;
+  // A discard only happens in the idle state
+  always_comb begin
+    if (assemble == A_IDLE)
+      word_accept = start_ok;
+    else
+      word_accept = assemble == A_WORDS && tlp_valid;
+  end
+
+  assign packet_start = start_ok && assemble == A_IDLE;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (word_accept != (tlp_valid && tlp_ready && !discard) ||
+                 (start_ok && (!tlp_valid || !tlp_first || discard || clear))))
+      $error("link_dll_tx: registered start differs from the offered header");
+`endif
 
   function automatic logic [95:0] place(input logic [95:0] base, input int lane,
                                         input logic [63:0] bytes, input int count);
