@@ -518,9 +518,24 @@ module link_tl_rx
   logic [1:0]  drain_spare;
   logic [12:0] drain_length;
 
-  always_ff @(posedge clk)
-    if (tag_write)
-      tag_base[tag_write_index] <= tag_write_base;
+  // The tag write is registered before it is decoded. Its completion
+  // comes back over the link, many cycles later.
+  logic       tag_write_q;
+  logic [5:0] tag_write_index_q;
+  logic [9:0] tag_write_base_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tag_write_q <= 1'b0;
+    else
+      tag_write_q <= tag_write;
+
+  always_ff @(posedge clk) begin
+    tag_write_index_q <= tag_write_index;
+    tag_write_base_q  <= tag_write_base;
+    if (tag_write_q)
+      tag_base[tag_write_index_q] <= tag_write_base_q;
+  end
 
   assign row_type   = cpl_read_row[31:24];
   assign row_tag    = cpl_read_row[39:32];

@@ -86,6 +86,9 @@ module link_tl_tx
   logic [63:0]  address;
   logic [12:0]  remaining;
   logic [12:0]  buf_offset;
+  logic [12:0]  request_offset;
+  logic         payload_final;
+  logic [5:0]   read_tag;
   logic [1:0]   buf_slot;
   logic         frame_last;
   logic [12:0]  packet_length;
@@ -94,6 +97,9 @@ module link_tl_tx
   logic [1:0]   cpl_status;
   logic         request_done;
   logic [9:0]   words_left;
+  logic         words_last;
+  logic [PORTS-1:0] port_select;
+  logic         payload_in;
   logic         is_read;
   logic         is_ring;
   logic         is_cpl;
@@ -236,6 +242,12 @@ module link_tl_tx
   assign tag_free   = !tag_busy[tag_index0] || !tag_busy[tag_index1];
   assign tag_index  = !tag_busy[tag_index0] ? tag_index0 : tag_index1;
 
+  // The tag is chosen in S_SIZE. Until the header leaves, tags are only
+  // released, so the chosen one stays free.
+  always_ff @(posedge clk)
+    if (state == S_SIZE)
+      read_tag <= tag_index;
+
   // ==========================================================================
   // Packet size
   // ==========================================================================
@@ -253,7 +265,7 @@ module link_tl_tx
   logic header_accept;
   logic last_accept;
 
-  assign header_accept = tlp_valid && tlp_ready && tlp_first;
+  assign header_accept = state == S_HEADER0 && !dropping && tlp_ready;
   assign last_accept   = tlp_valid && tlp_ready && tlp_last;
 
   // The control staging buffer is freed by the link alone, so a control
@@ -261,11 +273,10 @@ module link_tl_tx
   logic frame_sent;
   logic drop_exit;
 
-  assign frame_sent = state == S_PAYLOAD && last_accept && remaining == packet_length;
+  assign frame_sent = state == S_PAYLOAD && last_accept && payload_final;
   assign drop_exit  = (dropping && (state == S_PLAN || state == S_SIZE ||
                                     (state == S_HEADER0 && !request_done))) ||
-                      (state == S_PAYLOAD && sink && payload_valid[source[1:0]] &&
-                       words_left == 10'd0) ||
+                      (state == S_PAYLOAD && sink && payload_in && words_last) ||
                       (state == S_PAYLOAD && !sink && last_accept && dropping);
 
   always_ff @(posedge clk or posedge rst)
@@ -341,6 +352,8 @@ module link_tl_tx
         S_HEADER1: begin
           if (payload_req_valid[source[1:0]] && payload_req_ready[source[1:0]])
             request_done <= 1'b1;
+          if (tlp_ready && !is_cpl && !is_read && !is_ring)
+            remaining <= remaining - packet_length;
           if (tlp_ready) begin
             if (is_cpl)
               state <= cpl_with_data ? S_INLINE0 : S_PICK;
@@ -357,15 +370,14 @@ module link_tl_tx
           if (payload_req_valid[source[1:0]] && payload_req_ready[source[1:0]])
             request_done <= 1'b1;
           if (sink) begin
-            if (payload_valid[source[1:0]] && words_left == 10'd0) begin
+            if (payload_in && words_last) begin
               sink         <= 1'b0;
               request_done <= 1'b0;
               state        <= S_PICK;
             end
           end else if (last_accept) begin
-            remaining    <= remaining - packet_length;
             request_done <= 1'b0;
-            state        <= (remaining == packet_length || dropping) ? S_PICK : S_SIZE;
+            state        <= (payload_final || dropping) ? S_PICK : S_SIZE;
           end
         end
 
@@ -382,8 +394,8 @@ module link_tl_tx
         default: ;
       endcase
 
-      if (state == S_HEADER0 && header_accept && is_read && !is_cpl)
-        tag_busy[tag_index] <= 1'b1;
+      if (header_accept && is_read && !is_cpl)
+        tag_busy[read_tag] <= 1'b1;
       if (tag_release)
         tag_busy[tag_release_index] <= 1'b0;
 
@@ -415,9 +427,15 @@ module link_tl_tx
                       is_ring ? 9'd1 : 9'((write_length + 13'd15) >> 4);
     end
 
-    if (state == S_PAYLOAD && last_accept) begin
+    // A write packet's address and offset move on once its header has gone,
+    // and the payload request keeps its own copy of the offset, so these
+    // enables never wait for the payload stream.
+    if (state == S_SIZE)
+      request_offset <= buf_offset;
+    if (state == S_HEADER1 && tlp_ready && !is_cpl && !is_read && !is_ring) begin
       address[11:0] <= address[11:0] + packet_length[11:0];
-      buf_offset <= buf_offset + packet_length;
+      buf_offset    <= buf_offset + packet_length;
+      payload_final <= remaining == packet_length;
     end
   end
 
@@ -457,7 +475,7 @@ module link_tl_tx
         else
           tlp_data = {address[39:32], address[47:40], address[55:48], address[63:56],
                       header_length[7:0], 3'd0, header_length[12:8],
-                      is_read ? {tag_index[5:1], 2'b00, tag_index[0]} : 8'd0, packet_type};
+                      is_read ? {read_tag[5:1], 2'b00, read_tag[0]} : 8'd0, packet_type};
       end
       S_HEADER1: begin
         tlp_valid = 1'b1;
@@ -466,9 +484,9 @@ module link_tl_tx
           tlp_data = {32'd0, address[7:0], address[15:8], address[23:16], address[31:24]};
       end
       S_PAYLOAD: begin
-        tlp_valid = payload_valid[source[1:0]] && !sink;
+        tlp_valid = payload_in && !sink;
         tlp_data  = payload_data[source[1:0]];
-        tlp_last  = words_left == 10'd0;
+        tlp_last  = words_last;
       end
       S_INLINE0: begin
         tlp_valid = 1'b1;
@@ -484,14 +502,37 @@ module link_tl_tx
     endcase
   end
 
-  // The last payload word of a packet is counted on the port's stream
+  // The last payload word of a packet is counted on the port's stream. The
+  // chosen port is also kept one-hot, and the count's end as a flag, so the
+  // payload handshake passes few LUT levels.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      words_left <= '0;
-    else if ((state == S_HEADER1 && tlp_ready) || (state == S_HEADER0 && dropping))
-      words_left <= 10'((packet_length >> 3) - 13'd1);
-    else if (state == S_PAYLOAD && payload_valid[source[1:0]] && (sink || tlp_ready))
-      words_left <= words_left - 10'd1;
+    if (rst) begin
+      port_select <= '0;
+      words_left  <= '0;
+      words_last  <= 1'b1;
+    end else begin
+      if (state == S_PICK && grant_valid && !dropping)
+        for (int port = 0; port < PORTS; port++)
+          port_select[port] <= grant == 3'(port);
+
+      if ((state == S_HEADER1 && tlp_ready) || (state == S_HEADER0 && dropping)) begin
+        words_left <= 10'((packet_length >> 3) - 13'd1);
+        words_last <= packet_length[12:3] == 10'd1;
+      end else if (state == S_PAYLOAD && payload_in && (sink || tlp_ready)) begin
+        words_left <= words_left - 10'd1;
+        words_last <= words_left == 10'd1;
+      end
+    end
+
+  assign payload_in = |(payload_valid & port_select);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state != S_PICK &&
+        ((!is_cpl && words_last != (words_left == 10'd0)) ||
+         port_select != ((source == 3'(SOURCE_CPL)) ? '0 : PORTS'(1) << source[1:0])))
+      $error("link_tl_tx: registered payload flags differ from the counters");
+`endif
 
   assign reg_cpl_ready = is_cpl && tlp_ready && !dropping &&
                          ((state == S_INLINE0) || (state == S_HEADER1 && !cpl_with_data));
@@ -499,7 +540,7 @@ module link_tl_tx
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic selected;
 
-    assign selected = source == 3'(port) && !is_cpl;
+    assign selected = port_select[port];
 
     assign seg_ready[port] = (state == S_TAKE && selected &&
                               (next_kind != SEG_RING || next_error)) ||
@@ -515,7 +556,7 @@ module link_tl_tx
       source:   (kind == SEG_WRITE_PI) ? SRC_SPLIT_PI :
                 (kind == SEG_CTRL_RX)  ? SRC_CTRL : SRC_SPLIT_DATA,
       buf_slot: buf_slot,
-      offset:   buf_offset,
+      offset:   request_offset,
       length:   packet_length
     };
     assign payload_ready[port] = selected && state == S_PAYLOAD && (tlp_ready || sink);
@@ -527,8 +568,8 @@ module link_tl_tx
     assign slot_free_slot[port]  = buf_slot;
   end
 
-  assign tag_write       = state == S_HEADER0 && header_accept && is_read && !is_cpl;
-  assign tag_write_index = tag_index;
+  assign tag_write       = header_accept && is_read && !is_cpl;
+  assign tag_write_index = read_tag;
   assign tag_write_base  = buf_offset[12:3];
 
 endmodule
