@@ -44,7 +44,8 @@ module link_dll_rx (
   localparam logic [31:0] RESIDUE_5 = 32'h19F6_EB51;   // END in lane 7
   localparam logic [31:0] RESIDUE_9 = 32'hF08B_B97D;   // END in lane 3
 
-  logic advance;
+  logic advance_front;
+  logic advance_back;
 
   // ==========================================================================
   // Stage 0, column from the PHY
@@ -53,12 +54,12 @@ module link_dll_rx (
   logic [108:0] s0_column;
   logic         s0_hold;
 
-  assign fifo_pop = !fifo_empty && advance && !s0_hold;
+  assign fifo_pop = !fifo_empty && advance_front && !s0_hold;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       s0_valid <= 1'b0;
-    else if (advance && !s0_hold)
+    else if (advance_front && !s0_hold)
       s0_valid <= !fifo_empty;
 
   always_ff @(posedge clk)
@@ -108,7 +109,7 @@ module link_dll_rx (
   assign remain_update = is_start ? first_remain : remain - 13'd12;
 
   always_ff @(posedge clk)
-    if (advance && s0_valid && !abort_now && (is_start || in_packet)) begin
+    if (advance_front && s0_valid && !abort_now && (is_start || in_packet)) begin
       next_last     <= remain_update[12:4] == '0 && remain_update[3:0] <= 4'd12;
       next_end_lane <= remain_update[3:0] - 4'd1;
       for (int lane = 0; lane < 12; lane++)
@@ -153,12 +154,21 @@ module link_dll_rx (
   assign abort_now = in_packet && ((s0_valid && (is_start || is_control)) || !phy_up);
   assign s0_hold   = abort_now && s0_valid;
 
-  logic [31:0] data_term;
+  // The data term is split into the terms of lanes 0 to 5 and 6 to 11,
+  // which add up in stage 2, so each parity tree is one level shallower
+  logic [31:0] data_term_low;
+  logic [31:0] data_term_high;
 
-  link_crc32 #(.WIDTH(96)) u_data_term (
+  link_crc32 #(.WIDTH(96)) u_data_term_low (
     .state (32'd0),
-    .data  (crc_input),
-    .next  (data_term)
+    .data  ({48'd0, crc_input[47:0]}),
+    .next  (data_term_low)
+  );
+
+  link_crc32 #(.WIDTH(96)) u_data_term_high (
+    .state (32'd0),
+    .data  ({crc_input[95:48], 48'd0}),
+    .next  (data_term_high)
   );
 
   // ==========================================================================
@@ -173,7 +183,8 @@ module link_dll_rx (
   logic        s1_good;
   logic [3:0]  s1_end_lane;
   logic [95:0] s1_data;
-  logic [31:0] s1_term;
+  logic [31:0] s1_term_low;
+  logic [31:0] s1_term_high;
   logic [11:0] s1_seq;
   logic [15:0] s1_control_crc;
 
@@ -189,7 +200,7 @@ module link_dll_rx (
       s1_valid  <= 1'b0;
       in_packet <= 1'b0;
       remain    <= '0;
-    end else if (advance) begin
+    end else if (advance_front) begin
       s1_valid <= (s0_valid && (is_start || is_control || in_packet)) || abort_now;
       if (abort_now)
         in_packet <= 1'b0;
@@ -204,7 +215,7 @@ module link_dll_rx (
     end
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_front) begin
       s1_abort       <= abort_now;
       s1_packet      <= abort_now || is_start || (in_packet && !is_control);
       s1_control     <= !abort_now && is_control;
@@ -213,7 +224,8 @@ module link_dll_rx (
       s1_good        <= column_good && !abort_now;
       s1_end_lane    <= end_lane;
       s1_data        <= data;
-      s1_term        <= data_term;
+      s1_term_low    <= data_term_low;
+      s1_term_high   <= data_term_high;
       s1_control_crc <= control_crc;
       if (is_start)
         s1_seq <= {data[11:8], data[23:16]};
@@ -254,16 +266,16 @@ module link_dll_rx (
     if (rst) begin
       s2_valid     <= 1'b0;
       frame_intact <= 1'b0;
-    end else if (advance) begin
+    end else if (advance_back) begin
       s2_valid <= s1_valid;
       if (s1_valid && s1_packet)
         frame_intact <= s1_first ? s1_good : (frame_intact && s1_good);
     end
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (advance_back) begin
       if (s1_valid && s1_packet && !s1_abort)
-        crc_state <= (s1_first ? first_term : state_term) ^ s1_term;
+        crc_state <= (s1_first ? first_term : state_term) ^ s1_term_low ^ s1_term_high;
       s2_packet       <= s1_packet;
       s2_control      <= s1_control;
       s2_abort        <= s1_abort;
@@ -320,18 +332,54 @@ module link_dll_rx (
                      data: s2_data, first: s2_first, last: s2_last, aborted: s2_abort,
                      intact: s2_intact && crc_state == residue, seq: s2_seq};
   assign s3_busy = s3_valid && s3_packet && !out_ready;
-  assign advance = !held_valid;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      s3_valid   <= 1'b0;
+    if (rst)
+      s3_valid <= 1'b0;
+    else if (!s3_busy)
+      s3_valid <= held_valid || s2_valid;
+
+  // The holding flag is kept three times, for stages 0 and 1, for stage 2
+  // and for the holding register, so no copy enables the whole pipeline.
+  // Each copy carries keep, or synthesis merges them.
+  logic stall_front;
+  logic stall_back;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       held_valid <= 1'b0;
-    end else if (!s3_busy) begin
-      s3_valid   <= held_valid || s2_valid;
+    else if (!s3_busy)
       held_valid <= 1'b0;
-    end else if (!held_valid) begin
+    else if (!held_valid)
       held_valid <= s2_valid;
-    end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stall_front <= 1'b0;
+    else if (!s3_busy)
+      stall_front <= 1'b0;
+    else if (!stall_front)
+      stall_front <= s2_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stall_back <= 1'b0;
+    else if (!s3_busy)
+      stall_back <= 1'b0;
+    else if (!stall_back)
+      stall_back <= s2_valid;
+
+  assign advance_front = !stall_front;
+  assign advance_back  = !stall_back;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (stall_front != held_valid || stall_back != held_valid))
+      $error("link_dll_rx: copies of the holding flag differ");
+`endif
 
   always_ff @(posedge clk) begin
     if (!held_valid)
