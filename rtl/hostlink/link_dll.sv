@@ -259,7 +259,15 @@ module link_dll (
   logic [27:0] update_limits;
 
   // The transmit half has its own copy of the clear, so the copies each
-  // reach a smaller group of registers
+  // reach a smaller group of registers. Both copies carry keep, or synthesis
+  // merges them.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      clear <= 1'b0;
+    else
+      clear <= clear_next;
+
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -271,13 +279,11 @@ module link_dll (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      clear      <= 1'b0;
       complete   <= 1'b0;
       purge      <= 1'b0;
       got_nak    <= 1'b0;
       got_update <= 1'b0;
     end else begin
-      clear      <= clear_next;
       complete   <= got_init && ((!session_match && own_match) ||
                                  (session_match && phase == PH_EXCHANGE));
       purge      <= got_ack || (word_valid_q && word_type == WORD_NAK && phase == PH_UP) ||
@@ -372,18 +378,31 @@ module link_dll (
   logic [7:0]  taken_type;
 
   assign advertised      = {limit_headers, limit_units, 4'd0, limit_nonposted};
-  assign moved           = advertised != advertised_sent;
 
   // Freed credit is gathered into one UPDATE, and sent at once only when
   // half of a limit waits, so a burst of the peer's writes never stalls.
-  // half_waiting is a cycle late. It only counts together with the gap
-  // timer, which restarts with every word that carries the limits, so it
-  // can delay an UPDATE by a cycle but never add one.
+  // moved and half_waiting are a cycle late. They only count together with
+  // the age and gap timers, which restart with every word that carries the
+  // limits, so they never add an UPDATE. The age runs one short to make up
+  // for the late moved, and only the half-waiting case can go out a cycle
+  // later.
   // An UPDATE is repeated even when the limits have not moved, so one that
   // is lost cannot hold the peer's credit back for good.
-  assign update_due      = update_force || update_timer == 11'(UPDATE_UP - 1) ||
-                           (moved && (update_age == 8'(UPDATE_CYCLES - 1) ||
-                                      (half_waiting && update_timer >= 11'(UPDATE_GAP - 1))));
+  // The timer and age compares are kept as flags beside the counters
+  logic timer_full;
+  logic gap_open;
+  logic age_due;
+
+  assign update_due      = update_force || timer_full ||
+                           (moved && (age_due || (half_waiting && gap_open)));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (timer_full != (update_timer == 11'(UPDATE_UP - 1)) ||
+                 gap_open != (update_timer >= 11'(UPDATE_GAP - 1)) ||
+                 age_due != (update_age == 8'(UPDATE_CYCLES - 2))))
+      $error("link_dll: UPDATE timer flags differ from the counters");
+`endif
 
   // Every ACK carries the limits, so an UPDATE that falls due while packets
   // wait to be acknowledged goes out as an ACK and one word serves both.
@@ -457,7 +476,11 @@ module link_dll (
       update_force    <= 1'b0;
       update_timer    <= '0;
       update_age      <= '0;
+      timer_full      <= 1'b0;
+      gap_open        <= 1'b0;
+      age_due         <= 1'b0;
       advertised_sent <= '0;
+      moved           <= 1'b0;
       half_waiting    <= 1'b0;
       limit_headers   <= 8'(POSTED_HEADERS);
       limit_units     <= 12'(POSTED_UNITS);
@@ -471,7 +494,9 @@ module link_dll (
       ack_timer       <= '0;
       update_force    <= complete;
       update_age      <= '0;
+      age_due         <= 1'b0;
       advertised_sent <= '0;
+      moved           <= 1'b0;
       half_waiting    <= 1'b0;
       limit_headers   <= 8'(POSTED_HEADERS);
       limit_units     <= 12'(POSTED_UNITS);
@@ -515,8 +540,11 @@ module link_dll (
         update_timer <= update_timer + 11'd1;
       if (!moved)
         update_age <= '0;
-      else if (update_age != 8'(UPDATE_CYCLES - 1))
+      else if (update_age != 8'(UPDATE_CYCLES - 2))
         update_age <= update_age + 8'd1;
+      timer_full <= update_timer >= 11'(UPDATE_UP - 2);
+      gap_open   <= update_timer >= 11'(UPDATE_GAP - 2);
+      age_due    <= moved && update_age >= 8'(UPDATE_CYCLES - 3);
       if (complete)
         update_force <= 1'b1;
 
@@ -528,6 +556,7 @@ module link_dll (
       if (free_nonposted)
         limit_nonposted <= limit_nonposted + 8'd1;
 
+      moved        <= advertised != advertised_sent;
       half_waiting <= 8'(limit_headers - advertised_sent[31:24]) >= 8'(POSTED_HEADERS / 2) ||
                       12'(limit_units - advertised_sent[23:12]) >= 12'(POSTED_UNITS / 2) ||
                       8'(limit_nonposted - advertised_sent[7:0]) >= 8'(NONPOSTED_HEADERS / 2);
@@ -542,12 +571,18 @@ module link_dll (
             update_force    <= 1'b0;
             update_timer    <= '0;
             update_age      <= '0;
+            timer_full      <= 1'b0;
+            gap_open        <= 1'b0;
+            age_due         <= 1'b0;
             advertised_sent <= word_limits;
           end
           WORD_UPDATE: begin
             update_force    <= 1'b0;
             update_timer    <= '0;
             update_age      <= '0;
+            timer_full      <= 1'b0;
+            gap_open        <= 1'b0;
+            age_due         <= 1'b0;
             advertised_sent <= word_limits;
           end
           default: init_due <= 1'b0;
