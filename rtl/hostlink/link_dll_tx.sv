@@ -47,6 +47,7 @@ module link_dll_tx (
 
   logic [11:0] next_seq;
   logic [11:0] oldest_seq;
+  logic [11:0] outstanding;              // next_seq - oldest_seq
 
   // ==========================================================================
   // Replay buffer
@@ -121,7 +122,7 @@ module link_dll_tx (
   assign space_needed  = 10'(tlp_payload >> 3) + 10'd3;
   assign start_ok_next = start_allowed &&
                          (10'd512 - (tail - head)) >= space_needed &&
-                         12'(next_seq - oldest_seq) < 12'(WINDOW);
+                         outstanding < 12'(WINDOW);
 
   // A clear due in the next cycle is folded in as well, so a registered
   // start_ok alone accepts the header. The header it was judged on stays in
@@ -265,14 +266,29 @@ module link_dll_tx (
     else
       purge_q <= purge && !clear;
 
-  always_ff @(posedge clk)
-    purge_to_q <= purge_to;
+  // The purge count is taken against the oldest number as it will be when
+  // the purge acts, and the unacknowledged count is kept as a register, so
+  // the purge decision is a single compare.
+  logic [11:0] oldest_next;
 
-  assign purge_count    = purge_to_q - oldest_seq;
-  assign purge_valid    = purge_q && purge_count <= 12'(next_seq - oldest_seq);
+  assign oldest_next = purge_valid ? purge_to_q : oldest_seq;
+
+  always_ff @(posedge clk) begin
+    purge_to_q  <= purge_to;
+    purge_count <= purge_to - oldest_next;
+  end
+
+  assign purge_valid    = purge_q && purge_count <= outstanding;
   assign purge_progress = purge_valid && purge_count != 12'd0;
   assign purge_head     = (purge_to_q == next_seq) ? tail : start_table[purge_to_q[5:0]];
-  assign replay_empty   = next_seq == oldest_seq;
+  assign replay_empty   = outstanding == 12'd0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (outstanding != 12'(next_seq - oldest_seq) ||
+                 (purge_q && purge_count != 12'(purge_to_q - oldest_seq))))
+      $error("link_dll_tx: registered sequence counts differ from the numbers");
+`endif
 
   always_ff @(posedge clk)
     if (packet_start)
@@ -339,6 +355,7 @@ module link_dll_tx (
       send           <= '0;
       next_seq       <= '0;
       oldest_seq     <= '0;
+      outstanding    <= '0;
       sending        <= 1'b0;
       read1_valid    <= 1'b0;
       read1_address  <= '0;
@@ -352,6 +369,7 @@ module link_dll_tx (
       send           <= '0;
       next_seq       <= '0;
       oldest_seq     <= '0;
+      outstanding    <= '0;
       sending        <= 1'b0;
       read1_valid    <= 1'b0;
       read2_valid    <= 1'b0;
@@ -363,6 +381,7 @@ module link_dll_tx (
         commit <= tail + 10'd1;
       if (packet_start)
         next_seq <= next_seq + 12'd1;
+      outstanding <= (purge_valid ? 12'(next_seq - purge_to_q) : outstanding) + 12'(packet_start);
 
       if (replay)
         replay_pending <= 1'b1;
