@@ -204,11 +204,20 @@ module link_tl_tx
       room       <= room - {1'b0, next_length};
     end
 
+  // Every port's head segment is compared with the request on its own, so
+  // only the one-bit results pass the port multiplexer
+  logic [PORTS-1:0] continues;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_continue
+    assign continues[port] = !seg[port].error && seg[port].kind == kind &&
+                             seg[port].buf_slot == buf_slot &&
+                             seg[port].host_addr == {address[63:12], read_end[11:0]} &&
+                             seg[port].buf_offset == offset_end &&
+                             {1'b0, seg[port].length} <= room;
+  end
+
   assign coalesce = state == S_PLAN && is_read && !frame_last && !is_cpl && !dropping &&
-                    seg_valid[source[1:0]] && !next_error &&
-                    next_kind == kind && next_slot == buf_slot &&
-                    !read_end[12] && next_address == {address[63:12], read_end[11:0]} &&
-                    next_offset == offset_end && {1'b0, next_length} <= room;
+                    !read_end[12] && (seg_valid & port_select & continues) != '0;
 
 `ifndef SYNTHESIS
   logic [12:0] read_end_check;
