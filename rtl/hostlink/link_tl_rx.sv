@@ -460,13 +460,40 @@ module link_tl_rx
   assign cpl_queue_push = master == M_COMPLETE && !cpl_queue_full && !flushing && !session_clear;
   assign cpl_queue_pop  = reg_cpl_ready || stale_completions != 3'd0;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      stale_completions <= '0;
-    else if (session_clear)
-      stale_completions <= cpl_queue_level - 3'(stale_completions != 3'd0);
+  logic [2:0] stale_next;
+  logic [2:0] queue_level_next;
+  logic       cpl_queued;
+  logic       stale_none;
+
+  always_comb begin
+    stale_next = stale_completions;
+    if (session_clear)
+      stale_next = cpl_queue_level - 3'(stale_completions != 3'd0);
     else if (stale_completions != 3'd0)
-      stale_completions <= stale_completions - 3'd1;
+      stale_next = stale_completions - 3'd1;
+  end
+
+  assign queue_level_next = cpl_queue_level + 3'(cpl_queue_push && !cpl_queue_full) -
+                            3'(cpl_queue_pop && !cpl_queue_empty);
+
+  // The offer to the transmit side is decided from flags registered beside
+  // the queue, so the pointer compare stays off the arbitration
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stale_completions <= '0;
+      cpl_queued        <= 1'b0;
+      stale_none        <= 1'b1;
+    end else begin
+      stale_completions <= stale_next;
+      cpl_queued        <= queue_level_next != 3'd0;
+      stale_none        <= stale_next == 3'd0;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (cpl_queued == cpl_queue_empty || stale_none != (stale_completions == 3'd0)))
+      $error("link_tl_rx: completion queue flags differ from the queue");
+`endif
 
   fifo_sync #(.WIDTH(74), .DEPTH(4)) u_completion_queue (
     .clk       (clk),
@@ -480,7 +507,7 @@ module link_tl_rx
     .level     (cpl_queue_level)
   );
 
-  assign reg_cpl_valid = !cpl_queue_empty && stale_completions == 3'd0 && !session_clear;
+  assign reg_cpl_valid = cpl_queued && stale_none && !session_clear;
 
   // ==========================================================================
   // Completion drain into the merge slots
