@@ -342,3 +342,46 @@ line_rate_small`` kept every read stream at 100.00 % and every write stream at 9
 line rate, with no PAUSE frame, and the short set, the port unit testbench (245 tests) and the
 scenarios of aborts, busy sets, SoC reboot, transmit and core resets, link drops and read errors
 passed.
+
+Host Link and Resolver, Core-Side Enables
+=========================================
+
+The host link's ``clk_core`` side had fallen to 88.31 and 91.45 MHz on commit aa997a5. Its worst
+paths ran from the credit limits, the clear of the data link layer and the ports' payload
+handshakes into the enables of wide registers (the transmit tail and column, the transaction
+layer's packet length and buffer offset, the resolver's output and fill words). The changes of
+commits e8704e6 to 6d053a9 load those registers while free, keep the credit limits, the UPDATE
+timer compares, the sequence counts and the completion-queue flags as registers beside their
+counters, split the LCRC data term into two halves, and compare read coalescing per port before
+the port multiplexer. Each registered flag has a simulation check against the expression it
+replaces. The routed figures of the entries of ``make ooc`` (stand-ins, two seeds) are given
+below.
+
+============  ===================  ===================  ===================  ===================
+Commit        Host link clk_core   Link TX              Link RX              Resolver
+============  ===================  ===================  ===================  ===================
+aa997a5       88.31, 91.45         156.89, 147.49       113.68, 118.19       131.86, 135.78
+3607a36       102.94, 99.92        158.86, 152.42       115.61, 111.28       131.98, 130.51
+6d053a9       99.75, 95.68 (miss)  148.52, 146.39       111.46, 117.87       as 3607a36
+============  ===================  ===================  ===================  ===================
+
+The spread between commits 3607a36 and 6d053a9, whose later changes are small, shows about 4 MHz
+of seed noise. The link clock figures of this branch do not include the PHY changes of commit
+886dfa2, which were made beside it. The host link's ``clk_core`` still misses 100 MHz on seed 2.
+Its remaining paths run from read coalescing into the request sums (about 10.1 ns), into the data
+link layer's receive bookkeeping, and into the receive stage that waits for the transaction
+layer's ready, which is decoded from the packet type inside ``link_tl_rx``. No testbench makes a
+read coalesce, so the per-port compare is seen only by its simulation check.
+
+The host link of the merged main line (commit e0b4f9d, with both the PHY changes of 886dfa2 and
+the core-side changes above) was run again with the same entry. The figures are given below.
+
+============  ===================  ===================  ===================
+Seed          clk_core             Link TX              Link RX
+============  ===================  ===================  ===================
+1             100.80               199.68               152.49 (miss)
+2             102.50               193.27               181.46
+============  ===================  ===================  ===================
+
+The receive clock still misses 166.7 MHz on seed 1, so the host link's own clocks do not yet meet
+the third above their clock on both seeds.

@@ -87,7 +87,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
 | Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
 | Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream |
-| Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06, 25 of 26 listed crossings are within their bounds and the PLL lock crossing, which has no timing arc, is not found, so `make crossings` fails; without timing-driven routing the report reset (clk_core to clk_port_tx) was also over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
+| Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
@@ -170,12 +170,13 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     block once, which the testbench avoids by assigning such variables where they are used.
 12. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
     which are kept as they are.
-13. **The routed crossing check fails.** On the timing-driven route of seed 3 of commit 1fbda06,
-    `scripts/crossings.py` finds no path for the PLL lock crossing listed in doc/clocks.rst,
-    because the PLL's LOCK output has no timing arc in nextpnr, so `make crossings` fails. The
-    other 25 listed crossings are within their bounds. Without timing-driven routing the report
-    reset crossing from clk_core to clk_port_tx (port 1) was 8.51 ns against its 8.00 ns bound, so
-    that bound depends on the route (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
+13. **Crossing bounds depend on the route.** On the timing-driven route of seed 3 of commit
+    1fbda06 every listed crossing is within its bound. The PLL's LOCK output has no timing arc in
+    nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
+    nextpnr's delay model: some pip classes are fitted to zero, the LOCK output pip counts as
+    50 ps and the PLL's own output delay is not added (runs/crossings). Without timing-driven
+    routing the report reset crossing from clk_core to clk_port_tx (port 1) was 8.51 ns against
+    its 8.00 ns bound (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
     have no timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
