@@ -9,7 +9,8 @@ ends after a wall-clock limit, writes a summary with the router's overuse per it
 congestion per 16 by 16 tile block from router2's heat maps, and, before routing starts, the worst
 paths of each clock at placement (``scripts/placed_paths.py``), because nextpnr 0.11.1 reports its
 own critical paths only after a finished route. Only seed 3 of commit 1fbda06 has routed
-(``routed.rst``), and no seed meets its clocks, so the release runs are not met.
+(``routed.rst``), and no seed meets its clocks, so the release runs are not met. The later
+netlists of ``copies.rst`` place with better estimates but have not routed.
 
 Runs
 ====
@@ -35,6 +36,8 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
 ``routed.rst``      164296d to  static 2, heap 11       39.43-53.31     seed 3 of 1fbda06
                     1fbda06                                             routed, clk_core
                                                                         45.23 MHz routed
+``copies.rst``      aa1644f to  heap 24, with bands 7,  40.50-61.93     1,049 overused at
+                    e0b4f9d     regions 2                               best, stopped
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

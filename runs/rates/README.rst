@@ -195,7 +195,7 @@ No synthesis of commit 14e9e9f was run, so the change in LUT4 and FF against com
 Later Area Changes
 ==================
 
-Three changes for routing touched the paths of the rate runs: the link segment stage became a single
+Several changes for routing touched the paths of the rate runs: the link segment stage became a single
 entry and the second stages beside the ports were removed (commit 164296d), the MAC counters moved
 into block RAM (commit d97b9b5, merged as 422d46c), and the transport's staging copies moved into
 distributed RAM or were removed (commit a82ed32). The long mode of the top-level testbench, rate
@@ -207,7 +207,14 @@ Commit   Long mode         Rate runs
 164296d  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
 d97b9b5  48 passed         both pass, the percentages were not kept
 a82ed32  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
+aa1644f  not run           every read stream 100.00 %, every write stream 99.99 % or more
+28a8c67  not run           every read stream 100.00 %, every write stream 99.99 % or more
+e0b4f9d  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
 =======  ================  ============================================================
+
+The last three rows are the per-port copies, the transport's registered segment ready, the wide
+enables of the transport, host link and resolver, and the link PHY changes
+(``runs/pnr/copies.rst``). Their link packet shares stayed within 84.4 % and 89.4 % each way.
 
 Link Headroom
 =============

@@ -76,7 +76,7 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry run on commit a6f9773) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry run on commit a6f9773) |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647 and a6f9773 (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
+| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
@@ -84,8 +84,8 @@ netlist and its self-test, the planted faults and the flow self-test all passed.
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 1fbda06) |
-| Out of context | every unit meets a third above its clock alone except the host link's own 125 MHz clocks (150.2 to 151.5 MHz TX, 128.8 to 130.1 MHz RX against 166.7 MHz); figures per unit and commit in runs/ooc |
+| Synthesis | 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (RTL of commit e0b4f9d) |
+| Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
 | Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
