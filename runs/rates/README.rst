@@ -199,7 +199,7 @@ Several changes for routing touched the paths of the rate runs: the link segment
 entry and the second stages beside the ports were removed (commit 164296d), the MAC counters moved
 into block RAM (commit d97b9b5, merged as 422d46c), and the transport's staging copies moved into
 distributed RAM or were removed (commit a82ed32). The long mode of the top-level testbench, rate
-runs included, was run on each with ``JOBS=5`` or ``JOBS=4``, as given below.
+runs included, was run with ``JOBS=3`` to ``JOBS=5`` where the table says so, and the rate runs alone on the others, as given below.
 
 =======  ================  ============================================================
 Commit   Long mode         Rate runs
