@@ -247,6 +247,12 @@ def register_names(routed):
     return names
 
 
+def cell_stem(cell):
+    """The net name that a flip-flop cell was named after, when its Q net
+    carries only an alias from further logic after synthesis."""
+    return [re.sub(r"_TRELLIS_FF_(Q|DI)(_\d+)?$", "", cell)]
+
+
 def routed_endpoints(report, clocks, names):
     """Every endpoint whose arrival comes from another clock."""
     nets = report.get("detailed_net_timings")
@@ -281,6 +287,7 @@ def routed_endpoints(report, clocks, names):
                 "launch": None if mixed and source == sink else source,
                 "capture": sink,
                 "cell": names.get(endpoint["cell"], endpoint["cell"]),
+                "alternates": cell_stem(endpoint["cell"]),
                 "port": endpoint["port"],
                 "delay": delay,
             })
@@ -303,6 +310,7 @@ def path_endpoints(report, clocks, names):
             "launch": clock_name(path["from"], clocks),
             "capture": clock_name(path["to"], clocks),
             "cell": names.get(steps[-1]["to"]["cell"], steps[-1]["to"]["cell"]),
+            "alternates": cell_stem(steps[-1]["to"]["cell"]),
             "port": steps[-1]["to"]["port"],
             "delay": sum(step["delay"] for step in steps),
         })
@@ -410,6 +418,7 @@ def lock_endpoints(routed, report, clocks, names):
                 "launch": (None, None),
                 "capture": clock_name(f"posedge {nets[clock[0]][0]}", clocks),
                 "cell": names.get(cell, cell),
+                "alternates": cell_stem(cell),
                 "port": port,
                 "delay": delay / 1000,
                 "untimed": True,
@@ -532,7 +541,8 @@ def netlist_endpoints(netlist, clocks):
             for launch in set().union(*(sources(bit) for bit in bits)) if bits else ():
                 if launch != capture:
                     found.append({"launch": launch, "capture": capture,
-                                  "cell": names.get(cell, cell), "port": port, "delay": 0.0})
+                                  "cell": names.get(cell, cell), "alternates": cell_stem(cell),
+                                  "port": port, "delay": 0.0})
     return found
 
 
@@ -564,8 +574,9 @@ def match(crossings, endpoint):
             ok, index = side_matches(direction[1], endpoint["capture"], index)
             if not ok:
                 continue
-            for regex in crossing["patterns"]:
-                found = regex.fullmatch(endpoint["cell"])
+            for regex, name in ((regex, name) for regex in crossing["patterns"]
+                                for name in [endpoint["cell"]] + endpoint.get("alternates", [])):
+                found = regex.fullmatch(name)
                 if not found:
                     continue
                 cell_index = int(found.group("p")) if "p" in regex.groupindex else None
