@@ -139,3 +139,14 @@ added for the PLL's own LOCK output. A lock net that passes through logic before
 flip-flop fails the check instead of being bounded. The distributed-RAM storage
 of the dual-clock FIFOs and the edge-clock controls are not seen by the timer and are covered only
 by the design rules of ``doc/clocks.rst``.
+
+Names After the FIFO Change
+===========================
+
+After the dual-clock FIFO registered its flags (commit 886dfa2), nextpnr kept only an alias from
+later logic on the Q net of the self-test's reset flip-flop (``empty_LUT4_Z_D[1]`` for
+``rst_fast``), and the clean design of ``make crossings-test`` failed with ``not listed: <async> ->
+clk_fast at empty_LUT4_Z_D[*].LSR``. The check now also tries the net name that the cell was
+named after (its name without the ``_TRELLIS_FF`` suffix), so a register still matches its row.
+Both clean runs pass again and the eleven bad inputs still fail (commit 306df7f), and
+``make crossings RUN=build/pnr/r6h3t`` still passes.

@@ -62,10 +62,12 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit a6f9773
-with an empty HOME and an empty build folder in 12 min 35 s, beside place and route runs: lint, pin check, model tests, unit
-and specification suites, the short testbench, synthesis, pack, the clock-crossing check of the
-netlist and its self-test, the planted faults and the flow self-test all passed.
+A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit 306df7f
+with an empty HOME and an empty build folder in 7 min 7 s, beside place and route runs: lint, pin
+check, model tests, unit and specification suites, the short testbench, synthesis, pack, the
+clock-crossing check of the netlist and its self-test, the planted faults and the flow self-test
+all passed. The dry run before it, on commit edb3ac3, failed in the crossing self-test, which
+commit 306df7f fixed (runs/crossings).
 
 | Item | State |
 |---|---|
