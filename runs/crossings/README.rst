@@ -130,16 +130,6 @@ Every listed crossing of that route is within its bound. Before the change the c
 new path (a bound below the routed delay, a cut lock route, a database without span classes, a
 report that disagrees with the pip sum, a missing routed design), and each fails.
 
-Not Checked
-===========
-
-The lock figure rests on nextpnr's delay model, not on data-sheet figures. Some pip classes of the
-database are fitted to zero, the LOCK output pip has no class and counts as 50 ps, and no delay is
-added for the PLL's own LOCK output. A lock net that passes through logic before its first
-flip-flop fails the check instead of being bounded. The distributed-RAM storage
-of the dual-clock FIFOs and the edge-clock controls are not seen by the timer and are covered only
-by the design rules of ``doc/clocks.rst``.
-
 Names After the FIFO Change
 ===========================
 
@@ -150,3 +140,13 @@ clk_fast at empty_LUT4_Z_D[*].LSR``. The check now also tries the net name that 
 named after (its name without the ``_TRELLIS_FF`` suffix), so a register still matches its row.
 Both clean runs pass again and the eleven bad inputs still fail (commit 306df7f), and
 ``make crossings RUN=build/pnr/r6h3t`` still passes.
+
+Not Checked
+===========
+
+The lock figure rests on nextpnr's delay model, not on data-sheet figures. Some pip classes of the
+database are fitted to zero, the LOCK output pip has no class and counts as 50 ps, and no delay is
+added for the PLL's own LOCK output. A lock net that passes through logic before its first
+flip-flop fails the check instead of being bounded. The distributed-RAM storage
+of the dual-clock FIFOs and the edge-clock controls are not seen by the timer and are covered only
+by the design rules of ``doc/clocks.rst``.
