@@ -233,3 +233,19 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     declared in a block of an `initial` process, again on every pass of a timed waiting loop, so
     `cycle - start` stays 0 and the time-outs of several loops in the port bench (and possibly in
     other benches) never fire. Only the bench's watchdog ends such a hung run.
+24. **Registers that load while free.** The wide registers of the transport, the host link's
+    transmit side and the resolver (commits c61b762 to c766c8b and e8704e6 to 6d053a9) load
+    whenever their content is not needed, and only their valid waits for the handshake. Every
+    reader was found gated by its valid or busy bit by reading the code, and the unit suites, the
+    long mode and the rate runs pass, but this is not proven formally. Each registered flag of
+    the host link has a simulation check against the expression it replaces. The transport's
+    held write segment and read segment now take an answer one cycle after the previous segment
+    leaves, and the held segment's last-frame bit keeps an enable of seven cells.
+25. **Read coalescing is not exercised.** The host link compares read coalescing per port before
+    its port multiplexer (commit 176a6fe), and no testbench makes a read coalesce, so the compare
+    is seen only by its simulation check.
+26. **Link training acts a cycle later.** In the link PHYs of commit 886dfa2, lock loss, a bit
+    phase change, a tap load after the restore or the sweep, and the quick-retrain and restore
+    time-outs act one cycle later than before, and the tap centre takes three cycles per lane.
+    The lane latency and the sweep windows are unchanged, and `lane_delay`, `link_drop`,
+    `soc_reboot` and the link reset scenarios pass.
