@@ -333,7 +333,7 @@ module ie_top
 
   // The window's answer; each port keeps its own copy (g_port)
   always_ff @(posedge clk_core)
-    if (cache_rsp_valid[WINDOW])
+    if (|cache_rsp_valid)
       ctx_rsp <= cache_rsp;
 
   // Fills and writes of the cache, page-list fills of the write and the read
@@ -670,9 +670,6 @@ module ie_top
       .out (read_error_valid[port])
     );
 
-    // The link writes the same completion to every port, so each port's copy
-    // is kept apart from the others (see pipe_register)
-    (* keep *)
     always_ff @(posedge clk_core) begin
       merge_write[port]      <= link_merge_write[port];
       read_error_slot[port]  <= link_read_error_slot[port];
@@ -806,24 +803,21 @@ module ie_top
     logic [47:0]  peer_write_value_port;
     ctx_rsp_t     ctx_rsp_port;
 
-    pipe_register #(.WIDTH(2), .KEEP(1'b1)) u_link_status_copy (
+    pipe_register #(.WIDTH(2)) u_link_status_copy (
       .clk (clk_core),
       .rst (rst_core_unit[UNIT_HOSTLINK]),
       .in  ({pause_request_link, session_renewed_link}),
       .out ({pause_request_port, session_renewed_port})
     );
 
-    pipe_register #(.WIDTH(1 + 1 + 5 + 48), .KEEP(1'b1)) u_table_status_copy (
+    pipe_register #(.WIDTH(1 + 1 + 5 + 48)) u_table_status_copy (
       .clk (clk_core),
       .rst (rst_core_unit[UNIT_TABLE]),
       .in  ({table_lost_table, peer_write_table, peer_write_index_table, peer_write_value_table}),
       .out ({table_lost_port, peer_write_port, peer_write_index_port, peer_write_value_port})
     );
 
-    // Read only with its valid, which comes from the same answer
-    always_ff @(posedge clk_core)
-      if (cache_rsp_valid[port])
-        ctx_rsp_port <= cache_rsp;
+    assign ctx_rsp_port = ctx_rsp;
 
     logic         split_start, split_valid, split_pi;
     logic [1:0]   split_slot;
