@@ -172,7 +172,7 @@ module ie_top
   logic [4:0]  peer_write_index_table;
   logic [47:0] peer_write_value_table;
 
-  // The ports take their own copies of these lines (g_port)
+  // The ports register their lines of these in g_port, in the same cycle
   pipe_register #(.WIDTH(2)) u_link_status (
     .clk (clk_core),
     .rst (rst_core_unit[UNIT_HOSTLINK]),
@@ -331,7 +331,6 @@ module ie_top
     .out (ctx_rsp_valid)
   );
 
-  // The window's answer; each port keeps its own copy (g_port)
   always_ff @(posedge clk_core)
     if (|cache_rsp_valid)
       ctx_rsp <= cache_rsp;
@@ -795,8 +794,8 @@ module ie_top
     beat_t        rx_beat, tx_beat;
     logic         ctx_rsp_ready;
 
-    // Copies of the shared status lines and of the context answer beside the
-    // port, loaded in the same cycle as the shared registers
+    // The port's status lines. Synthesis merges these registers across the
+    // ports; copies kept apart cost more wire than they saved (runs/pnr)
     logic         session_renewed_port, table_lost_port, pause_request_port;
     logic         peer_write_port;
     logic [4:0]   peer_write_index_port;
