@@ -17,7 +17,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
-        crossings-netlist crossings-test hold ebr-rows ebr-extend clean
+        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend clean
 
 all: ci
 
@@ -134,6 +134,12 @@ crossings-test:
 # Hold slack of the same-clock paths of one routed seed
 hold:
 	$(PYTHON) scripts/hold_check.py $(RUN)/routed.json $(RUN)/report.json
+
+# Worst paths of each clock and every endpoint, from the routed net delays of one run
+routed-paths:
+	PNR_OUT=$(RUN) PATHS_PER_CLOCK=60 PATHS_FILE=routed_paths.txt ENDPOINTS_FILE=endpoints.txt \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(RUN)/routed.json \
+	  --lpf $(LPF) --lpf $(RUN)/derived.lpf --no-pack --run scripts/placed_paths.py
 
 area:
 	$(PYTHON) scripts/area_table.py --output runs/area/area_table.rst

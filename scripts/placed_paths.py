@@ -1,7 +1,8 @@
 # ============================================================================
 # placed_paths.py : worst paths of each clock after placement
 # ============================================================================
-# Runs inside nextpnr-ecp5 (--pre-route). nextpnr 0.11.1 reports critical
+# Runs inside nextpnr-ecp5 (--pre-route, or --run on a routed design, where
+# the net delays are the routed ones). nextpnr 0.11.1 reports critical
 # paths only after routing, so a run whose router does not converge names no
 # path. This hook times the placed design with nextpnr's own net estimates and
 # the speed-7 cell delays of the Trellis database, and writes the worst paths
@@ -21,7 +22,7 @@ EBR_CLOCK_TO_OUT = 4.854
 SETUP = 0.356
 
 COMB_INPUTS = ("A", "B", "C", "D")
-PATHS_PER_CLOCK = 10
+PATHS_PER_CLOCK = int(os.environ.get("PATHS_PER_CLOCK", "10"))
 
 out = os.environ.get("PNR_OUT", ".")
 
@@ -163,6 +164,13 @@ def report_paths():
             worst.setdefault(clock, []).append((total, name, port_name, driver, port.net, user))
 
 
+    # Every endpoint, for counts by unit and pin (ENDPOINTS_FILE)
+    if os.environ.get("ENDPOINTS_FILE"):
+        with open(os.path.join(out, os.environ["ENDPOINTS_FILE"]), "w") as table:
+            for clock in worst:
+                for total, name, port_name, driver, net, user in worst[clock]:
+                    table.write(f"{clock} {total:.3f} {name} {port_name} {driver[0]}\n")
+
     def trace(driver, clock):
         steps = []
         key = driver
@@ -173,8 +181,8 @@ def report_paths():
         return list(reversed(steps))
 
 
-    with open(os.path.join(out, "placed_paths.txt"), "w") as report:
-        report.write("Worst paths of each clock after placement (estimated net delays)\n")
+    with open(os.path.join(out, os.environ.get("PATHS_FILE", "placed_paths.txt")), "w") as report:
+        report.write("Worst paths of each clock from nextpnr's net delays (estimates before routing, routed after)\n")
         for clock in sorted(worst):
             # The worst path of each pair of start and end unit, so that one wide
             # bus does not fill the list
@@ -233,6 +241,6 @@ except Exception as error:
 try:
     report_paths()
 except Exception as error:
-    with open(os.path.join(out, "placed_paths.txt"), "w") as report:
+    with open(os.path.join(out, os.environ.get("PATHS_FILE", "placed_paths.txt")), "w") as report:
         report.write(f"placed_paths: FAIL {type(error).__name__}: {error}\n")
     print(f"placed_paths: FAIL {error}")

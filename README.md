@@ -62,12 +62,12 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit 306df7f
-with an empty HOME and an empty build folder in 7 min 7 s, beside place and route runs: lint, pin
-check, model tests, unit and specification suites, the short testbench, synthesis, pack, the
+A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit 53709eb
+with an empty HOME and an empty build folder in 13 min 27 s, beside place and route runs: lint,
+pin check, model tests, unit and specification suites, the short testbench, synthesis, pack, the
 clock-crossing check of the netlist and its self-test, the planted faults and the flow self-test
-all passed. The dry run before it, on commit edb3ac3, failed in the crossing self-test, which
-commit 306df7f fixed (runs/crossings).
+all passed. It passed on commit 306df7f too (7 min 7 s). The dry run on commit edb3ac3 failed in
+the crossing self-test, which commit 306df7f fixed (runs/crossings).
 
 | Item | State |
 |---|---|
@@ -75,9 +75,9 @@ commit 306df7f fixed (runs/crossings).
 | Reference model | 77 tests pass, 27 generated cases (CI dry run on commit a6f9773) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry run on commit a6f9773) |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry run on commit a6f9773) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647 and a6f9773 (CI dry runs); `registers` 110 checks on commit 69b2b78 |
+| Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773 and 53709eb) |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
 | Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
@@ -86,9 +86,9 @@ commit 306df7f fixed (runs/crossings).
 | Planted faults | 4 of 4 caught (three RTL, one LPF site) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (RTL of commit e0b4f9d) |
+| Synthesis | 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 53709eb) |
 | Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream |
+| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of RUNCOUNT placements of the netlists from commit aa1644f to 3ea7ca3 routed; on commit 3ea7ca3 eight seeds placed clk_core at 58.53 to 63.47 MHz (estimate) and router2 stopped short (runs/pnr/copies.rst) |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
@@ -96,22 +96,25 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 
 ## Known issues
 
-1. **Timing is not closed.** The design routes on seed 3 of commit 1fbda06 (runs/pnr/routed.rst),
-   but with timing-driven routing four clocks miss their targets: clk_core 54.81 MHz against
-   75 MHz, and clk_port_tx 109.60 MHz, clk_link_tx 108.58 MHz and clk_link_rx 105.33 MHz against
-   125 MHz. So no seed meets its clocks, and the release runs on four seeds are not met. The worst
-   clk_core path (18.25 ns) is 89 % routing, from port 3's queue state RAM through the link
-   segment handshake into the builder, and the other three clocks are limited by routing inside
-   the MAC transmit PAUSE count, a link receive lane and the link transmit FIFO, all of which
-   meet their clocks out of context. The three attempts on clk_core (registered unit boundaries
-   with a register bus pipeline and reset trees; a floorplan with the heap placer; a second stage
-   beside each port) are recorded, limited by paths that are 75 to 90 % routing between units on
-   a die that is 71 to 76 % full; 54.81 MHz routed is now the best figure. The other seeds of
-   commit 1fbda06 did not route: their least overuse was 4,019 (seed 1), 1,053 (seed 2) and 337
-   (seed 4) wires without timing-driven routing and 6,162, 3,227 and 167 with it before router2's
-   curve turned up again, and on commit a82ed32 seed 1 came down to 28 and then grew. Routing
-   therefore rests on one seed. `make pnr SEED=3` gives the routed seed again, bitstream for
-   bitstream.
+1. **Timing is not closed, and the current netlist has not routed.** The only full-size route is
+   seed 3 of commit 1fbda06 (runs/pnr/routed.rst). With timing-driven routing four clocks miss
+   their targets there: clk_core 54.81 MHz against 75 MHz, and clk_port_tx 109.60 MHz,
+   clk_link_tx 108.58 MHz and clk_link_rx 105.33 MHz against 125 MHz. Timed again from its routed
+   nets, 2,354 clk_core endpoints were over 13.33 ns, 1,651 of them clock enables of wide
+   registers and 1,400 in the transports (runs/pnr/copies.rst). The changes since then move
+   handshakes off those enables (skid buffers, transport, host link, resolver) and register the
+   link PHYs' decisions: eight placements of the current RTL (commit 3ea7ca3) are estimated at
+   58.53 to 63.47 MHz for clk_core, against 44.72 to 50.49 MHz for four of commit 1fbda06, and at
+   124.10 to 159.16 MHz for clk_link_tx and 128.97 to 143.53 MHz for clk_link_rx. None of the RUNCOUNT placements of the later netlists routed,
+   however: router2 came down to LEASTRANGE overused wires and its curve then turned up, as on
+   three of four seeds of commit 1fbda06. Per-port copies of the shared status lines and
+   registers kept apart from synthesis's merging (commit aa1644f) cost about 4 % more wire and
+   were taken out again; a floorplan of block RAM bands per port, a higher placer timing weight,
+   a higher router history weight, a wider router box and routing without timing were each tried
+   and recorded, and none routed. The three recorded attempts on clk_core before these, and these
+   changes, leave 54.81 MHz routed on commit 1fbda06 as the best routed figure. `make pnr SEED=3`
+   on commit 1fbda06 gives the routed seed again, bitstream for bitstream. The release runs on
+   four seeds are not met.
 2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
    48,100 in the plan. The host link (12,600 LUT sites against 4,500) and each port with its two
    lanes (5,356 against 3,300) exceed their estimates (runs/area). EBR use is 166 against the
