@@ -210,9 +210,10 @@ a82ed32  48 passed         every read stream 100.00 %, every write stream 99.99 
 aa1644f  not run           every read stream 100.00 %, every write stream 99.99 % or more
 28a8c67  not run           every read stream 100.00 %, every write stream 99.99 % or more
 e0b4f9d  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
+53709eb  48 passed         every read stream 100.00 %, every write stream 99.99 % or more
 =======  ================  ============================================================
 
-The last three rows are the per-port copies, the transport's registered segment ready, the wide
+The last four rows are the per-port copies (taken out again in 53709eb), the transport's registered segment ready, the wide
 enables of the transport, host link and resolver, and the link PHY changes
 (``runs/pnr/copies.rst``). Their link packet shares stayed within 84.4 % and 89.4 % each way.
 
