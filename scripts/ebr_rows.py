@@ -43,7 +43,7 @@ def shared_prefix(first, second):
     return count
 
 
-def extend(sites_csv, netlist_json, output_csv):
+def read_sites(sites_csv):
     kept = {}
     with open(sites_csv) as handle:
         for line in handle:
@@ -53,12 +53,22 @@ def extend(sites_csv, netlist_json, output_csv):
                 if not match:
                     sys.exit(f"ebr_rows: unparsed site {bel} in {sites_csv}")
                 kept[name] = (int(match.group(1)), int(match.group(2)), match.group(3))
+    return kept
+
+
+def netlist_rams(netlist_json):
     with open(netlist_json) as handle:
         design = json.load(handle)
     rams = sorted(name for module in design["modules"].values()
                   for name, cell in module.get("cells", {}).items() if cell["type"] == "DP16KD")
     if not rams:
         sys.exit("ebr_rows: the netlist has no block RAM")
+    return rams
+
+
+def extend(sites_csv, netlist_json, output_csv):
+    kept = read_sites(sites_csv)
+    rams = netlist_rams(netlist_json)
     sites = {name: kept[name] for name in rams if name in kept}
     columns = {(x, suffix) for x, _, suffix in kept.values()}
     rows = sorted({y for _, y, _ in kept.values()})
@@ -99,27 +109,9 @@ CORE_COLUMNS = {"u_hostlink.": 0, "g_resolver[0].": 8, "g_resolver[1].": 16, "u_
 NEAR_PINS = re.compile(r"^g_port\[\d\]\.(u_gmac|u_xport|u_split_merge\.(u_staging|u_split_pi))\.")
 
 
-def read_sites(sites_csv):
-    kept = {}
-    with open(sites_csv) as handle:
-        for line in handle:
-            if line.strip() and not line.startswith("#"):
-                name, bel = line.strip().split(",")
-                match = BEL.match(bel)
-                if not match:
-                    sys.exit(f"ebr_rows: unparsed site {bel} in {sites_csv}")
-                kept[name] = (int(match.group(1)), int(match.group(2)), match.group(3))
-    return kept
-
-
 def bands(sites_csv, netlist_json, output_csv):
     kept = read_sites(sites_csv)
-    with open(netlist_json) as handle:
-        design = json.load(handle)
-    rams = sorted(name for module in design["modules"].values()
-                  for name, cell in module.get("cells", {}).items() if cell["type"] == "DP16KD")
-    if not rams:
-        sys.exit("ebr_rows: the netlist has no block RAM")
+    rams = netlist_rams(netlist_json)
     columns = sorted({(x, suffix) for x, _, suffix in kept.values()})
     rows = sorted({y for _, y, _ in kept.values()})
     if len(rows) != 4 or len(columns) % len(BAND_ORDER):
