@@ -150,10 +150,10 @@ k1     3ea7ca3  544,850       59.68, 147.84, 128.97, 163.53            4,196 (75
 k2     3ea7ca3  545,172       60.28, 152.28, 141.88, 125.53            3,065 (92)
 k3     3ea7ca3  543,771       59.96, 150.65, 140.47, 160.98            6,044 (68)
 k4     3ea7ca3  545,493       60.84, 152.28, 137.72, 145.96            4,736 (69)
-k5     3ea7ca3  541,854       58.53, 159.16, 133.10, 152.77            K5
-k6     3ea7ca3  545,993       60.69, 124.10, 139.18, 160.98            K6
-k7     3ea7ca3  544,178       63.47, 149.05, 143.53, 158.03            K7
-k8     3ea7ca3  544,272       63.02, 141.56, 143.00, 149.05            K8
+k5     3ea7ca3  541,854       58.53, 159.16, 133.10, 152.77            3,571 (76)
+k6     3ea7ca3  545,993       60.69, 124.10, 139.18, 160.98            3,144 (63)
+k7     3ea7ca3  544,178       63.47, 149.05, 143.53, 158.03            3,620 (80)
+k8     3ea7ca3  544,272       63.02, 141.56, 143.00, 149.05            4,434 (61)
 =====  =======  ============  =======================================  ======================
 
 Every seed came down to a few thousand overused wires and then grew again, so none routed, and
