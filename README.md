@@ -115,9 +115,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    changes, leave 54.81 MHz routed on commit 1fbda06 as the best routed figure. `make pnr SEED=3`
    on commit 1fbda06 gives the routed seed again, bitstream for bitstream. The release runs on
    four seeds are not met.
-2. **LUT use is above the plan's estimates:** 59,667 logic cells placed on commit 1fbda06 against
-   48,100 in the plan. The host link (12,600 LUT sites against 4,500) and each port with its two
-   lanes (5,356 against 3,300) exceed their estimates (runs/area). EBR use is 166 against the
+2. **LUT use is above the plan's estimates:** 60,035 logic cells placed on commit 3ea7ca3 against
+   48,100 in the plan. The host link (12,578 LUT sites against 4,500) and each port with its two
+   lanes (5,418 against 3,300) exceed their estimates (runs/area, commit 53709eb). EBR use is 166 against the
    plan's 124, because the control staging buffers sit in split_merge (134 EBR), commit 8e5f31d
    moved the split_merge PI buffers into 16 EBR (150), the context cache's tags and the peer
    tables took 12 more, and the MAC counters 4.
