@@ -36,7 +36,7 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
 ``routed.rst``      164296d to  static 2, heap 11       39.43-53.31     seed 3 of 1fbda06
                     1fbda06                                             routed, clk_core
                                                                         45.23 MHz routed
-``copies.rst``      aa1644f to  heap 39, with bands 7,  40.50-63.47     1,049 overused at
+``copies.rst``      aa1644f to  heap 45, with bands 7,  40.50-65.65     1,049 overused at
                     3ea7ca3     regions 2                               best, stopped
 ==================  ==========  ======================  ==============  =====================
 

@@ -154,13 +154,22 @@ k5     3ea7ca3  541,854       58.53, 159.16, 133.10, 152.77            3,571 (76
 k6     3ea7ca3  545,993       60.69, 124.10, 139.18, 160.98            3,144 (63)
 k7     3ea7ca3  544,178       63.47, 149.05, 143.53, 158.03            3,620 (80)
 k8     3ea7ca3  544,272       63.02, 141.56, 143.00, 149.05            4,434 (61)
+k9     3ea7ca3  546,373       60.28, 166.69, 133.80, 155.64            4,762 (72)
+k10    3ea7ca3  543,530       64.79, 147.49, 129.82, 150.65            1,500 (97)
+k11    3ea7ca3  543,525       63.47, 143.00, 131.37, 149.05            3,170 (77)
+k12    3ea7ca3  545,191       62.60, 143.00, 133.80, 136.09            3,434 (63)
+k13    3ea7ca3  547,110       65.65, 134.79, 144.47, 155.64            3,047 (72)
+k14    3ea7ca3  544,917       61.34, 156.03, 140.57, 145.96            3,550 (75)
 =====  =======  ============  =======================================  ======================
 
-Every seed came down to a few thousand overused wires and then grew again, so none routed, and
-the gain of the enables on the routed ``clk_core`` figure is not measured. The estimates at
-placement are the best of the project so far: ``clk_core`` 58.53 to 63.47 MHz against 44.72 to
-50.49 MHz for four placements of commit 1fbda06 and 55.40 to 61.93 MHz for the copies of
-988bbdd, with the link clocks at 124.10 MHz or more. This netlist is the main line's.
+Every seed came down to a few thousand overused wires and then grew again, except seeds 9 to
+14, which were stopped at iterations 72 to 112 when the work ended (seed 10 had come to 1,500 at
+iteration 97 and was at 2,450 by iteration 112). None routed, so the gain of the enables on the
+routed ``clk_core`` figure is not measured. The estimates at placement are the best of the
+project so far: ``clk_core`` 58.53 to 65.65 MHz against 44.72 to 50.49 MHz for four placements of
+commit 1fbda06 and 55.40 to 61.93 MHz for the copies of 988bbdd, with the link clocks at 124.10 MHz
+or more. This netlist is the main line's, and ``make pnr SEED=n`` on the main line repeats these
+runs.
 
 Placer and Router Settings
 ==========================

@@ -88,7 +88,7 @@ the crossing self-test, which commit 306df7f fixed (runs/crossings).
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 53709eb) |
 | Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 39 placements of the netlists from commit aa1644f to 3ea7ca3 routed; on commit 3ea7ca3 eight seeds placed clk_core at 58.53 to 63.47 MHz (estimate) and router2 stopped short (runs/pnr/copies.rst) |
+| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 45 placements of the netlists from commit aa1644f to 3ea7ca3 routed; on commit 3ea7ca3 fourteen seeds placed clk_core at 58.53 to 65.65 MHz (estimate) and router2 stopped short, the closest at 1,500 overused wires (seed 10) (runs/pnr/copies.rst) |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
@@ -97,24 +97,24 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 ## Known issues
 
 1. **Timing is not closed, and the current netlist has not routed.** The only full-size route is
-   seed 3 of commit 1fbda06 (runs/pnr/routed.rst). With timing-driven routing four clocks miss
-   their targets there: clk_core 54.81 MHz against 75 MHz, and clk_port_tx 109.60 MHz,
-   clk_link_tx 108.58 MHz and clk_link_rx 105.33 MHz against 125 MHz. Timed again from its routed
-   nets, 2,354 clk_core endpoints were over 13.33 ns, 1,651 of them clock enables of wide
-   registers and 1,400 in the transports (runs/pnr/copies.rst). The changes since then move
-   handshakes off those enables (skid buffers, transport, host link, resolver) and register the
-   link PHYs' decisions: eight placements of the current RTL (commit 3ea7ca3) are estimated at
-   58.53 to 63.47 MHz for clk_core, against 44.72 to 50.49 MHz for four of commit 1fbda06, and at
-   124.10 to 159.16 MHz for clk_link_tx and 128.97 to 143.53 MHz for clk_link_rx. None of the 39 placements of the later netlists routed,
-   however: router2 came down to between 1,049 and 11,719 overused wires and its curve then turned up, as on
-   three of four seeds of commit 1fbda06. Per-port copies of the shared status lines and
-   registers kept apart from synthesis's merging (commit aa1644f) cost about 4 % more wire and
-   were taken out again; a floorplan of block RAM bands per port, a higher placer timing weight,
-   a higher router history weight, a wider router box and routing without timing were each tried
-   and recorded, and none routed. The three recorded attempts on clk_core before these, and these
-   changes, leave 54.81 MHz routed on commit 1fbda06 as the best routed figure. `make pnr SEED=3`
-   on commit 1fbda06 gives the routed seed again, bitstream for bitstream. The release runs on
-   four seeds are not met.
+   seed 3 of commit 1fbda06 (runs/pnr/routed.rst). With timing-driven routing four clocks miss their
+   targets there: clk_core 54.81 MHz against 75 MHz, and clk_port_tx 109.60 MHz, clk_link_tx 108.58
+   MHz and clk_link_rx 105.33 MHz against 125 MHz. Timed again from its routed nets, 2,354 clk_core
+   endpoints were over 13.33 ns, 1,651 of them clock enables of wide registers and 1,400 in the
+   transports (runs/pnr/copies.rst). The changes since then move handshakes off those enables (skid
+   buffers, transport, host link, resolver) and register the link PHYs' decisions: fourteen
+   placements of the current RTL (commit 3ea7ca3) are estimated at 58.53 to 65.65 MHz for clk_core,
+   against 44.72 to 50.49 MHz for four of commit 1fbda06, and at 124.10 to 166.69 MHz for
+   clk_link_tx and 128.97 to 144.47 MHz for clk_link_rx. None of the 45 placements of the later
+   netlists routed, however: router2 came down to between 1,049 and 11,719 overused wires, and its
+   curve then turned up or the run was stopped, as on three of four seeds of commit 1fbda06.
+   Per-port copies of the shared status lines and registers kept apart from synthesis's merging
+   (commit aa1644f) cost about 4 % more wire and were taken out again; a floorplan of block RAM
+   bands per port, a higher placer timing weight, a higher router history weight, a wider router box
+   and routing without timing were each tried and recorded, and none routed. The three recorded
+   attempts on clk_core before these, and these changes, leave 54.81 MHz routed on commit 1fbda06 as
+   the best routed figure. `make pnr SEED=3` on commit 1fbda06 gives the routed seed again,
+   bitstream for bitstream. The release runs on four seeds are not met.
 2. **LUT use is above the plan's estimates:** 60,035 logic cells placed on commit 3ea7ca3 against
    48,100 in the plan. The host link (12,578 LUT sites against 4,500) and each port with its two
    lanes (5,418 against 3,300) exceed their estimates (runs/area, commit 53709eb). EBR use is 166 against the
