@@ -62,13 +62,12 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit c6bbb2e
-with an empty HOME and an empty build folder in 8 min 4 s (and on 53709eb in 13 min 27 s, beside
-place and route runs): lint,
-pin check, model tests, unit and specification suites, the short testbench, synthesis, pack, the
-clock-crossing check of the netlist and its self-test, the planted faults and the flow self-test
-all passed. It passed on commit 306df7f too (7 min 7 s). The dry run on commit edb3ac3 failed in
-the crossing self-test, which commit 306df7f fixed (runs/crossings).
+A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit c6bbb2e with
+an empty HOME and an empty build folder in 8 min 4 s (and on 53709eb in 13 min 27 s, beside place
+and route runs): lint, pin check, model tests, unit and specification suites, the short testbench,
+synthesis, pack, the clock-crossing check of the netlist and its self-test, the planted faults and
+the flow self-test all passed. It passed on commit 306df7f too (7 min 7 s). The dry run on commit
+edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/crossings).
 
 | Item | State |
 |---|---|
