@@ -175,18 +175,19 @@ module link_tl_tx
   logic        coalesce;
   logic [12:0] read_end;
 
-  // One view of the port queues serves the pick, the coalescing and the
-  // inline words of a completion entry, which stays queued until it is sent.
-  seg_t view;
+  // One view of the port queues serves the pick and the coalescing. A
+  // completion entry stays queued until it is sent, and its inline words are
+  // taken from the port's own queue (Words of a completion entry).
+  logic [1:0] pick;
 
-  assign view         = seg[source[1:0]];
-  assign next_kind    = view.kind;
-  assign next_address = view.host_addr;
-  assign next_length  = view.length;
-  assign next_slot    = view.buf_slot;
-  assign next_offset  = view.buf_offset;
-  assign next_last    = view.frame_last;
-  assign next_error   = view.error;
+  assign pick         = source[1:0];
+  assign next_kind    = seg[pick].kind;
+  assign next_address = seg[pick].host_addr;
+  assign next_length  = seg[pick].length;
+  assign next_slot    = seg[pick].buf_slot;
+  assign next_offset  = seg[pick].buf_offset;
+  assign next_last    = seg[pick].frame_last;
+  assign next_error   = seg[pick].error;
 
   // The sums of the request so far are kept in registers beside it, so the
   // coalescing decision is only compares
@@ -205,13 +206,23 @@ module link_tl_tx
     end
 
   // Every port's head segment is compared with the request on its own, so
-  // only the one-bit results pass the port multiplexer
+  // only the one-bit results pass the port multiplexer. A request only grows
+  // by the segments of its own port, and its page is that of the port's last
+  // segment taken, so the page is compared beside each port, with a copy of
+  // the page of the port's last segment taken.
   logic [PORTS-1:0] continues;
+  logic [PORTS-1:0] same_page;
+  logic [51:0]      last_page [PORTS];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_continue
+    always_ff @(posedge clk)
+      if (seg_valid[port] && seg_ready[port])
+        last_page[port] <= seg[port].host_addr[63:12];
+
+    assign same_page[port] = seg[port].host_addr[63:12] == last_page[port];
     assign continues[port] = !seg[port].error && seg[port].kind == kind &&
-                             seg[port].buf_slot == buf_slot &&
-                             seg[port].host_addr == {address[63:12], read_end[11:0]} &&
+                             seg[port].buf_slot == buf_slot && same_page[port] &&
+                             seg[port].host_addr[11:0] == read_end[11:0] &&
                              seg[port].buf_offset == offset_end &&
                              {1'b0, seg[port].length} <= room;
   end
@@ -237,6 +248,14 @@ module link_tl_tx
         (read_end != read_end_check || offset_end != buf_offset + remaining ||
          room != 14'd4096 - {1'b0, remaining} || coalesce != coalesce_check))
       $error("link_tl_tx: registered request sums differ from the request");
+
+  // The page copy of the chosen port stands for the request's page
+  always_ff @(posedge clk)
+    if (!rst && state == S_PLAN && is_read && !is_cpl)
+      for (int port = 0; port < PORTS; port++)
+        if (port_select[port] && seg_valid[port] &&
+            same_page[port] != (seg[port].host_addr[63:12] == address[63:12]))
+          $error("link_tl_tx: page copy of port %0d differs from the request", port);
 `endif
 
   // Read tags: {port, merge slot, region, two spare zero bits, segment}
@@ -449,6 +468,49 @@ module link_tl_tx
   end
 
   // ==========================================================================
+  // Words of a completion entry
+  // ==========================================================================
+  // The half of a ring entry that goes next is chosen beside each port, and
+  // shares the port's payload word, so only one 64-bit word per port reaches
+  // the port multiplexer. The choice is made by registers of each port, set
+  // a cycle ahead from the states that send the entry.
+  logic [PORTS-1:0] ring_phase;
+  logic [PORTS-1:0] ring_high;
+  logic [63:0]      port_word [PORTS];
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_ring_word
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        ring_phase[port] <= 1'b0;
+        ring_high[port]  <= 1'b0;
+      end else begin
+        if (state == S_HEADER1 && tlp_ready && is_ring) begin
+          ring_phase[port] <= port_select[port];
+          ring_high[port]  <= 1'b0;
+        end else if (state == S_INLINE0 && tlp_ready && !is_cpl) begin
+          ring_high[port]  <= 1'b1;
+        end else if (state == S_INLINE1 && tlp_ready) begin
+          ring_phase[port] <= 1'b0;
+          ring_high[port]  <= 1'b0;
+        end
+      end
+
+    assign port_word[port] = !ring_phase[port] ? payload_data[port] :
+                             ring_high[port]   ? seg[port].inline_data[127:64] :
+                                                 seg[port].inline_data[63:0];
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int port = 0; port < PORTS; port++)
+        if (ring_phase[port] != ((state == S_INLINE0 || state == S_INLINE1) && !is_cpl &&
+                                 port_select[port]) ||
+            (ring_phase[port] && ring_high[port] != (state == S_INLINE1)))
+          $error("link_tl_tx: ring word registers of port %0d differ from the state", port);
+`endif
+
+  // ==========================================================================
   // Outputs
   // ==========================================================================
   logic [7:0]  packet_type;
@@ -494,17 +556,17 @@ module link_tl_tx
       end
       S_PAYLOAD: begin
         tlp_valid = payload_in && !sink;
-        tlp_data  = payload_data[source[1:0]];
+        tlp_data  = port_word[source[1:0]];
         tlp_last  = words_last;
       end
       S_INLINE0: begin
         tlp_valid = 1'b1;
-        tlp_data  = is_cpl ? reg_cpl_data : view.inline_data[63:0];
+        tlp_data  = is_cpl ? reg_cpl_data : port_word[source[1:0]];
         tlp_last  = is_cpl;
       end
       S_INLINE1: begin
         tlp_valid = 1'b1;
-        tlp_data  = view.inline_data[127:64];
+        tlp_data  = port_word[source[1:0]];
         tlp_last  = 1'b1;
       end
       default: ;
