@@ -252,3 +252,16 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     time-outs act one cycle later than before, and the tap centre takes three cycles per lane.
     The lane latency and the sweep windows are unchanged, and `lane_delay`, `link_drop`,
     `soc_reboot` and the link reset scenarios pass.
+27. **The transmit multiplexer change of commit 87a1f66 has not been placed and routed in full.**
+    The ring entry words are chosen beside each port and share the port's payload word, and read
+    coalescing compares the page with a copy kept beside each port, because the congestion left by
+    router2 on the placements of commit 3ea7ca3 sat over the transaction layer's port multiplexer
+    and the four link segment stages (x 14 to 42, y 36 to 72). Lint, the unit and specification
+    suites, the short set and long mode (48 passed, with both rate runs) pass on it, and the two
+    new simulation checks were each seen to fail on a planted fault in the host link unit test.
+    Synthesis gives 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF and 166 DP16KD. Four
+    placements of it were stopped unrouted at router2 iterations 132 to 158 when the work ended;
+    they ran with router2's estimate weight at 1.0, which on the placements of commit 3ea7ca3 came
+    down to 822 overused wires (seed 10, iteration 90) and then diverged to 21,000 to 40,000, like
+    the alternative weights (8,300, flat) and faster present-congestion rises (0.5, 1, 2: worse at
+    every iteration); none of these settings is kept, and the flow's settings are unchanged.
