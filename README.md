@@ -265,3 +265,4 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     down to 822 overused wires (seed 10, iteration 90) and then diverged to 21,000 to 40,000, like
     the alternative weights (8,300, flat) and faster present-congestion rises (0.5, 1, 2: worse at
     every iteration); none of these settings is kept, and the flow's settings are unchanged.
+    The CI dry run (.ci/run, fresh clone, empty HOME) passed on commit 043e94b in 14 min 15 s.
