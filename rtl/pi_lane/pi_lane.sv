@@ -173,7 +173,9 @@ module pi_lane
       app_bad       <= 1'b0;
       ref_high_bad  <= 1'b0;
     end else begin
-      if (setup_valid && setup_ready) begin
+      // The settings load on every idle cycle, the last time with the setup,
+      // so that the setup handshake reaches only the state
+      if (state == LANE_IDLE) begin
         stop_on_error <= setup_stop_on_error;
         block_size    <= setup_block_size;
         pi_format     <= setup_pi_format;
@@ -191,6 +193,9 @@ module pi_lane
         guard_bad     <= 1'b0;
         app_bad       <= 1'b0;
         ref_high_bad  <= 1'b0;
+      end
+
+      if (setup_valid && setup_ready) begin
         if (setup_header_beats != '0)
           state <= LANE_HEADER;
         else if (setup_block_count != '0)
@@ -246,7 +251,7 @@ module pi_lane
   // Block counters, no reset needed
   // ==========================================================================
   always_ff @(posedge clk)
-    if (setup_valid && setup_ready) begin
+    if (state == LANE_IDLE) begin
       app_tag      <= setup_app_tag;
       app_mask     <= setup_app_mask;
       ref_expected <= setup_ref_seed_in + setup_first_block;
@@ -257,6 +262,40 @@ module pi_lane
       ref_out      <= ref_out + 1'b1;
       block_index  <= block_index + 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // Settings taken with the setup, checked in the cycle after it
+  logic         setup_seen;
+  logic [161:0] setup_expected;
+  logic [161:0] setup_loaded;
+
+  assign setup_loaded = {stop_on_error, block_size, pi_format, check_guard, check_app,
+                         check_ref, change_ref, insert, header_left, data_count, pi_count,
+                         blocks_left, guard_bad, app_bad, ref_high_bad, app_tag, app_mask,
+                         ref_expected, ref_out, block_index};
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      setup_seen <= 1'b0;
+    else
+      setup_seen <= setup_valid && setup_ready;
+
+  always @(posedge clk) begin
+    if (setup_valid && setup_ready)
+      setup_expected <= {setup_stop_on_error, setup_block_size, setup_pi_format,
+                         setup_check_guard && !setup_pi_format,
+                         setup_check_app && !setup_pi_format,
+                         setup_check_ref && !setup_pi_format,
+                         !setup_pi_format && (setup_out_action == ACTION_REMAP
+                                              || setup_out_action == ACTION_INSERT),
+                         !setup_pi_format && setup_out_action == ACTION_INSERT,
+                         setup_header_beats, 11'd0, 3'd0, setup_block_count, 3'b000,
+                         setup_app_tag, setup_app_mask, setup_ref_seed_in + setup_first_block,
+                         setup_ref_seed_out + setup_first_block, setup_first_block};
+    if (setup_seen && setup_loaded != setup_expected)
+      $fatal(1, "pi_lane: settings differ from the setup they were loaded with");
+  end
+`endif
 
   // ==========================================================================
   // Output and skid registers
@@ -308,25 +347,22 @@ module pi_lane
       result_valid <= take && state == LANE_PI && last_pi_beat;
     end
 
+  // The data registers load whenever they are free, and only the valids
+  // wait for a beat. A beat is taken only while the skid register is empty.
+  // The result loads on every cycle and is read only with its valid.
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid) begin
-      out_beat     <= skid_beat;
-      out_kind     <= skid_kind;
-      out_complete <= skid_complete;
-    end else if (out_free && emit) begin
-      out_beat     <= next_beat;
-      out_kind     <= next_kind;
-      out_complete <= next_complete;
+    if (out_free) begin
+      out_beat     <= skid_valid ? skid_beat : next_beat;
+      out_kind     <= skid_valid ? skid_kind : next_kind;
+      out_complete <= skid_valid ? skid_complete : next_complete;
     end
-    if (!out_free && emit) begin
+    if (!skid_valid) begin
       skid_beat     <= next_beat;
       skid_kind     <= next_kind;
       skid_complete <= next_complete;
     end
-    if (emit) begin
-      result.block  <= block_index;
-      result.status <= pi_format ? ST_GOOD : verdict;
-    end
+    result.block  <= block_index;
+    result.status <= pi_format ? ST_GOOD : verdict;
   end
 
 endmodule
