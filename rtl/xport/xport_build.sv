@@ -158,6 +158,7 @@ module xport_build
   logic [2:0]       slot_fetching;
   logic [2:0]       slot_abandoned;
   logic [2:0]       slot_drop;
+  logic [2:0]       slot_drop_next;
   logic [2:0][5:0]  slot_entry;
   logic [2:0][1:0]  slot_set;
   logic [2:0]       slot_read_out;
@@ -202,7 +203,6 @@ module xport_build
   logic            stream_pending;
 
   assign answer_slot    = order[answer_pointer];
-  assign stream_head    = order[stream_pointer];
   assign answer_pending = answer_pointer != issue_pointer;
   assign stream_pending = stream_pointer != answer_pointer;
 
@@ -561,10 +561,24 @@ module xport_build
   // The peer address is kept from the load, because a table write to its
   // entry changes the block RAM output under the frame, and in the write's
   // own cycle that output is not defined. The header takes the own address
-  // register as the stream command leaves.
+  // register as the stream command leaves. The register loads on every cycle
+  // outside the start state, the last time in the load cycle, so that the
+  // peer check reaches no enable.
   always_ff @(posedge clk)
-    if (stream_load)
+    if (stream_state != STREAM_START)
       frame_peer <= peer_address;
+
+`ifndef SYNTHESIS
+  logic [47:0] frame_peer_loaded;
+
+  always @(posedge clk)
+    if (stream_load)
+      frame_peer_loaded <= peer_address;
+
+  always @(posedge clk)
+    if (!rst && stream_state == STREAM_START && frame_peer != frame_peer_loaded)
+      $fatal(1, "xport_build: peer address changed after the frame load");
+`endif
 
 `ifndef SYNTHESIS
   // The register stage in front of split_merge returns a slot's completion
@@ -871,7 +885,24 @@ module xport_build
 
   assign head_failed = head_ready && !head_dropped && merge_failed[stream_head]
                     && stream_state == STREAM_IDLE && lane_slots_empty && !wire_full;
-  assign frame_drop  = !lane_slots_empty && slot_drop[lane_frame.slot];
+
+  // The drop flag of the frame at the lane output is registered from the
+  // flags' next values. It is read only while data is sent, and the frame
+  // list never changes in the cycle before that, because a frame end returns
+  // the multiplexer to idle and a frame enters an empty lane before any of
+  // its beats leaves.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      frame_drop <= 1'b0;
+    else
+      frame_drop <= !lane_slots_empty && slot_drop_next[lane_frame.slot];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && mux_state == MUX_DATA
+        && frame_drop != (!lane_slots_empty && slot_drop[lane_frame.slot]))
+      $fatal(1, "xport_build: registered drop flag differs from the lane frame's slot");
+`endif
 
   assign lane_frame_in = '{slot: frame_slot, entry: frame_entry, limit: frame_limit,
                            last: frame_last};
@@ -909,6 +940,7 @@ module xport_build
   logic [11:0]       handed_count;
   logic [11:0]       reported_count;
   logic              handed;
+  logic              handed_pending;
 
   assign handed    = tx_valid && tx_ready && tx_beat.eop;
   assign wire_full = &wire_valid;
@@ -952,7 +984,12 @@ module xport_build
   assign wire_oldest = wire_result[wire_read];
 
   // A transmit reset loses every frame not yet reported, and the MAC holds
-  // back reports that arrive around it
+  // back reports that arrive around it.
+  //
+  // The handed count advances a cycle after the frame end, so that the MAC's
+  // ready reaches no enable of the counter. A reported frame is pushed with
+  // its own frame end, and frame ends are never in consecutive cycles, so
+  // its number is always current.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       wire_valid     <= '0;
@@ -961,12 +998,14 @@ module xport_build
       wire_write     <= 1'b0;
       wire_read      <= 1'b0;
       handed_count   <= '0;
+      handed_pending <= 1'b0;
       reported_count <= '0;
     end else begin
-      if (handed)
+      handed_pending <= handed;
+      if (handed_pending)
         handed_count <= handed_count + 1'b1;
       if (tx_report_flush)
-        reported_count <= handed_count;
+        reported_count <= handed_count + 12'(handed_pending);
       else if (tx_report_valid)
         reported_count <= reported_count + 1'b1;
 
@@ -1012,6 +1051,12 @@ module xport_build
         drop_now |= slots_of(wire_frame[w].entry);
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && wire_push && wire_in.report && handed_pending)
+      $fatal(1, "xport_build: frame numbered while the handed count lags");
+`endif
+
   for (genvar w = 0; w < 2; w++) begin : g_wire_hold
     assign hold[5 + w]       = wire_valid[w];
     assign hold_entry[5 + w] = wire_frame[w].entry;
@@ -1055,6 +1100,38 @@ module xport_build
       end
     end
 
+  // Drop flags of the next cycle. A session change keeps none of this
+  // cycle's ends.
+  always_comb begin
+    slot_drop_next = slot_drop;
+    for (int k = 0; k < 3; k++)
+      if (ended_valid && ended_drop && ended_entry == slot_entry[k])
+        slot_drop_next[k] = 1'b1;
+    if (session_renewed)
+      slot_drop_next = slot_drop | slot_fetching;
+    if (issue)
+      slot_drop_next[free_slot] = 1'b0;
+    slot_drop_next |= drop_now;
+  end
+
+  // The head slot is registered from the order entry that the pointer will
+  // name, taking this cycle's write to the order into account
+  logic       stream_advance;
+  logic [1:0] stream_pointer_next;
+  logic [1:0] stream_head_next;
+
+  assign stream_advance      = (head_dropped && stream_state == STREAM_IDLE) || head_failed
+                            || stream_start;
+  assign stream_pointer_next = stream_pointer + 2'(stream_advance);
+  assign stream_head_next    = stream_pointer_next == issue_pointer ? free_slot
+                                                                   : order[stream_pointer_next];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && stream_head != order[stream_pointer])
+      $fatal(1, "xport_build: registered head slot differs from the order entry");
+`endif
+
   logic [2:0] freed;
 
   always_comb
@@ -1075,6 +1152,7 @@ module xport_build
       issue_pointer    <= '0;
       answer_pointer   <= '0;
       stream_pointer   <= '0;
+      stream_head      <= '0;
       sent_state       <= SENT_IDLE;
       sent_entry       <= '0;
       sent_value       <= '0;
@@ -1090,20 +1168,15 @@ module xport_build
       credits_returned <= 2'(freed[0]) + 2'(freed[1]) + 2'(freed[2]);
       credits          <= credits - 2'(issue) + credits_returned;
 
-      for (int k = 0; k < 3; k++)
-        if (ended_valid && ended_drop && ended_entry == slot_entry[k])
-          slot_drop[k] <= 1'b1;
+      slot_drop <= slot_drop_next;
 
-      if (session_renewed) begin
+      if (session_renewed)
         slot_abandoned <= slot_fetching;
-        slot_drop      <= slot_drop | slot_fetching;
-      end
 
       if (issue) begin
         slot_busy[free_slot]      <= 1'b1;
         slot_fetching[free_slot]  <= 1'b1;
         slot_abandoned[free_slot] <= 1'b0;
-        slot_drop[free_slot]      <= 1'b0;
         slot_read_out[free_slot]  <= 1'b0;
         slot_sent[free_slot]      <= 1'b0;
         slot_release[free_slot]   <= 1'b0;
@@ -1112,6 +1185,8 @@ module xport_build
 
       if (answer_take && merge_expect_final)
         answer_pointer <= answer_pointer + 1'b1;
+
+      stream_head <= stream_head_next;
 
       if ((head_dropped && stream_state == STREAM_IDLE) || head_failed) begin
         slot_fetching[stream_head] <= 1'b0;
@@ -1130,10 +1205,6 @@ module xport_build
           slot_busy[s]    <= 1'b0;
           slot_release[s] <= 1'b0;
         end
-
-      for (int k = 0; k < 3; k++)
-        if (drop_now[k])
-          slot_drop[k] <= 1'b1;
 
       if (lane_failing && !lane_failed && !data_end) begin
         lane_failed      <= 1'b1;
