@@ -557,11 +557,16 @@ module xport_receive
       if (commit_state != COMMIT_IDLE && ends(commit_entry))
         commit_active <= 1'b0;
 
+      // A free slot's entry loads on every cycle, the last time with the
+      // split start, so that the start reaches no enable here
+      for (int k = 0; k < 3; k++)
+        if (!slot_used[k] && !slot_pending[k])
+          slot_entry[k] <= found_entry;
+
       if (split_start) begin
         slot_used[free_slot]    <= 1'b1;
         slot_pending[free_slot] <= 1'b1;
         slot_drop[free_slot]    <= 1'b0;
-        slot_entry[free_slot]   <= found_entry;
         commit_active           <= found_active && !ends(found_entry);
       end
 
@@ -768,13 +773,8 @@ module xport_receive
 
         PARSE_SETUP:
           if (split_start) begin
-            parse_state   <= PARSE_BODY;
-            hold_match    <= 1'b0;
-            commit_slot   <= free_slot;
-            commit_entry  <= found_entry;
-            commit_limit  <= frame_limit[31:0];
-            commit_last   <= frame_ends_io;
-            commit_count  <= frame_block_count;
+            parse_state <= PARSE_BODY;
+            hold_match  <= 1'b0;
           end
 
         PARSE_BODY:
@@ -796,7 +796,47 @@ module xport_receive
 
       if (lane_end && !frame_cut && lane_out.status == BEAT_GOOD && !lane_out_complete)
         unmatched <= 1'b1;
+
+      // The commit fields load while no commit holds them, the last time
+      // with the split start, which is the only way out of the idle state
+      if (commit_state == COMMIT_IDLE) begin
+        commit_slot  <= free_slot;
+        commit_entry <= found_entry;
+        commit_limit <= frame_limit[31:0];
+        commit_last  <= frame_ends_io;
+        commit_count <= frame_block_count;
+      end
     end
+
+`ifndef SYNTHESIS
+  // Fields loaded ahead of the split start, against copies taken with it
+  logic [1:0]      started_slot;
+  logic [5:0]      started_entry;
+  logic [31:0]     started_limit;
+  logic            started_last;
+  logic [3:0]      started_count;
+  logic [2:0][5:0] started_slot_entry;
+
+  always @(posedge clk)
+    if (split_start) begin
+      started_slot                  <= free_slot;
+      started_entry                 <= found_entry;
+      started_limit                 <= frame_limit[31:0];
+      started_last                  <= frame_ends_io;
+      started_count                 <= frame_block_count;
+      started_slot_entry[free_slot] <= found_entry;
+    end
+
+  always @(posedge clk) begin
+    if (!rst && commit_state != COMMIT_IDLE
+        && {commit_slot, commit_entry, commit_limit, commit_last, commit_count}
+           != {started_slot, started_entry, started_limit, started_last, started_count})
+      $fatal(1, "xport_receive: commit fields differ from the split start");
+    for (int k = 0; k < 3; k++)
+      if (!rst && slot_pending[k] && slot_entry[k] != started_slot_entry[k])
+        $fatal(1, "xport_receive: slot %0d entry differs from its split start", k);
+  end
+`endif
 
   // The request fields load while no commit holds them
   always_ff @(posedge clk)
