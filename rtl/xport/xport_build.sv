@@ -939,6 +939,8 @@ module xport_build
   logic              wire_lost;
   logic [11:0]       handed_count;
   logic [11:0]       reported_count;
+  logic [11:0]       reported_next;
+  logic [1:0]        report_match;
   logic              handed;
   logic              handed_pending;
 
@@ -968,6 +970,19 @@ module xport_build
                   report: 1'b0,
                   number: handed_count};
   end
+
+  // Count of the next report, and whether it names each waiting frame. The
+  // flags are registered from the next count and the next frame numbers, so
+  // that the report reaches no comparator.
+  assign reported_next = tx_report_flush ? handed_count + 12'(handed_pending)
+                       : tx_report_valid ? reported_count + 1'b1 : reported_count;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int w = 0; w < 2; w++)
+      if (!rst && wire_valid[w] && report_match[w] != (reported_count == wire_frame[w].number))
+        $fatal(1, "xport_build: registered report match differs for frame %0d", w);
+`endif
 
   // The entry at the write pointer is free whenever a frame can be pushed,
   // so it loads on every such cycle and only the valid bits wait for the push.
@@ -1000,18 +1015,19 @@ module xport_build
       handed_count   <= '0;
       handed_pending <= 1'b0;
       reported_count <= '0;
+      report_match   <= 2'b11;
     end else begin
       handed_pending <= handed;
       if (handed_pending)
         handed_count <= handed_count + 1'b1;
-      if (tx_report_flush)
-        reported_count <= handed_count + 12'(handed_pending);
-      else if (tx_report_valid)
-        reported_count <= reported_count + 1'b1;
+      reported_count <= reported_next;
+      for (int w = 0; w < 2; w++)
+        report_match[w] <= reported_next == (!wire_valid[w] && wire_write == 1'(w)
+                                             ? wire_in.number : wire_frame[w].number);
 
       for (int w = 0; w < 2; w++)
         if (wire_valid[w] && !wire_resolved[w]
-            && (tx_report_flush || (tx_report_valid && reported_count == wire_frame[w].number)))
+            && (tx_report_flush || (tx_report_valid && report_match[w])))
         begin
           wire_resolved[w] <= 1'b1;
           wire_good[w]     <= !tx_report_flush && tx_report_good;
@@ -1047,7 +1063,7 @@ module xport_build
     for (int w = 0; w < 2; w++)
       if (wire_valid[w] && !wire_resolved[w] && wire_frame[w].report
           && (tx_report_flush || (tx_report_valid && !tx_report_good
-                                  && reported_count == wire_frame[w].number)))
+                                  && report_match[w])))
         drop_now |= slots_of(wire_frame[w].entry);
   end
 
