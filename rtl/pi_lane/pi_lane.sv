@@ -74,6 +74,7 @@ module pi_lane
 
   logic [4:0]  header_left;
   logic [10:0] data_count;
+  logic        data_first;
   logic [2:0]  pi_count;
   logic [3:0]  blocks_left;
 
@@ -84,6 +85,9 @@ module pi_lane
   // ==========================================================================
   // Guard
   // ==========================================================================
+  // The guard restarts on a block's first data beat. That is flagged in a
+  // register beside the beat count, so that no count compare sits in front
+  // of the CRC.
   logic        take;
   logic [15:0] guard;
 
@@ -93,7 +97,7 @@ module pi_lane
     .clk     (clk),
     .rst     (rst),
     .enable  (take && state == LANE_DATA),
-    .restart (data_count == '0),
+    .restart (data_first),
     .data    (in_beat.data),
     .guard   (guard)
   );
@@ -167,6 +171,7 @@ module pi_lane
       insert        <= 1'b0;
       header_left   <= '0;
       data_count    <= '0;
+      data_first    <= 1'b1;
       pi_count      <= '0;
       blocks_left   <= '0;
       guard_bad     <= 1'b0;
@@ -188,6 +193,7 @@ module pi_lane
         insert        <= !setup_pi_format && setup_out_action == ACTION_INSERT;
         header_left   <= setup_header_beats;
         data_count    <= '0;
+        data_first    <= 1'b1;
         pi_count      <= '0;
         blocks_left   <= setup_block_count;
         guard_bad     <= 1'b0;
@@ -214,6 +220,7 @@ module pi_lane
 
           LANE_DATA: begin
             data_count <= data_count + 1'b1;
+            data_first <= &data_count;
             if (last_data_beat) begin
               state    <= LANE_PI;
               pi_count <= '0;
@@ -230,6 +237,7 @@ module pi_lane
             endcase
             if (last_pi_beat) begin
               data_count   <= '0;
+              data_first   <= 1'b1;
               blocks_left  <= blocks_left - 1'b1;
               guard_bad    <= 1'b0;
               app_bad      <= 1'b0;
@@ -264,6 +272,10 @@ module pi_lane
     end
 
 `ifndef SYNTHESIS
+  always @(posedge clk or posedge rst)
+    if (!rst && data_first != (data_count == '0))
+      $fatal(1, "pi_lane: first-beat flag differs from the beat count");
+
   // Settings taken with the setup, checked in the cycle after it
   logic         setup_seen;
   logic [161:0] setup_expected;
