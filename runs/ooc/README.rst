@@ -385,3 +385,50 @@ Seed          clk_core             Link TX              Link RX
 
 The receive clock still misses 166.7 MHz on seed 1, so the host link's own clocks do not yet meet
 the third above their clock on both seeds.
+
+Transport, Decisions Registered Ahead
+=====================================
+
+The placements of commit 3ea7ca3 estimated ``clk_core`` at 57 to 65 MHz, and many of the worst
+paths in the transport started at the read pointer of the builder's lane frame list, at the order
+pointer of the streaming frames, or at the receive parser's and commit's states. They ran through
+the drop decision of the frame at the lane output, the MAC's ready and the split start into the
+lane's output ready, the handed count, the wire push and the enables of the lanes' settings and
+the commit fields. The changes of commits c5529d5 to 20b4cb7 keep those decisions in registers
+computed a cycle ahead, or let the registers load while free.
+
+* The drop flag of the lane output frame is registered from the drop flags' next values, and the
+  head slot of the streaming order from the order entry that the pointer will name.
+* The handed count advances one cycle after the frame end, and the match of the next MAC report
+  with each waiting frame is a registered flag.
+* The lanes' settings and block counters load on every idle cycle, their output and skid
+  registers whenever they are free, and their result on every cycle.
+* The commit fields and the entries of free split slots load while free, and the peer address
+  outside the start state.
+* The guard restart is a first-beat flag beside the beat count.
+
+Each registered value has a simulation check against the expression it replaces, and each check
+was seen to fail on a planted fault. The routed figures of ``scripts/ooc.sh`` (xport with its two
+lanes, 100 MHz) on commits 95a5b32 and 20b4cb7 are given below.
+
+==========================  ======================  ======================
+Run                         95a5b32                 20b4cb7
+==========================  ======================  ======================
+Seed 1 (MHz)                109.06                  118.57
+Seed 2 (MHz)                105.71                  112.49
+LUT4, CCU2C, FF             3,518, 466, 3,494       3,533, 471, 3,502
+==========================  ======================  ======================
+
+The worst paths before and after are given below.
+
+.. code-block:: text
+
+   95a5b32 seed 1  build order head -> failed head -> wire push -> report flags     9.17 ns, 9 LUTs
+   95a5b32 seed 2  lane reference tag -> verdict -> cut -> lane output beat         9.46 ns, 10 LUTs
+   20b4cb7 seed 1  receive lane state -> rx_ready -> header take -> request flags  8.43 ns, 8 LUTs
+   20b4cb7 seed 2  queue end state -> row RAM read address enable                  8.89 ns, 8 LUTs
+
+Out of context the MAC's ready and the context answer are ports, so the long nets of the whole
+device are not seen here. The placed estimates of seed 1 (``scripts/placed_paths.py`` before
+routing) on commit 95a5b32 and on the RTL of commit 4c4adbc had 22 and 13 of their 40 worst paths
+above 8 ns. The whole device has not been placed with these changes.

@@ -87,7 +87,7 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 53709eb) |
-| Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
+| Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
 | Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 45 placements of the netlists from commit aa1644f to 3ea7ca3 routed; on commit 3ea7ca3 fourteen seeds placed clk_core at 58.53 to 65.65 MHz (estimate) and router2 stopped short, the closest at 1,500 overused wires (seed 10) (runs/pnr/copies.rst) |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
@@ -243,7 +243,16 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     long mode and the rate runs pass, but this is not proven formally. Each registered flag of
     the host link has a simulation check against the expression it replaces. The transport's
     held write segment and read segment now take an answer one cycle after the previous segment
-    leaves, and the held segment's last-frame bit keeps an enable of seven cells.
+    leaves, and the held segment's last-frame bit keeps an enable of seven cells. Commits c5529d5
+    to 20b4cb7 add the lanes' settings, outputs and results, the commit fields and the peer
+    address to these registers, and keep the builder's lane frame drop flag, streaming head slot,
+    report match flags and the lanes' guard restart as registers computed a cycle ahead (the
+    handed count advances a cycle after its frame end). Each has a simulation check against the
+    expression it replaces. They pass lint, the unit and specification suites, the short set and
+    long mode (48 passed; every read stream at 100.00 % and every write stream at 99.99 to
+    100.01 % of line rate in both rate runs, no PAUSE frame), and synthesis gives 43,953 LUT4,
+    3,993 CCU2C, 976 DPR16X4, 45,642 FF and 166 DP16KD, but the whole device has not been placed
+    with them.
 25. **Read coalescing is not exercised.** The host link compares read coalescing per port before
     its port multiplexer (commit 176a6fe), and no testbench makes a read coalesce, so the compare
     is seen only by its simulation check.
@@ -266,3 +275,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     the alternative weights (8,300, flat) and faster present-congestion rises (0.5, 1, 2: worse at
     every iteration); none of these settings is kept, and the flow's settings are unchanged.
     The CI dry run (.ci/run, fresh clone, empty HOME) passed on commit 043e94b in 14 min 15 s.
+28. **A session change overrides a drop in the same cycle.** In the builder and in the receive
+    side, a session change writes every slot's drop flag from the slots still fetching or pending,
+    so an end with drop that the queue reports in the same cycle does not mark the ended I/O's
+    other slots. The builder would then still send a frame of that I/O that is already
+    streaming, and the receive side would still forward its write segments. This was found by
+    reading the code and kept unchanged; no testbench is known to make the two meet.
