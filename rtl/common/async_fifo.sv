@@ -84,7 +84,8 @@ module async_fifo #(
   logic        write_full;
   logic        write_take;
 
-  assign write_take = push && !full;
+  // The flush holds the pointers in reset, so their enables leave it out
+  assign write_take = push && !write_full;
 
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush) begin
@@ -165,7 +166,8 @@ module async_fifo #(
     else
       read_empty <= write_gray_r == read_gray;
 
-  assign empty = read_flush || read_empty;
+  // The flush sets the flag itself
+  assign empty = read_empty;
 
 `ifndef SYNTHESIS
   always_ff @(posedge read_clk or posedge read_flush)

@@ -45,9 +45,21 @@ module gmac_tx_buffer #(
   logic        head_valid;
   logic [17:0] ram_data;
 
+  // Full is registered one entry early, so the writer's ready comes from
+  // registers. The buffer then holds at most DEPTH - 1 entries.
+  logic full_early;
+
   assign level        = write_ptr - out_count;
-  assign full         = flush || level == pointer_t'(DEPTH);
+  assign full         = flush || full_early;
   assign write_enable = push && !full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      full_early <= 1'b0;
+    else if (flush)
+      full_early <= 1'b0;
+    else
+      full_early <= level >= pointer_t'(DEPTH - 1);
 
   ram_sdp #(.WIDTH(18), .DEPTH(DEPTH)) u_ram (
     .write_clk    (clk),

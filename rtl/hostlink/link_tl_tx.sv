@@ -207,16 +207,17 @@ module link_tl_tx
 
   // Every port's head segment is compared with the request on its own, so
   // only the one-bit results pass the port multiplexer. A request only grows
-  // by the segments of its own port, and its page is that of the port's last
-  // segment taken, so the page is compared beside each port, with a copy of
-  // the page of the port's last segment taken.
+  // by segments of its own port on its own page, so the page is compared
+  // beside each port with a copy that every port loads when a request is
+  // taken. Only the chosen port's copy is read, and it then holds the
+  // request's page.
   logic [PORTS-1:0] continues;
   logic [PORTS-1:0] same_page;
   logic [51:0]      last_page [PORTS];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_continue
     always_ff @(posedge clk)
-      if (seg_valid[port] && seg_ready[port])
+      if (state == S_TAKE)
         last_page[port] <= seg[port].host_addr[63:12];
 
     assign same_page[port] = seg[port].host_addr[63:12] == last_page[port];
