@@ -61,6 +61,12 @@ module gmac_tx_buffer #(
     else
       full_early <= level >= pointer_t'(DEPTH - 1);
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && write_enable && level >= pointer_t'(DEPTH))
+      $error("gmac_tx_buffer: write into a full buffer");
+`endif
+
   ram_sdp #(.WIDTH(18), .DEPTH(DEPTH)) u_ram (
     .write_clk    (clk),
     .write_enable (write_enable),
