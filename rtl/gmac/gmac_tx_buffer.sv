@@ -45,8 +45,10 @@ module gmac_tx_buffer #(
   logic        head_valid;
   logic [17:0] ram_data;
 
-  // Full is registered one entry early, so the writer's ready comes from
-  // registers. The buffer then holds at most DEPTH - 1 entries.
+  // Full is registered from the level a cycle before and set one entry
+  // early, so the writer's ready comes from registers. The buffer can then
+  // refuse a push with DEPTH - 1 entries held, and never takes more than
+  // DEPTH.
   logic full_early;
 
   assign level        = write_ptr - out_count;

@@ -192,10 +192,9 @@ module tb_gmac_tx_buffer #(
   // ==========================================================================
   // Phases
   // ==========================================================================
-  // The full flag is registered one entry early, and the design's stated
-  // capacity is DEPTH - 1 entries. A push in the cycle the flag is still low
-  // can add one more, so DEPTH is the bound checked here and DEPTH - 1 the
-  // least that must be taken.
+  // The full flag is registered one entry early, so the buffer may refuse a
+  // push with DEPTH - 1 entries held. DEPTH is the bound checked here and
+  // DEPTH - 1 the least that must be taken.
   task automatic fill(input string what, output int accepted);
     int  cycles;
     bit  held;
