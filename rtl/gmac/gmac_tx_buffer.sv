@@ -45,9 +45,29 @@ module gmac_tx_buffer #(
   logic        head_valid;
   logic [17:0] ram_data;
 
+  // Full is registered from the level a cycle before and set one entry
+  // early, so the writer's ready comes from registers. The buffer can then
+  // refuse a push with DEPTH - 1 entries held, and never takes more than
+  // DEPTH.
+  logic full_early;
+
   assign level        = write_ptr - out_count;
-  assign full         = flush || level == pointer_t'(DEPTH);
+  assign full         = flush || full_early;
   assign write_enable = push && !full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      full_early <= 1'b0;
+    else if (flush)
+      full_early <= 1'b0;
+    else
+      full_early <= level >= pointer_t'(DEPTH - 1);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && write_enable && level >= pointer_t'(DEPTH))
+      $error("gmac_tx_buffer: write into a full buffer");
+`endif
 
   ram_sdp #(.WIDTH(18), .DEPTH(DEPTH)) u_ram (
     .write_clk    (clk),
