@@ -164,20 +164,27 @@ module register_bus
     ctx_req.wdata      = holder_data;
   end
 
+  logic holder_next;
+  logic holder_context_next;
+
+  assign holder_next = load_holder
+                       || (holder_valid && !ctx_accepted
+                           && !(window_req_valid && window_req_ready && window_req.write));
+  assign holder_context_next = load_holder ? table_context : holder_context;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       holder_valid <= 1'b0;
-    else if (load_holder)
-      holder_valid <= 1'b1;
-    else if (ctx_accepted || (window_req_valid && window_req_ready && window_req.write))
-      holder_valid <= 1'b0;
+    else
+      holder_valid <= holder_next;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    holder_context <= holder_context_next;
     if (load_holder) begin
-      holder_context <= table_context;
-      holder_word    <= table_word;
-      holder_data    <= current.wdata;
+      holder_word <= table_word;
+      holder_data <= current.wdata;
     end
+  end
 
   // Word addresses of context writes waiting for the pipeline's answer
   fifo_sync #(
@@ -198,15 +205,17 @@ module register_bus
   // A table-window read waits until every accepted context write has either
   // been refused or reached the table queue, so it cannot pass one of them.
   logic [5:0] writes_next;
+  logic [4:0] context_writes_next;
 
   assign writes_next = {1'b0, context_writes} + (ctx_accepted ? 6'd1 : 6'd0)
                        - (ctx_refused ? 6'd1 : 6'd0) - (context_write_accepted ? 6'd1 : 6'd0);
+  assign context_writes_next = writes_next[5] ? 5'd0 : writes_next[4:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       context_writes <= '0;
     else
-      context_writes <= writes_next[5] ? 5'd0 : writes_next[4:0];
+      context_writes <= context_writes_next;
 
 `ifndef SYNTHESIS
   // The table queue reports a context write a cycle after it takes it, never
@@ -216,8 +225,37 @@ module register_bus
       $error("register_bus: more context writes left than were counted");
 `endif
 
-  assign read_issue       = state == S_TABLE_ISSUE && !holder_valid && context_writes == '0 && table_ready;
-  assign window_req_valid = (holder_valid && !holder_context) || read_issue;
+  // Window request flags
+  // The window valid is taken from two registers, each loaded with the next
+  // cycle's value of the condition it stands for, because the table queue's
+  // arbiter and the ready of every requester follow it. The read flag leaves
+  // out table_ready, which the queue's open flag already covers.
+  logic write_waiting;
+  logic read_waiting;
+  logic issue_next;
+
+  assign read_issue = read_waiting && table_ready;
+  assign issue_next = (state == S_DECODE && !current.write && !is_global && !is_peer
+                       && !is_target && is_table)
+                      || (state == S_TABLE_ISSUE && table_ready && !(read_issue && window_req_ready));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_waiting <= 1'b0;
+      read_waiting  <= 1'b0;
+    end else begin
+      write_waiting <= holder_next && !holder_context_next;
+      read_waiting  <= issue_next && !holder_next && context_writes_next == '0;
+    end
+
+  assign window_req_valid = write_waiting || read_waiting;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (write_waiting != (holder_valid && !holder_context)
+                 || read_waiting != (state == S_TABLE_ISSUE && !holder_valid && context_writes == '0)))
+      $error("register_bus: window request flags differ from the holder and state");
+`endif
 
   always_comb begin
     window_req       = '0;

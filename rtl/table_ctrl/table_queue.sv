@@ -112,7 +112,8 @@ module table_queue
   // on a later cycle, so no port's valid reaches the FIFO write. The room
   // check is registered, with a place kept for the push under way; the
   // table-ready flag is a register already and opens the queue in its first
-  // cycle.
+  // cycle. Every requester's valid is a register, so the grant is two LUTs
+  // deep.
   logic [REQUEST_BITS-1:0]        request_in;
   logic [REQUEST_BITS-1:0]        request_out;
   logic [$clog2(REQUEST_DEPTH):0] request_level;
@@ -133,6 +134,7 @@ module table_queue
   logic [63:0]                    stage_wdata;
   logic                           push;
   logic                           stage_drop;
+  logic                           take;
 
   function automatic logic writes(input int port, input logic write);
     return (port == 0 || port == 3) && write;
@@ -156,6 +158,7 @@ module table_queue
   end
 
   assign request_ready = open ? grant : 4'b0000;
+  assign take          = open && |request_valid;
 
   always_comb begin
     chosen_write = 1'b0;
@@ -170,7 +173,7 @@ module table_queue
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       last_grant <= '0;
-    else if (|request_ready)
+    else if (take)
       last_grant <= chosen_port;
 
   // Registered, so the register bus counts each context write out a cycle
@@ -189,23 +192,30 @@ module table_queue
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       stage_valid <= 1'b0;
-    else if (|request_ready)
+    else if (take)
       stage_valid <= 1'b1;
     else if (push || stage_drop)
       stage_valid <= 1'b0;
 
+  // The stage is free whenever the queue is open, because a staged request
+  // is pushed then. Its fields load in every open cycle, granted or not, so
+  // that no valid reaches their enable.
   always_ff @(posedge clk_core)
-    if (|request_ready) begin
+    if (open) begin
       stage_write <= chosen_write;
       stage_port  <= chosen_port;
-      for (int p = 0; p < 4; p++)
-        if (grant[p]) begin
-          stage_word  <= request[p].word;
-          stage_count <= (request[p].count == 4'd0) ? 4'd1 : request[p].count;
-          stage_tag   <= request[p].tag;
-        end
-      stage_wdata <= grant[0] ? request[0].wdata : request[3].wdata;
+      stage_word  <= request[chosen_port].word;
+      stage_count <= (request[chosen_port].count == 4'd0) ? 4'd1 : request[chosen_port].count;
+      stage_tag   <= request[chosen_port].tag;
+      stage_wdata <= chosen_port == 2'd0 ? request[0].wdata : request[3].wdata;
     end
+
+`ifndef SYNTHESIS
+  // A grant is exactly a take, and the staged fields come from the winner
+  always_ff @(posedge clk_core)
+    if (!rst_core && (|request_ready != take || (take && !grant[chosen_port])))
+      $error("table_queue: stage load differs from the grant");
+`endif
 
   // ==========================================================================
   // Request crossing
