@@ -28,9 +28,9 @@ module fill_tracker
   output logic [7:0][7:0]       busy_line,
   output logic [PORTS-1:0]      port_pending,
 
-  // fill data into the entry RAMs
+  // fill data into the entry RAMs, an address copy per cache
   output logic [1:0]            entry_write,
-  output logic [10:0]           entry_write_addr,
+  output logic [1:0][10:0]      entry_write_addr,
   output logic [52:0]           entry_write_data,
 
   // finished line, tag write request
@@ -95,19 +95,33 @@ module fill_tracker
     else
       response_valid <= table_rsp_valid;
 
+  // Both resolvers take the same answer bus, so synthesis would merge their
+  // copies of this register into one that drives both across the die
+  (* keep *)
   always_ff @(posedge clk)
     response <= table_rsp;
 
   assign response_entry = response.tag[2:0];
   assign response_take  = response_valid && pending[response_entry];
 
-  always_comb begin
-    entry_write                     = '0;
-    entry_write[response_entry[2]]  = response_take;
+  // Entry RAM writes leave from registers a cycle later, with the enable
+  // and address kept apart for each cache. A word is still written a cycle
+  // before the line's tag.
+  for (genvar c = 0; c < 2; c++) begin : write_port
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        entry_write[c] <= 1'b0;
+      else
+        entry_write[c] <= response_take && response_entry[2] == 1'(c);
+
+    (* keep *)
+    always_ff @(posedge clk)
+      entry_write_addr[c] <= {line[response_entry], count[response_entry]};
   end
 
-  assign entry_write_addr = {line[response_entry], count[response_entry]};
-  assign entry_write_data = {response.ecc_error, response.data[63:12]};
+  always_ff @(posedge clk)
+    entry_write_data <= {response.ecc_error, response.data[63:12]};
 
   // The tag write lands two cycles after the last word, on the same edge as
   // the entry turns RETURNED, so a woken port never reads the old tag.

@@ -117,7 +117,7 @@ module resolver
   logic [1:0][7:0]  tag_write_line;
   logic [1:0][19:0] tag_write_data;
   logic [1:0]       entry_write;
-  logic [10:0]      entry_write_addr;
+  logic [1:0][10:0] entry_write_addr;
   logic [52:0]      entry_write_data;
 
   for (genvar c = 0; c < 2; c++) begin : cache
@@ -133,7 +133,7 @@ module resolver
       .tag_write_line   (tag_write_line[c]),
       .tag_write_data   (tag_write_data[c]),
       .entry_write      (entry_write[c]),
-      .entry_write_addr (entry_write_addr),
+      .entry_write_addr (entry_write_addr[c]),
       .entry_write_data (entry_write_data)
     );
   end
@@ -237,6 +237,16 @@ module resolver
         tag_write_line[c] <= line3[c];
         tag_write_data[c] <= '0;
       end
+
+`ifndef SYNTHESIS
+  // Fill words reach the entry RAM a cycle after they arrive, which must
+  // still be ahead of the tag that makes their line valid
+  always_ff @(posedge clk)
+    for (int c = 0; c < 2; c++)
+      if (!rst && tag_write[c] && tag_write_data[c][19] && entry_write[c]
+          && entry_write_addr[c][10:3] == tag_write_line[c])
+        $error("resolver: fill word written with its line's tag");
+`endif
 
   // ==========================================================================
   // Resolved host pages, {port, page of the frame}
