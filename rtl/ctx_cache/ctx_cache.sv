@@ -717,15 +717,21 @@ module ctx_cache
   logic       s4_read_bad;
   logic       s4_fill_bad;
 
+  // The RAM update of a table write is decided as the request enters
+  // stage 4, so the RAM write enable does not wait for the decision decode
+  logic s4_updating;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s4               <= '0;
       s4_corrected     <= 1'b0;
       s4_uncorrectable <= 1'b0;
+      s4_updating      <= 1'b0;
     end else if (advance) begin
       s4               <= s3;
       s4_corrected     <= s3.valid && reads_data && |word_corrected;
       s4_uncorrectable <= s3.valid && reads_data && read_bad;
+      s4_updating      <= s3.valid && s3_decision == WRITE_UPDATE;
     end
 
   always_ff @(posedge clk)
@@ -1014,8 +1020,19 @@ module ctx_cache
   // simulation checks
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_fifo;
-  assign unused_fifo = ^{fill_level, table_rsp.tag[3:2]};
+  assign unused_fifo = ^{table_rsp.tag[3:2]};
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Not-empty flag of the fill FIFO as a register, so the RAM write enable
+  // does not wait for the pointer compare
+  logic fill_waiting;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fill_waiting <= 1'b0;
+    else
+      fill_waiting <= (table_rsp_valid && !fill_full)
+                      || (fill_waiting && !(drain && fill_level == ($bits(fill_level))'(1)));
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -1025,8 +1042,8 @@ module ctx_cache
 
   // A table write held in stage 4 by its requester writes its word again
   // each cycle, which changes nothing
-  assign update_now     = s4.valid && s4_update;
-  assign drain          = !fill_empty && !update_now;
+  assign update_now     = s4_updating;
+  assign drain          = fill_waiting && !update_now;
   assign ram_write_slot = update_now ? {s4.set_index, s4.way} : fill_slot[fill_tag];
 
   always_comb
@@ -1034,6 +1051,12 @@ module ctx_cache
       ram_write_data[w] = update_now ? {window_check, window_data} : {fill_check, fill_data};
       ram_write[w]      = update_now ? s4.word == 2'(w) : drain && drain_word == 2'(w);
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (s4_updating != (s4.valid && s4_update) || fill_waiting != !fill_empty))
+      $error("ctx_cache: RAM write flags differ from the stage 4 decision or the fill FIFO");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
