@@ -43,20 +43,36 @@ module line_sweep
   // Release arbitration
   // ==========================================================================
   // While no release is active, ready turns round the ports once per cycle,
-  // so ready never depends on valid.
+  // so ready never depends on valid. Each port's ready is a register loaded
+  // with its next value, so the active flag stays beside the sweep and does
+  // not reach across the die to the ports' release stages.
   logic       active;
   logic       swept;
   logic [1:0] owner;
   slot_t      slot;
   logic [1:0] turn;
   logic       accept;
+  logic       done;
+  logic       active_next;
+  logic [1:0] turn_next;
 
-  assign accept = !active && release_valid[turn];
+  assign accept      = !active && release_valid[turn];
+  assign active_next = accept || (active && !done);
+  assign turn_next   = active ? turn : turn + 2'd1;
 
-  always_comb begin
-    release_ready       = '0;
-    release_ready[turn] = !active;
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      release_ready <= PORTS'(1);
+    else
+      for (int p = 0; p < PORTS; p++)
+        release_ready[p] <= !active_next && turn_next == 2'(p);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (!rst && release_ready[p] != (!active && turn == 2'(p)))
+        $error("line_sweep: registered release ready differs from the turn");
+`endif
 
   // the fill tracker marks the slot's fills a cycle after the acceptance
   assign release_mark_slot = slot;
@@ -177,15 +193,12 @@ module line_sweep
   // ==========================================================================
   // Release state and answer
   // ==========================================================================
-  logic done;
-
   assign done = active && swept && !marked_pending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       active         <= 1'b0;
       swept          <= 1'b0;
-      owner          <= '0;
       turn           <= '0;
       release_mark   <= 1'b0;
       released_valid <= '0;
@@ -193,13 +206,11 @@ module line_sweep
       released_valid <= '0;
       release_mark   <= accept;
 
-      if (!active)
-        turn <= turn + 2'd1;
+      turn <= turn_next;
 
       if (accept) begin
         active <= 1'b1;
         swept  <= 1'b0;
-        owner  <= turn;
       end
 
       if (finish && covers && !flush_pending)
@@ -212,8 +223,18 @@ module line_sweep
       end
     end
 
+  // The slot and owner load in every cycle without an active release, so
+  // their enable is the active flag alone and not the acceptance. Both are
+  // read only while a release is active, and the slot also in the cycle
+  // after, when its answer leaves.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      owner <= '0;
+    else if (!active)
+      owner <= turn;
+
   always_ff @(posedge clk)
-    if (accept)
+    if (!active)
       slot <= release_slot[turn];
 
   always_comb
