@@ -129,6 +129,7 @@ module table_queue
   logic                           stage_write;
   logic [19:0]                    stage_word;
   logic [3:0]                     stage_count;
+  logic [3:0]                     stage_words;
   logic [3:0]                     stage_tag;
   logic [1:0]                     stage_port;
   logic [63:0]                    stage_wdata;
@@ -205,7 +206,7 @@ module table_queue
       stage_write <= chosen_write;
       stage_port  <= chosen_port;
       stage_word  <= request[chosen_port].word;
-      stage_count <= (request[chosen_port].count == 4'd0) ? 4'd1 : request[chosen_port].count;
+      stage_count <= request[chosen_port].count;
       stage_tag   <= request[chosen_port].tag;
       stage_wdata <= chosen_port == 2'd0 ? request[0].wdata : request[3].wdata;
     end
@@ -220,7 +221,10 @@ module table_queue
   // ==========================================================================
   // Request crossing
   // ==========================================================================
-  assign request_in = {stage_write, stage_word, stage_count, stage_wdata};
+  // A count of zero reads one word. It is mapped after the stage, which
+  // keeps the map off the path from the grant.
+  assign stage_words = (stage_count == 4'd0) ? 4'd1 : stage_count;
+  assign request_in  = {stage_write, stage_word, stage_words, stage_wdata};
 
   async_fifo #(
     .WIDTH (REQUEST_BITS),
@@ -261,7 +265,7 @@ module table_queue
     .clk       (clk_core),
     .rst       (rst_core),
     .push      ((push || stage_drop) && !stage_write),
-    .push_data ({stage_port, stage_tag, stage_count}),
+    .push_data ({stage_port, stage_tag, stage_words}),
     .full      (track_full),
     .pop       (track_pop),
     .pop_data  (track_out),
