@@ -1026,13 +1026,16 @@ module ctx_cache
   // Not-empty flag of the fill FIFO as a register, so the RAM write enable
   // does not wait for the pointer compare
   logic fill_waiting;
+  logic fill_waiting_next;
+
+  assign fill_waiting_next = (table_rsp_valid && !fill_full)
+                             || (fill_waiting && !(drain && fill_level == ($bits(fill_level))'(1)));
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       fill_waiting <= 1'b0;
     else
-      fill_waiting <= (table_rsp_valid && !fill_full)
-                      || (fill_waiting && !(drain && fill_level == ($bits(fill_level))'(1)));
+      fill_waiting <= fill_waiting_next;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -1047,14 +1050,37 @@ module ctx_cache
   assign ram_write_slot = update_now ? {s4.set_index, s4.way} : fill_slot[fill_tag];
 
   always_comb
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < 4; w++)
       ram_write_data[w] = update_now ? {window_check, window_data} : {fill_check, fill_data};
-      ram_write[w]      = update_now ? s4.word == 2'(w) : drain && drain_word == 2'(w);
-    end
+
+  // The word write enables are registers loaded with their next value, so
+  // they reach the block RAMs straight from flip-flops
+  logic       updating_next;
+  logic [1:0] update_word_next;
+  logic [1:0] drain_word_next;
+
+  assign updating_next    = advance ? s3.valid && s3_decision == WRITE_UPDATE : s4_updating;
+  assign update_word_next = advance ? s3.word : s4.word;
+  assign drain_word_next  = !drain ? drain_word : fill_last ? 2'd0 : drain_word + 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      ram_write <= '0;
+    else
+      for (int w = 0; w < 4; w++)
+        ram_write[w] <= updating_next ? update_word_next == 2'(w)
+                                      : fill_waiting_next && drain_word_next == 2'(w);
 
 `ifndef SYNTHESIS
+  logic [3:0] ram_write_check;
+
+  always_comb
+    for (int w = 0; w < 4; w++)
+      ram_write_check[w] = update_now ? s4.word == 2'(w) : drain && drain_word == 2'(w);
+
   always_ff @(posedge clk)
-    if (!rst && (s4_updating != (s4.valid && s4_update) || fill_waiting != !fill_empty))
+    if (!rst && (s4_updating != (s4.valid && s4_update) || fill_waiting != !fill_empty
+                 || ram_write != ram_write_check))
       $error("ctx_cache: RAM write flags differ from the stage 4 decision or the fill FIFO");
 `endif
 
@@ -1066,8 +1092,8 @@ module ctx_cache
       fill_lost  <= '0;
       fill_slot  <= '0;
     end else begin
+      drain_word <= drain_word_next;
       if (drain) begin
-        drain_word <= fill_last ? 2'd0 : drain_word + 1'b1;
         if (fill_word_error)
           fill_error[fill_tag] <= 1'b1;
         if (fill_last)
