@@ -151,25 +151,23 @@ module table_queue
 
   assign open = room && table_ready;
 
+  // Round robin, the first valid port after the last grant. The port
+  // number is formed first and the grant decoded from it, which keeps the
+  // field multiplexers two LUTs from the valids.
+  logic [2:0] rotated;
+  logic [1:0] offset;
+
   always_comb begin
-    grant = '0;
-    for (int offset = 4; offset >= 1; offset--)
-      if (request_valid[2'(int'(last_grant) + offset)])
-        grant = 4'b0001 << 2'(int'(last_grant) + offset);
+    for (int k = 0; k < 3; k++)
+      rotated[k] = request_valid[2'(int'(last_grant) + 1 + k)];
+    offset       = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
+    chosen_port  = last_grant + 2'd1 + offset;
+    chosen_write = writes(int'(chosen_port), request[chosen_port].write);
+    grant        = |request_valid ? 4'b0001 << chosen_port : 4'b0000;
   end
 
   assign request_ready = open ? grant : 4'b0000;
   assign take          = open && |request_valid;
-
-  always_comb begin
-    chosen_write = 1'b0;
-    chosen_port  = '0;
-    for (int p = 0; p < 4; p++)
-      if (grant[p]) begin
-        chosen_write = writes(p, request[p].write);
-        chosen_port  = 2'(p);
-      end
-  end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
