@@ -385,3 +385,44 @@ Seed          clk_core             Link TX              Link RX
 
 The receive clock still misses 166.7 MHz on seed 1, so the host link's own clocks do not yet meet
 the third above their clock on both seeds.
+
+Table Queue, Resolver Fills and Sweep, Context RAM Write Enables
+================================================================
+
+The placed whole device showed ``clk_core`` paths in three units whose delay was 75 to 90 %
+routing. In the table queue the window request valid, decoded from the register bus's holder and
+state, went through the round-robin grant to the enable of the 94 staging flip-flops and to the
+ready of the resolvers' request stages. In the resolvers both answer registers had been merged into
+one, so one resolver's copy addressed the other's entry RAMs across the die, and the sweep's active
+flag fed the release readies beside the ports. In the context cache the RAM write enables took the
+stage 4 decision decode and the fill FIFO's pointer compare.
+
+The window valid now comes from two registers loaded with their next value, the staging fields load
+in every open cycle, and the round robin forms the port number before it decodes the grant. The
+answer register of the fill tracker carries keep, and the entry RAM writes leave from registers a
+cycle later with an address copy per cache. The release readies are registers, and the sweep's slot
+and owner load while no release is active. The context RAM write enables are registers. Every
+precomputed value has a simulation assertion against the expression it replaces.
+
+Each unit was run by hand with the ``scripts/ooc_all.sh`` entry on seed 1 only, on the RTL of
+commit 95a5b32 and of the changes. The table below gives the routed figures and, from
+``scripts/placed_paths.py`` on the same placements, the worst estimate of the endpoints that were
+changed.
+
+============  ===========================  ============  ============  ===============  ===============
+Unit          Endpoints                    Before (ns)   After (ns)    Before (MHz)     After (MHz)
+============  ===========================  ============  ============  ===============  ===============
+table_ctrl    staging registers, CE        9.30          3.86          112.50           112.60
+table_ctrl    staging registers, DI        7.80          7.53
+resolver      entry RAM address, WE        7.25          3.94          131.98           125.52
+ctx_cache     context RAM WE, byte enable  8.88          3.87          105.65           106.01
+============  ===========================  ============  ============  ===============  ===============
+
+The worst routed path of each unit is the same kind before and after, none of them in the changed
+logic: the flash buffer read into ``tx_data`` for the table controller, the frame fields into the
+stage 2 segment for the resolver (its drop from 131.98 to 125.52 MHz is 0.4 ns more routing on that
+unchanged path) and the tag RAM address of the context cache after the change. The table
+controller's ``clk_sdram`` went from 144.13 to 147.04 MHz, but one intermediate run of the changed
+RTL gave 128.63 MHz against its 133.3 MHz target in the unchanged sequencer, so that clock varies by
+more than the change between runs. The second seed was not run, and the whole device was not placed
+on these changes.
