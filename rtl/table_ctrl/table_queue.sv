@@ -210,10 +210,20 @@ module table_queue
     end
 
 `ifndef SYNTHESIS
-  // A grant is exactly a take, and the staged fields come from the winner
+  // Round robin in its plain form, the nearest valid port after the last
+  // grant, against the port number formed above
+  logic [3:0] grant_check;
+
+  always_comb begin
+    grant_check = '0;
+    for (int step = 4; step >= 1; step--)
+      if (request_valid[2'(int'(last_grant) + step)])
+        grant_check = 4'b0001 << 2'(int'(last_grant) + step);
+  end
+
   always_ff @(posedge clk_core)
-    if (!rst_core && (|request_ready != take || (take && !grant[chosen_port])))
-      $error("table_queue: stage load differs from the grant");
+    if (!rst_core && (grant != grant_check || |request_ready != take))
+      $error("table_queue: grant differs from the round robin");
 `endif
 
   // ==========================================================================
