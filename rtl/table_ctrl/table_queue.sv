@@ -112,7 +112,8 @@ module table_queue
   // on a later cycle, so no port's valid reaches the FIFO write. The room
   // check is registered, with a place kept for the push under way; the
   // table-ready flag is a register already and opens the queue in its first
-  // cycle.
+  // cycle. Every requester's valid is a register, so the grant is two LUTs
+  // deep.
   logic [REQUEST_BITS-1:0]        request_in;
   logic [REQUEST_BITS-1:0]        request_out;
   logic [$clog2(REQUEST_DEPTH):0] request_level;
@@ -128,11 +129,13 @@ module table_queue
   logic                           stage_write;
   logic [19:0]                    stage_word;
   logic [3:0]                     stage_count;
+  logic [3:0]                     stage_words;
   logic [3:0]                     stage_tag;
   logic [1:0]                     stage_port;
   logic [63:0]                    stage_wdata;
   logic                           push;
   logic                           stage_drop;
+  logic                           take;
 
   function automatic logic writes(input int port, input logic write);
     return (port == 0 || port == 3) && write;
@@ -148,29 +151,28 @@ module table_queue
 
   assign open = room && table_ready;
 
+  // Round robin, the first valid port after the last grant. The port
+  // number is formed first and the grant decoded from it, which keeps the
+  // field multiplexers two LUTs from the valids.
+  logic [2:0] rotated;
+  logic [1:0] offset;
+
   always_comb begin
-    grant = '0;
-    for (int offset = 4; offset >= 1; offset--)
-      if (request_valid[2'(int'(last_grant) + offset)])
-        grant = 4'b0001 << 2'(int'(last_grant) + offset);
+    for (int k = 0; k < 3; k++)
+      rotated[k] = request_valid[2'(int'(last_grant) + 1 + k)];
+    offset       = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
+    chosen_port  = last_grant + 2'd1 + offset;
+    chosen_write = writes(int'(chosen_port), request[chosen_port].write);
+    grant        = |request_valid ? 4'b0001 << chosen_port : 4'b0000;
   end
 
   assign request_ready = open ? grant : 4'b0000;
-
-  always_comb begin
-    chosen_write = 1'b0;
-    chosen_port  = '0;
-    for (int p = 0; p < 4; p++)
-      if (grant[p]) begin
-        chosen_write = writes(p, request[p].write);
-        chosen_port  = 2'(p);
-      end
-  end
+  assign take          = open && |request_valid;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       last_grant <= '0;
-    else if (|request_ready)
+    else if (take)
       last_grant <= chosen_port;
 
   // Registered, so the register bus counts each context write out a cycle
@@ -189,28 +191,48 @@ module table_queue
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       stage_valid <= 1'b0;
-    else if (|request_ready)
+    else if (take)
       stage_valid <= 1'b1;
     else if (push || stage_drop)
       stage_valid <= 1'b0;
 
+  // The stage is free whenever the queue is open, because a staged request
+  // is pushed then. Its fields load in every open cycle, granted or not, so
+  // that no valid reaches their enable.
   always_ff @(posedge clk_core)
-    if (|request_ready) begin
+    if (open) begin
       stage_write <= chosen_write;
       stage_port  <= chosen_port;
-      for (int p = 0; p < 4; p++)
-        if (grant[p]) begin
-          stage_word  <= request[p].word;
-          stage_count <= (request[p].count == 4'd0) ? 4'd1 : request[p].count;
-          stage_tag   <= request[p].tag;
-        end
-      stage_wdata <= grant[0] ? request[0].wdata : request[3].wdata;
+      stage_word  <= request[chosen_port].word;
+      stage_count <= request[chosen_port].count;
+      stage_tag   <= request[chosen_port].tag;
+      stage_wdata <= chosen_port == 2'd0 ? request[0].wdata : request[3].wdata;
     end
+
+`ifndef SYNTHESIS
+  // Round robin in its plain form, the nearest valid port after the last
+  // grant, against the port number formed above
+  logic [3:0] grant_check;
+
+  always_comb begin
+    grant_check = '0;
+    for (int step = 4; step >= 1; step--)
+      if (request_valid[2'(int'(last_grant) + step)])
+        grant_check = 4'b0001 << 2'(int'(last_grant) + step);
+  end
+
+  always_ff @(posedge clk_core)
+    if (!rst_core && (grant != grant_check || |request_ready != take))
+      $error("table_queue: grant differs from the round robin");
+`endif
 
   // ==========================================================================
   // Request crossing
   // ==========================================================================
-  assign request_in = {stage_write, stage_word, stage_count, stage_wdata};
+  // A count of zero reads one word. It is mapped after the stage, which
+  // keeps the map off the path from the grant.
+  assign stage_words = (stage_count == 4'd0) ? 4'd1 : stage_count;
+  assign request_in  = {stage_write, stage_word, stage_words, stage_wdata};
 
   async_fifo #(
     .WIDTH (REQUEST_BITS),
@@ -251,7 +273,7 @@ module table_queue
     .clk       (clk_core),
     .rst       (rst_core),
     .push      ((push || stage_drop) && !stage_write),
-    .push_data ({stage_port, stage_tag, stage_count}),
+    .push_data ({stage_port, stage_tag, stage_words}),
     .full      (track_full),
     .pop       (track_pop),
     .pop_data  (track_out),
