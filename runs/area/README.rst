@@ -122,3 +122,12 @@ of commit d97b9b5 with at most 42 block RAMs per row, because 166 RAMs do not fi
 then stopped. Routing, and the timing of the path from the block RAM output through the 32-bit
 adder, were not run.
 
+
+Registered Decisions
+====================
+
+``area_table.rst`` was generated again from merge 9736f39, after the registered decisions of
+``runs/pnr/transmit.rst``. Against the table of commit 53709eb the transport gains 187 LUT sites
+and 32 flip-flops over four ports, the host link 51 LUT sites and 213 flip-flops, and the resolvers
+lose 20 LUT sites and gain 186 flip-flops. The whole design has 57,719 LUT sites against 57,475,
+and the flat synthesis gives 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF and 166 DP16KD.

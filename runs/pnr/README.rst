@@ -38,6 +38,8 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                                                                         45.23 MHz routed
 ``copies.rst``      aa1644f to  heap 45, with bands 7,  40.50-65.65     1,049 overused at
                     3ea7ca3     regions 2                               best, stopped
+``transmit.rst``    87a1f66 to  heap 16, static 2       52.6-68.6       1,710 overused at
+                    9736f39                                             best, stopped
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
@@ -46,8 +48,11 @@ Attempts on clk_core
 ====================
 
 Three different attempts on ``clk_core`` were made after the baseline, each from the paths of the
-run before it. None closed the clock, and the best figure stays 50.76 MHz at placement (commit
-fe37aaf, seed 3).
+run before it. None closed the clock, and the best figure stayed 50.76 MHz at placement (commit
+fe37aaf, seed 3). The later records (``routed.rst``, ``copies.rst``, ``transmit.rst``) take
+handshakes off the enables of wide registers and register decisions a cycle ahead. Seed 3 of
+commit 1fbda06 routed at 54.81 MHz, and four placements of merge 9736f39 are estimated at 64.3 to
+68.6 MHz, but no netlist after commit 1fbda06 has routed.
 
 1. Registering every unit boundary, a pipelined register bus and a reset tree per unit
    (``pipelined.rst``). The paths between units got a register, but the placer put it at one end.

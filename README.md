@@ -62,7 +62,9 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` ran on a fresh clone of commit c6bbb2e with
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of merge 9736f39
+with an empty HOME and an empty build folder in 27 min 42 s, beside eight place and route runs and
+a synthesis. It ran on a fresh clone of commit c6bbb2e with
 an empty HOME and an empty build folder in 8 min 4 s (and on 53709eb in 13 min 27 s, beside place
 and route runs): lint, pin check, model tests, unit and specification suites, the short testbench,
 synthesis, pack, the clock-crossing check of the netlist and its self-test, the planted faults and
@@ -75,20 +77,20 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Reference model | 77 tests pass, 27 generated cases (CI dry run on commit a6f9773) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
+| Unit testbenches | MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773 and 53709eb) |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
+| Top-level testbench, long | 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
-| Planted faults | 4 of 4 caught (three RTL, one LPF site) |
+| Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 9736f39 |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 53709eb) |
-| Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 45 placements of the netlists from commit aa1644f to 3ea7ca3 routed; on commit 3ea7ca3 fourteen seeds placed clk_core at 58.53 to 65.65 MHz (estimate) and router2 stopped short, the closest at 1,500 overused wires (seed 10) (runs/pnr/copies.rst) |
+| Synthesis | 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 9736f39) |
+| Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
+| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 67 placements of the netlists from commit aa1644f to merge 9736f39 routed; on merge 9736f39 four seeds placed clk_core at 64.3 to 68.6 MHz (estimate), and the closest run after commit 1fbda06 came to 1,710 overused wires (seed 3 of merge 1f89ad1) (runs/pnr/copies.rst, runs/pnr/transmit.rst) |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
@@ -102,12 +104,15 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    MHz and clk_link_rx 105.33 MHz against 125 MHz. Timed again from its routed nets, 2,354 clk_core
    endpoints were over 13.33 ns, 1,651 of them clock enables of wide registers and 1,400 in the
    transports (runs/pnr/copies.rst). The changes since then move handshakes off those enables (skid
-   buffers, transport, host link, resolver) and register the link PHYs' decisions: fourteen
-   placements of the current RTL (commit 3ea7ca3) are estimated at 58.53 to 65.65 MHz for clk_core,
-   against 44.72 to 50.49 MHz for four of commit 1fbda06, and at 124.10 to 166.69 MHz for
-   clk_link_tx and 128.97 to 144.47 MHz for clk_link_rx. None of the 45 placements of the later
-   netlists routed, however: router2 came down to between 1,049 and 11,719 overused wires, and its
-   curve then turned up or the run was stopped, as on three of four seeds of commit 1fbda06.
+   buffers, transport, host link, resolver, table queue, MAC transmit buffer) and register
+   decisions a cycle ahead: four placements of merge 9736f39 are estimated at 64.3 to 68.6 MHz for
+   clk_core, against 57.2 to 64.7 MHz for eight of commit 87a1f66, 58.53 to 65.65 MHz for fourteen
+   of commit 3ea7ca3 and 44.72 to 50.49 MHz for four of commit 1fbda06 (runs/pnr/transmit.rst).
+   None of the 67 placements of the netlists after commit 1fbda06 routed, however: router2 came
+   down to between 1,049 and 11,719 overused wires (1,710 on seed 3 of merge 1f89ad1, 2,747 on
+   seed 5 of merge 9736f39), and its curve then turned up or the run was stopped, as on three of
+   four seeds of commit 1fbda06. On the latest runs the overuse gathers where the ports' segments
+   meet the host link's transaction layer (x 0 to 31, y 32 to 79, 64 % on seed 3 of 1f89ad1).
    Per-port copies of the shared status lines and registers kept apart from synthesis's merging
    (commit aa1644f) cost about 4 % more wire and were taken out again; a floorplan of block RAM
    bands per port, a higher placer timing weight, a higher router history weight, a wider router box
@@ -115,9 +120,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    attempts on clk_core before these, and these changes, leave 54.81 MHz routed on commit 1fbda06 as
    the best routed figure. `make pnr SEED=3` on commit 1fbda06 gives the routed seed again,
    bitstream for bitstream. The release runs on four seeds are not met.
-2. **LUT use is above the plan's estimates:** 60,035 logic cells placed on commit 3ea7ca3 against
-   48,100 in the plan. The host link (12,578 LUT sites against 4,500) and each port with its two
-   lanes (5,418 against 3,300) exceed their estimates (runs/area, commit 53709eb). EBR use is 166 against the
+2. **LUT use is above the plan's estimates:** 60,243 logic cells placed on merge 9736f39 against
+   48,100 in the plan. The host link (12,629 LUT sites against 4,500) and each port with its two
+   lanes (5,465 against 3,300) exceed their estimates (runs/area, commit 9736f39). EBR use is 166 against the
    plan's 124, because the control staging buffers sit in split_merge (134 EBR), commit 8e5f31d
    moved the split_merge PI buffers into 16 EBR (150), the context cache's tags and the peer
    tables took 12 more, and the MAC counters 4.
@@ -261,23 +266,32 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     time-outs act one cycle later than before, and the tap centre takes three cycles per lane.
     The lane latency and the sweep windows are unchanged, and `lane_delay`, `link_drop`,
     `soc_reboot` and the link reset scenarios pass.
-27. **The transmit multiplexer change of commit 87a1f66 has not been placed and routed in full.**
-    The ring entry words are chosen beside each port and share the port's payload word, and read
-    coalescing compares the page with a copy kept beside each port, because the congestion left by
-    router2 on the placements of commit 3ea7ca3 sat over the transaction layer's port multiplexer
-    and the four link segment stages (x 14 to 42, y 36 to 72). Lint, the unit and specification
-    suites, the short set and long mode (48 passed, with both rate runs) pass on it, and the two
-    new simulation checks were each seen to fail on a planted fault in the host link unit test.
-    Synthesis gives 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF and 166 DP16KD. Four
-    placements of it were stopped unrouted at router2 iterations 132 to 158 when the work ended;
-    they ran with router2's estimate weight at 1.0, which on the placements of commit 3ea7ca3 came
-    down to 822 overused wires (seed 10, iteration 90) and then diverged to 21,000 to 40,000, like
-    the alternative weights (8,300, flat) and faster present-congestion rises (0.5, 1, 2: worse at
-    every iteration); none of these settings is kept, and the flow's settings are unchanged.
-    The CI dry run (.ci/run, fresh clone, empty HOME) passed on commit 043e94b in 14 min 15 s.
+27. **The narrower transmit multiplexer did not make the design route.** Commit 87a1f66 chooses
+    the ring entry words beside each port and compares the read page beside each port, because the
+    congestion left by router2 on the placements of commit 3ea7ca3 sat over the transaction
+    layer's port multiplexer and the four link segment stages. Eight seeds of it with the flow's
+    settings came down to 3,880 to 6,681 overused wires and then grew, like those of commit
+    3ea7ca3, and the blocks at x 16 to 31, y 32 to 63, where the ports' segments and payload words
+    meet the transaction layer, still held up to a quarter of the overuse. Two static placements
+    used 3 to 4 % less wire but ended the same way (least 5,999 and 6,502). Router2's alternative
+    weights, faster present-congestion rises and estimate weights of 0.9 and 1.0 were tried on the
+    placements of commit 3ea7ca3, and none is kept (runs/pnr/transmit.rst).
 28. **A session change overrides a drop in the same cycle.** In the builder and in the receive
     side, a session change writes every slot's drop flag from the slots still fetching or pending,
     so an end with drop that the queue reports in the same cycle does not mark the ended I/O's
     other slots. The builder would then still send a frame of that I/O that is already
     streaming, and the receive side would still forward its write segments. This was found by
     reading the code and kept unchanged; no testbench is known to make the two meet.
+29. **Registered decisions of merge 9736f39.** The MAC transmit buffer's full flag is registered
+    from the level of the cycle before, so the buffer may refuse a push with 2,047 of its 2,048
+    entries held. Dual-clock FIFO pointers take their enable without the flush term, while the
+    memory write keeps it. The resolvers' fill words reach the entry RAM one cycle later, still
+    ahead of their line's tag, and the simulation check covers only the same-cycle case. The table
+    queue's staging data still carry the round-robin grant with a fan-out of about 94. Out of
+    context on seed 1 the resolver fell from 131.98 to 125.52 MHz on an unchanged path, and one
+    intermediate run of the table controller gave clk_sdram 128.63 MHz against its 133.3 MHz
+    target in the unchanged sequencer, so that figure varies between runs by more than the change;
+    seed 2 was not run for these units. Transport paths left as they were: the queue's session
+    sweep into its search, the receive ready into the beat stage, and the builder lane's verdict
+    into its output beat. The placed paths from the MAC's core reset into its transmit buffer RAM
+    (14.4 to 15.6 ns, five cells) were not traced.
