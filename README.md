@@ -179,7 +179,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     and MDIO use inferred tristates. Verilator 5.046 evaluates a variable initializer in a static
     block once, which the testbench avoids by assigning such variables where they are used.
 12. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
-    which are kept as they are.
+    which are kept as they are. Against commit 95a5b32 it finds only the closing lines of the
+    testbenches (result line and watchdog), which the new MAC transmit buffer bench shares with
+    the other benches.
 13. **Crossing bounds depend on the route.** On the timing-driven route of seed 3 of commit
     1fbda06 every listed crossing is within its bound. The PLL's LOCK output has no timing arc in
     nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
