@@ -78,8 +78,8 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
 | Unit testbenches | MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773 and 53709eb) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773, 53709eb and 9736f39) |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
 | Top-level testbench, long | 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
