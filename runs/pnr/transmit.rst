@@ -170,4 +170,7 @@ these netlists, and their routed ``clk_core`` is not known. The estimates at pla
 nextpnr's net delay guesses, which on run r6h3t came out below the routed figure (45.30 MHz
 placed, 54.81 MHz routed). The static placer was run on commit 87a1f66 only. The router weights
 of section 1 were tried on the placements of commit 3ea7ca3 only. The four placements of commit
-87a1f66 routed with estimate weight 1.0 were stopped unrouted and are not in the tables.
+87a1f66 routed with estimate weight 1.0 were stopped unrouted and are not in the tables. The
+placements of seed 3 (merge 1f89ad1) and seed 5 (merge 9736f39) were routed again without timing
+when the work ended and were stopped at iterations 10 and 9 (21,954 and 25,176 overused wires),
+so the outcome of routing without timing on these netlists is not known.
