@@ -116,10 +116,11 @@ module link_tl_tx
   // ==========================================================================
   // Whatever is under way at a session change belongs to the old session. A
   // packet whose header has gone to the data link layer is finished there
-  // and dropped by it. A header not yet offered is never offered, payload
-  // already requested is read out and thrown away, and a ring entry is taken
-  // off its queue. Queued register completions are dropped by the receive
-  // side. A split slot of a dropped write is freed by the port itself.
+  // and dropped by it, with words of no meaning where a ring entry's words
+  // were dropped from the segment stages. A header not yet offered is never
+  // offered, and payload already requested is read out and thrown away.
+  // Queued register completions are dropped by the receive side. A split
+  // slot of a dropped write is freed by the port itself.
   logic abandon;
   logic dropping;
   logic sink;
@@ -175,9 +176,10 @@ module link_tl_tx
   logic        coalesce;
   logic [12:0] read_end;
 
-  // One view of the port queues serves the pick and the coalescing. A
-  // completion entry stays queued until it is sent, and its inline words are
-  // taken from the port's own queue (Words of a completion entry).
+  // One view of the port queues serves the pick and the coalescing. Every
+  // segment is taken off its queue when it is picked; the two words of a
+  // completion entry follow it in the port's queue (Words of a completion
+  // entry).
   logic [1:0] pick;
 
   assign pick         = source[1:0];
@@ -341,7 +343,8 @@ module link_tl_tx
         S_TAKE: begin
           if (is_cpl) begin
             state <= S_SIZE;
-          end else if (next_error) begin
+          end else if (next_error || next_kind == SEG_RING_WORD) begin
+            // A word without its entry is never sent (asserted below)
             state <= S_PICK;
           end else begin
             kind       <= next_kind;
@@ -411,12 +414,12 @@ module link_tl_tx
         end
 
         S_INLINE0: begin
-          if (tlp_ready)
+          if (tlp_ready && (is_cpl || ring_word_in || dropping))
             state <= is_cpl ? S_PICK : S_INLINE1;
         end
 
         S_INLINE1: begin
-          if (tlp_ready)
+          if (tlp_ready && (ring_word_in || dropping))
             state <= S_PICK;
         end
 
@@ -471,44 +474,45 @@ module link_tl_tx
   // ==========================================================================
   // Words of a completion entry
   // ==========================================================================
-  // The half of a ring entry that goes next is chosen beside each port, and
-  // shares the port's payload word, so only one 64-bit word per port reaches
-  // the port multiplexer. The choice is made by registers of each port, set
-  // a cycle ahead from the states that send the entry.
+  // The two words of a ring entry come after it in its port's queue, and
+  // each is taken when the data link layer takes it. The word is chosen
+  // beside each port and shares the port's payload word, so only one 64-bit
+  // word per port reaches the port multiplexer. The choice is a register of
+  // each port, set a cycle ahead from the states that send the entry. While
+  // a packet is dropped no word is taken: the segment stages drop the words
+  // of the old session themselves.
   logic [PORTS-1:0] ring_phase;
-  logic [PORTS-1:0] ring_high;
   logic [63:0]      port_word [PORTS];
+  logic             ring_word_in;
+
+  assign ring_word_in = |(seg_valid & ring_phase);
 
   for (genvar port = 0; port < PORTS; port++) begin : g_ring_word
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+      if (rst)
         ring_phase[port] <= 1'b0;
-        ring_high[port]  <= 1'b0;
-      end else begin
-        if (state == S_HEADER1 && tlp_ready && is_ring) begin
-          ring_phase[port] <= port_select[port];
-          ring_high[port]  <= 1'b0;
-        end else if (state == S_INLINE0 && tlp_ready && !is_cpl) begin
-          ring_high[port]  <= 1'b1;
-        end else if (state == S_INLINE1 && tlp_ready) begin
-          ring_phase[port] <= 1'b0;
-          ring_high[port]  <= 1'b0;
-        end
-      end
+      else if (state == S_HEADER1 && tlp_ready && is_ring)
+        ring_phase[port] <= port_select[port];
+      else if (state == S_INLINE1 && tlp_ready && (ring_word_in || dropping))
+        ring_phase[port] <= 1'b0;
 
-    assign port_word[port] = !ring_phase[port] ? payload_data[port] :
-                             ring_high[port]   ? seg[port].inline_data[127:64] :
-                                                 seg[port].inline_data[63:0];
+    assign port_word[port] = ring_phase[port] ? seg[port].host_addr : payload_data[port];
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst)
+    if (!rst) begin
       for (int port = 0; port < PORTS; port++)
         if (ring_phase[port] != ((state == S_INLINE0 || state == S_INLINE1) && !is_cpl &&
-                                 port_select[port]) ||
-            (ring_phase[port] && ring_high[port] != (state == S_INLINE1)))
-          $error("link_tl_tx: ring word registers of port %0d differ from the state", port);
+                                 port_select[port]))
+          $error("link_tl_tx: ring word register of port %0d differs from the state", port);
+      // The words of an entry follow it, and a session change drops both
+      if (state == S_TAKE && !is_cpl && next_kind == SEG_RING_WORD)
+        $error("link_tl_tx: ring entry word without its entry on port %0d", source[1:0]);
+      if ((state == S_INLINE0 || state == S_INLINE1) && !is_cpl && !dropping &&
+          ring_word_in && seg[source[1:0]].kind != SEG_RING_WORD)
+        $error("link_tl_tx: segment of port %0d taken as a ring entry word", source[1:0]);
+    end
 `endif
 
   // ==========================================================================
@@ -561,12 +565,12 @@ module link_tl_tx
         tlp_last  = words_last;
       end
       S_INLINE0: begin
-        tlp_valid = 1'b1;
+        tlp_valid = is_cpl || ring_word_in || dropping;
         tlp_data  = is_cpl ? reg_cpl_data : port_word[source[1:0]];
         tlp_last  = is_cpl;
       end
       S_INLINE1: begin
-        tlp_valid = 1'b1;
+        tlp_valid = ring_word_in || dropping;
         tlp_data  = port_word[source[1:0]];
         tlp_last  = 1'b1;
       end
@@ -614,12 +618,9 @@ module link_tl_tx
 
     assign selected = port_select[port];
 
-    assign seg_ready[port] = (state == S_TAKE && selected &&
-                              (next_kind != SEG_RING || next_error)) ||
+    assign seg_ready[port] = (state == S_TAKE && selected) ||
                              (coalesce && selected) ||
-                             (dropping && selected && is_ring &&
-                              (state == S_PLAN || state == S_SIZE || state == S_HEADER0)) ||
-                             (state == S_INLINE1 && tlp_ready && selected);
+                             (ring_phase[port] && tlp_ready && !dropping);
 
     assign payload_req_valid[port] = selected && !request_done && !is_read && !is_ring &&
                                      ((state == S_HEADER0 && !dropping) ||

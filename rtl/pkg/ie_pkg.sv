@@ -183,13 +183,17 @@ package ie_pkg;
     SEG_WRITE_PI   = 3'd1,      // split buffer PI to host
     SEG_READ_DATA  = 3'd2,      // host data into a merge slot
     SEG_READ_PI    = 3'd3,      // host PI into a merge slot
-    SEG_RING       = 3'd4,      // completion entry, payload inline
-    SEG_CTRL_RX    = 3'd5       // received control frame to the control ring
+    SEG_RING       = 3'd4,      // completion entry, its words follow
+    SEG_CTRL_RX    = 3'd5,      // received control frame to the control ring
+    SEG_RING_WORD  = 3'd6       // one 8-byte word of the completion entry ahead
   } seg_kind_e;
 
   // One host-page-bounded segment. buf_offset is a byte offset into the
   // slot's data (DATA kinds), into the slot's PI store (PI kinds), or into
-  // the control staging buffer (SEG_CTRL_RX).
+  // the control staging buffer (SEG_CTRL_RX). A SEG_RING segment is followed
+  // in its port's queue by two SEG_RING_WORD segments, which carry bytes 0 to
+  // 7 and then 8 to 15 of the 16-byte entry in host_addr, byte 0 in [7:0];
+  // their other fields are unused.
   typedef struct packed {
     seg_kind_e    kind;
     logic [63:0]  host_addr;
@@ -198,7 +202,6 @@ package ie_pkg;
     logic [12:0]  buf_offset;
     logic         frame_last;   // last segment of the slot's frame
     logic         error;        // resolver: page-list fill failed, no segment
-    logic [127:0] inline_data;  // SEG_RING: the 16-byte entry, byte 0 in [7:0]
   } seg_t;
 
   // ==========================================================================

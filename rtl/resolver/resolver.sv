@@ -643,7 +643,6 @@ module resolver
     assign seg[p].buf_offset  = out[p].buf_offset;
     assign seg[p].frame_last  = out[p].frame_last;
     assign seg[p].error       = out[p].error;
-    assign seg[p].inline_data = '0;
   end
 
   // request fields the resolver does not use: the port is the request's

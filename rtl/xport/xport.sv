@@ -202,6 +202,7 @@ module xport
   logic [11:0]     staged_length;
 
   seg_t            ring_seg;
+  logic [127:0]    ring_entry;
   logic            ring_seg_valid;
   logic            ring_seg_ready;
   logic            ring_waiting;
@@ -390,6 +391,7 @@ module xport
     .ring_phase            (entry_phase),
     .ring_waiting          (ring_waiting),
     .ring_seg              (ring_seg),
+    .ring_entry            (ring_entry),
     .ring_seg_valid        (ring_seg_valid),
     .ring_seg_ready        (ring_seg_ready),
     .session_renewed       (session_renewed),
@@ -565,19 +567,39 @@ module xport
                     && !read_seg_valid;
   assign grant_read  = !ring_waiting && !ring_seg_valid && !session_renewed && read_seg_valid;
 
-  assign ring_seg_ready  = grant_ring && seg_load;
+  // A completion entry goes as three segments in a row: its own, then its
+  // two words, so the link's segment stages carry no 16-byte field. The
+  // entry is taken from the queue with its last word. A control frame is
+  // one segment.
+  logic [1:0] ring_word;
+  logic       ring_last_word;
+
+  assign ring_last_word  = ring_seg.kind != SEG_RING || ring_word == 2'd2;
+  assign ring_seg_ready  = grant_ring && seg_load && ring_last_word;
   assign write_seg_ready = grant_write && seg_load;
   assign read_seg_ready  = grant_read && seg_load;
 
-  // Inline data matters for ring entries only, so it is not multiplexed.
+  // A session change ends the entry: the queue drops it, and the stages drop
+  // the segments already sent.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      ring_word <= '0;
+    else if (!ring_seg_valid || session_renewed)
+      ring_word <= '0;
+    else if (grant_ring && seg_load)
+      ring_word <= ring_last_word ? 2'd0 : ring_word + 2'd1;
+
   // The multiplexer selects on the sources' valids rather than the grants,
   // because a write segment's valid comes from the resolver's answer stage.
   seg_t selected;
 
   always_comb begin
-    selected             = ring_seg_valid ? ring_seg : read_seg_valid ? read_seg : write_seg;
-    selected.error       = 1'b0;
-    selected.inline_data = ring_seg.inline_data;
+    selected       = ring_seg_valid ? ring_seg : read_seg_valid ? read_seg : write_seg;
+    selected.error = 1'b0;
+    if (ring_seg_valid && ring_word != 2'd0) begin
+      selected.kind      = SEG_RING_WORD;
+      selected.host_addr = ring_word[1] ? ring_entry[127:64] : ring_entry[63:0];
+    end
   end
 
   // A segment still waiting at a session change belongs to the old session.

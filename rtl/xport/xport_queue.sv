@@ -106,6 +106,7 @@ module xport_queue
   input  logic             ring_phase,
   output logic             ring_waiting,
   output seg_t             ring_seg,
+  output logic [127:0]     ring_entry,        // SEG_RING: the entry's 16 bytes, byte 0 in [7:0]
   output logic             ring_seg_valid,
   input  logic             ring_seg_ready,
 
@@ -707,8 +708,9 @@ module xport_queue
                       buf_slot:    2'd3,
                       buf_offset:  '0,
                       frame_last:  ring_last,
-                      error:       1'b0,
-                      inline_data: entry_bytes};
+                      error:       1'b0};
+
+  assign ring_entry = entry_bytes;
 
   // ==========================================================================
   // Aborts and sweeps
