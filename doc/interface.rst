@@ -195,7 +195,8 @@ From and to                       Type                  Rule
 ``xport`` to ``resolver``         ``slot_t``            release of an ended I/O, answered with the slot
                                                         when its lines are gone
 ``resolver`` to ``table_ctrl``    ``table_req_t``       page-list line fills of eight words
-``xport`` to ``hostlink``         ``seg_t``             the port's ordered queue of segments and entries
+``xport`` to ``hostlink``         ``seg_t``             the port's ordered queue of segments and entries,
+                                                        a completion entry followed by its two words
 ``hostlink`` to ``split_merge``   ``payload_req_t``     payload reads, answered by 64-bit words
 ``hostlink`` to ``split_merge``   ``merge_write_t``     completion data, no ready, only after a good LCRC
 ``hostlink`` to ``split_merge``   slot and length       failed completion: its merge slot and its length
@@ -230,7 +231,7 @@ are given below, with the cycles they add.
 Interface                                        Stage                   Cycles
 ===============================================  ======================  ======
 ``gmac`` and ``xport`` beats, both directions    two-entry               1
-``xport`` to ``hostlink`` segments               two-entry               1
+``xport`` to ``hostlink`` segments               one-entry               1
 ``split_merge`` to ``hostlink`` payload words    two-entry               1
 ``hostlink`` to ``split_merge`` payload reads    one-entry               1
 ``xport`` to ``split_merge`` buffer writes       register, no ready      1
@@ -273,6 +274,12 @@ streamed frames. The added latency changes no outcome, for the following reasons
 * At a session renewal the segment stage drops every segment in the cycle the host link renews the
   session and in the next one, in which the ports see it. Only control frames stay, because the host
   link alone frees their staging buffer.
+* A completion entry passes the segment stages as three segments in a row: the entry with its ring
+  address, then two segments of kind ``SEG_RING_WORD`` that carry its bytes 0 to 7 and 8 to 15 in
+  the address field. The stages are therefore 97 bits wide instead of 225. The transport hands
+  over the three without another segment between them, and the host link sends each word as the
+  data link layer takes it. A session renewal drops the words with the entry, and a packet whose
+  header has already gone is ended with words of no meaning and dropped by the data link layer.
 * The beat stage towards a MAC is emptied while the MAC's own view of the port transmit reset is
   asserted, together with the MAC's buffer. The transport takes the same view through the report
   stage, one cycle later, as its transmit reset and as the report flush. It cuts the rest of the

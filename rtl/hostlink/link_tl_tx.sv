@@ -124,6 +124,7 @@ module link_tl_tx
   logic abandon;
   logic dropping;
   logic sink;
+  logic ring_word_in;
 
   assign dropping = abandon || session_clear;
 
@@ -483,7 +484,6 @@ module link_tl_tx
   // of the old session themselves.
   logic [PORTS-1:0] ring_phase;
   logic [63:0]      port_word [PORTS];
-  logic             ring_word_in;
 
   assign ring_word_in = |(seg_valid & ring_phase);
 
