@@ -35,6 +35,18 @@ PREFIXES = [
     ("u_table_ctrl.", "table"),
 ]
 
+# FLOORPLAN_SET=hub constrains only the transaction layer and the link's port stages, to a box
+# at the middle of the ports' banks. Left free, the placer puts this hub beside the data link
+# layer at the left edge, where the segments and payload words of all four ports arrive from one
+# side only.
+if os.environ.get("FLOORPLAN_SET", "units") == "hub":
+    REGIONS = {"hub": (46, 18, 80, 46)}
+    PREFIXES = [
+        ("u_hostlink.u_tl_tx.", "hub"),
+        ("u_hostlink.u_tl_rx.", "hub"),
+        ("g_link_port[", "hub"),
+    ]
+
 # Placed kinds only; I/O, clock and RAM cells keep their own rules
 KINDS = ("TRELLIS_COMB", "TRELLIS_RAMW")
 

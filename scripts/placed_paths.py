@@ -220,6 +220,10 @@ def report_paths():
                 report.write(f"    from {steps[0][0][0]}.{steps[0][0][1]}\n")
                 report.write(f"    to   {name}.{port_name}\n")
                 report.write(f"    units {' > '.join(units)}\n")
+                # PATH_STEPS=1 lists the cells of each path
+                if os.environ.get("PATH_STEPS") == "1":
+                    for (cell_name, output), input_port, _ in steps:
+                        report.write(f"      {input_port or '-':>4} > {cell_name}.{output}\n")
     print(f"placed_paths: {sum(len(v) for v in worst.values())} endpoints timed, {unmatched} net users not found, report in {out}")
 
 
