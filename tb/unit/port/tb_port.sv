@@ -339,6 +339,10 @@ module tb_port;
   seg_t         segments_seen [$];
   logic [127:0] ring_entries [$];
   logic [63:0]  ring_addresses [$];
+  logic [127:0] ring_assembled [$];
+  seg_t         ring_open;
+  logic [127:0] ring_bytes;
+  int           ring_words_taken = -1;
   seg_t         link_current;
   int           link_words;
   int           link_index;
@@ -356,15 +360,48 @@ module tb_port;
   bit            hold_payload = 1'b0;
   bit            hold_ring = 1'b0;
 
-  assign seg_ready     = !(hold_ring && seg.kind == SEG_RING);
+  // As in the link, no word is taken in the cycle of a session change
+  assign seg_ready     = !(hold_ring && seg.kind == SEG_RING) &&
+                         !(session_renewed && seg.kind == SEG_RING_WORD);
   assign payload_ready = (cycle % 5) != 3;
+
+  // An entry goes to the host once both of its words have followed it, low
+  // word first, with no other segment between. A session change drops an
+  // entry still open, as the link does.
+  always @(posedge clk) begin
+    if (session_renewed)
+      ring_words_taken = -1;
+    if (seg_valid && seg_ready) begin
+      segments_seen.push_back(seg);
+      if (seg.kind == SEG_RING_WORD) begin
+        if (ring_words_taken < 0) begin
+          check(1'b0, $sformatf("ring word %h follows its entry", seg.host_addr));
+        end else begin
+          ring_bytes[64 * ring_words_taken +: 64] = seg.host_addr;
+          ring_words_taken++;
+          if (ring_words_taken == 2) begin
+            link_queue.push_back(ring_open);
+            ring_assembled.push_back(ring_bytes);
+            ring_words_taken = -1;
+          end
+        end
+      end else begin
+        if (ring_words_taken >= 0) begin
+          ring_words_taken = -1;
+          check(1'b0, $sformatf("entry %h followed by its two words, not kind %0d",
+                                ring_open.host_addr, seg.kind));
+        end
+        if (seg.kind == SEG_RING) begin
+          ring_open        = seg;
+          ring_words_taken = 0;
+        end else
+          link_queue.push_back(seg);
+      end
+    end
+  end
 
   always @(posedge clk) begin
     slot_free_valid <= 1'b0;
-    if (seg_valid && seg_ready) begin
-      link_queue.push_back(seg);
-      segments_seen.push_back(seg);
-    end
 
     case (link_state)
       0:
@@ -372,7 +409,7 @@ module tb_port;
           link_current = link_queue.pop_front();
           case (link_current.kind)
             SEG_RING: begin
-              ring_entries.push_back(link_current.inline_data);
+              ring_entries.push_back(ring_assembled.pop_front());
               ring_addresses.push_back(link_current.host_addr);
             end
             SEG_READ_DATA, SEG_READ_PI: begin
@@ -755,7 +792,7 @@ module tb_port;
     send_frame(BEAT_GOOD);
     wait_entries(1);
 
-    check(segments_seen.size() - segment_mark == 10, "write: ten segments");
+    check(segments_seen.size() - segment_mark == 12, "write: twelve segments");
     for (int k = 0; k < 8; k++)
       check(segments_seen[segment_mark + k].kind == SEG_WRITE_DATA
             && segments_seen[segment_mark + k].buf_offset == 13'(512 * k)
@@ -765,6 +802,11 @@ module tb_port;
           && segments_seen[segment_mark + 8].length == 13'd64
           && segments_seen[segment_mark + 8].frame_last, "write: PI segment last");
     check(segments_seen[segment_mark + 9].kind == SEG_RING, "write: entry behind the data");
+    check(segments_seen[segment_mark + 10].kind == SEG_RING_WORD
+          && segments_seen[segment_mark + 11].kind == SEG_RING_WORD
+          && segments_seen[segment_mark + 10].host_addr == ring_entries[0][63:0]
+          && segments_seen[segment_mark + 11].host_addr == ring_entries[0][127:64],
+          "write: two entry words right behind the entry");
     check_entry(0, 16'h0105, ST_GOOD, DIR_WRITE, 8, 8, "write");
 
     c = contexts[16'h0105];
