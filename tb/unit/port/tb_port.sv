@@ -1320,6 +1320,35 @@ module tb_port;
     check(value[6:0] == 7'd0, $sformatf("two aborts: %0d started I/Os held", value[6:0]));
     check(!pinned[16'h0E12] && !pinned[16'h0F13], "two aborts: both contexts unpinned");
 
+    // ------------------------------------------------------------------------
+    // Completion entry held at the head of the queue: its words wait behind it
+    // ------------------------------------------------------------------------
+    contexts[16'h1115] = make_context(16'h1115, DIR_WRITE, ACTION_PASS, 8);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h1115);
+    wait_started(1);
+    entries_before = ring_entries.size();
+    hold_ring      = 1'b1;
+    build_data_frame(16'h1115, 0, 8, -1);
+    send_frame(BEAT_GOOD);
+    waited_from = cycle;
+    while (!(seg_valid && seg.kind == SEG_RING) && cycle - waited_from < TIMEOUT)
+      @(posedge clk);
+    segment_mark = segments_seen.size();
+    repeat (300) @(posedge clk);
+    check(seg_valid && seg.kind == SEG_RING && segments_seen.size() == segment_mark,
+          "held entry: waits at the head with nothing taken");
+    hold_ring = 1'b0;
+    wait_entries(entries_before + 1);
+    begin
+      logic [127:0] e;
+      e = ring_entries[entries_before];
+      check(segments_seen.size() - segment_mark == 3 && {e[7:0], e[15:8]} == 16'h1115
+            && e[23:16] == 8'(ST_GOOD) && e[31:25] == {4'd0, DIR_WRITE, 2'(PORT)}
+            && {e[39:32], e[47:40], e[55:48], e[63:56]} == 32'd8
+            && {e[71:64], e[79:72], e[87:80], e[95:88]} == 32'd8,
+            $sformatf("held entry: released with its two words, GOOD after its 8 blocks (%h)", e));
+    end
+
     // Every split slot is free once the port is idle, including those of
     // frames that were dropped or failed
     repeat (200) @(posedge clk);
