@@ -319,13 +319,13 @@ module tb_hostlink;
   // ==========================================================================
   // Stimulus utilities
   // ==========================================================================
-  task automatic send_segment(input int side, input seg_t value);
+  task automatic send_segment(input int side, input seg_t value, input int port = 0);
     @(negedge clk_core[side]);
-    seg[side][0]       = value;
-    seg_valid[side][0] = 1'b1;
-    do @(posedge clk_core[side]); while (!seg_ready[side][0]);
+    seg[side][port]       = value;
+    seg_valid[side][port] = 1'b1;
+    do @(posedge clk_core[side]); while (!seg_ready[side][port]);
     @(negedge clk_core[side]);
-    seg_valid[side][0] = 1'b0;
+    seg_valid[side][port] = 1'b0;
   endtask
 
   // The second segment is offered in the cycle after the first is taken
@@ -353,6 +353,58 @@ module tb_hostlink;
     value.frame_last = last;
     return value;
   endfunction
+
+  // Completion entry segments: the entry, then bytes 0-7 and 8-15 as words
+  function automatic seg_t ring_segment(input logic [63:0] address);
+    seg_t value;
+    value           = '0;
+    value.kind      = SEG_RING;
+    value.host_addr = address;
+    value.length    = 13'd16;
+    return value;
+  endfunction
+
+  function automatic seg_t ring_word(input logic [63:0] bytes);
+    seg_t value;
+    value           = '0;
+    value.kind      = SEG_RING_WORD;
+    value.host_addr = bytes;
+    return value;
+  endfunction
+
+  // Offered at a falling edge, held until taken, and left offered
+  task automatic offer_segment(input int side, input seg_t value);
+    seg[side][0]       = value;
+    seg_valid[side][0] = 1'b1;
+    do @(posedge clk_core[side]); while (!seg_ready[side][0]);
+    @(negedge clk_core[side]);
+  endtask
+
+  task automatic idle_cycles(input int side, input int count);
+    if (count > 0) begin
+      seg_valid[side][0] = 1'b0;
+      repeat (count) @(negedge clk_core[side]);
+    end
+  endtask
+
+  // The three segments go in a row on port 0, each word after the given
+  // number of idle cycles
+  task automatic send_ring(input int side, input logic [63:0] address, input logic [127:0] entry,
+                           input int first_gap = 0, input int second_gap = 0);
+    @(negedge clk_core[side]);
+    offer_segment(side, ring_segment(address));
+    idle_cycles(side, first_gap);
+    offer_segment(side, ring_word(entry[63:0]));
+    idle_cycles(side, second_gap);
+    offer_segment(side, ring_word(entry[127:64]));
+    seg_valid[side][0] = 1'b0;
+  endtask
+
+  task automatic expect_ring(input logic [63:0] address, input logic [127:0] entry,
+                             inout write_record_t queue[$]);
+    queue.push_back('{addr: 32'(address), data: entry[63:0]});
+    queue.push_back('{addr: 32'(address) + 32'd8, data: entry[127:64]});
+  endtask
 
   task automatic target_access(input int side, input logic write, input logic [31:0] addr,
                                input logic [63:0] wdata, output logic [63:0] rdata);

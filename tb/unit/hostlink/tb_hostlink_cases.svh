@@ -26,7 +26,6 @@
     // Packets each way
     // ------------------------------------------------------------------------
     begin
-      seg_t ring;
       seg_t read;
       int   free_count;
 
@@ -35,12 +34,7 @@
       send_segment(0, write_segment(64'h0001_0300, 1536, 0, 64, 1'b1));
       expect_writes(0, 64'h0001_0300, 1536, 0, 64, expected[1]);
 
-      ring             = '0;
-      ring.kind        = SEG_RING;
-      ring.host_addr   = 64'h0002_0040;
-      ring.length      = 13'd16;
-      ring.inline_data = {64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210};
-      send_segment(0, ring);
+      send_ring(0, 64'h0002_0040, {64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210});
       expected[1].push_back('{addr: 32'h0002_0040, data: 64'hFEDC_BA98_7654_3210});
       expected[1].push_back('{addr: 32'h0002_0048, data: 64'h0123_4567_89AB_CDEF});
 
@@ -327,13 +321,9 @@
     // that the old limit allowed, so only a repeated UPDATE lets the rest
     // through.
     begin
-      seg_t ring;
       int   last_size;
       int   quiet;
 
-      ring        = '0;
-      ring.kind   = SEG_RING;
-      ring.length = 13'd16;
       for (int i = 0; i < 20; i++) begin
         expected[1].push_back('{addr: 32'h000A_0000 + 32'(16 * i), data: 64'h5500_0000 + 64'(i)});
         expected[1].push_back('{addr: 32'h000A_0008 + 32'(16 * i), data: 64'(i)});
@@ -341,9 +331,7 @@
       drop_updates = 1'b1;
       fork
         for (int i = 0; i < 20; i++) begin
-          ring.host_addr   = 64'h000A_0000 + 64'(16 * i);
-          ring.inline_data = {64'(i), 64'h5500_0000 + 64'(i)};
-          send_segment(0, ring);
+          send_ring(0, 64'h000A_0000 + 64'(16 * i), {64'(i), 64'h5500_0000 + 64'(i)});
         end
         begin
           last_size = -1;
