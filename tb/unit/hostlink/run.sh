@@ -16,7 +16,10 @@ verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --quiet -j "${JOBS:-4
   --top-module tb_hostlink -Mdir "$out/obj" $files > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
-if timeout 600 "$out/obj/Vtb_hostlink" > "$out/run.log" 2>&1 && grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"; then
+# An assertion of the RTL lets the run go on, so that every case still
+# reports, and then fails the run
+if timeout 1200 "$out/obj/Vtb_hostlink" +verilator+error+limit+100 > "$out/run.log" 2>&1 \
+    && grep -q "^[0-9]* passed, 0 failed$" "$out/run.log" && ! grep -q "%Error" "$out/run.log"; then
   grep -E "^(PASS|FAIL|  )" "$out/run.log"
   grep -E "^[0-9]+ passed" "$out/run.log"
 else

@@ -494,7 +494,7 @@ module tb_hostlink;
   end
 
   initial begin
-    #1500us;
+    #2500us;
     $display("timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "hostlink smoke test timed out");

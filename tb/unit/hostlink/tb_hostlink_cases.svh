@@ -672,3 +672,151 @@
                         leads[k]));
       end
     end
+
+    // ------------------------------------------------------------------------
+    // Completion entry words after idle cycles
+    // ------------------------------------------------------------------------
+    // The header of an entry's packet leaves before its words reach the link.
+    // A write offered on port 1 during the wait goes after the entry's packet
+    // and is never taken as one of its words. The longest gap outlasts the
+    // replay timer of the data link layer.
+    begin
+      int           gaps [5][2];
+      logic [127:0] entry;
+      logic [63:0]  address;
+      logic [63:0]  other;
+      bit           sent;
+
+      gaps = '{'{1, 1}, '{9, 0}, '{0, 13}, '{150, 70}, '{5000, 5}};
+      sent = 1'b0;
+      fork
+        begin
+          for (int k = 0; k < 5; k++) begin
+            address = 64'h0050_0000 + 64'(k) * 64'h40;
+            other   = 64'h0051_0000 + 64'(k) * 64'h1000;
+            entry   = {64'h8899_AABB_CCDD_EE00 + 64'(k), 64'h0011_2233_4455_6600 + 64'(k)};
+            expect_ring(address, entry, expected[1]);
+            expect_writes(0, other, 64, 3, 0, expected[1]);
+            fork
+              send_ring(0, address, entry, gaps[k][0], gaps[k][1]);
+              begin
+                repeat (4) @(negedge clk_core[0]);
+                send_segment(0, write_segment(other, 64, 3, 0, 1'b1), 1);
+              end
+            join
+          end
+          sent = 1'b1;
+        end
+        #200us;
+      join_any
+      fork
+        wait (writes[1].size() >= expected[1].size());
+        #50us;
+      join_any
+      wait_cycles(0, 600);
+      check(sent && same_writes(1, expected[1]) && g_side[0].u_hostlink.u_dll.replay_empty,
+            "entry words after idle cycles: intact, a write of port 1 behind each, all acknowledged");
+    end
+
+    // ------------------------------------------------------------------------
+    // Session renewal inside a completion entry
+    // ------------------------------------------------------------------------
+    // The entry has been taken, and for odd cases its first word too, when
+    // device 1 restarts. The rest is held back and never offered, as the
+    // segment stages drop it, except that in cases 2 and 3 the next word is
+    // still offered in the cycle of the change. Traffic of the new session is
+    // offered from the cycle after the change: a write on port 0, an entry
+    // and a write on port 1.
+    for (int k = 0; k < 4; k++) begin
+      logic [127:0] entry;
+      logic [127:0] fresh;
+      logic [63:0]  address;
+      int           renewals_before;
+      int           packets;
+      int           waited;
+      int           clear_state;
+      bit           early;
+      bit           late_taken;
+      bit           sent;
+      bit           stale;
+
+      renewals_before = renewals[0];
+      address         = 64'h0060_0000 + 64'(k) * 64'h100;
+      entry           = {64'hDEAD_0000_0000_0000 + 64'(k), 64'hBEEF_0000_0000_0000 + 64'(k)};
+      fresh           = {64'h7777_0000_0000_0000 + 64'(k), 64'h6666_0000_0000_0000 + 64'(k)};
+      packets         = 0;
+      fork
+        begin
+          @(negedge clk_core[0]);
+          offer_segment(0, ring_segment(address));
+          if (k % 2 == 1)
+            offer_segment(0, ring_word(entry[63:0]));
+          seg_valid[0][0] = 1'b0;
+        end
+        repeat (300) begin
+          @(posedge clk_core[0]);
+          if (g_side[0].u_hostlink.u_dll.u_tx.packet_start)
+            packets++;
+        end
+      join
+      early = 1'b0;
+      foreach (writes[1][i])
+        if (writes[1][i].addr == 32'(address))
+          early = 1'b1;
+
+      @(negedge clk_core[1]);
+      session_seed[1] = 16'h2200 + 16'(k);
+      rst_core[1]     = 1'b1;
+      repeat (8) @(negedge clk_core[1]);
+      rst_core[1]     = 1'b0;
+      writes[1].delete();
+      expected[1].delete();
+
+      waited = 0;
+      while (!session_renewed[0] && waited < 5000) begin
+        @(negedge clk_core[0]);
+        waited++;
+      end
+      clear_state = int'(g_side[0].u_hostlink.u_tl_tx.state);
+      late_taken  = 1'b0;
+      if (k >= 2) begin
+        seg[0][0]       = ring_word(k == 2 ? entry[63:0] : entry[127:64]);
+        seg_valid[0][0] = 1'b1;
+        @(posedge clk_core[0]);
+        late_taken = seg_ready[0][0];
+        @(negedge clk_core[0]);
+        seg_valid[0][0] = 1'b0;
+      end
+
+      expect_writes(0, 64'h0061_0000 + 64'(k) * 64'h1000, 64, 2, 0, expected[1]);
+      expect_ring(address + 64'h10, fresh, expected[1]);
+      expect_writes(0, 64'h0062_0000 + 64'(k) * 64'h1000, 64, 1, 0, expected[1]);
+      sent = 1'b0;
+      fork
+        begin
+          send_segment(0, write_segment(64'h0061_0000 + 64'(k) * 64'h1000, 64, 2, 0, 1'b1));
+          send_ring(0, address + 64'h10, fresh);
+          send_segment(0, write_segment(64'h0062_0000 + 64'(k) * 64'h1000, 64, 1, 0, 1'b1), 1);
+          sent = 1'b1;
+        end
+        #60us;
+      join_any
+      fork
+        wait (writes[1].size() >= expected[1].size());
+        #20us;
+      join_any
+      wait_cycles(0, 600);
+      stale = 1'b0;
+      foreach (writes[1][i])
+        if (writes[1][i].addr[31:4] == address[31:4])
+          stale = 1'b1;
+      $display("  entry cut %0d: renewal after %0d cycles, state %0d at the clear, %0d packets",
+               k, waited, clear_state, packets);
+      check(packets == 1 && !early && waited < 5000 && renewals[0] == renewals_before + 1,
+            $sformatf("entry cut %0d: header sent, entry not delivered, session renewed", k));
+      if (k >= 2)
+        check(!late_taken, $sformatf("entry cut %0d: word offered at the change not taken", k));
+      check(sent && !stale && same_writes(1, expected[1]) &&
+            g_side[0].u_hostlink.u_dll.replay_empty,
+            $sformatf("entry cut %0d: nothing of it arrives, later traffic intact and acknowledged", k));
+    end
