@@ -131,3 +131,29 @@ Registered Decisions
 and 32 flip-flops over four ports, the host link 51 LUT sites and 213 flip-flops, and the resolvers
 lose 20 LUT sites and gain 186 flip-flops. The whole design has 57,719 LUT sites against 57,475,
 and the flat synthesis gives 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF and 166 DP16KD.
+
+
+Completion Entry Words
+======================
+
+``area_table.rst`` was generated again from commit c7d7e15, in which a completion entry passes the
+link's segment stages as three segments (``runs/pnr/entries.rst``). The table is given against
+that of merge 9736f39 below.
+
+=====================  ===========  ===========  ===========  ===========
+Module                 LUT sites,   LUT sites,   FF,          FF,
+                       9736f39      c7d7e15      9736f39      c7d7e15
+=====================  ===========  ===========  ===========  ===========
+xport (4), own logic   3,100        3,940        2,168        2,176
+xport (4), all         21,858       22,627       14,523       12,995
+link_tl_tx             2,225        2,007        491          490
+skid_buffer (70)       752          752          7,213        5,677
+ie_top (all)           57,719       58,270       47,084       44,019
+=====================  ===========  ===========  ===========  ===========
+
+The transport's own logic gains 210 LUT sites per port for the multiplexer that puts the entry's
+words into the segment's address field, and the transaction layer loses 218 with the ring word
+choice. The segment stages lose 128 flip-flops each, and so do the segment registers of each
+builder and receive side, which are of the segment type and had kept the unused 128 bits as
+flip-flops holding zeros. The flat synthesis gives 44,111 LUT4,
+4,021 CCU2C, 976 DPR16X4, 45,053 FF and 166 DP16KD, against 43,938, 4,024, 976, 45,902 and 166.
