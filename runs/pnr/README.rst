@@ -40,6 +40,8 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     3ea7ca3     regions 2                               best, stopped
 ``transmit.rst``    87a1f66 to  heap 16, static 2       52.6-68.6       1,710 overused at
                     9736f39                                             best, stopped
+``entries.rst``     c7d7e15     heap 8, hub region 3,   52.3-65.2       3,185 overused at
+                                block RAM bands 3                       best, stopped
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
@@ -52,7 +54,10 @@ run before it. None closed the clock, and the best figure stayed 50.76 MHz at pl
 fe37aaf, seed 3). The later records (``routed.rst``, ``copies.rst``, ``transmit.rst``) take
 handshakes off the enables of wide registers and register decisions a cycle ahead. Seed 3 of
 commit 1fbda06 routed at 54.81 MHz, and four placements of merge 9736f39 are estimated at 64.3 to
-68.6 MHz, but no netlist after commit 1fbda06 has routed.
+68.6 MHz, but no netlist after commit 1fbda06 has routed. Sending completion entries as three
+narrower segments (``entries.rst``) left the routing curves as they were, holding the
+transaction layer at the middle of the ports' banks moved the congestion with it and used 12 %
+more wire, and the block RAM bands routed more slowly than the rows on this netlist too.
 
 1. Registering every unit boundary, a pipelined register bus and a reset tree per unit
    (``pipelined.rst``). The paths between units got a register, but the placer put it at one end.

@@ -62,9 +62,10 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of merge 9736f39
-with an empty HOME and an empty build folder in 27 min 42 s, beside eight place and route runs and
-a synthesis. It ran on a fresh clone of commit c6bbb2e with
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 5f68957
+with an empty HOME and an empty build folder in 36 min 26 s, beside four to six place and route
+runs; the host link unit suite alone took 13 min 18 s of it. It passed on merge 9736f39 in 27 min
+42 s, beside eight place and route runs and a synthesis. It ran on a fresh clone of commit c6bbb2e with
 an empty HOME and an empty build folder in 8 min 4 s (and on 53709eb in 13 min 27 s, beside place
 and route runs): lint, pin check, model tests, unit and specification suites, the short testbench,
 synthesis, pack, the clock-crossing check of the netlist and its self-test, the planted faults and
@@ -77,20 +78,20 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Reference model | 77 tests pass, 27 generated cases (CI dry run on commit a6f9773) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773, 53709eb and 9736f39) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
+| Unit testbenches | all nine suites pass on commit 5f68957 (CI dry run), among them host link 57 and port path 250 (three-segment completion entries, entry cut by a session change, words after idle cycles); MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773, 53709eb, 9736f39 and 5f68957) |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
+| Top-level testbench, long | 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
-| Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 9736f39 |
+| Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit 9736f39) |
-| Out of context | on commit e0b4f9d the host link gives clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 67 placements of the netlists from commit aa1644f to merge 9736f39 routed; on merge 9736f39 four seeds placed clk_core at 64.3 to 68.6 MHz (estimate), and the closest run after commit 1fbda06 came to 1,710 overused wires (seed 3 of merge 1f89ad1) (runs/pnr/copies.rst, runs/pnr/transmit.rst) |
+| Synthesis | 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
+| Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
+| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 81 placements of the netlists from commit aa1644f to commit c7d7e15 routed; on merge 9736f39 four seeds placed clk_core at 64.3 to 68.6 MHz (estimate), on commit c7d7e15 eight seeds at 57.9 to 65.2 MHz, and the closest run after commit 1fbda06 came to 1,710 overused wires (seed 3 of merge 1f89ad1); on commit c7d7e15 the least was 3,751 with timing-driven routing and 3,185 without (runs/pnr/copies.rst, runs/pnr/transmit.rst, runs/pnr/entries.rst) |
 | Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
 | Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
 
@@ -108,11 +109,19 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    decisions a cycle ahead: four placements of merge 9736f39 are estimated at 64.3 to 68.6 MHz for
    clk_core, against 57.2 to 64.7 MHz for eight of commit 87a1f66, 58.53 to 65.65 MHz for fourteen
    of commit 3ea7ca3 and 44.72 to 50.49 MHz for four of commit 1fbda06 (runs/pnr/transmit.rst).
-   None of the 67 placements of the netlists after commit 1fbda06 routed, however: router2 came
+   None of the 81 placements of the netlists after commit 1fbda06 routed, however: router2 came
    down to between 1,049 and 11,719 overused wires (1,710 on seed 3 of merge 1f89ad1, 2,747 on
-   seed 5 of merge 9736f39), and its curve then turned up or the run was stopped, as on three of
-   four seeds of commit 1fbda06. On the latest runs the overuse gathers where the ports' segments
-   meet the host link's transaction layer (x 0 to 31, y 32 to 79, 64 % on seed 3 of 1f89ad1).
+   seed 5 of merge 9736f39, 3,751 on seed 5 of commit c7d7e15), and its curve then turned up or the
+   run was stopped, as on three of four seeds of commit 1fbda06. Routing without timing, run past
+   the least of its curve on two placements of the earlier merges and two of commit c7d7e15, came
+   down to 2,840 and 4,707, and to 3,610 and 3,185, and then rose too. The overuse gathers beside the
+   host link's transaction layer at the left edge, where the ports' segments and payload words
+   arrive, and is spread over thousands of split-merge and transport nets, because each port's
+   logic spans most of the die's width. Sending completion entries as three narrower segments
+   (commit c7d7e15, eight seeds), holding the transaction layer at the middle of the ports' banks
+   (three seeds, 12 % more wire, the congestion moved with it) and the block RAM bands on this
+   netlist (three seeds, behind the rows at every iteration) did not change that
+   (runs/pnr/entries.rst).
    Per-port copies of the shared status lines and registers kept apart from synthesis's merging
    (commit aa1644f) cost about 4 % more wire and were taken out again; a floorplan of block RAM
    bands per port, a higher placer timing weight, a higher router history weight, a wider router box
@@ -120,9 +129,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    attempts on clk_core before these, and these changes, leave 54.81 MHz routed on commit 1fbda06 as
    the best routed figure. `make pnr SEED=3` on commit 1fbda06 gives the routed seed again,
    bitstream for bitstream. The release runs on four seeds are not met.
-2. **LUT use is above the plan's estimates:** 60,243 logic cells placed on merge 9736f39 against
-   48,100 in the plan. The host link (12,629 LUT sites against 4,500) and each port with its two
-   lanes (5,465 against 3,300) exceed their estimates (runs/area, commit 9736f39). EBR use is 166 against the
+2. **LUT use is above the plan's estimates:** 60,408 logic cells placed on commit c7d7e15 against
+   48,100 in the plan. The host link (12,412 LUT sites against 4,500) and each port with its two
+   lanes (5,657 against 3,300) exceed their estimates (runs/area, commit c7d7e15). EBR use is 166 against the
    plan's 124, because the control staging buffers sit in split_merge (134 EBR), commit 8e5f31d
    moved the split_merge PI buffers into 16 EBR (150), the context cache's tags and the peer
    tables took 12 more, and the MAC counters 4.
@@ -181,7 +190,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 12. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
     which are kept as they are. Against commit 95a5b32 it finds only the closing lines of the
     testbenches (result line and watchdog), which the new MAC transmit buffer bench shares with
-    the other benches.
+    the other benches. Against commit 701ca6d it finds one pair, the host link bench's segment
+    builders for a write and for a completion entry, which are kept apart for reading.
 13. **Crossing bounds depend on the route.** On the timing-driven route of seed 3 of commit
     1fbda06 every listed crossing is within its bound. The PLL's LOCK output has no timing arc in
     nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
@@ -277,7 +287,10 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     meet the transaction layer, still held up to a quarter of the overuse. Two static placements
     used 3 to 4 % less wire but ended the same way (least 5,999 and 6,502). Router2's alternative
     weights, faster present-congestion rises and estimate weights of 0.9 and 1.0 were tried on the
-    placements of commit 3ea7ca3, and none is kept (runs/pnr/transmit.rst).
+    placements of commit 3ea7ca3, and none is kept (runs/pnr/transmit.rst). Sending completion
+    entries as three segments of 97 bits (commit c7d7e15) left the curves as they were, and
+    holding the transaction layer at the middle of the ports' banks moved the congestion with it
+    (runs/pnr/entries.rst).
 28. **A session change overrides a drop in the same cycle.** In the builder and in the receive
     side, a session change writes every slot's drop flag from the slots still fetching or pending,
     so an end with drop that the queue reports in the same cycle does not mark the ended I/O's
@@ -297,3 +310,14 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     sweep into its search, the receive ready into the beat stage, and the builder lane's verdict
     into its output beat. The placed paths from the MAC's core reset into its transmit buffer RAM
     (14.4 to 15.6 ns, five cells) were not traced.
+30. **Completion entry words.** Since commit a437ebf a completion entry passes the segment stages as
+    the entry and two word segments. The data link layer's replay timer counts while a packet
+    waits for its words, and in a bench trial that was not kept a gap of 20,000 cycles between the
+    entry and its words retrained the link, the entry still arriving intact. The transport sends
+    the words right behind the entry, so only a stalled stage would leave such a gap. An entry
+    waiting for its words holds the transaction layer, so other ports wait too. The transaction
+    layer takes the head of the port's queue as a word without checking its kind in hardware, so a
+    lost word would take the next segment; the simulation asserts that no word is lost. The host
+    link bench's check that a dropped entry's packet does not wait for its words was not seen to
+    fail, because the next segment's valid ends that packet one cycle later in the bench, and its
+    "acknowledged" part was not seen to fail on its own. The host link suite now takes about 13 min.
