@@ -10,6 +10,7 @@ mkdir -p "$out"
 
 # The floorplan (FLOORPLAN=1) needs the heap placer, because the static placer does not converge
 # with region constraints. It is off by default: its runs routed worse (runs/pnr/rows.rst).
+# FLOORPLAN_SET=hub holds only the transaction layer at the middle (runs/pnr/entries.rst).
 # Block RAM sites of constraints/ebr_rows.csv are fixed before placement unless EBR_ROWS=0;
 # the floorplan script fixes them itself.
 place_options=(--placer "${PLACER:-heap}")
