@@ -62,7 +62,9 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 5f68957
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 689e377
+with an empty HOME and an empty build folder in 31 min 39 s with no other run on the machine, the
+host link unit suite taking 11 min 18 s of it. It passed on a fresh clone of commit 5f68957
 with an empty HOME and an empty build folder in 36 min 26 s, beside four to six place and route
 runs; the host link unit suite alone took 13 min 18 s of it. It passed on merge 9736f39 in 27 min
 42 s, beside eight place and route runs and a synthesis. It ran on a fresh clone of commit c6bbb2e with
