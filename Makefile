@@ -15,7 +15,7 @@ LPF     := constraints/ie_top.lpf
 DEVICE  := --85k --package CABGA554 --speed 7
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all ci lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
+.PHONY: all ci ci-checks ci-flow lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
         crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend clean
 
@@ -24,7 +24,14 @@ all: ci
 # ============================================================================
 # CI set
 # ============================================================================
-ci: lint pins-check test synth pack crossings-netlist crossings-test faults flow-selftest
+# The checks and the flow run side by side, because the host link suite and synthesis each
+# take most of the CI time on their own.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-checks ci-flow
+
+ci-checks: lint pins-check test
+
+ci-flow: synth pack crossings-netlist crossings-test faults flow-selftest
 
 # ============================================================================
 # Lint
