@@ -29,8 +29,10 @@ sites, when a RAM belongs to no listed unit, or when two units meet.
 With --compact, the RAMs of one memory (a unit's RAMs whose names differ only
 in their indices) move to adjacent sites, in one row or, for more than eight,
 in two neighbouring rows, as near as the free sites allow to the median of
-the memory's sites in SITES_CSV. Larger memories are placed first, and no row
-takes more than one RAM over the average.
+the memory's sites in SITES_CSV. A port's PI and staging memories aim at the
+median of the data banks of their side (split or merge) instead of their own.
+Larger memories are placed first, and no row takes more than one RAM over the
+average.
 """
 
 import json
@@ -172,6 +174,7 @@ def bands(sites_csv, netlist_json, output_csv):
 
 # Memory of a RAM: its unit and its name without indices or the RAM's own tile
 MEMORY_TILE = re.compile(r"\.memory\.\d+\.\d+$")
+SIDE = re.compile(r"\.(?:g_|u_)(split|merge|staging)(?:_data\.u_bank|_pi)?$")
 
 
 def memory_of(name):
@@ -203,11 +206,23 @@ def compact(sites_csv, netlist_json, output_csv):
     for name in rams:
         memories.setdefault(memory_of(name), []).append(name)
 
+    # A port's small split and merge memories follow the data banks of their side
+    anchors = {}
+    for memory in memories:
+        side = SIDE.search(memory)
+        if side:
+            unit = memory[:side.start()]
+            anchors[memory] = f"{unit}.g_{side.group(1).replace('staging', 'split')}_data.u_bank"
+    targets = {}
+    for memory, names in memories.items():
+        anchor = memories.get(anchors.get(memory), names)
+        targets[memory] = (median(kept[name][0] for name in anchor),
+                           median(kept[name][1] for name in anchor))
+
     taken = {}
     for memory in sorted(memories, key=lambda memory: (-len(memories[memory]), memory)):
         names = sorted(memories[memory])
-        target_x = median(kept[name][0] for name in names)
-        target_y = median(kept[name][1] for name in names)
+        target_x, target_y = targets[memory]
         shapes = [(row,) for row in rows]
         if len(names) > 8:
             shapes += list(zip(rows, rows[1:]))

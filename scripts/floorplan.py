@@ -39,8 +39,11 @@ PREFIXES = [
 # at the middle of the ports' banks. Left free, the placer puts this hub beside the data link
 # layer at the left edge, where the segments and payload words of all four ports arrive from one
 # side only.
-if os.environ.get("FLOORPLAN_SET", "units") == "hub":
-    REGIONS = {"hub": (46, 18, 80, 46)}
+# FLOORPLAN_SET=low puts the same hub by the transmit lanes below the ports' area, apart from
+# port 1, whose logic shared the upper left corner with it.
+floorplan_set = os.environ.get("FLOORPLAN_SET", "units")
+if floorplan_set in ("hub", "low"):
+    REGIONS = {"hub": (46, 18, 80, 46) if floorplan_set == "hub" else (1, 50, 40, 80)}
     PREFIXES = [
         ("u_hostlink.u_tl_tx.", "hub"),
         ("u_hostlink.u_tl_rx.", "hub"),

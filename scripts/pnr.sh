@@ -46,7 +46,7 @@ if [ -n "${ROUTE_FROM:-}" ]; then
 else
   rm -f "$out/placed.json"
   timeout "${PLACE_TIMEOUT:-60m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-    --json build/synth/ie_top.json --lpf constraints/ie_top.lpf \
+    --json "${SYNTH_JSON:-build/synth/ie_top.json}" --lpf constraints/ie_top.lpf \
     "${place_options[@]}" ${PLACE_EXTRA:-} --seed "$seed" --no-route --write "$out/placed.json" \
     -l "$out/place.log" > "$out/stdout.txt" 2>&1 || status=$?
 fi
