@@ -17,7 +17,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci ci-checks ci-flow lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
-        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend clean
+        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact fanout clean
 
 all: ci
 
@@ -106,6 +106,16 @@ ebr-rows:
 ebr-bands: synth
 	$(PYTHON) scripts/ebr_rows.py --bands constraints/ebr_rows.csv build/synth/ie_top.json \
 	  constraints/ebr_rows.csv
+
+# Each memory's block RAMs on adjacent sites near the median of its sites in the rows file
+ebr-compact: synth
+	mkdir -p build/pnr
+	$(PYTHON) scripts/ebr_rows.py --compact constraints/ebr_rows.csv build/synth/ie_top.json \
+	  build/pnr/ebr_compact.csv
+
+# Fanout of the synthesized netlist's nets by input kind
+fanout: synth
+	$(PYTHON) scripts/fanout.py build/synth/ie_top.json
 
 # Sites kept, new block RAMs of the synthesized netlist added beside their unit
 ebr-extend: synth

@@ -41,6 +41,8 @@ separate targets, run outside CI:
 | `make pnr SEED=n` | full-size place and route on one seed: heap placer with the block RAM sites of constraints/ebr_rows.csv, then router2 on the placed design (`PLACER=static`, `FLOORPLAN=1` for the floorplan; `ROUTE_FROM=folder` routes a placement again), about 30 min for a seed that routes |
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
+| `make ebr-compact` | each memory's block RAMs on adjacent sites near the median of its sites in constraints/ebr_rows.csv, a port's PI and staging memories beside the data banks of their side (build/pnr/ebr_compact.csv, used with `EBR_SITES=`) |
+| `make fanout` | the synthesized netlist's nets with the most inputs, by kind of input |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with the summary of all four |
 | `make pll-arc SEED=n` | PLL B's reference path in a routed seed, fails on any general-routing wire |
 | `make flash-image SEED=n` | release flash image from a routed seed's bitstream with ecpmulti, read back and checked |
