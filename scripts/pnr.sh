@@ -20,6 +20,10 @@ fi
 if [ "${FLOORPLAN:-0}" = 1 ]; then
   place_options=(--placer heap --pre-place scripts/floorplan.py)
 fi
+# SPARSE=1 leaves out part of the logic sites where the hub meets port 1 (scripts/sparse_region.py)
+if [ "${SPARSE:-0}" = 1 ]; then
+  place_options=(--placer heap --pre-place scripts/sparse_region.py)
+fi
 
 mkdir -p "$out/heat"
 rm -f "$out"/heat/*.csv
@@ -36,7 +40,8 @@ status=0
 # crowded transport regions. Routing is timing-driven unless ROUTE_TMDRIV=0, which routed the
 # same placement in fewer iterations but left clk_core at 45 MHz instead of 55 (runs/pnr/routed.rst).
 export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.25,bbMargin/x=8,bbMargin/y=8}
-# ROUTE_FROM=folder routes the placement of another run again.
+# ROUTE_FROM=folder routes the placement of another run again, and ROUTE_SEED gives the router
+# its own seed, which orders the nets of each iteration.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
 if [ -n "${ROUTE_FROM:-}" ]; then
   if [ "$ROUTE_FROM" != "$out" ]; then
@@ -58,7 +63,7 @@ if [ $status = 0 ]; then
   # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
   timeout "${PNR_TIMEOUT:-240m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$out/placed_route.json" --lpf constraints/ie_top.lpf --lpf "$out/derived.lpf" --no-pack --no-place \
-    --seed "$seed" --pre-route scripts/placed_paths.py --router2-heatmap "$out/heat/" \
+    --seed "${ROUTE_SEED:-$seed}" --pre-route scripts/placed_paths.py --router2-heatmap "$out/heat/" \
     --write "$out/routed.json" --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/ie_top.config" \
     -l "$out/route.log" >> "$out/stdout.txt" 2>&1 || status=$?

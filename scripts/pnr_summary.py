@@ -61,11 +61,13 @@ def floorplan_regions():
     return ast.literal_eval(match.group(1)) if match else {}
 
 
-def congestion(folder):
+def congestion(folder, iteration=None):
     # router2 writes one overuse grid per iteration, a line per column x
     files = glob.glob(f"{folder}/heat/*congestion_by_coordinate_*.csv")
+    if iteration is not None:
+        files = [name for name in files if name.endswith(f"_{iteration}.csv")]
     if not files:
-        print("  congestion: no router2 heat map")
+        print("  congestion: no router2 heat map" + (f" of iteration {iteration}" if iteration else ""))
         return
     last = max(files, key=lambda name: int(re.search(r"_(\d+)\.csv$", name).group(1)))
     grid = []
@@ -138,6 +140,9 @@ def summarize(folder):
         print(f"  router2: {len(iters)} iterations, overused wires first {iters[0][2]}, "
               f"least {best[2]} (iter {best[0]}), last {iters[-1][2]}")
     congestion(folder)
+    # The least iteration shows where a curve that turned up again was stuck
+    if iters and not routed and best[0] != iters[-1][0]:
+        congestion(folder, best[0])
     buffers = usage.get("DCCA", (0, 0))[0]
     global_fault = any("Routing globals" in line for line in lines) and len(globals_routed) != buffers
     if any("Routing globals" in line for line in lines):
