@@ -90,8 +90,8 @@ pack: synth
 # ============================================================================
 pnr: synth
 	$(PYTHON) scripts/stage.py pnr-$(SEED) build/synth/ie_top.json $(LPF) scripts/pnr.sh \
-	  scripts/floorplan.py scripts/placed_paths.py scripts/ebr_place.py constraints/ebr_rows.csv \
-	  scripts/route_settings.py -- \
+	  scripts/floorplan.py scripts/sparse_region.py scripts/placed_paths.py scripts/ebr_place.py \
+	  constraints/ebr_compact.csv scripts/route_settings.py -- \
 	  bash scripts/pnr.sh $(SEED)
 
 pnr-seeds: synth
@@ -107,11 +107,11 @@ ebr-bands: synth
 	$(PYTHON) scripts/ebr_rows.py --bands constraints/ebr_rows.csv build/synth/ie_top.json \
 	  constraints/ebr_rows.csv
 
-# Each memory's block RAMs on adjacent sites near the median of its sites in the rows file
+# Each memory's block RAMs on adjacent sites near the median of its sites in the rows file,
+# the sites that place and route use
 ebr-compact: synth
-	mkdir -p build/pnr
 	$(PYTHON) scripts/ebr_rows.py --compact constraints/ebr_rows.csv build/synth/ie_top.json \
-	  build/pnr/ebr_compact.csv
+	  constraints/ebr_compact.csv
 
 # Fanout of the synthesized netlist's nets by input kind
 fanout: synth

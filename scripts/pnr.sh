@@ -11,7 +11,7 @@ mkdir -p "$out"
 # The floorplan (FLOORPLAN=1) needs the heap placer, because the static placer does not converge
 # with region constraints. It is off by default: its runs routed worse (runs/pnr/rows.rst).
 # FLOORPLAN_SET=hub holds only the transaction layer at the middle (runs/pnr/entries.rst).
-# Block RAM sites of constraints/ebr_rows.csv are fixed before placement unless EBR_ROWS=0;
+# Block RAM sites of constraints/ebr_compact.csv are fixed before placement unless EBR_ROWS=0;
 # the floorplan script fixes them itself.
 place_options=(--placer "${PLACER:-heap}")
 if [ "${EBR_ROWS:-1}" = 1 ]; then
@@ -34,12 +34,13 @@ rm -f "$out/placed_paths.txt"
 
 status=0
 # Placement and routing run as two nextpnr calls, so that one placement can be routed again
-# with other router settings. The heap placer left a third less overuse than the static one, the
-# present-congestion weight of router2 rises by 0.25 per iteration instead of 2, and an arc may
-# leave its net's box by 8 tiles instead of 3, because two nets kept trading one wire in the
-# crowded transport regions. Routing is timing-driven unless ROUTE_TMDRIV=0, which routed the
-# same placement in fewer iterations but left clk_core at 45 MHz instead of 55 (runs/pnr/routed.rst).
-export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.25,bbMargin/x=8,bbMargin/y=8}
+# with other router settings. The heap placer left a third less overuse than the static one.
+# The present-congestion weight of router2 rises by 0.1 per iteration instead of 2, and an arc
+# may leave its net's box by 16 tiles instead of 3. With a rise of 0.25 and a margin of 8 every
+# curve of this netlist fell to a least of a few hundred wires and turned up again, while the
+# slower rise routed it (runs/pnr/compact.rst). Routing is without timing unless ROUTE_TMDRIV=1,
+# because only that route has come through on this netlist.
+export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.1,bbMargin/x=16,bbMargin/y=16}
 # ROUTE_FROM=folder routes the placement of another run again, and ROUTE_SEED gives the router
 # its own seed, which orders the nets of each iteration.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"
@@ -57,7 +58,7 @@ else
 fi
 if [ $status = 0 ]; then
   /usr/bin/python3 scripts/route_settings.py "$out/placed.json" "$out/place.log" \
-    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-1}" || status=$?
+    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-0}" || status=$?
 fi
 if [ $status = 0 ]; then
   # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.

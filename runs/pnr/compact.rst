@@ -1,0 +1,216 @@
+##################################################
+Compact Block RAM Memories and Router Box Margins
+##################################################
+
+The block RAM rows of ``constraints/ebr_rows.csv`` balance the RAMs over the four rows of the die,
+but they scatter the RAMs of one memory. A port's split data banks spanned 42 columns and three
+rows, and every RAM pulls the logic that reads and writes it, so each port's logic spanned most of
+the die's width (``entries.rst``). This record gives the sites that keep each memory together,
+routes of 28 placements of commit c7d7e15 (the RTL of this record's commit) without timing, and
+the router settings tried on them. None of them routed. The least overuse fell from 3,185 wires
+on the rows to 424 on the compact sites.
+
+1. Compact Memories
+===================
+
+``scripts/ebr_rows.py --compact`` (``make ebr-compact``) groups the RAMs of a memory by name, a
+unit's RAMs whose names differ only in their indices, and moves them to adjacent sites of one row,
+or of two neighbouring rows for more than eight RAMs, as near as the free sites allow to the median
+of the memory's sites in the rows file. Larger memories are placed first, and no row takes more
+than one RAM over the average, so the rows stay balanced (43, 43, 39 and 41 RAMs). In the first
+form each memory aimed at its own median. The second form, which the script now has, aims a port's
+PI and staging memories at the median of the data banks of their side (split or merge), because
+these small memories are read with the same offsets as the banks. A run takes the sites with
+``EBR_SITES=build/pnr/ebr_compact.csv``.
+
+2. Placements and Routes Without Timing
+=======================================
+
+Every placement of the table below used the heap placer with the flow's settings, and every route
+used router2 without timing, a present-congestion weight rising by 0.25 per iteration and a box
+margin of 8 tiles. The figures are nextpnr's estimates at placement and router2's overused wires.
+The rows of commit c7d7e15 are those of ``entries.rst``.
+
+=======  ========  ============  ===========  ===========  ==============  ==============
+Run      Sites     Wire length   clk_core     Iteration    Least           Last
+                                 (MHz)        10           (iteration)     (iteration)
+=======  ========  ============  ===========  ===========  ==============  ==============
+s1       rows      550,070       60.94        23,362       3,610 (67)      5,545 (83)
+s5       rows      554,094       63.91        22,703       3,185 (57)      3,655 (74)
+cm1      first     522,733       60.18        21,284       3,273 (53)      4,552 (77)
+cm2      first     530,457       64.57        20,818       2,348 (57)      4,426 (97)
+cm3      first     528,247       66.42        21,026       3,025 (61)      4,747 (83)
+cm4      first     528,707       64.59        20,637       1,640 (61)      4,268 (107)
+cm5      first     525,172       65.78        21,674       3,435 (61)      4,329 (73)
+cm6      first     527,038       63.74        20,842       2,348 (58)      4,272 (89)
+cv1      second    536,272       67.01        20,363       1,184 (56)      6,000 (116)
+cv2      second    536,876       63.94        20,177       1,126 (61)      4,465 (112)
+cv3      second    534,398       64.02        20,584       1,389 (62)      5,437 (112)
+cv4      second    537,959       60.19        20,785       1,312 (62)      5,128 (105)
+cv5      second    533,130       66.44        21,063       2,060 (58)      5,079 (93)
+cv6      second    535,029       67.72        20,961       931 (65)        4,847 (111)
+cv7      second    533,495       61.24        20,255       1,486 (58)      3,803 (91)
+cv8      second    531,885       60.21        20,720       1,794 (65)      3,452 (86)
+cv9      second    534,266       64.62        20,051       424 (76)        3,598 (125)
+cv10     second    530,879       64.02        21,049       2,486 (61)      2,814 (66)
+cv11     second    536,627       64.28        21,273       1,225 (63)      2,939 (89)
+cv12     second    536,157       67.76        20,521       1,158 (61)      3,225 (100)
+cv13     second    536,687       64.09        21,447       1,598 (60)      3,337 (88)
+cv14     second    532,388       68.69        20,904       1,766 (60)      2,746 (80)
+=======  ========  ============  ===========  ===========  ==============  ==============
+
+The first form used 4 to 5 % less wire than the rows, and the second 3 %. On the same seeds the
+first form came no lower than the rows (3,273 against 3,610 on seed 1, 3,435 against 3,185 on seed
+5), but the second came to 424 to 2,486 on fourteen seeds, a median of 1,300, against 1,640 to
+3,435 on six seeds of the first form. Every curve fell to its least between iterations 53 and 76
+and then turned up, as on the rows. Placements with the hub held by the transmit lanes
+(``FLOORPLAN=1 FLOORPLAN_SET=low``, region x 1 to 40, y 50 to 80, first-form sites) were no better
+(lo1 3,635 and lo3 3,457 at iteration 48, stopped).
+
+At the least of cv9 the overuse sat beside the transaction layer, as on every earlier netlist.
+The summary lines of its heat map at iteration 76 are::
+
+    congestion: 849 overused wires in _congestion_by_coordinate_76.csv, worst 16x16 blocks:
+      x  16- 31  y 32-47     354 (41.7 %)  port1, link_tx
+      x  16- 31  y 48-63     119 (14.0 %)  port1, link_tx
+      x  16- 31  y 16-31      72 ( 8.5 %)  port1
+      x   0- 15  y 32-47      68 ( 8.0 %)  port1, link_tx
+      x  32- 47  y 32-47      52 ( 6.1 %)  port0
+
+The block x 16 to 31, y 32 to 47 held 2,374 cells: the transaction layer's packet multiplexer and
+header registers, port 1's transport queue and receive path, and the link's segment and payload
+stages of all four ports. Cell density there was that of the rest of the die (about 600 cells per
+8 by 8 tiles), so the overuse comes from the wires that meet there, not from crowded cells. At
+iteration 56 of cv1 the overused wires were general routing (H02, V02, H06 and V06 held 816 of
+1,184) on 1,691 nets, none with more than 19.
+
+3. Router Settings
+==================
+
+Router2 adds the history cost of an overused wire at every iteration and widens a failing net's
+box by one tile at every third failure, so after the least the nets of the crowded block leave it
+by longer and longer detours: the wires in use rose from 1,325,505 at the least of cv1 to
+1,359,025 at iteration 116 while the overuse rose from 1,184 to 6,000. The settings below were
+tried on the placements of cv1, cv3 and cv6, each against the flow's route of the same placement.
+
+=============================  ============  ==============  ==============
+Setting                        Placement     Flow (least)    Setting (least)
+=============================  ============  ==============  ==============
+alternative weights            cv1           1,184           5,681 (47)
+                               cv3           1,389           4,913 (47)
+history weight 0.5             cv1           1,184           1,081 (82)
+                               cv3           1,389           1,184 (67)
+history weight 0.25            cv1           1,184           2,614 (56)
+                               cv3           1,389           1,689 (64)
+weight rise 0.1                cv1           1,184           12,895 (25)
+                               cv3           1,389           9,608 (28)
+box margin 16                  cv1           1,184           759 (68)
+                               cv3           1,389           1,166 (63)
+                               cv9           424             198 (84)
+                               cv6           931             1,011 (63)
+                               cv2           1,126           1,229 (66)
+                               cv12          1,158           1,264 (67)
+                               cv11          1,225           1,322 (56)
+box margin 16, history 0.5     cv1           1,184           1,405 (61)
+                               cv6           931             2,083 (55)
+box margin 32                  cv1           1,184           6,185 (24)
+                               cv6           931             7,391 (23)
+=============================  ============  ==============  ==============
+
+The alternative weights (a constant present-congestion weight of 5) flattened at about 5,000. A
+rise of 0.1 and a margin of 32 were slow and were stopped while behind the flow's curve, so their
+least is not known. A margin of 16 came lower on three placements and higher on four, by up to 8 %,
+so it does not help in general, but it took the best placement, cv9, from 424 to 198 overused
+wires at iteration 84, the closest any netlist after commit 1fbda06 has come to a route. Its
+curve then rose to 3,855 at iteration 136. Eight more seeds were placed on the second-form sites
+and routed with a margin of 16 (cw15 to cw22, wire length 533,674 to 542,625). Their least
+came to 754 to 4,220 (754 on cw19, 876 on cw16, 930 on cw21).
+
+4. Router Seeds on One Placement
+================================
+
+The router's seed orders the nets of each iteration, so one placement gives a different curve for
+each seed (``ROUTE_SEED``). The placement of cv9 was routed again without timing with eight router
+seeds at a margin of 16 and three at the flow's margin of 8, and once with timing-driven routing
+at a margin of 16 (run t9).
+
+===============  ===========  =================================================  ============
+Runs             Box margin   Least (iteration)                                  Last
+===============  ===========  =================================================  ============
+r9_101 to 108    16           367 (68), 488 (61), 468 (63), 334 (73), 395 (71),  3,242-4,091
+                              699 (66), 175 (72), 320 (68)                       (122-139)
+r9_201 to 203    8            505 (68), 243 (76), 544 (68)                       4,361-5,299
+t9, with timing  16           354 (89)                                           3,922 (152)
+===============  ===========  =================================================  ============
+
+The placement of cv9 came to 175 to 699 overused wires with every router seed, and every curve
+turned up between iterations 61 and 89. Routing with timing fell more slowly and turned up later,
+at a least of the same size. So the placement is near a route, but no router seed or margin
+takes router2 over the rise.
+
+5. A Slower Weight Rise
+=======================
+
+Every curve of sections 2 to 4 turned up once the present-congestion weight had grown to about
+15 to 20 (iteration 60 to 80 at a rise of 0.25), and ``rows.rst`` had found a slower rise better
+than the default of 2. The placement of cv9 was therefore routed with a rise of 0.1 and of 0.15.
+The curves fall more slowly at first (34,238 overused wires at iteration 10 against 19,684), but
+they go on falling where the faster rise turned up.
+
+==========  ======  ===========  ===========  ==============  ======================
+Run         Rise    Box margin   Iteration    Least           Last
+                                 50           (iteration)     (iteration)
+==========  ======  ===========  ===========  ==============  ======================
+bb16_9      0.25    16           683          198 (84)        3,855 (136)
+m015b16_9   0.15    16           1,560        266 (90)        892 (160)
+m010b8_9    0.1     8            2,477        83 (163)        360 (233)
+m010b16_9   0.1     16           2,491        0 (331)         routed
+==========  ======  ===========  ===========  ==============  ======================
+
+Run m010b16_9 routed at iteration 331 after 2,029 s of router2, the first route of any netlist
+since commit 1fbda06. Its curve held below 30 overused wires from iteration 150 on::
+
+    iter=100 wires=1311485 overused=188 overuse=188 archfail=NA
+    iter=150 wires=1312817 overused=22 overuse=22 archfail=NA
+    iter=250 wires=1313155 overused=1 overuse=1 archfail=NA
+    iter=331 wires=1313248 overused=0 overuse=0 archfail=0
+    Info: Routing complete.
+    Info: Checksum: 0x464a3288
+
+The 83 wires left at the least of m010b8_9 lay on the ports' segment and payload buses into the
+link's port stages (``link_seg``, ``link_payload_data``) at x 4 to 24, y 30 to 60, where the hub
+takes them in. The flow now uses the rise of 0.1 and the margin of 16 (``scripts/pnr.sh``), with
+routing without timing, and the compact sites (``constraints/ebr_compact.csv``, written by
+``make ebr-compact``).
+
+Fewer logic sites at the hub (``SPARSE=1``, ``scripts/sparse_region.py``, one tile in two or one
+in four left out in x 10 to 33, y 28 to 58) spread the hub's cells but cost 1 to 6 % more wire, and
+their routes were behind those of the same seeds without it at every iteration (5,781 to 8,135
+overused wires at iteration 25 to 30, against 4,924 to 6,586), so they were stopped.
+
+6. Placement Options Tried Before the Compact Sites
+===================================================
+
+Four placement options were tried on the rows before the compact sites, on seeds 1, 3 and 5 with
+timing-driven routing, against the eight seeds of ``entries.rst`` (wire length 550,070 to 562,087,
+34,300 to 36,000 overused wires at iteration 8 and 27,900 to 30,000 at iteration 10). None came
+closer to a route, and each was stopped by iteration 10.
+
+===========================================  ==============  ==============================
+Option                                       Wire length     Overused wires
+===========================================  ==============  ==============================
+placement without timing (t0s1, t0s3, t0s5)  550,000-556,000 28,986 and 29,097 at iteration 10
+timing weight 3 (t3s1, t3s3, t3s5)           543,000         34,500-37,300 at iteration 8
+block RAMs left to the placer (fe1, fe3)     620,000-648,000 stopped at placement
+wide LUTs kept in synthesis (wl1, wl3)       555,000-556,000 31,600 and 34,200 at iteration 9
+===========================================  ==============  ==============================
+
+Without the ``-nowidelut`` option synthesis gave 44,669 LUT4, 5,310 PFUMX and 256 L6MUX cells
+for the same RTL (909 s), with no gain in wire or overuse.
+
+7. Not Checked
+==============
+
+No run routed, so no routed path, hold, crossing bound, bitstream or flash image was made of
+commit c7d7e15. The logs of section 4 were lost with the machine that ran them, so only the
+figures above remain. Routes with timing were not run on the compact sites.
