@@ -8,9 +8,9 @@ with the committed LPF, ``--router router2`` and no allow-fail or allow-unconstr
 ends after a wall-clock limit, writes a summary with the router's overuse per iteration and the
 congestion per 16 by 16 tile block from router2's heat maps, and, before routing starts, the worst
 paths of each clock at placement (``scripts/placed_paths.py``), because nextpnr 0.11.1 reports its
-own critical paths only after a finished route. Only seed 3 of commit 1fbda06 has routed
-(``routed.rst``), and no seed meets its clocks, so the release runs are not met. The later
-netlists of ``copies.rst`` place with better estimates but have not routed.
+own critical paths only after a finished route. Seed 3 of commit 1fbda06 (``routed.rst``) and
+seed 9 of commit c7d7e15 with the compact block RAM sites and a slower router weight rise
+(``compact.rst``) have routed. No seed meets its clocks, so the release runs are not met.
 
 Runs
 ====
@@ -42,6 +42,9 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     9736f39                                             best, stopped
 ``entries.rst``     c7d7e15     heap 8, hub region 3,   52.3-65.2       3,185 overused at
                                 block RAM bands 3                       best, stopped
+``compact.rst``     c7d7e15,    heap 28 with compact    60.2-68.7       seed 9 routed,
+                    0b37365     block RAM sites                         clk_core 47.07 MHz
+                                                                        routed
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
@@ -52,11 +55,11 @@ Attempts on clk_core
 Three different attempts on ``clk_core`` were made after the baseline, each from the paths of the
 run before it. None closed the clock, and the best figure stayed 50.76 MHz at placement (commit
 fe37aaf, seed 3). The later records (``routed.rst``, ``copies.rst``, ``transmit.rst``) take
-handshakes off the enables of wide registers and register decisions a cycle ahead. Seed 3 of
-commit 1fbda06 routed at 54.81 MHz, and four placements of merge 9736f39 are estimated at 64.3 to
-68.6 MHz, but no netlist after commit 1fbda06 has routed. Sending completion entries as three
-narrower segments (``entries.rst``) left the routing curves as they were, holding the
-transaction layer at the middle of the ports' banks moved the congestion with it and used 12 %
+handshakes off the enables of wide registers and register decisions a cycle ahead. Seed 3 of commit
+1fbda06 routed at 54.81 MHz, and four placements of merge 9736f39 are estimated at 64.3 to 68.6 MHz.
+Seed 9 of commit c7d7e15 routed without timing at 47.07 MHz (``compact.rst``). Sending completion
+entries as three narrower segments (``entries.rst``) left the routing curves as they were, holding
+the transaction layer at the middle of the ports' banks moved the congestion with it and used 12 %
 more wire, and the block RAM bands routed more slowly than the rows on this netlist too.
 
 1. Registering every unit boundary, a pipelined register bus and a reset tree per unit

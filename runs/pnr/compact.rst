@@ -188,7 +188,68 @@ in four left out in x 10 to 33, y 28 to 58) spread the hub's cells but cost 1 to
 their routes were behind those of the same seeds without it at every iteration (5,781 to 8,135
 overused wires at iteration 25 to 30, against 4,924 to 6,586), so they were stopped.
 
-6. Placement Options Tried Before the Compact Sites
+6. Routed Seed 9
+================
+
+``make pnr SEED=9`` on commit 0b37365 (the flow of this record, the netlist of commit c7d7e15)
+placed exactly as cv9 and routed at iteration 477 after 1,425 s of router2. The route is not that of
+m010b16_9, although placement, settings and router seed are the same, so router2 of nextpnr 0.11.1
+does not repeat a route of this netlist exactly, where it had repeated the route of commit 1fbda06
+bitstream for bitstream. The placement of cv9 has now routed three times. Their routed figures from
+nextpnr's report are given below, in MHz.
+
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+Run          Router     clk_core  clk_port_tx  clk_link_tx  clk_link_rx  clk_sdram  RGMII receive
+             iteration  (75)      (125)        (125)        (125)        (100)      (125)
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+seed9        477        47.07     125.64       121.82       93.49        111.54     135.48-169.43
+m010b16_9    331        45.55     131.54       134.63       107.57       112.79     139.61-165.29
+m010b8_107   251        46.19     128.92       123.87       108.11       114.67     144.36-164.23
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+
+``placement.png`` shows the routed placement of seed9 (MAC red, transport orange, PI lanes yellow,
+split and merge green, resolvers blue, context cache violet, host link pink, table controller cyan,
+glue grey). The committed seed fails clk_core, clk_link_tx and clk_link_rx. The route is without
+timing, so the router takes detours through the crowded hub on critical nets, and the worst paths
+are mostly routing (``make routed-paths``)::
+
+    == $glbnet$clk_core: worst 21.60 ns (46.3 MHz), 91450 endpoints
+       21.60 ns  logic  3.10  routing 18.50  12 cells
+        from u_hostlink.u_tl_tx.read_end_TRELLIS_FF_Q_5.Q
+        to   g_link_port[1].u_seg.in_ready_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI.DI
+       20.87 ns  logic  2.48  routing 18.39  9 cells
+        from u_table_ctrl.u_registers.current_TRELLIS_FF_Q_34.Q
+        to   u_table_ctrl.u_flash.write_in_progress_LUT4_B_Z_LUT4_C_Z_LUT4_Z_B_TRELLIS_FF_Q_1.DI
+    == $glbnet$u_hostlink.clk_link_rx: worst 11.05 ns (90.5 MHz), 3884 endpoints
+
+Of 91,450 ``clk_core`` endpoints 918 are over 13.33 ns (2,354 on the timing-driven route of
+commit 1fbda06), 451 of them clock enables and 396 data inputs: the register bus request register
+of the table controller into the flash controller and the peer table (337), the host link's receive
+FIFO read side (113), the transaction layer's packet planning into the link's port stages (130) and
+the data link layer (72). Of clk_link_rx's 3,884 endpoints 36 are over 8 ns, all in the receive
+PHY, and of clk_link_tx's 1,291 five, in the transmit PHY. ``make hold SEED=9`` passes with the
+assumed skew of 0.30 ns, ``make pll-arc SEED=9`` and ``make flash-image SEED=9`` pass, and the
+bitstream packs::
+
+    clk_core                         posedge     106794             0.034          0
+    u_hostlink.clk_link_rx           posedge       5732             0.064          0
+    hold_check: PASS
+    pll_arc: PASS reference reaches the PLL over the clock network only
+    flash image: jump table at 0xffff00 reads from 0x400000
+    flash image: layout matches the flash map
+
+``make crossings SEED=9`` fails on 28 endpoints of three rows, all reset levels: the port receive
+resets (clk_ref to rgmii_rxc, 9.20 to 9.70 ns against 8.00 ns), the port transmit reset (clk_ref
+to clk_port_tx, 9.43 ns) and the link transmit FIFO's write reset (clk_core to clk_link_tx, 10.27
+ns, launched by a reset register that synthesis shares with a port stage of the link). Every
+Gray pointer, count and handshake row is within its bound, and the PLL lock nets are 3.50 and 4.49
+ns against 40 ns. A reset level is correct at any delay, and its bound keeps only its latency short
+(doc/clocks.rst), but the check fails as it must. The route of m010b16_9 failed the same three rows.
+
+Routing with timing was tried on the placement of cv9 with a rise of 0.1 and a margin of 16 (run
+tm010_9). It came to 36 overused wires at iteration 202 and rose to 3,459 by iteration 379.
+
+7. Placement Options Tried Before the Compact Sites
 ===================================================
 
 Four placement options were tried on the rows before the compact sites, on seeds 1, 3 and 5 with
@@ -196,21 +257,23 @@ timing-driven routing, against the eight seeds of ``entries.rst`` (wire length 5
 34,300 to 36,000 overused wires at iteration 8 and 27,900 to 30,000 at iteration 10). None came
 closer to a route, and each was stopped by iteration 10.
 
-===========================================  ==============  ==============================
-Option                                       Wire length     Overused wires
-===========================================  ==============  ==============================
-placement without timing (t0s1, t0s3, t0s5)  550,000-556,000 28,986 and 29,097 at iteration 10
-timing weight 3 (t3s1, t3s3, t3s5)           543,000         34,500-37,300 at iteration 8
-block RAMs left to the placer (fe1, fe3)     620,000-648,000 stopped at placement
-wide LUTs kept in synthesis (wl1, wl3)       555,000-556,000 31,600 and 34,200 at iteration 9
-===========================================  ==============  ==============================
+===========================================  ===============  ===============================
+Option                                       Wire length      Overused wires
+===========================================  ===============  ===============================
+placement without timing (t0s1, t0s3, t0s5)  550,000-556,000  28,986 and 29,097 at iteration 10
+timing weight 3 (t3s1, t3s3, t3s5)           543,000          34,500-37,300 at iteration 8
+block RAMs left to the placer (fe1, fe3)     620,000-648,000  stopped after placement
+wide LUTs kept in synthesis (wl1, wl3)       555,000-556,000  31,600 and 34,200 at iteration 9
+===========================================  ===============  ===============================
 
 Without the ``-nowidelut`` option synthesis gave 44,669 LUT4, 5,310 PFUMX and 256 L6MUX cells
 for the same RTL (909 s), with no gain in wire or overuse.
 
-7. Not Checked
+8. Not Checked
 ==============
 
-No run routed, so no routed path, hold, crossing bound, bitstream or flash image was made of
-commit c7d7e15. The logs of section 4 were lost with the machine that ran them, so only the
-figures above remain. Routes with timing were not run on the compact sites.
+Only the placement of seed 9 has routed. Seeds 6, 12, 19 and 21 came to 270 to 565 overused wires
+with the flow's settings and turned up, so the release runs on four seeds are not met. No route
+with timing has come through, so the routed clk_core of a timing-driven route of this netlist is not
+known. The logs of section 7 were lost with the machine that ran them, so only the figures above
+remain. The 232 I/O register inputs without a hold time in the database are not checked for hold.

@@ -17,7 +17,7 @@ Runs
 
 Two netlists were used: commit f2aa3e1 (the design of ``final.rst`` with its later fixes) and
 commit 2f6ba48, which adds reset copies in the MAC port domains and both host link domains. The
-runs are given below. The placement of ebr1 is shown in ``placement.png``, unrouted (MAC red,
+runs are given below. The placement of ebr1 was shown in ``placement.png``, unrouted (MAC red,
 transport orange, split and merge green, resolvers blue, context cache violet, host link pink,
 table controller cyan, glue grey). Every run of the table used router2 with its default weights,
 without timing-driven routing (see Cause) and without an allow-fail or allow-unconstrained option,

@@ -64,7 +64,10 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 689e377
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 19c2651
+with an empty HOME and an empty build folder in 10 min 47 s beside eleven to fourteen place and
+route runs, and on commit ad34604 in 19 min 59 s beside five to nine, the checks and the flow
+running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
 with an empty HOME and an empty build folder in 31 min 39 s with no other run on the machine, the
 host link unit suite taking 11 min 18 s of it. It passed on a fresh clone of commit 5f68957
 with an empty HOME and an empty build folder in 36 min 26 s, beside four to six place and route
@@ -92,47 +95,37 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | on both routes of seed 3 of commit 1fbda06 (runs/pnr/routed.rst) every clock has at least 0.060 ns of hold slack with the assumed 0.30 ns skew, and `make hold` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Hold | on the routed seed 9 of commit 0b37365 every clock has at least 0.034 ns of hold slack with the assumed 0.30 ns skew (clk_core 0.034 ns over 106,794 endpoints), and `make hold SEED=9` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On both routes of seed 3 of commit 1fbda06 every clock had at least 0.060 ns. On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | seed 3 of commit 1fbda06 routes, with timing-driven routing at router2 iteration 177 (34 min in all), and fails four clocks in the routed timing: clk_core 54.81 MHz against 75, clk_port_tx 109.60, clk_link_tx 108.58 and clk_link_rx 105.33 against 125; clk_sdram, the four RGMII receive clocks and clk_ref pass. Without timing-driven routing it routed at iteration 121 with clk_core at 45.23 MHz (runs/pnr/routed.rst, known issues, item 1). Seeds 1, 2 and 4 did not route (known issues, item 1); `make pnr SEED=3` reproduced the timing-driven route with the same bitstream. None of 81 placements of the netlists from commit aa1644f to commit c7d7e15 routed; on merge 9736f39 four seeds placed clk_core at 64.3 to 68.6 MHz (estimate), on commit c7d7e15 eight seeds at 57.9 to 65.2 MHz, and the closest run after commit 1fbda06 came to 1,710 overused wires (seed 3 of merge 1f89ad1); on commit c7d7e15 the least was 3,751 with timing-driven routing and 3,185 without (runs/pnr/copies.rst, runs/pnr/transmit.rst, runs/pnr/entries.rst) |
-| Clock crossings | netlist form passes on commit a6f9773 (CI dry run); on the timing-driven route of seed 3 of commit 1fbda06 `make crossings` passes on commit 39f522a, every listed crossing within its bound, the PLL lock nets bounded from their own pips at 5.76 ns against 40 ns (runs/crossings); without timing-driven routing the report reset (clk_core to clk_port_tx) was over its bound, 8.51 ns against 8.00 ns (known issues, item 13) |
-| Bitstream and flash image | both routes of seed 3 of commit 1fbda06 pack into a bitstream (not committed), and `make flash-image` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses; `make pll-arc` passes on it (PLL B's reference over 12 clock-network wires) |
+| Full-size place and route | `make pnr SEED=9` on commit 0b37365 (netlist of commit c7d7e15, compact block RAM sites, router2 without timing, weight rise 0.1, box margin 16) routes at router2 iteration 477 (1,425 s of router2, about 45 min in all) and fails three clocks in the routed timing: clk_core 47.07 MHz against 75, clk_link_tx 121.82 and clk_link_rx 93.49 against 125; clk_port_tx 125.64, clk_sdram 111.54, the four RGMII receive clocks (135.48 to 169.43) and clk_ref pass. Two more routes of the same placement (runs m010b16_9 and m010b8_107) gave clk_core 45.55 and 46.19 MHz. Router2 does not repeat a route of this netlist exactly. Seeds 6, 12, 19 and 21 came to 270 to 565 overused wires with the same settings and did not route (runs/pnr/compact.rst, known issues, item 1). Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst) |
+| Clock crossings | netlist form passes on commit 19c2651 (CI dry run); on the routed seed 9 of commit 0b37365 `make crossings SEED=9` fails on 28 endpoints of three reset-level rows (port receive resets 9.70 ns, port transmit reset 9.43 ns, link transmit FIFO write reset 10.27 ns, each against 8.00 ns), while every Gray pointer, count and handshake row is within its bound and the PLL lock nets are bounded from their own pips at 4.49 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Bitstream and flash image | the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **Timing is not closed, and the current netlist has not routed.** The only full-size route is
-   seed 3 of commit 1fbda06 (runs/pnr/routed.rst). With timing-driven routing four clocks miss their
-   targets there: clk_core 54.81 MHz against 75 MHz, and clk_port_tx 109.60 MHz, clk_link_tx 108.58
-   MHz and clk_link_rx 105.33 MHz against 125 MHz. Timed again from its routed nets, 2,354 clk_core
-   endpoints were over 13.33 ns, 1,651 of them clock enables of wide registers and 1,400 in the
-   transports (runs/pnr/copies.rst). The changes since then move handshakes off those enables (skid
-   buffers, transport, host link, resolver, table queue, MAC transmit buffer) and register
-   decisions a cycle ahead: four placements of merge 9736f39 are estimated at 64.3 to 68.6 MHz for
-   clk_core, against 57.2 to 64.7 MHz for eight of commit 87a1f66, 58.53 to 65.65 MHz for fourteen
-   of commit 3ea7ca3 and 44.72 to 50.49 MHz for four of commit 1fbda06 (runs/pnr/transmit.rst).
-   None of the 81 placements of the netlists after commit 1fbda06 routed, however: router2 came
-   down to between 1,049 and 11,719 overused wires (1,710 on seed 3 of merge 1f89ad1, 2,747 on
-   seed 5 of merge 9736f39, 3,751 on seed 5 of commit c7d7e15), and its curve then turned up or the
-   run was stopped, as on three of four seeds of commit 1fbda06. Routing without timing, run past
-   the least of its curve on two placements of the earlier merges and two of commit c7d7e15, came
-   down to 2,840 and 4,707, and to 3,610 and 3,185, and then rose too. The overuse gathers beside the
-   host link's transaction layer at the left edge, where the ports' segments and payload words
-   arrive, and is spread over thousands of split-merge and transport nets, because each port's
-   logic spans most of the die's width. Sending completion entries as three narrower segments
-   (commit c7d7e15, eight seeds), holding the transaction layer at the middle of the ports' banks
-   (three seeds, 12 % more wire, the congestion moved with it) and the block RAM bands on this
-   netlist (three seeds, behind the rows at every iteration) did not change that
-   (runs/pnr/entries.rst).
-   Per-port copies of the shared status lines and registers kept apart from synthesis's merging
-   (commit aa1644f) cost about 4 % more wire and were taken out again; a floorplan of block RAM
-   bands per port, a higher placer timing weight, a higher router history weight, a wider router box
-   and routing without timing were each tried and recorded, and none routed. The three recorded
-   attempts on clk_core before these, and these changes, leave 54.81 MHz routed on commit 1fbda06 as
-   the best routed figure. `make pnr SEED=3` on commit 1fbda06 gives the routed seed again,
-   bitstream for bitstream. The release runs on four seeds are not met.
+1. **Timing is not closed, and only one placement of the current netlist has routed.** `make pnr
+   SEED=9` routes the netlist of commit c7d7e15 without timing and fails three clocks: clk_core
+   47.07 MHz against 75 MHz, clk_link_tx 121.82 MHz and clk_link_rx 93.49 MHz against 125 MHz
+   (runs/pnr/compact.rst). Of 91,450 clk_core endpoints 918 are over 13.33 ns, led by the table
+   controller's register request register into its flash controller and peer table (337), the
+   host link's receive FIFO read side (113) and the transaction layer's packet planning into the
+   link's port stages (130). The worst path, 21.60 ns, is 18.50 ns of routing from the transaction
+   layer's read end register to port 1's segment stage ready. The route is without timing because
+   the timing-driven route of this placement came to 36 overused wires and then rose again, so
+   critical nets take detours through the crowded hub. The best routed clk_core is still
+   54.81 MHz, on the timing-driven route of seed 3 of commit 1fbda06, and placement estimates of
+   this netlist are 60.2 to 68.7 MHz. The compact block RAM sites took the least overuse of the
+   routes from 3,185 to 424 wires, and a present-congestion weight rising by 0.1 per iteration
+   instead of 0.25 took the routes of seed 9 past the point where every earlier curve turned up.
+   The other seeds still turn up: seeds 6, 12, 19 and 21 came to 270 to 565 overused wires. The
+   congestion sits where the four ports' segment and payload buses enter the host link at the
+   left edge, and fewer logic sites there (`SPARSE=1`) did not help. Router2 does not repeat a
+   route of this netlist exactly: the same placement, settings and seed routed at iterations 331
+   and 477 with clk_core at 45.55 and 47.07 MHz. The three recorded attempts on clk_core, and
+   the changes since, leave this clock open, and the release runs on four seeds are not met.
 2. **LUT use is above the plan's estimates:** 60,408 logic cells placed on commit c7d7e15 against
    48,100 in the plan. The host link (12,412 LUT sites against 4,500) and each port with its two
    lanes (5,657 against 3,300) exceed their estimates (runs/area, commit c7d7e15). EBR use is 166 against the
@@ -176,7 +169,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    its last FCS byte out, so a frame that left the wire whole in the last few cycles before a
    transmit reset can still be reported lost and fail its I/O with `PORT_RESET`.
 9. **Not run:** the golden fall-back and trial boot on a board. The bitstream, flash image and
-   PLL B reference path were made from the one routed seed only, whose timing fails. The trial
+   PLL B reference path were made from the routed seed 9 only, whose timing fails. The trial
    boot timer (2^32 core cycles) is beyond simulation, so its lines stay unreached in the coverage.
    ecpmulti 1.4 stops with one input and a golden image, so `scripts/flash_image.py` gives it the
    release image twice and erases the extra golden copy it writes at 0x800000. The golden image's
@@ -196,14 +189,22 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     testbenches (result line and watchdog), which the new MAC transmit buffer bench shares with
     the other benches. Against commit 701ca6d it finds one pair, the host link bench's segment
     builders for a write and for a completion entry, which are kept apart for reading.
-13. **Crossing bounds depend on the route.** On the timing-driven route of seed 3 of commit
-    1fbda06 every listed crossing is within its bound. The PLL's LOCK output has no timing arc in
-    nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
-    nextpnr's delay model: some pip classes are fitted to zero, the LOCK output pip counts as
-    50 ps and the PLL's own output delay is not added (runs/crossings). Without timing-driven
-    routing the report reset crossing from clk_core to clk_port_tx (port 1) was 8.51 ns against
-    its 8.00 ns bound (runs/pnr/routed.rst). The storage of the distributed-RAM FIFOs and the edge-clock controls
-    have no timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
+13. **The routed crossing check fails on reset levels.** On the routed seed 9 of commit 0b37365
+    `make crossings SEED=9` fails on 28 endpoints of three rows, all reset levels: the port
+    receive resets (clk_ref to rgmii_rxc, up to 9.70 ns), the port transmit reset (clk_ref to
+    clk_port_tx, 9.43 ns) and the link transmit FIFO's write reset (clk_core to clk_link_tx,
+    10.27 ns), each against 8.00 ns. A reset level is correct at any delay and its bound only
+    keeps its latency short, but the bound stands. The reset controller sits at the middle of
+    the die, far from the port reset chains, and the FIFO's reset level comes from a register that
+    synthesis shares with a port stage of the link, so a reset copy placed by each receiver (kept
+    apart from synthesis's merging) would be the fix; it was not made, because it changes the
+    netlist of the only routed placement. Every Gray pointer, count and handshake row is within its
+    bound. On the timing-driven route of seed 3 of commit 1fbda06 every listed crossing was within
+    its bound. The PLL's LOCK output has no timing arc in nextpnr, so its nets are bounded from the
+    Trellis figures of their own pips, which rests on nextpnr's delay model: some pip classes are
+    fitted to zero, the LOCK output pip counts as 50 ps and the PLL's own output delay is not added
+    (runs/crossings). The storage of the distributed-RAM FIFOs and the edge-clock controls have no
+    timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
     clk_core through separate synchronizers, and one receive cycle more on PHY up stops every read
