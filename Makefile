@@ -3,8 +3,8 @@
 # ============================================================================
 
 PYTHON  ?= /usr/bin/python3
-SEED    ?= 1
-SEEDS   ?= 1 2 3 4
+SEED    ?= 19
+SEEDS   ?= 19 21 9 6
 JOBS    ?= 8
 export TMPDIR := /tmp
 

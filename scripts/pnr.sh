@@ -35,12 +35,13 @@ rm -f "$out/placed_paths.txt"
 status=0
 # Placement and routing run as two nextpnr calls, so that one placement can be routed again
 # with other router settings. The heap placer left a third less overuse than the static one.
-# The present-congestion weight of router2 rises by 0.1 per iteration instead of 2, and an arc
+# The present-congestion weight of router2 rises by 0.05 per iteration instead of 2, and an arc
 # may leave its net's box by 16 tiles instead of 3. With a rise of 0.25 and a margin of 8 every
-# curve of this netlist fell to a least of a few hundred wires and turned up again, while the
-# slower rise routed it (runs/pnr/compact.rst). Routing is without timing unless ROUTE_TMDRIV=1,
-# because only that route has come through on this netlist.
-export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.1,bbMargin/x=16,bbMargin/y=16}
+# curve of this netlist fell to a least of a few hundred wires and turned up again. A rise of 0.1
+# routed seed 9 only, and 0.05 routed seeds 19 and 21 as well (runs/pnr/compact.rst). Routing is
+# without timing unless ROUTE_TMDRIV=1, because no timing-driven route of this netlist has come
+# through.
+export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.05,bbMargin/x=16,bbMargin/y=16}
 # ROUTE_FROM=folder routes the placement of another run again, and ROUTE_SEED gives the router
 # its own seed, which orders the nets of each iteration.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"

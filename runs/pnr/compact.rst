@@ -124,7 +124,8 @@ so it does not help in general, but it took the best placement, cv9, from 424 to
 wires at iteration 84, the closest any netlist after commit 1fbda06 has come to a route. Its
 curve then rose to 3,855 at iteration 136. Eight more seeds were placed on the second-form sites
 and routed with a margin of 16 (cw15 to cw22, wire length 533,674 to 542,625). Their least
-came to 754 to 4,220 (754 on cw19, 876 on cw16, 930 on cw21).
+came to 745 to 2,106 (745 on cw19, 769 on cw21, 876 on cw16), and cw18 was stopped at 4,220
+(iteration 36).
 
 4. Router Seeds on One Placement
 ================================
@@ -179,9 +180,28 @@ since commit 1fbda06. Its curve held below 30 overused wires from iteration 150 
 
 The 83 wires left at the least of m010b8_9 lay on the ports' segment and payload buses into the
 link's port stages (``link_seg``, ``link_payload_data``) at x 4 to 24, y 30 to 60, where the hub
-takes them in. The flow now uses the rise of 0.1 and the margin of 16 (``scripts/pnr.sh``), with
-routing without timing, and the compact sites (``constraints/ebr_compact.csv``, written by
-``make ebr-compact``).
+takes them in.
+
+The other placements still turned up at a rise of 0.1: seeds 6, 12, 19 and 21 came to 565 (116),
+473 (102), 296 (121) and 270 (129), and two more router seeds each on seeds 19 and 21 to 232 to
+290. At a rise of 0.05 the curves fall more slowly again (46,550 to 47,982 overused wires at
+iteration 10), and the placements of cw19 and cw21 routed.
+
+==========  ==============  ==============  ====================
+Placement   Rise 0.25       Rise 0.1        Rise 0.05
+            (least)         (least)         (least)
+==========  ==============  ==============  ====================
+cv6         931 (65)        565 (116)       291 (173)
+cv12        1,158 (61)      473 (102)       329 (148)
+cw19        745 (65)        296 (121)       routed (354)
+cw21        769 (78)        270 (129)       routed (392)
+==========  ==============  ==============  ====================
+
+The figures at 0.25 are with a margin of 8 for cv6 and cv12 and of 16 for cw19 and cw21, and
+those at 0.1 and 0.05 with a margin of 16. Router2 took 2,405 s and 2,855 s for the two routes.
+The flow now uses the rise of 0.05 and the margin of 16 (``scripts/pnr.sh``), with routing
+without timing, and the compact sites (``constraints/ebr_compact.csv``, written by ``make
+ebr-compact``). Its committed seed is 19, and ``make pnr-seeds`` runs seeds 19, 21, 9 and 6.
 
 Fewer logic sites at the hub (``SPARSE=1``, ``scripts/sparse_region.py``, one tile in two or one
 in four left out in x 10 to 33, y 28 to 58) spread the hub's cells but cost 1 to 6 % more wire, and
