@@ -208,8 +208,8 @@ in four left out in x 10 to 33, y 28 to 58) spread the hub's cells but cost 1 to
 their routes were behind those of the same seeds without it at every iteration (5,781 to 8,135
 overused wires at iteration 25 to 30, against 4,924 to 6,586), so they were stopped.
 
-6. Routed Seed 9
-================
+6. Routed Seeds
+===============
 
 ``make pnr SEED=9`` on commit 0b37365 (the flow of this record, the netlist of commit c7d7e15)
 placed exactly as cv9 and routed at iteration 477 after 1,425 s of router2. The route is not that of
@@ -266,8 +266,39 @@ Gray pointer, count and handshake row is within its bound, and the PLL lock nets
 ns against 40 ns. A reset level is correct at any delay, and its bound keeps only its latency short
 (doc/clocks.rst), but the check fails as it must. The route of m010b16_9 failed the same three rows.
 
+The routes of seeds 19 and 21 at a rise of 0.05 (runs m005b16_19 and m005b16_21, on the placements
+of cw19 and cw21, which ``make pnr`` makes again exactly) fail the same clocks but clk_link_tx.
+
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+Run          Router     clk_core  clk_port_tx  clk_link_tx  clk_link_rx  clk_sdram  RGMII receive
+             iteration  (75)      (125)        (125)        (125)        (100)      (125)
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+m005b16_19   354        48.71     130.53       135.01       107.52       115.27     135.69-156.91
+m005b16_21   392        42.68     129.22       148.96       105.43       115.29     141.30-176.65
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+
+They have 1,017 and 1,061 ``clk_core`` endpoints over 13.33 ns. ``make hold`` fails on both, on 1
+and 17 ``clk_core`` endpoints at -0.125 ns, each a flip-flop placed beside the block RAM it feeds,
+0.025 ns of route from a data input, so that the assumed clock skew of 0.30 ns is more than the
+route and the clock-to-output delay leave over the RAM's hold time::
+
+    Worst path of clk_core (posedge, clock net $glbnet$clk_core):
+      g_port[0].u_split_merge.u_split_pi.memory.0.1_DIB5_TRELLIS_FF_Q.Q ->
+      g_port[0].u_split_merge.g_split_data[1].u_bank.memory.0.1.DIB5
+      clock-to-q     0.378
+      route          0.025
+      hold          -0.228
+      skew          -0.300  assumed, primary network
+      slack         -0.125
+
+The crossing check fails on the port receive and transmit resets as on seed 9 (25 and 31
+endpoints), and on seed 21 also on one port receive FIFO pointer (8.47 ns) and one transmit reset
+level (8.20 ns). ``make pll-arc`` passes on both.
+
 Routing with timing was tried on the placement of cv9 with a rise of 0.1 and a margin of 16 (run
-tm010_9). It came to 36 overused wires at iteration 202 and rose to 3,459 by iteration 379.
+tm010_9). It came to 36 overused wires at iteration 202 and rose to 3,459 by iteration 379. Five
+more router seeds (tm010_9_401 to 405) and a rise of 0.05 (tm005_9) were behind it at iteration
+45 to 52 (4,282 to 12,116 overused wires against 4,637 at iteration 50).
 
 7. Placement Options Tried Before the Compact Sites
 ===================================================

@@ -95,37 +95,39 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | on the routed seed 9 of commit 0b37365 every clock has at least 0.034 ns of hold slack with the assumed 0.30 ns skew (clk_core 0.034 ns over 106,794 endpoints), and `make hold SEED=9` passes; 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On both routes of seed 3 of commit 1fbda06 every clock had at least 0.060 ns. On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Hold | `make hold` passes on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | `make pnr SEED=9` on commit 0b37365 (netlist of commit c7d7e15, compact block RAM sites, router2 without timing, weight rise 0.1, box margin 16) routes at router2 iteration 477 (1,425 s of router2, about 45 min in all) and fails three clocks in the routed timing: clk_core 47.07 MHz against 75, clk_link_tx 121.82 and clk_link_rx 93.49 against 125; clk_port_tx 125.64, clk_sdram 111.54, the four RGMII receive clocks (135.48 to 169.43) and clk_ref pass. Two more routes of the same placement (runs m010b16_9 and m010b8_107) gave clk_core 45.55 and 46.19 MHz. Router2 does not repeat a route of this netlist exactly. Seeds 6, 12, 19 and 21 came to 270 to 565 overused wires with the same settings and did not route (runs/pnr/compact.rst, known issues, item 1). Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst) |
-| Clock crossings | netlist form passes on commit 19c2651 (CI dry run); on the routed seed 9 of commit 0b37365 `make crossings SEED=9` fails on 28 endpoints of three reset-level rows (port receive resets 9.70 ns, port transmit reset 9.43 ns, link transmit FIFO write reset 10.27 ns, each against 8.00 ns), while every Gray pointer, count and handshake row is within its bound and the PLL lock nets are bounded from their own pips at 4.49 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Full-size place and route | three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
+| Clock crossings | netlist form passes on commit 19c2651 (CI dry run); on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
 | Bitstream and flash image | the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **Timing is not closed, and only one placement of the current netlist has routed.** `make pnr
-   SEED=9` routes the netlist of commit c7d7e15 without timing and fails three clocks: clk_core
-   47.07 MHz against 75 MHz, clk_link_tx 121.82 MHz and clk_link_rx 93.49 MHz against 125 MHz
-   (runs/pnr/compact.rst). Of 91,450 clk_core endpoints 918 are over 13.33 ns, led by the table
-   controller's register request register into its flash controller and peer table (337), the
-   host link's receive FIFO read side (113) and the transaction layer's packet planning into the
-   link's port stages (130). The worst path, 21.60 ns, is 18.50 ns of routing from the transaction
-   layer's read end register to port 1's segment stage ready. The route is without timing because
-   the timing-driven route of this placement came to 36 overused wires and then rose again, so
-   critical nets take detours through the crowded hub. The best routed clk_core is still
-   54.81 MHz, on the timing-driven route of seed 3 of commit 1fbda06, and placement estimates of
-   this netlist are 60.2 to 68.7 MHz. The compact block RAM sites took the least overuse of the
-   routes from 3,185 to 424 wires, and a present-congestion weight rising by 0.1 per iteration
-   instead of 0.25 took the routes of seed 9 past the point where every earlier curve turned up.
-   The other seeds still turn up: seeds 6, 12, 19 and 21 came to 270 to 565 overused wires. The
-   congestion sits where the four ports' segment and payload buses enter the host link at the
-   left edge, and fewer logic sites there (`SPARSE=1`) did not help. Router2 does not repeat a
-   route of this netlist exactly: the same placement, settings and seed routed at iterations 331
-   and 477 with clk_core at 45.55 and 47.07 MHz. The three recorded attempts on clk_core, and
-   the changes since, leave this clock open, and the release runs on four seeds are not met.
+1. **Timing is not closed, and two of four seeds of the flow route.** With the compact block RAM
+   sites and router2's present-congestion weight rising by 0.05 per iteration, seeds 19 and 21 of
+   the netlist of commit c7d7e15 route without timing, and seeds 9 and 6 of `make pnr-seeds` have
+   not routed at that rise (seed 9 routed three times at 0.1, seed 6 came to 291 overused wires).
+   Both routes fail clk_core (48.71 and 42.68 MHz against 75 MHz) and clk_link_rx (107.52 and
+   105.43 MHz against 125 MHz), and their hold check fails on flip-flops beside block RAM data
+   inputs (item 19). On the route of seed 9 made by `make pnr SEED=9`, 918 of 91,450 clk_core
+   endpoints are over 13.33 ns, led by the table controller's register request register into its
+   flash controller and peer table (337), the host link's receive FIFO read side (113) and the
+   transaction layer's packet planning into the link's port stages (130); its worst path, 21.60
+   ns, is 18.50 ns of routing from the transaction layer's read end register to port 1's segment
+   stage ready (runs/pnr/compact.rst). The routes are without timing because the timing-driven
+   routes of the same placement came to 23 to 36 overused wires and then rose again, so critical
+   nets take detours through the crowded hub. The best routed clk_core is still 54.81 MHz, on the
+   timing-driven route of seed 3 of commit 1fbda06, and placement estimates of this netlist are
+   60.2 to 68.7 MHz. The compact sites took the least overuse from 3,185 to 424 wires, and the
+   slower rise took the routes past the point where every earlier curve turned up. The congestion
+   sits where the four ports' segment and payload buses enter the host link at the left edge, and
+   fewer logic sites there (`SPARSE=1`) did not help. Router2 does not repeat a route of this
+   netlist exactly: one placement, setting and seed routed at iterations 331 and 477 with clk_core
+   at 45.55 and 47.07 MHz. The three recorded attempts on clk_core, and the changes since, leave
+   this clock open, and the release runs on four seeds are not met.
 2. **LUT use is above the plan's estimates:** 60,408 logic cells placed on commit c7d7e15 against
    48,100 in the plan. The host link (12,412 LUT sites against 4,500) and each port with its two
    lanes (5,657 against 3,300) exceed their estimates (runs/area, commit c7d7e15). EBR use is 166 against the
@@ -193,7 +195,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     `make crossings SEED=9` fails on 28 endpoints of three rows, all reset levels: the port
     receive resets (clk_ref to rgmii_rxc, up to 9.70 ns), the port transmit reset (clk_ref to
     clk_port_tx, 9.43 ns) and the link transmit FIFO's write reset (clk_core to clk_link_tx,
-    10.27 ns), each against 8.00 ns. A reset level is correct at any delay and its bound only
+    10.27 ns), each against 8.00 ns. The routes of seeds 19 and 21 fail the port reset rows too
+    (up to 10.47 ns), and seed 21 also one port receive FIFO pointer (clk_core to rgmii_rxc[3],
+    8.47 ns) and one transmit reset level (8.20 ns). A reset level is correct at any delay and its bound only
     keeps its latency short, but the bound stands. The reset controller sits at the middle of
     the die, far from the port reset chains, and the FIFO's reset level comes from a register that
     synthesis shares with a port stage of the link, so a reset copy placed by each receiver (kept
@@ -238,7 +242,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     that failure, so it is not independent of the test pair, and the verdict on the full design
     depends on that figure until clock-tree delays are available. The database gives no hold
     time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
-    counted but not checked.
+    counted but not checked. With the compact block RAM sites the placer can put a flip-flop next
+    to the RAM it feeds: on the routes of seeds 19 and 21 such pairs (0.378 ns clock to output,
+    0.025 ns of route, 0.228 ns RAM hold time) fail at -0.125 ns on 1 and 17 clk_core endpoints,
+    so the check fails on those seeds, while seed 9 passed with 0.034 ns. A real fix needs either
+    the clock tree's skew between a logic tile and a RAM tile or a minimum route on those inputs,
+    and neither was made.
 20. **The link receive delay and input register pins are not checked for hold.** The timing
     report times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes'
     input logic within one clock, and the Trellis database gives them no hold time. The hold check
