@@ -64,10 +64,10 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 19c2651
-with an empty HOME and an empty build folder in 10 min 47 s beside eleven to fourteen place and
-route runs, and on commit ad34604 in 19 min 59 s beside five to nine, the checks and the flow
-running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 02edfd9
+with an empty HOME and an empty build folder in 6 min 55 s beside four place and route runs, on
+commit 19c2651 in 10 min 47 s beside eleven to fourteen, and on commit ad34604 in 19 min 59 s
+beside five to nine, the checks and the flow running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
 with an empty HOME and an empty build folder in 31 min 39 s with no other run on the machine, the
 host link unit suite taking 11 min 18 s of it. It passed on a fresh clone of commit 5f68957
 with an empty HOME and an empty build folder in 36 min 26 s, beside four to six place and route
@@ -99,7 +99,7 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Synthesis | 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
 | Full-size place and route | three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
-| Clock crossings | netlist form passes on commit 19c2651 (CI dry run); on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Clock crossings | netlist form passes on commit 02edfd9 (CI dry run); on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
 | Bitstream and flash image | the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
