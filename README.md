@@ -190,7 +190,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     which are kept as they are. Against commit 95a5b32 it finds only the closing lines of the
     testbenches (result line and watchdog), which the new MAC transmit buffer bench shares with
     the other benches. Against commit 701ca6d it finds one pair, the host link bench's segment
-    builders for a write and for a completion entry, which are kept apart for reading.
+    builders for a write and for a completion entry, which are kept apart for reading. Against commit
+    8fef4c9 it found one pair, the site file writers of `scripts/ebr_rows.py`, which now share one
+    function.
 13. **The routed crossing check fails on reset levels.** On the routed seed 9 of commit 0b37365
     `make crossings SEED=9` fails on 28 endpoints of three rows, all reset levels: the port
     receive resets (clk_ref to rgmii_rxc, up to 9.70 ns), the port transmit reset (clk_ref to
