@@ -50,6 +50,17 @@ if floorplan_set in ("hub", "low"):
         ("g_link_port[", "hub"),
     ]
 
+# FLOORPLAN_SET=phys holds only the link PHYs by their lanes: left free, the receive lanes spread
+# over 50 columns and 50 rows each beside port 3, and the transmit PHY reached 59 columns in.
+elif floorplan_set == "phys":
+    REGIONS = {"link_tx": REGIONS["link_tx"], "link_rx": REGIONS["link_rx"]}
+    PREFIXES = [
+        ("u_hostlink.u_tx_phy.", "link_tx"),
+        ("u_hostlink.u_tx_reset", "link_tx"),
+        ("u_hostlink.u_rx_phy.", "link_rx"),
+        ("u_hostlink.u_rx_reset", "link_rx"),
+    ]
+
 # Placed kinds only; I/O, clock and RAM cells keep their own rules
 KINDS = ("TRELLIS_COMB", "TRELLIS_RAMW")
 

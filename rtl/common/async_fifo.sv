@@ -39,12 +39,19 @@ module async_fifo #(
   logic write_flush;
   logic read_flush;
 
+  // Each side's reset level crosses from a flip-flop of its own
+  logic write_rst_level;
+  logic read_rst_level;
+
+  reset_launch u_write_reset_level (.clk (write_clk), .rst (write_rst), .level (write_rst_level));
+  reset_launch u_read_reset_level  (.clk (read_clk),  .rst (read_rst),  .level (read_rst_level));
+
   sync_bits #(.RESET_VALUE(1'b1)) u_read_reset_to_write (
-    .clk (write_clk), .rst (write_rst), .in (read_rst), .out (read_in_reset_w)
+    .clk (write_clk), .rst (write_rst), .in (read_rst_level), .out (read_in_reset_w)
   );
 
   sync_bits #(.RESET_VALUE(1'b1)) u_write_reset_to_read (
-    .clk (read_clk), .rst (read_rst), .in (write_rst), .out (write_in_reset_r)
+    .clk (read_clk), .rst (read_rst), .in (write_rst_level), .out (write_in_reset_r)
   );
 
   assign write_flush = write_rst | read_in_reset_w;

@@ -70,6 +70,30 @@ module gmac
     .rst_copy (rst_tx)
   );
 
+  // Each reset level that another clock samples leaves from a flip-flop of
+  // its own, placed by its synchronizer (rtl/common/reset_launch.sv)
+  logic tx_reset_level_core;
+  logic tx_reset_level_counters;
+  logic rx_reset_level_counters;
+  logic core_reset_level_tx;
+  logic core_reset_level_report;
+
+  reset_launch u_tx_reset_level_core (
+    .clk (clk_port_tx), .rst (rst_tx[2]), .level (tx_reset_level_core)
+  );
+  reset_launch u_tx_reset_level_counters (
+    .clk (clk_port_tx), .rst (rst_tx[2]), .level (tx_reset_level_counters)
+  );
+  reset_launch u_rx_reset_level_counters (
+    .clk (rgmii_rxc), .rst (rst_rx[2]), .level (rx_reset_level_counters)
+  );
+  reset_launch u_core_reset_level_tx (
+    .clk (clk_core), .rst (rst_core), .level (core_reset_level_tx)
+  );
+  reset_launch u_core_reset_level_report (
+    .clk (clk_core), .rst (rst_core), .level (core_reset_level_report)
+  );
+
   // ==========================================================================
   // Receive, rgmii_rxc
   // ==========================================================================
@@ -165,7 +189,7 @@ module gmac
   logic        tx_crossing_full;
 
   sync_bits #(.RESET_VALUE(1'b1)) u_tx_reset_to_core (
-    .clk (clk_core), .rst (rst_core), .in (rst_tx[2]), .out (tx_in_reset)
+    .clk (clk_core), .rst (rst_core), .in (tx_reset_level_core), .out (tx_in_reset)
   );
 
   gmac_tx_write u_tx_write (
@@ -223,7 +247,7 @@ module gmac
   /* verilator lint_on PINCONNECTEMPTY */
 
   sync_bits #(.RESET_VALUE(1'b1)) u_core_reset_to_tx (
-    .clk (clk_port_tx), .rst (rst_tx[1]), .in (rst_core), .out (core_in_reset_tx)
+    .clk (clk_port_tx), .rst (rst_tx[1]), .in (core_reset_level_tx), .out (core_in_reset_tx)
   );
 
   // ==========================================================================
@@ -286,7 +310,7 @@ module gmac
   logic [1:0] report_last;
   logic [2:0] report_settle;
 
-  reset_sync u_report_reset (.clk (clk_port_tx), .rst_async (rst_core), .rst (report_reset_tx));
+  reset_sync u_report_reset (.clk (clk_port_tx), .rst_async (core_reset_level_report), .rst (report_reset_tx));
 
   sync_bits #(.WIDTH(2)) u_report_sync (
     .clk (clk_core), .rst (rst_core), .in (report_toggle), .out (report_sync)
@@ -311,8 +335,8 @@ module gmac
   gmac_counters u_counters (
     .clk             (clk_core),
     .rst             (rst_core),
-    .rx_rst          (rst_rx[2]),
-    .tx_rst          (rst_tx[2]),
+    .rx_rst          (rx_reset_level_counters),
+    .tx_rst          (tx_reset_level_counters),
     .rx_gray         (rx_event_gray),
     .tx_gray         (tx_event_gray),
     .rx_cut_by_reset (rx_cut_by_reset),

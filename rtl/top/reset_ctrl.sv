@@ -36,7 +36,7 @@ module reset_ctrl #(
   // ==========================================================================
   // Power-on hold
   // ==========================================================================
-  logic       rst_ref;
+  (* keep *) logic rst_ref;  // keeps its name for the crossing table
   logic [4:0] power_count;
   logic       clocks_ready;
 
@@ -110,9 +110,32 @@ module reset_ctrl #(
 
   assign board_reset_async = rst_ref | ~clocks_ready | ~lock_a;
 
+  logic [DOMAINS-1:0] reset_next;
+
   always_comb begin
-    reset_async       = domain_hold;
-    reset_async[LINK] = link_step != LINK_RUN;
+    reset_next       = domain_hold;
+    reset_next[LINK] = link_step != LINK_RUN;
+  end
+
+  // Each domain's reset level leaves through two flip-flops of its own, kept
+  // apart in synthesis, so the placer spreads the way from here to the
+  // domain's synchronizer over three nets and the crossing into the domain is
+  // only the last of them. The stages also keep decode glitches off the
+  // synchronizers' asynchronous inputs. Board reset still asserts them at once.
+  logic [DOMAINS-1:0] reset_stage;
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_level
+    (* keep *) always_ff @(posedge clk_ref or posedge rst_ref)
+      if (rst_ref)
+        reset_stage[domain] <= 1'b1;
+      else
+        reset_stage[domain] <= reset_next[domain];
+
+    (* keep *) always_ff @(posedge clk_ref or posedge rst_ref)
+      if (rst_ref)
+        reset_async[domain] <= 1'b1;
+      else
+        reset_async[domain] <= reset_stage[domain];
   end
 
   // ==========================================================================
@@ -138,8 +161,23 @@ module reset_ctrl #(
         endcase
     end
 
-  assign link_eclk_stop     = link_step == LINK_HOLD || link_step == LINK_DIVIDE;
-  assign link_divider_reset = link_step == LINK_HOLD;
+  // The edge-clock controls pass two stages as the domain resets do, so the
+  // sequence keeps its order at the PHYs.
+  logic [1:0] link_control_stage;
+  logic [1:0] link_control;
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) begin
+      link_control_stage <= '1;
+      link_control       <= '1;
+    end else begin
+      link_control_stage <= {link_step == LINK_HOLD || link_step == LINK_DIVIDE,
+                             link_step == LINK_HOLD};
+      link_control       <= link_control_stage;
+    end
+
+  assign link_eclk_stop     = link_control[1];
+  assign link_divider_reset = link_control[0];
 
   // ==========================================================================
   // Session counter
