@@ -154,7 +154,12 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 two flip-flops and three by default. The reset controller runs in ``clk_ref``, which only
 ``board_reset_n`` clears, and it drives the asynchronous input of every domain's ``reset_sync``. It
 also synchronizes the two PLL lock outputs (two flip-flops each, ``u_lock``) and stretches each
-``RESET_REQUEST`` pulse to 32 ``clk_ref`` cycles. The domains are given below.
+``RESET_REQUEST`` pulse to 32 ``clk_ref`` cycles. Each domain's reset level leaves the controller
+through two ``clk_ref`` flip-flops of its own, which board reset sets at once and which synthesis
+keeps apart. The placer spreads them along the way from the controller to the domain's
+synchronizer, so the crossing into the domain is only the last part of that way, and no decode
+glitch reaches an asynchronous input. The edge-clock controls of the link pass the same two stages,
+so the start sequence keeps its order. The domains are given below.
 
 ================  =================  ===========================================  ==============================================
 Domain            Clock              Asserted by                                  Released
@@ -191,7 +196,8 @@ reset, so no order can lose data. The core goes first so that the data link laye
 bus are ready before a PHY can train or a frame can arrive, and the receive domains go last because
 their clocks come from outside and may start late. A domain whose clock does not run stays in reset,
 because ``reset_sync`` releases only on edges of its own clock. A lost PLL lock asserts the resets of
-every domain of that PLL within two ``clk_ref`` cycles, the delay of its synchronizer.
+every domain of that PLL within four ``clk_ref`` cycles, the delay of its synchronizer and the two
+output stages.
 
 Clock-Domain Crossings
 ======================
@@ -203,7 +209,11 @@ reset. The number changes only at the start of a core reset, at least 32 ``clk_r
 that reset ends.
 
 * ``async_fifo`` and ``gmac_rx_fifo`` pass Gray-coded pointers through two flip-flops each way,
-  and each side takes the other side's reset level through two flip-flops.
+  and each side takes the other side's reset level through two flip-flops. That level leaves from a
+  flip-flop of its own (``reset_launch``, ``rtl/common/reset_launch.sv``), set with the reset and
+  released one edge after it, so it does not leave from the root of a wide reset net. The MAC's
+  own reset levels into the counters, into the transmit side and into the report reset leave from
+  such flip-flops too.
 * ``sync_bits`` passes levels through two flip-flops. A multi-bit ``sync_bits`` carries either
   Gray-coded counts, which change one bit at a time, or a value that is held stable from before
   its strobe until the next one.
