@@ -226,6 +226,40 @@ def report_paths():
                         report.write(f"      {input_port or '-':>4} > {cell_name}.{output}\n")
     print(f"placed_paths: {sum(len(v) for v in worst.values())} endpoints timed, {unmatched} net users not found, report in {out}")
 
+    # CRITICAL_NETS=file lists the nets of every path longer than CRITICAL_FRACTION of its
+    # clock's period, the periods taken from the FREQUENCY lines of CRITICAL_LPF (the
+    # derived.lpf of the run), for a timing-driven route of those nets alone
+    # (scripts/route_settings.py, REROUTE_NETS)
+    if os.environ.get("CRITICAL_NETS"):
+        fraction = float(os.environ.get("CRITICAL_FRACTION", "0.9"))
+        periods = {}
+        with open(os.environ["CRITICAL_LPF"]) as lpf:
+            for line in lpf:
+                parts = line.split()
+                if len(parts) >= 4 and parts[0] == "FREQUENCY" and parts[1] == "NET":
+                    periods[parts[2].strip('"')] = 1000.0 / float(parts[3])
+        missing = [clock for clock in worst if clock not in periods]
+        if missing:
+            raise RuntimeError(f"no period for {', '.join(missing)} in {os.environ['CRITICAL_LPF']}")
+        chosen = set()
+        counts = {}
+        for clock, items in worst.items():
+            limit = fraction * periods[clock]
+            for total, name, port_name, driver, net, user in items:
+                if total <= limit:
+                    continue
+                counts[clock] = counts.get(clock, 0) + 1
+                chosen.add(net.name)
+                for (cell_name, output), input_port, previous in trace(driver, clock):
+                    if previous is not None:
+                        chosen.add(port_map(ctx.cells[cell_name])[input_port].net.name)
+        with open(os.environ["CRITICAL_NETS"], "w") as listing:
+            for net_name in sorted(chosen):
+                listing.write(f"{net_name}\n")
+        for clock, count in sorted(counts.items()):
+            print(f"placed_paths: {clock}: {count} endpoints over {fraction:.2f} of the period")
+        print(f"placed_paths: {len(chosen)} nets on those paths in {os.environ['CRITICAL_NETS']}")
+
 
 # Cell locations for the placement picture of a run that does not route
 def write_locations():

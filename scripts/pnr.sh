@@ -49,6 +49,11 @@ if [ -n "${ROUTE_FROM:-}" ]; then
   if [ "$ROUTE_FROM" != "$out" ]; then
     cp "$ROUTE_FROM/placed.json" "$ROUTE_FROM/place.log" "$out/" || status=$?
   fi
+  # REROUTE_NETS=file routes again only the listed nets of the routed design of ROUTE_FROM
+  # (scripts/route_settings.py), the rest of its routes kept where they stay legal
+  if [ -n "${REROUTE_NETS:-}" ]; then
+    cp "$ROUTE_FROM/routed.json" "$out/placed.json" || status=$?
+  fi
   : > "$out/stdout.txt"
 else
   rm -f "$out/placed.json"

@@ -296,9 +296,38 @@ endpoints), and on seed 21 also on one port receive FIFO pointer (8.47 ns) and o
 level (8.20 ns). ``make pll-arc`` passes on both.
 
 Routing with timing was tried on the placement of cv9 with a rise of 0.1 and a margin of 16 (run
-tm010_9). It came to 36 overused wires at iteration 202 and rose to 3,459 by iteration 379. Five
-more router seeds (tm010_9_401 to 405) and a rise of 0.05 (tm005_9) were behind it at iteration
-45 to 52 (4,282 to 12,116 overused wires against 4,637 at iteration 50).
+tm010_9). It came to 36 overused wires at iteration 202 and rose to 3,459 by iteration 379. Of five
+more router seeds, tm010_9_401 came to 23 overused wires at iteration 237 and then rose to 3,141,
+and tm010_9_403 came to 74 at iteration 170 and rose; tm010_9_402, 404 and 405 and a rise of 0.05
+(tm005_9) were behind at iteration 45 to 52 (4,282 to 12,116 overused wires against 4,637 at
+iteration 50) and were stopped.
+
+``make pnr-seeds`` on commit 6946078 (the flow with a rise of 0.05, seeds 19, 21, 9 and 6, run
+pnr-seeds) placed every seed as before, but only seed 9 routed, at iteration 222. Seeds 19, 21 and 6
+came to 107, 141 and 229 overused wires at iterations 198, 228 and 209, rose again to 3,430, 2,128
+and 2,899 and were stopped at iterations 452, 438 and 403, although seeds 19 and 21 had routed at
+the same settings as m005b16_19 and m005b16_21. With router2 not repeating a route, each seed of the
+flow routes in some runs and not in others.
+
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+Run          Router     clk_core  clk_port_tx  clk_link_tx  clk_link_rx  clk_sdram  RGMII receive
+             iteration  (75)      (125)        (125)        (125)        (100)      (125)
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+seed9        222        42.10     135.57       135.06       94.91        114.65     132.12-161.52
+===========  =========  ========  ===========  ===========  ===========  =========  =============
+
+It has 911 ``clk_core`` endpoints over 13.33 ns, and its worst path is again the table
+controller's register request into the flash controller::
+
+    == $glbnet$clk_core: worst 24.11 ns (41.5 MHz), 91450 endpoints
+       24.11 ns  logic  2.69  routing 21.42  10 cells
+        from u_table_ctrl.u_registers.current_TRELLIS_FF_Q_86.Q
+        to   u_table_ctrl.u_flash.write_in_progress_LUT4_B_Z_LUT4_C_Z_LUT4_Z_B_TRELLIS_FF_Q_1.DI
+
+``make hold SEED=9`` passes (``clk_core`` 0.034 ns, every other clock at least 0.061 ns),
+``make pll-arc SEED=9`` and ``make flash-image SEED=9`` pass, and ``make crossings SEED=9`` fails on
+28 endpoints: the port receive resets (8.92 to 9.88 ns), the port transmit reset (9.53 ns) and the
+link transmit FIFO's write reset (8.45 ns), each against 8.00 ns.
 
 7. Placement Options Tried Before the Compact Sites
 ===================================================
@@ -323,8 +352,9 @@ for the same RTL (909 s), with no gain in wire or overuse.
 8. Not Checked
 ==============
 
-Only the placement of seed 9 has routed. Seeds 6, 12, 19 and 21 came to 270 to 565 overused wires
-with the flow's settings and turned up, so the release runs on four seeds are not met. No route
+The placement of seed 9 has routed in each of its four routes that ran to the end, at rises of 0.1
+and 0.05, those of seeds 19 and 21 in one of two routes each, and seeds 6 and 12 have not routed (least 229 to 329 overused wires). No route meets ``clk_core`` or
+``clk_link_rx``, so the release runs on four seeds are not met. No route
 with timing has come through, so the routed clk_core of a timing-driven route of this netlist is not
 known. The logs of section 7 were lost with the machine that ran them, so only the figures above
 remain. The 232 I/O register inputs without a hold time in the database are not checked for hold.
