@@ -61,6 +61,16 @@ elif floorplan_set == "phys":
         ("u_hostlink.u_rx_reset", "link_rx"),
     ]
 
+# FLOORPLAN_SET=rx holds the receive PHY alone, with the synchronizer of the transmit side's TS2
+# level, whose two flip-flops were otherwise left apart between the PHYs.
+elif floorplan_set == "rx":
+    REGIONS = {"link_rx": REGIONS["link_rx"]}
+    PREFIXES = [
+        ("u_hostlink.u_rx_phy.", "link_rx"),
+        ("u_hostlink.u_rx_reset", "link_rx"),
+        ("u_hostlink.u_ts2_to_rx.", "link_rx"),
+    ]
+
 # Placed kinds only; I/O, clock and RAM cells keep their own rules
 KINDS = ("TRELLIS_COMB", "TRELLIS_RAMW")
 
