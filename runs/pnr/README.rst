@@ -45,6 +45,8 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
 ``compact.rst``     c7d7e15,    heap 28 with compact    60.2-68.7       seed 9 routed,
                     0b37365     block RAM sites                         clk_core 47.07 MHz
                                                                         routed
+``launch.rst``      6946078,    heap 16, PHY regions 6  61.2-69.6       LAUNCH_ROUTING
+                    ce7dd9b
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

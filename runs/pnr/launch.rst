@@ -39,6 +39,13 @@ and 166 DP16KD (44,111 LUT4 and 45,053 FF on commit c7d7e15). The long top-level
 stream at 99.99 % or more of line rate, link packets at most 88.3 % device to SoC and 85.8 % SoC to
 device). The coverage, the four-state run and the netlist smoke test were not run on it.
 
+No route of this netlist has come through (section 4), so the routed crossing delays are not known.
+On the placement of g9 each domain's last reset stage sits beside its synchronizer: one tile
+from the port receive resets of ports 1 to 3 and from the port transmit reset, six from that of
+port 0, and one from the link transmit FIFO's write reset level. Of the 32 launch flip-flops of the
+four MACs, 31 are within 10 tiles of their synchronizers and one, port 0's receive reset into its
+counters, is 23 tiles away, where the reset levels had crossed from the middle of the die.
+
 2. Link PHY Regions
 ===================
 
@@ -93,3 +100,39 @@ Every timing-driven route turned up as the full routes with timing did, so rerou
 gave no route. Without timing, a box margin of one or two tiles, which keeps every arc near its
 shortest path, came to 5,380 overused wires and rose (rr9g) or fell slowly (rr9h), and both were
 stopped to free their cores for the seeds of section 4.
+
+4. Seeds of the Netlist with the Launch Flip-Flops
+==================================================
+
+The netlist of commit ce7dd9b was placed and routed with the flow's settings (runs g9 to g12) and
+with the receive PHY held by its lanes (``FLOORPLAN=1 FLOORPLAN_SET=rx``, runs x9 and x19). The
+placement estimates are nextpnr's, in MHz; every route was stopped once its curve had turned up.
+
+=====  ========  ===========  ===========  ===========  =========  ========================
+Run    clk_core  clk_port_tx  clk_link_tx  clk_link_rx  clk_sdram  Least overused wires
+       (75)      (125)        (125)        (125)        (100)      (iteration)
+=====  ========  ===========  ===========  ===========  =========  ========================
+g9     67.37     117.25       130.34       122.67       136.65     247 (198)
+g19    65.78     132.63       126.82       112.44       126.92     504 (187)
+g21    69.63     108.24       149.75       115.19       118.39     515 (150)
+g6     62.07     139.28       134.07       118.09       105.92     355 (154)
+g3     64.63     127.81       142.19       119.88       114.53     406 (147)
+g12    64.91     122.34       141.56       127.10       117.40     601 (186)
+x9     66.45     139.18       143.64       141.56       134.17     702 (183)
+x19    70.43     130.26       157.38       125.79       125.79     2,282 (101)
+=====  ========  ===========  ===========  ===========  =========  ========================
+
+Holding the receive PHY alone raised ``clk_link_rx`` at placement to 141.56 and 125.79 MHz, against
+112.44 to 127.10 MHz without it, and its curves stayed behind those without a region. The same
+seeds of the baseline netlist came to 107 to 229 overused wires, so the few hundred cells added at
+the reset crossings changed the placements enough to lose the route that seed 9 had made in every
+run before. Router seeds ROUTE_SEEDS_RESULT.
+
+5. Not Checked
+==============
+
+No route of the netlist with the launch flip-flops has come through, so ``make crossings``,
+``make hold``, ``make pll-arc`` and ``make flash-image`` have not run on it, and whether the launch
+flip-flops bring the reset levels within 8.00 ns on a routed design is not known; only their
+placed distances (section 1) were read. The reroute runs of section 3 were all stopped before
+a route, so the ``clk_core`` of a route with timing on the critical nets is not known.

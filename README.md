@@ -88,46 +88,45 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Unit testbenches | all nine suites pass on commit 5f68957 (CI dry run), among them host link 57 and port path 250 (three-segment completion entries, entry cut by a session change, words after idle cycles); MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773, 53709eb, 9736f39 and 5f68957) |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
+| Top-level testbench, long | 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
 | Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
 | Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
 | Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | `make hold` passes on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
+| Hold | `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Synthesis | 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
-| Clock crossings | netlist form passes on commit 02edfd9 (CI dry run); on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
-| Bitstream and flash image | the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
+| Full-size place and route | `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). ROUTES_NEW_NETLIST. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
+| Clock crossings | netlist form passes on commit ce7dd9b (`make ci`); on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, CROSSINGS_NEW_NETLIST; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Bitstream and flash image | the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **Timing is not closed, and two of four seeds of the flow route.** With the compact block RAM
-   sites and router2's present-congestion weight rising by 0.05 per iteration, seeds 19 and 21 of
-   the netlist of commit c7d7e15 route without timing, and seeds 9 and 6 of `make pnr-seeds` have
-   not routed at that rise (seed 9 routed three times at 0.1, seed 6 came to 291 overused wires).
-   Both routes fail clk_core (48.71 and 42.68 MHz against 75 MHz) and clk_link_rx (107.52 and
-   105.43 MHz against 125 MHz), and their hold check fails on flip-flops beside block RAM data
-   inputs (item 19). On the route of seed 9 made by `make pnr SEED=9`, 918 of 91,450 clk_core
-   endpoints are over 13.33 ns, led by the table controller's register request register into its
-   flash controller and peer table (337), the host link's receive FIFO read side (113) and the
-   transaction layer's packet planning into the link's port stages (130); its worst path, 21.60
-   ns, is 18.50 ns of routing from the transaction layer's read end register to port 1's segment
-   stage ready (runs/pnr/compact.rst). The routes are without timing because the timing-driven
-   routes of the same placement came to 23 to 36 overused wires and then rose again, so critical
-   nets take detours through the crowded hub. The best routed clk_core is still 54.81 MHz, on the
-   timing-driven route of seed 3 of commit 1fbda06, and placement estimates of this netlist are
-   60.2 to 68.7 MHz. The compact sites took the least overuse from 3,185 to 424 wires, and the
-   slower rise took the routes past the point where every earlier curve turned up. The congestion
-   sits where the four ports' segment and payload buses enter the host link at the left edge, and
-   fewer logic sites there (`SPARSE=1`) did not help. Router2 does not repeat a route of this
-   netlist exactly: one placement, setting and seed routed at iterations 331 and 477 with clk_core
-   at 45.55 and 47.07 MHz. The three recorded attempts on clk_core, and the changes since, leave
-   this clock open, and the release runs on four seeds are not met.
+1. **Timing is not closed, and one of four seeds of the flow routes.** `make pnr-seeds` on commit
+   6946078 (compact block RAM sites, router2's present-congestion weight rising by 0.05 per
+   iteration, routing without timing) routed seed 9 at iteration 222, with clk_core at 42.10 MHz
+   against 75 MHz and clk_link_rx at 94.91 MHz against 125 MHz; seeds 19, 21 and 6 came to 107 to
+   229 overused wires and rose again, although seeds 19 and 21 had routed once each at the same
+   settings (48.71 and 42.68 MHz). Router2 does not repeat a route of this netlist. The routed seed 9
+   has 911 clk_core endpoints over 13.33 ns, and its worst path, 24.11 ns with 21.42 ns of routing,
+   runs from the table controller's register request register into its flash controller; the
+   placement of the same netlist has only 15 endpoints over 13.33 ns (estimate 65.4 MHz), so the
+   route without timing, whose critical nets detour through the crowded hub where the ports' buses
+   enter the host link at the left edge, costs most of the clock. Routes with timing came to 23 to
+   36 overused wires and rose again, and routing only the critical nets of the routed seed again
+   with timing (`REROUTE_NETS`, runs/pnr/launch.rst) rose on every rise tried, because router2
+   routes every arc again rather than keeping the legal routes. The receive PHY's 12 lanes spread
+   over 50 columns beside port 3; holding it in a region raises clk_link_rx at placement to 125.79
+   to 141.56 MHz, but no such placement has routed. The netlist of commit ce7dd9b (reset launch
+   flip-flops) came to 247 to 2,282 overused wires on eight placements, none routed, and router
+   seeds on its best placements ROUTE_SEEDS_README. The best routed clk_core is still 54.81 MHz, on the
+   timing-driven route of seed 3 of commit 1fbda06 (runs/pnr/routed.rst). The three recorded
+   attempts on clk_core, and the changes since, leave this clock open, clk_link_rx has failed on
+   every route, and the release runs on four seeds are not met.
 2. **LUT use is above the plan's estimates:** 60,408 logic cells placed on commit c7d7e15 against
    48,100 in the plan. The host link (12,412 LUT sites against 4,500) and each port with its two
    lanes (5,657 against 3,300) exceed their estimates (runs/area, commit c7d7e15). EBR use is 166 against the
@@ -192,25 +191,28 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     the other benches. Against commit 701ca6d it finds one pair, the host link bench's segment
     builders for a write and for a completion entry, which are kept apart for reading. Against commit
     8fef4c9 it found one pair, the site file writers of `scripts/ebr_rows.py`, which now share one
-    function.
-13. **The routed crossing check fails on reset levels.** On the routed seed 9 of commit 0b37365
-    `make crossings SEED=9` fails on 28 endpoints of three rows, all reset levels: the port
-    receive resets (clk_ref to rgmii_rxc, up to 9.70 ns), the port transmit reset (clk_ref to
-    clk_port_tx, 9.43 ns) and the link transmit FIFO's write reset (clk_core to clk_link_tx,
-    10.27 ns), each against 8.00 ns. The routes of seeds 19 and 21 fail the port reset rows too
-    (up to 10.47 ns), and seed 21 also one port receive FIFO pointer (clk_core to rgmii_rxc[3],
-    8.47 ns) and one transmit reset level (8.20 ns). A reset level is correct at any delay and its bound only
-    keeps its latency short, but the bound stands. The reset controller sits at the middle of
-    the die, far from the port reset chains, and the FIFO's reset level comes from a register that
-    synthesis shares with a port stage of the link, so a reset copy placed by each receiver (kept
-    apart from synthesis's merging) would be the fix; it was not made, because it changes the
-    netlist of the only routed placement. Every Gray pointer, count and handshake row is within its
-    bound. On the timing-driven route of seed 3 of commit 1fbda06 every listed crossing was within
-    its bound. The PLL's LOCK output has no timing arc in nextpnr, so its nets are bounded from the
-    Trellis figures of their own pips, which rests on nextpnr's delay model: some pip classes are
-    fitted to zero, the LOCK output pip counts as 50 ps and the PLL's own output delay is not added
-    (runs/crossings). The storage of the distributed-RAM FIFOs and the edge-clock controls have no
-    timing arc in nextpnr and are covered only by design rules (doc/clocks.rst).
+    function. Against commit 6946078 it finds two pairs by shape alone, the edge-clock control
+    stages of the reset controller against register blocks of the MAC transmitter and the SDRAM
+    sequencer, which share only the form of a reset register block, and they are kept.
+13. **The routed crossing check fails on reset levels.** On the route of `make pnr-seeds SEED=9`
+    on commit 6946078 `make crossings` fails on 28 endpoints, all reset levels: the port receive
+    resets (clk_ref to rgmii_rxc, 8.92 to 9.88 ns), the port transmit reset (clk_ref to
+    clk_port_tx, 9.53 ns) and the link transmit FIFO's write reset (clk_core to clk_link_tx, 8.45
+    ns), each against 8.00 ns, as on the routes of seeds 9, 19 and 21 before it (up to 10.47 ns;
+    seed 21 also one port receive FIFO pointer at 8.47 ns). A reset level is correct at any delay
+    and its bound only keeps its latency short, but the bound stands. Commit ce7dd9b gives each
+    domain's reset level two flip-flops of its own at the reset controller and launches every
+    FIFO and MAC reset level from a kept flip-flop whose only load is the far synchronizer
+    (`rtl/common/reset_launch.sv`); on its placement of seed 9 these flip-flops sit 1 to 10 tiles
+    from their synchronizers, one 23 tiles, but no placement of that netlist has routed, so the
+    routed check has not run on it (runs/pnr/launch.rst). Every Gray pointer, count and handshake
+    row is within its bound on the routed seeds but seed 21's one pointer. On the timing-driven
+    route of seed 3 of commit 1fbda06 every listed crossing was within its bound. The PLL's LOCK
+    output has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of their
+    own pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the LOCK
+    output pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The
+    storage of the distributed-RAM FIFOs and the edge-clock controls have no timing arc in nextpnr
+    and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
     clk_core through separate synchronizers, and one receive cycle more on PHY up stops every read
