@@ -45,8 +45,10 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
 ``compact.rst``     c7d7e15,    heap 28 with compact    60.2-68.7       seed 9 routed,
                     0b37365     block RAM sites                         clk_core 47.07 MHz
                                                                         routed
-``launch.rst``      6946078,    heap 16, PHY regions 6  61.2-69.6       LAUNCH_ROUTING
-                    ce7dd9b
+``launch.rst``      6946078,    heap 16, PHY regions 6  61.2-70.4       seed 9 of 6946078
+                    ce7dd9b                                             routed at 42.10 MHz;
+                                                                        ce7dd9b 236 overused
+                                                                        at best, stopped
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

@@ -82,7 +82,13 @@ net that the design lacks and on a design without routes (seen once each).
 On seed 9 of the baseline the fraction 0.9 gave 2,345 nets (2,199 ``clk_core`` endpoints) and 0.75
 gave 8,165. router2 of nextpnr 0.11.1 does not keep the routes that are left: it routes every arc
 again at the first iteration, with the old routes only as a start (16,400 to 26,371 overused
-wires at iteration 1, against 97,835 for a route from nothing).
+wires at iteration 1, against 97,835 for a route from nothing). Run rr9c::
+
+    route_settings: routes of 2356 nets freed (2345 listed)
+    route_settings: router2, timing-driven routing 1, 37 clock constraints (11 on global nets)
+    Info:     iter=1 wires=1301151 overused=25916 overuse=27120 archfail=NA
+    Info:     iter=41 wires=1351406 overused=3206 overuse=3215 archfail=NA
+    Info:     iter=83 wires=1407927 overused=13183 overuse=13315 archfail=NA
 
 =======  =========  =====================  ======  ==================================================
 Run      Fraction   Rise, box margin       Timing  Overused wires
@@ -126,7 +132,9 @@ Holding the receive PHY alone raised ``clk_link_rx`` at placement to 141.56 and 
 112.44 to 127.10 MHz without it, and its curves stayed behind those without a region. The same
 seeds of the baseline netlist came to 107 to 229 overused wires, so the few hundred cells added at
 the reset crossings changed the placements enough to lose the route that seed 9 had made in every
-run before. Router seeds ROUTE_SEEDS_RESULT.
+run before. Router seeds (``ROUTE_SEED``) 101 to 104 on the placement of g9, 101 and 102 on g6 and 101 on g3
+came to 236 to 507 overused wires at iterations 131 to 204 (g9_103 at 236, g6_101 at 271) and rose
+again, so no placement of this netlist has routed in 15 routes.
 
 5. Not Checked
 ==============

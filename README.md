@@ -64,7 +64,7 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 02edfd9
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit ccd7ff1 with an empty HOME and an empty build folder in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
 with an empty HOME and an empty build folder in 6 min 55 s beside four place and route runs, on
 commit 19c2651 in 10 min 47 s beside eleven to fourteen, and on commit ad34604 in 19 min 59 s
 beside five to nine, the checks and the flow running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
@@ -98,8 +98,8 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Hold | `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). ROUTES_NEW_NETLIST. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
-| Clock crossings | netlist form passes on commit ce7dd9b (`make ci`); on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, CROSSINGS_NEW_NETLIST; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Full-size place and route | `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
+| Clock crossings | netlist form passes on commit ce7dd9b (`make ci`); on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
 | Bitstream and flash image | the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
@@ -123,7 +123,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    over 50 columns beside port 3; holding it in a region raises clk_link_rx at placement to 125.79
    to 141.56 MHz, but no such placement has routed. The netlist of commit ce7dd9b (reset launch
    flip-flops) came to 247 to 2,282 overused wires on eight placements, none routed, and router
-   seeds on its best placements ROUTE_SEEDS_README. The best routed clk_core is still 54.81 MHz, on the
+   seeds on its best placements came to 236 to 507 and rose too. The best routed clk_core is still 54.81 MHz, on the
    timing-driven route of seed 3 of commit 1fbda06 (runs/pnr/routed.rst). The three recorded
    attempts on clk_core, and the changes since, leave this clock open, clk_link_rx has failed on
    every route, and the release runs on four seeds are not met.
