@@ -49,8 +49,9 @@ if [ -n "${ROUTE_FROM:-}" ]; then
   if [ "$ROUTE_FROM" != "$out" ]; then
     cp "$ROUTE_FROM/placed.json" "$ROUTE_FROM/place.log" "$out/" || status=$?
   fi
-  # REROUTE_NETS=file routes again only the listed nets of the routed design of ROUTE_FROM
-  # (scripts/route_settings.py), the rest of its routes kept where they stay legal
+  # REROUTE_NETS=file frees the routes of the listed nets of the routed design of ROUTE_FROM
+  # (scripts/route_settings.py) and routes it again. router2 of nextpnr 0.11.1 then routes every
+  # arc again, the remaining routes serving only as its start (runs/pnr/launch.rst).
   if [ -n "${REROUTE_NETS:-}" ]; then
     cp "$ROUTE_FROM/routed.json" "$out/placed.json" || status=$?
   fi

@@ -107,8 +107,8 @@ def main():
         sys.exit(f"route_settings: no given or derived clock constraint in {place_log}")
     nets = tops[0]["netnames"]
     # REROUTE_NETS=file takes a routed design and frees the routes of the nets it lists and of
-    # the global nets, which the global router lays again; the router keeps every other route
-    # that is still legal and routes the freed nets, and the nets they push aside
+    # the global nets, which the global router lays again. router2 of nextpnr 0.11.1 routes every
+    # arc again, starting from the routes that are left (runs/pnr/launch.rst).
     reroute = os.environ.get("REROUTE_NETS")
     if reroute:
         if settings.get("route", "").lstrip("0") != "1":

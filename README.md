@@ -38,7 +38,7 @@ separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed: heap placer with the block RAM sites of constraints/ebr_compact.csv, then router2 without timing on the placed design (`PLACER=static`, `FLOORPLAN=1` for the floorplan, with `FLOORPLAN_SET=phys` for the link PHYs alone, `SPARSE=1` for fewer logic sites at the hub; `ROUTE_FROM=folder` routes a placement again, `ROUTE_SEED=n` gives the router its own seed, `ROUTE_TMDRIV=1` routes with timing, `REROUTE_NETS=file` with `ROUTE_FROM` routes the listed nets of a routed run again, a list that `scripts/placed_paths.py` writes with `CRITICAL_NETS`), about 45 min for a seed that routes |
+| `make pnr SEED=n` | full-size place and route on one seed: heap placer with the block RAM sites of constraints/ebr_compact.csv, then router2 without timing on the placed design (`PLACER=static`, `FLOORPLAN=1` for the floorplan, with `FLOORPLAN_SET=phys` for the link PHYs alone, `SPARSE=1` for fewer logic sites at the hub; `ROUTE_FROM=folder` routes a placement again, `ROUTE_SEED=n` gives the router its own seed, `ROUTE_TMDRIV=1` routes with timing, `REROUTE_NETS=file` with `ROUTE_FROM` frees the routes of the listed nets of a routed run and routes it again from the rest, a list that `scripts/placed_paths.py` writes with `CRITICAL_NETS`), about 45 min for a seed that routes |
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make ebr-compact` | constraints/ebr_compact.csv from constraints/ebr_rows.csv: each memory's block RAMs on adjacent sites near the median of its sites, a port's PI and staging memories beside the data banks of their side |
