@@ -103,32 +103,64 @@ module register_bus
   // ==========================================================================
   // Address decode
   // ==========================================================================
+  // The address is decoded while the bus waits in S_IDLE and the flags are
+  // loaded with the request, so S_DECODE acts on registers only. Every flag
+  // in S_DECODE is the decode of current.addr, which the simulation checks.
+  typedef struct packed {
+    logic       global_area;
+    logic       peer_area;
+    logic       target_area;
+    logic       table_area;
+    logic       context_area;
+    logic [3:0] index;
+  } decode_t;
+
+  function automatic decode_t decode(input logic [31:3] addr);
+    decode_t result;
+    result.global_area  = addr[31:8] == 24'd0 && addr[7:3] <= 5'd15;
+    result.peer_area    = addr[31:8] == 24'h000008;
+    result.target_area  = 1'b1;
+    result.index        = 4'(TARGET_FLASH);
+    if (addr[31:8] == 24'h000001)
+      result.index = 4'(TARGET_LINK);
+    else if (addr[31:10] == 22'h4)
+      result.index = addr[7] ? 4'(TARGET_GMAC) + 4'(addr[9:8])
+                             : 4'(TARGET_XPORT) + 4'(addr[9:8]);
+    else if (addr[31:13] == 19'h1)
+      result.index = 4'(TARGET_XPORT) + 4'(addr[12:11]);
+    else if (addr[31:12] != 20'h10)
+      result.target_area = 1'b0;
+    result.table_area   = addr[31:23] == 9'b0000_0001_0;
+    result.context_area = addr[22:3] < 20'(CTX_AREA_WORDS);
+    return result;
+  endfunction
+
+  decode_t     decoded;
   logic        is_global;
   logic        is_peer;
   logic        is_target;
   logic        is_table;
+  logic        table_context;
   logic [3:0]  target_index;
   logic [19:0] table_word;
-  logic        table_context;
 
-  always_comb begin
-    is_global    = current.addr[31:8] == 24'd0 && current.addr[7:3] <= 5'd15;
-    is_peer      = current.addr[31:8] == 24'h000008;
-    is_target    = 1'b1;
-    target_index = 4'(TARGET_FLASH);
-    if (current.addr[31:8] == 24'h000001)
-      target_index = 4'(TARGET_LINK);
-    else if (current.addr[31:10] == 22'h4)
-      target_index = current.addr[7] ? 4'(TARGET_GMAC) + 4'(current.addr[9:8])
-                                     : 4'(TARGET_XPORT) + 4'(current.addr[9:8]);
-    else if (current.addr[31:13] == 19'h1)
-      target_index = 4'(TARGET_XPORT) + 4'(current.addr[12:11]);
-    else if (current.addr[31:12] != 20'h10)
-      is_target = 1'b0;
-    is_table      = current.addr[31:23] == 9'b0000_0001_0;
-    table_word    = current.addr[22:3];
-    table_context = table_word < 20'(CTX_AREA_WORDS);
-  end
+  always_ff @(posedge clk)
+    if (state == S_IDLE)
+      decoded <= decode(reg_req.addr[31:3]);
+
+  assign is_global     = decoded.global_area;
+  assign is_peer       = decoded.peer_area;
+  assign is_target     = decoded.target_area;
+  assign is_table      = decoded.table_area;
+  assign table_context = decoded.context_area;
+  assign target_index  = decoded.index;
+  assign table_word    = current.addr[22:3];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == S_DECODE && decoded != decode(current.addr[31:3]))
+      $error("register_bus: registered decode differs from the request address");
+`endif
 
   // ==========================================================================
   // Posted table write
@@ -296,10 +328,30 @@ module register_bus
   logic [4:0]  peer_read_index;
   logic [47:0] peer_read_value;
 
-  assign peer_write       = state == S_DECODE && current.write && is_peer;
-  assign peer_write_index = current.addr[7:3];
-  assign peer_write_value = current.wdata[47:0];
-  assign peer_read_index  = (state == S_IDLE) ? reg_req.addr[7:3] : current.addr[7:3];
+  // The write leaves from registers, one cycle after S_DECODE, because the
+  // port copies are far from the decoder. It lands while the response waits,
+  // before the next request can address the read copy in S_IDLE.
+  logic peer_write_decoded;
+
+  assign peer_write_decoded = state == S_DECODE && current.write && is_peer;
+  assign peer_read_index    = (state == S_IDLE) ? reg_req.addr[7:3] : current.addr[7:3];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      peer_write <= 1'b0;
+    else
+      peer_write <= peer_write_decoded;
+
+  always_ff @(posedge clk) begin
+    peer_write_index <= current.addr[7:3];
+    peer_write_value <= current.wdata[47:0];
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && peer_write && state == S_IDLE)
+      $error("register_bus: peer table written in the cycle a request reads it");
+`endif
 
   ram_sdp #(.WIDTH(48), .DEPTH(32)) u_peer_table (
     .write_clk    (clk),
