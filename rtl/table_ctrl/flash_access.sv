@@ -188,7 +188,8 @@ module flash_access
           default: ;
         endcase
 
-      if (trial_state == T_IDLE && !engine_busy && !soc_request && !command_pending) begin
+      if (trial_state == T_IDLE && !engine_busy && !soc_request && !command_pending
+          && !command_checked) begin
         if (confirm_pending) begin
           confirm_pending <= 1'b0;
           trial_state     <= T_CONFIRM_ENABLE;
@@ -203,31 +204,51 @@ module flash_access
     end
 
   // ==========================================================================
+  // Request copy
+  // ==========================================================================
+  // The register bus holds a request for a cycle before it asserts valid, so
+  // the request is copied every cycle and decoded from the copy. The bus's
+  // request register is far away and reaches only these flip-flops.
+  reg_req_t    request;
+  logic [7:0]  cmd_opcode;
+  logic [23:0] cmd_address;
+  logic [8:0]  cmd_count;
+  logic        cmd_write;
+  logic [11:0] offset;
+
+  always_ff @(posedge clk)
+    request <= req;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && req_valid && request != req)
+      $error("flash_access: request copy differs from the register request");
+`endif
+
+  assign offset      = request.addr[11:0];
+  assign cmd_opcode  = request.wdata[7:0];
+  assign cmd_address = request.wdata[31:8];
+  assign cmd_count   = (request.wdata[40:32] > 9'd256) ? 9'd256 : request.wdata[40:32];
+  assign cmd_write   = req_valid && request.write && offset == FLASH_CMD && request.wdata[63];
+
+  // ==========================================================================
   // Access rules
   // ==========================================================================
   // Erase ranges never span more than one 64 KiB block, and both protected
   // ranges are whole blocks, so the block of the address decides. A program
   // is judged by both ends of its byte range, so one that would wrap within
   // its page into the golden range is refused as well.
-  logic [7:0]  cmd_opcode;
-  logic [23:0] cmd_address;
-  logic [8:0]  cmd_count;
+  logic [7:0]  start_opcode;
+  logic [23:0] start_address;
+  logic [8:0]  start_count;
   logic        cmd_allowed;
   logic        cmd_modifies;
   logic        cmd_protected;
-  logic        cmd_write;
-  logic [11:0] offset;
-
-  assign offset      = req.addr[11:0];
-  assign cmd_opcode  = req.wdata[7:0];
-  assign cmd_address = req.wdata[31:8];
-  assign cmd_count   = (req.wdata[40:32] > 9'd256) ? 9'd256 : req.wdata[40:32];
-  assign cmd_write   = req_valid && req.write && offset == FLASH_CMD && req.wdata[63];
 
   always_comb begin
     cmd_allowed  = 1'b0;
     cmd_modifies = 1'b0;
-    case (cmd_opcode)
+    case (start_opcode)
       OP_READ, OP_READ_STATUS, OP_READ_ID, OP_WRITE_EN:
         cmd_allowed = 1'b1;
       OP_PROGRAM, OP_SECTOR, OP_BLOCK: begin
@@ -243,10 +264,10 @@ module flash_access
   logic [24:0] cmd_last;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign cmd_last      = {1'b0, cmd_address} + 25'(cmd_count) - 25'(cmd_count != 9'd0);
-  assign cmd_protected = cmd_modifies && (cmd_address[23:22] == 2'b01 || cmd_address[23:16] == 8'hFF
-                         || (cmd_opcode == OP_PROGRAM && (cmd_last[24:22] == 3'b001
-                                                          || cmd_last[24:16] == 9'h0FF)));
+  assign cmd_last      = {1'b0, start_address} + 25'(start_count) - 25'(start_count != 9'd0);
+  assign cmd_protected = cmd_modifies && (start_address[23:22] == 2'b01 || start_address[23:16] == 8'hFF
+                         || (start_opcode == OP_PROGRAM && (cmd_last[24:22] == 3'b001
+                                                            || cmd_last[24:16] == 9'h0FF)));
 
   // ==========================================================================
   // Register access
@@ -268,35 +289,48 @@ module flash_access
   logic        read_pending;
   logic        data_access;
 
-  assign busy        = engine_busy || command_pending || trial_state != T_IDLE;
+  assign busy        = engine_busy || command_pending || command_checked || trial_state != T_IDLE;
   assign data_access = offset[11:8] == 4'h1;
   assign soc_request = cmd_write && req_ready && !busy;
 
-  // A command is taken into registers with the outcome of its range check,
-  // and started or refused in the next cycle, so the check never reaches the
-  // engine or the trial sequence in the cycle of the request
-  logic [7:0]  start_opcode;
-  logic [23:0] start_address;
-  logic [8:0]  start_count;
-  logic        start_modifies;
-  logic        start_allowed;
+  // A command is taken into registers, checked from them in the next cycle,
+  // and started or refused in the cycle after, so the range check's carry
+  // chain ends at start_allowed and never reaches the engine or the trial
+  // sequence in the cycle it is decided
+  logic start_modifies;
+  logic start_allowed;
+  logic command_checked;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       command_pending <= 1'b0;
-    else
+      command_checked <= 1'b0;
+    end else begin
       command_pending <= soc_request;
+      command_checked <= command_pending;
+    end
 
   always_ff @(posedge clk)
     if (soc_request) begin
-      start_opcode   <= cmd_opcode;
-      start_address  <= cmd_address;
-      start_count    <= cmd_count;
+      start_opcode  <= cmd_opcode;
+      start_address <= cmd_address;
+      start_count   <= cmd_count;
+    end
+
+  always_ff @(posedge clk)
+    if (command_pending) begin
       start_modifies <= cmd_modifies;
       start_allowed  <= cmd_allowed && !cmd_protected;
     end
 
-  assign soc_start = command_pending && start_allowed;
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && command_checked
+        && (start_allowed != (cmd_allowed && !cmd_protected) || start_modifies != cmd_modifies))
+      $error("flash_access: registered range check differs from the command");
+`endif
+
+  assign soc_start = command_checked && start_allowed;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -329,18 +363,18 @@ module flash_access
 
   always_comb begin
     ram_write         = 1'b0;
-    ram_write_address = req.addr[7:3];
-    ram_write_data    = req.wdata;
+    ram_write_address = request.addr[7:3];
+    ram_write_data    = request.wdata;
     if (soc_byte || flush_left != 3'd0) begin
       ram_write         = (soc_byte && rx_index[2:0] == 3'd7) || flush_left == 3'd1;
       ram_write_address = soc_byte ? rx_index[7:3] : word_index;
       ram_write_data    = shifted;
-    end else if (req_valid && req_ready && req.write && data_access && !busy) begin
+    end else if (req_valid && req_ready && request.write && data_access && !busy) begin
       ram_write = 1'b1;
     end
   end
 
-  assign ram_read_address = busy ? next_index[7:3] : req.addr[7:3];
+  assign ram_read_address = busy ? next_index[7:3] : request.addr[7:3];
 
   // The engine and the register side never touch one word in the same cycle
   (* ram_style = "block", no_rw_check *) logic [63:0] buffer [32];
@@ -435,7 +469,7 @@ module flash_access
         status_done <= 1'b1;
       end
 
-      if (command_pending && !start_allowed)
+      if (command_checked && !start_allowed)
         status_refused <= 1'b1;
 
       if (cmd_write && req_ready) begin
@@ -470,11 +504,11 @@ module flash_access
       if (req_valid && req_ready) begin
         rsp.status <= REG_OK;
         rsp.rdata  <= 64'd0;
-        if (!req.write && data_access && !busy) begin
+        if (!request.write && data_access && !busy) begin
           read_pending <= 1'b1;
         end else begin
           rsp_valid <= 1'b1;
-          if (!req.write) begin
+          if (!request.write) begin
             if (offset == FLASH_STATUS)
               rsp.rdata <= {48'd0, last_opcode, 5'd0, status_done, status_refused, busy};
             else if (data_access)
@@ -491,7 +525,7 @@ module flash_access
   // The SoC's byte count is meaningless for a command without data
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_request;
-  assign unused_request = ^{req.addr[31:12], req.addr[2:0], req.wdata[62:41], next_index[8]};
+  assign unused_request = ^{request.addr[31:12], request.addr[2:0], request.wdata[62:41], next_index[8]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
