@@ -246,7 +246,8 @@ context answers, table answers                   register, no ready      1
 released slots, freed slots, merge writes        register, no ready      1
 failed completions, MAC frame reports            register, no ready      1
 failed I/O, link up, PAUSE, session renewed      register                1
-table lost, peer address writes, reset requests  register                1
+table lost, reset requests                       register                1
+peer address writes                              two registers           2
 ring entry and control grants                    ``grant_stage``         2
 ``hostlink`` to ``table_ctrl`` register access   ``reg_split``           3
 decoded register accesses to each unit           one-entry               1
@@ -286,6 +287,12 @@ streamed frames. The added latency changes no outcome, for the following reasons
   frame at the reset's first cycle and hands nothing over while it sees the reset. A frame end
   handed over and not yet reported when the flush comes is therefore taken as lost, and every frame
   end handed over after the flush reaches the MAC and is reported.
+* A peer address write leaves the register decoder from a register, a cycle after it is decoded,
+  and reaches the ports' copies a cycle later. The decoder's own copy is written from that
+  register while the answer waits, before the next access can address it, and the simulation
+  asserts that no access reads that copy in the cycle it is written. A later access that could
+  use a port's copy, such as the start of a read I/O, is taken by ``reg_split`` only after the
+  write has been answered, so it reaches the port many cycles after the write.
 * A failed completion passes the same one-cycle register as the merge writes, so it keeps its
   place among the completions of its slot.
 * The ring block grants in the cycle of a request and hands over the ring address in the same
