@@ -115,6 +115,7 @@ module flash_access
   logic                  soc_owns;
   logic                  soc_request;
   logic                  command_pending;
+  logic                  command_checked;
   logic                  soc_start;
   logic                  is_trial;
 
@@ -299,7 +300,6 @@ module flash_access
   // sequence in the cycle it is decided
   logic start_modifies;
   logic start_allowed;
-  logic command_checked;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
