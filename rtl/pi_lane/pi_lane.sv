@@ -258,6 +258,18 @@ module pi_lane
   // ==========================================================================
   // Block counters, no reset needed
   // ==========================================================================
+  // The counters step in the cycle after a block's last PI beat, from a
+  // registered flag, so that the input handshake reaches none of their
+  // enables. Nothing reads them in that cycle: the next block's tags are
+  // compared at its PI beats, and the result takes the index with the beat.
+  logic block_done;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      block_done <= 1'b0;
+    else
+      block_done <= take && state == LANE_PI && last_pi_beat;
+
   always_ff @(posedge clk)
     if (state == LANE_IDLE) begin
       app_tag      <= setup_app_tag;
@@ -265,11 +277,39 @@ module pi_lane
       ref_expected <= setup_ref_seed_in + setup_first_block;
       ref_out      <= setup_ref_seed_out + setup_first_block;
       block_index  <= setup_first_block;
-    end else if (take && state == LANE_PI && last_pi_beat) begin
+    end else if (block_done) begin
       ref_expected <= ref_expected + 1'b1;
       ref_out      <= ref_out + 1'b1;
       block_index  <= block_index + 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // Counters stepped with the beat itself, as the late step replaces
+  logic [31:0] ref_expected_direct;
+  logic [31:0] ref_out_direct;
+  logic [31:0] block_index_direct;
+  logic        pi_beat_seen;
+
+  always @(posedge clk)
+    if (state == LANE_IDLE) begin
+      ref_expected_direct <= setup_ref_seed_in + setup_first_block;
+      ref_out_direct      <= setup_ref_seed_out + setup_first_block;
+      block_index_direct  <= setup_first_block;
+    end else if (take && state == LANE_PI && last_pi_beat) begin
+      ref_expected_direct <= ref_expected_direct + 1'b1;
+      ref_out_direct      <= ref_out_direct + 1'b1;
+      block_index_direct  <= block_index_direct + 1'b1;
+    end
+
+  // Read at every PI beat, and by the result at the last one
+  assign pi_beat_seen = take && state == LANE_PI;
+
+  always @(posedge clk or posedge rst)
+    if (!rst && (pi_beat_seen || (state != LANE_IDLE && !block_done))
+        && {ref_expected, ref_out, block_index}
+           != {ref_expected_direct, ref_out_direct, block_index_direct})
+      $fatal(1, "pi_lane: block counters differ from their stepped copies");
+`endif
 
 `ifndef SYNTHESIS
   always @(posedge clk or posedge rst)

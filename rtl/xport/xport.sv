@@ -636,6 +636,39 @@ module xport
          + 2'(transmit_valid && transmit_status == wanted);
   endfunction
 
+  // The increments are registered beside the counters, so that no signal
+  // from the lanes or the parser enters a carry chain. Every count lags its
+  // event by one cycle.
+  logic       unmatched_step;
+  logic       control_drop_step;
+  logic       abort_ignored_step;
+  logic [1:0] checked_step;
+  logic [1:0] guard_step;
+  logic [1:0] app_step;
+  logic [1:0] ref_step;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      unmatched_step     <= 1'b0;
+      control_drop_step  <= 1'b0;
+      abort_ignored_step <= 1'b0;
+      checked_step       <= '0;
+      guard_step         <= '0;
+      app_step           <= '0;
+      ref_step           <= '0;
+    end else begin
+      unmatched_step     <= unmatched;
+      control_drop_step  <= control_dropped;
+      abort_ignored_step <= abort_ignored;
+      checked_step       <= 2'(receive_result_valid) + 2'(transmit_result_valid);
+      guard_step <= count_status(receive_result_valid, receive_result.status,
+                                 transmit_result_valid, transmit_result.status, ST_GUARD);
+      app_step   <= count_status(receive_result_valid, receive_result.status,
+                                 transmit_result_valid, transmit_result.status, ST_APP_TAG);
+      ref_step   <= count_status(receive_result_valid, receive_result.status,
+                                 transmit_result_valid, transmit_result.status, ST_REF_TAG);
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       unmatched_count    <= '0;
@@ -646,18 +679,54 @@ module xport
       ref_errors         <= '0;
       aborts_ignored     <= '0;
     end else begin
-      unmatched_count    <= unmatched_count + 32'(unmatched);
-      control_drop_count <= control_drop_count + 32'(control_dropped);
-      aborts_ignored     <= aborts_ignored + 32'(abort_ignored);
-      blocks_checked     <= blocks_checked + 48'(receive_result_valid)
-                                           + 48'(transmit_result_valid);
-      guard_errors <= guard_errors + 16'(count_status(receive_result_valid, receive_result.status,
-                                       transmit_result_valid, transmit_result.status, ST_GUARD));
-      app_errors   <= app_errors + 16'(count_status(receive_result_valid, receive_result.status,
-                                       transmit_result_valid, transmit_result.status, ST_APP_TAG));
-      ref_errors   <= ref_errors + 16'(count_status(receive_result_valid, receive_result.status,
-                                       transmit_result_valid, transmit_result.status, ST_REF_TAG));
+      unmatched_count    <= unmatched_count + 32'(unmatched_step);
+      control_drop_count <= control_drop_count + 32'(control_drop_step);
+      aborts_ignored     <= aborts_ignored + 32'(abort_ignored_step);
+      blocks_checked     <= blocks_checked + 48'(checked_step);
+      guard_errors       <= guard_errors + 16'(guard_step);
+      app_errors         <= app_errors + 16'(app_step);
+      ref_errors         <= ref_errors + 16'(ref_step);
     end
+
+`ifndef SYNTHESIS
+  // Counts taken straight from the events, one cycle ahead of the counters
+  logic [31:0] unmatched_direct;
+  logic [47:0] checked_direct;
+  logic [15:0] guard_direct;
+  logic [15:0] ref_direct;
+  logic [31:0] unmatched_lagged;
+  logic [47:0] checked_lagged;
+  logic [15:0] guard_lagged;
+  logic [15:0] ref_lagged;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      unmatched_direct <= '0;
+      checked_direct   <= '0;
+      guard_direct     <= '0;
+      ref_direct       <= '0;
+      unmatched_lagged <= '0;
+      checked_lagged   <= '0;
+      guard_lagged     <= '0;
+      ref_lagged       <= '0;
+    end else begin
+      unmatched_direct <= unmatched_direct + 32'(unmatched);
+      checked_direct   <= checked_direct + 48'(receive_result_valid) + 48'(transmit_result_valid);
+      guard_direct     <= guard_direct + 16'(count_status(receive_result_valid,
+                            receive_result.status, transmit_result_valid,
+                            transmit_result.status, ST_GUARD));
+      ref_direct       <= ref_direct + 16'(count_status(receive_result_valid,
+                            receive_result.status, transmit_result_valid,
+                            transmit_result.status, ST_REF_TAG));
+      unmatched_lagged <= unmatched_direct;
+      checked_lagged   <= checked_direct;
+      guard_lagged     <= guard_direct;
+      ref_lagged       <= ref_direct;
+      if ({unmatched_count, blocks_checked, guard_errors, ref_errors}
+          != {unmatched_lagged, checked_lagged, guard_lagged, ref_lagged})
+        $fatal(1, "xport: counters differ from the events one cycle earlier");
+    end
+`endif
 
   // ==========================================================================
   // Port registers and control transmit window

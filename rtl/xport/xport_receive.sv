@@ -295,8 +295,30 @@ module xport_receive
   // The resolve request of the previous frame is built from the commit fields
   // The commit registers belong to the frame in the lane until its commit
   // ends, so the next frame enters the lane only then
-  assign lane_setup_valid = parse_state == PARSE_SETUP && !resolve_valid
-                         && commit_state == COMMIT_IDLE;
+  logic setup_open;
+  logic setup_armed;
+
+  assign setup_open = parse_state == PARSE_SETUP && !resolve_valid
+                   && commit_state == COMMIT_IDLE && lane_setup_ready;
+
+  // The setup is decided one cycle ahead and offered from a register, so the
+  // split start leaves a flip-flop. Every term of the decision holds until
+  // the start itself: the parser and the commit leave their states only
+  // with it, no request is raised while the commit is idle, and the lane
+  // leaves idle only with the setup.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      setup_armed <= 1'b0;
+    else
+      setup_armed <= setup_open && !setup_armed;
+
+  assign lane_setup_valid = setup_armed;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && setup_armed && !setup_open)
+      $fatal(1, "xport_receive: armed setup no longer open");
+`endif
 
   pi_lane u_lane (
     .clk                 (clk),
@@ -332,7 +354,7 @@ module xport_receive
   assign split_valid = lane_out_valid && lane_out_kind != 2'd0;
   assign split_pi    = lane_out_kind == 2'd2;
   assign split_data  = lane_out.data;
-  assign split_start = lane_setup_valid && lane_setup_ready;
+  assign split_start = setup_armed;
   assign split_slot  = free_slot;
 
   // Outcome of the frame at its last beat out of the lane
@@ -876,12 +898,16 @@ module xport_receive
   // ==========================================================================
   logic        control_end;
   logic [11:0] control_total;
+  logic        control_fits;
   logic        control_take;
 
+  // The size limit is compared on the count before the last beat, so that
+  // the beat's own bits only select between two compares
   assign control_end   = frame_end && (parse_state == PARSE_CONTROL
                                     || (parse_state == PARSE_HEADER && !is_data));
   assign control_total = frame_bytes + (rx_beat.odd ? 12'd1 : 12'd2);
-  assign control_take  = control_end && frame_good && staging_ok && control_total <= 12'd2040
+  assign control_fits  = rx_beat.odd ? frame_bytes <= 12'd2039 : frame_bytes <= 12'd2038;
+  assign control_take  = control_end && frame_good && staging_ok && control_fits
                       && !control_valid;
 
   always_ff @(posedge clk or posedge rst)
