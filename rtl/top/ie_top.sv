@@ -794,26 +794,42 @@ module ie_top
     beat_t        rx_beat, tx_beat;
     logic         ctx_rsp_ready;
 
-    // The port's status lines. Synthesis merges these registers across the
-    // ports; copies kept apart cost more wire than they saved (runs/pnr)
+    // The port's status lines. Synthesis merges the wide copies across the
+    // ports, because copies kept apart cost more wire than they saved
+    // (runs/pnr). The renewal and the table loss each start a sweep of the
+    // command queue, so every port keeps its own flip-flop of those two.
     logic         session_renewed_port, table_lost_port, pause_request_port;
     logic         peer_write_port;
     logic [4:0]   peer_write_index_port;
     logic [47:0]  peer_write_value_port;
     ctx_rsp_t     ctx_rsp_port;
 
-    pipe_register #(.WIDTH(2)) u_link_status_copy (
+    pipe_register #(.WIDTH(1)) u_link_status_copy (
       .clk (clk_core),
       .rst (rst_core_unit[UNIT_HOSTLINK]),
-      .in  ({pause_request_link, session_renewed_link}),
-      .out ({pause_request_port, session_renewed_port})
+      .in  (pause_request_link),
+      .out (pause_request_port)
     );
 
-    pipe_register #(.WIDTH(1 + 1 + 5 + 48)) u_table_status_copy (
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_renewed_copy (
+      .clk (clk_core),
+      .rst (rst_core_unit[UNIT_HOSTLINK]),
+      .in  (session_renewed_link),
+      .out (session_renewed_port)
+    );
+
+    pipe_register #(.WIDTH(1 + 5 + 48)) u_table_status_copy (
       .clk (clk_core),
       .rst (rst_core_unit[UNIT_TABLE]),
-      .in  ({table_lost_table, peer_write_table, peer_write_index_table, peer_write_value_table}),
-      .out ({table_lost_port, peer_write_port, peer_write_index_port, peer_write_value_port})
+      .in  ({peer_write_table, peer_write_index_table, peer_write_value_table}),
+      .out ({peer_write_port, peer_write_index_port, peer_write_value_port})
+    );
+
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_lost_copy (
+      .clk (clk_core),
+      .rst (rst_core_unit[UNIT_TABLE]),
+      .in  (table_lost_table),
+      .out (table_lost_port)
     );
 
     assign ctx_rsp_port = ctx_rsp;
