@@ -473,8 +473,23 @@ module xport_queue
   assign start_ready  = start_state == START_IDLE && !filling;
   assign init_write   = start_state == START_INIT && !apply_valid;
   assign start_commit = init_write && init_row == ROW_STATUS;
-  assign free_pop     = start_state == START_WAIT && ctx_rsp_valid && !ctx_owner_end
-                     && ctx_rsp.status == ST_GOOD;
+
+  // The free list pops in the cycle after the answer, from a register, so
+  // that the shared context answer reaches none of its pointer enables. The
+  // start has copied the head entry by then, and the next start waits for
+  // its own answer long after.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      free_pop <= 1'b0;
+    else
+      free_pop <= start_state == START_WAIT && ctx_rsp_valid && !ctx_owner_end
+               && ctx_rsp.status == ST_GOOD;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && free_pop && (free_entry != start_entry || start_state != START_INIT))
+      $fatal(1, "xport_queue: free list pops an entry other than the start's");
+`endif
 
   // ==========================================================================
   // Ends
