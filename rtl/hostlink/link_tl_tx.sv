@@ -196,6 +196,8 @@ module link_tl_tx
   // coalescing decision is only compares
   logic [12:0] offset_end;
   logic [13:0] room;
+  logic [12:0] head_length;
+  logic        head_last;
 
   always_ff @(posedge clk)
     if (state == S_TAKE) begin
@@ -203,9 +205,9 @@ module link_tl_tx
       offset_end <= next_offset + next_length;
       room       <= 14'd4096 - {1'b0, next_length};
     end else if (coalesce) begin
-      read_end   <= read_end + next_length;
-      offset_end <= offset_end + next_length;
-      room       <= room - {1'b0, next_length};
+      read_end   <= read_end + head_length;
+      offset_end <= offset_end + head_length;
+      room       <= room - {1'b0, head_length};
     end
 
   // Every port's head segment is compared with the request on its own, so
@@ -216,7 +218,11 @@ module link_tl_tx
   // request's page.
   logic [PORTS-1:0] continues;
   logic [PORTS-1:0] same_page;
+  logic [PORTS-1:0] fits;
   logic [51:0]      last_page [PORTS];
+  logic             request_open;
+
+  assign request_open = is_read && !frame_last && !is_cpl && !read_end[12];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_continue
     always_ff @(posedge clk)
@@ -224,15 +230,52 @@ module link_tl_tx
         last_page[port] <= seg[port].host_addr[63:12];
 
     assign same_page[port] = seg[port].host_addr[63:12] == last_page[port];
+    assign fits[port]      = {1'b0, seg[port].length} <= room;
     assign continues[port] = !seg[port].error && seg[port].kind == kind &&
                              seg[port].buf_slot == buf_slot && same_page[port] &&
                              seg[port].host_addr[11:0] == read_end[11:0] &&
-                             seg[port].buf_offset == offset_end &&
-                             {1'b0, seg[port].length} <= room;
+                             seg[port].buf_offset == offset_end && fits[port];
   end
 
-  assign coalesce = state == S_PLAN && is_read && !frame_last && !is_cpl && !dropping &&
-                    !read_end[12] && (seg_valid & port_select & continues) != '0;
+  // Coalescing is decided from the compares of the previous cycle, which
+  // hold only for a head segment that was already waiting then. The request
+  // sums move only when a head of the chosen port is taken, so a head that
+  // waited through the previous cycle was compared with the same request. A
+  // head that has just arrived holds S_PLAN for a cycle, so it is never
+  // passed by for its age.
+  logic [PORTS-1:0] head_held;
+  logic [PORTS-1:0] head_page;
+  logic [PORTS-1:0] head_place;
+  logic [PORTS-1:0] head_fits;
+  logic             head_fresh;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_held  <= '0;
+      head_page  <= '0;
+      head_place <= '0;
+      head_fits  <= '0;
+    end else begin
+      head_held <= seg_valid & ~seg_ready;
+      for (int port = 0; port < PORTS; port++) begin
+        head_page[port]  <= same_page[port];
+        head_place[port] <= port_select[port] && request_open &&
+                            !seg[port].error && seg[port].kind == kind &&
+                            seg[port].buf_slot == buf_slot &&
+                            seg[port].host_addr[11:0] == read_end[11:0] &&
+                            seg[port].buf_offset == offset_end;
+        head_fits[port]  <= fits[port];
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    head_length <= next_length;
+    head_last   <= next_last;
+  end
+
+  assign coalesce   = state == S_PLAN && !dropping &&
+                      (seg_valid & head_held & head_page & head_place & head_fits) != '0;
+  assign head_fresh = request_open && (seg_valid & ~head_held & port_select) != '0;
 
 `ifndef SYNTHESIS
   logic [12:0] read_end_check;
@@ -240,8 +283,8 @@ module link_tl_tx
 
   assign read_end_check = {1'b0, address[11:0]} + remaining;
   assign coalesce_check = state == S_PLAN && is_read && !frame_last && !is_cpl && !dropping &&
-                          seg_valid[source[1:0]] && !next_error &&
-                          next_kind == kind && next_slot == buf_slot &&
+                          seg_valid[source[1:0]] && head_held[source[1:0]] &&
+                          !next_error && next_kind == kind && next_slot == buf_slot &&
                           !read_end_check[12] &&
                           next_address == {address[63:12], read_end_check[11:0]} &&
                           next_offset == buf_offset + remaining &&
@@ -252,6 +295,17 @@ module link_tl_tx
         (read_end != read_end_check || offset_end != buf_offset + remaining ||
          room != 14'd4096 - {1'b0, remaining} || coalesce != coalesce_check))
       $error("link_tl_tx: registered request sums differ from the request");
+
+  // The compares of the previous cycle stand for the head they are used on
+  always_ff @(posedge clk)
+    if (!rst && state == S_PLAN && !dropping)
+      for (int port = 0; port < PORTS; port++)
+        if (seg_valid[port] && head_held[port] && port_select[port] &&
+            ((head_page[port] && head_place[port] && head_fits[port]) !=
+             (continues[port] && request_open) ||
+             head_length != seg[port].length || head_last != seg[port].frame_last))
+          $error("link_tl_tx: registered coalescing flags of port %0d differ from the head",
+                 port);
 
   // The page copy of the chosen port stands for the request's page
   always_ff @(posedge clk)
@@ -361,9 +415,9 @@ module link_tl_tx
           if (dropping) begin
             state <= S_PICK;
           end else if (coalesce) begin
-            remaining  <= remaining + next_length;
-            frame_last <= next_last;
-          end else if (!is_read || tag_free) begin
+            remaining  <= remaining + head_length;
+            frame_last <= head_last;
+          end else if ((!is_read || tag_free) && !head_fresh) begin
             state <= S_SIZE;
           end
         end
