@@ -51,20 +51,37 @@ module link_dll_rx (
   // Stage 0, column from the PHY
   // ==========================================================================
   logic         s0_valid;
+  logic         in_packet;
   logic [108:0] s0_column;
+  logic         s0_start;
+  logic         s0_control;
+  logic         s0_breaks;
   logic         s0_hold;
+  logic         s0_load;
 
-  assign fifo_pop = !fifo_empty && advance_front && !s0_hold;
+  // Stage 0 loads whenever it moves on, whatever the FIFO's empty flag is,
+  // and the start and control decodes are registered with the column. Only
+  // a start or control column inside a packet holds it, so the wide enable
+  // comes from four registers of this stage. A link drop closes the packet
+  // without a hold, because the column behind it would be dropped anyway.
+  assign s0_hold  = in_packet && s0_valid && s0_breaks;
+  assign s0_load  = advance_front && !s0_hold;
+  assign fifo_pop = s0_load && !fifo_empty;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       s0_valid <= 1'b0;
-    else if (advance_front && !s0_hold)
+    else if (s0_load)
       s0_valid <= !fifo_empty;
 
   always_ff @(posedge clk)
-    if (fifo_pop)
-      s0_column <= fifo_column;
+    if (s0_load) begin
+      s0_column  <= fifo_column;
+      s0_start   <= fifo_column[96] && fifo_column[7:0] == SYM_STP;
+      s0_control <= fifo_column[96] && fifo_column[7:0] == SYM_SDP;
+      s0_breaks  <= fifo_column[96] && (fifo_column[7:0] == SYM_STP ||
+                                        fifo_column[7:0] == SYM_SDP);
+    end
 
   // ==========================================================================
   // Stage 0 to 1, framing
@@ -74,7 +91,6 @@ module link_dll_rx (
   logic         column_error;
   logic         is_start;
   logic         is_control;
-  logic         in_packet;
   logic [12:0]  remain;               // symbols of the packet after this column
   logic [12:0]  first_remain;
   logic [12:0]  payload;
@@ -88,8 +104,8 @@ module link_dll_rx (
   assign data         = s0_column[95:0];
   assign k            = s0_column[107:96];
   assign column_error = s0_column[108];
-  assign is_start     = k[0] && data[7:0] == SYM_STP;
-  assign is_control   = k[0] && data[7:0] == SYM_SDP;
+  assign is_start     = s0_start;
+  assign is_control   = s0_control;
 
   // Payload bytes follow the type: MWR and CPL carry their length
   assign payload      = (data[31:24] == TYPE_MWR || data[31:24] == TYPE_CPL) ?
@@ -150,9 +166,17 @@ module link_dll_rx (
   end
 
   // A start or control column inside a packet first closes it with an abort
-  // beat and waits a cycle. So does a link drop.
+  // beat and waits a cycle. A link drop closes the packet as well.
   assign abort_now = in_packet && ((s0_valid && (is_start || is_control)) || !phy_up);
-  assign s0_hold   = abort_now && s0_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && s0_valid &&
+        (s0_start != (k[0] && data[7:0] == SYM_STP) ||
+         s0_control != (k[0] && data[7:0] == SYM_SDP) ||
+         s0_breaks != (s0_start || s0_control)))
+      $error("link_dll_rx: registered column decode differs from the column");
+`endif
 
   // The data term is split into the terms of lanes 0 to 5 and 6 to 11,
   // which add up in stage 2, so each parity tree is one level shallower
@@ -227,7 +251,7 @@ module link_dll_rx (
       s1_term_low    <= data_term_low;
       s1_term_high   <= data_term_high;
       s1_control_crc <= control_crc;
-      if (is_start)
+      if (s0_valid && is_start)
         s1_seq <= {data[11:8], data[23:16]};
     end
 
