@@ -449,7 +449,16 @@ module link_tl_rx
                               req_word[44:35] == 10'd0);
   assign free_posted_units = (master == M_SUMMARY) ? 9'((req_word[44:32] + 13'd15) >> 4) :
                                                      9'((master_length + 13'd15) >> 4);
-  assign free_nonposted    = reg_cpl_valid && reg_cpl_ready;
+
+  // The non-posted release is registered, because the take of the transmit
+  // side arrives late and the credit counter sits in the data link layer. No
+  // release is offered in a session change, and a change in the next cycle
+  // clears the counter over the late release, as it would have cleared it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      free_nonposted <= 1'b0;
+    else
+      free_nonposted <= reg_cpl_valid && reg_cpl_ready;
 
   // ==========================================================================
   // Register completion queue
