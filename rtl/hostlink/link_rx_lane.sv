@@ -136,6 +136,17 @@ module link_rx_lane (
       end
   end
 
+  // The lane keeps its own copy of realign, because the training state
+  // sits away from the pads. Following the comma starts and stops a cycle
+  // later, which lock, with four commas in a row, never notices.
+  (* keep *) logic realign_local;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      realign_local <= 1'b0;
+    else
+      realign_local <= realign;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase       <= '0;
@@ -148,10 +159,10 @@ module link_rx_lane (
       realigned   <= 1'b0;
       misaligned  <= 1'b0;
       emit_offset <= (emit_offset >= 4'd4) ? emit_offset - 4'd4 : emit_offset + 4'd6;
-      if (comma_found && realign)
+      if (comma_found && realign_local)
         emit_offset <= 4'(comma_slot) + 4'd2;
       if (comma_found && comma_phase != phase) begin
-        if (realign) begin
+        if (realign_local) begin
           phase     <= comma_phase;
           realigned <= 1'b1;
         end else begin

@@ -846,6 +846,7 @@ module link_rx_phy (
   logic       state_pending;
   logic [3:0] report_lane;
   logic       report_full_q;
+  logic       tap_ready;
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
@@ -878,7 +879,7 @@ module link_rx_phy (
           error_pending <= 1'b0;
         else if (state_pending)
           state_pending <= 1'b0;
-        else if (taps_pending) begin
+        else if (taps_pending && tap_ready) begin
           report_lane <= report_lane + 4'd1;
           if (report_lane == 4'd11)
             taps_pending <= 1'b0;
@@ -886,7 +887,36 @@ module link_rx_phy (
       end
     end
 
-  assign report_push = !report_full && (error_pending || state_pending || taps_pending);
+  // The tap of the reported lane is read into a register, so the report
+  // queue's data comes from registers. A tap is sent only when neither the
+  // lane number nor any tap moved in the cycle before, so taps leave every
+  // other cycle.
+  logic [6:0] tap_word;
+  logic       tap_write;
+
+  assign tap_write = (state == ST_RESTORE && restore_valid && !restore_bad) ||
+                     (judge == J_CENTRE && judge_step == 2'd2);
+
+  always_ff @(posedge clk)
+    tap_word <= good_tap[report_lane];
+
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      tap_ready <= 1'b0;
+    else
+      tap_ready <= !tap_write && !(state == ST_LOAD && step_timer == 6'd63 && load_step[7]) &&
+                   !(report_full_q && !report_full) &&
+                   !(!report_full && !error_pending && !state_pending && taps_pending &&
+                     tap_ready);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (tap_ready && tap_word != good_tap[report_lane])
+      $error("link_rx_phy: registered tap differs from the reported lane's tap");
+`endif
+
+  assign report_push = !report_full &&
+                       (error_pending || state_pending || (taps_pending && tap_ready));
 
   always_comb begin
     if (error_pending)
@@ -894,7 +924,7 @@ module link_rx_phy (
     else if (state_pending)
       report_data = {REPORT_STATE, 7'd0, reported_state};
     else
-      report_data = {REPORT_TAP, report_lane, good_tap[report_lane]};
+      report_data = {REPORT_TAP, report_lane, tap_word};
   end
 
 endmodule
