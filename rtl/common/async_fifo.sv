@@ -7,7 +7,10 @@
 // four cycles of the slower clock so that the flush reaches the far side.
 // The read pointer is converted to binary one cycle after it is synchronized,
 // which keeps the write level off the Gray decode and only makes it later.
-// Both flags are registered and equal the level compares in every cycle.
+// Both flags are registered, and each flush sets its own flag, so no reset
+// net reaches the flag logic. Full therefore stays up for the first cycle
+// after a write flush, which only delays the first push. Otherwise both
+// flags equal the level compares in every cycle.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16
@@ -119,18 +122,27 @@ module async_fifo #(
 
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush)
-      write_full <= 1'b0;
+      write_full <= 1'b1;
     else if (write_take)
       write_full <= write_gray_next == read_gray_full;
     else
       write_full <= write_gray == read_gray_full;
 
   assign write_level = write_bin - read_bin_w;
-  assign full        = write_flush || write_full;
+  assign full        = write_full;
 
 `ifndef SYNTHESIS
+  // Full must equal the level compare, except in the cycle after a flush
+  logic write_after_flush;
+
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush)
+      write_after_flush <= 1'b1;
+    else
+      write_after_flush <= 1'b0;
+
   always_ff @(posedge write_clk)
-    if (!write_flush && write_full != (write_level == DEPTH[AW:0]))
+    if (!write_flush && full != (write_after_flush || write_level == DEPTH[AW:0]))
       $error("async_fifo: registered full flag differs from the pointers");
 `endif
 

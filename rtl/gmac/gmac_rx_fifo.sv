@@ -69,8 +69,22 @@ module gmac_rx_fifo #(
     .clk (read_clk), .rst (read_rst), .in (write_rst_level), .out (write_in_reset_r)
   );
 
-  assign write_flush = write_rst | read_in_reset_w;
-  assign read_flush  = read_rst  | write_in_reset_r;
+  logic write_clear;
+  logic read_clear;
+
+  assign write_clear = write_rst | read_in_reset_w;
+  assign read_clear  = read_rst  | write_in_reset_r;
+
+  // The writer registers its flush as data. The read flush leaves as a
+  // flip-flop that the clear sets, so the core reset reaches only reset pins,
+  // and it ends a cycle after the clear, while the FIFO still shows empty.
+  assign write_flush = write_clear;
+
+  always_ff @(posedge read_clk or posedge read_clear)
+    if (read_clear)
+      read_flush <= 1'b1;
+    else
+      read_flush <= 1'b0;
 
   // ==========================================================================
   // Write side
@@ -93,8 +107,8 @@ module gmac_rx_fifo #(
   assign write_level  = write_ptr - read_bin_w;
   assign write_enable = push && !full_early && !rewind;
 
-  always_ff @(posedge write_clk or posedge write_flush)
-    if (write_flush)
+  always_ff @(posedge write_clk or posedge write_clear)
+    if (write_clear)
       full_early <= 1'b0;
     else
       full_early <= write_level >= pointer_t'(DEPTH - 1);
@@ -114,8 +128,8 @@ module gmac_rx_fifo #(
   logic commit_step;
   logic commit_behind;
 
-  always_ff @(posedge write_clk or posedge write_flush)
-    if (write_flush) begin
+  always_ff @(posedge write_clk or posedge write_clear)
+    if (write_clear) begin
       limit         <= '0;
       commit_ptr    <= '0;
       commit_step   <= 1'b0;
@@ -130,8 +144,8 @@ module gmac_rx_fifo #(
         commit_behind <= commit_ptr != limit;
     end
 
-  always_ff @(posedge write_clk or posedge write_flush)
-    if (write_flush) begin
+  always_ff @(posedge write_clk or posedge write_clear)
+    if (write_clear) begin
       write_ptr   <= '0;
       start_ptr   <= '0;
       commit_gray <= '0;
@@ -169,11 +183,11 @@ module gmac_rx_fifo #(
   pointer_t commit_gray_r;
 
   sync_bits #(.WIDTH(AW + 1)) u_read_ptr_to_write (
-    .clk (write_clk), .rst (write_flush), .in (read_gray), .out (read_gray_w)
+    .clk (write_clk), .rst (write_clear), .in (read_gray), .out (read_gray_w)
   );
 
   sync_bits #(.WIDTH(AW + 1)) u_commit_ptr_to_read (
-    .clk (read_clk), .rst (read_flush), .in (commit_gray), .out (commit_gray_r)
+    .clk (read_clk), .rst (read_clear), .in (commit_gray), .out (commit_gray_r)
   );
 
   // ==========================================================================
@@ -186,8 +200,8 @@ module gmac_rx_fifo #(
   assign move  = ram_valid && (!pop_valid || pop);
   assign fetch = write_bin_r != read_ptr && (!ram_valid || move);
 
-  always_ff @(posedge read_clk or posedge read_flush)
-    if (read_flush) begin
+  always_ff @(posedge read_clk or posedge read_clear)
+    if (read_clear) begin
       write_bin_r <= '0;
       read_ptr    <= '0;
       read_gray   <= '0;
@@ -212,5 +226,11 @@ module gmac_rx_fifo #(
   always_ff @(posedge read_clk)
     if (move)
       pop_data <= ram_data;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge read_clk)
+    if (read_flush != read_clear && (ram_valid || pop_valid))
+      $error("gmac_rx_fifo: registered read flush differs from the clear with an entry out");
+`endif
 
 endmodule
