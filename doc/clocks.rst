@@ -214,6 +214,9 @@ that reset ends.
   released one edge after it, so it does not leave from the root of a wide reset net. The MAC's
   own reset levels into the counters, into the transmit side and into the report reset leave from
   such flip-flops too.
+  A flush sets the full flag of ``async_fifo`` and the read flush of ``gmac_rx_fifo`` in
+  flip-flops, so the reset nets reach only reset pins and no ready or enable. Both fall one edge
+  after the flush ends, which only delays the first transfer.
 * ``sync_bits`` passes levels through two flip-flops. A multi-bit ``sync_bits`` carries either
   Gray-coded counts, which change one bit at a time, or a value that is held stable from before
   its strobe until the next one.
