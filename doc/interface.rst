@@ -233,7 +233,7 @@ Interface                                        Stage                   Cycles
 ``gmac`` and ``xport`` beats, both directions    two-entry               1
 ``xport`` to ``hostlink`` segments               one-entry               1
 ``split_merge`` to ``hostlink`` payload words    two-entry               1
-``hostlink`` to ``split_merge`` payload reads    one-entry               1
+``hostlink`` to ``split_merge`` payload reads    one-entry and register  2
 ``xport`` to ``split_merge`` buffer writes       register, no ready      1
 ``xport`` to ``split_merge`` stream commands     one-entry               1
 ``split_merge`` to ``xport`` read frame beats    two-entry               1
@@ -295,6 +295,10 @@ streamed frames. The added latency changes no outcome, for the following reasons
   write has been answered, so it reaches the port many cycles after the write.
 * A failed completion passes the same one-cycle register as the merge writes, so it keeps its
   place among the completions of its slot.
+* A payload read is copied into a register beside the read engine of ``split_merge``, which
+  takes it from there. The copy is made while the previous read is still being served, so reads
+  in a row start as early as before, and only a read after an idle cycle starts one cycle later.
+  The payload words keep their order, and the host link waits for them in any case.
 * The ring block grants in the cycle of a request and hands over the ring address in the same
   cycle. ``grant_stage`` registers the request, keeps the address with the grant, and masks a
   port's request in the grant cycle and the next, so no port is granted twice.

@@ -284,7 +284,29 @@ module split_merge
   logic         issue;
   logic         word_issued;
 
-  assign payload_req_ready = !reading;
+  // Request copy
+  // A request is held in a register beside the read engine, so the link's
+  // request buffer reaches only this copy. The next request is copied while
+  // the current one is read, so only a request after an idle gap waits a
+  // cycle longer.
+  payload_req_t request;
+  logic         request_valid;
+  logic         request_take;
+
+  assign payload_req_ready = !request_valid;
+  assign request_take      = request_valid && !reading;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      request_valid <= 1'b0;
+    else if (request_valid)
+      request_valid <= reading;
+    else
+      request_valid <= payload_req_valid;
+
+  always_ff @(posedge clk)
+    if (!request_valid)
+      request <= payload_req;
 
   // A word is issued when its first read goes out, and counted until it is
   // queued. Block RAM output is registered once before the queue.
@@ -319,16 +341,16 @@ module split_merge
 
       pending <= pending + 3'(issue && !read_high) - 3'(selected_push);
 
-      if (payload_req_valid && payload_req_ready) begin
+      if (request_take) begin
         reading      <= 1'b1;
-        read_source  <= payload_req.source;
-        read_slot    <= payload_req.buf_slot;
-        words_left   <= payload_req.length[12:3];
+        read_source  <= request.source;
+        read_slot    <= request.buf_slot;
+        words_left   <= request.length[12:3];
         read_high    <= 1'b0;
-        case (payload_req.source)
-          SRC_SPLIT_PI: read_pointer <= {6'd0, payload_req.offset[6:3]};
-          SRC_CTRL:     read_pointer <= {2'd0, payload_req.offset[10:3]};
-          default:      read_pointer <= {1'b0, payload_req.offset[11:3]};
+        case (request.source)
+          SRC_SPLIT_PI: read_pointer <= {6'd0, request.offset[6:3]};
+          SRC_CTRL:     read_pointer <= {2'd0, request.offset[10:3]};
+          default:      read_pointer <= {1'b0, request.offset[11:3]};
         endcase
       end else if (issue) begin
         if (read_source == SRC_CTRL)
