@@ -250,6 +250,7 @@ table lost, reset requests                       register                1
 peer address writes                              two registers           2
 ring entry and control grants                    ``grant_stage``         2
 ``hostlink`` to ``table_ctrl`` register access   ``reg_split``           3
+``reg_split`` to ring block register access      copy and decode         2
 decoded register accesses to each unit           one-entry               1
 register answers of each unit                    one-entry               1
 ===============================================  ======================  ======
@@ -264,7 +265,9 @@ streamed frames. The added latency changes no outcome, for the following reasons
   decodes it in the next cycle, forwards it to the ring block or the decoder and registers the
   answer. The decoder sends a decoded access to one unit through that unit's own request stage and
   takes the answer through the unit's answer stage, so each unit's register port is registered on
-  both sides. The host link answers without a ready, which is safe because its answer stage is
+  both sides. The ring block copies its access into a register, decodes the copy in the next cycle
+  and carries it out from the decoded code in the cycle after, and the simulation asserts that the
+  code matches the copy. The host link answers without a ready, which is safe because its answer stage is
   empty while the access is outstanding, and the simulation asserts it.
 * The context cache answers without back-pressure. A port and the table window take an answer in
   the cycle it arrives, which the simulation asserts.

@@ -86,40 +86,79 @@ module cpl_ring
   assign control_grant = ctrl_full ? '0 : pick(control_request, control_last);
 
   // ==========================================================================
+  // Register access copy and decode
+  // ==========================================================================
+  // An access is copied beside the ring block, decoded from the copy in the
+  // next cycle and carried out from the decoded code in the one after. The
+  // request then lands in registers and reaches the pointers through no
+  // address compare, at two cycles more per ring register access.
+  reg_req_t   access;
+  logic       access_copied;
+  logic       access_decoded;
+  logic       access_act;
+  logic [3:0] access_code;
+  logic [3:0] cpl_size_clamped;
+  logic [3:0] ctrl_size_clamped;
+
+  function automatic logic [3:0] register_code(input logic [31:0] addr);
+    return (addr[31:7] == '0 && addr[2:0] == '0) ? addr[6:3] : 4'd0;
+  endfunction
+
+  function automatic logic [3:0] clamp(input logic [11:0] value, input logic [3:0] low,
+                                       input logic [3:0] high);
+    return value < 12'(low) ? low : value > 12'(high) ? high : value[3:0];
+  endfunction
+
+  assign reg_req_ready = !access_copied && !access_decoded;
+  assign access_act    = access_decoded && (!reg_rsp_valid || reg_rsp_ready);
+
+  always_ff @(posedge clk)
+    if (reg_req_ready)
+      access <= reg_req;
+
+  always_ff @(posedge clk)
+    if (access_copied) begin
+      access_code       <= register_code(access.addr);
+      cpl_size_clamped  <= clamp(access.wdata[11:0], 4'd4, 4'd12);
+      ctrl_size_clamped <= clamp(access.wdata[11:0], 4'd1, 4'd8);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (access_decoded &&
+        (access_code != register_code(access.addr) ||
+         cpl_size_clamped != clamp(access.wdata[11:0], 4'd4, 4'd12) ||
+         ctrl_size_clamped != clamp(access.wdata[11:0], 4'd1, 4'd8)))
+      $error("cpl_ring: decoded access differs from its copy");
+`endif
+
+  // ==========================================================================
   // Register access and pointer updates
   // ==========================================================================
-  logic        reg_take;
-  logic [11:0] size_request;
-  logic [3:0]  cpl_size_clamped;
-  logic [3:0]  ctrl_size_clamped;
-
-  assign reg_req_ready = !reg_rsp_valid || reg_rsp_ready;
-  assign reg_take      = reg_req_valid && reg_req_ready;
-  assign size_request  = reg_req.wdata[11:0];
-
-  always_comb begin
-    cpl_size_clamped  = size_request < 12'd4 ? 4'd4 : size_request > 12'd12 ? 4'd12
-                      : size_request[3:0];
-    ctrl_size_clamped = size_request < 12'd1 ? 4'd1 : size_request > 12'd8 ? 4'd8
-                      : size_request[3:0];
-  end
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cpl_base      <= '0;
-      cpl_size      <= 4'd4;
-      cpl_head      <= '0;
-      cpl_tail      <= '0;
-      cpl_phase     <= 1'b1;
-      ctrl_base     <= '0;
-      ctrl_size     <= 4'd1;
-      ctrl_head     <= '0;
-      ctrl_tail     <= '0;
-      entry_last    <= 2'd3;
-      control_last  <= 2'd3;
-      reg_rsp_valid <= 1'b0;
-      reg_rsp       <= '0;
+      cpl_base       <= '0;
+      cpl_size       <= 4'd4;
+      cpl_head       <= '0;
+      cpl_tail       <= '0;
+      cpl_phase      <= 1'b1;
+      ctrl_base      <= '0;
+      ctrl_size      <= 4'd1;
+      ctrl_head      <= '0;
+      ctrl_tail      <= '0;
+      entry_last     <= 2'd3;
+      control_last   <= 2'd3;
+      access_copied  <= 1'b0;
+      access_decoded <= 1'b0;
+      reg_rsp_valid  <= 1'b0;
+      reg_rsp        <= '0;
     end else begin
+      access_copied <= reg_req_valid && reg_req_ready;
+      if (access_copied)
+        access_decoded <= 1'b1;
+      else if (access_act)
+        access_decoded <= 1'b0;
+
       if (entry_grant != '0) begin
         cpl_head <= cpl_next;
         if (cpl_next == '0)
@@ -139,58 +178,58 @@ module cpl_ring
       if (reg_rsp_valid && reg_rsp_ready)
         reg_rsp_valid <= 1'b0;
 
-      if (reg_take) begin
+      if (access_act) begin
         reg_rsp_valid  <= 1'b1;
         reg_rsp.status <= REG_OK;
         reg_rsp.rdata  <= '0;
-        case (reg_req.addr)
-          REG_CPL_BASE: begin
+        case (access_code)
+          REG_CPL_BASE[6:3]: begin
             reg_rsp.rdata <= {cpl_base, 12'd0};
-            if (reg_req.write) begin
-              cpl_base  <= reg_req.wdata[63:12];
+            if (access.write) begin
+              cpl_base  <= access.wdata[63:12];
               cpl_head  <= '0;
               cpl_tail  <= '0;
               cpl_phase <= 1'b1;
             end
           end
-          REG_CPL_SIZE: begin
+          REG_CPL_SIZE[6:3]: begin
             reg_rsp.rdata <= {60'd0, cpl_size};
-            if (reg_req.write) begin
+            if (access.write) begin
               cpl_size  <= cpl_size_clamped;
               cpl_head  <= '0;
               cpl_tail  <= '0;
               cpl_phase <= 1'b1;
             end
           end
-          REG_CPL_HEAD:
+          REG_CPL_HEAD[6:3]:
             reg_rsp.rdata <= {52'd0, cpl_head};
-          REG_CPL_TAIL: begin
+          REG_CPL_TAIL[6:3]: begin
             reg_rsp.rdata <= {52'd0, cpl_tail};
-            if (reg_req.write)
-              cpl_tail <= reg_req.wdata[11:0] & cpl_mask;
+            if (access.write)
+              cpl_tail <= access.wdata[11:0] & cpl_mask;
           end
-          REG_CTRL_BASE: begin
+          REG_CTRL_BASE[6:3]: begin
             reg_rsp.rdata <= {ctrl_base, 11'd0};
-            if (reg_req.write) begin
-              ctrl_base <= {reg_req.wdata[63:12], 1'b0};
+            if (access.write) begin
+              ctrl_base <= {access.wdata[63:12], 1'b0};
               ctrl_head <= '0;
               ctrl_tail <= '0;
             end
           end
-          REG_CTRL_SIZE: begin
+          REG_CTRL_SIZE[6:3]: begin
             reg_rsp.rdata <= {60'd0, ctrl_size};
-            if (reg_req.write) begin
+            if (access.write) begin
               ctrl_size <= ctrl_size_clamped;
               ctrl_head <= '0;
               ctrl_tail <= '0;
             end
           end
-          REG_CTRL_HEAD:
+          REG_CTRL_HEAD[6:3]:
             reg_rsp.rdata <= {56'd0, ctrl_head};
-          REG_CTRL_TAIL: begin
+          REG_CTRL_TAIL[6:3]: begin
             reg_rsp.rdata <= {56'd0, ctrl_tail};
-            if (reg_req.write)
-              ctrl_tail <= reg_req.wdata[7:0] & ctrl_mask;
+            if (access.write)
+              ctrl_tail <= access.wdata[7:0] & ctrl_mask;
           end
           default:
             reg_rsp.status <= REG_UNSUPPORTED;
