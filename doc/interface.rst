@@ -233,7 +233,7 @@ Interface                                        Stage                   Cycles
 ``gmac`` and ``xport`` beats, both directions    two-entry               1
 ``xport`` to ``hostlink`` segments               one-entry               1
 ``split_merge`` to ``hostlink`` payload words    two-entry               1
-``hostlink`` to ``split_merge`` payload reads    one-entry               1
+``hostlink`` to ``split_merge`` payload reads    one-entry and register  2
 ``xport`` to ``split_merge`` buffer writes       register, no ready      1
 ``xport`` to ``split_merge`` stream commands     one-entry               1
 ``split_merge`` to ``xport`` read frame beats    two-entry               1
@@ -250,6 +250,7 @@ table lost, reset requests                       register                1
 peer address writes                              two registers           2
 ring entry and control grants                    ``grant_stage``         2
 ``hostlink`` to ``table_ctrl`` register access   ``reg_split``           3
+``reg_split`` to ring block register access      copy and decode         2
 decoded register accesses to each unit           one-entry               1
 register answers of each unit                    one-entry               1
 ===============================================  ======================  ======
@@ -264,7 +265,9 @@ streamed frames. The added latency changes no outcome, for the following reasons
   decodes it in the next cycle, forwards it to the ring block or the decoder and registers the
   answer. The decoder sends a decoded access to one unit through that unit's own request stage and
   takes the answer through the unit's answer stage, so each unit's register port is registered on
-  both sides. The host link answers without a ready, which is safe because its answer stage is
+  both sides. The ring block copies its access into a register, decodes the copy in the next cycle
+  and carries it out from the decoded code in the cycle after, and the simulation asserts that the
+  code matches the copy. The host link answers without a ready, which is safe because its answer stage is
   empty while the access is outstanding, and the simulation asserts it.
 * The context cache answers without back-pressure. A port and the table window take an answer in
   the cycle it arrives, which the simulation asserts.
@@ -295,6 +298,10 @@ streamed frames. The added latency changes no outcome, for the following reasons
   write has been answered, so it reaches the port many cycles after the write.
 * A failed completion passes the same one-cycle register as the merge writes, so it keeps its
   place among the completions of its slot.
+* A payload read is copied into a register beside the read engine of ``split_merge``, which
+  takes it from there. The copy is made while the previous read is still being served, so reads
+  in a row start as early as before, and only a read after an idle cycle starts one cycle later.
+  The payload words keep their order, and the host link waits for them in any case.
 * The ring block grants in the cycle of a request and hands over the ring address in the same
   cycle. ``grant_stage`` registers the request, keeps the address with the grant, and masks a
   port's request in the grant cycle and the next, so no port is granted twice.
