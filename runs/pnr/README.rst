@@ -49,6 +49,10 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     ce7dd9b                                             routed at 42.10 MHz;
                                                                         ce7dd9b 236 overused
                                                                         at best, stopped
+``cuts.rst``        ce7dd9b,    heap 7 (4209abe)        61.5-72.9       ce7dd9b 604 overused
+                    4209abe                                             at best with timing;
+                                                                        see the record for
+                                                                        4209abe
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
