@@ -134,3 +134,85 @@ read side (13.8 to 14.7 ns) and the register split into the completion ring (12.
 
 ``clk_link_rx`` is still at 99 to 121 MHz at placement, its worst paths in the receive PHY's
 training state (``up``, ``state``, ``send_ts2``) and a lane's comma flag.
+
+3. Routes of the Cut Netlist
+============================
+
+The seven placements of 4209abe were routed with the flow's settings (rise 0.05, box margin 16,
+no timing), and the placements of seeds 6 and 9 once more with other router seeds and with a
+fixed present weight of 8. None routed. The least overuse of each is given below.
+
+==========  =========  =======================  ====================  ===================
+Run         Placement  Router settings          Least overuse         Stopped
+==========  =========  =======================  ====================  ===================
+seed3       3          flow                     24 (iteration 258)    432, 2,371 wires
+seed6       6          flow                     89 (201)              312, 1,121
+seed21      21         flow                     108 (196)             355, 2,071
+seed9       9          flow                     188 (199)             315, 1,139
+seed19      19         flow                     244 (177)             313, 1,438
+seed12      12         flow                     266 (167)             282, 845
+seed5       5          flow                     484 (171)             238, 694
+w8s6        6          present weight fixed at  4,408 (99)            108
+                       8, no rise
+r9s901      9          flow, router seed 901    7,584 (54)            behind, stopped
+==========  =========  =======================  ====================  ===================
+
+Seed 3 stayed between 24 and 80 overused wires from iteration 200 to 360 and then rose. The
+wires left over at its least were single overuses spread over x 35 to 75, y 0 to 33, where the
+host link's transaction layers meet the ports' segment and payload buses (``link_seg``,
+``port_seg``, ``u_tl_tx``, ``u_tl_rx``, ``u_dll.beat_data``), not one spot that no route can
+pass. On every run of this record the least came where the present weight had risen to between 9
+and 16 (iterations 109 to 154 at a rise of 0.1, 167 to 258 at 0.05), and a weight held at 5 or 8
+from the start flattened out far above it.
+
+4. Second Round of Cuts
+=======================
+
+Cause
+-----
+
+On the placements of 4209abe most of the ``clk_core`` endpoints over 13.33 ns were in the MACs.
+Each MAC's core reset reached logic: the crossing FIFO's full flag was the OR of its write flush,
+which holds the raw reset, and its registered flag, and that flag is the transmit buffer's
+``out_ready`` and so its move enable. The receive FIFO's read flush was the like. Next came the
+payload request skid buffer, whose valid reached split_merge's ``read_high`` and read pointer
+enables, and the register split's held request through the completion ring's address decode.
+
+Fix
+---
+
+Commits f631368 to efbe693, merged in 2ba1004: the flush sets the crossing FIFO's full flag
+itself and the receive FIFO's read flush leaves a flip-flop that the clear sets, so every core
+reset net reaches only reset pins and the clear OR gates in front of them; split_merge copies a
+payload read into a register of its own and starts from the copy; the completion ring copies a
+register access, decodes it a cycle later and acts on the decoded code. The full flag stays up
+for one cycle after a flush, and a ring register access takes two cycles more. The unit suites
+(host link 57, port 250, gmac, table controller, resolver), the specification suites, the short
+top-level set, the netlist crossing check and its self-test pass, and so does the long set
+(``make tb-long``, JOBS=4: 48 passed, 0 failed, every read stream at 100.00 % and every write
+stream at 99.99 % or more, link packets at most 87.8 % device to SoC and 86.8 % SoC to device).
+Synthesis gives 44,295 LUT4,
+4,026 CCU2C, 976 DPR16X4, 45,556 FF and 166 DP16KD.
+
+Result at Placement
+-------------------
+
+Four seeds of 2ba1004 (runs h3, h6, h9 and h12) were placed with the flow's settings. The
+estimates are given below, with those of 4209abe on the same seeds.
+
+======  ======================  ============================  ===========  ===========
+Seed    clk_core (75 MHz)       clk_core endpoints over       clk_link_rx  clk_link_tx
+        4209abe / 2ba1004       13.33 ns / 12 ns, 2ba1004     2ba1004      2ba1004
+======  ======================  ============================  ===========  ===========
+3       72.9 / 77.2             0 / 53                        107.3        161.5
+6       68.3 / 69.2             33 / 126                      115.2        159.5
+9       71.5 / 71.1             13 / 54                       107.3        147.9
+12      72.6 / 70.7             1 / 88                        117.3        172.8
+======  ======================  ============================  ===========  ===========
+
+Seed 3 is the first placement of the design whose ``clk_core`` estimate meets 75 MHz. The worst
+paths left are single long hops inside a port (the queue's context request into the builder,
+12.95 ns over two cells), the MAC transmit reset level's synchronizer into the transmit buffer's
+write enable (12.9 to 14.1 ns), the builder's wire push and the receive slot into its commit
+fields; seed 6 has a link segment stage's reset register into the link transmit FIFO (14.44 ns,
+two cells) and the register bus's request register into its table-area decode (13.4 ns).
