@@ -64,7 +64,7 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 713c755 (the RTL of merge 2ba1004) with an empty HOME and an empty build folder in 8 min 42 s beside nine place and route runs, and on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
 with an empty HOME and an empty build folder in 6 min 55 s beside four place and route runs, on
 commit 19c2651 in 10 min 47 s beside eleven to fourteen, and on commit ad34604 in 19 min 59 s
 beside five to nine, the checks and the flow running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
@@ -85,21 +85,21 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Reference model | 77 tests pass, 27 generated cases (CI dry run on commit a6f9773) |
 | Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
 | Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | all nine suites pass on commit 5f68957 (CI dry run), among them host link 57 and port path 250 (three-segment completion entries, entry cut by a session change, words after idle cycles); MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
-| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits a6f9773, 53709eb, 9736f39 and 5f68957) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
+| Unit testbenches | all nine suites pass on merge 2ba1004 (`make test`) and on commit 713c755 (CI dry run), host link 57, port path 250, resolver 2,286; all nine pass on merge 4209abe; all nine suites pass on commit 5f68957 (CI dry run), among them host link 57 and port path 250 (three-segment completion entries, entry cut by a session change, words after idle cycles); MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
+| Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits 713c755, a6f9773, 53709eb, 9736f39 and 5f68957) |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 713c755 (CI dry run) and on merges 2ba1004 and 4209abe; 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
+| Top-level testbench, long | 48 passed, 0 failed on merge 2ba1004 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.8 % device to SoC and 86.8 % SoC to device, and on merge 4209abe (JOBS=6, 5 min 15 s), the same streams, link packets at most 88.1 % and 86.8 % (runs/pnr/cuts.rst); 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
-| Line coverage | 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
-| Smoke test on the synthesized netlist | passes on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
-| Four-state run after reset | passes on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
+| Line coverage | 94.9 % of 6,850 RTL lines on merge 4209abe and 94.9 % of 6,708 on commit ce7dd9b, all 46 tests passing each time; 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
+| Smoke test on the synthesized netlist | passes on merge 4209abe and on commit ce7dd9b (28 checks, 314.9 µs simulated) and on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
+| Four-state run after reset | passes on merge 4209abe and commit ce7dd9b (6,090,000 checks, 100 handshake declarations, the same 32 link_tx samples), on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
-| Out of context | on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
+| Synthesis | 44,295 LUT4, 4,026 CCU2C, 976 DPR16X4, 45,556 FF, 166 DP16KD on merge 2ba1004 and 44,395 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,345 FF, 166 DP16KD on merge 4209abe (path cuts, runs/pnr/cuts.rst); 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
+| Out of context | with the path cuts (`scripts/ooc.sh`, seed 1 unless named) the host link on commit e4a8c7d gives clk_core 106.02 MHz placed and 105.17 routed, link TX 207.17 and link RX 165.48 MHz routed (miss against 166.7 MHz, its tap judge table write), the table controller on commit 1077d62 clk_core 112.92 and 114.96 MHz on seeds 1 and 2 (108.04 and 106.51 before), the transport on commit 434e248 119.76 and 125.88 MHz routed on seeds 1 and 2 (118.72 and 117.54 before); on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
 | Full-size place and route | `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 does not repeat a route of this netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core, the best routed figure (runs/pnr/routed.rst, known issues, item 1) |
-| Clock crossings | netlist form passes on commit ce7dd9b (`make ci`); on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Clock crossings | netlist form passes on commit 713c755 (CI dry run, merge 2ba1004) and on commit ce7dd9b (`make ci`); no placement of merges 4209abe and 2ba1004 has routed, so their routed crossings are not checked; on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
 | Bitstream and flash image | the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
@@ -193,7 +193,10 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     8fef4c9 it found one pair, the site file writers of `scripts/ebr_rows.py`, which now share one
     function. Against commit 6946078 it finds two pairs by shape alone, the edge-clock control
     stages of the reset controller against register blocks of the MAC transmitter and the SDRAM
-    sequencer, which share only the form of a reset register block, and they are kept.
+    sequencer, which share only the form of a reset register block, and they are kept. Against
+    commit 99add69 the path cuts add 24 pairs by shape alone (14 marked boilerplate), chiefly the
+    transport's registered counter steps against reset register blocks of the MACs and the SDRAM
+    sequencer and against their own simulation copies, which are kept.
 13. **The routed crossing check fails on reset levels.** On the route of `make pnr-seeds SEED=9`
     on commit 6946078 `make crossings` fails on 28 endpoints, all reset levels: the port receive
     resets (clk_ref to rgmii_rxc, 8.92 to 9.88 ns), the port transmit reset (clk_ref to
@@ -288,9 +291,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     100.01 % of line rate in both rate runs, no PAUSE frame), and synthesis gives 43,953 LUT4,
     3,993 CCU2C, 976 DPR16X4, 45,642 FF and 166 DP16KD, but the whole device has not been placed
     with them.
-25. **Read coalescing is not exercised.** The host link compares read coalescing per port before
-    its port multiplexer (commit 176a6fe), and no testbench makes a read coalesce, so the compare
-    is seen only by its simulation check.
+25. **Read coalescing is exercised only in the host link bench.** Its case "contiguous read
+    segments leave as one request" merges two reads and fails when the registered fit flag of
+    commit a8ee32c is forced low, but there the segments are driven straight into the host link
+    without the link segment stages, and no top-level test was checked for a read that
+    coalesces.
 26. **Link training acts a cycle later.** In the link PHYs of commit 886dfa2, lock loss, a bit
     phase change, a tap load after the restore or the sweep, and the quick-retrain and restore
     time-outs act one cycle later than before, and the tap centre takes three cycles per lane.
@@ -327,7 +332,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     seed 2 was not run for these units. Transport paths left as they were: the queue's session
     sweep into its search, the receive ready into the beat stage, and the builder lane's verdict
     into its output beat. The placed paths from the MAC's core reset into its transmit buffer RAM
-    (14.4 to 15.6 ns, five cells) were not traced.
+    (14.4 to 15.6 ns, five cells) ran through the crossing FIFO's full flag, which held the raw
+    flush, and commit f631368 takes that flag from a flip-flop (runs/pnr/cuts.rst).
 30. **Completion entry words.** Since commit a437ebf a completion entry passes the segment stages as
     the entry and two word segments. The data link layer's replay timer counts while a packet
     waits for its words, and in a bench trial that was not kept a gap of 20,000 cycles between the
@@ -339,3 +345,19 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     link bench's check that a dropped entry's packet does not wait for its words was not seen to
     fail, because the next segment's valid ends that packet one cycle later in the bench, and its
     "acknowledged" part was not seen to fail on its own. The host link suite now takes about 13 min.
+31. **Registered decisions of merges 4209abe and 2ba1004.** Each value now taken from a register
+    a cycle early has a simulation check against the value it replaces, seen to fail on a broken
+    copy, but none is proven. Behaviour that moved by a cycle: a newly arrived read head holds the
+    coalescing state one cycle; a link drop no longer holds the receive stage 0 column, which the
+    next cycle drops anyway; the non-posted credit is released a cycle later; tap reports leave
+    every second cycle (12 taps in 24 cycles); realign starts and stops a link receive cycle
+    later, as a plain copy without an equality check; a flash command from the SoC starts one
+    cycle later; a peer table write reaches the ports a cycle later; transport counters lag
+    their events by a cycle; a ring register access takes two cycles more; a payload read after
+    an idle cycle starts one cycle later. A dual-clock FIFO's full flag stays up for the cycle after
+    a flush, so a column that the link receive side pushes in exactly that cycle counts as an
+    overflow and retrains the link. The flash controller's copy of the register request is
+    correct only because the register bus holds the request for a cycle before raising valid,
+    which the simulation checks. The per-port flip-flops of the session renewal and the table
+    loss are kept apart from merging, which an earlier record found to cost wire for wider lines;
+    for these two bits it was not measured.
