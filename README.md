@@ -90,9 +90,9 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commit 713c755 (CI dry run) and on merges 2ba1004 and 4209abe; 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
 | Top-level testbench, long | 48 passed, 0 failed on merge 2ba1004 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.8 % device to SoC and 86.8 % SoC to device, and on merge 4209abe (JOBS=6, 5 min 15 s), the same streams, link packets at most 88.1 % and 86.8 % (runs/pnr/cuts.rst); 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
-| Line coverage | 94.9 % of 6,850 RTL lines on merge 4209abe and 94.9 % of 6,708 on commit ce7dd9b, all 46 tests passing each time; 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
-| Smoke test on the synthesized netlist | passes on merge 4209abe and on commit ce7dd9b (28 checks, 314.9 µs simulated) and on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
-| Four-state run after reset | passes on merge 4209abe and commit ce7dd9b (6,090,000 checks, 100 handshake declarations, the same 32 link_tx samples), on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
+| Line coverage | 95.0 % of 6,885 RTL lines on merge 2ba1004, 94.9 % of 6,850 RTL lines on merge 4209abe and 94.9 % of 6,708 on commit ce7dd9b, all 46 tests passing each time; 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
+| Smoke test on the synthesized netlist | passes on merge 2ba1004 (28 checks, 315.0 µs simulated), on merge 4209abe and on commit ce7dd9b (28 checks, 314.9 µs simulated) and on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
+| Four-state run after reset | passes on merges 2ba1004 and 4209abe and commit ce7dd9b (6,090,000 checks, 100 handshake declarations, the same 32 link_tx samples), on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Hold | `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
