@@ -49,10 +49,10 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     ce7dd9b                                             routed at 42.10 MHz;
                                                                         ce7dd9b 236 overused
                                                                         at best, stopped
-``cuts.rst``        ce7dd9b,    heap 7 (4209abe)        61.5-72.9       ce7dd9b 604 overused
-                    4209abe                                             at best with timing;
-                                                                        see the record for
-                                                                        4209abe
+``cuts.rst``        ce7dd9b,    heap 7 (4209abe),       61.5-77.2       24 overused at best
+                    4209abe,    heap 4 (2ba1004)                        (4209abe seed 3),
+                    2ba1004                                             317 on 2ba1004,
+                                                                        stopped
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

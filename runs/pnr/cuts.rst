@@ -216,3 +216,40 @@ paths left are single long hops inside a port (the queue's context request into 
 write enable (12.9 to 14.1 ns), the builder's wire push and the receive slot into its commit
 fields; seed 6 has a link segment stage's reset register into the link transmit FIFO (14.44 ns,
 two cells) and the register bus's request register into its table-area decode (13.4 ns).
+
+Routes
+------
+
+The four placements of 2ba1004 were routed with the flow's settings, and those of seeds 3, 9 and
+12 also with timing at a rise of 0.05. The seeds of 4209abe were routed again with other router
+seeds as well. None routed, as given below.
+
+==========  =========  ==========================  ====================  ===================
+Run         Netlist    Router settings             Least overuse         Stopped
+==========  =========  ==========================  ====================  ===================
+h9          2ba1004    flow                        317 (iteration 176)   281, 1,291 wires
+h6          2ba1004    flow                        437 (158)             269, 1,431
+h3          2ba1004    flow                        691 (134)             234, 1,045
+h12         2ba1004    flow                        698 (184)             205, 1,048
+t05h9       2ba1004    flow with timing            6,316 (89)            89, behind
+t05h12      2ba1004    flow with timing            6,286 (85)            85, behind
+t05h3       2ba1004    flow with timing            7,486 (84)            85, behind
+r6s602      4209abe    flow, router seed 602       122 (245)             330, 1,114
+r6s601      4209abe    flow, router seed 601       169 (220)             296, 1,028
+==========  =========  ==========================  ====================  ===================
+
+The routes with timing were stopped at iteration 85 to 89 with 6,300 to 7,550 overused wires,
+where those without timing of the same placements had 2,400 to 3,000. The second round of cuts
+has not brought the least overuse down: 317 to 698 on four placements of 2ba1004 against 24 to
+484 on seven of 4209abe.
+
+5. Not Checked
+==============
+
+No placement of 4209abe or 2ba1004 has routed, so their routed ``clk_core``, whether a route with
+timing keeps the 77.2 MHz of the placement of seed 3, the routed crossing check with the reset
+launch flip-flops of ce7dd9b, the hold check, the PLL arc and the flash image have not run on these
+netlists. The routes with timing of 2ba1004 were stopped before their curves turned, because the
+work had to land. Out-of-context runs of the units after the second round were not made. The
+placement estimates come from ``placed_paths.py``, which times the placed design with nextpnr's
+own net estimates.
