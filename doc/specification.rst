@@ -388,7 +388,7 @@ up state when it has received eight consecutive TS2 and sent at least sixteen TS
 
 A retrain is started by the loss of lane lock (a code or disparity error on any lane, or a COM
 column not seen on all lanes at once), by a deskew failure, by the fourth replay of the same packet,
-or by TS1 received in the up state. A retrain resets the two PHYs only. It reloads the last good
+by TS1 received in the up state, or by a received column that finds the receive FIFO full. A retrain resets the two PHYs only. It reloads the last good
 taps and must reach the up state within the retrain bound of section Budgets. When a quick retrain
 with the last good taps has not locked within 20 µs, the receiver runs the full tap sweep, with the
 data link layer's state kept and the ports paused, so taps that have drifted with temperature are
@@ -764,6 +764,15 @@ such a window repeats the whole sweep, which takes about 57 µs. DELAYF directio
 the core keeps the last good taps across a receive reset, so only a core reset forgets them. A
 quick retrain counts as locked when it reaches the TS2 phase. The receiver deskews up to 8
 symbols, and odd lanes leave 4 bit times after even lanes because they share an encoder.
+
+The receive PHY registers each column that it keeps and passes it through two more register stages
+to the receive FIFO, so a column is written three ``clk_link_rx`` cycles after the PHY decides to
+keep it, and only columns decided in the up state are written. A column that finds the FIFO full is
+dropped. The overflow returns through three registers, and the PHY starts the retrain four cycles
+after the push that overflowed. Up to three later columns can still reach the FIFO in that time and
+are written if a place has come free. A packet that lost a column fails its framing or its LCRC
+and is not acknowledged, the packet still open when the link leaves the up state is aborted, and a
+lost link control word is repaired by the words that follow the retrain.
 
 In the up state a COM column is forced between packets after 896 columns without one. Only MWR
 and CPL carry a payload, and a length above 4,096 is rejected. At most 63 packets are

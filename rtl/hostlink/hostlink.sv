@@ -118,7 +118,7 @@ module hostlink
   // The PHYs make their own copies, of the same depth, so the whole domain
   // leaves reset on the same edge.
   logic [2:0] rst_tx_copy;
-  logic [4:0] rst_rx_copy;
+  logic [6:0] rst_rx_copy;
 
   reset_fanout #(.COPIES(3)) u_tx_reset_fanout (
     .clk      (clk_link_tx),
@@ -126,7 +126,7 @@ module hostlink
     .rst_copy (rst_tx_copy)
   );
 
-  reset_fanout #(.COPIES(5)) u_rx_reset_fanout (
+  reset_fanout #(.COPIES(7)) u_rx_reset_fanout (
     .clk      (clk_link_rx),
     .rst      (rst_link_rx),
     .rst_copy (rst_rx_copy)
@@ -169,7 +169,8 @@ module hostlink
   // in its own clock before it crosses, to avoid sampling a decode glitch.
   // PHY up is a state flip-flop (one-hot) and goes to the core unregistered,
   // because the data link layer must see it no later than the first column
-  // out of the receive FIFO; one receive cycle more stops every read.
+  // out of the receive FIFO. The first column reaches the FIFO no earlier
+  // than three receive cycles after up rises.
   always_ff @(posedge clk_link_rx or posedge rst_rx_copy[0])
     if (rst_rx_copy[0])
       training_rx_held <= '0;
@@ -214,6 +215,9 @@ module hostlink
   // ==========================================================================
   // Receive PHY
   // ==========================================================================
+  logic         rx_phy_push;
+  logic [108:0] rx_phy_data;
+  logic         rx_phy_overflow;
   logic         rx_fifo_push;
   logic [108:0] rx_fifo_data;
   logic         rx_fifo_full;
@@ -251,10 +255,50 @@ module hostlink
     .report_push     (report_push),
     .report_data     (report_data),
     .report_full     (report_full),
-    .column_push     (rx_fifo_push),
-    .column_data     (rx_fifo_data),
-    .column_full     (rx_fifo_full)
+    .column_push     (rx_phy_push),
+    .column_data     (rx_phy_data),
+    .column_overflow (rx_phy_overflow)
   );
+
+  // The PHY sits by the receive lanes and the FIFO beside the data link
+  // layer, so the columns cross over two register stages, plain flip-flops
+  // that the placer can spread over the distance. A column that meets a full
+  // FIFO is dropped, and the overflow goes back to the PHY over as many
+  // stages. It reaches the PHY three cycles after that push, long before a
+  // retrain can bring the PHY back to the up state.
+  logic [1:0]   rx_stage_push;
+  logic [108:0] rx_stage_data [2];
+  logic         rx_overflow;
+  logic [1:0]   rx_overflow_return;
+
+  always_ff @(posedge clk_link_rx or posedge rst_rx_copy[5])
+    if (rst_rx_copy[5]) begin
+      rx_stage_push[0]      <= 1'b0;
+      rx_overflow_return[1] <= 1'b0;
+    end else begin
+      rx_stage_push[0]      <= rx_phy_push;
+      rx_overflow_return[1] <= rx_overflow_return[0];
+    end
+
+  always_ff @(posedge clk_link_rx or posedge rst_rx_copy[6])
+    if (rst_rx_copy[6]) begin
+      rx_stage_push[1]      <= 1'b0;
+      rx_overflow           <= 1'b0;
+      rx_overflow_return[0] <= 1'b0;
+    end else begin
+      rx_stage_push[1]      <= rx_stage_push[0];
+      rx_overflow           <= rx_fifo_push && rx_fifo_full;
+      rx_overflow_return[0] <= rx_overflow;
+    end
+
+  always_ff @(posedge clk_link_rx) begin
+    rx_stage_data[0] <= rx_phy_data;
+    rx_stage_data[1] <= rx_stage_data[0];
+  end
+
+  assign rx_fifo_push    = rx_stage_push[1];
+  assign rx_fifo_data    = rx_stage_data[1];
+  assign rx_phy_overflow = rx_overflow_return[1];
 
   async_fifo #(.WIDTH(109), .DEPTH(16)) u_rx_fifo (
     .write_clk   (clk_link_rx),

@@ -283,6 +283,7 @@ module link_rx_lane (
                            (positive4 && rd6) || (negative4 && !rd6) ||
                            (balanced_high4 && rd6) || (balanced_low4 && !rd6);
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rd         <= 1'b0;
@@ -293,11 +294,31 @@ module link_rx_lane (
         rd <= rd_next;
     end
 
+  (* keep *)
   always_ff @(posedge clk)
     if (class_valid) begin
       code     <= {invalid || disparity_error, class_raw};
       code_com <= class_com;
     end
+
+  // The lock and window checks take copies of the valid and error flags,
+  // because the code register is pulled toward the deskew buffers. The
+  // copies and the registers they copy carry keep, or synthesis merges
+  // them.
+  logic code_valid_local;
+  logic code_error_local;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      code_valid_local <= 1'b0;
+    else
+      code_valid_local <= class_valid;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (class_valid)
+      code_error_local <= invalid || disparity_error;
 
   // ==========================================================================
   // Lock and tap judgement
@@ -311,8 +332,14 @@ module link_rx_lane (
   logic       window_comma;
   logic [3:0] window_phase;
 
-  assign clean_comma = code_valid && !code[10] && code_com;
-  assign bad_symbol  = code_valid && code[10];
+  assign clean_comma = code_valid_local && !code_error_local && code_com;
+  assign bad_symbol  = code_valid_local && code_error_local;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (code_valid_local != code_valid || code_error_local != code[10])
+      $error("link_rx_lane: copied code flags differ from the code");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

@@ -24,7 +24,7 @@ module link_rx_phy (
 
   output logic         column_push,
   output logic [108:0] column_data,       // {error, k[11:0], data[95:0]}
-  input  logic         column_full
+  input  logic         column_overflow    // a column met the full FIFO
 );
 
   localparam int LANES = 12;
@@ -72,7 +72,6 @@ module link_rx_phy (
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  logic             tap_load;
   logic [LANES-1:0] tap_move;
   logic [6:0]       good_tap [LANES];
   logic [LANES-1:0] lane_code_valid;
@@ -82,9 +81,25 @@ module link_rx_phy (
   logic [LANES-1:0] lane_window_good;
   logic [3:0]       lane_phase [LANES];
   logic             realign;
-  logic             window_open;
+  logic             tap_load_next;
+  logic             window_open_next;
+  logic [LANES-1:0] window_open;
 
+  // Every lane takes its own registered copy of the tap load and of the
+  // window start. The copies carry keep, or synthesis merges them.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic tap_load;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge phy_rst)
+      if (phy_rst) begin
+        tap_load          <= 1'b0;
+        window_open[lane] <= 1'b0;
+      end else begin
+        tap_load          <= tap_load_next;
+        window_open[lane] <= window_open_next;
+      end
+
     link_rx_lane u_lane (
       .clk          (clk),
       .eclk         (eclk),
@@ -97,7 +112,7 @@ module link_rx_phy (
       .code         (lane_code[lane]),
       .misaligned   (lane_misaligned[lane]),
       .locked       (lane_locked[lane]),
-      .window_open  (window_open),
+      .window_open  (window_open[lane]),
       .window_good  (lane_window_good[lane]),
       .phase        (lane_phase[lane])
     );
@@ -442,6 +457,11 @@ module link_rx_phy (
   logic        restore_expired;
   logic        sweep_judged;
   logic        sweep_found;
+  logic        judge_end;
+  logic        load_end;
+  logic        restore_done;
+  logic        sweep_pass;
+  logic        sweep_fail;
   logic        window_close;
   logic        step_now;
   logic        all_locked;
@@ -456,29 +476,45 @@ module link_rx_phy (
   // Both window edges are registered, formed a cycle ahead. In the sweep the
   // step timer restarts only at step 55 or with a new sweep, so the early
   // form is exact.
+  assign window_open_next = state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd11 &&
+                            !sweep_start;
+
   always_ff @(posedge clk or posedge phy_rst)
-    if (phy_rst) begin
-      window_open  <= 1'b0;
+    if (phy_rst)
       window_close <= 1'b0;
-    end else begin
-      window_open  <= state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd11 && !sweep_start;
+    else
       window_close <= state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd51 && !sweep_start;
-    end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (window_open != (state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd12) ||
+    if (window_open != {LANES{state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd12}} ||
         window_close != (state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd52))
       $error("link_rx_phy: registered window edge differs from the step timer");
 `endif
 
   assign step_now     = step_timer == 6'd55;
 
-  always_comb
+  // Each lane's tap move is registered from the step a cycle before it.
+  // Neither the sweep tap nor the load step nor a lane's tap changes in that
+  // cycle, and a sweep or load start clears the step timer.
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      tap_move <= '0;
+    else
+      for (int lane = 0; lane < LANES; lane++)
+        tap_move[lane] <= !load_start && !sweep_start &&
+                          ((state == ST_SWEEP && step_timer == 6'd54 && sweep_tap < 8'd127) ||
+                           (state == ST_LOAD && step_timer[1:0] == 2'd2 && step_timer[5:2] != 4'd0 &&
+                            load_step < {1'b0, good_tap[lane]}));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
-      tap_move[lane] = (state == ST_SWEEP && step_now && sweep_tap < 8'd127) ||
-                       (state == ST_LOAD && step_timer[1:0] == 2'd3 && step_timer[5:2] != 4'd0 &&
-                        load_step < {1'b0, good_tap[lane]});
+      if (tap_move[lane] != ((state == ST_SWEEP && step_now && sweep_tap < 8'd127) ||
+                             (state == ST_LOAD && step_timer[1:0] == 2'd3 &&
+                              step_timer[5:2] != 4'd0 && load_step < {1'b0, good_tap[lane]})))
+        $error("link_rx_phy: registered tap move of lane %0d differs from the step", lane);
+`endif
 
   // Restore entries are registered before use
   logic        restore_valid;
@@ -503,6 +539,24 @@ module link_rx_phy (
     else
       all_locked <= lane_locked == '1;
 
+  // The last step of the tap load is registered from the step before it,
+  // in which the load step does not change
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      load_end <= 1'b0;
+    else
+      load_end <= state == ST_LOAD && !load_start && !sweep_start && step_timer == 6'd62 &&
+                  load_step[7];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (load_end != (state == ST_LOAD && step_timer == 6'd63 && load_step[7]))
+      $error("link_rx_phy: registered load end differs from the step");
+`endif
+
+  // Every sweep and every tap load starts from tap 0
+  assign tap_load_next = load_start || sweep_start;
+
   // A retrain in the up state starts the quick path with the current taps.
   // Its causes are registered, so it acts a cycle late.
   always_ff @(posedge clk or posedge phy_rst)
@@ -510,7 +564,7 @@ module link_rx_phy (
       retrain <= 1'b0;
     else
       retrain <= state == ST_UP && !retrain &&
-                 (lock_lost || ts1_received || retrain_request || (column_push && column_full));
+                 (lock_lost || ts1_received || retrain_request || column_overflow);
 
   // Registered, so a sweep or a tap load starts a cycle after its cause. The
   // timer limits are registered as well and act a cycle later.
@@ -531,8 +585,7 @@ module link_rx_phy (
       sweep_start <= !sweep_start &&
                      ((state == ST_RESTORE && !load_start &&
                        ((restore_valid && restore_bad) || (!restore_valid && restore_expired))) ||
-                      train_expired ||
-                      (state == ST_SWEEP && sweep_judged && !sweep_found));
+                      train_expired || sweep_fail);
 
   // The restore sends exactly twelve entries, so none arrives in the cycle
   // before the load starts
@@ -540,9 +593,7 @@ module link_rx_phy (
     if (phy_rst)
       load_start <= 1'b0;
     else
-      load_start <= !load_start &&
-                    ((state == ST_RESTORE && restore_valid && !restore_bad && restore_count == 4'd11) ||
-                     (state == ST_SWEEP && sweep_judged && sweep_found));
+      load_start <= !load_start && (restore_done || sweep_pass);
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
@@ -554,13 +605,11 @@ module link_rx_phy (
       restore_timer <= '0;
       restore_count <= '0;
       good_valid    <= 1'b0;
-      tap_load      <= 1'b0;
       lockstep      <= 1'b0;
       rx_ts2_count  <= '0;
       good_sets     <= '0;
       ts2_seen      <= 1'b0;
     end else begin
-      tap_load   <= 1'b0;
       step_timer <= step_timer + 6'd1;
 
       if (state == ST_LOAD || state == ST_ALIGN || state == ST_DESKEW || state == ST_TS1)
@@ -582,12 +631,11 @@ module link_rx_phy (
         end
 
         ST_LOAD: begin
-          if (step_timer == 6'd63) begin
+          if (step_timer == 6'd63)
             load_step <= load_step + 8'd16;
-            if (load_step[7]) begin
-              state    <= ST_ALIGN;
-              lockstep <= 1'b0;
-            end
+          if (load_end) begin
+            state    <= ST_ALIGN;
+            lockstep <= 1'b0;
           end
           if (step_timer[1:0] == 2'd3 && step_timer[5:2] != 4'd0 && !load_step[7])
             load_step <= load_step + 8'd1;
@@ -657,7 +705,6 @@ module link_rx_phy (
         step_timer  <= '0;
         load_step   <= '0;
         train_timer <= '0;
-        tap_load    <= 1'b1;
       end
 
       // A quick retrain that has not locked in time falls back to a sweep
@@ -665,7 +712,6 @@ module link_rx_phy (
         state       <= ST_SWEEP;
         step_timer  <= '0;
         sweep_tap   <= '0;
-        tap_load    <= 1'b1;
         lockstep    <= 1'b0;
         train_timer <= '0;
       end
@@ -820,6 +866,35 @@ module link_rx_phy (
       endcase
     end
 
+  assign judge_end = judge == J_CENTRE && judge_step == 2'd2 && judge_lane == 4'(LANES - 1);
+
+  // The last restore entry and the sweep verdict are registered from their
+  // causes a cycle ahead, so the load start comes from three registers. A
+  // state that a start leaves is not the state of the next cycle.
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst) begin
+      restore_done <= 1'b0;
+      sweep_pass   <= 1'b0;
+      sweep_fail   <= 1'b0;
+    end else begin
+      restore_done <= state == ST_RESTORE && !load_start && !sweep_start &&
+                      !restore_empty && restore_data[11] &&
+                      restore_count == ((restore_valid && !restore_bad) ? 4'd10 : 4'd11);
+      sweep_pass   <= state == ST_SWEEP && !load_start && !sweep_start && judge_end &&
+                      best_length >= 8'd4 && centre_found == '1;
+      sweep_fail   <= state == ST_SWEEP && !load_start && !sweep_start && judge_end &&
+                      !(best_length >= 8'd4 && centre_found == '1);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (restore_done != (state == ST_RESTORE && restore_valid && !restore_bad &&
+                         restore_count == 4'd11) ||
+        sweep_pass != (state == ST_SWEEP && sweep_judged && sweep_found) ||
+        sweep_fail != (state == ST_SWEEP && sweep_judged && !sweep_found))
+      $error("link_rx_phy: registered restore or sweep outcome differs from its cause");
+`endif
+
   // Last good taps, kept across retrains
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
@@ -832,8 +907,17 @@ module link_rx_phy (
   // ==========================================================================
   // Columns to the core
   // ==========================================================================
-  assign column_push = state == ST_UP && column_keep;
-  assign column_data = {|column_error, column_k, column_bytes};
+  // The column leaves flip-flops, because the receive FIFO is placed away
+  // from the lanes. A column kept in the last cycle of the up state is still
+  // pushed in the cycle after.
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      column_push <= 1'b0;
+    else
+      column_push <= state == ST_UP && column_keep;
+
+  always_ff @(posedge clk)
+    column_data <= {column_error, column_k, column_bytes};
 
   // ==========================================================================
   // Reports to the core
@@ -862,7 +946,7 @@ module link_rx_phy (
         reported_state <= state;
         state_pending  <= 1'b1;
       end
-      if (state == ST_LOAD && step_timer == 6'd63 && load_step[7]) begin
+      if (load_end) begin
         taps_pending <= 1'b1;
         report_lane  <= '0;
       end
@@ -904,7 +988,7 @@ module link_rx_phy (
     if (phy_rst)
       tap_ready <= 1'b0;
     else
-      tap_ready <= !tap_write && !(state == ST_LOAD && step_timer == 6'd63 && load_step[7]) &&
+      tap_ready <= !tap_write && !load_end &&
                    !(report_full_q && !report_full) &&
                    !(!report_full && !error_pending && !state_pending && taps_pending &&
                      tap_ready);

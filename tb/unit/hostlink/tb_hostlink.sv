@@ -317,6 +317,27 @@ module tb_hostlink;
   end
 
   // ==========================================================================
+  // Columns that meet the full receive FIFO of device 0, and the receive
+  // cycles from the first of them to the retrain of its PHY
+  // ==========================================================================
+  int overflow_count;
+  int overflow_delay;
+
+  always @(posedge clk_link_rx[0])
+    if (g_side[0].u_hostlink.rx_fifo_push && g_side[0].u_hostlink.rx_fifo_full)
+      overflow_count++;
+
+  initial begin
+    overflow_delay = -1;
+    wait (overflow_count > 0);
+    overflow_delay = 0;
+    do begin
+      @(posedge clk_link_rx[0]);
+      overflow_delay++;
+    end while (!g_side[0].u_hostlink.u_rx_phy.retrain && overflow_delay < 100);
+  end
+
+  // ==========================================================================
   // Stimulus utilities
   // ==========================================================================
   task automatic send_segment(input int side, input seg_t value, input int port = 0);

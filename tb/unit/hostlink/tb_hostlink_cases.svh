@@ -255,6 +255,46 @@
     end
 
     // ------------------------------------------------------------------------
+    // Receive FIFO overflow in mid-traffic: the data link layer of device 0
+    // stops reading, a column meets the full FIFO and the PHY retrains
+    // ------------------------------------------------------------------------
+    begin
+      logic [63:0] state_before;
+      logic [63:0] state_after;
+      bit          overflowed;
+
+      target_access(0, 1'b0, 32'h100, '0, state_before);
+      fork
+        send_segment(1, write_segment(64'h000A_0000, 2048, 1, 0, 1'b1));
+        begin
+          wait (writes[0].size() >= expected[0].size() + 20);
+          @(negedge clk_core[0]);
+          force g_side[0].u_hostlink.rx_fifo_empty = 1'b1;
+          fork
+            wait (!link_up[0]);
+            #20us;
+          join_any
+          @(negedge clk_core[0]);
+          release g_side[0].u_hostlink.rx_fifo_empty;
+        end
+      join
+      expect_writes(1, 64'h000A_0000, 2048, 1, 0, expected[0]);
+      fork
+        wait (writes[0].size() >= expected[0].size() && link_up[0] && link_up[1]);
+        #200us;
+      join_any
+      wait_cycles(0, 600);
+      target_access(0, 1'b0, 32'h100, '0, state_after);
+      overflowed = overflow_count > 0;
+      $display("  %0d overflowing columns, %0d cycles from the first to the retrain",
+               overflow_count, overflow_delay);
+      check(overflowed && state_after[31:16] == state_before[31:16] + 16'd1 && state_after[4],
+            "a column pushed into the full receive FIFO retrains the link once");
+      check(overflow_delay == 4, "overflow reaches the retrain four cycles after its push");
+      check(same_writes(0, expected[0]), "no write lost or repeated across an overflow retrain");
+    end
+
+    // ------------------------------------------------------------------------
     // Link reset of one side in mid-traffic: taps kept, nothing lost
     // ------------------------------------------------------------------------
     begin
