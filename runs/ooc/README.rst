@@ -500,3 +500,40 @@ worst transport path of seed 1 runs from the receive side's outstanding-read poi
 segment stage's valid (8.83 ns), and that of seed 2 from the frame block count through the frame
 limit adder. The host link's worst ``clk_core`` paths start in the receive data link layer (seed 2)
 and in the transaction layer's grant (seed 1).
+
+
+Host Link, Receive Column Stages
+================================
+
+Full-size placements put the receive lanes at the right edge and the receive column FIFO with the
+data link layer at the left, and the worst ``clk_link_rx`` paths ran from the training state of
+the receive PHY into the FIFO's write logic (9.32 ns, 7.88 ns of it routing), because the column
+push was decoded from the state. Commit fdf111b registers the column push and data in the PHY and
+adds two plain flip-flop stages before ``u_rx_fifo``. The overflow is taken beside the FIFO and
+returns to the PHY over three registers. The tap move of each lane, the sweep verdict, the last
+restore entry and the end of the tap load are registered from the cycle before, each lane takes
+its own copy of the tap load and the window start, and its lock and window checks take copies of
+the code flags. The host link entry of ``make ooc`` (``scripts/ooc.sh`` with the stand-ins, seeds
+1 and 2) gave the routed figures below, against the main line at commit b79ac41.
+
+==========  ======================  ================  ======================  ===============
+Commit      clk_core (100)          Link TX (166.7)   Link RX (166.7)         LUT4, FF
+==========  ======================  ================  ======================  ===============
+b79ac41     103.83, 96.26 (miss)    203.09, 172.65    158.18 (miss), 170.97   10,153, 6,876
+fdf111b     103.57, 107.20          200.40, 200.80    185.29, 178.76          10,120, 7,250
+==========  ======================  ================  ======================  ===============
+
+On b79ac41 the receive clock of seed 1 was limited by the training state's next-state logic (6.32
+ns, six LUT levels). On fdf111b the limiting paths are the 8b/10b class table of a lane (seed 1,
+5.40 ns) and the deskew buffer heads into the registered COM flags (seed 2, 5.59 ns), which the
+change does not touch. ``clk_core`` is unchanged logic, and its miss on seed 2 of b79ac41 is seed
+noise.
+
+A version that also registered the lanes' realign from the training state's next value fell to
+154.89 and 146.26 MHz on the receive clock, because synthesis shared that next-state logic with the
+state register and the path through it grew to eight LUT levels. Realign therefore stays a decode
+of the state, and each lane's existing copy takes it a cycle later as before. Copies with keep on
+their wire declarations were merged by synthesis, so each copy, and the code register that the lane
+copies, carries keep on its ``always_ff``. Out of context the stand-in for DELAYF drops the tap load
+and tap move, so their copies are timed only in the whole device, which has not been placed with
+this change.
