@@ -229,9 +229,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
-    clk_core through separate synchronizers, and one receive cycle more on PHY up stops every read
-    of the top-level testbench (runs/crossings), so the margin is less than one receive cycle and
-    depends on the synchronizers' phases in hardware.
+    clk_core through separate synchronizers. An earlier register on PHY up stopped every read of
+    the top-level testbench (runs/crossings). The receive columns now pass three register stages
+    before the FIFO, so PHY up leads the first column by three receive cycles more, and the short
+    set passes with PHY up three receive cycles later still. Why the reads stopped has not been
+    found, so the margin in hardware is not known.
 15. **The table controller's register port has no stage.** Its ready and answer valid are decoded
     from its state and reach the register splitter directly. A one-entry stage on the request, an
     answer register, or both made the `soc_reboot` scenario fail (a register read of 0x118 ended with
@@ -372,3 +374,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     which the simulation checks. The per-port flip-flops of the session renewal and the table
     loss are kept apart from merging, which an earlier record found to cost wire for wider lines;
     for these two bits it was not measured.
+32. **Link receive column stages.** Received columns reach the receive FIFO three clk_link_rx
+    cycles later than before, and a column that finds the FIFO full starts the retrain four
+    cycles after its push instead of one, so up to three later columns can still be written
+    before the PHY leaves the up state. The data link layer drops or aborts them as at any link
+    drop, but a packet that arrived whole just before a retrain is now more often left for the
+    replay. The registered tap moves, sweep verdict, last restore entry and tap load end have
+    simulation checks that were seen to fail on broken copies, but none is proven. The
+    out-of-context stand-in for DELAYF drops the tap load and tap move, so their per-lane copies
+    are timed only in the whole device, which has not been placed with this change.
