@@ -71,8 +71,26 @@ elif floorplan_set == "rx":
         ("u_hostlink.u_ts2_to_rx.", "link_rx"),
     ]
 
-# Placed kinds only; I/O, clock and RAM cells keep their own rules
+# FLOORPLAN_SET=rxside holds every clk_link_rx register but the column stages by the receive lanes:
+# the receive PHY, its reset, the TS2 synchronizer and the report and restore FIFOs. The column
+# stages are left free to span the distance to the receive FIFO beside the data link layer.
+elif floorplan_set == "rxside":
+    REGIONS = {"link_rx": REGIONS["link_rx"]}
+    PREFIXES = [
+        ("u_hostlink.u_rx_phy.", "link_rx"),
+        ("u_hostlink.u_rx_reset", "link_rx"),
+        ("u_hostlink.rst_link_rx", "link_rx"),
+        ("u_hostlink.u_ts2_to_rx.", "link_rx"),
+        ("u_hostlink.u_report_fifo.", "link_rx"),
+        ("u_hostlink.u_restore_fifo.", "link_rx"),
+    ]
+
+# Placed kinds only; I/O, clock and RAM cells keep their own rules. Flip-flops without a LUT of
+# their own are held too with FLOORPLAN_FF=1, because left free they drift, and a synchronizer's
+# two stages were seen 9 ns apart.
 KINDS = ("TRELLIS_COMB", "TRELLIS_RAMW")
+if os.environ.get("FLOORPLAN_FF", "0") == "1":
+    KINDS += ("TRELLIS_FF",)
 
 for name, box in REGIONS.items():
     ctx.createRectangularRegion(name, *box)
