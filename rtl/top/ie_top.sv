@@ -118,7 +118,10 @@ module ie_top
 
   // Unit reset copies. Each unit takes its own registered copy of its
   // domain reset, so no reset net crosses the die unregistered. The copies
-  // of one domain all release in the same cycle.
+  // of one domain all release in the same cycle. A port's stages beside the
+  // context cache and the resolvers, and the table window's context request
+  // stage, take copies of their own, because one copy shared with the port
+  // was placed between them and reached the far end across the die.
   localparam int UNIT_CACHE          = 0;
   localparam int UNIT_TABLE          = 1;
   localparam int UNIT_WRITE_RESOLVER = 2;
@@ -128,7 +131,9 @@ module ie_top
   localparam int UNIT_GMAC           = 6;
   localparam int UNIT_XPORT          = UNIT_GMAC + PORTS;
   localparam int UNIT_SPLIT_MERGE    = UNIT_XPORT + PORTS;
-  localparam int CORE_UNITS          = UNIT_SPLIT_MERGE + PORTS;
+  localparam int UNIT_PORT_STAGE     = UNIT_SPLIT_MERGE + PORTS;
+  localparam int UNIT_WINDOW_STAGE   = UNIT_PORT_STAGE + PORTS;
+  localparam int CORE_UNITS          = UNIT_WINDOW_STAGE + 1;
 
   logic [CORE_UNITS-1:0] rst_core_unit;
   logic [PORTS-1:0]      rst_port_tx_unit;
@@ -307,7 +312,7 @@ module ie_top
   ctx_rsp_t           ctx_rsp;
   logic     [PORTS:0] ctx_request_reset;
 
-  assign ctx_request_reset = {rst_core_unit[UNIT_TABLE], rst_core_unit[UNIT_XPORT +: PORTS]};
+  assign ctx_request_reset = {rst_core_unit[UNIT_WINDOW_STAGE], rst_core_unit[UNIT_PORT_STAGE +: PORTS]};
 
   for (genvar requester = 0; requester <= PORTS; requester++) begin : g_ctx_request
     skid_buffer #(.WIDTH($bits(ctx_req_t)), .FULL_RATE(1'b0)) u_request (
@@ -505,7 +510,7 @@ module ie_top
 
       skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_answer (
         .clk       (clk_core),
-        .rst       (rst_core_unit[UNIT_XPORT + port]),
+        .rst       (rst_core_unit[UNIT_PORT_STAGE + port]),
         .flush     (1'b0),
         .in_valid  (resolver_seg_valid[direction][port]),
         .in_ready  (resolver_seg_ready[direction][port]),
@@ -531,7 +536,7 @@ module ie_top
 
       pipe_register #(.WIDTH(1 + $bits(slot_t))) u_released (
         .clk (clk_core),
-        .rst (rst_core_unit[UNIT_XPORT + port]),
+        .rst (rst_core_unit[UNIT_PORT_STAGE + port]),
         .in  ({resolver_released_valid[direction][port], resolver_released[direction][port]}),
         .out ({port_released_valid[direction][port], port_released[direction][port]})
       );
