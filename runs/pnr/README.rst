@@ -8,9 +8,10 @@ with the committed LPF, ``--router router2`` and no allow-fail or allow-unconstr
 ends after a wall-clock limit, writes a summary with the router's overuse per iteration and the
 congestion per 16 by 16 tile block from router2's heat maps, and, before routing starts, the worst
 paths of each clock at placement (``scripts/placed_paths.py``), because nextpnr 0.11.1 reports its
-own critical paths only after a finished route. Seed 3 of commit 1fbda06 (``routed.rst``) and
-seed 9 of commit c7d7e15 with the compact block RAM sites and a slower router weight rise
-(``compact.rst``) have routed. No seed meets its clocks, so the release runs are not met.
+own critical paths only after a finished route. Seed 3 of commit 1fbda06 (``routed.rst``), seed 9
+of commit c7d7e15 with the compact block RAM sites and a slower router weight rise
+(``compact.rst``) and seed 4 of merge 2ba1004, without and with timing (``routes.rst``), have
+routed. No seed meets its clocks, so the release runs are not met.
 
 Runs
 ====
@@ -53,6 +54,9 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     4209abe,    heap 4 (2ba1004)                        (4209abe seed 3),
                     2ba1004                                             317 on 2ba1004,
                                                                         stopped
+``routes.rst``      2ba1004,    heap 21, sparse 4,      64.5-77.8       seed 4 of 2ba1004
+                    fdf111b     receive side held 9                     routed, clk_core
+                                                                        56.31 MHz with timing
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
@@ -65,7 +69,9 @@ run before it. None closed the clock, and the best figure stayed 50.76 MHz at pl
 fe37aaf, seed 3). The later records (``routed.rst``, ``copies.rst``, ``transmit.rst``) take
 handshakes off the enables of wide registers and register decisions a cycle ahead. Seed 3 of commit
 1fbda06 routed at 54.81 MHz, and four placements of merge 9736f39 are estimated at 64.3 to 68.6 MHz.
-Seed 9 of commit c7d7e15 routed without timing at 47.07 MHz (``compact.rst``). Sending completion
+Seed 9 of commit c7d7e15 routed without timing at 47.07 MHz (``compact.rst``), and seed 4 of merge
+2ba1004 with timing at 56.31 MHz, limited by one reset net shared by stages at both ends of the die
+(``routes.rst``). Sending completion
 entries as three narrower segments (``entries.rst``) left the routing curves as they were, holding
 the transaction layer at the middle of the ports' banks moved the congestion with it and used 12 %
 more wire, and the block RAM bands routed more slowly than the rows on this netlist too.
