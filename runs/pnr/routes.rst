@@ -258,8 +258,8 @@ fr9     585 (188)              rose to 886 at 220, stopped
 x4      586 (162)              rose to 1,009 at 199, stopped
 fr1     366 (172)              rose to 981 at 247
 fr4     1,143 (128)            still falling when this record was written
-fq1,    1,714 to 6,625         still falling when this record was written
-fq9,    (63 to 106)
+fq1,    1,714 to 5,343         still falling when this record was written
+fq9,    (68 to 106)
 fq12
 fr10,   6,649 (61),            stopped, ``clk_link_rx`` below 125 MHz at placement
 fq4     11,504 (42)
