@@ -182,7 +182,9 @@ The core has one chain for each MAC's core side, transport and split buffer, one
 the context cache, the table controller, the host link's core side, and one for the ring block with
 the register splitter. Each port has one more chain for its stages beside the context cache and the
 resolvers, and the table window's context request stage has its own, because these stages sit far
-from the unit whose reset they follow. The port transmit domain has one chain per MAC, and the SDRAM and each port
+from the unit whose reset they follow. Within each transport, the command queue, the receive parser
+and the builder take a chain each, and the transport's own chain resets only its remaining registers
+and stages. The port transmit domain has one chain per MAC, and the SDRAM and each port
 receive domain have one. The long net from a synchronizer therefore ends at the first flip-flop of
 each chain, and the chains carry a keep attribute, because synthesis would otherwise merge them back
 into one. All chains of a domain release on the same edge, so its units still leave reset together.

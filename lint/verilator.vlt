@@ -13,3 +13,7 @@ lint_off -file "*/ecp5/cells_bb.v"
 
 // Unused outputs are left open by name on purpose
 lint_off -rule PINCONNECTEMPTY
+
+// The transport's reset copies are also read by its simulation-only checks
+// (under `ifndef SYNTHESIS), which skip the cycles in reset
+lint_off -rule SYNCASYNCNET -file "*xport/xport.sv" -lines 15-17

@@ -84,6 +84,16 @@ elif floorplan_set == "rxside":
         ("u_hostlink.u_report_fifo.", "link_rx"),
         ("u_hostlink.u_restore_fifo.", "link_rx"),
     ]
+    # The transmit reset synchronizer shares its asynchronous input with the receive one, and
+    # with the receive side held it was drawn 85 columns from the transmit PHY, whose reset
+    # copies it feeds (clk_link_tx 109.6 to 116.2 MHz at placement, runs/pnr/routes.rst).
+    if os.environ.get("FLOORPLAN_FF", "0") == "1":
+        REGIONS["link_tx"] = (1, 30, 24, 94)
+        PREFIXES.append(("u_hostlink.u_tx_reset.", "link_tx"))
+
+# A synchronizer is held by its flip-flops only. Synthesis names the logic in front of its first
+# flip-flop after it, and the TS2 count of the transmit PHY was held in the receive region so.
+FF_ONLY = ("u_hostlink.u_ts2_to_rx.",)
 
 # Placed kinds only; I/O, clock and RAM cells keep their own rules. Flip-flops without a LUT of
 # their own are held too with FLOORPLAN_FF=1, because left free they drift, and a synchronizer's
@@ -96,9 +106,11 @@ for name, box in REGIONS.items():
     ctx.createRectangularRegion(name, *box)
 
 
-def region_of(cell_name):
+def region_of(cell_name, cell_type):
     for prefix, region in PREFIXES:
         if cell_name.startswith(prefix):
+            if prefix in FF_ONLY and cell_type != "TRELLIS_FF":
+                return None
             return region
     return None
 
@@ -122,6 +134,7 @@ for net_name, net in ctx.nets:
         if user.port in ("FCI", "DI") or driver.port.startswith(("WDO", "WADO")):
             parent[root(user.cell.name)] = root(driver.cell.name)
 
+cell_types = {cell_name: cell.type for cell_name, cell in ctx.cells}
 chains = {}
 for cell_name in list(parent):
     chains.setdefault(root(cell_name), []).append(cell_name)
@@ -132,7 +145,7 @@ assigned = {}
 for links in chains.values():
     votes = {}
     for name in links:
-        region = region_of(name)
+        region = region_of(name, cell_types.get(name, ""))
         if region is not None:
             votes[region] = votes.get(region, 0) + 1
     chosen = max(votes, key=votes.get) if votes else None
@@ -144,7 +157,7 @@ demand = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
     if cell.type not in KINDS:
         continue
-    region = assigned[cell_name] if cell_name in assigned else region_of(cell_name)
+    region = assigned[cell_name] if cell_name in assigned else region_of(cell_name, cell.type)
     if region is None:
         continue
     ctx.constrainCellToRegion(cell_name, region)

@@ -194,7 +194,14 @@ module link_tx_phy (
       end
     end
 
-  assign ts2_sent_enough = ts2_count == 5'd16;
+  // Registered here, so that the flip-flop which launches the level toward
+  // the receive clock's synchronizer has no logic in front of it and may sit
+  // anywhere between the PHYs (the level is slow; a cycle more is harmless).
+  always_ff @(posedge clk or posedge phy_rst)
+    if (phy_rst)
+      ts2_sent_enough <= 1'b0;
+    else
+      ts2_sent_enough <= ts2_count == 5'd16;
 
   always_ff @(posedge clk)
     if (fetch) begin

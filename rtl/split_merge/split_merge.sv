@@ -216,8 +216,12 @@ module split_merge
     else
       merge_held_valid <= merge_write_valid;
 
+  // Loaded on the port's own valid: the completion bus is the same for all
+  // four ports, and a register loaded on every cycle would be merged by
+  // synthesis into one copy driving the block RAMs of every port.
   always_ff @(posedge clk)
-    merge_held <= merge_write;
+    if (merge_write_valid)
+      merge_held <= merge_write;
 
   logic        stream_data_read;
   logic [10:0] stream_data_address;
@@ -426,10 +430,12 @@ module split_merge
     else
       error_held_valid <= read_error_valid;
 
-  always_ff @(posedge clk) begin
-    error_held_slot  <= read_error_slot;
-    error_held_words <= read_error_words;
-  end
+  // Loaded on the port's own valid, for the same reason as merge_held
+  always_ff @(posedge clk)
+    if (read_error_valid) begin
+      error_held_slot  <= read_error_slot;
+      error_held_words <= read_error_words;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

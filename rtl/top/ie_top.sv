@@ -121,7 +121,9 @@ module ie_top
   // of one domain all release in the same cycle. A port's stages beside the
   // context cache and the resolvers, and the table window's context request
   // stage, take copies of their own, because one copy shared with the port
-  // was placed between them and reached the far end across the die.
+  // was placed between them and reached the far end across the die. The
+  // transport's command queue, receive parser and builder each take a copy
+  // too, because each of them spreads over a large part of the die.
   localparam int UNIT_CACHE          = 0;
   localparam int UNIT_TABLE          = 1;
   localparam int UNIT_WRITE_RESOLVER = 2;
@@ -133,7 +135,10 @@ module ie_top
   localparam int UNIT_SPLIT_MERGE    = UNIT_XPORT + PORTS;
   localparam int UNIT_PORT_STAGE     = UNIT_SPLIT_MERGE + PORTS;
   localparam int UNIT_WINDOW_STAGE   = UNIT_PORT_STAGE + PORTS;
-  localparam int CORE_UNITS          = UNIT_WINDOW_STAGE + 1;
+  localparam int UNIT_XPORT_QUEUE    = UNIT_WINDOW_STAGE + 1;
+  localparam int UNIT_XPORT_RECEIVE  = UNIT_XPORT_QUEUE + PORTS;
+  localparam int UNIT_XPORT_BUILD    = UNIT_XPORT_RECEIVE + PORTS;
+  localparam int CORE_UNITS          = UNIT_XPORT_BUILD + PORTS;
 
   logic [CORE_UNITS-1:0] rst_core_unit;
   logic [PORTS-1:0]      rst_port_tx_unit;
@@ -956,6 +961,9 @@ module ie_top
     xport #(.PORT(port)) u_xport (
       .clk                  (clk_core),
       .rst                  (rst_core_unit[XPORT]),
+      .rst_queue            (rst_core_unit[UNIT_XPORT_QUEUE + port]),
+      .rst_receive          (rst_core_unit[UNIT_XPORT_RECEIVE + port]),
+      .rst_build            (rst_core_unit[UNIT_XPORT_BUILD + port]),
       .rx_beat              (rx_beat),
       .rx_valid             (rx_valid),
       .rx_ready             (rx_ready),

@@ -8,7 +8,13 @@ module xport
   parameter int PORT = 0
 ) (
   input  logic          clk,
-  input  logic          rst,
+  input  logic          rst,           // the unit's own registers and stages
+  // Reset copies of the command queue, the receive parser and the builder,
+  // each from its own register chain, released on the same edge as rst, so
+  // that no reset net spans the whole unit.
+  input  logic          rst_queue,
+  input  logic          rst_receive,
+  input  logic          rst_build,
 
   // MAC
   input  beat_t         rx_beat,
@@ -315,7 +321,7 @@ module xport
   // ==========================================================================
   xport_queue #(.PORT(PORT)) u_queue (
     .clk                   (clk),
-    .rst                   (rst),
+    .rst                   (rst_queue),
     .start_valid           (start_valid),
     .start_ready           (start_ready),
     .start_context         (start_context),
@@ -403,7 +409,7 @@ module xport
 
   xport_receive #(.PORT(PORT)) u_receive (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (rst_receive),
     .rx_beat              (rx_beat),
     .rx_valid             (rx_valid),
     .rx_ready             (rx_ready),
@@ -466,7 +472,7 @@ module xport
 
   xport_build #(.PORT(PORT)) u_build (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_build),
     .read_io_valid       (read_io_valid),
     .read_io_ready       (read_io_ready),
     .read_io_entry       (read_io_entry),

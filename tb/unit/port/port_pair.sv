@@ -163,6 +163,10 @@ module port_pair
   logic          buffer_stream_done;
   logic [1:0]    buffer_stream_done_slot;
 
+  // The unit's reset copies are one net here
+  logic          rst_queue, rst_receive, rst_build;
+  assign {rst_queue, rst_receive, rst_build} = {3{rst}};
+
   xport #(.PORT(PORT)) u_xport (.*);
 
   port_stage u_port_stage (
