@@ -134,7 +134,9 @@ for net_name, net in ctx.nets:
         if user.port in ("FCI", "DI") or driver.port.startswith(("WDO", "WADO")):
             parent[root(user.cell.name)] = root(driver.cell.name)
 
-cell_types = {cell_name: cell.type for cell_name, cell in ctx.cells}
+cell_types = {}
+for cell_name, cell in ctx.cells:
+    cell_types[cell_name] = cell.type
 chains = {}
 for cell_name in list(parent):
     chains.setdefault(root(cell_name), []).append(cell_name)
