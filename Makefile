@@ -17,7 +17,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci ci-checks ci-flow lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
-        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact fanout clean
+        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact fanout shared-registers clean
 
 all: ci
 
@@ -116,6 +116,10 @@ ebr-compact: synth
 # Fanout of the synthesized netlist's nets by input kind
 fanout: synth
 	$(PYTHON) scripts/fanout.py build/synth/ie_top.json
+
+# Flip-flops of the synthesized netlist whose output reaches more than one port
+shared-registers: synth
+	$(PYTHON) scripts/shared_registers.py build/synth/ie_top.json
 
 # Sites kept, new block RAMs of the synthesized netlist added beside their unit
 ebr-extend: synth

@@ -43,6 +43,7 @@ separate targets, run outside CI:
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make ebr-compact` | constraints/ebr_compact.csv from constraints/ebr_rows.csv: each memory's block RAMs on adjacent sites near the median of its sites, a port's PI and staging memories beside the data banks of their side |
 | `make fanout` | the synthesized netlist's nets with the most inputs, by kind of input |
+| `make shared-registers` | the synthesized netlist's flip-flops whose output reaches more than one port, by register, to find registers that synthesis merged across the ports |
 | `make pnr-seeds` | the seeds of `SEEDS` (19, 21, 9 and 6) side by side, with the summary of all four |
 | `make pll-arc SEED=n` | PLL B's reference path in a routed seed, fails on any general-routing wire |
 | `make flash-image SEED=n` | release flash image from a routed seed's bitstream with ecpmulti, read back and checked |
