@@ -72,7 +72,8 @@ The findings of the first review are given below.
      - Table controller unit test and testbench scenario ``flash`` pass. ecpmulti builds the
        release flash image and ``scripts/flash_image.py`` reads it back against the flash map,
        shown on the routed test design of ``make flow-selftest`` (commit 6935e71) and on the
-       routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst), whose timing fails. The fall-back
+       routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) and on the routes f4 and t4 of
+       merge 2ba1004 (runs/pnr/routes.rst), whose timing fails. The fall-back
        itself needs a board and has not been run.
    * - DR-7
      - A second guard does not fit a tenth of lane growth, and 16-byte PI would change the MAC,
@@ -127,10 +128,13 @@ The cases of the second reading are given below.
      - serious
      - In the device's receive direction completions pass posted writes and go straight to their
        reserved merge slots.
-     - Testbench scenario ``reset_sdram`` under read load fails (open, long mode on commit
-       87124a0). Register reads no longer time out after the reset, but the write I/O of the
-       scenario writes part of a frame into host memory after the reset although its
-       ``TABLE_LOST`` entry reports 0 blocks done. The reads had timed out because a register
+     - Testbench scenario ``reset_sdram`` under read load passes in the long mode on commit
+       fdf111b (48 of 48 passed). It had failed on commit 87124a0, where the write I/O of the
+       scenario wrote part of a frame into host memory after the reset although its
+       ``TABLE_LOST`` entry reported 0 blocks done; since commit b32badd the resolver gives one
+       segment per page, and the rule that closes a frame at its newest taken segment, which
+       could still write data without its PI, is open (README known issues, item 3). The reads
+       had timed out because a register
        completion sent after a read request took the stale segment kind, and the hostlink unit
        case of that order fails without the fix of commit f706e62.
    * - R2-3

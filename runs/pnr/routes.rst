@@ -291,8 +291,109 @@ reaches registers over the whole height of the die, so the copy alone may not re
 section 4, and a reset tree inside the transport, or no reset on registers that need none, may be
 needed. These routes had not finished when this record was written.
 
-7. Not Checked
-==============
+7. Registers Merged Across the Ports
+====================================
+
+Cause
+-----
+
+Of the 51 ``clk_core`` endpoints of run t4 over 13.33 ns that were not reset pins, the worst ended
+at the split-merge banks' read data (15.99 ns), on a path that ran from a register of port 2's
+split-merge into the block RAMs of port 3. Each port's split-merge kept its own copy of the
+completion write (``merge_held``) and of the read error (``error_held_slot``, ``error_held_words``),
+loaded on every cycle from the completion bus that the four ports share. The four copies thus had
+the same inputs, and synthesis merged them into one register, whose outputs drove the merge block
+RAMs of all four ports across the die.
+
+Fix
+---
+
+Commit a50990c loads each port's copy only on its own valid, so the four copies have different
+enables and stay apart; a copy that is not loaded holds a value no one reads. The new report
+``make shared-registers`` (``scripts/shared_registers.py``) lists every flip-flop of the
+synthesized netlist whose output is read by cells of more than one port. On commit 32b4641 it lists
+96 flip-flops of split-merge registers read by all four ports, among them ``merge_held``,
+``error_held_words`` and the merge PI memory's input registers; on commit 356e423 it lists none in
+split-merge. What remains is shared on purpose: the context answer (221), the completion write and
+read error stages of the top level (74 and 12, each feeding the four per-port copies), the ring
+grant values (60 and 60), the peer table writes and some host link transmit fields, 642 flip-flops
+in all against 639 before.
+
+8. Reset Chains Inside the Transport
+====================================
+
+Section 6 gave the far stages their own chains, but a transport's own chain still reset its command
+queue, receive parser and builder, which the placer spreads over the height of the die. Commit
+a50990c gives each of the three its own chain from the same ``reset_fanout`` (``UNIT_XPORT_QUEUE``,
+``UNIT_XPORT_RECEIVE`` and ``UNIT_XPORT_BUILD``, one per port), released on the same edge as the
+transport's, so no transfer changes. The port unit bench ties the three to its reset.
+
+On commit a50990c the port unit suite passed 250 cases, the host link suite 60 and the short
+top-level set 9 of 9 (``make tb``). ``make four-state`` passed on commit 356e423 (6,090,000 checks,
+the same 32 unknown ``link_tx`` data samples as before, 189 s). Synthesis of a50990c gives 44,349
+LUT4, 4,023 CCU2C, 976 DPR16X4, 46,479 FF and 166 DP16KD (44,357, 4,029, 976, 45,963 and 166 on
+32b4641). Counted by cell name, the four split-merge units hold 521 flip-flops more, their copies
+no longer merged, and the reset fanout 12 more for the new chains.
+
+9. Transmit Side of the Receive Floorplan
+=========================================
+
+Cause
+-----
+
+With the receive side's flip-flops held (section 5), ``clk_link_tx`` fell to 109.6 to 122.2 MHz at
+placement on eight seeds of commit 32b4641 (runs rq1 to rq6, rq9, rq12). Two causes were found in
+the placements. The region of a synchronizer was given by the prefix of its cell names, and
+synthesis names the LUTs that feed a synchronizer after it, so the transmit PHY's TS2 count logic
+was held in the receive region, far from the transmit PHY. And the link transmit reset
+synchronizer, which is not in the set, was drawn to x 95 beside the receive synchronizer, so its
+fanout into the transmit lanes ran 8.3 ns of routing.
+
+Fix
+---
+
+Commit a50990c sends the TS2 level out of the transmit PHY from a flip-flop of its own
+(``ts2_sent_enough``, reset with the PHY), holds the cells of a synchronizer prefix only when they
+are flip-flops (``FF_ONLY`` in ``scripts/floorplan.py``), and adds a region ``link_tx`` (x 1 to 30,
+y 24 to 94) for the transmit reset synchronizer beside the transmit lanes. Commit 356e423 gathers
+the cell kinds in a plain loop, because nextpnr's cell map does not take a dict comprehension;
+``--pack-only`` with the script gave 2,693 held cells in ``link_rx`` and 3 in ``link_tx``.
+
+Placement
+---------
+
+The placement estimates of the two netlists with the receive side and its flip-flops held
+(``FLOORPLAN=1 FLOORPLAN_SET=rxside FLOORPLAN_FF=1``) are given below, in MHz, from
+``placed_paths.txt`` of each run.
+
+=====  ===========  ========  ===========  =========  ===========  ===========
+Seed   Run          clk_core  clk_port_tx  clk_sdram  clk_link_rx  clk_link_tx
+=====  ===========  ========  ===========  =========  ===========  ===========
+1      rq1 (before) 73.2      114.4        134.9      149.6        109.6
+1      n1 (after)   72.5      107.3        131.5      139.2        152.3
+3      rq3          71.4      104.2        131.5      152.9        115.9
+3      n3           68.3      107.3        153.0      146.4        155.6
+4      rq4          73.3      111.6        128.7      144.8        116.2
+4      n4           74.4      109.9        151.3      124.6        132.7
+6      rq6          74.2      129.0        139.3      141.9        111.5
+6      n6           67.9      110.7        148.1      150.8        140.2
+9      rq9          74.0                                152.6        118.9
+9      n9           74.9      109.9        139.4      146.3        135.2
+12     rq12         71.8                                151.0        122.2
+12     n12          69.6      127.9        132.7      143.4        141.6
+=====  ===========  ========  ===========  =========  ===========  ===========
+
+``clk_link_tx`` rose to 132.7 to 155.6 MHz on every seed, and ``clk_link_rx`` stayed at 139 to
+151 MHz but on seed 4 (124.6 MHz). ``clk_core`` moved by seed, from 67.9 to 74.9 MHz. Two seeds of
+a50990c with the flow's settings gave ``clk_core`` 68.3 and 69.1 MHz and ``clk_link_rx`` 108.1 and
+105.8 MHz (runs m4 and m9). ``clk_port_tx`` is below 125 MHz at placement on most seeds, on the
+MAC transmitter's frame count (``counted`` into ``error_count``) and its reset synchronizer; the
+routes of section 4 met it at 128.80 and 134.63 MHz.
+
+ROUTES_OF_A50990C
+
+11. Not Checked
+===============
 
 No placement of commits fdf111b and 32b4641 has routed, so the routed ``clk_link_rx`` with the
 column stages, and the routed crossings, hold, PLL arc and flash image of these netlists are not
