@@ -17,7 +17,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci ci-checks ci-flow lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
-        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact fanout shared-registers clean
+        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact fanout shared-registers region-nets clean
 
 all: ci
 
@@ -116,6 +116,10 @@ ebr-compact: synth
 # Fanout of the synthesized netlist's nets by input kind
 fanout: synth
 	$(PYTHON) scripts/fanout.py build/synth/ie_top.json
+
+# Long placed nets of one run through an area of the die, by unit
+region-nets:
+	$(PYTHON) scripts/region_nets.py $(RUN) $(BOX)
 
 # Flip-flops of the synthesized netlist whose output reaches more than one port
 shared-registers: synth

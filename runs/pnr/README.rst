@@ -11,7 +11,7 @@ paths of each clock at placement (``scripts/placed_paths.py``), because nextpnr 
 own critical paths only after a finished route. Seed 3 of commit 1fbda06 (``routed.rst``), seed 9
 of commit c7d7e15 with the compact block RAM sites and a slower router weight rise
 (``compact.rst``) and seed 4 of merge 2ba1004, without and with timing (``routes.rst``), have
-routed. No seed meets its clocks, so the release runs are not met.
+routed. No placement of the later netlists (commits fdf111b, 32b4641 and a50990c) has routed. No seed meets its clocks, so the release runs are not met.
 
 Runs
 ====
@@ -55,8 +55,11 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     2ba1004                                             317 on 2ba1004,
                                                                         stopped
 ``routes.rst``      2ba1004,    heap 21, sparse 4,      64.5-77.8       seed 4 of 2ba1004
-                    fdf111b     receive side held 9                     routed, clk_core
-                                                                        56.31 MHz with timing
+                    fdf111b,    receive side held 9                     routed, clk_core
+                    32b4641,    (fdf111b), 8 (32b4641)                  56.31 MHz, timing;
+                    a50990c     and 6 (a50990c), heap                   a50990c 672
+                                9 (a50990c)                             overused at best,
+                                                                        stopped
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

@@ -366,22 +366,22 @@ The placement estimates of the two netlists with the receive side and its flip-f
 (``FLOORPLAN=1 FLOORPLAN_SET=rxside FLOORPLAN_FF=1``) are given below, in MHz, from
 ``placed_paths.txt`` of each run.
 
-=====  ===========  ========  ===========  =========  ===========  ===========
-Seed   Run          clk_core  clk_port_tx  clk_sdram  clk_link_rx  clk_link_tx
-=====  ===========  ========  ===========  =========  ===========  ===========
-1      rq1 (before) 73.2      114.4        134.9      149.6        109.6
-1      n1 (after)   72.5      107.3        131.5      139.2        152.3
-3      rq3          71.4      104.2        131.5      152.9        115.9
-3      n3           68.3      107.3        153.0      146.4        155.6
-4      rq4          73.3      111.6        128.7      144.8        116.2
-4      n4           74.4      109.9        151.3      124.6        132.7
-6      rq6          74.2      129.0        139.3      141.9        111.5
-6      n6           67.9      110.7        148.1      150.8        140.2
-9      rq9          74.0                                152.6        118.9
-9      n9           74.9      109.9        139.4      146.3        135.2
-12     rq12         71.8                                151.0        122.2
-12     n12          69.6      127.9        132.7      143.4        141.6
-=====  ===========  ========  ===========  =========  ===========  ===========
+====  ============  ========  ===========  =========  ===========  ===========
+Seed  Run           clk_core  clk_port_tx  clk_sdram  clk_link_rx  clk_link_tx
+====  ============  ========  ===========  =========  ===========  ===========
+1     rq1 (before)  73.2      114.4        134.9      149.6        109.6
+1     n1 (after)    72.5      107.3        131.5      139.2        152.3
+3     rq3           71.4      104.2        131.5      152.9        115.9
+3     n3            68.3      107.3        153.0      146.4        155.6
+4     rq4           73.3      111.6        128.7      144.8        116.2
+4     n4            74.4      109.9        151.3      124.6        132.7
+6     rq6           74.2      129.0        139.3      141.9        111.5
+6     n6            67.9      110.7        148.1      150.8        140.2
+9     rq9           74.0                              152.6        118.9
+9     n9            74.9      109.9        139.4      146.3        135.2
+12    rq12          71.8                              151.0        122.2
+12    n12           69.6      127.9        132.7      143.4        141.6
+====  ============  ========  ===========  =========  ===========  ===========
 
 ``clk_link_tx`` rose to 132.7 to 155.6 MHz on every seed, and ``clk_link_rx`` stayed at 139 to
 151 MHz but on seed 4 (124.6 MHz). ``clk_core`` moved by seed, from 67.9 to 74.9 MHz. Two seeds of
@@ -390,15 +390,112 @@ a50990c with the flow's settings gave ``clk_core`` 68.3 and 69.1 MHz and ``clk_l
 MAC transmitter's frame count (``counted`` into ``error_count``) and its reset synchronizer; the
 routes of section 4 met it at 128.80 and 134.63 MHz.
 
-ROUTES_OF_A50990C
+10. Routes of Commit a50990c
+============================
+
+Runs
+----
+
+The netlist of commit 356e423 (the RTL of a50990c) was placed on six seeds with the receive side
+and its flip-flops held (runs n1 to n12 of section 9), four of them routed again with timing from
+the same placement (runs n1t, n4t, n9t and n12t, placement repeating exactly), and on nine seeds
+with the flow's settings (runs m1 to m11), two of them with timing (m4t, and m9t from the placement
+of m9). Eleven to fourteen runs shared the machine's 15 cores. The routes with the receive region
+ran about 2.5 times more slowly per iteration than those without (iteration 52 against 116 after
+about 90 minutes), and the routes with timing more slowly still, so the routes with timing of the region
+placements were stopped at iteration 54 to 60 for the flow's seeds. A route was stopped once its
+overuse had risen for some 30 iterations or more above its least.
+
+======  ======================  ===================  ======================================
+Run     Settings                Least overuse        End
+======  ======================  ===================  ======================================
+m11     flow                    672 (151)            rose to 1,559 at 281, stopped
+m9      flow                    766 (170)            rose to 1,871 at 272, stopped
+m4      flow                    900 (154)            rose to 1,726 at 265, stopped
+m3      flow                    1,037 (164)          rose to 1,465 at 223, stopped
+m7      flow                    1,206 (192)          rose to 1,697 at 212, stopped
+m5      flow                    1,229 (172)          rose to 1,748 at 210, stopped
+m10     flow                    1,123 (191)          rose to 1,607 at 213, stopped
+m2      flow                    1,473 (146)          rose to 1,510 at 239, stopped
+m1      flow                    3,196 (115)          rose to 3,294 at 118, stopped
+n1      receive side held       1,521 (193)          rose to 2,204 at 215, stopped
+n12     receive side held       1,696 (163)          rose to 2,384 at 198, stopped
+n3      receive side held       1,735 (197)          rose to 1,876 at 201, stopped
+n4      receive side held       4,389 (99)           rose to 4,503 at 101, stopped
+n6, n9  receive side held       8,976 (63),          stopped for the flow's seeds
+                                9,868 (59)
+m4t     flow, timing            1,824 (243)          rose to 2,304 at 272, stopped
+m9t     m9, timing              3,788 (124)          rose to 3,860 at 128, stopped
+n1t,    receive side held,      13,008 to 14,824     stopped for the flow's seeds
+n4t,    timing                  (54 to 60)
+n9t,
+n12t
+======  ======================  ===================  ======================================
+
+No placement of the netlist routed, so its routed figures, hold, crossings, PLL arc and flash
+image are not known. Every route that was left to run turned up after a least of 672 to 4,389
+overused wires, as on merge 2ba1004, where one placement in ten routed; those stopped for the flow's
+seeds were still falling. The least overuse was not lower than on that
+netlist (317 to 691 on its four longest routes), and held regions did not help: the six region
+placements came no lower than 1,521.
+
+The placement estimates of the flow's seeds are given below, in MHz.
+
+=====  ========  ===========  ===========  ===========
+Run    clk_core  clk_port_tx  clk_link_rx  clk_link_tx
+=====  ========  ===========  ===========  ===========
+m1     72.9      114.3        98.3         180.4
+m2     73.3      146.4        105.1        164.7
+m3     69.4      121.3        132.6        159.2
+m4     68.3      118.1        108.1        143.4
+m5     67.0      121.2        122.2        157.9
+m7     73.3      129.0        111.5        143.4
+m9     69.1      103.5        105.8        140.4
+m10    72.5      130.2        107.3        159.2
+m11    76.5      116.2        107.4        141.9
+=====  ========  ===========  ===========  ===========
+
+Run m11 estimates ``clk_core`` at 76.5 MHz, above its target, as seed 3 of merge 2ba1004 and run
+fr9 did, but ``clk_link_rx`` at 107.4 MHz without the receive region. At placement, 1 or 2 ``clk_core`` endpoints of runs n4 and n9 lie
+over 13.33 ns and 76 and 143 over 12 ns (``placed_paths.py`` with ``ENDPOINTS_FILE`` on their
+placements); the groups over 12 ns are the transports' receive slot fields, the register bus's
+peer table decode, the MAC transmit reset into the port's transmit stage, the ring's entry address
+into its head, and on n9 the host link's transmit FIFO and data link layer. A route without timing
+lost a quarter of the placement estimate on merge 2ba1004 (section 1), so these placements would
+not meet 75 MHz routed without timing either.
+
+
+Where the Overuse Sits
+----------------------
+
+The heat maps of router2 (``scripts/pnr_summary.py``) put the overuse where it was on the earlier
+netlists: at its least, 41 % of run n1's overused wires lay in x 0 to 31, y 32 to 63, where port 1,
+the transmit side of the link and the transaction layer meet, and of the flow's runs m5 and m9 at
+their least 53 % and 71 % (from the congestion maps of iterations 193, 172 and 170).
+Counting the placed nets of run m5 whose box spans 16 tiles or more and crosses that area (``make
+region-nets RUN=build/pnr/m5 BOX=0,32,31,63``, ``scripts/region_nets.py``), the largest groups are
+nets inside one unit: the data link layer (191 nets, 8,126 tiles of span), port 1's transport
+(175), and the split-merge units of ports 2 and 0 (229 and 200), followed by the context answer
+bus from the top level to all four transports (40 nets, 5,440 tiles) and the segment stages into the transaction layer. The
+split-merge units are drawn across the die by their block RAM sites: in
+``constraints/ebr_compact.csv`` a port's split data, split PI and staging memories sit on the
+middle row by the link's transmit side and its merge memories by its own pins, as ``compact.rst``
+chose, so the logic of port 2's split-merge spans x 4 to 105 (10 to 90 % of its cells in
+``placed_cells.csv`` of run m5). Sites that
+keep each split-merge closer together were not tried on this netlist.
+
 
 11. Not Checked
 ===============
 
-No placement of commits fdf111b and 32b4641 has routed, so the routed ``clk_link_rx`` with the
-column stages, and the routed crossings, hold, PLL arc and flash image of these netlists are not
-known. Their release runs on four seeds were not made. The history weight and the sparse sites
-were tried on three placements each and stopped once behind, not run to their end. The timing
-view of nextpnr was not checked against any other timer. The placement estimates come from
+No placement of commits fdf111b, 32b4641 and a50990c has routed, so the routed ``clk_link_rx`` with
+the column stages, and the routed crossings, hold, PLL arc and flash image of these netlists are not
+known; the routes of 32b4641 were stopped before they finished. The release runs on four seeds were
+not made. The per-port copies of split-merge and the reset chains inside the transport were
+judged from the netlist (``make shared-registers``) and from placement only, not from a route.
+The history weight and the sparse sites were tried on three placements each and stopped once
+behind, not run to their end, and the routes with timing of the region placements of a50990c were
+stopped early. Block RAM sites that keep each split-merge together were not tried. The timing view
+of nextpnr was not checked against any other timer. The placement estimates come from
 ``placed_paths.py`` with nextpnr's own net estimates, and the routed endpoint counts from ``make
 routed-paths``.

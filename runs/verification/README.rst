@@ -36,6 +36,9 @@ the data pins are counted and printed. The results are given below.
 ================================================  =======  ======  ==================================
 Run                                               RTL      Result  Detail
 ================================================  =======  ======  ==================================
+``make four-state``                               356e423  PASS    6,090,000 checks from 6.2 µs, 100
+                                                                   declarations, the same 32
+                                                                   ``link_tx`` samples, 189 s
 ``make four-state``                               fdf111b  PASS    6,090,000 checks from 6.2 µs, 100
                                                                    declarations, the same 32
                                                                    ``link_tx`` samples, 302 s
@@ -99,6 +102,8 @@ ce7dd9b  ``-O0``, ``make          8 min 2 s     378 s           PASS, 28 checks,
          netlist-smoke``                                        simulated
 fdf111b  ``-O0``, ``make          7 min 47 s    282 s           PASS, 28 checks, 310.3 µs
          netlist-smoke``                                        simulated
+356e423  ``-O0``, ``make          5 min 42 s    222 s           PASS, 28 checks, 310.3 µs
+         netlist-smoke``                                        simulated
 =======  =======================  ============  ==============  ===============================
 
 The netlist of 5bd0c15 holds 46,844 LUT4, 4,451 CCU2C, 736 TRELLIS_DPR16X4, 50,348 TRELLIS_FF and
@@ -130,17 +135,17 @@ Line Coverage
 other scenario) on a build with ``--coverage-line`` and reports the lines of ``rtl/``. The runs
 are given below, the last one after the final merge.
 
-=================================  ============  ============  ============  ============  ============  ============
-Figure                             fdf111b       2ba1004       4209abe       ce7dd9b       5bd0c15       12302da
-=================================  ============  ============  ============  ============  ============  ============
-Tests passed                       46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      45 of 46
-RTL lines counted                  6,944         6,885         6,850         6,708         6,260         6,111
-Lines reached                      6,591         6,539         6,503         6,365         6,034         5,919
-Line coverage                      94.9 %        95.0 %        94.9 %        94.9 %        96.4 %        96.9 %
-Lines excluded                     81            81            81            81            81            81
-Run time                           15 min        6 min         7 min         6 min         6 min 33 s    11 min 3 s
-                                   (``JOBS=2``)  (``JOBS=4``)  (``JOBS=4``)  (``JOBS=8``)  (``JOBS=4``)  (``JOBS=4``)
-=================================  ============  ============  ============  ============  ============  ============
+=================================  ============  ============  ============  ============  ============  ============  ============
+Figure                             356e423       fdf111b       2ba1004       4209abe       ce7dd9b       5bd0c15       12302da
+=================================  ============  ============  ============  ============  ============  ============  ============
+Tests passed                       46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      45 of 46
+RTL lines counted                  6,950         6,944         6,885         6,850         6,708         6,260         6,111
+Lines reached                      6,597         6,591         6,539         6,503         6,365         6,034         5,919
+Line coverage                      94.9 %        94.9 %        95.0 %        94.9 %        94.9 %        96.4 %        96.9 %
+Lines excluded                     81            81            81            81            81            81            81
+Run time                           6 min 53 s    15 min        6 min         7 min         6 min         6 min 33 s    11 min 3 s
+                                   (``JOBS=4``)  (``JOBS=2``)  (``JOBS=4``)  (``JOBS=4``)  (``JOBS=8``)  (``JOBS=4``)  (``JOBS=4``)
+=================================  ============  ============  ============  ============  ============  ============  ============
 
 The target is 90 %. On 12302da ``reset_sdram`` failed as then listed in the README's known issues.
 Before the ``registers`` and ``control`` scenarios were added, the same run on the RTL of d952a75

@@ -43,6 +43,7 @@ separate targets, run outside CI:
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make ebr-compact` | constraints/ebr_compact.csv from constraints/ebr_rows.csv: each memory's block RAMs on adjacent sites near the median of its sites, a port's PI and staging memories beside the data banks of their side |
 | `make fanout` | the synthesized netlist's nets with the most inputs, by kind of input |
+| `make region-nets RUN=folder BOX=x0,y0,x1,y1` | the placed nets of one run that cross an area of the die and span 16 tiles or more, grouped by driving and driven unit |
 | `make shared-registers` | the synthesized netlist's flip-flops whose output reaches more than one port, by register, to find registers that synthesis merged across the ports |
 | `make pnr-seeds` | the seeds of `SEEDS` (19, 21, 9 and 6) side by side, with the summary of all four |
 | `make pll-arc SEED=n` | PLL B's reference path in a routed seed, fails on any general-routing wire |
@@ -89,17 +90,17 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Unit testbenches | all nine suites pass on commit 356e423 (CI dry run), host link 60, port path 250, resolver 2,286, MAC transmit buffer 2,498 and 57,895; all nine suites pass on commits c363fbc and 62aebe0 (CI dry runs), host link 60 with the receive column stages; all nine suites pass on merge 2ba1004 (`make test`) and on commit 713c755 (CI dry run), host link 57, port path 250, resolver 2,286; all nine pass on merge 4209abe; all nine suites pass on commit 5f68957 (CI dry run), among them host link 57 and port path 250 (three-segment completion entries, entry cut by a session change, words after idle cycles); MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
 | Independent tests from the specification | pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits 356e423, c363fbc, 713c755, a6f9773, 53709eb, 9736f39 and 5f68957) |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commit 356e423 (CI dry run) and on commit a50990c; 9 passed, 0 failed on commits c363fbc and 62aebe0 (CI dry runs); 9 passed, 0 failed on commit 713c755 (CI dry run) and on merges 2ba1004 and 4209abe; 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commit fdf111b (receive column stages, JOBS=2, 18 min 56 s), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.4 % device to SoC and 86.8 % SoC to device; 48 passed, 0 failed on merge 2ba1004 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.8 % device to SoC and 86.8 % SoC to device, and on merge 4209abe (JOBS=6, 5 min 15 s), the same streams, link packets at most 88.1 % and 86.8 % (runs/pnr/cuts.rst); 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
+| Top-level testbench, long | 48 passed, 0 failed on commit 356e423 (JOBS=6, 7 min 35 s), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.4 % device to SoC and 86.8 % SoC to device; 48 passed, 0 failed on commit fdf111b (receive column stages, JOBS=2, 18 min 56 s), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.4 % device to SoC and 86.8 % SoC to device; 48 passed, 0 failed on merge 2ba1004 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.8 % device to SoC and 86.8 % SoC to device, and on merge 4209abe (JOBS=6, 5 min 15 s), the same streams, link packets at most 88.1 % and 86.8 % (runs/pnr/cuts.rst); 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
 | Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
-| Line coverage | 94.9 % of 6,944 RTL lines on commit fdf111b, all 46 tests passing; 95.0 % of 6,885 RTL lines on merge 2ba1004, 94.9 % of 6,850 RTL lines on merge 4209abe and 94.9 % of 6,708 on commit ce7dd9b, all 46 tests passing each time; 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
-| Smoke test on the synthesized netlist | passes on commit fdf111b (28 checks, 310.3 µs simulated); passes on merge 2ba1004 (28 checks, 315.0 µs simulated), on merge 4209abe and on commit ce7dd9b (28 checks, 314.9 µs simulated) and on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
+| Line coverage | 94.9 % of 6,950 RTL lines on commit 356e423, all 46 tests passing (6 min 53 s, JOBS=4); 94.9 % of 6,944 RTL lines on commit fdf111b, all 46 tests passing; 95.0 % of 6,885 RTL lines on merge 2ba1004, 94.9 % of 6,850 RTL lines on merge 4209abe and 94.9 % of 6,708 on commit ce7dd9b, all 46 tests passing each time; 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
+| Smoke test on the synthesized netlist | passes on commit 356e423 (28 checks, 310.3 µs simulated, 9 min 25 s with the netlist already synthesized); passes on commit fdf111b (28 checks, 310.3 µs simulated); passes on merge 2ba1004 (28 checks, 315.0 µs simulated), on merge 4209abe and on commit ce7dd9b (28 checks, 314.9 µs simulated) and on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
 | Four-state run after reset | passes on commit 356e423 (6,090,000 checks, the same 32 link_tx samples, 189 s); passes on commit fdf111b (6,090,000 checks, the same 32 link_tx samples); passes on merges 2ba1004 and 4209abe and commit ce7dd9b (6,090,000 checks, 100 handshake declarations, the same 32 link_tx samples), on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught on commits 356e423, c363fbc and 62aebe0 (CI dry runs); 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | passes on run t4 of merge 2ba1004 (seed 4, routed with timing): clk_core 0.034 ns, every other clock 0.064 ns; fails on run f4, the same placement routed without timing, on one clk_core endpoint at -0.125 ns, a replay buffer RAM input (runs/pnr/routes.rst); not run on commits fdf111b and 32b4641, none of whose placements has routed; not run on merge 4209abe, which has not routed; `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Hold | passes on run t4 of merge 2ba1004 (seed 4, routed with timing): clk_core 0.034 ns, every other clock 0.064 ns; fails on run f4, the same placement routed without timing, on one clk_core endpoint at -0.125 ns, a replay buffer RAM input (runs/pnr/routes.rst); not run on commits fdf111b, 32b4641 and a50990c, none of whose placements has routed; not run on merge 4209abe, which has not routed; `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 44,349 LUT4, 4,023 CCU2C, 976 DPR16X4, 46,479 FF, 166 DP16KD on commit a50990c (per-port completion registers, reset chains inside the transport; split-merge holds 521 flip-flops more, its per-port copies no longer merged across the ports, runs/pnr/routes.rst); 44,357 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,963 FF, 166 DP16KD on commit 32b4641 (reset chains of the far stages); 44,380 LUT4, 4,030 CCU2C, 976 DPR16X4, 45,953 FF, 166 DP16KD on commit fdf111b (receive column stages); 44,295 LUT4, 4,026 CCU2C, 976 DPR16X4, 45,556 FF, 166 DP16KD on merge 2ba1004 and 44,395 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,345 FF, 166 DP16KD on merge 4209abe (path cuts, runs/pnr/cuts.rst); 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | the host link on commit fdf111b gives clk_link_rx 185.29 and 178.76 MHz, clk_link_tx 200.40 and 200.80 MHz and clk_core 103.57 and 107.20 MHz on seeds 1 and 2, every clock a third above its target (runs/ooc); with the path cuts (`scripts/ooc.sh`, seed 1 unless named) the host link on commit e4a8c7d gives clk_core 106.02 MHz placed and 105.17 routed, link TX 207.17 and link RX 165.48 MHz routed (miss against 166.7 MHz, its tap judge table write), the table controller on commit 1077d62 clk_core 112.92 and 114.96 MHz on seeds 1 and 2 (108.04 and 106.51 before), the transport on commit 434e248 119.76 and 125.88 MHz routed on seeds 1 and 2 (118.72 and 117.54 before); on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | Seed 4 of merge 2ba1004 routed (runs/pnr/routes.rst): without timing at iteration 305 (run f4: clk_core 54.10 MHz, clk_link_rx 91.35, clk_link_tx 144.84, clk_port_tx 128.80, clk_sdram 122.55, RGMII receive 132.45 to 168.66 MHz) and with timing from the same placement at iteration 326 (run t4: clk_core 56.31 MHz against 75, the best routed figure, limited by one reset net; clk_link_rx 118.76 against 125; clk_link_tx 144.89, clk_port_tx 134.63, clk_sdram 139.10, RGMII receive 145.69 to 164.83 MHz, clk_ref 129.40 MHz). Nine other placements of 2ba1004 did not route (317 to 691 overused wires at the least on the four run past iteration 130, the other five stopped before iteration 54), nor did routes with a history weight of 0.3 (least 1,326) or fewer logic sites at the hub (behind the flow at every iteration). With the receive column stages (commit fdf111b) the receive side held by its lanes raises clk_link_rx at placement to 118.9 to 132.3 MHz, and none of its 19 placements had routed when these figures were written (least 179 overused wires). Router2 repeats a route of 2ba1004 exactly on one machine. Two rounds of path cuts (merges 4209abe and 2ba1004, runs/pnr/cuts.rst) take the long clk_core decisions from registers: placement of 2ba1004 estimates clk_core at 77.2, 71.1, 70.7 and 69.2 MHz on seeds 3, 9, 12 and 6 (0, 13, 1 and 33 endpoints over 13.33 ns, against 73 to 285 on the placements of ce7dd9b), clk_link_tx at 147.9 to 172.8 MHz and clk_link_rx at 107.3 to 117.3 MHz. Four placements of 2ba1004 came to 317 to 698 overused wires without timing and rose, and routes with timing of three of them were stopped at iteration 85 to 89, behind (6,300 to 7,550 wires). Seven placements of 4209abe came to 24 to 484 overused wires with the flow's settings and rose (seed 3 stayed at 24 to 80 for 150 iterations), and router seeds and a fixed present weight on its placements did no better. On ce7dd9b router2's alternative weights flattened at 2,538 to 6,353 wires, and timing-driven routes at a rise of 0.1 came to 604 to 827 and rose. `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 did not repeat a route of that netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core (runs/pnr/routed.rst, known issues, item 1) |
+| Full-size place and route | No placement of commit a50990c (netlist of commit 356e423) routed: 21 routes, every one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least), placement estimates clk_core 67.0 to 76.5 MHz, clk_link_rx 139 to 151 MHz with the receive side held but on one seed (124.6) and 98 to 133 MHz without, clk_link_tx 132.7 to 180.4 MHz (runs/pnr/routes.rst, sections 9 and 10). Seed 4 of merge 2ba1004 routed (runs/pnr/routes.rst): without timing at iteration 305 (run f4: clk_core 54.10 MHz, clk_link_rx 91.35, clk_link_tx 144.84, clk_port_tx 128.80, clk_sdram 122.55, RGMII receive 132.45 to 168.66 MHz) and with timing from the same placement at iteration 326 (run t4: clk_core 56.31 MHz against 75, the best routed figure, limited by one reset net; clk_link_rx 118.76 against 125; clk_link_tx 144.89, clk_port_tx 134.63, clk_sdram 139.10, RGMII receive 145.69 to 164.83 MHz, clk_ref 129.40 MHz). Nine other placements of 2ba1004 did not route (317 to 691 overused wires at the least on the four run past iteration 130, the other five stopped before iteration 54), nor did routes with a history weight of 0.3 (least 1,326) or fewer logic sites at the hub (behind the flow at every iteration). With the receive column stages (commit fdf111b) the receive side held by its lanes raises clk_link_rx at placement to 118.9 to 132.3 MHz, and none of its 19 placements had routed when these figures were written (least 179 overused wires). Router2 repeats a route of 2ba1004 exactly on one machine. Two rounds of path cuts (merges 4209abe and 2ba1004, runs/pnr/cuts.rst) take the long clk_core decisions from registers: placement of 2ba1004 estimates clk_core at 77.2, 71.1, 70.7 and 69.2 MHz on seeds 3, 9, 12 and 6 (0, 13, 1 and 33 endpoints over 13.33 ns, against 73 to 285 on the placements of ce7dd9b), clk_link_tx at 147.9 to 172.8 MHz and clk_link_rx at 107.3 to 117.3 MHz. Four placements of 2ba1004 came to 317 to 698 overused wires without timing and rose, and routes with timing of three of them were stopped at iteration 85 to 89, behind (6,300 to 7,550 wires). Seven placements of 4209abe came to 24 to 484 overused wires with the flow's settings and rose (seed 3 stayed at 24 to 80 for 150 iterations), and router seeds and a fixed present weight on its placements did no better. On ce7dd9b router2's alternative weights flattened at 2,538 to 6,353 wires, and timing-driven routes at a rise of 0.1 came to 604 to 827 and rose. `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 did not repeat a route of that netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core (runs/pnr/routed.rst, known issues, item 1) |
 | Clock crossings | routed form passes on runs f4 and t4 of merge 2ba1004, 511 endpoints in 34 clock pairs, the PLL lock nets 3.59 and 4.48 ns (runs/pnr/routes.rst); netlist form passes on commits c363fbc and 62aebe0 (CI dry runs); the routed form is not checked on commits fdf111b and 32b4641, which have not routed; netlist form passes on commit 713c755 (CI dry run, merge 2ba1004) and on commit ce7dd9b (`make ci`); no placement of merges 4209abe and 2ba1004 has routed, so their routed crossings are not checked; on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
 | Bitstream and flash image | runs f4 and t4 of merge 2ba1004 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both; not made for commits fdf111b and 32b4641 (no route); not made for merges 4209abe and 2ba1004 (no route); the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
@@ -117,9 +118,16 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    reached the transport at the top right (17.76 ns, 16.94 ns of routing). The other endpoints end
    at 16.0 ns or less (split-merge bank read data, the register bus's table decode, a transport's
    receive slot fields), about 62.5 MHz. Commit 32b4641 gives those stages reset chains of their
-   own. It passes the short set and CI, and two seeds of it were placed (runs rq9 and rq12) but
-   not routed, and the transport's own reset net still spans the height of the die, so the change
-   alone may not remove this limit. Only one of ten
+   own, and commit a50990c gives each transport's queue, receive parser and builder chains of their
+   own and loads each port's split-merge completion registers on its own valid, so that synthesis
+   no longer merges them into one register driving the block RAMs of all four ports (the bank
+   read data path of t4). Neither netlist has routed (runs/pnr/routes.rst, sections 6 to 10): the
+   routes of 32b4641 were stopped before they finished, and of 21 routes of a50990c (nine seeds
+   with the flow's settings, six with the receive side held, six of them again with timing) every
+   one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least).
+   Its placements estimate clk_core at 67.0 to 76.5 MHz (1 or 2 endpoints over 13.33 ns and 76 to
+   143 over 12 ns on runs n4 and n9), so with the quarter that a route without timing lost on
+   2ba1004 they would not meet 75 MHz routed either. Only one of ten
    placements of 2ba1004 routed with the flow's settings, a second router seed on the same
    placement came to 27 overused wires and rose, a router history weight of 0.3 and fewer logic
    sites at the hub did worse, and a route with timing converged only when left for 8,164 s. The
@@ -226,8 +234,9 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     reset-level endpoints (port receive and transmit resets and the link transmit FIFO's write
     reset, 8.45 to 10.47 ns against 8.00 ns). A reset level is correct at any delay and its bound
     only keeps its latency short, and the launch flip-flops are placed by the placer, so a
-    later placement can again put one far from its synchronizer. The netlist of commit fdf111b has
-    not routed, so its crossings are not checked (runs/pnr/routes.rst, section 7). Every Gray pointer, count and
+    later placement can again put one far from its synchronizer. The netlists of commits fdf111b,
+    32b4641 and a50990c have not routed, so their crossings are not checked (runs/pnr/routes.rst,
+    section 11). Every Gray pointer, count and
     handshake row was within its bound on every routed seed but one pointer of seed 21 of commit
     c7d7e15 (8.47 ns). On the timing-driven route of seed 3 of commit 1fbda06 every listed crossing was within its bound. The PLL's LOCK
     output has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of their
@@ -393,8 +402,16 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     replay. The registered tap moves, sweep verdict, last restore entry and tap load end have
     simulation checks that were seen to fail on broken copies, but none is proven. The
     out-of-context stand-in for DELAYF drops the tap load and tap move, so their per-lane copies
-    are timed only in the whole device (runs/pnr/routes.rst, section 5). The host link bench's
+    are timed only in the whole device, and no placement with the column stages has routed, so
+    they are timed at placement only (runs/pnr/routes.rst, sections 5 and 10). The host link bench's
     check that no write is lost or repeated across an overflow retrain was not seen to fail: it
     still passed with the overflow return cut. The bench forces the overflow by holding the FIFO
     empty flag rather than by real back-pressure, and its overflow checks were written with the
     change, not from the specification apart from it.
+33. **Block RAM sites spread each split-merge across the die.** The fixed sites of
+    constraints/ebr_compact.csv put a port's split data, split PI and staging memories on the
+    middle row by the link's transmit side and its merge memories by its own pins, so on run m5 of
+    commit 356e423 the logic of port 2's split-merge spans x 4 to 105 (10 to 90 % of its cells),
+    and split-merge nets of ports 0 and 2 are among the largest groups of long nets through the
+    area where the routes' overuse gathers (x 0 to 31, y 32 to 63; runs/pnr/routes.rst, section
+    10, `make region-nets`). Sites that keep each split-merge together were not tried.
