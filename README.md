@@ -123,8 +123,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    no longer merges them into one register driving the block RAMs of all four ports (the bank
    read data path of t4). Neither netlist has routed (runs/pnr/routes.rst, sections 6 to 10): the
    routes of 32b4641 were stopped before they finished, and of 21 routes of a50990c (nine seeds
-   with the flow's settings, six with the receive side held, six of them again with timing) every
-   one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least).
+   with the flow's settings and six with the receive side held, six of these placements routed
+   again with timing) every one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least).
    Its placements estimate clk_core at 67.0 to 76.5 MHz (1 or 2 endpoints over 13.33 ns and 76 to
    143 over 12 ns on runs n4 and n9), so with the quarter that a route without timing lost on
    2ba1004 they would not meet 75 MHz routed either. Only one of ten
@@ -133,7 +133,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    sites at the hub did worse, and a route with timing converged only when left for 8,164 s. The
    receive column stages of commit fdf111b with the receive side held by its lanes
    (`FLOORPLAN_SET=rxside`) raise clk_link_rx at placement to 118.9 to 132.3 MHz (135 to 156 MHz
-   with its flip-flops held, which then pulls clk_link_tx down to 115 to 134 MHz), but none of
+   with its flip-flops held, which then pulled clk_link_tx down to 115 to 134 MHz until the
+   floorplan of commit a50990c, with which clk_link_tx is at 132.7 to 155.6 MHz), but none of
    its placements had routed when these figures were written (least 179 overused wires, run fr8).
    The three recorded attempts on clk_core (runs/pnr/README.rst), the path cuts and the routes
    since leave it open at 56.31 MHz, clk_link_rx has not met 125 MHz on any route, and the release
