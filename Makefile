@@ -105,7 +105,7 @@ ebr-rows:
 # Each port's block RAMs in its band of columns below its pins, the other units in the lower rows
 ebr-bands: synth
 	$(PYTHON) scripts/ebr_rows.py --bands constraints/ebr_rows.csv build/synth/ie_top.json \
-	  constraints/ebr_rows.csv
+	  constraints/ebr_bands.csv
 
 # Each memory's block RAMs on adjacent sites near the median of its sites in the rows file,
 # the sites that place and route use
