@@ -165,7 +165,7 @@ module gmac_rx_fifo #(
   logic             fetch;
   logic [WIDTH-1:0] ram_data;
 
-  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .SAME_CLOCK(1'b0)) u_ram (
     .write_clk    (write_clk),
     .write_enable (write_enable),
     .write_addr   (write_ptr[AW-1:0]),

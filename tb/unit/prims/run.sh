@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 verilator --binary --timing -O1 --x-assign fast -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps --top-module tb_prims -Mdir "$build" -j ${JOBS:-4} \
-  "$root"/tb/prims/*.sv "$root/tb/unit/prims/tb_prims.sv" > "$build/build.log" 2>&1 \
+  "$root"/tb/prims/*.sv "$root/rtl/common/ram_sdp.sv" "$root/tb/unit/prims/tb_prims.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 "$build/Vtb_prims" | tee "$build/run.log"

@@ -710,6 +710,68 @@ module tb_prims;
   endtask
 
   // ==========================================================================
+  // ram_sdp: a read of the address written in the same cycle is undefined.
+  // The simulation model returns the inverted stored word, so that a unit
+  // that consumes such a read fails its own bench; with unrelated clocks
+  // (SAME_CLOCK = 0) no same-cycle comparison is made.
+  // ==========================================================================
+  logic        sdp_clock;
+  logic        sdp_write;
+  logic [3:0]  sdp_write_addr;
+  logic [15:0] sdp_write_data;
+  logic        sdp_read;
+  logic [3:0]  sdp_read_addr;
+  logic [15:0] sdp_same_out;
+  logic [15:0] sdp_apart_out;
+
+  ram_sdp #(.WIDTH(16), .DEPTH(16)) sdp_same (
+    .write_clk(sdp_clock), .write_enable(sdp_write), .write_addr(sdp_write_addr),
+    .write_data(sdp_write_data), .read_clk(sdp_clock), .read_enable(sdp_read),
+    .read_addr(sdp_read_addr), .read_data(sdp_same_out)
+  );
+
+  ram_sdp #(.WIDTH(16), .DEPTH(16), .SAME_CLOCK(1'b0)) sdp_apart (
+    .write_clk(sdp_clock), .write_enable(sdp_write), .write_addr(sdp_write_addr),
+    .write_data(sdp_write_data), .read_clk(sdp_clock), .read_enable(sdp_read),
+    .read_addr(sdp_read_addr), .read_data(sdp_apart_out)
+  );
+
+  task automatic sdp_cycle();
+    #2ns sdp_clock = 1'b1;
+    #2ns sdp_clock = 1'b0;
+  endtask
+
+  task automatic test_ram_sdp();
+    sdp_clock      = 1'b0;
+    sdp_read       = 1'b0;
+    sdp_write      = 1'b1;
+    sdp_write_addr = 4'd3;
+    sdp_write_data = 16'h1234;
+    sdp_cycle();
+    sdp_write_addr = 4'd4;
+    sdp_write_data = 16'h5678;
+    sdp_read       = 1'b1;
+    sdp_read_addr  = 4'd3;
+    sdp_cycle();
+    check(sdp_same_out == 16'h1234, "ram_sdp read beside a write", $sformatf("%h", sdp_same_out));
+    sdp_write_addr = 4'd3;
+    sdp_write_data = 16'h9ABC;
+    sdp_cycle();
+    check(sdp_same_out == ~16'h1234, "ram_sdp colliding read returns the inverted word",
+          $sformatf("%h", sdp_same_out));
+    check(sdp_apart_out == 16'h1234, "ram_sdp colliding read, unrelated clocks",
+          $sformatf("%h", sdp_apart_out));
+    sdp_write = 1'b0;
+    sdp_cycle();
+    check(sdp_same_out == 16'h9ABC, "ram_sdp read after the colliding write", $sformatf("%h", sdp_same_out));
+    sdp_read       = 1'b0;
+    sdp_read_addr  = 4'd4;
+    sdp_cycle();
+    check(sdp_same_out == 16'h9ABC, "ram_sdp output held without read enable",
+          $sformatf("%h", sdp_same_out));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -726,6 +788,7 @@ module tb_prims;
         test_x2();
         test_pads();
         test_ram();
+        test_ram_sdp();
       end
     join
     $display("%0d passed, %0d failed", passed, failed);
