@@ -330,11 +330,13 @@ module link_dll_rx (
     endcase
   end
 
-  // A packet column that the transaction layer does not take stays in stage
-  // 3, and the column behind it moves into a holding register while the
-  // pipeline goes on for one cycle. The pipeline then waits for the holding
-  // register to empty, so its advance is a register and never the
-  // transaction layer's ready, which only loads stage 3.
+  // Stage 3 is a queue of two columns. A packet column that the transaction
+  // layer does not take stays at its head; the pipeline pushes a column
+  // whenever the queue is not full, and stops while it is. The full flag is
+  // a register, so the pipeline's advance never waits on the transaction
+  // layer's ready, and the columns are written only on a push, so that ready
+  // reaches the queue's read side and count alone, not the enables of its
+  // column registers.
   typedef struct packed {
     logic        packet;
     logic        control;
@@ -347,71 +349,89 @@ module link_dll_rx (
     logic [11:0] seq;
   } verdict_t;
 
-  verdict_t s3_next;
-  verdict_t held;
-  logic     held_valid;
-  logic     s3_busy;
+  verdict_t       s3_next;
+  verdict_t [1:0] slot;
+  verdict_t       head;
+  logic     [1:0] count;
+  logic     [1:0] count_next;
+  logic           write_select;
+  logic           read_select;
+  logic           full;
+  logic           push;
+  logic           pop;
 
   assign s3_next = '{packet: s2_packet, control: s2_control, control_good: s2_control_good,
                      data: s2_data, first: s2_first, last: s2_last, aborted: s2_abort,
                      intact: s2_intact && crc_state == residue, seq: s2_seq};
-  assign s3_busy = s3_valid && s3_packet && !out_ready;
+
+  assign head       = slot[read_select];
+  assign s3_valid   = count != 2'd0;
+  assign push       = s2_valid && !full;
+  assign pop        = s3_valid && (!head.packet || out_ready);
+  assign count_next = count + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      s3_valid <= 1'b0;
-    else if (!s3_busy)
-      s3_valid <= held_valid || s2_valid;
+    if (rst) begin
+      count        <= '0;
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (push)
+        write_select <= ~write_select;
+      if (pop)
+        read_select <= ~read_select;
+    end
 
-  // The holding flag is kept three times, for stages 0 and 1, for stage 2
-  // and for the holding register, so no copy enables the whole pipeline.
-  // Each copy carries keep, or synthesis merges them.
+  always_ff @(posedge clk)
+    if (push)
+      slot[write_select] <= s3_next;
+
+  // The full flag is kept three times, for the queue, for stages 0 and 1 and
+  // for stage 2, so no copy enables the whole pipeline. Each copy carries
+  // keep, or synthesis merges them.
   logic stall_front;
   logic stall_back;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      held_valid <= 1'b0;
-    else if (!s3_busy)
-      held_valid <= 1'b0;
-    else if (!held_valid)
-      held_valid <= s2_valid;
+      full <= 1'b0;
+    else
+      full <= count_next == 2'd2;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst)
       stall_front <= 1'b0;
-    else if (!s3_busy)
-      stall_front <= 1'b0;
-    else if (!stall_front)
-      stall_front <= s2_valid;
+    else
+      stall_front <= count_next == 2'd2;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst)
       stall_back <= 1'b0;
-    else if (!s3_busy)
-      stall_back <= 1'b0;
-    else if (!stall_back)
-      stall_back <= s2_valid;
+    else
+      stall_back <= count_next == 2'd2;
 
   assign advance_front = !stall_front;
   assign advance_back  = !stall_back;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && (stall_front != held_valid || stall_back != held_valid))
-      $error("link_dll_rx: copies of the holding flag differ");
+    if (!rst && (stall_front != full || stall_back != full || full != (count == 2'd2)))
+      $error("link_dll_rx: copies of the full flag differ");
 `endif
 
-  always_ff @(posedge clk) begin
-    if (!held_valid)
-      held <= s3_next;
-    if (!s3_busy)
-      {s3_packet, s3_control, s3_control_good, out_data, out_first, out_last, out_abort,
-       out_intact, out_seq} <= held_valid ? held : s3_next;
-  end
+  assign s3_packet       = head.packet;
+  assign s3_control      = head.control;
+  assign s3_control_good = head.control_good;
+  assign out_data        = head.data;
+  assign out_first       = head.first;
+  assign out_last        = head.last;
+  assign out_abort       = head.aborted;
+  assign out_intact      = head.intact;
+  assign out_seq         = head.seq;
 
   assign out_valid     = s3_valid && s3_packet;
   assign control_valid = s3_valid && s3_control && s3_control_good;
