@@ -157,3 +157,60 @@ choice. The segment stages lose 128 flip-flops each, and so do the segment regis
 builder and receive side, which are of the segment type and had kept the unused 128 bits as
 flip-flops holding zeros. The flat synthesis gives 44,111 LUT4,
 4,021 CCU2C, 976 DPR16X4, 45,053 FF and 166 DP16KD, against 43,938, 4,024, 976, 45,902 and 166.
+
+
+Collision Bypass of the Block RAMs
+==================================
+
+Cause
+-----
+
+The placed paths of the static placements of commit a50990c (``runs/pnr/static.rst``)
+ended mostly on clock enables of flip-flops beside the split-merge block RAMs of one port, driven by
+the RAMs' read enables. In the flat netlist (``make synth``) these flip-flops are named after the
+RAM outputs (``memory.0.0_DOA0_TRELLIS_FF_Q``) and take the RAM's write data: they are the collision
+bypass that Yosys builds around a block RAM whose two ports share one clock, so that a read of the
+address written in the same cycle returns a defined word. It is a register on each data bit for the
+written word, a comparator of the two addresses and a multiplexer after the RAM, all enabled by the
+read enable. Counted by name in the netlist of commit a50990c, the bypass held 3,065 flip-flops,
+2,080 of them around the eight 64-bit memories of the four split-merge units (260 each), 148 around
+the command queue rows, 132 each around the MAC counters, the control staging and the transmit
+window, and 65 to 101 around each host link ring and the replay buffer. The hierarchical synthesis
+of ``area_table.rst`` does not show it, because there the RAM's two clocks are separate ports.
+
+Fix
+---
+
+Commit d56e860 marks the memory of ``ram_sdp`` ``no_rw_check``, as the context cache and page-list
+cache RAMs already were: a same-cycle read of the written address returns undefined data, as the
+block RAM's two ports do. No unit consumes such a read; in simulation a colliding read returns the
+inverted stored word, so a unit that did consume one would fail its own bench. The MAC receive
+FIFO, whose ports run on unrelated clocks, is marked ``SAME_CLOCK = 0`` and keeps its addresses
+apart by its own pointers. The primitive bench (``tb/unit/prims``) checks the model: a read beside a
+write, a colliding read (inverted word), the same on unrelated clocks (stored word), the read after
+the write and a held output. With the inversion taken out of the model, its check of the colliding
+read failed (66 passed, 1 failed), and with it in, 67 passed.
+
+Figures
+-------
+
+The flat synthesis of commit d56e860 gives 41,270 LUT4, 4,026 CCU2C, 976 DPR16X4, 41,447 FF and 166
+DP16KD, against 44,349, 4,023, 976, 46,479 and 166 on commit a50990c: 3,079 LUT4 and 5,032
+flip-flops fewer. Counted by cell name, the four split-merge units lose 3,157 flip-flops and 2,216
+LUT4, the transports 725 flip-flops, the MACs 521, the host link's transaction layer 378 and its
+data link layer 210. ``area_table.rst`` is unchanged by the fix, for the reason above.
+
+On commit d56e860 ``make test`` passed (model, 9 unit suites, 4 specification suites, short set 9
+of 9, 10 min 35 s), the long set passed 48 of 48 (``make tb-long``, JOBS=3, 12 min 40 s; every
+stream at 99.99 % of line rate or more, link packets 87.3 % device to SoC and 85.6 % SoC to
+device), and ``make four-state`` passed (6,090,000 checks, the same 32 unknown ``link_tx`` data
+samples, 327 s).
+
+Not Checked
+-----------
+
+That no unit consumes a colliding read rests on the benches: a collision whose read a bench does
+not check, or that no bench provokes, would not be seen. Of the users, only the MAC counters were
+read for it (their read and write slots are always two apart); the split-merge banks, the
+transport's queue rows, window and peer table, the transmit buffer, the host link rings and the
+replay buffer were not examined line by line.
