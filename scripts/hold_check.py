@@ -622,6 +622,7 @@ def check(routed_path, report_path):
             checked_keys.add((cell, port))
             if worst[0] < 0:
                 summary["violations"] += 1
+                VIOLATING.append((worst[0], f"{cell}.{port}"))
             if summary["worst"] is None or worst[0] < summary["worst"][0]:
                 summary["worst"] = worst
 
@@ -635,6 +636,10 @@ def check(routed_path, report_path):
     if no_hold:
         print(f"{len(no_hold)} I/O register inputs without a hold time in the database, not checked")
     return errors
+
+
+# Every endpoint under zero slack, printed after the summary
+VIOLATING = []
 
 
 def print_results(results, fabric, arrivals, cross, outside, unclocked, from_report, errors):
@@ -651,6 +656,8 @@ def print_results(results, fabric, arrivals, cross, outside, unclocked, from_rep
         if summary["violations"]:
             errors.append(f"clock {domain[0]} ({domain[1]}): {summary['violations']} hold violations, "
                           f"worst {summary['worst'][0]:.3f} ns")
+    for slack, endpoint in sorted(VIOLATING):
+        print(f"hold violation {slack:7.3f} ns at {endpoint}")
     for domain in sorted(results):
         worst = results[domain]["worst"]
         if worst is None:
