@@ -11,7 +11,9 @@ paths of each clock at placement (``scripts/placed_paths.py``), because nextpnr 
 own critical paths only after a finished route. Seed 3 of commit 1fbda06 (``routed.rst``), seed 9
 of commit c7d7e15 with the compact block RAM sites and a slower router weight rise
 (``compact.rst``) and seed 4 of merge 2ba1004, without and with timing (``routes.rst``), have
-routed. No placement of the later netlists (commits fdf111b, 32b4641 and a50990c) has routed. No seed meets its clocks, so the release runs are not met.
+routed. No placement of commits fdf111b, 32b4641 and a50990c has routed. Without the block RAMs'
+collision bypass (commit d56e860), every placement of d56e860 and 74afb31 that was left to run routed but one
+(``static.rst``). No seed meets ``clk_core``, so the release runs are not met.
 
 Runs
 ====
@@ -60,6 +62,12 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     a50990c     and 6 (a50990c), heap                   a50990c 672
                                 9 (a50990c)                             overused at best,
                                                                         stopped
+``static.rst``      a50990c,    heap 7 with bands,      60.7-72.1       every placement of
+                    d56e860,    static 25, heap 2,                      d56e860 and 74afb31
+                    74afb31     receive side held 2                     left to run routed
+                                                                        but one (20 of 21),
+                                                                        clk_core 65.46 MHz
+                                                                        routed (nr2)
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
