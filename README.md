@@ -66,7 +66,7 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit c1edf57 (the run records of a50990c) with an empty HOME and an empty build folder in 6 min 36 s with no other run on the machine, on a fresh clone of commit 356e423 (per-port completion registers, reset chains inside the transport) with an empty HOME and an empty build folder in 11 min 4 s beside thirteen place and route runs, on a fresh clone of commit c363fbc (the reset chains of the far stages) with an empty HOME and an empty build folder in 11 min 38 s beside eleven place and route runs, on a fresh clone of commit 62aebe0 (the receive column stages) with an empty HOME and an empty build folder in 12 min 14 s beside thirteen place and route runs, and on a fresh clone of commit 268aa1e with an empty HOME and an empty build folder in 8 min 6 s with no other run on the machine, and on a fresh clone of commit 713c755 (the RTL of merge 2ba1004) with an empty HOME and an empty build folder in 8 min 42 s beside nine place and route runs, and on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit c73343d (the block RAMs without the collision bypass, the data link receive queue and the hold check's endpoint list) with an empty HOME and an empty build folder in 10 min 0 s with no other run on the machine; later commits change only records and scripts/pnr.sh, which CI does not run. It passed on a fresh clone of commit c1edf57 (the run records of a50990c) with an empty HOME and an empty build folder in 6 min 36 s with no other run on the machine, on a fresh clone of commit 356e423 (per-port completion registers, reset chains inside the transport) with an empty HOME and an empty build folder in 11 min 4 s beside thirteen place and route runs, on a fresh clone of commit c363fbc (the reset chains of the far stages) with an empty HOME and an empty build folder in 11 min 38 s beside eleven place and route runs, on a fresh clone of commit 62aebe0 (the receive column stages) with an empty HOME and an empty build folder in 12 min 14 s beside thirteen place and route runs, and on a fresh clone of commit 268aa1e with an empty HOME and an empty build folder in 8 min 6 s with no other run on the machine, and on a fresh clone of commit 713c755 (the RTL of merge 2ba1004) with an empty HOME and an empty build folder in 8 min 42 s beside nine place and route runs, and on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
 with an empty HOME and an empty build folder in 6 min 55 s beside four place and route runs, on
 commit 19c2651 in 10 min 47 s beside eleven to fourteen, and on commit ad34604 in 19 min 59 s
 beside five to nine, the checks and the flow running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
@@ -238,7 +238,10 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     sequencer, which share only the form of a reset register block, and they are kept. Against
     commit 99add69 the path cuts add 24 pairs by shape alone (14 marked boilerplate), chiefly the
     transport's registered counter steps against reset register blocks of the MACs and the SDRAM
-    sequencer and against their own simulation copies, which are kept.
+    sequencer and against their own simulation copies, which are kept. Against commit fb91788 it
+    finds seven pairs by shape alone: the data link receive queue's full-flag copies against a
+    register block of the register bus, the primitive bench's `ram_sdp` connections against
+    instance lists of other units, and two test steps of that bench; they are kept.
 13. **Reset levels in the routed crossing check.** The routes of merge 2ba1004 (runs f4 and t4 of
     runs/pnr/routes.rst) pass `make crossings`, the reset levels included, with the reset launch
     flip-flops of commit ce7dd9b. Before them, on the route of `make pnr-seeds SEED=9` on commit
