@@ -53,8 +53,9 @@ Net                  Frequency           Source                      Network    
 ``clk_sdram_shift``  100 MHz, +253.125°  PLL B CLKOS                 primary            ``sdram_clk`` ODDRX1F
 ===================  ==================  ==========================  =================  ===============================
 
-Twelve nets use the primary network (``clk_ref``, ``clk_core``, ``clk_port_tx``, ``clk_port_tx90``,
-``clk_link_tx``, ``clk_link_rx``, ``clk_sdram``, ``clk_sdram_shift`` and the four ``rgmii_rxc``).
+Twelve clock nets use the primary network (``clk_ref``, ``clk_core``, ``clk_port_tx``, ``clk_port_tx90``,
+``clk_link_tx``, ``clk_link_rx``, ``clk_sdram``, ``clk_sdram_shift`` and the four ``rgmii_rxc``),
+and the core reset takes a thirteenth (section Resets).
 The ±100 ppm of ``rgmii_rxc`` is left out of its constraint, because at 125 MHz it moves the period
 by 0.8 ps.
 
@@ -175,19 +176,17 @@ port receive *p*  ``rgmii_rxc[p]``   board, request bit 2 + *p*                 
 link receive      ``clk_link_rx``    board, request bit 6, retrain                3rd, after the receive edge-clock sequence
 ================  =================  ===========================================  ==============================================
 
-Each synchronized reset is registered again per unit by ``reset_fanout``
-(``rtl/common/reset_fanout.sv``), so no reset net crosses the die unregistered. Every unit of a domain
-has its own chain of two flip-flops, asserted with the domain reset and released two edges after it.
-The core has one chain for each MAC's core side, transport and split buffer, one for each resolver,
-the context cache, the table controller, the host link's core side, and one for the ring block with
-the register splitter. Each port has one more chain for its stages beside the context cache and the
-resolvers, and the table window's context request stage has its own, because these stages sit far
-from the unit whose reset they follow. Within each transport, the command queue, the receive parser
-and the builder take a chain each, and the transport's own chain resets only its remaining registers
-and stages. The port transmit domain has one chain per MAC, and the SDRAM and each port
-receive domain have one. The long net from a synchronizer therefore ends at the first flip-flop of
-each chain, and the chains carry a keep attribute, because synthesis would otherwise merge them back
-into one. All chains of a domain release on the same edge, so its units still leave reset together.
+The core reset leaves its synchronizer through one kept chain of two flip-flops (``reset_fanout``,
+``rtl/common/reset_fanout.sv``) and is put onto a primary clock network by its own DCCA
+(``u_core_reset_buffer``), from which every core unit takes it. Registered copies per unit were
+used before, but several units (the host link, each transport and split buffer, the table
+controller) spread over most of the die, and on the routes of commits d56e860 and 74afb31 the
+release of those copies took 13 to 18 ns of general routing against the 13.33 ns period. On the
+primary network the release reaches every core register with the clock network's own insertion
+delay, so the setup and hold paths of the release are the chain's clock-to-output and its route
+to the DCCA, within the skew bound of section Hold Check. All core units therefore leave reset on the
+same edge. The port transmit domain has one chain per MAC, and the SDRAM and each port receive
+domain have one, each carrying a keep attribute, because synthesis would otherwise merge them.
 The register stages between units are reset with the unit that receives from them and show not-ready
 in reset and on the first edge after it, so no transfer is taken while the logic behind it is in
 reset. The link domains keep the synchronizers inside the host link.
@@ -444,7 +443,9 @@ between the two clock pins. nextpnr and the Trellis database give no delay for t
 network, so the skew between two sinks of one primary clock net is taken as the assumed figure
 below, and as zero when both registers share one clock pin (one slice). When the clocks of a path's
 two registers part on a way through logic or general routing, the skew is not bounded and the
-check fails, printing the least delay of that way.
+check fails, printing the least delay of that way. A data path through a DCCA whose input is a register (the
+core reset) is timed through the buffer with no delay of its own, because its network delay is taken
+as the clock network's.
 
 ====  ==============================================================  ==========
 ID    Figure                                                          Value

@@ -514,6 +514,10 @@ def netlist_endpoints(netlist, clocks):
                 if info["port_directions"].get(other) == "input" and not other.startswith("W"):
                     for each in bits:
                         found |= sources(each)
+        elif kind == "DCCA" and cells.get(drivers.get(info["connections"]["CLKI"][0], ("",))[0],
+                                          {}).get("type") == "TRELLIS_FF":
+            # a register put onto the primary network (the core reset) is traced through
+            found = sources(info["connections"]["CLKI"][0])
         elif kind == "TRELLIS_IO" or (kind == "EHXPLLL" and port == "LOCK"):
             found = frozenset([(None, None)])
         elif kind in ("TRELLIS_RAMW", "DCCA", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF",

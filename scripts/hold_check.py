@@ -358,6 +358,8 @@ class Arrivals:
         database = self.database
         if kind in ("TRELLIS_FF", "DP16KD") or kind in IO_REGISTERS:
             return []
+        if kind == "DCCA":
+            return [("CLKI", 0)]
         if kind == "TRELLIS_RAMW":
             return [(other, 0) for other, direction in info["port_directions"].items()
                     if direction == "input"]
@@ -379,6 +381,17 @@ class Arrivals:
             return [(pin, database.ram_read) for pin in lut_inputs]
         raise Failure(f"no timing model for output {port} of a {mode} cell ({cell})")
 
+    def fabric_buffer(self, cell):
+        """A DCCA that puts a fabric register onto the primary network (the
+        core reset). Its path is timed through the buffer, whose network
+        delay is taken as the clock's, within the skew bound."""
+        design = self.design
+        if design.cells[cell]["type"] != "DCCA":
+            return False
+        bit = design.bit(cell, "CLKI")
+        driver = design.driver.get(bit)
+        return bool(driver) and design.cells[driver[0]]["type"] == "TRELLIS_FF"
+
     def of_net(self, bit):
         if bit in self.memo:
             if self.memo[bit] is None:
@@ -396,7 +409,8 @@ class Arrivals:
         design = self.design
         kind = design.cells[cell]["type"]
         start = self.start(cell, port)
-        group = "pins" if kind == "TRELLIS_IO" else "untimed sources" if kind in UNTIMED_SOURCES \
+        untimed = kind in UNTIMED_SOURCES and not self.fabric_buffer(cell)
+        group = "pins" if kind == "TRELLIS_IO" else "untimed sources" if untimed \
             else "I/O registers" if kind in IO_REGISTERS and not start else None
         if group:
             self.excluded[group].add(cell)

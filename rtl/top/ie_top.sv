@@ -116,14 +116,8 @@ module ie_top
     .session_seed       (session_seed)
   );
 
-  // Unit reset copies. Each unit takes its own registered copy of its
-  // domain reset, so no reset net crosses the die unregistered. The copies
-  // of one domain all release in the same cycle. A port's stages beside the
-  // context cache and the resolvers, and the table window's context request
-  // stage, take copies of their own, because one copy shared with the port
-  // was placed between them and reached the far end across the die. The
-  // transport's command queue, receive parser and builder each take a copy
-  // too, because each of them spreads over a large part of the die.
+  // Unit reset indices. The core units keep their own names for their reset,
+  // but all of them take the one core reset of the primary network below.
   localparam int UNIT_CACHE          = 0;
   localparam int UNIT_TABLE          = 1;
   localparam int UNIT_WRITE_RESOLVER = 2;
@@ -145,9 +139,20 @@ module ie_top
   logic [PORTS-1:0]      rst_port_rx_unit;
   logic                  rst_sdram_unit;
 
-  reset_fanout #(.COPIES(CORE_UNITS)) u_core_fanout (
-    .clk (clk_core), .rst (rst_core), .rst_copy (rst_core_unit)
+  // The core reset leaves one kept chain onto a primary clock network through
+  // its own DCCA, and every core unit takes it from there. Registered copies
+  // per unit were still die-wide nets, because several units spread over most
+  // of the die, and their release took 13 to 18 ns of routing on the routes.
+  logic rst_core_chain, rst_core_global;
+
+  reset_fanout #(.COPIES(1)) u_core_fanout (
+    .clk (clk_core), .rst (rst_core), .rst_copy (rst_core_chain)
   );
+
+  DCCA u_core_reset_buffer (.CLKI(rst_core_chain), .CE(1'b1), .CLKO(rst_core_global));
+
+  assign rst_core_unit = {CORE_UNITS{rst_core_global}};
+
   reset_fanout #(.COPIES(PORTS)) u_port_tx_fanout (
     .clk (clk_port_tx), .rst (rst_port_tx), .rst_copy (rst_port_tx_unit)
   );
