@@ -210,6 +210,7 @@ module xport
   seg_t            ring_seg;
   logic [127:0]    ring_entry;
   logic            ring_seg_valid;
+  logic [1:0]      ring_seg_select;
   logic            ring_seg_ready;
   logic            ring_waiting;
   seg_t            write_seg;
@@ -217,6 +218,7 @@ module xport
   logic            write_seg_ready;
   seg_t            read_seg;
   logic            read_seg_valid;
+  logic [1:0]      read_seg_select;
   logic            read_seg_ready;
 
   logic [47:0]     peer_address;
@@ -399,6 +401,7 @@ module xport
     .ring_seg              (ring_seg),
     .ring_entry            (ring_entry),
     .ring_seg_valid        (ring_seg_valid),
+    .ring_seg_select       (ring_seg_select),
     .ring_seg_ready        (ring_seg_ready),
     .session_renewed       (session_renewed),
     .table_lost            (table_lost),
@@ -507,6 +510,7 @@ module xport
     .answer_ready        (read_answer_ready),
     .read_seg            (read_seg),
     .read_seg_valid      (read_seg_valid),
+    .read_seg_select     (read_seg_select),
     .read_seg_ready      (read_seg_ready),
     .merge_open_valid    (merge_open_valid),
     .merge_open_slot     (merge_open_slot),
@@ -587,41 +591,111 @@ module xport
 
   // A session change ends the entry: the queue drops it, and the stages drop
   // the segments already sent.
+  logic [1:0] ring_word_next;
+
+  always_comb
+    if (!ring_seg_valid || session_renewed)
+      ring_word_next = '0;
+    else if (grant_ring && seg_load)
+      ring_word_next = ring_last_word ? 2'd0 : ring_word + 2'd1;
+    else
+      ring_word_next = ring_word;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       ring_word <= '0;
-    else if (!ring_seg_valid || session_renewed)
-      ring_word <= '0;
-    else if (grant_ring && seg_load)
-      ring_word <= ring_last_word ? 2'd0 : ring_word + 2'd1;
+    else
+      ring_word <= ring_word_next;
 
   // The multiplexer selects on the sources' valids rather than the grants,
   // because a write segment's valid comes from the resolver's answer stage.
-  seg_t selected;
+  // Each half of the segment takes its own copy of every select, and the
+  // ring word is decoded into kept flags likewise.
+  localparam int SEG_BITS = $bits(seg_t);
+  localparam int SEG_HALF = SEG_BITS / 2;
+
+  logic [1:0] ring_word_any;
+  logic [1:0] ring_word_high;
+  seg_t       selected;
+  seg_t       ring_selected;
+  seg_t       other_selected;
+
+  for (genvar c = 0; c < 2; c++) begin : g_ring_word_copy
+    pipe_register #(.WIDTH(2), .KEEP(1'b1)) u_flags (
+      .clk (clk),
+      .rst (rst),
+      .in  ({ring_word_next != 2'd0, ring_word_next[1]}),
+      .out ({ring_word_any[c], ring_word_high[c]})
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (ring_word_any != {2{ring_word != 2'd0}} || ring_word_high != {2{ring_word[1]}}))
+      $fatal(1, "xport: ring word flags differ from the word count");
+`endif
+
+  seg_t word_low;
+  seg_t word_high;
 
   always_comb begin
-    selected       = ring_seg_valid ? ring_seg : read_seg_valid ? read_seg : write_seg;
-    selected.error = 1'b0;
-    if (ring_seg_valid && ring_word != 2'd0) begin
-      selected.kind      = SEG_RING_WORD;
-      selected.host_addr = ring_word[1] ? ring_entry[127:64] : ring_entry[63:0];
+    word_low            = ring_seg;
+    word_low.kind       = SEG_RING_WORD;
+    word_low.host_addr  = ring_entry[63:0];
+    word_high           = word_low;
+    word_high.host_addr = ring_entry[127:64];
+
+    for (int b = 0; b < SEG_BITS; b++) begin
+      ring_selected[b]  = !ring_word_any[b >= SEG_HALF] ? ring_seg[b]
+                        : ring_word_high[b >= SEG_HALF] ? word_high[b] : word_low[b];
+      other_selected[b] = read_seg_select[b >= SEG_HALF] ? read_seg[b] : write_seg[b];
+      selected[b]       = ring_seg_select[b >= SEG_HALF] ? ring_selected[b] : other_selected[b];
     end
+    selected.error = 1'b0;
   end
 
   // A segment still waiting at a session change belongs to the old session.
   // A control frame goes on, because only the link frees its staging buffer.
-  skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_seg (
-    .clk       (clk),
-    .rst       (rst),
-    .flush     (session_renewed),
-    .in_valid  (grant_ring || grant_write || grant_read),
-    .in_ready  (seg_load),
-    .in_data   (selected),
-    .in_keep   (selected.kind == SEG_CTRL_RX),
-    .out_valid (seg_valid),
-    .out_ready (seg_ready),
-    .out_data  (seg)
-  );
+  // The stage passes one segment every second cycle. Its empty flag is kept
+  // twice more, one copy for each half of the data register.
+  logic       seg_take;
+  logic       seg_stays;
+  logic       seg_hold;
+  logic       seg_next;
+  logic       seg_keep;
+  logic [1:0] seg_empty;
+
+  assign seg_take  = (grant_ring || grant_write || grant_read) && seg_load;
+  assign seg_stays = seg_take && (!session_renewed || selected.kind == SEG_CTRL_RX);
+  assign seg_hold  = seg_valid && !seg_ready && (!session_renewed || seg_keep);
+  assign seg_next  = seg_stays || seg_hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seg_valid <= 1'b0;
+      seg_load  <= 1'b0;
+    end else begin
+      seg_valid <= seg_next;
+      seg_load  <= !seg_next;
+    end
+
+  for (genvar c = 0; c < 2; c++) begin : g_seg_copy
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_empty (
+      .clk (clk),
+      .rst (rst),
+      .in  (!seg_next),
+      .out (seg_empty[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_load)
+      seg_keep <= selected.kind == SEG_CTRL_RX;
+    if (seg_empty[0])
+      seg[SEG_HALF-1:0] <= selected[SEG_HALF-1:0];
+    if (seg_empty[1])
+      seg[SEG_BITS-1:SEG_HALF] <= selected[SEG_BITS-1:SEG_HALF];
+  end
 
   // ==========================================================================
   // Counters

@@ -51,6 +51,7 @@ module xport_build
   // Host link
   output seg_t             read_seg,
   output logic             read_seg_valid,
+  output logic [1:0]       read_seg_select,
   input  logic             read_seg_ready,
 
   // Merge buffer
@@ -357,7 +358,30 @@ module xport_build
       endcase
     end
 
-  assign lane_set_write = build_state == BUILD_LOOKUP_WAIT;
+  // The lookup wait is decoded into registers of its own, kept four times,
+  // for the lane set, the block counters and two groups of request fields
+  logic       lookup_wait_next;
+  logic [3:0] lookup_waiting;
+
+  assign lookup_wait_next = (build_state == BUILD_LOOKUP && lookup_ready && !resolve_valid)
+                         || (build_state == BUILD_LOOKUP_WAIT && !lookup_done);
+
+  for (genvar c = 0; c < 4; c++) begin : g_lookup_copy
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_waiting (
+      .clk (clk),
+      .rst (rst),
+      .in  (lookup_wait_next),
+      .out (lookup_waiting[c])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && lookup_waiting != {4{build_state == BUILD_LOOKUP_WAIT}})
+      $fatal(1, "xport_build: lookup wait copies differ from the state");
+`endif
+
+  assign lane_set_write = lookup_waiting[0];
   assign lane_set_new   = '{context_id:   current_context,
                             block_size:   lookup_rsp.fields.block_size,
                             pi_format:    lookup_rsp.fields.pi_format,
@@ -378,10 +402,12 @@ module xport_build
     if (read_done && build_state == BUILD_READ_WAIT)
       current_context <= read_context;
 
-    if (build_state == BUILD_LOOKUP_WAIT) begin
+    if (lookup_waiting[1]) begin
       current_next <= '0;
       current_left <= lookup_rsp.fields.length;
+    end
 
+    if (lookup_waiting[2]) begin
       resolve_req.port        <= PORT_ID;
       resolve_req.slot        <= lookup_rsp.slot;
       resolve_req.direction   <= DIR_READ;
@@ -389,8 +415,11 @@ module xport_build
       resolve_req.pi_format   <= lookup_rsp.fields.pi_format;
       resolve_req.data_offset <= lookup_rsp.fields.data_offset;
       resolve_req.md_offset   <= lookup_rsp.fields.md_offset;
-      resolve_req.data_list   <= lookup_rsp.fields.data_list;
-      resolve_req.md_list     <= lookup_rsp.fields.md_list;
+    end
+
+    if (lookup_waiting[3]) begin
+      resolve_req.data_list <= lookup_rsp.fields.data_list;
+      resolve_req.md_list   <= lookup_rsp.fields.md_list;
     end
 
     if (lane_set_write)
@@ -439,19 +468,53 @@ module xport_build
                          : answer_discard ? 1'b1 : read_load);
   assign answer_take    = answer_valid && answer_ready;
 
+  // The valid is kept four times: the handshake, the two halves of the
+  // register's enable and the output multiplexer's select, so that no copy
+  // drives more than about fifty loads
+  localparam int SEG_BITS = $bits(seg_t);
+  localparam int SEG_HALF = SEG_BITS / 2;
+
+  logic       read_seg_next;
+  logic [1:0] read_seg_full;
+
+  always_comb
+    if (session_renewed)
+      read_seg_next = 1'b0;
+    else if (answer_take && !answer.error && !answer_discard)
+      read_seg_next = 1'b1;
+    else if (read_seg_ready)
+      read_seg_next = 1'b0;
+    else
+      read_seg_next = read_seg_valid;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       read_seg_valid <= 1'b0;
-    else if (session_renewed)
-      read_seg_valid <= 1'b0;
-    else if (answer_take && !answer.error && !answer_discard)
-      read_seg_valid <= 1'b1;
-    else if (read_seg_ready)
-      read_seg_valid <= 1'b0;
+    else
+      read_seg_valid <= read_seg_next;
 
-  always_ff @(posedge clk)
-    if (read_load)
-      read_seg <= answer;
+  for (genvar c = 0; c < 2; c++) begin : g_read_seg_copy
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_full (
+      .clk (clk),
+      .rst (rst),
+      .in  (read_seg_next),
+      .out (read_seg_full[c])
+    );
+
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_select (
+      .clk (clk),
+      .rst (rst),
+      .in  (read_seg_next),
+      .out (read_seg_select[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_seg_full[0])
+      read_seg[SEG_HALF-1:0] <= answer[SEG_HALF-1:0];
+    if (!read_seg_full[1])
+      read_seg[SEG_BITS-1:SEG_HALF] <= answer[SEG_BITS-1:SEG_HALF];
+  end
 
   assign merge_expect_valid = answer_take;
   assign merge_expect_slot  = answer_slot;

@@ -108,6 +108,7 @@ module xport_queue
   output seg_t             ring_seg,
   output logic [127:0]     ring_entry,        // SEG_RING: the entry's 16 bytes, byte 0 in [7:0]
   output logic             ring_seg_valid,
+  output logic [1:0]       ring_seg_select,
   input  logic             ring_seg_ready,
 
   input  logic             session_renewed,
@@ -622,52 +623,90 @@ module xport_queue
   assign control_request = ring_state == RING_CONTROL_SLOT;
   assign control_ready   = ring_state == RING_SEND && (ring_seg_ready || ring_old) && entry_control;
 
+  ring_state_e ring_state_next;
+  logic        ring_seg_next;
+
+  always_comb begin
+    ring_state_next = ring_state;
+    ring_seg_next   = ring_seg_valid;
+    case (ring_state)
+      RING_IDLE:
+        if (ring_from_end || ring_from_start)
+          ring_state_next = RING_REQUEST;
+        else if (ring_from_control)
+          ring_state_next = RING_CONTROL_SLOT;
+
+      RING_CONTROL_SLOT:
+        if (control_grant) begin
+          ring_state_next = RING_CONTROL_SEND;
+          ring_seg_next   = 1'b1;
+        end
+
+      RING_CONTROL_SEND:
+        if (ring_seg_ready) begin
+          ring_state_next = RING_REQUEST;
+          ring_seg_next   = 1'b0;
+        end
+
+      RING_REQUEST:
+        if (ring_grant) begin
+          ring_state_next = RING_SEND;
+          ring_seg_next   = !ring_old;
+        end
+
+      default:
+        if (ring_seg_ready || ring_old) begin
+          ring_state_next = RING_IDLE;
+          ring_seg_next   = 1'b0;
+        end
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ring_state     <= RING_IDLE;
       ring_seg_valid <= 1'b0;
-    end else
-      case (ring_state)
-        RING_IDLE:
-          if (ring_from_end || ring_from_start)
-            ring_state <= RING_REQUEST;
-          else if (ring_from_control)
-            ring_state <= RING_CONTROL_SLOT;
+    end else begin
+      ring_state     <= ring_state_next;
+      ring_seg_valid <= ring_seg_next;
+    end
 
-        RING_CONTROL_SLOT:
-          if (control_grant) begin
-            ring_state     <= RING_CONTROL_SEND;
-            ring_seg_valid <= 1'b1;
-          end
+  // Copies of the state decode and of the valid for the wide registers and
+  // the port's segment multiplexer, each with about fifty loads
+  logic [1:0] ring_idle;
+  logic [1:0] ring_asking;
 
-        RING_CONTROL_SEND:
-          if (ring_seg_ready) begin
-            ring_state     <= RING_REQUEST;
-            ring_seg_valid <= 1'b0;
-          end
+  for (genvar c = 0; c < 2; c++) begin : g_ring_copy
+    pipe_register #(.WIDTH(3), .RESET_VALUE(3'b100), .KEEP(1'b1)) u_flags (
+      .clk (clk),
+      .rst (rst),
+      .in  ({ring_state_next == RING_IDLE,
+             ring_state_next == RING_REQUEST || ring_state_next == RING_CONTROL_SLOT,
+             ring_seg_next}),
+      .out ({ring_idle[c], ring_asking[c], ring_seg_select[c]})
+    );
+  end
 
-        RING_REQUEST:
-          if (ring_grant) begin
-            ring_state     <= RING_SEND;
-            ring_seg_valid <= !ring_old;
-          end
-
-        default:
-          if (ring_seg_ready || ring_old) begin
-            ring_state     <= RING_IDLE;
-            ring_seg_valid <= 1'b0;
-          end
-      endcase
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (ring_idle != {2{ring_state == RING_IDLE}}
+                 || ring_asking != {2{ring_state == RING_REQUEST
+                                      || ring_state == RING_CONTROL_SLOT}}
+                 || ring_seg_select != {2{ring_seg_valid}}))
+      $fatal(1, "xport_queue: ring state copies differ from the state");
+`endif
 
   always_ff @(posedge clk) begin
-    if (ring_state == RING_IDLE) begin
+    if (ring_idle[0]) begin
       entry_context   <= ring_from_end ? end_context : start_id;
       entry_status    <= ring_from_end ? end_status : ring_from_start ? start_status : ST_GOOD;
       entry_direction <= ring_from_end && end_direction;
       entry_control   <= !ring_from_end && !ring_from_start;
+      entry_length    <= control_length;
+    end
+    if (ring_idle[1]) begin
       entry_block     <= ring_from_end ? (end_check_failed ? end_block : end_done) : '0;
       entry_done      <= ring_from_end ? end_done : '0;
-      entry_length    <= control_length;
     end
     if (ring_state == RING_CONTROL_SLOT)
       entry_slot <= control_index;
@@ -694,28 +733,29 @@ module xport_queue
                    entry_context_field[7:0], entry_context_field[15:8]};
   end
 
-  logic ring_load_control;
-  logic ring_load_entry;
-
-  assign ring_load_control = ring_state == RING_CONTROL_SLOT && control_grant;
-  assign ring_load_entry   = ring_state == RING_REQUEST && ring_grant;
-
   // The entry registers hold still from the ring grant until the segment is
   // taken, so the inline entry is built from them in place. Only the ring's
-  // phase is taken at the grant.
+  // phase is taken at the grant. The segment fields load on every cycle of
+  // the wait for a grant, the last time in the grant's own cycle, so that
+  // the grant reaches no enable.
+  logic        ring_for_control;
   seg_kind_e   ring_kind;
   logic [63:0] ring_host_addr;
   logic [12:0] ring_length;
   logic        ring_last;
 
-  always_ff @(posedge clk)
-    if (ring_load_control || ring_load_entry) begin
-      ring_kind      <= ring_load_control ? SEG_CTRL_RX : SEG_RING;
-      ring_host_addr <= ring_load_control ? control_address : ring_address;
-      ring_length    <= ring_load_control ? {1'b0, entry_length + 12'd7} & 13'h1FF8 : 13'd16;
-      ring_last      <= ring_load_control;
-      entry_phase    <= ring_phase;
+  assign ring_for_control = ring_state == RING_CONTROL_SLOT;
+
+  always_ff @(posedge clk) begin
+    if (ring_asking[0]) begin
+      ring_kind   <= ring_for_control ? SEG_CTRL_RX : SEG_RING;
+      ring_length <= ring_for_control ? {1'b0, entry_length + 12'd7} & 13'h1FF8 : 13'd16;
+      ring_last   <= ring_for_control;
+      entry_phase <= ring_phase;
     end
+    if (ring_asking[1])
+      ring_host_addr <= ring_for_control ? control_address : ring_address;
+  end
 
   assign ring_seg = '{kind:        ring_kind,
                       host_addr:   ring_host_addr,
