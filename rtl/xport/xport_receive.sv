@@ -113,9 +113,15 @@ module xport_receive
   parse_state_e parse_state;
   match_state_e match_state;
   logic         rx_take;
+  parse_state_e parse_next;
   logic         lane_in_ready;
-  logic [4:0]   beat_count;
+  logic         rx_open;
+  logic         in_header;
+  logic         in_control;
+  logic         in_body;
+  logic [HEADER_BEATS-1:0] header_beat;
   logic [11:0]  frame_bytes;
+  logic         bytes_fit;
   logic         is_transport;
   logic         is_data;
   logic         frame_pi_format;
@@ -135,19 +141,16 @@ module xport_receive
   assign frame_end  = rx_take && rx_beat.eop;
   assign frame_good = rx_beat.status == BEAT_GOOD;
 
-  always_comb
-    case (parse_state)
-      PARSE_HEADER, PARSE_CONTROL, PARSE_DROP: rx_ready = 1'b1;
-      PARSE_BODY:                              rx_ready = lane_in_ready;
-      default:                                 rx_ready = 1'b0;
-    endcase
+  // The lane is set up before the parser enters the body and goes idle only
+  // with the frame's last beat, and its output is never held, so it takes
+  // every body beat. The ready is therefore a decode of the parser state
+  // alone, registered from the next state.
+  assign rx_ready = rx_open;
 
   // Control staging takes every beat of a frame until it is known as data
-  assign staging_start = rx_take && parse_state == PARSE_HEADER && beat_count == '0;
-  assign staging_ok    = parse_state == PARSE_HEADER && beat_count == '0 ? !staging_busy
-                                                                           : staging_on;
-  assign staging_valid = rx_take && (parse_state == PARSE_HEADER || parse_state == PARSE_CONTROL)
-                      && staging_ok;
+  assign staging_start = rx_valid && in_header && header_beat[0];
+  assign staging_ok    = in_header && header_beat[0] ? !staging_busy : staging_on;
+  assign staging_valid = rx_valid && (in_header || in_control) && staging_ok;
   assign staging_data  = rx_beat.data;
 
   // ==========================================================================
@@ -161,7 +164,7 @@ module xport_receive
   logic issue_requests;
 
   assign requests_idle  = !lookup_valid && !lookup_wait && !search_valid && !search_wait;
-  assign issue_requests = rx_take && parse_state == PARSE_HEADER && beat_count == 5'd9 && is_data;
+  assign issue_requests = rx_valid && in_header && header_beat[9] && is_data;
 
   assign lookup_context = frame_context;
   assign search_context = frame_context;
@@ -213,16 +216,49 @@ module xport_receive
     end
 
   // The fields load on every cycle of the wait, so the answer's valid
-  // reaches no enable. The last load is the answer's own cycle.
-  always_ff @(posedge clk) begin
-    if (lookup_wait) begin
-      found_status <= lookup_rsp.status;
-      found_slot   <= lookup_rsp.slot;
-      found        <= lookup_rsp.fields;
-    end
+  // reaches no enable. The last load is the answer's own cycle. The wait
+  // flag is kept four times more, one copy for each quarter of the fields.
+  localparam int FOUND_BITS = $bits(status_e) + $bits(slot_t) + $bits(context_t);
+
+  logic [3:0]            lookup_wait_copy;
+  logic [FOUND_BITS-1:0] found_in;
+  logic [FOUND_BITS-1:0] found_bits;
+
+  logic lookup_wait_next;
+
+  assign lookup_wait_next = !lookup_done && (lookup_wait || (lookup_valid && lookup_ready));
+
+  for (genvar c = 0; c < 4; c++) begin : g_lookup_copy
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_wait (
+      .clk (clk),
+      .rst (rst),
+      .in  (lookup_wait_next),
+      .out (lookup_wait_copy[c])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && lookup_wait_copy != {4{lookup_wait}})
+      $fatal(1, "xport_receive: lookup wait copies differ");
+`endif
+
+  assign found_in = {lookup_rsp.status, lookup_rsp.slot, lookup_rsp.fields};
+
+  for (genvar q = 0; q < 4; q++) begin : g_found
+    localparam int LOW  = q * FOUND_BITS / 4;
+    localparam int HIGH = (q + 1) * FOUND_BITS / 4 - 1;
+
+    always_ff @(posedge clk)
+      if (lookup_wait_copy[q])
+        found_bits[HIGH:LOW] <= found_in[HIGH:LOW];
+  end
+
+  assign {found_status, found_slot, found} = found_bits;
+
+  always_ff @(posedge clk)
     if (read_done)
       found_next <= read_data;
-  end
 
   // An I/O that ends while one of its frames is on the way is seen here
   function automatic logic ends(input logic [5:0] entry);
@@ -340,7 +376,7 @@ module xport_receive
     .setup_first_block   (frame_first),
     .setup_block_count   (frame_block_count),
     .in_beat             (rx_beat),
-    .in_valid            (rx_valid && parse_state == PARSE_BODY),
+    .in_valid            (rx_valid && in_body),
     .in_ready            (lane_in_ready),
     .out_beat            (lane_out),
     .out_valid           (lane_out_valid),
@@ -447,6 +483,33 @@ module xport_receive
   assign forward_complete = forward_end && (!forward_event || (event_load && !commit_event));
   assign outstanding_pop  = forward_complete;
 
+  // The held flag is kept twice more, one copy for each half of the held
+  // segment's enable
+  localparam int SEG_BITS = $bits(seg_t);
+  localparam int SEG_HALF = SEG_BITS / 2;
+
+  logic       held_next;
+  logic [1:0] held_full;
+
+  always_comb begin
+    held_next = held_valid;
+    if (held_push)
+      held_next = 1'b0;
+    if (answer_take && answer_normal)
+      held_next = 1'b1;
+    if (session_renewed)
+      held_next = 1'b0;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_held_copy
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_full (
+      .clk (clk),
+      .rst (rst),
+      .in  (held_next),
+      .out (held_full[c])
+    );
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       held_valid    <= 1'b0;
@@ -455,17 +518,15 @@ module xport_receive
       closed        <= 1'b0;
       forwarded_any <= 1'b0;
     end else begin
-      if (held_push)
-        held_valid <= 1'b0;
+      held_valid <= held_next;
       if (answer_take) begin
         if (answer.frame_last || answer.error)
           final_seen <= 1'b1;
         if (answer.error)
           error_seen <= 1'b1;
-        if (answer_normal) begin
-          held_valid    <= 1'b1;
+        if (answer_normal)
           forwarded_any <= 1'b1;
-        end else
+        else
           closed <= 1'b1;
       end
       if (forward_complete) begin
@@ -479,7 +540,6 @@ module xport_receive
       // Only a frame already being forwarded is closed, because a closed
       // forwarder with nothing outstanding would swallow the next I/O's frame.
       if (session_renewed) begin
-        held_valid    <= 1'b0;
         forwarded_any <= 1'b0;
         closed        <= !outstanding_empty;
       end
@@ -490,11 +550,21 @@ module xport_receive
 
   assign mark_last = answer_take && !answer_normal;
 
-  always_ff @(posedge clk)
-    if (!held_valid)
-      held <= answer;
+  // The frame-last bit lies in the low half
+  always_ff @(posedge clk) begin
+    if (!held_full[0])
+      held[SEG_HALF-1:0] <= answer[SEG_HALF-1:0];
     else if (mark_last)
       held.frame_last <= 1'b1;
+    if (!held_full[1])
+      held[SEG_BITS-1:SEG_HALF] <= answer[SEG_BITS-1:SEG_HALF];
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && held_full != {2{held_valid}})
+      $fatal(1, "xport_receive: held flag copies differ");
+`endif
 
   // ==========================================================================
   // Queue events: the commit's first, then the answers'
@@ -683,6 +753,70 @@ module xport_receive
 
   logic hold_match;
 
+  // Parser state, with its decodes registered from the next state
+  always_comb begin
+    parse_next = parse_state;
+    case (parse_state)
+      PARSE_HEADER:
+        if (rx_take) begin
+          if (rx_beat.eop) begin
+            if (is_data)
+              parse_next = PARSE_FLUSH;
+          end else if (header_beat[HEADER_BEATS-1])
+            parse_next = is_data ? PARSE_MATCH : PARSE_CONTROL;
+        end
+
+      PARSE_CONTROL, PARSE_BODY, PARSE_DROP:
+        if (frame_end)
+          parse_next = PARSE_HEADER;
+
+      PARSE_MATCH:
+        if (match_state != MATCH_WAIT && match_state != MATCH_READ
+            && match_state != MATCH_READ_WAIT && match_state != MATCH_CHECK) begin
+          if (!match_ok || !found_active)
+            parse_next = PARSE_DROP;
+          else if (slot_available)
+            parse_next = PARSE_SETUP;
+        end
+
+      PARSE_SETUP:
+        if (split_start)
+          parse_next = PARSE_BODY;
+
+      default:
+        if (requests_idle)
+          parse_next = PARSE_HEADER;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      parse_state <= PARSE_HEADER;
+      rx_open     <= 1'b1;
+      in_header   <= 1'b1;
+      in_control  <= 1'b0;
+      in_body     <= 1'b0;
+    end else begin
+      parse_state <= parse_next;
+      rx_open     <= parse_next == PARSE_HEADER || parse_next == PARSE_CONTROL
+                  || parse_next == PARSE_BODY || parse_next == PARSE_DROP;
+      in_header   <= parse_next == PARSE_HEADER;
+      in_control  <= parse_next == PARSE_CONTROL;
+      in_body     <= parse_next == PARSE_BODY;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if (in_body && !lane_in_ready)
+        $fatal(1, "xport_receive: lane refused a body beat");
+      if (header_beat != (in_header ? header_beat : HEADER_BEATS'(1)) || $countones(header_beat) != 1)
+        $fatal(1, "xport_receive: header beat flag out of step");
+      if (frame_bytes[0] || bytes_fit != (frame_bytes <= 12'd2038))
+        $fatal(1, "xport_receive: frame byte count or its limit flag out of step");
+    end
+`endif
+
   // Slots, the frame being matched and the event on its way hold their I/O
   assign hold[2:0]       = slot_pending;
   assign hold_entry[2:0] = slot_entry;
@@ -693,10 +827,10 @@ module xport_receive
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      parse_state       <= PARSE_HEADER;
       match_state       <= MATCH_WAIT;
-      beat_count        <= '0;
+      header_beat       <= HEADER_BEATS'(1);
       frame_bytes       <= '0;
+      bytes_fit         <= 1'b1;
       is_transport      <= 1'b0;
       is_data           <= 1'b0;
       staging_on        <= 1'b0;
@@ -722,6 +856,13 @@ module xport_receive
       if (frame_end)
         frame_bytes <= '0;
 
+      // The count is even until the frame's last beat and grows by two, so
+      // the limit is passed exactly when a beat is taken at 2,038 bytes
+      if (frame_end)
+        bytes_fit <= 1'b1;
+      else if (rx_take && frame_bytes == 12'd2038)
+        bytes_fit <= 1'b0;
+
       if (search_done) begin
         found_active <= search_found && !ends(search_entry);
         found_entry  <= search_entry;
@@ -732,34 +873,27 @@ module xport_receive
       case (parse_state)
         PARSE_HEADER:
           if (rx_take) begin
-            beat_count <= beat_count + 1'b1;
-            if (beat_count == '0) begin
+            header_beat <= {header_beat[HEADER_BEATS-2:0], 1'b0};
+            if (header_beat[0]) begin
               staging_on   <= !staging_busy;
               is_transport <= 1'b0;
               is_data      <= 1'b0;
             end
-            if (beat_count == 5'd6)
+            if (header_beat[6])
               is_transport <= beat_word == ETHERTYPE_TRANSPORT;
-            if (beat_count == 5'd7)
+            if (header_beat[7])
               is_data <= is_transport && beat_word[15:12] == TRANSPORT_VERSION
                       && beat_word[11:8] == TYPE_DATA;
 
             if (rx_beat.eop) begin
-              beat_count <= '0;
-              if (is_data) begin
-                unmatched   <= frame_good;
-                parse_state <= PARSE_FLUSH;
-              end
-            end else if (beat_count == 5'(HEADER_BEATS - 1)) begin
-              beat_count  <= '0;
-              parse_state <= is_data ? PARSE_MATCH : PARSE_CONTROL;
+              header_beat <= HEADER_BEATS'(1);
+              if (is_data)
+                unmatched <= frame_good;
+            end else if (header_beat[HEADER_BEATS-1]) begin
+              header_beat <= HEADER_BEATS'(1);
               match_state <= MATCH_WAIT;
             end
           end
-
-        PARSE_CONTROL:
-          if (frame_end)
-            parse_state <= PARSE_HEADER;
 
         PARSE_MATCH:
           case (match_state)
@@ -786,34 +920,23 @@ module xport_receive
             end
 
             default:
-              if (!match_ok || !found_active) begin
-                parse_state <= PARSE_DROP;
-                hold_match  <= 1'b0;
-              end else if (slot_available)
-                parse_state <= PARSE_SETUP;
+              if (!match_ok || !found_active)
+                hold_match <= 1'b0;
           endcase
 
         PARSE_SETUP:
-          if (split_start) begin
-            parse_state <= PARSE_BODY;
-            hold_match  <= 1'b0;
-          end
-
-        PARSE_BODY:
-          if (frame_end)
-            parse_state <= PARSE_HEADER;
+          if (split_start)
+            hold_match <= 1'b0;
 
         PARSE_DROP:
-          if (frame_end) begin
-            parse_state <= PARSE_HEADER;
-            unmatched   <= frame_good;
-          end
+          if (frame_end)
+            unmatched <= frame_good;
 
-        default:
-          if (requests_idle) begin
-            parse_state <= PARSE_HEADER;
-            hold_match  <= 1'b0;
-          end
+        PARSE_FLUSH:
+          if (requests_idle)
+            hold_match <= 1'b0;
+
+        default: ;
       endcase
 
       if (lane_end && !frame_cut && lane_out.status == BEAT_GOOD && !lane_out_complete)
@@ -860,38 +983,75 @@ module xport_receive
   end
 `endif
 
-  // The request fields load while no commit holds them
-  always_ff @(posedge clk)
-    if (commit_state == COMMIT_IDLE && !resolve_valid) begin
-      commit_fields             <= '0;
-      commit_fields.port        <= PORT_ID;
-      commit_fields.slot        <= found_slot;
-      commit_fields.direction   <= DIR_WRITE;
-      commit_fields.block_size  <= found.block_size;
-      commit_fields.pi_format   <= found.pi_format;
-      commit_fields.data_offset <= found.data_offset;
-      commit_fields.md_offset   <= found.md_offset;
-      commit_fields.data_list   <= found.data_list;
-      commit_fields.md_list     <= found.md_list;
-      commit_fields.first_block <= frame_first;
-      commit_fields.buf_slot    <= free_slot;
-    end else if (lane_end)
+  // The request fields load while no commit holds them. That condition is
+  // registered from its next value and kept twice, one copy for each half
+  // of the fields.
+  localparam int FIELD_BITS = $bits(resolve_req_t);
+  localparam int FIELD_HALF = FIELD_BITS / 2;
+
+  resolve_req_t fields_new;
+  logic         fields_open_next;
+  logic [1:0]   fields_open;
+
+  assign fields_open_next = ((commit_state == COMMIT_IDLE && !split_start)
+                             || (commit_state == COMMIT_FINISH && (!commit_finish || event_load)))
+                         && !((resolve_valid && !resolve_ready) || outstanding_push);
+
+  for (genvar c = 0; c < 2; c++) begin : g_fields_copy
+    pipe_register #(.WIDTH(1), .RESET_VALUE(1'b1), .KEEP(1'b1)) u_open (
+      .clk (clk),
+      .rst (rst),
+      .in  (fields_open_next),
+      .out (fields_open[c])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && fields_open != {2{commit_state == COMMIT_IDLE && !resolve_valid}})
+      $fatal(1, "xport_receive: commit field enables differ from the commit state");
+`endif
+
+  always_comb begin
+    fields_new             = '0;
+    fields_new.port        = PORT_ID;
+    fields_new.slot        = found_slot;
+    fields_new.direction   = DIR_WRITE;
+    fields_new.block_size  = found.block_size;
+    fields_new.pi_format   = found.pi_format;
+    fields_new.data_offset = found.data_offset;
+    fields_new.md_offset   = found.md_offset;
+    fields_new.data_list   = found.data_list;
+    fields_new.md_list     = found.md_list;
+    fields_new.first_block = frame_first;
+    fields_new.buf_slot    = free_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fields_open[0])
+      commit_fields[FIELD_HALF-1:0] <= fields_new[FIELD_HALF-1:0];
+    if (fields_open[1])
+      commit_fields[FIELD_BITS-1:FIELD_HALF] <= fields_new[FIELD_BITS-1:FIELD_HALF];
+    if (!fields_open[0] && lane_end)
       commit_fields.block_count <= good_blocks;
+  end
 
   // Header fields, big-endian on the wire
   always_ff @(posedge clk)
-    if (rx_take && parse_state == PARSE_HEADER)
-      case (beat_count)
-        5'd7:  frame_pi_format          <= beat_word[1];
-        5'd8: begin
-          frame_block_count <= beat_word[3:0];
-          frame_count_large <= beat_word[15:4] != '0;
-        end
-        5'd9:  frame_context            <= beat_word;
-        5'd11: frame_first[31:16]       <= beat_word;
-        5'd12: frame_first[15:0]        <= beat_word;
-        default: ;
-      endcase
+    if (rx_valid && in_header) begin
+      if (header_beat[7])
+        frame_pi_format <= beat_word[1];
+      if (header_beat[8]) begin
+        frame_block_count <= beat_word[3:0];
+        frame_count_large <= beat_word[15:4] != '0;
+      end
+      if (header_beat[9])
+        frame_context <= beat_word;
+      if (header_beat[11])
+        frame_first[31:16] <= beat_word;
+      if (header_beat[12])
+        frame_first[15:0] <= beat_word;
+    end
 
   // ==========================================================================
   // Staged control frames, handed to the queue's ring engine
@@ -901,12 +1061,12 @@ module xport_receive
   logic        control_fits;
   logic        control_take;
 
-  // The size limit is compared on the count before the last beat, so that
-  // the beat's own bits only select between two compares
-  assign control_end   = frame_end && (parse_state == PARSE_CONTROL
-                                    || (parse_state == PARSE_HEADER && !is_data));
+  // The size limit is taken from the flag kept beside the count, because the
+  // count is even ahead of the last beat and 2,039 bytes fit exactly when
+  // 2,038 do
+  assign control_end   = frame_end && (in_control || (in_header && !is_data));
   assign control_total = frame_bytes + (rx_beat.odd ? 12'd1 : 12'd2);
-  assign control_fits  = rx_beat.odd ? frame_bytes <= 12'd2039 : frame_bytes <= 12'd2038;
+  assign control_fits  = bytes_fit;
   assign control_take  = control_end && frame_good && staging_ok && control_fits
                       && !control_valid;
 
