@@ -280,7 +280,23 @@ module xport_build
   assign issue       = issue_local && !ends(current_entry)
                     && !(head_failed && failed_entry == current_entry);
 
-  assign read_io_ready  = build_state == BUILD_IDLE && set_available;
+  // The ready is registered, so that the slot and set decode reaches none
+  // of the queue's order enables. It is raised a cycle after the builder is
+  // idle with a set free, and both hold until the next take, because only
+  // the take leaves the idle state and a set frees but is never claimed
+  // while idle.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      read_io_ready <= 1'b0;
+    else
+      read_io_ready <= build_state == BUILD_IDLE && set_available
+                    && !(read_io_valid && read_io_ready);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && read_io_ready && !(build_state == BUILD_IDLE && set_available))
+      $fatal(1, "xport_build: registered read I/O ready without an idle builder and a set");
+`endif
   assign read_valid     = build_state == BUILD_READ;
   assign read_entry     = current_entry;
   assign lookup_valid   = build_state == BUILD_LOOKUP && !resolve_valid;
@@ -318,7 +334,7 @@ module xport_build
 
       case (build_state)
         BUILD_IDLE:
-          if (read_io_valid && set_available) begin
+          if (read_io_valid && read_io_ready) begin
             current_entry <= read_io_entry;
             current_set   <= free_set;
             build_state   <= BUILD_READ;
