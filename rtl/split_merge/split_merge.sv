@@ -282,7 +282,8 @@ module split_merge
   logic [9:0]   words_left;
   logic         read_high;
   logic         reading;
-  logic [2:0]   pending;
+  logic [2:0]   queued;
+  logic         room;
 
   logic         returned;
   payload_src_e returned_source;
@@ -322,9 +323,11 @@ module split_merge
     if (!request_valid)
       request <= payload_req;
 
-  // A word is issued when its first read goes out, and counted until it is
-  // queued. Block RAM output is registered once before the queue.
-  assign issue       = reading && (read_high || ({1'b0, out_level} + {1'b0, pending}) < 4'd4);
+  // A word is issued when its first read goes out, and counted until it
+  // leaves the queue. Block RAM output is registered once before the queue.
+  // The count's room flag is registered from the next count, so the read
+  // enables of the block RAMs are one LUT from registers.
+  assign issue       = reading && (read_high || room);
   assign word_issued = issue && (read_source != SRC_CTRL || read_high);
 
   assign payload_data_read       = issue && read_source == SRC_SPLIT_DATA;
@@ -334,6 +337,10 @@ module split_merge
   assign payload_staging_read    = issue && read_source == SRC_CTRL;
   assign payload_staging_address = {read_pointer[7:0], read_high};
 
+  logic [2:0] queued_next;
+
+  assign queued_next = queued + 3'(issue && !read_high) - 3'(payload_valid && payload_ready);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reading         <= 1'b0;
@@ -342,7 +349,8 @@ module split_merge
       read_pointer    <= '0;
       words_left      <= '0;
       read_high       <= 1'b0;
-      pending         <= '0;
+      queued          <= '0;
+      room            <= 1'b1;
       returned        <= 1'b0;
       returned_source <= SRC_SPLIT_DATA;
       returned_high   <= 1'b0;
@@ -353,7 +361,8 @@ module split_merge
         returned_high   <= read_high;
       end
 
-      pending <= pending + 3'(issue && !read_high) - 3'(selected_push);
+      queued <= queued_next;
+      room   <= queued_next < 3'd4;
 
       if (request_take) begin
         reading      <= 1'b1;
@@ -404,9 +413,7 @@ module split_merge
   end
 
   // Issue stops at four words queued or in flight, so the queue never fills
-  /* verilator lint_off UNUSEDSIGNAL */
   logic out_full;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   fifo_sync #(.WIDTH(64), .DEPTH(4)) u_payload_out (
     .clk       (clk),
@@ -421,6 +428,12 @@ module split_merge
   );
 
   assign payload_valid = !out_empty;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (queued > 3'd4 || queued < out_level || (selected_push && out_full)))
+      $fatal(1, "split_merge: payload count %0d against queue level %0d", queued, out_level);
+`endif
 
   // ==========================================================================
   // Merge slot accounting
