@@ -133,6 +133,33 @@ module hostlink
   );
 
   // ==========================================================================
+  // Core reset copies
+  // ==========================================================================
+  // Each core-side block takes its own registered copy of the core reset, so
+  // no single flip-flop reaches blocks spread across the die. The copies come
+  // from one fanout and leave reset on the same edge.
+  localparam int CORE_DLL          = 0;
+  localparam int CORE_TL_TX        = 1;
+  localparam int CORE_TL_RX        = 2;
+  localparam int CORE_REGS         = 3;
+  localparam int CORE_TX_FIFO      = 4;
+  localparam int CORE_RX_FIFO      = 5;
+  localparam int CORE_REPORT_FIFO  = 6;
+  localparam int CORE_RESTORE_FIFO = 7;
+  localparam int CORE_RESTORE      = 8;
+  localparam int CORE_RETRAIN      = 9;
+  localparam int CORE_UP           = 10;
+  localparam int CORE_COPIES       = 11;
+
+  logic [CORE_COPIES-1:0] rst_core_copy;
+
+  reset_fanout #(.COPIES(CORE_COPIES)) u_core_reset_fanout (
+    .clk      (clk_core),
+    .rst      (rst_core),
+    .rst_copy (rst_core_copy)
+  );
+
+  // ==========================================================================
   // Transmit PHY
   // ==========================================================================
   logic         tx_fifo_push;
@@ -153,7 +180,7 @@ module hostlink
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(109), .DEPTH(16)) u_tx_fifo (
     .write_clk   (clk_core),
-    .write_rst   (rst_core),
+    .write_rst   (rst_core_copy[CORE_TX_FIFO]),
     .push        (tx_fifo_push),
     .push_data   (tx_fifo_data),
     .full        (),
@@ -308,7 +335,7 @@ module hostlink
     .full        (rx_fifo_full),
     .write_level (),
     .read_clk    (clk_core),
-    .read_rst    (rst_core),
+    .read_rst    (rst_core_copy[CORE_RX_FIFO]),
     .pop         (rx_fifo_pop),
     .pop_data    (rx_fifo_out),
     .empty       (rx_fifo_empty)
@@ -322,7 +349,7 @@ module hostlink
     .full        (report_full),
     .write_level (),
     .read_clk    (clk_core),
-    .read_rst    (rst_core),
+    .read_rst    (rst_core_copy[CORE_REPORT_FIFO]),
     .pop         (!report_empty),
     .pop_data    (report_out),
     .empty       (report_empty)
@@ -330,7 +357,7 @@ module hostlink
 
   async_fifo #(.WIDTH(12), .DEPTH(16)) u_restore_fifo (
     .write_clk   (clk_core),
-    .write_rst   (rst_core),
+    .write_rst   (rst_core_copy[CORE_RESTORE_FIFO]),
     .push        (restore_push),
     .push_data   (restore_in),
     .full        (restore_full),
@@ -346,7 +373,7 @@ module hostlink
 
   pulse_sync u_retrain_to_rx (
     .src_clk   (clk_core),
-    .src_rst   (rst_core),
+    .src_rst   (rst_core_copy[CORE_RETRAIN]),
     .src_pulse (retrain_core),
     .dst_clk   (clk_link_rx),
     .dst_rst   (rst_rx_copy[4]),
@@ -355,7 +382,7 @@ module hostlink
 
   sync_bits u_up_to_core (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core_copy[CORE_UP]),
     .in  (training_rx[2]),
     .out (phy_up_core)
   );
@@ -374,8 +401,8 @@ module hostlink
   logic        restore_sending;
   logic [3:0]  restore_lane;
 
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_core_copy[CORE_RESTORE])
+    if (rst_core_copy[CORE_RESTORE]) begin
       train_state     <= '0;
       taps_valid      <= 1'b0;
       restore_full_q  <= 1'b1;
@@ -442,7 +469,7 @@ module hostlink
 
   link_dll u_dll (
     .clk               (clk_core),
-    .rst               (rst_core),
+    .rst               (rst_core_copy[CORE_DLL]),
     .session_seed      (session_seed),
     .phy_up            (phy_up_core),
     .tx_push           (tx_fifo_push),
@@ -499,7 +526,7 @@ module hostlink
 
   link_tl_tx u_tl_tx (
     .clk               (clk_core),
-    .rst               (rst_core),
+    .rst               (rst_core_copy[CORE_TL_TX]),
     .seg_valid         (seg_valid),
     .seg_ready         (seg_ready),
     .seg               (seg),
@@ -535,7 +562,7 @@ module hostlink
 
   link_tl_rx u_tl_rx (
     .clk               (clk_core),
-    .rst               (rst_core),
+    .rst               (rst_core_copy[CORE_TL_RX]),
     .rx_valid          (rx_valid),
     .rx_ready          (rx_ready),
     .rx_data           (rx_data),
@@ -574,7 +601,7 @@ module hostlink
   // ==========================================================================
   link_regs u_regs (
     .clk               (clk_core),
-    .rst               (rst_core),
+    .rst               (rst_core_copy[CORE_REGS]),
     .reg_req_valid     (target_req_valid),
     .reg_req_ready     (target_req_ready),
     .reg_req           (target_req),

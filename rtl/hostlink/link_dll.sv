@@ -4,7 +4,10 @@
 
 module link_dll (
   input  logic         clk,              // clk_core
+  // The simulation-only checks also read the reset, to skip its cycles
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [15:0]  session_seed,
   input  logic         phy_up,
 

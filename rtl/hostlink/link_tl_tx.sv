@@ -6,7 +6,10 @@ module link_tl_tx
   import ie_pkg::*;
 (
   input  logic               clk,                 // clk_core
+  // The simulation-only checks also read the reset, to skip its cycles
+  /* verilator lint_off SYNCASYNCNET */
   input  logic               rst,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Port segment queues
   input  logic [PORTS-1:0]   seg_valid,
