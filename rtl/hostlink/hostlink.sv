@@ -149,7 +149,8 @@ module hostlink
   localparam int CORE_RESTORE      = 8;
   localparam int CORE_RETRAIN      = 9;
   localparam int CORE_UP           = 10;
-  localparam int CORE_COPIES       = 11;
+  localparam int CORE_RX_STAGE     = 11;
+  localparam int CORE_COPIES       = 12;
 
   logic [CORE_COPIES-1:0] rst_core_copy;
 
@@ -445,13 +446,15 @@ module hostlink
   logic [1:0]   tlp_class;
   logic [12:0]  tlp_payload;
   logic [8:0]   tlp_units;
-  logic         rx_valid;
-  logic         rx_ready;
-  logic [95:0]  rx_data;
-  logic         rx_first;
-  logic         rx_last;
-  logic         rx_good;
-  logic         rx_abort;
+  logic         packet_valid;
+  logic         packet_ready;
+  logic [95:0]  packet_data;
+  logic         packet_first;
+  logic         packet_completion;
+  logic         packet_request;
+  logic         packet_last;
+  logic         packet_good;
+  logic         packet_abort;
   logic         free_posted;
   logic [8:0]   free_posted_units;
   logic         free_nonposted;
@@ -486,13 +489,15 @@ module hostlink
     .tlp_class         (tlp_class),
     .tlp_payload       (tlp_payload),
     .tlp_units         (tlp_units),
-    .rx_valid          (rx_valid),
-    .rx_ready          (rx_ready),
-    .rx_data           (rx_data),
-    .rx_first          (rx_first),
-    .rx_last           (rx_last),
-    .rx_good           (rx_good),
-    .rx_abort          (rx_abort),
+    .rx_valid          (packet_valid),
+    .rx_ready          (packet_ready),
+    .rx_data           (packet_data),
+    .rx_first          (packet_first),
+    .rx_completion     (packet_completion),
+    .rx_request        (packet_request),
+    .rx_last           (packet_last),
+    .rx_good           (packet_good),
+    .rx_abort          (packet_abort),
     .free_posted       (free_posted),
     .free_posted_units (free_posted_units),
     .free_nonposted    (free_nonposted),
@@ -509,6 +514,66 @@ module hostlink
   assign retrain_core    = retrain_dll || retrain_register;
   assign session_renewed = session_clear;
   assign link_up         = phy_up_core;
+
+  // ==========================================================================
+  // Receive packet stage
+  // ==========================================================================
+  // The data link layer's packet columns reach the transaction layer through
+  // a two-entry stage, so the ring writes start from flip-flops and the
+  // transaction layer's ready stops at the stage. The data link layer judges
+  // a packet as the stage takes its last column. Each column carries the
+  // session epoch it was taken in, and a verdict taken before a session change
+  // is dropped at the transaction layer, as the change empties the receive
+  // queues.
+  localparam int RX_STAGE_BITS = 96 + 7;
+
+  logic                     rx_valid;
+  logic                     rx_ready;
+  logic [95:0]              rx_data;
+  logic                     rx_first;
+  logic                     rx_completion;
+  logic                     rx_request;
+  logic                     rx_last;
+  logic                     rx_good;
+  logic                     rx_abort;
+  logic                     rx_verdict;
+  logic                     rx_epoch;
+  logic                     session_epoch;
+  logic [RX_STAGE_BITS-1:0] rx_stage_in;
+  logic [RX_STAGE_BITS-1:0] rx_stage_out;
+
+  always_ff @(posedge clk_core or posedge rst_core_copy[CORE_RX_STAGE])
+    if (rst_core_copy[CORE_RX_STAGE])
+      session_epoch <= 1'b0;
+    else if (session_clear)
+      session_epoch <= !session_epoch;
+
+  assign rx_stage_in = {packet_data, packet_first, packet_completion, packet_request,
+                        packet_last, packet_good, packet_abort, session_epoch};
+
+  skid_buffer #(.WIDTH(RX_STAGE_BITS)) u_rx_stage (
+    .clk       (clk_core),
+    .rst       (rst_core_copy[CORE_RX_STAGE]),
+    .flush     (1'b0),
+    .in_valid  (packet_valid),
+    .in_ready  (packet_ready),
+    .in_data   (rx_stage_in),
+    .in_keep   (1'b0),
+    .out_valid (rx_valid),
+    .out_ready (rx_ready),
+    .out_data  (rx_stage_out)
+  );
+
+  assign {rx_data, rx_first, rx_completion, rx_request,
+          rx_last, rx_verdict, rx_abort, rx_epoch} = rx_stage_out;
+  assign rx_good = rx_verdict && rx_epoch == session_epoch;
+
+`ifndef SYNTHESIS
+  // The epoch is one bit, so a column must not wait through two changes
+  always_ff @(posedge clk_core)
+    if (!rst_core_copy[CORE_RX_STAGE] && session_clear && rx_valid && rx_epoch != session_epoch)
+      $error("hostlink: receive column held through two session changes");
+`endif
 
   // ==========================================================================
   // Transaction layer
@@ -567,6 +632,8 @@ module hostlink
     .rx_ready          (rx_ready),
     .rx_data           (rx_data),
     .rx_first          (rx_first),
+    .rx_completion     (rx_completion),
+    .rx_request        (rx_request),
     .rx_last           (rx_last),
     .rx_good           (rx_good),
     .rx_abort          (rx_abort),

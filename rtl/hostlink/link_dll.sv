@@ -34,6 +34,8 @@ module link_dll (
   input  logic         rx_ready,
   output logic [95:0]  rx_data,
   output logic         rx_first,
+  output logic         rx_completion,
+  output logic         rx_request,
   output logic         rx_last,
   output logic         rx_good,
   output logic         rx_abort,
@@ -149,23 +151,25 @@ module link_dll (
   logic        control_bad;
 
   link_dll_rx u_rx (
-    .clk           (clk),
-    .rst           (rst),
-    .phy_up        (phy_up),
-    .fifo_empty    (rx_empty),
-    .fifo_column   (rx_column),
-    .fifo_pop      (rx_pop),
-    .out_valid     (out_valid),
-    .out_ready     (rx_ready),
-    .out_data      (rx_data),
-    .out_first     (rx_first),
-    .out_last      (out_last),
-    .out_abort     (out_abort),
-    .out_intact    (out_intact),
-    .out_seq       (out_seq),
-    .control_valid (control_valid),
-    .control_bytes (control_bytes),
-    .control_bad   (control_bad)
+    .clk            (clk),
+    .rst            (rst),
+    .phy_up         (phy_up),
+    .fifo_empty     (rx_empty),
+    .fifo_column    (rx_column),
+    .fifo_pop       (rx_pop),
+    .out_valid      (out_valid),
+    .out_ready      (rx_ready),
+    .out_data       (rx_data),
+    .out_first      (rx_first),
+    .out_completion (rx_completion),
+    .out_request    (rx_request),
+    .out_last       (out_last),
+    .out_abort      (out_abort),
+    .out_intact     (out_intact),
+    .out_seq        (out_seq),
+    .control_valid  (control_valid),
+    .control_bytes  (control_bytes),
+    .control_bad    (control_bad)
   );
 
   logic        start_allowed;
@@ -357,7 +361,7 @@ module link_dll (
   assign rx_abort = out_abort;
   assign distance = out_seq - rx_next;
   assign verdict  = out_valid && rx_ready && out_last;
-  assign accept   = phase == PH_UP && !out_abort && out_intact && distance == 12'd0;
+  assign accept   = phase == PH_UP && !out_abort && out_intact && out_seq == rx_next;
   assign rx_good  = accept;
 
   // ==========================================================================

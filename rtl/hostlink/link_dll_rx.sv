@@ -16,6 +16,8 @@ module link_dll_rx (
   input  logic         out_ready,
   output logic [95:0]  out_data,
   output logic         out_first,
+  output logic         out_completion,   // first: type CPL or CPLE
+  output logic         out_request,      // first: type MWR or MRD
   output logic         out_last,
   output logic         out_abort,        // the open packet ended without its END
   output logic         out_intact,       // last: LCRC and framing good
@@ -32,8 +34,10 @@ module link_dll_rx (
   localparam logic [7:0] SYM_END = 8'hFD;   // K29.7
   localparam logic [7:0] SYM_PAD = 8'hF7;   // K23.7
 
-  localparam logic [7:0] TYPE_MWR = 8'h01;
-  localparam logic [7:0] TYPE_CPL = 8'h03;
+  localparam logic [7:0] TYPE_MWR  = 8'h01;
+  localparam logic [7:0] TYPE_MRD  = 8'h02;
+  localparam logic [7:0] TYPE_CPL  = 8'h03;
+  localparam logic [7:0] TYPE_CPLE = 8'h04;
 
   // The first column is checked as if lane 0 held a zero byte, from the
   // state that such a byte turns into 0xFFFFFFFF. The last column is checked
@@ -343,6 +347,8 @@ module link_dll_rx (
     logic        control_good;
     logic [95:0] data;
     logic        first;
+    logic        completion;
+    logic        request;
     logic        last;
     logic        aborted;
     logic        intact;
@@ -360,8 +366,13 @@ module link_dll_rx (
   logic           push;
   logic           pop;
 
+  // The packet type is decoded here, so the transaction layer routes a
+  // header column from a register and not from the data.
   assign s3_next = '{packet: s2_packet, control: s2_control, control_good: s2_control_good,
-                     data: s2_data, first: s2_first, last: s2_last, aborted: s2_abort,
+                     data: s2_data, first: s2_first,
+                     completion: s2_data[31:24] == TYPE_CPL || s2_data[31:24] == TYPE_CPLE,
+                     request: s2_data[31:24] == TYPE_MWR || s2_data[31:24] == TYPE_MRD,
+                     last: s2_last, aborted: s2_abort,
                      intact: s2_intact && crc_state == residue, seq: s2_seq};
 
   assign head       = slot[read_select];
@@ -428,6 +439,8 @@ module link_dll_rx (
   assign s3_control_good = head.control_good;
   assign out_data        = head.data;
   assign out_first       = head.first;
+  assign out_completion  = head.completion;
+  assign out_request     = head.request;
   assign out_last        = head.last;
   assign out_abort       = head.aborted;
   assign out_intact      = head.intact;

@@ -13,6 +13,8 @@ module link_tl_rx
   output logic               rx_ready,
   input  logic [95:0]        rx_data,
   input  logic               rx_first,
+  input  logic               rx_completion,       // first: a completion's header column
+  input  logic               rx_request,          // first: a request's header column
   input  logic               rx_last,
   input  logic               rx_good,
   input  logic               rx_abort,            // drop the open packet, no data
@@ -53,7 +55,6 @@ module link_tl_rx
   input  logic               session_clear
 );
 
-  localparam logic [7:0] TYPE_MWR  = 8'h01;
   localparam logic [7:0] TYPE_MRD  = 8'h02;
   localparam logic [7:0] TYPE_CPL  = 8'h03;
   localparam logic [7:0] TYPE_CPLE = 8'h04;
@@ -68,8 +69,8 @@ module link_tl_rx
   logic       route_request;
 
   assign first_type    = rx_data[31:24];
-  assign to_completion = first_type == TYPE_CPL || first_type == TYPE_CPLE;
-  assign to_request    = first_type == TYPE_MWR || first_type == TYPE_MRD;
+  assign to_completion = rx_completion;
+  assign to_request    = rx_request;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -234,15 +235,17 @@ module link_tl_rx
 
   assign request_header = rx_valid && rx_ready && !rx_abort && is_request && second_column;
 
-  always_comb begin
-    request_write      = 1'b0;
-    request_write_data = words_out_data;
-    if (request_header) begin
-      request_write      = 1'b1;
-      request_write_data = summary;
-    end else if (words_out_valid && request_words_left != 9'd0)
-      request_write = 1'b1;
-  end
+  // The gear has no word out while a header column is taken, so its own
+  // valid flag selects the ring data, and the data select stays off the
+  // handshake.
+  assign request_write      = request_header || (words_out_valid && request_words_left != 9'd0);
+  assign request_write_data = words_out_valid ? words_out_data : summary;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && request_header && words_out_valid)
+      $error("link_tl_rx: request header taken while the word gear has a word out");
+`endif
 
   // The verdict is applied once the words of the packet have left the gear
   assign req_flush = req_verdict_pending && !words_out_valid && words_in_ready;
