@@ -55,7 +55,7 @@ Net                  Frequency           Source                      Network    
 
 Twelve clock nets use the primary network (``clk_ref``, ``clk_core``, ``clk_port_tx``, ``clk_port_tx90``,
 ``clk_link_tx``, ``clk_link_rx``, ``clk_sdram``, ``clk_sdram_shift`` and the four ``rgmii_rxc``),
-and the core reset takes a thirteenth (section Resets).
+and the core reset and the link receive reset take two more (section Resets).
 The ±100 ppm of ``rgmii_rxc`` is left out of its constraint, because at 125 MHz it moves the period
 by 0.8 ps.
 
@@ -185,8 +185,12 @@ release of those copies took 13 to 18 ns of general routing against the 13.33 ns
 primary network the release reaches every core register with the clock network's own insertion
 delay, so the setup and hold paths of the release are the chain's clock-to-output and its route
 to the DCCA, within the skew bound of section Hold Check. All core units therefore leave reset on the
-same edge. The port transmit domain has one chain per MAC, and the SDRAM and each port receive
-domain have one, each carrying a keep attribute, because synthesis would otherwise merge them.
+same edge. The link receive reset is distributed the same way, through one chain and the DCCA
+``u_rx_reset_buffer`` inside the host link, because the receive PHY's lanes lie along 100 columns
+of the bottom edge and their registered copies took 8 to 9 ns of routing against its 8 ns period.
+The port transmit domain has one chain per MAC, the link transmit side one per block, and the SDRAM
+and each port receive domain have one, each carrying a keep attribute, because synthesis would
+otherwise merge them.
 The register stages between units are reset with the unit that receives from them and show not-ready
 in reset and on the first edge after it, so no transfer is taken while the logic behind it is in
 reset. The link domains keep the synchronizers inside the host link.

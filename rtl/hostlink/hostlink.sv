@@ -115,8 +115,8 @@ module hostlink
     .rst       (rst_link_rx)
   );
 
-  // The PHYs make their own copies, of the same depth, so the whole domain
-  // leaves reset on the same edge.
+  // The transmit PHY makes its own copies, of the same depth, so the whole
+  // domain leaves reset on the same edge.
   logic [2:0] rst_tx_copy;
   logic [6:0] rst_rx_copy;
 
@@ -126,18 +126,27 @@ module hostlink
     .rst_copy (rst_tx_copy)
   );
 
-  reset_fanout #(.COPIES(7)) u_rx_reset_fanout (
+  // The receive reset leaves one kept chain onto a primary clock network
+  // through its own DCCA. The receive PHY's lanes lie along 100 columns of
+  // the bottom edge, and their registered copies took 8 to 9 ns of routing
+  // against the 8 ns period on the routes.
+  logic rst_rx_chain, rst_rx_global;
+
+  reset_fanout #(.COPIES(1)) u_rx_reset_fanout (
     .clk      (clk_link_rx),
     .rst      (rst_link_rx),
-    .rst_copy (rst_rx_copy)
+    .rst_copy (rst_rx_chain)
   );
 
+  DCCA u_rx_reset_buffer (.CLKI(rst_rx_chain), .CE(1'b1), .CLKO(rst_rx_global));
+
+  assign rst_rx_copy = {7{rst_rx_global}};
+
   // ==========================================================================
-  // Core reset copies
+  // Core reset of each block
   // ==========================================================================
-  // Each core-side block takes its own registered copy of the core reset, so
-  // no single flip-flop reaches blocks spread across the die. The copies come
-  // from one fanout and leave reset on the same edge.
+  // The core reset arrives on the primary network, so every core-side block
+  // takes it as it is. The index names the block that each bit resets.
   localparam int CORE_DLL          = 0;
   localparam int CORE_TL_TX        = 1;
   localparam int CORE_TL_RX        = 2;
@@ -154,11 +163,7 @@ module hostlink
 
   logic [CORE_COPIES-1:0] rst_core_copy;
 
-  reset_fanout #(.COPIES(CORE_COPIES)) u_core_reset_fanout (
-    .clk      (clk_core),
-    .rst      (rst_core),
-    .rst_copy (rst_core_copy)
-  );
+  assign rst_core_copy = {CORE_COPIES{rst_core}};
 
   // ==========================================================================
   // Transmit PHY
@@ -270,7 +275,7 @@ module hostlink
   link_rx_phy u_rx_phy (
     .clk             (clk_link_rx),
     .eclk            (eclk_link_rx),
-    .rst             (rst_link_rx),
+    .rst             (rst_rx_global),
     .link_rx         (link_rx),
     .ts2_sent_enough (ts2_sent_enough_rx),
     .send_ts2        (training_rx[0]),

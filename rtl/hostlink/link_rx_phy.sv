@@ -58,14 +58,11 @@ module link_rx_phy (
   // ==========================================================================
   // Reset copies
   // ==========================================================================
+  // The reset comes over the primary network, so every lane takes it as it is
   logic [LANES:0] rst_copy;
   logic           phy_rst;
 
-  reset_fanout #(.COPIES(LANES + 1)) u_reset_fanout (
-    .clk      (clk),
-    .rst      (rst),
-    .rst_copy (rst_copy)
-  );
+  assign rst_copy = {(LANES + 1){rst}};
 
   assign phy_rst = rst_copy[LANES];
 

@@ -151,6 +151,20 @@ module CLKDIVF #(
 
 endmodule
 
+// A reset put onto the primary network stays a fabric net out of context,
+// so its release is timed over general routing there
+module DCCA (
+  input  logic CLKI,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic CE,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic CLKO
+);
+
+  assign CLKO = CLKI;
+
+endmodule
+
 // The configuration clock cell has no pin of its own, so it stays
 (* blackbox *)
 module USRMCLK (
