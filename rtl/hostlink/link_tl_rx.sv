@@ -147,6 +147,7 @@ module link_tl_rx
       cpl_commit      <= '0;
     end else if (flushing && master == M_IDLE) begin
       cpl_write_count <= '0;
+      cpl_start       <= '0;
       cpl_commit      <= '0;
     end else if (cpl_write) begin
       if (rx_first)
