@@ -238,17 +238,31 @@ module ctx_cache
   // Arbitration into stage 0
   // ==========================================================================
   // A flush or reset sweep goes first, then a start whose fill is in the
-  // RAM, then the requesters round-robin.
+  // RAM, then the requesters round-robin. The winner is kept one-hot in the
+  // pick register for a cycle before stage 0 takes it, so the tag RAM
+  // address and the stage 0 load are a short AND-OR of registers and never
+  // wait for the arbiter.
   logic                    sweeping;
   logic                    sweep_clear;
   logic [7:0]              sweep_set;
   logic [REQUESTERS-1:0]   eligible;
   logic [PORTS-1:0]        fill_ready;
   logic [REQUESTERS-1:0]   after_last;    // requesters after the last one granted
-  logic [REQUESTERS-1:0]   candidates;
-  logic [2:0]              grant;
+  logic [REQUESTERS-1:0]   later;
+  logic [REQUESTERS-1:0]   grant_first;
+  logic [PORTS-1:0]        fill_first;
   logic                    grant_any;
-  logic [1:0]              fill_grant;
+  logic                    fill_any;
+
+  function automatic logic [REQUESTERS-1:0] lowest(input logic [REQUESTERS-1:0] bits);
+    logic [REQUESTERS-1:0] result = '0;
+    logic                  below  = 1'b0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      result[r] = bits[r] && !below;
+      below     = below || bits[r];
+    end
+    return result;
+  endfunction
 
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++)
@@ -257,17 +271,34 @@ module ctx_cache
     eligible[WINDOW]    &= !write_pending;
     fill_ready = held[PORTS-1:0] & parked & fill_done;
 
-    candidates = |(eligible & after_last) ? eligible & after_last : eligible;
-    grant      = '0;
-    for (int r = REQUESTERS - 1; r >= 0; r--)
-      if (candidates[r])
-        grant = 3'(r);
-    grant_any = |eligible;
+    later       = eligible & after_last;
+    grant_first = |later ? lowest(later) : lowest(eligible);
+    grant_any   = |eligible;
+    fill_first  = PORTS'(lowest(REQUESTERS'(fill_ready)));
+    fill_any    = |fill_ready;
+  end
 
-    fill_grant = '0;
-    for (int p = PORTS - 1; p >= 0; p--)
-      if (fill_ready[p])
-        fill_grant = 2'(p);
+  // Pick register
+  logic                  pick_valid;
+  logic                  pick_take;
+  logic [REQUESTERS-1:0] pick_one_hot;
+  logic                  pick_fill;
+  logic                  pick_sweep;
+  logic [7:0]            pick_set;
+  logic                  pick_clear;
+  request_t              picked;
+
+  always_comb begin
+    picked = '0;
+    for (int r = 0; r < REQUESTERS; r++)
+      picked |= {$bits(request_t){pick_one_hot[r]}} & waiting[r];
+    picked.set_index |= {8{pick_sweep}} & pick_set;
+    picked.valid      = 1'b1;
+    if (pick_sweep) begin
+      picked.op   = OP_SWEEP;
+      picked.word = {1'b0, pick_clear};
+    end else if (pick_fill)
+      picked.op = OP_FILL;
   end
 
   // ==========================================================================
@@ -280,38 +311,14 @@ module ctx_cache
   logic [7:0] tags_read_set;
 
   // The tag RAM has a registered read. It is addressed in every cycle with
-  // the set that stage 0 would take, whether or not stage 0 takes it, so the
-  // address does not wait for the stalls of the later stages.
-  // The grants are taken one-hot here, so the set is an AND-OR of the
-  // waiting requests and not a multiplexer behind a priority encoder
-  logic [REQUESTERS-1:0] grant_first;
-  logic [PORTS-1:0]      fill_first;
-  logic [7:0]            grant_set;
-  logic [7:0]            fill_set;
-
-  always_comb begin
-    grant_first = candidates & ~(candidates - 1'b1);
-    fill_first  = fill_ready & ~(fill_ready - 1'b1);
-    grant_set   = '0;
-    fill_set    = '0;
-    for (int r = 0; r < REQUESTERS; r++)
-      grant_set |= {8{grant_first[r]}} & waiting[r].set_index;
-    for (int p = 0; p < PORTS; p++)
-      fill_set |= {8{fill_first[p]}} & waiting[p].set_index;
-
-    if (sweeping)
-      tags_read_set = sweep_set;
-    else if (|fill_ready)
-      tags_read_set = fill_set;
-    else
-      tags_read_set = grant_set;
-  end
+  // the set of the pick, whether or not stage 0 takes it, so the address
+  // does not wait for the stalls of the later stages.
+  assign tags_read_set = picked.set_index;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && !sweeping && (|fill_ready ? fill_set != waiting[fill_grant].set_index :
-                              grant_any && grant_set != waiting[grant].set_index))
-      $error("ctx_cache: tag RAM address differs from the granted request's set");
+    if (!rst && pick_valid && (pick_sweep ? pick_one_hot != '0 : $countones(pick_one_hot) != 1))
+      $error("ctx_cache: pick register holds no single request");
 `endif
 
   context_tags #(.WIDTH($bits(set_entry_t))) u_tags (
@@ -352,7 +359,7 @@ module ctx_cache
     if (rst)
       s0_fresh <= 1'b0;
     else
-      s0_fresh <= s0_take && (sweeping || |fill_ready || grant_any);
+      s0_fresh <= s0_take && pick_valid;
 
   // The block RAM output arrives late in the cycle, so the choice between
   // it and the registered entries is made per tag bit, in the same LUT as
@@ -400,44 +407,51 @@ module ctx_cache
   assign s0_move = s0.valid && advance && (!s1.valid || s1_move);
   assign s0_take = advance && (!s0.valid || s0_move);
 
+  assign pick_take = !pick_valid || s0_take;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      s0          <= '0;
-      after_last  <= '0;
-      sweeping    <= 1'b1;
-      sweep_clear <= 1'b1;
-      sweep_set   <= '0;
+      pick_valid   <= 1'b0;
+      pick_one_hot <= '0;
+      pick_fill    <= 1'b0;
+      pick_sweep   <= 1'b0;
+      pick_set     <= '0;
+      pick_clear   <= 1'b0;
+      after_last   <= '0;
+      sweeping     <= 1'b1;
+      sweep_clear  <= 1'b1;
+      sweep_set    <= '0;
     end else begin
-      if (s0_move)
-        s0.valid <= 1'b0;
-      if (s0_take) begin
+      if (pick_take) begin
+        pick_valid   <= sweeping || fill_any || grant_any;
+        pick_sweep   <= sweeping;
+        pick_fill    <= !sweeping && fill_any;
+        pick_set     <= sweep_set;
+        pick_clear   <= sweep_clear;
+        pick_one_hot <= sweeping ? '0 : fill_any ? REQUESTERS'(fill_first) : grant_first;
         if (sweeping) begin
-          s0           <= '0;
-          s0.valid     <= 1'b1;
-          s0.op        <= OP_SWEEP;
-          s0.set_index <= sweep_set;
-          s0.word      <= {1'b0, sweep_clear};
-          sweep_set    <= sweep_set + 1'b1;
+          sweep_set <= sweep_set + 1'b1;
           if (sweep_set == 8'hFF)
             sweeping <= 1'b0;
-        end else if (|fill_ready) begin
-          s0       <= waiting[fill_grant];
-          s0.valid <= 1'b1;
-          s0.op    <= OP_FILL;
-        end else if (grant_any) begin
-          s0       <= waiting[grant];
-          s0.valid <= 1'b1;
+        end else if (!fill_any && grant_any)
           for (int r = 0; r < REQUESTERS; r++)
-            after_last[r] <= r > int'(grant);
-        end
+            after_last[r] <= |(grant_first & ((REQUESTERS'(1) << r) - 1'b1));
       end
       if (flush) begin
         sweeping  <= 1'b1;
         sweep_set <= '0;
       end
-      if (sweeping && sweep_set == 8'hFF && s0_take && !flush)
+      if (sweeping && sweep_set == 8'hFF && pick_take && !flush)
         sweep_clear <= 1'b0;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s0 <= '0;
+    else if (s0_take && pick_valid)
+      s0 <= picked;
+    else if (s0_move)
+      s0.valid <= 1'b0;
 
   // ==========================================================================
   // Stage 1: tag lookup
@@ -523,9 +537,44 @@ module ctx_cache
 
   assign queue_short = queue_low && (s1.op == OP_START || s1.op == OP_TWRITE);
 
-  assign set_held = (s2.valid && s2.set_index == s1.set_index)
-                    || (s3.valid && s3.set_index == s1.set_index)
-                    || (s4.valid && s4.set_index == s1.set_index);
+  // The set interlock is a register loaded with its next value. Stage 1
+  // takes the set of stage 0 on a move and keeps its own otherwise, and the
+  // later stages shift on advance, so the compares are made a cycle ahead
+  // between the registers that will meet.
+  logic held_entering;
+  logic held_staying;
+  logic set_held_next;
+  logic s4_same_next;
+  logic s4_same;
+
+  assign held_entering = (s2.valid && s2.set_index == s0.set_index)
+                         || (s3.valid && s3.set_index == s0.set_index);
+  assign held_staying  = (s2.valid && s2.set_index == s1.set_index)
+                         || (s3.valid && s3.set_index == s1.set_index);
+  assign set_held_next = !advance ? set_held
+                         : s0_move ? (s1_move && s1.set_index == s0.set_index) || held_entering
+                                   : s1_move || held_staying;
+  assign s4_same_next  = s0_move ? s3.set_index == s0.set_index
+                         : advance ? s3.set_index == s1.set_index : s4_same;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      set_held <= 1'b0;
+      s4_same  <= 1'b1;
+    end else begin
+      set_held <= set_held_next;
+      s4_same  <= s4_same_next;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (set_held != ((s2.valid && s2.set_index == s1.set_index)
+                              || (s3.valid && s3.set_index == s1.set_index)
+                              || (s4.valid && s4.set_index == s1.set_index))
+                 || s4_same != (s4.set_index == s1.set_index)))
+      $error("ctx_cache: registered set interlock differs from the stage compares");
+`endif
+
   assign s1_stall = set_held || queue_short;
 
   always_ff @(posedge clk or posedge rst)
@@ -560,7 +609,7 @@ module ctx_cache
         s1_entry <= tags_read;
         s1_match <= s0_match;
       end
-    end else if (tags_write && s4.set_index == s1.set_index) begin
+    end else if (tags_write && s4_same) begin
       s1_entry <= entry_new;
       s1_match <= tag_match(entry_new.tag, s1.tag);
     end
@@ -892,18 +941,19 @@ module ctx_cache
   // stay in order and a parked start cannot be passed by its own port. The
   // window also keeps its write data until the table queue has taken it.
   logic [REQUESTERS-1:0] load;
-  logic [2:0]            granted;
-  logic                  granted_any;
-  logic                  granted_fill;
+  logic [REQUESTERS-1:0] granted;
+  logic [PORTS-1:0]      granted_fill;
 
   always_comb begin
-    load = req_valid & ~held;
-    granted      = grant;
-    granted_fill = 1'b0;
-    granted_any  = s0_take && !sweeping && (|fill_ready || grant_any);
-    if (|fill_ready) begin
-      granted      = {1'b0, fill_grant};
-      granted_fill = 1'b1;
+    load         = req_valid & ~held;
+    granted      = '0;
+    granted_fill = '0;
+    if (pick_take && !sweeping) begin
+      if (fill_any) begin
+        granted      = REQUESTERS'(fill_first);
+        granted_fill = fill_first;
+      end else
+        granted = grant_first;
     end
   end
 
@@ -916,11 +966,8 @@ module ctx_cache
     end else begin
       held <= held | load;
 
-      if (granted_any) begin
-        in_flight[granted] <= 1'b1;
-        if (granted_fill)
-          parked[granted[1:0]] <= 1'b0;
-      end
+      in_flight <= in_flight | granted;
+      parked    <= parked & ~granted_fill;
 
       if (s4_fire && s4.op != OP_SWEEP) begin
         in_flight[s4.requester] <= 1'b0;
@@ -981,7 +1028,9 @@ module ctx_cache
   // ==========================================================================
   // Fill words take their check bits on arrival and wait in a FIFO for a
   // cycle in which stage 4 does not write the RAM. The FIFO holds every word
-  // of the four fills that can be outstanding at once.
+  // of the four fills that can be outstanding at once. The word at its head
+  // is moved into a register with its slot before it is written, so the RAM
+  // write address is a register or stage 4 and not the FIFO's read.
   logic        fill_full;
   logic        fill_empty;
   logic [63:0] fill_data;
@@ -994,6 +1043,7 @@ module ctx_cache
   logic        update_now;
   logic [1:0]  drain_word;
   logic [$clog2(FILL_DEPTH):0] fill_level;
+  logic        fill_pop;
 
   secded_encode u_fill_encode (
     .data  (table_rsp.data),
@@ -1010,7 +1060,7 @@ module ctx_cache
     .push_data ({table_rsp.tag[1:0], table_rsp.ecc_error, table_rsp.last, arriving_check,
                  table_rsp.data}),
     .full      (fill_full),
-    .pop       (drain),
+    .pop       (fill_pop),
     .pop_data  ({fill_tag, fill_word_error, fill_last, fill_check, fill_data}),
     .empty     (fill_empty),
     .level     (fill_level)
@@ -1029,7 +1079,7 @@ module ctx_cache
   logic fill_waiting_next;
 
   assign fill_waiting_next = (table_rsp_valid && !fill_full)
-                             || (fill_waiting && !(drain && fill_level == ($bits(fill_level))'(1)));
+                             || (fill_waiting && !(fill_pop && fill_level == ($bits(fill_level))'(1)));
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -1043,15 +1093,44 @@ module ctx_cache
       $fatal(1, "ctx_cache: FIFO overflow");
 `endif
 
+  // Fill word register
+  logic        word_valid;
+  logic        word_valid_next;
+  slot_t       word_slot;
+  logic [63:0] word_data;
+  logic [7:0]  word_check;
+  logic        word_last;
+  logic        word_error;
+  logic [1:0]  word_tag;
+
+  assign fill_pop        = fill_waiting && (!word_valid || drain);
+  assign word_valid_next = fill_pop || (word_valid && !drain);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      word_valid <= 1'b0;
+    else
+      word_valid <= word_valid_next;
+
+  always_ff @(posedge clk)
+    if (fill_pop) begin
+      word_slot  <= fill_slot[fill_tag];
+      word_data  <= fill_data;
+      word_check <= fill_check;
+      word_last  <= fill_last;
+      word_error <= fill_word_error;
+      word_tag   <= fill_tag;
+    end
+
   // A table write held in stage 4 by its requester writes its word again
   // each cycle, which changes nothing
   assign update_now     = s4_updating;
-  assign drain          = fill_waiting && !update_now;
-  assign ram_write_slot = update_now ? {s4.set_index, s4.way} : fill_slot[fill_tag];
+  assign drain          = word_valid && !update_now;
+  assign ram_write_slot = update_now ? {s4.set_index, s4.way} : word_slot;
 
   always_comb
     for (int w = 0; w < 4; w++)
-      ram_write_data[w] = update_now ? {window_check, window_data} : {fill_check, fill_data};
+      ram_write_data[w] = update_now ? {window_check, window_data} : {word_check, word_data};
 
   // The word write enables are registers loaded with their next value, so
   // they reach the block RAMs straight from flip-flops
@@ -1061,7 +1140,7 @@ module ctx_cache
 
   assign updating_next    = advance ? s3.valid && s3_decision == WRITE_UPDATE : s4_updating;
   assign update_word_next = advance ? s3.word : s4.word;
-  assign drain_word_next  = !drain ? drain_word : fill_last ? 2'd0 : drain_word + 1'b1;
+  assign drain_word_next  = !drain ? drain_word : word_last ? 2'd0 : drain_word + 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -1069,7 +1148,7 @@ module ctx_cache
     else
       for (int w = 0; w < 4; w++)
         ram_write[w] <= updating_next ? update_word_next == 2'(w)
-                                      : fill_waiting_next && drain_word_next == 2'(w);
+                                      : word_valid_next && drain_word_next == 2'(w);
 
 `ifndef SYNTHESIS
   logic [3:0] ram_write_check;
@@ -1094,10 +1173,10 @@ module ctx_cache
     end else begin
       drain_word <= drain_word_next;
       if (drain) begin
-        if (fill_word_error)
-          fill_error[fill_tag] <= 1'b1;
-        if (fill_last)
-          fill_done[fill_tag] <= 1'b1;
+        if (word_error)
+          fill_error[word_tag] <= 1'b1;
+        if (word_last)
+          fill_done[word_tag] <= 1'b1;
       end
 
       if (s4_fire && s4_park) begin
