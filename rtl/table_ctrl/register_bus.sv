@@ -394,6 +394,36 @@ module register_bus
     return value[3:0];
   endfunction
 
+  // The write strobes and the clamped values are formed from the request
+  // while the bus waits in S_IDLE, like the address decode, so the global
+  // registers load in S_DECODE from registers only
+  logic [15:0] global_select;
+  logic [15:0] global_strobe;
+  logic [3:0]  cpl_size_clamped;
+  logic [3:0]  ctrl_size_clamped;
+  logic        trial_key_match;
+
+  always_ff @(posedge clk)
+    if (state == S_IDLE) begin
+      global_select     <= reg_req.write && decode(reg_req.addr[31:3]).global_area
+                           ? 16'b1 << reg_req.addr[6:3] : 16'b0;
+      cpl_size_clamped  <= clamp(reg_req.wdata, 4'd4, 4'd12);
+      ctrl_size_clamped <= clamp(reg_req.wdata, 4'd1, 4'd8);
+      trial_key_match   <= reg_req.wdata[31:0] == TRIAL_CONFIRM_KEY;
+    end
+
+  assign global_strobe = state == S_DECODE ? global_select : 16'b0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == S_DECODE
+        && (global_select != (global_write ? 16'b1 << global_index[3:0] : 16'b0)
+            || cpl_size_clamped != clamp(wdata, 4'd4, 4'd12)
+            || ctrl_size_clamped != clamp(wdata, 4'd1, 4'd8)
+            || trial_key_match != (wdata[31:0] == TRIAL_CONFIRM_KEY)))
+      $error("register_bus: registered write strobes differ from the request");
+`endif
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cpl_base        <= '0;
@@ -421,32 +451,33 @@ module register_bus
       if (mdio_done && mdio_read)
         mdio_data <= mdio_rdata;
 
-      if (global_write)
-        case (global_index)
-          5'd3: cpl_base <= {wdata[63:12], 12'd0};
-          5'd4: cpl_size <= clamp(wdata, 4'd4, 4'd12);
-          5'd6: begin
-            cpl_tail       <= wdata[11:0];
-            cpl_tail_write <= 1'b1;
-          end
-          5'd7: ctrl_base <= {wdata[63:12], 12'd0};
-          5'd8: ctrl_size <= clamp(wdata, 4'd1, 4'd8);
-          5'd10: begin
-            ctrl_tail       <= wdata[7:0];
-            ctrl_tail_write <= 1'b1;
-          end
-          5'd11: trial_confirm <= wdata[31:0] == TRIAL_CONFIRM_KEY;
-          5'd15: reset_request <= wdata[7:0];
-          5'd14:
-            if (!mdio_busy) begin
-              mdio_start    <= 1'b1;
-              mdio_read     <= wdata[26];
-              mdio_phy      <= wdata[25:21];
-              mdio_register <= wdata[20:16];
-              mdio_data     <= wdata[15:0];
-            end
-          default: ;
-        endcase
+      if (global_strobe[3])
+        cpl_base <= {wdata[63:12], 12'd0};
+      if (global_strobe[4])
+        cpl_size <= cpl_size_clamped;
+      if (global_strobe[6]) begin
+        cpl_tail       <= wdata[11:0];
+        cpl_tail_write <= 1'b1;
+      end
+      if (global_strobe[7])
+        ctrl_base <= {wdata[63:12], 12'd0};
+      if (global_strobe[8])
+        ctrl_size <= ctrl_size_clamped;
+      if (global_strobe[10]) begin
+        ctrl_tail       <= wdata[7:0];
+        ctrl_tail_write <= 1'b1;
+      end
+      if (global_strobe[11])
+        trial_confirm <= trial_key_match;
+      if (global_strobe[15])
+        reset_request <= wdata[7:0];
+      if (global_strobe[14] && !mdio_busy) begin
+        mdio_start    <= 1'b1;
+        mdio_read     <= wdata[26];
+        mdio_phy      <= wdata[25:21];
+        mdio_register <= wdata[20:16];
+        mdio_data     <= wdata[15:0];
+      end
     end
 
   assign mdio_wdata = mdio_data;
@@ -455,7 +486,7 @@ module register_bus
   // in the same cycle wins over the clear.
   logic [6:0] clear;
 
-  assign clear = (global_write && global_index == 5'd2) ? wdata[6:0] : 7'd0;
+  assign clear = global_strobe[2] ? wdata[6:0] : 7'd0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -608,7 +639,8 @@ module register_bus
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_rsp;
   assign unused_rsp = ^{ctx_rsp.slot, ctx_rsp.fields, window_rsp.last, window_rsp.tag,
-                        pending_level, clear[3], clear[1:0]};
+                        pending_level, clear[3], clear[1:0], global_strobe[13:12],
+                        global_strobe[9], global_strobe[5], global_strobe[1:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
