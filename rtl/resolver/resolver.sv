@@ -616,24 +616,49 @@ module resolver
   // Segment outputs
   // ==========================================================================
   segment_t [PORTS-1:0] out;
+  logic     [PORTS-1:0] seg_valid_next;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      seg_valid_next[p] = (write_out3 && port3 == 2'(p)) || (seg_valid[p] && !seg_ready[p]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       seg_valid <= '0;
     else
-      for (int p = 0; p < PORTS; p++)
-        if (write_out3 && port3 == 2'(p))
-          seg_valid[p] <= 1'b1;
-        else if (seg_ready[p])
-          seg_valid[p] <= 1'b0;
+      seg_valid <= seg_valid_next;
 
   // An output register loads whenever its port holds no segment, because
-  // write_out3 needs that too. Its enable is then one local register and not
-  // the stage 3 decision.
-  always_ff @(posedge clk)
-    for (int p = 0; p < PORTS; p++)
-      if (!seg_valid[p])
-        out[p] <= segment3;
+  // write_out3 needs that too. Its enable is then a local register and not
+  // the stage 3 decision. Each half of a segment has its own copy of the
+  // free flag, so no flag drives more than about 50 enables.
+  localparam int OUT_LOW = $bits(segment_t) / 2;
+
+  for (genvar p = 0; p < PORTS; p++) begin : output_free
+    for (genvar half = 0; half < 2; half++) begin : g_copy
+      logic free;
+
+      (* keep *)
+      always_ff @(posedge clk or posedge rst)
+        if (rst)
+          free <= 1'b1;
+        else
+          free <= !seg_valid_next[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (g_copy[0].free)
+        out[p][OUT_LOW-1:0] <= segment3[OUT_LOW-1:0];
+      if (g_copy[1].free)
+        out[p][$bits(segment_t)-1:OUT_LOW] <= segment3[$bits(segment_t)-1:OUT_LOW];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && (g_copy[0].free == seg_valid[p] || g_copy[1].free == seg_valid[p]))
+        $error("resolver: output free flags differ from the segment valid");
+`endif
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : output_port
     assign seg[p].kind        = out[p].pi ? PI_KIND : DATA_KIND;
