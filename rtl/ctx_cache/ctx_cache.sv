@@ -361,13 +361,14 @@ module ctx_cache
     else
       s0_fresh <= s0_take && pick_valid;
 
-  // The block RAM output arrives late in the cycle, so the choice between
-  // it and the registered entries is made per tag bit, in the same LUT as
-  // its compare. The nets are kept so that synthesis does not fold the
-  // choice back in front of the compare.
+  // The block RAM output arrives late in the cycle, so its tags are
+  // compared two bits per LUT and the result meets the registered choices
+  // only in the last LUT before stage 1. The nets are kept so that
+  // synthesis does not fold the choice back in front of the compare.
   (* keep *) logic            ram_entry;
-  (* keep *) logic [3:0][7:0] other_equal;
-  (* keep *) logic [3:0][7:0] tag_equal;
+  (* keep *) logic [3:0][3:0] ram_pair_equal;
+  (* keep *) logic [3:0]      ram_match;
+  logic            [3:0]      other_match;
   logic            [3:0]      s0_match;
 
   assign ram_entry   = s0_fresh && !(last_write && last_write_set == s0.set_index);
@@ -376,9 +377,11 @@ module ctx_cache
 
   always_comb
     for (int w = 0; w < 4; w++) begin
-      other_equal[w] = ~(other_entry.tag[w] ^ s0.tag);
-      tag_equal[w]   = ram_entry ? ~(tags_ram.tag[w] ^ s0.tag) : other_equal[w];
-      s0_match[w]    = &tag_equal[w];
+      for (int k = 0; k < 4; k++)
+        ram_pair_equal[w][k] = tags_ram.tag[w][2 * k +: 2] == s0.tag[2 * k +: 2];
+      ram_match[w]   = &ram_pair_equal[w];
+      other_match[w] = other_entry.tag[w] == s0.tag;
+      s0_match[w]    = ram_entry ? ram_match[w] : other_match[w];
     end
 
   always_ff @(posedge clk)
@@ -600,18 +603,25 @@ module ctx_cache
       $error("ctx_cache: stage 0 tag match differs from the entry's tags");
 `endif
 
+  // The RAM output reaches stage 1 through one select, whose other input is
+  // formed from registers while the RAM is read
+  (* keep *) logic       s1_from_ram;
+  (* keep *) logic [3:0] s1_match_other;
+  logic                  s1_from_read;
+  logic                  s1_load;
+  set_entry_t            s1_entry_other;
+
+  assign s1_from_read   = s0_move && !(tags_write && s4.set_index == s0.set_index);
+  assign s1_from_ram    = s1_from_read && ram_entry;
+  assign s1_load        = s0_move || (tags_write && s4_same);
+  assign s1_entry_other = s1_from_read ? other_entry : entry_new;
+  assign s1_match_other = s1_from_read ? other_match
+                                       : tag_match(entry_new.tag, s0_move ? s0.tag : s1.tag);
+
   always_ff @(posedge clk)
-    if (s0_move) begin
-      if (tags_write && s4.set_index == s0.set_index) begin
-        s1_entry <= entry_new;
-        s1_match <= tag_match(entry_new.tag, s0.tag);
-      end else begin
-        s1_entry <= tags_read;
-        s1_match <= s0_match;
-      end
-    end else if (tags_write && s4_same) begin
-      s1_entry <= entry_new;
-      s1_match <= tag_match(entry_new.tag, s1.tag);
+    if (s1_load) begin
+      s1_entry <= s1_from_ram ? tags_ram : s1_entry_other;
+      s1_match <= s1_from_ram ? ram_match : s1_match_other;
     end
 
   // ==========================================================================
