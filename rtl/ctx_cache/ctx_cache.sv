@@ -352,14 +352,18 @@ module ctx_cache
   // a request stays in stage 0 its entry is kept in a register instead,
   // with every write to its set.
   logic       s0_fresh;
+  logic       s0_load;
+  logic       s0_s4_same;
   set_entry_t s0_entry;
   set_entry_t other_entry;
+
+  assign s0_load = s0_take && pick_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       s0_fresh <= 1'b0;
     else
-      s0_fresh <= s0_take && pick_valid;
+      s0_fresh <= s0_load;
 
   // The block RAM output arrives late in the cycle, so its tags are
   // compared two bits per LUT and the result meets the registered choices
@@ -385,7 +389,7 @@ module ctx_cache
     end
 
   always_ff @(posedge clk)
-    if (tags_write && s4.set_index == s0.set_index)
+    if (tags_write && s0_s4_same)
       s0_entry <= entry_new;
     else
       s0_entry <= tags_read;
@@ -451,7 +455,7 @@ module ctx_cache
   always_ff @(posedge clk or posedge rst)
     if (rst)
       s0 <= '0;
-    else if (s0_take && pick_valid)
+    else if (s0_load)
       s0 <= picked;
     else if (s0_move)
       s0.valid <= 1'b0;
@@ -538,7 +542,16 @@ module ctx_cache
     else
       queue_low <= out_level > ($clog2(OUT_DEPTH) + 1)'(OUT_DEPTH - 5);
 
-  assign queue_short = queue_low && (s1.op == OP_START || s1.op == OP_TWRITE);
+  // Starts and table writes are marked as they enter stage 1
+  logic s1_queues;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s1_queues <= 1'b1;
+    else if (s0_move)
+      s1_queues <= s0.op == OP_START || s0.op == OP_TWRITE;
+
+  assign queue_short = queue_low && s1_queues;
 
   // The set interlock is a register loaded with its next value. Stage 1
   // takes the set of stage 0 on a move and keeps its own otherwise, and the
@@ -549,6 +562,7 @@ module ctx_cache
   logic set_held_next;
   logic s4_same_next;
   logic s4_same;
+  logic s0_s4_same_next;
 
   assign held_entering = (s2.valid && s2.set_index == s0.set_index)
                          || (s3.valid && s3.set_index == s0.set_index);
@@ -560,13 +574,19 @@ module ctx_cache
   assign s4_same_next  = s0_move ? s3.set_index == s0.set_index
                          : advance ? s3.set_index == s1.set_index : s4_same;
 
+  // The same for stage 0, which takes the pick's set
+  assign s0_s4_same_next = s0_load ? (advance ? s3.set_index : s4.set_index) == picked.set_index
+                           : advance ? s3.set_index == s0.set_index : s0_s4_same;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      set_held <= 1'b0;
-      s4_same  <= 1'b1;
+      set_held   <= 1'b0;
+      s4_same    <= 1'b1;
+      s0_s4_same <= 1'b1;
     end else begin
-      set_held <= set_held_next;
-      s4_same  <= s4_same_next;
+      set_held   <= set_held_next;
+      s4_same    <= s4_same_next;
+      s0_s4_same <= s0_s4_same_next;
     end
 
 `ifndef SYNTHESIS
@@ -574,7 +594,9 @@ module ctx_cache
     if (!rst && (set_held != ((s2.valid && s2.set_index == s1.set_index)
                               || (s3.valid && s3.set_index == s1.set_index)
                               || (s4.valid && s4.set_index == s1.set_index))
-                 || s4_same != (s4.set_index == s1.set_index)))
+                 || s4_same != (s4.set_index == s1.set_index)
+                 || s0_s4_same != (s4.set_index == s0.set_index)
+                 || s1_queues != (s1.op == OP_START || s1.op == OP_TWRITE)))
       $error("ctx_cache: registered set interlock differs from the stage compares");
 `endif
 
@@ -599,8 +621,9 @@ module ctx_cache
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && s0.valid && s0_match != tag_match(tags_read.tag, s0.tag))
-      $error("ctx_cache: stage 0 tag match differs from the entry's tags");
+    if (!rst && ((s0.valid && s0_match != tag_match(tags_read.tag, s0.tag))
+                 || (s1.valid && s1_match != tag_match(s1_entry.tag, s1.tag))))
+      $error("ctx_cache: tag match differs from the entry's tags");
 `endif
 
   // The RAM output reaches stage 1 through one select, whose other input is
@@ -611,12 +634,24 @@ module ctx_cache
   logic                  s1_load;
   set_entry_t            s1_entry_other;
 
-  assign s1_from_read   = s0_move && !(tags_write && s4.set_index == s0.set_index);
+  // The match against a written entry compares the stage 4 tag and the old
+  // tags apart and picks between them, so the decision decode is not in
+  // front of the compare
+  logic [3:0] tag_replaced;
+  logic [3:0] written_match;
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      tag_replaced[w]  = s4_set_tag && s4.way == 2'(w);
+      written_match[w] = s0_move ? (tag_replaced[w] ? s4.tag == s0.tag : s4_entry.tag[w] == s0.tag)
+                                 : (tag_replaced[w] ? s4.tag == s1.tag : s4_entry.tag[w] == s1.tag);
+    end
+
+  assign s1_from_read   = s0_move && !(tags_write && s0_s4_same);
   assign s1_from_ram    = s1_from_read && ram_entry;
   assign s1_load        = s0_move || (tags_write && s4_same);
   assign s1_entry_other = s1_from_read ? other_entry : entry_new;
-  assign s1_match_other = s1_from_read ? other_match
-                                       : tag_match(entry_new.tag, s0_move ? s0.tag : s1.tag);
+  assign s1_match_other = s1_from_read ? other_match : written_match;
 
   always_ff @(posedge clk)
     if (s1_load) begin
