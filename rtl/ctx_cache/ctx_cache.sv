@@ -369,13 +369,26 @@ module ctx_cache
   // compared two bits per LUT and the result meets the registered choices
   // only in the last LUT before stage 1. The nets are kept so that
   // synthesis does not fold the choice back in front of the compare.
-  (* keep *) logic            ram_entry;
+  logic                       ram_entry;
   (* keep *) logic [3:0][3:0] ram_pair_equal;
   (* keep *) logic [3:0]      ram_match;
   logic            [3:0]      other_match;
   logic            [3:0]      s0_match;
 
-  assign ram_entry   = s0_fresh && !(last_write && last_write_set == s0.set_index);
+  // The RAM output is used unless the set was written at the edge of the
+  // read, decided as the pick enters stage 0
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      ram_entry <= 1'b0;
+    else
+      ram_entry <= s0_load && !(tags_write && s4.set_index == picked.set_index);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && ram_entry != (s0_fresh && !(last_write && last_write_set == s0.set_index)))
+      $error("ctx_cache: RAM entry flag differs from the last set entry write");
+`endif
+
   assign other_entry = s0_fresh ? last_write_entry : s0_entry;
   assign tags_read   = ram_entry ? tags_ram : other_entry;
 
@@ -636,15 +649,22 @@ module ctx_cache
 
   // The match against a written entry compares the stage 4 tag and the old
   // tags apart and picks between them, so the decision decode is not in
-  // front of the compare
-  logic [3:0] tag_replaced;
-  logic [3:0] written_match;
+  // front of the compare. The compares are kept, because synthesis would
+  // otherwise share one compare behind the choice of tag.
+  (* keep *) logic [1:0]      new_tag_equal;
+  (* keep *) logic [1:0][3:0] old_tag_equal;
+  logic            [3:0]      tag_replaced;
+  logic            [3:0]      written_match;
+
+  assign new_tag_equal = {s4.tag == s1.tag, s4.tag == s0.tag};
 
   always_comb
     for (int w = 0; w < 4; w++) begin
-      tag_replaced[w]  = s4_set_tag && s4.way == 2'(w);
-      written_match[w] = s0_move ? (tag_replaced[w] ? s4.tag == s0.tag : s4_entry.tag[w] == s0.tag)
-                                 : (tag_replaced[w] ? s4.tag == s1.tag : s4_entry.tag[w] == s1.tag);
+      old_tag_equal[0][w] = s4_entry.tag[w] == s0.tag;
+      old_tag_equal[1][w] = s4_entry.tag[w] == s1.tag;
+      tag_replaced[w]     = s4_set_tag && s4.way == 2'(w);
+      written_match[w]    = s0_move ? (tag_replaced[w] ? new_tag_equal[0] : old_tag_equal[0][w])
+                                    : (tag_replaced[w] ? new_tag_equal[1] : old_tag_equal[1][w]);
     end
 
   assign s1_from_read   = s0_move && !(tags_write && s0_s4_same);
@@ -812,8 +832,13 @@ module ctx_cache
   logic       s4_fill_bad;
 
   // The RAM update of a table write is decided as the request enters
-  // stage 4, so the RAM write enable does not wait for the decision decode
+  // stage 4, so the RAM write enable does not wait for the decision decode.
+  // The set entry write is split the same way into the decisions that always
+  // write it and a start hit, which writes it unless it is refused INVALID.
   logic s4_updating;
+  logic s4_writes_set;
+  logic s4_writes_on_hit;
+  logic s4_allocating;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -821,11 +846,18 @@ module ctx_cache
       s4_corrected     <= 1'b0;
       s4_uncorrectable <= 1'b0;
       s4_updating      <= 1'b0;
+      s4_writes_set    <= 1'b0;
+      s4_writes_on_hit <= 1'b0;
+      s4_allocating    <= 1'b0;
     end else if (advance) begin
       s4               <= s3;
       s4_corrected     <= s3.valid && reads_data && |word_corrected;
       s4_uncorrectable <= s3.valid && reads_data && read_bad;
       s4_updating      <= s3.valid && s3_decision == WRITE_UPDATE;
+      s4_writes_set    <= s3.valid && (s3.op == OP_SWEEP || s3_decision == START_ALLOCATE
+                                       || s3_decision == FILL_RETURN || s3_decision == UNPIN_ACTIVE);
+      s4_writes_on_hit <= s3.valid && s3_decision == START_HIT;
+      s4_allocating    <= s3.valid && s3_decision == START_ALLOCATE;
     end
 
   always_ff @(posedge clk)
@@ -930,7 +962,7 @@ module ctx_cache
   assign s4_respond     = s4.valid && respond;
   assign s4_park        = s4.valid && park;
   assign s4_write_state = s4.valid && write_state;
-  assign s4_set_tag     = s4.valid && set_tag;
+  assign s4_set_tag     = s4_allocating;
   assign s4_touch       = s4.valid && touch_way;
   assign s4_push_fill   = s4.valid && push_fill;
   assign s4_push_write  = s4.valid && push_write;
@@ -954,7 +986,14 @@ module ctx_cache
       entry_new.order = touch(s4_entry.order, s4.way);
   end
 
-  assign tags_write = s4_fire && (s4.op == OP_SWEEP || s4_write_state);
+  assign tags_write = advance && (s4_writes_set || (s4_writes_on_hit && (s4_read_bad || s4_startable)));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (tags_write != (s4_fire && (s4.op == OP_SWEEP || s4_write_state))
+                 || s4_set_tag != (s4.valid && set_tag)))
+      $error("ctx_cache: set entry write differs from the stage 4 decision");
+`endif
 
   always_comb
     for (int r = 0; r < REQUESTERS; r++)
