@@ -243,6 +243,20 @@ module register_bus
                        - (ctx_refused ? 6'd1 : 6'd0) - (context_write_accepted ? 6'd1 : 6'd0);
   assign context_writes_next = writes_next[5] ? 5'd0 : writes_next[4:0];
 
+  // The read issue needs only whether the count reaches zero. At most two
+  // writes leave in a cycle, so that is decided from the count's low values
+  // and the three events, without the adder.
+  logic writes_none_next;
+
+  always_comb
+    case (context_writes)
+      5'd0:    writes_none_next = !(ctx_accepted && !ctx_refused && !context_write_accepted);
+      5'd1:    writes_none_next = ctx_accepted ? ctx_refused && context_write_accepted
+                                               : ctx_refused || context_write_accepted;
+      5'd2:    writes_none_next = !ctx_accepted && ctx_refused && context_write_accepted;
+      default: writes_none_next = 1'b0;
+    endcase
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       context_writes <= '0;
@@ -253,7 +267,7 @@ module register_bus
   // The table queue reports a context write a cycle after it takes it, never
   // before the register bus has counted it
   always_ff @(posedge clk)
-    if (!rst && writes_next[5])
+    if (!rst && (writes_next[5] || writes_none_next != (context_writes_next == '0)))
       $error("register_bus: more context writes left than were counted");
 `endif
 
@@ -277,7 +291,7 @@ module register_bus
       read_waiting  <= 1'b0;
     end else begin
       write_waiting <= holder_next && !holder_context_next;
-      read_waiting  <= issue_next && !holder_next && context_writes_next == '0;
+      read_waiting  <= issue_next && !holder_next && writes_none_next;
     end
 
   assign window_req_valid = write_waiting || read_waiting;

@@ -137,10 +137,6 @@ module table_queue
   logic                           stage_drop;
   logic                           take;
 
-  function automatic logic writes(input int port, input logic write);
-    return (port == 0 || port == 3) && write;
-  endfunction
-
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       room <= 1'b0;
@@ -151,19 +147,38 @@ module table_queue
 
   assign open = room && table_ready;
 
-  // Round robin, the first valid port after the last grant. The port
-  // number is formed first and the grant decoded from it, which keeps the
-  // field multiplexers two LUTs from the valids.
-  logic [2:0] rotated;
-  logic [1:0] offset;
+  // Round robin, the first valid port after the last grant. Each port's
+  // grant is its own valid and those of the ports between the last grant
+  // and it, six inputs, and the fields are an AND-OR over the one-hot grant,
+  // so neither waits for the port number.
+  function automatic logic [3:0] passed(input logic [1:0] last, input int port);
+    logic [3:0] mask     = '0;
+    int         distance = (port - int'(last) + 3) % 4 + 1;
+    for (int step = 1; step < 4; step++)
+      if (step < distance)
+        mask[2'(int'(last) + step)] = 1'b1;
+    return mask;
+  endfunction
+
+  logic [19:0] chosen_word;
+  logic [3:0]  chosen_count;
+  logic [3:0]  chosen_tag;
+  logic [63:0] chosen_wdata;
 
   always_comb begin
-    for (int k = 0; k < 3; k++)
-      rotated[k] = request_valid[2'(int'(last_grant) + 1 + k)];
-    offset       = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
-    chosen_port  = last_grant + 2'd1 + offset;
-    chosen_write = writes(int'(chosen_port), request[chosen_port].write);
-    grant        = |request_valid ? 4'b0001 << chosen_port : 4'b0000;
+    for (int port = 0; port < 4; port++)
+      grant[port] = request_valid[port] && !(|(request_valid & passed(last_grant, port)));
+    chosen_port  = {grant[2] || grant[3], grant[1] || grant[3]};
+    chosen_write = (grant[0] && request[0].write) || (grant[3] && request[3].write);
+    chosen_wdata = grant[0] ? request[0].wdata : request[3].wdata;
+    chosen_word  = '0;
+    chosen_count = '0;
+    chosen_tag   = '0;
+    for (int port = 0; port < 4; port++) begin
+      chosen_word  |= {20{grant[port]}} & request[port].word;
+      chosen_count |= {4{grant[port]}} & request[port].count;
+      chosen_tag   |= {4{grant[port]}} & request[port].tag;
+    end
   end
 
   assign request_ready = open ? grant : 4'b0000;
@@ -203,10 +218,10 @@ module table_queue
     if (open) begin
       stage_write <= chosen_write;
       stage_port  <= chosen_port;
-      stage_word  <= request[chosen_port].word;
-      stage_count <= request[chosen_port].count;
-      stage_tag   <= request[chosen_port].tag;
-      stage_wdata <= chosen_port == 2'd0 ? request[0].wdata : request[3].wdata;
+      stage_word  <= chosen_word;
+      stage_count <= chosen_count;
+      stage_tag   <= chosen_tag;
+      stage_wdata <= chosen_wdata;
     end
 
 `ifndef SYNTHESIS
