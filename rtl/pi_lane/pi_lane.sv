@@ -54,6 +54,7 @@ module pi_lane
   } lane_state_e;
 
   lane_state_e state;
+  lane_state_e state_next;
 
   // ==========================================================================
   // Frame settings
@@ -82,6 +83,10 @@ module pi_lane
   logic        app_bad;
   logic        ref_high_bad;
 
+  logic        in_data;
+  logic        at_last_pi;
+  logic        at_last_pi_next;
+
   // ==========================================================================
   // Guard
   // ==========================================================================
@@ -96,7 +101,7 @@ module pi_lane
   pi_guard u_guard (
     .clk     (clk),
     .rst     (rst),
-    .enable  (take && state == LANE_DATA),
+    .enable  (take && in_data),
     .restart (data_first),
     .data    (in_beat.data),
     .guard   (guard)
@@ -112,7 +117,8 @@ module pi_lane
   logic [15:0] out_word;
   logic        ref_low_bad;
   status_e     verdict;
-  logic        failing;
+  logic        early_bad;
+  logic        cut_here;
 
   assign last_data_beat = data_count == (block_size ? 11'd2047 : 11'd255);
   assign last_pi_beat   = pi_count == (pi_format ? 3'd7 : 3'd3);
@@ -132,7 +138,9 @@ module pi_lane
       verdict = ST_REF_TAG;
   end
 
-  assign failing = !pi_format && verdict != ST_GOOD;
+  // Every check flag is clear in format 2, so a cut needs no format term
+  assign early_bad = guard_bad || app_bad || ref_high_bad;
+  assign cut_here  = at_last_pi && stop_on_error && (early_bad || ref_low_bad);
 
   always_comb begin
     out_word = pi_word;
@@ -158,9 +166,88 @@ module pi_lane
   // ==========================================================================
   // Frame walk
   // ==========================================================================
+  always_comb begin
+    state_next = state;
+    if (setup_valid && setup_ready) begin
+      if (setup_header_beats != '0)
+        state_next = LANE_HEADER;
+      else if (setup_block_count != '0)
+        state_next = LANE_DATA;
+      else
+        state_next = LANE_TRAILER;
+    end
+
+    if (take)
+      case (state)
+        LANE_HEADER:
+          if (header_left == 5'd1)
+            state_next = blocks_left != '0 ? LANE_DATA : LANE_TRAILER;
+
+        LANE_DATA:
+          if (last_data_beat)
+            state_next = LANE_PI;
+
+        LANE_PI:
+          if (last_pi_beat) begin
+            state_next = last_block ? LANE_TRAILER : LANE_DATA;
+            if (cut_here && !in_beat.eop)
+              state_next = LANE_DISCARD;
+          end
+
+        default: ;
+      endcase
+
+    if (take && in_beat.eop)
+      state_next = LANE_IDLE;
+  end
+
+  // The last PI beat is flagged a beat ahead. The beat count restarts at
+  // zero on entry, so only a step within the PI field can reach it.
+  always_comb begin
+    at_last_pi_next = at_last_pi;
+    if (state != LANE_PI)
+      at_last_pi_next = 1'b0;
+    else if (take)
+      at_last_pi_next = !last_pi_beat && !in_beat.eop
+                     && pi_count == (pi_format ? 3'd6 : 3'd2);
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state         <= LANE_IDLE;
+      state      <= LANE_IDLE;
+      in_data    <= 1'b0;
+      at_last_pi <= 1'b0;
+    end else begin
+      state      <= state_next;
+      in_data    <= state_next == LANE_DATA;
+      at_last_pi <= at_last_pi_next;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk or posedge rst)
+    if (!rst && (idle_next != (state_next == LANE_IDLE) || in_data != (state == LANE_DATA)
+                 || at_last_pi != (state == LANE_PI && last_pi_beat)))
+      $fatal(1, "pi_lane: registered state decodes differ from the state");
+`endif
+
+  // Copies of the idle decode for the settings, registered from the next
+  // state. The lane goes idle only with a frame's last beat.
+  logic       idle_next;
+  logic [1:0] idle_copy;
+
+  assign idle_next = (state == LANE_IDLE && !setup_valid) || (take && in_beat.eop);
+
+  for (genvar c = 0; c < 2; c++) begin : g_idle_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        idle_copy[c] <= 1'b1;
+      else
+        idle_copy[c] <= idle_next;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       stop_on_error <= 1'b0;
       block_size    <= 1'b0;
       pi_format     <= 1'b0;
@@ -180,7 +267,7 @@ module pi_lane
     end else begin
       // The settings load on every idle cycle, the last time with the setup,
       // so that the setup handshake reaches only the state
-      if (state == LANE_IDLE) begin
+      if (idle_copy[0]) begin
         stop_on_error <= setup_stop_on_error;
         block_size    <= setup_block_size;
         pi_format     <= setup_pi_format;
@@ -201,30 +288,16 @@ module pi_lane
         ref_high_bad  <= 1'b0;
       end
 
-      if (setup_valid && setup_ready) begin
-        if (setup_header_beats != '0)
-          state <= LANE_HEADER;
-        else if (setup_block_count != '0)
-          state <= LANE_DATA;
-        else
-          state <= LANE_TRAILER;
-      end
-
       if (take)
         case (state)
-          LANE_HEADER: begin
+          LANE_HEADER:
             header_left <= header_left - 1'b1;
-            if (header_left == 5'd1)
-              state <= blocks_left != '0 ? LANE_DATA : LANE_TRAILER;
-          end
 
           LANE_DATA: begin
             data_count <= data_count + 1'b1;
             data_first <= &data_count;
-            if (last_data_beat) begin
-              state    <= LANE_PI;
+            if (last_data_beat)
               pi_count <= '0;
-            end
           end
 
           LANE_PI: begin
@@ -242,17 +315,11 @@ module pi_lane
               guard_bad    <= 1'b0;
               app_bad      <= 1'b0;
               ref_high_bad <= 1'b0;
-              state        <= last_block ? LANE_TRAILER : LANE_DATA;
-              if (failing && stop_on_error && !in_beat.eop)
-                state <= LANE_DISCARD;
             end
           end
 
           default: ;
         endcase
-
-      if (take && in_beat.eop)
-        state <= LANE_IDLE;
     end
 
   // ==========================================================================
@@ -268,20 +335,47 @@ module pi_lane
     if (rst)
       block_done <= 1'b0;
     else
-      block_done <= take && state == LANE_PI && last_pi_beat;
+      block_done <= take && at_last_pi;
 
-  always_ff @(posedge clk)
-    if (state == LANE_IDLE) begin
-      app_tag      <= setup_app_tag;
-      app_mask     <= setup_app_mask;
-      ref_expected <= setup_ref_seed_in + setup_first_block;
-      ref_out      <= setup_ref_seed_out + setup_first_block;
-      block_index  <= setup_first_block;
-    end else if (block_done) begin
-      ref_expected <= ref_expected + 1'b1;
-      ref_out      <= ref_out + 1'b1;
-      block_index  <= block_index + 1'b1;
+  // Each counter takes its own copy of the idle decode and of its enable,
+  // registered from the next state, so no copy drives more than 32 loads
+  logic [2:0] counter_idle;
+  logic [2:0] counter_step;
+
+  for (genvar c = 0; c < 3; c++) begin : g_counter_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        counter_idle[c] <= 1'b1;
+        counter_step[c] <= 1'b1;
+      end else begin
+        counter_idle[c] <= idle_next;
+        counter_step[c] <= idle_next || (take && at_last_pi);
+      end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk or posedge rst)
+    if (!rst && (idle_copy != {2{state == LANE_IDLE}}
+                 || counter_idle != {3{state == LANE_IDLE}}
+                 || counter_step != {3{state == LANE_IDLE || block_done}}))
+      $fatal(1, "pi_lane: idle or counter enable copies differ from the state");
+`endif
+
+  always_ff @(posedge clk) begin
+    if (idle_copy[1]) begin
+      app_tag  <= setup_app_tag;
+      app_mask <= setup_app_mask;
     end
+
+    if (counter_step[0])
+      ref_expected <= counter_idle[0] ? setup_ref_seed_in + setup_first_block
+                                      : ref_expected + 1'b1;
+    if (counter_step[1])
+      ref_out <= counter_idle[1] ? setup_ref_seed_out + setup_first_block : ref_out + 1'b1;
+    if (counter_step[2])
+      block_index <= counter_idle[2] ? setup_first_block : block_index + 1'b1;
+  end
 
 `ifndef SYNTHESIS
   // Counters stepped with the beat itself, as the late step replaces
@@ -353,7 +447,6 @@ module pi_lane
   // Output and skid registers
   // ==========================================================================
   logic       emit;
-  logic       cut_here;
   logic       out_free;
   beat_t      next_beat;
   logic [1:0] next_kind;
@@ -363,13 +456,12 @@ module pi_lane
   logic       skid_complete;
 
   assign emit     = take && state != LANE_DISCARD;
-  assign cut_here = state == LANE_PI && last_pi_beat && failing && stop_on_error;
   assign out_free = !out_valid || out_ready;
 
   always_comb begin
     next_beat     = in_beat;
     next_kind     = KIND_OTHER;
-    next_complete = state == LANE_PI && last_pi_beat && last_block;
+    next_complete = at_last_pi && last_block;
     case (state)
       LANE_DATA: next_kind = KIND_DATA;
       LANE_PI: begin
@@ -396,7 +488,7 @@ module pi_lane
         skid_valid <= 1'b0;
       end else if (emit)
         skid_valid <= 1'b1;
-      result_valid <= take && state == LANE_PI && last_pi_beat;
+      result_valid <= take && at_last_pi;
     end
 
   // The data registers load whenever they are free, and only the valids
