@@ -185,6 +185,7 @@ module xport_build
   // A head frame whose read failed, taken behind the frames ahead of it
   logic             head_failed;
   logic [5:0]       failed_entry;
+  logic             head_current;
 
   always_comb begin
     free_slot = 2'd0;
@@ -277,8 +278,7 @@ module xport_build
 
   assign issue_local = build_state == BUILD_ISSUE && current_active && !left_none
                     && credits != '0 && !resolve_valid;
-  assign issue       = issue_local && !ends(current_entry)
-                    && !(head_failed && failed_entry == current_entry);
+  assign issue       = issue_local && !ends(current_entry) && !(head_failed && head_current);
 
   // The ready is registered, so that the slot and set decode reaches none
   // of the queue's order enables. It is raised a cycle after the builder is
@@ -324,7 +324,7 @@ module xport_build
       current_set    <= '0;
       resolve_valid  <= 1'b0;
     end else begin
-      if (ends(current_entry) || (head_failed && failed_entry == current_entry))
+      if (ends(current_entry) || (head_failed && head_current))
         current_active <= 1'b0;
 
       if (resolve_valid && resolve_ready)
@@ -1225,6 +1225,32 @@ module xport_build
   always @(posedge clk)
     if (!rst && stream_head != order[stream_pointer])
       $fatal(1, "xport_build: registered head slot differs from the order entry");
+`endif
+
+  // Whether each busy slot belongs to the builder's I/O. A slot takes the
+  // builder's entry when it is claimed, and a newly taken I/O never shares
+  // the entry of a busy slot, because the queue frees no entry that a slot
+  // holds. The head slot's flag replaces the entry compare in the issue
+  // decision.
+  logic [2:0] slot_current;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      slot_current <= '1;
+    else
+      for (int s = 0; s < 3; s++)
+        if (build_state == BUILD_IDLE && read_io_valid && read_io_ready)
+          slot_current[s] <= 1'b0;
+        else if (!slot_busy[s])
+          slot_current[s] <= 1'b1;
+
+  assign head_current = slot_current[stream_head];
+
+`ifndef SYNTHESIS
+  always @(posedge clk or posedge rst)
+    for (int s = 0; s < 3; s++)
+      if (!rst && slot_busy[s] && slot_current[s] != (slot_entry[s] == current_entry))
+        $fatal(1, "xport_build: slot entry match flag differs from the compare");
 `endif
 
   logic [2:0] freed;
