@@ -84,8 +84,14 @@ module pi_lane
   logic        ref_high_bad;
 
   logic        in_data;
+  logic        in_pi;
+  logic        in_pi_next;
   logic        at_last_pi;
   logic        at_last_pi_next;
+  logic        replace;
+  logic        replace_next;
+  logic [1:0]  word_select;
+  logic [1:0]  word_select_next;
 
   // ==========================================================================
   // Guard
@@ -114,11 +120,16 @@ module pi_lane
   logic        last_pi_beat;
   logic        last_block;
   logic [15:0] pi_word;
-  logic [15:0] out_word;
   logic        ref_low_bad;
   status_e     verdict;
   logic        early_bad;
-  logic        cut_here;
+  logic [15:0] replace_word;
+
+  // The reference tag compare and the cut are kept as nets of their own, so
+  // that synthesis maps the compare as two parallel byte trees in front of
+  // the cut instead of one chain through it
+  (* keep *) logic [1:0] ref_low_differs;
+  (* keep *) logic       cut_here;
 
   assign last_data_beat = data_count == (block_size ? 11'd2047 : 11'd255);
   assign last_pi_beat   = pi_count == (pi_format ? 3'd7 : 3'd3);
@@ -126,7 +137,9 @@ module pi_lane
 
   // PI fields are big-endian, and data[7:0] holds the earlier byte
   assign pi_word     = {in_beat.data[7:0], in_beat.data[15:8]};
-  assign ref_low_bad = check_ref && pi_word != ref_expected[15:0];
+  assign ref_low_differs[0] = pi_word[7:0] != ref_expected[7:0];
+  assign ref_low_differs[1] = pi_word[15:8] != ref_expected[15:8];
+  assign ref_low_bad        = check_ref && ref_low_differs != '0;
 
   always_comb begin
     verdict = ST_GOOD;
@@ -142,16 +155,15 @@ module pi_lane
   assign early_bad = guard_bad || app_bad || ref_high_bad;
   assign cut_here  = at_last_pi && stop_on_error && (early_bad || ref_low_bad);
 
-  always_comb begin
-    out_word = pi_word;
-    if (!pi_format)
-      case (pi_count[1:0])
-        2'd0: if (insert)     out_word = guard;
-        2'd1: if (insert)     out_word = app_tag;
-        2'd2: if (change_ref) out_word = ref_out[31:16];
-        2'd3: if (change_ref) out_word = ref_out[15:0];
-      endcase
-  end
+  // Whether the PI word is replaced, and by which field, is registered from
+  // the next PI count
+  always_comb
+    case (word_select)
+      2'd0:    replace_word = guard;
+      2'd1:    replace_word = app_tag;
+      2'd2:    replace_word = ref_out[31:16];
+      default: replace_word = ref_out[15:0];
+    endcase
 
   // ==========================================================================
   // Handshakes
@@ -166,39 +178,47 @@ module pi_lane
   // ==========================================================================
   // Frame walk
   // ==========================================================================
+  // A cut on the reference tag alone is applied last, so that the byte
+  // compares reach the state through one multiplexer
+  lane_state_e state_base;
+  logic        cut_on_ref;
+
+  assign cut_on_ref = take && at_last_pi && stop_on_error && check_ref && !in_beat.eop;
+  assign state_next = cut_on_ref && ref_low_differs != '0 ? LANE_DISCARD : state_base;
+
   always_comb begin
-    state_next = state;
+    state_base = state;
     if (setup_valid && setup_ready) begin
       if (setup_header_beats != '0)
-        state_next = LANE_HEADER;
+        state_base = LANE_HEADER;
       else if (setup_block_count != '0)
-        state_next = LANE_DATA;
+        state_base = LANE_DATA;
       else
-        state_next = LANE_TRAILER;
+        state_base = LANE_TRAILER;
     end
 
     if (take)
       case (state)
         LANE_HEADER:
           if (header_left == 5'd1)
-            state_next = blocks_left != '0 ? LANE_DATA : LANE_TRAILER;
+            state_base = blocks_left != '0 ? LANE_DATA : LANE_TRAILER;
 
         LANE_DATA:
           if (last_data_beat)
-            state_next = LANE_PI;
+            state_base = LANE_PI;
 
         LANE_PI:
           if (last_pi_beat) begin
-            state_next = last_block ? LANE_TRAILER : LANE_DATA;
-            if (cut_here && !in_beat.eop)
-              state_next = LANE_DISCARD;
+            state_base = last_block ? LANE_TRAILER : LANE_DATA;
+            if (stop_on_error && early_bad && !in_beat.eop)
+              state_base = LANE_DISCARD;
           end
 
         default: ;
       endcase
 
     if (take && in_beat.eop)
-      state_next = LANE_IDLE;
+      state_base = LANE_IDLE;
   end
 
   // The last PI beat is flagged a beat ahead. The beat count restarts at
@@ -212,21 +232,48 @@ module pi_lane
                      && pi_count == (pi_format ? 3'd6 : 3'd2);
   end
 
+  // The PI field is left only at its last beat or a frame end, and never
+  // for the discard state
+  assign in_pi_next = state == LANE_PI ? !(take && (last_pi_beat || in_beat.eop))
+                                       : state == LANE_DATA && take && last_data_beat
+                                         && !in_beat.eop;
+
+  always_comb begin
+    word_select_next = pi_count[1:0];
+    if (state == LANE_IDLE || (take && state == LANE_DATA && last_data_beat))
+      word_select_next = '0;
+    else if (take && state == LANE_PI)
+      word_select_next = pi_count[1:0] + 1'b1;
+  end
+
+  // Format 2 PI and the settings are fixed outside the idle state
+  assign replace_next = in_pi_next && !pi_format
+                     && (word_select_next[1] ? change_ref : insert);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state      <= LANE_IDLE;
-      in_data    <= 1'b0;
-      at_last_pi <= 1'b0;
+      state       <= LANE_IDLE;
+      in_data     <= 1'b0;
+      in_pi       <= 1'b0;
+      at_last_pi  <= 1'b0;
+      replace     <= 1'b0;
+      word_select <= '0;
     end else begin
-      state      <= state_next;
-      in_data    <= state_next == LANE_DATA;
-      at_last_pi <= at_last_pi_next;
+      state       <= state_next;
+      in_data     <= state_next == LANE_DATA;
+      in_pi       <= in_pi_next;
+      at_last_pi  <= at_last_pi_next;
+      replace     <= replace_next;
+      word_select <= word_select_next;
     end
 
 `ifndef SYNTHESIS
   always @(posedge clk or posedge rst)
     if (!rst && (idle_next != (state_next == LANE_IDLE) || in_data != (state == LANE_DATA)
-                 || at_last_pi != (state == LANE_PI && last_pi_beat)))
+                 || in_pi != (state == LANE_PI) || word_select != pi_count[1:0]
+                 || at_last_pi != (state == LANE_PI && last_pi_beat)
+                 || replace != (state == LANE_PI && !pi_format
+                                && (pi_count[1] ? change_ref : insert))))
       $fatal(1, "pi_lane: registered state decodes differ from the state");
 `endif
 
@@ -462,14 +509,12 @@ module pi_lane
     next_beat     = in_beat;
     next_kind     = KIND_OTHER;
     next_complete = at_last_pi && last_block;
-    case (state)
-      LANE_DATA: next_kind = KIND_DATA;
-      LANE_PI: begin
-        next_kind      = KIND_PI;
-        next_beat.data = {out_word[7:0], out_word[15:8]};
-      end
-      default: ;
-    endcase
+    if (in_data)
+      next_kind = KIND_DATA;
+    if (in_pi)
+      next_kind = KIND_PI;
+    if (replace)
+      next_beat.data = {replace_word[7:0], replace_word[15:8]};
     if (cut_here) begin
       next_beat.eop    = 1'b1;
       next_beat.odd    = 1'b0;
