@@ -250,7 +250,9 @@ The context cache holds 1,024 contexts in 256 sets of four ways. The set of cont
 ``n mod 256``. The pair (set, way) that holds an active context is its *slot*, a 10-bit number
 ``4 * set + way``. The pipeline has four stages (tag lookup, data read, ECC correction and update,
 write back), takes one request per cycle, and stalls a request in stage 1 while its set is held in
-stages 2 to 4. There is no bypass. Its requests are given below.
+stages 2 to 4. There is no bypass. The request that wins arbitration waits one cycle in a pick
+register before the tag lookup, and each fill word passes one register before its RAM write, so
+the tag RAM address and the context RAM write come from registers. Its requests are given below.
 
 ==============  ===============================================================================
 Request         Effect

@@ -1,0 +1,94 @@
+#################################################
+Resets on the Primary Network and the Unit Cuts
+#################################################
+
+This record continues ``static.rst``, where every placement of commits d56e860 and 74afb31 routed
+but ``clk_core`` stayed between 52.14 and 65.46 MHz and hold failed on split-merge block RAM data
+inputs on 19 of 20 routes. The runs below were made with ``scripts/pnr.sh`` and its defaults
+(static placer, compact block RAM sites, router2 without timing, rise 0.05, box margin 16). Run
+names are the folders under ``build/pnr``. The figures of a run are nextpnr's, from
+``summary.txt``, ``placed_paths.txt`` and the routed endpoint list of ``make routed-paths``, and the
+hold, crossing, PLL arc and flash image results are those of the make targets on the run's folder.
+Up to eleven runs shared the machine's 15 cores with the unit tests.
+
+1. Resets on the Primary Network
+================================
+
+Cause
+-----
+The routed endpoints of runs dr1 to dr5 (commit 74afb31) and nr2t (commit d56e860) were grouped
+by unit. On dr3 644 of the 737 ``clk_core`` endpoints over 13.33 ns were reset pins, on nr2t 166
+of 552 and on dr5 36 of 149. The worst path of dr3 is a reset release::
+
+   18.82 ns  logic  0.82  routing 18.00  1 cells
+    from g_link_port[0].u_failed_io.rst_TRELLIS_FF_Q.Q
+    to   u_hostlink.u_rx_fifo.u_read_reset_level.level_TRELLIS_FF_Q.LSR
+
+Each core unit had its own registered reset copy, but the units themselves spread over most of the
+die. On dr3 the host link's copy drove 847 reset pins between columns 2 and 94 and rows 8 and 93,
+the table controller's 922 pins between columns 11 and 121 (among them the flash pins' I/O
+registers at the far edge), and each port's split-merge copy 262 pins over about 100 columns,
+because the compact block RAM sites put a port's banks apart. The link receive domain showed the
+same: the lane copies of the receive PHY drove pins along 100 columns of the bottom edge, and 70 of
+the 92 ``clk_link_rx`` endpoints over 8 ns on dr1 were reset pins.
+
+Fix
+---
+Commit d5186ff puts the core reset onto a primary clock network: one kept chain of two
+flip-flops drives its own DCCA, and every core unit takes the reset from that network. Commit
+92e5bd0 does the same for the link receive reset inside the host link. nextpnr times the path from
+the chain through the DCCA to every reset pin, with no delay for the network itself, as for the
+clock; the network's insertion delay is taken as the clock's, within the hold check's skew bound
+(doc/clocks.rst, sections Resets and Hold Check). ``scripts/hold_check.py`` and
+``scripts/crossings.py`` trace a register through such a DCCA. The core reset is the seventh of the
+eight global nets that reach the fabric, and the link receive reset the eighth
+(``scripts/route_settings.py``).
+
+Commit f8cf83d gates each split-merge block RAM's write data with its write enable, so a flip-flop
+placed beside a RAM reaches its data pins through one LUT.
+
+Results
+-------
+Runs g1 to g5 place and route the netlist of commit d5186ff (both changes, not yet the link
+receive reset) on seeds 1 to 5. Every one routed, in 145 to 190 iterations against 175 to 240 for
+dr1 to dr5, and the reset network is reported on the primary network::
+
+   route_settings: global 6: u_core_reset_buffer (0 clock sinks, 10732 other)
+   globals: 13 of 13 buffered nets on the primary clock network
+
+========  ==========  ============  ===========  ===========  ===========  ==========
+Run       Placed      ``clk_core``  Endpoints    clk_link_rx  clk_link_tx  Iterations
+          clk_core    routed        over 13.33   routed       routed
+========  ==========  ============  ===========  ===========  ===========  ==========
+dr1       64.9        60.46         182          99.51        128.07       217
+dr2       72.2        64.07         253          123.69       128.16       196
+dr3       68.0        53.14         736          104.11       117.74       175
+dr4       70.4        55.34         310          112.16       119.88       240
+dr5       68.0        57.36         148          120.88       128.62       188
+g1        73.3        67.13         62           106.88       131.96       163
+g2        62.9        70.35         60           117.81       123.11       146
+g3        71.1        69.79         63           109.28       127.75       190
+g4        75.2        63.80         309          122.34       106.29       154
+g5        68.3        58.19         74           99.47        155.40       145
+========  ==========  ============  ===========  ===========  ===========  ==========
+
+Frequencies are in MHz. The mean routed ``clk_core`` rose from 58.07 to 65.85 MHz, and the best
+from 64.07 to 70.35 MHz. ``clk_port_tx``, ``clk_sdram``, the four RGMII receive clocks and
+``clk_ref`` pass on every run (134.07 MHz or more for the RGMII clocks, 112.69 MHz or more for
+``clk_sdram``).
+
+``make hold`` passes on all five (0.010 ns worst on ``clk_core``, a split-merge PI RAM address
+pin, and 0.064 ns on every other clock, against the assumed 0.30 ns skew). The ``clk_core`` count
+of 100,394 endpoints on g2 against 100,521 on dr1 shows that the reset pins behind the DCCA are
+checked. ``make crossings`` passes on all five. ``make pll-arc`` and ``make flash-image`` pass on
+g2, whose bitstream packs (not committed).
+
+What stays open
+---------------
+No run meets ``clk_core``, ``clk_link_rx`` fails on all five and ``clk_link_tx`` on g2 and g4. The
+remaining ``clk_core`` endpoints over 13 ns sit in the transaction layer receive (request word
+gear into the request decode, the request ring), the write resolver's fill tracker, the transports'
+receive parsers, the context cache's stage 1 and the register bus. The ``clk_link_rx`` paths are
+the receive PHY's lane decisions (window close, deskew read enables from the TS2 synchronizer,
+lane judge), and the ``clk_link_tx`` path runs from the transmit PHY's up state into the transmit
+FIFO's pop.
