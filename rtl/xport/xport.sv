@@ -608,7 +608,7 @@ module xport
       ring_word <= ring_word_next;
 
   // The multiplexer selects on the sources' valids rather than the grants,
-  // because a write segment's valid comes from the resolver's answer stage.
+  // so that no grant term reaches the data.
   // Each half of the segment takes its own copy of every select, and the
   // ring word is decoded into kept flags likewise.
   localparam int SEG_BITS = $bits(seg_t);

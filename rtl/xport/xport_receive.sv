@@ -424,13 +424,17 @@ module xport_receive
 
   outstanding_t outstanding_in;
   outstanding_t head;
+  outstanding_t waiting_head;
   logic         outstanding_push;
-  logic         outstanding_empty;
+  logic         waiting_empty;
   logic         outstanding_full;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]   outstanding_level;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         outstanding_pop;
+  logic         head_valid;
+  logic         head_load;
+  logic         outstanding_any;
 
   fifo_sync #(.WIDTH($bits(outstanding_t)), .DEPTH(4)) u_outstanding (
     .clk       (clk),
@@ -438,11 +442,29 @@ module xport_receive
     .push      (outstanding_push),
     .push_data (outstanding_in),
     .full      (outstanding_full),
-    .pop       (outstanding_pop),
-    .pop_data  (head),
-    .empty     (outstanding_empty),
+    .pop       (head_load && !waiting_empty),
+    .pop_data  (waiting_head),
+    .empty     (waiting_empty),
     .level     (outstanding_level)
   );
+
+  // Head prefetch
+  // The oldest entry is read ahead into a register, so that the drop
+  // decision and the queue events start from flip-flops instead of the FIFO
+  // read pointer. An entry reaches the head one cycle after its push, long
+  // before the resolver answers it.
+  assign head_load       = !head_valid || outstanding_pop;
+  assign outstanding_any = head_valid || !waiting_empty;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      head_valid <= 1'b0;
+    else if (head_load)
+      head_valid <= !waiting_empty;
+
+  always_ff @(posedge clk)
+    if (head_load)
+      head <= waiting_head;
 
   // The newest forwarded segment always stays here until the next answer
   // shows that it is not the frame's last. The next answer waits in the
@@ -460,6 +482,7 @@ module xport_receive
   logic discard_now;
   logic answer_normal;
   logic answer_take;
+  logic seg_offer;
   logic held_push;
   logic forward_end;
   logic forward_event;
@@ -470,15 +493,16 @@ module xport_receive
   assign discard_now   = closed || slot_drop[head.slot];
   assign answer_normal = !answer.error && !discard_now;
 
-  assign answer_open     = !outstanding_empty && !final_seen;
-  assign next_normal     = answer_valid && answer_open && answer_normal;
-  assign write_seg       = held;
-  assign write_seg_valid = held_valid && (held.frame_last || next_normal);
-  assign held_push       = write_seg_valid && write_seg_ready;
-  assign answer_ready    = answer_open && (!answer_normal || !held_valid);
-  assign answer_take     = answer_valid && answer_ready;
+  assign answer_open  = head_valid && !final_seen;
+  assign next_normal  = answer_valid && answer_open && answer_normal;
+  assign seg_offer    = held_valid && (held.frame_last || next_normal);
+  assign held_push    = seg_offer && !write_seg_valid;
+  assign answer_ready = answer_open && (!answer_normal || !held_valid);
+  assign answer_take  = answer_valid && answer_ready;
 
-  assign forward_end      = final_seen && !held_valid;
+  // The frame is done only once its last segment has left the output stage,
+  // so that a completion entry never passes it on the way to the link
+  assign forward_end      = final_seen && !held_valid && !write_seg_valid;
   assign forward_event    = forward_end && (error_seen || !closed);
   assign forward_complete = forward_end && (!forward_event || (event_load && !commit_event));
   assign outstanding_pop  = forward_complete;
@@ -541,7 +565,7 @@ module xport_receive
       // forwarder with nothing outstanding would swallow the next I/O's frame.
       if (session_renewed) begin
         forwarded_any <= 1'b0;
-        closed        <= !outstanding_empty;
+        closed        <= outstanding_any;
       end
     end
 
@@ -560,10 +584,47 @@ module xport_receive
       held[SEG_BITS-1:SEG_HALF] <= answer[SEG_BITS-1:SEG_HALF];
   end
 
+  // Segment output stage
+  // One registered entry between the held segment and the port's segment
+  // multiplexer, so that the drop decision ends here instead of reaching the
+  // multiplexer's grant. It passes one segment every second cycle, as the
+  // held register does. A session change drops its entry with the held one.
+  logic       out_next;
+  logic [1:0] out_empty;
+
+  assign out_next = !session_renewed
+                 && (held_push || (write_seg_valid && !write_seg_ready));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      write_seg_valid <= 1'b0;
+    else
+      write_seg_valid <= out_next;
+
+  for (genvar c = 0; c < 2; c++) begin : g_out_copy
+    pipe_register #(.WIDTH(1), .RESET_VALUE(1'b1), .KEEP(1'b1)) u_empty (
+      .clk (clk),
+      .rst (rst),
+      .in  (!out_next),
+      .out (out_empty[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_empty[0])
+      write_seg[SEG_HALF-1:0] <= held[SEG_HALF-1:0];
+    if (out_empty[1])
+      write_seg[SEG_BITS-1:SEG_HALF] <= held[SEG_BITS-1:SEG_HALF];
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && held_full != {2{held_valid}})
-      $fatal(1, "xport_receive: held flag copies differ");
+    if (!rst) begin
+      if (held_full != {2{held_valid}})
+        $fatal(1, "xport_receive: held flag copies differ");
+      if (out_empty != {2{!write_seg_valid}})
+        $fatal(1, "xport_receive: output stage flag copies differ");
+    end
 `endif
 
   // ==========================================================================
