@@ -134,24 +134,63 @@ module link_tx_phy (
   logic [108:0] staged;
   logic         draining;
   logic         consume;
+  logic         sending_up_next;
+  logic         staged_valid_next;
+  logic         stage_open_next;
+  logic         stage_open_pop;
+  logic [1:0]   stage_open_load;
 
   assign draining = !sending_up && !up_q;
   assign consume  = sending_up && up_q && fetch && !com_forced && staged_valid;
-  assign fifo_pop = !fifo_empty && (draining || !staged_valid || consume);
+  assign fifo_pop = !fifo_empty && stage_open_pop;
+
+  // The stage takes a column only while it is empty or draining, never in
+  // the cycle that consumes it. The refill then lands a cycle later, still
+  // before the next fetch, which is at least two cycles on, so the columns
+  // on the wire are unchanged. Whether the stage is open is a register
+  // formed from the next states, with its own copy for the pop and one for
+  // each half of the stage's enables.
+  assign sending_up_next   = (fetch && (!sending_up || !up_q)) ?
+                             set_column == 2'd3 && !sending_up && up_q : sending_up;
+  assign staged_valid_next = !draining && (fifo_pop || (staged_valid && !consume));
+  assign stage_open_next   = (!sending_up_next && !up) || !staged_valid_next;
+
+  pipe_register #(.RESET_VALUE(1'b1), .KEEP(1'b1)) u_stage_open_pop (
+    .clk (clk),
+    .rst (phy_rst),
+    .in  (stage_open_next),
+    .out (stage_open_pop)
+  );
+
+  for (genvar half = 0; half < 2; half++) begin : g_stage_open
+    pipe_register #(.RESET_VALUE(1'b1), .KEEP(1'b1)) u_stage_open_load (
+      .clk (clk),
+      .rst (phy_rst),
+      .in  (stage_open_next),
+      .out (stage_open_load[half])
+    );
+  end
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst)
       staged_valid <= 1'b0;
-    else if (draining)
-      staged_valid <= 1'b0;
-    else if (fifo_pop)
-      staged_valid <= 1'b1;
-    else if (consume)
-      staged_valid <= 1'b0;
+    else
+      staged_valid <= staged_valid_next;
 
+  // The stage loads whenever it is open, as a word taken from an empty FIFO
+  // leaves it invalid
+  always_ff @(posedge clk) begin
+    if (stage_open_load[0])
+      staged[54:0] <= fifo_data[54:0];
+    if (stage_open_load[1])
+      staged[108:55] <= fifo_data[108:55];
+  end
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (fifo_pop)
-      staged <= fifo_data;
+    if (stage_open_pop != (draining || !staged_valid))
+      $error("link_tx_phy: registered stage open differs from the stage state");
+`endif
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
