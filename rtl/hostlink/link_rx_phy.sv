@@ -78,12 +78,31 @@ module link_rx_phy (
   logic [LANES-1:0] lane_window_good;
   logic [3:0]       lane_phase [LANES];
   logic             realign;
-  logic             tap_load_next;
-  logic             window_open_next;
+  logic             tap_load_early;
+  logic             window_open_early;
   logic [LANES-1:0] window_open;
 
-  // Every lane takes its own registered copy of the tap load and of the
-  // window start. The copies carry keep, or synthesis merges them.
+  // The tap load and the window start reach the lanes over two registers,
+  // one per group of four lanes and one per lane, so that no net runs from
+  // the training logic to lanes far apart. Both are formed a cycle early
+  // for it. The copies carry keep, or synthesis merges them.
+  localparam int GROUPS = LANES / 4;
+
+  logic [GROUPS-1:0] group_tap_load;
+  logic [GROUPS-1:0] group_window_open;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk or posedge phy_rst)
+      if (phy_rst) begin
+        group_tap_load[group]    <= 1'b0;
+        group_window_open[group] <= 1'b0;
+      end else begin
+        group_tap_load[group]    <= tap_load_early;
+        group_window_open[group] <= window_open_early;
+      end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic tap_load;
 
@@ -93,8 +112,8 @@ module link_rx_phy (
         tap_load          <= 1'b0;
         window_open[lane] <= 1'b0;
       end else begin
-        tap_load          <= tap_load_next;
-        window_open[lane] <= window_open_next;
+        tap_load          <= group_tap_load[lane / 4];
+        window_open[lane] <= group_window_open[lane / 4];
       end
 
     link_rx_lane u_lane (
@@ -449,7 +468,9 @@ module link_rx_phy (
   logic        ts2_seen;
   logic        retrain;
   logic        sweep_start;
+  logic        sweep_start_next;
   logic        load_start;
+  logic        load_start_next;
   logic        train_expired;
   logic        restore_expired;
   logic        sweep_judged;
@@ -470,11 +491,12 @@ module link_rx_phy (
   assign up            = state == ST_UP;
 
   // Sweep: each tap settles for 12 cycles and is judged over a 40-cycle window.
-  // Both window edges are registered, formed a cycle ahead. In the sweep the
-  // step timer restarts only at step 55 or with a new sweep, so the early
-  // form is exact.
-  assign window_open_next = state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd11 &&
-                            !sweep_start;
+  // Both window edges are registered, the close formed a cycle ahead and the
+  // start two, as it passes the group copies. In the sweep the step timer
+  // restarts only at step 55 or with a new sweep or load, so the early forms
+  // are exact.
+  assign window_open_early = state == ST_SWEEP && sweep_tap[7] == 1'b0 && step_timer == 6'd10 &&
+                             !load_start && !sweep_start && !sweep_start_next;
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst)
@@ -552,7 +574,7 @@ module link_rx_phy (
 `endif
 
   // Every sweep and every tap load starts from tap 0
-  assign tap_load_next = load_start || sweep_start;
+  assign tap_load_early = load_start_next || sweep_start_next;
 
   // A retrain in the up state starts the quick path with the current taps.
   // Its causes are registered, so it acts a cycle late.
@@ -575,22 +597,23 @@ module link_rx_phy (
       restore_expired <= restore_timer == 9'd511;
     end
 
-  always_ff @(posedge clk or posedge phy_rst)
-    if (phy_rst)
-      sweep_start <= 1'b0;
-    else
-      sweep_start <= !sweep_start &&
-                     ((state == ST_RESTORE && !load_start &&
-                       ((restore_valid && restore_bad) || (!restore_valid && restore_expired))) ||
-                      train_expired || sweep_fail);
+  assign sweep_start_next = !sweep_start &&
+                            ((state == ST_RESTORE && !load_start &&
+                              ((restore_valid && restore_bad) || (!restore_valid && restore_expired))) ||
+                             train_expired || sweep_fail);
 
   // The restore sends exactly twelve entries, so none arrives in the cycle
   // before the load starts
+  assign load_start_next = !load_start && (restore_done || sweep_pass);
+
   always_ff @(posedge clk or posedge phy_rst)
-    if (phy_rst)
-      load_start <= 1'b0;
-    else
-      load_start <= !load_start && (restore_done || sweep_pass);
+    if (phy_rst) begin
+      sweep_start <= 1'b0;
+      load_start  <= 1'b0;
+    end else begin
+      sweep_start <= sweep_start_next;
+      load_start  <= load_start_next;
+    end
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
