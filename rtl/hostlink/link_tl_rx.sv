@@ -72,15 +72,16 @@ module link_tl_rx
   assign to_completion = rx_completion;
   assign to_request    = rx_request;
 
+  // A column at the stage output stays there until it is taken, so the route
+  // and the header fields load from a waiting header column without the
+  // handshake. They are read only from the next column on.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       route_completion <= 1'b0;
       route_request    <= 1'b0;
-    end else if (rx_valid && rx_ready) begin
-      if (rx_first) begin
-        route_completion <= to_completion;
-        route_request    <= to_request;
-      end
+    end else if (rx_valid && rx_first) begin
+      route_completion <= to_completion;
+      route_request    <= to_request;
     end
 
   logic is_completion;
@@ -215,14 +216,12 @@ module link_tl_rx
   // Header fields sit in the first column and the first three lanes of the
   // second, which is also where the summary word is written.
   always_ff @(posedge clk)
-    if (rx_valid && rx_ready && is_request) begin
-      if (rx_first) begin
-        request_is_read <= first_type == TYPE_MRD;
-        header_tag      <= rx_data[39:32];
-        header_length   <= {rx_data[44:40], rx_data[55:48]};
-        header_high     <= rx_data[87:56] != 32'd0;
-        header_address  <= rx_data[95:88];
-      end
+    if (rx_valid && rx_first && to_request) begin
+      request_is_read <= first_type == TYPE_MRD;
+      header_tag      <= rx_data[39:32];
+      header_length   <= {rx_data[44:40], rx_data[55:48]};
+      header_high     <= rx_data[87:56] != 32'd0;
+      header_address  <= rx_data[95:88];
     end
 
   always_ff @(posedge clk or posedge rst)
