@@ -337,6 +337,29 @@ module link_tl_tx
     if (state == S_SIZE)
       read_tag <= tag_index;
 
+  // A read leaves S_PLAN on a registered view of the free tags, formed in
+  // an S_PLAN cycle before, so the tag lookup stays off the state
+  // transition. The view is one cycle old, but tags are only taken in
+  // S_HEADER0, so an old view can only miss a release. A read therefore
+  // spends at least two cycles in S_PLAN.
+  logic tag_free_held;
+  logic plan_settled;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tag_free_held <= 1'b0;
+      plan_settled  <= 1'b0;
+    end else begin
+      tag_free_held <= tag_free;
+      plan_settled  <= state == S_PLAN;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == S_PLAN && plan_settled && tag_free_held && !tag_free)
+      $error("link_tl_tx: registered free tag view differs from the tags");
+`endif
+
   // ==========================================================================
   // Packet size
   // ==========================================================================
@@ -420,7 +443,7 @@ module link_tl_tx
           end else if (coalesce) begin
             remaining  <= remaining + head_length;
             frame_last <= head_last;
-          end else if ((!is_read || tag_free) && !head_fresh) begin
+          end else if ((!is_read || (plan_settled && tag_free_held)) && !head_fresh) begin
             state <= S_SIZE;
           end
         end
