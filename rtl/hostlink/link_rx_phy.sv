@@ -821,21 +821,39 @@ module link_rx_phy (
 
   always_ff @(posedge clk) begin
     entry          <= run_table[judge_lane];
-    lane_good      <= snapshot_good[judge_lane];
-    lane_run_phase <= snapshot_phase[judge_lane];
+    lane_good      <= snapshot_good[0];
+    lane_run_phase <= snapshot_phase[0];
   end
 
   always_ff @(posedge clk)
     if (table_write)
       run_table[judge_lane] <= table_data;
 
+  // The snapshot moves down a lane as the judge moves on, so the judged
+  // lane is always at index 0 and no lane multiplexer feeds the judge
   always_ff @(posedge clk)
     if (window_close) begin
       snapshot_good <= lane_window_good;
       snapshot_tap  <= sweep_tap[6:0];
       for (int lane = 0; lane < LANES; lane++)
         snapshot_phase[lane] <= lane_phase[lane];
+    end else if (judge == J_UPDATE && judge_step == 2'd2) begin
+      snapshot_good <= snapshot_good >> 1;
+      for (int lane = 0; lane < LANES - 1; lane++)
+        snapshot_phase[lane] <= snapshot_phase[lane + 1];
     end
+
+`ifndef SYNTHESIS
+  logic [LANES-1:0] window_good_check;
+
+  always_ff @(posedge clk)
+    if (window_close)
+      window_good_check <= lane_window_good;
+
+  always_ff @(posedge clk)
+    if (judge == J_UPDATE && snapshot_good[0] != window_good_check[judge_lane])
+      $error("link_rx_phy: shifted snapshot differs from the judged lane");
+`endif
 
   always_comb begin
     {run_length, run_start, run_phase, best_length, best_start} = entry;
