@@ -247,7 +247,9 @@ module link_rx_phy (
   // Decode
   // ==========================================================================
   // Six decoders serve the twelve lanes, lanes 0 to 5 in the second cycle
-  // after the pop and lanes 6 to 11 in the third.
+  // after the pop and lanes 6 to 11 in the third. Each decoder's output is
+  // registered beside it, lanes 0 to 5 are then held a cycle, and lanes 6 to
+  // 11 go to the column straight from the decoder registers.
   logic [10:0] raw_column [LANES];
   logic        raw_first;
   logic        raw_second;
@@ -289,14 +291,22 @@ module link_rx_phy (
       .k    (k)
     );
 
+    logic [7:0] decoded_data;
+    logic       decoded_k;
+
+    always_ff @(posedge clk) begin
+      decoded_data <= data;
+      decoded_k    <= k;
+    end
+
     always_ff @(posedge clk)
-      if (raw_second) begin
-        column_bytes[8*slot +: 8] <= data;
-        column_k[slot]            <= k;
-      end else if (raw_third) begin
-        column_bytes[8*(slot + LANES / 2) +: 8] <= data;
-        column_k[slot + LANES / 2]              <= k;
+      if (raw_third) begin
+        column_bytes[8*slot +: 8] <= decoded_data;
+        column_k[slot]            <= decoded_k;
       end
+
+    assign column_bytes[8*(slot + LANES / 2) +: 8] = decoded_data;
+    assign column_k[slot + LANES / 2]              = decoded_k;
   end
 
   always_ff @(posedge clk)
