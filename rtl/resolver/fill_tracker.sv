@@ -23,9 +23,12 @@ module fill_tracker
   input  logic                  flush_mark,
   output logic                  marked_pending,
 
+  // line held by another port's fill, for the port one stage behind
+  input  logic [1:0]            ahead_port,
+  input  logic [1:0][7:0]       ahead_line,
+  output logic [1:0]            held,
+
   // entry status, entry index {cache, port}
-  output logic [7:0]            busy,
-  output logic [7:0][7:0]       busy_line,
   output logic [PORTS-1:0]      port_pending,
 
   // fill data into the entry RAMs, an address copy per cache
@@ -33,9 +36,8 @@ module fill_tracker
   output logic [1:0][10:0]      entry_write_addr,
   output logic [52:0]           entry_write_data,
 
-  // finished line, tag write request
-  output logic                  finish_write,
-  output logic                  finish_cache,
+  // finished line, tag write request per cache
+  output logic [1:0]            finish_write,
   output logic [7:0]            finish_line,
   output logic [19:0]           finish_tag,
 
@@ -67,6 +69,7 @@ module fill_tracker
   // Status
   // ==========================================================================
   logic [7:0] pending;
+  logic [7:0] busy;
 
   always_comb
     for (int e = 0; e < 8; e++) begin
@@ -74,7 +77,6 @@ module fill_tracker
       busy[e]    = state[e] != FREE;
     end
 
-  assign busy_line      = line;
   assign marked_pending = |(mark & pending);
 
   always_comb
@@ -127,15 +129,19 @@ module fill_tracker
   // the entry turns RETURNED, so a woken port never reads the old tag.
   logic       finish_valid;
   logic [2:0] finish_entry;
+  logic [7:0] finish_hot;
   logic       settle_valid;
   logic [2:0] settle_entry;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       finish_valid <= 1'b0;
+      finish_hot   <= '0;
       settle_valid <= 1'b0;
     end else begin
       finish_valid <= response_take && count[response_entry] == 3'd7;
+      for (int e = 0; e < 8; e++)
+        finish_hot[e] <= response_take && count[response_entry] == 3'd7 && response_entry == 3'(e);
       settle_valid <= finish_valid;
     end
 
@@ -144,8 +150,12 @@ module fill_tracker
     settle_entry <= finish_entry;
   end
 
-  assign finish_write = finish_valid && !drop[finish_entry];
-  assign finish_cache = finish_entry[2];
+  // The finishing entry is decoded ahead, so the tag write request is two
+  // LUTs from registers and not a select of the drop flags.
+  always_comb
+    for (int c = 0; c < 2; c++)
+      finish_write[c] = |(finish_hot[4 * c +: 4] & ~drop[4 * c +: 4]);
+
   assign finish_line  = line[finish_entry];
   assign finish_tag   = {1'b1, slot[finish_entry], high[finish_entry]};
 
@@ -253,6 +263,70 @@ module fill_tracker
         word[e] <= alloc_word[e / 4];
         slot[e] <= alloc_slot;
       end
+
+  // ==========================================================================
+  // Held lines
+  // ==========================================================================
+  // The check for the port one stage behind is formed a cycle early from the
+  // entries' values after this edge. Only an allocation in this cycle is left
+  // to the next one, as its flag and a registered compare of its line, so the
+  // allocation decision stays two LUTs from registers.
+  logic [7:0] at_stage;
+  logic [7:0] load;
+  logic [7:0] busy_kept;
+  logic [7:0] match_next;
+  logic [1:0] held_kept;
+  logic [1:0] held_new;
+  logic [1:0] alloc_seen;
+
+  always_comb
+    for (int e = 0; e < 8; e++) begin
+      at_stage[e]   = stage_port == 2'(e % 4);
+      load[e]       = at_stage[e] && (state[e] == FREE || consume[e / 4]);
+      busy_kept[e]  = settle_valid && settle_entry == 3'(e)
+                    ? !drop[e]
+                    : busy[e] && !(consume[e / 4] && at_stage[e] && state[e] == RETURNED);
+      match_next[e] = load[e] ? alloc_line[e / 4] == ahead_line[e / 4]
+                              : line[e] == ahead_line[e / 4];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_kept  <= '0;
+      held_new   <= '0;
+      alloc_seen <= '0;
+    end else
+      for (int c = 0; c < 2; c++) begin
+        held_kept[c] <= 1'b0;
+        held_new[c]  <= 1'b0;
+        for (int q = 0; q < PORTS; q++)
+          if (2'(q) != ahead_port) begin
+            if (busy_kept[4 * c + q] && match_next[4 * c + q])
+              held_kept[c] <= 1'b1;
+            if (at_stage[4 * c + q] && match_next[4 * c + q])
+              held_new[c] <= 1'b1;
+          end
+        alloc_seen[c] <= alloc[c];
+      end
+
+  assign held = held_kept | (alloc_seen & held_new);
+
+`ifndef SYNTHESIS
+  // the stage behind must bring the port and line that the check was formed for
+  logic [1:0] held_direct;
+
+  always_comb
+    for (int c = 0; c < 2; c++) begin
+      held_direct[c] = 1'b0;
+      for (int q = 0; q < PORTS; q++)
+        if (2'(q) != stage_port && busy[4 * c + q] && line[4 * c + q] == alloc_line[c])
+          held_direct[c] = 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst && held != held_direct)
+      $error("fill_tracker: held line check formed ahead differs from the entries");
+`endif
 
   // response fields not used: last (eight words are counted) and tag bit 3
   /* verilator lint_off UNUSEDSIGNAL */

@@ -74,9 +74,6 @@ module line_sweep
         $error("line_sweep: registered release ready differs from the turn");
 `endif
 
-  // the fill tracker marks the slot's fills a cycle after the acceptance
-  assign release_mark_slot = slot;
-
   // ==========================================================================
   // Sweep
   // ==========================================================================
@@ -233,12 +230,29 @@ module line_sweep
     else if (!active)
       owner <= turn;
 
+  // The sweep compare, the fill tracker's marks and the answer to the ports
+  // each take their own copy of the slot, so the compare registers are not
+  // pulled toward the ports.
+  slot_t answer_slot;
+
+  (* keep *)
   always_ff @(posedge clk)
     if (!active)
       slot <= release_slot[turn];
 
+  // the fill tracker marks the slot's fills a cycle after the acceptance
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!active)
+      release_mark_slot <= release_slot[turn];
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!active)
+      answer_slot <= release_slot[turn];
+
   always_comb
     for (int p = 0; p < PORTS; p++)
-      released_slot[p] = slot;
+      released_slot[p] = answer_slot;
 
 endmodule

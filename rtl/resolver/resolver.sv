@@ -146,11 +146,10 @@ module resolver
   logic             release_mark;
   slot_t            release_mark_slot;
   logic             marked_pending;
-  logic [7:0]       busy;
-  logic [7:0][7:0]  busy_line;
+  logic [1:0][7:0]  line2;
+  logic [1:0]       held3;
   logic [PORTS-1:0] port_pending;
-  logic             finish_write;
-  logic             finish_cache;
+  logic [1:0]       finish_here;
   logic [7:0]       finish_line;
   logic [19:0]      finish_tag;
 
@@ -168,14 +167,14 @@ module resolver
     .release_mark_slot (release_mark_slot),
     .flush_mark        (flush_all),
     .marked_pending    (marked_pending),
-    .busy              (busy),
-    .busy_line         (busy_line),
+    .ahead_port        (control[2].port),
+    .ahead_line        (line2),
+    .held              (held3),
     .port_pending      (port_pending),
     .entry_write       (entry_write),
     .entry_write_addr  (entry_write_addr),
     .entry_write_data  (entry_write_data),
-    .finish_write      (finish_write),
-    .finish_cache      (finish_cache),
+    .finish_write      (finish_here),
     .finish_line       (finish_line),
     .finish_tag        (finish_tag),
     .table_req_valid   (table_req_valid),
@@ -190,11 +189,6 @@ module resolver
   logic             lookup_block;
   logic [1:0]       invalidate;
   logic [7:0]       invalidate_line;
-  logic [1:0]       finish_here;
-
-  always_comb
-    for (int c = 0; c < 2; c++)
-      finish_here[c] = finish_write && finish_cache == 1'(c);
 
   line_sweep sweep (
     .clk               (clk),
@@ -407,7 +401,6 @@ module resolver
 
   logic              lookup2;
   logic        [1:0] retry2;
-  logic [1:0]  [7:0] line2;
   logic [1:0] [19:0] tag2;
   logic [1:0] [52:0] entry2;
   logic [1:0] [19:0] fill_word2;
@@ -483,19 +476,19 @@ module resolver
 
   logic        [1:0] hit3;
   logic        [1:0] miss3;
-  logic        [1:0] poison3;
+  logic              fail3;
   segment_t          segment3;
   logic              data_done3;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      hit3    <= '0;
-      miss3   <= '0;
-      poison3 <= '0;
+      hit3  <= '0;
+      miss3 <= '0;
+      fail3 <= 1'b0;
     end else begin
-      hit3    <= hit2;
-      miss3   <= miss2;
-      poison3 <= poison2;
+      hit3  <= hit2;
+      miss3 <= miss2;
+      fail3 <= |poison2;
     end
 
   always_ff @(posedge clk) begin
@@ -509,8 +502,6 @@ module resolver
   // Stage 3: fills, port state update, segment out
   // ==========================================================================
   logic     [1:0] port3;
-  logic           fail3;
-  logic     [1:0] held3;
   logic     [1:0] data_step3;
   logic     [1:0] md_step3;
   logic           write_out3;
@@ -519,17 +510,13 @@ module resolver
   frame_t         frame_next3;
 
   assign port3       = control[3].port;
-  assign fail3       = |poison3;
   assign alloc_high3 = {frame[3].md_page[19:11], frame[3].data_page[19:11]};
 
   // A line that another port's fill owns is not taken until that port has
-  // read it, so every fill is used at least once.
+  // read it, so every fill is used at least once. The fill tracker forms that
+  // check a stage ahead.
   always_comb
     for (int c = 0; c < 2; c++) begin
-      held3[c] = 1'b0;
-      for (int q = 0; q < PORTS; q++)
-        if (2'(q) != port3 && busy[4 * c + q] && busy_line[4 * c + q] == line3[c])
-          held3[c] = 1'b1;
       alloc3[c]   = miss3[c] && !fail3 && !held3[c] && !finish_here[c] && !invalidate[c];
       consume3[c] = hit3[c] || miss3[c];
     end
