@@ -89,7 +89,7 @@ module fill_tracker
   logic       response_valid;
   table_rsp_t response;
   logic [2:0] response_entry;
-  logic       response_take;
+  logic [7:0] take;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -104,7 +104,11 @@ module fill_tracker
     response <= table_rsp;
 
   assign response_entry = response.tag[2:0];
-  assign response_take  = response_valid && pending[response_entry];
+
+  // per entry, so no path selects the state or count of the response's entry
+  always_comb
+    for (int e = 0; e < 8; e++)
+      take[e] = response_valid && response_entry == 3'(e) && pending[e];
 
   // Entry RAM writes leave from registers a cycle later, with the enable
   // and address kept apart for each cache. A word is still written a cycle
@@ -115,7 +119,7 @@ module fill_tracker
       if (rst)
         entry_write[c] <= 1'b0;
       else
-        entry_write[c] <= response_take && response_entry[2] == 1'(c);
+        entry_write[c] <= |take[4 * c +: 4];
 
     (* keep *)
     always_ff @(posedge clk)
@@ -139,9 +143,12 @@ module fill_tracker
       finish_hot   <= '0;
       settle_valid <= 1'b0;
     end else begin
-      finish_valid <= response_take && count[response_entry] == 3'd7;
-      for (int e = 0; e < 8; e++)
-        finish_hot[e] <= response_take && count[response_entry] == 3'd7 && response_entry == 3'(e);
+      finish_valid <= 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        finish_hot[e] <= take[e] && count[e] == 3'd7;
+        if (take[e] && count[e] == 3'd7)
+          finish_valid <= 1'b1;
+      end
       settle_valid <= finish_valid;
     end
 
@@ -230,7 +237,7 @@ module fill_tracker
             state[e] <= RETURNED;
         end
 
-        if (response_take && response_entry == 3'(e))
+        if (take[e])
           count[e] <= count[e] + 3'd1;
 
         if (pick_valid && send_load && pick_entry == 3'(e))
