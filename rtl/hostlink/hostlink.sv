@@ -556,7 +556,7 @@ module hostlink
   assign rx_stage_in = {packet_data, packet_first, packet_completion, packet_request,
                         packet_last, packet_good, packet_abort, session_epoch};
 
-  skid_buffer #(.WIDTH(RX_STAGE_BITS)) u_rx_stage (
+  skid_buffer #(.WIDTH(RX_STAGE_BITS), .SPLIT_ENABLE(1'b1)) u_rx_stage (
     .clk       (clk_core),
     .rst       (rst_core_copy[CORE_RX_STAGE]),
     .flush     (1'b0),

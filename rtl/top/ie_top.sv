@@ -270,7 +270,7 @@ module ie_top
                          rst_core_unit[UNIT_HOSTLINK]};
 
   for (genvar target = 0; target < REG_TARGETS; target++) begin : g_reg_target
-    skid_buffer #(.WIDTH($bits(reg_req_t)), .FULL_RATE(1'b0)) u_request (
+    skid_buffer #(.WIDTH($bits(reg_req_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_request (
       .clk       (clk_core),
       .rst       (target_reset[target]),
       .flush     (1'b0),
@@ -283,7 +283,7 @@ module ie_top
       .out_data  (target_req[target])
     );
 
-    skid_buffer #(.WIDTH($bits(reg_rsp_t)), .FULL_RATE(1'b0)) u_answer (
+    skid_buffer #(.WIDTH($bits(reg_rsp_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_answer (
       .clk       (clk_core),
       .rst       (rst_core_unit[UNIT_TABLE]),
       .flush     (1'b0),
@@ -325,7 +325,7 @@ module ie_top
   assign ctx_request_reset = {rst_core_unit[UNIT_WINDOW_STAGE], rst_core_unit[UNIT_PORT_STAGE +: PORTS]};
 
   for (genvar requester = 0; requester <= PORTS; requester++) begin : g_ctx_request
-    skid_buffer #(.WIDTH($bits(ctx_req_t)), .FULL_RATE(1'b0)) u_request (
+    skid_buffer #(.WIDTH($bits(ctx_req_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_request (
       .clk       (clk_core),
       .rst       (ctx_request_reset[requester]),
       .flush     (1'b0),
@@ -363,7 +363,7 @@ module ie_top
                                 rst_core_unit[UNIT_CACHE]};
 
   for (genvar requester = 0; requester < 3; requester++) begin : g_table_request
-    skid_buffer #(.WIDTH($bits(table_req_t)), .FULL_RATE(1'b0)) u_request (
+    skid_buffer #(.WIDTH($bits(table_req_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_request (
       .clk       (clk_core),
       .rst       (table_request_reset[requester]),
       .flush     (1'b0),
@@ -505,7 +505,7 @@ module ie_top
     localparam int UNIT = direction == 0 ? UNIT_WRITE_RESOLVER : UNIT_READ_RESOLVER;
 
     for (genvar port = 0; port < PORTS; port++) begin : g_port
-      skid_buffer #(.WIDTH($bits(resolve_req_t)), .FULL_RATE(1'b0)) u_request (
+      skid_buffer #(.WIDTH($bits(resolve_req_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_request (
         .clk       (clk_core),
         .rst       (rst_core_unit[UNIT]),
         .flush     (1'b0),
@@ -518,7 +518,7 @@ module ie_top
         .out_data  (resolver_request[direction][port])
       );
 
-      skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_answer (
+      skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_answer (
         .clk       (clk_core),
         .rst       (rst_core_unit[UNIT_PORT_STAGE + port]),
         .flush     (1'b0),
@@ -616,7 +616,7 @@ module ie_top
     assign port_seg_keep[port] = port_seg[port].kind == SEG_CTRL_RX;
 
     // One entry, because a port sends a few segments per frame
-    skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0)) u_seg (
+    skid_buffer #(.WIDTH($bits(seg_t)), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_seg (
       .clk       (clk_core),
       .rst       (rst_core_unit[UNIT_HOSTLINK]),
       .flush     (seg_flush),

@@ -106,7 +106,7 @@ module port_stage
   // out of it, so the header needs no copy of its own
   localparam int COMMAND_BITS = 2 + 1 + 1 + 4 + 384;
 
-  skid_buffer #(.WIDTH(COMMAND_BITS), .FULL_RATE(1'b0)) u_stream_command (
+  skid_buffer #(.WIDTH(COMMAND_BITS), .FULL_RATE(1'b0), .SPLIT_ENABLE(1'b1)) u_stream_command (
     .clk       (clk),
     .rst       (rst_buffer),
     .flush     (1'b0),
