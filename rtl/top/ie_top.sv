@@ -195,11 +195,21 @@ module ie_top
     .out ({link_up, session_renewed})
   );
 
-  pipe_register #(.WIDTH(1 + 8)) u_table_status (
+  pipe_register #(.WIDTH(8)) u_table_status (
     .clk (clk_core),
     .rst (rst_core_unit[UNIT_TABLE]),
-    .in  ({table_lost_table, reset_request_table}),
-    .out ({table_lost, reset_request})
+    .in  (reset_request_table),
+    .out (reset_request)
+  );
+
+  // The table-lost flush takes a kept copy per reader, as the ports' copies
+  // below, because synthesis merged this one into a port's copy on the far
+  // side of the die
+  pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_cache_lost_copy (
+    .clk (clk_core),
+    .rst (rst_core_unit[UNIT_TABLE]),
+    .in  (table_lost_table),
+    .out (table_lost)
   );
 
   // ==========================================================================
@@ -552,6 +562,15 @@ module ie_top
       );
     end
 
+    logic resolver_lost;
+
+    pipe_register #(.WIDTH(1), .KEEP(1'b1)) u_lost_copy (
+      .clk (clk_core),
+      .rst (rst_core_unit[UNIT_TABLE]),
+      .in  (table_lost_table),
+      .out (resolver_lost)
+    );
+
     resolver #(.DIRECTION(direction == 0 ? DIR_WRITE : DIR_READ)) u_resolver (
       .clk             (clk_core),
       .rst             (rst_core_unit[UNIT]),
@@ -566,7 +585,7 @@ module ie_top
       .release_slot    (resolver_release[direction]),
       .released_valid  (resolver_released_valid[direction]),
       .released_slot   (resolver_released[direction]),
-      .flush_all       (table_lost),
+      .flush_all       (resolver_lost),
       .table_req_valid (unit_table_req_valid[1 + direction]),
       .table_req_ready (unit_table_req_ready[1 + direction]),
       .table_req       (unit_table_req[1 + direction]),
