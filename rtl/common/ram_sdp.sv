@@ -33,9 +33,17 @@ module ram_sdp #(
   // to LUT RAM at about six LUT sites per 64 bits.
   (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
+  // The write data passes a gate with the write enable, so a register placed
+  // beside the block RAM reaches the data pins through a LUT and not over one
+  // short wire, which failed the hold check against the assumed clock skew.
+  // The gate changes no written word.
+  logic [WIDTH-1:0] write_word;
+
+  assign write_word = write_data & {WIDTH{write_enable}};
+
   always_ff @(posedge write_clk)
     if (write_enable)
-      memory[write_addr] <= write_data;
+      memory[write_addr] <= write_word;
 
 `ifdef SYNTHESIS
   always_ff @(posedge read_clk)

@@ -20,9 +20,14 @@ module cache_ram #(
   (* no_rw_check *)
   logic [WIDTH-1:0] memory [DEPTH];
 
+  // Write data gated with the write enable, for hold (see ram_sdp.sv)
+  logic [WIDTH-1:0] write_word;
+
+  assign write_word = write_data & {WIDTH{write_enable}};
+
   always_ff @(posedge clk)
     if (write_enable)
-      memory[write_addr] <= write_data;
+      memory[write_addr] <= write_word;
 
 `ifdef SYNTHESIS
   always_ff @(posedge clk)

@@ -76,17 +76,12 @@ module split_merge
   logic [5:0]  split_pi_address;
   logic [63:0] split_pi_word;
 
-  // The write data of every split-merge block RAM passes one LUT, gated with
-  // its write. A flip-flop that the router leaves beside a RAM then reaches
-  // the RAM's data pins through that LUT and not over one short wire, which
-  // failed the hold check against the assumed clock skew on most routes of
-  // the netlist without the gate. The gate changes no written word.
   assign split_data_write   = split_valid && !split_pi && data_beats[1:0] == 2'd3;
   assign split_data_address = {write_slot, data_beats[10:2]};
-  assign split_data_word    = {split_data, data_gather} & {64{split_data_write}};
+  assign split_data_word    = {split_data, data_gather};
   assign split_pi_write     = split_valid && split_pi && pi_beats[1:0] == 2'd3;
   assign split_pi_address   = {write_slot, pi_beats[5:2]};
-  assign split_pi_word      = {split_data, pi_gather} & {64{split_pi_write}};
+  assign split_pi_word      = {split_data, pi_gather};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -228,11 +223,6 @@ module split_merge
     if (merge_write_valid)
       merge_held <= merge_write;
 
-  // Gated with its write, as the split write data above
-  logic [63:0] merge_word;
-
-  assign merge_word = merge_held.data & {64{merge_held_valid}};
-
   logic        stream_data_read;
   logic [10:0] stream_data_address;
   logic [63:0] stream_data_word;
@@ -248,7 +238,7 @@ module split_merge
       .write_clk    (clk),
       .write_enable (merge_held_valid && !merge_held.region && merge_held.buf_slot == 2'(b)),
       .write_addr   (merge_held.offset[11:3]),
-      .write_data   (merge_word),
+      .write_data   (merge_held.data),
       .read_clk     (clk),
       .read_enable  (stream_data_read && stream_data_address[10:9] == 2'(b)),
       .read_addr    (stream_data_address[8:0]),
@@ -266,7 +256,7 @@ module split_merge
     .write_clk    (clk),
     .write_enable (merge_held_valid && merge_held.region),
     .write_addr   ({merge_held.buf_slot, merge_held.offset[6:3]}),
-    .write_data   (merge_word),
+    .write_data   (merge_held.data),
     .read_clk     (clk),
     .read_enable  (stream_pi_read),
     .read_addr    (stream_pi_address),
