@@ -68,6 +68,11 @@ module merge_stream
   logic [1:0]   stage_last_beat;
   logic         stage_last;
   logic [63:0]  stage_header;
+  logic         held_valid;
+  source_e      held_source;
+  logic [1:0]   held_last_beat;
+  logic         held_last;
+  logic [63:0]  held_header;
   logic         queue_valid;
   item_t        queue_item;
 
@@ -82,6 +87,9 @@ module merge_stream
   item_t        fifo_in;
 
   logic         issue;
+  logic [2:0]   words;
+  logic [2:0]   words_next;
+  logic         room;
   logic         last_block_word;
   logic         last_pi_word;
   logic         last_block;
@@ -92,8 +100,7 @@ module merge_stream
   // after its last header word is read, so the header stays in the stage
   assign walk_start      = command_valid && walk == WALK_IDLE;
   assign command_ready   = issue && walk == WALK_HEADER && header_pointer == 3'd5;
-  assign issue           = walk != WALK_IDLE
-                        && ({1'b0, fifo_level} + 4'(stage_valid) + 4'(queue_valid)) < 4'd4;
+  assign issue           = walk != WALK_IDLE && room;
   assign last_block_word = block_word == (block_size ? 9'd511 : 9'd63);
   assign last_pi_word    = pi_word_index == pi_format;
   assign last_block      = blocks_left == 4'd1;
@@ -201,22 +208,56 @@ module merge_stream
   // ==========================================================================
   // Word queue and beat serializer
   // ==========================================================================
+  // Words issued and not yet popped, the stages and the queue together. The
+  // room flag is registered from the next count, so the read enables of the
+  // block RAMs do not pass the queue level's adder.
+  assign words_next = words + 3'(issue) - 3'(fifo_pop);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      words <= '0;
+      room  <= 1'b1;
+    end else begin
+      words <= words_next;
+      room  <= words_next < 3'd4;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && {1'b0, words} != {1'b0, fifo_level} + 4'(stage_valid) + 4'(held_valid) + 4'(queue_valid))
+      $fatal(1, "merge_stream: word count %0d against the stages and queue level %0d", words, fifo_level);
+`endif
+
+  // The block RAM words are registered beside their banks before they come
+  // here, so the stage's fields wait one cycle to meet them
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      held_valid <= 1'b0;
+    else
+      held_valid <= stage_valid;
+
+  always_ff @(posedge clk) begin
+    held_source    <= stage_source;
+    held_last_beat <= stage_last_beat;
+    held_last      <= stage_last;
+    held_header    <= stage_header;
+  end
+
   always_comb begin
-    fifo_in.last_beat = stage_last_beat;
-    fifo_in.last      = stage_last;
-    case (stage_source)
+    fifo_in.last_beat = held_last_beat;
+    fifo_in.last      = held_last;
+    case (held_source)
       SOURCE_DATA: fifo_in.word = data_word;
       SOURCE_PI:   fifo_in.word = pi_word;
-      default:     fifo_in.word = stage_header;
+      default:     fifo_in.word = held_header;
     endcase
   end
 
-  // Block RAM output is registered once before the queue
   always_ff @(posedge clk or posedge rst)
     if (rst)
       queue_valid <= 1'b0;
     else
-      queue_valid <= stage_valid;
+      queue_valid <= held_valid;
 
   always_ff @(posedge clk)
     queue_item <= fifo_in;

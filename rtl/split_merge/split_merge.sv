@@ -250,7 +250,20 @@ module split_merge
     if (stream_data_read)
       merge_bank_read <= stream_data_address[10:9];
 
-  assign stream_data_word = merge_bank_word[merge_bank_read];
+  // Each bank's output is registered beside it, because the banks lie apart
+  // and their 5 ns clock-to-output left too little of the period for the
+  // route and the multiplexers to the stream's queue
+  logic [2:0][63:0] merge_bank_held;
+  logic [1:0]       merge_bank_held_read;
+  logic [63:0]      stream_pi_held;
+
+  always_ff @(posedge clk) begin
+    merge_bank_held      <= merge_bank_word;
+    merge_bank_held_read <= merge_bank_read;
+    stream_pi_held       <= stream_pi_word;
+  end
+
+  assign stream_data_word = merge_bank_held[merge_bank_held_read];
 
   ram_sdp #(.WIDTH(64), .DEPTH(48)) u_merge_pi (
     .write_clk    (clk),
@@ -497,7 +510,7 @@ module split_merge
     .data_word           (stream_data_word),
     .pi_read             (stream_pi_read),
     .pi_address          (stream_pi_address),
-    .pi_word             (stream_pi_word),
+    .pi_word             (stream_pi_held),
     .beat                (stream_beat),
     .beat_valid          (stream_beat_valid),
     .beat_ready          (stream_beat_ready),
