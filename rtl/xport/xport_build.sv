@@ -957,46 +957,51 @@ module xport_build
   assign lane_failing = lane_result_valid && lane_result.status != ST_GOOD;
 
   // Frames inside the lane, the oldest at its output
-  /* verilator lint_off UNUSEDSIGNAL */
   logic       lane_slots_empty;
-  logic [1:0] lane_slots_level;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign head_failed = head_ready && !head_dropped && merge_failed[stream_head]
                     && stream_state == STREAM_IDLE && lane_slots_empty && !wire_full;
 
-  // The drop flag of the frame at the lane output is registered from the
-  // flags' next values. It is read only while data is sent, and the frame
-  // list never changes in the cycle before that, because a frame end returns
-  // the multiplexer to idle and a frame enters an empty lane before any of
-  // its beats leaves.
+  // Lane frame list
+  // Two registers in place of a FIFO, so that the oldest frame's fields and
+  // the empty and full flags leave flip-flops. No frame is offered while the
+  // list is full, and only a frame in the lane can end.
+  lane_frame_t lane_frame_tail;
+  logic        lane_push;
+  logic        lane_head_valid;
+  logic        lane_tail_valid;
+
+  assign lane_push        = lane_setup_valid && lane_setup_ready;
+  assign lane_slots_empty = !lane_head_valid;
+  assign lane_slots_full  = lane_tail_valid;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      frame_drop <= 1'b0;
-    else
-      frame_drop <= !lane_slots_empty && slot_drop_next[lane_frame.slot];
+    if (rst) begin
+      lane_head_valid <= 1'b0;
+      lane_tail_valid <= 1'b0;
+    end else if (data_end) begin
+      lane_head_valid <= lane_tail_valid || lane_push;
+      lane_tail_valid <= 1'b0;
+    end else if (lane_push) begin
+      lane_head_valid <= 1'b1;
+      lane_tail_valid <= lane_head_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!lane_head_valid || data_end)
+      lane_frame <= lane_tail_valid ? lane_frame_tail : lane_frame_in;
+    if (!lane_tail_valid)
+      lane_frame_tail <= lane_frame_in;
+  end
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && mux_state == MUX_DATA
-        && frame_drop != (!lane_slots_empty && slot_drop[lane_frame.slot]))
-      $fatal(1, "xport_build: registered drop flag differs from the lane frame's slot");
+    if (!rst && ((data_end && !lane_head_valid) || (lane_push && lane_tail_valid)))
+      $fatal(1, "xport_build: lane frame list overrun or underrun");
 `endif
 
   assign lane_frame_in = '{slot: frame_slot, entry: frame_entry, limit: frame_limit,
                            last: frame_last};
-
-  fifo_sync #(.WIDTH($bits(lane_frame_t)), .DEPTH(2)) u_lane_frames (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (lane_setup_valid && lane_setup_ready),
-    .push_data (lane_frame_in),
-    .full      (lane_slots_full),
-    .pop       (data_end),
-    .pop_data  (lane_frame),
-    .empty     (lane_slots_empty),
-    .level     (lane_slots_level)
-  );
 
   // ==========================================================================
   // Frames waiting for their MAC report
@@ -1123,6 +1128,38 @@ module xport_build
         wire_write                <= !wire_write;
       end
     end
+
+  // Drop flag of the lane frame
+  // Registered from the terms of the slot's next drop flag that can reach a
+  // frame at the lane output. Its slot is busy and no longer fetching, so an
+  // issue or a session change never touches it, a failed head is taken only
+  // with the lane empty, and a frame end or a transmit reset leaves the flag
+  // unread until the next frame, which takes its drop from the slot flags.
+  logic head_dropping;
+
+  always_comb begin
+    head_dropping = slot_drop[lane_frame.slot]
+                 || (!session_renewed && ended_valid && ended_drop
+                     && ended_entry == lane_frame.entry);
+    for (int w = 0; w < 2; w++)
+      if (wire_valid[w] && !wire_resolved[w] && wire_frame[w].report
+          && (tx_report_flush || (tx_report_valid && !tx_report_good && report_match[w]))
+          && wire_frame[w].entry == lane_frame.entry)
+        head_dropping = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      frame_drop <= 1'b0;
+    else
+      frame_drop <= lane_head_valid && head_dropping;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && mux_state == MUX_DATA && !cut_data
+        && frame_drop != (lane_head_valid && slot_drop[lane_frame.slot]))
+      $fatal(1, "xport_build: registered drop flag differs from the lane frame's slot");
+`endif
 
   // Later frames of an I/O that fails here are dropped at once, ahead of the
   // queue's end of the I/O, so none of them starts on the wire
