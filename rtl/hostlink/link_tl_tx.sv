@@ -693,6 +693,24 @@ module link_tl_tx
   assign reg_cpl_ready = is_cpl && tlp_ready && !dropping &&
                          ((state == S_INLINE0) || (state == S_HEADER1 && !cpl_with_data));
 
+  // The slot release leaves from a register, as the port registers it
+  // again before use and a cycle later only holds the slot longer. Which
+  // ports a segment releases, and how, is fixed as it is taken, so only the
+  // last word's handshake and the drop flags remain for the release cycle.
+  logic [PORTS-1:0] release_data;
+  logic [PORTS-1:0] release_control;
+  logic [PORTS-1:0] slot_free_next;
+
+  always_ff @(posedge clk)
+    if (state == S_TAKE)
+      for (int port = 0; port < PORTS; port++) begin
+        release_data[port]    <= port_select[port] && !is_cpl && next_last &&
+                                 next_kind != SEG_READ_DATA && next_kind != SEG_READ_PI &&
+                                 next_kind != SEG_RING && next_kind != SEG_CTRL_RX;
+        release_control[port] <= port_select[port] && !is_cpl && next_last &&
+                                 next_kind == SEG_CTRL_RX;
+      end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic selected;
 
@@ -714,12 +732,38 @@ module link_tl_tx
     };
     assign payload_ready[port] = selected && state == S_PAYLOAD && (tlp_ready || sink);
 
-    assign slot_free_valid[port] = selected && frame_last && !is_read && !is_ring &&
+    logic word_end;
+
+    assign word_end = state == S_PAYLOAD && payload_valid[port] && words_last;
+
+    assign slot_free_next[port] =
+      (release_data[port] && word_end && !sink && tlp_ready && payload_final && !dropping) ||
+      (release_control[port] &&
+       ((word_end && (sink || (tlp_ready && (payload_final || dropping)))) ||
+        (dropping && (state == S_PLAN || state == S_SIZE ||
+                      (state == S_HEADER0 && !request_done)))));
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && state != S_PICK && state != S_TAKE &&
+          slot_free_next[port] != (selected && frame_last && !is_read && !is_ring &&
                                    (kind == SEG_CTRL_RX ? (frame_sent || drop_exit) :
-                                                          (frame_sent && !dropping));
-    assign slot_free_kind[port]  = kind;
-    assign slot_free_slot[port]  = buf_slot;
+                                                          (frame_sent && !dropping))))
+        $error("link_tl_tx: registered release flags of port %0d differ from the segment",
+               port);
+`endif
+
+    always_ff @(posedge clk) begin
+      slot_free_kind[port] <= kind;
+      slot_free_slot[port] <= buf_slot;
+    end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      slot_free_valid <= '0;
+    else
+      slot_free_valid <= slot_free_next;
 
   assign tag_write       = header_accept && is_read && !is_cpl;
   assign tag_write_index = read_tag;
