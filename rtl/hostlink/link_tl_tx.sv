@@ -79,6 +79,9 @@ module link_tl_tx
     S_INLINE1
   } state_e;
 
+  // One-hot, so each state test on the packet and release paths is a
+  // single flip-flop
+  (* fsm_encoding = "one-hot" *)
   state_e state;
 
   // ==========================================================================
@@ -565,6 +568,8 @@ module link_tl_tx
   logic [PORTS-1:0] ring_phase;
   logic [63:0]      port_word [PORTS];
 
+  logic [63:0]      selected_word;
+
   assign ring_word_in = |(seg_valid & ring_phase);
 
   for (genvar port = 0; port < PORTS; port++) begin : g_ring_word
@@ -577,6 +582,14 @@ module link_tl_tx
         ring_phase[port] <= 1'b0;
 
     assign port_word[port] = ring_phase[port] ? seg[port].host_addr : payload_data[port];
+  end
+
+  // The chosen port's word is gathered over the one-hot port select
+  always_comb begin
+    selected_word = '0;
+    for (int port = 0; port < PORTS; port++)
+      if (port_select[port])
+        selected_word = selected_word | port_word[port];
   end
 
 `ifndef SYNTHESIS
@@ -641,17 +654,17 @@ module link_tl_tx
       end
       S_PAYLOAD: begin
         tlp_valid = payload_in && !sink;
-        tlp_data  = port_word[source[1:0]];
+        tlp_data  = selected_word;
         tlp_last  = words_last;
       end
       S_INLINE0: begin
         tlp_valid = is_cpl || ring_word_in || dropping;
-        tlp_data  = is_cpl ? reg_cpl_data : port_word[source[1:0]];
+        tlp_data  = is_cpl ? reg_cpl_data : selected_word;
         tlp_last  = is_cpl;
       end
       S_INLINE1: begin
         tlp_valid = ring_word_in || dropping;
-        tlp_data  = port_word[source[1:0]];
+        tlp_data  = selected_word;
         tlp_last  = 1'b1;
       end
       default: ;
