@@ -906,6 +906,12 @@ module ie_top
     logic         buffer_stream_beat_valid, buffer_stream_beat_ready, buffer_stream_done;
     logic [1:0]   buffer_stream_done_slot;
 
+    // Received beats pass two stages, one beside the MAC and one beside the
+    // transport, because the transport's receive decode is six LUTs deep
+    // from its input and the two units lie far apart on the die
+    logic  rx_stage_valid, rx_stage_ready;
+    beat_t rx_stage_beat;
+
     skid_buffer #(.WIDTH($bits(beat_t))) u_rx_beat (
       .clk       (clk_core),
       .rst       (rst_core_unit[XPORT]),
@@ -913,6 +919,19 @@ module ie_top
       .in_valid  (mac_rx_valid),
       .in_ready  (mac_rx_ready),
       .in_data   (mac_rx_beat),
+      .in_keep   (1'b1),
+      .out_valid (rx_stage_valid),
+      .out_ready (rx_stage_ready),
+      .out_data  (rx_stage_beat)
+    );
+
+    skid_buffer #(.WIDTH($bits(beat_t))) u_rx_beat_near (
+      .clk       (clk_core),
+      .rst       (rst_core_unit[XPORT]),
+      .flush     (1'b0),
+      .in_valid  (rx_stage_valid),
+      .in_ready  (rx_stage_ready),
+      .in_data   (rx_stage_beat),
       .in_keep   (1'b1),
       .out_valid (rx_valid),
       .out_ready (rx_ready),
