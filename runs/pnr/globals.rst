@@ -92,3 +92,63 @@ receive parsers, the context cache's stage 1 and the register bus. The ``clk_lin
 the receive PHY's lane decisions (window close, deskew read enables from the TS2 synchronizer,
 lane judge), and the ``clk_link_tx`` path runs from the transmit PHY's up state into the transmit
 FIFO's pop.
+
+2. Unit Cuts
+============
+
+Cause
+-----
+With the resets off the fabric, the paths left over 13 ns on g1 to g5 were logic paths of 5 to 13
+LUT levels inside units that spread over much of the die, or one register driving the enables of
+95 to 224 data registers. Out of context the same units met 100 MHz, because their logic sat
+together there.
+
+Fix
+---
+Commits db896c4 to c26592a (transport and protection lane), 4f666c1 to e3a88c2 (host link),
+4a036a1 to 2557e24 (context cache, register bus, table queue), aa70b77 to b8b27c4 (resolver) and
+946232f and c3e9b00 (split-merge payload read, completion ring) take the deep decisions from
+registers formed a cycle ahead from next-state values, add a register stage on a valid/ready
+boundary where the protocol allows a cycle (the data link layer's receive stage, the context
+cache's pick register, the transport's write segment output), and split every enable or select of
+more than about 64 loads into kept copies with a simulation check each. The skid buffers wider than
+64 bits take the new ``SPLIT_ENABLE`` option (commit 2d0cb6e). Each commit message gives its LUT
+levels before and after. Every unit suite, the short set and the long set (48 passed, every stream
+at 99.99 % of line rate or more, link packets at most 87.7 % device to SoC and 86.6 % SoC to device,
+on commit e330ebc) pass.
+
+Results
+-------
+Runs i1 to i6 place and route the netlist of commit e330ebc (the first round of the cuts, without
+the second host link round, the resolver and the split buffers) on seeds 1 to 6. All six routed.
+
+========  ==========  ============  ===========  ===========  ===========  ==========
+Run       Placed      ``clk_core``  Endpoints    clk_link_rx  clk_link_tx  Iterations
+          clk_core    routed        over 13.33   routed       routed
+========  ==========  ============  ===========  ===========  ===========  ==========
+i1        73.4        72.25         66           120.02       142.35       198
+i2        74.1        62.92         29           115.19       129.77       243
+i3        73.0        71.09         19           124.86       127.05       175
+i4        74.9        66.26         10           106.86       131.70       180
+i5        74.5        70.56         23           115.82       122.65       156
+i6        74.9        70.05         28           123.27       141.20       232
+========  ==========  ============  ===========  ===========  ===========  ==========
+
+The mean routed ``clk_core`` is 68.86 MHz against 65.85 on g1 to g5, and 10 to 66 endpoints are
+over 13.33 ns against 60 to 309. ``rgmii_rxc[0]`` fails on i5 (120.63 MHz) and ``clk_link_tx`` on
+i5; every other clock but ``clk_core`` and ``clk_link_rx`` passes on every run. ``make hold`` passes
+on i2 to i6 and fails on i1 on one MAC counter block RAM data input fed straight from a flip-flop
+(-0.125 ns)::
+
+   hold violation  -0.125 ns at g_port[3].u_gmac.u_counters.u_memory.memory.0.0.DIB13
+
+The netlist had 913 block RAM data pins driven straight from flip-flops, so commit b9f223b moves
+the write-data gate of commit f8cf83d into ``ram_sdp`` and the resolver's cache RAM. ``make
+crossings`` passes on all six.
+
+The remaining ``clk_core`` paths over 13 ns are the control ring's grant into the grant stage's
+value enables, the flash access's write-in-progress flag and its request, the host link's
+transmit transaction layer into the completion queue's pop and the data link layer's main beat,
+the builder's handed flag, and the merge banks' outputs into the merge stream's queue, whose 5 ns
+block RAM clock-to-output leaves little of the period for the route (commit c22ffdc registers each
+bank's output beside it).
