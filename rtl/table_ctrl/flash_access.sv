@@ -116,6 +116,7 @@ module flash_access
   logic                  soc_request;
   logic                  command_pending;
   logic                  command_checked;
+  logic                  cmd_write;
   logic                  soc_start;
   logic                  is_trial;
 
@@ -189,8 +190,7 @@ module flash_access
           default: ;
         endcase
 
-      if (trial_state == T_IDLE && !engine_busy && !soc_request && !command_pending
-          && !command_checked) begin
+      if (!busy && !(cmd_write && req_ready)) begin
         if (confirm_pending) begin
           confirm_pending <= 1'b0;
           trial_state     <= T_CONFIRM_ENABLE;
@@ -208,29 +208,46 @@ module flash_access
   // Request copy
   // ==========================================================================
   // The register bus holds a request for a cycle before it asserts valid, so
-  // the request is copied every cycle and decoded from the copy. The bus's
-  // request register is far away and reaches only these flip-flops.
+  // the request is copied every cycle and its offset decoded into flags
+  // beside the copy. The command and window decisions then start from
+  // flip-flops, two LUTs after the bus's far request register.
   reg_req_t    request;
+  logic        request_command;
+  logic        request_at_command;
+  logic        request_at_status;
+  logic        request_data;
+  logic [8:0]  request_count;
   logic [7:0]  cmd_opcode;
   logic [23:0] cmd_address;
   logic [8:0]  cmd_count;
-  logic        cmd_write;
   logic [11:0] offset;
 
-  always_ff @(posedge clk)
-    request <= req;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && req_valid && request != req)
-      $error("flash_access: request copy differs from the register request");
-`endif
+  always_ff @(posedge clk) begin
+    request            <= req;
+    request_command    <= req.write && req.addr[11:0] == FLASH_CMD && req.wdata[63];
+    request_at_command <= req.addr[11:0] == FLASH_CMD;
+    request_at_status  <= req.addr[11:0] == FLASH_STATUS;
+    request_data       <= req.addr[11:8] == 4'h1;
+    request_count      <= (req.wdata[40:32] > 9'd256) ? 9'd256 : req.wdata[40:32];
+  end
 
   assign offset      = request.addr[11:0];
   assign cmd_opcode  = request.wdata[7:0];
   assign cmd_address = request.wdata[31:8];
-  assign cmd_count   = (request.wdata[40:32] > 9'd256) ? 9'd256 : request.wdata[40:32];
-  assign cmd_write   = req_valid && request.write && offset == FLASH_CMD && request.wdata[63];
+  assign cmd_count   = request_count;
+  assign cmd_write   = req_valid && request_command;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && req_valid
+        && (request != req
+            || request_command != (request.write && offset == FLASH_CMD && request.wdata[63])
+            || request_at_command != (offset == FLASH_CMD)
+            || request_at_status != (offset == FLASH_STATUS)
+            || request_data != (offset[11:8] == 4'h1)
+            || request_count != ((request.wdata[40:32] > 9'd256) ? 9'd256 : request.wdata[40:32])))
+      $error("flash_access: request copy or its flags differ from the register request");
+`endif
 
   // ==========================================================================
   // Access rules
@@ -291,15 +308,22 @@ module flash_access
   logic        data_access;
 
   assign busy        = engine_busy || command_pending || command_checked || trial_state != T_IDLE;
-  assign data_access = offset[11:8] == 4'h1;
+  assign data_access = request_data;
   assign soc_request = cmd_write && req_ready && !busy;
 
   // A command is taken into registers, checked from them in the next cycle,
   // and started or refused in the cycle after, so the range check's carry
   // chain ends at start_allowed and never reaches the engine or the trial
-  // sequence in the cycle it is decided
-  logic start_modifies;
-  logic start_allowed;
+  // sequence in the cycle it is decided. The engine's fields for the command
+  // are formed in the check cycle too.
+  logic       start_allowed;
+  logic       start_with_address;
+  logic       start_read;
+  logic [8:0] start_engine_count;
+  logic       cmd_read;
+
+  assign cmd_read = start_opcode == OP_READ || start_opcode == OP_READ_STATUS
+                    || start_opcode == OP_READ_ID;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -319,14 +343,19 @@ module flash_access
 
   always_ff @(posedge clk)
     if (command_pending) begin
-      start_modifies <= cmd_modifies;
-      start_allowed  <= cmd_allowed && !cmd_protected;
+      start_allowed      <= cmd_allowed && !cmd_protected;
+      start_with_address <= start_opcode == OP_READ || cmd_modifies;
+      start_read         <= cmd_read;
+      start_engine_count <= (cmd_read || start_opcode == OP_PROGRAM) ? start_count : 9'd0;
     end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && command_checked
-        && (start_allowed != (cmd_allowed && !cmd_protected) || start_modifies != cmd_modifies))
+        && (start_allowed != (cmd_allowed && !cmd_protected)
+            || start_with_address != (start_opcode == OP_READ || cmd_modifies)
+            || start_read != cmd_read
+            || start_engine_count != ((cmd_read || start_opcode == OP_PROGRAM) ? start_count : 9'd0)))
       $error("flash_access: registered range check differs from the command");
 `endif
 
@@ -408,10 +437,9 @@ module flash_access
 
     if (soc_start) begin
       engine_start        = 1'b1;
-      engine_with_address = start_opcode == OP_READ || start_modifies;
-      engine_read         = start_opcode == OP_READ || start_opcode == OP_READ_STATUS
-                            || start_opcode == OP_READ_ID;
-      engine_count        = (engine_read || start_opcode == OP_PROGRAM) ? start_count : 9'd0;
+      engine_with_address = start_with_address;
+      engine_read         = start_read;
+      engine_count        = start_engine_count;
     end else if (internal_start) begin
       engine_start = 1'b1;
       case (trial_state)
@@ -509,13 +537,13 @@ module flash_access
         end else begin
           rsp_valid <= 1'b1;
           if (!request.write) begin
-            if (offset == FLASH_STATUS)
+            if (request_at_status)
               rsp.rdata <= {48'd0, last_opcode, 5'd0, status_done, status_refused, busy};
             else if (data_access)
               rsp.status <= REG_NOT_READY;
-            else if (offset != FLASH_CMD)
+            else if (!request_at_command)
               rsp.status <= REG_UNSUPPORTED;
-          end else if (offset != FLASH_CMD && !data_access) begin
+          end else if (!request_at_command && !data_access) begin
             rsp.status <= REG_UNSUPPORTED;
           end
         end
