@@ -326,6 +326,7 @@ module register_bus
   logic [63:0] global_rdata;
   logic        global_write;
   logic        unmapped_seen;
+  logic        unmapped_event;
   logic [63:0] wdata;
   logic [4:0]  global_index;
 
@@ -381,23 +382,26 @@ module register_bus
   assign status = {flash_busy, unmapped_write, session_flag, table_refused, trial_running,
                    table_lost_flag, table_ready, link_up};
 
-  always_comb
-    case (global_index)
-      5'd0:    global_rdata = ID_VERSION_VALUE;
-      5'd1:    global_rdata = {56'd0, status};
-      5'd3:    global_rdata = cpl_base;
-      5'd4:    global_rdata = {60'd0, cpl_size};
-      5'd5:    global_rdata = {52'd0, cpl_head};
-      5'd6:    global_rdata = {52'd0, cpl_tail};
-      5'd7:    global_rdata = ctrl_base;
-      5'd8:    global_rdata = {60'd0, ctrl_size};
-      5'd9:    global_rdata = {56'd0, ctrl_head};
-      5'd10:   global_rdata = {56'd0, ctrl_tail};
-      5'd12:   global_rdata = {44'd0, table_error};
-      5'd13:   global_rdata = {uncorrectable_count, corrected_count};
-      5'd14:   global_rdata = {32'd0, mdio_busy, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_data};
-      default: global_rdata = 64'd0;
-    endcase
+  // Read data, an AND-OR over the one-hot register select loaded in S_IDLE
+  logic [15:0] global_read;
+
+  always_comb begin
+    global_rdata = '0;
+    global_rdata |= {64{global_read[0]}}  & ID_VERSION_VALUE;
+    global_rdata |= {64{global_read[1]}}  & {56'd0, status};
+    global_rdata |= {64{global_read[3]}}  & cpl_base;
+    global_rdata |= {64{global_read[4]}}  & {60'd0, cpl_size};
+    global_rdata |= {64{global_read[5]}}  & {52'd0, cpl_head};
+    global_rdata |= {64{global_read[6]}}  & {52'd0, cpl_tail};
+    global_rdata |= {64{global_read[7]}}  & ctrl_base;
+    global_rdata |= {64{global_read[8]}}  & {60'd0, ctrl_size};
+    global_rdata |= {64{global_read[9]}}  & {56'd0, ctrl_head};
+    global_rdata |= {64{global_read[10]}} & {56'd0, ctrl_tail};
+    global_rdata |= {64{global_read[12]}} & {44'd0, table_error};
+    global_rdata |= {64{global_read[13]}} & {uncorrectable_count, corrected_count};
+    global_rdata |= {64{global_read[14]}} & {32'd0, mdio_busy, 4'd0, mdio_read, mdio_phy,
+                                              mdio_register, mdio_data};
+  end
 
   function automatic logic [3:0] clamp(input logic [63:0] value, input logic [3:0] low,
                                       input logic [3:0] high);
@@ -421,6 +425,7 @@ module register_bus
     if (state == S_IDLE) begin
       global_select     <= reg_req.write && decode(reg_req.addr[31:3]).global_area
                            ? 16'b1 << reg_req.addr[6:3] : 16'b0;
+      global_read       <= 16'b1 << reg_req.addr[6:3];
       cpl_size_clamped  <= clamp(reg_req.wdata, 4'd4, 4'd12);
       ctrl_size_clamped <= clamp(reg_req.wdata, 4'd1, 4'd8);
       trial_key_match   <= reg_req.wdata[31:0] == TRIAL_CONFIRM_KEY;
@@ -432,6 +437,7 @@ module register_bus
   always_ff @(posedge clk)
     if (!rst && state == S_DECODE
         && (global_select != (global_write ? 16'b1 << global_index[3:0] : 16'b0)
+            || (is_global && global_read != 16'b1 << global_index[3:0])
             || cpl_size_clamped != clamp(wdata, 4'd4, 4'd12)
             || ctrl_size_clamped != clamp(wdata, 4'd1, 4'd8)
             || trial_key_match != (wdata[31:0] == TRIAL_CONFIRM_KEY)))
@@ -513,7 +519,7 @@ module register_bus
       table_lost_flag <= table_lost      || (table_lost_flag && !clear[2]);
       table_refused   <= ctx_refused     || (table_refused   && !clear[4]);
       session_flag    <= session_renewed || (session_flag    && !clear[5]);
-      unmapped_write  <= unmapped_seen   || (unmapped_write  && !clear[6]);
+      unmapped_write  <= unmapped_event  || (unmapped_write  && !clear[6]);
       if (ctx_refused)
         table_error <= pending_word;
     end
@@ -559,10 +565,33 @@ module register_bus
   assign target_answered  = |(target & target_rsp_valid);
 
   // A write that a unit answers unsupported counts as unmapped too
+  logic               unmapped_area;
+  logic [TARGETS-1:0] target_unsupported;
+
+  assign unmapped_area = !is_global && !is_peer && !is_target && !is_table;
+
+  always_comb
+    for (int i = 0; i < TARGETS; i++)
+      target_unsupported[i] = target_rsp_valid[i] && target_rsp[i].status == REG_UNSUPPORTED;
+
   assign unmapped_seen = current.write
-                         && ((state == S_DECODE && !is_global && !is_peer && !is_target && !is_table)
-                          || (state == S_TARGET_WAIT && target_answered
-                              && target_status == REG_UNSUPPORTED));
+                         && ((state == S_DECODE && unmapped_area)
+                          || (state == S_TARGET_WAIT && |(target & target_unsupported)));
+
+  // The event reaches the sticky flag a cycle later, which no access can
+  // see, because a STATUS read or a CONTROL clear is decoded at least two
+  // cycles after the access that raised it
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      unmapped_event <= 1'b0;
+    else
+      unmapped_event <= unmapped_seen;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == S_DECODE && 32'($countones({is_global, is_peer, is_target, is_table})) > 1)
+      $error("register_bus: decoded areas overlap");
+`endif
 
   always_comb begin
     target_data   = '0;
@@ -589,24 +618,20 @@ module register_bus
             state   <= S_DECODE;
           end
 
+        // The areas never overlap, so the answer is an AND-OR of the
+        // flags rather than a priority chain
         S_DECODE: begin
-          rsp_data   <= 64'd0;
-          rsp_status <= REG_OK;
+          rsp_data   <= current.write ? 64'd0
+                        : ({64{is_global}} & global_rdata)
+                          | ({64{is_peer}} & {16'd0, peer_read_value});
+          rsp_status <= unmapped_area ? REG_UNSUPPORTED : REG_OK;
           target     <= TARGETS'(1) << target_index;
-          if (is_global) begin
-            rsp_data <= current.write ? 64'd0 : global_rdata;
-            state    <= S_RESPOND;
-          end else if (is_peer) begin
-            rsp_data <= current.write ? 64'd0 : {16'd0, peer_read_value};
-            state    <= S_RESPOND;
-          end else if (is_target) begin
+          if (is_target)
             state <= S_FORWARD;
-          end else if (is_table) begin
-            state <= current.write ? S_RESPOND : S_TABLE_ISSUE;
-          end else begin
-            rsp_status <= REG_UNSUPPORTED;
-            state      <= S_RESPOND;
-          end
+          else if (is_table && !current.write)
+            state <= S_TABLE_ISSUE;
+          else
+            state <= S_RESPOND;
         end
 
         S_FORWARD:
@@ -654,7 +679,8 @@ module register_bus
   logic unused_rsp;
   assign unused_rsp = ^{ctx_rsp.slot, ctx_rsp.fields, window_rsp.last, window_rsp.tag,
                         pending_level, clear[3], clear[1:0], global_strobe[13:12],
-                        global_strobe[9], global_strobe[5], global_strobe[1:0]};
+                        global_strobe[9], global_strobe[5], global_strobe[1:0],
+                        global_read[15], global_read[11], global_read[2], global_index[4]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
