@@ -149,9 +149,6 @@ module link_rx_phy (
   logic             deskew_enable;
   logic             deskew_on;
   logic             lockstep;
-  logic             lockstep_next;
-  logic [LANES-1:0] deskew_copy;
-  logic [LANES-1:0] lockstep_copy;
   logic [LANES-1:0] lane_empty;
   logic [LANES-1:0] lane_overflow;
   logic [LANES-1:0] lane_at_com;
@@ -179,27 +176,8 @@ module link_rx_phy (
     assign full                = (write_ptr - read_ptr) == 4'd8;
     assign {head_com, lane_head[lane]} = memory[read_ptr[2:0]];
     assign lane_at_com[lane]   = !lane_empty[lane] && head_com;
-    // Each lane takes its own copies of the deskew and lockstep flags, so
-    // no flip-flop of the training logic reaches the pointer enables of
-    // lanes far apart
-    logic lane_deskew;
-    logic lane_lockstep;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge phy_rst)
-      if (phy_rst) begin
-        deskew_copy[lane]   <= 1'b0;
-        lockstep_copy[lane] <= 1'b0;
-      end else begin
-        deskew_copy[lane]   <= deskew_enable;
-        lockstep_copy[lane] <= lockstep_next;
-      end
-
-    assign lane_deskew   = deskew_copy[lane];
-    assign lane_lockstep = lockstep_copy[lane];
-
-    assign lane_pop[lane]      = lane_lockstep ? all_ready && !pop_gap : (!lane_empty[lane] && !head_com);
-    assign lane_overflow[lane] = lane_code_valid[lane] && full && lane_deskew;
+    assign lane_pop[lane]      = lockstep ? column_pop : (!lane_empty[lane] && !head_com);
+    assign lane_overflow[lane] = lane_code_valid[lane] && full && deskew_on;
 
     always_ff @(posedge clk)
       if (lane_code_valid[lane] && !full)
@@ -210,7 +188,7 @@ module link_rx_phy (
       if (phy_rst) begin
         write_ptr <= '0;
         read_ptr  <= '0;
-      end else if (!lane_deskew) begin
+      end else if (!deskew_on) begin
         write_ptr <= '0;
         read_ptr  <= '0;
       end else begin
@@ -235,13 +213,6 @@ module link_rx_phy (
       pop_gap    <= column_pop;
       all_ready  <= lane_empty == '0;
     end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < LANES; lane++)
-      if (deskew_copy[lane] != deskew_on || lockstep_copy[lane] != lockstep)
-        $error("link_rx_phy: deskew flags of lane %0d differ from the training logic", lane);
-`endif
 
   // ==========================================================================
   // Decode
@@ -654,27 +625,6 @@ module link_rx_phy (
       load_start  <= load_start_next;
     end
 
-  // The lockstep flag is formed apart, so each deskew lane can load its
-  // own copy of it
-  always_comb begin
-    lockstep_next = lockstep;
-    unique case (state)
-      ST_LOAD:       if (load_end)                   lockstep_next = 1'b0;
-      ST_DESKEW:     if (!lock_lost && all_at_com)   lockstep_next = 1'b1;
-      ST_TS1, ST_TS2: if (lock_lost)                 lockstep_next = 1'b0;
-      ST_UP:         if (retrain)                    lockstep_next = 1'b0;
-      default: ;
-    endcase
-    if (sweep_start)
-      lockstep_next = 1'b0;
-  end
-
-  always_ff @(posedge clk or posedge phy_rst)
-    if (phy_rst)
-      lockstep <= 1'b0;
-    else
-      lockstep <= lockstep_next;
-
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
       state         <= ST_RESTORE;
@@ -685,6 +635,7 @@ module link_rx_phy (
       restore_timer <= '0;
       restore_count <= '0;
       good_valid    <= 1'b0;
+      lockstep      <= 1'b0;
       rx_ts2_count  <= '0;
       good_sets     <= '0;
       ts2_seen      <= 1'b0;
@@ -712,8 +663,10 @@ module link_rx_phy (
         ST_LOAD: begin
           if (step_timer == 6'd63)
             load_step <= load_step + 8'd16;
-          if (load_end)
-            state <= ST_ALIGN;
+          if (load_end) begin
+            state    <= ST_ALIGN;
+            lockstep <= 1'b0;
+          end
           if (step_timer[1:0] == 2'd3 && step_timer[5:2] != 4'd0 && !load_step[7])
             load_step <= load_step + 8'd1;
         end
@@ -727,15 +680,17 @@ module link_rx_phy (
           if (lock_lost)
             state <= ST_ALIGN;
           else if (all_at_com) begin
+            lockstep  <= 1'b1;
             good_sets <= '0;
             state     <= ST_TS1;
           end
         end
 
         ST_TS1: begin
-          if (lock_lost)
-            state <= ST_ALIGN;
-          else if (ts1_received || ts2_received) begin
+          if (lock_lost) begin
+            state    <= ST_ALIGN;
+            lockstep <= 1'b0;
+          end else if (ts1_received || ts2_received) begin
             good_sets <= good_sets + 2'd1;
             if (good_sets == 2'd1) begin
               state        <= ST_TS2;
@@ -748,6 +703,7 @@ module link_rx_phy (
         ST_TS2: begin
           if (lock_lost) begin
             state       <= ST_ALIGN;
+            lockstep    <= 1'b0;
             train_timer <= '0;
           end else begin
             if (ts2_received) begin
@@ -764,6 +720,7 @@ module link_rx_phy (
         default: begin
           if (retrain) begin
             state       <= ST_ALIGN;
+            lockstep    <= 1'b0;
             train_timer <= '0;
           end
         end
@@ -785,6 +742,7 @@ module link_rx_phy (
         state       <= ST_SWEEP;
         step_timer  <= '0;
         sweep_tap   <= '0;
+        lockstep    <= 1'b0;
         train_timer <= '0;
       end
     end
