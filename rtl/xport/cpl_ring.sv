@@ -32,13 +32,7 @@ module cpl_ring
   // ==========================================================================
   // Ring state
   // ==========================================================================
-  // The mask, the next head and the entry address are registers kept in step
-  // with the size and the head, so a grant is decided from registers and the
-  // address leaves from a flip-flop. The address of the next head is formed
-  // from a short add on its low bits, whose carry picks the base or the base
-  // plus one above them.
   logic [51:0] cpl_base;
-  logic [47:0] cpl_base_up;
   logic [3:0]  cpl_size;
   logic [11:0] cpl_head;
   logic [11:0] cpl_tail;
@@ -46,43 +40,27 @@ module cpl_ring
   logic [11:0] cpl_mask;
   logic [11:0] cpl_next;
   logic        cpl_full;
-  logic [63:0] cpl_address;
-  logic [4:0]  cpl_next_page;
-  logic [63:0] cpl_next_address;
 
   logic [52:0] ctrl_base;
-  logic [44:0] ctrl_base_up;
   logic [3:0]  ctrl_size;
   logic [7:0]  ctrl_head;
   logic [7:0]  ctrl_tail;
   logic [7:0]  ctrl_mask;
   logic [7:0]  ctrl_next;
   logic        ctrl_full;
-  logic [63:0] ctrl_address;
-  logic [8:0]  ctrl_next_low;
-  logic [63:0] ctrl_next_address;
+
+  assign cpl_mask  = 12'((13'd1 << cpl_size) - 13'd1);
+  assign cpl_next  = (cpl_head + 1'b1) & cpl_mask;
+  assign ctrl_mask = 8'((9'd1 << ctrl_size) - 9'd1);
+  assign ctrl_next = (ctrl_head + 1'b1) & ctrl_mask;
 
   // One slot stays empty, so a full ring is told apart from an empty one
   assign cpl_full  = cpl_next == cpl_tail;
   assign ctrl_full = ctrl_next == ctrl_tail;
 
-  // The base plus one lags a base write by a cycle. The first grant after
-  // the write is for entry 1, whose add carries nothing into the upper bits.
-  always_ff @(posedge clk) begin
-    cpl_base_up  <= cpl_base[51:4] + 1'b1;
-    ctrl_base_up <= ctrl_base[52:8] + 1'b1;
-  end
-
-  assign cpl_next_page     = {1'b0, cpl_base[3:0]} + {1'b0, cpl_next[11:8]};
-  assign cpl_next_address  = {cpl_next_page[4] ? cpl_base_up : cpl_base[51:4],
-                              cpl_next_page[3:0], cpl_next[7:0], 4'd0};
-  assign ctrl_next_low     = {1'b0, ctrl_base[7:0]} + {1'b0, ctrl_next};
-  assign ctrl_next_address = {ctrl_next_low[8] ? ctrl_base_up : ctrl_base[52:8],
-                              ctrl_next_low[7:0], 11'd0};
-
-  assign entry_address   = cpl_address;
+  assign entry_address   = {cpl_base, 12'd0} + {48'd0, cpl_head, 4'd0};
   assign entry_phase     = cpl_phase;
-  assign control_address = ctrl_address;
+  assign control_address = {ctrl_base, 11'd0} + {45'd0, ctrl_head, 11'd0};
   assign control_index   = ctrl_head;
 
   // ==========================================================================
@@ -154,17 +132,6 @@ module cpl_ring
       $error("cpl_ring: decoded access differs from its copy");
 `endif
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && (cpl_mask != 12'((13'd1 << cpl_size) - 13'd1)
-                 || cpl_next != ((cpl_head + 1'b1) & cpl_mask)
-                 || cpl_address != {cpl_base, 12'd0} + {48'd0, cpl_head, 4'd0}
-                 || ctrl_mask != 8'((9'd1 << ctrl_size) - 9'd1)
-                 || ctrl_next != ((ctrl_head + 1'b1) & ctrl_mask)
-                 || ctrl_address != {ctrl_base, 11'd0} + {45'd0, ctrl_head, 11'd0}))
-      $error("cpl_ring: kept ring state differs from the head and size");
-`endif
-
   // ==========================================================================
   // Register access and pointer updates
   // ==========================================================================
@@ -175,16 +142,10 @@ module cpl_ring
       cpl_head       <= '0;
       cpl_tail       <= '0;
       cpl_phase      <= 1'b1;
-      cpl_mask       <= 12'h00F;
-      cpl_next       <= 12'd1;
-      cpl_address    <= '0;
       ctrl_base      <= '0;
       ctrl_size      <= 4'd1;
       ctrl_head      <= '0;
       ctrl_tail      <= '0;
-      ctrl_mask      <= 8'h01;
-      ctrl_next      <= 8'd1;
-      ctrl_address   <= '0;
       entry_last     <= 2'd3;
       control_last   <= 2'd3;
       access_copied  <= 1'b0;
@@ -199,9 +160,7 @@ module cpl_ring
         access_decoded <= 1'b0;
 
       if (entry_grant != '0) begin
-        cpl_head    <= cpl_next;
-        cpl_next    <= (cpl_next + 1'b1) & cpl_mask;
-        cpl_address <= cpl_next_address;
+        cpl_head <= cpl_next;
         if (cpl_next == '0)
           cpl_phase <= ~cpl_phase;
         for (int p = 0; p < PORTS; p++)
@@ -210,9 +169,7 @@ module cpl_ring
       end
 
       if (control_grant != '0) begin
-        ctrl_head    <= ctrl_next;
-        ctrl_next    <= (ctrl_next + 1'b1) & ctrl_mask;
-        ctrl_address <= ctrl_next_address;
+        ctrl_head <= ctrl_next;
         for (int p = 0; p < PORTS; p++)
           if (control_grant[p])
             control_last <= 2'(p);
@@ -229,24 +186,19 @@ module cpl_ring
           REG_CPL_BASE[6:3]: begin
             reg_rsp.rdata <= {cpl_base, 12'd0};
             if (access.write) begin
-              cpl_base    <= access.wdata[63:12];
-              cpl_head    <= '0;
-              cpl_next    <= 12'd1;
-              cpl_tail    <= '0;
-              cpl_phase   <= 1'b1;
-              cpl_address <= {access.wdata[63:12], 12'd0};
+              cpl_base  <= access.wdata[63:12];
+              cpl_head  <= '0;
+              cpl_tail  <= '0;
+              cpl_phase <= 1'b1;
             end
           end
           REG_CPL_SIZE[6:3]: begin
             reg_rsp.rdata <= {60'd0, cpl_size};
             if (access.write) begin
-              cpl_size    <= cpl_size_clamped;
-              cpl_mask    <= 12'((13'd1 << cpl_size_clamped) - 13'd1);
-              cpl_head    <= '0;
-              cpl_next    <= 12'd1;
-              cpl_tail    <= '0;
-              cpl_phase   <= 1'b1;
-              cpl_address <= {cpl_base, 12'd0};
+              cpl_size  <= cpl_size_clamped;
+              cpl_head  <= '0;
+              cpl_tail  <= '0;
+              cpl_phase <= 1'b1;
             end
           end
           REG_CPL_HEAD[6:3]:
@@ -259,22 +211,17 @@ module cpl_ring
           REG_CTRL_BASE[6:3]: begin
             reg_rsp.rdata <= {ctrl_base, 11'd0};
             if (access.write) begin
-              ctrl_base    <= {access.wdata[63:12], 1'b0};
-              ctrl_head    <= '0;
-              ctrl_next    <= 8'd1;
-              ctrl_tail    <= '0;
-              ctrl_address <= {access.wdata[63:12], 12'd0};
+              ctrl_base <= {access.wdata[63:12], 1'b0};
+              ctrl_head <= '0;
+              ctrl_tail <= '0;
             end
           end
           REG_CTRL_SIZE[6:3]: begin
             reg_rsp.rdata <= {60'd0, ctrl_size};
             if (access.write) begin
-              ctrl_size    <= ctrl_size_clamped;
-              ctrl_mask    <= 8'((9'd1 << ctrl_size_clamped) - 9'd1);
-              ctrl_head    <= '0;
-              ctrl_next    <= 8'd1;
-              ctrl_tail    <= '0;
-              ctrl_address <= {ctrl_base, 11'd0};
+              ctrl_size <= ctrl_size_clamped;
+              ctrl_head <= '0;
+              ctrl_tail <= '0;
             end
           end
           REG_CTRL_HEAD[6:3]:
