@@ -152,3 +152,46 @@ transmit transaction layer into the completion queue's pop and the data link lay
 the builder's handed flag, and the merge banks' outputs into the merge stream's queue, whose 5 ns
 block RAM clock-to-output leaves little of the period for the route (commit c22ffdc registers each
 bank's output beside it).
+
+3. Second Round and Two Reverts
+===============================
+
+Runs j1 to j5 place and route the netlist of commit 2d0cb6e, which adds to e330ebc the second
+round of the cuts (link PHY decisions, the transmit PHY's FIFO pop, the transaction layer's header
+fields and tag planning, the transport's outstanding head and write segment stage, the completion
+ring's address registers, the resolver's fill tracker and the split skid buffers). All five routed
+but did worse than i1 to i6:
+
+========  ==========  ============  ===========  ===========  ===========  ==========
+Run       Placed      ``clk_core``  Endpoints    clk_link_rx  clk_link_tx  Iterations
+          clk_core    routed        over 13.33   routed       routed
+========  ==========  ============  ===========  ===========  ===========  ==========
+j1        67.0        65.39         99           94.51        141.82       196
+j2        70.0        59.86         162          105.39       129.95       295
+j3        68.0        66.84         81           89.91        118.44       265
+j4        67.7        65.24         83           73.40        149.41       257
+j5        65.8        68.83         88           109.23       152.32       200
+========  ==========  ============  ===========  ===========  ===========  ==========
+
+Two commits caused most of it. The completion ring's address registers (commit c3e9b00) load 64
+bits on the combinational grant, and the grant's enables into them and into the entry grant
+stage's value gave 461 of the ``clk_core`` endpoints over 13 ns on the five routes::
+
+   17.06 ns  logic  2.06  routing 15.00  7 cells
+    from u_cpl_ring.entry_grant_LUT4_Z_3_A_..._TRELLIS_FF_CE_2.Q
+    to   u_cpl_ring.entry_grant_LUT4_Z_3_A_..._TRELLIS_FF_Q_1.CE
+
+The deskew lanes' copies of the lockstep and deskew flags (commit 28f1505) were loaded from next
+values formed from the training state machine's one-hot bits, which then fanned out to twelve
+lanes over 100 columns. ``clk_link_rx`` fell to 64.9 to 94.4 MHz at placement (90.1 to 103.3 on
+i1 to i6) and 73.40 to 109.23 MHz routed, its worst paths running from the state's up bit::
+
+   13.98 ns  logic  1.86  routing 12.12  6 cells
+    from u_hostlink.u_rx_phy.up_TRELLIS_FF_Q.Q
+    to   u_hostlink.u_rx_phy.g_deskew[9].memory.0.2_DO_..._TRELLIS_FF_Q.M
+
+Commits fa4b95c and 475501f revert both. ``rgmii_rxc[0]`` failed on j3, j4 and j5 (121.74 MHz
+on j4), on port 0's receive path from the input byte register through the frame check into the
+pause count (8 cells, 8.57 ns); it also failed on i5 and is not changed. The netlist of commit
+475501f with a third round (runs k1 to k6) still held the completion ring's registers and was
+stopped during routing for the netlist of fa4b95c.

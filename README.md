@@ -302,11 +302,15 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     replay buffer RAM input at -0.125 ns, and its route with timing (run t4) passes with 0.034 ns
     (runs/pnr/routes.rst). On commits d56e860 and 74afb31, 19 of 20 routes fail the same way on 1
     to 4 endpoints, every one a split-merge block RAM data input, and run nh1 passes with 0.010 ns
-    (runs/pnr/static.rst). A gate of those RAMs' write data with their write enables (one LUT per
-    bit, 716 LUT4) was written and synthesized but not tested or routed, and is not on main. A
-    real fix needs either
-    the clock tree's skew between a logic tile and a RAM tile or a minimum route on those inputs,
-    and neither was made.
+    (runs/pnr/static.rst). Commit f8cf83d gated those RAMs' write data with their write enables,
+    so a flip-flop reaches the data pins through one LUT, and all five routes g1 to g5 pass (0.010
+    ns worst), but run i1 then failed on a MAC counter RAM input fed straight from a flip-flop
+    (-0.125 ns), and the netlist had 913 such block RAM data pins. Commit b9f223b moves the gate
+    into `ram_sdp` and the resolver's cache RAM, so every block RAM written through them takes its
+    data through a LUT (runs/pnr/globals.rst). Block RAMs written otherwise (the context tags and
+    the flash buffer) have logic on their data inputs in the current netlist, but nothing forces
+    it. The gate is a workaround: the check still rests on the assumed skew, and a real fix needs
+    the clock tree's skew between a logic tile and a RAM tile.
 20. **The link receive delay and input register pins are not checked for hold.** The timing
     report times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes'
     input logic within one clock, and the Trellis database gives them no hold time. The hold check
@@ -449,3 +453,32 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     timing; the receive side is held by its lanes only with the heap placer (`FLOORPLAN=1`), whose
     two placements of d56e860 routed once (clk_link_rx 113.82 MHz) and failed once
     (runs/pnr/static.rst, section 4).
+36. **Resets on the primary network rest on an assumption.** The core reset and the link receive
+    reset reach their registers over primary clock networks through their own DCCAs (commits
+    d5186ff and 92e5bd0). nextpnr gives the network no delay, as for a clock, so the release is
+    timed as the chain's clock-to-output and its route to the DCCA; that the network's insertion
+    delay equals the clock's within the 0.30 ns skew bound is assumed, as in item 19, and has not
+    been measured. The two resets take the last two of the eight global nets that can reach fabric
+    inputs (scripts/route_settings.py), so no further net can go that way. Out of context the
+    DCCA is a plain wire (scripts/ooc/stand_ins.sv), so a unit's reset release is timed there over
+    general routing.
+37. **What the unit cuts changed and left.** The cuts of runs/pnr/globals.rst, section 2 add a
+    cycle in several places: every context cache request and fill word (pick register), a
+    received link packet (data link receive stage), a read's tag planning in the transmit
+    transaction layer, the transport's write segments (output stage), the port's receive beats
+    (second stage), the merge stream (bank output registers), the split slot release to the
+    ports, and an unmapped-write event's sticky flag; each is inside a valid/ready handshake or
+    argued in its commit message, and the unit suites, the short set and the long set pass, but
+    no bench forces every such timing. Several cuts rest on a rule checked by a simulation
+    assertion only: the builder's frame-drop flag leaves out terms that cannot reach a frame at
+    the lane output, the flash access decodes the request a cycle before its valid because the
+    register bus holds it, the register decoder's areas never overlap, and the receive stage's
+    session epoch drops a verdict from before a session change. Paths still over four LUT levels
+    are listed in the commit messages: the transport queue's scan (7 to 8), the builder's issue
+    decision (5 to 7), the fill tracker's release mark compare (6), the flash access's trial and
+    engine paths (7 to 8), the transmit transaction layer into the data link layer's main beat
+    (6), the data link layer's own receive and transmit cones (7 to 9 out of context), and the
+    port segment stages into the transmit transaction layer (8 to 9). A stage in front of the data
+    link layer's transmit side was not built, because the session-change discard rule would have
+    to cover it. Commit 0938b0b clears the completion ring's packet start on a session flush, as
+    the request ring's already was; no bench forces a packet cut by that flush.
