@@ -195,3 +195,61 @@ on j4), on port 0's receive path from the input byte register through the frame 
 pause count (8 cells, 8.57 ns); it also failed on i5 and is not changed. The netlist of commit
 475501f with a third round (runs k1 to k6) still held the completion ring's registers and was
 stopped during routing for the netlist of fa4b95c.
+
+4. Third Round on Commit fa4b95c
+================================
+
+The netlist of commit fa4b95c adds to 2d0cb6e the two reverts, kept flush copies of the table-lost
+level for the context cache and each resolver, the write-data gate inside ``ram_sdp``, registers
+beside each merge bank's output, a second receive beat stage beside each transport, the split slot
+release and one-hot state of the transmit transaction layer, the builder's lane frame registers,
+and the flash access and register decoder cuts. It synthesizes to 44,671 LUT4, 3,991 CCU2C, 932
+DPR16X4, 44,645 FF and 166 DP16KD. Runs l1 to l8 place and route it on seeds 1 to 8; all eight
+routed. The routed figures are nextpnr's own; the endpoint counts come from the routed endpoint
+list of ``scripts/placed_paths.py``, whose delay model gives l5 a worst ``clk_core`` path of 13.87
+ns against nextpnr's 13.49 ns.
+
+========  ==========  ============  ===========  ===========  ===========  ==========
+Run       Placed      ``clk_core``  Endpoints    clk_link_rx  clk_link_tx  Iterations
+          clk_core    routed        over 13.33   routed       routed
+========  ==========  ============  ===========  ===========  ===========  ==========
+l1        69.0        71.55         23           125.08       112.78       151
+l2        69.0        68.62         42           111.86       130.28       169
+l3        68.7        70.04         34           122.14       138.66       216
+l4        68.0        67.81         75           120.88       144.51       153
+l5        68.3        74.14         8            127.11       148.52       142
+l6        69.3        67.70         24           116.80       151.54       171
+l7        73.3        71.30         62           131.39       125.14       157
+l8        70.0        70.60         83           102.32       141.50       146
+========  ==========  ============  ===========  ===========  ===========  ==========
+
+The mean routed ``clk_core`` is 70.22 MHz (68.86 on i1 to i6), and the placement estimates are
+lower than on i1 to i6 but the routes are better. Run l5 meets every clock but ``clk_core``
+(74.14 MHz against 75, 0.16 ns short): ``clk_link_rx`` 127.11, ``clk_link_tx`` 148.52,
+``clk_port_tx`` 144.76, ``clk_sdram`` 116.71, the RGMII receive clocks 146.39 to 155.18 and
+``clk_ref`` 88.41 MHz. Run l7 also meets every clock but ``clk_core`` (71.30 MHz), with
+``clk_link_rx`` at 131.39 MHz. ``rgmii_rxc[0]`` fails on l2 (121.26 MHz). The worst ``clk_core``
+path of l5 runs through the transport receive parser's frame limit carry chain::
+
+   Source g_port[1].u_xport.u_receive.frame_first_TRELLIS_FF_Q_2.Q
+   path posedge $glbnet$clk_core -> posedge $glbnet$clk_core: 13.49 ns (logic 3.69, routing 9.80), 57 steps
+
+The next paths of l5 end at the builder's merge-expect enables (from the queue's state RAM and the
+builder's order register, 8 cells) and at the completion ring's head (from its clamped size, 15
+cells with a carry chain); on l7 the control grant stage into the completion ring's control head
+and the grant stage's value enables (9 to 10 cells) lead.
+
+``make hold`` passes on all eight (``clk_core`` 0.010 ns worst on six, 0.061 ns on l5 and 0.058 ns
+on l6; every other clock 0.064 ns or more, against the assumed 0.30 ns skew). ``make crossings``
+passes on all eight. ``make pll-arc`` and ``make flash-image`` pass on l5, whose bitstream packs
+(not committed). On fa4b95c the unit suites, the short set, the four-state run (6,330,000 checks)
+and the netlist smoke test (28 checks) pass, and the long set passed on 475501f, whose RTL differs
+only in the completion ring.
+
+What stays open
+---------------
+No run meets ``clk_core``, so the release runs on four seeds are not met. The limit is the
+transport's receive frame limit compare, the builder's merge-expect enables and the completion
+ring's head and grant stage, each 8 to 15 cells including carry chains. The three attempts of
+this record (resets on the primary network, two rounds of unit cuts) took the best routed
+``clk_core`` from 64.07 to 74.14 MHz and ``clk_link_rx`` to 127.11 MHz on the same route.
