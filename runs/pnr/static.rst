@@ -161,7 +161,7 @@ these RAMs, one LUT per data bit (716 LUT4 in synthesis), would put a LUT betwee
 flip-flop and its RAM; it was written and synthesized but not tested, placed or routed, and is
 not on main.
 
-``placement.png`` now shows the routed placement of run nr2t.
+``placement.png`` showed the routed placement of run nr2t and now shows that of run l5 (``globals.rst``).
 
 4. Receive Side Held on Commit d56e860
 ======================================
