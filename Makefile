@@ -3,8 +3,8 @@
 # ============================================================================
 
 PYTHON  ?= /usr/bin/python3
-SEED    ?= 19
-SEEDS   ?= 19 21 9 6
+SEED    ?= 7
+SEEDS   ?= 7 1 3 8
 JOBS    ?= 8
 export TMPDIR := /tmp
 

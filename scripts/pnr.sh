@@ -41,8 +41,9 @@ status=0
 # may leave its net's box by 16 tiles instead of 3. With a rise of 0.25 and a margin of 8 every
 # curve of this netlist fell to a least of a few hundred wires and turned up again. A rise of 0.1
 # routed seed 9 only, and 0.05 routed seeds 19 and 21 as well (runs/pnr/compact.rst). Routing is
-# without timing unless ROUTE_TMDRIV=1, because no timing-driven route of this netlist has come
-# through.
+# timing-driven unless ROUTE_TMDRIV=0: on the netlist of commit fa4b95c the route with timing of
+# seed 7's placement met every clock, where its route without timing left clk_core at 71.30 MHz
+# (runs/pnr/globals.rst, section 5).
 export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.05,bbMargin/x=16,bbMargin/y=16}
 # ROUTE_FROM=folder routes the placement of another run again, and ROUTE_SEED gives the router
 # its own seed, which orders the nets of each iteration.
@@ -67,7 +68,7 @@ else
 fi
 if [ $status = 0 ]; then
   /usr/bin/python3 scripts/route_settings.py "$out/placed.json" "$out/place.log" \
-    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-0}" || status=$?
+    "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-1}" || status=$?
 fi
 if [ $status = 0 ]; then
   # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
