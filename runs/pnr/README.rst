@@ -14,8 +14,9 @@ of commit c7d7e15 with the compact block RAM sites and a slower router weight ri
 routed. No placement of commits fdf111b, 32b4641 and a50990c has routed. Without the block RAMs'
 collision bypass (commit d56e860), every placement of d56e860 and 74afb31 that was left to run routed but one
 (``static.rst``). With the resets on primary clock networks and the unit cuts
-(``globals.rst``) every placement routed, and run l5 of commit fa4b95c meets every clock but
-``clk_core`` (74.14 MHz). No seed meets ``clk_core``, so the release runs are not met.
+(``globals.rst``) every placement routed, and run l7t of commit fa4b95c, the placement of seed
+7 routed with timing, meets every clock with hold (``clk_core`` 80.06 MHz). The release also needs
+one of three other seeds to meet them.
 
 Runs
 ====
@@ -70,10 +71,10 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                                                                         but one (20 of 21),
                                                                         clk_core 65.46 MHz
                                                                         routed (nr2)
-``globals.rst``     d5186ff,    static 24               62.9-75.2       all 24 routed,
-                    e330ebc,                                            clk_core 74.14 MHz
-                    2d0cb6e,                                            routed (l5), every
-                    fa4b95c                                             other clock met
+``globals.rst``     d5186ff,    static 24               62.9-75.2       all 24 routed; l7t
+                    e330ebc,                                            (with timing) meets
+                    2d0cb6e,                                            every clock,
+                    fa4b95c                                             clk_core 80.06 MHz
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.
