@@ -66,7 +66,7 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 4737ee2 (the RTL of fa4b95c: unit cuts, block RAM write gates, resets on the primary network) with an empty HOME and an empty build folder in 9 min 44 s beside eight place and route runs, a hierarchical synthesis and the release checks; later commits change only records. `.ci/run` passed on a fresh clone of commit c73343d (the block RAMs without the collision bypass, the data link receive queue and the hold check's endpoint list) with an empty HOME and an empty build folder in 10 min 0 s with no other run on the machine; later commits change only records and scripts/pnr.sh, which CI does not run. It passed on a fresh clone of commit c1edf57 (the run records of a50990c) with an empty HOME and an empty build folder in 6 min 36 s with no other run on the machine, on a fresh clone of commit 356e423 (per-port completion registers, reset chains inside the transport) with an empty HOME and an empty build folder in 11 min 4 s beside thirteen place and route runs, on a fresh clone of commit c363fbc (the reset chains of the far stages) with an empty HOME and an empty build folder in 11 min 38 s beside eleven place and route runs, on a fresh clone of commit 62aebe0 (the receive column stages) with an empty HOME and an empty build folder in 12 min 14 s beside thirteen place and route runs, and on a fresh clone of commit 268aa1e with an empty HOME and an empty build folder in 8 min 6 s with no other run on the machine, and on a fresh clone of commit 713c755 (the RTL of merge 2ba1004) with an empty HOME and an empty build folder in 8 min 42 s beside nine place and route runs, and on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
+A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 4737ee2 (the RTL of fa4b95c: unit cuts, block RAM write gates, resets on the primary network) with an empty HOME and an empty build folder in 9 min 44 s beside eight place and route runs, a hierarchical synthesis and the release checks; later commits change only records and the place and route defaults of scripts/pnr.sh and the Makefile, which CI does not run. `.ci/run` passed on a fresh clone of commit c73343d (the block RAMs without the collision bypass, the data link receive queue and the hold check's endpoint list) with an empty HOME and an empty build folder in 10 min 0 s with no other run on the machine; later commits change only records and scripts/pnr.sh, which CI does not run. It passed on a fresh clone of commit c1edf57 (the run records of a50990c) with an empty HOME and an empty build folder in 6 min 36 s with no other run on the machine, on a fresh clone of commit 356e423 (per-port completion registers, reset chains inside the transport) with an empty HOME and an empty build folder in 11 min 4 s beside thirteen place and route runs, on a fresh clone of commit c363fbc (the reset chains of the far stages) with an empty HOME and an empty build folder in 11 min 38 s beside eleven place and route runs, on a fresh clone of commit 62aebe0 (the receive column stages) with an empty HOME and an empty build folder in 12 min 14 s beside thirteen place and route runs, and on a fresh clone of commit 268aa1e with an empty HOME and an empty build folder in 8 min 6 s with no other run on the machine, and on a fresh clone of commit 713c755 (the RTL of merge 2ba1004) with an empty HOME and an empty build folder in 8 min 42 s beside nine place and route runs, and on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
 with an empty HOME and an empty build folder in 6 min 55 s beside four place and route runs, on
 commit 19c2651 in 10 min 47 s beside eleven to fourteen, and on commit ad34604 in 19 min 59 s
 beside five to nine, the checks and the flow running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
