@@ -15,8 +15,8 @@ routed. No placement of commits fdf111b, 32b4641 and a50990c has routed. Without
 collision bypass (commit d56e860), every placement of d56e860 and 74afb31 that was left to run routed but one
 (``static.rst``). With the resets on primary clock networks and the unit cuts
 (``globals.rst``) every placement routed, and run l7t of commit fa4b95c, the placement of seed
-7 routed with timing, meets every clock with hold (``clk_core`` 80.06 MHz). The release also needs
-one of three other seeds to meet them.
+7 routed with timing, meets every clock with hold (``clk_core`` 80.06 MHz), and so do seeds 1, 3
+and 8 (runs l1t, l3t and l8t), the three others of the release runs.
 
 Runs
 ====

@@ -296,6 +296,32 @@ hold time in the database are not checked), ``make crossings`` passes (511 cross
 in 34 clock pairs), and ``make pll-arc`` and ``make flash-image`` pass; the bitstream packs (not
 committed). The flow uses no allow-fail or allow-unconstrained option.
 
+The placements of l1, l2, l3, l4, l6 and l8 were then routed with timing as well (runs l1t to
+l8t). Those of l1, l2, l3 and l8 routed and meet every clock; l4t and l6t were still routing (1
+and 2 overused wires) when this record was written.
+
+========  ============  ===========  ===========  ===========  ==========  =========  ==========
+Run       ``clk_core``  clk_link_rx  clk_link_tx  clk_port_tx  clk_sdram   RGMII rx   Iterations
+========  ============  ===========  ===========  ===========  ==========  =========  ==========
+l1t       76.83         138.05       129.57       158.38       119.80      148.85     205
+l2t       79.40         125.28       155.18       159.11       137.61      135.80     258
+l3t       77.27         130.33       165.23       151.79       120.15      131.61     182
+l7t       80.06         131.67       147.28       166.72       136.35      133.26     237
+l8t       77.31         129.10       128.14       145.71       112.65      130.12     181
+========  ============  ===========  ===========  ===========  ==========  =========  ==========
+
+The RGMII column gives the lowest of the four receive clocks, and ``clk_ref`` is 86.90 MHz or
+more on every run. ``make hold`` passes on all five (``clk_core`` 0.010 ns on l1t, l7t and l8t,
+0.060 ns on l3t and 0.061 ns on l2t; every other clock 0.061 ns or more) and ``make crossings``
+passes on all five. ``make pll-arc`` and ``make flash-image`` pass on l3t and l7t, and all five
+bitstreams pack (not committed). The worst ``clk_core`` paths are 12.49 to 13.02 ns.
+
+Seed 7 (run l7t) is the committed seed, and seeds 1, 3 and 8 (runs l1t, l3t and l8t) are the
+three others of the release runs; all four meet every clock, setup and hold. They were made as
+two nextpnr calls each, the placement by ``scripts/pnr.sh`` without timing-driven routing and the
+route again from that placement with timing, which is what ``scripts/pnr.sh`` now does in one
+run; ``make pnr-seeds`` was not run again from a clean checkout with the new defaults.
+
 ``scripts/pnr.sh`` therefore routes with timing by default now (``ROUTE_TMDRIV=0`` for the route
 without timing), and ``SEED`` is 7 (``SEEDS`` 7, 1, 3 and 8). The committed seed was met by
 routing the placement of l7 again, not by a run of ``make pnr SEED=7`` from scratch; the placement

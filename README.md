@@ -97,23 +97,26 @@ edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/cross
 | Four-state run after reset | passes on commit fa4b95c (6,330,000 checks, the same 32 link_tx samples, 308 s); passes on commit d56e860 (6,090,000 checks, the same 32 link_tx samples, 327 s); passes on commit 356e423 (6,090,000 checks, the same 32 link_tx samples, 189 s); passes on commit fdf111b (6,090,000 checks, the same 32 link_tx samples); passes on merges 2ba1004 and 4209abe and commit ce7dd9b (6,090,000 checks, 100 handshake declarations, the same 32 link_tx samples), on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
 | Planted faults | 4 of 4 caught on commits 356e423, c363fbc and 62aebe0 (CI dry runs); 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | passes on run l7t of commit fa4b95c (clk_core 0.010 ns, clk_link_rx 0.061 ns, every other clock 0.064 ns or more); passes on all eight routes of commit fa4b95c (runs l1 to l8: clk_core 0.010 ns worst, 0.061 ns on l5; every other clock 0.064 ns or more), on g1 to g5 of d5186ff and on i2 to i6 of e330ebc, and fails on i1 on one MAC counter block RAM data input at -0.125 ns, which the write-data gate of commit b9f223b addresses (runs/pnr/globals.rst, known issues, items 19 and 36); fails on 19 of the 20 routes of commits d56e860 and 74afb31 on 1 to 4 clk_core endpoints at -0.125 ns, every one a split-merge block RAM data input fed by a flip-flop over one short wire, and passes on run nh1 (0.010 ns); every other clock has 0.064 ns or more (runs/pnr/static.rst, known issues, item 19); passes on run t4 of merge 2ba1004 (seed 4, routed with timing): clk_core 0.034 ns, every other clock 0.064 ns; fails on run f4, the same placement routed without timing, on one clk_core endpoint at -0.125 ns, a replay buffer RAM input (runs/pnr/routes.rst); not run on commits fdf111b, 32b4641 and a50990c, none of whose placements has routed; not run on merge 4209abe, which has not routed; `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
+| Hold | passes on runs l1t, l2t, l3t, l7t and l8t of commit fa4b95c (clk_core 0.010 to 0.061 ns, every other clock 0.061 ns or more); passes on all eight routes of commit fa4b95c (runs l1 to l8: clk_core 0.010 ns worst, 0.061 ns on l5; every other clock 0.064 ns or more), on g1 to g5 of d5186ff and on i2 to i6 of e330ebc, and fails on i1 on one MAC counter block RAM data input at -0.125 ns, which the write-data gate of commit b9f223b addresses (runs/pnr/globals.rst, known issues, items 19 and 36); fails on 19 of the 20 routes of commits d56e860 and 74afb31 on 1 to 4 clk_core endpoints at -0.125 ns, every one a split-merge block RAM data input fed by a flip-flop over one short wire, and passes on run nh1 (0.010 ns); every other clock has 0.064 ns or more (runs/pnr/static.rst, known issues, item 19); passes on run t4 of merge 2ba1004 (seed 4, routed with timing): clk_core 0.034 ns, every other clock 0.064 ns; fails on run f4, the same placement routed without timing, on one clk_core endpoint at -0.125 ns, a replay buffer RAM input (runs/pnr/routes.rst); not run on commits fdf111b, 32b4641 and a50990c, none of whose placements has routed; not run on merge 4209abe, which has not routed; `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
 | Synthesis | 44,671 LUT4, 3,991 CCU2C, 932 DPR16X4, 44,645 FF, 166 DP16KD and 3 DCCA on commit fa4b95c (unit cuts, block RAM write gates, resets on the primary network, runs/pnr/globals.rst); 42,045 LUT4, 4,028 CCU2C, 976 DPR16X4, 41,367 FF, 166 DP16KD on commit d5186ff; 41,270 LUT4, 4,026 CCU2C, 976 DPR16X4, 41,447 FF, 166 DP16KD on commit d56e860 (no collision bypass around the block RAMs: 3,079 LUT4 and 5,032 FF fewer, runs/area/README.rst) and 41,329 LUT4, 4,029 CCU2C, 976 DPR16X4, 41,450 FF, 166 DP16KD on commit 74afb31 (data link receive queue); 44,349 LUT4, 4,023 CCU2C, 976 DPR16X4, 46,479 FF, 166 DP16KD on commit a50990c (per-port completion registers, reset chains inside the transport; split-merge holds 521 flip-flops more, its per-port copies no longer merged across the ports, runs/pnr/routes.rst); 44,357 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,963 FF, 166 DP16KD on commit 32b4641 (reset chains of the far stages); 44,380 LUT4, 4,030 CCU2C, 976 DPR16X4, 45,953 FF, 166 DP16KD on commit fdf111b (receive column stages); 44,295 LUT4, 4,026 CCU2C, 976 DPR16X4, 45,556 FF, 166 DP16KD on merge 2ba1004 and 44,395 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,345 FF, 166 DP16KD on merge 4209abe (path cuts, runs/pnr/cuts.rst); 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
 | Out of context | the host link on commit fdf111b gives clk_link_rx 185.29 and 178.76 MHz, clk_link_tx 200.40 and 200.80 MHz and clk_core 103.57 and 107.20 MHz on seeds 1 and 2, every clock a third above its target (runs/ooc); with the path cuts (`scripts/ooc.sh`, seed 1 unless named) the host link on commit e4a8c7d gives clk_core 106.02 MHz placed and 105.17 routed, link TX 207.17 and link RX 165.48 MHz routed (miss against 166.7 MHz, its tap judge table write), the table controller on commit 1077d62 clk_core 112.92 and 114.96 MHz on seeds 1 and 2 (108.04 and 106.51 before), the transport on commit 434e248 119.76 and 125.88 MHz routed on seeds 1 and 2 (118.72 and 117.54 before); on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | run l7t of commit fa4b95c (seed 7's placement routed with timing) meets every clock: clk_core 80.06 MHz, clk_link_rx 131.67, clk_link_tx 147.28, clk_port_tx 166.72, clk_sdram 136.35, RGMII receive 133.26 to 167.31, clk_ref 93.03 MHz, with hold, routed crossings, PLL arc and flash image passing (runs/pnr/globals.rst, section 5); the flow now routes with timing and its seed is 7; every placement of the resets on the primary network and the unit cuts routed (24 of 24, runs/pnr/globals.rst): run l5 of commit fa4b95c meets every clock except clk_core, at 74.14 MHz against 75 MHz (clk_link_rx 127.11, clk_link_tx 148.52, clk_port_tx 144.76, clk_sdram 116.71, RGMII receive 146.39 to 155.18 MHz), and run l7 too at clk_core 71.30 MHz; clk_core is 67.70 to 74.14 MHz on l1 to l8 (mean 70.22), 62.92 to 72.25 MHz on i1 to i6 of e330ebc and 58.19 to 70.35 MHz on g1 to g5 of d5186ff, against 53.14 to 64.07 MHz on dr1 to dr5 of 74afb31 before; the release runs on four seeds are not met; Every placement of commits d56e860 and 74afb31 left to run routed but one (runs/pnr/static.rst): six static and two heap placements of d56e860 without timing at iterations 166 to 355 (40 to 52 min of router2), five of them again with timing, five static placements of 74afb31, and one of two with the receive side held. Best routed clk_core 65.46 MHz against 75 (run nr2, static placer, no timing; 52.14 to 65.46 MHz over the runs without timing); run nr2t (the same placement with timing) meets every clock but clk_core (62.03 MHz): clk_link_rx 125.44, clk_link_tx 129.79, clk_port_tx 160.69, clk_sdram 114.51, RGMII receive 129.10 to 173.73 MHz. Without timing clk_link_rx is 99.51 to 123.69 MHz. On commit a50990c the static placer used 7.6 % less wire than the heap placer but its routes also turned up (least 667), and the block RAM bands were behind the compact sites from the first iterations (runs/pnr/static.rst, sections 1 and 2). No placement of commit a50990c (netlist of commit 356e423) routed: 21 routes, every one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least), placement estimates clk_core 67.0 to 76.5 MHz, clk_link_rx 139 to 151 MHz with the receive side held but on one seed (124.6) and 98 to 133 MHz without, clk_link_tx 132.7 to 180.4 MHz (runs/pnr/routes.rst, sections 9 and 10). Seed 4 of merge 2ba1004 routed (runs/pnr/routes.rst): without timing at iteration 305 (run f4: clk_core 54.10 MHz, clk_link_rx 91.35, clk_link_tx 144.84, clk_port_tx 128.80, clk_sdram 122.55, RGMII receive 132.45 to 168.66 MHz) and with timing from the same placement at iteration 326 (run t4: clk_core 56.31 MHz against 75, the best routed figure, limited by one reset net; clk_link_rx 118.76 against 125; clk_link_tx 144.89, clk_port_tx 134.63, clk_sdram 139.10, RGMII receive 145.69 to 164.83 MHz, clk_ref 129.40 MHz). Nine other placements of 2ba1004 did not route (317 to 691 overused wires at the least on the four run past iteration 130, the other five stopped before iteration 54), nor did routes with a history weight of 0.3 (least 1,326) or fewer logic sites at the hub (behind the flow at every iteration). With the receive column stages (commit fdf111b) the receive side held by its lanes raises clk_link_rx at placement to 118.9 to 132.3 MHz, and none of its 19 placements had routed when these figures were written (least 179 overused wires). Router2 repeats a route of 2ba1004 exactly on one machine. Two rounds of path cuts (merges 4209abe and 2ba1004, runs/pnr/cuts.rst) take the long clk_core decisions from registers: placement of 2ba1004 estimates clk_core at 77.2, 71.1, 70.7 and 69.2 MHz on seeds 3, 9, 12 and 6 (0, 13, 1 and 33 endpoints over 13.33 ns, against 73 to 285 on the placements of ce7dd9b), clk_link_tx at 147.9 to 172.8 MHz and clk_link_rx at 107.3 to 117.3 MHz. Four placements of 2ba1004 came to 317 to 698 overused wires without timing and rose, and routes with timing of three of them were stopped at iteration 85 to 89, behind (6,300 to 7,550 wires). Seven placements of 4209abe came to 24 to 484 overused wires with the flow's settings and rose (seed 3 stayed at 24 to 80 for 150 iterations), and router seeds and a fixed present weight on its placements did no better. On ce7dd9b router2's alternative weights flattened at 2,538 to 6,353 wires, and timing-driven routes at a rise of 0.1 came to 604 to 827 and rose. `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 did not repeat a route of that netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core (runs/pnr/routed.rst, known issues, item 1) |
-| Clock crossings | routed form passes on run l7t (511 endpoints in 34 clock pairs); routed form passes on the 19 routes of runs/pnr/globals.rst that it was run on (g1 to g5, i1 to i6, l1 to l8), not run on j1 to j5; netlist form passes on commit 4737ee2 (CI dry run); routed form passes on runs nr1 to nr6, nh1, nh2 and nr2t of commit d56e860 (511 endpoints in 34 clock pairs, runs/pnr/static.rst); routed form passes on runs f4 and t4 of merge 2ba1004, 511 endpoints in 34 clock pairs, the PLL lock nets 3.59 and 4.48 ns (runs/pnr/routes.rst); netlist form passes on commits c363fbc and 62aebe0 (CI dry runs); the routed form is not checked on commits fdf111b and 32b4641, which have not routed; netlist form passes on commit 713c755 (CI dry run, merge 2ba1004) and on commit ce7dd9b (`make ci`); no placement of merges 4209abe and 2ba1004 has routed, so their routed crossings are not checked; on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
-| Bitstream and flash image | run l7t of commit fa4b95c packs into a bitstream (not committed), and `make flash-image` and `make pll-arc` pass on it; run l5 of commit fa4b95c and run g2 of d5186ff pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both (runs/pnr/globals.rst); the routes of commits d56e860 and 74afb31 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on run nr2 (runs/pnr/static.rst); runs f4 and t4 of merge 2ba1004 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both; not made for commits fdf111b and 32b4641 (no route); not made for merges 4209abe and 2ba1004 (no route); the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
+| Full-size place and route | the release runs are met on commit fa4b95c: the committed seed 7 (run l7t) and seeds 1, 3 and 8 (runs l1t, l3t, l8t, clk_core 76.83 to 77.31 MHz, clk_link_rx 129.10 to 138.05 MHz), and seed 2 too (l2t, 79.40 MHz), meet every clock with hold and routed crossings, each seed's placement routed again with timing (runs/pnr/globals.rst, section 5; known issues, item 1); run l7t meets every clock: clk_core 80.06 MHz, clk_link_rx 131.67, clk_link_tx 147.28, clk_port_tx 166.72, clk_sdram 136.35, RGMII receive 133.26 to 167.31, clk_ref 93.03 MHz, with hold, routed crossings, PLL arc and flash image passing (runs/pnr/globals.rst, section 5); the flow now routes with timing and its seed is 7; every placement of the resets on the primary network and the unit cuts routed (24 of 24, runs/pnr/globals.rst): run l5 of commit fa4b95c meets every clock except clk_core, at 74.14 MHz against 75 MHz (clk_link_rx 127.11, clk_link_tx 148.52, clk_port_tx 144.76, clk_sdram 116.71, RGMII receive 146.39 to 155.18 MHz), and run l7 too at clk_core 71.30 MHz; clk_core is 67.70 to 74.14 MHz on l1 to l8 (mean 70.22), 62.92 to 72.25 MHz on i1 to i6 of e330ebc and 58.19 to 70.35 MHz on g1 to g5 of d5186ff, against 53.14 to 64.07 MHz on dr1 to dr5 of 74afb31 before; the release runs on four seeds are not met; Every placement of commits d56e860 and 74afb31 left to run routed but one (runs/pnr/static.rst): six static and two heap placements of d56e860 without timing at iterations 166 to 355 (40 to 52 min of router2), five of them again with timing, five static placements of 74afb31, and one of two with the receive side held. Best routed clk_core 65.46 MHz against 75 (run nr2, static placer, no timing; 52.14 to 65.46 MHz over the runs without timing); run nr2t (the same placement with timing) meets every clock but clk_core (62.03 MHz): clk_link_rx 125.44, clk_link_tx 129.79, clk_port_tx 160.69, clk_sdram 114.51, RGMII receive 129.10 to 173.73 MHz. Without timing clk_link_rx is 99.51 to 123.69 MHz. On commit a50990c the static placer used 7.6 % less wire than the heap placer but its routes also turned up (least 667), and the block RAM bands were behind the compact sites from the first iterations (runs/pnr/static.rst, sections 1 and 2). No placement of commit a50990c (netlist of commit 356e423) routed: 21 routes, every one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least), placement estimates clk_core 67.0 to 76.5 MHz, clk_link_rx 139 to 151 MHz with the receive side held but on one seed (124.6) and 98 to 133 MHz without, clk_link_tx 132.7 to 180.4 MHz (runs/pnr/routes.rst, sections 9 and 10). Seed 4 of merge 2ba1004 routed (runs/pnr/routes.rst): without timing at iteration 305 (run f4: clk_core 54.10 MHz, clk_link_rx 91.35, clk_link_tx 144.84, clk_port_tx 128.80, clk_sdram 122.55, RGMII receive 132.45 to 168.66 MHz) and with timing from the same placement at iteration 326 (run t4: clk_core 56.31 MHz against 75, the best routed figure, limited by one reset net; clk_link_rx 118.76 against 125; clk_link_tx 144.89, clk_port_tx 134.63, clk_sdram 139.10, RGMII receive 145.69 to 164.83 MHz, clk_ref 129.40 MHz). Nine other placements of 2ba1004 did not route (317 to 691 overused wires at the least on the four run past iteration 130, the other five stopped before iteration 54), nor did routes with a history weight of 0.3 (least 1,326) or fewer logic sites at the hub (behind the flow at every iteration). With the receive column stages (commit fdf111b) the receive side held by its lanes raises clk_link_rx at placement to 118.9 to 132.3 MHz, and none of its 19 placements had routed when these figures were written (least 179 overused wires). Router2 repeats a route of 2ba1004 exactly on one machine. Two rounds of path cuts (merges 4209abe and 2ba1004, runs/pnr/cuts.rst) take the long clk_core decisions from registers: placement of 2ba1004 estimates clk_core at 77.2, 71.1, 70.7 and 69.2 MHz on seeds 3, 9, 12 and 6 (0, 13, 1 and 33 endpoints over 13.33 ns, against 73 to 285 on the placements of ce7dd9b), clk_link_tx at 147.9 to 172.8 MHz and clk_link_rx at 107.3 to 117.3 MHz. Four placements of 2ba1004 came to 317 to 698 overused wires without timing and rose, and routes with timing of three of them were stopped at iteration 85 to 89, behind (6,300 to 7,550 wires). Seven placements of 4209abe came to 24 to 484 overused wires with the flow's settings and rose (seed 3 stayed at 24 to 80 for 150 iterations), and router seeds and a fixed present weight on its placements did no better. On ce7dd9b router2's alternative weights flattened at 2,538 to 6,353 wires, and timing-driven routes at a rise of 0.1 came to 604 to 827 and rose. `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 did not repeat a route of that netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core (runs/pnr/routed.rst, known issues, item 1) |
+| Clock crossings | routed form passes on runs l1t, l2t, l3t, l7t and l8t (511 endpoints in 34 clock pairs on l7t); routed form passes on the 19 routes of runs/pnr/globals.rst that it was run on (g1 to g5, i1 to i6, l1 to l8), not run on j1 to j5; netlist form passes on commit 4737ee2 (CI dry run); routed form passes on runs nr1 to nr6, nh1, nh2 and nr2t of commit d56e860 (511 endpoints in 34 clock pairs, runs/pnr/static.rst); routed form passes on runs f4 and t4 of merge 2ba1004, 511 endpoints in 34 clock pairs, the PLL lock nets 3.59 and 4.48 ns (runs/pnr/routes.rst); netlist form passes on commits c363fbc and 62aebe0 (CI dry runs); the routed form is not checked on commits fdf111b and 32b4641, which have not routed; netlist form passes on commit 713c755 (CI dry run, merge 2ba1004) and on commit ce7dd9b (`make ci`); no placement of merges 4209abe and 2ba1004 has routed, so their routed crossings are not checked; on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
+| Bitstream and flash image | runs l1t, l2t, l3t, l7t and l8t of commit fa4b95c pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on l7t and l3t; run l5 of commit fa4b95c and run g2 of d5186ff pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both (runs/pnr/globals.rst); the routes of commits d56e860 and 74afb31 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on run nr2 (runs/pnr/static.rst); runs f4 and t4 of merge 2ba1004 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both; not made for commits fdf111b and 32b4641 (no route); not made for merges 4209abe and 2ba1004 (no route); the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **Timing is closed on the committed seed only.** Run l7t (commit fa4b95c, the placement of
-   seed 7 routed with timing) meets every clock with hold: clk_core 80.06 MHz, clk_link_rx
-   131.67, clk_link_tx 147.28, clk_port_tx 166.72, clk_sdram 136.35 MHz (runs/pnr/globals.rst,
-   section 5). The release needs one of three other seeds to meet every clock too; the routes
-   with timing of the other placements are given there. Without timing clk_core misses 75 MHz
-   on every route. Three attempts since the
+1. **Timing closure rests on routes with timing of placements made before.** On commit fa4b95c
+   the committed seed 7 (run l7t: clk_core 80.06 MHz, clk_link_rx 131.67, clk_link_tx 147.28
+   MHz) and seeds 1, 3 and 8 (runs l1t, l3t, l8t: clk_core 76.83 to 77.31 MHz), and seed 2 too,
+   meet every clock with hold (runs/pnr/globals.rst, section 5). Each was placed by the flow
+   without timing-driven routing and routed again from that placement with timing, which the
+   flow now does in one run; `make pnr-seeds` was not run again from a clean checkout with the
+   new defaults, and that router2 repeats these routes exactly was not checked. The margins are
+   small: clk_core 1.8 to 5.1 MHz, clk_link_rx 0.28 to 13.05 MHz, and hold rests on the assumed
+   skew (items 19 and 36). Without timing clk_core misses 75 MHz on every route. Three attempts since the
    figures below (runs/pnr/globals.rst) put the core and link receive resets on primary clock
    networks and cut the deep paths of the units in two rounds, and every one of their 24
    placements routed. The best is run l5 of commit fa4b95c at 74.14 MHz (0.16 ns short), which
