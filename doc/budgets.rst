@@ -122,6 +122,18 @@ costs about 2.54 µs of SDRAM time, so the table sustains at most 393,000 I/Os p
 in both directions move 968 MB/s of data at line rate, so the smallest I/O that sustains line rate is
 2,462 bytes, rounded up to five 512-byte blocks or one 4,096-byte block.
 
+Start latency
+-------------
+
+A start takes effect when its context fill has returned through the in-order SDRAM request queue.
+At the load above the SoC writes the contexts and page lists of eight I/Os (32 context words and up
+to 24 page-list words) and then their eight starts. The last start's fill can find the queue's other
+15 places taken by page-list line fills of eight words, and it follows the 56 table writes and the
+seven earlier context fills. With 60 ns of row overhead per request and a 70 ns refresh every 7.5 µs
+(both assumed) the fill returns 21.6 µs after the start reaches the queue. With 1.5 µs (assumed) for
+the link, the register decoder and the context pipeline, a start takes effect within 23.1 µs of the
+end of its ``CMD_START`` write on the link.
+
 Field upgrade growth
 --------------------
 

@@ -52,8 +52,8 @@ Registers
 =========
 
 Every register is 64 bits wide at an 8-byte aligned address, and the SoC reaches it with an MWR or
-MRD of exactly 8 bytes (the table window and the flash data window also take longer writes of up to
-256 bytes). A read of an unmapped address completes with status unsupported, and a write to it is
+MRD of exactly 8 bytes (the table window, the flash data window and the control transmit windows also
+take longer writes of up to 256 bytes). A read of an unmapped address completes with status unsupported, and a write to it is
 dropped and counted in ``STATUS``. The global registers are given below.
 
 ==========  ===================  ====  ==========================================================
@@ -61,8 +61,10 @@ Address     Name                 Type  Content
 ==========  ===================  ====  ==========================================================
 0x0000      ``ID_VERSION``       RO    0x4945_0100_0100_0001 in release 1.0
 0x0008      ``STATUS``           RO    bit 0 link up, 1 table ready, 2 table lost, 3 trial timer
-                                       running, 4 table write refused, 5 session renewed,
-                                       6 unmapped write seen, 7 flash busy
+                                       running, 4 table write refused, 5 session renewed (set at
+                                       every clear of the data link layer by an INIT, the first
+                                       exchange after a reset included), 6 unmapped write seen,
+                                       7 flash busy
 0x0010      ``CONTROL``          W1C   writing 1 to bit 2, 4, 5 or 6 clears that status bit
 0x0018      ``CPL_BASE``         RW    completion ring base, 4 KiB aligned host address
 0x0020      ``CPL_SIZE``         RW    log2 of the ring's entries, 4 to 12
@@ -79,7 +81,8 @@ Address     Name                 Type  Content
 0x0078      ``RESET_REQUEST``    WO    pulses one domain's reset: bit 0 core, 1 port transmit, 2 to 5
                                        port receive 0 to 3, 6 link, 7 SDRAM
 0x0800      ``PEER_MAC``         RW    32 entries at 0x0800 + 8 *i*, bits 47:0 a partner's MAC
-                                       address, its first byte on the wire in bits 47:40
+                                       address, its first byte on the wire in bits 47:40, bits
+                                       63:48 are ignored and read as 0
 ==========  ===================  ====  ==========================================================
 
 The host link registers start at 0x0100 and are given below.
@@ -87,7 +90,8 @@ The host link registers start at 0x0100 and are given below.
 ==========  =====================  ====  ========================================================
 Address     Name                   Type  Content
 ==========  =====================  ====  ========================================================
-0x0100      ``LINK_STATE``         RO    bits 3:0 training state, bit 4 up, bits 31:16 retrains
+0x0100      ``LINK_STATE``         RO    bits 3:0 training state, bit 4 up, bits 31:16 retrains,
+                                         every exit from the up state
 0x0108      ``LINK_SESSION``       RO    bits 15:0 own session, bits 31:16 peer session
 0x0110      ``LINK_ERRORS``        RO    bits 15:0 NAKs sent, 31:16 replays, 47:32 code errors,
                                          63:48 control words with a bad CRC
@@ -110,12 +114,14 @@ Offset    Name                   Type  Content
 0x28      ``BLOCKS_CHECKED``     RO    blocks through the port's two lanes
 0x30      ``CHECK_ERRORS``       RO    bits 15:0 guard, 31:16 application tag, 47:32 reference tag
 0x38      ``ABORTS_IGNORED``     RO    aborts of a context not active on the port
-0x40      ``PORT_OWN_MAC``       RW    bits 47:0 the port's own MAC address, first byte in 47:40
+0x40      ``PORT_OWN_MAC``       RW    bits 47:0 the port's own MAC address, first byte in 47:40,
+                                       bits 63:48 are ignored and read as 0
 0x80      ``MAC_RX_FRAMES``      RO    frames received with a good FCS
 0x88      ``MAC_RX_ERRORS``      RO    bits 31:0 FCS or receive errors, 63:32 cut or overflowed
-0x90      ``MAC_TX_FRAMES``      RO    frames sent
+0x90      ``MAC_TX_FRAMES``      RO    frames sent with a good FCS, PAUSE frames included
 0x98      ``MAC_TX_ERRORS``      RO    frames sent with an inverted FCS
-0xA0      ``MAC_PAUSE``          RO    bits 31:0 PAUSE frames sent, 63:32 PAUSE frames received
+0xA0      ``MAC_PAUSE``          RO    bits 31:0 PAUSE frames sent, 63:32 PAUSE frames received that
+                                       act on the transmitter
 ========  =====================  ====  ==========================================================
 
 Port *p*'s control transmit window is 2 KiB at 0x2000 + 0x800 × *p*. The flash registers are at

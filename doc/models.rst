@@ -131,8 +131,6 @@ The specification leaves the following open, and the model takes them as stated.
 * Only a reset gives a side a new session. The clear that follows a mismatched INIT keeps the own
   session. When the clear also renews it, every INIT in flight names a session that is gone and the
   exchange never completes.
-* The INIT that clears a side also completes its exchange when it already names the side's own
-  session.
 * A side whose exchange is not complete drops packets, ACK, NAK and UPDATE without an answer. They
   are stale after a reset or come from a peer that completed first. Taking a stale UPDATE there
   overflows the receive buffer.

@@ -60,7 +60,10 @@ Offset   Bytes  Field             Meaning
 A data frame received for a write I/O is matched to the I/O by its ``context`` field. The device
 accepts it only if the context is active and pinned, belongs to this port, is a write, and the
 frame's ``first_block`` equals the next block the I/O expects. A data frame that fails this match
-is dropped and counted (``rx_unmatched``). Every other frame is a control frame.
+is dropped and counted (``rx_unmatched``), so a data frame that arrives before its I/O's start has
+taken effect is unmatched and the I/O then waits for that block. A start takes effect within 23.1 µs
+of the end of its ``CMD_START`` write on the link at the load of section Budgets (Start latency),
+and the partner must not send a write I/O's frames earlier. Every other frame is a control frame.
 
 A read I/O sends its blocks in data frames built by the device with the same header. The device
 sets ``flags`` bit 0 on the last frame. A read frame carries eight 512-byte blocks or one 4,096-byte
@@ -228,8 +231,10 @@ and *q* the parity of all 72 bits. A word with *q* = 0 and *s* = 0 is clean. Wit
 names check bit 7, a power of two names that check bit and a data position names that data bit,
 which is corrected. Every other combination is uncorrectable. For example, the data word 1 has check
 byte 0x83 and the all-ones word 0xFF. A single-bit error is corrected and counted, and a
-double-bit error is reported as uncorrectable. An uncorrectable context fill refuses the start with
-status ``ECC``, an uncorrectable page-list fill ends the I/O with status ``ECC``, and an
+double-bit error is reported as uncorrectable. A corrected word is not written back, so it is
+corrected and counted again at each read. An uncorrectable context fill refuses the start with
+status ``ECC``, an uncorrectable page-list entry ends the I/O with status ``ECC`` when a frame needs
+it, and an
 uncorrectable table-window read returns a completion with status ``ECC``.
 
 Contexts, Starts and Completions
@@ -316,7 +321,8 @@ Offset   Bytes  Field            Meaning
 =======  =====  ===============  ===============================================================
 
 The phase bit is 1 in the first pass around the ring and toggles at each wrap, so the SoC sees a
-new entry without reading ``CPL_HEAD``. The ring is empty when ``CPL_HEAD`` equals ``CPL_TAIL``, and
+new entry without reading ``CPL_HEAD``. Entries of different ports can land out of slot order, so
+the SoC takes its head slot once its phase bit shows it written. The ring is empty when ``CPL_HEAD`` equals ``CPL_TAIL``, and
 the device keeps at most one entry fewer than the ring's size unread. The device never writes an entry into a slot that the SoC
 has not freed by advancing ``CPL_TAIL``, and it holds the port's queue while the ring is full. The
 status codes are given below.
@@ -466,7 +472,8 @@ session. An I/O failed this way gets no completion entry, because the ring belon
 previous session, and is counted in ``LINK_FAILED_IO``. Nothing under way at the clear reaches the
 new peer: the packet being framed is dropped to its last word, a packet not yet framed is never
 started, and a register read of the old session is never answered. When a side has received an INIT that names
-its own session and matches the remembered peer, the exchange is complete: it purges its replay
+its own session and matches the remembered peer, the exchange is complete. The INIT that clears a
+side also completes its exchange when it already names the side's own session. On completion a side purges its replay
 buffer up to the INIT's expected sequence number, replays from there, sends its credit totals, and
 resumes. In the up state each side goes on sending INIT at least once every 1,024 columns, because
 the peer may not yet have received an INIT that names its session. An INIT that matches in the up
@@ -599,7 +606,8 @@ the logic behind it is in reset. The effect of each reset alone is given below.
 ================  ================================================================================
 Domain            Effect of its reset alone
 ================  ================================================================================
-core              every unit of the core and the data link layer is cleared, the session changes,
+core              every unit of the core and the data link layer is cleared, every counter
+                  register is cleared, the MAC counters included, the session changes,
                   every active I/O is lost, ports drop received frames until the release
 port receive p    the frame in progress is ended with a reset mark and dropped, its I/O fails with
                   ``PORT_RESET``
@@ -640,7 +648,9 @@ A data frame is unmatched, dropped and counted in ``RX_UNMATCHED`` bits 31:0 whe
 active on the port for that direction, when its ``first_block`` is not the next block of the I/O,
 when its ``flags`` bit 1 differs from the context's PI format, when its ``block_count`` is not 1 to
 8 (exactly 1 for 4,096-byte blocks), when it runs past the I/O's length, or when its length does not
-match its block count. A data frame with a bad FCS is dropped and its I/O continues. A control frame
+match its block count. A data frame with a bad FCS is dropped and its I/O continues. A control frame's
+length, for the 2,040-byte limit, the ring segment and the entry, runs from its destination address
+to the end of its payload, without the FCS. A control frame
 that arrives while the control staging buffer is busy, or that is longer than 2,040 bytes, is dropped
 and counted in ``RX_UNMATCHED`` bits 63:32. One control frame is staged at a time. Its ring slot is
 ``CTRL_BASE + 2,048 * slot``, its segment length is the frame length rounded up to 8, and its
@@ -657,7 +667,9 @@ PAUSE replaces the time left. A port transmit reset drops the time left. The dev
 padding. Every port keeps a copy of the peer address table, written along with ``PEER_MAC``, and a read
 frame takes its destination from the entry that its context's ``peer`` field names.
 A control frame from the transmit window goes out at the next frame boundary, ahead of waiting data
-frames. A doorbell while the window is busy, or with a length of 0 or over 2,048, is ignored.
+frames. The window is busy (``CMD_STATUS`` bit 8) from the doorbell until the frame has been
+copied out of it; a doorbell after that sends the window again. A doorbell while the window is busy,
+or with a length of 0 or over 2,048, is ignored.
 
 The MAC reports every frame of its transmit buffer back to the core, in order, once the last byte of
 its FCS has left the pins, and the report says whether that FCS was good. PAUSE frames are not
@@ -680,7 +692,9 @@ and ``blocks_done`` counts the blocks of frames reported good. When a read I/O f
 a frame of it that has not begun to pass to the MAC is dropped in the port and never sent, and a
 frame already passing is ended at once with an inverted FCS. No frame of a failed or aborted read
 I/O is therefore handed to the MAC whole once the port knows of the failure, and a frame handed over
-whole before that counts only by its report. A lookup that misses for a pinned read context fails
+whole before that counts only by its report. The entry of a failed or aborted read I/O can land
+before a frame that it cut has left the MAC; such a frame never counts in ``blocks_done``. A lookup
+that misses for a pinned read context fails
 the I/O with ``TABLE_LOST``, and an uncorrectable page-list entry fails it with ``ECC``. A merge
 credit returns when its frame has been handed to the MAC and the slot has been read out. At a
 session renewal every I/O held in a port's queue fails silently, including one already ending, and
@@ -718,8 +732,10 @@ Writing ``CPL_BASE`` or ``CPL_SIZE`` resets the ring's head and tail and sets th
 control ring behaves alike. ``CPL_SIZE`` is clamped to 4 to 12 and ``CTRL_SIZE`` to 1 to 8, and the
 low 12 bits of both bases read as 0. Write-only registers read as 0, writes to read-only registers
 are ignored, and both answer ``OK``. Unmapped addresses answer unsupported, and a write to one also
-sets ``STATUS`` bit 6. The 64-bit counters wrap, ``BLOCKS_CHECKED`` counts every block completed in
-either lane, and ``ECC_COUNT`` saturates. A read returns both halves of a 64-bit counter as of the
+sets ``STATUS`` bit 6. The 64-bit counters wrap and ``ECC_COUNT`` saturates. ``BLOCKS_CHECKED`` and
+``CHECK_ERRORS`` count every block that passes a lane, also in a frame that is then dropped. A
+frame refused by the match never enters the lane; one whose length does not match its block count
+is refused after it. A read returns both halves of a 64-bit counter as of the
 same update. A register value travels in the link payload with its bits 63:56 in byte 0. Word *n*
 of ``FLASH_DATA`` holds flash bytes 8\ *n* to 8\ *n* + 7 with the first in bits 63:56, so the
 payload bytes of a window access are the flash bytes in order.
@@ -732,7 +748,8 @@ used, so they are never written. Refresh runs between requests. After an SDRAM r
 flight returns its remaining words with an error mark and window reads in flight answer not ready.
 Errors in check bits count as corrected. The register decoder handles one access at a time. It
 accepts the next register write only when the previous table write has reached the SDRAM queue, or,
-for the context area, when the context pipeline has answered it.
+for the context area, when the context pipeline has answered it. A start whose context fill is in
+flight at an SDRAM reset is refused with ``ECC``.
 
 Page-list caches
 ----------------

@@ -234,6 +234,20 @@ def main():
         print(f"{pages} data page(s): {words} words, {io_ns:.0f} ns per I/O,"
               f" ceiling {ceiling / 1000:.0f} k I/O/s, line rate needs I/O of {smallest:.0f} B")
 
+    print("== Start latency")
+    queue_depth = 16                    # SDRAM request queue of the table controller
+    path_ns = 1500.0                    # ASSUMED link, register decoder and context pipeline
+    refresh_share = 70.0 / 7500.0       # ASSUMED tRFC 70 ns every 750 SDRAM cycles
+    batch = 8
+    table_words = batch * 4 + batch * 3
+    ahead_ns = ((queue_depth - 1) * (8 * word_ns + row_ns)
+                + table_words * (word_ns + row_ns)
+                + (batch - 1) * (4 * word_ns + row_ns))
+    fill_ns = 4 * word_ns + row_ns
+    start_ns = path_ns + (ahead_ns + fill_ns) / (1 - refresh_share)
+    print(f"ahead of the last start of a batch: {queue_depth - 1} line fills, {table_words} table"
+          f" words, {batch - 1} context fills; start takes effect within {start_ns / 1000:.1f} us")
+
     print("== Field upgrade")
     lane = 900
     for guard, cost in ((32, 100), (64, 190)):
