@@ -543,7 +543,7 @@ module flash_access
               rsp.status <= REG_NOT_READY;
             else if (!request_at_command)
               rsp.status <= REG_UNSUPPORTED;
-          end else if (!request_at_command && !data_access) begin
+          end else if (!request_at_command && !request_at_status && !data_access) begin
             rsp.status <= REG_UNSUPPORTED;
           end
         end

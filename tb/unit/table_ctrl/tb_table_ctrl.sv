@@ -588,6 +588,20 @@ module tb_table_ctrl;
     reg_read(REG_STATUS, rdata, status);
     check(rdata[6] == 1'b0 && rdata[3] == 1'b0, "flag cleared, no trial");
 
+    // Read-only and unmapped writes in the flash block
+    reg_read(REG_FLASH_BASE + 32'(FLASH_STATUS), flash_status, status);
+    reg_access(1'b1, REG_FLASH_BASE + 32'(FLASH_STATUS), ~flash_status, rdata, status);
+    check(status == REG_OK, "FLASH_STATUS write answers OK");
+    reg_read(REG_STATUS, rdata, status);
+    check(rdata[6] == 1'b0, "FLASH_STATUS write not counted as unmapped");
+    reg_read(REG_FLASH_BASE + 32'(FLASH_STATUS), rdata, status);
+    check(rdata == flash_status && status == REG_OK, "FLASH_STATUS unchanged by the write");
+    reg_access(1'b1, REG_FLASH_BASE + 32'h018, 64'd1, rdata, status);
+    check(status == REG_UNSUPPORTED, "unmapped flash write is unsupported");
+    reg_read(REG_STATUS, rdata, status);
+    check(rdata[6] == 1'b1, "unmapped flash write flagged");
+    reg_write(REG_CONTROL, 64'h40);
+
     reg_write(REG_CPL_BASE, 64'h0000_0012_3456_7FFF);
     reg_read(REG_CPL_BASE, rdata, status);
     check(rdata == 64'h0000_0012_3456_7000 && cpl_base == rdata, "CPL_BASE aligned");
