@@ -34,11 +34,9 @@ module reset_ctrl #(
   logic [2:0] link_count;
 
   // ==========================================================================
-  // Power-on hold
+  // Board reset
   // ==========================================================================
   (* keep *) logic rst_ref;  // keeps its name for the crossing table
-  logic [4:0] power_count;
-  logic       clocks_ready;
 
   reset_sync u_ref_reset (
     .clk       (clk_ref),
@@ -46,19 +44,21 @@ module reset_ctrl #(
     .rst       (rst_ref)
   );
 
-  always_ff @(posedge clk_ref or posedge rst_ref)
-    if (rst_ref)
-      power_count <= '0;
-    else if (power_count != '1)
-      power_count <= power_count + 1'b1;
-
-  assign clocks_ready = power_count == '1;
-
   // ==========================================================================
-  // PLL lock
+  // PLL lock hold
   // ==========================================================================
-  logic lock_a;
-  logic lock_b;
+  // A PLL counts as locked once LOCK has stayed high for 64 cycles, and the
+  // count restarts at every fall. PLL A's count runs on for four more cycles
+  // before the port and link domains are let go, so the core leaves reset
+  // first. The held flags take the synchronized LOCK directly, so a fall
+  // asserts the resets without waiting for the count to clear.
+  logic       lock_a;
+  logic       lock_b;
+  logic [6:0] hold_a;
+  logic [6:0] hold_b;
+  logic       held_a_core;
+  logic       held_a_ports;
+  logic       held_b;
 
   sync_bits #(.WIDTH(2)) u_lock (
     .clk (clk_ref),
@@ -66,6 +66,26 @@ module reset_ctrl #(
     .in  ({pll_b_lock, pll_a_lock}),
     .out ({lock_b, lock_a})
   );
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) begin
+      hold_a <= '0;
+      hold_b <= '0;
+    end else begin
+      if (!lock_a)
+        hold_a <= '0;
+      else if (!(hold_a[6] && hold_a[2]))
+        hold_a <= hold_a + 1'b1;
+
+      if (!lock_b)
+        hold_b <= '0;
+      else if (!hold_b[6])
+        hold_b <= hold_b + 1'b1;
+    end
+
+  assign held_a_core  = lock_a && hold_a[6];
+  assign held_a_ports = lock_a && hold_a[6] && hold_a[2];
+  assign held_b       = lock_b && hold_b[6];
 
   // ==========================================================================
   // Requests into the reference domain
@@ -105,16 +125,20 @@ module reset_ctrl #(
 
   always_comb
     for (int domain = 0; domain < DOMAINS; domain++)
-      domain_hold[domain] = rst_ref | ~clocks_ready | stretching[domain]
-                          | (domain == SDRAM ? ~lock_b : ~lock_a);
+      if (domain == SDRAM)
+        domain_hold[domain] = rst_ref | stretching[domain] | ~held_b;
+      else if (domain == CORE)
+        domain_hold[domain] = rst_ref | stretching[domain] | ~held_a_core;
+      else
+        domain_hold[domain] = rst_ref | stretching[domain] | ~held_a_ports;
 
-  assign board_reset_async = rst_ref | ~clocks_ready | ~lock_a;
+  assign board_reset_async = rst_ref | ~held_a_core;
 
   logic [DOMAINS-1:0] reset_next;
 
   always_comb begin
     reset_next       = domain_hold;
-    reset_next[LINK] = link_step != LINK_RUN;
+    reset_next[LINK] = domain_hold[LINK] || link_step != LINK_RUN;
   end
 
   // Each domain's reset level leaves through two flip-flops of its own, kept
@@ -122,7 +146,13 @@ module reset_ctrl #(
   // domain's synchronizer over three nets and the crossing into the domain is
   // only the last of them. The stages also keep decode glitches off the
   // synchronizers' asynchronous inputs. Board reset still asserts them at once.
-  logic [DOMAINS-1:0] reset_stage;
+  // Both stages start set, as the configured device does, so that a
+  // simulation starts inside the board reset and the session counter sees
+  // no reset edge at power-up.
+  /* verilator lint_off PROCASSINIT */
+  logic [DOMAINS-1:0] reset_stage = '1;
+  logic [DOMAINS-1:0] reset_level = '1;
+  /* verilator lint_on PROCASSINIT */
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_level
     (* keep *) always_ff @(posedge clk_ref or posedge rst_ref)
@@ -133,10 +163,12 @@ module reset_ctrl #(
 
     (* keep *) always_ff @(posedge clk_ref or posedge rst_ref)
       if (rst_ref)
-        reset_async[domain] <= 1'b1;
+        reset_level[domain] <= 1'b1;
       else
-        reset_async[domain] <= reset_stage[domain];
+        reset_level[domain] <= reset_stage[domain];
   end
+
+  assign reset_async = reset_level;
 
   // ==========================================================================
   // Edge-clock start sequence of the link
@@ -182,18 +214,27 @@ module reset_ctrl #(
   // ==========================================================================
   // Session counter
   // ==========================================================================
-  // Counts core resets, so the link sees a new session after each one. The
-  // value only changes while the core is held in reset.
-  logic core_reset_q;
+  // Counts the starts of core resets, board resets and PLL A losses
+  // included, so the link sees a new session after each one. The counter and
+  // its edge detector have no reset and start from their configuration
+  // values, because a board reset must move the session on, not restart it.
+  // The core reset level is asserted asynchronously by the board reset, so
+  // it passes two flip-flops before its edge is taken.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic core_reset_meta   = 1'b1;
+  logic            core_reset_seen   = 1'b1;
+  logic            core_reset_last   = 1'b1;
+  logic [15:0]     session           = 16'd1;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk_ref or posedge rst_ref)
-    if (rst_ref) begin
-      session_seed <= 16'd1;
-      core_reset_q <= 1'b1;
-    end else begin
-      core_reset_q <= reset_async[CORE];
-      if (reset_async[CORE] && !core_reset_q)
-        session_seed <= (session_seed == 16'hFFFF) ? 16'd1 : session_seed + 1'b1;
-    end
+  always_ff @(posedge clk_ref) begin
+    core_reset_meta <= reset_level[CORE];
+    core_reset_seen <= core_reset_meta;
+    core_reset_last <= core_reset_seen;
+    if (core_reset_seen && !core_reset_last)
+      session <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+  end
+
+  assign session_seed = session;
 
 endmodule
