@@ -17,7 +17,7 @@ for variant in clean unsynchronized; do
   mkdir -p "$out/$variant"
   yosys -q -l "$out/$variant/synth.log" -p "
     read_slang $defines -v $cells rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
-      rtl/common/reset_launch.sv rtl/common/async_fifo.sv $cases/crossing_pair.sv
+      rtl/common/reset_launch.sv rtl/common/reset_handshake.sv rtl/common/async_fifo.sv $cases/crossing_pair.sv
     hierarchy -check -top crossing_pair
     synth_ecp5 -nowidelut -top crossing_pair -json $out/$variant/crossing_pair.json
   "

@@ -5,6 +5,9 @@
 // Either side's reset flushes both sides, so neither side accepts a transfer
 // while the other is in reset. Both resets must stay asserted for at least
 // four cycles of the slower clock so that the flush reaches the far side.
+// Where a side's clock can stop while its logic is out of reset, that side
+// answers the other's reset and the other waits for the answer
+// (rtl/common/reset_handshake.sv), so the flush holds with the clock stopped.
 // The read pointer is converted to binary one cycle after it is synchronized,
 // which keeps the write level off the Gray decode and only makes it later.
 // Both flags are registered, and each flush sets its own flag, so no reset
@@ -12,8 +15,10 @@
 // after a write flush, which only delays the first push. Otherwise both
 // flags equal the level compares in every cycle.
 module async_fifo #(
-  parameter int WIDTH = 32,
-  parameter int DEPTH = 16
+  parameter int WIDTH       = 32,
+  parameter int DEPTH       = 16,
+  parameter bit WRITE_STOPS = 1'b0,  // write clock can stop out of reset
+  parameter bit READ_STOPS  = 1'b0   // read clock can stop out of reset
 ) (
   // Each reset is also sampled by the other side's synchronizer
   /* verilator lint_off SYNCASYNCNET */
@@ -46,19 +51,29 @@ module async_fifo #(
   logic write_rst_level;
   logic read_rst_level;
 
-  reset_launch u_write_reset_level (.clk (write_clk), .rst (write_rst), .level (write_rst_level));
-  reset_launch u_read_reset_level  (.clk (read_clk),  .rst (read_rst),  .level (read_rst_level));
-
-  sync_bits #(.RESET_VALUE(1'b1)) u_read_reset_to_write (
+  sync_bits #(.RESET_VALUE(!READ_STOPS)) u_read_reset_to_write (
     .clk (write_clk), .rst (write_rst), .in (read_rst_level), .out (read_in_reset_w)
   );
 
-  sync_bits #(.RESET_VALUE(1'b1)) u_write_reset_to_read (
+  sync_bits #(.RESET_VALUE(!WRITE_STOPS)) u_write_reset_to_read (
     .clk (read_clk), .rst (read_rst), .in (write_rst_level), .out (write_in_reset_r)
   );
 
-  assign write_flush = write_rst | read_in_reset_w;
-  assign read_flush  = read_rst  | write_in_reset_r;
+  reset_handshake #(.WAIT(READ_STOPS), .ANSWER(WRITE_STOPS)) u_write_handshake (
+    .clk       (write_clk),
+    .rst       (write_rst),
+    .far_reset (read_in_reset_w),
+    .level     (write_rst_level),
+    .clear     (write_flush)
+  );
+
+  reset_handshake #(.WAIT(WRITE_STOPS), .ANSWER(READ_STOPS)) u_read_handshake (
+    .clk       (read_clk),
+    .rst       (read_rst),
+    .far_reset (write_in_reset_r),
+    .level     (read_rst_level),
+    .clear     (read_flush)
+  );
 
   // ==========================================================================
   // Storage

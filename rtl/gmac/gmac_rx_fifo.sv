@@ -5,7 +5,9 @@
 // The common async_fifo reads its storage combinationally and so cannot use
 // block RAM. This FIFO keeps the same Gray-pointer crossing and reset rules
 // (either side's reset flushes both) around a registered-read ram_sdp, with a
-// two-register prefetch on the read side.
+// two-register prefetch on the read side. The receive clock comes from the
+// PHY and can stop, so the write side answers the read side's reset and the
+// read side waits for that answer.
 //
 // Entries pushed while hold is high stay unpublished, and rewind drops them
 // again. The published pointer then catches up one entry at a time, so it
@@ -57,23 +59,32 @@ module gmac_rx_fifo #(
   // Each side's reset level crosses from a flip-flop of its own
   logic write_rst_level;
   logic read_rst_level;
-
-  reset_launch u_write_reset_level (.clk (write_clk), .rst (write_rst), .level (write_rst_level));
-  reset_launch u_read_reset_level  (.clk (read_clk),  .rst (read_rst),  .level (read_rst_level));
+  logic write_clear;
+  logic read_clear;
 
   sync_bits #(.RESET_VALUE(1'b1)) u_read_reset_to_write (
     .clk (write_clk), .rst (write_rst), .in (read_rst_level), .out (read_in_reset_w)
   );
 
-  sync_bits #(.RESET_VALUE(1'b1)) u_write_reset_to_read (
+  sync_bits #(.RESET_VALUE(1'b0)) u_write_reset_to_read (
     .clk (read_clk), .rst (read_rst), .in (write_rst_level), .out (write_in_reset_r)
   );
 
-  logic write_clear;
-  logic read_clear;
+  reset_handshake #(.ANSWER(1'b1)) u_write_handshake (
+    .clk       (write_clk),
+    .rst       (write_rst),
+    .far_reset (read_in_reset_w),
+    .level     (write_rst_level),
+    .clear     (write_clear)
+  );
 
-  assign write_clear = write_rst | read_in_reset_w;
-  assign read_clear  = read_rst  | write_in_reset_r;
+  reset_handshake #(.WAIT(1'b1)) u_read_handshake (
+    .clk       (read_clk),
+    .rst       (read_rst),
+    .far_reset (write_in_reset_r),
+    .level     (read_rst_level),
+    .clear     (read_clear)
+  );
 
   // The writer registers its flush as data. The read flush leaves as a
   // flip-flop that the clear sets, so the core reset reaches only reset pins,

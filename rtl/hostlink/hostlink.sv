@@ -333,7 +333,7 @@ module hostlink
   assign rx_fifo_data    = rx_stage_data[1];
   assign rx_phy_overflow = rx_overflow_return[1];
 
-  async_fifo #(.WIDTH(109), .DEPTH(16)) u_rx_fifo (
+  async_fifo #(.WIDTH(109), .DEPTH(16), .WRITE_STOPS(1'b1)) u_rx_fifo (
     .write_clk   (clk_link_rx),
     .write_rst   (rst_rx_copy[1]),
     .push        (rx_fifo_push),
@@ -347,7 +347,7 @@ module hostlink
     .empty       (rx_fifo_empty)
   );
 
-  async_fifo #(.WIDTH(13), .DEPTH(16)) u_report_fifo (
+  async_fifo #(.WIDTH(13), .DEPTH(16), .WRITE_STOPS(1'b1)) u_report_fifo (
     .write_clk   (clk_link_rx),
     .write_rst   (rst_rx_copy[2]),
     .push        (report_push),
@@ -361,7 +361,7 @@ module hostlink
     .empty       (report_empty)
   );
 
-  async_fifo #(.WIDTH(12), .DEPTH(16)) u_restore_fifo (
+  async_fifo #(.WIDTH(12), .DEPTH(16), .READ_STOPS(1'b1)) u_restore_fifo (
     .write_clk   (clk_core),
     .write_rst   (rst_core_copy[CORE_RESTORE_FIFO]),
     .push        (restore_push),
