@@ -5,7 +5,6 @@
 module gmac
   import ie_pkg::*;
 #(
-  parameter logic [47:0] SOURCE_ADDRESS  = 48'h02_00_00_00_00_00,
   parameter int          MAX_FRAME_BYTES = 4352,
   parameter int          TX_START_LEVEL  = 128
 ) (
@@ -38,6 +37,7 @@ module gmac
   output logic       tx_report_flush,
 
   input  logic       pause_request,
+  input  logic [47:0] station_address,  // PORT_OWN_MAC, clk_core
 
   input  logic       reg_req_valid,
   output logic       reg_req_ready,
@@ -110,8 +110,18 @@ module gmac
   logic          rx_pause_received;
   logic [15:0]   rx_event_gray;
 
+  logic [47:0] station_address_rx;
+
+  value_sync #(.WIDTH(48)) u_address_to_rx (
+    .src_clk   (clk_core),
+    .src_rst   (rst_core),
+    .src_value (station_address),
+    .dst_clk   (rgmii_rxc),
+    .dst_rst   (rst_rx[2]),
+    .dst_value (station_address_rx)
+  );
+
   gmac_rx #(
-    .STATION_ADDRESS (SOURCE_ADDRESS),
     .MAX_FRAME_BYTES (MAX_FRAME_BYTES),
     .FIFO_DEPTH      (FIFO_DEPTH)
   ) u_rx (
@@ -119,6 +129,7 @@ module gmac
     .rx_rst         (rst_rx[0]),
     .rgmii_rx_ctl   (rgmii_rx_ctl),
     .rgmii_rxd      (rgmii_rxd),
+    .port_address   (station_address_rx),
     .push           (rx_push),
     .push_data      (rx_push_data),
     .hold           (rx_hold),
@@ -278,9 +289,18 @@ module gmac
     .clk (clk_port_tx), .rst (rst_tx[2]), .in (rx_pause_quanta), .out (pause_quanta_tx)
   );
 
-  gmac_tx #(
-    .SOURCE_ADDRESS (SOURCE_ADDRESS)
-  ) u_tx (
+  logic [47:0] station_address_tx;
+
+  value_sync #(.WIDTH(48)) u_address_to_tx (
+    .src_clk   (clk_core),
+    .src_rst   (rst_core),
+    .src_value (station_address),
+    .dst_clk   (clk_port_tx),
+    .dst_rst   (rst_tx[2]),
+    .dst_value (station_address_tx)
+  );
+
+  gmac_tx u_tx (
     .tx_clk         (clk_port_tx),
     .tx_rst         (rst_tx[0]),
     .tx90_clk       (clk_port_tx90),
@@ -295,6 +315,7 @@ module gmac
     .pause_request  (pause_request_tx),
     .pause_received (pause_received_tx),
     .pause_quanta   (pause_quanta_tx),
+    .source_address (station_address_tx),
     .good_gray      (tx_event_gray[3:0]),
     .error_gray     (tx_event_gray[7:4]),
     .pause_gray     (tx_event_gray[11:8]),

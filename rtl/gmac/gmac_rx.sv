@@ -12,7 +12,6 @@
 module gmac_rx
   import ie_pkg::*;
 #(
-  parameter logic [47:0] STATION_ADDRESS = 48'h02_00_00_00_00_00,
   parameter int          MAX_FRAME_BYTES = 4352,
   parameter int          FIFO_DEPTH      = 2048
 ) (
@@ -20,6 +19,7 @@ module gmac_rx
   input  logic                        rx_rst,
   input  logic                        rgmii_rx_ctl,
   input  logic [3:0]                  rgmii_rxd,
+  input  logic [47:0]                 port_address,
 
   output logic                        push,
   output logic [17:0]                 push_data,
@@ -205,7 +205,7 @@ module gmac_rx
           if (position[i]) begin
             if (in_byte != PAUSE_ADDRESS[8*(5-i) +: 8])
               pause_address <= 1'b0;
-            if (in_byte != STATION_ADDRESS[8*(5-i) +: 8])
+            if (in_byte != port_address[8*(5-i) +: 8])
               station_address <= 1'b0;
           end
         if (position[13])

@@ -2,9 +2,7 @@
 // gmac_tx.sv : RGMII transmit path, PAUSE and FCS
 // ============================================================================
 
-module gmac_tx #(
-  parameter logic [47:0] SOURCE_ADDRESS = 48'h02_00_00_00_00_00
-) (
+module gmac_tx (
   input  logic                        tx_clk,
   input  logic                        tx_rst,
   input  logic                        tx90_clk,
@@ -22,6 +20,7 @@ module gmac_tx #(
   input  logic                        pause_request,
   input  logic                        pause_received,
   input  logic [15:0]                 pause_quanta,
+  input  logic [47:0]                 source_address,
 
   output logic [3:0]                  good_gray,
   output logic [3:0]                  error_gray,
@@ -36,9 +35,9 @@ module gmac_tx #(
   localparam int         MIN_DATA       = 60;
   localparam int         GAP_CYCLES     = 11;
 
-  localparam logic [143:0] PAUSE_HEADER = {
-    48'h01_80_C2_00_00_01, SOURCE_ADDRESS, 16'h8808, 16'h0001, 16'h0000
-  };
+  logic [143:0] pause_header;
+
+  assign pause_header = {48'h01_80_C2_00_00_01, source_address, 16'h8808, 16'h0001, 16'h0000};
 
   // ==========================================================================
   // Received PAUSE
@@ -165,7 +164,7 @@ module gmac_tx #(
     pause_byte = 8'h00;
     for (int i = 0; i < 18; i++)
       if (pause_index == 5'(i))
-        pause_byte = PAUSE_HEADER[8*(17 - i) +: 8];
+        pause_byte = pause_header[8*(17 - i) +: 8];
     if (pause_index >= 5'd16 && quanta_on)
       pause_byte = 8'hFF;
   end

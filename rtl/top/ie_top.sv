@@ -968,9 +968,9 @@ module ie_top
         $fatal(1, "ie_top: port %0d did not take its context answer", port);
 `endif
 
-    gmac #(
-      .SOURCE_ADDRESS (48'h02_00_00_00_00_10 | 48'(port))
-    ) u_gmac (
+    logic [47:0] station_address;
+
+    gmac u_gmac (
       .clk_core      (clk_core),
       .rst_core      (rst_core_unit[GMAC]),
       .clk_port_tx   (clk_port_tx),
@@ -993,6 +993,7 @@ module ie_top
       .tx_report_good  (mac_report_good),
       .tx_report_flush (mac_report_flush),
       .pause_request (pause_request_port),
+      .station_address (station_address),
       .reg_req_valid (target_req_valid[1 + PORTS + port]),
       .reg_req_ready (target_req_ready[1 + PORTS + port]),
       .reg_req       (target_req[1 + PORTS + port]),
@@ -1017,6 +1018,7 @@ module ie_top
       .tx_report_valid      (tx_report_valid),
       .tx_report_good       (tx_report_good),
       .tx_report_flush      (tx_report_flush),
+      .station_address      (station_address),
       .ctx_req              (unit_ctx_req[port]),
       .ctx_req_valid        (unit_ctx_req_valid[port]),
       .ctx_req_ready        (unit_ctx_req_ready[port]),

@@ -27,6 +27,7 @@ module xport
   input  logic          tx_report_valid,
   input  logic          tx_report_good,
   input  logic          tx_report_flush,
+  output logic [47:0]   station_address,  // PORT_OWN_MAC
 
   // Context cache
   output ctx_req_t      ctx_req,
@@ -223,6 +224,8 @@ module xport
 
   logic [47:0]     peer_address;
   logic [47:0]     own_address;
+
+  assign station_address = own_address;
   logic [4:0]      peer_index;
   logic            peer_current;
 

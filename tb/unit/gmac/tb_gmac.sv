@@ -58,7 +58,9 @@ module tb_gmac
   logic       reg_rsp_ready = 1'b1;
   reg_rsp_t   reg_rsp;
 
-  gmac #(.SOURCE_ADDRESS (STATION)) dut (.*);
+  logic [47:0] station_address = STATION;
+
+  gmac dut (.*);
 
   // Frame reports, counted in the core clock
   int reports_good = 0;
@@ -263,12 +265,8 @@ module tb_gmac
                                 output realtime start_time);
     logic [7:0] frame[$];
     make_pause(frame, quanta);
-    frame[6]  = STATION[47:40];
-    frame[7]  = STATION[39:32];
-    frame[8]  = STATION[31:24];
-    frame[9]  = STATION[23:16];
-    frame[10] = STATION[15:8];
-    frame[11] = STATION[7:0];
+    for (int i = 0; i < 6; i++)
+      frame[6 + i] = station_address[8 * (5 - i) +: 8];
     check_tx(frame, FCS_GOOD, what, start_time);
   endtask
 
@@ -465,6 +463,47 @@ module tb_gmac
     check_pause_tx(16'h0000, "PAUSE release", start_time);
     tx_good_count += 3;
     tx_pause_count += 3;
+
+    // ------------------------------------------------------------------------
+    // Station address: a new address is the PAUSE source and match
+    // ------------------------------------------------------------------------
+    @(posedge clk_core) station_address <= #1 48'h02_66_77_88_99_AA;
+    #1000;
+    make_pause(pause, 16'h0040);
+    for (int i = 0; i < 6; i++)
+      pause[i] = station_address[8 * (5 - i) +: 8];
+    phy.send_frame(pause, 12);
+    pause_time = $realtime;
+    rx_good_count++;
+    rx_pause_count++;
+    make_frame(frame, 100, 66);
+    send_tx(frame, BEAT_GOOD);
+    check_tx(frame, FCS_GOOD, "tx frame after PAUSE to the station address", start_time);
+    tx_good_count++;
+    check(start_time - pause_time >= 64 * 64 * 8.0 * 0.98
+          && start_time - pause_time <= 64 * 64 * 8.0 + 2000.0,
+          $sformatf("transmitter held %0.0f ns by PAUSE to the station address (%0.0f ns)",
+                    start_time - pause_time, 64 * 64 * 8.0));
+
+    make_pause(pause, 16'h0040);
+    for (int i = 0; i < 6; i++)
+      pause[i] = STATION[8 * (5 - i) +: 8];
+    phy.send_frame(pause, 12);
+    pause_time = $realtime;
+    rx_good_count++;
+    make_frame(frame, 100, 67);
+    send_tx(frame, BEAT_GOOD);
+    check_tx(frame, FCS_GOOD, "tx frame after PAUSE to the old address", start_time);
+    tx_good_count++;
+    check(start_time - pause_time < 2000.0,
+          $sformatf("PAUSE to the old address ignored (frame %0.0f ns later)", start_time - pause_time));
+
+    @(posedge clk_core) pause_request <= #1 1'b1;
+    check_pause_tx(16'hFFFF, "PAUSE from the new station address", start_time);
+    @(posedge clk_core) pause_request <= #1 1'b0;
+    check_pause_tx(16'h0000, "PAUSE release from the new station address", start_time);
+    tx_good_count += 2;
+    tx_pause_count += 2;
 
     // ------------------------------------------------------------------------
     // Receive overflow: only the frame that overflows is cut

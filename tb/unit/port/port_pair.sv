@@ -167,6 +167,11 @@ module port_pair
   logic          rst_queue, rst_receive, rst_build;
   assign {rst_queue, rst_receive, rst_build} = {3{rst}};
 
+  // The MAC's copy of PORT_OWN_MAC, not used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]   station_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   xport #(.PORT(PORT)) u_xport (.*);
 
   port_stage u_port_stage (

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : reset controller and dual-clock FIFO reset benches
+# run.sh : reset controller, FIFO reset and value crossing benches
 # ============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
@@ -33,5 +33,6 @@ common="rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.s
 bench tb_fifo_reset $common rtl/common/reset_handshake.sv rtl/common/async_fifo.sv \
   rtl/common/ram_sdp.sv rtl/gmac/gmac_rx_fifo.sv tb/unit/resets/tb_fifo_reset.sv
 bench tb_reset_ctrl $common rtl/top/reset_ctrl.sv tb/unit/resets/tb_reset_ctrl.sv
+bench tb_value_sync $common rtl/common/value_sync.sv tb/unit/resets/tb_value_sync.sv
 
 exit $status
