@@ -152,28 +152,38 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released synchronously by
 ``reset_sync`` (``rtl/common/reset_sync.sv``) in the domain's own clock. The synchronizer has at least
-two flip-flops and three by default. The reset controller runs in ``clk_ref``, which only
-``board_reset_n`` clears, and it drives the asynchronous input of every domain's ``reset_sync``. It
-also synchronizes the two PLL lock outputs (two flip-flops each, ``u_lock``) and stretches each
-``RESET_REQUEST`` pulse to 32 ``clk_ref`` cycles. Each domain's reset level leaves the controller
-through two ``clk_ref`` flip-flops of its own, which board reset sets at once and which synthesis
-keeps apart. The placer spreads them along the way from the controller to the domain's
-synchronizer, so the crossing into the domain is only the last part of that way, and no decode
-glitch reaches an asynchronous input. The edge-clock controls of the link pass the same two stages,
-so the start sequence keeps its order. The domains are given below.
+two flip-flops and three by default, and every domain uses three. The reset controller runs in
+``clk_ref``, which only ``board_reset_n`` clears, and it drives the asynchronous input of every
+domain's ``reset_sync``. It synchronizes the two PLL lock outputs (two flip-flops each, ``u_lock``)
+and counts, for each PLL, the consecutive ``clk_ref`` cycles for which the synchronized LOCK has
+been high. A fall of LOCK clears the count. It also stretches each ``RESET_REQUEST`` pulse to 32
+``clk_ref`` cycles. Each domain's reset level leaves the controller through two ``clk_ref``
+flip-flops of its own, which board reset sets at once and which synthesis keeps apart. The placer
+spreads them along the way from the controller to the domain's synchronizer, so the crossing into
+the domain is only the last part of that way, and no decode glitch reaches an asynchronous input.
+The edge-clock controls of the link pass the same two stages, so the start sequence keeps its
+order.
+
+The domains are given below. *Released* names the ``clk_ref`` edge on which the controller lets the
+domain go after a board reset or a loss of lock. Edge *L* is the 64th consecutive ``clk_ref`` edge
+that finds the synchronized LOCK of PLL A high (2.56 µs of held lock), and edge *M* the same for PLL
+B. The domain's level then falls on the second ``clk_ref`` edge after, and its ``reset_sync`` releases
+on the third edge of its own clock after that. A ``RESET_REQUEST`` alone holds its domain for 32
+``clk_ref`` cycles, and the link's release then waits for the edge-clock sequence.
 
 ================  =================  ===========================================  ==============================================
 Domain            Clock              Asserted by                                  Released
 ================  =================  ===========================================  ==============================================
-reference         ``clk_ref``        ``board_reset_n``                            2 ``clk_ref`` edges after ``board_reset_n`` rises
-core              ``clk_core``       board, PLL A unlocked, request bit 0         1st, after PLL A has held lock 64 ``clk_ref``
-                                                                                  cycles (2.56 µs)
-SDRAM             ``clk_sdram``      board, PLL B unlocked, request bit 7         2nd, after PLL B has held lock 64 cycles
-port transmit     ``clk_port_tx``    board, PLL A unlocked, request bit 1         2nd
-link transmit     ``clk_link_tx``    board, PLL A unlocked, request bit 6,        2nd, after the transmit edge-clock sequence
-                                     retrain
-port receive *p*  ``rgmii_rxc[p]``   board, request bit 2 + *p*                   3rd, on the first edges of ``rgmii_rxc[p]``
-link receive      ``clk_link_rx``    board, request bit 6, retrain                3rd, after the receive edge-clock sequence
+reference         ``clk_ref``        ``board_reset_n``                            3rd ``clk_ref`` edge after ``board_reset_n``
+                                                                                  rises
+core              ``clk_core``       board, PLL A unlocked, request bit 0         *L*
+SDRAM             ``clk_sdram``      board, PLL B unlocked, request bit 7         *M*, whatever the state of PLL A
+port transmit     ``clk_port_tx``    board, PLL A unlocked, request bit 1         *L* + 4
+port receive *p*  ``rgmii_rxc[p]``   board, PLL A unlocked, request bit 2 + *p*   *L* + 4, then on the edges of ``rgmii_rxc[p]``
+link transmit     ``clk_link_tx``    board, PLL A unlocked, request bit 6,        *L* + 4, then the edge-clock sequence (24
+                                     retrain                                      ``clk_ref`` cycles)
+link receive      ``clk_link_rx``    board, PLL A unlocked, request bit 6,        *L* + 4, then the edge-clock sequence, only
+                                     retrain                                      while ``link_rx_clk`` toggles
 ================  =================  ===========================================  ==============================================
 
 The core reset leaves its synchronizer through one kept chain of two flip-flops (``reset_fanout``,
@@ -199,28 +209,58 @@ reset. The link domains keep the synchronizers inside the host link.
 ``rgmii_txc`` and ``sdram_clk``, whose data inputs are constants.
 
 The release order follows the table. Every dual-clock FIFO shows not-ready while its far side is in
-reset, so no order can lose data. The core goes first so that the data link layer and the register
-bus are ready before a PHY can train or a frame can arrive, and the receive domains go last because
-their clocks come from outside and may start late. A domain whose clock does not run stays in reset,
-because ``reset_sync`` releases only on edges of its own clock. A lost PLL lock asserts the resets of
-every domain of that PLL within four ``clk_ref`` cycles, the delay of its synchronizer and the two
-output stages.
+reset (section Clock-Domain Crossings), so no order can lose data. The core goes first so that the
+data link layer and the register bus are ready before a PHY can train or a frame can arrive. The
+port and link domains follow four ``clk_ref`` cycles (160 ns, 12 core cycles) later, which covers the
+core's synchronizer and its fanout chain (five core edges). The receive domains may leave reset later
+still, because their clocks come from outside and may start late. A domain whose clock does not run
+stays in reset, because ``reset_sync`` releases only on edges of its own clock. The SDRAM domain
+depends on PLL B alone, and the table queue's FIFOs hold off the core until it is out of reset.
+
+A fall of LOCK asserts the resets of every domain of that PLL on the fourth ``clk_ref`` edge, two for
+its synchronizer and two for the output stages, because the hold flags take the synchronized LOCK
+directly and do not wait for the count to clear. A LOCK that rises and falls during acquisition
+therefore releases nothing. The port receive domains are reset with PLL A although their clocks
+come from the PHYs, because every crossing out of them ends in a PLL A domain (the core and the
+port transmit domain), and the MAC's receive side then restarts together with the logic that reads
+it. The simulation model of the EHXPLLL (``tb/prims/ehxplll.sv``) raises LOCK 5 µs after its
+reference settles, and the hold adds 2.56 µs to that in every simulation that starts from
+configuration.
 
 Clock-Domain Crossings
 ======================
 
-Every signal that leaves its clock domain passes one of four synchronizers of ``rtl/common``, or
+Every signal that leaves its clock domain passes one of the synchronizers of ``rtl/common``, or
 the MAC's own receive FIFO, which works like ``async_fifo``. The one exception is the session
 number of the reset controller, which the data link layer takes in the first cycle after a core
-reset. The number changes only at the start of a core reset, at least 32 ``clk_ref`` cycles before
-that reset ends.
+reset. Its counter has no reset, so the board reset does not clear it. It is 1 after configuration
+(the flip-flops' initial value, which the device's global set and reset loads) and moves on by one,
+skipping 0, at the start of every core reset, including the core reset that a board reset or a loss
+of PLL A lock gives. The counter takes the core's reset level through two ``clk_ref`` flip-flops,
+because the board reset asserts that level asynchronously, and so changes on the third ``clk_ref``
+edge after the level rises, at least 29 ``clk_ref`` cycles before the level falls again.
 
 * ``async_fifo`` and ``gmac_rx_fifo`` pass Gray-coded pointers through two flip-flops each way,
-  and each side takes the other side's reset level through two flip-flops. That level leaves from a
-  flip-flop of its own (``reset_launch``, ``rtl/common/reset_launch.sv``), set with the reset and
-  released one edge after it, so it does not leave from the root of a wide reset net. The MAC's
-  own reset levels into the counters, into the transmit side and into the report reset leave from
-  such flip-flops too.
+  and each side takes the other side's reset level through two flip-flops. Either side's reset
+  flushes both sides. That level leaves from a flip-flop of its own (``reset_handshake``,
+  ``rtl/common/reset_handshake.sv``), set with the reset, so it does not leave from the root of a
+  wide reset net. The MAC's own reset levels into the counters, into the transmit side and into the
+  report reset leave from such flip-flops too (``reset_launch``, ``rtl/common/reset_launch.sv``).
+* Where one side's clock comes from outside and can stop while that side is out of reset, the two
+  reset levels form a four-phase handshake. The other side keeps its level up after its own reset
+  until the outside side's level has risen in answer, and it stays empty and not ready until that
+  answer has fallen again. The outside side holds its level up, and itself in clear, for as long as
+  it sees the other side's level. A stopped outside clock thus holds the other side empty and not
+  ready until it runs again, and nothing written before the reset is read after it. The handshake
+  covers ``gmac_rx_fifo`` (``rgmii_rxc[p]`` writes) and the link receive, report and restore FIFOs
+  (``clk_link_rx`` writes the first two and reads the third). The link transmit FIFO, the MAC
+  transmit crossings and the SDRAM queue have internal clocks only, which stop only while their own
+  side is in reset, and keep the plain rule.
+* ``value_sync`` (``rtl/common/value_sync.sv``) carries a slowly changing value. The source copies
+  it into a holding register every 16 source cycles and toggles a ``pulse_sync`` one cycle later,
+  and the destination takes the two-flip-flop copy of the register one cycle after the pulse. The
+  repeat lets a destination whose clock stopped, or which was reset, take the current value within
+  16 source cycles of running again. It carries ``PORT_OWN_MAC`` into each MAC.
   A flush sets the full flag of ``async_fifo`` and the read flush of ``gmac_rx_fifo`` in
   flip-flops, so the reset nets reach only reset pins and no ready or enable. Both fall one edge
   after the flush ends, which only delays the first transfer.
@@ -278,6 +318,10 @@ report reset, × 4                   ``clk_core`` → ``clk_port_tx``      ``res
                                                                                               ``g_port[p].u_gmac.report_reset_tx``
 PAUSE received, × 4                 ``rgmii_rxc[p]`` → ``clk_port_tx``  toggle handshake,     ``g_port[p].u_gmac.u_pause_received.u_sync.meta``,   8.000
                                                                         quanta held           ``g_port[p].u_gmac.u_pause_quanta.meta[*]``
+station address to transmit, × 4    ``clk_core`` → ``clk_port_tx``      toggle handshake,     ``g_port[p].u_gmac.u_address_to_tx.u_*.meta*``       8.000
+                                                                        value held
+station address to receive, × 4     ``clk_core`` → ``rgmii_rxc[p]``     toggle handshake,     ``g_port[p].u_gmac.u_address_to_rx.u_*.meta*``       8.000
+                                                                        value held
 link transmit FIFO                  ``clk_core`` ↔ ``clk_link_tx``      Gray pointers, reset  ``u_hostlink.u_tx_fifo.u_*.meta*``                   8.000
                                                                         levels
 link receive, report and tap FIFOs  ``clk_link_rx`` ↔ ``clk_core``      Gray pointers, reset  ``u_hostlink.u_rx_fifo.u_*.meta*``,                  8.000

@@ -115,7 +115,8 @@ Offset    Name                   Type  Content
 0x30      ``CHECK_ERRORS``       RO    bits 15:0 guard, 31:16 application tag, 47:32 reference tag
 0x38      ``ABORTS_IGNORED``     RO    aborts of a context not active on the port
 0x40      ``PORT_OWN_MAC``       RW    bits 47:0 the port's own MAC address, first byte in 47:40,
-                                       bits 63:48 are ignored and read as 0
+                                       bits 63:48 are ignored and read as 0, source of read and
+                                       PAUSE frames and PAUSE match, 0 after a core reset
 0x80      ``MAC_RX_FRAMES``      RO    frames received with a good FCS
 0x88      ``MAC_RX_ERRORS``      RO    bits 31:0 FCS or receive errors, 63:32 cut or overflowed
 0x90      ``MAC_TX_FRAMES``      RO    frames sent with a good FCS, PAUSE frames included

@@ -461,8 +461,11 @@ Sessions
 --------
 
 Each side has a nonzero 16-bit session number, which changes at every reset of its data link layer.
-The device keeps the counter that gives its session outside the core reset. After the PHY reaches
-the up state each side sends INIT every 64 columns, carrying its own session, the peer's session as
+The device keeps the counter that gives its session outside the core reset and across the board
+reset. The counter is 1 after configuration and moves on by one, skipping 0, at every core reset,
+including the core reset that a board reset or a loss of PLL A lock gives. A reconfiguration of the
+device starts it at 1 again. After the PHY reaches the up state each side sends INIT every 64
+columns, carrying its own session, the peer's session as
 it last saw it, and its next expected sequence number, and it sends no packet. A side that receives
 an INIT whose own session differs from the peer session it remembers, or whose remembered session
 differs from its own, has met a new peer or lost its own state. It clears its data link layer
@@ -601,7 +604,13 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released synchronously. A
 dual-clock FIFO whose other side is in reset shows not-ready, so no port accepts a transfer while
-the logic behind it is in reset. The effect of each reset alone is given below.
+the logic behind it is in reset. Either side's reset flushes both sides. A side that leaves its reset
+stays empty and not ready until the other side has been flushed too, so where the other side's clock
+comes from outside (a port's receive clock, the forwarded link clock) and has stopped, that side
+stays empty and not ready until the clock runs again. After a board reset or a loss of PLL lock the
+core leaves reset once PLL A has held lock for 2.56 µs, the port and link domains 160 ns after the
+core, and the SDRAM once PLL B has held lock for 2.56 µs. A loss of PLL A lock also resets the
+port receive domains. The effect of each reset alone is given below.
 
 ================  ================================================================================
 Domain            Effect of its reset alone
@@ -639,7 +648,8 @@ Receive path
 The MAC accepts any number of preamble bytes before the SFD. A frame is cut with an error status
 when it is shorter than 64 bytes or longer than 4,352 bytes (destination address to FCS), when RX_ER
 is seen, or when its FCS is wrong. EtherType 0x8808 frames are consumed by the MAC, and only a PAUSE
-(opcode 1) with a good FCS, addressed to 01-80-C2-00-00-01 or to the port, acts on the transmitter.
+(opcode 1) with a good FCS, addressed to 01-80-C2-00-00-01 or to the port's own address
+(``PORT_OWN_MAC``), acts on the transmitter.
 The RX FIFO keeps 8 entries in reserve. A frame that finds no room for its first word is dropped whole
 and counted as cut, and a frame that runs out of room ends with a cut status, so an earlier frame is
 never touched.
@@ -663,9 +673,13 @@ The MAC starts a frame once the whole frame or 256 bytes are buffered, pads it w
 bytes, and leaves a gap of exactly 12 bytes. A frame whose last beat carries an error or cut status,
 or that underruns, is sent with the bitwise complement of its FCS and counted in ``MAC_TX_ERRORS``.
 A received PAUSE holds data frames, never PAUSE frames, for its quanta times 512 bit times, and a new
-PAUSE replaces the time left. A port transmit reset drops the time left. The device's PAUSE frames go to 01-80-C2-00-00-01 with 42 bytes of zero
-padding. Every port keeps a copy of the peer address table, written along with ``PEER_MAC``, and a read
-frame takes its destination from the entry that its context's ``peer`` field names.
+PAUSE replaces the time left. A port transmit reset drops the time left. The device's PAUSE frames
+go to 01-80-C2-00-00-01 from the port's own address (``PORT_OWN_MAC``) with 42 bytes of zero
+padding. The MAC takes a new ``PORT_OWN_MAC`` within 0.5 µs of the write. Until the first write
+after a core reset it uses the register's reset value 0, and a port domain that leaves its reset
+uses 0 until it has taken the register again, within 0.5 µs of the release. Every port keeps a
+copy of the peer address table, written along with ``PEER_MAC``, and a read frame takes its
+destination from the entry that its context's ``peer`` field names.
 A control frame from the transmit window goes out at the next frame boundary, ahead of waiting data
 frames. The window is busy (``CMD_STATUS`` bit 8) from the doorbell until the frame has been
 copied out of it; a doorbell after that sends the window again. A doorbell while the window is busy,
