@@ -234,9 +234,10 @@ Every signal that leaves its clock domain passes one of the synchronizers of ``r
 the MAC's own receive FIFO, which works like ``async_fifo``. The one exception is the session
 number of the reset controller, which the data link layer takes in the first cycle after a core
 reset. Its counter has no reset, so the board reset does not clear it. It is 1 after configuration
-(the flip-flops' initial value, which the device's global set and reset loads) and moves on by one,
-skipping 0, at the start of every core reset, including the core reset that a board reset or a loss
-of PLL A lock gives. The counter takes the core's reset level through two ``clk_ref`` flip-flops,
+and moves on by one, skipping 0, at the start of every core reset, including the core reset that a
+board reset or a loss of PLL A lock gives. The 1 is the flip-flops' initial value, which Yosys turns
+into their ``REGSET`` setting (``SET`` on bit 0 only), the value that the configuration logic loads
+into every ECP5 flip-flop at start-up. The counter takes the core's reset level through two ``clk_ref`` flip-flops,
 because the board reset asserts that level asynchronously, and so changes on the third ``clk_ref``
 edge after the level rises, at least 29 ``clk_ref`` cycles before the level falls again.
 
