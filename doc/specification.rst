@@ -675,9 +675,9 @@ or that underruns, is sent with the bitwise complement of its FCS and counted in
 A received PAUSE holds data frames, never PAUSE frames, for its quanta times 512 bit times, and a new
 PAUSE replaces the time left. A port transmit reset drops the time left. The device's PAUSE frames
 go to 01-80-C2-00-00-01 from the port's own address (``PORT_OWN_MAC``) with 42 bytes of zero
-padding. The MAC takes a new ``PORT_OWN_MAC`` within 0.5 µs of the write. Until the first write
-after a core reset it uses the register's reset value 0, and a port domain that leaves its reset
-uses 0 until it has taken the register again, within 0.5 µs of the release. Every port keeps a
+padding. The MAC takes a new ``PORT_OWN_MAC`` within 0.5 µs of the write, and the register's reset
+value 0 within 0.5 µs of the end of a core reset. A port domain that leaves its own reset uses 0
+until it has taken the register again, within 0.5 µs of the release. Every port keeps a
 copy of the peer address table, written along with ``PEER_MAC``, and a read frame takes its
 destination from the entry that its context's ``peer`` field names.
 A control frame from the transmit window goes out at the next frame boundary, ahead of waiting data
