@@ -237,9 +237,10 @@ reset. Its counter has no reset, so the board reset does not clear it. It is 1 a
 and moves on by one, skipping 0, at the start of every core reset, including the core reset that a
 board reset or a loss of PLL A lock gives. The 1 is the flip-flops' initial value, which Yosys turns
 into their ``REGSET`` setting (``SET`` on bit 0 only), the value that the configuration logic loads
-into every ECP5 flip-flop at start-up. The counter takes the core's reset level through two ``clk_ref`` flip-flops,
-because the board reset asserts that level asynchronously, and so changes on the third ``clk_ref``
-edge after the level rises, at least 29 ``clk_ref`` cycles before the level falls again.
+into every ECP5 flip-flop at start-up. The counter takes the core's reset level through two
+``clk_ref`` flip-flops, because the board reset asserts that level asynchronously, and so changes on
+the third ``clk_ref`` edge after the level rises, at least 29 ``clk_ref`` cycles before the level
+falls again.
 
 * ``async_fifo`` and ``gmac_rx_fifo`` pass Gray-coded pointers through two flip-flops each way,
   and each side takes the other side's reset level through two flip-flops. Either side's reset
@@ -247,12 +248,18 @@ edge after the level rises, at least 29 ``clk_ref`` cycles before the level fall
   ``rtl/common/reset_handshake.sv``), set with the reset, so it does not leave from the root of a
   wide reset net. The MAC's own reset levels into the counters, into the transmit side and into the
   report reset leave from such flip-flops too (``reset_launch``, ``rtl/common/reset_launch.sv``).
+  A flush sets the full flag of ``async_fifo`` and the read flush of ``gmac_rx_fifo`` in
+  flip-flops, so the reset nets reach only reset pins and no ready or enable. Both fall one edge
+  after the flush ends, which only delays the first transfer.
 * Where one side's clock comes from outside and can stop while that side is out of reset, the two
   reset levels form a four-phase handshake. The other side keeps its level up after its own reset
   until the outside side's level has risen in answer, and it stays empty and not ready until that
   answer has fallen again. The outside side holds its level up, and itself in clear, for as long as
-  it sees the other side's level. A stopped outside clock thus holds the other side empty and not
-  ready until it runs again, and nothing written before the reset is read after it. The handshake
+  it sees the other side's level. The waiting side's synchronizer of the answer resets to 0, so
+  that its own reset value is never taken for an answer. A stopped outside clock thus holds the
+  other side empty and not ready until it runs again, and nothing written before the reset is read
+  after it. One level each way is enough because no FIFO has an outside clock on both sides. The
+  handshake
   covers ``gmac_rx_fifo`` (``rgmii_rxc[p]`` writes) and the link receive, report and restore FIFOs
   (``clk_link_rx`` writes the first two and reads the third). The link transmit FIFO, the MAC
   transmit crossings and the SDRAM queue have internal clocks only, which stop only while their own
@@ -262,9 +269,6 @@ edge after the level rises, at least 29 ``clk_ref`` cycles before the level fall
   and the destination takes the two-flip-flop copy of the register one cycle after the pulse. The
   repeat lets a destination whose clock stopped, or which was reset, take the current value within
   16 source cycles of running again. It carries ``PORT_OWN_MAC`` into each MAC.
-  A flush sets the full flag of ``async_fifo`` and the read flush of ``gmac_rx_fifo`` in
-  flip-flops, so the reset nets reach only reset pins and no ready or enable. Both fall one edge
-  after the flush ends, which only delays the first transfer.
 * ``sync_bits`` passes levels through two flip-flops. A multi-bit ``sync_bits`` carries either
   Gray-coded counts, which change one bit at a time, or a value that is held stable from before
   its strobe until the next one.
