@@ -42,6 +42,9 @@ module rgmii_phy_model #(
   logic       symbol_dv[$];
   logic       symbol_er[$];
 
+  // RXC held low, as from a PHY without link; no symbol is sent meanwhile
+  bit         rxc_stopped = 1'b0;
+
   initial begin
     half_period  = 4.0 / (1.0 + PPM * 1.0e-6);
     rgmii_rxc    = 1'b0;
@@ -61,7 +64,7 @@ module rgmii_phy_model #(
         value = 8'h00;
         dv    = 1'b0;
         er    = 1'b0;
-        if (symbol_byte.size() != 0) begin
+        if (symbol_byte.size() != 0 && !rxc_stopped) begin
           value = symbol_byte.pop_front();
           dv    = symbol_dv.pop_front();
           er    = symbol_er.pop_front();
@@ -80,7 +83,7 @@ module rgmii_phy_model #(
     longint k = 0;
     forever begin
       #(START_PHASE + RX_DELAY + k * half_period - $realtime);
-      rgmii_rxc = k % 2 == 0;
+      rgmii_rxc = k % 2 == 0 && !rxc_stopped;
       k++;
     end
   end

@@ -159,6 +159,15 @@ module soc_partner
   int              trace_columns;
   event            column_tick;
 
+  // Run-time stress knobs, set before the board reset for the credit window
+  bit              init_only_exchange = 1'b0;
+  int              posted_window_headers = POSTED_HEADERS;
+  int              posted_window_units = POSTED_DATA_UNITS;
+  int              posted_drain_ns = POSTED_DRAIN_NS;
+  longint unsigned clock_stop_until_ps;
+  longint unsigned ack_drop_until_ps;
+  int unsigned     acks_dropped;
+
   // ==========================================================================
   // Internal state
   // ==========================================================================
@@ -335,7 +344,7 @@ module soc_partner
           produce_column(int'((tx_edge / 10) % RING_COLUMNS));
           -> column_tick;
         end
-        link_rx_clk = !tx_edge[0];
+        link_rx_clk = !tx_edge[0] && now >= clock_stop_until_ps;
         tx_edge++;
       end
 
@@ -993,6 +1002,13 @@ module soc_partner
       protocol_error($sformatf("%s before the session exchange is complete", what));
       return 1'b0;
     end
+
+    // A strict SoC completes on an INIT alone and drops traffic until then
+    if (init_only_exchange) begin
+      rx_dropped++;
+      loss_excused = 1'b1;
+      return 1'b0;
+    end
     implicit_exchanges++;
     exchange_complete = 1'b1;
     peer_spoke = 1'b1;
@@ -1207,7 +1223,7 @@ module soc_partner
     host_write_log.push_back('{packet.address, packet.payload.size(), $time});
 
     entry.units = packet.data_units();
-    entry.ready_ps = $time + longint'(POSTED_DRAIN_NS) * 1000;
+    entry.ready_ps = $time + longint'(posted_drain_ns) * 1000;
     posted_pending.push_back(entry);
   endfunction
 
@@ -1363,11 +1379,11 @@ module soc_partner
   // Transmit scheduling in the up state
   // ==========================================================================
   function automatic logic [7:0] current_limit_ph();
-    return rx_freed_ph + 8'(POSTED_HEADERS);
+    return rx_freed_ph + 8'(posted_window_headers);
   endfunction
 
   function automatic logic [11:0] current_limit_pd();
-    return rx_freed_pd + 12'(POSTED_DATA_UNITS);
+    return rx_freed_pd + 12'(posted_window_units);
   endfunction
 
   function automatic logic [7:0] current_limit_nph();
@@ -1383,7 +1399,7 @@ module soc_partner
     logic [7:0]  headers = current_limit_ph() - sent_limit_ph;
     logic [11:0] units = current_limit_pd() - sent_limit_pd;
     logic [7:0]  nonposted = current_limit_nph() - sent_limit_nph;
-    return headers >= 8'(POSTED_HEADERS / 2) || units >= 12'(POSTED_DATA_UNITS / 2)
+    return headers >= 8'(posted_window_headers / 2) || units >= 12'(posted_window_units / 2)
            || nonposted >= 8'(NONPOSTED_HEADERS / 2);
   endfunction
 
@@ -1551,6 +1567,13 @@ module soc_partner
       ack_now = 1'b0;
       ack_pending = 0;
       acks_sent++;
+
+      // an ACK lost on the way leaves an idle column
+      if ($time < ack_drop_until_ps) begin
+        column = fill_column(SYMBOL_IDL);
+        category = OCC_IDLE;
+        acks_dropped++;
+      end
       return;
     end
 
@@ -1655,6 +1678,15 @@ module soc_partner
 
   task automatic retrain();
     start_retrain("requested");
+  endtask
+
+  task automatic stop_clock(input int duration_ns);
+    clock_stop_until_ps = $time + longint'(duration_ns) * 1000;
+    start_retrain($sformatf("forwarded clock stopped for %0d ns", duration_ns));
+  endtask
+
+  task automatic drop_acks(input int duration_ns);
+    ack_drop_until_ps = $time + longint'(duration_ns) * 1000;
   endtask
 
   task automatic reboot();
