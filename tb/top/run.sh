@@ -22,6 +22,9 @@ scenarios="smoke reset_core reset_port_rx reset_port_tx reset_link reset_link_tx
 reset_sdram link_drop soc_reboot lane_delay abort busy last_frame_miss flash read_error_cpl read_poisoned_last \
 registers control"
 
+port_fault_scenarios="retrain_write_load slow_credit_writes ack_loss_writes worst_mix_steady \
+overrun_no_pause rx_reset_sweep reset_core_rxc pause_own_address"
+
 # ============================================================================
 # Sources
 # ============================================================================
@@ -32,7 +35,7 @@ tb_files="$(ls tb/prims/*.sv | grep -v '/dp16kd.sv$' | sort) tb/models/rgmii_phy
 tb/models/spi_flash_model.sv tb/models/mdio_phy_model.sv tb/soc/soc_link_pkg.sv tb/soc/soc_partner.sv tb/top/tb_case_pkg.sv \
 tb/top/tb_top.sv"
 design_files=$rtl_files
-required="rtl/pkg/ie_pkg.sv rtl/top/ie_top.sv tb/top/tb_runner.svh tb/top/tb_scenarios.svh \
+required="rtl/pkg/ie_pkg.sv rtl/top/ie_top.sv tb/top/tb_runner.svh tb/top/tb_scenarios.svh tb/top/tb_port_faults.svh \
 tests/cases/index.txt tb/top/coverage_exclusions.txt scripts/coverage_report.py $tb_files"
 
 missing=0
@@ -147,7 +150,8 @@ case "$mode" in
     ;;
   long)
     build_bench "$build"
-    run_tests "$build/Vtb_top" "$build/logs_long" "" $(all_cases) $scenarios line_rate line_rate_small
+    run_tests "$build/Vtb_top" "$build/logs_long" "" $(all_cases) $scenarios $port_fault_scenarios \
+      line_rate line_rate_small
     ;;
   coverage)
     cover="$build/coverage"

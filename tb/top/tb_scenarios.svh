@@ -1143,13 +1143,18 @@
     end
   end
 
+  // Offset knobs of the worst-mix runs: a PI region that starts at most
+  // 56 bytes below a page end splits every one-frame I/O's PI
+  int rate_md_span      = 8;
+  int rate_data_shift   = 0;
+
   // Page edges of both regions fall at different blocks from I/O to I/O
   function automatic io_plan rate_io(input int base, input int stream, input int k, input bit block_size,
                                      input int unsigned length);
     int port        = stream / 2;
     bit direction   = stream[0];
-    int data_offset = (1000 + 1304 * k + 520 * stream) % PAGE_BYTES / 8 * 8;
-    int md_offset   = PAGE_BYTES - 8 * ((3 * k + stream) % 8 + 1);
+    int data_offset = (1000 + rate_data_shift + 1304 * k + 520 * stream) % PAGE_BYTES / 8 * 8;
+    int md_offset   = PAGE_BYTES - 8 * ((3 * k + stream) % rate_md_span + 1);
     io_plan plan    = new_io(base + RATE_STRIDE * stream + k, direction, port, block_size, length, data_offset,
                              md_offset);
     return plan;
@@ -1249,7 +1254,8 @@
   endfunction
 
   // One phase: ios I/Os of io_frames frames in every stream
-  task automatic line_rate_phase(input bit block_size, input int io_frames, input int ios, input int base);
+  task automatic line_rate_phase(input bit block_size, input int io_frames, input int ios, input int base,
+                                 input int ahead = 0);
     int          want [$];
     int          blocks = block_size ? io_frames : 8 * io_frames;
     int          held_ports;
@@ -1270,7 +1276,7 @@
     string       size_name = block_size ? "4096" : "512";
 
     current_step = $sformatf("line rate %s", size_name);
-    rate_ahead = 2 + (3 + io_frames) / io_frames;
+    rate_ahead = ahead > 0 ? ahead : 2 + (3 + io_frames) / io_frames;
     for (int p = 0; p < 4; p++) pauses_before[p] = pause_frames[p];
     begin_traffic();
     for (int s = 0; s < 8; s++) begin
@@ -1412,6 +1418,9 @@
       selected  = 0;
     end else
       foreach (SCENARIOS[i]) if (SCENARIOS[i] == name) selected = i + 1;
+
+    // port fault scenarios
+    if (selected < 0) selected = port_fault_selection(name);
     if (selected < 0) begin
       note_error({"unknown test ", name});
       return;

@@ -151,6 +151,11 @@ module tb_top;
   int          port_cuts [4];
   bit          port_sending [4];
 
+  // Partner faults: PAUSE ignored, receive clock stopped
+  bit          port_ignore_pause [4];
+  bit          port_rxc_stopped [4];
+  frame_record pause_seen [4][$];
+
   for (genvar p = 0; p < 4; p++) begin : g_port
     rgmii_phy_model #(.PPM(PHY_PPM[p]), .START_PHASE(PHY_PHASE[p])) phy (
       .rgmii_rxc    (rgmii_rxc[p]),
@@ -167,7 +172,7 @@ module tb_top;
       logic [7:0]  bytes [$];
       port_busy[p] = 1'b0;
       forever begin
-        while (send_queue[p].size() == 0 || port_hold[p] || $realtime < pause_until[p])
+        while (send_queue[p].size() == 0 || port_hold[p] || ($realtime < pause_until[p] && !port_ignore_pause[p]))
           @(posedge rgmii_rxc[p]);
         port_busy[p] = 1'b1;
         frame = send_queue[p].pop_front();
@@ -197,6 +202,13 @@ module tb_top;
         if (bytes.size() >= 18 && bytes[12] == 8'h88 && bytes[13] == 8'h08 && bytes[15] == 8'h01) begin
           pause_frames[p]++;
           pause_until[p] = $realtime + real'({bytes[16], bytes[17]}) * 512.0 * 1000.0;
+          frame = new;
+          foreach (bytes[i]) frame.payload.push_back(bytes[i]);
+          frame.port       = p;
+          frame.fcs        = fcs_kind;
+          frame.start_time = start_time * 1000.0;
+          frame.end_time   = end_time * 1000.0;
+          pause_seen[p].push_back(frame);
           continue;
         end
         frame = new;
@@ -220,6 +232,8 @@ module tb_top;
       phy.symbol_dv.delete();
       phy.symbol_er.delete();
     end
+
+    always @(port_rxc_stopped[p]) phy.rxc_stopped = port_rxc_stopped[p];
 
     assign rgmii_errors[p] = phy.captured_errors;
     assign port_sending[p] = phy.rise_en;
@@ -331,6 +345,7 @@ module tb_top;
 
   `include "tb_runner.svh"
   `include "tb_scenarios.svh"
+  `include "tb_port_faults.svh"
 
   // Models report their own protocol and timing errors
   function automatic void model_checks();

@@ -1,0 +1,599 @@
+// ============================================================================
+// tb_port_faults.svh : port overrun, receive reset and PAUSE scenarios
+// ============================================================================
+
+  // ==========================================================================
+  // Port utilities
+  // ==========================================================================
+  function automatic longint unsigned rx_errors_register(input int port);
+    return port_register(port, 'h88);
+  endfunction
+
+  task automatic read_cut_counts(output int unsigned counts [4]);
+    logic [63:0] value;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(rx_errors_register(p), value);
+      counts[p] = value[63:32];
+    end
+  endtask
+
+  task automatic expect_no_cuts(input int unsigned baseline [4], input string what);
+    int unsigned now [4];
+    read_cut_counts(now);
+    for (int p = 0; p < 4; p++)
+      expect_that(now[p] == baseline[p], $sformatf("%s: port %0d cut or overflowed %0d frames", what, p,
+                                                    now[p] - baseline[p]));
+  endtask
+
+  function automatic int outstanding(input int port, input bit direction);
+    int count = 0;
+    foreach (plans[i])
+      if (plans[i].ctx.port == port && plans[i].ctx.direction == direction &&
+          entry_index(plans[i].context_number) < 0) count++;
+    return count;
+  endfunction
+
+  function automatic bit port_idle(input int port);
+    return send_queue[port].size() == 0 && !port_busy[port];
+  endfunction
+
+  // Frame of block b alone
+  function automatic void one_block_frame(io_plan plan, input int b, inout bytes_t bytes);
+    bytes.delete();
+    put_mac(bytes, plan.device_mac);
+    put_mac(bytes, plan.partner_mac);
+    put_header(bytes, plan.context_number, b, 1, b + 1 == plan.ctx.length, plan.ctx.pi_format, plan.ctx.app_tag);
+    for (int i = 0; i < plan.blocks[b].size(); i++) bytes.push_back(plan.blocks[b][i]);
+  endfunction
+
+  function automatic bytes_t pause_frame(input logic [47:0] destination, input logic [47:0] source,
+                                         input int quanta);
+    bytes_t frame;
+    put_mac(frame, destination);
+    put_mac(frame, source);
+    frame.push_back(8'h88);
+    frame.push_back(8'h08);
+    frame.push_back(8'h00);
+    frame.push_back(8'h01);
+    frame.push_back(8'(quanta >> 8));
+    frame.push_back(8'(quanta));
+    while (frame.size() < 60) frame.push_back(8'h00);
+    return frame;
+  endfunction
+
+  // A port address other than the testbench default
+  function automatic logic [47:0] moved_mac(input int port);
+    return 48'h02A5_5A00_0030 + 48'(port);
+  endfunction
+
+  // Several streams share a port, so a start is not confirmed by the port's
+  // held count, which other I/Os move at the same time. The partner waits
+  // 10 us after the start instead, well beyond a context fill.
+  task automatic add_stream_io(io_plan plan);
+    load_io(plan);
+    if (plan.ctx.direction) preload_io(plan);
+    plans.push_back(plan);
+    plan_first_frame.push_back(seen_frames[plan.ctx.port].size());
+    reg_write(port_register(plan.ctx.port, CMD_START), plan.context_number);
+    #10us;
+    if (!plan.ctx.direction) queue_io_frames(plan);
+  endtask
+
+  // +quiet_partner runs a write-load scenario without its disturbance, which
+  // checks the harness alone
+  function automatic bit quiet_partner();
+    return $test$plusargs("quiet_partner");
+  endfunction
+
+  // Write I/Os of one port, at most ahead of them without an entry, each
+  // with its own page offsets
+  task automatic write_stream(input int port, input int base, input int count, input int ahead,
+                              input int unsigned blocks);
+    for (int k = 0; k < count; k++) begin
+      int     data_offset = (1000 + 1304 * k + 520 * port) % PAGE_BYTES / 8 * 8;
+      int     md_offset   = PAGE_BYTES - 8 * ((3 * k + port) % 8 + 1);
+      io_plan plan        = new_io(base + k, 1'b0, port, 1'b0, blocks, data_offset, md_offset);
+      while (outstanding(port, 1'b0) >= ahead) #1us;
+      add_stream_io(plan);
+    end
+  endtask
+
+  // One-frame reads of one port, each started a gap after the last entry
+  task automatic read_stream(input int port, input int base, input int count, input real gap_us);
+    for (int k = 0; k < count; k++) begin
+      io_plan plan = new_io(base + k, 1'b1, port, 1'b0, 8, 2048 + 8 * k, PAGE_BYTES - 32);
+      #(gap_us * 1.0e6);
+      add_stream_io(plan);
+      while (outstanding(port, 1'b1) != 0) #1us;
+    end
+  endtask
+
+  task automatic verify_no_wait(input real timeout_us, input string what);
+    realtime deadline = $realtime + timeout_us * 1.0e6;
+    while (plans_without_entry() != 0 && $realtime < deadline) #200ns;
+    if (plans_without_entry() != 0)
+      note_error($sformatf("%s: %0d of %0d I/Os without an entry after %0.0f us", what, plans_without_entry(),
+                           plans.size(), timeout_us));
+  endtask
+
+  // ==========================================================================
+  // Write load across six ordinary retrains
+  // ==========================================================================
+  // The SoC completes its exchange only on an INIT, as the protocol allows,
+  // so after a retrain it drops the device's packets until the device
+  // repeats INIT.
+  task automatic scenario_retrain_write_load();
+    int unsigned cuts [4];
+    int          want [$];
+    int          streams_done = 0;
+    bit          ready;
+    standard_start("write load across retrains");
+    read_cut_counts(cuts);
+    soc.init_only_exchange = !quiet_partner();
+
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        begin
+          write_stream(port, 'h1000 + 32 * port, 5, 2, 32);
+          streams_done++;
+        end
+        begin
+          #(40us * port);
+          read_stream(port, 'h1080 + 32 * port, 3, 150.0);
+          streams_done++;
+        end
+      join_none
+
+    #60us;
+    for (int r = 0; r < (quiet_partner() ? 0 : 6); r++) begin
+      realtime started = $realtime;
+      current_step = $sformatf("write load across retrains: retrain %0d", r);
+      soc.expect_clean_link = 1'b0;
+      if (r % 2 == 0) soc.retrain();
+      else soc.stop_clock(1000 + 1500 * (r / 2));
+      soc.wait_link_ready(400000, ready);
+      expect_that(ready, $sformatf("link not ready 400 us after retrain %0d", r));
+      if (!ready) return;
+      $display("[%0t] retrain %0d: outage %0.1f us, exchange %0.1f us after the up state", $time, r,
+               soc.last_outage_ps / 1.0e6, (soc.last_exchange_ps - soc.last_up_ps) / 1.0e6);
+      #5us;
+      soc.expect_clean_link = 1'b1;
+      #(started + (60.0 + 6.0 * ((5 * r) % 6)) * 1.0e6 - $realtime);
+    end
+
+    current_step = "write load across retrains: drain";
+    while (streams_done < 8 && $realtime < 3.0e9) #1us;
+    wait_traffic(1000.0, "write load across retrains");
+    soc.init_only_exchange = 1'b0;
+    verify_traffic(want, "write load across retrains");
+    expect_no_cuts(cuts, "write load across retrains");
+  endtask
+
+  // ==========================================================================
+  // Write load under slow posted credit
+  // ==========================================================================
+  // One header and 1 KiB of posted credit, each returned 3 us after use, is
+  // never withheld for 1,024 cycles but drains below line rate.
+  task automatic scenario_slow_credit_writes();
+    int unsigned cuts [4];
+    int          want [$];
+    int          streams_done = 0;
+    if (!quiet_partner()) begin
+      soc.posted_window_headers = 1;
+      soc.posted_window_units   = 64;
+      soc.posted_drain_ns       = 3000;
+    end
+    standard_start("write load under slow posted credit");
+    read_cut_counts(cuts);
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        begin
+          write_stream(port, 'h1100 + 32 * port, 3, 2, 32);
+          streams_done++;
+        end
+      join_none
+    while (streams_done < 4 && $realtime < 3.0e9) #1us;
+    wait_traffic(1500.0, "write load under slow posted credit");
+    verify_traffic(want, "write load under slow posted credit");
+    expect_no_cuts(cuts, "write load under slow posted credit");
+  endtask
+
+  // ==========================================================================
+  // Write load through spells of lost ACKs
+  // ==========================================================================
+  // Each spell is shorter than the replay timer and longer than the replay
+  // buffer's 10.24 us, so the device stalls on a full replay buffer.
+  task automatic scenario_ack_loss_writes();
+    int unsigned cuts [4];
+    int          want [$];
+    int          streams_done = 0;
+    int unsigned dropped_before;
+    standard_start("write load through lost ACKs");
+    read_cut_counts(cuts);
+    dropped_before = soc.acks_dropped;
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        begin
+          write_stream(port, 'h1200 + 32 * port, 4, 2, 32);
+          streams_done++;
+        end
+      join_none
+
+    #60us;
+    for (int s = 0; s < (quiet_partner() ? 0 : 4); s++) begin
+      soc.drop_acks(40000);
+      #80us;
+    end
+    expect_that(soc.acks_dropped > dropped_before || quiet_partner(), "no ACK dropped");
+    while (streams_done < 4 && $realtime < 3.0e9) #1us;
+    wait_traffic(1000.0, "write load through lost ACKs");
+    verify_traffic(want, "write load through lost ACKs");
+    expect_no_cuts(cuts, "write load through lost ACKs");
+  endtask
+
+  // ==========================================================================
+  // Steady state at the worst mix
+  // ==========================================================================
+  // One-frame I/Os on every port both ways, each frame with two data and
+  // two PI segments, five I/Os ahead per stream. The rate is printed
+  // but not checked, because the device may pause a port with a backlog.
+  task automatic scenario_worst_mix_steady();
+    int unsigned cuts [4];
+    rate_bar     = 0.0;
+    rate_md_span = 7;
+    if (!$value$plusargs("rate_batch=%d", rate_batch)) rate_batch = 8;
+    if (!$value$plusargs("mix_shift=%d", rate_data_shift)) rate_data_shift = 0;
+    standard_start("steady state at the worst mix");
+    read_cut_counts(cuts);
+    line_rate_phase(1'b0, 1, 24, 'h1300, 5);
+    expect_no_cuts(cuts, "steady state at the worst mix");
+  endtask
+
+  // ==========================================================================
+  // Overrun of a port whose partner ignores PAUSE
+  // ==========================================================================
+  // Withheld posted credit stalls every port. Port 1 sends on until its RX
+  // FIFO overflows. Every I/O must still end, the lost frames' I/Os with
+  // PORT_RESET, within 200 us of the credit's return.
+  task automatic scenario_overrun_no_pause();
+    int unsigned cuts_before [4];
+    int unsigned cuts_after [4];
+    io_plan      port_ios [$];
+    io_plan      steady;
+    int          failed = 0;
+    int          want [$];
+    standard_start("overrun with PAUSE ignored");
+    read_cut_counts(cuts_before);
+
+    steady = new_io('h1400, 1'b0, 0, 1'b0, 24, 512, 4000);
+    add_io(steady);
+    for (int k = 0; k < 12; k++) begin
+      io_plan plan = new_io('h1410 + k, 1'b0, 1, 1'b0, 5, 8 * k, 8 * k);
+      add_io(plan, 1'b0);
+      port_ios.push_back(plan);
+    end
+
+    port_ignore_pause[1] = 1'b1;
+    foreach (port_ios[k]) queue_io_frames(port_ios[k]);
+    while (send_queue[1].size() == port_ios.size()) #100ns;
+    soc.set_posted_hold(1'b1);
+    while (!port_idle(1) && $realtime < 2.0e9) #1us;
+    #5us;
+    soc.set_posted_hold(1'b0);
+    port_ignore_pause[1] = 1'b0;
+
+    current_step = "overrun with PAUSE ignored: entries";
+    verify_no_wait(200.0, "overrun with PAUSE ignored");
+    wait_ports_idle(200.0);
+    wait_quiet(5.0, 100.0);
+    read_cut_counts(cuts_after);
+    expect_that(cuts_after[1] > cuts_before[1], "port 1 lost no frame, the overrun was not reached");
+    for (int p = 0; p < 4; p++)
+      if (p != 1)
+        expect_that(cuts_after[p] == cuts_before[p], $sformatf("port %0d cut or overflowed %0d frames", p,
+                                                               cuts_after[p] - cuts_before[p]));
+
+    want.push_back(STATUS_GOOD);
+    foreach (port_ios[k]) want.push_back(-1);
+    verify_traffic(want, "overrun with PAUSE ignored");
+    foreach (port_ios[k]) begin
+      int index = entry_index(port_ios[k].context_number);
+      int status;
+      if (index < 0) continue;
+      status = entry_status(entries[index].entry);
+      if (status == STATUS_PORT_RESET) failed++;
+      else expect_that(status == STATUS_GOOD, $sformatf("overrun: I/O 0x%04x ends %s", port_ios[k].context_number,
+                                                        entry_text(entries[index].entry)));
+    end
+    $display("overrun: port 1 lost %0d frames, %0d of %0d I/Os ended PORT_RESET", cuts_after[1] - cuts_before[1],
+             failed, port_ios.size());
+    expect_that(failed > 0 || cuts_after[1] == cuts_before[1], "frames lost but no I/O ended PORT_RESET");
+  endtask
+
+  // ==========================================================================
+  // Port receive reset swept across a four-frame write
+  // ==========================================================================
+  // The reset moves by 400 ns from I/O to I/O, so it meets the first frame's
+  // blocks, its end, the gap, the second frame's header and a frame start
+  // that falls into the reset.
+  task automatic scenario_rx_reset_sweep();
+    int     want [$];
+    int     waited = 0;
+    bytes_t bytes;
+    standard_start("port receive reset sweep");
+    for (int p = 0; p < 4; p++)
+      if (p != 1) add_io(new_io('h1500 + p, 1'b0, p, 1'b0, 96, 512 * p, 8 * p));
+
+    for (int k = 0; k < 14; k++) begin
+      io_plan      plan = new_io('h1510 + k, 1'b0, 1, 1'b0, 4, 8 * k, 8 * k);
+      int          first_sent = sent_frames[1].size();
+      int          order = soc.host_write_log.size();
+      int          whole = 0;
+      int          index;
+      realtime     first_start;
+      realtime     asserted;
+      realtime     released;
+      realtime     deadline;
+      string       name = $sformatf("port receive reset sweep, position %0d", k);
+      current_step = name;
+      load_io(plan);
+      start_io(plan);
+      for (int b = 0; b < 4; b++) begin
+        one_block_frame(plan, b, bytes);
+        queue_frame(1, bytes, 1'b0);
+      end
+      while (send_queue[1].size() == 4) #10ns;
+      first_start = $realtime;
+      #(3.0us + k * 400ns);
+      reg_post(RESET_REQUEST, 64'h1 << 3);
+      wait_reset("port_rx", 1, 1'b1, 20.0);
+      asserted = $realtime;
+      wait_reset("port_rx", 1, 1'b0, 20.0);
+      released = $realtime;
+      while (!port_idle(1)) #100ns;
+      for (int f = first_sent; f < sent_frames[1].size(); f++)
+        if (sent_frames[1][f].end_time < asserted) whole++;
+      $display("[%0t] sweep position %0d: reset %0.2f us after the first frame's start, %0d frames whole before it",
+               $time, k, (asserted - first_start) / 1.0e6, whole);
+
+      deadline = released + 100.0e6;
+      while (entry_index(plan.context_number) < 0 && $realtime < deadline) #200ns;
+      index = entry_index(plan.context_number);
+      if (index < 0) begin
+        note_error($sformatf("%s: no entry 100 us after the reset, %0.2f us after the first frame's start",
+                             name, (asserted - first_start) / 1.0e6));
+        waited++;
+        reg_post(port_register(1, CMD_ABORT), plan.context_number);
+        deadline = $realtime + 100.0e6;
+        while (entry_index(plan.context_number) < 0 && $realtime < deadline) #200ns;
+        continue;
+      end
+      verify_write_io(plan, order, name, STATUS_PORT_RESET);
+      expect_that(entry_block(entries[index].entry) == entry_done(entries[index].entry) &&
+                  entry_done(entries[index].entry) <= whole,
+                  $sformatf("%s: entry %s with %0d frames whole before the reset", name,
+                            entry_text(entries[index].entry), whole));
+    end
+    if (waited != 0) $display("sweep: %0d of 14 positions left their I/O waiting", waited);
+
+    current_step = "port receive reset sweep: after the release";
+    add_io(new_io('h1520, 1'b0, 1, 1'b0, 16, 1000, 2000));
+    wait_traffic(1000.0, "port receive reset sweep");
+    verify_traffic(want, "port receive reset sweep");
+  endtask
+
+  // ==========================================================================
+  // Core reset while a port's receive clock is stopped
+  // ==========================================================================
+  task automatic scenario_reset_core_rxc();
+    logic [63:0]  session_before;
+    logic [63:0]  value;
+    logic [127:0] entry;
+    bit           ready;
+    int           first_entry;
+    int           release_order;
+    bytes_t       frame;
+    logic [47:0]  address;
+    byte unsigned zero [$];
+
+    standard_start("core reset with a stopped receive clock");
+    reg_read(LINK_SESSION, session_before);
+    reg_write(CTRL_BASE, CONTROL_RING);
+    reg_write(CTRL_SIZE, 4);
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 3; n++) begin
+        first_entry = entries.size();
+        frame = control_frame(72, 20 + n);
+        address = own_mac(p);
+        for (int i = 0; i < 6; i++) frame[i] = address[47 - 8*i -: 8];
+        queue_frame(p, frame, 1'b0);
+        wait_entries(first_entry + 1, 200.0, "control frame before the reset");
+      end
+    reg_write(CTRL_TAIL, 12);
+
+    // every PHY loses link and stops RXC, then the core alone is reset
+    current_step = "core reset with a stopped receive clock: reset";
+    for (int p = 0; p < 4; p++) port_rxc_stopped[p] = 1'b1;
+    #2us;
+    soc.expect_clean_link = 1'b0;
+    reg_post(RESET_REQUEST, 64'h1);
+    wait_reset("core", 0, 1'b1, 20.0);
+    wait_reset("core", 0, 1'b0, 20.0);
+    release_order = soc.host_write_log.size();
+    first_entry   = entries.size();
+    for (int i = 0; i < 400 && soc.peer_session == session_before[15:0]; i++) #1us;
+    soc.wait_link_ready(400000, ready);
+    expect_that(ready, "link not ready 400 us after the core reset");
+    if (!ready) return;
+    soc.expect_clean_link = 1'b1;
+
+    // rings set up again as after any core reset
+    wait_table_ready(2000.0);
+    for (int i = 0; i < 32; i++) reg_post(PEER_MAC + 8 * i, peer_mac(i));
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, PORT_OWN_MAC), own_mac(p));
+    repeat (16 * 2048) zero.push_back(8'h00);
+    soc.mem_write(CONTROL_RING, zero);
+    setup_ring(SCENARIO_RING, 6);
+    reg_write(CTRL_BASE, CONTROL_RING);
+    reg_write(CTRL_SIZE, 4);
+    reg_write(CTRL_TAIL, 0);
+    #60us;
+    expect_that(entries.size() == 0, $sformatf("%0d entries after the core reset with no frame received",
+                                               entries.size()));
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_register(p, RX_UNMATCHED), value);
+      expect_that(value == 0, $sformatf("port %0d RX_UNMATCHED 0x%016h after the core reset with no frame received",
+                                        p, value));
+    end
+    for (int i = release_order; i < soc.host_write_log.size(); i++) begin
+      note_error($sformatf("host write at 0x%0h of %0d bytes after the core reset with no frame received",
+                           soc.host_write_log[i].address, soc.host_write_log[i].length));
+      break;
+    end
+
+    // the clock returns and a new frame takes slot 0
+    current_step = "core reset with a stopped receive clock: new frame";
+    for (int p = 0; p < 4; p++) port_rxc_stopped[p] = 1'b0;
+    #5us;
+    first_entry = entries.size();
+    frame = control_frame(100, 31);
+    queue_frame(2, frame, 1'b0);
+    wait_entries(first_entry + 1, 200.0, "control frame after the reset");
+    #30us;
+    expect_that(entries.size() == first_entry + 1, $sformatf("%0d entries for one control frame",
+                                                             entries.size() - first_entry));
+    if (entries.size() <= first_entry) return;
+    entry = entries[first_entry].entry;
+    expect_that(entry[100] && int'(entry[15:0]) == 0 && int'(entry[31:16]) == frame.size() &&
+                entry_context(entry) == 0 && entry_status(entry) == STATUS_GOOD && entry_port(entry) == 2 &&
+                !entry[99], $sformatf("control entry %s after the reset", entry_text(entry)));
+    foreach (frame[i])
+      if (soc.mem_byte(CONTROL_RING + i) != frame[i]) begin
+        note_error($sformatf("control slot 0 byte %0d holds 0x%02h, expected 0x%02h", i,
+                             soc.mem_byte(CONTROL_RING + i), frame[i]));
+        break;
+      end
+  endtask
+
+  // ==========================================================================
+  // PAUSE to the port's own address, and the device's PAUSE source
+  // ==========================================================================
+  // Ports 1 to 3 read while their partners send PAUSE (quanta 200) to the
+  // moved own address, to the fixed default address and to the group
+  // address. Port 0 reads on without PAUSE.
+  task automatic scenario_pause_own_address();
+    logic [63:0] value;
+    logic [47:0] targets [4];
+    bit          holds [4];
+    int          first_seen [4];
+    int          sent_before [4];
+    realtime     pause_end [4];
+    int          pause_before [4];
+    int          want [$];
+    int unsigned retrains;
+    bit          ready;
+    realtime     deadline;
+
+    standard_start("PAUSE to PORT_OWN_MAC");
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, PORT_OWN_MAC), moved_mac(p));
+    reg_read(port_register(1, PORT_OWN_MAC), value);
+    expect_that(value[47:0] == moved_mac(1), $sformatf("PORT_OWN_MAC 1 reads 0x%012h", value[47:0]));
+
+    // (a) PAUSE while the ports read
+    targets[0] = 48'h0;
+    targets[1] = moved_mac(1);
+    targets[2] = own_mac(2);
+    targets[3] = 48'h0180_C200_0001;
+    holds[0]   = 1'b0;
+    holds[1]   = 1'b1;
+    holds[2]   = 1'b0;
+    holds[3]   = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      first_seen[p] = seen_frames[p].size();
+      add_io(new_io('h1600 + p, 1'b1, p, 1'b0, 32, 256 * p, 16 * p));
+    end
+    deadline = $realtime + 300.0e6;
+    while (seen_frames[1].size() == first_seen[1] && $realtime < deadline) #1us;
+    for (int p = 1; p < 4; p++) begin
+      sent_before[p] = sent_frames[p].size();
+      queue_frame(p, pause_frame(targets[p], 48'h0200_0000_0020 + 48'(p), 200), 1'b0);
+    end
+    for (int p = 1; p < 4; p++) begin
+      while (sent_frames[p].size() == sent_before[p] && $realtime < deadline) #100ns;
+      pause_end[p] = sent_frames[p].size() > sent_before[p] ? sent_frames[p][sent_before[p]].end_time : $realtime;
+    end
+    pause_end[0] = pause_end[1];
+    #105us;
+    for (int p = 0; p < 4; p++) begin
+      int starts = 0;
+      for (int f = first_seen[p]; f < seen_frames[p].size(); f++)
+        if (seen_frames[p][f].start_time > pause_end[p] + 1.0e6 &&
+            seen_frames[p][f].start_time < pause_end[p] + 102.4e6) starts++;
+      if (holds[p])
+        expect_that(starts == 0, $sformatf("port %0d started %0d read frames inside a PAUSE to %012h", p, starts,
+                                           targets[p]));
+      else
+        expect_that(starts > 0, p == 0 ? "port 0 sent no read frame while the others were paused"
+                                       : $sformatf("port %0d held by a PAUSE to %012h, not its address", p,
+                                                   targets[p]));
+    end
+    wait_traffic(1000.0, "PAUSE to PORT_OWN_MAC");
+    verify_traffic(want, "PAUSE to PORT_OWN_MAC");
+
+    // (b) the device's own PAUSE frames around a retrain
+    current_step = "PAUSE source address";
+    for (int p = 0; p < 4; p++) pause_before[p] = pause_seen[p].size();
+    retrains = soc.retrain_count;
+    soc.expect_clean_link = 1'b0;
+    reg_post('h0130, 64'h1);
+    deadline = $realtime + 50.0e6;
+    while (soc.retrain_count == retrains && $realtime < deadline) #100ns;
+    expect_that(soc.retrain_count != retrains, "LINK_RETRAIN started no retrain");
+    soc.wait_link_ready(400000, ready);
+    expect_that(ready, "link not ready 400 us after LINK_RETRAIN");
+    #40us;
+    soc.expect_clean_link = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      expect_that(pause_seen[p].size() > pause_before[p], $sformatf("port %0d sent no PAUSE during the retrain", p));
+      for (int f = pause_before[p]; f < pause_seen[p].size(); f++) begin
+        logic [47:0] source;
+        for (int i = 0; i < 6; i++) source[47 - 8*i -: 8] = pause_seen[p][f].payload[6 + i];
+        if (source != moved_mac(p)) begin
+          note_error($sformatf("port %0d PAUSE from %012h, PORT_OWN_MAC is %012h", p, source, moved_mac(p)));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+  localparam string PORT_FAULT_SCENARIOS [8] = '{"retrain_write_load", "slow_credit_writes",
+    "ack_loss_writes", "worst_mix_steady", "overrun_no_pause", "rx_reset_sweep",
+    "reset_core_rxc", "pause_own_address"};
+  localparam int PORT_FAULT_FIRST = 100;
+
+  function automatic int port_fault_selection(input string name);
+    foreach (PORT_FAULT_SCENARIOS[i]) if (PORT_FAULT_SCENARIOS[i] == name) return PORT_FAULT_FIRST + i;
+    return -1;
+  endfunction
+
+  initial begin : run_port_fault
+    wait (selected >= PORT_FAULT_FIRST && selected < PORT_FAULT_FIRST + 8);
+    case (selected - PORT_FAULT_FIRST)
+      0: scenario_retrain_write_load();
+      1: scenario_slow_credit_writes();
+      2: scenario_ack_loss_writes();
+      3: scenario_worst_mix_steady();
+      4: scenario_overrun_no_pause();
+      5: scenario_rx_reset_sweep();
+      6: scenario_reset_core_rxc();
+      7: scenario_pause_own_address();
+      default: ;
+    endcase
+    test_done = 1'b1;
+  end
