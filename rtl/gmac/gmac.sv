@@ -28,6 +28,8 @@ module gmac
   output logic       rx_valid,
   input  logic       rx_ready,
   output beat_t      rx_beat,
+  output logic [11:0] rx_level,
+  output logic       rx_flush,
 
   input  logic       tx_valid,
   output logic       tx_ready,
@@ -170,8 +172,11 @@ module gmac
     .pop         (rx_pop),
     .pop_data    (rx_entry),
     .pop_valid   (rx_entry_valid),
-    .read_flush  (rx_read_flush)
+    .read_flush  (rx_read_flush),
+    .read_level  (rx_level)
   );
+
+  assign rx_flush = rx_read_flush;
 
   gmac_rx_read u_rx_read (
     .clk          (clk_core),

@@ -8,7 +8,8 @@
 //   LAST_ODD   last byte of a good frame in data[7:0]
 //   LAST_BAD   data[7:0] one byte, data[9:8] BEAT_ERROR or BEAT_CUT
 // A bad frame is shortened to an odd length at its end, which is harmless
-// because the core drops it.
+// because the core drops it. A LAST_BAD word with CUT alone is the mark of
+// frames that were dropped whole for lack of room.
 module gmac_rx
   import ie_pkg::*;
 #(
@@ -275,6 +276,10 @@ module gmac_rx
   logic       too_long;
   logic       in_header;
   logic       has_room;
+  logic       start_room;
+  logic       dropped;
+  logic       mark_owed;
+  logic       mark_next;
   logic       active;
   logic       bad;
   logic       push_next;
@@ -302,6 +307,13 @@ module gmac_rx
       level    <= write_level;
       has_room <= !flushed && level <= ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH - 8);
     end
+
+  // A frame dropped whole leaves no word behind, so the core could not tell
+  // that an I/O lost it. A CUT mark is therefore owed and written between
+  // frames once there is room, and no frame starts while it is owed, so the
+  // mark keeps its place in frame order.
+  assign start_room = has_room && !mark_owed;
+  assign mark_next  = mark_owed && !writing && !event_start && has_room && !flushed;
 
   // The word is chosen without the push conditions, since it only matters
   // when a push happens.
@@ -331,7 +343,7 @@ module gmac_rx
       if (event_long)
         push_next = started;
       else if (event_byte && pend_count == 2'd2)
-        push_next = has_room || started;
+        push_next = start_room || started;
     end
 
     if (event_end && writing) begin
@@ -347,12 +359,12 @@ module gmac_rx
       push   <= 1'b0;
       rewind <= 1'b0;
     end else begin
-      push   <= push_next;
+      push   <= push_next || mark_next;
       rewind <= rewind_next;
     end
 
   always_ff @(posedge rx_clk)
-    push_data <= push_data_next;
+    push_data <= mark_next ? {CODE_LAST_BAD, 6'd0, 2'(BEAT_CUT), 8'h00} : push_data_next;
 
   // Entries stay unpublished until the rewind of a control frame has been
   // carried out.
@@ -365,6 +377,8 @@ module gmac_rx
       started    <= 1'b0;
       discard    <= 1'b0;
       cut        <= 1'b0;
+      dropped    <= 1'b0;
+      mark_owed  <= 1'b0;
       too_long   <= 1'b0;
       in_header  <= 1'b0;
     end else if (event_start) begin
@@ -373,6 +387,7 @@ module gmac_rx
       started    <= 1'b0;
       discard    <= 1'b0;
       cut        <= 1'b0;
+      dropped    <= 1'b0;
       too_long   <= 1'b0;
       in_header  <= 1'b1;
     end else begin
@@ -380,6 +395,13 @@ module gmac_rx
         in_header <= 1'b0;
       if (event_end)
         writing <= 1'b0;
+
+      // Wire errors keep their own rule, and MAC control frames are no
+      // transport frames
+      if (event_end && writing && dropped && !control && !bad)
+        mark_owed <= 1'b1;
+      else if (mark_next)
+        mark_owed <= 1'b0;
 
       if (active) begin
         if (flushed) begin
@@ -395,12 +417,13 @@ module gmac_rx
             2'd0: pend_count <= 2'd1;
             2'd1: pend_count <= 2'd2;
             default:
-              if (has_room) begin
+              if (started ? has_room : start_room) begin
                 started    <= 1'b1;
                 pend_count <= 2'd1;
               end else begin
                 discard <= 1'b1;
                 cut     <= 1'b1;
+                dropped <= !started;
               end
           endcase
         end

@@ -30,7 +30,8 @@ module gmac_rx_fifo #(
   input  logic                   pop,
   output logic [WIDTH-1:0]       pop_data,
   output logic                   pop_valid,
-  output logic                   read_flush
+  output logic                   read_flush,
+  output logic [$clog2(DEPTH):0] read_level
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -237,6 +238,13 @@ module gmac_rx_fifo #(
   always_ff @(posedge read_clk)
     if (move)
       pop_data <= ram_data;
+
+  // Committed entries not yet fetched
+  always_ff @(posedge read_clk or posedge read_clear)
+    if (read_clear)
+      read_level <= '0;
+    else
+      read_level <= write_bin_r - read_ptr;
 
 `ifndef SYNTHESIS
   always_ff @(posedge read_clk)

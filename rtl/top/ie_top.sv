@@ -824,6 +824,8 @@ module ie_top
 
     logic         mac_rx_valid, mac_rx_ready, mac_tx_valid, mac_tx_ready;
     beat_t        mac_rx_beat, mac_tx_beat;
+    logic [11:0]  mac_rx_level;
+    logic         mac_rx_flush, pause_request_xport, pause_request_mac;
     logic         rx_valid, rx_ready, tx_valid, tx_ready;
     beat_t        rx_beat, tx_beat;
     logic         ctx_rsp_ready;
@@ -962,6 +964,15 @@ module ie_top
       .out ({tx_report_valid, tx_report_good, tx_report_flush})
     );
 
+    // The request's only load is the MAC's synchronizer, so this stage is
+    // placed beside the MAC and keeps the crossing's route short
+    pipe_register #(.WIDTH(1)) u_pause_request (
+      .clk (clk_core),
+      .rst (rst_core_unit[XPORT]),
+      .in  (pause_request_xport),
+      .out (pause_request_mac)
+    );
+
 `ifndef SYNTHESIS
     always @(posedge clk_core)
       if (ctx_rsp_valid[port] && !ctx_rsp_ready)
@@ -986,13 +997,15 @@ module ie_top
       .rx_valid      (mac_rx_valid),
       .rx_ready      (mac_rx_ready),
       .rx_beat       (mac_rx_beat),
+      .rx_level      (mac_rx_level),
+      .rx_flush      (mac_rx_flush),
       .tx_valid      (mac_tx_valid),
       .tx_ready      (mac_tx_ready),
       .tx_beat       (mac_tx_beat),
       .tx_report_valid (mac_report_valid),
       .tx_report_good  (mac_report_good),
       .tx_report_flush (mac_report_flush),
-      .pause_request (pause_request_port),
+      .pause_request (pause_request_mac),
       .station_address (station_address),
       .reg_req_valid (target_req_valid[1 + PORTS + port]),
       .reg_req_ready (target_req_ready[1 + PORTS + port]),
@@ -1011,6 +1024,10 @@ module ie_top
       .rx_beat              (rx_beat),
       .rx_valid             (rx_valid),
       .rx_ready             (rx_ready),
+      .rx_level             (mac_rx_level),
+      .rx_flush             (mac_rx_flush),
+      .link_pause           (pause_request_port),
+      .pause_request        (pause_request_xport),
       .tx_beat              (tx_beat),
       .tx_valid             (tx_valid),
       .tx_ready             (tx_ready),

@@ -20,6 +20,10 @@ module xport
   input  beat_t         rx_beat,
   input  logic          rx_valid,
   output logic          rx_ready,
+  input  logic [11:0]   rx_level,
+  input  logic          rx_flush,
+  input  logic          link_pause,
+  output logic          pause_request,
   output beat_t         tx_beat,
   output logic          tx_valid,
   input  logic          tx_ready,
@@ -322,6 +326,18 @@ module xport
     end
 
   // ==========================================================================
+  // PAUSE request, the link's conditions and the port's own backlog
+  // ==========================================================================
+  logic backlog;
+  logic frames_lost;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pause_request <= 1'b0;
+    else
+      pause_request <= link_pause || backlog;
+
+  // ==========================================================================
   // Units
   // ==========================================================================
   xport_queue #(.PORT(PORT)) u_queue (
@@ -408,6 +424,7 @@ module xport
     .ring_seg_ready        (ring_seg_ready),
     .session_renewed       (session_renewed),
     .table_lost            (table_lost),
+    .receive_lost          (frames_lost),
     .link_failed_io        (link_failed_io)
   );
 
@@ -419,6 +436,11 @@ module xport
     .rx_beat              (rx_beat),
     .rx_valid             (rx_valid),
     .rx_ready             (rx_ready),
+    .rx_level             (rx_level),
+    .rx_flush             (rx_flush),
+    .link_pause           (link_pause),
+    .backlog              (backlog),
+    .frames_lost          (frames_lost),
     .lookup_valid         (receive_lookup_valid),
     .lookup_ready         (receive_lookup_ready),
     .lookup_context       (receive_lookup_context),

@@ -113,6 +113,7 @@ module xport_queue
 
   input  logic             session_renewed,
   input  logic             table_lost,
+  input  logic             receive_lost,
   output logic             link_failed_io
 );
 
@@ -462,6 +463,8 @@ module xport_queue
   } start_state_e;
 
   start_state_e start_state;
+  logic         sweeping;
+  logic         receive_sweeping;
   context_id_t  start_id;
   status_e      start_status;
   slot_t        start_slot;
@@ -472,7 +475,9 @@ module xport_queue
   logic         start_commit;
 
   assign start_ready  = start_state == START_IDLE && !filling;
-  assign init_write   = start_state == START_INIT && !apply_valid;
+  // A start waits out a receive sweep, so the sweep fails exactly the write
+  // I/Os started before it began
+  assign init_write   = start_state == START_INIT && !apply_valid && !receive_sweeping;
   assign start_commit = init_write && init_row == ROW_STATUS;
 
   // The free list pops in the cycle after the answer, from a register, so
@@ -522,7 +527,6 @@ module xport_queue
   logic         end_check_failed;
   logic         end_silent;
   logic         end_renewed;
-  logic         sweeping;
   logic [5:0]   sweep_index;
 
   // The failing block is chosen from the registered status, because the
@@ -783,11 +787,21 @@ module xport_queue
   logic         lost_seen;
   logic         sweep_session_pending;
   logic         sweep_table_pending;
+  logic         sweep_receive_pending;
   logic         sweep_session;
+  logic         sweep_receive;
   logic         sweep_finish;
 
   assign abort_ready        = abort_state == ABORT_IDLE;
   assign abort_search_valid = abort_state == ABORT_REQUEST;
+
+  // Write I/Os by entry, for the receive sweep. Only an active entry is
+  // taken, and its start wrote the flag.
+  logic write_io [64];
+
+  always_ff @(posedge clk)
+    if (start_commit)
+      write_io[start_entry] <= start_direction == DIR_WRITE;
 
   // A sweep takes each entry's state in one cycle and fails it in the next
   logic       sweep_hit;
@@ -799,7 +813,8 @@ module xport_queue
       sweep_entry <= '0;
     end else begin
       sweep_hit   <= sweeping && probe_state != ENTRY_FREE
-                  && (sweep_session || probe_state == ENTRY_ACTIVE);
+                  && (sweep_session || probe_state == ENTRY_ACTIVE)
+                  && (!sweep_receive || write_io[sweep_index]);
       sweep_entry <= sweep_index;
     end
 
@@ -808,8 +823,11 @@ module xport_queue
   always_comb begin
     internal_valid  = sweep_finish || abort_state == ABORT_FINISH;
     internal_entry  = sweep_finish ? sweep_entry : abort_entry;
-    internal_status = !sweep_finish ? ST_ABORTED : sweep_session ? ST_LINK_RESET : ST_TABLE_LOST;
-    internal_drop   = sweep_finish || abort_drop;
+    internal_status = !sweep_finish  ? ST_ABORTED
+                    : sweep_session  ? ST_LINK_RESET
+                    : sweep_receive  ? ST_PORT_RESET : ST_TABLE_LOST;
+    // Queued writes of an I/O failed by a receive loss are still issued
+    internal_drop   = sweep_finish ? !sweep_receive : abort_drop;
     internal_force  = sweep_finish && sweep_session;
   end
 
@@ -868,8 +886,11 @@ module xport_queue
       lost_seen             <= 1'b0;
       sweep_session_pending <= 1'b0;
       sweep_table_pending   <= 1'b0;
+      sweep_receive_pending <= 1'b0;
       sweeping              <= 1'b0;
       sweep_session         <= 1'b0;
+      sweep_receive         <= 1'b0;
+      receive_sweeping      <= 1'b0;
       sweep_index           <= '0;
     end else begin
       lost_seen <= table_lost;
@@ -880,18 +901,28 @@ module xport_queue
 
       if (!sweeping) begin
         sweep_index <= '0;
-        if ((sweep_session_pending || sweep_table_pending) && !filling) begin
+        if ((sweep_session_pending || sweep_table_pending || sweep_receive_pending) && !filling) begin
           sweeping              <= 1'b1;
           sweep_session         <= sweep_session_pending;
+          sweep_receive         <= !sweep_session_pending && !sweep_table_pending;
+          receive_sweeping      <= !sweep_session_pending && !sweep_table_pending;
           sweep_session_pending <= 1'b0;
           if (!sweep_session_pending)
             sweep_table_pending <= 1'b0;
+          if (!sweep_session_pending && !sweep_table_pending)
+            sweep_receive_pending <= 1'b0;
         end
       end else begin
         sweep_index <= sweep_index + 1'b1;
-        if (sweep_index == 6'd63)
-          sweeping <= 1'b0;
+        if (sweep_index == 6'd63) begin
+          sweeping         <= 1'b0;
+          receive_sweeping <= 1'b0;
+        end
       end
+
+      // A loss during a receive sweep is swept again
+      if (receive_lost)
+        sweep_receive_pending <= 1'b1;
     end
 
   // ==========================================================================

@@ -14,6 +14,11 @@ module xport_receive
   input  beat_t            rx_beat,
   input  logic             rx_valid,
   output logic             rx_ready,
+  input  logic [11:0]      rx_level,
+  input  logic             rx_flush,
+  input  logic             link_pause,
+  output logic             backlog,
+  output logic             frames_lost,
 
   // Context lookups
   output logic             lookup_valid,
@@ -84,6 +89,11 @@ module xport_receive
 
   localparam logic [1:0] PORT_ID = 2'(PORT);
   localparam int         HEADER_BEATS = 23;
+
+  // Receive backlog marks in RX FIFO entries (section Budgets)
+  localparam int         LEVEL_WAIT = 768;
+  localparam int         LEVEL_HIGH = 1536;
+  localparam int         LEVEL_LOW  = 128;
 
   localparam logic [1:0] EVENT_NEXT   = 2'd0;
   localparam logic [1:0] EVENT_DONE   = 2'd1;
@@ -1112,6 +1122,82 @@ module xport_receive
         frame_first[31:16] <= beat_word;
       if (header_beat[12])
         frame_first[15:0] <= beat_word;
+    end
+
+  // ==========================================================================
+  // Receive backlog
+  // ==========================================================================
+  // The backlog is high while a frame waits for a split slot, from the FIFO's
+  // high mark to its low mark, and, once a link hold has found two slots
+  // busy, until at most one is busy and the FIFO is below its low mark. Each
+  // term comes from registered flags, so the backlog is two cycles behind
+  // the FIFO level and the slots.
+  logic [11:0] level;
+  logic        slot_wait;
+  logic        wait_high;
+  logic        level_high;
+  logic        level_low;
+  logic        slots_few;
+  logic        link_hold;
+  logic        level_hold;
+  logic        drain_hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      level      <= '0;
+      slot_wait  <= 1'b0;
+      wait_high  <= 1'b0;
+      level_high <= 1'b0;
+      level_low  <= 1'b1;
+      slots_few  <= 1'b1;
+      link_hold  <= 1'b0;
+      level_hold <= 1'b0;
+      drain_hold <= 1'b0;
+      backlog    <= 1'b0;
+    end else begin
+      level      <= rx_level;
+      slot_wait  <= parse_state == PARSE_MATCH && !slot_available;
+      wait_high  <= slot_wait && level >= 12'(LEVEL_WAIT);
+      level_high <= level >= 12'(LEVEL_HIGH);
+      level_low  <= level < 12'(LEVEL_LOW);
+      slots_few  <= $countones(slot_used | slot_pending) <= 1;
+      link_hold  <= link_pause;
+
+      if (level_high)
+        level_hold <= 1'b1;
+      else if (level_low)
+        level_hold <= 1'b0;
+
+      if (link_hold && !slots_few)
+        drain_hold <= 1'b1;
+      else if (slots_few && level_low)
+        drain_hold <= 1'b0;
+
+      backlog <= wait_high || level_hold || drain_hold;
+    end
+
+  // ==========================================================================
+  // Frames lost before their I/O is known
+  // ==========================================================================
+  // A frame cut inside the header may belong to any write I/O of the port,
+  // unless it is already known as another kind. The flush covers frames that
+  // a receive reset loses in the MAC or the FIFO.
+  logic flush_now;
+  logic flush_seen;
+  logic header_cut;
+
+  assign header_cut = parse_state == PARSE_HEADER && rx_take && rx_beat.eop
+                   && rx_beat.status == BEAT_CUT && ((|header_beat[7:0]) || is_data);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      flush_now   <= 1'b1;
+      flush_seen  <= 1'b1;
+      frames_lost <= 1'b0;
+    end else begin
+      flush_now   <= rx_flush;
+      flush_seen  <= flush_now;
+      frames_lost <= header_cut || (flush_now && !flush_seen);
     end
 
   // ==========================================================================

@@ -234,11 +234,13 @@
   // Port receive reset of port 1 in mid-frame
   // ==========================================================================
   task automatic scenario_reset_port_rx();
-    io_plan  cut_io;
-    io_plan  probe_io;
-    bytes_t  probe;
-    int      want [$];
-    realtime start;
+    io_plan      cut_io;
+    io_plan      probe_io;
+    bytes_t      probe;
+    int          want [$];
+    realtime     start;
+    logic [63:0] unmatched_before;
+    logic [63:0] value;
 
     standard_start("port receive reset");
     for (int p = 0; p < 4; p++) add_io(new_io('h0200 + p, 1'b0, p, 1'b0, 48, 1024, 4000));
@@ -246,6 +248,7 @@
     probe_io = new_io('h0210, 1'b0, 1, 1'b0, 8);
     load_io(probe_io);
     start_io(probe_io);
+    reg_read(port_register(1, RX_UNMATCHED), unmatched_before);
 
     // inside the third frame of port 1
     start = $realtime;
@@ -258,7 +261,9 @@
     port_cuts[1]++;
     wait_reset("port_rx", 1, 1'b0, 20.0);
 
-    // the probe frame starts in the first cycle after the release
+    // The probe frame starts in the first cycle after the release. Its I/O
+    // was active at the reset and has failed with the port's other write, so
+    // the frame is received whole and counted as unmatched.
     send_queue[1].delete();
     probe_io.frame(0, probe, 1'b0);
     queue_frame(1, probe, 1'b0);
@@ -268,8 +273,20 @@
     plans.push_back(probe_io);
     plan_first_frame.push_back(0);
     wait_traffic(2000.0, "port receive reset");
-    want = '{STATUS_GOOD, STATUS_PORT_RESET, STATUS_GOOD, STATUS_GOOD, STATUS_GOOD};
+    want = '{STATUS_GOOD, STATUS_PORT_RESET, STATUS_GOOD, STATUS_GOOD, STATUS_PORT_RESET};
     verify_traffic(want, "port receive reset");
+    reg_read(port_register(1, RX_UNMATCHED), value);
+    expect_that(value == unmatched_before + 1,
+                $sformatf("port 1 RX_UNMATCHED grew by %0d with the first-cycle frame",
+                          value - unmatched_before));
+
+    // a write started after the reset completes on the same port
+    current_step = "port receive reset: new I/O";
+    begin_traffic();
+    add_io(new_io('h0211, 1'b0, 1, 1'b0, 16));
+    wait_traffic(1000.0, "after the port receive reset");
+    want.delete();
+    verify_traffic(want, "after the port receive reset");
   endtask
 
   // ==========================================================================

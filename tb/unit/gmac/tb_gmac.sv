@@ -44,6 +44,8 @@ module tb_gmac
   logic       rx_valid;
   logic       rx_ready = 1'b0;
   beat_t      rx_beat;
+  logic [11:0] rx_level;
+  logic       rx_flush;
   logic       tx_valid = 1'b0;
   logic       tx_ready;
   beat_t      tx_beat  = '0;
@@ -521,6 +523,9 @@ module tb_gmac
     expect_frame(frame, BEAT_CUT);
     make_frame(frame, 100, 73);
     phy.queue_frame(frame, 12);
+    // the frame dropped whole is marked by a CUT word once there is room
+    frame.delete();
+    expect_frame(frame, BEAT_CUT);
     phy.wait_sent();
     rx_good_count += 2;
     rx_cut_count += 2;

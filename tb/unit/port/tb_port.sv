@@ -27,6 +27,10 @@ module tb_port;
   beat_t        rx_beat;
   logic         rx_valid = 1'b0;
   logic         rx_ready;
+  logic [11:0]  rx_level = '0;
+  logic         rx_flush = 1'b0;
+  logic         link_pause = 1'b0;
+  logic         pause_request;
   beat_t        tx_beat;
   logic         tx_valid;
   logic         tx_ready;
@@ -705,6 +709,29 @@ module tb_port;
     check(ring_addresses[index] == RING_BASE + 64'(16 * index), {name, ": entry address"});
   endtask
 
+  // A write I/O ended PORT_RESET after the given blocks, its entry found
+  // among those written since first
+  task automatic check_lost(input int first, input int context_id, input int done,
+                            input string name);
+    int index;
+    index = -1;
+    for (int k = first; k < ring_entries.size(); k++)
+      if ({ring_entries[k][7:0], ring_entries[k][15:8]} == 16'(context_id))
+        index = k;
+    check(index >= 0, {name, ": entry written"});
+    if (index >= 0)
+      check_fields(ring_entries[index], ST_PORT_RESET, done, name);
+  endtask
+
+  // Status, direction, port, block and blocks done of a write I/O's entry
+  task automatic check_fields(input logic [127:0] e, input status_e status, input int done,
+                              input string name);
+    check(e[23:16] == 8'(status) && e[31:25] == {4'd0, DIR_WRITE, 2'(PORT)}
+          && {e[39:32], e[47:40], e[55:48], e[63:56]} == 32'(done)
+          && {e[71:64], e[79:72], e[87:80], e[95:88]} == 32'(done),
+          $sformatf("%s: entry status %0d, %0d blocks expected (%h)", name, status, done, e));
+  endtask
+
   // ==========================================================================
   // Scenario
   // ==========================================================================
@@ -1347,6 +1374,124 @@ module tb_port;
             && {e[39:32], e[47:40], e[55:48], e[63:56]} == 32'd8
             && {e[71:64], e[79:72], e[87:80], e[95:88]} == 32'd8,
             $sformatf("held entry: released with its two words, GOOD after its 8 blocks (%h)", e));
+    end
+
+    // ------------------------------------------------------------------------
+    // PAUSE request: the link's condition, the FIFO level marks, a frame
+    // waiting for a split slot, and busy slots after a link hold
+    // ------------------------------------------------------------------------
+    link_pause = 1'b1;
+    repeat (6) @(posedge clk);
+    check(pause_request, "backlog: link condition requests PAUSE");
+    link_pause = 1'b0;
+    repeat (6) @(posedge clk);
+    check(!pause_request, "backlog: idle port requests no PAUSE");
+    rx_level = 12'd1535;
+    repeat (8) @(posedge clk);
+    check(!pause_request, "backlog: FIFO level below the high mark");
+    rx_level = 12'd1536;
+    repeat (8) @(posedge clk);
+    check(pause_request, "backlog: FIFO level at the high mark");
+    rx_level = 12'd128;
+    repeat (8) @(posedge clk);
+    check(pause_request, "backlog: FIFO level at the low mark keeps the request");
+    rx_level = 12'd127;
+    repeat (8) @(posedge clk);
+    check(!pause_request, "backlog: FIFO level below the low mark ends the request");
+    rx_level = '0;
+
+    contexts[16'h1216] = make_context(16'h1216, DIR_WRITE, ACTION_PASS, 32);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h1216);
+    wait_started(1);
+    entries_before = ring_entries.size();
+    hold_payload   = 1'b1;
+    for (int f = 0; f < 3; f++) begin
+      build_data_frame(16'h1216, 8 * f, 8, -1);
+      send_frame(BEAT_GOOD);
+    end
+    waited_from = cycle;
+    while ((dut.u_xport.u_receive.slot_used | dut.u_xport.u_receive.slot_pending) != 3'b111
+           && cycle - waited_from < TIMEOUT)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    check(!pause_request, "backlog: three busy slots with no frame waiting request no PAUSE");
+    build_data_frame(16'h1216, 24, 8, -1);
+    send_frame(BEAT_GOOD);
+    waited_from = cycle;
+    while (!dut.u_xport.u_receive.slot_wait && cycle - waited_from < TIMEOUT)
+      @(posedge clk);
+    rx_level = 12'd767;
+    repeat (8) @(posedge clk);
+    check(!pause_request, "backlog: waiting frame below the wait mark");
+    rx_level = 12'd768;
+    repeat (8) @(posedge clk);
+    check(pause_request, "backlog: waiting frame at the wait mark requests PAUSE");
+    rx_level = '0;
+    repeat (8) @(posedge clk);
+    check(!pause_request, "backlog: request ends with the wait mark");
+    link_pause = 1'b1;
+    repeat (6) @(posedge clk);
+    link_pause = 1'b0;
+    repeat (20) @(posedge clk);
+    check(pause_request, "backlog: busy slots at a link hold keep the request after it");
+    hold_payload = 1'b0;
+    wait_entries(entries_before + 1);
+    check_fields(ring_entries[entries_before], ST_GOOD, 32, "backlog");
+    repeat (20) @(posedge clk);
+    check(!pause_request, "backlog: request ends once the slots drain");
+
+    // ------------------------------------------------------------------------
+    // A frame cut inside its header fails every write I/O of the port, each
+    // after the blocks of its frames committed before
+    // ------------------------------------------------------------------------
+    contexts[16'h1317] = make_context(16'h1317, DIR_WRITE, ACTION_PASS, 16);
+    contexts[16'h1418] = make_context(16'h1418, DIR_WRITE, ACTION_PASS, 8);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h1317);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h1418);
+    wait_started(2);
+    entries_before = ring_entries.size();
+    build_data_frame(16'h1317, 0, 8, -1);
+    send_frame(BEAT_GOOD);
+    build_data_frame(16'h1317, 8, 8, -1);
+    frame = frame[0:39];
+    send_frame(BEAT_CUT);
+    wait_entries(entries_before + 2);
+    check_lost(entries_before, 16'h1317, 8, "header cut, frame's own I/O");
+    check_lost(entries_before, 16'h1418, 0, "header cut, other write I/O");
+
+    // ------------------------------------------------------------------------
+    // A receive flush fails every write I/O of the port and no read I/O
+    // ------------------------------------------------------------------------
+    contexts[16'h1519] = make_context(16'h1519, DIR_WRITE, ACTION_PASS, 8);
+    contexts[16'h161A] = make_context(16'h161A, DIR_READ, ACTION_PASS, 8);
+    c = contexts[16'h161A];
+    for (int b = 0; b < 8; b++) begin
+      for (int j = 0; j < 512; j++)
+        host_memory[data_address(c, b) + 64'(j)] = data_byte(16'h161A, b, j);
+      value = pi_bytes(block_guard(16'h161A, b, 512), c.app_tag, c.ref_seed_in + 32'(b));
+      for (int k = 0; k < 8; k++)
+        host_memory[pi_address(c, b) + 64'(k)] = value[8 * k +: 8];
+    end
+    hold_payload = 1'b1;
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h1519);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h161A);
+    wait_started(2);
+    entries_before = ring_entries.size();
+    @(posedge clk) rx_flush <= 1'b1;
+    repeat (4) @(posedge clk);
+    rx_flush <= 1'b0;
+    repeat (200) @(posedge clk);
+    hold_payload = 1'b0;
+    wait_entries(entries_before + 2);
+    check_lost(entries_before, 16'h1519, 0, "receive flush, write I/O");
+    begin
+      int index;
+      index = -1;
+      for (int k = entries_before; k < ring_entries.size(); k++)
+        if ({ring_entries[k][7:0], ring_entries[k][15:8]} == 16'h161A)
+          index = k;
+      check(index >= 0 && ring_entries[index][23:16] == 8'(ST_GOOD),
+            "receive flush: read I/O of the port ends GOOD");
     end
 
     // Every split slot is free once the port is idle, including those of
