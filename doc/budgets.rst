@@ -89,27 +89,87 @@ transmitter does not stall on a full replay buffer at line rate.
 Write buffers and the retrain bound
 -----------------------------------
 
-During a link outage a port's arrivals collect in its split slots and its 4 KiB RX FIFO. The worst
-state at the drop is a port whose previous frame still fills one split slot while the next frame
-starts to arrive. Without PAUSE the partner keeps sending, and a frame is lost when the slots and
-the FIFO are full, unless the link has come back and drained the old slot. That takes the detection
-of the lost lane (1 µs, assumed), the retrain, the INIT exchange (2 µs), the replay of a full replay
-buffer (10.24 µs) and the drain of four ports' old frames (28.2 µs). The bound on the retrain that
-follows is given below.
+A port's write frames wait in its 4 KiB RX FIFO (4,080 bytes usable beside the 8-entry reserve)
+until a split slot is free, and each frame holds one of the three split slots until the link has
+sent its segments. A frame that arrives while the slots are busy and the FIFO is full is lost, so
+the port asks its partner for PAUSE while its own receive backlog is high, as well as while the
+link is out of the up state or the SoC withholds posted credit. The backlog is high in three cases:
+
+* while a frame waits for a split slot and the FIFO holds 768 entries or more (the wait mark);
+* from 1,536 FIFO entries until fewer than 128 (the level marks);
+* from a link condition that finds two slots busy until at most one is busy and the FIFO holds
+  fewer than 128 entries (the drain hold).
+
+Three busy slots alone do not raise the backlog, because in the steady state at line rate a third
+frame often starts before the oldest has left, and a PAUSE then would hold the partner for the
+rest of that drain. A short wait for a slot does not raise it either, because the PAUSE with quanta
+0 that ends an episode waits behind the read frame on the wire, so every episode can hold the
+partner for up to a frame time. The wait mark ends as soon as the waiting frame has its slot.
+
+A partner that honours PAUSE keeps sending for its reaction time after a mark. The reaction time
+is the decision's registers and synchronizer (0.11 µs), the device's own frame already on the wire
+(up to a read frame of 4,294 bytes, 34.35 µs), the PAUSE frame itself (0.67 µs) and the partner's
+allowance of two pause quanta at 1000 Mb/s (1.02 µs, *assumed*, taken from IEEE 802.3 annex 31B
+from memory). The partner then ends the frame it has started. The wait mark rises 12.72 µs into a
+waiting frame (its preamble, the 46 header bytes that the parser has read and 768 entries), and
+the FIFO then has 2,544 bytes left, 20.4 µs of arrivals. The level mark leaves 1,008 bytes,
+8.1 µs.
+The outcome for each size of write frame is given below, with the transmitter idle and with it
+busy with the longest read frame.
+
+================  ========  ===================================  ==========================  ===================================
+Write frame       TX        Wait mark (link drains no slot)      Level mark (parser stands)  Link drop
+================  ========  ===================================  ==========================  ===================================
+8 × 512, PI 8     idle      1 frame waits, a slot in 20.4 µs     parser in 8.1 µs            1 frame, any length
+8 × 512, PI 8     busy      2 frames wait, a slot in 20.4 µs     parser in 8.1 µs            2 frames, any length
+8 × 512, PI 16    idle      1 frame waits, a slot in 20.4 µs     parser in 8.1 µs            1 frame, any length
+8 × 512, PI 16    busy      2 frames wait, a slot in 20.4 µs     parser in 8.1 µs            2 frames, any length
+1 × 4,096, PI 8   idle      1 frame waits, a slot in 20.4 µs     parser in 8.1 µs            1 frame, any length
+1 × 4,096, PI 8   busy      2 frames wait, a slot in 20.4 µs     parser in 8.1 µs            2 frames, any length
+1 × 512, PI 8     idle      4 frames wait, any stall             any stall                   1 frame, any length
+1 × 512, PI 8     busy      11 frames wait, a slot in 20.4 µs    parser in 8.1 µs            8 frames, 342 entries at the drop
+================  ========  ===================================  ==========================  ===================================
+
+A whole write frame (4,104 to 4,224 bytes after its header) is larger than the FIFO, so a frame
+that waits for a slot is lost when no slot frees within 33.1 µs of its start (20.4 µs after the
+wait mark), PAUSE or not.
+PAUSE keeps the frames after it from piling up behind it, which a partner that does not pause does
+until the FIFO overflows. What is guaranteed is therefore the following. With a partner that
+honours PAUSE no write frame is lost during a link outage of any length, for every frame size,
+when at most one earlier frame holds a slot at the drop and the FIFO holds at most 342 entries
+(684 bytes). The outage's PAUSE is sent when the link leaves the up state, after the detection of
+the lost lane (1 µs, *assumed*), and the frame in progress at the drop and the frames that start
+before the partner stops take the two free slots and the FIFO. If a second slot is busy during the
+outage, the drain hold keeps the port paused after it until at most one slot is busy, not only
+until the device's own INIT exchange completes, so the port resumes in the state that the outage
+case starts from. A stall of the drain that the budget does not foresee loses no frame when the
+waiting frame gets a slot within 20.4 µs of the wait mark, and one-block frames with the
+transmitter idle are safe for any stall. A stall of the parser with a slot free loses none when the
+parser resumes within 8.1 µs of the level mark. Three slots and 4 KiB cannot give more, because a
+whole frame does not fit into the FIFO and the longest read frame on the wire holds the PAUSE back
+for as long as the partner takes to send a whole frame.
+
+A PAUSE episode costs two PAUSE frames (1.34 µs) of the transmit side, 4.0 % of a read stream if
+every write frame had to wait. In the steady state at line rate a frame rarely waits, and the rate
+runs give the number of PAUSE frames that each port sent.
+
+A partner that ignores PAUSE loses a frame when the slots and the FIFO are full before the link
+has come back and drained the oldest slot. That takes the detection of the lost lane, the retrain,
+the INIT exchange, the replay of a full replay buffer (10.24 µs) and the drain of four ports' old
+frames (28.7 µs). A side that completes its exchange first repeats INIT only every 1,024 columns,
+so the other side can complete up to 1,024 columns after it, and the exchange takes up to
+64 + 1,024 columns (21.76 µs). The bound on the retrain that follows is given below.
 
 =============  ====================  =====================
 Split slots    Loss after the drop   Retrain bound
 =============  ====================  =====================
-2              66.6 µs               24.7 µs
-3              100.4 µs              58.5 µs
+2              66.5 µs               4.8 µs
+3              100.3 µs              38.6 µs
 =============  ====================  =====================
 
-Two slots cannot hold a 40 µs retrain, so each port has three split slots (6 EBR) and the retrain
-bound is 40 µs, which leaves 18.5 µs of margin. PAUSE is sent at once when the link leaves the up
-state. It can wait behind a read frame on the wire (33.84 µs) and the partner then finishes the frame
-it has started, so PAUSE leaves the device at most 35.5 µs after the drop and at most two frames
-start after the drop. Three slots hold both, so with a partner that honours PAUSE no write frame is
-lost during an outage of any length, including the fall-back tap sweep.
+With a partner that ignores PAUSE, three slots hold a retrain of 38.6 µs, which is less than the
+40 µs retrain bound of the plan. The 40 µs bound and the fall-back tap sweep therefore rely on a
+partner that honours PAUSE.
 
 SDRAM
 -----

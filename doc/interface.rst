@@ -179,6 +179,10 @@ failed completion and the I/O's other reads      the other completions are count
                                                  ``READ_ERROR`` entry is written after the last of them
 port transmit reset and a frame in the MAC       the frame is lost and its I/O fails ``PORT_RESET``, unless
                                                  its good report reached the core before the reset did
+port receive loss of an unknown frame and a      every write I/O of the port whose start was taken before
+start                                            the loss reached the core fails ``PORT_RESET``; a start
+                                                 taken while the failures are made waits for them and
+                                                 goes on
 ===============================================  ============================================================
 
 Unit Interfaces

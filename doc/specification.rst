@@ -339,7 +339,8 @@ Code  Name             Meaning
 6     ``ACTIVE``       start refused, the context is already active
 7     ``INVALID``      start refused, the context breaks a rule
 8     ``ECC``          uncorrectable table word
-9     ``PORT_RESET``   the port's receive or transmit domain was reset during the I/O
+9     ``PORT_RESET``   a frame of the I/O was lost to a reset of the port's receive or transmit
+                       domain or to a full receive FIFO
 10    ``TABLE_LOST``   the SDRAM domain was reset during the I/O
 11    ``LINK_RESET``   the link session was renewed during the I/O
 12    ``READ_ERROR``   a read of host memory was answered by a CPLE or a completion with bad status
@@ -403,10 +404,22 @@ data link layer's state kept and the ports paused, so taps that have drifted wit
 found again. In the up state the transmitter sends a COM column at least once every 1,024 columns,
 between packets.
 
-While the link is out of the up state, and while the SoC withholds posted credit for more than
-1,024 core cycles with a posted packet waiting, every MAC sends PAUSE frames with a quanta of 0xFFFF
-and refreshes them every 16,384 port transmit cycles. A PAUSE with a quanta of 0 follows the
-release. PAUSE is sent as soon as its condition arises, not at a FIFO threshold.
+A port's MAC sends PAUSE frames with a quanta of 0xFFFF, and refreshes them every 16,384 port
+transmit cycles, while any of the following conditions holds:
+
+* the link is out of the up state;
+* the SoC withholds posted credit for more than 1,024 core cycles with a posted packet waiting;
+* the port's own receive backlog is high.
+
+The backlog is measured from the port's busy split slots and its RX FIFO's committed entries not
+yet read. It is high while a frame waits for a split slot with 768 or more entries in the FIFO, from
+1,536 entries until fewer than 128, and from a moment when the link condition finds two or more
+slots busy until at most one is busy and the FIFO holds fewer than 128 entries. The first two
+conditions apply to every port at once and the third to its own port. A condition is acted on as
+soon as it arises, and a PAUSE with a quanta of 0 follows once no condition of the port holds any
+more. After a link outage a port therefore stays paused until its own frames have drained, not only
+until the device's own INIT exchange completes. The marks and what they guarantee are derived in
+section Budgets.
 
 Framing
 -------
@@ -618,8 +631,12 @@ Domain            Effect of its reset alone
 core              every unit of the core and the data link layer is cleared, every counter
                   register is cleared, the MAC counters included, the session changes,
                   every active I/O is lost, ports drop received frames until the release
-port receive p    the frame in progress is ended with a reset mark and dropped, its I/O fails with
-                  ``PORT_RESET``
+port receive p    every frame in the MAC and the RX FIFO is lost, and a frame that the port has
+                  begun to read is ended with a reset mark and dropped. Every write I/O active on
+                  the port when the reset reaches the core fails with ``PORT_RESET``, whether or
+                  not a frame of it was in flight, each after the blocks of its frames committed
+                  before. A start taken while the failures are made waits for them and is not
+                  failed. Read I/Os of the port and every I/O of the other ports go on
 port transmit     every frame that has not left the wire whole is lost: the frame on the wire is cut
                   (the partner sees a short frame or a bad FCS) and the frames in the MAC's
                   transmit buffer are dropped. Their read I/Os fail with ``PORT_RESET``, and PAUSE
@@ -652,7 +669,22 @@ is seen, or when its FCS is wrong. EtherType 0x8808 frames are consumed by the M
 (``PORT_OWN_MAC``), acts on the transmitter.
 The RX FIFO keeps 8 entries in reserve. A frame that finds no room for its first word is dropped whole
 and counted as cut, and a frame that runs out of room ends with a cut status, so an earlier frame is
-never touched.
+never touched. A frame dropped whole leaves a cut mark, a one-byte frame with the cut status, which
+is written as soon as there is room, and no later frame is taken until it is written.
+
+A frame that the device itself cuts or drops ends an I/O, as follows:
+
+* a frame cut after its transport header matched its I/O, because the FIFO ran out of room or by
+  a receive reset, fails that I/O with ``PORT_RESET``;
+* a frame whose I/O is not known, that is a cut mark, a frame cut inside its first 46 bytes
+  (Ethernet and transport header) while it may still be a data frame, or a frame that a receive
+  reset keeps from the core, fails every write I/O active on the port with ``PORT_RESET``.
+
+A frame cut after it was found unmatched, or known as a control frame, fails no I/O. Frames
+dropped for a wire error (a bad FCS, RX_ER, a runt or an oversized frame) fail no I/O either, and
+the I/O continues. The ``block`` and ``blocks_done`` of a failed write I/O count the blocks of its
+frames committed before the loss. A failed I/O is ended like an abort: its queued writes are issued,
+and then its entry is queued, so the entry lands after its data.
 
 A data frame is unmatched, dropped and counted in ``RX_UNMATCHED`` bits 31:0 when its context is not
 active on the port for that direction, when its ``first_block`` is not the next block of the I/O,

@@ -148,6 +148,94 @@ def link_budget(mps, cpl_max, io_frames, block=512, pi=8, data_offset=2056, md_o
 
 
 # ============================================================================
+# Write buffers and PAUSE
+# ============================================================================
+SLOTS = 3
+FIFO_BYTES = 2 * (2048 - 8)        # RX FIFO entries less the reserve, two bytes each
+LEVEL_WAIT = 768                   # backlog marks in FIFO entries
+LEVEL_HIGH = 1536
+LEVEL_LOW = 128
+DECIDE_NS = 6 * 1000 / CORE_MHZ + 4 * BYTE_NS   # core registers, synchronizer, PAUSE start
+PAUSE_NS = (8 + 64 + 12) * BYTE_NS
+ALLOWANCE_NS = 1024.0              # ASSUMED partner reaction, 2 quanta at 1000 Mb/s (IEEE 802.3 annex 31B)
+DETECT_NS = 1000.0                 # ASSUMED detection of lane loss
+HEADER = 14 + HDR                  # read by the parser before a frame waits for its slot
+WAIT_MARK_NS = (8 + HEADER + 2 * LEVEL_WAIT) * BYTE_NS
+WAIT_ROOM = FIFO_BYTES - 2 * LEVEL_WAIT
+LEVEL_ROOM = FIFO_BYTES - 2 * LEVEL_HIGH
+INIT_NS = (64 + 1024) * COLUMN_NS  # exchange INIT period, then the peer's up-state INIT period
+REPLAY_NS = 512 * COLUMN_NS
+DRAIN_NS = 4 * (4096 + 64 + 6 * PKT_OVERHEAD) / LINK_MBS * 1000
+
+# Partner write frames: (name, blocks, block, pi)
+PARTNER_FRAMES = (("8 x 512, PI 8", 8, 512, 8), ("8 x 512, PI 16", 8, 512, 16),
+                  ("1 x 4096, PI 8", 1, 4096, 8), ("1 x 512, PI 8", 1, 512, 8))
+
+
+def frame_bytes(blocks, block, pi):
+    """Wire bytes (preamble and gap included) and FIFO bytes of a write frame."""
+    body = HDR + blocks * (block + pi)
+    return ETH_OVERHEAD + body, 14 + body
+
+
+def starts(first_ns, stop_ns, period_ns):
+    """Frames of a back-to-back stream that start in [first, stop]."""
+    if stop_ns < first_ns:
+        return 0
+    return math.floor((stop_ns - first_ns) / period_ns) + 1
+
+
+def write_buffers():
+    device_ns = wire_frame(512, 16) * BYTE_NS
+    print(f"reaction: decision {DECIDE_NS / 1000:.2f} us, device frame up to {device_ns / 1000:.2f} us,"
+          f" PAUSE {PAUSE_NS / 1000:.2f} us, partner allowance {ALLOWANCE_NS / 1000:.2f} us")
+    print(f"wait mark {WAIT_MARK_NS / 1000:.2f} us into the waiting frame, {WAIT_ROOM} B of FIFO after it"
+          f" ({WAIT_ROOM * BYTE_NS / 1000:.1f} us); level mark leaves {LEVEL_ROOM} B"
+          f" ({LEVEL_ROOM * BYTE_NS / 1000:.1f} us)")
+    for name, blocks, block, pi in PARTNER_FRAMES:
+        wire, fifo = frame_bytes(blocks, block, pi)
+        period = wire * BYTE_NS
+        for busy, device in (("idle", 0.0), ("busy", device_ns)):
+            stop = DECIDE_NS + device + PAUSE_NS + ALLOWANCE_NS
+
+            # Wait mark: the frame that waits and the frames that start
+            # before the partner stops all wait in the FIFO
+            count = 1 + starts(period - WAIT_MARK_NS, stop, period)
+            waiting = fifo - HEADER + (count - 1) * fifo
+            wait_text = "any stall" if waiting <= FIFO_BYTES else \
+                f"a slot within {WAIT_ROOM * BYTE_NS / 1000:.1f} us"
+
+            # Level mark: the parser stands, the frame in progress at the stop ends
+            arrivals = (stop + period) / BYTE_NS
+            level_text = "any stall" if arrivals <= LEVEL_ROOM else \
+                f"parser within {LEVEL_ROOM * BYTE_NS / 1000:.1f} us"
+
+            # Link drop: one earlier frame holds a slot, the frame in progress
+            # and the frames that start before the partner stops take the rest
+            outage_count = starts(0.0, DETECT_NS + stop, period)
+            outage_fifo = max(0, outage_count - (SLOTS - 1)) * fifo
+            outage_text = "any length" if outage_fifo == 0 else \
+                f"any length with at most {(FIFO_BYTES - outage_fifo) // 2} entries at the drop"
+            print(f"{name:15s} TX {busy}: partner stops {stop / 1000:5.1f} us after a mark;"
+                  f" wait mark {count} frame(s) {waiting} B, {wait_text}; level mark {level_text};"
+                  f" link drop {outage_count} frame(s), {outage_text}")
+
+    # Retrain bound for a partner that ignores PAUSE
+    frame_ns = wire_frame(512, 8) * BYTE_NS
+    for slots in (2, 3):
+        loss_ns = (slots - 1) * frame_ns + FIFO_BYTES * BYTE_NS
+        bound = loss_ns - DETECT_NS - INIT_NS - REPLAY_NS - DRAIN_NS
+        print(f"{slots} split slots: loss {loss_ns / 1000:.1f} us after the drop without PAUSE,"
+              f" INIT {INIT_NS / 1000:.2f} us, replay {REPLAY_NS / 1000:.2f} us,"
+              f" drain {DRAIN_NS / 1000:.1f} us, retrain bound {bound / 1000:.1f} us")
+
+    # PAUSE cost on the transmit side: an episode needs a frame that waits
+    episode_ns = 2 * PAUSE_NS
+    print(f"PAUSE episode {episode_ns / 1000:.2f} us of transmit time, at most one per write frame:"
+          f" {episode_ns / frame_ns:.1%} of a read stream")
+
+
+# ============================================================================
 # Report
 # ============================================================================
 def main():
@@ -205,20 +293,8 @@ def main():
     print(f"512 columns last {512 * COLUMN_NS / 1000:.2f} us, ACK round trip {ack_ns / 1000:.2f} us,"
           f" largest packet {packet_bytes(1024) // COLUMN_BYTES} columns")
 
-    print("== Write buffers against a link drop")
-    detect_ns = 1000.0                  # ASSUMED detection of lane loss
-    init_ns = 2000.0                    # INIT exchange after link-up
-    replay_ns = 512 * COLUMN_NS
-    drain_ns = 4 * (4096 + 64 + 6 * PKT_OVERHEAD) / LINK_MBS * 1000
-    fifo_ns = 4096 * BYTE_NS
-    for slots in (2, 3):
-        loss_ns = (slots - 1) * frame_ns + fifo_ns
-        bound = loss_ns - detect_ns - init_ns - replay_ns - drain_ns
-        print(f"{slots} split slots: loss {loss_ns / 1000:.1f} us after the drop without PAUSE,"
-              f" retrain bound {bound / 1000:.1f} us")
-    pause_ns = detect_ns + frame_ns + (64 + 20) * BYTE_NS
-    print(f"PAUSE leaves at most {pause_ns / 1000:.1f} us after the drop; frames started before it:"
-          f" {math.ceil(pause_ns / frame_ns)}")
+    print("== Write buffers, PAUSE and the retrain bound")
+    write_buffers()
 
     print("== SDRAM")
     word_ns = 8 * 10.0                  # eight columns a table word

@@ -505,3 +505,15 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     link layer's transmit side was not built, because the session-change discard rule would have
     to cover it. Commit 0938b0b clears the completion ring's packet start on a session flush, as
     the request ring's already was; no bench forces a packet cut by that flush.
+38. **Receive backlog PAUSE has stated limits.** A port asks for PAUSE while a write frame waits
+    for a split slot with 768 RX FIFO entries, from 1,536 entries until 128, and after a link
+    outage until at most one slot is busy. A whole write frame is larger than the 4 KiB FIFO, so
+    a frame that waits for a slot is still lost when no slot frees within 33.1 µs of its start,
+    and a stalled parser must resume within 8.1 µs of the level mark (doc/budgets.rst, write
+    buffers and the retrain bound). PAUSE only keeps later frames from piling up, and with the
+    transmitter busy it reaches the partner a read frame late. A link outage of any length loses
+    no frame only when at most one earlier frame holds a slot at the drop. A partner that ignores
+    PAUSE is covered for a retrain of 38.6 µs, less than the 40 µs bound, since the INIT exchange
+    is now counted as 1,088 columns. More slots or FIFO depth would close the gap. Lower marks
+    miss the 98 % bar of the one-frame rate run, because every PAUSE episode can hold the partner
+    for a read frame's time, and `line_rate_small` passes with the marks as built in one run only.
