@@ -169,6 +169,27 @@ module soc_partner
   int unsigned     acks_dropped;
 
   // ==========================================================================
+  // Acknowledgement, INIT and refusal measurements
+  // ==========================================================================
+  // Latency runs from a packet's END column to the ACK or INIT that covers
+  // it, in columns of our own transmitter. INIT gaps are counted in columns
+  // received between two INITs while the link stays up after our exchange.
+  int              nak_share_permille;
+  int unsigned     refused_packets;
+  logic [15:0]     last_init_session;
+  longint unsigned last_init_ps;
+  longint unsigned sent_end_column [4096];
+  longint unsigned ack_latency_max;
+  logic [11:0]     ack_latency_max_sequence;
+  int unsigned     ack_latency_count;
+  longint unsigned rx_up_columns;
+  longint unsigned init_column;
+  bit              init_gap_armed;
+  longint unsigned init_gap_max;
+  longint unsigned init_gap_max_ps;
+  int unsigned     init_gaps;
+
+  // ==========================================================================
   // Internal state
   // ==========================================================================
   // transmit bit engine
@@ -473,6 +494,7 @@ module soc_partner
   endfunction
 
   function automatic void start_retrain(string reason);
+    init_gap_armed = 1'b0;
     if (link_up) begin
       retrain_count++;
       last_down_ps = $time;
@@ -805,6 +827,7 @@ module soc_partner
   function automatic void up_receive(column_t column);
     int first_lane = 0;
 
+    rx_up_columns++;
     rx_columns_since_com++;
     if (rx_columns_since_com >= COM_LIMIT && !com_gap_reported) begin
       com_gap_reported = 1'b1;
@@ -1022,6 +1045,16 @@ module soc_partner
   function automatic void receive_init(logic [15:0] own, logic [15:0] peer, logic [15:0] expected);
     inits_received++;
     reboot_grace = 1'b0;
+    last_init_session = own;
+    last_init_ps = $time;
+    if (init_gap_armed && link_up) begin
+      init_gaps++;
+      if (rx_up_columns - init_column > init_gap_max) begin
+        init_gap_max = rx_up_columns - init_column;
+        init_gap_max_ps = $time;
+      end
+    end
+    init_column = rx_up_columns;
     if (own == 0) protocol_error("INIT with session 0");
     if (expected[15:12] != 0) protocol_error("INIT expected sequence wider than 12 bits");
 
@@ -1036,6 +1069,7 @@ module soc_partner
     end else begin
       void'(purge_to(expected[11:0], "INIT"));
     end
+    init_gap_armed = link_up && exchange_complete;
   endfunction
 
   // An INIT goes out at once, ahead of the first ACK or UPDATE, so a peer
@@ -1055,6 +1089,7 @@ module soc_partner
   function automatic void clear_link_layer(string reason);
     $display("[%0t] %m: data link layer cleared, %s", $time, reason);
     session_clears++;
+    init_gap_armed = 1'b0;
     foreach (replay_buffer[i]) if (replay_buffer[i].handle >= 0) handle_state[replay_buffer[i].handle] = 2;
     replay_buffer.delete();
     send_index = 0;
@@ -1117,7 +1152,13 @@ module soc_partner
     end
     for (int i = 0; i < count; i++) begin
       link_packet acknowledged = replay_buffer.pop_front();
+      longint unsigned latency = tx_column_count - sent_end_column[acknowledged.sequence_number];
       if (acknowledged.handle >= 0) handle_state[acknowledged.handle] = 1;
+      ack_latency_count++;
+      if (latency > ack_latency_max) begin
+        ack_latency_max = latency;
+        ack_latency_max_sequence = acknowledged.sequence_number;
+      end
     end
     send_index = send_index > count ? send_index - count : 0;
     if (count > 0) begin
@@ -1158,6 +1199,12 @@ module soc_partner
     if (!accept_peer_traffic("packet")) return;
 
     distance = sequence_distance(packet.sequence_number, expected_sequence);
+    if (distance == 0 && nak_share_permille > 0 && int'(next_random() % 1000) < nak_share_permille) begin
+      refused_packets++;
+      loss_excused = 1'b1;
+      nak_once();
+      return;
+    end
     if (distance == 0) begin
       rx_packets++;
       rx_payload_bytes += packet.payload.size();
@@ -1469,6 +1516,7 @@ module soc_partner
     end
     tx_stream.push_back({1'b1, SYMBOL_END});
     while (tx_stream.size() % LANES != 0) tx_stream.push_back({1'b1, SYMBOL_PAD});
+    sent_end_column[packet.sequence_number] = tx_column_count + longint'(tx_stream.size() / LANES) - 1;
     tx_in_packet = 1'b1;
     tx_packets++;
   endfunction
@@ -1701,6 +1749,27 @@ module soc_partner
   task automatic plant_bad_ack();
     planted_acks++;
   endtask
+
+  // Refuses that share of the peer's packets in sequence with a NAK, as if
+  // their LCRC had failed
+  task automatic set_nak_share(input int permille);
+    nak_share_permille = permille;
+  endtask
+
+  task automatic clear_link_measures();
+    ack_latency_max   = 0;
+    ack_latency_count = 0;
+    init_gap_max      = 0;
+    init_gaps         = 0;
+    refused_packets   = 0;
+  endtask
+
+  // Columns since the END of the oldest packet still unacknowledged, 0 when
+  // none waits
+  function automatic longint unsigned oldest_unacknowledged_columns();
+    if (replay_buffer.size() == 0 || send_index == 0) return 0;
+    return tx_column_count - sent_end_column[replay_buffer[0].sequence_number];
+  endfunction
 
   task automatic set_posted_hold(input bit hold);
     hold_posted = hold;
