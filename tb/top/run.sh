@@ -24,6 +24,12 @@ registers control"
 
 port_fault_scenarios="retrain_write_load slow_credit_writes ack_loss_writes worst_mix_steady \
 overrun_no_pause rx_reset_sweep reset_core_rxc pause_own_address"
+# Host link, reset and register scenarios. Those of xrandom_tests run on a
+# build in which X and a read past an array end take random values.
+link_scenarios="board_reset_session posted_burst ack_latency init_gap init_gap_naks read_only_writes \
+pll_lock_hold tap_skew"
+xrandom_tests="tap_skew"
+xrandom_binary=""
 
 # ============================================================================
 # Sources
@@ -35,7 +41,7 @@ tb_files="$(ls tb/prims/*.sv | grep -v '/dp16kd.sv$' | sort) tb/models/rgmii_phy
 tb/models/spi_flash_model.sv tb/models/mdio_phy_model.sv tb/soc/soc_link_pkg.sv tb/soc/soc_partner.sv tb/top/tb_case_pkg.sv \
 tb/top/tb_top.sv"
 design_files=$rtl_files
-required="rtl/pkg/ie_pkg.sv rtl/top/ie_top.sv tb/top/tb_runner.svh tb/top/tb_scenarios.svh tb/top/tb_port_faults.svh \
+required="rtl/pkg/ie_pkg.sv rtl/top/ie_top.sv tb/top/tb_runner.svh tb/top/tb_scenarios.svh tb/top/tb_port_faults.svh tb/top/tb_link_faults.svh \
 tests/cases/index.txt tb/top/coverage_exclusions.txt scripts/coverage_report.py $tb_files"
 
 missing=0
@@ -102,18 +108,27 @@ run_one() {
   local name=${test//:/_}
   local log="$logs/$name.log"
   local limit=1800 sim_us=6000
+  local xrandom=""
   case "$test" in
     line_rate|line_rate_small) limit=2700; sim_us=5000 ;;
     case:read_fragmented|case:write_fragmented|case:context_rewrite) sim_us=8000 ;;
   esac
+  if [ -n "$xrandom_binary" ] && [[ " $xrandom_tests " == *" $test "* ]]; then
+    binary=$xrandom_binary
+    xrandom="+verilator+rand+reset+2 +verilator+seed+7"
+  fi
   local start=$SECONDS
   timeout "$limit" "$binary" +test="$test" +cases="$root/tests/cases" +timeout_us=$sim_us +verilator+error+limit+100 \
-    $(eval echo "$extra") > "$log" 2>&1
+    $xrandom $(eval echo "$extra") > "$log" 2>&1
   local code=$?
-  local result
+  local result design_error
   result=$(grep -m1 '^RESULT ' "$log")
+  # An $error of a design check fails the test, even one the testbench missed
+  design_error=$(grep -m1 '%Error: .*Assertion failed in tb_top\.dut\.' "$log")
   if [ $code -eq 124 ]; then
     echo "FAIL $test: wall-clock timeout after ${limit} s ($((SECONDS - start)) s)"
+  elif [ -n "$design_error" ] && [[ "$result" != "RESULT FAIL"* ]]; then
+    echo "FAIL $test: design check: ${design_error#*%Error: } [$((SECONDS - start)) s]"
   elif [ -z "$result" ]; then
     echo "FAIL $test: no result, exit code $code, see $log"
   else
@@ -122,7 +137,7 @@ run_one() {
   fi
 }
 export -f run_one
-export root
+export root xrandom_tests
 
 run_tests() {
   local binary=$1 logs=$2 extra=$3
@@ -150,7 +165,9 @@ case "$mode" in
     ;;
   long)
     build_bench "$build"
-    run_tests "$build/Vtb_top" "$build/logs_long" "" $(all_cases) $scenarios $port_fault_scenarios \
+    build_bench "$build/xrandom" --x-assign unique
+    export xrandom_binary="$build/xrandom/Vtb_top"
+    run_tests "$build/Vtb_top" "$build/logs_long" "" $(all_cases) $scenarios $port_fault_scenarios $link_scenarios \
       line_rate line_rate_small
     ;;
   coverage)
@@ -158,7 +175,7 @@ case "$mode" in
     build_bench "$cover" --coverage-line
     rm -f "$cover"/logs/*.dat
     run_tests "$cover/Vtb_top" "$cover/logs" '+verilator+coverage+file+$logs/$name.dat' \
-      ${COVERAGE_TESTS:-$(all_cases) $scenarios}
+      ${COVERAGE_TESTS:-$(all_cases) $scenarios $port_fault_scenarios $link_scenarios}
     status=$?
     if ! ls "$cover"/logs/*.dat > /dev/null 2>&1; then
       echo "FAIL coverage: no coverage data written"
@@ -186,6 +203,13 @@ case "$mode" in
     ;;
   *)
     build_bench "$build"
+    for test in "$@"; do
+      if [[ " $xrandom_tests " == *" $test "* ]]; then
+        build_bench "$build/xrandom" --x-assign unique
+        export xrandom_binary="$build/xrandom/Vtb_top"
+        break
+      fi
+    done
     run_tests "$build/Vtb_top" "$build/logs" "" "$@"
     ;;
 esac

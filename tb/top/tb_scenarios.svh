@@ -1438,6 +1438,9 @@
 
     // port fault scenarios
     if (selected < 0) selected = port_fault_selection(name);
+    // host link, reset and register scenarios of tb_link_faults.svh
+    if (selected < 0) selected = link_fault_scenario(name);
+
     if (selected < 0) begin
       note_error({"unknown test ", name});
       return;

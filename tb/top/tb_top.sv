@@ -11,6 +11,8 @@
 `define TB_CLOCK_LINK_TX dut.\u_hostlink.clk_link_tx /**/
 `define TB_CLOCK_LINK_RX dut.\u_hostlink.clk_link_rx /**/
 `define TB_FLASH_CLOCK   dut.\u_table_ctrl.u_flash_clock .mclk
+`define TB_PLL_A_LOCK    dut.\u_clock_gen.pll_a .LOCK
+`define TB_PLL_B_LOCK    dut.\u_clock_gen.pll_b .LOCK
 `endif
 
 // Domain resets and the configuration clock pin inside the device
@@ -43,6 +45,14 @@
 `endif
 `ifndef TB_FLASH_CLOCK
 `define TB_FLASH_CLOCK   dut.u_table_ctrl.u_flash_clock.mclk
+`endif
+
+// PLL lock outputs, forced by the lock scenario
+`ifndef TB_PLL_A_LOCK
+`define TB_PLL_A_LOCK    dut.u_clock_gen.pll_a.LOCK
+`endif
+`ifndef TB_PLL_B_LOCK
+`define TB_PLL_B_LOCK    dut.u_clock_gen.pll_b.LOCK
 `endif
 
 module tb_top;
@@ -346,6 +356,7 @@ module tb_top;
   `include "tb_runner.svh"
   `include "tb_scenarios.svh"
   `include "tb_port_faults.svh"
+  `include "tb_link_faults.svh"
 
   // Models report their own protocol and timing errors
   function automatic void model_checks();

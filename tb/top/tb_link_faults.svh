@@ -1,0 +1,461 @@
+// ============================================================================
+// tb_link_faults.svh : host link, reset and register scenarios
+// ============================================================================
+
+  localparam int LINK_ACK_BOUND  = 256;
+  localparam int LINK_INIT_BOUND = 1024;
+
+  // ==========================================================================
+  // Board reset with the SoC keeping its state
+  // ==========================================================================
+  task automatic scenario_board_reset_session();
+    logic [63:0] session_before;
+    logic [63:0] value;
+    longint      release_ps;
+    int          clears_before;
+    bit          ready;
+    int          want [$];
+
+    standard_start("board reset");
+    reg_read(LINK_SESSION, session_before);
+    expect_that(session_before[15:0] == 16'h0001,
+                $sformatf("own session %04x after configuration, 0001 expected", session_before[15:0]));
+    for (int p = 0; p < 4; p++) add_io(new_io('h0B00 + p, 1'b0, p, 1'b0, 24, 128 * p, 16 * p));
+    #30us;
+
+    // the ring and the I/Os die with the device
+    for (int p = 0; p < 4; p++) send_queue[p].delete();
+    ring_on       = 1'b0;
+    clears_before = soc.session_clears;
+    soc.expect_clean_link = 1'b0;
+    board_reset_n = 1'b0;
+    #2us;
+    board_reset_n = 1'b1;
+    release_ps    = $time;
+
+    current_step = "board reset: first INIT";
+    while (soc.last_init_ps <= release_ps && $time - release_ps < 400_000_000) #200ns;
+    expect_that(soc.last_init_ps > release_ps, "no INIT from the device 400 us after the board reset");
+    expect_that(soc.last_init_session != session_before[15:0],
+                $sformatf("device INIT after the board reset carries own session %04x, as before it",
+                          soc.last_init_session));
+
+    // the partner takes such an INIT for its old peer and stalls
+    if (failures != 0) return;
+
+    current_step = "board reset: session exchange";
+    soc.wait_link_ready(400000, ready);
+    expect_that(ready, "link not ready 400 us after the board reset");
+    if (!ready) return;
+    soc.expect_clean_link = 1'b1;
+    expect_that(soc.session_clears > clears_before, "partner did not meet the device as a new peer");
+    reg_read(LINK_SESSION, value);
+    expect_that(value[15:0] != session_before[15:0] && value[31:16] == soc.own_session,
+                $sformatf("LINK_SESSION 0x%08h after the board reset, 0x%08h before, partner %04x",
+                          value[31:0], session_before[31:0], soc.own_session));
+
+    current_step = "board reset: new I/O";
+    wait_table_ready(2000.0);
+    for (int i = 0; i < 32; i++) reg_post(PEER_MAC + 8 * i, peer_mac(i));
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, PORT_OWN_MAC), own_mac(p));
+    setup_ring(SCENARIO_RING + 'h20000, 6);
+    begin_traffic();
+    add_io(new_io('h0B10, 1'b0, 1, 1'b0, 16));
+    add_io(new_io('h0B11, 1'b1, 2, 1'b0, 16));
+    wait_traffic(1000.0, "after the board reset");
+    verify_traffic(want, "after the board reset");
+  endtask
+
+  // ==========================================================================
+  // Back-to-back table MWRs within the posted credit
+  // ==========================================================================
+  localparam longint unsigned BURST_WORD = 'h80000;
+
+  // One burst of MWRs, each in its own 256-byte slot of the table window so
+  // that no packet is split
+  task automatic posted_burst(input int sizes [$], input int mix, input string what);
+    logic [63:0]     state_before;
+    logic [63:0]     value;
+    int unsigned     retrains_before;
+    longint unsigned last_value;
+    longint unsigned last_word;
+    realtime         deadline;
+
+    current_step = $sformatf("posted burst %0d", mix);
+    reg_read(LINK_STATE, state_before);
+    retrains_before = soc.retrain_count;
+    foreach (sizes[i]) begin
+      longint unsigned run [$];
+      longint unsigned word = BURST_WORD + 'h1000 * mix + 32 * i;
+      for (int w = 0; w < sizes[i] / 8; w++) run.push_back({32'(mix), 16'(i), 16'(w)});
+      reg_post_run(TABLE_WINDOW + 8 * word, run);
+      last_word  = word;
+      last_value = run[0];
+    end
+    deadline = $realtime + 200.0e6;
+    while ((access_queue.size() != 0 || soc.replay_buffer.size() != 0 || soc.request_queue.size() != 0)
+           && $realtime < deadline) #200ns;
+    expect_that(soc.replay_buffer.size() == 0 && soc.request_queue.size() == 0,
+                $sformatf("%s: MWRs not all acknowledged after 200 us", what));
+
+    reg_read(TABLE_WINDOW + 8 * last_word, value);
+    expect_that(value == last_value, $sformatf("%s: last packet's first word reads 0x%016h", what, value));
+    reg_read(LINK_STATE, value);
+    expect_that(value[31:16] == state_before[31:16] && value[4],
+                $sformatf("%s: LINK_STATE 0x%08h, 0x%08h before", what, value[31:0], state_before[31:0]));
+    expect_that(soc.retrain_count == retrains_before,
+                $sformatf("%s: partner retrained %0d times", what, soc.retrain_count - retrains_before));
+  endtask
+
+  task automatic scenario_posted_burst();
+    int          sizes [$];
+    int          long_sizes [4] = '{224, 200, 248, 176};
+    int unsigned seed = 32'h6D2B_79F5;
+    logic [63:0] errors_before;
+    logic [63:0] value;
+
+    bring_up();
+    reg_read('h0110, errors_before);
+
+    repeat (32) sizes.push_back(8);
+    posted_burst(sizes, 0, "32 MWRs of 8 bytes");
+    sizes.delete();
+    for (int i = 0; i < 32; i++) sizes.push_back(i[0] ? 256 : 8);
+    posted_burst(sizes, 1, "8 and 256-byte MWRs alternating");
+    sizes.delete();
+    repeat (24) sizes.push_back(256);
+    posted_burst(sizes, 2, "24 MWRs of 256 bytes");
+
+    // Packets of 8 + 24k bytes, whose END falls in lane 8, leave the receive
+    // FIFO fullest, and 16 of 224 bytes take the whole posted credit. Each
+    // goes three times, because the clock phases move from burst to burst.
+    foreach (long_sizes[k])
+      for (int pass = 0; pass < 3; pass++) begin
+        sizes.delete();
+        repeat (32) sizes.push_back(long_sizes[k]);
+        posted_burst(sizes, 3 + 3 * k + pass, $sformatf("32 MWRs of %0d bytes, pass %0d", long_sizes[k], pass + 1));
+      end
+    for (int mix = 15; mix < 21; mix++) begin
+      sizes.delete();
+      for (int i = 0; i < 32; i++) begin
+        seed ^= seed << 13;
+        seed ^= seed >> 17;
+        seed ^= seed << 5;
+        sizes.push_back(8 * (1 + int'(seed % 32)));
+      end
+      posted_burst(sizes, mix, $sformatf("random mix %0d", mix));
+    end
+
+    // clean 8b/10b, so no error was counted on either side
+    reg_read('h0110, value);
+    expect_that(value == errors_before, $sformatf("LINK_ERRORS 0x%016h, 0x%016h before", value, errors_before));
+  endtask
+
+  // ==========================================================================
+  // ACK latency of a packet accepted next to a coalesced ACK
+  // ==========================================================================
+  task automatic scenario_ack_latency();
+    int              late_steps = 0;
+    longint unsigned worst = 0;
+    int              worst_gap_ns = 0;
+    realtime         deadline;
+
+    bring_up();
+    current_step = "ack latency sweep";
+    for (int gap_ns = 2700; gap_ns <= 3900; gap_ns += 20) begin
+      longint unsigned step_latency;
+      longint unsigned waiting;
+
+      // idle link: nothing waits to be acknowledged either way
+      deadline = $realtime + 100.0e6;
+      while (soc.replay_buffer.size() != 0 && $realtime < deadline) #100ns;
+      #6us;
+      soc.clear_link_measures();
+
+      reg_post(TABLE_WINDOW + 8 * 'hFFFE0, 64'(gap_ns));
+      #(gap_ns * 1ns);
+      reg_post(TABLE_WINDOW + 8 * 'hFFFE1, 64'(gap_ns));
+      #100ns;
+
+      deadline = $realtime + 60.0e6;
+      waiting  = 0;
+      while (soc.replay_buffer.size() != 0 && $realtime < deadline) begin
+        #100ns;
+        if (soc.oldest_unacknowledged_columns() > waiting) waiting = soc.oldest_unacknowledged_columns();
+      end
+      step_latency = soc.ack_latency_max > waiting ? soc.ack_latency_max : waiting;
+      if (soc.replay_buffer.size() != 0 || soc.ack_latency_count < 2 || step_latency > LINK_ACK_BOUND) begin
+        late_steps++;
+        $display("ack latency: P2 %0d ns after P1, %0d acknowledged, worst %0d columns%s", gap_ns,
+                 soc.ack_latency_count, step_latency, soc.replay_buffer.size() != 0 ? ", one never" : "");
+      end
+      if (step_latency > worst) begin
+        worst        = step_latency;
+        worst_gap_ns = gap_ns;
+      end
+    end
+    $display("ack latency: worst %0d columns, P2 %0d ns after P1", worst, worst_gap_ns);
+    expect_that(late_steps == 0,
+                $sformatf("%0d of 61 steps left a packet unacknowledged over %0d columns after its END, worst %0d (P2 %0d ns after P1)",
+                          late_steps, LINK_ACK_BOUND, worst, worst_gap_ns));
+  endtask
+
+  // ==========================================================================
+  // INIT gaps in the up state with NAKed device packets
+  // ==========================================================================
+  task automatic scenario_init_gap(input int nak_permille);
+    int          want [$];
+    int unsigned seed = 32'h0BAD_5EED ^ nak_permille;
+
+    standard_start("init gaps");
+    soc.set_nak_share(nak_permille);
+    soc.clear_link_measures();
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        int length;
+        seed ^= seed << 13;
+        seed ^= seed >> 17;
+        seed ^= seed << 5;
+        length = 24 + int'(seed % 17);
+        add_io(new_io('h0C00 + 16 * round + p, 1'((p + round) % 2), p, 1'b0, length, 8 * int'(seed % 400),
+                      4096 - 8 * (1 + p)));
+      end
+      wait_traffic(2000.0, $sformatf("init gaps round %0d", round));
+    end
+    soc.set_nak_share(0);
+    verify_traffic(want, "init gaps");
+    $display("init gaps: %0d gaps, longest %0d columns at %0.1f us, %0d device packets refused", soc.init_gaps,
+             soc.init_gap_max, soc.init_gap_max_ps / 1.0e6, soc.refused_packets);
+    expect_that(soc.refused_packets > 0, "no device packet refused");
+    expect_that(soc.init_gaps >= 10, $sformatf("only %0d INIT gaps measured", soc.init_gaps));
+    expect_that(soc.init_gap_max <= LINK_INIT_BOUND,
+                $sformatf("INIT gap of %0d columns at %0.1f us, %0d device packets NAKed", soc.init_gap_max,
+                          soc.init_gap_max_ps / 1.0e6, soc.refused_packets));
+  endtask
+
+  // ==========================================================================
+  // Writes to read-only and unmapped registers
+  // ==========================================================================
+  task automatic unmapped_write_seen(input longint unsigned address, input bit want, input string what);
+    logic [63:0] value;
+    reg_read(STATUS, value);
+    expect_that(value[6] == want, $sformatf("%s: STATUS 0x%0h, bit 6 %0d expected", what, value, want));
+    if (value[6]) reg_write(CONTROL, 64'h1 << 6);
+  endtask
+
+  task automatic scenario_read_only_writes();
+    longint unsigned read_only [$];
+    longint unsigned port_read_only [$];
+    logic [63:0]     value;
+    logic [63:0]     previous;
+    logic [7:0]      status;
+
+    // FLASH_STATUS first, then the rest of the map's RO registers
+    read_only = '{FLASH_STATUS, ID_VERSION, STATUS, CPL_HEAD, 'h0048, TABLE_ERROR, 'h0068, LINK_STATE,
+                  LINK_SESSION, 'h0110, LINK_FAILED_IO, 'h0120, 'h0128};
+    port_read_only = '{CMD_STATUS, RX_UNMATCHED, 'h28, 'h30, 'h38, MAC_RX_FRAMES, 'h88, 'h90, MAC_TX_ERRORS,
+                       MAC_PAUSE};
+    for (int p = 0; p < 4; p++)
+      foreach (port_read_only[r]) read_only.push_back(port_register(p, port_read_only[r]));
+
+    bring_up();
+    current_step = "read-only writes";
+    unmapped_write_seen(STATUS, 1'b0, "after bring-up");
+
+    // the check sees an unmapped write
+    reg_write('h0F00, 64'h5A5A_5A5A_5A5A_5A5A);
+    reg_read_status('h0F00, value, status);
+    expect_that(status == 8'd1, $sformatf("unmapped read at 0x0F00 completes with status %0d", status));
+    unmapped_write_seen('h0F00, 1'b1, "write to unmapped 0x0F00");
+    unmapped_write_seen(STATUS, 1'b0, "after CONTROL clears bit 6");
+
+    foreach (read_only[i]) begin
+      string name = $sformatf("write to read-only 0x%0h", read_only[i]);
+      reg_read_status(read_only[i], previous, status);
+      expect_that(status == READ_GOOD, $sformatf("%s: read status %0d", name, status));
+      reg_write(read_only[i], ~previous);
+      reg_read_status(read_only[i], value, status);
+      expect_that(status == READ_GOOD && value == previous,
+                  $sformatf("%s: reads 0x%016h, 0x%016h before", name, value, previous));
+      unmapped_write_seen(read_only[i], 1'b0, name);
+    end
+
+    reg_write(port_register(2, 'h48), 64'h1);
+    unmapped_write_seen(port_register(2, 'h48), 1'b1, "write to unmapped port offset 0x48");
+  endtask
+
+  // ==========================================================================
+  // Bring-up with skewed lanes
+  // ==========================================================================
+  // Skews of 0 to 3 bits plus 0 to 450 ps. Run from the X-random build, where
+  // a read past an array end gives a random value, so an index out of range
+  // in a design check shows as an $error, which fails the test.
+  task automatic scenario_tap_skew();
+    logic [63:0] low;
+    logic [63:0] high;
+    logic [63:0] state;
+    int          want [$];
+
+    for (int lane = 0; lane < 12; lane++)
+      soc.set_lane_delay(lane, ((lane * 5) % 4) * 2000 + ((lane * 7) % 10) * 50);
+    standard_start("tap skew");
+    reg_read('h0120, low);
+    reg_read('h0128, high);
+    reg_read(LINK_STATE, state);
+    $display("tap skew: taps 0x%08h_%016h, LINK_STATE 0x%08h", high[31:0], low, state[31:0]);
+    expect_that(state[4], $sformatf("LINK_STATE 0x%08h without the up bit", state[31:0]));
+    add_io(new_io('h0D00, 1'b0, 0, 1'b0, 8));
+    add_io(new_io('h0D01, 1'b1, 3, 1'b0, 8));
+    wait_traffic(1000.0, "tap skew");
+    verify_traffic(want, "tap skew");
+  endtask
+
+  // ==========================================================================
+  // PLL lock held before the domains leave reset
+  // ==========================================================================
+  localparam realtime LOCK_HOLD = 64 * 40ns * (1.0 - 1.0e-4);
+
+  function automatic bit any_reset_released(input bit pll_b);
+    if (pll_b) return !reset_level("sdram");
+    if (!reset_level("core") || !reset_level("port_tx") || !reset_level("link_tx") || !reset_level("link_rx"))
+      return 1'b1;
+    for (int p = 0; p < 4; p++) if (!reset_level("port_rx", p)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit all_resets_released(input bit pll_b);
+    if (pll_b) return !reset_level("sdram");
+    if (reset_level("core") || reset_level("port_tx") || reset_level("link_tx") || reset_level("link_rx"))
+      return 1'b0;
+    for (int p = 0; p < 4; p++) if (reset_level("port_rx", p)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string held_names(input bit pll_b);
+    string names = "";
+    string domains [4] = '{"core", "port_tx", "link_tx", "link_rx"};
+    if (pll_b) return reset_level("sdram") ? " sdram" : "";
+    foreach (domains[i]) if (reset_level(domains[i])) names = {names, " ", domains[i]};
+    for (int p = 0; p < 4; p++) if (reset_level("port_rx", p)) names = {names, $sformatf(" port_rx%0d", p)};
+    return names;
+  endfunction
+
+  task automatic drive_lock(input bit pll_b, input bit level);
+    if (pll_b) force `TB_PLL_B_LOCK = level;
+    else force `TB_PLL_A_LOCK = level;
+  endtask
+
+  // A short lock releases nothing, and a held one releases every domain of
+  // the PLL no sooner than 64 reference cycles after it rose
+  task automatic lock_sequence(input bit pll_b, input string what);
+    string   name = pll_b ? "PLL B" : "PLL A";
+    realtime rose;
+    realtime first_release;
+
+    drive_lock(pll_b, 1'b1);
+    rose = $realtime;
+    while ($realtime - rose < 40 * 40ns) begin
+      #2ns;
+      if (any_reset_released(pll_b)) break;
+    end
+    drive_lock(pll_b, 1'b0);
+    while (!any_reset_released(pll_b) && $realtime - rose < 5us) #2ns;
+    expect_that(!any_reset_released(pll_b),
+                $sformatf("%s: %s lock held 40 cycles released a domain %0.2f us after it rose", what, name,
+                          ($realtime - rose) / 1.0e6));
+    #2us;
+
+    drive_lock(pll_b, 1'b1);
+    rose = $realtime;
+    while (!any_reset_released(pll_b) && $realtime - rose < 20us) #2ns;
+    first_release = $realtime;
+    expect_that(first_release - rose >= LOCK_HOLD,
+                $sformatf("%s: first domain of %s out of reset %0.2f us after lock rose", what, name,
+                          (first_release - rose) / 1.0e6));
+    while (!all_resets_released(pll_b) && $realtime - rose < 20us) #2ns;
+    expect_that(all_resets_released(pll_b), $sformatf("%s: %s held lock 20 us, still in reset:%s", what, name,
+                                                     held_names(pll_b)));
+  endtask
+
+  task automatic scenario_pll_lock_hold();
+    bit          ready;
+    logic [63:0] value;
+    realtime     fell;
+
+    current_step = "pll lock: acquisition";
+    drive_lock(1'b0, 1'b0);
+    drive_lock(1'b1, 1'b0);
+    board_reset_n = 1'b0;
+    #1us;
+    board_reset_n = 1'b1;
+    #10us;
+    expect_that(!any_reset_released(1'b0) && !any_reset_released(1'b1), "a domain left reset without PLL lock");
+    lock_sequence(1'b0, "acquisition");
+    expect_that(reset_level("sdram"), "sdram out of reset without PLL B lock");
+    lock_sequence(1'b1, "acquisition");
+    release `TB_PLL_A_LOCK;
+    release `TB_PLL_B_LOCK;
+
+    current_step = "pll lock: link";
+    soc.wait_link_ready(2000000, ready);
+    expect_that(ready, "host link not up 2 ms after PLL lock");
+    if (!ready) return;
+    reg_read(ID_VERSION, value);
+    expect_that(value == VERSION_1_0, $sformatf("ID_VERSION 0x%016h", value));
+
+    // The boot-record reads have ended and no port sends, so the lost lock
+    // cuts no flash byte and no frame, which the models would report
+    wait_table_ready(2000.0);
+    wait_quiet(2.0, 100.0);
+
+    // lock lost after the release
+    for (int pll = 0; pll < 2; pll++) begin
+      current_step = $sformatf("pll lock: PLL %s lost", pll ? "B" : "A");
+      soc.expect_clean_link = 1'b0;
+      drive_lock(pll[0], 1'b0);
+      fell = $realtime;
+      while (any_reset_released(pll[0]) && $realtime - fell < 2us) #2ns;
+      expect_that(!any_reset_released(pll[0]), $sformatf("PLL %s lock lost: domains still out of reset after 2 us",
+                                                         pll ? "B" : "A"));
+      #3us;
+      lock_sequence(pll[0], "lock lost");
+      if (pll == 0) release `TB_PLL_A_LOCK;
+      else release `TB_PLL_B_LOCK;
+    end
+
+    current_step = "pll lock: link after the lost lock";
+    soc.wait_link_ready(2000000, ready);
+    expect_that(ready, "host link not up 2 ms after the lock returned");
+    if (!ready) return;
+    soc.expect_clean_link = 1'b1;
+    reg_read(ID_VERSION, value);
+    expect_that(value == VERSION_1_0, $sformatf("ID_VERSION 0x%016h after the lost lock", value));
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+  localparam string LINK_FAULT_SCENARIOS [8] = '{"board_reset_session", "posted_burst", "ack_latency", "init_gap",
+                                                 "init_gap_naks", "read_only_writes", "tap_skew", "pll_lock_hold"};
+  localparam int    LINK_FAULT_FIRST = 100;
+
+  function automatic int link_fault_scenario(input string name);
+    foreach (LINK_FAULT_SCENARIOS[i]) if (LINK_FAULT_SCENARIOS[i] == name) return LINK_FAULT_FIRST + i;
+    return -1;
+  endfunction
+
+  initial begin : run_link_faults
+    wait (selected >= LINK_FAULT_FIRST);
+    case (selected - LINK_FAULT_FIRST)
+      0: scenario_board_reset_session();
+      1: scenario_posted_burst();
+      2: scenario_ack_latency();
+      3: scenario_init_gap(30);
+      4: scenario_init_gap(100);
+      5: scenario_read_only_writes();
+      6: scenario_tap_skew();
+      7: scenario_pll_lock_hold();
+      default: ;
+    endcase
+    test_done = 1'b1;
+  end
