@@ -166,7 +166,7 @@
       longint unsigned step_latency;
       longint unsigned waiting;
 
-      // idle link: nothing waits to be acknowledged either way
+      // idle link, with nothing of ours waiting for an ACK
       deadline = $realtime + 100.0e6;
       while (soc.replay_buffer.size() != 0 && $realtime < deadline) #100ns;
       #6us;
@@ -236,7 +236,7 @@
   // ==========================================================================
   // Writes to read-only and unmapped registers
   // ==========================================================================
-  task automatic unmapped_write_seen(input longint unsigned address, input bit want, input string what);
+  task automatic unmapped_write_seen(input bit want, input string what);
     logic [63:0] value;
     reg_read(STATUS, value);
     expect_that(value[6] == want, $sformatf("%s: STATUS 0x%0h, bit 6 %0d expected", what, value, want));
@@ -260,14 +260,14 @@
 
     bring_up();
     current_step = "read-only writes";
-    unmapped_write_seen(STATUS, 1'b0, "after bring-up");
+    unmapped_write_seen(1'b0, "after bring-up");
 
     // the check sees an unmapped write
     reg_write('h0F00, 64'h5A5A_5A5A_5A5A_5A5A);
     reg_read_status('h0F00, value, status);
     expect_that(status == 8'd1, $sformatf("unmapped read at 0x0F00 completes with status %0d", status));
-    unmapped_write_seen('h0F00, 1'b1, "write to unmapped 0x0F00");
-    unmapped_write_seen(STATUS, 1'b0, "after CONTROL clears bit 6");
+    unmapped_write_seen(1'b1, "write to unmapped 0x0F00");
+    unmapped_write_seen(1'b0, "after CONTROL clears bit 6");
 
     foreach (read_only[i]) begin
       string name = $sformatf("write to read-only 0x%0h", read_only[i]);
@@ -277,11 +277,11 @@
       reg_read_status(read_only[i], value, status);
       expect_that(status == READ_GOOD && value == previous,
                   $sformatf("%s: reads 0x%016h, 0x%016h before", name, value, previous));
-      unmapped_write_seen(read_only[i], 1'b0, name);
+      unmapped_write_seen(1'b0, name);
     end
 
     reg_write(port_register(2, 'h48), 64'h1);
-    unmapped_write_seen(port_register(2, 'h48), 1'b1, "write to unmapped port offset 0x48");
+    unmapped_write_seen(1'b1, "write to unmapped port offset 0x48");
   endtask
 
   // ==========================================================================
