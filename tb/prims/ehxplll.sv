@@ -127,6 +127,11 @@ module EHXPLLL #(
   int      reference_count;
   int      epoch;
   bit      have_anchor;
+  logic    locked;
+
+  // The testbench can hold LOCK at lock_level while lock_held is set
+  bit      lock_held;
+  bit      lock_level;
 
   assign halted = RST | (STDBY & (STDBY_ENABLE == "ENABLED"));
 
@@ -139,7 +144,7 @@ module EHXPLLL #(
     epoch           = 0;
     vco_period      = 0.0;
     last_interval   = 0.0;
-    LOCK            = 1'b0;
+    locked          = 1'b0;
   end
 
   always @(posedge CLKI or posedge halted) begin
@@ -147,7 +152,7 @@ module EHXPLLL #(
       running         = 1'b0;
       have_anchor     = 1'b0;
       reference_count = 0;
-      LOCK            = 1'b0;
+      locked          = 1'b0;
       epoch++;
     end else begin
       reference_count++;
@@ -171,14 +176,14 @@ module EHXPLLL #(
       anchor_tick = anchor_tick + $floor((now - anchor_time) / vco_period + 0.5);
       anchor_time = now;
       lock_start  = now;
-      LOCK        = 1'b0;
+      locked      = 1'b0;
       return;
     end
 
     if (last_interval > 0.0 && (interval - last_interval > LOCK_TOLERANCE * last_interval ||
                                 last_interval - interval > LOCK_TOLERANCE * last_interval)) begin
       lock_start = now;
-      LOCK       = 1'b0;
+      locked     = 1'b0;
     end
     last_interval = interval;
     vco_period    = interval / TICKS_PER_PFD;
@@ -188,8 +193,8 @@ module EHXPLLL #(
       running    = 1'b1;
       lock_start = now;
     end
-    if (!LOCK && now - lock_start >= LOCK_TIME)
-      LOCK = 1'b1;
+    if (!locked && now - lock_start >= LOCK_TIME)
+      locked = 1'b1;
   endfunction
 
   // Lock is lost when no phase detector edge comes for twice its interval
@@ -198,7 +203,7 @@ module EHXPLLL #(
       if (running && last_interval > 0.0) begin
         #(last_interval / 2.0);
         if (running && $realtime - anchor_time > 2.0 * last_interval)
-          LOCK = 1'b0;
+          locked = 1'b0;
       end else
         @(posedge running);
     end
@@ -251,6 +256,7 @@ module EHXPLLL #(
   assign CLKOS2   = output_clock[2] & ENABLE_OS2;
   assign CLKOS3   = output_clock[3] & ENABLE_OS3;
   assign CLKINTFB = output_clock[FEEDBACK_INDEX];
+  assign LOCK     = lock_held ? lock_level : locked;
   assign INTLOCK  = LOCK;
   assign REFCLK   = CLKI;
 

@@ -340,9 +340,21 @@
     return names;
   endfunction
 
+  // The models' own hold of LOCK is used rather than a force, because the
+  // simulator applies a force inside one EHXPLLL to both instances
   task automatic drive_lock(input bit pll_b, input bit level);
-    if (pll_b) force `TB_PLL_B_LOCK = level;
-    else force `TB_PLL_A_LOCK = level;
+    if (pll_b) begin
+      `TB_PLL_B.lock_level = level;
+      `TB_PLL_B.lock_held  = 1'b1;
+    end else begin
+      `TB_PLL_A.lock_level = level;
+      `TB_PLL_A.lock_held  = 1'b1;
+    end
+  endtask
+
+  task automatic free_lock(input bit pll_b);
+    if (pll_b) `TB_PLL_B.lock_held = 1'b0;
+    else `TB_PLL_A.lock_held = 1'b0;
   endtask
 
   // A short lock releases nothing, and a held one releases every domain of
@@ -393,8 +405,8 @@
     lock_sequence(1'b0, "acquisition");
     expect_that(reset_level("sdram"), "sdram out of reset without PLL B lock");
     lock_sequence(1'b1, "acquisition");
-    release `TB_PLL_A_LOCK;
-    release `TB_PLL_B_LOCK;
+    free_lock(1'b0);
+    free_lock(1'b1);
 
     current_step = "pll lock: link";
     soc.wait_link_ready(2000000, ready);
@@ -419,8 +431,7 @@
                                                          pll ? "B" : "A"));
       #3us;
       lock_sequence(pll[0], "lock lost");
-      if (pll == 0) release `TB_PLL_A_LOCK;
-      else release `TB_PLL_B_LOCK;
+      free_lock(pll[0]);
     end
 
     current_step = "pll lock: link after the lost lock";

@@ -11,8 +11,8 @@
 `define TB_CLOCK_LINK_TX dut.\u_hostlink.clk_link_tx /**/
 `define TB_CLOCK_LINK_RX dut.\u_hostlink.clk_link_rx /**/
 `define TB_FLASH_CLOCK   dut.\u_table_ctrl.u_flash_clock .mclk
-`define TB_PLL_A_LOCK    dut.\u_clock_gen.pll_a .LOCK
-`define TB_PLL_B_LOCK    dut.\u_clock_gen.pll_b .LOCK
+`define TB_PLL_A         dut.\u_clock_gen.pll_a /**/
+`define TB_PLL_B         dut.\u_clock_gen.pll_b /**/
 `endif
 
 // Domain resets and the configuration clock pin inside the device
@@ -47,12 +47,12 @@
 `define TB_FLASH_CLOCK   dut.u_table_ctrl.u_flash_clock.mclk
 `endif
 
-// PLL lock outputs, forced by the lock scenario
-`ifndef TB_PLL_A_LOCK
-`define TB_PLL_A_LOCK    dut.u_clock_gen.pll_a.LOCK
+// PLL models, whose LOCK the lock scenario holds
+`ifndef TB_PLL_A
+`define TB_PLL_A         dut.u_clock_gen.pll_a
 `endif
-`ifndef TB_PLL_B_LOCK
-`define TB_PLL_B_LOCK    dut.u_clock_gen.pll_b.LOCK
+`ifndef TB_PLL_B
+`define TB_PLL_B         dut.u_clock_gen.pll_b
 `endif
 
 module tb_top;
