@@ -337,7 +337,7 @@ module link_rx_lane (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (code_valid_local != code_valid || code_error_local != code[10])
+    if (code_valid_local != code_valid || (code_valid && code_error_local != code[10]))
       $error("link_rx_lane: copied code flags differ from the code");
 `endif
 

@@ -1042,8 +1042,11 @@ module link_rx_phy (
                      tap_ready);
 
 `ifndef SYNTHESIS
+  // The lane count runs on to 12 after the last report, so the tap is only
+  // compared while taps are pending and the lane is a real one
   always_ff @(posedge clk)
-    if (tap_ready && tap_word != good_tap[report_lane])
+    if (taps_pending && (report_lane >= 4'(LANES) ||
+                         (tap_ready && tap_word != good_tap[report_lane])))
       $error("link_rx_phy: registered tap differs from the reported lane's tap");
 `endif
 
