@@ -355,6 +355,8 @@ module link_dll (
   logic        ack_due;
   logic [3:0]  accepted;
   logic [7:0]  ack_timer;
+  logic        accept_now;
+  logic        accept_held;
 
   assign rx_valid = out_valid;
   assign rx_last  = out_last;
@@ -363,6 +365,12 @@ module link_dll (
   assign verdict  = out_valid && rx_ready && out_last;
   assign accept   = phase == PH_UP && !out_abort && out_intact && out_seq == rx_next;
   assign rx_good  = accept;
+
+  // An ACK carries the sequence number registered a cycle before it is
+  // taken, so a packet accepted in that cycle or in the take cycle is not
+  // covered by it. Such a packet stays counted when the ACK is taken, and
+  // its timer starts from its own verdict.
+  assign accept_now = verdict && accept;
 
   // ==========================================================================
   // Control words to send
@@ -478,6 +486,7 @@ module link_dll (
       ack_due         <= 1'b0;
       accepted        <= '0;
       ack_timer       <= '0;
+      accept_held     <= 1'b0;
       init_timer      <= '0;
       init_due        <= 1'b0;
       update_force    <= 1'b0;
@@ -499,6 +508,7 @@ module link_dll (
       ack_due         <= 1'b0;
       accepted        <= '0;
       ack_timer       <= '0;
+      accept_held     <= 1'b0;
       update_force    <= complete;
       update_age      <= '0;
       age_due         <= 1'b0;
@@ -510,6 +520,7 @@ module link_dll (
       limit_nonposted <= 8'(NONPOSTED_HEADERS);
     end else begin
       // Packet verdicts
+      accept_held <= accept_now;
       if (verdict && phase == PH_UP) begin
         if (accept) begin
           rx_next  <= rx_next + 12'd1;
@@ -573,8 +584,8 @@ module link_dll (
           WORD_NAK: nak_due <= 1'b0;
           WORD_ACK: begin
             ack_due         <= 1'b0;
-            accepted        <= '0;
-            ack_timer       <= '0;
+            accepted        <= 4'(accept_held) + 4'(accept_now);
+            ack_timer       <= {7'd0, accept_held};
             update_force    <= 1'b0;
             update_timer    <= '0;
             update_age      <= '0;
