@@ -321,7 +321,7 @@ record, section Rules as written).
      - ``context_restart_on_completion``: a context rewritten and restarted as soon as its
        completion entry is seen (top-level testbench, open).
 
-The link RTL sends INIT in the up state every 1,000 columns, which closes M-2, and repeats its limits
-every 900 columns, which closes M-1. The context cache RTL answers requests that meet a fill at once, as M-3 asks. The review
+The link RTL sends INIT in the up state 900 columns after the previous one, which closes M-2, and
+repeats its limits 900 columns after the last word that carried them, which closes M-1. The context cache RTL answers requests that meet a fill at once, as M-3 asks. The review
 findings that the pipeline model checks are covered by ``context_rewrite.case`` (DR-4) and
 ``busy_full_set.case`` (DR-5).

@@ -842,10 +842,33 @@ lost link control word is repaired by the words that follow the retrain.
 In the up state a COM column is forced between packets after 896 columns without one. Only MWR
 and CPL carry a payload, and a length above 4,096 is rejected. At most 63 packets are
 unacknowledged. ACK goes out after 8 accepted packets or 240 core cycles (160 columns) and on a
-duplicate, and control words go out in the order NAK, ACK, UPDATE, INIT. INIT is sent every 96 core
-cycles during the exchange and every 1,500 in the up state. Freed credit is advertised 240 core
-cycles after the first free, or 32 core cycles after the last advertisement once half of a limit
-waits, and the limits are repeated every 1,350 core cycles. The device advertises 16 posted
+duplicate. An ACK carries the sequence number of the cycle before it is taken, so a packet accepted
+in that cycle or in the take cycle counts toward the next ACK, with its timer running from its own
+verdict. Control words go out in the order NAK, ACK, UPDATE, INIT, and no packet starts while one
+of them waits, including the cycle after a word is taken. INIT is sent every 96 core cycles during
+the exchange, and in the up state 1,350 core cycles after the previous INIT was taken. Freed
+credit is advertised 240 core cycles after the first free, or 32 core cycles after the last
+advertisement once half of a limit waits, and the limits are repeated 1,350 core cycles after the
+last word that carried them.
+
+The two repeats follow from the longest wait of a due word, given below in columns. A core cycle
+is two thirds of a column, because ``clk_core`` and ``clk_link_tx`` come from one PLL.
+
+==================================================================  =======
+Ahead of a due INIT on the wire                                     Columns
+==================================================================  =======
+transmit FIFO and read pipeline (level limit 12, two reads)         14
+a packet started in the cycle the word fell due                     88
+NAK, ACK and UPDATE                                                 3
+a forced COM column                                                 1
+idle columns while words leave every second core cycle              1
+FIFO crossing and column phase                                      2
+total                                                               109
+==================================================================  =======
+
+1,350 core cycles are 900 columns, and the due flag and the word register add two cycles, so INIT
+leaves at most 1,011 columns after the previous INIT. The limits wait at most for NAK and ACK, one
+column less, and leave at most 1,010 columns after the last word that carried them. The device advertises 16 posted
 headers, 224 posted data units and 4 non-posted headers. Posted credit
 returns when the write's register accesses are done, non-posted credit when its completion
 leaves. The fourth replay without progress starts a retrain instead. The register master handles

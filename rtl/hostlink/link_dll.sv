@@ -70,12 +70,12 @@ module link_dll (
   localparam int REPLAY_CYCLES = 4096;
   localparam int REPLAY_LIMIT  = 4;      // the fourth replay without progress retrains
   localparam int INIT_CYCLES   = 96;     // 64 columns, during the exchange
-  localparam int INIT_UP       = 1500;   // under 1,024 columns, in the up state
+  localparam int INIT_UP       = 1350;   // from the last INIT sent, in the up state
   localparam int ACK_CYCLES    = 240;    // 160 columns, under 256 behind a packet
   localparam int ACK_PACKETS   = 8;
   localparam int UPDATE_CYCLES = 240;    // freed credit waits as long as an ACK
   localparam int UPDATE_GAP    = 32;     // between UPDATEs once half the credit waits
-  localparam int UPDATE_UP     = 1350;   // under 1,024 columns behind a packet
+  localparam int UPDATE_UP     = 1350;   // from the last limits sent
   localparam int PAUSE_CYCLES  = 1024;
 
   typedef enum logic [1:0] {
@@ -182,6 +182,7 @@ module link_dll (
   logic        purge_progress;
   logic        replay;
   logic        word_valid;
+  logic        word_hold;
   logic [71:0] word_bytes;
   logic        word_taken;
 
@@ -206,6 +207,7 @@ module link_dll (
     .send_enable_any(phase != PH_DOWN),
     .replay_empty   (replay_empty),
     .control_valid  (word_valid),
+    .control_hold   (word_hold),
     .control_bytes  (word_bytes),
     .control_taken  (word_taken),
     .column_push    (tx_push),
@@ -390,6 +392,7 @@ module link_dll (
   logic [31:0] advertised_sent;
   logic [31:0] word_limits;
   logic        ack_wanted;
+  logic        word_wanted;
   logic [7:0]  taken_type;
 
   assign advertised      = {limit_headers, limit_units, 4'd0, limit_nonposted};
@@ -423,16 +426,23 @@ module link_dll (
   // wait to be acknowledged goes out as an ACK and one word serves both.
   assign ack_wanted = ack_due || (update_due && accepted != 4'd0);
 
+  // While a word is wanted no packet starts, also in the cycle after a take
+  // in which the next word is not yet offered. Otherwise a packet could
+  // slip in ahead of every waiting word in turn, and INIT, ACK and the
+  // limits would each wait behind a packet of their own.
+  assign word_wanted = (phase == PH_UP && (nak_due || ack_wanted || update_due)) ||
+                       (phase != PH_DOWN && init_due);
+
   // The chosen word is registered and not offered again in the cycle after
   // it was taken, so it is never sent twice.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word_valid <= 1'b0;
+      word_hold  <= 1'b0;
       taken_type <= '0;
     end else begin
-      word_valid <= !word_taken &&
-                    ((phase == PH_UP && (nak_due || ack_wanted || update_due)) ||
-                     (phase != PH_DOWN && init_due));
+      word_valid <= !word_taken && word_wanted;
+      word_hold  <= word_wanted;
       if (phase == PH_UP && nak_due)
         taken_type <= WORD_NAK;
       else if (phase == PH_UP && ack_wanted)
@@ -543,15 +553,18 @@ module link_dll (
         ack_due <= 1'b1;
 
       // INIT every 64 columns during the exchange, and still now and then in
-      // the up state, so a peer that missed the exchange can complete it
+      // the up state, so a peer that missed the exchange can complete it. In
+      // the up state the timer waits at its end until the INIT is sent and
+      // restarts from the take.
       if (phase == PH_DOWN) begin
         init_timer <= '0;
         init_due   <= 1'b0;
-      end else if ((phase == PH_EXCHANGE && init_timer >= 11'(INIT_CYCLES - 1)) ||
-                   init_timer == 11'(INIT_UP - 1)) begin
+      end else if (phase == PH_EXCHANGE && init_timer >= 11'(INIT_CYCLES - 1)) begin
         init_timer <= '0;
         init_due   <= 1'b1;
-      end else
+      end else if (init_timer == 11'(INIT_UP - 1))
+        init_due   <= 1'b1;
+      else
         init_timer <= init_timer + 11'd1;
 
       if (update_timer != 11'(UPDATE_UP - 1))
@@ -603,7 +616,11 @@ module link_dll (
             age_due         <= 1'b0;
             advertised_sent <= word_limits;
           end
-          default: init_due <= 1'b0;
+          default: begin
+            init_due <= 1'b0;
+            if (phase == PH_UP)
+              init_timer <= '0;
+          end
         endcase
       end
     end

@@ -29,6 +29,7 @@ module link_dll_tx (
 
   // Control words, bytes 0 to 8
   input  logic         control_valid,
+  input  logic         control_hold,      // a word is wanted, start no packet
   input  logic [71:0]  control_bytes,
   output logic         control_taken,
 
@@ -323,7 +324,7 @@ module link_dll_tx (
   assign boundary      = !sending && !read1_valid && !read2_valid;
   assign control_taken = boundary && control_valid && level_ok && send_enable_any;
   assign ram_read      = level_ok && send != commit && send_enable && !clear && !read2_last &&
-                         (sending || (boundary && !control_valid && !replay_pending &&
+                         (sending || (boundary && !control_hold && !replay_pending &&
                                       $signed(send - head) >= 0));
 
   always_ff @(posedge clk)
