@@ -839,6 +839,16 @@ are written if a place has come free. A packet that lost a column fails its fram
 and is not acknowledged, the packet still open when the link leaves the up state is aborted, and a
 lost link control word is repaired by the words that follow the retrain.
 
+The receive FIFO holds 16 columns and never fills while the SoC keeps to the advertised credit,
+because the transaction layer takes columns faster than they arrive. It takes a request column in
+any cycle in which its word queue has two of four places free, and a header column in any cycle,
+and the request ring takes one queue entry a cycle. A request of *L* payload bytes gives one
+summary word, *L*/8 payload words and, when its last column completes no word, one entry for its
+verdict, so at most 2 + *L*/8 entries. Its 2 + ⌈*L*/12⌉ columns arrive at most two every three core
+cycles and so take at least 3 + *L*/8 core cycles, one more than the ring needs, and the next
+packet's columns follow its verdict at once. Completion columns go to the completion ring at one a
+cycle. The request ring is held back twelve words short of full, which credit never reaches.
+
 In the up state a COM column is forced between packets after 896 columns without one. Only MWR
 and CPL carry a payload, and a length above 4,096 is rejected. At most 63 packets are
 unacknowledged. ACK goes out after 8 accepted packets or 240 core cycles (160 columns) and on a

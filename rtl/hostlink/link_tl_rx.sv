@@ -169,49 +169,63 @@ module link_tl_rx
   // ==========================================================================
   // Summary word: bit 63 upper address bits not zero, bit 62 read, bits 55:48
   // tag, bits 44:32 length, bits 31:0 address.
-  logic        words_in_valid;
-  logic        words_in_ready;
-  logic        words_out_valid;
-  logic [63:0] words_out_data;
-  logic        request_header;
-  logic [63:0] summary;
-  logic [8:0]  request_words_left;
-  logic        request_write;
-  logic [63:0] request_write_data;
-  logic [9:0]  req_write_count;
-  logic [9:0]  req_start;
-  logic [9:0]  req_commit;
-  logic [9:0]  req_read_count;
-  logic        req_space;
-  logic        req_flush;
-  logic        req_verdict_pending;
-  logic        req_verdict_good;
-  logic [12:0] header_length;
-  logic        request_is_read;
-  logic [7:0]  header_tag;
-  logic [7:0]  header_address;
-  logic        header_high;
-  logic        second_column;
+  //
+  // A request column is cut into its words as it is taken, at most two a
+  // column, and the words pass a four-entry queue to the ring, which takes
+  // one a cycle. The packet's verdict goes with the queue entry of its last
+  // column, so the next packet's columns follow without a gap. The ring
+  // takes the one summary and L/8 payload words of a packet in fewer cycles
+  // than its 2 + (L + 12) / 12 columns take to arrive at two columns every
+  // three cycles.
+  typedef struct packed {
+    logic        write;                  // a word for the ring
+    logic        verdict;                // the packet ends here
+    logic        good;
+    logic [63:0] word;
+  } request_entry_t;
 
+  logic           request_take;
+  logic [63:0]    summary;
+  logic [1:0]     column_index;          // 1 second column, 2 even, 3 odd
+  logic [95:56]   previous;
+  logic [8:0]     words_left;
+  logic           words_any;
+  logic           words_two;
+  logic [1:0]     column_words;
+  logic [8:0]     words_after;
+  request_entry_t entry_first;
+  request_entry_t entry_second;
+  logic           push_first;
+  logic           push_second;
+  request_entry_t queue [4];
+  logic [1:0]     request_tail;
+  logic [1:0]     request_head;
+  logic [2:0]     request_level;
+  logic [2:0]     request_level_next;
+  logic           request_room;
+  request_entry_t request_front;
+  logic           front_valid;
+  logic           request_write;
+  logic [63:0]    request_write_data;
+  logic [9:0]     req_write_count;
+  logic [9:0]     req_written;
+  logic [9:0]     req_start;
+  logic [9:0]     req_commit;
+  logic [9:0]     req_read_count;
+  logic           req_space;
+  logic [12:0]    header_length;
+  logic           request_is_read;
+  logic [7:0]     header_tag;
+  logic [7:0]     header_address;
+  logic           header_high;
+
+  // Room is registered and kept twelve words short, for the queue and the
+  // columns taken before the flag falls
   always_ff @(posedge clk or posedge rst)
     if (rst)
       req_space <= 1'b1;
     else
-      req_space <= (req_write_count - req_read_count) < 10'd506;
-
-  assign words_in_valid = rx_valid && !rx_abort && is_request && !req_verdict_pending && req_space;
-
-  link_rx_words u_words (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (words_in_valid),
-    .in_ready  (words_in_ready),
-    .in_data   (rx_data),
-    .in_first  (rx_first),
-    .out_valid (words_out_valid),
-    .out_ready (1'b1),
-    .out_data  (words_out_data)
-  );
+      req_space <= (req_write_count - req_read_count) < 10'd500;
 
   // Header fields sit in the first column and the first three lanes of the
   // second, which is also where the summary word is written.
@@ -224,68 +238,130 @@ module link_tl_rx
       header_address  <= rx_data[95:88];
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      second_column <= 1'b0;
-    else if (rx_valid && rx_ready)
-      second_column <= rx_first;
-
   assign summary = {header_high, request_is_read, 6'd0, header_tag, 3'd0, header_length,
                     header_address, rx_data[7:0], rx_data[15:8], rx_data[23:16]};
 
-  assign request_header = rx_valid && rx_ready && !rx_abort && is_request && second_column;
+  assign request_take = rx_valid && rx_ready && is_request;
 
-  // The gear has no word out while a header column is taken, so its own
-  // valid flag selects the ring data, and the data select stays off the
-  // handshake.
-  assign request_write      = request_header || (words_out_valid && request_words_left != 9'd0);
-  assign request_write_data = words_out_valid ? words_out_data : summary;
+  // Words of the column: the summary from the second column, then payload
+  // words starting at lanes 7, 3 and 11 in turn, so an even column
+  // completes two and an odd column one, up to the header's length
+  always_comb begin
+    column_words = 2'd0;
+    if (!rx_abort && !rx_first) begin
+      if (column_index == 2'd1)
+        column_words = 2'd1;
+      else if (column_index == 2'd2)
+        column_words = words_two ? 2'd2 : 2'(words_any);
+      else
+        column_words = 2'(words_any);
+    end
+  end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && request_header && words_out_valid)
-      $error("link_tl_rx: request header taken while the word gear has a word out");
-`endif
+  always_comb begin
+    entry_first  = '{write: column_words != 2'd0,
+                     verdict: rx_last && column_words != 2'd2, good: rx_good && !rx_abort,
+                     word: (column_index == 2'd1) ? summary :
+                           (column_index == 2'd2) ? {rx_data[23:0], previous[95:56]} :
+                                                    {rx_data[55:0], previous[95:88]}};
+    entry_second = '{write: 1'b1, verdict: rx_last, good: rx_good,
+                     word: rx_data[87:24]};
+  end
 
-  // The verdict is applied once the words of the packet have left the gear
-  assign req_flush = req_verdict_pending && !words_out_valid && words_in_ready;
+  assign push_first  = request_take && !rx_first && (column_words != 2'd0 || rx_last);
+  assign push_second = request_take && column_words == 2'd2;
+
+  // Words left after this column, with the flags for the next one
+  always_comb begin
+    if (column_index == 2'd1)
+      words_after = request_is_read ? 9'd0 : 9'(header_length >> 3);
+    else
+      words_after = words_left - 9'(column_words);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      req_write_count     <= '0;
-      req_start           <= '0;
-      req_commit          <= '0;
-      req_verdict_pending <= 1'b0;
-      req_verdict_good    <= 1'b0;
-      request_words_left  <= '0;
-    end else if (flushing && master == M_IDLE) begin
-      req_write_count     <= '0;
-      req_start           <= '0;
-      req_commit          <= '0;
-      req_verdict_pending <= 1'b0;
-      request_words_left  <= '0;
-    end else begin
-      if (request_write)
-        req_write_count <= req_write_count + 10'd1;
-      if (request_header)
-        request_words_left <= request_is_read ? 9'd0 : 9'(header_length >> 3);
-      else if (words_out_valid && request_words_left != 9'd0)
-        request_words_left <= request_words_left - 9'd1;
-
-      if (rx_valid && rx_ready && is_request && rx_first)
-        req_start <= req_write_count;
-      if (rx_valid && rx_ready && is_request && rx_last) begin
-        req_verdict_pending <= 1'b1;
-        req_verdict_good    <= rx_good;
+      column_index <= 2'd1;
+      words_left   <= '0;
+      words_any    <= 1'b0;
+      words_two    <= 1'b0;
+    end else if (request_take && !rx_abort) begin
+      if (rx_first)
+        column_index <= 2'd1;
+      else begin
+        column_index <= (column_index == 2'd2) ? 2'd3 : 2'd2;
+        words_left   <= words_after;
+        words_any    <= words_after != 9'd0;
+        words_two    <= words_after >= 9'd2;
       end
+    end
 
-      if (req_flush) begin
-        req_verdict_pending <= 1'b0;
-        request_words_left  <= '0;
-        if (req_verdict_good)
-          req_commit <= req_write_count;
-        else
-          req_write_count <= req_start;
+  always_ff @(posedge clk)
+    if (request_take)
+      previous <= rx_data[95:56];
+
+  // Word queue. The ring takes its front entry in every cycle, so at most three
+  // entries wait, and a column is taken only while two places are free.
+  assign request_front      = queue[request_head];
+  assign front_valid        = request_level != 3'd0;
+  assign request_level_next = request_level + 3'(push_first) + 3'(push_second) - 3'(front_valid);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      request_tail <= '0;
+      request_head  <= '0;
+      request_level <= '0;
+      request_room  <= 1'b1;
+    end else if (flushing && master == M_IDLE) begin
+      request_tail <= '0;
+      request_head  <= '0;
+      request_level <= '0;
+      request_room  <= 1'b1;
+    end else begin
+      request_tail <= request_tail + 2'(push_first) + 2'(push_second);
+      if (front_valid)
+        request_head <= request_head + 2'd1;
+      request_level <= request_level_next;
+      request_room  <= request_level_next <= 3'd2;
+    end
+
+  // Both entries are written in every cycle, whether pushed or not, so the
+  // handshake stays off the enables. The two places behind the tail are
+  // free, or with three waiting the second is the front, read in this cycle.
+  always_ff @(posedge clk) begin
+    queue[request_tail]        <= entry_first;
+    queue[request_tail + 2'd1] <= entry_second;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (request_level > 3'd3 || request_room != (request_level <= 3'd2) ||
+                 words_any != (words_left != 9'd0) || words_two != (words_left >= 9'd2)))
+      $error("link_tl_rx: request word queue or its flags out of step");
+`endif
+
+  // A packet that fails its verdict is dropped by moving the write pointer
+  // back to its first word
+  assign request_write      = front_valid && request_front.write;
+  assign request_write_data = request_front.word;
+  assign req_written        = req_write_count + 10'(request_write);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      req_write_count <= '0;
+      req_start       <= '0;
+      req_commit      <= '0;
+    end else if (flushing && master == M_IDLE) begin
+      req_write_count <= '0;
+      req_start       <= '0;
+      req_commit      <= '0;
+    end else if (front_valid && request_front.verdict && !request_front.good) begin
+      req_write_count <= req_start;
+    end else begin
+      req_write_count <= req_written;
+      if (front_valid && request_front.verdict) begin
+        req_start  <= req_written;
+        req_commit <= req_written;
       end
     end
 
@@ -293,16 +369,14 @@ module link_tl_rx
   // Input acceptance
   // ==========================================================================
   // A full ring holds the link back, which only happens when the peer sends
-  // beyond its credit.
+  // beyond its credit. A request's header column adds no word to the queue.
   always_comb begin
     if (flushing)
       rx_ready = 1'b0;
-    else if (rx_abort)
-      rx_ready = !req_verdict_pending && words_in_ready;
     else if (is_completion)
       rx_ready = cpl_space;
     else if (is_request)
-      rx_ready = !req_verdict_pending && req_space && words_in_ready;
+      rx_ready = req_space && (request_room || (rx_first && !rx_abort));
     else
       rx_ready = 1'b1;
   end

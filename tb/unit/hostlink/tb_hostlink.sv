@@ -274,12 +274,13 @@ module tb_hostlink;
       if (session_renewed[side])
         renewals[side]++;
     always @(posedge clk_core[side]) begin
-      if (g_side[side].u_hostlink.u_tl_rx.request_write &&
-          g_side[side].u_hostlink.u_tl_rx.request_header)
+      if (g_side[side].u_hostlink.u_tl_rx.push_first &&
+          g_side[side].u_hostlink.u_tl_rx.entry_first.write &&
+          g_side[side].u_hostlink.u_tl_rx.column_index == 2'd1)
         requests[side].push_back('{
-          addr:   g_side[side].u_hostlink.u_tl_rx.request_write_data[31:0],
-          length: int'(g_side[side].u_hostlink.u_tl_rx.request_write_data[44:32]),
-          read:   g_side[side].u_hostlink.u_tl_rx.request_write_data[62]});
+          addr:   g_side[side].u_hostlink.u_tl_rx.summary[31:0],
+          length: int'(g_side[side].u_hostlink.u_tl_rx.summary[44:32]),
+          read:   g_side[side].u_hostlink.u_tl_rx.summary[62]});
       if (slot_free_valid[side][0]) begin
         slot_frees[side]++;
         freed_slot[side] = slot_free_slot[side][0];
