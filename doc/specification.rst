@@ -841,8 +841,8 @@ lost link control word is repaired by the words that follow the retrain.
 
 The receive FIFO holds 16 columns and never fills while the SoC keeps to the advertised credit,
 because the transaction layer takes columns faster than they arrive. It takes a request column in
-any cycle in which its word queue has two of four places free, and a header column in any cycle,
-and the request ring takes one queue entry a cycle. A request of *L* payload bytes gives one
+any cycle in which its word queue has two of four places free, and a header column whenever the
+ring has room, and the request ring takes one queue entry a cycle. A request of *L* payload bytes gives one
 summary word, *L*/8 payload words and, when its last column completes no word, one entry for its
 verdict, so at most 2 + *L*/8 entries. Its 2 + ⌈*L*/12⌉ columns arrive at most two every three core
 cycles and so take at least 3 + *L*/8 core cycles, one more than the ring needs, and the next
@@ -859,7 +859,17 @@ of them waits, including the cycle after a word is taken. INIT is sent every 96 
 the exchange, and in the up state 1,350 core cycles after the previous INIT was taken. Freed
 credit is advertised 240 core cycles after the first free, or 32 core cycles after the last
 advertisement once half of a limit waits, and the limits are repeated 1,350 core cycles after the
-last word that carried them.
+last word that carried them. The device advertises 16 posted headers, 224 posted data units and
+4 non-posted headers. Posted credit returns when the write's register accesses are done,
+non-posted credit when its completion leaves. The fourth replay without progress starts a retrain instead. The register master handles
+one access at a time and splits a longer MWR into 8-byte register writes. A read that is not 8
+bytes, or an address above 4 GiB, answers unsupported. Contiguous read segments of one kind and
+slot are merged into one MRD within a page when the next is already queued. The ports take
+turns at the transaction layer a segment at a time, and a port whose next segment is a read request
+goes before the others, because the merge slots wait on its completions. For the same reason a port
+queues a read request ahead of a write segment that is ready at the same time. Tags name the port,
+the slot, the region and the segment, and a tag is freed only by the completion marked last or by
+a failed completion (section Read completion errors).
 
 The two repeats follow from the longest wait of a due word, given below in columns. A core cycle
 is two thirds of a column, because ``clk_core`` and ``clk_link_tx`` come from one PLL.
@@ -878,18 +888,7 @@ total                                                               109
 
 1,350 core cycles are 900 columns, and the due flag and the word register add two cycles, so INIT
 leaves at most 1,011 columns after the previous INIT. The limits wait at most for NAK and ACK, one
-column less, and leave at most 1,010 columns after the last word that carried them. The device advertises 16 posted
-headers, 224 posted data units and 4 non-posted headers. Posted credit
-returns when the write's register accesses are done, non-posted credit when its completion
-leaves. The fourth replay without progress starts a retrain instead. The register master handles
-one access at a time and splits a longer MWR into 8-byte register writes. A read that is not 8
-bytes, or an address above 4 GiB, answers unsupported. Contiguous read segments of one kind and
-slot are merged into one MRD within a page when the next is already queued. The ports take
-turns at the transaction layer a segment at a time, and a port whose next segment is a read request
-goes before the others, because the merge slots wait on its completions. For the same reason a port
-queues a read request ahead of a write segment that is ready at the same time. Tags name the port,
-the slot, the region and the segment, and a tag is freed only by the completion marked last or by
-a failed completion (section Read completion errors).
+column less, and leave at most 1,010 columns after the last word that carried them.
 
 Budgets
 =======
