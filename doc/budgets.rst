@@ -23,28 +23,28 @@ segment and the completion entries. The SoC-to-device direction carries the read
 SoC's table writes and starts, and one ``CPL_TAIL`` write for every eight entries. The SoC writes the
 contexts of eight I/Os in one MWR and their page lists, which it places end to end, in MWRs of up to
 256 bytes, ahead of the starts. Every packet costs 24 symbols and is padded to whole 12-byte
-columns. Each control word takes one column. An ACK goes out at most every 160 columns or after
+columns. Each control word takes one column. An ACK goes out at most every 136 columns or after
 eight packets and carries the credit limits, so an UPDATE is needed only when nothing waits to be
-acknowledged. INIT and COM each recur every 1,024 columns. The occupancy of both directions for the
+acknowledged. INIT and COM each recur about every 900 columns. The occupancy of both directions for the
 candidate sizes is given below.
 
 =========  ===========  ==============  =================  =================
 MWR max    CPL max      I/O length      device to SoC      SoC to device
 =========  ===========  ==============  =================  =================
-512        512          1 frame         92.5 %             93.2 %
-512        512          16 frames       90.8 %             89.4 %
-1,024      1,024        1 frame         90.7 %             91.3 %
-1,024      4,096        1 frame         90.7 %             89.4 %
-1,024      4,096        2 frames        89.7 %             87.4 %
-1,024      4,096        16 frames       88.9 %             85.6 %
+512        512          1 frame         92.7 %             93.3 %
+512        512          16 frames       90.9 %             89.5 %
+1,024      1,024        1 frame         90.8 %             91.4 %
+1,024      4,096        1 frame         90.8 %             89.6 %
+1,024      4,096        2 frames        89.8 %             87.6 %
+1,024      4,096        16 frames       89.0 %             85.7 %
 =========  ===========  ==============  =================  =================
 
 The device therefore writes packets of at most 1,024 bytes and issues one read request per page
 segment, which the SoC answers with completions of up to 4,096 bytes. Both directions keep the
 required 10 % headroom for I/Os of two frames (8 KiB) and more. At one-frame I/Os on every port in
-both directions the SoC-to-device direction keeps 10.6 %, but the device-to-SoC direction keeps only
-9.3 %, which is listed as unmet in the known issues. Without any ACK or UPDATE that direction would
-still fill 90.0 % of the link. The floor is set by the device's own packets per port and frame:
+both directions the SoC-to-device direction keeps 10.4 %, but the device-to-SoC direction keeps only
+9.2 %, which is listed as unmet in the known issues. Without any ACK or UPDATE that direction would
+still fill 90.1 % of the link. The floor is set by the device's own packets per port and frame:
 seven write packets of 4,368 bytes for 4,160 bytes of data and PI, four read requests of 24 bytes
 and two completion entries of 48 bytes. Fewer control words cannot reach the target there, only
 fewer or shorter packets can, for example a transaction header without its four reserved bytes.
@@ -60,11 +60,12 @@ of 90.8 % and 91.5 % (one ACK per four packets and one UPDATE every 256 columns)
 Rules                                                   1 frame out   1 frame in    2 frames out  2 frames in
 ======================================================  ============  ============  ============  ============
 ACK after 85 columns, UPDATE after 43, tables per I/O   92.7 %        94.2 %        91.0 %        91.3 %
-ACK and UPDATE gathered for 128 columns                 91.6 %        92.2 %        90.6 %        89.3 %
-every ACK carries the credit limits                     90.8 %        91.5 %        89.9 %        88.5 %
+ACK and UPDATE gathered for 128 columns                 91.6 %        92.3 %        90.6 %        89.3 %
+every ACK carries the credit limits                     90.8 %        91.5 %        89.9 %        88.6 %
 ACK and UPDATE gathered for 160 columns                 90.7 %        91.3 %        89.7 %        88.4 %
-SoC writes the tables of eight I/Os together            90.7 %        89.4 %        89.7 %        87.4 %
-no ACK or UPDATE at all (floor, not a rule)             90.0 %        88.8 %        89.1 %        86.8 %
+SoC writes the tables of eight I/Os together            90.7 %        89.4 %        89.7 %        87.5 %
+ACK and UPDATE within 136 columns, INIT every 900       90.8 %        89.6 %        89.8 %        87.6 %
+no ACK or UPDATE at all (floor, not a rule)             90.1 %        88.8 %        89.1 %        86.8 %
 ======================================================  ============  ============  ============  ============
 
 Read merge buffer
@@ -89,11 +90,12 @@ transmitter does not stall on a full replay buffer at line rate.
 Write buffers and the retrain bound
 -----------------------------------
 
-A port's write frames wait in its 4 KiB RX FIFO (4,080 bytes usable beside the 8-entry reserve)
+A port's write frames wait in its 16 KiB RX FIFO (16,368 bytes usable beside the 8-entry reserve)
 until a split slot is free, and each frame holds one of the three split slots until the link has
-sent its segments. A frame that arrives while the slots are busy and the FIFO is full is lost, so
-the port asks its partner for PAUSE while its own receive backlog is high, as well as while the
-link is out of the up state or the SoC withholds posted credit. The backlog is high in three cases:
+sent its segments. The FIFO holds three whole frames of the largest size, so a frame that waits for
+a slot sits in it whole. The port asks its partner for PAUSE while its own receive backlog is high,
+as well as while the link is out of the up state or the SoC withholds posted credit. The backlog is
+high in three cases:
 
 * while a frame waits for a split slot and the FIFO holds 768 entries or more (the wait mark);
 * from 1,536 FIFO entries until fewer than 128 (the level marks);
@@ -109,45 +111,27 @@ partner for up to a frame time. The wait mark ends as soon as the waiting frame 
 A partner that honours PAUSE keeps sending for its reaction time after a mark. The reaction time
 is the decision's registers and synchronizer (0.11 µs), the device's own frame already on the wire
 (up to a read frame of 4,294 bytes, 34.35 µs), the PAUSE frame itself (0.67 µs) and the partner's
-allowance of two pause quanta at 1000 Mb/s (1.02 µs, *assumed*, taken from IEEE 802.3 annex 31B
-from memory). The partner then ends the frame it has started. The wait mark rises 12.72 µs into a
-waiting frame (its preamble, the 46 header bytes that the parser has read and 768 entries), and
-the FIFO then has 2,544 bytes left, 20.4 µs of arrivals. The level mark leaves 1,008 bytes,
-8.1 µs.
-The outcome for each size of write frame is given below, with the transmitter idle and with it
-busy with the longest read frame.
+allowance of two pause quanta at 1000 Mb/s (1.02 µs, *assumed*, after IEEE 802.3 annex 31B). The
+partner then ends the frame it has started. The FIFO bytes that can arrive after each mark are given
+below for each size of write frame, with the transmitter busy with the longest read frame (the
+worst case), against the 16,368 bytes of the FIFO.
 
-================  ========  ===================================  ==========================  ===================================
-Write frame       TX        Wait mark (link drains no slot)      Level mark (parser stands)  Link drop
-================  ========  ===================================  ==========================  ===================================
-8 × 512, PI 8     idle      1 frame waits, a slot in 20.4 µs     parser in 8.1 µs            1 frame, any length
-8 × 512, PI 8     busy      2 frames wait, a slot in 20.4 µs     parser in 8.1 µs            2 frames, any length
-8 × 512, PI 16    idle      1 frame waits, a slot in 20.4 µs     parser in 8.1 µs            1 frame, any length
-8 × 512, PI 16    busy      2 frames wait, a slot in 20.4 µs     parser in 8.1 µs            2 frames, any length
-1 × 4,096, PI 8   idle      1 frame waits, a slot in 20.4 µs     parser in 8.1 µs            1 frame, any length
-1 × 4,096, PI 8   busy      2 frames wait, a slot in 20.4 µs     parser in 8.1 µs            2 frames, any length
-1 × 512, PI 8     idle      4 frames wait, any stall             any stall                   1 frame, any length
-1 × 512, PI 8     busy      11 frames wait, a slot in 20.4 µs    parser in 8.1 µs            8 frames, 342 entries at the drop
-================  ========  ===================================  ==========================  ===================================
+================  ===================================  ========================  ====================================
+Write frame       Wait mark (no slot frees)            Level mark (parser)       Link drop (every slot busy)
+================  ===================================  ========================  ====================================
+8 × 512, PI 8     2 frames wait, 8,412 bytes           8,750 bytes               2 frames, 11,484 bytes
+8 × 512, PI 16    2 frames wait, 8,540 bytes           8,814 bytes               2 frames, 11,612 bytes
+1 × 4,096, PI 8   2 frames wait, 8,300 bytes           8,694 bytes               2 frames, 11,372 bytes
+1 × 512, PI 8     11 frames wait, 6,226 bytes          5,110 bytes               8 frames, 7,600 bytes
+================  ===================================  ========================  ====================================
 
-A whole write frame (4,104 to 4,224 bytes after its header) is larger than the FIFO, so a frame
-that waits for a slot is lost when no slot frees within 33.1 µs of its start (20.4 µs after the
-wait mark), PAUSE or not.
-PAUSE keeps the frames after it from piling up behind it, which a partner that does not pause does
-until the FIFO overflows. What is guaranteed is therefore the following. With a partner that
-honours PAUSE no write frame is lost during a link outage of any length, for every frame size,
-when at most one earlier frame holds a slot at the drop and the FIFO holds at most 342 entries
-(684 bytes). The outage's PAUSE is sent when the link leaves the up state, after the detection of
-the lost lane (1 µs, *assumed*), and the frame in progress at the drop and the frames that start
-before the partner stops take the two free slots and the FIFO. If a second slot is busy during the
-outage, the drain hold keeps the port paused after it until at most one slot is busy, not only
-until the device's own INIT exchange completes, so the port resumes in the state that the outage
-case starts from. A stall of the drain that the budget does not foresee loses no frame when the
-waiting frame gets a slot within 20.4 µs of the wait mark, and one-block frames with the
-transmitter idle are safe for any stall. A stall of the parser with a slot free loses none when the
-parser resumes within 8.1 µs of the level mark. Three slots and 4 KiB cannot give more, because a
-whole frame does not fit into the FIFO and the longest read frame on the wire holds the PAUSE back
-for as long as the partner takes to send a whole frame.
+Every case fits, so with a partner that honours PAUSE no write frame is lost, for every frame size,
+during a stall of the drain or of the parser of any length and during a link outage of any length,
+including the fall-back tap sweep. The link drop column counts every slot busy and the FIFO at the
+level mark at the drop, because above that mark the port already pauses. The outage's PAUSE is sent
+when the link leaves the up state, after the detection of the lost lane (1 µs, *assumed*). After the
+outage the drain hold keeps the port paused until at most one slot is busy, not only until the
+device's own INIT exchange completes, so the partner resumes only once the port has drained.
 
 A PAUSE episode costs two PAUSE frames (1.34 µs) of the transmit side, 4.0 % of a read stream if
 every write frame had to wait. In the steady state at line rate a frame rarely waits, and the rate
@@ -163,13 +147,12 @@ so the other side can complete up to 1,024 columns after it, and the exchange ta
 =============  ====================  =====================
 Split slots    Loss after the drop   Retrain bound
 =============  ====================  =====================
-2              66.5 µs               4.8 µs
-3              100.3 µs              38.6 µs
+2              164.8 µs              103.1 µs
+3              198.6 µs              136.9 µs
 =============  ====================  =====================
 
-With a partner that ignores PAUSE, three slots hold a retrain of 38.6 µs, which is less than the
-40 µs retrain bound of the plan. The 40 µs bound and the fall-back tap sweep therefore rely on a
-partner that honours PAUSE.
+The retrain bound is 40 µs. Three slots and the 16 KiB FIFO hold it even for a partner that
+ignores PAUSE, with 96.9 µs of margin. The FIFO takes 8 EBR per port.
 
 SDRAM
 -----

@@ -90,13 +90,13 @@ The findings of the first review are given below.
      - A retrain reuses the last good taps within 40 µs, PAUSE is sent as soon as the link leaves
        the up state, and a port stays paused while its own receive backlog is high (a frame
        waiting for a split slot, 1,536 RX FIFO entries, or two busy slots at a link outage), so
-       it resumes only once its frames have drained. The
-       retrain bound counts the INIT exchange as 1,088 columns. Without PAUSE three slots hold a
-       retrain of 38.6 µs only, and with PAUSE the guarantee has the limits stated in the
-       specification (Budgets, write buffers and the retrain bound).
-     - Testbench scenario ``link_drop`` passes, and the port bench checks the backlog marks. No
-       top-level test yet repeats retrains with a SoC that completes its INIT exchange late, or
-       stalls the drain at line rate (open).
+       it resumes only once its frames have drained. The 16 KiB RX FIFO holds a waiting frame
+       whole with every frame the partner sends before it stops, so with PAUSE no frame is lost
+       in a stall or outage of any length, and without PAUSE three slots and the FIFO hold a
+       retrain of 136.9 µs (Budgets, write buffers and the retrain bound).
+     - Testbench scenarios ``link_drop``, ``retrain_write_load`` (six retrains at line rate, the
+       SoC completing its exchange late), ``slow_credit_writes``, ``ack_loss_writes`` and
+       ``worst_mix_steady`` pass, and the port bench checks the backlog marks.
    * - DR-9
      - The outbound link budget left out read requests, completion entries and ACKs.
      - moderate

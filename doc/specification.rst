@@ -667,7 +667,7 @@ when it is shorter than 64 bytes or longer than 4,352 bytes (destination address
 is seen, or when its FCS is wrong. EtherType 0x8808 frames are consumed by the MAC, and only a PAUSE
 (opcode 1) with a good FCS, addressed to 01-80-C2-00-00-01 or to the port's own address
 (``PORT_OWN_MAC``), acts on the transmitter.
-The RX FIFO keeps 8 entries in reserve. A frame that finds no room for its first word is dropped whole
+The RX FIFO holds 8,192 entries of two bytes (16 KiB) and keeps 8 of them in reserve. A frame that finds no room for its first word is dropped whole
 and counted as cut, and a frame that runs out of room ends with a cut status, so an earlier frame is
 never touched. A frame dropped whole leaves a cut mark, a one-byte frame with the cut status, which
 is written as soon as there is room, and no later frame is taken until it is written.
@@ -851,13 +851,13 @@ cycle. The request ring is held back twelve words short of full, which credit ne
 
 In the up state a COM column is forced between packets after 896 columns without one. Only MWR
 and CPL carry a payload, and a length above 4,096 is rejected. At most 63 packets are
-unacknowledged. ACK goes out after 8 accepted packets or 240 core cycles (160 columns) and on a
+unacknowledged. ACK goes out after 8 accepted packets or 204 core cycles (136 columns) and on a
 duplicate. An ACK carries the sequence number of the cycle before it is taken, so a packet accepted
 in that cycle or in the take cycle counts toward the next ACK, with its timer running from its own
 verdict. Control words go out in the order NAK, ACK, UPDATE, INIT, and no packet starts while one
 of them waits, including the cycle after a word is taken. INIT is sent every 96 core cycles during
 the exchange, and in the up state 1,350 core cycles after the previous INIT was taken. Freed
-credit is advertised 240 core cycles after the first free, or 32 core cycles after the last
+credit is advertised 204 core cycles after the first free, or 32 core cycles after the last
 advertisement once half of a limit waits, and the limits are repeated 1,350 core cycles after the
 last word that carried them. The device advertises 16 posted headers, 224 posted data units and
 4 non-posted headers. Posted credit returns when the write's register accesses are done,
@@ -888,7 +888,9 @@ total                                                               109
 
 1,350 core cycles are 900 columns, and the due flag and the word register add two cycles, so INIT
 leaves at most 1,011 columns after the previous INIT. The limits wait at most for NAK and ACK, one
-column less, and leave at most 1,010 columns after the last word that carried them.
+column less, and leave at most 1,010 columns after the last word that carried them. A due ACK waits
+at most for NAK and the same packet, 108 columns, so an accepted packet is acknowledged within 246
+columns of its verdict, and freed credit is advertised within 246 columns of the first free.
 
 Budgets
 =======

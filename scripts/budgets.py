@@ -73,12 +73,12 @@ def frame_segments(block, pi, data_offset, md_offset):
 
 
 # Control words follow the rules of the data link layer. ACK and UPDATE wait
-# 160 columns for more to gather (an ACK also goes after eight packets), and
+# 136 columns for more to gather (an ACK also goes after eight packets), and
 # every ACK carries the credit limits, so one word serves both. INIT and COM
-# recur every 1,024 columns.
-ACK_COLUMNS = 160
-UPDATE_COLUMNS = 160
-PERIODIC_COLUMNS = 1024
+# recur about every 900 columns.
+ACK_COLUMNS = 136
+UPDATE_COLUMNS = 136
+PERIODIC_COLUMNS = 900
 
 # The SoC writes the contexts of eight I/Os in one MWR and their page lists
 # in another, ahead of the starts.
@@ -151,7 +151,7 @@ def link_budget(mps, cpl_max, io_frames, block=512, pi=8, data_offset=2056, md_o
 # Write buffers and PAUSE
 # ============================================================================
 SLOTS = 3
-FIFO_BYTES = 2 * (2048 - 8)        # RX FIFO entries less the reserve, two bytes each
+FIFO_BYTES = 2 * (8192 - 8)        # RX FIFO entries less the reserve, two bytes each
 LEVEL_WAIT = 768                   # backlog marks in FIFO entries
 LEVEL_HIGH = 1536
 LEVEL_LOW = 128
@@ -199,26 +199,27 @@ def write_buffers():
             stop = DECIDE_NS + device + PAUSE_NS + ALLOWANCE_NS
 
             # Wait mark: the frame that waits and the frames that start
-            # before the partner stops all wait in the FIFO
+            # before the partner stops all wait whole in the FIFO
             count = 1 + starts(period - WAIT_MARK_NS, stop, period)
-            waiting = fifo - HEADER + (count - 1) * fifo
+            waiting = count * fifo
             wait_text = "any stall" if waiting <= FIFO_BYTES else \
-                f"a slot within {WAIT_ROOM * BYTE_NS / 1000:.1f} us"
+                f"a slot within {(FIFO_BYTES - (count - 1) * fifo) * BYTE_NS / 1000:.1f} us"
 
             # Level mark: the parser stands, the frame in progress at the stop ends
             arrivals = (stop + period) / BYTE_NS
             level_text = "any stall" if arrivals <= LEVEL_ROOM else \
                 f"parser within {LEVEL_ROOM * BYTE_NS / 1000:.1f} us"
 
-            # Link drop: one earlier frame holds a slot, the frame in progress
-            # and the frames that start before the partner stops take the rest
+            # Link drop: every slot busy and the FIFO up to the level mark; the
+            # frame in progress and the frames that start before the partner
+            # stops wait in the FIFO
             outage_count = starts(0.0, DETECT_NS + stop, period)
-            outage_fifo = max(0, outage_count - (SLOTS - 1)) * fifo
-            outage_text = "any length" if outage_fifo == 0 else \
-                f"any length with at most {(FIFO_BYTES - outage_fifo) // 2} entries at the drop"
+            outage_fifo = 2 * LEVEL_HIGH + outage_count * fifo
+            outage_text = "any length" if outage_fifo <= FIFO_BYTES else \
+                f"{FIFO_BYTES - outage_fifo} B short"
             print(f"{name:15s} TX {busy}: partner stops {stop / 1000:5.1f} us after a mark;"
-                  f" wait mark {count} frame(s) {waiting} B, {wait_text}; level mark {level_text};"
-                  f" link drop {outage_count} frame(s), {outage_text}")
+                  f" wait mark {count} frame(s) {waiting} B, {wait_text}; level mark {arrivals:.0f} B,"
+                  f" {level_text}; link drop {outage_count} frame(s) {outage_fifo} B, {outage_text}")
 
     # Retrain bound for a partner that ignores PAUSE
     frame_ns = wire_frame(512, 8) * BYTE_NS
@@ -268,8 +269,10 @@ def main():
              ("ACK and UPDATE gathered for 128 columns",
               dict(ack_columns=128, update_columns=128, shared=False, batch=1)),
              ("every ACK carries the limits", dict(ack_columns=128, update_columns=128, batch=1)),
-             ("ACK and UPDATE gathered for 160 columns", dict(batch=1)),
-             ("SoC writes the tables of eight I/Os together", dict()),
+             ("ACK and UPDATE gathered for 160 columns", dict(ack_columns=160, update_columns=160,
+                                                              batch=1)),
+             ("SoC writes the tables of eight I/Os together", dict(ack_columns=160, update_columns=160)),
+             ("ACK and UPDATE within 136 columns, INIT every 900", dict()),
              ("no ACK and UPDATE at all (floor)", dict(ack_columns=None)))
     for name, options in steps:
         results = [link_budget(1024, 4096, io_frames, **options) for io_frames in (1, 2)]

@@ -28,7 +28,7 @@ module gmac
   output logic       rx_valid,
   input  logic       rx_ready,
   output beat_t      rx_beat,
-  output logic [11:0] rx_level,
+  output rx_level_t  rx_level,
   output logic       rx_flush,
 
   input  logic       tx_valid,
@@ -50,7 +50,7 @@ module gmac
 );
 
   localparam int FIFO_DEPTH = 2048;
-  localparam int LW         = $clog2(FIFO_DEPTH) + 1;
+  localparam int LW         = $clog2(RX_FIFO_DEPTH) + 1;
 
   // ==========================================================================
   // Reset copies
@@ -125,7 +125,7 @@ module gmac
 
   gmac_rx #(
     .MAX_FRAME_BYTES (MAX_FRAME_BYTES),
-    .FIFO_DEPTH      (FIFO_DEPTH)
+    .FIFO_DEPTH      (RX_FIFO_DEPTH)
   ) u_rx (
     .rx_clk         (rgmii_rxc),
     .rx_rst         (rst_rx[0]),
@@ -157,7 +157,7 @@ module gmac
 
   gmac_rx_fifo #(
     .WIDTH (18),
-    .DEPTH (FIFO_DEPTH)
+    .DEPTH (RX_FIFO_DEPTH)
   ) u_rx_fifo (
     .write_clk   (rgmii_rxc),
     .write_rst   (rst_rx[1]),

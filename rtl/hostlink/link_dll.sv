@@ -71,9 +71,9 @@ module link_dll (
   localparam int REPLAY_LIMIT  = 4;      // the fourth replay without progress retrains
   localparam int INIT_CYCLES   = 96;     // 64 columns, during the exchange
   localparam int INIT_UP       = 1350;   // from the last INIT sent, in the up state
-  localparam int ACK_CYCLES    = 240;    // 160 columns, under 256 behind a packet
+  localparam int ACK_CYCLES    = 204;    // 136 columns, under 256 behind the longest wait
   localparam int ACK_PACKETS   = 8;
-  localparam int UPDATE_CYCLES = 240;    // freed credit waits as long as an ACK
+  localparam int UPDATE_CYCLES = 204;    // freed credit waits as long as an ACK
   localparam int UPDATE_GAP    = 32;     // between UPDATEs once half the credit waits
   localparam int UPDATE_UP     = 1350;   // from the last limits sent
   localparam int PAUSE_CYCLES  = 1024;

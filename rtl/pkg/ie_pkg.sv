@@ -12,6 +12,7 @@ package ie_pkg;
   localparam int CTX_WAYS       = 4;
   localparam int LINK_LANES     = 12;
   localparam int BUF_SLOTS      = 3;        // split and merge frames per port
+  localparam int RX_FIFO_DEPTH  = 8192;     // RX FIFO entries of two bytes per port
   localparam int PAGE_BYTES     = 4096;
   localparam int PL_LINE_WORDS  = 8;        // page-list entries per cache line
   localparam int DEV_MWR_MAX    = 1024;     // device write payload per packet
@@ -26,6 +27,7 @@ package ie_pkg;
   localparam int          TRANSPORT_HDR_BYTES = 32;
   localparam logic [15:0] GUARD_POLY          = 16'h8BB7;
 
+  typedef logic [$clog2(RX_FIFO_DEPTH):0] rx_level_t;
   typedef logic [9:0]  slot_t;              // {set, way} of a pinned context
   typedef logic [15:0] context_id_t;
   typedef logic [19:0] table_word_t;

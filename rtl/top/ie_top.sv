@@ -824,7 +824,7 @@ module ie_top
 
     logic         mac_rx_valid, mac_rx_ready, mac_tx_valid, mac_tx_ready;
     beat_t        mac_rx_beat, mac_tx_beat;
-    logic [11:0]  mac_rx_level;
+    rx_level_t    mac_rx_level;
     logic         mac_rx_flush, pause_request_xport, pause_request_mac;
     logic         rx_valid, rx_ready, tx_valid, tx_ready;
     beat_t        rx_beat, tx_beat;

@@ -20,7 +20,7 @@ module xport
   input  beat_t         rx_beat,
   input  logic          rx_valid,
   output logic          rx_ready,
-  input  logic [11:0]   rx_level,
+  input  rx_level_t     rx_level,
   input  logic          rx_flush,
   input  logic          link_pause,
   output logic          pause_request,

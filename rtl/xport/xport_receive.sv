@@ -14,7 +14,7 @@ module xport_receive
   input  beat_t            rx_beat,
   input  logic             rx_valid,
   output logic             rx_ready,
-  input  logic [11:0]      rx_level,
+  input  rx_level_t        rx_level,
   input  logic             rx_flush,
   input  logic             link_pause,
   output logic             backlog,
@@ -1132,7 +1132,7 @@ module xport_receive
   // busy, until at most one is busy and the FIFO is below its low mark. Each
   // term comes from registered flags, so the backlog is two cycles behind
   // the FIFO level and the slots.
-  logic [11:0] level;
+  rx_level_t   level;
   logic        slot_wait;
   logic        wait_high;
   logic        level_high;
@@ -1157,9 +1157,9 @@ module xport_receive
     end else begin
       level      <= rx_level;
       slot_wait  <= parse_state == PARSE_MATCH && !slot_available;
-      wait_high  <= slot_wait && level >= 12'(LEVEL_WAIT);
-      level_high <= level >= 12'(LEVEL_HIGH);
-      level_low  <= level < 12'(LEVEL_LOW);
+      wait_high  <= slot_wait && level >= $bits(rx_level_t)'(LEVEL_WAIT);
+      level_high <= level >= $bits(rx_level_t)'(LEVEL_HIGH);
+      level_low  <= level < $bits(rx_level_t)'(LEVEL_LOW);
       slots_few  <= $countones(slot_used | slot_pending) <= 1;
       link_hold  <= link_pause;
 

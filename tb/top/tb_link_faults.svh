@@ -448,7 +448,7 @@
   // ==========================================================================
   localparam string LINK_FAULT_SCENARIOS [8] = '{"board_reset_session", "posted_burst", "ack_latency", "init_gap",
                                                  "init_gap_naks", "read_only_writes", "tap_skew", "pll_lock_hold"};
-  localparam int    LINK_FAULT_FIRST = 100;
+  localparam int    LINK_FAULT_FIRST = 200;
 
   function automatic int link_fault_scenario(input string name);
     foreach (LINK_FAULT_SCENARIOS[i]) if (LINK_FAULT_SCENARIOS[i] == name) return LINK_FAULT_FIRST + i;

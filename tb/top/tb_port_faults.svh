@@ -270,7 +270,7 @@
 
     steady = new_io('h1400, 1'b0, 0, 1'b0, 24, 512, 4000);
     add_io(steady);
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 20; k++) begin
       io_plan plan = new_io('h1410 + k, 1'b0, 1, 1'b0, 5, 8 * k, 8 * k);
       add_io(plan, 1'b0);
       port_ios.push_back(plan);

@@ -44,7 +44,7 @@ module tb_gmac
   logic       rx_valid;
   logic       rx_ready = 1'b0;
   beat_t      rx_beat;
-  logic [11:0] rx_level;
+  rx_level_t   rx_level;
   logic       rx_flush;
   logic       tx_valid = 1'b0;
   logic       tx_ready;
@@ -518,6 +518,11 @@ module tb_gmac
     make_frame(frame, 1500, 71);
     phy.queue_frame(frame, 12);
     expect_frame(frame, BEAT_GOOD);
+    for (int filler = 0; filler < 3; filler++) begin
+      make_frame(frame, 4000, 76 + filler);
+      phy.queue_frame(frame, 12);
+      expect_frame(frame, BEAT_GOOD);
+    end
     make_frame(frame, 3000, 72);
     phy.queue_frame(frame, 12);
     expect_frame(frame, BEAT_CUT);
@@ -527,7 +532,7 @@ module tb_gmac
     frame.delete();
     expect_frame(frame, BEAT_CUT);
     phy.wait_sent();
-    rx_good_count += 2;
+    rx_good_count += 5;
     rx_cut_count += 2;
     #2000;
     random_ready = 1'b1;
