@@ -322,7 +322,8 @@ Offset   Bytes  Field            Meaning
 
 The phase bit is 1 in the first pass around the ring and toggles at each wrap, so the SoC sees a
 new entry without reading ``CPL_HEAD``. Entries of different ports can land out of slot order, so
-the SoC takes its head slot once its phase bit shows it written. The ring is empty when ``CPL_HEAD`` equals ``CPL_TAIL``, and
+the SoC takes its head slot once its phase bit shows it written. The ring is empty when
+``CPL_HEAD`` equals ``CPL_TAIL``, and
 the device keeps at most one entry fewer than the ring's size unread. The device never writes an entry into a slot that the SoC
 has not freed by advancing ``CPL_TAIL``, and it holds the port's queue while the ring is full. The
 status codes are given below.
@@ -489,9 +490,9 @@ previous session, and is counted in ``LINK_FAILED_IO``. Nothing under way at the
 new peer: the packet being framed is dropped to its last word, a packet not yet framed is never
 started, and a register read of the old session is never answered. When a side has received an INIT that names
 its own session and matches the remembered peer, the exchange is complete. The INIT that clears a
-side also completes its exchange when it already names the side's own session. On completion a side purges its replay
-buffer up to the INIT's expected sequence number, replays from there, sends its credit totals, and
-resumes. In the up state each side goes on sending INIT at least once every 1,024 columns, because
+side also completes its exchange when it already names the side's own session. On completion a
+side purges its replay buffer up to the INIT's expected sequence number, replays from there, sends
+its credit totals, and resumes. In the up state each side goes on sending INIT at least once every 1,024 columns, because
 the peer may not yet have received an INIT that names its session. An INIT that matches in the up
 state only acknowledges, with no replay and no UPDATE. A side still in its exchange drops packets,
 ACK, NAK and UPDATE without answering them. An ordinary retrain keeps both sessions, so it replays
@@ -666,8 +667,8 @@ The MAC accepts any number of preamble bytes before the SFD. A frame is cut with
 when it is shorter than 64 bytes or longer than 4,352 bytes (destination address to FCS), when RX_ER
 is seen, or when its FCS is wrong. EtherType 0x8808 frames are consumed by the MAC, and only a PAUSE
 (opcode 1) with a good FCS, addressed to 01-80-C2-00-00-01 or to the port's own address
-(``PORT_OWN_MAC``), acts on the transmitter.
-The RX FIFO holds 8,192 entries of two bytes (16 KiB) and keeps 8 of them in reserve. A frame that finds no room for its first word is dropped whole
+(``PORT_OWN_MAC``), acts on the transmitter. The RX FIFO holds 8,192 entries of two bytes (16 KiB)
+and keeps 8 of them in reserve. A frame that finds no room for its first word is dropped whole
 and counted as cut, and a frame that runs out of room ends with a cut status, so an earlier frame is
 never touched. A frame dropped whole leaves a cut mark, a one-byte frame with the cut status, which
 is written as soon as there is room, and no later frame is taken until it is written.
