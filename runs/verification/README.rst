@@ -36,6 +36,10 @@ the data pins are counted and printed. The results are given below.
 ================================================  =======  ======  ==================================
 Run                                               RTL      Result  Detail
 ================================================  =======  ======  ==================================
+``make four-state``                               4186f7b  PASS    6,330,000 checks over 30 µs from
+                                                                   8.9 µs (after the PLL lock hold),
+                                                                   the same 32 ``link_tx`` samples,
+                                                                   342 s
 ``make four-state``                               356e423  PASS    6,090,000 checks from 6.2 µs, 100
                                                                    declarations, the same 32
                                                                    ``link_tx`` samples, 189 s
@@ -86,6 +90,9 @@ Verilator flattens it into about 600 MB of C++. The runs that were made are give
 =======  =======================  ============  ==============  ===============================
 RTL      C++ optimization         Build         Smoke run       Result
 =======  =======================  ============  ==============  ===============================
+4186f7b  ``-O0``, netlist mode    7 min 3 s     177 s           PASS, 28 checks, 314.2 µs
+         on the layout run's                                    simulated
+         synthesis
 d952a75  ``-Os`` (the default)    77 min        152 s, 8.6      FAIL
                                                 µs/s
 d952a75  ``-O0`` (committed)      8 min 23 s    17 min, 1.6     FAIL, the same first mismatch
@@ -135,17 +142,17 @@ Line Coverage
 other scenario) on a build with ``--coverage-line`` and reports the lines of ``rtl/``. The runs
 are given below, the last one after the final merge.
 
-=================================  ============  ============  ============  ============  ============  ============  ============
-Figure                             356e423       fdf111b       2ba1004       4209abe       ce7dd9b       5bd0c15       12302da
-=================================  ============  ============  ============  ============  ============  ============  ============
-Tests passed                       46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      45 of 46
-RTL lines counted                  6,950         6,944         6,885         6,850         6,708         6,260         6,111
-Lines reached                      6,597         6,591         6,539         6,503         6,365         6,034         5,919
-Line coverage                      94.9 %        94.9 %        95.0 %        94.9 %        94.9 %        96.4 %        96.9 %
-Lines excluded                     81            81            81            81            81            81            81
-Run time                           6 min 53 s    15 min        6 min         7 min         6 min         6 min 33 s    11 min 3 s
-                                   (``JOBS=4``)  (``JOBS=2``)  (``JOBS=4``)  (``JOBS=4``)  (``JOBS=8``)  (``JOBS=4``)  (``JOBS=4``)
-=================================  ============  ============  ============  ============  ============  ============  ============
+=================================  ============  ============  ============  ============  ============  ============  ============  ============
+Figure                             4186f7b       356e423       fdf111b       2ba1004       4209abe       ce7dd9b       5bd0c15       12302da
+=================================  ============  ============  ============  ============  ============  ============  ============  ============
+Tests passed                       62 of 62      46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      46 of 46      45 of 46
+RTL lines counted                  7,609         6,950         6,944         6,885         6,850         6,708         6,260         6,111
+Lines reached                      7,268         6,597         6,591         6,539         6,503         6,365         6,034         5,919
+Line coverage                      95.5 %        94.9 %        94.9 %        95.0 %        94.9 %        94.9 %        96.4 %        96.9 %
+Lines excluded                     65            81            81            81            81            81            81            81
+Run time                           7 min         6 min 53 s    15 min        6 min         7 min         6 min         6 min 33 s    11 min 3 s
+                                   (``JOBS=5``)  (``JOBS=4``)  (``JOBS=2``)  (``JOBS=4``)  (``JOBS=4``)  (``JOBS=8``)  (``JOBS=4``)  (``JOBS=4``)
+=================================  ============  ============  ============  ============  ============  ============  ============  ============
 
 The target is 90 %. On 12302da ``reset_sdram`` failed as then listed in the README's known issues.
 Before the ``registers`` and ``control`` scenarios were added, the same run on the RTL of d952a75
@@ -163,14 +170,14 @@ Block                                                   Lines    Reason
 ``secded_decode``: ``data_positions``                   10       the same
 ``ctx_cache``: ``data_positions`` and                   17       the same
 ``syndrome_masks``
-``register_bus``: ``clamp`` and the writes of the ring  16       the ring register copies of
-registers (global indices 3 to 10)                               ``register_bus`` are left open
-                                                                 in ``ie_top``, because
-                                                                 ``reg_split`` sends 0x18 to 0x50
-                                                                 to ``cpl_ring``
 ======================================================  =======  =================================
 
-The largest groups of lines not reached are the trial boot path of ``flash_access`` (its timer
+The ring register copies of ``register_bus`` are left open in ``ie_top``, because ``reg_split``
+sends 0x18 to 0x50 to ``cpl_ring``. Their writes and ``clamp`` were excluded until commit b8ef0bd
+formed the clamped sizes in every idle cycle and wrote each register under its own strobe, after
+which both exclusions failed (``clamp`` reached, the write block no longer found) on the first
+coverage run since, on 4186f7b. The exclusions are dropped, and the unused writes count as not
+reached. The largest groups of lines not reached are the trial boot path of ``flash_access`` (its timer
 runs 2\ :sup:`32` core cycles, about 57 s), the unreachable ``default`` arms of fully decoded state
 machines, the receive error paths of ``gmac_rx`` (preamble errors, ``RX_ER``, frames too long)
 and PAUSE reception in ``gmac_tx``, and the error counters of ``link_regs`` and
