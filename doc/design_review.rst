@@ -103,7 +103,7 @@ The findings of the first review are given below.
      - One read request per page segment, device writes of at most 1,024 bytes, completions of up
        to 4,096 bytes, both directions derived.
      - Budget arithmetic (specification, Budgets, host link): 10 % headroom each way for I/Os of
-       two frames and more, 9.3 % device to SoC with one-frame I/Os (open, README known issues).
+       two frames and more, 9.2 % device to SoC with one-frame I/Os (open, README known issues).
        Full-length occupancy runs: pass, at most 88.9 % device to SoC and 86.4 % SoC to device
        (runs/rates, commit 7057820).
 
@@ -156,6 +156,9 @@ The cases of the second reading are given below.
        a new I/O before its last frame had left (commit 14744fd). Four hostlink and two port unit
        cases of work under way at a renewal fail on the RTL before commits f62b2ad and f6596cb.
        A hostlink case of restarts at six points of a mixed stream passes (commit a12a0ba).
+       Testbench scenario ``board_reset_session`` (a board reset while the SoC keeps its state)
+       failed on commit a998462, whose session came back as 0001, and passes on commit 4186f7b,
+       whose session counter is kept across the board reset.
    * - R2-4
      - Taps that drift with temperature make every quick retrain fail, and the full sweep ran only
        at first training.
