@@ -58,141 +58,71 @@ separate targets, run outside CI:
 | `make model` | both Murphi models with rumur |
 
 The release checks do not fit in what is left of the 20-minute CI budget, so they stay outside
-`make ci`: `make netlist-smoke` took 19 min with synthesis (8 min to build, 3 min to run), `make
-four-state` 4 to 9 min and `make coverage` 7 to 11 min, each measured on a shared machine (runs/verification).
+`make ci`: `make netlist-smoke` takes about 19 min with synthesis (7 min to build, 3 min to run),
+`make four-state` 4 to 9 min, `make coverage` 7 to 12 min and `make tb-long` about 25 min with
+`JOBS=4`, each measured on a shared machine (runs/verification). The flow has no ECO or netlist
+patch step; the optional settings of `make pnr` above (heap placer, floorplan regions, fewer hub
+sites, routes of the listed nets again) are not used by the release layout, and their last runs
+are recorded with their commits in runs/pnr.
 
 Generated results go to `build/`, which may be a link to a folder outside the checkout. A stage is
 run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. `.ci/run` passed on a fresh clone of commit 4737ee2 (the RTL of fa4b95c: unit cuts, block RAM write gates, resets on the primary network) with an empty HOME and an empty build folder in 9 min 44 s beside eight place and route runs, a hierarchical synthesis and the release checks; later commits change only records and the place and route defaults of scripts/pnr.sh and the Makefile, which CI does not run. `.ci/run` passed on a fresh clone of commit c73343d (the block RAMs without the collision bypass, the data link receive queue and the hold check's endpoint list) with an empty HOME and an empty build folder in 10 min 0 s with no other run on the machine; later commits change only records and scripts/pnr.sh, which CI does not run. It passed on a fresh clone of commit c1edf57 (the run records of a50990c) with an empty HOME and an empty build folder in 6 min 36 s with no other run on the machine, on a fresh clone of commit 356e423 (per-port completion registers, reset chains inside the transport) with an empty HOME and an empty build folder in 11 min 4 s beside thirteen place and route runs, on a fresh clone of commit c363fbc (the reset chains of the far stages) with an empty HOME and an empty build folder in 11 min 38 s beside eleven place and route runs, on a fresh clone of commit 62aebe0 (the receive column stages) with an empty HOME and an empty build folder in 12 min 14 s beside thirteen place and route runs, and on a fresh clone of commit 268aa1e with an empty HOME and an empty build folder in 8 min 6 s with no other run on the machine, and on a fresh clone of commit 713c755 (the RTL of merge 2ba1004) with an empty HOME and an empty build folder in 8 min 42 s beside nine place and route runs, and on a fresh clone of commit a2f1e61 with an empty HOME and an empty build folder in 7 min 5 s with no other run on the machine, on commit ccd7ff1 in 8 min 53 s beside seven place and route runs, and on a fresh clone of commit 02edfd9
-with an empty HOME and an empty build folder in 6 min 55 s beside four place and route runs, on
-commit 19c2651 in 10 min 47 s beside eleven to fourteen, and on commit ad34604 in 19 min 59 s
-beside five to nine, the checks and the flow running side by side (`make ci`, `-j3`). It passed on a fresh clone of commit 689e377
-with an empty HOME and an empty build folder in 31 min 39 s with no other run on the machine, the
-host link unit suite taking 11 min 18 s of it. It passed on a fresh clone of commit 5f68957
-with an empty HOME and an empty build folder in 36 min 26 s, beside four to six place and route
-runs; the host link unit suite alone took 13 min 18 s of it. It passed on merge 9736f39 in 27 min
-42 s, beside eight place and route runs and a synthesis. It ran on a fresh clone of commit c6bbb2e with
-an empty HOME and an empty build folder in 8 min 4 s (and on 53709eb in 13 min 27 s, beside place
-and route runs): lint, pin check, model tests, unit and specification suites, the short testbench,
-synthesis, pack, the clock-crossing check of the netlist and its self-test, the planted faults and
-the flow self-test all passed. It passed on commit 306df7f too (7 min 7 s). The dry run on commit
-edb3ac3 failed in the crossing self-test, which commit 306df7f fixed (runs/crossings).
+A row's figures come from the commit it names. Every release check below was made on the RTL of
+commit 4186f7b, the repairs of the faults seen at the device's pins, and the image was laid out
+once from a clean checkout of it with `make pnr-seeds` on the committed seeds (runs/pnr/release.rst).
+`.ci/run` passed on a fresh clone of commit bef647c (the RTL of 4186f7b with the coverage exclusions) with an empty HOME and an empty build folder in 9 min 25 s, beside the four place and route runs of the layout; later commits change documents and run records only.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, register map, budgets | written (doc/) |
-| Reference model | 77 tests pass, 27 generated cases (CI dry run on commit a6f9773) |
-| Murphi models | both pass `make model` (largest 6.8 million states, commit 6d29365); four rules of the plan corrected from them |
-| Pin plan and LPF | 125 pins checked against the Trellis database; the whole design packs with every port constrained and no warning |
-| Unit testbenches | all nine suites pass on commit 475501f (`make test`, the unit cuts and resets on the primary network of runs/pnr/globals.rst): host link 60, port path 250, resolver 2,286, context cache 5,302, table controller 3,224 and 649, SoC 31; all nine suites pass on commit d56e860 (`make test`, block RAMs without the collision bypass) and the host link suite (60) on commit 74afb31; all nine suites pass on commit 356e423 (CI dry run), host link 60, port path 250, resolver 2,286, MAC transmit buffer 2,498 and 57,895; all nine suites pass on commits c363fbc and 62aebe0 (CI dry runs), host link 60 with the receive column stages; all nine suites pass on merge 2ba1004 (`make test`) and on commit 713c755 (CI dry run), host link 57, port path 250, resolver 2,286; all nine pass on merge 4209abe; all nine suites pass on commit 5f68957 (CI dry run), among them host link 57 and port path 250 (three-segment completion entries, entry cut by a session change, words after idle cycles); MAC transmit buffer 2,498 and 57,895 (DEPTH 64 and 2048), all nine suites pass on commit 9736f39; MAC 188 x 2 and MAC counters 7,769 x 2 (commit 69b2b78), host link 46, port path 245 (commit 1fbda06), resolver 2,286, context cache, table controller, link partner, primitives and case checker: all pass (CI dry runs on commits a6f9773 and 53709eb) |
-| Independent tests from the specification | all four pass on commit 475501f (`make test`); pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298: all pass (CI dry runs on commits 356e423, c363fbc, 713c755, a6f9773, 53709eb, 9736f39 and 5f68957) |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commits 475501f (`make test`) and d5186ff; 9 passed, 0 failed on commits d56e860 and 74afb31; 9 passed, 0 failed on commit 356e423 (CI dry run) and on commit a50990c; 9 passed, 0 failed on commits c363fbc and 62aebe0 (CI dry runs); 9 passed, 0 failed on commit 713c755 (CI dry run) and on merges 2ba1004 and 4209abe; 9 passed, 0 failed on commit 5f68957 (CI dry run), on commit c7d7e15 and on merge 9736f39 (CI dry run) and on commits bc04f54, cb2ea27, d97b9b5, 164296d, f880647, a6f9773, 306df7f and 53709eb (CI dry runs); `registers` 110 checks on commit 69b2b78 |
-| Top-level testbench, long | 48 passed, 0 failed on commit 475501f (JOBS=3) and on commit e330ebc (JOBS=2), every stream at 99.99 % of line rate or more, link packets at most 87.0 % device to SoC and 86.6 % SoC to device on 475501f and 87.7 % and 86.6 % on e330ebc (runs/pnr/globals.rst); 48 passed, 0 failed on commit d56e860 (JOBS=3, 12 min 40 s) and on commit 74afb31 (JOBS=3), every stream at 99.99 % of line rate or more, link packets at most 87.4 % device to SoC (runs/area/README.rst, runs/pnr/static.rst); 48 passed, 0 failed on commit 356e423 (JOBS=6, 7 min 35 s), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.4 % device to SoC and 86.8 % SoC to device; 48 passed, 0 failed on commit fdf111b (receive column stages, JOBS=2, 18 min 56 s), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.4 % device to SoC and 86.8 % SoC to device; 48 passed, 0 failed on merge 2ba1004 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 87.8 % device to SoC and 86.8 % SoC to device, and on merge 4209abe (JOBS=6, 5 min 15 s), the same streams, link packets at most 88.1 % and 86.8 % (runs/pnr/cuts.rst); 48 passed, 0 failed on commit ce7dd9b (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.3 % device to SoC and 85.8 % SoC to device (runs/pnr/launch.rst); 48 passed, 0 failed on commit c7d7e15 (JOBS=3), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.8 % device to SoC and 86.7 % SoC to device; 48 passed, 0 failed on commit 9736f39 (JOBS=4), every read stream at 100.00 % and every write stream at 99.99 % or more, link packets at most 88.0 % device to SoC and 84.5 % SoC to device, and on commit 1f89ad1 with the same figures; 48 passed, 0 failed on commits bc04f54 and cb2ea27 (with the reset copies of commit 2f6ba48), every case and scenario with both rate runs (JOBS=5); on cb2ea27 every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit d97b9b5; 48 passed on commits 164296d and a82ed32, every read stream at 100.00 % and every write stream at 99.99 % or more; 48 passed on commit edb3ac3 (RTL of e0b4f9d, JOBS=3, 7 min) and on the RTL of commit 53709eb (JOBS=4, 6 min 14 s), every read stream at 100.00 % and every write stream at 99.99 % or more (runs/rates) |
-| Rate runs (DR-1, DR-9) | `line_rate` and `line_rate_small` pass on commit bc04f54, every read stream at 100.00 % and every write stream at 99.99 % of line rate or more; link packets at most 87.4 % device to SoC and 86.7 % SoC to device (runs/rates). `line_rate_small` had failed on commit 6935e71 (port 1 read 95.97 %) until reads went ahead of writes in the port's link queue (commit e31a904) |
-| Line coverage | 94.9 % of 6,950 RTL lines on commit 356e423, all 46 tests passing (6 min 53 s, JOBS=4); 94.9 % of 6,944 RTL lines on commit fdf111b, all 46 tests passing; 95.0 % of 6,885 RTL lines on merge 2ba1004, 94.9 % of 6,850 RTL lines on merge 4209abe and 94.9 % of 6,708 on commit ce7dd9b, all 46 tests passing each time; 96.4 % of 6,260 RTL lines on commit 5bd0c15 with all 46 tests passing, 81 lines excluded with their reasons (runs/verification); 7 to 11 min with JOBS=4, outside CI |
-| Smoke test on the synthesized netlist | passes on commit fa4b95c (28 checks, 311.0 µs simulated); passes on commit d56e860 (28 checks, 11 min 41 s with JOBS=2); passes on commit 356e423 (28 checks, 310.3 µs simulated, 9 min 25 s with the netlist already synthesized); passes on commit fdf111b (28 checks, 310.3 µs simulated); passes on merge 2ba1004 (28 checks, 315.0 µs simulated), on merge 4209abe and on commit ce7dd9b (28 checks, 314.9 µs simulated) and on commit 5bd0c15 (28 checks, 314 µs simulated); `make netlist-smoke` 19 min with synthesis, outside CI. It failed on the netlists of commits d952a75 and 12302da (known issues, item 16) |
-| Four-state run after reset | passes on commit fa4b95c (6,330,000 checks, the same 32 link_tx samples, 308 s); passes on commit d56e860 (6,090,000 checks, the same 32 link_tx samples, 327 s); passes on commit 356e423 (6,090,000 checks, the same 32 link_tx samples, 189 s); passes on commit fdf111b (6,090,000 checks, the same 32 link_tx samples); passes on merges 2ba1004 and 4209abe and commit ce7dd9b (6,090,000 checks, 100 handshake declarations, the same 32 link_tx samples), on commits 12302da and 5bd0c15 (5,130,000 checks, no unknown control output) and on commits 2694835 and d97b9b5 (6,210,000 checks, the same 32 unknown link_tx data samples on both) and a82ed32 (6,090,000 checks, the same 32 samples); fails on a planted unknown reset value; 4 to 9 min, outside CI |
-| Planted faults | 4 of 4 caught on commits 356e423, c363fbc and 62aebe0 (CI dry runs); 4 of 4 caught (three RTL, one LPF site), last on commit 5f68957 (CI dry run) |
+| Reference model | 77 tests pass (`make model-test`, commit 4186f7b) |
+| Murphi models | both pass `make model` (commit 4186f7b, largest 6,842,118 states); four rules of the plan corrected from them |
+| Pin plan and LPF | 125 pins checked against the Trellis database (`make pins-check`); the whole design packs with every port constrained and no warning |
+| Unit testbenches | all ten suites pass on commit 4186f7b (`make unit`): host link 60 and the link rate bench 8, port path 276, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 33, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner, primitives and case checker |
+| Independent tests from the specification | all four pass on commit 4186f7b (`make spec`): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 4186f7b |
+| Top-level testbench, long | 64 passed, 0 failed on commit 4186f7b (`make tb-long`, JOBS=4): every case file, every scenario, the 16 scenarios of the repairs and both rate runs |
+| Rate runs (DR-1, DR-9) | on commit 4186f7b every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 86.7 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none |
+| Line coverage | 95.5 % of 7,609 RTL lines on commit 4186f7b, 62 of 62 tests passing (`make coverage`, JOBS=5, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification); the two register_bus exclusions had stopped matching the RTL at commit b8ef0bd and are gone |
+| Smoke test on the synthesized netlist | passes on the netlist of commit 4186f7b (the netlist mode of tb/top/run.sh on the synthesis of the layout run, 28 checks, 314.2 µs simulated, 7 min to build and 177 s to run) |
+| Four-state run after reset | passes on commit 4186f7b (`make four-state`, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 342 s) |
+| Planted faults | 4 of 4 caught on commit bef647c (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Hold | passes on runs l1t, l2t, l3t, l7t and l8t of commit fa4b95c (clk_core 0.010 to 0.061 ns, every other clock 0.061 ns or more); passes on all eight routes of commit fa4b95c (runs l1 to l8: clk_core 0.010 ns worst, 0.061 ns on l5; every other clock 0.064 ns or more), on g1 to g5 of d5186ff and on i2 to i6 of e330ebc, and fails on i1 on one MAC counter block RAM data input at -0.125 ns, which the write-data gate of commit b9f223b addresses (runs/pnr/globals.rst, known issues, items 19 and 36); fails on 19 of the 20 routes of commits d56e860 and 74afb31 on 1 to 4 clk_core endpoints at -0.125 ns, every one a split-merge block RAM data input fed by a flip-flop over one short wire, and passes on run nh1 (0.010 ns); every other clock has 0.064 ns or more (runs/pnr/static.rst, known issues, item 19); passes on run t4 of merge 2ba1004 (seed 4, routed with timing): clk_core 0.034 ns, every other clock 0.064 ns; fails on run f4, the same placement routed without timing, on one clk_core endpoint at -0.125 ns, a replay buffer RAM input (runs/pnr/routes.rst); not run on commits fdf111b, 32b4641 and a50990c, none of whose placements has routed; not run on merge 4209abe, which has not routed; `make hold SEED=9` passes on the route of `make pnr-seeds` on commit 6946078 (clk_core 0.034 ns, every other clock at least 0.061 ns) and on the routed seed 9 of commit 0b37365 (every clock at least 0.034 ns of slack with the assumed 0.30 ns skew) and fails on the routes of seeds 19 and 21, on 1 and 17 clk_core endpoints at -0.125 ns, each a flip-flop 0.025 ns of route from the block RAM data input it feeds (known issues, item 19); every other clock of seeds 19 and 21 has at least 0.061 ns. 232 I/O register inputs without a hold time in the database, among them the link receive lanes' delay and input register pins, are listed as not checked (known issues, items 19 and 20). On the routed test pair (commit 129b875): 0.064 ns with the global capture clock, -2.715 ns with the LUT-delayed one. nextpnr 0.11.1's own hold report covers no path of the design |
-| Synthesis | 44,671 LUT4, 3,991 CCU2C, 932 DPR16X4, 44,645 FF, 166 DP16KD and 3 DCCA on commit fa4b95c (unit cuts, block RAM write gates, resets on the primary network, runs/pnr/globals.rst); 42,045 LUT4, 4,028 CCU2C, 976 DPR16X4, 41,367 FF, 166 DP16KD on commit d5186ff; 41,270 LUT4, 4,026 CCU2C, 976 DPR16X4, 41,447 FF, 166 DP16KD on commit d56e860 (no collision bypass around the block RAMs: 3,079 LUT4 and 5,032 FF fewer, runs/area/README.rst) and 41,329 LUT4, 4,029 CCU2C, 976 DPR16X4, 41,450 FF, 166 DP16KD on commit 74afb31 (data link receive queue); 44,349 LUT4, 4,023 CCU2C, 976 DPR16X4, 46,479 FF, 166 DP16KD on commit a50990c (per-port completion registers, reset chains inside the transport; split-merge holds 521 flip-flops more, its per-port copies no longer merged across the ports, runs/pnr/routes.rst); 44,357 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,963 FF, 166 DP16KD on commit 32b4641 (reset chains of the far stages); 44,380 LUT4, 4,030 CCU2C, 976 DPR16X4, 45,953 FF, 166 DP16KD on commit fdf111b (receive column stages); 44,295 LUT4, 4,026 CCU2C, 976 DPR16X4, 45,556 FF, 166 DP16KD on merge 2ba1004 and 44,395 LUT4, 4,029 CCU2C, 976 DPR16X4, 45,345 FF, 166 DP16KD on merge 4209abe (path cuts, runs/pnr/cuts.rst); 44,446 LUT4, 4,022 CCU2C, 976 DPR16X4, 45,145 FF, 166 DP16KD on commit ce7dd9b (reset launch flip-flops); 44,111 LUT4, 4,021 CCU2C, 976 DPR16X4, 45,053 FF, 166 DP16KD on commit c7d7e15, 60,408 logic cells placed (72.2 %, runs/pnr/entries.rst); 43,938 LUT4, 4,024 CCU2C, 976 DPR16X4, 45,902 FF, 166 DP16KD on commit 9736f39; 43,839 LUT4, 3,975 CCU2C, 976 DPR16X4, 45,586 FF, 166 DP16KD on commit 87a1f66, 60,012 logic cells placed (71.8 %, runs/pnr/transmit.rst); 43,864 LUT4, 3,972 CCU2C, 976 DPR16X4, 45,373 FF, 166 DP16KD on commit 3ea7ca3 (the RTL of main from merge 23b7c24), 60,035 logic cells placed (71.8 %); 43,891 LUT4, 3,974 CCU2C, 976 DPR16X4, 47,292 FF, 166 DP16KD on commit e0b4f9d with the per-port copies, 60,060 logic cells placed (71.8 %, runs/pnr/copies.rst); 43,610 LUT4, 3,996 CCU2C, 940 DPR16X4, 44,947 FF, 166 DP16KD on commit 1fbda06, 59,667 logic cells placed (71.3 %); 47,912 LUT4, 4,452 CCU2C, 736 DPR16X4, 54,004 FF, 162 DP16KD on commit 2f6ba48 (runs/pnr/routed.rst); area per unit in runs/area (commit c7d7e15) |
-| Out of context | the host link on commit fdf111b gives clk_link_rx 185.29 and 178.76 MHz, clk_link_tx 200.40 and 200.80 MHz and clk_core 103.57 and 107.20 MHz on seeds 1 and 2, every clock a third above its target (runs/ooc); with the path cuts (`scripts/ooc.sh`, seed 1 unless named) the host link on commit e4a8c7d gives clk_core 106.02 MHz placed and 105.17 routed, link TX 207.17 and link RX 165.48 MHz routed (miss against 166.7 MHz, its tap judge table write), the table controller on commit 1077d62 clk_core 112.92 and 114.96 MHz on seeds 1 and 2 (108.04 and 106.51 before), the transport on commit 434e248 119.76 and 125.88 MHz routed on seeds 1 and 2 (118.72 and 117.54 before); on commit c7d7e15 the host link gives clk_core 109.05 and 104.76 MHz, link TX 174.31 and 187.93 MHz and link RX 169.58 and 175.81 MHz on seeds 1 and 2, and the transport 113.30 and 119.03 MHz, every clock a third above its target; on commit e0b4f9d the host link gave clk_core 100.80 and 102.50 MHz, link TX 199.68 and 193.27 MHz and link RX 152.49 (miss) and 181.46 MHz against 166.7 MHz on seeds 1 and 2; the transport gives 118.57 and 112.49 MHz on commit 20b4cb7 (109.06 and 105.71 on 95a5b32), 111.07 and 109.76 MHz on commit a9c30ab after it had fallen to 88.28 and 93.82 MHz on commit aa997a5; on commit 7e90fd6 the table controller gives clk_core 112.60 and clk_sdram 147.04 MHz, the resolver 125.52 MHz and the context cache 106.01 MHz on seed 1 (seed 2 not run); the other units meet a third above their clocks on their last runs; figures per unit and commit in runs/ooc |
-| Full-size place and route | the release runs are met on commit fa4b95c: the committed seed 7 (run l7t) and seeds 1, 3 and 8 (runs l1t, l3t, l8t, clk_core 76.83 to 77.31 MHz, clk_link_rx 129.10 to 138.05 MHz), and seed 2 too (l2t, 79.40 MHz), meet every clock with hold and routed crossings, each seed's placement routed again with timing (runs/pnr/globals.rst, section 5; known issues, item 1); run l7t meets every clock: clk_core 80.06 MHz, clk_link_rx 131.67, clk_link_tx 147.28, clk_port_tx 166.72, clk_sdram 136.35, RGMII receive 133.26 to 167.31, clk_ref 93.03 MHz, with hold, routed crossings, PLL arc and flash image passing (runs/pnr/globals.rst, section 5); the flow now routes with timing and its seed is 7; every placement of the resets on the primary network and the unit cuts routed (24 of 24, runs/pnr/globals.rst): run l5 of commit fa4b95c meets every clock except clk_core, at 74.14 MHz against 75 MHz (clk_link_rx 127.11, clk_link_tx 148.52, clk_port_tx 144.76, clk_sdram 116.71, RGMII receive 146.39 to 155.18 MHz), and run l7 too at clk_core 71.30 MHz; clk_core is 67.70 to 74.14 MHz on l1 to l8 (mean 70.22), 62.92 to 72.25 MHz on i1 to i6 of e330ebc and 58.19 to 70.35 MHz on g1 to g5 of d5186ff, against 53.14 to 64.07 MHz on dr1 to dr5 of 74afb31 before; the release runs on four seeds are not met; Every placement of commits d56e860 and 74afb31 left to run routed but one (runs/pnr/static.rst): six static and two heap placements of d56e860 without timing at iterations 166 to 355 (40 to 52 min of router2), five of them again with timing, five static placements of 74afb31, and one of two with the receive side held. Best routed clk_core 65.46 MHz against 75 (run nr2, static placer, no timing; 52.14 to 65.46 MHz over the runs without timing); run nr2t (the same placement with timing) meets every clock but clk_core (62.03 MHz): clk_link_rx 125.44, clk_link_tx 129.79, clk_port_tx 160.69, clk_sdram 114.51, RGMII receive 129.10 to 173.73 MHz. Without timing clk_link_rx is 99.51 to 123.69 MHz. On commit a50990c the static placer used 7.6 % less wire than the heap placer but its routes also turned up (least 667), and the block RAM bands were behind the compact sites from the first iterations (runs/pnr/static.rst, sections 1 and 2). No placement of commit a50990c (netlist of commit 356e423) routed: 21 routes, every one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least), placement estimates clk_core 67.0 to 76.5 MHz, clk_link_rx 139 to 151 MHz with the receive side held but on one seed (124.6) and 98 to 133 MHz without, clk_link_tx 132.7 to 180.4 MHz (runs/pnr/routes.rst, sections 9 and 10). Seed 4 of merge 2ba1004 routed (runs/pnr/routes.rst): without timing at iteration 305 (run f4: clk_core 54.10 MHz, clk_link_rx 91.35, clk_link_tx 144.84, clk_port_tx 128.80, clk_sdram 122.55, RGMII receive 132.45 to 168.66 MHz) and with timing from the same placement at iteration 326 (run t4: clk_core 56.31 MHz against 75, the best routed figure, limited by one reset net; clk_link_rx 118.76 against 125; clk_link_tx 144.89, clk_port_tx 134.63, clk_sdram 139.10, RGMII receive 145.69 to 164.83 MHz, clk_ref 129.40 MHz). Nine other placements of 2ba1004 did not route (317 to 691 overused wires at the least on the four run past iteration 130, the other five stopped before iteration 54), nor did routes with a history weight of 0.3 (least 1,326) or fewer logic sites at the hub (behind the flow at every iteration). With the receive column stages (commit fdf111b) the receive side held by its lanes raises clk_link_rx at placement to 118.9 to 132.3 MHz, and none of its 19 placements had routed when these figures were written (least 179 overused wires). Router2 repeats a route of 2ba1004 exactly on one machine. Two rounds of path cuts (merges 4209abe and 2ba1004, runs/pnr/cuts.rst) take the long clk_core decisions from registers: placement of 2ba1004 estimates clk_core at 77.2, 71.1, 70.7 and 69.2 MHz on seeds 3, 9, 12 and 6 (0, 13, 1 and 33 endpoints over 13.33 ns, against 73 to 285 on the placements of ce7dd9b), clk_link_tx at 147.9 to 172.8 MHz and clk_link_rx at 107.3 to 117.3 MHz. Four placements of 2ba1004 came to 317 to 698 overused wires without timing and rose, and routes with timing of three of them were stopped at iteration 85 to 89, behind (6,300 to 7,550 wires). Seven placements of 4209abe came to 24 to 484 overused wires with the flow's settings and rose (seed 3 stayed at 24 to 80 for 150 iterations), and router seeds and a fixed present weight on its placements did no better. On ce7dd9b router2's alternative weights flattened at 2,538 to 6,353 wires, and timing-driven routes at a rise of 0.1 came to 604 to 827 and rose. `make pnr-seeds` on commit 6946078 routed seed 9 at iteration 222 (clk_core 42.10 MHz against 75, clk_link_rx 94.91 against 125, clk_link_tx 135.06, clk_port_tx 135.57, clk_sdram 114.65, RGMII receive 132.12 to 161.52 MHz), and seeds 19, 21 and 6 came to 107 to 229 overused wires and turned up (runs/pnr/compact.rst, section 6). Eight placements of the netlist of commit ce7dd9b (reset launch flip-flops) came to 247 to 2,282 overused wires and turned up, and seven more routes of its three best placements with other router seeds came to 236 to 507 and turned up too, so that netlist has not routed. Holding the link PHYs in regions (`FLOORPLAN_SET=phys`) raised clk_link_rx at placement to 122 to 136 MHz on three of four seeds but none routed (least 980 to 1,244), and routing the critical nets of a routed seed again with timing (`REROUTE_NETS`) turned up on every setting tried (runs/pnr/launch.rst). Before that, three placements of the netlist of commit c7d7e15 route with the compact block RAM sites and router2 without timing, box margin 16 (runs/pnr/compact.rst). Seeds 19 and 21 route with the flow's weight rise of 0.05 (commit 02edfd9; runs m005b16_19 and m005b16_21, iterations 354 and 392, 40 to 48 min of router2) and fail clk_core at 48.71 and 42.68 MHz against 75 and clk_link_rx at 107.52 and 105.43 MHz against 125; clk_link_tx (135.01, 148.96), clk_port_tx (130.53, 129.22), clk_sdram, the four RGMII receive clocks and clk_ref pass. Seed 9 routed three times at a rise of 0.1 (`make pnr SEED=9` on commit 0b37365 at iteration 477: clk_core 47.07 MHz, clk_link_tx 121.82, clk_link_rx 93.49), and seeds 6 and 12 did not route (least 291 and 302 overused wires). Router2 did not repeat a route of that netlist exactly. Seed 3 of commit 1fbda06 routed with timing-driven routing at 54.81 MHz for clk_core (runs/pnr/routed.rst, known issues, item 1) |
-| Clock crossings | routed form passes on runs l1t, l2t, l3t, l7t and l8t (511 endpoints in 34 clock pairs on l7t); routed form passes on the 19 routes of runs/pnr/globals.rst that it was run on (g1 to g5, i1 to i6, l1 to l8), not run on j1 to j5; netlist form passes on commit 4737ee2 (CI dry run); routed form passes on runs nr1 to nr6, nh1, nh2 and nr2t of commit d56e860 (511 endpoints in 34 clock pairs, runs/pnr/static.rst); routed form passes on runs f4 and t4 of merge 2ba1004, 511 endpoints in 34 clock pairs, the PLL lock nets 3.59 and 4.48 ns (runs/pnr/routes.rst); netlist form passes on commits c363fbc and 62aebe0 (CI dry runs); the routed form is not checked on commits fdf111b and 32b4641, which have not routed; netlist form passes on commit 713c755 (CI dry run, merge 2ba1004) and on commit ce7dd9b (`make ci`); no placement of merges 4209abe and 2ba1004 has routed, so their routed crossings are not checked; on the route of `make pnr-seeds SEED=9` of commit 6946078 `make crossings` fails on 28 reset-level endpoints (8.45 to 9.88 ns against 8.00 ns), which the reset launch flip-flops of commit ce7dd9b address, but no placement of that netlist has routed, so its routed crossings are not checked; on the routed seeds 9, 19 and 21 `make crossings` fails on 25 to 31 endpoints of the reset-level rows (port receive resets up to 10.47 ns, port transmit reset up to 9.45 ns, and on seed 9 the link transmit FIFO write reset at 10.27 ns, each against 8.00 ns), and on seed 21 also on one port receive FIFO pointer (8.47 ns); every other Gray pointer, count and handshake row is within its bound, and the PLL lock nets are bounded from their own pips at 4.34 to 5.58 ns against 40 ns (runs/pnr/compact.rst, known issues, item 13); on the timing-driven route of seed 3 of commit 1fbda06 it passed on commit 39f522a (runs/crossings) |
-| Bitstream and flash image | runs l1t, l2t, l3t, l7t and l8t of commit fa4b95c pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on l7t and l3t; run l5 of commit fa4b95c and run g2 of d5186ff pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both (runs/pnr/globals.rst); the routes of commits d56e860 and 74afb31 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on run nr2 (runs/pnr/static.rst); runs f4 and t4 of merge 2ba1004 pack into bitstreams (not committed), and `make flash-image` and `make pll-arc` pass on both; not made for commits fdf111b and 32b4641 (no route); not made for merges 4209abe and 2ba1004 (no route); the route of `make pnr-seeds SEED=9` on commit 6946078 packs, and its `make flash-image` and `make pll-arc` pass; the routed seed 9 of commit 0b37365 packs into a bitstream (not committed), `make flash-image SEED=9` builds the release image with ecpmulti and reads back the golden image, the upgrade slot and the jump table at the flash map's addresses, and `make pll-arc SEED=9` passes (PLL B's reference over the clock network only); the same passed on both routes of seed 3 of commit 1fbda06 |
+| Synthesis | 45,829 LUT4, 4,082 CCU2C, 948 DPR16X4, 46,650 FF, 190 DP16KD and 3 DCCA on commit 4186f7b; area per unit in runs/area (commit fa4b95c) |
+| Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC, the reset controller and the other units were not run again, and their last figures are in runs/ooc |
+| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 4186f7b on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz; none had finished routing when the session ended (7,117 to 7,706 overused wires after 70 to 75 iterations of router2 with timing), so no clock of this netlist is known routed and the release criterion is not met (known issues, item 1) |
+| Hold | not run on commit 4186f7b, because no seed finished routing (known issues, items 1 and 19) |
+| Clock crossings | netlist form passes on commit bef647c (CI dry run, 921 cross-clock register inputs); the routed form needs a route and was not run on commit 4186f7b (known issues, item 13) |
+| Bitstream and flash image | not made for commit 4186f7b, because no seed finished routing; the flow self-test (CI) builds and checks a flash image from a routed test design |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **Timing closure rests on routes with timing of placements made before.** On commit fa4b95c
-   the committed seed 7 (run l7t: clk_core 80.06 MHz, clk_link_rx 131.67, clk_link_tx 147.28
-   MHz) and seeds 1, 3 and 8 (runs l1t, l3t, l8t: clk_core 76.83 to 77.31 MHz), and seed 2 too,
-   meet every clock with hold (runs/pnr/globals.rst, section 5). Each was placed by the flow
-   without timing-driven routing and routed again from that placement with timing, which the
-   flow now does in one run; `make pnr-seeds` was not run again from a clean checkout with the
-   new defaults, and that router2 repeats these routes exactly was not checked. The margins are
-   small: clk_core 1.8 to 5.1 MHz, clk_link_rx 0.28 to 13.05 MHz, and hold rests on the assumed
-   skew (items 19 and 36). Without timing clk_core misses 75 MHz on every route. Three attempts since the
-   figures below (runs/pnr/globals.rst) put the core and link receive resets on primary clock
-   networks and cut the deep paths of the units in two rounds, and every one of their 24
-   placements routed. The best is run l5 of commit fa4b95c at 74.14 MHz (0.16 ns short), which
-   meets every other clock, with clk_link_rx at 127.11 MHz; l1 to l8 give 67.70 to 74.14 MHz.
-   Its worst path runs through the transport receive parser's frame limit carry chain (13.49 ns,
-   3.69 ns of logic), and the next ones end at the builder's merge-expect enables and at the
-   completion ring's head and control grant stage (8 to 15 cells with carry chains). A register
-   of the frame limit compare and of the ring's next head would be the next step; neither was
-   made. Router seeds and a timing-driven route of the placements of l5 and l7 were run too
-   (runs/pnr/globals.rst, section 5). The release runs on four seeds are not met. Before, without the block RAMs'
-   collision bypass (commit d56e860) every placement left to run routed, and the best routed
-   clk_core is 65.46 MHz (run nr2, static placer, route without timing; 52.14 to 65.46 MHz over
-   14 such routes of d56e860 and 74afb31). Run nr2t, the same placement routed with timing, meets
-   every other clock (clk_link_rx 125.44 MHz) at clk_core 62.03 MHz; routes with timing came out
-   lower on clk_core than without on all five placements. The worst clk_core paths are 80 to 95 %
-   routing and differ by seed (port receive lane into staging start, flash access request, resolver
-   sweep, context answer into a transport's read order, register bus into the table queue, a link
-   port stage's reset); on nr2, 58 of the 119 endpoints over 13.33 ns were the data link layer's
-   receive stage 3, which commit 74afb31 rebuilt as a queue, but its five routes (53.14 to 64.07
-   MHz) show no gain over the seed spread (runs/pnr/static.rst). The earlier best figures are
-   those of seed 4 of merge 2ba1004 (path
-   cuts), routed without timing at iteration 305 (run f4: clk_core 54.10 MHz, clk_link_rx 91.35
-   MHz) and again from the same placement with timing at iteration 326 (run t4: clk_core 56.31 MHz
-   against 75 MHz, clk_link_rx 118.76 MHz against 125 MHz, every other clock passing, and hold,
-   routed crossings, PLL arc and flash image passing), runs/pnr/routes.rst. On t4, 352 of the 403
-   clk_core endpoints over 13.33 ns are reset pins of one net: port 2's transport reset also reset
-   that port's stages by the context cache, so its flip-flop sat at the bottom of the die and
-   reached the transport at the top right (17.76 ns, 16.94 ns of routing). The other endpoints end
-   at 16.0 ns or less (split-merge bank read data, the register bus's table decode, a transport's
-   receive slot fields), about 62.5 MHz. Commit 32b4641 gives those stages reset chains of their
-   own, and commit a50990c gives each transport's queue, receive parser and builder chains of their
-   own and loads each port's split-merge completion registers on its own valid, so that synthesis
-   no longer merges them into one register driving the block RAMs of all four ports (the bank
-   read data path of t4). Neither netlist has routed (runs/pnr/routes.rst, sections 6 to 10): the
-   routes of 32b4641 were stopped before they finished, and of 21 routes of a50990c (nine seeds
-   with the flow's settings and six with the receive side held, six of these placements routed
-   again with timing) every one left to run turned up after a least of 672 to 4,389 overused wires (run m11 the least).
-   Its placements estimate clk_core at 67.0 to 76.5 MHz (1 or 2 endpoints over 13.33 ns and 76 to
-   143 over 12 ns on runs n4 and n9), so with the quarter that a route without timing lost on
-   2ba1004 they would not meet 75 MHz routed either. Only one of ten
-   placements of 2ba1004 routed with the flow's settings, a second router seed on the same
-   placement came to 27 overused wires and rose, a router history weight of 0.3 and fewer logic
-   sites at the hub did worse, and a route with timing converged only when left for 8,164 s. The
-   receive column stages of commit fdf111b with the receive side held by its lanes
-   (`FLOORPLAN_SET=rxside`) raise clk_link_rx at placement to 118.9 to 132.3 MHz (135 to 156 MHz
-   with its flip-flops held, which then pulled clk_link_tx down to 115 to 134 MHz until the
-   floorplan of commit a50990c, with which clk_link_tx is at 132.7 to 155.6 MHz), but none of
-   its placements had routed when these figures were written (least 179 overused wires, run fr8).
-   The three recorded attempts on clk_core (runs/pnr/README.rst), the path cuts and the routes
-   since leave it open at 56.31 MHz, clk_link_rx has not met 125 MHz on any route, and the release
-   runs on four seeds are not met.
-   Before them, `make pnr-seeds` on commit
-   6946078 (compact block RAM sites, router2's present-congestion weight rising by 0.05 per
-   iteration, routing without timing) routed seed 9 at iteration 222, with clk_core at 42.10 MHz
-   against 75 MHz and clk_link_rx at 94.91 MHz against 125 MHz; seeds 19, 21 and 6 came to 107 to
-   229 overused wires and rose again, although seeds 19 and 21 had routed once each at the same
-   settings (48.71 and 42.68 MHz). Router2 does not repeat a route of this netlist. The routed seed 9
-   has 911 clk_core endpoints over 13.33 ns, and its worst path, 24.11 ns with 21.42 ns of routing,
-   runs from the table controller's register request register into its flash controller; the
-   placement of the same netlist has only 15 endpoints over 13.33 ns (estimate 65.4 MHz), so the
-   route without timing, whose critical nets detour through the crowded hub where the ports' buses
-   enter the host link at the left edge, costs most of the clock. Routes with timing came to 23 to
-   36 overused wires and rose again, and routing only the critical nets of the routed seed again
-   with timing (`REROUTE_NETS`, runs/pnr/launch.rst) rose on every rise tried, because router2
-   routes every arc again rather than keeping the legal routes. The receive PHY's 12 lanes spread
-   over 50 columns beside port 3; holding it in a region raises clk_link_rx at placement to 125.79
-   to 141.56 MHz, but no such placement has routed. The netlist of commit ce7dd9b (reset launch
-   flip-flops) came to 247 to 2,282 overused wires on eight placements, none routed, and router
-   seeds on its best placements came to 236 to 507 and rose too. The timing-driven route of
-   seed 3 of commit 1fbda06 gave 54.81 MHz (runs/pnr/routed.rst).
-2. **LUT use is above the plan's estimates:** 60,408 logic cells placed on commit c7d7e15 against
-   48,100 in the plan. The host link (12,412 LUT sites against 4,500) and each port with its two
-   lanes (5,657 against 3,300) exceed their estimates (runs/area, commit c7d7e15). EBR use is 166 against the
-   plan's 124, because the control staging buffers sit in split_merge (134 EBR), commit 8e5f31d
-   moved the split_merge PI buffers into 16 EBR (150), the context cache's tags and the peer
-   tables took 12 more, and the MAC counters 4.
+1. **No route of the repaired RTL; the release criterion is not met.** `make pnr-seeds` on a clean
+   checkout of commit 4186f7b, on the committed seeds 7, 1, 3 and 8 fixed before the run, placed all
+   four, but none had finished routing when the session ended: 7,117 to 7,706 overused wires after
+   70 to 75 iterations and 67 to 70 minutes of router2 with timing, falling on every seed
+   (runs/pnr/release.rst). The placement estimates miss clk_core (64.61 to 68.07 MHz against 75),
+   clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive clock (101.86 to 109.81 MHz)
+   on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop into the
+   stage open flags, 12.64 ns of routing on seed 7, and the receive clock's the PAUSE decode, which
+   now compares the received address with the held station address. The repairs add 1,158 LUT4,
+   2,005 flip-flops and 24 block RAMs (190 of 208 sites) to the netlist of commit fa4b95c, whose
+   routes with timing met every clock (runs/pnr/globals.rst, section 5), and the new block RAMs
+   moved 52 others; which of these slows the router was not separated. The seeds of that earlier
+   netlist were chosen from its routes after they had passed, so its result is no evidence that
+   the flow closes a netlist on seeds fixed in advance. Hold rests on the assumed skew (items 19
+   and 35) even where a route exists.
+2. **LUT use is above the plan's estimates:** the netlist of commit 4186f7b has 45,829 LUT4, 4,082
+   CCU2C and 948 DPR16X4, 62,114 of 83,640 logic cells (74 %) and 190 of 208 block RAMs logic cells placed, against 48,100 in the plan. The host link and
+   each port with its two lanes exceed their estimates (runs/area, commit c7d7e15). EBR use is 190
+   against the plan's 124: the control staging buffers sit in split_merge, the split_merge PI
+   buffers take 16 EBR, the context cache's tags and the peer tables 12 more, the MAC counters 4,
+   and each port's 16 KiB RX FIFO 8 instead of the plan's 2.
 3. **A frame failed while the port forwards it can still be written in part.** On commit 7057820
    all 44 cases and scenarios pass in long mode. `reset_sdram` failed on commit e7333df: the SDRAM
    reset's sweep failed a write I/O while its port was still forwarding the frame's nine block
@@ -201,22 +131,19 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    segment per page (commit b32badd) the frame has one or two data segments and the test passes,
    but the rule that closes a frame at its newest taken segment is unchanged, so a sweep between a
    frame's data and PI segments can still write data without its PI. No test forces that timing.
-4. **Rate runs, what they leave out:** `line_rate` and `line_rate_small` pass on commit e31a904
-   (runs/rates), but each is one seed of about 600 µs of steady state, the SoC read latency is
-   fixed at 2 µs, and the write rate is the partner's offered rate, which counts only because no
-   PAUSE was sent. The one-frame run lost up to 4 % of a read stream to a few cycles of register
-   stages, because a frame's read requests waited behind write segments in the port's link queue.
-   Reads now go first there, but the margin of three merge slots against a longer SoC latency or
-   a busier link has not been measured. Write entries of one port landed out of I/O order once,
-   which the specification allows but whose cause was not examined.
+4. **Rate runs, what they leave out:** `line_rate` and `line_rate_small` are one seed each of about
+   600 µs of steady state, with the SoC read latency fixed at 2 µs. The write rate is taken from the
+   partner's frames, so it includes the partner's PAUSE time; each port now asks for PAUSE when its
+   own backlog is high, and the rate runs print how many PAUSE frames each port sent. The margin of
+   three merge slots against a longer SoC latency or a busier link has not been measured. Write
+   entries of one port landed out of I/O order once, which the specification allows but whose cause
+   was not examined.
 5. **Link budget:** with one-frame I/Os on every port in both directions, the arithmetic at the
-   worst mix gives the device-to-SoC direction 9.3 % headroom against the required 10 %, and the
-   SoC-to-device direction 10.6 % (doc/budgets.rst). One attempt was made: every ACK carries the
-   credit limits, ACK and UPDATE gather for 160 columns, and the SoC writes the tables of eight
-   I/Os together. Without any ACK or UPDATE the device-to-SoC direction would still fill 90.0 %,
-   so only shorter or fewer packets can meet it. The one-frame rate run measured at most 86.2 %
-   from the device and 87.3 % toward it (commit e31a904). I/Os of two frames or more keep the
-   headroom both ways.
+   worst mix gives the device-to-SoC direction 9.2 % headroom against the required 10 %, and the
+   SoC-to-device direction 10.4 % (doc/budgets.rst). Every ACK carries the credit limits, ACK and
+   UPDATE gather for up to 136 columns, and the SoC writes the tables of eight I/Os together. Without
+   any ACK or UPDATE the device-to-SoC direction would still fill 90.1 %, so only shorter or fewer
+   packets can meet it. I/Os of two frames or more keep the headroom both ways.
 6. **A failed read completion must state its length.** A CPLE or a completion with bad status
    ends its I/O with `READ_ERROR` (scenarios `read_error_cpl` and `read_poisoned_last`), but the
    merge slot is settled only when the failed completion's length covers the rest of its request.
@@ -229,13 +156,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 8. **Port transmit reset is conservative.** A read frame counts as sent only when the MAC reports
    its last FCS byte out, so a frame that left the wire whole in the last few cycles before a
    transmit reset can still be reported lost and fail its I/O with `PORT_RESET`.
-9. **Not run:** the golden fall-back and trial boot on a board. The bitstream, flash image and
-   PLL B reference path were made from the routed seed 9 only, whose timing fails. The trial
-   boot timer (2^32 core cycles) is beyond simulation, so its lines stay unreached in the coverage.
-   ecpmulti 1.4 stops with one input and a golden image, so `scripts/flash_image.py` gives it the
-   release image twice and erases the extra golden copy it writes at 0x800000. The golden image's
-   boot address written by ecpmulti then points at that erased area, which the flash map does not
-   use.
+9. **Not run:** the golden fall-back and trial boot on a board. The trial boot timer (2^32 core
+   cycles) is beyond simulation, so its lines stay unreached in the coverage. ecpmulti 1.4 stops
+   with one input and a golden image, so `scripts/flash_image.py` gives it the release image twice
+   and erases the extra golden copy it writes at 0x800000. The golden image's boot address written
+   by ecpmulti then points at that erased area, which the flash map does not use.
 10. **I/O timing is derived by hand** (doc/io_timing.rst) from assumed data-sheet figures,
     because nextpnr does not time I/O. The RGMII transmit margin is the thinnest at 0.25 ns.
 11. **Tool limits:** Yosys provides the ECP5 DDR, edge-clock, delay and PLL cells only as black
@@ -245,43 +170,24 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     of it took over an hour. `BB` is missing from the Yosys ECP5 cell library, so the SDRAM data
     and MDIO use inferred tristates. Verilator 5.046 evaluates a variable initializer in a static
     block once, which the testbench avoids by assigning such variables where they are used.
-12. **Repeated code:** `duplicates` lists mostly port lists and instance connections of the units,
-    which are kept as they are. Against commit 95a5b32 it finds only the closing lines of the
-    testbenches (result line and watchdog), which the new MAC transmit buffer bench shares with
-    the other benches. Against commit 701ca6d it finds one pair, the host link bench's segment
-    builders for a write and for a completion entry, which are kept apart for reading. Against commit
-    8fef4c9 it found one pair, the site file writers of `scripts/ebr_rows.py`, which now share one
-    function. Against commit 6946078 it finds two pairs by shape alone, the edge-clock control
-    stages of the reset controller against register blocks of the MAC transmitter and the SDRAM
-    sequencer, which share only the form of a reset register block, and they are kept. Against
-    commit 99add69 the path cuts add 24 pairs by shape alone (14 marked boilerplate), chiefly the
-    transport's registered counter steps against reset register blocks of the MACs and the SDRAM
-    sequencer and against their own simulation copies, which are kept. Against commit fb91788 it
-    finds seven pairs by shape alone: the data link receive queue's full-flag copies against a
-    register block of the register bus, the primitive bench's `ram_sdp` connections against
-    instance lists of other units, and two test steps of that bench; they are kept. Against commit
-    b2c0fb8 the resets on the primary network and the unit cuts add 62 pairs, 61 by shape alone:
-    the kept register copies with their simulation checks, repeated per flag in the transport, the
-    link receive PHY, the protection lane, the resolver and the skid buffer, and register blocks
-    alike in form across units. The one identical pair is within the skid buffer's two modes. They
-    are kept, because each copy drives its own group of loads.
-13. **Reset levels in the routed crossing check.** The routes of merge 2ba1004 (runs f4 and t4 of
-    runs/pnr/routes.rst) pass `make crossings`, the reset levels included, with the reset launch
-    flip-flops of commit ce7dd9b. Before them, on the route of `make pnr-seeds SEED=9` on commit
-    6946078 and on the routed seeds 9, 19 and 21 of commit c7d7e15, the check failed on 25 to 31
-    reset-level endpoints (port receive and transmit resets and the link transmit FIFO's write
-    reset, 8.45 to 10.47 ns against 8.00 ns). A reset level is correct at any delay and its bound
-    only keeps its latency short, and the launch flip-flops are placed by the placer, so a
-    later placement can again put one far from its synchronizer. The netlists of commits fdf111b,
-    32b4641 and a50990c have not routed, so their crossings are not checked (runs/pnr/routes.rst,
-    section 11). Every Gray pointer, count and
-    handshake row was within its bound on every routed seed but one pointer of seed 21 of commit
-    c7d7e15 (8.47 ns). On the timing-driven route of seed 3 of commit 1fbda06 every listed crossing was within its bound. The PLL's LOCK
-    output has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of their
-    own pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the LOCK
-    output pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The
-    storage of the distributed-RAM FIFOs and the edge-clock controls have no timing arc in nextpnr
-    and are covered only by design rules (doc/clocks.rst).
+12. **Repeated code:** `duplicates --change --base a998462` lists 82 pairs for the repairs of
+    commits c585822 to 4186f7b, 75 by shape alone (31 marked boilerplate): register blocks alike in
+    form across units and the benches' reset and clock set-up. The identical pairs are the headers of
+    the new reset benches (tb/unit/resets), two stretches of the testbench's clock set-up, and the new
+    host link rate bench (tb/unit/hostlink/tb_link_rate.sv), which wires the receive chain as
+    `hostlink` does without the PHYs and could drift from it when `hostlink` changes. They are kept.
+    Earlier changes were checked the same way: the port lists and instance connections of the units
+    and the kept register copies with their simulation checks are kept, because each copy drives its
+    own group of loads.
+13. **Reset levels in the routed crossing check.** A reset level is correct at any delay, and its
+    bound only keeps its latency short. The launch flip-flops are placed by the placer, so a
+    placement can put one far from its synchronizer; routes of earlier netlists failed the check on
+    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On commit 4186f7b no seed finished routing, so the routed check was not run. The PLL's LOCK output
+    has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of their own
+    pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the LOCK output
+    pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The storage of
+    the distributed-RAM FIFOs, the edge-clock controls and the held station address have no timing
+    arc that the check can bound and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
     clk_core through separate synchronizers. An earlier register on PHY up stopped every read of
@@ -304,8 +210,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     unknown for 32 ns after the link transmit reset is released, because the symbol registers of
     `link_tx_phy` have no reset. The control outputs stay known, so the run passes.
 18. **Unused register copies:** `register_bus` keeps its own copies of the ring registers, which
-    `ie_top` leaves open because `reg_split` sends those addresses to `cpl_ring`. Their lines are
-    excluded from the coverage with that reason.
+    `ie_top` leaves open because `reg_split` sends those addresses to `cpl_ring`. Their lines count
+    as not reached in the coverage.
 19. **Hold rests on an assumed clock skew.** nextpnr-ecp5 0.11.1 gives every sink of one clock net
     the same clock arrival and relates no two clocks of the design, so its hold report says nothing
     about `ie_top`; on a test pair with the capture clock delayed through LUTs it reported no
@@ -317,33 +223,27 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     that failure, so it is not independent of the test pair, and the verdict on the full design
     depends on that figure until clock-tree delays are available. The database gives no hold
     time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
-    counted but not checked. With the compact block RAM sites the placer can put a flip-flop next
-    to the RAM it feeds: on the routes of seeds 19 and 21 such pairs (0.378 ns clock to output,
-    0.025 ns of route, 0.228 ns RAM hold time) fail at -0.125 ns on 1 and 17 clk_core endpoints,
-    so the check fails on those seeds, while seed 9 passed with 0.034 ns. On merge 2ba1004 the
-    same placement failed once and passed once: its route without timing (run f4) fails on one
-    replay buffer RAM input at -0.125 ns, and its route with timing (run t4) passes with 0.034 ns
-    (runs/pnr/routes.rst). On commits d56e860 and 74afb31, 19 of 20 routes fail the same way on 1
-    to 4 endpoints, every one a split-merge block RAM data input, and run nh1 passes with 0.010 ns
-    (runs/pnr/static.rst). Commit f8cf83d gated those RAMs' write data with their write enables,
-    so a flip-flop reaches the data pins through one LUT, and all five routes g1 to g5 pass (0.010
-    ns worst), but run i1 then failed on a MAC counter RAM input fed straight from a flip-flop
-    (-0.125 ns), and the netlist had 913 such block RAM data pins. Commit b9f223b moves the gate
-    into `ram_sdp` and the resolver's cache RAM, so every block RAM written through them takes its
-    data through a LUT (runs/pnr/globals.rst). Block RAMs written otherwise (the context tags and
+    counted but not checked. A flip-flop placed next to the block RAM it feeds failed hold by
+    0.125 ns on earlier routes (runs/pnr/static.rst, runs/pnr/globals.rst), so `ram_sdp` and the
+    resolver's cache RAM gate their write data with the write enable and every block RAM written
+    through them takes its data through a LUT. Block RAMs written otherwise (the context tags and
     the flash buffer) have logic on their data inputs in the current netlist, but nothing forces
     it. The gate is a workaround: the check still rests on the assumed skew, and a real fix needs
-    the clock tree's skew between a logic tile and a RAM tile.
+    the clock tree's skew between a logic tile and a RAM tile. On commit 4186f7b no seed finished routing, so the check was not run.
 20. **The link receive delay and input register pins are not checked for hold.** The timing
     report times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes'
     input logic within one clock, and the Trellis database gives them no hold time. The hold check
     first failed on them (36 errors on the routed seed 3 of commit 1fbda06) and now lists them
     with the other I/O register inputs that have no hold time (232 in all), unchecked.
-21. **Tests written with the code:** the MAC counter bench (tb/unit/gmac/tb_gmac_counters.sv) was
-    written with the block RAM counters it tests. The MAC bench's own counter checks, written
-    earlier from the specification, pass on the new counters. The host link bench does not check
-    register answers, and at the top level a register write gets no answer, so a write to a
-    read-only register answering unsupported is seen only in the MAC benches.
+21. **Tests written with the code:** the MAC counter bench (tb/unit/gmac/tb_gmac_counters.sv), the
+    reset benches (tb/unit/resets: the reset controller, the dual-clock FIFO reset handshake and the
+    held-value crossing), the host link rate bench (tb/unit/hostlink/tb_link_rate.sv) and the port
+    bench's backlog checks were written with the code they test. The top-level scenarios of the
+    repairs (`tb/top/tb_port_faults.svh`, `tb/top/tb_link_faults.svh`) were written from the
+    specification apart from the code, each seen to fail on the RTL of commit a998462 but
+    `worst_mix_steady`, which passed there too. The host link bench does not check register answers,
+    and at the top level a posted register write gets no answer, so a write to a read-only register
+    is checked there by `STATUS` bit 6 and a read-back only.
 22. **Transport changes of commit a82ed32:** a frame header now carries the own address as it is
     when the stream command is taken, not when the frame was loaded, so a register write to
     PORT_OWN_MAC in those few cycles lands in that frame. A port's write answers wait one segment
@@ -367,9 +267,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     handed count advances a cycle after its frame end). Each has a simulation check against the
     expression it replaces. They pass lint, the unit and specification suites, the short set and
     long mode (48 passed; every read stream at 100.00 % and every write stream at 99.99 to
-    100.01 % of line rate in both rate runs, no PAUSE frame), and synthesis gives 43,953 LUT4,
-    3,993 CCU2C, 976 DPR16X4, 45,642 FF and 166 DP16KD, but the whole device has not been placed
-    with them.
+    100.01 % of line rate in both rate runs, no PAUSE frame).
 25. **Read coalescing is exercised only in the host link bench.** Its case "contiguous read
     segments leave as one request" merges two reads and fails when the registered fit flag of
     commit a8ee32c is forced low, but there the segments are driven straight into the host link
@@ -380,26 +278,13 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     time-outs act one cycle later than before, and the tap centre takes three cycles per lane.
     The lane latency and the sweep windows are unchanged, and `lane_delay`, `link_drop`,
     `soc_reboot` and the link reset scenarios pass.
-27. **The narrower transmit multiplexer did not make the design route.** Commit 87a1f66 chooses
-    the ring entry words beside each port and compares the read page beside each port, because the
-    congestion left by router2 on the placements of commit 3ea7ca3 sat over the transaction
-    layer's port multiplexer and the four link segment stages. Eight seeds of it with the flow's
-    settings came down to 3,880 to 6,681 overused wires and then grew, like those of commit
-    3ea7ca3, and the blocks at x 16 to 31, y 32 to 63, where the ports' segments and payload words
-    meet the transaction layer, still held up to a quarter of the overuse. Two static placements
-    used 3 to 4 % less wire but ended the same way (least 5,999 and 6,502). Router2's alternative
-    weights, faster present-congestion rises and estimate weights of 0.9 and 1.0 were tried on the
-    placements of commit 3ea7ca3, and none is kept (runs/pnr/transmit.rst). Sending completion
-    entries as three segments of 97 bits (commit c7d7e15) left the curves as they were, and
-    holding the transaction layer at the middle of the ports' banks moved the congestion with it
-    (runs/pnr/entries.rst).
-28. **A session change overrides a drop in the same cycle.** In the builder and in the receive
+27. **A session change overrides a drop in the same cycle.** In the builder and in the receive
     side, a session change writes every slot's drop flag from the slots still fetching or pending,
     so an end with drop that the queue reports in the same cycle does not mark the ended I/O's
     other slots. The builder would then still send a frame of that I/O that is already
     streaming, and the receive side would still forward its write segments. This was found by
     reading the code and kept unchanged; no testbench is known to make the two meet.
-29. **Registered decisions of merge 9736f39.** The MAC transmit buffer's full flag is registered
+28. **Registered decisions of merge 9736f39.** The MAC transmit buffer's full flag is registered
     from the level of the cycle before, so the buffer may refuse a push with 2,047 of its 2,048
     entries held. Dual-clock FIFO pointers take their enable without the flush term, while the
     memory write keeps it. The resolvers' fill words reach the entry RAM one cycle later, still
@@ -413,7 +298,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     into its output beat. The placed paths from the MAC's core reset into its transmit buffer RAM
     (14.4 to 15.6 ns, five cells) ran through the crossing FIFO's full flag, which held the raw
     flush, and commit f631368 takes that flag from a flip-flop (runs/pnr/cuts.rst).
-30. **Completion entry words.** Since commit a437ebf a completion entry passes the segment stages as
+29. **Completion entry words.** Since commit a437ebf a completion entry passes the segment stages as
     the entry and two word segments. The data link layer's replay timer counts while a packet
     waits for its words, and in a bench trial that was not kept a gap of 20,000 cycles between the
     entry and its words retrained the link, the entry still arriving intact. The transport sends
@@ -424,7 +309,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     link bench's check that a dropped entry's packet does not wait for its words was not seen to
     fail, because the next segment's valid ends that packet one cycle later in the bench, and its
     "acknowledged" part was not seen to fail on its own. The host link suite now takes about 13 min.
-31. **Registered decisions of merges 4209abe and 2ba1004.** Each value now taken from a register
+30. **Registered decisions of merges 4209abe and 2ba1004.** Each value now taken from a register
     a cycle early has a simulation check against the value it replaces, seen to fail on a broken
     copy, but none is proven. Behaviour that moved by a cycle: a newly arrived read head holds the
     coalescing state one cycle; a link drop no longer holds the receive stage 0 column, which the
@@ -440,7 +325,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     which the simulation checks. The per-port flip-flops of the session renewal and the table
     loss are kept apart from merging, which an earlier record found to cost wire for wider lines;
     for these two bits it was not measured.
-32. **Link receive column stages.** Received columns reach the receive FIFO three clk_link_rx
+31. **Link receive column stages.** Received columns reach the receive FIFO three clk_link_rx
     cycles later than before, and a column that finds the FIFO full starts the retrain four
     cycles after its push instead of one, so up to three later columns can still be written
     before the PHY leaves the up state. The data link layer drops or aborts them as at any link
@@ -448,13 +333,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     replay. The registered tap moves, sweep verdict, last restore entry and tap load end have
     simulation checks that were seen to fail on broken copies, but none is proven. The
     out-of-context stand-in for DELAYF drops the tap load and tap move, so their per-lane copies
-    are timed only in the whole device, and no placement with the column stages has routed, so
-    they are timed at placement only (runs/pnr/routes.rst, sections 5 and 10). The host link bench's
+    are timed only in the whole device. The host link bench's
     check that no write is lost or repeated across an overflow retrain was not seen to fail: it
     still passed with the overflow return cut. The bench forces the overflow by holding the FIFO
     empty flag rather than by real back-pressure, and its overflow checks were written with the
     change, not from the specification apart from it.
-33. **Block RAM sites spread each split-merge across the die.** The fixed sites of
+32. **Block RAM sites spread each split-merge across the die.** The fixed sites of
     constraints/ebr_compact.csv put a port's split data, split PI and staging memories on the
     middle row by the link's transmit side and its merge memories by its own pins, so on run m5 of
     commit 356e423 the logic of port 2's split-merge spans x 4 to 105 (10 to 90 % of its cells),
@@ -464,19 +348,19 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     (constraints/ebr_bands.csv) were tried on commit a50990c and were behind the compact sites
     from the first iterations (runs/pnr/static.rst, section 1). The netlist without the block
     RAMs' collision bypass (commit d56e860) routes with the compact sites, so they are kept.
-34. **Block RAM reads that collide with a write are undefined.** Since commit d56e860 `ram_sdp`
+33. **Block RAM reads that collide with a write are undefined.** Since commit d56e860 `ram_sdp`
     builds no collision bypass, so a read of the address written in the same cycle returns
     undefined data, as on the block RAM. That no unit consumes such a read rests on the unit,
     top-level and long benches, in which a colliding read returns the inverted word; a collision
     that no bench provokes, or whose read a bench does not check, would not be seen. Of the users
     only the MAC counters were read for it (runs/area/README.rst, section Collision Bypass of the
     Block RAMs).
-35. **The static placer does not hold regions.** The flow's placer is now the static placer
+34. **The static placer does not hold regions.** The flow's placer is now the static placer
     (scripts/pnr.sh), whose routes of commit d56e860 gave clk_link_rx 99.51 to 123.69 MHz without
     timing; the receive side is held by its lanes only with the heap placer (`FLOORPLAN=1`), whose
     two placements of d56e860 routed once (clk_link_rx 113.82 MHz) and failed once
     (runs/pnr/static.rst, section 4).
-36. **Resets on the primary network rest on an assumption.** The core reset and the link receive
+35. **Resets on the primary network rest on an assumption.** The core reset and the link receive
     reset reach their registers over primary clock networks through their own DCCAs (commits
     d5186ff and 92e5bd0). nextpnr gives the network no delay, as for a clock, so the release is
     timed as the chain's clock-to-output and its route to the DCCA; that the network's insertion
@@ -485,7 +369,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     inputs (scripts/route_settings.py), so no further net can go that way. Out of context the
     DCCA is a plain wire (scripts/ooc/stand_ins.sv), so a unit's reset release is timed there over
     general routing.
-37. **What the unit cuts changed and left.** The cuts of runs/pnr/globals.rst, section 2 add a
+36. **What the unit cuts changed and left.** The cuts of runs/pnr/globals.rst, section 2 add a
     cycle in several places: every context cache request and fill word (pick register), a
     received link packet (data link receive stage), a read's tag planning in the transmit
     transaction layer, the transport's write segments (output stage), the port's receive beats
@@ -505,15 +389,43 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     link layer's transmit side was not built, because the session-change discard rule would have
     to cover it. Commit 0938b0b clears the completion ring's packet start on a session flush, as
     the request ring's already was; no bench forces a packet cut by that flush.
-38. **Receive backlog PAUSE has stated limits.** A port asks for PAUSE while a write frame waits
-    for a split slot with 768 RX FIFO entries, from 1,536 entries until 128, and after a link
-    outage until at most one slot is busy. A whole write frame is larger than the 4 KiB FIFO, so
-    a frame that waits for a slot is still lost when no slot frees within 33.1 µs of its start,
-    and a stalled parser must resume within 8.1 µs of the level mark (doc/budgets.rst, write
-    buffers and the retrain bound). PAUSE only keeps later frames from piling up, and with the
-    transmitter busy it reaches the partner a read frame late. A link outage of any length loses
-    no frame only when at most one earlier frame holds a slot at the drop. A partner that ignores
-    PAUSE is covered for a retrain of 38.6 µs, less than the 40 µs bound, since the INIT exchange
-    is now counted as 1,088 columns. More slots or FIFO depth would close the gap. Lower marks
-    miss the 98 % bar of the one-frame rate run, because every PAUSE episode can hold the partner
-    for a read frame's time, and `line_rate_small` passes with the marks as built in one run only.
+37. **Receive backlog PAUSE rests on assumed figures.** A port asks for PAUSE while a write frame
+    waits for a split slot with 768 RX FIFO entries, from 1,536 entries until 128, and after a link
+    outage until at most one slot is busy. With the 16 KiB RX FIFO every case of doc/budgets.rst
+    (write buffers and the retrain bound) fits for a partner that honours PAUSE, but the partner's
+    reaction allowance (two pause quanta, IEEE 802.3 annex 31B) is taken as assumed, and a partner
+    slower to stop can still overflow the FIFO. The marks were chosen so that both rate runs keep
+    98 % per stream; lower marks missed it, because every PAUSE episode can hold the partner for a
+    read frame's time, and each rate run is one deterministic seed. `worst_mix_steady`, the
+    steady-state input at the worst mix, passed on the RTL before the repair too, so it is not
+    shown to catch the fault that it stands for.
+38. **A reconfiguration restarts the session at 1.** The session counter is kept across the board
+    reset and moves on at every core reset, but PROGRAMN and the trial fall-back configure the device
+    again and the counter starts at 1 from its initial value. A SoC that kept its state and last saw
+    session 1 would take the reconfigured device for its old peer.
+39. **ACK and credit latency rest on a derivation.** ACK and freed credit wait 204 core cycles, and
+    the longest wait of a due word (108 columns, Detailed Behaviour, Host link) gives at most 246
+    columns from a packet's verdict to its ACK. `ack_latency` measures the partner's view on one
+    sweep, and the host link rate bench drives the worst wait through a model of the transmit FIFO
+    and wire, not through the PHYs.
+40. **A COM symbol inside a device packet, not explained.** On the RTL of commit a998462
+    `worst_mix_steady` with `+rate_batch=1 +mix_shift=8` failed with partner protocol errors: the
+    device put a COM symbol inside one of its packets at 570 µs and the link retrained. On commit
+    4186f7b the same variant and two others pass. The cause was not found, so it is not known to be
+    gone rather than moved.
+41. **The X-random build keeps initial values fixed.** `tap_skew` runs on a build with
+    `--x-assign unique` and random reset values, so a read past an array end takes a random value.
+    With `--x-initial unique` as well, design checks fire at 1 ns (the link receive lane's FIFO
+    flags) and the transport receive parser stops on a fatal check at 63 ns, before the board reset
+    reaches the units, so that option is not used and unreset registers start from fixed values.
+42. **PORT_OWN_MAC before its first write.** The MAC takes the station address from `PORT_OWN_MAC`,
+    whose reset value is 0, so until the SoC writes it after a core reset (and for up to 0.5 µs
+    after a port domain's reset) PAUSE frames carry source address 00-00-00-00-00-00 and a PAUSE to
+    that address acts. During a core reset the MAC keeps the old address.
+43. **A port receive reset fails every write I/O of the port.** The transport cannot tell which I/O
+    a frame lost inside the MAC or the RX FIFO belonged to, so the reset fails all of them. A write
+    I/O started while the reset lasts, after its failures are made, is not failed, so the SoC must
+    not let the partner send that I/O's frames before the reset ends.
+44. **Reads of a control transmit window answer unsupported.** The window is written only, but it is
+    not a register, so the rule that write-only registers read as 0 and answer OK was not applied to
+    it; a read sets no status bit.
