@@ -108,28 +108,28 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    70 to 75 iterations and 67 to 70 minutes of router2 with timing, falling on every seed
    (runs/pnr/release.rst). The placement estimates miss clk_core (64.61 to 68.07 MHz against 75),
    clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive clock (101.86 to 109.81 MHz)
-   on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop into the
-   stage open flags, 12.64 ns of routing on seed 7, and the receive clock's the PAUSE decode, which
-   now compares the received address with the held station address. The repairs add 1,158 LUT4,
-   2,005 flip-flops and 24 block RAMs (190 of 208 sites) to the netlist of commit fa4b95c, whose
-   routes with timing met every clock (runs/pnr/globals.rst, section 5), and the new block RAMs
-   moved 52 others; which of these slows the router was not separated. The seeds of that earlier
-   netlist were chosen from its routes after they had passed, so its result is no evidence that
-   the flow closes a netlist on seeds fixed in advance. Hold rests on the assumed skew (items 19
-   and 35) even where a route exists.
+   on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop into the stage
+   open flags, 12.64 ns of routing on seed 7, and the receive clock's the PAUSE decode, which now
+   compares the received address with the held station address. The repairs add 1,158 LUT4, 2,005
+   flip-flops and 24 block RAMs (190 of 208 sites) to the netlist of commit fa4b95c, whose routes
+   with timing met every clock (runs/pnr/globals.rst, section 5), and the new block RAMs moved 52
+   others; which of these slows the router was not separated. The seeds of that earlier netlist were
+   chosen from its routes after they had passed, so its result is no evidence that the flow closes a
+   netlist on seeds fixed in advance. Hold rests on the assumed skew (items 19 and 35) even where a
+   route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 4186f7b has 45,829 LUT4, 4,082
-   CCU2C and 948 DPR16X4, 62,114 of 83,640 logic cells (74 %) and 190 of 208 block RAMs logic cells placed, against 48,100 in the plan. The host link and
-   each port with its two lanes exceed their estimates (runs/area, commit c7d7e15). EBR use is 190
-   against the plan's 124: the control staging buffers sit in split_merge, the split_merge PI
-   buffers take 16 EBR, the context cache's tags and the peer tables 12 more, the MAC counters 4,
-   and each port's 16 KiB RX FIFO 8 instead of the plan's 2.
-3. **A frame failed while the port forwards it can still be written in part.** On commit 7057820
-   all 44 cases and scenarios pass in long mode. `reset_sdram` failed on commit e7333df: the SDRAM
+   CCU2C and 948 DPR16X4, and 62,114 of the device's 83,640 logic cells are placed (74 %), against
+   48,100 in the plan. The host link and each port with its two lanes exceed their estimates
+   (runs/area, commit c7d7e15). EBR use is 190 against the plan's 124: the control staging buffers
+   sit in split_merge, the split_merge PI buffers take 16 EBR, the context cache's tags and the peer
+   tables 12 more, the MAC counters 4, and each port's 16 KiB RX FIFO 8 instead of the plan's 2.
+3. **A frame failed while the port forwards it can still be written in part.** On commit 7057820 all
+   44 cases and scenarios pass in long mode. `reset_sdram` failed on commit e7333df: the SDRAM
    reset's sweep failed a write I/O while its port was still forwarding the frame's nine block
    segments, the port closed the frame at the newest segment it had taken, and five blocks were
    written without PI although the entry reported 0 blocks done. Since the resolver gives one
-   segment per page (commit b32badd) the frame has one or two data segments and the test passes,
-   but the rule that closes a frame at its newest taken segment is unchanged, so a sweep between a
+   segment per page (commit b32badd) the frame has one or two data segments and the test passes, but
+   the rule that closes a frame at its newest taken segment is unchanged, so a sweep between a
    frame's data and PI segments can still write data without its PI. No test forces that timing.
 4. **Rate runs, what they leave out:** `line_rate` and `line_rate_small` are one seed each of about
    600 µs of steady state, with the SoC read latency fixed at 2 µs. The write rate is taken from the
@@ -141,18 +141,18 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 5. **Link budget:** with one-frame I/Os on every port in both directions, the arithmetic at the
    worst mix gives the device-to-SoC direction 9.2 % headroom against the required 10 %, and the
    SoC-to-device direction 10.4 % (doc/budgets.rst). Every ACK carries the credit limits, ACK and
-   UPDATE gather for up to 136 columns, and the SoC writes the tables of eight I/Os together. Without
-   any ACK or UPDATE the device-to-SoC direction would still fill 90.1 %, so only shorter or fewer
-   packets can meet it. I/Os of two frames or more keep the headroom both ways.
-6. **A failed read completion must state its length.** A CPLE or a completion with bad status
-   ends its I/O with `READ_ERROR` (scenarios `read_error_cpl` and `read_poisoned_last`), but the
-   merge slot is settled only when the failed completion's length covers the rest of its request.
-   A SoC that sends a CPLE with a shorter length leaves the slot unsettled, and the port's read
-   frames then wait behind it, because the device keeps no completion timeout. The scenarios send
-   only failed completions that follow this rule.
+   UPDATE gather for up to 136 columns, and the SoC writes the tables of eight I/Os together.
+   Without any ACK or UPDATE the device-to-SoC direction would still fill 90.1 %, so only shorter or
+   fewer packets can meet it. I/Os of two frames or more keep the headroom both ways.
+6. **A failed read completion must state its length.** A CPLE or a completion with bad status ends
+   its I/O with `READ_ERROR` (scenarios `read_error_cpl` and `read_poisoned_last`), but the merge
+   slot is settled only when the failed completion's length covers the rest of its request. A SoC
+   that sends a CPLE with a shorter length leaves the slot unsettled, and the port's read frames
+   then wait behind it, because the device keeps no completion timeout. The scenarios send only
+   failed completions that follow this rule.
 7. **Field upgrade growth:** the lane is 683 LUTs, so a tenth is 68 LUTs, and the narrowest wider
-   guard (32 bits) with the wider reference tag needs about 140. The limit is expected to be
-   missed by the upgrade.
+   guard (32 bits) with the wider reference tag needs about 140. The limit is expected to be missed
+   by the upgrade.
 8. **Port transmit reset is conservative.** A read frame counts as sent only when the MAC reports
    its last FCS byte out, so a frame that left the wire whole in the last few cycles before a
    transmit reset can still be reported lost and fail its I/O with `PORT_RESET`.
@@ -161,53 +161,54 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    with one input and a golden image, so `scripts/flash_image.py` gives it the release image twice
    and erases the extra golden copy it writes at 0x800000. The golden image's boot address written
    by ecpmulti then points at that erased area, which the flash map does not use.
-10. **I/O timing is derived by hand** (doc/io_timing.rst) from assumed data-sheet figures,
-    because nextpnr does not time I/O. The RGMII transmit margin is the thinnest at 0.25 ns.
+10. **I/O timing is derived by hand** (doc/io_timing.rst) from assumed data-sheet figures, because
+    nextpnr does not time I/O. The RGMII transmit margin is the thinnest at 0.25 ns.
 11. **Tool limits:** Yosys provides the ECP5 DDR, edge-clock, delay and PLL cells only as black
     boxes, so simulation uses the project's own models in tb/prims. The `cells_sim.v` of the
     installed Yosys also declares `DP16KD` as a black box, so the netlist simulation uses
     tb/prims/dp16kd.sv, and Verilator builds the netlist's C++ at `-O0`, because at `-Os` one part
-    of it took over an hour. `BB` is missing from the Yosys ECP5 cell library, so the SDRAM data
-    and MDIO use inferred tristates. Verilator 5.046 evaluates a variable initializer in a static
-    block once, which the testbench avoids by assigning such variables where they are used.
+    of it took over an hour. `BB` is missing from the Yosys ECP5 cell library, so the SDRAM data and
+    MDIO use inferred tristates. Verilator 5.046 evaluates a variable initializer in a static block
+    once, which the testbench avoids by assigning such variables where they are used.
 12. **Repeated code:** `duplicates --change --base a998462` lists 82 pairs for the repairs of
     commits c585822 to 4186f7b, 75 by shape alone (31 marked boilerplate): register blocks alike in
-    form across units and the benches' reset and clock set-up. The identical pairs are the headers of
-    the new reset benches (tb/unit/resets), two stretches of the testbench's clock set-up, and the new
-    host link rate bench (tb/unit/hostlink/tb_link_rate.sv), which wires the receive chain as
-    `hostlink` does without the PHYs and could drift from it when `hostlink` changes. They are kept.
-    Earlier changes were checked the same way: the port lists and instance connections of the units
-    and the kept register copies with their simulation checks are kept, because each copy drives its
-    own group of loads.
+    form across units and the benches' reset and clock set-up. The identical pairs are the headers
+    of the new reset benches (tb/unit/resets), two stretches of the testbench's clock set-up, and
+    the new host link rate bench (tb/unit/hostlink/tb_link_rate.sv), which wires the receive chain
+    as `hostlink` does without the PHYs and could drift from it when `hostlink` changes. They are
+    kept. Earlier changes were checked the same way: the port lists and instance connections of the
+    units and the kept register copies with their simulation checks are kept, because each copy
+    drives its own group of loads.
 13. **Reset levels in the routed crossing check.** A reset level is correct at any delay, and its
     bound only keeps its latency short. The launch flip-flops are placed by the placer, so a
     placement can put one far from its synchronizer; routes of earlier netlists failed the check on
-    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On commit 4186f7b no seed finished routing, so the routed check was not run. The PLL's LOCK output
-    has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of their own
-    pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the LOCK output
-    pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The storage of
-    the distributed-RAM FIFOs, the edge-clock controls and the held station address have no timing
-    arc that the check can bound and are covered only by design rules (doc/clocks.rst).
+    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On commit 4186f7b no seed
+    finished routing, so the routed check was not run. The PLL's LOCK output has no timing arc in
+    nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
+    nextpnr's delay model: some pip classes are fitted to zero, the LOCK output pip counts as 50 ps
+    and the PLL's own output delay is not added (runs/crossings). The storage of the distributed-RAM
+    FIFOs, the edge-clock controls and the held station address have no timing arc that the check
+    can bound and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
     no later than the first column out of the receive FIFO. The two cross from clk_link_rx to
-    clk_core through separate synchronizers. An earlier register on PHY up stopped every read of
-    the top-level testbench (runs/crossings). The receive columns now pass three register stages
-    before the FIFO, so PHY up leads the first column by three receive cycles more, and the short
-    set passes with PHY up three receive cycles later still. Why the reads stopped has not been
-    found, so the margin in hardware is not known.
+    clk_core through separate synchronizers. An earlier register on PHY up stopped every read of the
+    top-level testbench (runs/crossings). The receive columns now pass three register stages before
+    the FIFO, so PHY up leads the first column by three receive cycles more, and the short set
+    passes with PHY up three receive cycles later still. Why the reads stopped has not been found,
+    so the margin in hardware is not known.
 15. **The table controller's register port has no stage.** Its ready and answer valid are decoded
     from its state and reach the register splitter directly. A one-entry stage on the request, an
-    answer register, or both made the `soc_reboot` scenario fail (a register read of 0x118 ended with
-    status 255, or no entry for the two I/Os after the reboot), while every other scenario tried
-    passed. The cause has not been found, so the port stays as it was.
-16. **The netlist smoke test failed before the final merge.** On the netlists of commits d952a75
-    and 12302da the link trained and every register access returned what the RTL returns, but
-    neither I/O of `smoke` ended, because the context cache stopped answering the ports at
-    270 µs. On commit 5bd0c15, whose context cache keeps its tags in block RAM, the test passes.
-    The cause of the earlier failure was not found, so it is not known to be gone rather than
-    hidden (runs/verification).
-17. **Link transmit lanes after reset:** the four-state run shows the odd lanes of `link_tx`
-    unknown for 32 ns after the link transmit reset is released, because the symbol registers of
+    answer register, or both made the `soc_reboot` scenario fail (a register read of 0x118 ended
+    with status 255, or no entry for the two I/Os after the reboot), while every other scenario
+    tried passed. The cause has not been found, so the port stays as it was.
+16. **The netlist smoke test failed before the final merge.** On the netlists of commits d952a75 and
+    12302da the link trained and every register access returned what the RTL returns, but neither
+    I/O of `smoke` ended, because the context cache stopped answering the ports at 270 µs. On commit
+    5bd0c15, whose context cache keeps its tags in block RAM, the test passes. The cause of the
+    earlier failure was not found, so it is not known to be gone rather than hidden
+    (runs/verification).
+17. **Link transmit lanes after reset:** the four-state run shows the odd lanes of `link_tx` unknown
+    for 32 ns after the link transmit reset is released, because the symbol registers of
     `link_tx_phy` have no reset. The control outputs stay known, so the run passes.
 18. **Unused register copies:** `register_bus` keeps its own copies of the ring registers, which
     `ie_top` leaves open because `reg_split` sends those addresses to `cpl_ring`. Their lines count
@@ -221,20 +222,21 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     assumed skew of 0.30 ns to every register pair that does not share a clock pin. The test pair
     passes up to 0.363 ns, and at 0.42 ns 18 of its 78 endpoints fail. The 0.30 ns was set after
     that failure, so it is not independent of the test pair, and the verdict on the full design
-    depends on that figure until clock-tree delays are available. The database gives no hold
-    time for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are
-    counted but not checked. A flip-flop placed next to the block RAM it feeds failed hold by
-    0.125 ns on earlier routes (runs/pnr/static.rst, runs/pnr/globals.rst), so `ram_sdp` and the
-    resolver's cache RAM gate their write data with the write enable and every block RAM written
-    through them takes its data through a LUT. Block RAMs written otherwise (the context tags and
-    the flash buffer) have logic on their data inputs in the current netlist, but nothing forces
-    it. The gate is a workaround: the check still rests on the assumed skew, and a real fix needs
-    the clock tree's skew between a logic tile and a RAM tile. On commit 4186f7b no seed finished routing, so the check was not run.
-20. **The link receive delay and input register pins are not checked for hold.** The timing
-    report times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes'
-    input logic within one clock, and the Trellis database gives them no hold time. The hold check
-    first failed on them (36 errors on the routed seed 3 of commit 1fbda06) and now lists them
-    with the other I/O register inputs that have no hold time (232 in all), unchecked.
+    depends on that figure until clock-tree delays are available. The database gives no hold time
+    for the inputs of an ODDRX1F, so the fabric paths into the RGMII transmit registers are counted
+    but not checked. A flip-flop placed next to the block RAM it feeds failed hold by 0.125 ns on
+    earlier routes (runs/pnr/static.rst, runs/pnr/globals.rst), so `ram_sdp` and the resolver's
+    cache RAM gate their write data with the write enable and every block RAM written through them
+    takes its data through a LUT. Block RAMs written otherwise (the context tags and the flash
+    buffer) have logic on their data inputs in the current netlist, but nothing forces it. The gate
+    is a workaround: the check still rests on the assumed skew, and a real fix needs the clock
+    tree's skew between a logic tile and a RAM tile. On commit 4186f7b no seed finished routing, so
+    the check was not run.
+20. **The link receive delay and input register pins are not checked for hold.** The timing report
+    times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes' input logic
+    within one clock, and the Trellis database gives them no hold time. The hold check first failed
+    on them (36 errors on the routed seed 3 of commit 1fbda06) and now lists them with the other I/O
+    register inputs that have no hold time (232 in all), unchecked.
 21. **Tests written with the code:** the MAC counter bench (tb/unit/gmac/tb_gmac_counters.sv), the
     reset benches (tb/unit/resets: the reset controller, the dual-clock FIFO reset handshake and the
     held-value crossing), the host link rate bench (tb/unit/hostlink/tb_link_rate.sv) and the port
@@ -254,36 +256,35 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     `cycle - start` stays 0 and the time-outs of several loops in the port bench (and possibly in
     other benches) never fire. Only the bench's watchdog ends such a hung run.
 24. **Registers that load while free.** The wide registers of the transport, the host link's
-    transmit side and the resolver (commits c61b762 to c766c8b and e8704e6 to 6d053a9) load
-    whenever their content is not needed, and only their valid waits for the handshake. Every
-    reader was found gated by its valid or busy bit by reading the code, and the unit suites, the
-    long mode and the rate runs pass, but this is not proven formally. Each registered flag of
-    the host link has a simulation check against the expression it replaces. The transport's
-    held write segment and read segment now take an answer one cycle after the previous segment
-    leaves, and the held segment's last-frame bit keeps an enable of seven cells. Commits c5529d5
-    to 20b4cb7 add the lanes' settings, outputs and results, the commit fields and the peer
-    address to these registers, and keep the builder's lane frame drop flag, streaming head slot,
-    report match flags and the lanes' guard restart as registers computed a cycle ahead (the
-    handed count advances a cycle after its frame end). Each has a simulation check against the
-    expression it replaces. They pass lint, the unit and specification suites, the short set and
-    long mode (48 passed; every read stream at 100.00 % and every write stream at 99.99 to
-    100.01 % of line rate in both rate runs, no PAUSE frame).
-25. **Read coalescing is exercised only in the host link bench.** Its case "contiguous read
-    segments leave as one request" merges two reads and fails when the registered fit flag of
-    commit a8ee32c is forced low, but there the segments are driven straight into the host link
-    without the link segment stages, and no top-level test was checked for a read that
-    coalesces.
-26. **Link training acts a cycle later.** In the link PHYs of commit 886dfa2, lock loss, a bit
-    phase change, a tap load after the restore or the sweep, and the quick-retrain and restore
-    time-outs act one cycle later than before, and the tap centre takes three cycles per lane.
-    The lane latency and the sweep windows are unchanged, and `lane_delay`, `link_drop`,
-    `soc_reboot` and the link reset scenarios pass.
-27. **A session change overrides a drop in the same cycle.** In the builder and in the receive
-    side, a session change writes every slot's drop flag from the slots still fetching or pending,
-    so an end with drop that the queue reports in the same cycle does not mark the ended I/O's
-    other slots. The builder would then still send a frame of that I/O that is already
-    streaming, and the receive side would still forward its write segments. This was found by
-    reading the code and kept unchanged; no testbench is known to make the two meet.
+    transmit side and the resolver (commits c61b762 to c766c8b and e8704e6 to 6d053a9) load whenever
+    their content is not needed, and only their valid waits for the handshake. Every reader was
+    found gated by its valid or busy bit by reading the code, and the unit suites, the long mode and
+    the rate runs pass, but this is not proven formally. Each registered flag of the host link has a
+    simulation check against the expression it replaces. The transport's held write segment and read
+    segment now take an answer one cycle after the previous segment leaves, and the held segment's
+    last-frame bit keeps an enable of seven cells. Commits c5529d5 to 20b4cb7 add the lanes'
+    settings, outputs and results, the commit fields and the peer address to these registers, and
+    keep the builder's lane frame drop flag, streaming head slot, report match flags and the lanes'
+    guard restart as registers computed a cycle ahead (the handed count advances a cycle after its
+    frame end). Each has a simulation check against the expression it replaces. They pass lint, the
+    unit and specification suites, the short set and long mode (48 passed; every read stream at
+    100.00 % and every write stream at 99.99 to 100.01 % of line rate in both rate runs, no PAUSE
+    frame).
+25. **Read coalescing is exercised only in the host link bench.** Its case "contiguous read segments
+    leave as one request" merges two reads and fails when the registered fit flag of commit a8ee32c
+    is forced low, but there the segments are driven straight into the host link without the link
+    segment stages, and no top-level test was checked for a read that coalesces.
+26. **Link training acts a cycle later.** In the link PHYs of commit 886dfa2, lock loss, a bit phase
+    change, a tap load after the restore or the sweep, and the quick-retrain and restore time-outs
+    act one cycle later than before, and the tap centre takes three cycles per lane. The lane
+    latency and the sweep windows are unchanged, and `lane_delay`, `link_drop`, `soc_reboot` and the
+    link reset scenarios pass.
+27. **A session change overrides a drop in the same cycle.** In the builder and in the receive side,
+    a session change writes every slot's drop flag from the slots still fetching or pending, so an
+    end with drop that the queue reports in the same cycle does not mark the ended I/O's other
+    slots. The builder would then still send a frame of that I/O that is already streaming, and the
+    receive side would still forward its write segments. This was found by reading the code and kept
+    unchanged; no testbench is known to make the two meet.
 28. **Registered decisions of merge 9736f39.** The MAC transmit buffer's full flag is registered
     from the level of the cycle before, so the buffer may refuse a push with 2,047 of its 2,048
     entries held. Dual-clock FIFO pointers take their enable without the flush term, while the
@@ -291,118 +292,115 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     ahead of their line's tag, and the simulation check covers only the same-cycle case. The table
     queue's staging data still carry the round-robin grant with a fan-out of about 94. Out of
     context on seed 1 the resolver fell from 131.98 to 125.52 MHz on an unchanged path, and one
-    intermediate run of the table controller gave clk_sdram 128.63 MHz against its 133.3 MHz
-    target in the unchanged sequencer, so that figure varies between runs by more than the change;
-    seed 2 was not run for these units. Transport paths left as they were: the queue's session
-    sweep into its search, the receive ready into the beat stage, and the builder lane's verdict
-    into its output beat. The placed paths from the MAC's core reset into its transmit buffer RAM
-    (14.4 to 15.6 ns, five cells) ran through the crossing FIFO's full flag, which held the raw
-    flush, and commit f631368 takes that flag from a flip-flop (runs/pnr/cuts.rst).
+    intermediate run of the table controller gave clk_sdram 128.63 MHz against its 133.3 MHz target
+    in the unchanged sequencer, so that figure varies between runs by more than the change; seed 2
+    was not run for these units. Transport paths left as they were: the queue's session sweep into
+    its search, the receive ready into the beat stage, and the builder lane's verdict into its
+    output beat. The placed paths from the MAC's core reset into its transmit buffer RAM (14.4 to
+    15.6 ns, five cells) ran through the crossing FIFO's full flag, which held the raw flush, and
+    commit f631368 takes that flag from a flip-flop (runs/pnr/cuts.rst).
 29. **Completion entry words.** Since commit a437ebf a completion entry passes the segment stages as
-    the entry and two word segments. The data link layer's replay timer counts while a packet
-    waits for its words, and in a bench trial that was not kept a gap of 20,000 cycles between the
-    entry and its words retrained the link, the entry still arriving intact. The transport sends
-    the words right behind the entry, so only a stalled stage would leave such a gap. An entry
-    waiting for its words holds the transaction layer, so other ports wait too. The transaction
-    layer takes the head of the port's queue as a word without checking its kind in hardware, so a
-    lost word would take the next segment; the simulation asserts that no word is lost. The host
-    link bench's check that a dropped entry's packet does not wait for its words was not seen to
-    fail, because the next segment's valid ends that packet one cycle later in the bench, and its
-    "acknowledged" part was not seen to fail on its own. The host link suite now takes about 13 min.
-30. **Registered decisions of merges 4209abe and 2ba1004.** Each value now taken from a register
-    a cycle early has a simulation check against the value it replaces, seen to fail on a broken
-    copy, but none is proven. Behaviour that moved by a cycle: a newly arrived read head holds the
+    the entry and two word segments. The data link layer's replay timer counts while a packet waits
+    for its words, and in a bench trial that was not kept a gap of 20,000 cycles between the entry
+    and its words retrained the link, the entry still arriving intact. The transport sends the words
+    right behind the entry, so only a stalled stage would leave such a gap. An entry waiting for its
+    words holds the transaction layer, so other ports wait too. The transaction layer takes the head
+    of the port's queue as a word without checking its kind in hardware, so a lost word would take
+    the next segment; the simulation asserts that no word is lost. The host link bench's check that
+    a dropped entry's packet does not wait for its words was not seen to fail, because the next
+    segment's valid ends that packet one cycle later in the bench, and its "acknowledged" part was
+    not seen to fail on its own. The host link suite now takes about 13 min.
+30. **Registered decisions of merges 4209abe and 2ba1004.** Each value now taken from a register a
+    cycle early has a simulation check against the value it replaces, seen to fail on a broken copy,
+    but none is proven. Behaviour that moved by a cycle: a newly arrived read head holds the
     coalescing state one cycle; a link drop no longer holds the receive stage 0 column, which the
     next cycle drops anyway; the non-posted credit is released a cycle later; tap reports leave
-    every second cycle (12 taps in 24 cycles); realign starts and stops a link receive cycle
-    later, as a plain copy without an equality check; a flash command from the SoC starts one
-    cycle later; a peer table write reaches the ports a cycle later; transport counters lag
-    their events by a cycle; a ring register access takes two cycles more; a payload read after
-    an idle cycle starts one cycle later. A dual-clock FIFO's full flag stays up for the cycle after
-    a flush, so a column that the link receive side pushes in exactly that cycle counts as an
-    overflow and retrains the link. The flash controller's copy of the register request is
-    correct only because the register bus holds the request for a cycle before raising valid,
-    which the simulation checks. The per-port flip-flops of the session renewal and the table
-    loss are kept apart from merging, which an earlier record found to cost wire for wider lines;
-    for these two bits it was not measured.
-31. **Link receive column stages.** Received columns reach the receive FIFO three clk_link_rx
-    cycles later than before, and a column that finds the FIFO full starts the retrain four
-    cycles after its push instead of one, so up to three later columns can still be written
-    before the PHY leaves the up state. The data link layer drops or aborts them as at any link
-    drop, but a packet that arrived whole just before a retrain is now more often left for the
-    replay. The registered tap moves, sweep verdict, last restore entry and tap load end have
-    simulation checks that were seen to fail on broken copies, but none is proven. The
-    out-of-context stand-in for DELAYF drops the tap load and tap move, so their per-lane copies
-    are timed only in the whole device. The host link bench's
-    check that no write is lost or repeated across an overflow retrain was not seen to fail: it
-    still passed with the overflow return cut. The bench forces the overflow by holding the FIFO
-    empty flag rather than by real back-pressure, and its overflow checks were written with the
+    every second cycle (12 taps in 24 cycles); realign starts and stops a link receive cycle later,
+    as a plain copy without an equality check; a flash command from the SoC starts one cycle later;
+    a peer table write reaches the ports a cycle later; transport counters lag their events by a
+    cycle; a ring register access takes two cycles more; a payload read after an idle cycle starts
+    one cycle later. A dual-clock FIFO's full flag stays up for the cycle after a flush, so a column
+    that the link receive side pushes in exactly that cycle counts as an overflow and retrains the
+    link. The flash controller's copy of the register request is correct only because the register
+    bus holds the request for a cycle before raising valid, which the simulation checks. The
+    per-port flip-flops of the session renewal and the table loss are kept apart from merging, which
+    an earlier record found to cost wire for wider lines; for these two bits it was not measured.
+31. **Link receive column stages.** Received columns reach the receive FIFO three clk_link_rx cycles
+    later than before, and a column that finds the FIFO full starts the retrain four cycles after
+    its push instead of one, so up to three later columns can still be written before the PHY leaves
+    the up state. The data link layer drops or aborts them as at any link drop, but a packet that
+    arrived whole just before a retrain is now more often left for the replay. The registered tap
+    moves, sweep verdict, last restore entry and tap load end have simulation checks that were seen
+    to fail on broken copies, but none is proven. The out-of-context stand-in for DELAYF drops the
+    tap load and tap move, so their per-lane copies are timed only in the whole device. The host
+    link bench's check that no write is lost or repeated across an overflow retrain was not seen to
+    fail: it still passed with the overflow return cut. The bench forces the overflow by holding the
+    FIFO empty flag rather than by real back-pressure, and its overflow checks were written with the
     change, not from the specification apart from it.
 32. **Block RAM sites spread each split-merge across the die.** The fixed sites of
-    constraints/ebr_compact.csv put a port's split data, split PI and staging memories on the
-    middle row by the link's transmit side and its merge memories by its own pins, so on run m5 of
-    commit 356e423 the logic of port 2's split-merge spans x 4 to 105 (10 to 90 % of its cells),
-    and split-merge nets of ports 0 and 2 are among the largest groups of long nets through the
-    area where the routes' overuse gathers (x 0 to 31, y 32 to 63; runs/pnr/routes.rst, section
-    10, `make region-nets`). Sites that keep each split-merge together in its port's band
-    (constraints/ebr_bands.csv) were tried on commit a50990c and were behind the compact sites
-    from the first iterations (runs/pnr/static.rst, section 1). The netlist without the block
-    RAMs' collision bypass (commit d56e860) routes with the compact sites, so they are kept.
+    constraints/ebr_compact.csv put a port's split data, split PI and staging memories on the middle
+    row by the link's transmit side and its merge memories by its own pins, so on run m5 of commit
+    356e423 the logic of port 2's split-merge spans x 4 to 105 (10 to 90 % of its cells), and
+    split-merge nets of ports 0 and 2 are among the largest groups of long nets through the area
+    where the routes' overuse gathers (x 0 to 31, y 32 to 63; runs/pnr/routes.rst, section 10, `make
+    region-nets`). Sites that keep each split-merge together in its port's band
+    (constraints/ebr_bands.csv) were tried on commit a50990c and were behind the compact sites from
+    the first iterations (runs/pnr/static.rst, section 1). The netlist without the block RAMs'
+    collision bypass (commit d56e860) routes with the compact sites, so they are kept.
 33. **Block RAM reads that collide with a write are undefined.** Since commit d56e860 `ram_sdp`
-    builds no collision bypass, so a read of the address written in the same cycle returns
-    undefined data, as on the block RAM. That no unit consumes such a read rests on the unit,
-    top-level and long benches, in which a colliding read returns the inverted word; a collision
-    that no bench provokes, or whose read a bench does not check, would not be seen. Of the users
-    only the MAC counters were read for it (runs/area/README.rst, section Collision Bypass of the
-    Block RAMs).
+    builds no collision bypass, so a read of the address written in the same cycle returns undefined
+    data, as on the block RAM. That no unit consumes such a read rests on the unit, top-level and
+    long benches, in which a colliding read returns the inverted word; a collision that no bench
+    provokes, or whose read a bench does not check, would not be seen. Of the users only the MAC
+    counters were read for it (runs/area/README.rst, section Collision Bypass of the Block RAMs).
 34. **The static placer does not hold regions.** The flow's placer is now the static placer
     (scripts/pnr.sh), whose routes of commit d56e860 gave clk_link_rx 99.51 to 123.69 MHz without
     timing; the receive side is held by its lanes only with the heap placer (`FLOORPLAN=1`), whose
     two placements of d56e860 routed once (clk_link_rx 113.82 MHz) and failed once
     (runs/pnr/static.rst, section 4).
 35. **Resets on the primary network rest on an assumption.** The core reset and the link receive
-    reset reach their registers over primary clock networks through their own DCCAs (commits
-    d5186ff and 92e5bd0). nextpnr gives the network no delay, as for a clock, so the release is
-    timed as the chain's clock-to-output and its route to the DCCA; that the network's insertion
-    delay equals the clock's within the 0.30 ns skew bound is assumed, as in item 19, and has not
-    been measured. The two resets take the last two of the eight global nets that can reach fabric
-    inputs (scripts/route_settings.py), so no further net can go that way. Out of context the
-    DCCA is a plain wire (scripts/ooc/stand_ins.sv), so a unit's reset release is timed there over
-    general routing.
-36. **What the unit cuts changed and left.** The cuts of runs/pnr/globals.rst, section 2 add a
-    cycle in several places: every context cache request and fill word (pick register), a
-    received link packet (data link receive stage), a read's tag planning in the transmit
-    transaction layer, the transport's write segments (output stage), the port's receive beats
-    (second stage), the merge stream (bank output registers), the split slot release to the
-    ports, and an unmapped-write event's sticky flag; each is inside a valid/ready handshake or
-    argued in its commit message, and the unit suites, the short set and the long set pass, but
-    no bench forces every such timing. Several cuts rest on a rule checked by a simulation
-    assertion only: the builder's frame-drop flag leaves out terms that cannot reach a frame at
-    the lane output, the flash access decodes the request a cycle before its valid because the
-    register bus holds it, the register decoder's areas never overlap, and the receive stage's
-    session epoch drops a verdict from before a session change. Paths still over four LUT levels
-    are listed in the commit messages: the transport queue's scan (7 to 8), the builder's issue
-    decision (5 to 7), the fill tracker's release mark compare (6), the flash access's trial and
-    engine paths (7 to 8), the transmit transaction layer into the data link layer's main beat
-    (6), the data link layer's own receive and transmit cones (7 to 9 out of context), and the
-    port segment stages into the transmit transaction layer (8 to 9). A stage in front of the data
-    link layer's transmit side was not built, because the session-change discard rule would have
-    to cover it. Commit 0938b0b clears the completion ring's packet start on a session flush, as
-    the request ring's already was; no bench forces a packet cut by that flush.
+    reset reach their registers over primary clock networks through their own DCCAs (commits d5186ff
+    and 92e5bd0). nextpnr gives the network no delay, as for a clock, so the release is timed as the
+    chain's clock-to-output and its route to the DCCA; that the network's insertion delay equals the
+    clock's within the 0.30 ns skew bound is assumed, as in item 19, and has not been measured. The
+    two resets take the last two of the eight global nets that can reach fabric inputs
+    (scripts/route_settings.py), so no further net can go that way. Out of context the DCCA is a
+    plain wire (scripts/ooc/stand_ins.sv), so a unit's reset release is timed there over general
+    routing.
+36. **What the unit cuts changed and left.** The cuts of runs/pnr/globals.rst, section 2 add a cycle
+    in several places: every context cache request and fill word (pick register), a received link
+    packet (data link receive stage), a read's tag planning in the transmit transaction layer, the
+    transport's write segments (output stage), the port's receive beats (second stage), the merge
+    stream (bank output registers), the split slot release to the ports, and an unmapped-write
+    event's sticky flag; each is inside a valid/ready handshake or argued in its commit message, and
+    the unit suites, the short set and the long set pass, but no bench forces every such timing.
+    Several cuts rest on a rule checked by a simulation assertion only: the builder's frame-drop
+    flag leaves out terms that cannot reach a frame at the lane output, the flash access decodes the
+    request a cycle before its valid because the register bus holds it, the register decoder's areas
+    never overlap, and the receive stage's session epoch drops a verdict from before a session
+    change. Paths still over four LUT levels are listed in the commit messages: the transport
+    queue's scan (7 to 8), the builder's issue decision (5 to 7), the fill tracker's release mark
+    compare (6), the flash access's trial and engine paths (7 to 8), the transmit transaction layer
+    into the data link layer's main beat (6), the data link layer's own receive and transmit cones
+    (7 to 9 out of context), and the port segment stages into the transmit transaction layer (8 to
+    9). A stage in front of the data link layer's transmit side was not built, because the
+    session-change discard rule would have to cover it. Commit 0938b0b clears the completion ring's
+    packet start on a session flush, as the request ring's already was; no bench forces a packet cut
+    by that flush.
 37. **Receive backlog PAUSE rests on assumed figures.** A port asks for PAUSE while a write frame
     waits for a split slot with 768 RX FIFO entries, from 1,536 entries until 128, and after a link
     outage until at most one slot is busy. With the 16 KiB RX FIFO every case of doc/budgets.rst
     (write buffers and the retrain bound) fits for a partner that honours PAUSE, but the partner's
     reaction allowance (two pause quanta, IEEE 802.3 annex 31B) is taken as assumed, and a partner
-    slower to stop can still overflow the FIFO. The marks were chosen so that both rate runs keep
-    98 % per stream; lower marks missed it, because every PAUSE episode can hold the partner for a
-    read frame's time, and each rate run is one deterministic seed. `worst_mix_steady`, the
-    steady-state input at the worst mix, passed on the RTL before the repair too, so it is not
-    shown to catch the fault that it stands for.
+    slower to stop can still overflow the FIFO. The marks were chosen so that both rate runs keep 98
+    % per stream; lower marks missed it, because every PAUSE episode can hold the partner for a read
+    frame's time, and each rate run is one deterministic seed. `worst_mix_steady`, the steady-state
+    input at the worst mix, passed on the RTL before the repair too, so it is not shown to catch the
+    fault that it stands for.
 38. **A reconfiguration restarts the session at 1.** The session counter is kept across the board
-    reset and moves on at every core reset, but PROGRAMN and the trial fall-back configure the device
-    again and the counter starts at 1 from its initial value. A SoC that kept its state and last saw
-    session 1 would take the reconfigured device for its old peer.
+    reset and moves on at every core reset, but PROGRAMN and the trial fall-back configure the
+    device again and the counter starts at 1 from its initial value. A SoC that kept its state and
+    last saw session 1 would take the reconfigured device for its old peer.
 39. **ACK and credit latency rest on a derivation.** ACK and freed credit wait 204 core cycles, and
     the longest wait of a due word (108 columns, Detailed Behaviour, Host link) gives at most 246
     columns from a packet's verdict to its ACK. `ack_latency` measures the partner's view on one
@@ -413,11 +411,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     device put a COM symbol inside one of its packets at 570 µs and the link retrained. On commit
     4186f7b the same variant and two others pass. The cause was not found, so it is not known to be
     gone rather than moved.
-41. **The X-random build keeps initial values fixed.** `tap_skew` runs on a build with
-    `--x-assign unique` and random reset values, so a read past an array end takes a random value.
-    With `--x-initial unique` as well, design checks fire at 1 ns (the link receive lane's FIFO
-    flags) and the transport receive parser stops on a fatal check at 63 ns, before the board reset
-    reaches the units, so that option is not used and unreset registers start from fixed values.
+41. **The X-random build keeps initial values fixed.** `tap_skew` runs on a build with `--x-assign
+    unique` and random reset values, so a read past an array end takes a random value. With
+    `--x-initial unique` as well, design checks fire at 1 ns (the link receive lane's FIFO flags)
+    and the transport receive parser stops on a fatal check at 63 ns, before the board reset reaches
+    the units, so that option is not used and unreset registers start from fixed values.
 42. **PORT_OWN_MAC before its first write.** The MAC takes the station address from `PORT_OWN_MAC`,
     whose reset value is 0, so until the SoC writes it after a core reset (and for up to 0.5 µs
     after a port domain's reset) PAUSE frames carry source address 00-00-00-00-00-00 and a PAUSE to
