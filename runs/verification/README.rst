@@ -182,3 +182,52 @@ runs 2\ :sup:`32` core cycles, about 57 s), the unreachable ``default`` arms of 
 machines, the receive error paths of ``gmac_rx`` (preamble errors, ``RX_ER``, frames too long)
 and PAUSE reception in ``gmac_tx``, and the error counters of ``link_regs`` and
 ``register_bus`` (NAKs, replays, ECC corrections), which no scenario provokes.
+
+Repairs of the Faults Seen at the Pins
+======================================
+
+Each fault found at the device's pins on commit a998462 has a top-level scenario written from the
+specification apart from the RTL change that mends it. Every scenario was run on the RTL of
+a998462, where it must fail, and on commit 4186f7b, where it must pass (``make tb-long``, 64
+passed, 0 failed). The first failure of each on a998462 is given below.
+
+=======================  ============================================================  ========
+Scenario                 First failure on a998462                                      4186f7b
+=======================  ============================================================  ========
+``retrain_write_load``   I/O 0x1042 ends ``PORT_RESET``, 2 to 3 frames cut on every    PASS
+                         port
+``slow_credit_writes``   4 of 12 I/Os never get an entry, 4 frames cut per port        PASS
+``ack_loss_writes``      I/O 0x1201 ends ``PORT_RESET``, 2 frames cut per port         PASS
+``worst_mix_steady``     passed on a998462 too, so it is not shown to catch its fault  PASS
+``overrun_no_pause``     4 of 13 I/Os without an entry 200 µs after the credit         PASS
+                         returns
+``rx_reset_sweep``       position 4 (reset 5.29 µs after the first frame starts) gets  PASS
+                         no entry
+``reset_core_rxc``       ``RX_UNMATCHED`` 63:32 is 2 on every port with no new frame,  PASS
+                         and a 72-byte old frame lands in the new control ring
+``pause_own_address``    a PAUSE to the new ``PORT_OWN_MAC`` does not hold port 1,     PASS
+                         one to the old fixed address holds port 2, PAUSE frames
+                         carry 02-00-00-00-00-1p
+``board_reset_session``  the first INIT after the board reset carries own session      PASS
+                         0001, as before it
+``posted_burst``         32 MWRs of 224 bytes retrain the link (``LINK_STATE``         PASS
+                         0x00010017)
+``ack_latency``          a packet waits 723 columns for its ACK (P2 3,220 ns after     PASS
+                         P1)
+``init_gap``             INIT gap of 1,088 columns at 334.4 µs                         PASS
+``init_gap_naks``        INIT gap of 1,082 columns at 634.3 µs (10 % NAKed)            PASS
+``read_only_writes``     a write to 0x10008 sets ``STATUS`` bit 6                      PASS
+``tap_skew``             ``link_rx_phy`` check fires from 69.3 µs in the X-random      PASS
+                         build
+``pll_lock_hold``        a lock held 40 ``clk_ref`` cycles releases a domain after     PASS
+                         0.16 µs
+=======================  ============================================================  ========
+
+With the backlog PAUSE and the 4 KiB RX FIFO, ``slow_credit_writes`` and ``ack_loss_writes`` still
+failed (three and one frames cut per port), because a frame that waits for a split slot did not fit
+the FIFO; the 16 KiB FIFO mends both. ``overrun_no_pause`` then lost no frame with twelve writes,
+so it sends twenty. The port and link scenarios first shared one dispatch number range, which
+ran the wrong scenario under a name; the link ones now start at 200. The variants of
+``worst_mix_steady`` with ``+rate_batch=1`` and ``+mix_shift`` of 8 or 208 and with
+``+rate_batch=2 +mix_shift=8`` pass on 4186f7b; on a998462 the first of them had failed with a COM
+symbol inside a device packet, whose cause was not found.
