@@ -242,7 +242,7 @@ and the grant stage's value enables (9 to 10 cells) lead.
 ``make hold`` passes on all eight (``clk_core`` 0.010 ns worst on six, 0.061 ns on l5 and 0.058 ns
 on l6; every other clock 0.064 ns or more, against the assumed 0.30 ns skew). ``make crossings``
 passes on all eight. ``make pll-arc`` and ``make flash-image`` pass on l5, whose bitstream packs
-(not committed), and ``placement.png`` shows its routed placement. On fa4b95c the unit suites, the short set, the four-state run (6,330,000 checks)
+(not committed), and ``placement.png`` showed its routed placement until ``release.rst``. On fa4b95c the unit suites, the short set, the four-state run (6,330,000 checks)
 and the netlist smoke test (28 checks) pass, and the long set passed on 475501f, whose RTL differs
 only in the completion ring.
 

@@ -81,18 +81,21 @@ The state of each route at that time is given below.
 Seed    Least overused      Last iteration       Router2
         (iteration)         (overused)           minutes
 ======  ==================  ===================  ==========
-7       7,117 (70)          70 (7,117)           67
-1       7,706 (71)          71 (7,706)           69
-3       7,597 (75)          75 (7,597)           70
-8       7,522 (73)          74 (7,542)           70
+7       6,259 (86)          87 (6,294)           87
+1       6,005 (90)          90 (6,005)           91
+3       6,026 (91)          92 (6,184)           90
+8       5,720 (92)          92 (5,720)           90
 ======  ==================  ===================  ==========
 
-The overuse fell on every seed without turning up, but slowly: 7,117 to 7,706 overused wires after
-70 to 75 iterations and 67 to 70 minutes of router2, where the static
+The overuse fell on every seed without turning up, but slowly: 5,720 to 6,259 overused wires after
+87 to 92 iterations and 87 to 91 minutes of router2, where the static
 placements of commit d56e860 had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in
 40 to 44 minutes (``static.rst``, section 2). The congestion of the last heat maps is spread over
 the die, with no 16 by 16 tile block above 9 % of it, the largest around the hub where the
-ports' segments meet the transaction layer (x 16 to 31, y 48 to 63). The netlist is larger than
+ports' segments meet the transaction layer (x 16 to 31, y 48 to 63). By net, the overuse of seed 7
+at iteration 79 belongs to the transports of ports 3 and 2 (10.0 and 7.3 %), the two resolvers
+(6.8 and 6.7 %), port 0's split-merge (5.7 %), the table controller (5.5 %) and the host link's
+receive transaction layer (3.7 %), spread like the logic itself. The netlist is larger than
 that of fa4b95c by 1,158 LUT4, 2,005 flip-flops and 24 block RAMs (91 % of the block RAM sites
 used), and the new block RAMs moved 52 others, so the routes start from a fuller and changed
 placement. Which of these slows the router was not separated.
