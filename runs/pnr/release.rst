@@ -83,15 +83,15 @@ The state of each route at that time is given below.
 Seed    Least overused      Last iteration       Router2
         (iteration)         (overused)           minutes
 ======  ==================  ===================  ==========
-7       6,259 (86)          87 (6,294)           87
+7       6,259 (86)          88 (6,276)           88
 1       6,005 (90)          90 (6,005)           91
 3       6,026 (91)          92 (6,184)           90
 8       5,720 (92)          92 (5,720)           90
 ======  ==================  ===================  ==========
 
-The overuse fell on every seed without turning up, but slowly: 5,720 to 6,259 overused wires after
-87 to 92 iterations and 87 to 91 minutes of router2, where the static
-placements of commit d56e860 had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in
+The overuse fell on every seed, with small rises between iterations, but slowly: 5,720 to 6,259 overused wires after
+88 to 92 iterations and 88 to 91 minutes of router2, where the static
+placements of commit d56e860, routed without timing, had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in
 40 to 44 minutes (``static.rst``, section 2). The congestion of the last heat maps is spread over
 the die, with no 16 by 16 tile block above 9 % of it, the largest around the hub where the
 ports' segments meet the transaction layer (x 16 to 31, y 48 to 63). By net, the overuse of seed 7

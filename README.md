@@ -93,7 +93,7 @@ once from a clean checkout of it with `make pnr-seeds` on the committed seeds (r
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,829 LUT4, 4,082 CCU2C, 948 DPR16X4, 46,650 FF, 190 DP16KD and 3 DCCA on commit 4186f7b; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC, the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 4186f7b on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz; none had finished routing when the session ended (5,720 to 6,259 overused wires after 87 to 92 iterations of router2 with timing), so no clock of this netlist is known routed and the release criterion is not met (known issues, item 1) |
+| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 4186f7b on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz; none had finished routing when the session ended (5,720 to 6,259 overused wires after 88 to 92 iterations of router2 with timing), so no clock of this netlist is known routed and the release criterion is not met (known issues, item 1) |
 | Hold | not run on commit 4186f7b, because no seed finished routing (known issues, items 1 and 19) |
 | Clock crossings | netlist form passes on commit bef647c (CI dry run, 921 cross-clock register inputs); the routed form needs a route and was not run on commit 4186f7b (known issues, item 13) |
 | Bitstream and flash image | not made for commit 4186f7b, because no seed finished routing; the flow self-test (CI) builds and checks a flash image from a routed test design |
@@ -105,7 +105,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 1. **No route of the repaired RTL; the release criterion is not met.** `make pnr-seeds` on a clean
    checkout of commit 4186f7b, on the committed seeds 7, 1, 3 and 8 fixed before the run, placed all
    four, but none had finished routing when the session ended: 5,720 to 6,259 overused wires after
-   87 to 92 iterations and 87 to 91 minutes of router2 with timing, falling on every seed
+   88 to 92 iterations and 88 to 91 minutes of router2 with timing, falling on every seed
    (runs/pnr/release.rst). The placement estimates miss clk_core (64.61 to 68.07 MHz against 75),
    clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive clock (101.86 to 109.81 MHz)
    on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop into the stage
