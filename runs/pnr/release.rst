@@ -7,8 +7,7 @@ out once with the flow as committed: a clean clone of the repository, an empty b
 ``make pnr-seeds``, which synthesizes the design and places and routes the seeds of ``SEEDS`` side
 by side with ``scripts/pnr.sh`` and its defaults (static placer, compact block RAM sites, router2
 with timing, rise 0.05, box margin 16). Every one of the four seeds is reported below, and the
-figures are nextpnr's, from each run's ``summary.txt``. The hold, crossing, PLL arc and flash image
-results are those of the make targets on each run's folder. The flow uses no allow-fail or
+figures are nextpnr's, from each run's placement and routing logs. The flow uses no allow-fail or
 allow-unconstrained option. The runs shared the machine's 15 cores with the release testbench runs.
 
 1. The Seeds
@@ -83,14 +82,14 @@ The state of each route at that time is given below.
 Seed    Least overused      Last iteration       Router2
         (iteration)         (overused)           minutes
 ======  ==================  ===================  ==========
-7       6,259 (86)          88 (6,276)           88
-1       6,005 (90)          90 (6,005)           91
-3       6,026 (91)          92 (6,184)           90
-8       5,720 (92)          92 (5,720)           90
+7       4,225 (112)         118 (4,345)          128
+1       3,943 (121)         122 (3,948)          132
+3       4,346 (122)         122 (4,346)          131
+8       4,437 (106)         125 (4,561)          131
 ======  ==================  ===================  ==========
 
-The overuse fell on every seed, with small rises between iterations, but slowly: 5,720 to 6,259 overused wires after
-88 to 92 iterations and 88 to 91 minutes of router2, where the static
+The overuse fell on every seed, with small rises between iterations, but slowly: 3,943 to 4,437 overused wires after
+118 to 125 iterations and 128 to 132 minutes of router2, where the static
 placements of commit d56e860, routed without timing, had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in
 40 to 44 minutes (``static.rst``, section 2). The congestion of the last heat maps is spread over
 the die, with no 16 by 16 tile block above 9 % of it, the largest around the hub where the
