@@ -74,32 +74,33 @@ host link pink, table controller cyan, glue grey), before routing.
 4. Routing
 ==========
 
-Router2 ran with timing on all four placements side by side. None had finished when this record
-was written, and the session that ran them ended with them, so no route of this netlist exists.
-The state of each route at that time is given below.
+Router2 ran with timing on all four placements side by side. None had finished when this record was
+written, and the session that ran them ended with them, so no route of this netlist exists. The
+state of each route at that time is given below.
 
 ======  ==================  ===================  ==========
 Seed    Least overused      Last iteration       Router2
         (iteration)         (overused)           minutes
 ======  ==================  ===================  ==========
-7       4,225 (112)         118 (4,345)          128
-1       3,943 (121)         122 (3,948)          132
-3       4,346 (122)         122 (4,346)          131
-8       4,437 (106)         125 (4,561)          131
+7       3,909 (137)         137 (3,909)          155
+1       3,536 (136)         141 (3,967)          158
+3       3,636 (135)         140 (3,869)          159
+8       3,785 (145)         145 (3,785)          159
 ======  ==================  ===================  ==========
 
-The overuse fell on every seed, with small rises between iterations, but slowly: 3,943 to 4,437 overused wires after
-118 to 125 iterations and 128 to 132 minutes of router2, where the static
-placements of commit d56e860, routed without timing, had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in
-40 to 44 minutes (``static.rst``, section 2). The congestion of the last heat maps is spread over
-the die, with no 16 by 16 tile block above 9 % of it, the largest around the hub where the
-ports' segments meet the transaction layer (x 16 to 31, y 48 to 63). By net, the overuse of seed 7
-at iteration 79 belongs to the transports of ports 3 and 2 (10.0 and 7.3 %), the two resolvers
-(6.8 and 6.7 %), port 0's split-merge (5.7 %), the table controller (5.5 %) and the host link's
-receive transaction layer (3.7 %), spread like the logic itself. The netlist is larger than
-that of fa4b95c by 1,158 LUT4, 2,005 flip-flops and 24 block RAMs (91 % of the block RAM sites
-used), and the new block RAMs moved 52 others, so the routes start from a fuller and changed
-placement. Which of these slows the router was not separated.
+The overuse fell quickly at first and then flattened: the least of the four seeds was 3,536 to 3,909
+overused wires, at iterations 135 to 145, and after 137 to 145 iterations and 155 to 159 minutes of
+router2 it stood at 3,785 to 3,967, where the static placements of commit d56e860, routed without
+timing, had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in 40 to 44 minutes
+(``static.rst``, section 2). The congestion of the last heat maps is spread over the die, with no 16
+by 16 tile block above 9 % of it, the largest around the hub where the ports' segments meet the
+transaction layer (x 16 to 31, y 48 to 63). By net, the overuse of seed 7 at iteration 79 belongs to
+the transports of ports 3 and 2 (10.0 and 7.3 %), the two resolvers (6.8 and 6.7 %), port 0's
+split-merge (5.7 %), the table controller (5.5 %) and the host link's receive transaction layer (3.7
+%), spread like the logic itself. The netlist is larger than that of fa4b95c by 1,158 LUT4, 2,005
+flip-flops and 24 block RAMs (91 % of the block RAM sites used), and the new block RAMs moved 52
+others, so the routes start from a fuller and changed placement. Which of these slows the router was
+not separated.
 
 5. Checks on the Routes
 =======================
@@ -112,9 +113,9 @@ the pack with every port constrained passes.
 6. What Stays Open
 ==================
 
-The release criterion (the committed seed and one of three others meeting every clock with hold,
-all four reported) is not met on commit 4186f7b: no seed finished routing. The placement estimates
+The release criterion (the committed seed and one of three others meeting every clock with hold, all
+four reported) is not met on commit 4186f7b: no seed finished routing. The placement estimates
 already miss ``clk_core`` (64.61 to 68.07 MHz), ``clk_link_tx`` (74.00 to 117.87 MHz) and port 3's
-receive clock (101.86 to 109.81 MHz) on every seed, which routes with timing have raised by up to
-a seventh on earlier netlists but which no route has yet shown here. The routed figures of the
-earlier netlist (fa4b95c, ``globals.rst``) do not carry over to this one.
+receive clock (101.86 to 109.81 MHz) on every seed, which routes with timing have raised by up to a
+seventh on earlier netlists but which no route has yet shown here. The routed figures of the earlier
+netlist (fa4b95c, ``globals.rst``) do not carry over to this one.

@@ -73,7 +73,7 @@ run again only when the content of its inputs changes.
 A row's figures come from the commit it names. Every release check below was made on the RTL of
 commit 4186f7b, the repairs of the faults seen at the device's pins, and the image was laid out
 once from a clean checkout of it with `make pnr-seeds` on the committed seeds (runs/pnr/release.rst).
-`.ci/run` passed on a fresh clone of commit bef647c (the RTL of 4186f7b with the coverage exclusions) with an empty HOME and an empty build folder in 9 min 25 s, beside the four place and route runs of the layout; later commits change documents and run records only.
+`.ci/run` passed on fresh clones of commit bef647c (the RTL of 4186f7b with the coverage exclusions) in 9 min 25 s and of commit 3dd65ee in 6 min 23 s, each with an empty HOME and an empty build folder beside the four place and route runs of the layout; later commits change the README and run records only.
 
 | Item | State |
 |---|---|
@@ -93,7 +93,7 @@ once from a clean checkout of it with `make pnr-seeds` on the committed seeds (r
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,829 LUT4, 4,082 CCU2C, 948 DPR16X4, 46,650 FF, 190 DP16KD and 3 DCCA on commit 4186f7b; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 4186f7b on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz; none had finished routing when the session ended (3,943 to 4,437 overused wires after 118 to 125 iterations of router2 with timing), so no clock of this netlist is known routed and the release criterion is not met (known issues, item 1) |
+| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 4186f7b on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz; none had finished routing when the session ended (the overuse flattened at a least of 3,536 to 3,909 wires within 137 to 145 iterations of router2 with timing), so no clock of this netlist is known routed and the release criterion is not met (known issues, item 1) |
 | Hold | not run on commit 4186f7b, because no seed finished routing (known issues, items 1 and 19) |
 | Clock crossings | netlist form passes on commit bef647c (CI dry run, 921 cross-clock register inputs); the routed form needs a route and was not run on commit 4186f7b (known issues, item 13) |
 | Bitstream and flash image | not made for commit 4186f7b, because no seed finished routing; the flow self-test (CI) builds and checks a flash image from a routed test design |
@@ -104,20 +104,20 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 
 1. **No route of the repaired RTL; the release criterion is not met.** `make pnr-seeds` on a clean
    checkout of commit 4186f7b, on the committed seeds 7, 1, 3 and 8 fixed before the run, placed all
-   four, but none had finished routing when the session ended: 3,943 to 4,437 overused wires after
-   118 to 125 iterations and 128 to 132 minutes of router2 with timing, falling on every seed
-   (runs/pnr/release.rst). The placement estimates miss clk_core (64.61 to 68.07 MHz against 75),
-   clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive clock (101.86 to 109.81 MHz)
-   on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop into the stage
-   open flags, 12.64 ns of routing on seed 7, and the receive clock's the PAUSE decode, which now
-   compares the received address with the held station address; out of context the MAC meets
-   rgmii_rxc at 191.20 MHz routed, so that estimate comes from the spread of the full placement. The
-   repairs add 1,158 LUT4, 2,005 flip-flops and 24 block RAMs (190 of 208 sites) to the netlist of
-   commit fa4b95c, whose routes with timing met every clock (runs/pnr/globals.rst, section 5), and
-   the new block RAMs moved 52 others; which of these slows the router was not separated. The seeds
-   of that earlier netlist were chosen from its routes after they had passed, so its result is no
-   evidence that the flow closes a netlist on seeds fixed in advance. Hold rests on the assumed skew
-   (items 19 and 35) even where a route exists.
+   four, but none had finished routing when the session ended: after 137 to 145 iterations and 155
+   to 159 minutes of router2 with timing the overuse had flattened at a least of 3,536 to 3,909
+   wires on every seed (runs/pnr/release.rst). The placement estimates miss clk_core (64.61 to 68.07
+   MHz against 75), clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive clock (101.86
+   to 109.81 MHz) on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop
+   into the stage open flags, 12.64 ns of routing on seed 7, and the receive clock's the PAUSE
+   decode, which now compares the received address with the held station address; out of context the
+   MAC meets rgmii_rxc at 191.20 MHz routed, so that estimate comes from the spread of the full
+   placement. The repairs add 1,158 LUT4, 2,005 flip-flops and 24 block RAMs (190 of 208 sites) to
+   the netlist of commit fa4b95c, whose routes with timing met every clock (runs/pnr/globals.rst,
+   section 5), and the new block RAMs moved 52 others; which of these slows the router was not
+   separated. The seeds of that earlier netlist were chosen from its routes after they had passed,
+   so its result is no evidence that the flow closes a netlist on seeds fixed in advance. Hold rests
+   on the assumed skew (items 19 and 35) even where a route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 4186f7b has 45,829 LUT4, 4,082
    CCU2C and 948 DPR16X4, and 62,114 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
