@@ -111,6 +111,7 @@ run_one() {
   local xrandom=""
   case "$test" in
     line_rate|line_rate_small) limit=2700; sim_us=5000 ;;
+    worst_mix_steady) limit=2700; sim_us=24000 ;;
     case:read_fragmented|case:write_fragmented|case:context_rewrite) sim_us=8000 ;;
   esac
   if [ -n "$xrandom_binary" ] && [[ " $xrandom_tests " == *" $test "* ]]; then

@@ -238,18 +238,50 @@
   // Steady state at the worst mix
   // ==========================================================================
   // One-frame I/Os on every port both ways, each frame with two data and
-  // two PI segments, five I/Os ahead per stream. The rate is printed
-  // but not checked, because the device may pause a port with a backlog.
+  // two PI segments, five I/Os ahead per stream, in several seeded runs. A
+  // seed draws the offsets and the lead of each port's first frame, because
+  // the ports' frames keep their relative phase for the whole run. The rate
+  // is printed but not checked, because the device may pause a port with a
+  // backlog.
   task automatic scenario_worst_mix_steady();
     int unsigned cuts [4];
+    logic [63:0] unmatched [4];
+    logic [63:0] value;
+    int unsigned retrains;
+    int unsigned first_seed;
+    int          runs;
+    int          ios;
     rate_bar     = 0.0;
     rate_md_span = 7;
     if (!$value$plusargs("rate_batch=%d", rate_batch)) rate_batch = 8;
     if (!$value$plusargs("mix_shift=%d", rate_data_shift)) rate_data_shift = 0;
+    if (!$value$plusargs("steady_seed=%d", first_seed)) first_seed = 1;
+    if (!$value$plusargs("steady_runs=%d", runs)) runs = 4;
+    if (!$value$plusargs("steady_ios=%d", ios)) ios = 64;
     standard_start("steady state at the worst mix");
-    read_cut_counts(cuts);
-    line_rate_phase(1'b0, 1, 24, 'h1300, 5);
-    expect_no_cuts(cuts, "steady state at the worst mix");
+
+    for (int r = 0; r < runs; r++) begin
+      int unsigned seed = first_seed + r;
+      rate_seed = 32'h9E37_79B9 * seed;
+      for (int p = 0; p < 4; p++) rate_lead_us[p] = 0.01 * rate_draw(3384);
+      $display("[%0t] steady state: seed %0d, first frames %0.2f %0.2f %0.2f %0.2f us late", $time, seed,
+               rate_lead_us[0], rate_lead_us[1], rate_lead_us[2], rate_lead_us[3]);
+      read_cut_counts(cuts);
+      for (int p = 0; p < 4; p++) reg_read(port_register(p, RX_UNMATCHED), unmatched[p]);
+      retrains = soc.retrain_count;
+
+      line_rate_phase(1'b0, 1, ios, 'h1300 + 256 * r * ((ios + RATE_STRIDE - 1) / RATE_STRIDE), 5);
+
+      expect_no_cuts(cuts, $sformatf("steady state at the worst mix, seed %0d", seed));
+      for (int p = 0; p < 4; p++) begin
+        reg_read(port_register(p, RX_UNMATCHED), value);
+        expect_that(value[31:0] == unmatched[p][31:0], $sformatf("seed %0d: port %0d left %0d data frames unmatched",
+                                                                 seed, p, value[31:0] - unmatched[p][31:0]));
+      end
+      expect_that(soc.retrain_count == retrains, $sformatf("seed %0d: %0d retrains without a disturbance", seed,
+                                                           soc.retrain_count - retrains));
+    end
+    rate_seed = 0;
   endtask
 
   // ==========================================================================

@@ -1110,7 +1110,7 @@
   // posted, as a SoC would tell the initiator to go.
   localparam int  RATE_SKIP       = 3;      // ramp frames of each stream
   localparam int  RATE_MIN_FRAMES = 8;
-  localparam int  RATE_STRIDE     = 32;     // contexts of a stream, one set each
+  localparam int  RATE_STRIDE     = 32;     // contexts of a stream in a block of 256
 
   class link_sample;
     realtime         time_ps;
@@ -1165,6 +1165,30 @@
   int rate_md_span      = 8;
   int rate_data_shift   = 0;
 
+  // Draws of a seeded phase. Seed 0 keeps the fixed offsets and the ports'
+  // frames in step.
+  int unsigned rate_seed = 0;
+  real         rate_lead_us [4];
+
+  function automatic int unsigned rate_draw(input int unsigned range);
+    rate_seed ^= rate_seed << 13;
+    rate_seed ^= rate_seed >> 17;
+    rate_seed ^= rate_seed << 5;
+    return rate_seed % range;
+  endfunction
+
+  // Every further 32 I/Os of a stream take contexts 256 higher, so no two
+  // I/Os close together share a set
+  function automatic int rate_context(input int base, input int stream, input int k);
+    return base + 256 * (k / RATE_STRIDE) + RATE_STRIDE * stream + k % RATE_STRIDE;
+  endfunction
+
+  function automatic bit rate_member(input int base, input int stream, input int context_number);
+    int offset = context_number - base;
+    int blocks = (rate_plans[stream].size() + RATE_STRIDE - 1) / RATE_STRIDE;
+    return offset >= 0 && offset < 256 * blocks && offset % 256 / RATE_STRIDE == stream;
+  endfunction
+
   // Page edges of both regions fall at different blocks from I/O to I/O
   function automatic io_plan rate_io(input int base, input int stream, input int k, input bit block_size,
                                      input int unsigned length);
@@ -1172,8 +1196,12 @@
     bit direction   = stream[0];
     int data_offset = (1000 + rate_data_shift + 1304 * k + 520 * stream) % PAGE_BYTES / 8 * 8;
     int md_offset   = PAGE_BYTES - 8 * ((3 * k + stream) % rate_md_span + 1);
-    io_plan plan    = new_io(base + RATE_STRIDE * stream + k, direction, port, block_size, length, data_offset,
-                             md_offset);
+    io_plan plan;
+    if (rate_seed != 0) begin
+      data_offset = 8 * (1 + int'(rate_draw(PAGE_BYTES / 8 - 1)));
+      md_offset   = PAGE_BYTES - 8 * (1 + int'(rate_draw(rate_md_span)));
+    end
+    plan = new_io(rate_context(base, stream, k), direction, port, block_size, length, data_offset, md_offset);
     return plan;
   endfunction
 
@@ -1239,15 +1267,13 @@
     if (stream[0]) begin
       foreach (seen_frames[port][f]) begin
         header_t header = get_header(seen_frames[port][f].payload);
-        if (header.ok && header.context_number >= base + RATE_STRIDE * stream &&
-            header.context_number < base + RATE_STRIDE * (stream + 1))
+        if (header.ok && rate_member(base, stream, header.context_number))
           times.push_back(seen_frames[port][f].start_time);
       end
     end else begin
       foreach (sent_frames[port][f]) begin
         header_t header = get_header(sent_frames[port][f].payload);
-        if (header.ok && header.context_number >= base + RATE_STRIDE * stream &&
-            header.context_number < base + RATE_STRIDE * (stream + 1))
+        if (header.ok && rate_member(base, stream, header.context_number))
           times.push_back(sent_frames[port][f].start_time);
       end
     end
@@ -1329,7 +1355,13 @@
     end
     expect_that(held_ports == 4, "line rate: first starts not taken in 200 us");
     for (int s = 0; s < 8; s += 2)
-      for (int k = 0; k < rate_ahead - 1 && k < ios; k++) queue_io_frames(rate_plans[s][k]);
+      fork
+        automatic int stream = s;
+        begin
+          if (rate_seed != 0) #(rate_lead_us[stream / 2] * 1.0e6);
+          for (int k = 0; k < rate_ahead - 1 && k < ios; k++) queue_io_frames(rate_plans[stream][k]);
+        end
+      join_none
 
     rate_streams_done = 0;
     for (int s = 0; s < 8; s++)
