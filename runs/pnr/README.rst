@@ -16,7 +16,9 @@ collision bypass (commit d56e860), every placement of d56e860 and 74afb31 that w
 (``static.rst``). With the resets on primary clock networks and the unit cuts
 (``globals.rst``) every placement routed, and run l7t of commit fa4b95c, the placement of seed
 7 routed with timing, meets every clock with hold (``clk_core`` 80.06 MHz), and so do seeds 1, 3
-and 8 (runs l1t, l3t and l8t), the three others of the release runs.
+and 8 (runs l1t, l3t and l8t), the three others of the release runs. The layout of the repaired
+RTL, commit 4186f7b, did not route on any of the committed seeds within the flow's limit
+(``release.rst``).
 
 Runs
 ====
@@ -75,6 +77,10 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                     e330ebc,                                            (with timing) meets
                     2d0cb6e,                                            every clock,
                     fa4b95c                                             clk_core 80.06 MHz
+``release.rst``     4186f7b     static 4, committed     64.6-68.1       none routed in the
+                                seeds; a998462 seed 7                   240-minute limit;
+                                                                        a998462 seed 7
+                                                                        routed, 79.60 MHz
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

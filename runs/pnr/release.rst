@@ -6,9 +6,15 @@ The image of commit 4186f7b, the RTL that repairs the faults seen at the device'
 out once with the flow as committed: a clean clone of the repository, an empty build folder, and
 ``make pnr-seeds``, which synthesizes the design and places and routes the seeds of ``SEEDS`` side
 by side with ``scripts/pnr.sh`` and its defaults (static placer, compact block RAM sites, router2
-with timing, rise 0.05, box margin 16). Every one of the four seeds is reported below, and the
-figures are nextpnr's, from each run's placement and routing logs. The flow uses no allow-fail or
-allow-unconstrained option. The runs shared the machine's 15 cores with the release testbench runs.
+with timing, rise 0.05, box margin 16, a limit of 240 minutes a route). Every one of the four seeds
+is reported below, and the figures are nextpnr's, from each run's placement and routing logs. The
+flow uses no allow-fail or allow-unconstrained option.
+
+A first run of the same commit was stopped after 155 to 159 minutes of routing, before the flow's
+limit. The run of this record was made again from a clean clone of commit 994a383, whose RTL,
+constraints and scripts are those of 4186f7b. Its synthesis and its four placements are the same
+as the first run's, file for file, and its routes repeated the first run's curves. It shared the
+machine's 15 cores with the routes of section 6 and with testbench runs.
 
 1. The Seeds
 ============
@@ -74,48 +80,104 @@ host link pink, table controller cyan, glue grey), before routing.
 4. Routing
 ==========
 
-Router2 ran with timing on all four placements side by side. None had finished when this record was
-written, and the session that ran them ended with them, so no route of this netlist exists. The
-state of each route at that time is given below.
+Router2 ran with timing on all four placements side by side, and every route reached the flow's
+limit of 240 minutes without finishing, so ``scripts/pnr.sh`` ended it and reported the seed as
+failed. No route of this netlist exists. The routes' states at the limit are given below.
 
-======  ==================  ===================  ==========
-Seed    Least overused      Last iteration       Router2
-        (iteration)         (overused)           minutes
-======  ==================  ===================  ==========
-7       3,909 (137)         137 (3,909)          155
-1       3,536 (136)         141 (3,967)          158
-3       3,636 (135)         140 (3,869)          159
-8       3,785 (145)         145 (3,785)          159
-======  ==================  ===================  ==========
+======  ==================  ==========  ==============
+Seed    Least overused      Iterations  Last overused
+        (iteration)
+======  ==================  ==========  ==============
+7       3,534 (182)         182         3,534
+1       2,981 (165)         196         3,861
+3       3,636 (135)         180         4,286
+8       2,971 (197)         206         3,605
+======  ==================  ==========  ==============
 
-The overuse fell quickly at first and then flattened: the least of the four seeds was 3,536 to 3,909
-overused wires, at iterations 135 to 145, and after 137 to 145 iterations and 155 to 159 minutes of
-router2 it stood at 3,785 to 3,967, where the static placements of commit d56e860, routed without
-timing, had come to 1,773 to 2,031 wires at iterations 72 to 77 and routed in 40 to 44 minutes
-(``static.rst``, section 2). The congestion of the last heat maps is spread over the die, with no 16
-by 16 tile block above 9 % of it, the largest around the hub where the ports' segments meet the
-transaction layer (x 16 to 31, y 48 to 63). By net, the overuse of seed 7 at iteration 79 belongs to
-the transports of ports 3 and 2 (10.0 and 7.3 %), the two resolvers (6.8 and 6.7 %), port 0's
-split-merge (5.7 %), the table controller (5.5 %) and the host link's receive transaction layer (3.7
-%), spread like the logic itself. The netlist is larger than that of fa4b95c by 1,158 LUT4, 2,005
-flip-flops and 24 block RAMs (91 % of the block RAM sites used), and the new block RAMs moved 52
-others, so the routes start from a fuller and changed placement. Which of these slows the router was
-not separated.
+The overuse fell quickly at first and then flattened near 3,000 to 4,000 wires from about iteration
+130, moving up and down by a few hundred. The heat maps at the limit put the most overuse around
+the hub where port 1's segments meet the link transmit side (x 16 to 31, y 48 to 63, 10.3 % on
+seeds 7 and 1) and in the rows of the link core logic (y 64 to 79), and the overuse by rows rises
+from the top edge to a peak at y 60 to 71. By net, the overuse of seed 7 at iteration 79 belonged
+to the transports of ports 3 and 2 (10.0 and 7.3 %), the two resolvers (6.8 and 6.7 %), port 0's
+split-merge (5.7 %), the table controller (5.5 %) and the host link's receive transaction layer
+(3.7 %), spread like the logic itself.
+
+A second route of seed 7's placement with the same settings and a limit of 340 minutes, made from
+another output folder, took another course from its first iteration, and had 3,846 overused wires
+at iteration 193 after 260 minutes (least 3,684), so more time alone does not finish the route.
 
 5. Checks on the Routes
 =======================
 
-``make hold``, ``make crossings``, ``make pll-arc``, ``make flash-image`` and the bitstream need a
-routed seed and were not run on this netlist. The netlist form of the crossing check passes on
-commit bef647c (CI dry run: 921 cross-clock register inputs, every one in a listed crossing), and
-the pack with every port constrained passes.
+``make hold``, ``make crossings``, ``make pll-arc`` and ``make flash-image`` were run on the
+committed seed 7 and fail, as each needs a route: the hold and PLL arc checks find no
+``routed.json``, the crossing check finds no ``Routing complete`` in the log, and the flash image
+stops in ``ecpmulti``, which cannot parse the missing bitstream. No bitstream was made. The netlist
+form of the crossing check passes on commit bef647c (CI dry run: 921 cross-clock register inputs,
+every one in a listed crossing), and the pack with every port constrained passes.
 
-6. What Stays Open
+6. Why the Routes Stall
+=======================
+
+The runs below separate the router's timing weights, the netlist and the flow. They were made
+beside the release run and are not part of it.
+
+Routes without timing. The placements of seeds 7 and 1, routed again without timing
+(``ROUTE_FROM``, ``ROUTE_TMDRIV=0``), stalled as well: their least overuse was 2,116 wires at
+iteration 151 and 1,762 at iteration 150, and when they were stopped after 232 minutes
+(iterations 204 and 215) they stood at 3,339 and 2,988. With timing, seed 7 kept 1.6 to 1.9 times
+the overuse at the same iteration (7,371 against 4,600 at iteration 73, 4,273 against 2,207 at
+iteration 150), because router2 weighs present congestion by one minus the square of an arc's
+criticality. The timing weights slow the route, but they are not the main cause.
+
+The netlist before the repairs. A clean clone of commit a998462 (the RTL of fa4b95c, the same flow
+with its own block RAM site table) was placed and routed with ``make pnr SEED=7`` on the same machine
+during the release run. It routed with timing in 39 minutes and 205 iterations and meets every
+clock: ``clk_core`` 79.60 MHz, ``clk_link_rx`` 138.81, ``clk_link_tx`` 138.72, ``clk_port_tx``
+161.45, ``clk_sdram`` 144.68, the RGMII receive clocks 140.77 to 180.25 and ``clk_ref`` 93.90 MHz.
+The two placements of seed 7 compare as follows.
+
+=================================  ================  ================
+Figure                             a998462           4186f7b
+=================================  ================  ================
+Logic cells placed                 60,606 (72.5 %)   62,114 (74.3 %)
+Flip-flops                         44,591            46,596
+Block RAMs                         166 (79.8 %)      190 (91.3 %)
+Placer wire length                 490,206           533,978
+``clk_core`` estimate (MHz)        72.26             68.07
+``rgmii_rxc[3]`` estimate (MHz)    195.92            101.86
+Overused wires, iteration 73       2,227             7,371
+Overused wires, iteration 150      26                4,273
+Route                              205 iterations    none in 240 min
+=================================  ================  ================
+
+Block RAM sites. On a998462 all four RX FIFOs sat in the block RAM row at y 22, the row nearest
+the RGMII pins on the top edge. The site table of 4186f7b keeps ports 1 and 2 there, but puts port
+0's FIFO in the row at y 46 and port 3's in the row at y 82, 82 rows below its pins (x 85 to 98),
+because no row may hold more than one RAM over the average and the upper row had no free site near
+the pins for the new RAMs. Port 3's MAC moved with its FIFO (mean cell position x 113, y 19 on
+a998462, x 118, y 51 on 4186f7b), which gives the receive clock's low estimate. The overuse of seed
+7 rose most in the middle of the die (x 8 to 47, y 40 to 79), where transport cells of ports 2 and
+3 grew from 372 and 233 to 617 and 485 among the hub's. A table with each port's RAMs in a band of
+columns below its pins (``ebr_rows.py --bands``) does not fit, as each port now has 32 RAMs against
+26 sites.
+
+Free block RAM sites. Placing seed 7 with ``EBR_ROWS=0``, the static placer choosing the block RAM
+sites itself, gave a wire length of 619,392 and estimates of 60.05 MHz on ``clk_core`` and 70.38
+MHz on ``rgmii_rxc[3]``, worse on both, so its route was stopped.
+
+The site table of the 16 KiB FIFOs and the denser placement are the likely causes; which of them
+dominates was not separated, and no site plan that keeps each port's FIFO and MAC near its pins was
+tried.
+
+7. What Stays Open
 ==================
 
 The release criterion (the committed seed and one of three others meeting every clock with hold, all
-four reported) is not met on commit 4186f7b: no seed finished routing. The placement estimates
-already miss ``clk_core`` (64.61 to 68.07 MHz), ``clk_link_tx`` (74.00 to 117.87 MHz) and port 3's
-receive clock (101.86 to 109.81 MHz) on every seed, which routes with timing have raised by up to a
-seventh on earlier netlists but which no route has yet shown here. The routed figures of the earlier
-netlist (fa4b95c, ``globals.rst``) do not carry over to this one.
+four reported) is not met on commit 4186f7b: no seed routed within the flow's limit, so hold, the
+routed crossings, the PLL arc, the flash image and the bitstream of this netlist do not exist. The
+placement estimates already miss ``clk_core`` (64.61 to 68.07 MHz), ``clk_link_tx`` (74.00 to
+117.87 MHz) and port 3's receive clock (101.86 to 109.81 MHz) on every seed. The routed figures of
+the earlier netlist (fa4b95c, ``globals.rst``, and a998462 in section 6) do not carry over to this
+one.

@@ -198,7 +198,8 @@ Scenario                 First failure on a998462                               
                          port
 ``slow_credit_writes``   4 of 12 I/Os never get an entry, 4 frames cut per port        PASS
 ``ack_loss_writes``      I/O 0x1201 ends ``PORT_RESET``, 2 frames cut per port         PASS
-``worst_mix_steady``     passed on a998462 too, so it is not shown to catch its fault  PASS
+``worst_mix_steady``     in the form of commit 75926f3, seeds 1, 2 and 4 cut four      PASS
+                         frames (ports 0 and 2, 1, 3), I/O 0x131f ends ``PORT_RESET``
 ``overrun_no_pause``     4 of 13 I/Os without an entry 200 µs after the credit         PASS
                          returns
 ``rx_reset_sweep``       position 4 (reset 5.29 µs after the first frame starts) gets  PASS
@@ -231,3 +232,11 @@ ran the wrong scenario under a name; the link ones now start at 200. The variant
 ``worst_mix_steady`` with ``+rate_batch=1`` and ``+mix_shift`` of 8 or 208 and with
 ``+rate_batch=2 +mix_shift=8`` pass on 4186f7b; on a998462 the first of them had failed with a COM
 symbol inside a device packet, whose cause was not found.
+
+The first form of ``worst_mix_steady`` (one run of 24 I/Os per stream with fixed data offsets and
+every port starting at once) passed on a998462 too. The scenario now runs four seeds of 64 one-frame
+I/Os per stream with drawn data offsets and port start delays (commit 75926f3), and checks as well
+that no data frame is unmatched and that the link does not retrain. Run alone with
+``tb/top/run.sh``, it fails on the RTL of a998462 (8 errors, 472 s) and passes on 75926f3, whose
+RTL is that of 4186f7b (10,326 checks, 10,116 µs simulated, 471 s). The long set and the coverage
+run were not repeated with the new form. Its printed write rates are in the README, known issue 45.

@@ -72,7 +72,9 @@ run again only when the content of its inputs changes.
 
 A row's figures come from the commit it names. Every release check below was made on the RTL of
 commit 4186f7b, the repairs of the faults seen at the device's pins, and the image was laid out
-once from a clean checkout of it with `make pnr-seeds` on the committed seeds (runs/pnr/release.rst).
+once from a clean checkout with that RTL and flow with `make pnr-seeds` on the committed seeds
+(runs/pnr/release.rst). No seed routed within the flow's limit. Commit 75926f3 changes the
+testbench's `worst_mix_steady` only, and was run alone (runs/verification).
 `.ci/run` passed on fresh clones of commit bef647c (the RTL of 4186f7b with the coverage exclusions) in 9 min 25 s and of commit 3dd65ee in 6 min 23 s, each with an empty HOME and an empty build folder beside the four place and route runs of the layout; later commits change the README and run records only.
 
 | Item | State |
@@ -84,40 +86,44 @@ once from a clean checkout of it with `make pnr-seeds` on the committed seeds (r
 | Unit testbenches | all ten suites pass on commit 4186f7b (`make unit`): host link 60 and the link rate bench 8, port path 276, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 33, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner, primitives and case checker |
 | Independent tests from the specification | all four pass on commit 4186f7b (`make spec`): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commit 4186f7b |
-| Top-level testbench, long | 64 passed, 0 failed on commit 4186f7b (`make tb-long`, JOBS=4): every case file, every scenario, the 16 scenarios of the repairs and both rate runs |
+| Top-level testbench, long | 64 passed, 0 failed on commit 4186f7b (`make tb-long`, JOBS=4): every case file, every scenario, the 16 scenarios of the repairs and both rate runs; `worst_mix_steady` in its seeded form of commit 75926f3 passes there when run alone (10,326 checks) and fails on the RTL of commit a998462, and the long set was not run again with it |
 | Rate runs (DR-1, DR-9) | on commit 4186f7b every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 86.7 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none |
-| Line coverage | 95.5 % of 7,609 RTL lines on commit 4186f7b, 62 of 62 tests passing (`make coverage`, JOBS=5, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification); the two register_bus exclusions had stopped matching the RTL at commit b8ef0bd and are gone |
+| Line coverage | 95.5 % of 7,609 RTL lines on commit 4186f7b, 62 of 62 tests passing, `worst_mix_steady` in its earlier form (`make coverage`, JOBS=5, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification); the two register_bus exclusions had stopped matching the RTL at commit b8ef0bd and are gone |
 | Smoke test on the synthesized netlist | passes on the netlist of commit 4186f7b (the netlist mode of tb/top/run.sh on the synthesis of the layout run, 28 checks, 314.2 µs simulated, 7 min to build and 177 s to run) |
 | Four-state run after reset | passes on commit 4186f7b (`make four-state`, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 342 s) |
 | Planted faults | 4 of 4 caught on commit bef647c (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,829 LUT4, 4,082 CCU2C, 948 DPR16X4, 46,650 FF, 190 DP16KD and 3 DCCA on commit 4186f7b; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 4186f7b on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz; none had finished routing when the session ended (the overuse flattened at a least of 3,536 to 3,909 wires within 137 to 145 iterations of router2 with timing), so no clock of this netlist is known routed and the release criterion is not met (known issues, item 1) |
-| Hold | not run on commit 4186f7b, because no seed finished routing (known issues, items 1 and 19) |
-| Clock crossings | netlist form passes on commit bef647c (CI dry run, 921 cross-clock register inputs); the routed form needs a route and was not run on commit 4186f7b (known issues, item 13) |
-| Bitstream and flash image | not made for commit 4186f7b, because no seed finished routing; the flow self-test (CI) builds and checks a flash image from a routed test design |
+| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 994a383 (RTL, constraints and scripts of commit 4186f7b) on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz, and no route finished: each reached the flow's 240-minute limit after 180 to 206 iterations of router2 with timing, with 3,534 to 4,286 wires still overused (least 2,971 to 3,636). No clock of this netlist is known routed and the release criterion is not met (known issues, item 1). The same flow routes seed 7 of commit a998462, the RTL before the repairs, with timing in 39 minutes and meets every clock (clk_core 79.60 MHz) |
+| Hold | `make hold SEED=7` fails on commit 4186f7b: the seed has no route (known issues, items 1 and 19) |
+| Clock crossings | netlist form passes on commit bef647c (CI dry run, 921 cross-clock register inputs); the routed form, `make crossings SEED=7`, fails on commit 4186f7b because the seed has no route (known issues, item 13) |
+| Bitstream and flash image | not made for commit 4186f7b, because no seed routed; `make pll-arc` and `make flash-image` on seed 7 fail for want of a routed design and a bitstream; the flow self-test (CI) builds and checks a flash image from a routed test design |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **No route of the repaired RTL; the release criterion is not met.** `make pnr-seeds` on a clean
-   checkout of commit 4186f7b, on the committed seeds 7, 1, 3 and 8 fixed before the run, placed all
-   four, but none had finished routing when the session ended: after 137 to 145 iterations and 155
-   to 159 minutes of router2 with timing the overuse had flattened at a least of 3,536 to 3,909
-   wires on every seed (runs/pnr/release.rst). The placement estimates miss clk_core (64.61 to 68.07
-   MHz against 75), clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive clock (101.86
-   to 109.81 MHz) on every seed. The worst clk_link_tx estimate is the transmit PHY's `up` flip-flop
-   into the stage open flags, 12.64 ns of routing on seed 7, and the receive clock's the PAUSE
-   decode, which now compares the received address with the held station address; out of context the
-   MAC meets rgmii_rxc at 191.20 MHz routed, so that estimate comes from the spread of the full
-   placement. The repairs add 1,158 LUT4, 2,005 flip-flops and 24 block RAMs (190 of 208 sites) to
-   the netlist of commit fa4b95c, whose routes with timing met every clock (runs/pnr/globals.rst,
-   section 5), and the new block RAMs moved 52 others; which of these slows the router was not
-   separated. The seeds of that earlier netlist were chosen from its routes after they had passed,
-   so its result is no evidence that the flow closes a netlist on seeds fixed in advance. Hold rests
-   on the assumed skew (items 19 and 35) even where a route exists.
+1. **No route of the repaired RTL; the release criterion is not met.** `make pnr-seeds` from a
+   clean checkout with the RTL, constraints and scripts of commit 4186f7b, on the committed seeds 7,
+   1, 3 and 8 fixed before the run, placed all four, and every route reached the flow's limit of 240
+   minutes with 3,534 to 4,286 wires still overused after 180 to 206 iterations of router2 with
+   timing (runs/pnr/release.rst). Hold, the routed crossing check, the PLL arc check and the flash
+   image therefore fail on it, and no bitstream exists. The placement estimates miss clk_core (64.61
+   to 68.07 MHz against 75), clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive
+   clock (101.86 to 109.81 MHz) on every seed. The same flow places and routes seed 7 of commit
+   a998462, the RTL before the repairs, with timing in 39 minutes, and it meets every clock. Against
+   it the repaired netlist uses 74.3 % of the logic cells instead of 72.5 % and 190 block RAMs
+   instead of 166, its placement needs 9 % more wire, and its block RAM site table puts port 0's RX
+   FIFO in the row at y 46 and port 3's in the row at y 82, far from their pins on the top edge,
+   because the site script keeps the rows balanced and the upper row had no free site near the pins.
+   Port 3's MAC follows its FIFO down the die. Routes without timing of the same placements stall as
+   well (least 1,762 and 2,116 wires), and placing the block RAMs freely (`EBR_ROWS=0`) gave 16 %
+   more wire. Which of the site table and the denser placement dominates was not separated, and no
+   site plan that keeps each port's FIFO near its pins was tried. The seeds of the earlier netlist
+   were chosen from its routes after they had passed, so its result is no evidence that the flow
+   closes a netlist on seeds fixed in advance. Hold rests on the assumed skew (items 19 and 35) even
+   where a route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 4186f7b has 45,829 LUT4, 4,082
    CCU2C and 948 DPR16X4, and 62,114 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
@@ -184,7 +190,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     bound only keeps its latency short. The launch flip-flops are placed by the placer, so a
     placement can put one far from its synchronizer; routes of earlier netlists failed the check on
     25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On commit 4186f7b no seed
-    finished routing, so the routed check was not run. The PLL's LOCK output has no timing arc in
+    routed, so the routed check fails there. The PLL's LOCK output has no timing arc in
     nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
     nextpnr's delay model: some pip classes are fitted to zero, the LOCK output pip counts as 50 ps
     and the PLL's own output delay is not added (runs/crossings). The storage of the distributed-RAM
@@ -231,8 +237,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     takes its data through a LUT. Block RAMs written otherwise (the context tags and the flash
     buffer) have logic on their data inputs in the current netlist, but nothing forces it. The gate
     is a workaround: the check still rests on the assumed skew, and a real fix needs the clock
-    tree's skew between a logic tile and a RAM tile. On commit 4186f7b no seed finished routing, so
-    the check was not run.
+    tree's skew between a logic tile and a RAM tile. On commit 4186f7b no seed routed, so the check
+    fails there.
 20. **The link receive delay and input register pins are not checked for hold.** The timing report
     times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes' input logic
     within one clock, and the Trellis database gives them no hold time. The hold check first failed
@@ -243,8 +249,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     held-value crossing), the host link rate bench (tb/unit/hostlink/tb_link_rate.sv) and the port
     bench's backlog checks were written with the code they test. The top-level scenarios of the
     repairs (`tb/top/tb_port_faults.svh`, `tb/top/tb_link_faults.svh`) were written from the
-    specification apart from the code, each seen to fail on the RTL of commit a998462 but
-    `worst_mix_steady`, which passed there too. The host link bench does not check register answers,
+    specification apart from the code, each seen to fail on the RTL of commit a998462. The host link bench does not check register answers,
     and at the top level a posted register write gets no answer, so a write to a read-only register
     is checked there by `STATUS` bit 6 and a read-back only.
 22. **Transport changes of commit a82ed32:** a frame header now carries the own address as it is
@@ -395,9 +400,7 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     reaction allowance (two pause quanta, IEEE 802.3 annex 31B) is taken as assumed, and a partner
     slower to stop can still overflow the FIFO. The marks were chosen so that both rate runs keep 98
     % per stream; lower marks missed it, because every PAUSE episode can hold the partner for a read
-    frame's time, and each rate run is one deterministic seed. `worst_mix_steady`, the steady-state
-    input at the worst mix, passed on the RTL before the repair too, so it is not shown to catch the
-    fault that it stands for.
+    frame's time, and each rate run is one deterministic seed.
 38. **A reconfiguration restarts the session at 1.** The session counter is kept across the board
     reset and moves on at every core reset, but PROGRAMN and the trial fall-back configure the
     device again and the counter starts at 1 from its initial value. A SoC that kept its state and
@@ -428,3 +431,18 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 44. **Reads of a control transmit window answer unsupported.** The window is written only, but it is
     not a register, so the rule that write-only registers read as 0 and answer OK was not applied to
     it; a read sets no status bit.
+45. **Write rate at the worst mix is printed, not checked.** `worst_mix_steady` (commit 75926f3)
+    runs four seeds of 64 one-frame I/Os per stream at the worst mix with drawn data offsets and
+    port start delays. On main every I/O ends good and no frame is cut, but the write streams ran at
+    92.76 to 99.32 % of line rate, 13 of 16 below the 98 % bar of the rate runs, with 3 to 22 PAUSE
+    frames per port and run, while the reads kept 99.21 % or more. On the RTL of commit
+    a998462, which sends no backlog PAUSE, the same runs gave 93.78 to 98.64 % on writes and cut four
+    frames, so the rate is held by the five I/Os ahead of each stream as well as by PAUSE. The two
+    were not separated, and no check covers the write rate at this mix over drawn offsets.
+46. **A start queued behind several table batches.** In a trial of `worst_mix_steady` with drawn
+    table-write batch times (seed 5, not part of the scenario), five streams posted their batches
+    within 1 µs, a start posted behind them was taken 39.6 µs later, and the partner's first frame
+    of that I/O, sent 34.4 µs after the start was posted, was counted unmatched, so the I/O waited
+    for ever; the RTL of commit a998462 behaves the same. Budgets, Start latency (23.1 µs) counts one
+    batch ahead of a start, and the specification sets no bound for several. The scenario keeps its
+    batches staggered, so no test holds this case.
