@@ -75,7 +75,7 @@ commit 4186f7b, the repairs of the faults seen at the device's pins, and the ima
 once from a clean checkout with that RTL and flow with `make pnr-seeds` on the committed seeds
 (runs/pnr/release.rst). No seed routed within the flow's limit. Commit 75926f3 changes the
 testbench's `worst_mix_steady` only, and was run alone (runs/verification).
-`.ci/run` passed on fresh clones of commit bef647c (the RTL of 4186f7b with the coverage exclusions) in 9 min 25 s and of commit 3dd65ee in 6 min 23 s, each with an empty HOME and an empty build folder beside the four place and route runs of the layout; later commits change the README and run records only.
+`.ci/run` passed on a fresh clone of commit e74337c in 9 min 58 s, with an empty HOME and an empty build folder; later commits change the README only.
 
 | Item | State |
 |---|---|
