@@ -423,8 +423,7 @@ module xport_receive
                      && !ends(commit_entry);
 
   // ==========================================================================
-  // Write answers, each held back one segment so that an error can still
-  // mark the last forwarded segment as the frame's last
+  // Write answers
   // ==========================================================================
   typedef struct packed {
     logic [1:0]  slot;
@@ -476,15 +475,11 @@ module xport_receive
     if (head_load)
       head <= waiting_head;
 
-  // The newest forwarded segment always stays here until the next answer
-  // shows that it is not the frame's last. The next answer waits in the
-  // resolver's output stage meanwhile, so it needs no copy here. The
-  // register loads the answer whenever it is empty, so that no handshake
-  // reaches its enable, and a normal answer is taken only then.
+  // The register loads the answer whenever it is empty, so that no
+  // handshake reaches its enable, and a normal answer is taken only then.
   logic held_valid;
   seg_t held;
   logic answer_open;
-  logic next_normal;
   logic final_seen;
   logic error_seen;
   logic closed;
@@ -492,7 +487,6 @@ module xport_receive
   logic discard_now;
   logic answer_normal;
   logic answer_take;
-  logic seg_offer;
   logic held_push;
   logic forward_end;
   logic forward_event;
@@ -500,13 +494,15 @@ module xport_receive
   logic event_load;
   logic commit_event;
 
-  assign discard_now   = closed || slot_drop[head.slot];
+  // A frame goes to the link whole or not at all. The drop of its I/O is
+  // obeyed only up to its first answer, because the resolver looks up every
+  // page of a frame before its first segment and then sends the rest without
+  // error, so a frame once begun is finished and counted.
+  assign discard_now   = closed || (slot_drop[head.slot] && !forwarded_any);
   assign answer_normal = !answer.error && !discard_now;
 
   assign answer_open  = head_valid && !final_seen;
-  assign next_normal  = answer_valid && answer_open && answer_normal;
-  assign seg_offer    = held_valid && (held.frame_last || next_normal);
-  assign held_push    = seg_offer && !write_seg_valid;
+  assign held_push    = held_valid && !write_seg_valid;
   assign answer_ready = answer_open && (!answer_normal || !held_valid);
   assign answer_take  = answer_valid && answer_ready;
 
@@ -579,17 +575,9 @@ module xport_receive
       end
     end
 
-  // An error or a dropped I/O makes the newest forwarded segment the last
-  logic mark_last;
-
-  assign mark_last = answer_take && !answer_normal;
-
-  // The frame-last bit lies in the low half
   always_ff @(posedge clk) begin
     if (!held_full[0])
       held[SEG_HALF-1:0] <= answer[SEG_HALF-1:0];
-    else if (mark_last)
-      held.frame_last <= 1'b1;
     if (!held_full[1])
       held[SEG_BITS-1:SEG_HALF] <= answer[SEG_BITS-1:SEG_HALF];
   end
@@ -634,6 +622,8 @@ module xport_receive
         $fatal(1, "xport_receive: held flag copies differ");
       if (out_empty != {2{!write_seg_valid}})
         $fatal(1, "xport_receive: output stage flag copies differ");
+      if (answer_take && answer.error && forwarded_any)
+        $fatal(1, "xport_receive: error answer after a forwarded segment of its frame");
     end
 `endif
 

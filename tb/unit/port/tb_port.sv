@@ -363,10 +363,12 @@ module tb_port;
   logic [63:0]   fail_address = '1;
   bit            hold_payload = 1'b0;
   bit            hold_ring = 1'b0;
+  bit            hold_writes = 1'b0;
 
   // As in the link, no word is taken in the cycle of a session change
   assign seg_ready     = !(hold_ring && seg.kind == SEG_RING) &&
-                         !(session_renewed && seg.kind == SEG_RING_WORD);
+                         !(session_renewed && seg.kind == SEG_RING_WORD) &&
+                         !(hold_writes && (seg.kind == SEG_WRITE_DATA || seg.kind == SEG_WRITE_PI));
   assign payload_ready = (cycle % 5) != 3;
 
   // An entry goes to the host once both of its words have followed it, low
@@ -1493,6 +1495,97 @@ module tb_port;
       check(index >= 0 && ring_entries[index][23:16] == 8'(ST_GOOD),
             "receive flush: read I/O of the port ends GOOD");
     end
+
+    // ------------------------------------------------------------------------
+    // SDRAM reset while a write frame is on its way to the link and a second
+    // waits behind it: the first is written whole, data and PI, and counted,
+    // the second writes nothing
+    // ------------------------------------------------------------------------
+    reg_write(REG_CPL_TAIL, 64'(ring_entries.size()));
+    contexts[16'h171B] = make_context(16'h171B, DIR_WRITE, ACTION_PASS, 24);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h171B);
+    wait_started(1);
+    entries_before = ring_entries.size();
+    segment_mark   = segments_seen.size();
+    hold_writes    = 1'b1;
+    for (int f = 0; f < 2; f++) begin
+      build_data_frame(16'h171B, 8 * f, 8, -1);
+      send_frame(BEAT_GOOD);
+    end
+    waited_from = cycle;
+    while (!(dut.u_xport.u_receive.forwarded_any && !dut.u_xport.u_receive.waiting_empty)
+           && cycle - waited_from < TIMEOUT)
+      @(posedge clk);
+    check(dut.u_xport.u_receive.forwarded_any && !dut.u_xport.u_receive.waiting_empty,
+          "table lost: first frame begun, second committed behind it");
+    table_lost = 1'b1;
+    repeat (300) @(posedge clk);
+    hold_writes = 1'b0;
+    wait_entries(entries_before + 1);
+    table_lost = 1'b0;
+    check_fields(ring_entries[entries_before], ST_TABLE_LOST, 8, "table lost");
+    check(segments_seen.size() - segment_mark == 12,
+          $sformatf("table lost: nine write segments and the entry (%0d segments)",
+                    segments_seen.size() - segment_mark));
+    c = contexts[16'h171B];
+    for (int b = 0; b < 16; b++) begin
+      same      = 1'b1;
+      untouched = 1'b1;
+      value     = pi_bytes(block_guard(16'h171B, b, 512), c.app_tag, c.ref_seed_in + 32'(b));
+      for (int j = 0; j < 512; j++) begin
+        if (!host_equal(data_address(c, b) + 64'(j), data_byte(16'h171B, b, j)))
+          same = 1'b0;
+        if (host_written.exists(data_address(c, b) + 64'(j)))
+          untouched = 1'b0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (!host_equal(pi_address(c, b) + 64'(k), value[8 * k +: 8]))
+          same = 1'b0;
+        if (host_written.exists(pi_address(c, b) + 64'(k)))
+          untouched = 1'b0;
+      end
+      if (b < 8)
+        check(same, $sformatf("table lost: block %0d data and PI in host memory", b));
+      else
+        check(untouched, $sformatf("table lost: block %0d not written", b));
+    end
+
+    // A session renewal in the same place drops the frame whole, without an
+    // entry
+    contexts[16'h181C] = make_context(16'h181C, DIR_WRITE, ACTION_PASS, 8);
+    reg_write(PORT_BASE + 32'(PORT_CMD_START), 64'h181C);
+    wait_started(1);
+    entries_before = ring_entries.size();
+    failed_io      = 0;
+    hold_writes    = 1'b1;
+    build_data_frame(16'h181C, 0, 8, -1);
+    send_frame(BEAT_GOOD);
+    waited_from = cycle;
+    while (!dut.u_xport.u_receive.forwarded_any && cycle - waited_from < TIMEOUT)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    session_renewed <= 1'b1;
+    @(posedge clk);
+    session_renewed <= 1'b0;
+    hold_writes     = 1'b0;
+    wait_started(0);
+    waited_from = cycle;
+    while ((link_queue.size() > 0 || link_state != 0) && cycle - waited_from < TIMEOUT)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    check(ring_entries.size() == entries_before && failed_io == 1,
+          "session mid-frame: no entry, the I/O counted");
+    c = contexts[16'h181C];
+    untouched = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      for (int j = 0; j < 512; j++)
+        if (host_written.exists(data_address(c, b) + 64'(j)))
+          untouched = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (host_written.exists(pi_address(c, b) + 64'(k)))
+          untouched = 1'b0;
+    end
+    check(untouched, "session mid-frame: nothing of the frame written");
 
     // Every split slot is free once the port is idle, including those of
     // frames that were dropped or failed
