@@ -349,6 +349,10 @@ Code  Name             Meaning
 
 A refused start writes its entry at once, without touching the context.
 
+When an SDRAM reset fails a write I/O, a frame whose first segment has already gone to the host link
+is written whole, data and PI, and counts in ``blocks_done``, and the frames queued behind it are
+dropped unwritten. Host memory therefore holds no block of the I/O beyond ``blocks_done``.
+
 Abort
 -----
 
