@@ -30,6 +30,7 @@ module hostlink
   input  logic                  clk_core,
   input  logic                  rst_core,
   input  logic [15:0]           session_seed,
+  output logic                  session_advance,
 
   // Port segment queues and buffers
   input  logic [PORTS-1:0]      seg_valid,
@@ -507,6 +508,7 @@ module hostlink
     .free_posted_units (free_posted_units),
     .free_nonposted    (free_nonposted),
     .session_clear     (session_clear),
+    .session_advance   (session_advance),
     .retrain_request   (retrain_dll),
     .pause_request     (pause_request),
     .own_session       (own_session),

@@ -45,6 +45,7 @@ module link_dll (
 
   // Status
   output logic         session_clear,
+  output logic         session_advance,
   output logic         retrain_request,
   output logic         pause_request,
   output logic [15:0]  own_session,
@@ -227,12 +228,14 @@ module link_dll (
   logic        got_update;
   logic        got_init;
   logic        session_match;
+  logic        advance_next;
 
   // Received words are registered before they are decoded
   logic        word_valid_q;
   logic [55:0] word_q;
   logic        own_match;
   logic        peer_match;
+  logic        peer_none;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -244,6 +247,7 @@ module link_dll (
     word_q     <= control_bytes[55:0];
     own_match  <= {control_bytes[31:24], control_bytes[39:32]} == own_session;
     peer_match <= {control_bytes[15:8], control_bytes[23:16]} == peer_session;
+    peer_none  <= peer_session == 16'd0;
   end
 
   assign word_type     = word_q[7:0];
@@ -254,7 +258,19 @@ module link_dll (
   assign got_ack    = word_valid_q && word_type == WORD_ACK    && phase == PH_UP;
   assign got_init   = word_valid_q && word_type == WORD_INIT   && phase != PH_DOWN;
 
-  assign session_match = own_match && peer_match;
+  // Set by the first exchange completed after configuration and kept across
+  // core resets. Before it, a peer may still remember a session of an
+  // earlier configuration, whose counter started from the same value.
+  /* verilator lint_off PROCASSINIT */
+  logic exchanged = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  // While no peer session is held, nothing matches. An INIT that then names
+  // the own session before the first exchange may come from such a peer, so
+  // the own session moves on instead of completing, and the next INIT shows
+  // that peer a new side.
+  assign session_match = own_match && peer_match && !peer_none;
+  assign advance_next  = got_init && own_match && peer_none && !exchanged;
 
   // An INIT from a new peer, or one that no longer knows this side, clears
   // the data link layer. An INIT that names both sessions completes the
@@ -264,6 +280,7 @@ module link_dll (
   // right behind it is still judged in the old phase, and a word dropped that
   // way is covered by the repeats of INIT and UPDATE and by replay.
   logic        complete;
+  logic        advance;
   logic [15:0] new_peer;
   logic [27:0] update_limits;
 
@@ -289,12 +306,14 @@ module link_dll (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       complete   <= 1'b0;
+      advance    <= 1'b0;
       purge      <= 1'b0;
       got_nak    <= 1'b0;
       got_update <= 1'b0;
     end else begin
-      complete   <= got_init && ((!session_match && own_match) ||
-                                 (session_match && phase == PH_EXCHANGE));
+      complete   <= got_init && !advance_next &&
+                    ((!session_match && own_match) || (session_match && phase == PH_EXCHANGE));
+      advance    <= advance_next;
       purge      <= got_ack || (word_valid_q && word_type == WORD_NAK && phase == PH_UP) ||
                     (got_init && session_match);
       got_nak    <= word_valid_q && word_type == WORD_NAK && phase == PH_UP;
@@ -314,7 +333,8 @@ module link_dll (
   // Phase and sessions
   // ==========================================================================
   // The own session comes from a counter outside the core reset and is held
-  // from the first cycle after the reset.
+  // from the first cycle after the reset. An advance here is also sent to
+  // the counter, so the next core reset moves on from the advanced value.
   logic session_taken;
 
   always_ff @(posedge clk or posedge rst)
@@ -327,7 +347,8 @@ module link_dll (
       if (!session_taken) begin
         own_session   <= (session_seed == 16'd0) ? 16'd1 : session_seed;
         session_taken <= 1'b1;
-      end
+      end else if (advance)
+        own_session <= (own_session == 16'hFFFF) ? 16'd1 : own_session + 16'd1;
 
       if (!phy_up)
         phase <= PH_DOWN;
@@ -343,7 +364,12 @@ module link_dll (
       end
     end
 
-  assign session_clear = clear;
+  always_ff @(posedge clk)
+    if (complete)
+      exchanged <= 1'b1;
+
+  assign session_clear   = clear;
+  assign session_advance = advance;
 
   // ==========================================================================
   // Packet verdicts

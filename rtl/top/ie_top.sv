@@ -81,6 +81,7 @@ module ie_top
   logic        link_eclk_stop;
   logic        link_divider_reset;
   logic [15:0] session_seed;
+  logic        session_advance;
 
   logic        rst_core;
   logic        rst_core_board;
@@ -109,6 +110,7 @@ module ie_top
     .clk_core           (clk_core),
     .rst_core_board     (rst_core_board),
     .request_core       (reset_request),
+    .session_advance    (session_advance),
     .reset_async        (reset_async),
     .board_reset_async  (board_reset_async),
     .link_eclk_stop     (link_eclk_stop),
@@ -728,6 +730,7 @@ module ie_top
     .clk_core          (clk_core),
     .rst_core          (rst_core_unit[UNIT_HOSTLINK]),
     .session_seed      (session_seed),
+    .session_advance   (session_advance),
     .seg_valid         (link_seg_valid),
     .seg_ready         (link_seg_ready),
     .seg               (link_seg),

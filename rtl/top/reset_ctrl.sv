@@ -16,6 +16,7 @@ module reset_ctrl #(
   input  logic               clk_core,
   input  logic               rst_core_board,     // board and PLL reset of clk_core only
   input  logic [DOMAINS-1:0] request_core,       // pulses in clk_core
+  input  logic               session_advance,    // pulse in clk_core
 
   output logic [DOMAINS-1:0] reset_async,        // to each domain's reset_sync
   output logic               board_reset_async,  // board and PLL only
@@ -215,11 +216,13 @@ module reset_ctrl #(
   // Session counter
   // ==========================================================================
   // Counts the starts of core resets, board resets and PLL A losses
-  // included, so the link sees a new session after each one. The counter and
-  // its edge detector have no reset and start from their configuration
-  // values, because a board reset must move the session on, not restart it.
-  // The core reset level is asserted asynchronously by the board reset, so
-  // it passes two flip-flops before its edge is taken.
+  // included, so the link sees a new session after each one, and the
+  // advances of the data link layer, so the next reset moves on from the
+  // session in use. The counter and its edge detector have no reset and
+  // start from their configuration values, because a board reset must move
+  // the session on, not restart it. The core reset level is asserted
+  // asynchronously by the board reset, so it passes two flip-flops before
+  // its edge is taken.
   /* verilator lint_off PROCASSINIT */
   (* keep *) logic core_reset_meta   = 1'b1;
   logic            core_reset_seen   = 1'b1;
@@ -227,12 +230,42 @@ module reset_ctrl #(
   logic [15:0]     session           = 16'd1;
   /* verilator lint_on PROCASSINIT */
 
+  // The advance crossing is reset on this side for as long as its source
+  // side is, so the source toggle clearing at a PLL A loss is not taken
+  // for an advance.
+  logic advance_reset;
+  logic advance_ref;
+  logic core_reset_start;
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref)
+      advance_reset <= 1'b1;
+    else
+      advance_reset <= ~held_a_core;
+
+  pulse_sync u_session_advance (
+    .src_clk   (clk_core),
+    .src_rst   (rst_core_board),
+    .src_pulse (session_advance),
+    .dst_clk   (clk_ref),
+    .dst_rst   (advance_reset),
+    .dst_pulse (advance_ref)
+  );
+
+  function automatic logic [15:0] next_session(input logic [15:0] value);
+    return (value == 16'hFFFF) ? 16'd1 : value + 16'd1;
+  endfunction
+
+  assign core_reset_start = core_reset_seen && !core_reset_last;
+
   always_ff @(posedge clk_ref) begin
     core_reset_meta <= reset_level[CORE];
     core_reset_seen <= core_reset_meta;
     core_reset_last <= core_reset_seen;
-    if (core_reset_seen && !core_reset_last)
-      session <= (session == 16'hFFFF) ? 16'd1 : session + 1'b1;
+    if (core_reset_start && advance_ref)
+      session <= next_session(next_session(session));
+    else if (core_reset_start || advance_ref)
+      session <= next_session(session);
   end
 
   assign session_seed = session;

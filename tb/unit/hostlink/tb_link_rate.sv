@@ -143,6 +143,7 @@ module tb_link_rate;
     .free_posted_units (free_posted_units),
     .free_nonposted    (free_nonposted),
     .session_clear     (session_clear),
+    .session_advance   (),
     .retrain_request   (retrain_request),
     .pause_request     (pause_request),
     .own_session       (own_session),
@@ -587,13 +588,19 @@ module tb_link_rate;
     #2us;
     phy_up = 1'b1;
 
-    // Session exchange: an INIT that names the device's session
+    // Session exchange: a first INIT that names no session, then one that
+    // names the device's session once the device holds the partner's
     repeat (200) @(posedge clk_core);
-    device_session = own_session;
     init    = '0;
     init[0] = 8'h30;
     init[1] = 8'h70;
     init[2] = 8'h01;
+    send_control(init);
+    fork
+      wait (peer_session == 16'h7001);
+      #20us;
+    join_any
+    device_session = own_session;
     init[3] = device_session[15:8];
     init[4] = device_session[7:0];
     send_control(init);

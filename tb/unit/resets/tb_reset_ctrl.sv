@@ -32,6 +32,7 @@ module tb_reset_ctrl;
   logic        pll_a_lock    = 1'b0;
   logic        pll_b_lock    = 1'b0;
   logic [7:0]  request_core  = '0;
+  logic        session_advance = 1'b0;
   logic [7:0]  reset_async;
   logic        board_reset_async;
   logic        rst_core_board;
@@ -49,6 +50,7 @@ module tb_reset_ctrl;
     .clk_core           (clk_core),
     .rst_core_board     (rst_core_board),
     .request_core       (request_core),
+    .session_advance    (session_advance),
     .reset_async        (reset_async),
     .board_reset_async  (board_reset_async),
     .link_eclk_stop     (link_eclk_stop),
@@ -64,6 +66,7 @@ module tb_reset_ctrl;
   realtime session_time;
   logic [15:0] session_last;
   bit      session_moved_out_of_reset = 1'b0;
+  bit      advance_window = 1'b0;
 
   for (genvar domain = 0; domain < 8; domain++) begin : g_watch
     always @(negedge reset_async[domain])
@@ -74,7 +77,7 @@ module tb_reset_ctrl;
 
   always @(session_seed) begin
     session_time = $realtime;
-    if (session_last !== 16'hxxxx && !reset_async[0])
+    if (session_last !== 16'hxxxx && !reset_async[0] && !advance_window)
       session_moved_out_of_reset = 1'b1;
     session_last = session_seed;
   end
@@ -93,6 +96,20 @@ module tb_reset_ctrl;
     @(posedge clk_core);
     #1;
     request_core[domain] = 1'b0;
+  endtask
+
+  // One advance of the data link layer, with the time the counter may take
+  // to follow it
+  task automatic advance();
+    advance_window = 1'b1;
+    @(posedge clk_core);
+    #1;
+    session_advance = 1'b1;
+    @(posedge clk_core);
+    #1;
+    session_advance = 1'b0;
+    ref_cycles(6);
+    advance_window = 1'b0;
   endtask
 
   task automatic wait_release(input int limit_cycles);
@@ -181,6 +198,20 @@ module tb_reset_ctrl;
     end
     check(session_seed == 16'd2, "other requests leave the session");
 
+    // Advances of the data link layer
+    advance();
+    check(session_seed == 16'd3, "an advance moves the session on");
+    fork
+      advance();
+      begin
+        ref_cycles(1);
+        request(0);
+      end
+    join
+    wait (reset_async[0]);
+    wait_release(200);
+    check(session_seed == 16'd5, "an advance beside a core request moves the session on twice");
+
     // Board reset while the SoC keeps its state
     ref_cycles(20);
     board_reset_n = 1'b0;
@@ -189,10 +220,12 @@ module tb_reset_ctrl;
     lock_time = $realtime;
     wait_release(400);
     ref_cycles(40);
-    check(session_seed == 16'd3, "board reset moves the session on");
+    check(session_seed == 16'd6, "board reset moves the session on");
     check(fall_time[0] - lock_time >= 64 * REF_PERIOD, "core held 64 cycles after the board reset");
 
-    // PLL A loss
+    // PLL A loss, with the advance toggle set beforehand, so its clearing
+    // must not count
+    advance();
     session_before = session_seed;
     @(posedge clk_ref);
     #3;
