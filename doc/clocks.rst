@@ -230,17 +230,25 @@ configuration.
 Clock-Domain Crossings
 ======================
 
-Every signal that leaves its clock domain passes one of the synchronizers of ``rtl/common``, or
-the MAC's own receive FIFO, which works like ``async_fifo``. The one exception is the session
-number of the reset controller, which the data link layer takes in the first cycle after a core
-reset. Its counter has no reset, so the board reset does not clear it. It is 1 after configuration
-and moves on by one, skipping 0, at the start of every core reset, including the core reset that a
-board reset or a loss of PLL A lock gives. The 1 is the flip-flops' initial value, which Yosys turns
-into their ``REGSET`` setting (``SET`` on bit 0 only), the value that the configuration logic loads
-into every ECP5 flip-flop at start-up. The counter takes the core's reset level through two
-``clk_ref`` flip-flops, because the board reset asserts that level asynchronously, and so changes on
-the third ``clk_ref`` edge after the level rises, at least 29 ``clk_ref`` cycles before the level
-falls again.
+Every signal that leaves its clock domain passes one of the synchronizers of ``rtl/common``, or the
+MAC's own receive FIFO, which works like ``async_fifo``. The one exception is the session number of
+the reset controller, which the data link layer takes in the first cycle after a core reset. Its
+counter has no reset, so the board reset does not clear it. It is 1 after configuration and moves on
+by one, skipping 0, at the start of every core reset, including the core reset that a board reset or
+a loss of PLL A lock gives, and at every session advance of the data link layer (specification,
+section Sessions). The 1 is the flip-flops' initial value, which Yosys turns into their ``REGSET``
+setting (``SET`` on bit 0 only), the value that the configuration logic loads into every ECP5
+flip-flop at start-up. The counter takes the core's reset level through two ``clk_ref`` flip-flops,
+because the board reset asserts that level asynchronously, and so changes on the third ``clk_ref``
+edge after the level rises, at least 29 ``clk_ref`` cycles before the level falls again. An advance
+reaches the counter through a toggle handshake within four ``clk_ref`` cycles. The data link layer
+has already moved its own copy and takes the counter only after a core reset, so the counter's
+change outside the core reset is never sampled. The receiving side of the handshake is held in reset
+for as long as a board reset or a PLL A loss holds the sending side, so the toggle cleared by that
+reset is not taken for an advance. An advance still in the handshake when such a reset starts is
+lost, and the session after that reset is then the advanced one. No exchange can complete within
+those four cycles, so the rule of section Sessions still applies after the reset and advances the
+session again if the SoC names it.
 
 * ``async_fifo`` and ``gmac_rx_fifo`` pass Gray-coded pointers through two flip-flops each way,
   and each side takes the other side's reset level through two flip-flops. Either side's reset
@@ -339,6 +347,7 @@ training state, TS2 sent            ``clk_link_rx`` ↔ ``clk_link_tx``   two fl
 SDRAM queue and state               ``clk_core`` ↔ ``clk_sdram``        Gray pointers,        ``u_table_ctrl.u_queue.u_*.meta*``                   10.000
                                                                         levels
 reset requests                      ``clk_core`` → ``clk_ref``          toggle handshake      ``u_reset_ctrl.g_domain[*].u_request.u_sync.meta``   13.333
+session advance                     ``clk_core`` → ``clk_ref``          toggle handshake      ``u_reset_ctrl.u_session_advance.u_sync.meta``       13.333
 session number                      ``clk_ref`` → ``clk_core``          none, held while the  ``u_hostlink.own_session[*]``                        13.333
                                                                         core is in reset
 PLL lock                            PLL LOCK → ``clk_ref``              two flip-flops        ``u_reset_ctrl.u_lock.meta[*]``                      40.000

@@ -152,6 +152,9 @@ Writes flow only from the device to the SoC except in ``hostlink_both_ways``, wh
 one. The replay timer fires only once every packet of the replay buffer has been sent. An INIT or
 UPDATE equal to the word at the tail of its channel is not sent again, since two equal words in a
 row act like one. The failing of I/Os at a session change, PAUSE and the counters are not modeled.
+Every reset in the model gives its side a session that side has not used before, so a
+reconfiguration, which starts the device's counter again, and the device's session advance that
+answers it (specification, section Sessions) are not modeled.
 
 Context Pipeline Model
 ======================

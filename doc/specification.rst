@@ -481,8 +481,8 @@ Sessions
 Each side has a nonzero 16-bit session number, which changes at every reset of its data link layer.
 The device keeps the counter that gives its session outside the core reset and across the board
 reset. The counter is 1 after configuration and moves on by one, skipping 0, at every core reset,
-including the core reset that a board reset or a loss of PLL A lock gives. A reconfiguration of the
-device starts it at 1 again. After the PHY reaches the up state each side sends INIT every 64
+including the core reset that a board reset or a loss of PLL A lock gives, and at every advance of
+the session described below. After the PHY reaches the up state each side sends INIT every 64
 columns, carrying its own session, the peer's session as
 it last saw it, and its next expected sequence number, and it sends no packet. A side that receives
 an INIT whose own session differs from the peer session it remembers, or whose remembered session
@@ -501,6 +501,16 @@ the peer may not yet have received an INIT that names its session. An INIT that 
 state only acknowledges, with no replay and no UPDATE. A side still in its exchange drops packets,
 ACK, NAK and UPDATE without answering them. An ordinary retrain keeps both sessions, so it replays
 without loss.
+
+Every configuration starts the counter at 1 again, so the SoC may still remember a session of the
+device's previous configuration. After configuration or a core reset the device holds no peer
+session until an INIT records one. Until the device has completed its first exchange after
+configuration, an INIT that names the device's own session while the device holds no peer session
+advances that session. The device moves its session on by one, skipping 0, clears and records the
+peer's session as for a new peer, and does not complete the exchange, so its next INIT shows the
+SoC a new peer. A SoC that learnt the device's session from the device's own first INIT is met the
+same way, so it clears twice and the device's session moves on once more. ``LINK_SESSION`` reports
+the session in use, and the counter follows each advance, so the next core reset moves on from it.
 
 Credits
 -------

@@ -401,10 +401,6 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     slower to stop can still overflow the FIFO. The marks were chosen so that both rate runs keep 98
     % per stream; lower marks missed it, because every PAUSE episode can hold the partner for a read
     frame's time, and each rate run is one deterministic seed.
-38. **A reconfiguration restarts the session at 1.** The session counter is kept across the board
-    reset and moves on at every core reset, but PROGRAMN and the trial fall-back configure the
-    device again and the counter starts at 1 from its initial value. A SoC that kept its state and
-    last saw session 1 would take the reconfigured device for its old peer.
 39. **ACK and credit latency rest on a derivation.** ACK and freed credit wait 204 core cycles, and
     the longest wait of a due word (108 columns, Detailed Behaviour, Host link) gives at most 246
     columns from a packet's verdict to its ACK. `ack_latency` measures the partner's view on one
