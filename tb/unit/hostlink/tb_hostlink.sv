@@ -39,6 +39,7 @@ module tb_hostlink;
   logic [SIDES-1:0] div_reset;
   logic [15:0]      session_seed [SIDES];
   int               renewals     [SIDES];
+  int               advances     [SIDES];
 
   initial begin
     clk_core     = '0;
@@ -106,6 +107,7 @@ module tb_hostlink;
   logic             link_up           [SIDES];
   logic             pause_request     [SIDES];
   logic             session_renewed   [SIDES];
+  logic             session_advance   [SIDES];
   logic             clk_link_tx       [SIDES];
   logic             clk_link_rx       [SIDES];
   logic             rst_link_tx       [SIDES];
@@ -130,6 +132,7 @@ module tb_hostlink;
       .clk_core           (clk_core[side]),
       .rst_core           (rst_core[side]),
       .session_seed       (session_seed[side]),
+      .session_advance    (session_advance[side]),
       .seg_valid          (seg_valid[side]),
       .seg_ready          (seg_ready[side]),
       .seg                (seg[side]),
@@ -270,9 +273,13 @@ module tb_hostlink;
     initial slot_frees[side] = 0;
     initial control_frees[side] = 0;
     initial renewals[side] = 0;
+    initial advances[side] = 0;
     always @(posedge clk_core[side])
       if (session_renewed[side])
         renewals[side]++;
+    always @(posedge clk_core[side])
+      if (session_advance[side])
+        advances[side]++;
     always @(posedge clk_core[side]) begin
       if (g_side[side].u_hostlink.u_tl_rx.push_first &&
           g_side[side].u_hostlink.u_tl_rx.entry_first.write &&
@@ -313,6 +320,33 @@ module tb_hostlink;
           dropped_updates++;
         #1;
         release g_side[0].u_hostlink.rx_fifo_out[16];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // INIT words to either side can be dropped the same way, to choose whose
+  // INIT arrives first: all of them, or those that name no peer session
+  // ==========================================================================
+  typedef enum {DROP_NONE, DROP_ALL, DROP_UNNAMED} init_drop_e;
+
+  init_drop_e drop_inits [SIDES];
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_drop_init
+    initial begin
+      drop_inits[side] = DROP_NONE;
+      forever begin
+        @(negedge clk_core[side]);
+        if (drop_inits[side] != DROP_NONE && !g_side[side].u_hostlink.rx_fifo_empty &&
+            g_side[side].u_hostlink.rx_fifo_out[96] &&
+            g_side[side].u_hostlink.rx_fifo_out[7:0] == 8'h5C &&
+            g_side[side].u_hostlink.rx_fifo_out[15:8] == 8'h30 &&
+            (drop_inits[side] == DROP_ALL || g_side[side].u_hostlink.rx_fifo_out[47:32] == 16'h0)) begin
+          force g_side[side].u_hostlink.rx_fifo_out[16] = !g_side[side].u_hostlink.u_rx_fifo.pop_data[16];
+          @(posedge clk_core[side]);
+          #1;
+          release g_side[side].u_hostlink.rx_fifo_out[16];
+        end
       end
     end
   end

@@ -355,6 +355,85 @@
     end
 
     // ------------------------------------------------------------------------
+    // Reconfiguration of one side: the other side still meets a new peer
+    // ------------------------------------------------------------------------
+    // Device 1 is reset with the session that device 0 remembers as its seed,
+    // as the counter restarts after a configuration, and its flag of a first
+    // exchange is cleared, as configuration leaves it. Device 0's INIT arrives
+    // first (order 0) when device 1's INITs that name no peer are dropped, and
+    // device 1's (order 1) when every INIT to device 1 is dropped until device
+    // 0 has renewed its session.
+    for (int order = 0; order < 2; order++) begin
+      logic [63:0] sessions;
+      logic [15:0] reused;
+      logic [15:0] moved_on;
+      int          renewals_before;
+      int          advances_before;
+      time         renewal_time;
+      time         advance_time;
+
+      fork
+        wait (!pause_request[0] && !pause_request[1]);
+        #50us;
+      join_any
+      reused          = g_side[1].u_hostlink.own_session;
+      moved_on        = (reused == 16'hFFFF) ? 16'd1 : reused + 16'd1;
+      renewals_before = renewals[0];
+      advances_before = advances[1];
+      renewal_time    = 0;
+      advance_time    = 0;
+      drop_inits[order] = (order == 0) ? DROP_UNNAMED : DROP_ALL;
+      @(negedge clk_core[1]);
+      session_seed[1] = reused;
+      rst_core[1]     = 1'b1;
+      g_side[1].u_hostlink.u_dll.exchanged = 1'b0;
+      repeat (8) @(negedge clk_core[1]);
+      rst_core[1]     = 1'b0;
+      writes[1].delete();
+      expected[1].delete();
+      fork
+        begin
+          fork
+            begin
+              wait (renewals[0] > renewals_before);
+              renewal_time = $time;
+            end
+            begin
+              wait (advances[1] > advances_before);
+              advance_time = $time;
+            end
+            if (order == 1) begin
+              wait (renewals[0] > renewals_before);
+              drop_inits[1] = DROP_NONE;
+            end
+          join
+          wait (!pause_request[0] && !pause_request[1]);
+        end
+        #50us;
+      join_any
+      drop_inits[order] = DROP_NONE;
+      target_access(0, 1'b0, 32'h108, '0, sessions);
+      $display("  reconfiguration, order %0d: session %04x moved on to %04x, %0d renewals",
+               order, reused, g_side[1].u_hostlink.own_session, renewals[0] - renewals_before);
+      check(advances[1] == advances_before + 1 && renewal_time != 0 &&
+            (order == 0) == (advance_time < renewal_time) &&
+            (order == 0 ? renewals[0] == renewals_before + 1 : renewals[0] >= renewals_before + 2),
+            $sformatf("reconfigured side moves its session on once, INIT of device %0d first",
+                      order));
+      check(renewals[0] > renewals_before && sessions[31:16] == moved_on &&
+            g_side[1].u_hostlink.own_session == moved_on &&
+            g_side[1].u_hostlink.peer_session == sessions[15:0],
+            "the other side meets the reconfigured side as a new peer");
+      send_segment(0, write_segment(64'h0009_1000 + 64'(order * 'h100), 128, 0, 0, 1'b1));
+      expect_writes(0, 64'h0009_1000 + 64'(order * 'h100), 128, 0, 0, expected[1]);
+      fork
+        wait (writes[1].size() >= expected[1].size());
+        #50us;
+      join_any
+      check(same_writes(1, expected[1]), "traffic resumes after the reconfiguration");
+    end
+
+    // ------------------------------------------------------------------------
     // Lost UPDATE with no later credit movement (model finding M-1)
     // ------------------------------------------------------------------------
     // Every UPDATE and ACK to device 0 is lost until device 1 has drained all
