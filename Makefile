@@ -17,7 +17,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all ci ci-checks ci-flow lint test model-test unit spec tb tb-long coverage netlist-smoke four-state synth pack pnr ebr-bands \
         pnr-seeds flash-image pll-arc flow-selftest ooc model pins-check faults budgets area crossings \
-        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact fanout shared-registers region-nets clean
+        crossings-netlist crossings-test hold routed-paths ebr-rows ebr-extend ebr-compact ebr-grow fanout shared-registers region-nets clean
 
 all: ci
 
@@ -91,7 +91,7 @@ pack: synth
 pnr: synth
 	$(PYTHON) scripts/stage.py pnr-$(SEED) build/synth/ie_top.json $(LPF) scripts/pnr.sh \
 	  scripts/floorplan.py scripts/sparse_region.py scripts/placed_paths.py scripts/ebr_place.py \
-	  constraints/ebr_compact.csv scripts/route_settings.py -- \
+	  constraints/ebr_sites.csv scripts/route_settings.py -- \
 	  bash scripts/pnr.sh $(SEED)
 
 pnr-seeds: synth
@@ -107,11 +107,16 @@ ebr-bands: synth
 	$(PYTHON) scripts/ebr_rows.py --bands constraints/ebr_rows.csv build/synth/ie_top.json \
 	  constraints/ebr_bands.csv
 
-# Each memory's block RAMs on adjacent sites near the median of its sites in the rows file,
-# the sites that place and route use
+# Each memory's block RAMs on adjacent sites near the median of its sites in the rows file
 ebr-compact: synth
 	$(PYTHON) scripts/ebr_rows.py --compact constraints/ebr_rows.csv build/synth/ie_top.json \
 	  constraints/ebr_compact.csv
+
+# The compact sites kept, each new block RAM beside its memory in the row nearest the pins and
+# the split data banks of that row below it, the sites that place and route use
+ebr-grow: synth
+	$(PYTHON) scripts/ebr_rows.py --grow constraints/ebr_compact.csv build/synth/ie_top.json \
+	  constraints/ebr_sites.csv
 
 # Fanout of the synthesized netlist's nets by input kind
 fanout: synth

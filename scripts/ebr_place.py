@@ -2,13 +2,13 @@
 # ebr_place.py : fixes block RAM sites before placement
 # ============================================================================
 # Runs inside nextpnr-ecp5 (--pre-place, or from scripts/floorplan.py). The
-# sites come from constraints/ebr_compact.csv, or from the file that EBR_SITES
+# sites come from constraints/ebr_sites.csv, or from the file that EBR_SITES
 # names. A RAM of the design without a site, or a site for a cell the design
 # lacks, stops the run.
 
 import os
 
-SITES = os.environ.get("EBR_SITES", "constraints/ebr_compact.csv")
+SITES = os.environ.get("EBR_SITES", "constraints/ebr_sites.csv")
 
 wanted = {}
 with open(SITES) as handle:

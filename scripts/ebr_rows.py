@@ -6,6 +6,7 @@
        ebr_rows.py --extend SITES_CSV NETLIST_JSON OUTPUT_CSV
        ebr_rows.py --bands SITES_CSV NETLIST_JSON OUTPUT_CSV
        ebr_rows.py --compact SITES_CSV NETLIST_JSON OUTPUT_CSV
+       ebr_rows.py --grow SITES_CSV NETLIST_JSON OUTPUT_CSV
 
 Reads the block RAM (DP16KD) sites of a placed design and moves RAMs out of
 rows that hold more than ROW_LIMIT (default: the RAM count over the row count,
@@ -33,6 +34,13 @@ the memory's sites in SITES_CSV. A port's PI and staging memories aim at the
 median of the data banks of their side (split or merge) instead of their own.
 Larger memories are placed first, and no row takes more than one RAM over the
 average.
+
+With --grow, the RAMs of a synthesized netlist keep their sites in SITES_CSV,
+except in the row nearest the RGMII pins. There a memory's new RAMs follow its
+kept ones, the split data banks leave the row, and the rest keep their order
+along it, each as near its old column as the order allows. The split data
+banks then take adjacent free sites near their old ones. A new RAM of a
+memory without a site in that row stops the run.
 """
 
 import json
@@ -256,12 +264,118 @@ def compact(sites_csv, netlist_json, output_csv):
         print(f"  row {row}: {sum(1 for _, y, _ in sites.values() if y == row)} block RAMs")
 
 
+SPLIT_DATA = re.compile(r"^g_port\[\d\]\.u_split_merge\.g_split_data\[\d\]\.")
+
+
+def ordered_columns(order, desired, columns):
+    """Columns for the names of order, in order, with the least total distance to desired."""
+    xs = [x for x, _ in columns]
+    count, width = len(order), len(columns)
+    if count > width:
+        sys.exit(f"ebr_rows: {count} block RAMs for a row of {width} sites")
+    cost = [[0.0] * (width + 1)] + [[math.inf] * (width + 1) for _ in range(count)]
+    for item in range(1, count + 1):
+        for column in range(1, width + 1):
+            cost[item][column] = min(cost[item][column - 1],
+                                     cost[item - 1][column - 1]
+                                     + abs(xs[column - 1] - desired[order[item - 1]]))
+    chosen = {}
+    item, column = count, width
+    while item > 0:
+        if cost[item][column] == cost[item][column - 1]:
+            column -= 1
+        else:
+            chosen[order[item - 1]] = columns[column - 1]
+            item -= 1
+            column -= 1
+    return chosen
+
+
+def grow(sites_csv, netlist_json, output_csv):
+    kept = read_sites(sites_csv)
+    rams = netlist_rams(netlist_json)
+    columns = sorted({(x, suffix) for x, _, suffix in kept.values()})
+    rows = sorted({y for _, y, _ in kept.values()})
+    top = rows[0]
+    sites = {name: kept[name] for name in rams if name in kept}
+    added = [name for name in rams if name not in kept]
+
+    # Top row in its order, new RAMs after the last kept RAM of their memory
+    in_row = sorted((name for name in sites if sites[name][1] == top),
+                    key=lambda name: sites[name][0])
+    leaving = [name for name in in_row if SPLIT_DATA.match(name)]
+    order, desired = [], {}
+    for name in in_row:
+        if name in leaving:
+            continue
+        order.append(name)
+        desired[name] = sites[name][0]
+        memory = memory_of(name)
+        later = [other for other in in_row if other not in leaving
+                 and memory_of(other) == memory and sites[other][0] > sites[name][0]]
+        if not later:
+            for new in sorted(new for new in added if memory_of(new) == memory):
+                order.append(new)
+                desired[new] = sites[name][0]
+    stray = [name for name in added if name not in desired]
+    if stray:
+        sys.exit(f"ebr_rows: {len(stray)} new block RAMs of memories outside the top row, "
+                 f"first {stray[0]}")
+    for name in leaving:
+        del sites[name]
+    for name, (x, suffix) in ordered_columns(order, desired, columns).items():
+        sites[name] = (x, top, suffix)
+
+    # Split data banks of each port as one block near their old sites
+    taken = set(sites.values())
+    banks = {}
+    for name in leaving:
+        banks.setdefault(re.sub(r"g_split_data\[\d\]", "g_split_data", name.rsplit(".memory", 1)[0]),
+                         []).append(name)
+    for names in (sorted(banks[key]) for key in sorted(banks)):
+        centre_x = sum(kept[name][0] for name in names) / len(names)
+        best = None
+        for shape in [(row,) for row in rows] + list(zip(rows, rows[1:])):
+            width = math.ceil(len(names) / len(shape))
+            for start in range(len(columns) - width + 1):
+                slots = [(columns[start + index][0], row, columns[start + index][1])
+                         for row in shape for index in range(width)][:len(names)]
+                if any(slot in taken for slot in slots):
+                    continue
+                cost = (abs((columns[start][0] + columns[start + width - 1][0]) / 2 - centre_x)
+                        + abs(sum(shape) / len(shape) - top))
+                if best is None or cost < best[0]:
+                    best = (cost, slots)
+        if best is None:
+            free = [(x, row, suffix) for x, suffix in columns for row in rows]
+            slots = []
+            for name in names:
+                slot = min((site for site in free if site not in taken and site not in slots),
+                           key=lambda site: (abs(site[0] - kept[name][0]) + abs(site[1] - top), site))
+                slots.append(slot)
+        else:
+            slots = best[1]
+        for name, slot in zip(names, slots):
+            sites[name] = slot
+            taken.add(slot)
+
+    write_sites(output_csv, f"--grow from the sites of {sites_csv}: new block RAMs beside their "
+                "memory in the top row, the split data banks below", rams, sites)
+    print(f"ebr_rows: {len(rams)} block RAMs, {len(added)} added, {len(leaving)} split data banks "
+          f"moved from row {top}")
+    for row in rows:
+        print(f"  row {row}: {sum(1 for _, y, _ in sites.values() if y == row)} block RAMs")
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--extend":
         extend(*sys.argv[2:])
         return
     if len(sys.argv) == 5 and sys.argv[1] == "--compact":
         compact(*sys.argv[2:])
+        return
+    if len(sys.argv) == 5 and sys.argv[1] == "--grow":
+        grow(*sys.argv[2:])
         return
     if len(sys.argv) == 5 and sys.argv[1] == "--bands":
         bands(*sys.argv[2:])

@@ -11,7 +11,7 @@ mkdir -p "$out"
 # The floorplan (FLOORPLAN=1) needs the heap placer, because the static placer does not converge
 # with region constraints. It is off by default: its runs routed worse (runs/pnr/rows.rst).
 # FLOORPLAN_SET=hub holds only the transaction layer at the middle (runs/pnr/entries.rst).
-# Block RAM sites of constraints/ebr_compact.csv are fixed before placement unless EBR_ROWS=0;
+# Block RAM sites of constraints/ebr_sites.csv are fixed before placement unless EBR_ROWS=0;
 # the floorplan script fixes them itself.
 # The static placer is the default since commit d56e860: its placements used 9 % less wire than
 # the heap placer's, and all six routed, with the best clk_core (runs/pnr/static.rst).
