@@ -168,6 +168,12 @@ module soc_partner
   longint unsigned ack_drop_until_ps;
   int unsigned     acks_dropped;
 
+  // Start phase knobs: TS2 sets sent after eight TS2 have been received,
+  // before the up state, so the peer can enter it first, and columns from
+  // an up state to its first INIT (at most 64)
+  int              ts2_extra_sets = 0;
+  int              first_init_columns = 0;
+
   // ==========================================================================
   // Acknowledgement, INIT and refusal measurements
   // ==========================================================================
@@ -177,6 +183,7 @@ module soc_partner
   int              nak_share_permille;
   int unsigned     refused_packets;
   logic [15:0]     last_init_session;
+  logic [15:0]     last_init_peer;
   longint unsigned last_init_ps;
   longint unsigned sent_end_column [4096];
   longint unsigned ack_latency_max;
@@ -206,6 +213,7 @@ module soc_partner
   int              tx_set_column;
   bit              tx_set_is_ts2;
   int              ts2_sent;
+  int              ts2_after_latch;
   int              ts2_received;
   bit              ts2_latched;
   int              ts_position;
@@ -412,7 +420,8 @@ module soc_partner
       tx_mode = TX_TRAIN;
       tx_set_column = 0;
     end
-    if (tx_mode == TX_TRAIN && tx_set_column == 0 && ts2_latched && ts2_sent >= 16)
+    if (tx_mode == TX_TRAIN && tx_set_column == 0 && ts2_latched && ts2_sent >= 16
+        && ts2_after_latch >= ts2_extra_sets)
       enter_up();
     if (tx_mode == TX_TRAIN && !link_up && $time - train_start_ps > longint'(TRAIN_TIMEOUT_NS) * 1000) begin
       train_timeouts++;
@@ -459,7 +468,10 @@ module soc_partner
         column.k = '0;
       end
     endcase
-    if (tx_set_column == 3 && tx_set_is_ts2) ts2_sent++;
+    if (tx_set_column == 3 && tx_set_is_ts2) begin
+      ts2_sent++;
+      if (ts2_latched) ts2_after_latch++;
+    end
     tx_set_column = (tx_set_column + 1) % 4;
     return column;
   endfunction
@@ -480,11 +492,11 @@ module soc_partner
     exchange_complete = 1'b0;
     init_named_peer = 1'b0;
     peer_spoke = 1'b0;
-    init_now = 1'b1;
+    init_now = first_init_columns <= 0;
     tx_in_packet = 1'b0;
     tx_stream.delete();
     tx_columns_since_com = 0;
-    tx_columns_since_init = 0;
+    tx_columns_since_init = first_init_columns <= 0 ? 0 : INIT_GAP - first_init_columns;
     rx_in_packet = 1'b0;
     rx_after_end = 1'b0;
     up_ts_position = ts_position;
@@ -624,6 +636,7 @@ module soc_partner
     ts_position = 0;
     ts2_received = 0;
     ts2_latched = 1'b0;
+    ts2_after_latch = 0;
     rx_lanes_ok = 1'b0;
   endfunction
 
@@ -1046,6 +1059,7 @@ module soc_partner
     inits_received++;
     reboot_grace = 1'b0;
     last_init_session = own;
+    last_init_peer = peer;
     last_init_ps = $time;
     if (init_gap_armed && link_up) begin
       init_gaps++;
@@ -1744,6 +1758,57 @@ module soc_partner
     reboot_grace = 1'b1;
     init_named_peer = 1'b0;
     init_now = 1'b1;
+  endtask
+
+  // State that a completed exchange with an earlier peer left behind: both
+  // sessions, every packet before next_sent acknowledged, the next expected
+  // sequence number, and credit totals of that peer. Called before the link
+  // first comes up.
+  task automatic resume_session(input logic [15:0] own, input logic [15:0] peer,
+                                input logic [11:0] next_sent, input logic [11:0] expected);
+    own_session = own;
+    peer_session = peer;
+    replay_buffer.delete();
+    send_index = 0;
+    next_sequence = next_sent;
+    expected_sequence = expected;
+
+    // totals of the earlier peer's limits and of our own use
+    tx_used_ph = 8'h3C;
+    tx_used_pd = 12'h2A0;
+    tx_used_nph = 8'hE7;
+    tx_limit_ph = tx_used_ph + 8'd16;
+    tx_limit_pd = tx_used_pd + 12'd224;
+    tx_limit_nph = tx_used_nph + 8'd4;
+    rx_used_ph = 8'h81;
+    rx_used_pd = 12'h9C4;
+    rx_used_nph = 8'h2D;
+    rx_freed_ph = rx_used_ph;
+    rx_freed_pd = rx_used_pd;
+    rx_freed_nph = rx_used_nph;
+    sent_limit_ph = current_limit_ph();
+    sent_limit_pd = current_limit_pd();
+    sent_limit_nph = current_limit_nph();
+  endtask
+
+  // A read sent to the earlier peer and acknowledged, whose completion is
+  // still due. It waits under its tag like a read of read_bytes.
+  task automatic held_read(input logic [7:0] tag, input longint unsigned address, input int length,
+                           output logic [7:0] status);
+    read_request     request = new;
+    longint unsigned deadline = $time + longint'(REQUEST_TIMEOUT_NS) * 1000;
+    request.address = address;
+    request.length = length;
+    request.status = CPL_GOOD;
+    outstanding[tag] = request;
+    while (!request.done && $time < deadline) @(column_tick);
+    if (!request.done) begin
+      if (outstanding.exists(tag) && outstanding[tag] == request) outstanding.delete(tag);
+      warning($sformatf("held read of 0x%0h not ended in time", address));
+      status = REQUEST_TIMEOUT;
+      return;
+    end
+    status = request.status;
   endtask
 
   task automatic plant_bad_ack();

@@ -23,11 +23,11 @@ reset_sdram link_drop soc_reboot lane_delay abort busy last_frame_miss flash rea
 registers control"
 
 port_fault_scenarios="retrain_write_load slow_credit_writes ack_loss_writes worst_mix_steady \
-overrun_no_pause rx_reset_sweep reset_core_rxc pause_own_address"
+overrun_no_pause rx_reset_sweep reset_core_rxc pause_own_address sdram_reset_forwarding"
 # Host link, reset and register scenarios. Those of xrandom_tests run on a
 # build in which X and a read past an array end take random values.
 link_scenarios="board_reset_session posted_burst ack_latency init_gap init_gap_naks read_only_writes \
-pll_lock_hold tap_skew"
+pll_lock_hold tap_skew reconfig_session"
 xrandom_tests="tap_skew"
 xrandom_binary=""
 
@@ -109,21 +109,38 @@ run_one() {
   local log="$logs/$name.log"
   local limit=1800 sim_us=6000
   local xrandom=""
+  # A scenario that starts from the power-up runs once per start phase
+  local phases="-"
   case "$test" in
     line_rate|line_rate_small) limit=2700; sim_us=5000 ;;
     worst_mix_steady) limit=2700; sim_us=24000 ;;
     case:read_fragmented|case:write_fragmented|case:context_rewrite) sim_us=8000 ;;
+    reconfig_session) phases="0 1 2" ;;
+    sdram_reset_forwarding) sim_us=12000 ;;
   esac
   if [ -n "$xrandom_binary" ] && [[ " $xrandom_tests " == *" $test "* ]]; then
     binary=$xrandom_binary
     xrandom="+verilator+rand+reset+2 +verilator+seed+7"
   fi
   local start=$SECONDS
-  timeout "$limit" "$binary" +test="$test" +cases="$root/tests/cases" +timeout_us=$sim_us +verilator+error+limit+100 \
-    $xrandom $(eval echo "$extra") > "$log" 2>&1
-  local code=$?
+  local code=0 phase phase_arg runs=0
+  : > "$log"
+  for phase in $phases; do
+    phase_arg=""
+    [ "$phase" != "-" ] && phase_arg="+start_phase=$phase"
+    timeout "$limit" "$binary" +test="$test" +cases="$root/tests/cases" +timeout_us=$sim_us +verilator+error+limit+100 \
+      $xrandom $phase_arg $(eval echo "$extra") >> "$log" 2>&1
+    code=$?
+    runs=$((runs + 1))
+    [ $code -eq 124 ] && break
+  done
   local result design_error
-  result=$(grep -m1 '^RESULT ' "$log")
+  # the first failing phase, or the last one when all passed
+  result=$(grep -m1 '^RESULT FAIL' "$log")
+  if [ -z "$result" ] && [ "$(grep -c '^RESULT ' "$log")" -eq "$runs" ]; then
+    result=$(grep '^RESULT ' "$log" | tail -1)
+    [ "$phases" != "-" ] && result="RESULT PASS $test (start phases ${phases// /, })"
+  fi
   # An $error of a design check fails the test, even one the testbench missed
   design_error=$(grep -m1 '%Error: .*Assertion failed in tb_top\.dut\.' "$log")
   if [ $code -eq 124 ]; then

@@ -67,6 +67,132 @@
   endtask
 
   // ==========================================================================
+  // Reconfiguration under a SoC that kept its link state
+  // ==========================================================================
+  // The partner starts with the state of an exchange with the device's
+  // previous configuration (session 1): its own session, the next sequence
+  // numbers each way with nothing unacknowledged, and two register reads of
+  // the old device still waiting. It completes an exchange only on an
+  // INIT. +start_phase sets the order of the first INITs: 0 the partner's
+  // first, as it comes up first; 1 the device's first, because the partner
+  // sends 24 more TS2 sets and holds its first INIT for 64 columns; 2 the
+  // partner's first again, sent at once after the 24 more sets.
+  localparam logic [15:0] KEPT_SESSION  = 16'h5A3C;
+  localparam logic [11:0] KEPT_TRANSMIT = 12'h123;
+  localparam logic [11:0] KEPT_RECEIVE  = 12'h456;
+
+  task automatic scenario_reconfig_session();
+    logic [63:0] value;
+    logic [63:0] state_up;
+    logic [7:0]  held_status [2];
+    bit          held_done [2];
+    bit          ready;
+    int          phase;
+    int unsigned retrains_up;
+    int unsigned clears_up;
+    realtime     init_sent;
+    realtime     init_received;
+    logic [15:0] first_own;
+    logic [15:0] first_peer;
+    int          want [$];
+
+    if (!$value$plusargs("start_phase=%d", phase)) phase = 0;
+    test_name = $sformatf("%s phase %0d", test_name, phase);
+    soc.resume_session(KEPT_SESSION, 16'h0001, KEPT_TRANSMIT, KEPT_RECEIVE);
+    soc.init_only_exchange = 1'b1;
+    if (phase != 0) soc.ts2_extra_sets = 24;
+    if (phase == 1) soc.first_init_columns = 64;
+    held_done = '{1'b0, 1'b0};
+    fork
+      begin
+        soc.held_read(8'h40, ID_VERSION, 8, held_status[0]);
+        held_done[0] = 1'b1;
+      end
+      begin
+        soc.held_read(8'h41, TABLE_WINDOW + 8 * 'hFFF80, 8, held_status[1]);
+        held_done[1] = 1'b1;
+      end
+    join_none
+
+    // first INIT each way
+    init_sent     = 0;
+    init_received = 0;
+    fork
+      begin
+        while (soc.inits_sent == 0) @(soc.column_tick);
+        init_sent = $realtime;
+      end
+      begin
+        while (soc.inits_received == 0) @(soc.column_tick);
+        init_received = $realtime;
+        first_own     = soc.last_init_session;
+        first_peer    = soc.last_init_peer;
+      end
+    join_none
+
+    current_step = "reconfiguration: power-up";
+    board_reset_n = 1'b0;
+    #1us;
+    board_reset_n = 1'b1;
+    soc.wait_link_ready(2000000, ready);
+    expect_that(ready, "host link not up 2 ms after the power-up");
+    if (!ready) return;
+    retrains_up = soc.retrain_count;
+    clears_up   = soc.session_clears;
+    $display("[%0t] start phase %0d: partner up at %0.2f us, its first INIT at %0.2f us, the device's at %0.2f us (%04x/%04x), partner cleared %0d times, sessions %04x/%04x",
+             $time, phase, soc.last_up_ps / 1.0e6, init_sent / 1.0e6, init_received / 1.0e6, first_own, first_peer,
+             soc.session_clears, soc.own_session, soc.peer_session);
+
+    // the partner met a new peer and failed what it had sent to the old one
+    current_step = "reconfiguration: session exchange";
+    expect_that(soc.session_clears > 0,
+                $sformatf("partner took the device for its old peer: device INIT %04x/%04x, partner %04x/%04x",
+                          soc.last_init_session, soc.last_init_peer, soc.own_session, soc.peer_session));
+    for (int i = 0; i < 2; i++)
+      expect_that(held_done[i] && held_status[i] == soc_link_pkg::REQUEST_LINK_RESET,
+                  $sformatf("read %0d sent to the old device %s", i,
+                            held_done[i] ? $sformatf("ended with status 0x%02x", held_status[i]) : "still waits"));
+    if (failures != 0) return;
+
+    current_step = "reconfiguration: registers";
+    reg_read(ID_VERSION, value);
+    expect_that(value == VERSION_1_0, $sformatf("ID_VERSION 0x%016h", value));
+    reg_read(LINK_SESSION, value);
+    expect_that(value[31:16] == soc.own_session && value[15:0] == soc.peer_session,
+                $sformatf("LINK_SESSION 0x%08h, partner sessions %04x/%04x", value[31:0], soc.own_session,
+                          soc.peer_session));
+    reg_read(LINK_STATE, state_up);
+    expect_that(state_up[4], $sformatf("LINK_STATE 0x%08h without the up bit", state_up[31:0]));
+    wait_table_ready(2000.0);
+    reg_write(TABLE_WINDOW + 8 * 'hFFF81, 64'h5A3C_0123_0456_0001);
+    reg_read(TABLE_WINDOW + 8 * 'hFFF81, value);
+    expect_that(value == 64'h5A3C_0123_0456_0001, $sformatf("table window reads back 0x%016h", value));
+
+    current_step = "reconfiguration: I/O";
+    for (int i = 0; i < 32; i++) reg_post(PEER_MAC + 8 * i, peer_mac(i));
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, PORT_OWN_MAC), own_mac(p));
+    setup_ring(SCENARIO_RING, 6);
+    begin_traffic();
+    add_io(new_io('h0E00, 1'b0, 0, 1'b0, 24, 1520, 4072));
+    add_io(new_io('h0E01, 1'b1, 3, 1'b0, 16, 264, 4064));
+    wait_traffic(1000.0, "after the reconfiguration");
+    verify_traffic(want, "after the reconfiguration");
+
+    // no retrain and no further clear on either side
+    #100us;
+    reg_read(LINK_STATE, value);
+    expect_that(value[4] && value[31:16] == state_up[31:16],
+                $sformatf("LINK_STATE 0x%08h, 0x%08h after the exchange", value[31:0], state_up[31:0]));
+    expect_that(soc.retrain_count == retrains_up && soc.session_clears == clears_up,
+                $sformatf("partner retrained %0d and cleared %0d times after the exchange",
+                          soc.retrain_count - retrains_up, soc.session_clears - clears_up));
+    for (int i = 0; i < 20 && soc.replay_buffer.size() + soc.request_queue.size() != 0; i++) #1us;
+    expect_that(soc.replay_buffer.size() == 0 && soc.request_queue.size() == 0,
+                $sformatf("partner holds %0d unacknowledged and %0d unsent packets after 20 us",
+                          soc.replay_buffer.size(), soc.request_queue.size()));
+  endtask
+
+  // ==========================================================================
   // Back-to-back table MWRs within the posted credit
   // ==========================================================================
   localparam longint unsigned BURST_WORD = 'h80000;
@@ -446,8 +572,9 @@
   // ==========================================================================
   // Dispatch
   // ==========================================================================
-  localparam string LINK_FAULT_SCENARIOS [8] = '{"board_reset_session", "posted_burst", "ack_latency", "init_gap",
-                                                 "init_gap_naks", "read_only_writes", "tap_skew", "pll_lock_hold"};
+  localparam string LINK_FAULT_SCENARIOS [9] = '{"board_reset_session", "posted_burst", "ack_latency", "init_gap",
+                                                 "init_gap_naks", "read_only_writes", "tap_skew", "pll_lock_hold",
+                                                 "reconfig_session"};
   localparam int    LINK_FAULT_FIRST = 200;
 
   function automatic int link_fault_scenario(input string name);
@@ -466,6 +593,7 @@
       5: scenario_read_only_writes();
       6: scenario_tap_skew();
       7: scenario_pll_lock_hold();
+      8: scenario_reconfig_session();
       default: ;
     endcase
     test_done = 1'b1;

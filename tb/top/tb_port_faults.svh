@@ -37,13 +37,20 @@
     return send_queue[port].size() == 0 && !port_busy[port];
   endfunction
 
-  // Frame of block b alone
-  function automatic void one_block_frame(io_plan plan, input int b, inout bytes_t bytes);
+  // Frame of count blocks from block first
+  function automatic void blocks_frame(io_plan plan, input int first, input int count, inout bytes_t bytes);
     bytes.delete();
     put_mac(bytes, plan.device_mac);
     put_mac(bytes, plan.partner_mac);
-    put_header(bytes, plan.context_number, b, 1, b + 1 == plan.ctx.length, plan.ctx.pi_format, plan.ctx.app_tag);
-    for (int i = 0; i < plan.blocks[b].size(); i++) bytes.push_back(plan.blocks[b][i]);
+    put_header(bytes, plan.context_number, first, count, first + count == plan.ctx.length, plan.ctx.pi_format,
+               plan.ctx.app_tag);
+    for (int b = first; b < first + count; b++)
+      for (int i = 0; i < plan.blocks[b].size(); i++) bytes.push_back(plan.blocks[b][i]);
+  endfunction
+
+  // Frame of block b alone
+  function automatic void one_block_frame(io_plan plan, input int b, inout bytes_t bytes);
+    blocks_frame(plan, b, 1, bytes);
   endfunction
 
   function automatic bytes_t pause_frame(input logic [47:0] destination, input logic [47:0] source,
@@ -418,6 +425,283 @@
   endtask
 
   // ==========================================================================
+  // SDRAM reset while write frames are forwarded
+  // ==========================================================================
+  // Host writes of one write I/O after an SDRAM reset: nothing of a block
+  // at or beyond blocks_done, every byte below it, and one entry. Returns
+  // the frames that the reset caught in flight, those with a host write
+  // after the reset or left part-written.
+  task automatic check_forwarding(io_plan plan, input int split [$], input int first_order,
+                                  input realtime asserted, input string name, output int caught);
+    int              owner [longint unsigned];
+    longint unsigned written [longint unsigned];
+    byte_image       image = new;
+    longint unsigned block_first [$];
+    longint unsigned block_last [$];
+    bit              block_whole [$];
+    int              index = -1;
+    int              count = 0;
+    int unsigned     done = 0;
+    int unsigned     whole_before = 0;
+    int unsigned     frame_end = 0;
+    bit              boundary = 1'b0;
+    bit              reported = 1'b0;
+    int              status;
+
+    caught = 0;
+    for (int unsigned b = 0; b < plan.ctx.length; b++) begin
+      byte_image one = new;
+      plan.host_bytes(b, 1'b1, one);
+      foreach (one.bytes[address]) begin
+        owner[address] = int'(b);
+        image.set(address, one.bytes[address]);
+      end
+    end
+
+    // one entry, GOOD or TABLE_LOST, at a frame boundary
+    for (int k = plan_first_entry; k < entries.size(); k++)
+      if (entry_context(entries[k].entry) == plan.context_number) begin
+        count++;
+        if (index < 0) index = k;
+      end
+    expect_that(count == 1, $sformatf("%s: %0d entries", name, count));
+    if (index >= 0) begin
+      status = entry_status(entries[index].entry);
+      done   = entry_done(entries[index].entry);
+      expect_that(status == STATUS_TABLE_LOST || status == STATUS_GOOD,
+                  $sformatf("%s: entry %s", name, entry_text(entries[index].entry)));
+      expect_that(entry_port(entries[index].entry) == plan.ctx.port && !entries[index].entry[99],
+                  $sformatf("%s: entry %s names the wrong port or direction", name, entry_text(entries[index].entry)));
+      expect_that(entry_block(entries[index].entry) == done &&
+                  (status != STATUS_GOOD || done == plan.ctx.length),
+                  $sformatf("%s: entry %s, %0d blocks", name, entry_text(entries[index].entry), plan.ctx.length));
+      foreach (split[f]) begin
+        if (frame_end == done) boundary = 1'b1;
+        frame_end += split[f];
+      end
+      if (frame_end == done) boundary = 1'b1;
+      expect_that(boundary, $sformatf("%s: blocks_done %0d is not a frame boundary", name, done));
+    end
+
+    // every host write into the I/O's pages
+    for (int i = first_order; i < soc.host_write_log.size(); i++) begin
+      longint unsigned base = soc.host_write_log[i].address;
+      int              length = soc.host_write_log[i].length;
+      if (!plan.owns(base) && !plan.owns(base + longint'(length) - 1)) continue;
+      if (index >= 0 && i > entries[index].order && !reported) begin
+        note_error($sformatf("%s: write at 0x%0h after the entry", name, base));
+        reported = 1'b1;
+      end
+      for (int b = 0; b < length; b++) begin
+        longint unsigned address = base + longint'(b);
+        if (!plan.owns(address)) continue;
+        if (!owner.exists(address)) begin
+          if (!reported) note_error($sformatf("%s: write at 0x%0h outside the I/O's blocks", name, address));
+          reported = 1'b1;
+        end else if (owner[address] >= int'(done)) begin
+          if (!reported) note_error($sformatf("%s: block %0d written at 0x%0h with blocks_done %0d (%s)", name,
+                                              owner[address], address, done,
+                                              index >= 0 ? entry_text(entries[index].entry) : "no entry"));
+          reported = 1'b1;
+        end
+        if (!written.exists(address)) written[address] = soc.host_write_log[i].time_ps;
+      end
+    end
+
+    // data and PI of every block counted
+    reported = 1'b0;
+    for (int unsigned b = 0; b < plan.ctx.length; b++) begin
+      block_first.push_back(0);
+      block_last.push_back(0);
+      block_whole.push_back(1'b1);
+    end
+    foreach (owner[address]) begin
+      int b = owner[address];
+      if (!written.exists(address)) begin
+        block_whole[b] = 1'b0;
+        if (b < int'(done) && !reported) begin
+          note_error($sformatf("%s: block %0d counted in blocks_done %0d, 0x%0h never written", name, b, done,
+                               address));
+          reported = 1'b1;
+        end
+        continue;
+      end
+      if (block_first[b] == 0 || written[address] < block_first[b]) block_first[b] = written[address];
+      if (written[address] > block_last[b]) block_last[b] = written[address];
+      if (b < int'(done) && soc.mem_byte(address) != image.get(address) && !reported) begin
+        note_error($sformatf("%s: block %0d at 0x%0h holds %02x, expected %02x", name, b, address,
+                             soc.mem_byte(address), image.get(address)));
+        reported = 1'b1;
+      end
+    end
+
+    // A frame written whole before the reset was committed before it
+    frame_end = 0;
+    foreach (split[f]) begin
+      longint unsigned first_write = 0;
+      longint unsigned last_write = 0;
+      bit              whole = 1'b1;
+      for (int b = int'(frame_end); b < int'(frame_end) + split[f]; b++) begin
+        whole &= block_whole[b];
+        if (block_first[b] != 0 && (first_write == 0 || block_first[b] < first_write)) first_write = block_first[b];
+        if (block_last[b] > last_write) last_write = block_last[b];
+      end
+      frame_end += split[f];
+      if (whole && real'(last_write) < asserted) whole_before = frame_end;
+      else if (first_write != 0) caught++;
+      if ($test$plusargs("forward_trace"))
+        $display("%s frame %0d: %0d blocks, %s", name, f, split[f], first_write == 0 ? "no write" :
+                 $sformatf("writes %0.2f to %0.2f us after the reset%s", (real'(first_write) - asserted) / 1.0e6,
+                           (real'(last_write) - asserted) / 1.0e6, whole ? "" : ", not whole"));
+    end
+    expect_that(index < 0 || done >= whole_before,
+                $sformatf("%s: blocks_done %0d, but %0d blocks were written whole before the reset", name, done,
+                          whole_before));
+  endtask
+
+  // Status and blocks_done of an I/O's entry
+  function automatic string entry_brief(io_plan plan);
+    int index = entry_index(plan.context_number, plan_first_entry);
+    if (index < 0) return "none";
+    return $sformatf("%0d/%0d", entry_status(entries[index].entry), entry_done(entries[index].entry));
+  endfunction
+
+  // Time of an I/O's entry write after a moment, in us
+  function automatic real entry_time(io_plan plan, input realtime since);
+    int index = entry_index(plan.context_number, plan_first_entry);
+    if (index < 0) return -1.0;
+    return (real'(soc.host_write_log[entries[index].order].time_ps) - since) / 1.0e6;
+  endfunction
+
+  // Each run starts a 16-block write on every port, with its data and PI
+  // crossing page edges, sends it in frames of one to eight blocks drawn
+  // per run, and posts an SDRAM reset a delay after port 2's first frame
+  // has ended. The delay grows by 300 ns from run to run. The ports' first
+  // frames end 2.5 us apart, so one reset meets each port at a different
+  // point of its forwarding. A negative +forward_stagger_ns starts every
+  // port at once instead.
+  task automatic scenario_sdram_reset_forwarding();
+    int unsigned seed;
+    int          runs;
+    int          caught_runs = 0;
+    int          first_ns;
+    int          step_ns;
+    int          stagger_ns;
+    standard_start("sdram reset in forwarding");
+    if (!$value$plusargs("forward_runs=%d", runs)) runs = 12;
+    if (!$value$plusargs("forward_seed=%d", seed)) seed = 7;
+    if (!$value$plusargs("forward_first_ns=%d", first_ns)) first_ns = 400;
+    if (!$value$plusargs("forward_step_ns=%d", step_ns)) step_ns = 300;
+    if (!$value$plusargs("forward_stagger_ns=%d", stagger_ns)) stagger_ns = 2500;
+
+    for (int r = 0; r < runs; r++) begin
+      int      split [4][$];
+      io_plan  run_plans [4];
+      int      order;
+      int      sent_before;
+      int      caught;
+      int      caught_ports = 0;
+      realtime first_end;
+      realtime asserted;
+      realtime deadline;
+      string   splits = "";
+      string   name;
+      real     delay_us = (first_ns + step_ns * r) / 1000.0;
+
+      current_step = $sformatf("sdram reset in forwarding, run %0d", r);
+      begin_traffic();
+      for (int p = 0; p < 4; p++) begin
+        int left = 16;
+        while (left > 0) begin
+          int count;
+          seed ^= seed << 13;
+          seed ^= seed >> 17;
+          seed ^= seed << 5;
+          count = 1 + int'(seed % 8);
+          if (count > left) count = left;
+          split[p].push_back(count);
+          left -= count;
+        end
+        run_plans[p] = new_io('h1700 + 16 * r + p, 1'b0, p, 1'b0, 16, 1520, 4072);
+        add_io(run_plans[p], 1'b0);
+      end
+
+      // frames back to back, port p held so that its first frame ends p
+      // staggers after port 0's whatever the frame sizes
+      order       = soc.host_write_log.size();
+      sent_before = sent_frames[2].size();
+      for (int p = 0; p < 4; p++) begin
+        int first = 0;
+        port_hold[p] = stagger_ns >= 0;
+        foreach (split[p][f]) begin
+          bytes_t bytes;
+          blocks_frame(run_plans[p], first, split[p][f], bytes);
+          queue_frame(p, bytes, 1'b0);
+          first += split[p][f];
+        end
+      end
+      if (stagger_ns >= 0)
+        for (int p = 0; p < 4; p++)
+          fork
+            automatic int port = p;
+            automatic real lead_ns = (8 - split[p][0]) * 520 * 8.0 + port * stagger_ns;
+            begin
+              #(lead_ns * 1ns);
+              port_hold[port] = 1'b0;
+            end
+          join_none
+      deadline = $realtime + 200.0e6;
+      while (sent_frames[2].size() == sent_before && $realtime < deadline) #20ns;
+      if (sent_frames[2].size() == sent_before) begin
+        note_error($sformatf("%s: port 2 sent no frame in 200 us", current_step));
+        return;
+      end
+      first_end = sent_frames[2][sent_before].end_time;
+      #(first_end + delay_us * 1.0e6 - $realtime);
+      reg_post(RESET_REQUEST, 64'h1 << 7);
+      wait_reset("sdram", 0, 1'b1, 20.0);
+      asserted = $realtime;
+      wait_reset("sdram", 0, 1'b0, 20.0);
+
+      wait_traffic(1000.0, current_step);
+      wait_table_ready(2000.0);
+      if ($test$plusargs("forward_trace"))
+        $display("run %0d: table ready %0.1f us after the reset, entries at %0.2f %0.2f %0.2f %0.2f us", r,
+                 ($realtime - asserted) / 1.0e6, entry_time(run_plans[0], asserted),
+                 entry_time(run_plans[1], asserted), entry_time(run_plans[2], asserted),
+                 entry_time(run_plans[3], asserted));
+      reg_write(CONTROL, 64'h4);
+      #20us;
+
+      for (int p = 0; p < 4; p++) begin
+        string counts = "";
+        foreach (split[p][f]) counts = {counts, f == 0 ? "" : "+", $sformatf("%0d", split[p][f])};
+        splits = {splits, " ", counts};
+        name = $sformatf("run %0d I/O 0x%04x", r, run_plans[p].context_number);
+        check_forwarding(run_plans[p], split[p], order, asserted, name, caught);
+        if (caught > 0) caught_ports++;
+      end
+      for (int i = order; i < soc.host_write_log.size(); i++) begin
+        bit known = ring_owns(soc.host_write_log[i].address);
+        foreach (run_plans[p]) known |= run_plans[p].owns(soc.host_write_log[i].address);
+        if (!known) begin
+          note_error($sformatf("run %0d: host write at 0x%0h outside the ring and the I/Os", r,
+                               soc.host_write_log[i].address));
+          break;
+        end
+      end
+      if (caught_ports > 0) caught_runs++;
+      $display("[%0t] run %0d: reset %0.2f us after port 2's first frame ended, frames%s, entries %s %s %s %s, %0d ports caught in flight",
+               $time, r, (asserted - first_end) / 1.0e6, splits,
+               entry_brief(run_plans[0]), entry_brief(run_plans[1]), entry_brief(run_plans[2]),
+               entry_brief(run_plans[3]), caught_ports);
+      if (failures != 0 && !$test$plusargs("forward_all")) return;
+    end
+    $display("sdram reset in forwarding: %0d of %0d runs caught a frame in flight", caught_runs, runs);
+    expect_that(caught_runs > 0, $sformatf("no run of %0d caught a frame in flight", runs));
+  endtask
+
+  // ==========================================================================
   // Core reset while a port's receive clock is stopped
   // ==========================================================================
   task automatic scenario_reset_core_rxc();
@@ -604,9 +888,9 @@
   // ==========================================================================
   // Dispatch
   // ==========================================================================
-  localparam string PORT_FAULT_SCENARIOS [8] = '{"retrain_write_load", "slow_credit_writes",
+  localparam string PORT_FAULT_SCENARIOS [9] = '{"retrain_write_load", "slow_credit_writes",
     "ack_loss_writes", "worst_mix_steady", "overrun_no_pause", "rx_reset_sweep",
-    "reset_core_rxc", "pause_own_address"};
+    "reset_core_rxc", "pause_own_address", "sdram_reset_forwarding"};
   localparam int PORT_FAULT_FIRST = 100;
 
   function automatic int port_fault_selection(input string name);
@@ -615,7 +899,7 @@
   endfunction
 
   initial begin : run_port_fault
-    wait (selected >= PORT_FAULT_FIRST && selected < PORT_FAULT_FIRST + 8);
+    wait (selected >= PORT_FAULT_FIRST && selected < PORT_FAULT_FIRST + 9);
     case (selected - PORT_FAULT_FIRST)
       0: scenario_retrain_write_load();
       1: scenario_slow_credit_writes();
@@ -625,6 +909,7 @@
       5: scenario_rx_reset_sweep();
       6: scenario_reset_core_rxc();
       7: scenario_pause_own_address();
+      8: scenario_sdram_reset_forwarding();
       default: ;
     endcase
     test_done = 1'b1;
