@@ -240,3 +240,35 @@ that no data frame is unmatched and that the link does not retrain. Run alone wi
 ``tb/top/run.sh``, it fails on the RTL of a998462 (8 errors, 472 s) and passes on 75926f3, whose
 RTL is that of 4186f7b (10,326 checks, 10,116 µs simulated, 471 s). The long set and the coverage
 run were not repeated with the new form. Its printed write rates are in the README, known issue 45.
+
+Scenarios Ahead of Their Repairs
+================================
+
+Two scenarios were written from the specification for faults seen at the pins of commit 0b47060,
+apart from the RTL changes that will mend them. Both fail on the RTL of 0b47060 and are meant to
+pass once those changes are in, so until then the long set fails with them (README, known issues,
+item 47). The first failure of each, run alone with ``tb/top/run.sh``, is given below.
+
+==========================  ==============================================================  =======
+Scenario                    First failure on 0b47060                                        Time
+==========================  ==============================================================  =======
+``reconfig_session``        phase 0: the device's INIT after the power-up carries session   46 s
+                            0001 and names the partner's kept session 5A3C, so the
+                            partner takes it for its old peer, keeps its sequence numbers
+                            (an INIT of sequence 4095, never sent) and both reads of the
+                            old device still wait
+``sdram_reset_forwarding``  run 1: I/O 0x1710 ends ``TABLE_LOST`` with ``blocks_done`` 5,   35 s
+                            and block 5, the first of its second frame, was written
+==========================  ==============================================================  =======
+
+In phases 1 and 2 of ``reconfig_session`` the device's first INIT (0001/0000, no peer) reaches
+the partner before the device has seen the partner's INIT, the partner clears, and both phases
+pass on 0b47060. Phase 0 is the order of a plain power-up and fails.
+
+With ``+forward_all`` all twelve runs of ``sdram_reset_forwarding`` ran on 0b47060 in 183 s: every
+run caught a frame in flight, and runs 1, 5 and 7 failed, each with a block written beyond
+``blocks_done`` (ports 0, 0 and 1). The scenario's first form, with every port starting at once
+and reset delays 0.4 µs apart, passed on 0b47060, because the fault needs the reset inside a narrow
+part of a frame's forwarding. In trials with other seeds and port spacings the same RTL also wrote
+the first data segment of an I/O's first frame before an entry with ``blocks_done`` 0, and counted
+blocks in ``blocks_done`` whose data was never written.

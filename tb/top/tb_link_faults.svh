@@ -145,6 +145,7 @@
 
     // the partner met a new peer and failed what it had sent to the old one
     current_step = "reconfiguration: session exchange";
+    expect_that(retrains_up == 0, $sformatf("partner left the up state %0d times before the exchange", retrains_up));
     expect_that(soc.session_clears > 0,
                 $sformatf("partner took the device for its old peer: device INIT %04x/%04x, partner %04x/%04x",
                           soc.last_init_session, soc.last_init_peer, soc.own_session, soc.peer_session));

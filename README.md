@@ -443,3 +443,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     for ever; the RTL of commit a998462 behaves the same. Budgets, Start latency (23.1 µs) counts one
     batch ahead of a start, and the specification sets no bound for several. The scenario keeps its
     batches staggered, so no test holds this case.
+47. **Two scenarios fail on main.** `reconfig_session` and `sdram_reset_forwarding` fail on the RTL
+    of commit 0b47060 (Release Verification Runs, Scenarios Ahead of Their Repairs). The first shows
+    item 38 at the pins: after the power-up the device's INIT carries session 0001 and names the
+    partner's kept session, so a SoC that kept its state never clears its link layer, and its
+    sequence numbers disagree with the device's. The second resets the SDRAM while write frames are
+    forwarded, and the device writes blocks of a failed I/O beyond its `blocks_done`, or counts
+    blocks whose data it never wrote. The fault needs the reset inside a narrow part of a frame's
+    forwarding, so the scenario sweeps the reset in 300 ns steps and spaces the ports' first frames
+    2.5 µs apart. Three of its twelve runs meet it on 0b47060.
