@@ -127,7 +127,11 @@ run_one() {
   : > "$log"
   for phase in $phases; do
     phase_arg=""
-    [ "$phase" != "-" ] && phase_arg="+start_phase=$phase"
+    # each phase keeps its own coverage file
+    if [ "$phase" != "-" ]; then
+      phase_arg="+start_phase=$phase"
+      name="${test//:/_}_$phase"
+    fi
     timeout "$limit" "$binary" +test="$test" +cases="$root/tests/cases" +timeout_us=$sim_us +verilator+error+limit+100 \
       $xrandom $phase_arg $(eval echo "$extra") >> "$log" 2>&1
     code=$?
