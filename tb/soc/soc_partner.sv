@@ -1795,8 +1795,11 @@ module soc_partner
   // still due. It waits under its tag like a read of read_bytes.
   task automatic held_read(input logic [7:0] tag, input longint unsigned address, input int length,
                            output logic [7:0] status);
-    read_request     request = new;
-    longint unsigned deadline = $time + longint'(REQUEST_TIMEOUT_NS) * 1000;
+    read_request     request;
+    longint unsigned deadline;
+
+    request  = new;
+    deadline = $time + longint'(REQUEST_TIMEOUT_NS) * 1000;
     request.address = address;
     request.length = length;
     request.status = CPL_GOOD;
