@@ -138,9 +138,11 @@ The cases of the second reading are given below.
      - Testbench scenario ``reset_sdram`` under read load passes in the long mode on commit
        fdf111b (48 of 48 passed). It had failed on commit 87124a0, where the write I/O of the
        scenario wrote part of a frame into host memory after the reset although its
-       ``TABLE_LOST`` entry reported 0 blocks done; since commit b32badd the resolver gives one
-       segment per page, and the rule that closes a frame at its newest taken segment, which
-       could still write data without its PI, is open (README known issues, item 3). The reads
+       ``TABLE_LOST`` entry reported 0 blocks done. Testbench scenario
+       ``sdram_reset_forwarding`` (an SDRAM reset swept across frames being forwarded) failed on
+       commit 0b47060 with a block written beyond ``blocks_done`` and passes on commit c7dc55c,
+       where a frame begun is written whole and counted and the frames behind it are dropped. The
+       scenario meets the fault only in a narrow window (README known issues, item 3). The reads
        had timed out because a register
        completion sent after a read request took the stale segment kind, and the hostlink unit
        case of that order fails without the fix of commit f706e62.
@@ -158,7 +160,10 @@ The cases of the second reading are given below.
        A hostlink case of restarts at six points of a mixed stream passes (commit a12a0ba).
        Testbench scenario ``board_reset_session`` (a board reset while the SoC keeps its state)
        failed on commit a998462, whose session came back as 0001, and passes on commit 4186f7b,
-       whose session counter is kept across the board reset.
+       whose session counter is kept across the board reset. Testbench scenario
+       ``reconfig_session`` (a configuration of the device while the SoC keeps its state) failed
+       on commit 0b47060 and passes on commit c7dc55c, where the device moves its session on when
+       the SoC names it before the first exchange.
    * - R2-4
      - Taps that drift with temperature make every quick retrain fail, and the full sweep ran only
        at first training.

@@ -239,31 +239,32 @@ I/Os per stream with drawn data offsets and port start delays (commit 75926f3), 
 that no data frame is unmatched and that the link does not retrain. Run alone with
 ``tb/top/run.sh``, it fails on the RTL of a998462 (8 errors, 472 s) and passes on 75926f3, whose
 RTL is that of 4186f7b (10,326 checks, 10,116 µs simulated, 471 s). The long set and the coverage
-run were not repeated with the new form. Its printed write rates are in the README, known issue 45.
+run of commit c7dc55c below include it.
 
-Scenarios Ahead of Their Repairs
-================================
+Session After a Reconfiguration and SDRAM Reset in Mid-Forwarding
+=================================================================
 
-Two scenarios were written from the specification for faults seen at the pins of commit 0b47060,
-apart from the RTL changes that will mend them. Both fail on the RTL of 0b47060 and are meant to
-pass once those changes are in, so until then the long set fails with them (README, known issues,
-item 47). The first failure of each, run alone with ``tb/top/run.sh``, is given below.
+Two scenarios were written from the specification, apart from the RTL changes that mend the faults
+they show. Both fail on the RTL of commit 0b47060 and pass on commit c7dc55c, whose RTL moves the
+device's session on when a SoC names it before the first exchange after configuration, and lets a
+write frame reach the link whole or not at all. Each was run alone with ``tb/top/run.sh``.
 
-==========================  ==============================================================  =======
-Scenario                    First failure on 0b47060                                        Time
-==========================  ==============================================================  =======
-``reconfig_session``        phase 0: the device's INIT after the power-up carries session   46 s
-                            0001 and names the partner's kept session 5A3C, so the
+==========================  ==============================================================  ================
+Scenario                    On 0b47060                                                      On c7dc55c
+==========================  ==============================================================  ================
+``reconfig_session``        fails in phase 0: the device's INIT after the power-up carries  passes, phases
+                            session 0001 and names the partner's kept session 5A3C, so the  0, 1 and 2
                             partner takes it for its old peer, keeps its sequence numbers
                             (an INIT of sequence 4095, never sent) and both reads of the
-                            old device still wait
-``sdram_reset_forwarding``  run 1: I/O 0x1710 ends ``TABLE_LOST`` with ``blocks_done`` 5,   35 s
-                            and block 5, the first of its second frame, was written
-==========================  ==============================================================  =======
+                            old device still wait (46 s)
+``sdram_reset_forwarding``  fails in run 1: I/O 0x1710 ends ``TABLE_LOST`` with             passes, 315
+                            ``blocks_done`` 5, and block 5, the first of its second frame,  checks (169 s)
+                            was written (35 s)
+==========================  ==============================================================  ================
 
 In phases 1 and 2 of ``reconfig_session`` the device's first INIT (0001/0000, no peer) reaches
 the partner before the device has seen the partner's INIT, the partner clears, and both phases
-pass on 0b47060. Phase 0 is the order of a plain power-up and fails.
+pass on 0b47060 as well. Phase 0 is the order of a plain power-up.
 
 With ``+forward_all`` all twelve runs of ``sdram_reset_forwarding`` ran on 0b47060 in 183 s: every
 run caught a frame in flight, and runs 1, 5 and 7 failed, each with a block written beyond
@@ -271,4 +272,10 @@ run caught a frame in flight, and runs 1, 5 and 7 failed, each with a block writ
 and reset delays 0.4 µs apart, passed on 0b47060, because the fault needs the reset inside a narrow
 part of a frame's forwarding. In trials with other seeds and port spacings the same RTL also wrote
 the first data segment of an I/O's first frame before an entry with ``blocks_done`` 0, and counted
-blocks in ``blocks_done`` whose data was never written.
+blocks in ``blocks_done`` whose data was never written. The ``+forward_all`` form was not run on
+c7dc55c.
+
+The long set on c7dc55c (``make tb-long``, JOBS=4, clean clone) gave 66 passed and 0 failed, with
+``worst_mix_steady`` in its seeded form (10,326 checks, 544 s). Its write streams ran at 94.85 to
+97.30 % of line rate with 6 to 20 PAUSE frames per port and run (README, known issue 45). The
+coverage run on the same clone gave 95.6 % of 7,625 lines (65 excluded), 64 of 64 tests passing.

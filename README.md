@@ -131,14 +131,14 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    (runs/area, commit c7d7e15). EBR use is 190 against the plan's 124: the control staging buffers
    sit in split_merge, the split_merge PI buffers take 16 EBR, the context cache's tags and the peer
    tables 12 more, the MAC counters 4, and each port's 16 KiB RX FIFO 8 instead of the plan's 2.
-3. **A frame failed while the port forwards it can still be written in part.** On commit 7057820 all
-   44 cases and scenarios pass in long mode. `reset_sdram` failed on commit e7333df: the SDRAM
-   reset's sweep failed a write I/O while its port was still forwarding the frame's nine block
-   segments, the port closed the frame at the newest segment it had taken, and five blocks were
-   written without PI although the entry reported 0 blocks done. Since the resolver gives one
-   segment per page (commit b32badd) the frame has one or two data segments and the test passes, but
-   the rule that closes a frame at its newest taken segment is unchanged, so a sweep between a
-   frame's data and PI segments can still write data without its PI. No test forces that timing.
+3. **The SDRAM reset meets a forwarded frame only in a narrow window.** A write frame whose first
+   segment has left the transport is now written whole and counted in `blocks_done`, and the
+   frames behind it are dropped unwritten (specification, Completion ring). `sdram_reset_forwarding`
+   failed on commit 0b47060 and passes since, but it finds the earlier fault only because its
+   twelve resets are spaced 300 ns apart and the ports' first frames 2.5 µs apart; in trials of
+   other spacings 1 to 5 of 16 runs met the fault. A write frame that needs a page-list fill in the
+   few cycles between the reset and its sweep could end its I/O with `ECC` instead of `TABLE_LOST`,
+   with nothing written; that was argued from the resolver's code and not tested.
 4. **Rate runs, what they leave out:** `line_rate` and `line_rate_small` are one seed each of about
    600 µs of steady state, with the SoC read latency fixed at 2 µs. The write rate is taken from the
    partner's frames, so it includes the partner's PAUSE time; each port now asks for PAUSE when its
@@ -402,6 +402,13 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     slower to stop can still overflow the FIFO. The marks were chosen so that both rate runs keep 98
     % per stream; lower marks missed it, because every PAUSE episode can hold the partner for a read
     frame's time, and each rate run is one deterministic seed.
+38. **A session advance at a board reset can be lost.** After a configuration the device moves its
+    session on when the SoC names the device's own session before the first exchange
+    (specification, Sessions). The advance reaches the session counter in `clk_ref` through a toggle
+    handshake of up to four cycles, and one still in it when a board reset or a PLL A loss starts
+    is lost, so the session after that reset repeats the advanced one; the rule then applies again
+    at the next exchange. The case of a core reset and an advance in the same `clk_ref` cycle is
+    built but no test reaches it, and the Murphi model of the host link leaves the advance out.
 39. **ACK and credit latency rest on a derivation.** ACK and freed credit wait 204 core cycles, and
     the longest wait of a due word (108 columns, Detailed Behaviour, Host link) gives at most 246
     columns from a packet's verdict to its ACK. `ack_latency` measures the partner's view on one
@@ -428,14 +435,14 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 44. **Reads of a control transmit window answer unsupported.** The window is written only, but it is
     not a register, so the rule that write-only registers read as 0 and answer OK was not applied to
     it; a read sets no status bit.
-45. **Write rate at the worst mix is printed, not checked.** `worst_mix_steady` (commit 75926f3)
-    runs four seeds of 64 one-frame I/Os per stream at the worst mix with drawn data offsets and
-    port start delays. On main every I/O ends good and no frame is cut, but the write streams ran at
-    92.76 to 99.32 % of line rate, 13 of 16 below the 98 % bar of the rate runs, with 3 to 22 PAUSE
-    frames per port and run, while the reads kept 99.21 % or more. On the RTL of commit
-    a998462, which sends no backlog PAUSE, the same runs gave 93.78 to 98.64 % on writes and cut four
-    frames, so the rate is held by the five I/Os ahead of each stream as well as by PAUSE. The two
-    were not separated, and no check covers the write rate at this mix over drawn offsets.
+45. **Write rate at the worst mix is printed, not checked.** `worst_mix_steady` runs four seeds of
+    64 one-frame I/Os per stream at the worst mix with drawn data offsets and port start delays. On
+    commit c7dc55c every I/O ends good and no frame is cut, but the write streams ran at 94.85 to
+    97.30 % of line rate, all 16 below the 98 % bar of the rate runs, with 6 to 20 PAUSE frames per
+    port and run (the long set of runs/verification). On the RTL of commit a998462, which sends no
+    backlog PAUSE, the same runs gave 93.78 to 98.64 % on writes and cut four frames, so the rate is
+    held by the five I/Os ahead of each stream as well as by PAUSE. The two were not separated, and
+    no check covers the write rate at this mix over drawn offsets.
 46. **A start queued behind several table batches.** In a trial of `worst_mix_steady` with drawn
     table-write batch times (seed 5, not part of the scenario), five streams posted their batches
     within 1 µs, a start posted behind them was taken 39.6 µs later, and the partner's first frame
@@ -443,12 +450,3 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     for ever; the RTL of commit a998462 behaves the same. Budgets, Start latency (23.1 µs) counts one
     batch ahead of a start, and the specification sets no bound for several. The scenario keeps its
     batches staggered, so no test holds this case.
-47. **Two scenarios fail on main.** `reconfig_session` and `sdram_reset_forwarding` fail on the RTL
-    of commit 0b47060 (Release Verification Runs, Scenarios Ahead of Their Repairs). The first shows
-    item 38 at the pins: after the power-up the device's INIT carries session 0001 and names the
-    partner's kept session, so a SoC that kept its state never clears its link layer, and its
-    sequence numbers disagree with the device's. The second resets the SDRAM while write frames are
-    forwarded, and the device writes blocks of a failed I/O beyond its `blocks_done`, or counts
-    blocks whose data it never wrote. The fault needs the reset inside a narrow part of a frame's
-    forwarding, so the scenario sweeps the reset in 300 ns steps and spaces the ports' first frames
-    2.5 µs apart. Three of its twelve runs meet it on 0b47060.
