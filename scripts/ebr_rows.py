@@ -200,6 +200,16 @@ def median(values):
     return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
 
 
+def free_blocks(columns, shape, count, taken):
+    """Runs of adjacent free sites for count RAMs in the rows of shape, with their first column."""
+    width = math.ceil(count / len(shape))
+    for start in range(len(columns) - width + 1):
+        slots = [(columns[start + index][0], row, columns[start + index][1])
+                 for row in shape for index in range(width)][:count]
+        if not any(slot in taken for slot in slots):
+            yield start, width, slots
+
+
 def compact(sites_csv, netlist_json, output_csv):
     kept = read_sites(sites_csv)
     rams = netlist_rams(netlist_json)
@@ -237,12 +247,7 @@ def compact(sites_csv, netlist_json, output_csv):
             shapes += list(zip(rows, rows[1:]))
         best = None
         for shape in shapes:
-            width = math.ceil(len(names) / len(shape))
-            for start in range(len(columns) - width + 1):
-                slots = [(columns[start + index][0], row, columns[start + index][1])
-                         for row in shape for index in range(width)][:len(names)]
-                if any(slot in taken for slot in slots):
-                    continue
+            for start, width, slots in free_blocks(columns, shape, len(names), taken):
                 if any(sum(1 for _, y, _ in taken if y == row)
                        + sum(1 for _, y, _ in slots if y == row) > limit for row in shape):
                     continue
@@ -343,12 +348,7 @@ def grow(sites_csv, netlist_json, output_csv):
         centre_x = sum(kept[name][0] for name in names) / len(names)
         best = None
         for shape in [(row,) for row in bank_rows]:
-            width = math.ceil(len(names) / len(shape))
-            for start in range(len(columns) - width + 1):
-                slots = [(columns[start + index][0], row, columns[start + index][1])
-                         for row in shape for index in range(width)][:len(names)]
-                if any(slot in taken for slot in slots):
-                    continue
+            for start, width, slots in free_blocks(columns, shape, len(names), taken):
                 cost = (abs((columns[start][0] + columns[start + width - 1][0]) / 2 - centre_x)
                         + abs(sum(shape) / len(shape) - top))
                 if best is None or cost < best[0]:
