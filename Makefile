@@ -113,8 +113,7 @@ ebr-compact: synth
 	  constraints/ebr_compact.csv
 
 # The compact sites kept, each new block RAM beside its memory in the row nearest the pins and
-# the split data banks of that row below it, outside the hub row, the sites that place and
-# route use
+# the split data banks of that row below it, the sites that place and route use
 ebr-grow: synth
 	$(PYTHON) scripts/ebr_rows.py --grow constraints/ebr_compact.csv build/synth/ie_top.json \
 	  constraints/ebr_sites.csv

@@ -39,8 +39,7 @@ With --grow, the RAMs of a synthesized netlist keep their sites in SITES_CSV,
 except in the row nearest the RGMII pins. There a memory's new RAMs follow its
 kept ones, the split data banks leave the row, and the rest keep their order
 along it, each as near its old column as the order allows. The split data
-banks then take adjacent free sites near their old ones, outside the row at
-y 70, whose free sites lie among the transaction layer's logic. A new RAM of a
+banks then take adjacent free sites near their old ones. A new RAM of a
 memory without a site in that row stops the run.
 """
 
@@ -272,11 +271,6 @@ def compact(sites_csv, netlist_json, output_csv):
 
 SPLIT_DATA = re.compile(r"^g_port\[\d\]\.u_split_merge\.g_split_data\[\d\]\.")
 
-# The free sites of this row lie at the hub, where the transaction layer meets the ports'
-# segment stages. Split data banks there drew their ports' split logic into the hub, which
-# held the overuse at which the routes stalled (runs/pnr/sites.rst).
-HUB_ROW = 70
-
 
 def ordered_columns(order, desired, columns):
     """Columns for the names of order, in order, with the least total distance to desired."""
@@ -343,18 +337,17 @@ def grow(sites_csv, netlist_json, output_csv):
     for name in leaving:
         banks.setdefault(re.sub(r"g_split_data\[\d\]", "g_split_data", name.rsplit(".memory", 1)[0]),
                          []).append(name)
-    bank_rows = [row for row in rows if row != HUB_ROW]
     for names in (sorted(banks[key]) for key in sorted(banks)):
         centre_x = sum(kept[name][0] for name in names) / len(names)
         best = None
-        for shape in [(row,) for row in bank_rows]:
+        for shape in [(row,) for row in rows] + list(zip(rows, rows[1:])):
             for start, width, slots in free_blocks(columns, shape, len(names), taken):
                 cost = (abs((columns[start][0] + columns[start + width - 1][0]) / 2 - centre_x)
                         + abs(sum(shape) / len(shape) - top))
                 if best is None or cost < best[0]:
                     best = (cost, slots)
         if best is None:
-            free = [(x, row, suffix) for x, suffix in columns for row in bank_rows]
+            free = [(x, row, suffix) for x, suffix in columns for row in rows]
             slots = []
             for name in names:
                 slot = min((site for site in free if site not in taken and site not in slots),
@@ -367,7 +360,7 @@ def grow(sites_csv, netlist_json, output_csv):
             taken.add(slot)
 
     write_sites(output_csv, f"--grow from the sites of {sites_csv}: new block RAMs beside their "
-                "memory in the top row, the split data banks below, outside the hub row", rams, sites)
+                "memory in the top row, the split data banks below", rams, sites)
     print(f"ebr_rows: {len(rams)} block RAMs, {len(added)} added, {len(leaving)} split data banks "
           f"moved from row {top}")
     for row in rows:

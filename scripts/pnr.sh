@@ -40,11 +40,13 @@ status=0
 # The present-congestion weight of router2 rises by 0.05 per iteration instead of 2, and an arc
 # may leave its net's box by 16 tiles instead of 3. With a rise of 0.25 and a margin of 8 every
 # curve of this netlist fell to a least of a few hundred wires and turned up again. A rise of 0.1
-# routed seed 9 only, and 0.05 routed seeds 19 and 21 as well (runs/pnr/compact.rst). Routing is
+# routed seed 9 only, and 0.05 routed seeds 19 and 21 as well (runs/pnr/compact.rst). With the
+# 16 KiB RX FIFOs every route at 0.05 fell to a least of a few hundred wires at the hub and turned
+# up again, so the rise is 0.025 (runs/pnr/sites.rst). Routing is
 # timing-driven unless ROUTE_TMDRIV=0: on the netlist of commit fa4b95c the route with timing of
 # seed 7's placement met every clock, where its route without timing left clk_core at 71.30 MHz
 # (runs/pnr/globals.rst, section 5).
-export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.05,bbMargin/x=16,bbMargin/y=16}
+export ROUTER2_SETTINGS=${ROUTER2_SETTINGS-currCongWeightMult=0.025,bbMargin/x=16,bbMargin/y=16}
 # ROUTE_FROM=folder routes the placement of another run again, and ROUTE_SEED gives the router
 # its own seed, which orders the nets of each iteration.
 rm -f "$out/routed.json" "$out/report.json" "$out/ie_top.config" "$out/ie_top.bit"

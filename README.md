@@ -42,7 +42,7 @@ separate targets, run outside CI:
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make ebr-compact` | constraints/ebr_compact.csv from constraints/ebr_rows.csv: each memory's block RAMs on adjacent sites near the median of its sites, a port's PI and staging memories beside the data banks of their side |
-| `make ebr-grow` | constraints/ebr_sites.csv, the sites that place and route use, from constraints/ebr_compact.csv: new block RAMs beside their memory in the row nearest the pins, that row's split data banks below it, outside the hub row at y 70 |
+| `make ebr-grow` | constraints/ebr_sites.csv, the sites that place and route use, from constraints/ebr_compact.csv: new block RAMs beside their memory in the row nearest the pins, that row's split data banks below it |
 | `make fanout` | the synthesized netlist's nets with the most inputs, by kind of input |
 | `make region-nets RUN=folder BOX=x0,y0,x1,y1` | the placed nets of one run that cross an area of the die and span 16 tiles or more, grouped by driving and driven unit |
 | `make shared-registers` | the synthesized netlist's flip-flops whose output reaches more than one port, by register, to find registers that synthesis merged across the ports |
