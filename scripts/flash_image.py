@@ -9,6 +9,7 @@ build assembles the 128 Mbit image with ecpmulti and then checks it; check reads
 an image back and compares its layout with the specification's flash map.
 """
 
+import os
 import subprocess
 import sys
 
@@ -27,6 +28,8 @@ ERASED = 0xFF
 # Build
 # ============================================================================
 def build(bitstream, image):
+    if not os.path.isfile(bitstream):
+        sys.exit(f"flash image: FAIL no bitstream at {bitstream}, the run has no route")
     # ecpmulti 1.4 stops on one input with --golden (map::at), and with more inputs it
     # puts the first at 0, the second at the golden address and the golden file after
     # the last address. Two copies of the release image are therefore given, the golden
