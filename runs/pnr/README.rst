@@ -18,7 +18,8 @@ collision bypass (commit d56e860), every placement of d56e860 and 74afb31 that w
 7 routed with timing, meets every clock with hold (``clk_core`` 80.06 MHz), and so do seeds 1, 3
 and 8 (runs l1t, l3t and l8t), the three others of the release runs. The layout of the repaired
 RTL, commit 4186f7b, did not route on any of the committed seeds within the flow's limit
-(``release.rst``).
+(``release.rst``). Site tables that keep the earlier sites and grow each FIFO in place, and a
+slower rise of router2's present-congestion weight, are compared in ``sites.rst``.
 
 Runs
 ====
@@ -81,6 +82,13 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                                 seeds; a998462 seed 7                   240-minute limit;
                                                                         a998462 seed 7
                                                                         routed, 79.60 MHz
+``sites.rst``       97bbf19,    static, 5 site tables   62.9-71.7       seed 7 with rise
+                    289a2cb,    on seed 7; 3 layouts                    0.025 routed, every
+                    1ec7e4b     of 4 seeds                              clock but
+                                                                        rgmii_rxc[2] (122.14
+                                                                        MHz); rise 0.05
+                                                                        stalled at 158 to
+                                                                        611 overused
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

@@ -73,9 +73,7 @@ The worst ``clk_link_tx`` estimate of seed 7 is the link transmit PHY's ``up`` f
 per-stage open flags, 13.87 ns of which 12.64 ns is routing, and the worst RGMII receive estimates
 are the PAUSE decode of port 3's receive MAC (the control byte into the quanta enables and the
 pause counter, 8.24 ns of routing), which now compares the received address with the held station
-address instead of a constant. ``placement.png`` shows the placement of seed 7 (MAC red, transport
-orange, protection lanes yellow, split and merge green, resolvers blue, context cache violet,
-host link pink, table controller cyan, glue grey), before routing.
+address instead of a constant. ``placement.png`` showed the placement of seed 7 until ``sites.rst``.
 
 4. Routing
 ==========

@@ -1,0 +1,182 @@
+##############################################
+Block RAM Sites of the 16 KiB Receive FIFOs
+##############################################
+
+The 16 KiB receive FIFOs of commit 4186f7b added six block RAMs to each port's MAC, 190 in all. Its
+site table, derived again from the whole design with ``make ebr-extend`` and ``make ebr-compact``,
+put port 0's FIFO in the row at y 46 and port 3's in the row at y 82, and none of its four release
+seeds routed within the flow's limit (``release.rst``). This record gives the site tables tried
+since, the release layouts made with two of them, and where their routes stalled. Every figure is
+nextpnr's, from the placement and routing logs of the run named, and every run used the flow of
+``scripts/pnr.sh`` with its defaults (static placer, router2 with timing, rise 0.05, box margin
+16) unless a setting is named.
+
+1. The Tables
+=============
+
+Commit a998462 placed its 166 block RAMs with the compact table, and its seed 7 routed in 39
+minutes with every clock met (``release.rst``, section 6). Each table below keeps that table for
+every RAM it held and differs only in where the 24 new FIFO RAMs go and what makes room for them.
+The row at y 22 is the row nearest the RGMII pins on the top edge.
+
+==========  ========================================================================================
+Table       Sites of the 24 new RAMs
+==========  ========================================================================================
+below       six RAMs in the row at y 46 under each FIFO's two kept RAMs, the RAMs there moved to
+            the nearest free sites
+pins        the row at y 22 rebuilt in the order of the ports' pins (ports 1, 0, 2, 3), each port's
+            MAC RAMs centred on its pins, every displaced RAM moved as a block near its old site
+grown       the row at y 22 rebuilt in its old order, each FIFO's new RAMs after its kept pair,
+            its 18 split data banks moved to adjacent free sites below (``ebr_rows.py --grow``,
+            commit 97bbf19)
+grown, hub  as grown, with the split data banks kept out of the row at y 70, whose free sites
+row free    lie at the hub (commit 289a2cb, undone by commit 1ec7e4b)
+==========  ========================================================================================
+
+2. Seed 7 of the Netlist of 4186f7b
+===================================
+
+The four tables were first placed on seed 7 of the netlist of commit 4186f7b, whose placement with
+the earlier table is given in ``release.rst`` for comparison. Each route was stopped once its
+course was clear.
+
+=================  ==========  =========  ==========  =======================================
+Table              Wire        clk_core   rxc[3]      Overused wires at iteration
+                   length      (MHz,      (MHz,       10, 30, 50, 73, 100, 150
+                               placed)    placed)
+=================  ==========  =========  ==========  =======================================
+a998462 (166 RAM)  490,206     72.26      195.92      40,841, 13,507, 5,672, 2,227, 392, 26
+4186f7b            533,978     68.07      101.86      48,323, 19,503, 11,831, 7,371, 5,294,
+                                                      4,273
+below              559,504     70.83      145.01      48,989, stopped
+pins               532,098     65.75      154.32      45,261, 16,986, 9,137, 5,251, stopped
+grown              520,073     71.45      164.74      43,639, 14,696, 7,332, 3,252, 1,627, 551
+grown, hub free    537,890     69.39      166.69      46,127, 16,544, stopped
+=================  ==========  =========  ==========  =======================================
+
+The grown table used the least wire of the new tables and met every RGMII receive clock at
+placement. Its route fell to a least of 280 overused wires at iteration 225 and turned up again, to
+1,169 at iteration 412, where it was stopped. Seeds 1 and 3 placed with it used 522,141 and 518,955
+of wire and were stopped at iterations 41 and 42 (9,777 and 8,933 overused), as the release run
+of the next section had begun.
+
+3. Release Layout of the Grown Table
+====================================
+
+Commit 97bbf19 made the grown table the flow's, and ``make pnr-seeds`` was run from a clean clone
+of it, with an empty build folder, on the committed seeds 7, 1, 3 and 8. Its RTL is that of commit
+c7dc55c, which adds to 4186f7b the session advance after a configuration and whole-frame forwarding
+(45,931 LUT4, 4,099 CCU2C, 948 DPR16X4, 46,658 flip-flops, 190 DP16KD).
+
+All four placed, and the placement estimates missed ``clk_core`` on every seed. Every route fell
+to a least of 158 to 440 overused wires and then turned up again, to 2,115 to 2,894. The routes
+were stopped after 126 to 127 minutes, before the flow's limit of 240 minutes, because each had
+risen for 200 to 360 iterations since its least.
+
+=====  ==========  =========  ===========  ===========  ===================  =========================
+Seed   Wire        clk_core   clk_link_tx  clk_link_rx  Overused wires,      Least (iteration), last
+       length      (MHz,      (MHz,        (MHz,        iteration 73, 150    (iteration)
+                   placed)    placed)      placed)
+=====  ==========  =========  ===========  ===========  ===================  =========================
+7      514,013     68.07      118.09       116.36       3,652, 555           162 (312), 2,894 (554)
+1      522,735     67.70      140.15       128.90       4,364, 908           321 (239), 2,883 (456)
+3      517,956     68.18      108.78       120.11       3,552, 727           440 (187), 2,385 (433)
+8      517,628     69.15      147.49       114.26       3,194, 454           158 (192), 2,852 (527)
+=====  ==========  =========  ===========  ===========  ===================  =========================
+
+``clk_port_tx``, ``clk_sdram``, ``clk_ref`` and the RGMII receive clocks passed at placement on
+every seed, but for port 1's receive clock on seed 8 (120.02 MHz). No seed has a route, so no hold, routed crossing, PLL arc,
+flash image or bitstream exists of this layout.
+
+4. Where the Routes Stalled
+===========================
+
+At the stall every overused wire of the grown table's routes lay in the hub, x 16 to 47 and y 32
+to 95, where the transaction layer meets the ports' segment stages. In iterations 300 to 389 of
+seed 7 of 4186f7b's netlist, the nets with the most overuse belonged to the transaction layer's
+receive side (9.3 %), port 0's split-merge (8.8 %), the segment bus into the link (8.0 %), resolver
+0 (7.3 %), port 1's transport (6.5 %) and the transaction layer's transmit side (5.9 %). Against the
+placement of a998462, the box x 16 to 47, y 48 to 79 held about as many cells (10,392 against
+10,446), but port 0's split-merge had 839 of them instead of 212 and port 1's 585 instead of 334,
+because the grown table had put their split data banks on the free sites of the row at y 70, x 4
+to 28, which the table of a998462 left empty. The table of commit 289a2cb therefore keeps the
+split data banks out of that row.
+
+5. Release Layout of the Hub Row Left Free
+==========================================
+
+Commit 289a2cb kept the split data banks out of the row at y 70, and ``make pnr-seeds`` was run
+from a clean clone of it, with an empty build folder, on the same seeds and RTL.
+
+=====  ==========  =========  ===========  ===========  ===================  =========================
+Seed   Wire        clk_core   clk_link_tx  clk_link_rx  Overused wires,      Least (iteration), last
+       length      (MHz,      (MHz,        (MHz,        iteration 73, 100    (iteration)
+                   placed)    placed)      placed)
+=====  ==========  =========  ===========  ===========  ===================  =========================
+7      535,198     67.95      117.88       122.43       4,951, 2,165         367 (216), 861 (308)
+1      535,269     67.30      155.67       102.61       4,966, 2,669         501 (233), 1,178 (289)
+3      535,227     65.67      104.73       119.32       5,155, 2,737         611 (205), 1,236 (311)
+8      535,785     66.60      120.92       118.32       4,905, 2,441         404 (248), 1,247 (355)
+=====  ==========  =========  ===========  ===========  ===================  =========================
+
+The banks on the free sites of the rows at y 46 and y 82 lie apart from their memories' other
+RAMs, and the placements used 2 to 4 % more wire than with the grown table. The routes were
+behind the grown table's at every iteration (at iteration 73, 4,905 to 5,155 overused wires against 3,194 to
+4,364), and their overuse spread beyond the hub to x 80 to 111 as well. Every route fell to a
+least of 367 to 611 wires and turned up again, as with the grown table, and the routes were
+stopped after 94 to 98 minutes, each having risen for 56 to 107 iterations since its least.
+
+6. A Slower Rise of the Present-Congestion Weight
+=================================================
+
+Every route of both layouts fell to a least of a few hundred wires and turned up again. On the
+netlists of ``compact.rst`` that pattern had gone with a slower rise of router2's present-congestion
+weight: with 0.25 every curve turned up at a few hundred, 0.1 routed one seed and 0.05 three.
+Commit 1ec7e4b therefore sets the rise to 0.025 and goes back to the grown table. Its
+``make pnr-seeds`` was run from a clean clone, with the synthesis stage of the grown table's run,
+whose inputs are the same file for file, and its four placements are those of section 3, file for
+file. A route of seed 7's placement with the slower rise, started before the commit from the
+grown table's run (``ROUTE_FROM``), gives the course that the release route follows.
+
+The route of seed 7's placement with the slower rise fell below its predecessor's least at
+iteration 247 (112 wires) and routed at iteration 505, after 124 minutes on a machine shared with
+other routes and the testbench runs. It meets every clock but port 2's receive clock, and
+hold, the routed crossings, the PLL arc and the flash image pass on it, and its bitstream packs.
+
+=========================  ===========  =========
+Clock                      MHz, routed  Target
+=========================  ===========  =========
+``clk_core``               76.57        75
+``clk_link_rx``            140.00       125
+``clk_link_tx``            149.81       125
+``clk_port_tx``            143.08       125
+``clk_sdram``              137.84       100
+``rgmii_rxc[0]``           148.06       125
+``rgmii_rxc[1]``           129.65       125
+``rgmii_rxc[2]``           122.14       125 (FAIL)
+``rgmii_rxc[3]``           132.31       125
+``clk_ref``                88.39        25
+=========================  ===========  =========
+
+``make hold`` passes with a worst ``clk_core`` slack of 0.010 ns (the assumed primary clock skew of
+0.30 ns included), ``make crossings`` passes on 936 cross-clock endpoints, and ``make pll-arc`` and
+``make flash-image`` pass. The worst path of ``rgmii_rxc[2]`` (8.19 ns, 2.12 ns of it in eight
+LUTs) runs from the held station address of the MAC through the byte multiplexer, the byte compare
+and the frame-byte enable into ``station_address``, all within tiles x 91 and 92 at the top edge.
+``placement.png`` shows this route's placement (MAC red, transport orange, protection lanes yellow,
+split and merge green, resolvers blue, context cache violet, host link pink, table controller cyan,
+glue grey).
+
+The release run of commit 1ec7e4b was still routing when this record was written.
+
+7. What Stays Open
+==================
+
+The release criterion is not met on the RTL of commit c7dc55c. No release run has yet given a route
+that meets every clock on the committed seed and one other. The route of seed 7 with the slower rise
+is not a release run, because it was routed from the placement of commit 97bbf19 before the flow
+was changed, and it misses port 2's receive clock. The hub's congestion was traced to the nets of
+the transaction layer, the segment buses and the split-merge units, and the share that the block
+RAM sites, the denser logic and the router's settings each take was not separated. Rises other than
+0.05 and 0.025, other router settings and other placers were not tried on this netlist. Hold on
+every route rests on the assumed primary clock skew (README, known issues, item 19).

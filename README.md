@@ -71,60 +71,61 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. Every release check below was made on the RTL of
-commit 4186f7b, the repairs of the faults seen at the device's pins, and the image was laid out
-once from a clean checkout with that RTL and flow with `make pnr-seeds` on the committed seeds
-(runs/pnr/release.rst). No seed routed within the flow's limit. Commit 75926f3 changes the
-testbench's `worst_mix_steady` only, and was run alone (runs/verification).
-`.ci/run` passed on a fresh clone of commit e74337c in 9 min 58 s, with an empty HOME and an empty build folder; later commits change the README only.
+A row's figures come from the commit it names. The RTL of commit c7dc55c adds to the repairs of
+commit 4186f7b the session advance after a configuration and whole-frame forwarding at an SDRAM
+reset, and every simulation and netlist check below was made on it from a clean clone. Its image was
+laid out three times with `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and
+8, each with a change that the run before had shown a reason for (runs/pnr/sites.rst):
+with the block RAM sites grown from the table that routed before the 16 KiB RX FIFOs (commit 97bbf19),
+with the split data banks kept out of the hub row (commit 289a2cb), and with the grown sites and a
+slower rise of router2's present-congestion weight (commit 1ec7e4b). The first two stalled on every
+seed, and the third was still routing when this README was written. The release criterion is not
+met (known issues, item 1).
+`.ci/run` passed on a fresh clone of commit 52abaac in 11 min 0 s, with an empty HOME and an empty build
+folder; later commits change the README and the run records only.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, register map, budgets | written (doc/) |
-| Reference model | 77 tests pass (`make model-test`, commit 4186f7b) |
-| Murphi models | both pass `make model` (commit 4186f7b, largest 6,842,118 states); four rules of the plan corrected from them |
+| Reference model | 77 tests pass (`make model-test`, commit 52abaac, CI dry run) |
+| Murphi models | both pass `make model` (commit 4186f7b, largest 6,842,118 states); four rules of the plan corrected from them; the session advance after a configuration is not modeled (known issues, item 38) |
 | Pin plan and LPF | 125 pins checked against the Trellis database (`make pins-check`); the whole design packs with every port constrained and no warning |
-| Unit testbenches | all ten suites pass on commit 4186f7b (`make unit`): host link 60 and the link rate bench 8, port path 276, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 33, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner, primitives and case checker |
-| Independent tests from the specification | all four pass on commit 4186f7b (`make spec`): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 4186f7b |
-| Top-level testbench, long | 64 passed, 0 failed on commit 4186f7b (`make tb-long`, JOBS=4): every case file, every scenario, the 16 scenarios of the repairs and both rate runs; `worst_mix_steady` in its seeded form of commit 75926f3 passes there when run alone (10,326 checks) and fails on the RTL of commit a998462, and the long set was not run again with it |
-| Rate runs (DR-1, DR-9) | on commit 4186f7b every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 86.7 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none |
-| Line coverage | 95.5 % of 7,609 RTL lines on commit 4186f7b, 62 of 62 tests passing, `worst_mix_steady` in its earlier form (`make coverage`, JOBS=5, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification); the two register_bus exclusions had stopped matching the RTL at commit b8ef0bd and are gone |
-| Smoke test on the synthesized netlist | passes on the netlist of commit 4186f7b (the netlist mode of tb/top/run.sh on the synthesis of the layout run, 28 checks, 314.2 µs simulated, 7 min to build and 177 s to run) |
-| Four-state run after reset | passes on commit 4186f7b (`make four-state`, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 342 s) |
-| Planted faults | 4 of 4 caught on commit bef647c (CI dry run) |
+| Unit testbenches | all ten suites pass on commit 52abaac (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
+| Independent tests from the specification | all four pass on commit 52abaac (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 52abaac |
+| Top-level testbench, long | 66 passed, 0 failed on commit c7dc55c (`make tb-long`, JOBS=4, clean clone): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
+| Rate runs (DR-1, DR-9) | on commit c7dc55c every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 88.0 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
+| Line coverage | 95.6 % of 7,625 RTL lines on commit c7dc55c, 64 of 64 tests passing (`make coverage`, JOBS=5, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
+| Smoke test on the synthesized netlist | passes on the netlist of commit c7dc55c (`make netlist-smoke`, clean clone, 28 checks, 314.2 µs simulated, 416 s to build and 172 s to run) |
+| Four-state run after reset | passes on commit c7dc55c (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 223 s) |
+| Planted faults | 4 of 4 caught on commit 52abaac (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Synthesis | 45,829 LUT4, 4,082 CCU2C, 948 DPR16X4, 46,650 FF, 190 DP16KD and 3 DCCA on commit 4186f7b; area per unit in runs/area (commit fa4b95c) |
+| Synthesis | 45,931 LUT4, 4,099 CCU2C, 948 DPR16X4, 46,658 FF, 190 DP16KD and 3 DCCA on commit c7dc55c; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from a clean checkout of commit 994a383 (RTL, constraints and scripts of commit 4186f7b) on the committed seeds 7, 1, 3 and 8, fixed before the run (runs/pnr/release.rst): all four placed, with estimates of clk_core 64.61 to 68.07 MHz, clk_link_tx 74.00 to 117.87 MHz, clk_link_rx 137.82 to 159.41 MHz and port 3's receive clock 101.86 to 109.81 MHz, and no route finished: each reached the flow's 240-minute limit after 180 to 206 iterations of router2 with timing, with 3,534 to 4,286 wires still overused (least 2,971 to 3,636). No clock of this netlist is known routed and the release criterion is not met (known issues, item 1). The same flow routes seed 7 of commit a998462, the RTL before the repairs, with timing in 39 minutes and meets every clock (clk_core 79.60 MHz) |
-| Hold | `make hold SEED=7` fails on commit 4186f7b: the seed has no route (known issues, items 1 and 19) |
-| Clock crossings | netlist form passes on commit bef647c (CI dry run, 921 cross-clock register inputs); the routed form, `make crossings SEED=7`, fails on commit 4186f7b because the seed has no route (known issues, item 13) |
-| Bitstream and flash image | not made for commit 4186f7b, because no seed routed; `make pll-arc` and `make flash-image` on seed 7 fail for want of a routed design and a bitstream; the flow self-test (CI) builds and checks a flash image from a routed test design |
+| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, three times on the RTL of commit c7dc55c (runs/pnr/sites.rst): with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) the routes were still running when this README was written. A route of seed 7's placement with the slower rise, made before commit 1ec7e4b, routed in 505 iterations and meets every clock but rgmii_rxc[2] (122.14 MHz): clk_core 76.57, clk_link_rx 140.00, clk_link_tx 149.81, clk_port_tx 143.08, clk_sdram 137.84 MHz. The release criterion is not met (known issues, item 1) |
+| Hold | `make hold` passes on the route of seed 7 with the slower rise (RTL of commit c7dc55c, worst clk_core slack 0.010 ns with the assumed 0.30 ns skew; known issues, item 19); on the stalled layouts it fails for want of a route |
+| Clock crossings | netlist form passes on commit 52abaac (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on the same route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
+| Bitstream and flash image | the bitstream of the route of seed 7 with the slower rise packs, and `make pll-arc` and `make flash-image` pass on it; it misses rgmii_rxc[2], so it is not a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **No route of the repaired RTL; the release criterion is not met.** `make pnr-seeds` from a
-   clean checkout with the RTL, constraints and scripts of commit 4186f7b, on the committed seeds 7,
-   1, 3 and 8 fixed before the run, placed all four, and every route reached the flow's limit of 240
-   minutes with 3,534 to 4,286 wires still overused after 180 to 206 iterations of router2 with
-   timing (runs/pnr/release.rst). Hold, the routed crossing check, the PLL arc check and the flash
-   image therefore fail on it, and no bitstream exists. The placement estimates miss clk_core (64.61
-   to 68.07 MHz against 75), clk_link_tx (74.00 to 117.87 MHz against 125) and port 3's receive
-   clock (101.86 to 109.81 MHz) on every seed. The same flow places and routes seed 7 of commit
-   a998462, the RTL before the repairs, with timing in 39 minutes, and it meets every clock. Against
-   it the repaired netlist uses 74.3 % of the logic cells instead of 72.5 % and 190 block RAMs
-   instead of 166, its placement needs 9 % more wire, and its block RAM site table puts port 0's RX
-   FIFO in the row at y 46 and port 3's in the row at y 82, far from their pins on the top edge,
-   because the site script keeps the rows balanced and the upper row had no free site near the pins.
-   Port 3's MAC follows its FIFO down the die. Routes without timing of the same placements stall as
-   well (least 1,762 and 2,116 wires), and placing the block RAMs freely (`EBR_ROWS=0`) gave 16 %
-   more wire. Which of the site table and the denser placement dominates was not separated, and no
-   site plan that keeps each port's FIFO near its pins was tried. The seeds of the earlier netlist
-   were chosen from its routes after they had passed, so its result is no evidence that the flow
-   closes a netlist on seeds fixed in advance. Hold rests on the assumed skew (items 19 and 35) even
-   where a route exists.
+1. **The release criterion is not met on the RTL of commit c7dc55c.** The netlist uses 74.4 % of
+   the logic cells and 190 block RAMs (91.3 %), and its routes jam at the hub, where the
+   transaction layer meets the ports' segment and payload buses (x 16 to 47, y 32 to 95). Three
+   layouts were made with `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and
+   8, fixed before the runs (runs/pnr/sites.rst). With the block RAM sites grown from the table that
+   routed before the 16 KiB RX FIFOs (commit 97bbf19), every route fell to a least of 158 to 440
+   overused wires and rose again. With the split data banks kept out of the hub row (commit 289a2cb)
+   the least was 367 to 611. With the grown sites and router2's present-congestion weight rising by
+   0.025 instead of 0.05 per iteration (commit 1ec7e4b), the four routes were still running when this README was written (runs/pnr/sites.rst, section 6). A route of seed 7's placement
+   with the slower rise, made before that commit from the same placement, routed and met every clock
+   but port 2's receive clock, 122.14 MHz against 125 (clk_core 76.57 MHz), with hold, the routed
+   crossings, the PLL arc and the flash image passing. That clock's worst path runs from the held
+   station address through the MAC's byte multiplexer and compare, eight LUTs in 8.19 ns. The
+   placement estimates of clk_core are 67.70 to 69.15 MHz, and routes take two hours or more. Hold
+   rests on the assumed skew (item 19) wherever a route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 4186f7b has 45,829 LUT4, 4,082
    CCU2C and 948 DPR16X4, and 62,114 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
@@ -190,11 +191,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 13. **Reset levels in the routed crossing check.** A reset level is correct at any delay, and its
     bound only keeps its latency short. The launch flip-flops are placed by the placer, so a
     placement can put one far from its synchronizer; routes of earlier netlists failed the check on
-    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On commit 4186f7b no seed
-    routed, so the routed check fails there. The PLL's LOCK output has no timing arc in
-    nextpnr, so its nets are bounded from the Trellis figures of their own pips, which rests on
-    nextpnr's delay model: some pip classes are fitted to zero, the LOCK output pip counts as 50 ps
-    and the PLL's own output delay is not added (runs/crossings). The storage of the distributed-RAM
+    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On the RTL of commit c7dc55c
+    the routed check passes on the route of seed 7 with the slower rise (936 endpoints). The PLL's
+    LOCK output has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of
+    their own pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the
+    LOCK output pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The storage of the distributed-RAM
     FIFOs, the edge-clock controls and the held station address have no timing arc that the check
     can bound and are covered only by design rules (doc/clocks.rst).
 14. **PHY up and the first received column race.** The host link's data link layer must see PHY up
@@ -238,8 +239,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     takes its data through a LUT. Block RAMs written otherwise (the context tags and the flash
     buffer) have logic on their data inputs in the current netlist, but nothing forces it. The gate
     is a workaround: the check still rests on the assumed skew, and a real fix needs the clock
-    tree's skew between a logic tile and a RAM tile. On commit 4186f7b no seed routed, so the check
-    fails there.
+    tree's skew between a logic tile and a RAM tile. On the RTL of commit c7dc55c the check passes on
+    the route of seed 7 with the slower rise (worst clk_core slack 0.010 ns).
 20. **The link receive delay and input register pins are not checked for hold.** The timing report
     times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes' input logic
     within one clock, and the Trellis database gives them no hold time. The hold check first failed
@@ -250,7 +251,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     held-value crossing), the host link rate bench (tb/unit/hostlink/tb_link_rate.sv) and the port
     bench's backlog checks were written with the code they test. The top-level scenarios of the
     repairs (`tb/top/tb_port_faults.svh`, `tb/top/tb_link_faults.svh`) were written from the
-    specification apart from the code, each seen to fail on the RTL of commit a998462. The host link bench does not check register answers,
+    specification apart from the code, each seen to fail on the RTL of commit a998462, and so were
+    `reconfig_session` and `sdram_reset_forwarding`, each seen to fail on the RTL of commit 0b47060.
+    The unit cases of those two repairs (the port bench's SDRAM reset and session change in
+    mid-frame, the host link bench's reconfiguration of one side, the reset controller's session
+    advance) were written with the code. The host link bench does not check register answers,
     and at the top level a posted register write gets no answer, so a write to a read-only register
     is checked there by `STATUS` bit 6 and a read-back only.
 22. **Transport changes of commit a82ed32:** a frame header now carries the own address as it is
