@@ -177,6 +177,19 @@ module gmac_rx
 
   gmac_crc u_crc (.crc_in (crc), .data (in_byte), .crc_out (crc_next));
 
+  // The station address byte that the next frame byte is compared with is
+  // chosen a byte ahead, so the compare does not wait on a byte multiplexer
+  // after the address's crossing register.
+  logic [7:0] station_byte;
+
+  always_ff @(posedge rx_clk)
+    if (sfd)
+      station_byte <= port_address[47:40];
+    else if (frame_byte)
+      for (int i = 0; i < 5; i++)
+        if (position[i])
+          station_byte <= port_address[8*(4-i) +: 8];
+
   always_ff @(posedge rx_clk)
     if (sfd)
       crc <= '1;
@@ -203,12 +216,10 @@ module gmac_rx
         if (in_er)
           er_seen <= 1'b1;
         for (int i = 0; i < 6; i++)
-          if (position[i]) begin
-            if (in_byte != PAUSE_ADDRESS[8*(5-i) +: 8])
-              pause_address <= 1'b0;
-            if (in_byte != port_address[8*(5-i) +: 8])
-              station_address <= 1'b0;
-          end
+          if (position[i] && in_byte != PAUSE_ADDRESS[8*(5-i) +: 8])
+            pause_address <= 1'b0;
+        if (|position[5:0] && in_byte != station_byte)
+          station_address <= 1'b0;
         if (position[13])
           control <= {field_high, in_byte} == 16'h8808;
         if (position[15])
