@@ -167,9 +167,27 @@ and the frame-byte enable into ``station_address``, all within tiles x 91 and 92
 split and merge green, resolvers blue, context cache violet, host link pink, table controller cyan,
 glue grey).
 
-The release run of commit 1ec7e4b was still routing when this record was written.
+Seed 8 of the release run of commit 1ec7e4b routed in 750 iterations and meets every clock but port
+2's receive clock: ``clk_core`` 79.58 MHz, ``clk_link_rx`` 133.89, ``clk_link_tx`` 149.39,
+``clk_port_tx`` 143.14, ``clk_sdram`` 123.47, ``clk_ref`` 79.59, the RGMII receive clocks 133.33,
+128.02, 124.86 (FAIL) and 134.48 MHz. Hold (worst ``clk_core`` slack 0.060 ns), the routed
+crossings, the PLL arc and the flash image pass on it, and its bitstream packs. Seeds 7, 1 and 3
+were still routing when this record was written.
 
-7. What Stays Open
+7. Station Address Stage
+========================
+
+Both routes of port 2's receive clock failed on the same path, from the received byte or the held
+station address through the byte multiplexer and the compare into ``station_address`` (8.19 ns on
+seed 7's route, 8.01 ns on seed 8's). Commit 04ed22e loads the address byte for the next frame byte
+when the position before it is seen, so the compare starts from a flip-flop. The MAC unit suites,
+``pause_own_address`` and the long set pass on it, and ``pause_own_address`` fails when the stage
+loads the wrong byte. ``make pnr-seeds`` was run from a clean clone of commit 04ed22e with the flow
+of commit 1ec7e4b.
+
+The four routes were still running when this record was written.
+
+8. What Stays Open
 ==================
 
 The release criterion is not met on the RTL of commit c7dc55c. No release run has yet given a route

@@ -71,18 +71,22 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. The RTL of commit c7dc55c adds to the repairs of
-commit 4186f7b the session advance after a configuration and whole-frame forwarding at an SDRAM
-reset, and every simulation and netlist check below was made on it from a clean clone. Its image was
-laid out three times with `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and
-8, each with a change that the run before had shown a reason for (runs/pnr/sites.rst):
-with the block RAM sites grown from the table that routed before the 16 KiB RX FIFOs (commit 97bbf19),
-with the split data banks kept out of the hub row (commit 289a2cb), and with the grown sites and a
-slower rise of router2's present-congestion weight (commit 1ec7e4b). The first two stalled on every
-seed, and the third was still routing when this README was written. The release criterion is not
-met (known issues, item 1).
-`.ci/run` passed on a fresh clone of commit 01f7827 in 14 min 57 s beside eight routes, with an empty HOME and an empty build
-folder; later commits change the README and the run records only.
+A row's figures come from the commit it names. The RTL of commit 04ed22e adds to the repairs of
+commit 4186f7b the session advance after a configuration, whole-frame forwarding at an SDRAM reset
+(both in commit c7dc55c) and a register stage in the MAC's station address compare, and every
+simulation and netlist check below was made on it from a clean clone. The image was laid out four
+times with `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, each with a
+change that the run before had shown a reason for (runs/pnr/sites.rst): on the RTL of commit c7dc55c
+with the block RAM sites grown from the table that routed before the 16 KiB RX FIFOs (commit
+97bbf19), with the split data banks kept out of the hub row (commit 289a2cb), and with the grown
+sites and a slower rise of router2's present-congestion weight (commit 1ec7e4b), and on the RTL of
+commit 04ed22e with the flow of commit 1ec7e4b. The first two stalled on every seed. With the slower
+rise, seed 8 routed and met every clock but port 2's receive clock (124.86 MHz against 125), and
+seeds 7, 1 and 3 were still routing when this README was written. The layout of commit 04ed22e was
+still routing when this README was written. The release criterion is not met (known issues, item 1).
+`.ci/run` passed on a fresh clone of commit 01f7827 in 14 min 57 s beside eight routes, with an
+empty HOME and an empty build folder; the merge of commit 04ed22e changes the MAC receive RTL after
+it, and its own CI dry run is given below when it has run.
 
 | Item | State |
 |---|---|
@@ -93,41 +97,43 @@ folder; later commits change the README and the run records only.
 | Unit testbenches | all ten suites pass on commit 01f7827 (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
 | Independent tests from the specification | all four pass on commit 01f7827 (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
 | Top-level testbench, short (CI) | 9 passed, 0 failed on commit 01f7827 |
-| Top-level testbench, long | 66 passed, 0 failed on commit c7dc55c (`make tb-long`, JOBS=4, clean clone): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
-| Rate runs (DR-1, DR-9) | on commit c7dc55c every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 88.0 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
-| Line coverage | 95.6 % of 7,625 RTL lines on commit c7dc55c, 64 of 64 tests passing (`make coverage`, JOBS=5, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
-| Smoke test on the synthesized netlist | passes on the netlist of commit c7dc55c (`make netlist-smoke`, clean clone, 28 checks, 314.2 µs simulated, 416 s to build and 172 s to run) |
-| Four-state run after reset | passes on commit c7dc55c (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 223 s) |
+| Top-level testbench, long | 66 passed, 0 failed on commit 04ed22e and on commit c7dc55c (`make tb-long`, JOBS=4, clean clones): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
+| Rate runs (DR-1, DR-9) | on commit 04ed22e, as on c7dc55c, every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 88.0 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
+| Line coverage | 95.6 % of 7,631 RTL lines on commit 04ed22e, 64 of 64 tests passing (`make coverage`, JOBS=4, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
+| Smoke test on the synthesized netlist | passes on the netlist of commit 04ed22e (`make netlist-smoke`, clean clone, on the synthesis of its layout run, 28 checks, 314.2 µs simulated, 447 s to build and 170 s to run) |
+| Four-state run after reset | passes on commit 04ed22e (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 255 s) |
 | Planted faults | 4 of 4 caught on commit 01f7827 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Synthesis | 45,931 LUT4, 4,099 CCU2C, 948 DPR16X4, 46,658 FF, 190 DP16KD and 3 DCCA on commit c7dc55c; area per unit in runs/area (commit fa4b95c) |
+| Synthesis | 45,884 LUT4, 4,101 CCU2C, 948 DPR16X4, 46,690 FF, 190 DP16KD and 3 DCCA on commit 04ed22e; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, three times on the RTL of commit c7dc55c (runs/pnr/sites.rst): with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) the routes were still running when this README was written. A route of seed 7's placement with the slower rise, made before commit 1ec7e4b, routed in 505 iterations and meets every clock but rgmii_rxc[2] (122.14 MHz): clk_core 76.57, clk_link_rx 140.00, clk_link_tx 149.81, clk_port_tx 143.08, clk_sdram 137.84 MHz. The release criterion is not met (known issues, item 1) |
-| Hold | `make hold` passes on the route of seed 7 with the slower rise (RTL of commit c7dc55c, worst clk_core slack 0.010 ns with the assumed 0.30 ns skew; known issues, item 19); on the stalled layouts it fails for want of a route |
-| Clock crossings | netlist form passes on commit 01f7827 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on the same route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
-| Bitstream and flash image | the bitstream of the route of seed 7 with the slower rise packs, and `make pll-arc` and `make flash-image` pass on it; it misses rgmii_rxc[2], so it is not a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
+| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 8 routed in 750 iterations and meets every clock but rgmii_rxc[2] (124.86 MHz): clk_core 79.58, clk_link_rx 133.89, clk_link_tx 149.39, clk_port_tx 143.14, clk_sdram 123.47 MHz, and seeds 7, 1 and 3 were still routing when this README was written. On the RTL of commit 04ed22e, with the flow of commit 1ec7e4b, the four routes were still running. The release criterion is not met (known issues, item 1) |
+| Hold | `make hold` passes on seed 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.060 ns with the assumed 0.30 ns skew; known issues, item 19) and on the route of seed 7 with the slower rise made before it (0.010 ns); on the stalled layouts it fails for want of a route |
+| Clock crossings | netlist form passes on commit 01f7827 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on both of those routes (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
+| Bitstream and flash image | the bitstreams of both of those routes pack, and `make pll-arc` and `make flash-image` pass on them; both miss rgmii_rxc[2], so neither is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **The release criterion is not met on the RTL of commit c7dc55c.** The netlist uses 74.4 % of
-   the logic cells and 190 block RAMs (91.3 %), and its routes jam at the hub, where the
-   transaction layer meets the ports' segment and payload buses (x 16 to 47, y 32 to 95). Three
-   layouts were made with `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and
-   8, fixed before the runs (runs/pnr/sites.rst). With the block RAM sites grown from the table that
-   routed before the 16 KiB RX FIFOs (commit 97bbf19), every route fell to a least of 158 to 440
-   overused wires and rose again. With the split data banks kept out of the hub row (commit 289a2cb)
-   the least was 367 to 611. With the grown sites and router2's present-congestion weight rising by
-   0.025 instead of 0.05 per iteration (commit 1ec7e4b), the four routes were still running when this README was written (runs/pnr/sites.rst, section 6). A route of seed 7's placement
-   with the slower rise, made before that commit from the same placement, routed and met every clock
-   but port 2's receive clock, 122.14 MHz against 125 (clk_core 76.57 MHz), with hold, the routed
-   crossings, the PLL arc and the flash image passing. That clock's worst path runs from the held
-   station address through the MAC's byte multiplexer and compare, eight LUTs in 8.19 ns. The
-   placement estimates of clk_core are 67.70 to 69.15 MHz, and routes take two hours or more. Hold
-   rests on the assumed skew (item 19) wherever a route exists.
-2. **LUT use is above the plan's estimates:** the netlist of commit 4186f7b has 45,829 LUT4, 4,082
-   CCU2C and 948 DPR16X4, and 62,114 of the device's 83,640 logic cells are placed (74 %), against
+1. **The release criterion is not met.** The netlist uses 74.4 % of the logic cells and 190 block
+   RAMs (91.3 %), and its routes jam at the hub, where the transaction layer meets the ports'
+   segment and payload buses (x 16 to 47, y 32 to 95). Four layouts were made with `make pnr-seeds`
+   from clean checkouts on the committed seeds 7, 1, 3 and 8, fixed before the runs
+   (runs/pnr/sites.rst). On the RTL of commit c7dc55c, with the block RAM sites grown from the table
+   that routed before the 16 KiB RX FIFOs (commit 97bbf19), every route fell to a least of 158 to
+   440 overused wires and rose again, and with the split data banks kept out of the hub row (commit
+   289a2cb) the least was 367 to 611. With the grown sites and router2's present-congestion weight
+   rising by 0.025 instead of 0.05 per iteration (commit 1ec7e4b), seed 8 routed and met every clock
+   but port 2's receive clock (124.86 MHz against 125, clk_core 79.58 MHz), and seeds 7, 1 and 3
+   were still routing when this README was written. Port 2's receive clock failed there by its
+   station address compare, which ran from the held address through a byte multiplexer and eight
+   LUTs (8.19 ns on a route of seed 7's placement with the slower rise, made before that commit,
+   which met every other clock with hold, the routed crossings, the PLL arc and the flash image
+   passing). Commit 04ed22e registers the address byte a byte ahead. Its layout was still routing
+   when this README was written. The placement estimates of clk_core are 62.86 to 69.36 MHz, and a
+   route takes two hours or more. Hold rests on the assumed skew (item 19) wherever a route exists.
+2. **LUT use is above the plan's estimates:** the netlist of commit 04ed22e has 45,884 LUT4, 4,101
+   CCU2C and 948 DPR16X4, and 62,213 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
    (runs/area, commit c7d7e15). EBR use is 190 against the plan's 124: the control staging buffers
    sit in split_merge, the split_merge PI buffers take 16 EBR, the context cache's tags and the peer
