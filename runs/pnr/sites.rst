@@ -167,34 +167,51 @@ and the frame-byte enable into ``station_address``, all within tiles x 91 and 92
 split and merge green, resolvers blue, context cache violet, host link pink, table controller cyan,
 glue grey).
 
-Seed 8 of the release run of commit 1ec7e4b routed in 750 iterations and meets every clock but port
-2's receive clock: ``clk_core`` 79.58 MHz, ``clk_link_rx`` 133.89, ``clk_link_tx`` 149.39,
-``clk_port_tx`` 143.14, ``clk_sdram`` 123.47, ``clk_ref`` 79.59, the RGMII receive clocks 133.33,
-128.02, 124.86 (FAIL) and 134.48 MHz. Hold (worst ``clk_core`` slack 0.060 ns), the routed
-crossings, the PLL arc and the flash image pass on it, and its bitstream packs. Seeds 7, 1 and 3
-were still routing when this record was written.
+Seeds 7 and 8 of the release run of commit 1ec7e4b routed, in 536 and 750 iterations, and each meets
+every clock but one RGMII receive clock. Hold, the routed crossings, the PLL arc and the flash image
+pass on both, and both bitstreams pack. Seed 7's route took another course than the route of its
+placement above, and missed port 1's receive clock instead of port 2's. Seeds 1 and 3 were still
+routing when this record was written.
+
+=========================  ============  ============
+Clock (MHz, routed)        Seed 7        Seed 8
+=========================  ============  ============
+``clk_core``               75.57         79.58
+``clk_link_rx``            129.48        133.89
+``clk_link_tx``            145.07        149.39
+``clk_port_tx``            145.24        143.14
+``clk_sdram``              130.41        123.47
+``rgmii_rxc[0]``           146.43        133.33
+``rgmii_rxc[1]``           113.86 FAIL   128.02
+``rgmii_rxc[2]``           133.39        124.86 FAIL
+``rgmii_rxc[3]``           141.70        134.48
+``clk_ref``                87.53         79.59
+Worst clk_core hold slack  0.010 ns      0.060 ns
+=========================  ============  ============
 
 7. Station Address Stage
 ========================
 
-Both routes of port 2's receive clock failed on the same path, from the received byte or the held
-station address through the byte multiplexer and the compare into ``station_address`` (8.19 ns on
-seed 7's route, 8.01 ns on seed 8's). Commit 04ed22e loads the address byte for the next frame byte
-when the position before it is seen, so the compare starts from a flip-flop. The MAC unit suites,
-``pause_own_address`` and the long set pass on it, and ``pause_own_address`` fails when the stage
-loads the wrong byte. ``make pnr-seeds`` was run from a clean clone of commit 04ed22e with the flow
-of commit 1ec7e4b.
+Every RGMII miss of these routes ended at the flags of the MAC's header fields, where each received
+address byte is compared with the PAUSE address and with a byte of the held station address that a
+multiplexer chooses: 8.19 ns in eight LUTs on the route of seed 7's placement above, 8.01 ns on seed
+8 and 8.78 ns in seven LUTs on seed 7 of the release run. Commit 04ed22e loads the address byte for
+the next frame byte when the position before it is seen, so the compare starts from a flip-flop. The
+MAC unit suites, ``pause_own_address`` and the long set pass on it, and ``pause_own_address`` fails
+when the stage loads the wrong byte. ``make pnr-seeds`` was run from a clean clone of commit 04ed22e
+with the flow of commit 1ec7e4b.
 
 The four routes were still running when this record was written.
 
 8. What Stays Open
 ==================
 
-The release criterion is not met on the RTL of commit c7dc55c. No release run has yet given a route
-that meets every clock on the committed seed and one other. The route of seed 7 with the slower rise
-is not a release run, because it was routed from the placement of commit 97bbf19 before the flow
-was changed, and it misses port 2's receive clock. The hub's congestion was traced to the nets of
-the transaction layer, the segment buses and the split-merge units, and the share that the block
-RAM sites, the denser logic and the router's settings each take was not separated. Rises other than
-0.05 and 0.025, other router settings and other placers were not tried on this netlist. Hold on
-every route rests on the assumed primary clock skew (README, known issues, item 19).
+The release criterion is not met. On the RTL of commit c7dc55c the release routes of seeds 7 and 8
+with the slower rise each miss one RGMII receive clock, and seeds 1 and 3 were still routing when
+this record was written. The layout of commit 04ed22e was still routing as well. The hub's
+congestion was traced to the nets of the transaction layer, the segment buses and the split-merge
+units, and the share that the block RAM sites, the denser logic and the router's settings each take
+was not separated. Rises other than 0.05 and 0.025, other router settings and other placers were not
+tried on this netlist. Routes of one placement do not repeat from one output folder to another, so
+the route of seed 7's placement made before commit 1ec7e4b and the release route of seed 7 differ.
+Hold on every route rests on the assumed primary clock skew (README, known issues, item 19).

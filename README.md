@@ -81,9 +81,10 @@ with the block RAM sites grown from the table that routed before the 16 KiB RX F
 97bbf19), with the split data banks kept out of the hub row (commit 289a2cb), and with the grown
 sites and a slower rise of router2's present-congestion weight (commit 1ec7e4b), and on the RTL of
 commit 04ed22e with the flow of commit 1ec7e4b. The first two stalled on every seed. With the slower
-rise, seed 8 routed and met every clock but port 2's receive clock (124.86 MHz against 125), and
-seeds 7, 1 and 3 were still routing when this README was written. The layout of commit 04ed22e was
-still routing when this README was written. The release criterion is not met (known issues, item 1).
+rise, seeds 7 and 8 routed and met every clock but one RGMII receive clock each (port 1's at 113.86
+MHz on seed 7, port 2's at 124.86 MHz on seed 8), and seeds 1 and 3 were still routing when this
+README was written. The layout of commit 04ed22e was still routing when this README was written. The
+release criterion is not met (known issues, item 1).
 `.ci/run` passed on a fresh clone of commit 01f7827 in 14 min 57 s beside eight routes, with an
 empty HOME and an empty build folder; the merge of commit 04ed22e changes the MAC receive RTL after
 it, and its own CI dry run is given below when it has run.
@@ -106,10 +107,10 @@ it, and its own CI dry run is given below when it has run.
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,884 LUT4, 4,101 CCU2C, 948 DPR16X4, 46,690 FF, 190 DP16KD and 3 DCCA on commit 04ed22e; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 8 routed in 750 iterations and meets every clock but rgmii_rxc[2] (124.86 MHz): clk_core 79.58, clk_link_rx 133.89, clk_link_tx 149.39, clk_port_tx 143.14, clk_sdram 123.47 MHz, and seeds 7, 1 and 3 were still routing when this README was written. On the RTL of commit 04ed22e, with the flow of commit 1ec7e4b, the four routes were still running. The release criterion is not met (known issues, item 1) |
-| Hold | `make hold` passes on seed 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.060 ns with the assumed 0.30 ns skew; known issues, item 19) and on the route of seed 7 with the slower rise made before it (0.010 ns); on the stalled layouts it fails for want of a route |
-| Clock crossings | netlist form passes on commit 01f7827 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on both of those routes (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
-| Bitstream and flash image | the bitstreams of both of those routes pack, and `make pll-arc` and `make flash-image` pass on them; both miss rgmii_rxc[2], so neither is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
+| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed in 536 iterations and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57, clk_link_rx 129.48, clk_link_tx 145.07, clk_port_tx 145.24, clk_sdram 130.41 MHz), seed 8 routed in 750 iterations and meets every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58, clk_link_rx 133.89, clk_link_tx 149.39, clk_port_tx 143.14, clk_sdram 123.47 MHz), and seeds 1 and 3 were still routing when this README was written. On the RTL of commit 04ed22e, with the flow of commit 1ec7e4b, the four routes were still running. The release criterion is not met (known issues, item 1) |
+| Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns with the assumed 0.30 ns skew; known issues, item 19); on the stalled layouts it fails for want of a route |
+| Clock crossings | netlist form passes on commit 01f7827 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on seeds 7 and 8 of commit 1ec7e4b (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
+| Bitstream and flash image | the bitstreams of seeds 7 and 8 of commit 1ec7e4b pack, and `make pll-arc` and `make flash-image` pass on both; each misses one RGMII receive clock, so neither is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
@@ -123,15 +124,17 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    that routed before the 16 KiB RX FIFOs (commit 97bbf19), every route fell to a least of 158 to
    440 overused wires and rose again, and with the split data banks kept out of the hub row (commit
    289a2cb) the least was 367 to 611. With the grown sites and router2's present-congestion weight
-   rising by 0.025 instead of 0.05 per iteration (commit 1ec7e4b), seed 8 routed and met every clock
-   but port 2's receive clock (124.86 MHz against 125, clk_core 79.58 MHz), and seeds 7, 1 and 3
-   were still routing when this README was written. Port 2's receive clock failed there by its
-   station address compare, which ran from the held address through a byte multiplexer and eight
-   LUTs (8.19 ns on a route of seed 7's placement with the slower rise, made before that commit,
-   which met every other clock with hold, the routed crossings, the PLL arc and the flash image
-   passing). Commit 04ed22e registers the address byte a byte ahead. Its layout was still routing
-   when this README was written. The placement estimates of clk_core are 62.86 to 69.36 MHz, and a
-   route takes two hours or more. Hold rests on the assumed skew (item 19) wherever a route exists.
+   rising by 0.025 instead of 0.05 per iteration (commit 1ec7e4b), seeds 7 and 8 routed and met
+   every clock but one RGMII receive clock each: port 1's at 113.86 MHz on seed 7 (clk_core 75.57
+   MHz) and port 2's at 124.86 MHz on seed 8 (clk_core 79.58 MHz), with hold, the routed crossings,
+   the PLL arc and the flash image passing on both; seeds 1 and 3 were still routing when this
+   README was written. Both misses, and port 2's at 122.14 MHz on a route of seed 7's placement with
+   the slower rise made before that commit, end at the flags of the MAC's header fields, where each
+   received address byte is compared with the PAUSE address and with a byte of the held station
+   address chosen by a multiplexer, seven or eight LUTs deep. Commit 04ed22e registers the station
+   address byte a byte ahead, which removes the multiplexer. Its layout was still routing when this
+   README was written. The placement estimates of clk_core are 62.86 to 69.36 MHz, and a route takes
+   two hours or more. Hold rests on the assumed skew (item 19) wherever a route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 04ed22e has 45,884 LUT4, 4,101
    CCU2C and 948 DPR16X4, and 62,213 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
