@@ -85,31 +85,31 @@ rise, seeds 7 and 8 routed and met every clock but one RGMII receive clock each 
 MHz on seed 7, port 2's at 124.86 MHz on seed 8), and seeds 1 and 3 were still routing when this
 README was written. The layout of commit 04ed22e was still routing when this README was written. The
 release criterion is not met (known issues, item 1).
-`.ci/run` passed on a fresh clone of commit 01f7827 in 14 min 57 s beside eight routes, with an
-empty HOME and an empty build folder; the merge of commit 04ed22e changes the MAC receive RTL after
-it, and its own CI dry run is given below when it has run.
+`.ci/run` passed on a fresh clone of commit d59b2b2, after the merge of commit 04ed22e, in 10 min 1 s,
+with an empty HOME and an empty build folder; later commits change the README and the run records
+only.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, register map, budgets | written (doc/) |
-| Reference model | 77 tests pass (`make model-test`, commit 01f7827, CI dry run) |
+| Reference model | 77 tests pass (`make model-test`, commit d59b2b2, CI dry run) |
 | Murphi models | both pass `make model` (commit 4186f7b, largest 6,842,118 states); four rules of the plan corrected from them; the session advance after a configuration is not modeled (known issues, item 38) |
 | Pin plan and LPF | 125 pins checked against the Trellis database (`make pins-check`); the whole design packs with every port constrained and no warning |
-| Unit testbenches | all ten suites pass on commit 01f7827 (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
-| Independent tests from the specification | all four pass on commit 01f7827 (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 01f7827 |
+| Unit testbenches | all ten suites pass on commit d59b2b2 (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
+| Independent tests from the specification | all four pass on commit d59b2b2 (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commit d59b2b2 |
 | Top-level testbench, long | 66 passed, 0 failed on commit 04ed22e and on commit c7dc55c (`make tb-long`, JOBS=4, clean clones): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
 | Rate runs (DR-1, DR-9) | on commit 04ed22e, as on c7dc55c, every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 88.0 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
 | Line coverage | 95.6 % of 7,631 RTL lines on commit 04ed22e, 64 of 64 tests passing (`make coverage`, JOBS=4, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
 | Smoke test on the synthesized netlist | passes on the netlist of commit 04ed22e (`make netlist-smoke`, clean clone, on the synthesis of its layout run, 28 checks, 314.2 µs simulated, 447 s to build and 170 s to run) |
 | Four-state run after reset | passes on commit 04ed22e (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 255 s) |
-| Planted faults | 4 of 4 caught on commit 01f7827 (CI dry run) |
+| Planted faults | 4 of 4 caught on commit d59b2b2 (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,884 LUT4, 4,101 CCU2C, 948 DPR16X4, 46,690 FF, 190 DP16KD and 3 DCCA on commit 04ed22e; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
 | Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed in 536 iterations and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57, clk_link_rx 129.48, clk_link_tx 145.07, clk_port_tx 145.24, clk_sdram 130.41 MHz), seed 8 routed in 750 iterations and meets every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58, clk_link_rx 133.89, clk_link_tx 149.39, clk_port_tx 143.14, clk_sdram 123.47 MHz), and seeds 1 and 3 were still routing when this README was written. On the RTL of commit 04ed22e, with the flow of commit 1ec7e4b, the four routes were still running. The release criterion is not met (known issues, item 1) |
 | Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns with the assumed 0.30 ns skew; known issues, item 19); on the stalled layouts it fails for want of a route |
-| Clock crossings | netlist form passes on commit 01f7827 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on seeds 7 and 8 of commit 1ec7e4b (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
+| Clock crossings | netlist form passes on commit d59b2b2 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on seeds 7 and 8 of commit 1ec7e4b (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
 | Bitstream and flash image | the bitstreams of seeds 7 and 8 of commit 1ec7e4b pack, and `make pll-arc` and `make flash-image` pass on both; each misses one RGMII receive clock, so neither is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
