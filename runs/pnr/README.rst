@@ -82,13 +82,14 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                                 seeds; a998462 seed 7                   240-minute limit;
                                                                         a998462 seed 7
                                                                         routed, 79.60 MHz
-``sites.rst``       97bbf19,    static, 5 site tables   62.9-71.7       seed 7 with rise
-                    289a2cb,    on seed 7; 3 layouts                    0.025 routed, every
-                    1ec7e4b     of 4 seeds                              clock but
-                                                                        rgmii_rxc[2] (122.14
-                                                                        MHz); rise 0.05
-                                                                        stalled at 158 to
-                                                                        611 overused
+``sites.rst``       97bbf19,    static, 5 site tables   62.9-71.7       rise 0.05 stalled at
+                    289a2cb,    on seed 7; 4 layouts                    158 to 611 overused;
+                    1ec7e4b,    of 4 seeds                              rise 0.025: five
+                    04ed22e                                             routes, each missing
+                                                                        one clock or more
+                                                                        (seed 8 of c7dc55c:
+                                                                        rgmii_rxc[2] 124.86
+                                                                        MHz)
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

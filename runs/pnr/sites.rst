@@ -201,17 +201,49 @@ MAC unit suites, ``pause_own_address`` and the long set pass on it, and ``pause_
 when the stage loads the wrong byte. ``make pnr-seeds`` was run from a clean clone of commit 04ed22e
 with the flow of commit 1ec7e4b.
 
-The four routes were still running when this record was written.
+All four placed, with ``clk_core`` estimates of 62.86 to 69.36 MHz. Seeds 8 and 3 routed, in 706 and
+698 iterations, and every RGMII receive clock of seed 8 passes, the worst at 135.17 MHz, but seed 8
+misses ``clk_link_rx`` and seed 3 misses ``clk_core``, port 0's receive clock and hold. Seed 1 stood
+at 20 overused wires at iteration 691 and seed 7 at 458 at iteration 501, its least 238 at iteration
+323, when this record was written.
+
+=========================  ============  ============
+Clock (MHz, routed)        Seed 8        Seed 3
+=========================  ============  ============
+``clk_core``               76.44         70.50 FAIL
+``clk_link_rx``            110.93 FAIL   136.65
+``clk_link_tx``            160.21        130.16
+``clk_port_tx``            139.61        141.82
+``clk_sdram``              131.39        127.36
+``rgmii_rxc[0]``           135.17        107.98 FAIL
+``rgmii_rxc[1]``           148.83        129.58
+``rgmii_rxc[2]``           135.98        143.29
+``rgmii_rxc[3]``           150.92        138.33
+``clk_ref``                99.59         77.83
+Worst clk_core hold slack  0.010 ns      -0.036 ns
+                                         (16 FAIL)
+=========================  ============  ============
+
+The routed crossings, the PLL arc and the flash image pass on both. The misses are long routes, not
+logic depth: ``clk_link_rx`` on seed 8 starts at a flip-flop of the receive PHY placed at x 84, 54
+columns from the rest of the PHY (3.12 ns of its 9.02 ns), port 0's receive clock on seed 3 takes
+7.76 ns of routing from the RGMII control input to the header flags' enable, and ``clk_core`` on
+seed 3 takes 12.48 ns of routing from the flash access to the register decoder.
 
 8. What Stays Open
 ==================
 
-The release criterion is not met. On the RTL of commit c7dc55c the release routes of seeds 7 and 8
-with the slower rise each miss one RGMII receive clock, and seeds 1 and 3 were still routing when
-this record was written. The layout of commit 04ed22e was still routing as well. The hub's
-congestion was traced to the nets of the transaction layer, the segment buses and the split-merge
-units, and the share that the block RAM sites, the denser logic and the router's settings each take
-was not separated. Rises other than 0.05 and 0.025, other router settings and other placers were not
-tried on this netlist. Routes of one placement do not repeat from one output folder to another, so
-the route of seed 7's placement made before commit 1ec7e4b and the release route of seed 7 differ.
-Hold on every route rests on the assumed primary clock skew (README, known issues, item 19).
+The release criterion is not met. Five routes of the two netlists with the slower rise finished, and
+each misses at least one clock: on the RTL of commit c7dc55c seed 7 by port 1's receive clock
+(113.86 MHz) and seed 8 by port 2's (124.86 MHz), on the RTL of commit 04ed22e seed 8 by
+``clk_link_rx`` (110.93 MHz) and seed 3 by ``clk_core`` (70.50 MHz), port 0's receive clock and
+hold. The nearest is seed 8 of commit 1ec7e4b, 0.14 MHz short on one clock. The station address
+stage removed the RGMII misses of the header compare on seed 8, but every route of this netlist
+keeps some long net that the router cannot shorten, because the hub is full: the slower rise lets
+the routes finish, at the cost of detours. The hub's congestion was traced to the nets of the
+transaction layer, the segment buses and the split-merge units, and the share that the block RAM
+sites, the denser logic and the router's settings each take was not separated. Rises other than 0.05
+and 0.025, other router settings and other placers were not tried on this netlist. Routes of one
+placement do not repeat from one output folder to another, so the route of seed 7's placement made
+before commit 1ec7e4b and the release route of seed 7 differ. Hold on every route rests on the
+assumed primary clock skew (README, known issues, item 19).

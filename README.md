@@ -81,10 +81,10 @@ with the block RAM sites grown from the table that routed before the 16 KiB RX F
 97bbf19), with the split data banks kept out of the hub row (commit 289a2cb), and with the grown
 sites and a slower rise of router2's present-congestion weight (commit 1ec7e4b), and on the RTL of
 commit 04ed22e with the flow of commit 1ec7e4b. The first two stalled on every seed. With the slower
-rise, seeds 7 and 8 routed and met every clock but one RGMII receive clock each (port 1's at 113.86
-MHz on seed 7, port 2's at 124.86 MHz on seed 8), and seeds 1 and 3 were still routing when this
-README was written. The layout of commit 04ed22e was still routing when this README was written. The
-release criterion is not met (known issues, item 1).
+rise, seeds 7 and 8 of commit c7dc55c and seeds 8 and 3 of commit 04ed22e routed, and each misses at
+least one clock; the nearest, seed 8 of commit c7dc55c, misses port 2's receive clock by 0.14 MHz.
+Seeds 1 and 3 of commit c7dc55c and seeds 1 and 7 of commit 04ed22e were still routing when this
+README was written. The release criterion is not met (known issues, item 1).
 `.ci/run` passed on a fresh clone of commit d59b2b2, after the merge of commit 04ed22e, in 10 min 1 s,
 with an empty HOME and an empty build folder; later commits change the README and the run records
 only.
@@ -107,10 +107,10 @@ only.
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,884 LUT4, 4,101 CCU2C, 948 DPR16X4, 46,690 FF, 190 DP16KD and 3 DCCA on commit 04ed22e; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed in 536 iterations and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57, clk_link_rx 129.48, clk_link_tx 145.07, clk_port_tx 145.24, clk_sdram 130.41 MHz), seed 8 routed in 750 iterations and meets every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58, clk_link_rx 133.89, clk_link_tx 149.39, clk_port_tx 143.14, clk_sdram 123.47 MHz), and seeds 1 and 3 were still routing when this README was written. On the RTL of commit 04ed22e, with the flow of commit 1ec7e4b, the four routes were still running. The release criterion is not met (known issues, item 1) |
-| Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns with the assumed 0.30 ns skew; known issues, item 19); on the stalled layouts it fails for want of a route |
-| Clock crossings | netlist form passes on commit d59b2b2 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on seeds 7 and 8 of commit 1ec7e4b (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
-| Bitstream and flash image | the bitstreams of seeds 7 and 8 of commit 1ec7e4b pack, and `make pll-arc` and `make flash-image` pass on both; each misses one RGMII receive clock, so neither is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
+| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57 MHz) and seed 8 every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58 MHz). On the RTL of commit 04ed22e with the same flow, seed 8 meets every clock but clk_link_rx (110.93 MHz; clk_core 76.44 MHz, RGMII receive clocks 135.17 to 150.92 MHz) and seed 3 misses clk_core (70.50 MHz) and rgmii_rxc[0] (107.98 MHz). The other seeds of both were still routing when this README was written. The release criterion is not met (known issues, item 1) |
+| Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns) and on seed 8 of commit 04ed22e (0.010 ns), and fails on seed 3 of commit 04ed22e (16 clk_core endpoints, worst -0.036 ns), all with the assumed 0.30 ns skew (known issues, item 19); on the stalled layouts it fails for want of a route |
+| Clock crossings | netlist form passes on commit d59b2b2 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on every finished route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
+| Bitstream and flash image | the bitstreams of every finished route pack, and `make pll-arc` and `make flash-image` pass on each; each route misses at least one clock, so none is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
@@ -132,9 +132,14 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    the slower rise made before that commit, end at the flags of the MAC's header fields, where each
    received address byte is compared with the PAUSE address and with a byte of the held station
    address chosen by a multiplexer, seven or eight LUTs deep. Commit 04ed22e registers the station
-   address byte a byte ahead, which removes the multiplexer. Its layout was still routing when this
-   README was written. The placement estimates of clk_core are 62.86 to 69.36 MHz, and a route takes
-   two hours or more. Hold rests on the assumed skew (item 19) wherever a route exists.
+   address byte a byte ahead, which removes the multiplexer. In its layout every RGMII receive clock
+   of seed 8 passes (135.17 MHz or more), but seed 8 misses clk_link_rx (110.93 MHz) through a
+   receive PHY flip-flop placed 54 columns from the PHY, and seed 3 misses clk_core (70.50 MHz),
+   port 0's receive clock and hold (16 endpoints, worst -0.036 ns), each on long routes; seeds 1 and
+   7 were still routing when this README was written. The slower rise lets the routes of the full
+   hub finish at the cost of detours, and no layout yet gives seed 7 and one other seed with every
+   clock met. The placement estimates of clk_core are 62.86 to 69.36 MHz, and a route takes two
+   hours or more. Hold rests on the assumed skew (item 19) wherever a route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 04ed22e has 45,884 LUT4, 4,101
    CCU2C and 948 DPR16X4, and 62,213 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
@@ -200,8 +205,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 13. **Reset levels in the routed crossing check.** A reset level is correct at any delay, and its
     bound only keeps its latency short. The launch flip-flops are placed by the placer, so a
     placement can put one far from its synchronizer; routes of earlier netlists failed the check on
-    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). On the RTL of commit c7dc55c
-    the routed check passes on the route of seed 7 with the slower rise (936 endpoints). The PLL's
+    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). The routed check passes on every
+    finished route of commits c7dc55c and 04ed22e (936 endpoints). The PLL's
     LOCK output has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of
     their own pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the
     LOCK output pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The storage of the distributed-RAM
@@ -248,8 +253,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     takes its data through a LUT. Block RAMs written otherwise (the context tags and the flash
     buffer) have logic on their data inputs in the current netlist, but nothing forces it. The gate
     is a workaround: the check still rests on the assumed skew, and a real fix needs the clock
-    tree's skew between a logic tile and a RAM tile. On the RTL of commit c7dc55c the check passes on
-    the route of seed 7 with the slower rise (worst clk_core slack 0.010 ns).
+    tree's skew between a logic tile and a RAM tile. The check passes on every finished route but
+    seed 3 of commit 04ed22e, where 16 clk_core endpoints fail by up to 0.036 ns.
 20. **The link receive delay and input register pins are not checked for hold.** The timing report
     times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes' input logic
     within one clock, and the Trellis database gives them no hold time. The hold check first failed
