@@ -84,7 +84,7 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                                                                         routed, 79.60 MHz
 ``sites.rst``       97bbf19,    static, 5 site tables   62.9-71.7       rise 0.05 stalled at
                     289a2cb,    on seed 7; 4 layouts                    158 to 611 overused;
-                    1ec7e4b,    of 4 seeds                              rise 0.025: five
+                    1ec7e4b,    of 4 seeds                              rise 0.025: six 
                     04ed22e                                             routes, each missing
                                                                         one clock or more
                                                                         (seed 8 of c7dc55c:

@@ -201,11 +201,11 @@ MAC unit suites, ``pause_own_address`` and the long set pass on it, and ``pause_
 when the stage loads the wrong byte. ``make pnr-seeds`` was run from a clean clone of commit 04ed22e
 with the flow of commit 1ec7e4b.
 
-All four placed, with ``clk_core`` estimates of 62.86 to 69.36 MHz. Seeds 8 and 3 routed, in 706 and
-698 iterations, and every RGMII receive clock of seed 8 passes, the worst at 135.17 MHz, but seed 8
-misses ``clk_link_rx`` and seed 3 misses ``clk_core``, port 0's receive clock and hold. Seed 1 stood
-at 20 overused wires at iteration 691 and seed 7 at 458 at iteration 501, its least 238 at iteration
-323, when this record was written.
+All four placed, with ``clk_core`` estimates of 62.86 to 69.36 MHz. Seeds 8, 3 and 1 routed, in 706,
+698 and 848 iterations. Every RGMII receive clock of seeds 8 and 1 passes, the worst at 134.30 MHz,
+but seed 8 misses ``clk_link_rx``, seed 1 misses ``clk_core`` (71.51 MHz, every other clock met,
+hold passing) and seed 3 misses ``clk_core``, port 0's receive clock and hold. Seed 7 stood at 622
+overused wires at iteration 558, its least 238 at iteration 323, when this record was written.
 
 =========================  ============  ============
 Clock (MHz, routed)        Seed 8        Seed 3
@@ -233,17 +233,17 @@ seed 3 takes 12.48 ns of routing from the flash access to the register decoder.
 8. What Stays Open
 ==================
 
-The release criterion is not met. Five routes of the two netlists with the slower rise finished, and
+The release criterion is not met. Six routes of the two netlists with the slower rise finished, and
 each misses at least one clock: on the RTL of commit c7dc55c seed 7 by port 1's receive clock
 (113.86 MHz) and seed 8 by port 2's (124.86 MHz), on the RTL of commit 04ed22e seed 8 by
-``clk_link_rx`` (110.93 MHz) and seed 3 by ``clk_core`` (70.50 MHz), port 0's receive clock and
-hold. The nearest is seed 8 of commit 1ec7e4b, 0.14 MHz short on one clock. The station address
-stage removed the RGMII misses of the header compare on seed 8, but every route of this netlist
-keeps some long net that the router cannot shorten, because the hub is full: the slower rise lets
-the routes finish, at the cost of detours. The hub's congestion was traced to the nets of the
-transaction layer, the segment buses and the split-merge units, and the share that the block RAM
-sites, the denser logic and the router's settings each take was not separated. Rises other than 0.05
-and 0.025, other router settings and other placers were not tried on this netlist. Routes of one
-placement do not repeat from one output folder to another, so the route of seed 7's placement made
-before commit 1ec7e4b and the release route of seed 7 differ. Hold on every route rests on the
-assumed primary clock skew (README, known issues, item 19).
+``clk_link_rx`` (110.93 MHz), seed 3 by ``clk_core`` (70.50 MHz), port 0's receive clock and hold,
+and seed 1 by ``clk_core`` (71.51 MHz). The nearest is seed 8 of commit 1ec7e4b, 0.14 MHz short on
+one clock. The station address stage removed the RGMII misses of the header compare on seeds 8 and
+1, but every route of this netlist keeps some long net that the router cannot shorten, because the
+hub is full: the slower rise lets the routes finish, at the cost of detours. The hub's congestion
+was traced to the nets of the transaction layer, the segment buses and the split-merge units, and
+the share that the block RAM sites, the denser logic and the router's settings each take was not
+separated. Rises other than 0.05 and 0.025, other router settings and other placers were not tried
+on this netlist. Routes of one placement do not repeat from one output folder to another, so the
+route of seed 7's placement made before commit 1ec7e4b and the release route of seed 7 differ. Hold
+on every route rests on the assumed primary clock skew (README, known issues, item 19).

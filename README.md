@@ -81,9 +81,9 @@ with the block RAM sites grown from the table that routed before the 16 KiB RX F
 97bbf19), with the split data banks kept out of the hub row (commit 289a2cb), and with the grown
 sites and a slower rise of router2's present-congestion weight (commit 1ec7e4b), and on the RTL of
 commit 04ed22e with the flow of commit 1ec7e4b. The first two stalled on every seed. With the slower
-rise, seeds 7 and 8 of commit c7dc55c and seeds 8 and 3 of commit 04ed22e routed, and each misses at
-least one clock; the nearest, seed 8 of commit c7dc55c, misses port 2's receive clock by 0.14 MHz.
-Seeds 1 and 3 of commit c7dc55c and seeds 1 and 7 of commit 04ed22e were still routing when this
+rise, seeds 7 and 8 of commit c7dc55c and seeds 8, 3 and 1 of commit 04ed22e routed, and each misses
+at least one clock; the nearest, seed 8 of commit c7dc55c, misses port 2's receive clock by 0.14
+MHz. Seeds 1 and 3 of commit c7dc55c and seed 7 of commit 04ed22e were still routing when this
 README was written. The release criterion is not met (known issues, item 1).
 `.ci/run` passed on a fresh clone of commit d59b2b2, after the merge of commit 04ed22e, in 10 min 1 s,
 with an empty HOME and an empty build folder; later commits change the README and the run records
@@ -107,8 +107,8 @@ only.
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,884 LUT4, 4,101 CCU2C, 948 DPR16X4, 46,690 FF, 190 DP16KD and 3 DCCA on commit 04ed22e; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57 MHz) and seed 8 every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58 MHz). On the RTL of commit 04ed22e with the same flow, seed 8 meets every clock but clk_link_rx (110.93 MHz; clk_core 76.44 MHz, RGMII receive clocks 135.17 to 150.92 MHz) and seed 3 misses clk_core (70.50 MHz) and rgmii_rxc[0] (107.98 MHz). The other seeds of both were still routing when this README was written. The release criterion is not met (known issues, item 1) |
-| Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns) and on seed 8 of commit 04ed22e (0.010 ns), and fails on seed 3 of commit 04ed22e (16 clk_core endpoints, worst -0.036 ns), all with the assumed 0.30 ns skew (known issues, item 19); on the stalled layouts it fails for want of a route |
+| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57 MHz) and seed 8 every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58 MHz). On the RTL of commit 04ed22e with the same flow, seed 8 meets every clock but clk_link_rx (110.93 MHz; clk_core 76.44 MHz, RGMII receive clocks 135.17 to 150.92 MHz) seed 3 misses clk_core (70.50 MHz) and rgmii_rxc[0] (107.98 MHz), and seed 1 meets every clock but clk_core (71.51 MHz). Seeds 1 and 3 of commit c7dc55c and seed 7 of commit 04ed22e were still routing when this README was written. The release criterion is not met (known issues, item 1) |
+| Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns) and on seeds 8 and 1 of commit 04ed22e (0.010 ns each), and fails on seed 3 of commit 04ed22e (16 clk_core endpoints, worst -0.036 ns), all with the assumed 0.30 ns skew (known issues, item 19); on the stalled layouts it fails for want of a route |
 | Clock crossings | netlist form passes on commit d59b2b2 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on every finished route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
 | Bitstream and flash image | the bitstreams of every finished route pack, and `make pll-arc` and `make flash-image` pass on each; each route misses at least one clock, so none is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
@@ -135,11 +135,12 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    address byte a byte ahead, which removes the multiplexer. In its layout every RGMII receive clock
    of seed 8 passes (135.17 MHz or more), but seed 8 misses clk_link_rx (110.93 MHz) through a
    receive PHY flip-flop placed 54 columns from the PHY, and seed 3 misses clk_core (70.50 MHz),
-   port 0's receive clock and hold (16 endpoints, worst -0.036 ns), each on long routes; seeds 1 and
-   7 were still routing when this README was written. The slower rise lets the routes of the full
-   hub finish at the cost of detours, and no layout yet gives seed 7 and one other seed with every
-   clock met. The placement estimates of clk_core are 62.86 to 69.36 MHz, and a route takes two
-   hours or more. Hold rests on the assumed skew (item 19) wherever a route exists.
+   port 0's receive clock and hold (16 endpoints, worst -0.036 ns), each on long routes, and seed 1
+   meets every clock but clk_core (71.51 MHz); seed 7 was still routing when this README was
+   written. The slower rise lets the routes of the full hub finish at the cost of detours, and no
+   layout yet gives seed 7 and one other seed with every clock met. The placement estimates of
+   clk_core are 62.86 to 69.36 MHz, and a route takes two hours or more. Hold rests on the assumed
+   skew (item 19) wherever a route exists.
 2. **LUT use is above the plan's estimates:** the netlist of commit 04ed22e has 45,884 LUT4, 4,101
    CCU2C and 948 DPR16X4, and 62,213 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
