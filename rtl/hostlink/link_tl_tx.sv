@@ -187,16 +187,34 @@ module link_tl_tx
   // segment is taken off its queue when it is picked; the two words of a
   // completion entry follow it in the port's queue (Words of a completion
   // entry).
+  // The segment's control fields pass their multiplexer on a copy of the
+  // source kept for them alone, so that the state decisions do not wait for
+  // the source's wide fanout to the address and length fields. The copy
+  // carries keep, or synthesis merges it, and is asserted equal below.
   logic [1:0] pick;
+  logic [1:0] pick_control;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pick_control <= '0;
+    else if (state == S_PICK && grant_valid && !dropping)
+      pick_control <= grant[1:0];
 
   assign pick         = source[1:0];
-  assign next_kind    = seg[pick].kind;
+  assign next_kind    = seg[pick_control].kind;
   assign next_address = seg[pick].host_addr;
   assign next_length  = seg[pick].length;
-  assign next_slot    = seg[pick].buf_slot;
+  assign next_slot    = seg[pick_control].buf_slot;
   assign next_offset  = seg[pick].buf_offset;
-  assign next_last    = seg[pick].frame_last;
-  assign next_error   = seg[pick].error;
+  assign next_last    = seg[pick_control].frame_last;
+  assign next_error   = seg[pick_control].error;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && pick_control != source[1:0])
+      $error("link_tl_tx: control field copy of the source differs from the source");
+`endif
 
   // The sums of the request so far are kept in registers beside it, so the
   // coalescing decision is only compares
@@ -381,7 +399,10 @@ module link_tl_tx
   logic last_accept;
 
   assign header_accept = state == S_HEADER0 && !dropping && tlp_ready;
-  assign last_accept   = tlp_valid && tlp_ready && tlp_last;
+  // last_accept serves the payload state alone, where the packet's last word
+  // is the payload's, so it is formed from the payload stream without the
+  // output multiplexers of the other states (asserted below)
+  assign last_accept   = payload_in && !sink && tlp_ready && words_last;
 
   // The control staging buffer is freed by the link alone, so a control
   // frame dropped at a session change still frees it.
@@ -393,6 +414,12 @@ module link_tl_tx
                                     (state == S_HEADER0 && !request_done))) ||
                       (state == S_PAYLOAD && sink && payload_in && words_last) ||
                       (state == S_PAYLOAD && !sink && last_accept && dropping);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == S_PAYLOAD && last_accept != (tlp_valid && tlp_ready && tlp_last))
+      $error("link_tl_tx: last_accept differs from the accepted last word of the packet");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
