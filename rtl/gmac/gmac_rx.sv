@@ -89,6 +89,26 @@ module gmac_rx
   always_ff @(posedge rx_clk)
     in_byte <= {rxd_fall, rxd_rise};
 
+  // The byte values that the header fields are compared with are matched as
+  // the byte is captured, so the field flags take one-bit matches: the PAUSE
+  // address bytes 01, 80, C2 and 00, and the type and opcode bytes 88, 08,
+  // 00 and 01.
+  logic in_is_01;
+  logic in_is_80;
+  logic in_is_c2;
+  logic in_is_00;
+  logic in_is_88;
+  logic in_is_08;
+
+  always_ff @(posedge rx_clk) begin
+    in_is_01 <= {rxd_fall, rxd_rise} == 8'h01;
+    in_is_80 <= {rxd_fall, rxd_rise} == 8'h80;
+    in_is_c2 <= {rxd_fall, rxd_rise} == 8'hC2;
+    in_is_00 <= {rxd_fall, rxd_rise} == 8'h00;
+    in_is_88 <= {rxd_fall, rxd_rise} == 8'h88;
+    in_is_08 <= {rxd_fall, rxd_rise} == 8'h08;
+  end
+
   // ==========================================================================
   // Framing
   // ==========================================================================
@@ -171,11 +191,18 @@ module gmac_rx
   logic        pause_address;
   logic        station_address;
   logic [7:0]  field_high;
+  logic        high_is_88;
+  logic        high_is_00;
   logic        control;
   logic        pause_opcode;
   logic [15:0] quanta;
 
   gmac_crc u_crc (.crc_in (crc), .data (in_byte), .crc_out (crc_next));
+
+  // Byte i of the PAUSE address (01-80-C2-00-00-01) against the frame byte
+  logic [5:0] pause_match;
+
+  assign pause_match = {in_is_01, in_is_00, in_is_00, in_is_c2, in_is_80, in_is_01};
 
   // The station address byte that the next frame byte is compared with is
   // chosen a byte ahead, so the compare does not wait on a byte multiplexer
@@ -215,24 +242,38 @@ module gmac_rx
       end else if (frame_byte) begin
         if (in_er)
           er_seen <= 1'b1;
-        for (int i = 0; i < 6; i++)
-          if (position[i] && in_byte != PAUSE_ADDRESS[8*(5-i) +: 8])
-            pause_address <= 1'b0;
+        if ((position[5:0] & ~pause_match) != '0)
+          pause_address <= 1'b0;
         if (|position[5:0] && in_byte != station_byte)
           station_address <= 1'b0;
         if (position[13])
-          control <= {field_high, in_byte} == 16'h8808;
+          control <= high_is_88 && in_is_08;
         if (position[15])
-          pause_opcode <= {field_high, in_byte} == 16'h0001;
+          pause_opcode <= high_is_00 && in_is_01;
       end
     end
 
   always_ff @(posedge rx_clk)
     if (frame_byte) begin
       field_high <= in_byte;
+      high_is_88 <= in_is_88;
+      high_is_00 <= in_is_00;
       if (position[17])
         quanta <= {field_high, in_byte};
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge rx_clk)
+    if (!rx_rst && frame_byte) begin
+      for (int i = 0; i < 6; i++)
+        if (pause_match[i] != (in_byte == PAUSE_ADDRESS[8*(5-i) +: 8]))
+          $error("gmac_rx: PAUSE address match %0d differs from the byte", i);
+      if (position[13] && (high_is_88 && in_is_08) != ({field_high, in_byte} == 16'h8808))
+        $error("gmac_rx: type match differs from the bytes");
+      if (position[15] && (high_is_00 && in_is_01) != ({field_high, in_byte} == 16'h0001))
+        $error("gmac_rx: opcode match differs from the bytes");
+    end
+`endif
 
   // ==========================================================================
   // FIFO writer

@@ -54,9 +54,21 @@ module cpl_ring
   assign ctrl_mask = 8'((9'd1 << ctrl_size) - 9'd1);
   assign ctrl_next = (ctrl_head + 1'b1) & ctrl_mask;
 
-  // One slot stays empty, so a full ring is told apart from an empty one
-  assign cpl_full  = cpl_next == cpl_tail;
-  assign ctrl_full = ctrl_next == ctrl_tail;
+  // One slot stays empty, so a full ring is told apart from an empty one.
+  // Whether each ring is full is kept in a register, formed for the head
+  // that the grant of the cycle leaves, so a grant waits on no pointer sum.
+  // A ring register write can move the head, the tail or the size, so the
+  // cycle after any write grants nothing while the flag is formed again.
+  logic [11:0] cpl_after;
+  logic [7:0]  ctrl_after;
+  logic        cpl_full_held;
+  logic        ctrl_full_held;
+  logic        ring_written;
+
+  assign cpl_after  = (cpl_head + 12'd2) & cpl_mask;
+  assign ctrl_after = (ctrl_head + 8'd2) & ctrl_mask;
+  assign cpl_full   = cpl_full_held || ring_written;
+  assign ctrl_full  = ctrl_full_held || ring_written;
 
   assign entry_address   = {cpl_base, 12'd0} + {48'd0, cpl_head, 4'd0};
   assign entry_phase     = cpl_phase;
@@ -84,6 +96,22 @@ module cpl_ring
 
   assign entry_grant   = cpl_full  ? '0 : pick(entry_request, entry_last);
   assign control_grant = ctrl_full ? '0 : pick(control_request, control_last);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cpl_full_held  <= 1'b0;
+      ctrl_full_held <= 1'b0;
+    end else begin
+      cpl_full_held  <= (entry_grant != '0)   ? cpl_after == cpl_tail   : cpl_next == cpl_tail;
+      ctrl_full_held <= (control_grant != '0) ? ctrl_after == ctrl_tail : ctrl_next == ctrl_tail;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && !ring_written &&
+        (cpl_full_held != (cpl_next == cpl_tail) || ctrl_full_held != (ctrl_next == ctrl_tail)))
+      $error("cpl_ring: registered full flags differ from the pointers");
+`endif
 
   // ==========================================================================
   // Register access copy and decode
@@ -150,10 +178,12 @@ module cpl_ring
       control_last   <= 2'd3;
       access_copied  <= 1'b0;
       access_decoded <= 1'b0;
+      ring_written   <= 1'b0;
       reg_rsp_valid  <= 1'b0;
       reg_rsp        <= '0;
     end else begin
       access_copied <= reg_req_valid && reg_req_ready;
+      ring_written  <= access_act && access.write;
       if (access_copied)
         access_decoded <= 1'b1;
       else if (access_act)
