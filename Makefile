@@ -91,7 +91,7 @@ pack: synth
 pnr: synth
 	$(PYTHON) scripts/stage.py pnr-$(SEED) build/synth/ie_top.json $(LPF) scripts/pnr.sh \
 	  scripts/floorplan.py scripts/sparse_region.py scripts/placed_paths.py scripts/ebr_place.py \
-	  constraints/ebr_sites.csv scripts/route_settings.py -- \
+	  constraints/ebr_sites.csv scripts/route_settings.py scripts/pnr_repair.py scripts/pnr_summary.py -- \
 	  bash scripts/pnr.sh $(SEED)
 
 pnr-seeds: synth

@@ -72,6 +72,7 @@ if [ $status = 0 ]; then
   /usr/bin/python3 scripts/route_settings.py "$out/placed.json" "$out/place.log" \
     "$out/placed_route.json" "$out/derived.lpf" "${ROUTE_TMDRIV:-1}" || status=$?
 fi
+rm -f "$out"/repair*.log "$out/repair.txt"
 if [ $status = 0 ]; then
   # A router that stops converging is ended after PNR_TIMEOUT and reported as a failed run.
   timeout "${PNR_TIMEOUT:-240m}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
@@ -80,8 +81,20 @@ if [ $status = 0 ]; then
     --write "$out/routed.json" --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/ie_top.config" \
     -l "$out/route.log" >> "$out/stdout.txt" 2>&1 || status=$?
+  # nextpnr writes the routed design only for a finished route, and then fails only on its
+  # clock checks, which the summary below reads again after the repair
+  if [ -f "$out/routed.json" ] && [ -f "$out/report.json" ]; then
+    status=0
+    # A finished route that misses a clock is routed again with router1 from its own routes,
+    # the nets of the failing paths freed (scripts/pnr_repair.py). On the routes of commit
+    # 04ed22e that missed clk_core, one such pass met clk_core at 82.45 and 82.53 MHz
+    # (runs/pnr/repair.rst). REPAIR=0 leaves the route of router2 as it is.
+    if [ "${REPAIR:-1}" = 1 ]; then
+      /usr/bin/python3 scripts/pnr_repair.py "$out" "${ROUTE_SEED:-$seed}" | tee "$out/repair.txt" || status=1
+    fi
+  fi
 fi
-cat "$out/place.log" "$out/route.log" > "$out/pnr.log" 2>/dev/null || true
+cat "$out/place.log" "$out/route.log" $(ls "$out"/repair*.log 2>/dev/null | sort -V) > "$out/pnr.log" 2>/dev/null || true
 
 # A failed summary still leaves the picture and the bitstream of a routed run
 /usr/bin/python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt" || status=1

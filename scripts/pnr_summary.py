@@ -128,7 +128,13 @@ def summarize(folder):
     # warning, so every buffer must have its "routing clock net" line
     globals_routed = [line.split("routing clock net ")[1].split(" using")[0]
                       for line in lines if "routing clock net " in line]
-    errors = [line.strip() for line in lines if line.startswith("ERROR")]
+    # A clock's verdict is that of its last timing section (the repair's, where one was kept),
+    # so the error lines of earlier clock checks are read as clock results, not as errors
+    errors = [line.strip() for line in lines if line.startswith("ERROR") and not FMAX.search(line)]
+    # router2 ends with a router1 check of its own, so the kept repairs are the router1 runs
+    # without a router2 run before them
+    repairs = (sum(1 for line in lines if "Router1 time" in line)
+               - sum(1 for line in lines if "Router2 time" in line))
 
     print(f"== {folder}")
     for kind, (used, total) in sorted(usage.items()):
@@ -144,9 +150,15 @@ def summarize(folder):
     if iters and not routed and best[0] != iters[-1][0]:
         congestion(folder, best[0])
     buffers = usage.get("DCCA", (0, 0))[0]
-    global_fault = any("Routing globals" in line for line in lines) and len(globals_routed) != buffers
+    # Every route (router2's and each kept repair) lays the global nets again
+    globals_runs = max(1, sum(1 for line in lines if "Routing globals" in line))
+    global_fault = (any("Routing globals" in line for line in lines)
+                    and len(globals_routed) != buffers * globals_runs)
     if any("Routing globals" in line for line in lines):
-        print(f"  globals: {len(globals_routed)} of {buffers} buffered nets on the primary clock network")
+        print(f"  globals: {len(globals_routed) // globals_runs} of {buffers} buffered nets on the "
+              f"primary clock network")
+    if repairs > 0:
+        print(f"  repair: {repairs} router1 pass{'es' if repairs > 1 else ''} kept")
     if global_fault:
         print("  globals: FAIL, the other buffered nets were left to general routing")
     if routed:
