@@ -165,16 +165,15 @@ module link_rx_phy (
 
   assign column_pop = lockstep && all_ready && !pop_gap;
 
-  // Each lane keeps its own copies of the deskew controls (deskew_on,
-  // lockstep, all_ready and pop_gap), so that its pointers and its column
-  // register are steered from flip-flops beside it and no control net runs
-  // from the training logic to all twelve lanes within a cycle. The copies
-  // carry keep, or synthesis merges them; each is asserted equal to its
-  // original below.
+  // Each lane keeps its own copies of deskew_on, lockstep and pop_gap, so
+  // that its pointers and its column register are steered from flip-flops
+  // beside it, with all_ready the one control that comes from the middle.
+  // all_ready combines every lane's level, so a copy per lane would carry
+  // that sum across the whole PHY in one cycle. The copies carry keep, or
+  // synthesis merges them; each is asserted equal to its original below.
   logic             lockstep_next;
   logic [LANES-1:0] lane_deskew_on;
   logic [LANES-1:0] lane_lockstep;
-  logic [LANES-1:0] lane_all_ready;
   logic [LANES-1:0] lane_pop_gap;
   logic [LANES-1:0] lane_column_pop;
 
@@ -189,7 +188,7 @@ module link_rx_phy (
     assign full                = (write_ptr - read_ptr) == 4'd8;
     assign {head_com, lane_head[lane]} = memory[read_ptr[2:0]];
     assign lane_at_com[lane]   = !lane_empty[lane] && head_com;
-    assign lane_column_pop[lane] = lane_lockstep[lane] && lane_all_ready[lane] && !lane_pop_gap[lane];
+    assign lane_column_pop[lane] = lane_lockstep[lane] && all_ready && !lane_pop_gap[lane];
     assign lane_pop[lane]        = lane_lockstep[lane] ? lane_column_pop[lane] :
                                                          (!lane_empty[lane] && !head_com);
     assign lane_overflow[lane]   = lane_code_valid[lane] && full && lane_deskew_on[lane];
@@ -199,12 +198,10 @@ module link_rx_phy (
       if (phy_rst) begin
         lane_deskew_on[lane] <= 1'b0;
         lane_lockstep[lane]  <= 1'b0;
-        lane_all_ready[lane] <= 1'b0;
         lane_pop_gap[lane]   <= 1'b0;
       end else begin
         lane_deskew_on[lane] <= deskew_enable;
         lane_lockstep[lane]  <= lockstep_next;
-        lane_all_ready[lane] <= lane_empty == '0;
         lane_pop_gap[lane]   <= lane_column_pop[lane];
       end
 
@@ -798,7 +795,7 @@ module link_rx_phy (
     if (!phy_rst)
       for (int lane = 0; lane < LANES; lane++)
         if (lane_deskew_on[lane] != deskew_on || lane_lockstep[lane] != lockstep ||
-            lane_all_ready[lane] != all_ready || lane_pop_gap[lane] != pop_gap)
+            lane_pop_gap[lane] != pop_gap)
           $error("link_rx_phy: deskew control copies of lane %0d differ from the originals", lane);
 `endif
 
