@@ -20,7 +20,7 @@ case:read_app_tag_error reset_port_rx flash read_error_cpl read_poisoned_last"
 
 scenarios="smoke reset_core reset_port_rx reset_port_tx reset_link reset_link_tx reset_link_rx \
 reset_sdram link_drop soc_reboot lane_delay abort busy last_frame_miss flash read_error_cpl read_poisoned_last \
-registers control"
+registers control ring_full"
 
 port_fault_scenarios="retrain_write_load slow_credit_writes ack_loss_writes worst_mix_steady \
 overrun_no_pause rx_reset_sweep reset_core_rxc pause_own_address sdram_reset_forwarding"

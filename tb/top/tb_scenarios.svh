@@ -1101,6 +1101,439 @@
   endtask
 
   // ==========================================================================
+  // Completion and control rings held full by the SoC
+  // ==========================================================================
+  localparam int FULL_CPL_LOG2  = 4;
+  localparam int FULL_CTRL_LOG2 = 2;
+  localparam int FULL_PORT_IOS  = 9;
+
+  // SoC view of both rings, counted from their setup. A slot is filled from
+  // its write until the SoC frees it.
+  int          cpl_slots;
+  int          cpl_freed;
+  int          cpl_taken;
+  bit          cpl_filled [int];
+  bit          cpl_free_on_take;
+  int          cpl_most_unread;
+  int          cpl_ring_writes;
+  int          ctrl_slots;
+  int          ctrl_freed;
+  bit          ctrl_filled [int];
+  int          ctrl_ring_writes;
+  int          ring_log_next;
+  seen_entry   control_entries [$];
+  frame_record control_landed [$];
+
+  function automatic void check_cpl_write(input int slot, input longint unsigned first, input longint unsigned last);
+    int          offset = (slot - cpl_freed % cpl_slots + cpl_slots) % cpl_slots;
+    int          index = cpl_freed + offset;
+    bit          phase = (index / cpl_slots) % 2 == 0;
+    byte unsigned flags;
+
+    if (offset > cpl_slots - 2) begin
+      note_error($sformatf("entry written into slot %0d, which the SoC has not freed (CPL_TAIL %0d, %0d freed, %0d taken, %0d unread)",
+                           slot, cpl_freed % cpl_slots, cpl_freed, cpl_taken, cpl_filled.num()));
+      return;
+    end
+    if (cpl_filled.exists(slot)) begin
+      note_error($sformatf("slot %0d written again before CPL_TAIL freed it (CPL_TAIL %0d, %0d freed)", slot,
+                           cpl_freed % cpl_slots, cpl_freed));
+      return;
+    end
+    cpl_filled[slot] = 1'b1;
+    if (cpl_filled.num() > cpl_most_unread) cpl_most_unread = cpl_filled.num();
+
+    // the flags byte carries the phase of the slot's pass
+    if (first <= ring_base + 16 * slot + 3 && last >= ring_base + 16 * slot + 3) begin
+      flags = soc.mem_byte(ring_base + 16 * slot + 3);
+      expect_that(flags[0] == phase, $sformatf("entry %0d in slot %0d written with phase %0d", index, slot, flags[0]));
+    end
+  endfunction
+
+  function automatic void check_ctrl_write(input int slot);
+    int offset = (slot - ctrl_freed % ctrl_slots + ctrl_slots) % ctrl_slots;
+    if (offset > ctrl_slots - 2)
+      note_error($sformatf("control frame written into slot %0d, which the SoC has not freed (CTRL_TAIL %0d, %0d freed)",
+                           slot, ctrl_freed % ctrl_slots, ctrl_freed));
+    else if (ctrl_filled.exists(slot))
+      note_error($sformatf("control slot %0d written again before CTRL_TAIL freed it (CTRL_TAIL %0d)", slot,
+                           ctrl_freed % ctrl_slots));
+  endfunction
+
+  // Every host write into either ring since the last call
+  function automatic void scan_ring_writes();
+    longint unsigned cpl_end = ring_base + 16 * cpl_slots;
+    longint unsigned ctrl_end = CONTROL_RING + 2048 * ctrl_slots;
+    for (; ring_log_next < soc.host_write_log.size(); ring_log_next++) begin
+      longint unsigned first = soc.host_write_log[ring_log_next].address;
+      longint unsigned last = first + longint'(soc.host_write_log[ring_log_next].length) - 1;
+      if (first < cpl_end && last >= ring_base) begin
+        cpl_ring_writes++;
+        for (longint unsigned address = first < ring_base ? ring_base : first; address <= last && address < cpl_end;
+             address += 16 - (address - ring_base) % 16)
+          check_cpl_write(int'((address - ring_base) / 16), first, last);
+      end
+      if (first < ctrl_end && last >= CONTROL_RING) begin
+        ctrl_ring_writes++;
+        for (longint unsigned address = first < CONTROL_RING ? CONTROL_RING : first; address <= last && address < ctrl_end;
+             address += 2048 - (address - CONTROL_RING) % 2048)
+          check_ctrl_write(int'((address - CONTROL_RING) / 2048));
+      end
+    end
+  endfunction
+
+  task automatic free_cpl(input int count);
+    scan_ring_writes();
+    if (cpl_taken - cpl_freed < count) begin
+      note_error($sformatf("%s: %0d entries to free, %0d taken", current_step, count, cpl_taken - cpl_freed));
+      count = cpl_taken - cpl_freed;
+    end
+    for (int i = 0; i < count; i++) cpl_filled.delete((cpl_freed + i) % cpl_slots);
+    cpl_freed += count;
+    reg_post(CPL_TAIL, cpl_freed % cpl_slots);
+  endtask
+
+  // The SoC frees a control slot only after it has seen the slot's entry
+  task automatic free_ctrl(input int count);
+    scan_ring_writes();
+    for (int i = 0; i < count; i++) begin
+      int slot = (ctrl_freed + i) % ctrl_slots;
+      expect_that(ctrl_filled.exists(slot), $sformatf("%s: control slot %0d freed before its entry", current_step,
+                                                      slot));
+      ctrl_filled.delete(slot);
+    end
+    ctrl_freed += count;
+    reg_post(CTRL_TAIL, ctrl_freed % ctrl_slots);
+  endtask
+
+  // The SoC takes its head slot once the phase bit shows it written
+  task automatic take_cpl_entries();
+    forever begin
+      longint unsigned address = ring_base + 16 * longint'(cpl_taken % cpl_slots);
+      logic [127:0]    entry;
+      seen_entry       seen;
+      for (int i = 0; i < 16; i++) entry[127 - 8*i -: 8] = soc.mem_byte(address + i);
+      if (entry[96] != ((cpl_taken / cpl_slots) % 2 == 0)) break;
+      seen         = new;
+      seen.entry   = entry;
+      seen.slot    = cpl_taken % cpl_slots;
+      seen.order   = log_order_of(address + 3);
+      seen.time_ps = $time;
+      entries.push_back(seen);
+      cpl_taken++;
+
+      // a control entry: its frame is copied out of its slot at once
+      if (entry[100]) begin
+        frame_record     landed = new;
+        int              slot = int'(entry[15:0]);
+        longint unsigned start = CONTROL_RING + 2048 * longint'(slot);
+        landed.port = entry_port(entry);
+        for (int i = 0; i < int'(entry[31:16]); i++) landed.payload.push_back(soc.mem_byte(start + i));
+        expect_that(slot < ctrl_slots && (slot - ctrl_freed % ctrl_slots + ctrl_slots) % ctrl_slots <= ctrl_slots - 2
+                    && !ctrl_filled.exists(slot),
+                    $sformatf("control entry %s names slot %0d with CTRL_TAIL %0d", entry_text(entry), slot,
+                              ctrl_freed % ctrl_slots));
+        ctrl_filled[slot] = 1'b1;
+        control_entries.push_back(seen);
+        control_landed.push_back(landed);
+      end
+      if (cpl_free_on_take) free_cpl(1);
+    end
+  endtask
+
+  task automatic watch_full_rings();
+    int step = 0;
+    forever begin
+      #20ns;
+      scan_ring_writes();
+      if (++step % 5 == 0) take_cpl_entries();
+    end
+  endtask
+
+  // Unread entries reach the level, or the ring fills
+  task automatic wait_cpl_level(input int ios, input real timeout_us);
+    int      level = ios - cpl_freed < cpl_slots - 1 ? ios - cpl_freed : cpl_slots - 1;
+    realtime deadline = $realtime + timeout_us * 1.0e6;
+    while (cpl_taken - cpl_freed < level && $realtime < deadline) #200ns;
+    expect_that(cpl_taken - cpl_freed == level, $sformatf("%s: %0d unread entries after %0.0f us, %0d expected",
+                                                          current_step, cpl_taken - cpl_freed, timeout_us, level));
+  endtask
+
+  // Nothing more lands while the ring stays full
+  task automatic expect_cpl_held(input string what);
+    logic [63:0] value;
+    #20us;
+    scan_ring_writes();
+    expect_that(cpl_taken - cpl_freed == cpl_slots - 1, $sformatf("%s: %0d unread entries", what,
+                                                                  cpl_taken - cpl_freed));
+    reg_read(CPL_HEAD, value);
+    expect_that(value == (cpl_freed + cpl_slots - 1) % cpl_slots,
+                $sformatf("%s: CPL_HEAD %0d with CPL_TAIL %0d", what, value, cpl_freed % cpl_slots));
+    $display("[%0t] %s: CPL_TAIL %0d, CPL_HEAD %0d, %0d entries taken, %0d I/Os waiting", $time, what,
+             cpl_freed % cpl_slots, value, cpl_taken, plans_without_entry());
+  endtask
+
+  task automatic wait_control_entries(input int count, input real timeout_us, input string what);
+    realtime deadline = $realtime + timeout_us * 1.0e6;
+    while (control_entries.size() < count && $realtime < deadline) #200ns;
+    expect_that(control_entries.size() == count, $sformatf("%s: %0d control entries, %0d expected", what,
+                                                           control_entries.size(), count));
+  endtask
+
+  function automatic int ctrl_unfreed();
+    int count = 0;
+    while (count < ctrl_slots && ctrl_filled.exists((ctrl_freed + count) % ctrl_slots)) count++;
+    return count;
+  endfunction
+
+  function automatic bit same_bytes(input bytes_t a, input bytes_t b);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) if (a[i] != b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bytes_t port_control_frame(input int port, input int length, input int seed);
+    bytes_t frame;
+    put_mac(frame, own_mac(port));
+    put_mac(frame, peer_mac(seed));
+    frame.push_back(8'h08);
+    frame.push_back(8'h06);
+    while (frame.size() < length) frame.push_back(8'(seed * 5 + 7 * frame.size()));
+    return frame;
+  endfunction
+
+  task automatic send_control(input int port, input int length, input int seed, inout frame_record sent [$]);
+    frame_record frame = new;
+    frame.port    = port;
+    frame.payload = port_control_frame(port, length, seed);
+    sent.push_back(frame);
+    queue_frame(port, frame.payload, 1'b0);
+    wait_ports_idle(100.0);
+  endtask
+
+  function automatic int unsigned control_drops(input logic [63:0] value);
+    return value[63:32];
+  endfunction
+
+  task automatic scenario_ring_full();
+    int          ios;
+    int          writes [4];
+    int          want [$];
+    int          count [int];
+    logic [63:0] value;
+    int unsigned drops_before [4];
+    int unsigned port0_dropped;
+    int          landing;
+    frame_record sent [$];
+    frame_record expected [4][$];
+    realtime     deadline;
+
+    bring_up();
+    current_step = "ring full setup";
+    ring_on          = 1'b0;
+    ring_base        = SCENARIO_RING;
+    ring_log2        = FULL_CPL_LOG2;
+    cpl_slots        = 1 << FULL_CPL_LOG2;
+    ctrl_slots       = 1 << FULL_CTRL_LOG2;
+    cpl_free_on_take = 1'b0;
+    ring_log_next    = soc.host_write_log.size();
+    begin
+      byte unsigned zero [$];
+      repeat (16 * cpl_slots) zero.push_back(8'h00);
+      soc.mem_write(ring_base, zero);
+    end
+    reg_write(CPL_BASE, ring_base);
+    reg_write(CPL_SIZE, FULL_CPL_LOG2);
+    reg_write(CPL_TAIL, 0);
+    expect_register(CPL_HEAD, 0, "CPL_HEAD after the ring setup");
+    fork
+      watch_full_rings();
+    join_none
+
+    // Nine I/Os per port, two blocks each, writes and reads alternating
+    begin_traffic();
+    for (int i = 0; i < FULL_PORT_IOS; i++)
+      for (int p = 0; p < 4; p++) begin
+        bit read = (i + p) % 2;
+        plans.push_back(new_io('h0300 + 16 * p + i, read, p, 1'b0, 2, 520 * (i % 3), i % 2 ? 4088 : 64 * i));
+        plan_first_frame.push_back(seen_frames[p].size());
+        if (!read) writes[p]++;
+      end
+    ios = plans.size();
+    load_io_runs(plans);
+    foreach (plans[i]) if (plans[i].ctx.direction) preload_io(plans[i]);
+
+    // Writes are started first, so no I/O can end before every write is taken
+    foreach (plans[i])
+      if (!plans[i].ctx.direction) reg_post(port_register(plans[i].ctx.port, CMD_START), plans[i].context_number);
+    deadline = $realtime + 100.0e6;
+    for (int p = 0; p < 4; p++) begin
+      value = '0;
+      while (held(value) < writes[p] && $realtime < deadline) reg_read(port_register(p, CMD_STATUS), value);
+      expect_that(held(value) == writes[p], $sformatf("port %0d holds %0d of its %0d write I/Os", p, held(value),
+                                                      writes[p]));
+    end
+    foreach (plans[i])
+      if (plans[i].ctx.direction) reg_post(port_register(plans[i].ctx.port, CMD_START), plans[i].context_number);
+    foreach (plans[i]) if (!plans[i].ctx.direction) queue_io_frames(plans[i]);
+
+    // First fill, with ring register writes landing while entries wait
+    current_step = "completion ring full";
+    wait_cpl_level(ios, 400.0);
+    expect_that(plans_without_entry() >= 4, $sformatf("%s: only %0d I/Os wait for an entry", current_step,
+                                                       plans_without_entry()));
+    expect_cpl_held("first fill");
+    reg_write(CPL_TAIL, cpl_freed % cpl_slots);
+    reg_write(CPL_HEAD, 5);
+    reg_write(CTRL_BASE, CONTROL_RING);
+    reg_write(CTRL_SIZE, FULL_CTRL_LOG2);
+    reg_write(CTRL_TAIL, 0);
+    expect_register(CPL_TAIL, 0, "CPL_TAIL rewritten while full");
+    expect_cpl_held("ring registers written while full");
+
+    // One slot at a time, then two tail writes back to back
+    for (int step = 0; step < 4; step++) begin
+      current_step = $sformatf("completion ring freed by one, step %0d", step);
+      free_cpl(1);
+      wait_cpl_level(ios, 200.0);
+      expect_cpl_held(current_step);
+    end
+    current_step = "completion ring freed twice back to back";
+    free_cpl(1);
+    free_cpl(1);
+    wait_cpl_level(ios, 200.0);
+    expect_cpl_held(current_step);
+
+    // Several slots at once, then single slots across the tail's wrap
+    current_step = "completion ring freed by six";
+    free_cpl(6);
+    wait_cpl_level(ios, 300.0);
+    expect_cpl_held(current_step);
+    for (int step = 0; step < 4; step++) begin
+      current_step = $sformatf("completion ring freed across the wrap, step %0d", step);
+      free_cpl(1);
+      wait_cpl_level(ios, 200.0);
+      if (ios - cpl_freed >= cpl_slots) expect_cpl_held(current_step);
+    end
+    expect_that(cpl_freed == cpl_slots && cpl_taken > cpl_slots,
+                $sformatf("%0d entries freed and %0d taken before the last entries", cpl_freed, cpl_taken));
+
+    // The rest is freed as it is taken
+    current_step = "completion ring drained";
+    cpl_free_on_take = 1'b1;
+    free_cpl(cpl_taken - cpl_freed);
+    wait_traffic(500.0, current_step);
+    verify_traffic(want, "ring full");
+    foreach (entries[i]) count[entry_context(entries[i].entry)]++;
+    foreach (plans[i])
+      expect_that(count[plans[i].context_number] == 1, $sformatf("I/O 0x%04x ended with %0d entries",
+                                                                 plans[i].context_number,
+                                                                 count[plans[i].context_number]));
+    expect_that(entries.size() == ios, $sformatf("%0d entries for %0d I/Os", entries.size(), ios));
+    expect_that(cpl_most_unread == cpl_slots - 1, $sformatf("at most %0d entries unread", cpl_most_unread));
+    expect_that(cpl_taken > 2 * cpl_slots, $sformatf("%0d entries do not reach the third pass", cpl_taken));
+
+    // Control ring of four slots: three frames fill it
+    current_step = "control ring full";
+    expect_register(CTRL_HEAD, 0, "CTRL_HEAD after the control ring setup");
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_register(p, RX_UNMATCHED), value);
+      drops_before[p] = control_drops(value);
+    end
+    send_control(2, 64, 1, sent);
+    wait_control_entries(1, 200.0, current_step);
+    send_control(2, 333, 2, sent);
+    wait_control_entries(2, 200.0, current_step);
+    send_control(2, 1100, 3, sent);
+    wait_control_entries(3, 200.0, current_step);
+    expect_register(CTRL_HEAD, 3, "CTRL_HEAD with three slots unread");
+
+    // A frame that finds the ring full waits staged, and one behind it is dropped
+    current_step = "control frame held";
+    send_control(2, 200, 4, sent);
+    #20us;
+    expect_that(control_entries.size() == 3, $sformatf("%s: %0d control entries", current_step,
+                                                       control_entries.size()));
+    reg_read(port_register(2, RX_UNMATCHED), value);
+    expect_that(control_drops(value) == drops_before[2], $sformatf("%s: port 2 dropped %0d control frames",
+                                                                    current_step,
+                                                                    control_drops(value) - drops_before[2]));
+    send_control(2, 90, 5, sent);
+    void'(sent.pop_back());
+    #5us;
+    reg_read(port_register(2, RX_UNMATCHED), value);
+    expect_that(control_drops(value) == drops_before[2] + 1,
+                $sformatf("frame behind the staged one: port 2 dropped %0d control frames",
+                          control_drops(value) - drops_before[2]));
+
+    // Port 0's frame either waits in its own staging buffer or is dropped and counted
+    send_control(0, 150, 6, sent);
+    #5us;
+    reg_read(port_register(0, RX_UNMATCHED), value);
+    port0_dropped = control_drops(value) - drops_before[0];
+    expect_that(port0_dropped <= 1, $sformatf("port 0 dropped %0d control frames", port0_dropped));
+    if (port0_dropped != 0) void'(sent.pop_back());
+
+    // Ring register writes while frames wait
+    reg_write(CTRL_TAIL, 0);
+    reg_write(CTRL_HEAD, 1);
+    reg_write(CPL_TAIL, cpl_freed % cpl_slots);
+    #20us;
+    expect_that(control_entries.size() == 3, $sformatf("%s: %0d control entries after the tail writes",
+                                                       current_step, control_entries.size()));
+    expect_register(CTRL_HEAD, 3, "CTRL_HEAD while frames wait");
+
+    // One slot freed takes one frame, two more take the rest across the wrap
+    current_step = "control ring freed by one";
+    free_ctrl(1);
+    wait_control_entries(4, 200.0, current_step);
+    #20us;
+    expect_that(control_entries.size() == 4, $sformatf("%s: %0d control entries", current_step,
+                                                       control_entries.size()));
+    current_step = "control ring freed by two";
+    free_ctrl(2);
+    landing = sent.size();
+    wait_control_entries(landing, 200.0, current_step);
+    #20us;
+    expect_that(control_entries.size() == landing, $sformatf("%s: %0d control entries", current_step,
+                                                             control_entries.size()));
+
+    // The ring goes on after the wrap
+    current_step = "control ring after the wrap";
+    free_ctrl(ctrl_unfreed());
+    send_control(2, 77, 7, sent);
+    wait_control_entries(sent.size(), 200.0, current_step);
+    expect_register(CTRL_HEAD, sent.size() % ctrl_slots, "CTRL_HEAD after the last frame");
+
+    // Every frame landed whole, once, in its port's order
+    foreach (control_entries[i])
+      $display("control entry %0d: port %0d, slot %0d, %0d bytes", i, entry_port(control_entries[i].entry),
+               control_entries[i].entry[15:0], control_entries[i].entry[31:16]);
+    foreach (control_landed[i]) expected[control_landed[i].port].push_back(control_landed[i]);
+    foreach (sent[i]) begin
+      frame_record landed;
+      if (expected[sent[i].port].size() == 0) begin
+        note_error($sformatf("control frame %0d of port %0d never landed", i, sent[i].port));
+        continue;
+      end
+      landed = expected[sent[i].port].pop_front();
+      expect_that(same_bytes(landed.payload, sent[i].payload),
+                  $sformatf("control frame %0d of port %0d: %0d bytes landed differ from the %0d sent", i,
+                            sent[i].port, landed.payload.size(), sent[i].payload.size()));
+    end
+    foreach (control_entries[i]) begin
+      logic [127:0] entry = control_entries[i].entry;
+      expect_that(entry_context(entry) == 0 && entry_status(entry) == STATUS_GOOD && !entry[99],
+                  $sformatf("control entry %s", entry_text(entry)));
+    end
+    expect_that(control_entries.size() == sent.size(), $sformatf("%0d control entries for %0d frames kept",
+                                                                 control_entries.size(), sent.size()));
+    scan_ring_writes();
+    expect_that(cpl_ring_writes >= ios + sent.size() && ctrl_ring_writes >= sent.size(),
+                $sformatf("ring writes seen: %0d completion, %0d control", cpl_ring_writes, ctrl_ring_writes));
+  endtask
+
+  // ==========================================================================
   // Line rate: four ports reading and writing at once
   // ==========================================================================
   // Every port runs a write stream and a read stream of back-to-back I/Os.
@@ -1457,7 +1890,7 @@
   bit    test_done = 1'b0;
   string case_path;
 
-  localparam string SCENARIOS [21] = '{"smoke", "reset_core", "reset_port_rx", "reset_port_tx", "reset_link", "reset_link_tx", "reset_link_rx", "reset_sdram", "link_drop", "soc_reboot", "lane_delay", "abort", "busy", "last_frame_miss", "flash", "line_rate", "read_error_cpl", "read_poisoned_last", "line_rate_small", "registers", "control"};
+  localparam string SCENARIOS [22] = '{"smoke", "reset_core", "reset_port_rx", "reset_port_tx", "reset_link", "reset_link_tx", "reset_link_rx", "reset_sdram", "link_drop", "soc_reboot", "lane_delay", "abort", "busy", "last_frame_miss", "flash", "line_rate", "read_error_cpl", "read_poisoned_last", "line_rate_small", "registers", "control", "ring_full"};
 
   task automatic run_test(input string name);
     string cases;
@@ -1609,5 +2042,11 @@
   initial begin : run_control
     wait (selected == 21);
     scenario_control();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_ring_full
+    wait (selected == 22);
+    scenario_ring_full();
     test_done = 1'b1;
   end
