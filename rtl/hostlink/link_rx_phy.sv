@@ -165,18 +165,6 @@ module link_rx_phy (
 
   assign column_pop = lockstep && all_ready && !pop_gap;
 
-  // Each lane keeps its own copies of deskew_on, lockstep and pop_gap, so
-  // that its pointers and its column register are steered from flip-flops
-  // beside it, with all_ready the one control that comes from the middle.
-  // all_ready combines every lane's level, so a copy per lane would carry
-  // that sum across the whole PHY in one cycle. The copies carry keep, or
-  // synthesis merges them; each is asserted equal to its original below.
-  logic             lockstep_next;
-  logic [LANES-1:0] lane_deskew_on;
-  logic [LANES-1:0] lane_lockstep;
-  logic [LANES-1:0] lane_pop_gap;
-  logic [LANES-1:0] lane_column_pop;
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_deskew
     logic [11:0] memory [8];
     logic [3:0]  write_ptr;
@@ -188,22 +176,8 @@ module link_rx_phy (
     assign full                = (write_ptr - read_ptr) == 4'd8;
     assign {head_com, lane_head[lane]} = memory[read_ptr[2:0]];
     assign lane_at_com[lane]   = !lane_empty[lane] && head_com;
-    assign lane_column_pop[lane] = lane_lockstep[lane] && all_ready && !lane_pop_gap[lane];
-    assign lane_pop[lane]        = lane_lockstep[lane] ? lane_column_pop[lane] :
-                                                         (!lane_empty[lane] && !head_com);
-    assign lane_overflow[lane]   = lane_code_valid[lane] && full && lane_deskew_on[lane];
-
-    (* keep *)
-    always_ff @(posedge clk or posedge phy_rst)
-      if (phy_rst) begin
-        lane_deskew_on[lane] <= 1'b0;
-        lane_lockstep[lane]  <= 1'b0;
-        lane_pop_gap[lane]   <= 1'b0;
-      end else begin
-        lane_deskew_on[lane] <= deskew_enable;
-        lane_lockstep[lane]  <= lockstep_next;
-        lane_pop_gap[lane]   <= lane_column_pop[lane];
-      end
+    assign lane_pop[lane]      = lockstep ? column_pop : (!lane_empty[lane] && !head_com);
+    assign lane_overflow[lane] = lane_code_valid[lane] && full && deskew_on;
 
     always_ff @(posedge clk)
       if (lane_code_valid[lane] && !full)
@@ -214,7 +188,7 @@ module link_rx_phy (
       if (phy_rst) begin
         write_ptr <= '0;
         read_ptr  <= '0;
-      end else if (!lane_deskew_on[lane]) begin
+      end else if (!deskew_on) begin
         write_ptr <= '0;
         read_ptr  <= '0;
       end else begin
@@ -256,11 +230,10 @@ module link_rx_phy (
   logic        column_error;
   logic        column_valid;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_raw
-    always_ff @(posedge clk)
-      if (lane_column_pop[lane])
+  always_ff @(posedge clk)
+    if (column_pop)
+      for (int lane = 0; lane < LANES; lane++)
         raw_column[lane] <= lane_head[lane];
-  end
 
   always_ff @(posedge clk or posedge phy_rst)
     if (phy_rst) begin
@@ -773,31 +746,6 @@ module link_rx_phy (
         train_timer <= '0;
       end
     end
-
-  // The next value of lockstep, as the state machine above sets it, for the
-  // lanes' copies
-  always_comb begin
-    lockstep_next = lockstep;
-    unique case (state)
-      ST_RESTORE, ST_SWEEP, ST_ALIGN: ;
-      ST_LOAD:   if (load_end) lockstep_next = 1'b0;
-      ST_DESKEW: if (!lock_lost && all_at_com) lockstep_next = 1'b1;
-      ST_TS1,
-      ST_TS2:    if (lock_lost) lockstep_next = 1'b0;
-      default:   if (retrain) lockstep_next = 1'b0;
-    endcase
-    if (sweep_start)
-      lockstep_next = 1'b0;
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!phy_rst)
-      for (int lane = 0; lane < LANES; lane++)
-        if (lane_deskew_on[lane] != deskew_on || lane_lockstep[lane] != lockstep ||
-            lane_pop_gap[lane] != pop_gap)
-          $error("link_rx_phy: deskew control copies of lane %0d differ from the originals", lane);
-`endif
 
   // ==========================================================================
   // Tap sweep judgement
