@@ -36,6 +36,10 @@ the data pins are counted and printed. The results are given below.
 ================================================  =======  ======  ==================================
 Run                                               RTL      Result  Detail
 ================================================  =======  ======  ==================================
+``make four-state``                               5bb085c  PASS    6,330,000 checks over 30 µs from
+                                                                   8.9 µs, 102 declarations, the
+                                                                   same 32 ``link_tx`` samples,
+                                                                   288 s
 ``make four-state``                               4186f7b  PASS    6,330,000 checks over 30 µs from
                                                                    8.9 µs (after the PLL lock hold),
                                                                    the same 32 ``link_tx`` samples,
@@ -90,6 +94,8 @@ Verilator flattens it into about 600 MB of C++. The runs that were made are give
 =======  =======================  ============  ==============  ===============================
 RTL      C++ optimization         Build         Smoke run       Result
 =======  =======================  ============  ==============  ===============================
+5bb085c  ``-O0``, netlist mode,   7 min 5 s     169 s           PASS, 28 checks, 314.2 µs
+         clean clone                                            simulated
 4186f7b  ``-O0``, netlist mode    7 min 3 s     177 s           PASS, 28 checks, 314.2 µs
          on the layout run's                                    simulated
          synthesis
@@ -279,3 +285,46 @@ The long set on c7dc55c (``make tb-long``, JOBS=4, clean clone) gave 66 passed a
 ``worst_mix_steady`` in its seeded form (10,326 checks, 544 s). Its write streams ran at 94.85 to
 97.30 % of line rate with 6 to 20 PAUSE frames per port and run (README, known issue 45). The
 coverage run on the same clone gave 95.6 % of 7,625 lines (65 excluded), 64 of 64 tests passing.
+
+Register Copies and Stages of the Release Layout
+================================================
+
+The layout of commit 5bb085c carries four changes that move no outcome at the ports: a
+payload-only form of the last-word accept and a copy of the source register for the segment's
+control fields in the transmit transaction layer, the MAC's header field bytes matched as the byte
+is captured, and registered full flags of the completion and control rings. Each comes with a
+simulation assertion that compares it with the form it replaces. Every assertion was made to fire
+with a planted fault in a copy of the tree, and the suite or scenario that ran it failed.
+
+==============================  ===================================================  ========================
+Assertion                       Planted fault                                        Seen
+==============================  ===================================================  ========================
+``link_tl_tx`` last accept      the payload's last-word flag left out of the accept  host link suite fails
+``link_tl_tx`` control copy     the copy loaded with the neighbouring port           host link suite fails
+``gmac_rx`` PAUSE address       byte 1 of the PAUSE address matched against C2       MAC suite fails
+match                           instead of 80
+``cpl_ring`` full flags         completion ring flag formed for the head before the  ``ring_full`` fails
+                                grant                                                (48 errors)
+``cpl_ring`` full flags         control ring flag formed for the head before the     ``ring_full`` fails
+                                grant                                                (3 errors)
+==============================  ===================================================  ========================
+
+No testbench filled a ring before, so the full flags had no test. ``ring_full`` was written from
+the specification apart from the RTL change. It passes on the RTL of the layout (360 checks,
+730.8 µs simulated). With the completion ring fault, the ring's own assertion fired during the
+first fill and the scenario caught an entry written into slot 0 before the SoC had freed it, right
+after the first one-slot advance of ``CPL_TAIL``. With the control ring fault, a second waiting
+frame was let into an unfreed slot when ``CTRL_TAIL`` moved by one. The specification gives no
+full rule for the control ring beyond that of the completion ring, so the scenario takes the
+control ring as full at one slot fewer than its size.
+
+Lane copies of the receive PHY's deskew controls were tried as well (commit 3f9b4e5) and then
+withdrawn (commit 5bb085c), because their placements put the next-state logic of the training
+state machine and the lanes 40 to 50 columns apart with no register between them
+(runs/pnr/repair.rst). Their assertion fired with a planted fault in the same way.
+
+The long set on commit 5bb085c (``make tb-long``, JOBS=6, clean clone) gave 67 passed and 0
+failed, ``ring_full`` among them, with the rate figures of c7dc55c: ``line_rate`` at 99.99 % of
+line rate or more, ``line_rate_small`` at 99.76 % or more, and ``worst_mix_steady`` writes at
+94.85 to 97.30 % (README, known issue 45). The coverage run on the same clone gave 95.7 % of 7,665
+lines (65 excluded), 65 of 65 tests passing.

@@ -38,7 +38,7 @@ separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed: static placer with the block RAM sites of constraints/ebr_sites.csv, then router2 with timing on the placed design (`PLACER=heap`, `FLOORPLAN=1` for the floorplan, with `FLOORPLAN_SET=phys` for the link PHYs alone, `SPARSE=1` for fewer logic sites at the hub; `ROUTE_FROM=folder` routes a placement again, `ROUTE_SEED=n` gives the router its own seed, `ROUTE_TMDRIV=0` routes without timing, `REROUTE_NETS=file` with `ROUTE_FROM` frees the routes of the listed nets of a routed run and routes it again from the rest, a list that `scripts/placed_paths.py` writes with `CRITICAL_NETS`), about 45 min for a seed that routes |
+| `make pnr SEED=n` | full-size place and route on one seed: static placer with the block RAM sites of constraints/ebr_sites.csv, then router2 with timing on the placed design, and where the finished route misses a clock up to three router1 passes from its own routes with the nets of the failing paths freed, each kept only if it lowers the negative slack (`scripts/pnr_repair.py`, `REPAIR=0` keeps router2's route; `PLACER=heap`, `FLOORPLAN=1` for the floorplan, with `FLOORPLAN_SET=phys` for the link PHYs alone, `SPARSE=1` for fewer logic sites at the hub; `ROUTE_FROM=folder` routes a placement again, `ROUTE_SEED=n` gives the router its own seed, `ROUTE_TMDRIV=0` routes without timing, `REROUTE_NETS=file` with `ROUTE_FROM` frees the routes of the listed nets of a routed run and routes it again from the rest, a list that `scripts/placed_paths.py` writes with `CRITICAL_NETS`), about 45 min for a seed that routes |
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make ebr-compact` | constraints/ebr_compact.csv from constraints/ebr_rows.csv: each memory's block RAMs on adjacent sites near the median of its sites, a port's PI and staging memories beside the data banks of their side |
@@ -62,9 +62,10 @@ The release checks do not fit in what is left of the 20-minute CI budget, so the
 `make ci`: `make netlist-smoke` takes about 19 min with synthesis (7 min to build, 3 min to run),
 `make four-state` 4 to 9 min, `make coverage` 7 to 12 min and `make tb-long` about 25 min with
 `JOBS=4`, each measured on a shared machine (runs/verification). The flow has no ECO or netlist
-patch step; the optional settings of `make pnr` above (heap placer, floorplan regions, fewer hub
-sites, routes of the listed nets again) are not used by the release layout, and their last runs
-are recorded with their commits in runs/pnr.
+patch step. Its timing repair reroutes nets of the placed netlist and changes no cell
+(runs/pnr/repair.rst). The optional settings of `make pnr` above (heap placer, floorplan regions,
+fewer hub sites, routes of the listed nets again) are not used by the release layout, and their
+last runs are recorded with their commits in runs/pnr.
 
 Generated results go to `build/`, which may be a link to a folder outside the checkout. A stage is
 run again only when the content of its inputs changes.
@@ -92,24 +93,24 @@ only.
 | Item | State |
 |---|---|
 | Specification, interfaces, register map, budgets | written (doc/) |
-| Reference model | 77 tests pass (`make model-test`, commit d59b2b2, CI dry run) |
+| Reference model | 77 tests pass (`make model-test`, commit 5bb085c, CI dry run) |
 | Murphi models | both pass `make model` (commit 4186f7b, largest 6,842,118 states); four rules of the plan corrected from them; the session advance after a configuration is not modeled (known issues, item 38) |
 | Pin plan and LPF | 125 pins checked against the Trellis database (`make pins-check`); the whole design packs with every port constrained and no warning |
-| Unit testbenches | all ten suites pass on commit d59b2b2 (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
-| Independent tests from the specification | all four pass on commit d59b2b2 (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commit d59b2b2 |
-| Top-level testbench, long | 66 passed, 0 failed on commit 04ed22e and on commit c7dc55c (`make tb-long`, JOBS=4, clean clones): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
-| Rate runs (DR-1, DR-9) | on commit 04ed22e, as on c7dc55c, every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 88.0 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
-| Line coverage | 95.6 % of 7,631 RTL lines on commit 04ed22e, 64 of 64 tests passing (`make coverage`, JOBS=4, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
-| Smoke test on the synthesized netlist | passes on the netlist of commit 04ed22e (`make netlist-smoke`, clean clone, on the synthesis of its layout run, 28 checks, 314.2 µs simulated, 447 s to build and 170 s to run) |
-| Four-state run after reset | passes on commit 04ed22e (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 255 s) |
-| Planted faults | 4 of 4 caught on commit d59b2b2 (CI dry run) |
+| Unit testbenches | all ten suites pass on commit 5bb085c (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
+| Independent tests from the specification | all four pass on commit 5bb085c (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
+| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 5bb085c (CI dry run) |
+| Top-level testbench, long | 67 passed, 0 failed on commit 5bb085c (`make tb-long`, JOBS=6, clean clone): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `ring_full`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
+| Rate runs (DR-1, DR-9) | on commit 5bb085c, every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 86.7 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
+| Line coverage | 95.7 % of 7,665 RTL lines on commit 5bb085c, 65 of 65 tests passing (`make coverage`, JOBS=6, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
+| Smoke test on the synthesized netlist | passes on the netlist of commit 5bb085c (`make netlist-smoke`, clean clone, 28 checks, 314.2 µs simulated, 425 s to build and 169 s to run) |
+| Four-state run after reset | passes on commit 5bb085c (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 288 s) |
+| Planted faults | 4 of 4 caught on commit 5bb085c (CI dry run) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
-| Synthesis | 45,884 LUT4, 4,101 CCU2C, 948 DPR16X4, 46,690 FF, 190 DP16KD and 3 DCCA on commit 04ed22e; area per unit in runs/area (commit fa4b95c) |
+| Synthesis | 45,923 LUT4, 4,110 CCU2C, 948 DPR16X4, 46,727 FF, 190 DP16KD and 3 DCCA on commit 5bb085c; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
 | Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57 MHz) and seed 8 every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58 MHz). On the RTL of commit 04ed22e with the same flow, seed 8 meets every clock but clk_link_rx (110.93 MHz; clk_core 76.44 MHz, RGMII receive clocks 135.17 to 150.92 MHz) seed 3 misses clk_core (70.50 MHz) and rgmii_rxc[0] (107.98 MHz), and seed 1 meets every clock but clk_core (71.51 MHz). Seeds 1 and 3 of commit c7dc55c and seed 7 of commit 04ed22e were still routing when this README was written. The release criterion is not met (known issues, item 1) |
 | Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns) and on seeds 8 and 1 of commit 04ed22e (0.010 ns each), and fails on seed 3 of commit 04ed22e (16 clk_core endpoints, worst -0.036 ns), all with the assumed 0.30 ns skew (known issues, item 19); on the stalled layouts it fails for want of a route |
-| Clock crossings | netlist form passes on commit d59b2b2 (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on every finished route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
+| Clock crossings | netlist form passes on commit 5bb085c (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on every finished route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
 | Bitstream and flash image | the bitstreams of every finished route pack, and `make pll-arc` and `make flash-image` pass on each; each route misses at least one clock, so none is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
@@ -141,8 +142,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
    layout yet gives seed 7 and one other seed with every clock met. The placement estimates of
    clk_core are 62.86 to 69.36 MHz, and a route takes two hours or more. Hold rests on the assumed
    skew (item 19) wherever a route exists.
-2. **LUT use is above the plan's estimates:** the netlist of commit 04ed22e has 45,884 LUT4, 4,101
-   CCU2C and 948 DPR16X4, and 62,213 of the device's 83,640 logic cells are placed (74 %), against
+2. **LUT use is above the plan's estimates:** the netlist of commit 5bb085c has 45,923 LUT4, 4,110
+   CCU2C and 948 DPR16X4, and 62,280 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
    (runs/area, commit c7d7e15). EBR use is 190 against the plan's 124: the control staging buffers
    sit in split_merge, the split_merge PI buffers take 16 EBR, the context cache's tags and the peer
