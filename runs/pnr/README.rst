@@ -19,7 +19,10 @@ collision bypass (commit d56e860), every placement of d56e860 and 74afb31 that w
 and 8 (runs l1t, l3t and l8t), the three others of the release runs. The layout of the repaired
 RTL, commit 4186f7b, did not route on any of the committed seeds within the flow's limit
 (``release.rst``). Site tables that keep the earlier sites and grow each FIFO in place, and a
-slower rise of router2's present-congestion weight, are compared in ``sites.rst``.
+slower rise of router2's present-congestion weight, are compared in ``sites.rst``. With a repair
+of each finished route by router1 from its own routes and four RTL stages on the worst paths
+(``repair.rst``), the layout of commit 5bb085c meets every clock with hold on all four committed
+seeds.
 
 Runs
 ====
@@ -90,6 +93,11 @@ Record              Commit      Placer, seeds           clk_core (MHz)  Routing
                                                                         (seed 8 of c7dc55c:
                                                                         rgmii_rxc[2] 124.86
                                                                         MHz)
+``repair.rst``      04ed22e,    static, committed       70.5-73.0       all four routed and
+                    10ae735,    seeds, router1 repair                   meet every clock
+                    a50ef55,    of finished routes                      with hold (5bb085c,
+                    5bb085c                                             clk_core 75.26 to
+                                                                        84.05 MHz routed)
 ==================  ==========  ======================  ==============  =====================
 
 The ``clk_core`` figures are nextpnr's placement estimates against the target of 75 MHz.

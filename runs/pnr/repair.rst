@@ -83,3 +83,61 @@ logic of the training state machine, placed at x 82 to 86, to lanes at x 31 to 4
 97.63 MHz on seed 7 and 104.90 MHz on seed 1). The single registers of commit 04ed22e can sit
 between the two, and its one miss on this path was mended by the repair, so commit 5bb085c keeps
 them. Both placements were stopped before routing.
+
+4. Release Layout of Commit 5bb085c
+===================================
+
+``make pnr-seeds`` was run from a clean clone of commit 5bb085c, whose flow is that of commit
+10ae735 (router2 with the rise of 0.025, then the repair), on the committed seeds 7, 1, 3 and 8.
+It took 131 minutes from synthesis to the last summary on a machine shared with the long
+testbench runs. The placements estimate ``clk_core`` at 70.45 to 73.00 MHz, against 62.86 to 69.36
+MHz for commit 04ed22e. Every route finished, in 434 to 707 router2 iterations (94 to 114
+minutes), and every seed meets every clock.
+
+=========================  ============  ============  ============  ============
+Clock (MHz, routed)        Seed 7        Seed 1        Seed 3        Seed 8
+=========================  ============  ============  ============  ============
+``clk_core``               76.94         82.63         84.05         75.26
+``clk_link_rx``            131.30        153.16        136.44        125.80
+``clk_link_tx``            129.47        152.91        153.89        150.74
+``clk_port_tx``            140.27        148.24        146.86        151.06
+``clk_sdram``              120.98        121.91        139.53        135.70
+``rgmii_rxc[0]``           131.75        155.52        140.17        137.23
+``rgmii_rxc[1]``           142.43        157.80        139.59        137.99
+``rgmii_rxc[2]``           147.47        180.96        172.65        148.48
+``rgmii_rxc[3]``           153.92        172.18        162.15        170.82
+``clk_ref``                100.19        118.43        116.88        94.74
+Repair passes kept         1             1             1             none
+Worst ``clk_core`` hold    0.010 ns      0.010 ns      0.010 ns      0.060 ns
+=========================  ============  ============  ============  ============
+
+The routes of router2 alone missed ``clk_link_rx`` on seed 7 (101.32 MHz) and seed 1 (119.63
+MHz), and ``clk_core`` (73.21 MHz) with ports 0 and 1's receive clocks (124.30 and 123.78 MHz) on
+seed 3. Seed 8 met every clock without a repair. The repair logs read::
+
+    pnr_repair: route of build/pnr/seed7: $glbnet$u_hostlink.clk_link_rx 101.32 MHz
+    pnr_repair: pass 1 (router1 on 4 nets): every clock met; negative slack 1.870 ns -> 0.000 ns
+    pnr_repair: route of build/pnr/seed3: $glbnet$clk_core 73.21 MHz, $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN 124.30 MHz, $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN 123.78 MHz
+    pnr_repair: pass 1 (router1 on 14 nets): every clock met; negative slack 0.451 ns -> 0.000 ns
+
+On seed 7 router1 routed 109 arcs in 10 s. The miss was the receive PHY's deskew control path
+of commit 04ed22e again: a control flip-flop at x 81 drives ``column_pop`` at x 31 (5.11 ns of
+routing, 9.87 ns in all). In the repaired route the worst ``clk_link_rx`` path is another one,
+7.62 ns into the receive report FIFO. On seeds 1 and 3 router1 ran for 11 to 12 minutes.
+
+``make hold``, ``make crossings`` (936 cross-clock endpoints, 34 clock pairs), ``make pll-arc``
+and ``make flash-image`` were run on all four seeds in the same clone and pass, and all four
+bitstreams pack. Hold rests on the assumed primary clock skew of 0.30 ns (README, known issues,
+item 19). ``placement.png`` shows seed 7's routed placement (MAC red, transport orange, protection
+lanes yellow, split and merge green, resolvers blue, context cache violet, host link pink, table
+controller cyan, glue grey).
+
+5. What Stays Open
+==================
+
+The margins are small. Seed 8 meets ``clk_core`` by 0.26 MHz and ``clk_link_rx`` by 0.80 MHz,
+and every worst ``clk_core`` hold slack but seed 8's is 0.010 ns under the assumed skew. Seed 7
+meets ``clk_link_rx`` only after the repair, and its deskew control register lies 50 columns from
+the lanes it steers. Routes of one placement do not repeat from one output folder to another, so a
+rerun of the same commit can give other figures. The repair was tried on finished routes only; a
+route that router2 does not finish within the flow's limit is not repaired.

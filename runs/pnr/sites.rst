@@ -247,3 +247,6 @@ separated. Rises other than 0.05 and 0.025, other router settings and other plac
 on this netlist. Routes of one placement do not repeat from one output folder to another, so the
 route of seed 7's placement made before commit 1ec7e4b and the release route of seed 7 differ. Hold
 on every route rests on the assumed primary clock skew (README, known issues, item 19).
+
+The layout of commit 5bb085c, with the repair of finished routes and four RTL stages on the worst
+paths of these routes, meets every clock with hold on all four seeds (``repair.rst``).

@@ -38,7 +38,7 @@ separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make pnr SEED=n` | full-size place and route on one seed: static placer with the block RAM sites of constraints/ebr_sites.csv, then router2 with timing on the placed design, and where the finished route misses a clock up to three router1 passes from its own routes with the nets of the failing paths freed, each kept only if it lowers the negative slack (`scripts/pnr_repair.py`, `REPAIR=0` keeps router2's route; `PLACER=heap`, `FLOORPLAN=1` for the floorplan, with `FLOORPLAN_SET=phys` for the link PHYs alone, `SPARSE=1` for fewer logic sites at the hub; `ROUTE_FROM=folder` routes a placement again, `ROUTE_SEED=n` gives the router its own seed, `ROUTE_TMDRIV=0` routes without timing, `REROUTE_NETS=file` with `ROUTE_FROM` frees the routes of the listed nets of a routed run and routes it again from the rest, a list that `scripts/placed_paths.py` writes with `CRITICAL_NETS`), about 45 min for a seed that routes |
+| `make pnr SEED=n` | full-size place and route on one seed: static placer with the block RAM sites of constraints/ebr_sites.csv, then router2 with timing on the placed design, and where the finished route misses a clock up to three router1 passes from its own routes with the nets of the failing paths freed, each kept only if it lowers the negative slack (`scripts/pnr_repair.py`, `REPAIR=0` keeps router2's route; `PLACER=heap`, `FLOORPLAN=1` for the floorplan, with `FLOORPLAN_SET=phys` for the link PHYs alone, `SPARSE=1` for fewer logic sites at the hub; `ROUTE_FROM=folder` routes a placement again, `ROUTE_SEED=n` gives the router its own seed, `ROUTE_TMDRIV=0` routes without timing, `REROUTE_NETS=file` with `ROUTE_FROM` frees the routes of the listed nets of a routed run and routes it again from the rest, a list that `scripts/placed_paths.py` writes with `CRITICAL_NETS`), about 2 hours for a seed of the release netlist |
 | `make ebr-rows RUN=folder` | block RAM sites balanced over the four rows, from one run's placement |
 | `make ebr-extend` | block RAM sites kept, new block RAMs of the netlist added beside their unit |
 | `make ebr-compact` | constraints/ebr_compact.csv from constraints/ebr_rows.csv: each memory's block RAMs on adjacent sites near the median of its sites, a port's PI and staging memories beside the data banks of their side |
@@ -46,7 +46,7 @@ separate targets, run outside CI:
 | `make fanout` | the synthesized netlist's nets with the most inputs, by kind of input |
 | `make region-nets RUN=folder BOX=x0,y0,x1,y1` | the placed nets of one run that cross an area of the die and span 16 tiles or more, grouped by driving and driven unit |
 | `make shared-registers` | the synthesized netlist's flip-flops whose output reaches more than one port, by register, to find registers that synthesis merged across the ports |
-| `make pnr-seeds` | the seeds of `SEEDS` (7, 1, 3 and 8) side by side, placed without and routed with timing, with the summary of all four |
+| `make pnr-seeds` | the seeds of `SEEDS` (7, 1, 3 and 8) side by side, placed without and routed with timing, each finished route that misses a clock repaired, with the summary of all four; 131 min for the release layout |
 | `make pll-arc SEED=n` | PLL B's reference path in a routed seed, fails on any general-routing wire |
 | `make flash-image SEED=n` | release flash image from a routed seed's bitstream with ecpmulti, read back and checked |
 | `make ooc` | each unit alone, out of context |
@@ -72,23 +72,18 @@ run again only when the content of its inputs changes.
 
 ## Status
 
-A row's figures come from the commit it names. The RTL of commit 04ed22e adds to the repairs of
-commit 4186f7b the session advance after a configuration, whole-frame forwarding at an SDRAM reset
-(both in commit c7dc55c) and a register stage in the MAC's station address compare, and every
-simulation and netlist check below was made on it from a clean clone. The image was laid out four
-times with `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, each with a
-change that the run before had shown a reason for (runs/pnr/sites.rst): on the RTL of commit c7dc55c
-with the block RAM sites grown from the table that routed before the 16 KiB RX FIFOs (commit
-97bbf19), with the split data banks kept out of the hub row (commit 289a2cb), and with the grown
-sites and a slower rise of router2's present-congestion weight (commit 1ec7e4b), and on the RTL of
-commit 04ed22e with the flow of commit 1ec7e4b. The first two stalled on every seed. With the slower
-rise, seeds 7 and 8 of commit c7dc55c and seeds 8, 3 and 1 of commit 04ed22e routed, and each misses
-at least one clock; the nearest, seed 8 of commit c7dc55c, misses port 2's receive clock by 0.14
-MHz. Seeds 1 and 3 of commit c7dc55c and seed 7 of commit 04ed22e were still routing when this
-README was written. The release criterion is not met (known issues, item 1).
-`.ci/run` passed on a fresh clone of commit d59b2b2, after the merge of commit 04ed22e, in 10 min 1 s,
-with an empty HOME and an empty build folder; later commits change the README and the run records
-only.
+A row's figures come from the commit it names. The release is commit 5bb085c. Its RTL adds to the
+repairs of commit 4186f7b the session advance after a configuration, whole-frame forwarding at an
+SDRAM reset, a register stage in the MAC's station address compare, and four stages on the worst
+paths of the earlier routes (the transmit transaction layer's last-word accept and source copy,
+the MAC's header field byte matches and the rings' registered full flags). Its flow repairs a
+finished route that misses a clock with router1 from its own routes (runs/pnr/repair.rst). Every
+simulation and netlist check below was made on commit 5bb085c from a clean clone, and `make
+pnr-seeds` from a clean clone of it, on the committed seeds 7, 1, 3 and 8, meets every clock with
+hold on all four seeds, with the routed crossings, the PLL arc and the flash image passing and
+every bitstream packing. `.ci/run` passed on a fresh clone of commit 5bb085c in 9 min 52 s, with
+an empty HOME and an empty build folder, on a machine shared with the layout runs; later commits
+change the README and the run records only.
 
 | Item | State |
 |---|---|
@@ -108,40 +103,27 @@ only.
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,923 LUT4, 4,110 CCU2C, 948 DPR16X4, 46,727 FF, 190 DP16KD and 3 DCCA on commit 5bb085c; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
-| Full-size place and route | `make pnr-seeds` from clean checkouts on the committed seeds 7, 1, 3 and 8, four times (runs/pnr/sites.rst). On the RTL of commit c7dc55c: with the grown block RAM sites (commit 97bbf19) all four placed (clk_core estimates 67.70 to 69.15 MHz) and every route stalled, its least 158 to 440 overused wires; with the hub row left free (commit 289a2cb) the least was 367 to 611; with the grown sites and the slower rise (commit 1ec7e4b) seed 7 routed and meets every clock but rgmii_rxc[1] (113.86 MHz; clk_core 75.57 MHz) and seed 8 every clock but rgmii_rxc[2] (124.86 MHz; clk_core 79.58 MHz). On the RTL of commit 04ed22e with the same flow, seed 8 meets every clock but clk_link_rx (110.93 MHz; clk_core 76.44 MHz, RGMII receive clocks 135.17 to 150.92 MHz) seed 3 misses clk_core (70.50 MHz) and rgmii_rxc[0] (107.98 MHz), and seed 1 meets every clock but clk_core (71.51 MHz). Seeds 1 and 3 of commit c7dc55c and seed 7 of commit 04ed22e were still routing when this README was written. The release criterion is not met (known issues, item 1) |
-| Hold | `make hold` passes on seeds 7 and 8 of commit 1ec7e4b (RTL of commit c7dc55c, worst clk_core slack 0.010 and 0.060 ns) and on seeds 8 and 1 of commit 04ed22e (0.010 ns each), and fails on seed 3 of commit 04ed22e (16 clk_core endpoints, worst -0.036 ns), all with the assumed 0.30 ns skew (known issues, item 19); on the stalled layouts it fails for want of a route |
-| Clock crossings | netlist form passes on commit 5bb085c (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on every finished route (936 cross-clock endpoints, 34 clock pairs) and fails on the stalled layouts for want of a route |
-| Bitstream and flash image | the bitstreams of every finished route pack, and `make pll-arc` and `make flash-image` pass on each; each route misses at least one clock, so none is a release image. The stalled layouts have none, and `make flash-image` then stops on the missing bitstream |
+| Full-size place and route | `make pnr-seeds` from a clean clone of commit 5bb085c on the committed seeds 7, 1, 3 and 8: all four placed (clk_core estimates 70.45 to 73.00 MHz), routed with router2 in 434 to 707 iterations, and meet every clock, seeds 7, 1 and 3 after one repair pass each and seed 8 without one; clk_core 76.94, 82.63, 84.05 and 75.26 MHz, clk_link_rx 131.30, 153.16, 136.44 and 125.80 MHz, every RGMII receive clock 131.75 MHz or more (runs/pnr/repair.rst, 131 min in all). The earlier layouts and their causes are in runs/pnr/sites.rst and runs/pnr/release.rst |
+| Hold | `make hold` passes on all four seeds of commit 5bb085c, worst clk_core slack 0.010, 0.010, 0.010 and 0.060 ns with the assumed 0.30 ns skew (known issues, item 19) |
+| Clock crossings | netlist form passes on commit 5bb085c (CI dry run, 922 cross-clock register inputs); the routed form, `make crossings`, passes on all four seeds of commit 5bb085c (936 cross-clock endpoints, 34 clock pairs) |
+| Bitstream and flash image | the bitstreams of all four seeds of commit 5bb085c pack, and `make pll-arc` and `make flash-image` pass on each; the release image is seed 7's |
 
 The plan's findings and the cases of the second reading are tracked in doc/design_review.rst.
 
 ## Known issues
 
-1. **The release criterion is not met.** The netlist uses 74.4 % of the logic cells and 190 block
-   RAMs (91.3 %), and its routes jam at the hub, where the transaction layer meets the ports'
-   segment and payload buses (x 16 to 47, y 32 to 95). Four layouts were made with `make pnr-seeds`
-   from clean checkouts on the committed seeds 7, 1, 3 and 8, fixed before the runs
-   (runs/pnr/sites.rst). On the RTL of commit c7dc55c, with the block RAM sites grown from the table
-   that routed before the 16 KiB RX FIFOs (commit 97bbf19), every route fell to a least of 158 to
-   440 overused wires and rose again, and with the split data banks kept out of the hub row (commit
-   289a2cb) the least was 367 to 611. With the grown sites and router2's present-congestion weight
-   rising by 0.025 instead of 0.05 per iteration (commit 1ec7e4b), seeds 7 and 8 routed and met
-   every clock but one RGMII receive clock each: port 1's at 113.86 MHz on seed 7 (clk_core 75.57
-   MHz) and port 2's at 124.86 MHz on seed 8 (clk_core 79.58 MHz), with hold, the routed crossings,
-   the PLL arc and the flash image passing on both; seeds 1 and 3 were still routing when this
-   README was written. Both misses, and port 2's at 122.14 MHz on a route of seed 7's placement with
-   the slower rise made before that commit, end at the flags of the MAC's header fields, where each
-   received address byte is compared with the PAUSE address and with a byte of the held station
-   address chosen by a multiplexer, seven or eight LUTs deep. Commit 04ed22e registers the station
-   address byte a byte ahead, which removes the multiplexer. In its layout every RGMII receive clock
-   of seed 8 passes (135.17 MHz or more), but seed 8 misses clk_link_rx (110.93 MHz) through a
-   receive PHY flip-flop placed 54 columns from the PHY, and seed 3 misses clk_core (70.50 MHz),
-   port 0's receive clock and hold (16 endpoints, worst -0.036 ns), each on long routes, and seed 1
-   meets every clock but clk_core (71.51 MHz); seed 7 was still routing when this README was
-   written. The slower rise lets the routes of the full hub finish at the cost of detours, and no
-   layout yet gives seed 7 and one other seed with every clock met. The placement estimates of
-   clk_core are 62.86 to 69.36 MHz, and a route takes two hours or more. Hold rests on the assumed
-   skew (item 19) wherever a route exists.
+1. **The release layout meets its clocks by small margins.** The netlist uses 74.5 % of the logic
+   cells and 190 block RAMs (91.3 %), and its routes crowd the hub, where the transaction layer
+   meets the ports' segment and payload buses. Four earlier layouts of the repaired RTL missed at
+   least one clock on every seed that routed (runs/pnr/sites.rst). The release layout of commit
+   5bb085c meets every clock on all four committed seeds only with router2's slower rise, which
+   takes 94 to 114 minutes a route, and with the repair of finished routes by router1, which seeds
+   7, 1 and 3 needed (runs/pnr/repair.rst). Seed 8 meets clk_core by 0.26 MHz and clk_link_rx by
+   0.80 MHz. Seed 7's receive PHY steers its lanes from a deskew control register placed 50
+   columns from them, which router2 left at 101.32 MHz and the repair brought within the clock.
+   Routes of one placement differ from one output folder to another, so a rerun of the same commit
+   can give other figures, and a route that router2 does not finish within the flow's limit is not
+   repaired. Hold rests on the assumed skew (item 19), with 0.010 ns of slack on three seeds.
 2. **LUT use is above the plan's estimates:** the netlist of commit 5bb085c has 45,923 LUT4, 4,110
    CCU2C and 948 DPR16X4, and 62,280 of the device's 83,640 logic cells are placed (74 %), against
    48,100 in the plan. The host link and each port with its two lanes exceed their estimates
@@ -207,8 +189,8 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
 13. **Reset levels in the routed crossing check.** A reset level is correct at any delay, and its
     bound only keeps its latency short. The launch flip-flops are placed by the placer, so a
     placement can put one far from its synchronizer; routes of earlier netlists failed the check on
-    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). The routed check passes on every
-    finished route of commits c7dc55c and 04ed22e (936 endpoints). The PLL's
+    25 to 31 reset-level endpoints that way (runs/pnr/compact.rst). The routed check passes on all
+    four seeds of the release layout, commit 5bb085c (936 endpoints). The PLL's
     LOCK output has no timing arc in nextpnr, so its nets are bounded from the Trellis figures of
     their own pips, which rests on nextpnr's delay model: some pip classes are fitted to zero, the
     LOCK output pip counts as 50 ps and the PLL's own output delay is not added (runs/crossings). The storage of the distributed-RAM
@@ -255,8 +237,10 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     takes its data through a LUT. Block RAMs written otherwise (the context tags and the flash
     buffer) have logic on their data inputs in the current netlist, but nothing forces it. The gate
     is a workaround: the check still rests on the assumed skew, and a real fix needs the clock
-    tree's skew between a logic tile and a RAM tile. The check passes on every finished route but
-    seed 3 of commit 04ed22e, where 16 clk_core endpoints fail by up to 0.036 ns.
+    tree's skew between a logic tile and a RAM tile. The check passes on all four seeds of the
+    release layout. On router2's route of seed 3 of commit 04ed22e, 16 clk_core endpoints, the
+    write address of a distributed RAM driven straight from a register, failed by up to 0.036 ns,
+    and its repaired route passes; nothing keeps such a pair apart.
 20. **The link receive delay and input register pins are not checked for hold.** The timing report
     times the DI, LOADN, MOVE, DIRECTION and SLIP inputs of the 12 link receive lanes' input logic
     within one clock, and the Trellis database gives them no hold time. The hold check first failed
@@ -471,3 +455,11 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     for ever; the RTL of commit a998462 behaves the same. Budgets, Start latency (23.1 µs) counts one
     batch ahead of a start, and the specification sets no bound for several. The scenario keeps its
     batches staggered, so no test holds this case.
+47. **Control staging per port is not stated.** The specification, Receive path, stages one control
+    frame at a time without saying whether each port has its own staging buffer. The RTL keeps one
+    per port in `split_merge`, and `ring_full` accepts either outcome for a control frame of another
+    port that arrives while the control ring is full.
+48. **A ring register write holds the ring grants for a cycle.** The rings' full flags are registers
+    (commit 8099cd3), so the cycle after any ring register write grants no entry or control slot
+    while the flag is formed again. An entry can wait one cycle more than before; no bench measures
+    entry latency at that grain.
