@@ -22,6 +22,11 @@ at most three passes run, each within 45 minutes. ``scripts/pnr.sh`` runs it aft
 whenever the route finished, and ``scripts/pnr_summary.py`` takes each clock's verdict from the
 last kept timing report.
 
+The repair stops with an error on a run folder without a routed design and on a report without
+its clock section, and the summary still fails on an error line other than a clock verdict and on
+a global net that one of the routes left to general routing. Each of these was tried once on a
+doctored copy of a run folder and failed as intended.
+
 2. Trial on the Routes of Commit 04ed22e
 ========================================
 
