@@ -81,9 +81,9 @@ finished route that misses a clock with router1 from its own routes (runs/pnr/re
 simulation and netlist check below was made on commit 5bb085c from a clean clone, and `make
 pnr-seeds` from a clean clone of it, on the committed seeds 7, 1, 3 and 8, meets every clock with
 hold on all four seeds, with the routed crossings, the PLL arc and the flash image passing and
-every bitstream packing. `.ci/run` passed on a fresh clone of commit 5bb085c in 9 min 52 s, with
-an empty HOME and an empty build folder, on a machine shared with the layout runs; later commits
-change the README and the run records only.
+every bitstream packing. `.ci/run` passed on fresh clones of commit 5bb085c in 9 min 52 s, on a
+machine shared with the layout runs, and of commit 74fe202 in 10 min 24 s, each with an empty HOME
+and an empty build folder; later commits change the README only.
 
 | Item | State |
 |---|---|
