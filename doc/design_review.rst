@@ -72,9 +72,8 @@ The findings of the first review are given below.
      - Table controller unit test and testbench scenario ``flash`` pass. ecpmulti builds the
        release flash image and ``scripts/flash_image.py`` reads it back against the flash map,
        shown on the routed test design of ``make flow-selftest`` (commit 6935e71) and on the
-       routed seed 3 of commit 1fbda06 (runs/pnr/routed.rst) and on the routes f4 and t4 of
-       merge 2ba1004 (runs/pnr/routes.rst), whose timing fails. The fall-back
-       itself needs a board and has not been run.
+       four seeds of the release layout of commit 5bb085c, which meet their clocks
+       (runs/pnr/repair.rst). The fall-back itself needs a board and has not been run.
    * - DR-7
      - A second guard does not fit a tenth of lane growth, and 16-byte PI would change the MAC,
        transport and buffers.
