@@ -83,7 +83,7 @@ pnr-seeds` from a clean clone of it, on the committed seeds 7, 1, 3 and 8, meets
 hold on all four seeds, with the routed crossings, the PLL arc and the flash image passing and
 every bitstream packing. `.ci/run` passed on fresh clones of commit 5bb085c in 9 min 52 s, on a
 machine shared with the layout runs, and of commit 74fe202 in 10 min 24 s, each with an empty HOME
-and an empty build folder; later commits change the README only.
+and an empty build folder; later commits change the README and doc/design_review.rst only.
 
 | Item | State |
 |---|---|
