@@ -94,6 +94,17 @@ module soc_partner
     int              delay_ns;
   } read_fault_t;
 
+  // A packet sent with a bad LCRC, with the completions sent new before it
+  typedef struct {
+    longint unsigned time_ps;
+    logic [11:0]     sequence_number;
+    logic [7:0]      kind;
+    int              payload_bytes;
+    int              columns;
+    bit              replay;
+    int unsigned     completions_before;
+  } corrupted_t;
+
   // ==========================================================================
   // Settings, flags and counters read by the testbench
   // ==========================================================================
@@ -124,6 +135,10 @@ module soc_partner
   int unsigned     tx_packets;
   int unsigned     tx_new_packets;
   int unsigned     tx_corrupted;
+  int unsigned     tx_new_completions;
+  int unsigned     tx_replayed_packets;
+  int unsigned     tx_replayed_completions;
+  corrupted_t      corrupted_log [$];
   int unsigned     rx_packets;
   int unsigned     rx_duplicates;
   int unsigned     rx_ahead;
@@ -167,6 +182,8 @@ module soc_partner
   longint unsigned clock_stop_until_ps;
   longint unsigned ack_drop_until_ps;
   int unsigned     acks_dropped;
+  longint unsigned ack_loss_until_ps;
+  int unsigned     acks_lost;
 
   // Start phase knobs: TS2 sets sent after eight TS2 have been received,
   // before the up state, so the peer can enter it first, and columns from
@@ -258,6 +275,9 @@ module soc_partner
   int              tx_columns_since_update;
   bit              init_now;
   bit              corrupt_pending;
+  bit              corrupt_completion_pending;
+  int              corrupt_completion_min;
+  int              corrupt_completion_max;
   int              planted_acks;
 
   // sessions
@@ -973,6 +993,16 @@ module soc_partner
     for (int i = 7; i < 9; i++)
       if (content[i] != 0) protocol_error("link control word with nonzero unused bytes");
 
+    // An INIT that matches both sessions in the up state only acknowledges,
+    // so it is lost together with the ACKs, or it would stop the replay timer
+    if ($time < ack_loss_until_ps && exchange_complete && peer_spoke
+        && (content[0] == WORD_ACK
+            || (content[0] == WORD_INIT && {content[1], content[2]} == peer_session
+                && {content[3], content[4]} == own_session))) begin
+      acks_lost++;
+      return;
+    end
+
     case (content[0])
       WORD_ACK: begin
         if (content[1][7:4] != 0) protocol_error("ACK with bits 15:12 set");
@@ -1506,6 +1536,7 @@ module soc_partner
     next_sequence++;
     replay_buffer.push_back(packet);
     tx_new_packets++;
+    if (packet.kind == TLP_CPL || packet.kind == TLP_CPLE) tx_new_completions++;
     tx_payload_bytes += packet.payload.size();
     return packet;
   endfunction
@@ -1519,14 +1550,25 @@ module soc_partner
     return columns;
   endfunction
 
-  function automatic void start_packet(link_packet packet);
+  function automatic void start_packet(link_packet packet, bit replay);
+    bit corrupt;
+    corrupt = corrupt_pending || (corrupt_completion_pending && packet.kind == TLP_CPL
+                                  && packet.payload.size() >= corrupt_completion_min
+                                  && packet.payload.size() <= corrupt_completion_max);
+    if (replay) begin
+      tx_replayed_packets++;
+      if (packet.kind == TLP_CPL) tx_replayed_completions++;
+    end
     tx_stream.delete();
     tx_stream.push_back({1'b1, SYMBOL_STP});
     foreach (packet.bytes[i]) tx_stream.push_back({1'b0, packet.bytes[i]});
-    if (corrupt_pending) begin
-      corrupt_pending = 1'b0;
+    if (corrupt) begin
+      if (corrupt_pending) corrupt_pending = 1'b0;
+      else corrupt_completion_pending = 1'b0;
       tx_corrupted++;
       tx_stream[tx_stream.size() - 1] ^= 9'h0A5;
+      corrupted_log.push_back('{$time, packet.sequence_number, packet.kind, packet.payload.size(),
+                                packet.column_count(), replay, tx_new_completions});
     end
     tx_stream.push_back({1'b1, SYMBOL_END});
     while (tx_stream.size() % LANES != 0) tx_stream.push_back({1'b1, SYMBOL_PAD});
@@ -1565,6 +1607,7 @@ module soc_partner
     link_packet  packet;
     int          needed;
     bit          update_due;
+    bit          replay;
 
     tx_columns_since_com++;
     tx_columns_since_init++;
@@ -1655,11 +1698,12 @@ module soc_partner
       return;
     end
 
-    if (send_index < replay_buffer.size()) packet = replay_buffer[send_index];
+    replay = send_index < replay_buffer.size();
+    if (replay) packet = replay_buffer[send_index];
     else packet = pick_new_packet();
     if (packet != null) begin
       send_index++;
-      start_packet(packet);
+      start_packet(packet, replay);
       column = packet_column();
       category = OCC_PACKET;
       return;
@@ -1712,6 +1756,13 @@ module soc_partner
     corrupt_pending = 1'b1;
   endtask
 
+  // The next CPL sent, new or replayed, with min_bytes to max_bytes of payload
+  task automatic corrupt_next_completion(input int min_bytes, input int max_bytes = 4096);
+    corrupt_completion_min     = min_bytes;
+    corrupt_completion_max     = max_bytes;
+    corrupt_completion_pending = 1'b1;
+  endtask
+
   // The next read that covers address fails, with or without its payload
   function automatic void fail_read(input longint unsigned address, input bit with_data,
                                     input logic [7:0] status, input int good_bytes = 0,
@@ -1749,6 +1800,10 @@ module soc_partner
 
   task automatic drop_acks(input int duration_ns);
     ack_drop_until_ps = $time + longint'(duration_ns) * 1000;
+  endtask
+
+  task automatic lose_peer_acks(input int duration_ns);
+    ack_loss_until_ps = $time + longint'(duration_ns) * 1000;
   endtask
 
   task automatic reboot();

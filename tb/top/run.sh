@@ -16,7 +16,7 @@ build_jobs=${BUILD_JOBS:-4}
 coverage_target=${COVERAGE_TARGET:-90}
 
 short_tests="smoke case:write_single_page case:read_single_page case:write_pi_split \
-case:read_app_tag_error reset_port_rx flash read_error_cpl read_poisoned_last"
+case:read_app_tag_error reset_port_rx flash read_error_cpl read_poisoned_last completion_drop"
 
 scenarios="smoke reset_core reset_port_rx reset_port_tx reset_link reset_link_tx reset_link_rx \
 reset_sdram link_drop soc_reboot lane_delay abort busy last_frame_miss flash read_error_cpl read_poisoned_last \
@@ -27,7 +27,7 @@ overrun_no_pause rx_reset_sweep reset_core_rxc pause_own_address sdram_reset_for
 # Host link, reset and register scenarios. Those of xrandom_tests run on a
 # build in which X and a read past an array end take random values.
 link_scenarios="board_reset_session posted_burst ack_latency init_gap init_gap_naks read_only_writes \
-pll_lock_hold tap_skew reconfig_session"
+pll_lock_hold tap_skew reconfig_session completion_drop"
 xrandom_tests="tap_skew"
 xrandom_binary=""
 

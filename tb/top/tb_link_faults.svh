@@ -571,11 +571,302 @@
   endtask
 
   // ==========================================================================
+  // Completions dropped by the device's data link layer
+  // ==========================================================================
+  // Payload ranges of the corrupted completions in bytes. A CPL of 8 bytes
+  // already takes three columns.
+  localparam int DROP_SMALLEST [10] = '{8,  2048, 8,  1000, 8,  4096, 100,  8,  2048, 8};
+  localparam int DROP_LARGEST [10]  = '{64, 4096, 64, 3096, 64, 4096, 2048, 64, 4096, 4096};
+
+  typedef struct {
+    logic [63:0] errors;
+    logic [63:0] state;
+    logic [63:0] session;
+    logic [63:0] failed_io;
+    int unsigned naks;
+    int unsigned replays;
+    int unsigned timeouts;
+    int unsigned faults;
+    int unsigned retrains;
+    int unsigned clears;
+    int unsigned duplicates;
+    int unsigned replayed_completions;
+  } link_counts_t;
+
+  task automatic take_link_counts(output link_counts_t counts);
+    reg_read('h0110, counts.errors);
+    reg_read(LINK_STATE, counts.state);
+    reg_read(LINK_SESSION, counts.session);
+    reg_read(LINK_FAILED_IO, counts.failed_io);
+    counts.naks                 = soc.naks_received;
+    counts.replays              = soc.replays;
+    counts.timeouts             = soc.replay_timeouts;
+    counts.faults               = soc.link_faults;
+    counts.retrains             = soc.retrain_count;
+    counts.clears               = soc.session_clears;
+    counts.duplicates           = soc.rx_duplicates;
+    counts.replayed_completions = soc.tx_replayed_completions;
+  endtask
+
+  // The device sends one NAK per dropped packet with a bad LCRC, replays
+  // nothing of its own, and neither side retrains or clears
+  task automatic expect_link_counts(input link_counts_t baseline, input int naks, input int timeouts,
+                                    input string what);
+    link_counts_t now;
+    take_link_counts(now);
+    expect_that(16'(now.errors[15:0] - baseline.errors[15:0]) == naks && now.naks - baseline.naks == naks,
+                $sformatf("%s: %0d NAKs sent, %0d received by the partner, %0d expected", what,
+                          16'(now.errors[15:0] - baseline.errors[15:0]), now.naks - baseline.naks, naks));
+    expect_that(now.errors[63:16] == baseline.errors[63:16],
+                $sformatf("%s: LINK_ERRORS 0x%016h, 0x%016h before", what, now.errors, baseline.errors));
+    expect_that(now.replays - baseline.replays == naks + timeouts && now.timeouts - baseline.timeouts == timeouts,
+                $sformatf("%s: partner replayed %0d times, %0d by its timer, %0d and %0d expected", what,
+                          now.replays - baseline.replays, now.timeouts - baseline.timeouts, naks + timeouts,
+                          timeouts));
+    expect_that(now.faults - baseline.faults == now.timeouts - baseline.timeouts,
+                $sformatf("%s: %0d link faults at the partner beyond its replay timer", what,
+                          (now.faults - baseline.faults) - (now.timeouts - baseline.timeouts)));
+    expect_that(now.state[4] && now.state[31:16] == baseline.state[31:16] && now.retrains == baseline.retrains,
+                $sformatf("%s: LINK_STATE 0x%08h, 0x%08h before, partner retrained %0d times", what,
+                          now.state[31:0], baseline.state[31:0], now.retrains - baseline.retrains));
+    expect_that(now.session == baseline.session && now.clears == baseline.clears
+                && now.failed_io == baseline.failed_io,
+                $sformatf("%s: LINK_SESSION 0x%08h, 0x%08h before, %0d partner clears, %0d I/Os failed", what,
+                          now.session[31:0], baseline.session[31:0], now.clears - baseline.clears,
+                          now.failed_io - baseline.failed_io));
+    expect_that(now.duplicates == baseline.duplicates,
+                $sformatf("%s: partner received %0d duplicates of device packets", what,
+                          now.duplicates - baseline.duplicates));
+  endtask
+
+  // The packet has left the partner since its last replay began, or it is
+  // acknowledged
+  function automatic bit partner_resent(input logic [11:0] sequence_number);
+    foreach (soc.replay_buffer[i])
+      if (soc.replay_buffer[i].sequence_number == sequence_number) return i < soc.send_index;
+    return 1'b1;
+  endfunction
+
+  int starts_waiting;
+  bit reads_started;
+  bit corruptions_ended;
+
+  // One read per port, tables in runs of MWRs and the starts side by side
+  task automatic start_reads(io_plan set [$]);
+    load_io_runs(set);
+    foreach (set[i]) begin
+      preload_io(set[i]);
+      plans.push_back(set[i]);
+      plan_first_frame.push_back(seen_frames[set[i].ctx.port].size());
+    end
+    starts_waiting = set.size();
+    foreach (set[i])
+      fork
+        automatic io_plan plan = set[i];
+        begin
+          start_io(plan);
+          starts_waiting--;
+        end
+      join_none
+    while (starts_waiting != 0) #100ns;
+  endtask
+
+  task automatic mark_ports(output int log_start, output int frames_before [4], output int pause_before [4],
+                            output int other_before [4]);
+    log_start = soc.host_write_log.size();
+    for (int p = 0; p < 4; p++) begin
+      frames_before[p] = seen_frames[p].size();
+      pause_before[p]  = pause_frames[p];
+      other_before[p]  = other_frames[p];
+    end
+  endtask
+
+  // One GOOD entry per I/O of the set with every block done, exactly its
+  // frames on each port, and nothing but the ring written into host memory
+  task automatic expect_read_set(input int log_start, input int frames_before [4], input int pause_before [4],
+                                 input int other_before [4], input string what);
+    logic [127:0] expected [$];
+    seen_entry    seen [$];
+    host_write    writes [$];
+    memory_record none [$];
+    byte_image    image = new;
+    int           want [$];
+    int           frames [4] = '{0, 0, 0, 0};
+
+    verify_traffic(want, what);
+    foreach (plans[i]) begin
+      expected.push_back(make_entry(plans[i].context_number, STATUS_GOOD, 1'b1, plans[i].ctx.port, 1'b1,
+                                    plans[i].ctx.length, plans[i].ctx.length));
+      frames[plans[i].ctx.port] += plans[i].frame_count();
+    end
+    for (int k = plan_first_entry; k < entries.size(); k++) seen.push_back(entries[k]);
+    expect_text(check_entries(expected, seen), {what, ": completion entries"});
+    writes_since(log_start, writes);
+    expect_text(check_memory(none, image, writes, ring_base, 16 << ring_log2), {what, ": host memory"});
+    for (int p = 0; p < 4; p++)
+      expect_that(seen_frames[p].size() - frames_before[p] == frames[p] && other_frames[p] == other_before[p]
+                  && pause_frames[p] == pause_before[p],
+                  $sformatf("%s: port %0d sent %0d data frames, %0d expected, %0d other and %0d PAUSE frames",
+                            what, p, seen_frames[p].size() - frames_before[p], frames[p],
+                            other_frames[p] - other_before[p], pause_frames[p] - pause_before[p]));
+  endtask
+
+  // The next corruption is armed once the dropped CPL has been sent again.
+  // Armed any sooner, it could hit that replay, which the device drops
+  // without a second NAK because it has not accepted a packet since.
+  task automatic corrupt_completions();
+    int unsigned corrupted;
+    int unsigned naks;
+    logic [11:0] sequence_number;
+    string       sent;
+    realtime     deadline;
+
+    deadline = $realtime + 100.0e6;
+    while (soc.tx_new_completions < 8 && $realtime < deadline) #100ns;
+    foreach (DROP_SMALLEST[i]) begin
+      string what = $sformatf("corruption %0d", i + 1);
+      corrupted = soc.tx_corrupted;
+      naks      = soc.naks_received;
+      soc.corrupt_next_completion(DROP_SMALLEST[i], DROP_LARGEST[i]);
+      deadline = $realtime + 100.0e6;
+      while (soc.tx_corrupted == corrupted && $realtime < deadline) #100ns;
+      if (soc.tx_corrupted == corrupted) begin
+        soc.corrupt_completion_pending = 1'b0;
+        note_error($sformatf("%s: no CPL of %0d to %0d bytes sent in 100 us", what, DROP_SMALLEST[i],
+                             DROP_LARGEST[i]));
+        return;
+      end
+      sequence_number = soc.corrupted_log[$].sequence_number;
+      sent = "new";
+      if (soc.corrupted_log[$].replay) sent = "replayed";
+      $display("[%0t] completion drop: %s on %s CPL %0d of %0d bytes after %0d completions", $time, what, sent,
+               sequence_number, soc.corrupted_log[$].payload_bytes, soc.corrupted_log[$].completions_before);
+      deadline = $realtime + 60.0e6;
+      while ((soc.naks_received == naks || !partner_resent(sequence_number)) && $realtime < deadline) #100ns;
+      if (soc.naks_received == naks || !partner_resent(sequence_number)) begin
+        note_error($sformatf("%s: CPL %0d %s 60 us after it was sent", what, sequence_number,
+                             soc.naks_received == naks ? "not NAKed" : "NAKed but not replayed"));
+        return;
+      end
+      #(200ns + 300ns * ((5 * i) % 7));
+    end
+  endtask
+
+  task automatic scenario_completion_drop();
+    link_counts_t baseline;
+    link_counts_t lost_before;
+    io_plan       set [$];
+    int           log_start;
+    int           frames_before [4];
+    int           pause_before [4];
+    int           other_before [4];
+    int unsigned  acks;
+    int unsigned  lost;
+    int unsigned  smallest = '1;
+    int unsigned  largest = 0;
+    int unsigned  earliest = '1;
+    realtime      deadline;
+
+    standard_start("completion drop");
+    take_link_counts(baseline);
+    mark_ports(log_start, frames_before, pause_before, other_before);
+
+    // Two reads per port, whole 4 KiB blocks and 512-byte blocks, most with
+    // page edges inside a frame. The second set is posted while the
+    // completions are corrupted, because a start behind an active read takes
+    // tens of microseconds to be taken, and it still reads when the ACKs are
+    // lost.
+    reads_started     = 1'b0;
+    corruptions_ended = 1'b0;
+    fork
+      begin
+        set = '{new_io('h0F10, 1'b1, 0, 1'b1, 3, 0, 4072), new_io('h0F11, 1'b1, 1, 1'b0, 24, 1000, 4056),
+                new_io('h0F12, 1'b1, 2, 1'b1, 3, 2048, 8), new_io('h0F13, 1'b1, 3, 1'b0, 16, 264, 4040)};
+        start_reads(set);
+        set = '{new_io('h0F14, 1'b1, 0, 1'b0, 32, 3584, 16), new_io('h0F15, 1'b1, 1, 1'b1, 4, 1536, 4088),
+                new_io('h0F16, 1'b1, 2, 1'b0, 24, 512, 2048), new_io('h0F17, 1'b1, 3, 1'b1, 4, 0, 0)};
+        start_reads(set);
+        reads_started = 1'b1;
+      end
+      begin
+        corrupt_completions();
+        corruptions_ended = 1'b1;
+      end
+    join_none
+
+    // A failed corruption ends the test at once, because register reads
+    // behind a stuck receive path would only time out
+    while (!(reads_started && corruptions_ended) && failures == 0) #1us;
+
+    // every corruption hit a CPL of several columns, none the first after reset
+    foreach (soc.corrupted_log[i]) begin
+      int unsigned payload = soc.corrupted_log[i].payload_bytes;
+      int unsigned position = soc.corrupted_log[i].completions_before;
+      int          range = i % $size(DROP_SMALLEST);
+      expect_that(soc.corrupted_log[i].kind == soc_link_pkg::TLP_CPL && payload >= DROP_SMALLEST[range]
+                  && payload <= DROP_LARGEST[range] && soc.corrupted_log[i].columns >= 3 && position >= 8,
+                  $sformatf("corruption %0d: type 0x%02x, %0d payload bytes, %0d columns, after %0d completions",
+                            i + 1, soc.corrupted_log[i].kind, payload, soc.corrupted_log[i].columns, position));
+      if (payload < smallest) smallest = payload;
+      if (payload > largest) largest = payload;
+      if (position < earliest) earliest = position;
+    end
+    expect_that(soc.corrupted_log.size() == $size(DROP_SMALLEST),
+                $sformatf("%0d packets corrupted, %0d expected", soc.corrupted_log.size(), $size(DROP_SMALLEST)));
+    $display("completion drop: %0d CPLs of %0d to %0d bytes corrupted, the first after %0d completions",
+             soc.corrupted_log.size(), smallest, largest, earliest);
+    if (failures != 0) return;
+
+    // ACKs and INITs lost until the partner's replay timer has resent
+    // several completions that the device already holds
+    current_step = "completion drop: ACKs lost";
+    take_link_counts(lost_before);
+    lost = soc.acks_lost;
+    soc.expect_clean_link = 1'b0;
+    soc.lose_peer_acks(300000);
+    deadline = $realtime + 120.0e6;
+    while (soc.replay_timeouts == lost_before.timeouts && $realtime < deadline) #200ns;
+    deadline = $realtime + 60.0e6;
+    while (soc.tx_replayed_completions - lost_before.replayed_completions < 6 && $realtime < deadline) #200ns;
+    soc.lose_peer_acks(0);
+    acks = soc.acks_received;
+    deadline = $realtime + 20.0e6;
+    while (soc.acks_received == acks && $realtime < deadline) #200ns;
+    soc.expect_clean_link = 1'b1;
+    $display("[%0t] completion drop: %0d ACKs lost, %0d CPLs resent by the replay timer", $time,
+             soc.acks_lost - lost, soc.tx_replayed_completions - lost_before.replayed_completions);
+    expect_that(soc.replay_timeouts - lost_before.timeouts == 1 && soc.acks_lost > lost,
+                $sformatf("ACKs lost: %0d timer replays after %0d ACKs lost",
+                          soc.replay_timeouts - lost_before.timeouts, soc.acks_lost - lost));
+    expect_that(soc.tx_replayed_completions - lost_before.replayed_completions >= 6,
+                $sformatf("ACKs lost: %0d CPLs resent as duplicates, at least 6 expected",
+                          soc.tx_replayed_completions - lost_before.replayed_completions));
+    expect_that(soc.acks_received > acks, "ACKs lost: no ACK received within 20 us of the loss");
+
+    current_step = "completion drop: end";
+    wait_traffic(2000.0, "completion drop");
+    expect_read_set(log_start, frames_before, pause_before, other_before, "completion drop");
+    expect_link_counts(baseline, $size(DROP_SMALLEST), 1, "completion drop");
+
+    // further reads on a clean link
+    current_step = "completion drop: next reads";
+    take_link_counts(baseline);
+    mark_ports(log_start, frames_before, pause_before, other_before);
+    begin_traffic();
+    set = '{new_io('h0F20, 1'b1, 0, 1'b0, 8, 1304, 4064), new_io('h0F21, 1'b1, 1, 1'b1, 1, 0, 0),
+            new_io('h0F22, 1'b1, 2, 1'b1, 1, 3000, 4088), new_io('h0F23, 1'b1, 3, 1'b0, 8, 0, 64)};
+    start_reads(set);
+    wait_traffic(1000.0, "completion drop: next reads");
+    expect_read_set(log_start, frames_before, pause_before, other_before, "completion drop: next reads");
+    expect_link_counts(baseline, 0, 0, "completion drop: next reads");
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
-  localparam string LINK_FAULT_SCENARIOS [9] = '{"board_reset_session", "posted_burst", "ack_latency", "init_gap",
-                                                 "init_gap_naks", "read_only_writes", "tap_skew", "pll_lock_hold",
-                                                 "reconfig_session"};
+  localparam string LINK_FAULT_SCENARIOS [10] = '{"board_reset_session", "posted_burst", "ack_latency", "init_gap",
+                                                  "init_gap_naks", "read_only_writes", "tap_skew", "pll_lock_hold",
+                                                  "reconfig_session", "completion_drop"};
   localparam int    LINK_FAULT_FIRST = 200;
 
   function automatic int link_fault_scenario(input string name);
@@ -595,6 +886,7 @@
       6: scenario_tap_skew();
       7: scenario_pll_lock_hold();
       8: scenario_reconfig_session();
+      9: scenario_completion_drop();
       default: ;
     endcase
     test_done = 1'b1;
