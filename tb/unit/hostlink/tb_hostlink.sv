@@ -256,6 +256,33 @@ module tb_hostlink;
   end
 
   // ==========================================================================
+  // Completion verdicts of the data link layer of device 0, with the columns
+  // of each packet
+  // ==========================================================================
+  // Sampled at the falling edge, where the column about to be taken and its
+  // verdict have settled
+  bit completion_open;
+  int completion_columns;
+  int broken_completions    [$];
+  int duplicate_completions [$];
+
+  always @(negedge clk_core[0])
+    if (g_side[0].u_hostlink.u_dll.rx_valid && g_side[0].u_hostlink.u_dll.rx_ready) begin
+      if (g_side[0].u_hostlink.u_dll.rx_first) begin
+        completion_open    = g_side[0].u_hostlink.u_dll.rx_completion;
+        completion_columns = 1;
+      end else
+        completion_columns++;
+      if (completion_open && g_side[0].u_hostlink.u_dll.rx_last &&
+          !g_side[0].u_hostlink.u_dll.rx_abort) begin
+        if (!g_side[0].u_hostlink.u_dll.out_intact)
+          broken_completions.push_back(completion_columns);
+        else if (g_side[0].u_hostlink.u_dll.distance >= 12'd2048)
+          duplicate_completions.push_back(completion_columns);
+      end
+    end
+
+  // ==========================================================================
   // Received write and read requests, from the request ring's summary words
   // ==========================================================================
   typedef struct {
@@ -347,6 +374,28 @@ module tb_hostlink;
           #1;
           release g_side[side].u_hostlink.rx_fifo_out[16];
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // ACK words to device 1 can be dropped the same way, so that device 1
+  // replays accepted packets on its timer
+  // ==========================================================================
+  bit drop_acks;
+
+  initial begin
+    drop_acks = 1'b0;
+    forever begin
+      @(negedge clk_core[1]);
+      if (drop_acks && !g_side[1].u_hostlink.rx_fifo_empty &&
+          g_side[1].u_hostlink.rx_fifo_out[96] &&
+          g_side[1].u_hostlink.rx_fifo_out[7:0] == 8'h5C &&
+          g_side[1].u_hostlink.rx_fifo_out[15:8] == 8'h00) begin
+        force g_side[1].u_hostlink.rx_fifo_out[16] = !g_side[1].u_hostlink.u_rx_fifo.pop_data[16];
+        @(posedge clk_core[1]);
+        #1;
+        release g_side[1].u_hostlink.rx_fifo_out[16];
       end
     end
   end
@@ -498,6 +547,107 @@ module tb_hostlink;
 
   task automatic wait_cycles(input int side, input int count);
     repeat (count) @(posedge clk_core[side]);
+  endtask
+
+  // Read n of device 0: 8 bytes at its own address, slot and region, so
+  // its merge write is known from n alone
+  function automatic seg_t numbered_read(input int n);
+    seg_t value;
+    value            = '0;
+    value.kind       = (n / 4) % 2 == 1 ? SEG_READ_PI : SEG_READ_DATA;
+    value.host_addr  = 64'h0000_9000 + 64'(n) * 64'h40;
+    value.length     = 13'd8;
+    value.buf_slot   = 2'(n % 4);
+    value.buf_offset = 13'(8 * n);
+    value.frame_last = 1'b1;
+    return value;
+  endfunction
+
+  function automatic void expect_reads(input int first, input int count,
+                                       inout merge_write_t queue[$]);
+    for (int n = first; n < first + count; n++) begin
+      seg_t read;
+      read = numbered_read(n);
+      queue.push_back('{buf_slot: read.buf_slot, region: read.kind == SEG_READ_PI,
+                        offset: read.buf_offset, data: {32'hFEED_0001, 32'(read.host_addr)}});
+    end
+  endfunction
+
+  // A read not taken within 3,000 cycles is withdrawn and ends the batch
+  task automatic send_reads(input int first, input int count, output bit sent);
+    sent = 1'b1;
+    for (int n = first; n < first + count && sent; n++) begin
+      int waited;
+      waited = 0;
+      @(negedge clk_core[0]);
+      seg[0][0]       = numbered_read(n);
+      seg_valid[0][0] = 1'b1;
+      do begin
+        @(posedge clk_core[0]);
+        waited++;
+      end while (!seg_ready[0][0] && waited < 3000);
+      sent = seg_ready[0][0];
+      @(negedge clk_core[0]);
+      seg_valid[0][0] = 1'b0;
+    end
+  endtask
+
+  function automatic bit same_merges(input int first, input merge_write_t expected[$]);
+    if (merges[0].size() - first != expected.size()) begin
+      $display("  side 0: %0d merge writes, %0d expected", merges[0].size() - first,
+               expected.size());
+      return 1'b0;
+    end
+    foreach (expected[i])
+      if (merges[0][first + i] !== expected[i]) begin
+        $display("  side 0 merge write %0d: slot %0d region %0d offset %h data %h, expected %h",
+                 i, merges[0][first + i].buf_slot, merges[0][first + i].region,
+                 merges[0][first + i].offset, merges[0][first + i].data, expected[i].data);
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // Flips one bit of a column of the (skip + 1)th CPL that device 0 takes
+  // from its receive FIFO from now on. The column is forced as it is popped,
+  // behind the PHY, so only the LCRC can see the change. Gives the packet's
+  // columns, or 0 when no such column came within the limit.
+  logic [108:0] corrupt_value;
+
+  task automatic corrupt_completion(input int skip, input int column, input int bit_index,
+                                    input int limit, output int columns);
+    logic [108:0] head;
+    int           seen;
+    int           index;
+    int           length;
+
+    columns = 0;
+    seen    = 0;
+    index   = 0;
+    length  = 0;
+    for (int cycle = 0; cycle < limit && columns == 0; cycle++) begin
+      @(negedge clk_core[0]);
+      if (g_side[0].u_hostlink.rx_fifo_empty || !g_side[0].u_hostlink.rx_fifo_pop)
+        continue;
+      head = g_side[0].u_hostlink.u_rx_fifo.pop_data;
+      if (head[96] && head[7:0] == 8'hFB) begin
+        index  = 0;
+        length = head[31:24] == 8'h03 ? int'({head[44:40], head[55:48]}) : 0;
+        if (length != 0)
+          seen++;
+      end else
+        index++;
+
+      if (length != 0 && seen == skip + 1 && index == column) begin
+        corrupt_value            = head;
+        corrupt_value[bit_index] = !head[bit_index];
+        force g_side[0].u_hostlink.rx_fifo_out = corrupt_value;
+        @(posedge clk_core[0]);
+        #1;
+        release g_side[0].u_hostlink.rx_fifo_out;
+        columns = (24 + length + 11) / 12;
+      end
+    end
   endtask
 
   // ==========================================================================

@@ -939,3 +939,150 @@
             g_side[0].u_hostlink.u_dll.replay_empty,
             $sformatf("entry cut %0d: nothing of it arrives, later traffic intact and acknowledged", k));
     end
+
+    // ------------------------------------------------------------------------
+    // Completions with a bad LCRC or repeated: NAK, replay, merged once
+    // ------------------------------------------------------------------------
+    // Eight reads first move the completion ring of device 0 away from its
+    // origin. In each of five batches of four reads one three-column CPL is
+    // then broken by a flipped bit in its header, payload or LCRC, and the
+    // completions behind it in the batch arrive ahead of the expected number.
+    // Device 1 answers in request order, so the merge writes follow the
+    // reads. In the sixth batch the ACK and INIT words to device 1 are lost
+    // until it replays on its timer, so device 0 receives accepted
+    // completions a second time. A batch whose merge writes do not all
+    // arrive ends the case, because device 0 may no longer take packets.
+    begin
+      int           cuts [5][3];
+      int           columns [5];
+      merge_write_t wanted [$];
+      int           merges_before;
+      int           errors_before;
+      int           broken_before;
+      int           duplicates_before;
+      logic [63:0]  naks_before;
+      logic [63:0]  naks_after;
+      logic [63:0]  naks_final;
+      logic [63:0]  replays_before;
+      logic [63:0]  replays_after;
+      logic [63:0]  replays_final;
+      bit           sent;
+      bit           stuck;
+      bit           every_cut;
+      bit           every_duplicate;
+      bit           replayed;
+      int           waited;
+      time          case_start;
+
+      case_start        = $time;
+      merges_before     = merges[0].size();
+      errors_before     = read_errors[0].size();
+      broken_before     = broken_completions.size();
+      duplicates_before = duplicate_completions.size();
+      columns           = '{0, 0, 0, 0, 0};
+      replayed          = 1'b0;
+      waited            = 0;
+      target_access(0, 1'b0, 32'h110, '0, naks_before);
+      target_access(1, 1'b0, 32'h110, '0, replays_before);
+
+      // Ring moved on
+      expect_reads(0, 8, wanted);
+      send_reads(0, 8, sent);
+      fork
+        wait (merges[0].size() >= merges_before + wanted.size());
+        #40us;
+      join_any
+      stuck = !sent || merges[0].size() < merges_before + wanted.size();
+      check(same_merges(merges_before, wanted) && broken_completions.size() == broken_before,
+            "eight reads answered before the first broken completion");
+
+      // Broken completions, as completions passed first, column and bit
+      cuts = '{'{0, 1, 67}, '{1, 2, 13}, '{2, 2, 33}, '{1, 0, 36}, '{3, 1, 95}};
+      for (int k = 0; k < 5 && !stuck; k++) begin
+        expect_reads(8 + 4 * k, 4, wanted);
+        fork
+          corrupt_completion(cuts[k][0], cuts[k][1], cuts[k][2], 4000, columns[k]);
+          send_reads(8 + 4 * k, 4, sent);
+        join
+        fork
+          wait (merges[0].size() >= merges_before + wanted.size());
+          #40us;
+        join_any
+        stuck = !sent || merges[0].size() < merges_before + wanted.size();
+        if (stuck)
+          $display("  batch %0d: %0d of %0d merge writes, device 0 no longer answered", k + 1,
+                   merges[0].size() - merges_before, wanted.size());
+      end
+      wait_cycles(0, 600);
+      target_access(0, 1'b0, 32'h110, '0, naks_after);
+      target_access(1, 1'b0, 32'h110, '0, replays_after);
+      every_cut = broken_completions.size() == broken_before + 5;
+      for (int k = 0; k < 5; k++) begin
+        $display("  cut %0d: completion %0d of its batch, column %0d, bit %0d, %0d columns", k,
+                 cuts[k][0] + 1, cuts[k][1], cuts[k][2], columns[k]);
+        if (columns[k] != 3 || (every_cut && broken_completions[broken_before + k] != 3))
+          every_cut = 1'b0;
+      end
+      $display("  %0d NAKs from device 0, %0d replays at device 1",
+               naks_after[15:0] - naks_before[15:0], replays_after[31:16] - replays_before[31:16]);
+      check(every_cut, "five three-column completions broken and failed on their LCRC");
+      check(naks_after[15:0] == naks_before[15:0] + 16'd5, "one NAK for each broken completion");
+      check(replays_after[31:16] == replays_before[31:16] + 16'd5 &&
+            duplicate_completions.size() == duplicates_before,
+            "each NAK replays from the broken completion on, nothing earlier");
+      check(!stuck && same_merges(merges_before, wanted) && read_errors[0].size() == errors_before,
+            "completions around broken ones merged once, in order, with their data");
+
+      // Duplicates of accepted completions
+      if (!stuck) begin
+        drop_acks     = 1'b1;
+        drop_inits[1] = DROP_ALL;
+        expect_reads(28, 4, wanted);
+        send_reads(28, 4, sent);
+        while (!replayed && waited < 8000) begin
+          @(posedge clk_core[1]);
+          replayed = g_side[1].u_hostlink.u_dll.count_replay;
+          waited++;
+        end
+        drop_acks     = 1'b0;
+        drop_inits[1] = DROP_NONE;
+        fork
+          wait (merges[0].size() >= merges_before + wanted.size() &&
+                g_side[1].u_hostlink.u_dll.replay_empty);
+          #40us;
+        join_any
+        stuck = !sent || merges[0].size() < merges_before + wanted.size();
+      end
+      wait_cycles(0, 600);
+      target_access(0, 1'b0, 32'h110, '0, naks_final);
+      target_access(1, 1'b0, 32'h110, '0, replays_final);
+      $display("  timer replay after %0d cycles of device 1, %0d duplicates at device 0",
+               waited, duplicate_completions.size() - duplicates_before);
+      every_duplicate = duplicate_completions.size() == duplicates_before + 4;
+      for (int i = duplicates_before; i < duplicate_completions.size(); i++)
+        if (duplicate_completions[i] != 3)
+          every_duplicate = 1'b0;
+      check(replayed && every_duplicate && replays_final[31:16] == replays_after[31:16] + 16'd1 &&
+            naks_final[15:0] == naks_after[15:0],
+            "accepted completions replayed on the timer arrive as duplicates, no NAK");
+      check(!stuck && same_merges(merges_before, wanted) &&
+            g_side[1].u_hostlink.u_dll.replay_empty,
+            "duplicate completions dropped, each merged once and acknowledged");
+
+      // Later reads
+      if (!stuck) begin
+        expect_reads(32, 4, wanted);
+        send_reads(32, 4, sent);
+        fork
+          wait (merges[0].size() >= merges_before + wanted.size());
+          #40us;
+        join_any
+        stuck = !sent;
+        wait_cycles(0, 600);
+      end
+      $display("  %0d reads in %0t", wanted.size(), $time - case_start);
+      check(!stuck && same_merges(merges_before, wanted) &&
+            read_errors[0].size() == errors_before &&
+            g_side[0].u_hostlink.u_dll.replay_empty && g_side[1].u_hostlink.u_dll.replay_empty,
+            "reads after broken and duplicate completions answered once and in order");
+    end
