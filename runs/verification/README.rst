@@ -328,3 +328,42 @@ failed, ``ring_full`` among them, with the rate figures of c7dc55c: ``line_rate`
 line rate or more, ``line_rate_small`` at 99.76 % or more, and ``worst_mix_steady`` writes at
 94.85 to 97.30 % (README, known issue 45). The coverage run on the same clone gave 95.7 % of 7,665
 lines (65 excluded), 65 of 65 tests passing.
+
+Completions Dropped by the Data Link Layer
+==========================================
+
+No test delivered a completion of several columns that the device's data link layer must drop
+once the completion ring had taken earlier packets. The ring rewinds its write count to the
+packet's first row on a failed verdict, so a start register that is not loaded at the first column
+rewinds it to a stale row, and that fault passed every CI test of commit 0f4afc9. Two tests were
+written from the specification's data link layer rules for it, ``completion_drop`` at the top
+level, in the short set, and a case of the host link suite. Both were run on commit 4bd6446, whose
+RTL is that of commit 5bb085c, and on a copy of it without the load of ``cpl_start`` at a
+completion's first column in ``link_tl_rx``.
+
+=========================  ===================================  ==================================
+Test                       Unchanged RTL                        ``cpl_start`` not loaded
+=========================  ===================================  ==================================
+``completion_drop``        passes, 162 checks, 662.2 µs         fails at the first corruption,
+                           simulated, 51 s                      ``CPL 132 NAKed but not replayed``
+                                                                (2 errors)
+host link suite            74 passed, 0 failed                  67 passed, 7 failed, 8 of 12 merge
+                                                                writes of the first batch arrive
+=========================  ===================================  ==================================
+
+``completion_drop`` breaks the LCRC of ten CPLs of 8 to 4,096 bytes, from the ninth completion on,
+during two read sets on all four ports. It then loses the partner's ACKs and acknowledging INITs
+until its replay timer resends six accepted CPLs. The suite's case breaks five three-column CPLs
+after eight reads and has four accepted ones replayed by the sender's timer. With the fault, the
+first dropped completion sets the write count back to zero with the read count ahead of it, the
+ring reads as full and the device takes no further packet. Each other check of ``completion_drop``
+was seen to fail on a damaged input (a packet other than a CPL corrupted, the INITs kept during
+the ACK loss, the NAKs, frames and entries expected wrong).
+
+Seven scenarios of the long set were run with the fault as well. ``retrain_write_load`` failed
+(link not ready 400 µs after its fifth retrain), and ``link_drop``, ``ack_loss_writes``,
+``init_gap_naks``, ``soc_reboot``, ``reset_link_rx`` and ``lane_delay`` passed.
+
+The long set on commit 4bd6446 (``make tb-long``, JOBS=6, clean clone) gave 68 passed and 0 failed
+with the rate figures of commit 5bb085c, and the coverage run on the same clone gave 95.8 % of 7,665
+lines (65 excluded), 66 of 66 tests passing.

@@ -60,7 +60,7 @@ separate targets, run outside CI:
 
 The release checks do not fit in what is left of the 20-minute CI budget, so they stay outside
 `make ci`: `make netlist-smoke` takes about 19 min with synthesis (7 min to build, 3 min to run),
-`make four-state` 4 to 9 min, `make coverage` 7 to 12 min and `make tb-long` about 25 min with
+`make four-state` 4 to 9 min, `make coverage` 7 to 22 min and `make tb-long` about 25 min with
 `JOBS=4`, each measured on a shared machine (runs/verification). The flow has no ECO or netlist
 patch step. Its timing repair reroutes nets of the placed netlist and changes no cell
 (runs/pnr/repair.rst). The optional settings of `make pnr` above (heap placer, floorplan regions,
@@ -83,7 +83,11 @@ pnr-seeds` from a clean clone of it, on the committed seeds 7, 1, 3 and 8, meets
 hold on all four seeds, with the routed crossings, the PLL arc and the flash image passing and
 every bitstream packing. `.ci/run` passed on fresh clones of commit 5bb085c in 9 min 52 s, on a
 machine shared with the layout runs, and of commit 74fe202 in 10 min 24 s, each with an empty HOME
-and an empty build folder; later commits change the README and doc/design_review.rst only.
+and an empty build folder. Commits fbe862d and 4bd6446 add tests of completions that the data link
+layer drops (`completion_drop` in the short set and a case of the host link suite) and change no
+RTL, and their rows below name commit 4bd6446, whose `.ci/run` passed in 13 min 35 s on a fresh
+clone with an empty HOME and build folder, beside the long set's run. Later commits change the
+README and the run records only.
 
 | Item | State |
 |---|---|
@@ -91,15 +95,15 @@ and an empty build folder; later commits change the README and doc/design_review
 | Reference model | 77 tests pass (`make model-test`, commit 5bb085c, CI dry run) |
 | Murphi models | both pass `make model` (commit 4186f7b, largest 6,842,118 states); four rules of the plan corrected from them; the session advance after a configuration is not modeled (known issues, item 38) |
 | Pin plan and LPF | 125 pins checked against the Trellis database (`make pins-check`); the whole design packs with every port constrained and no warning |
-| Unit testbenches | all ten suites pass on commit 5bb085c (`make unit`, CI dry run): host link 66 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
+| Unit testbenches | all ten suites pass on commit 4bd6446 (`make unit`, CI dry run): host link 74 and the link rate bench 8, port path 301, MAC 218 and MAC counters 7,769 at each of two clock offsets, MAC transmit buffer 2,498 and 57,895, resolver 2,286, resets (reset controller 35, FIFO reset handshake 21, held-value crossing 10), context cache, table controller, link partner 31, primitives and case checker |
 | Independent tests from the specification | all four pass on commit 5bb085c (`make spec`, CI dry run): pi_lane 296, SECDED 9,767, MAC CRC 30,592, link codes 65,298 |
-| Top-level testbench, short (CI) | 9 passed, 0 failed on commit 5bb085c (CI dry run) |
-| Top-level testbench, long | 67 passed, 0 failed on commit 5bb085c (`make tb-long`, JOBS=6, clean clone): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `ring_full`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
-| Rate runs (DR-1, DR-9) | on commit 5bb085c, every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 86.7 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
-| Line coverage | 95.7 % of 7,665 RTL lines on commit 5bb085c, 65 of 65 tests passing (`make coverage`, JOBS=6, clean clone, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
+| Top-level testbench, short (CI) | 10 passed, 0 failed on commit 4bd6446 (CI dry run), `completion_drop` among them |
+| Top-level testbench, long | 68 passed, 0 failed on commit 4bd6446 (`make tb-long`, JOBS=6, clean clone, 23 min 53 s): every case file, every scenario, the scenarios of the repairs with `reconfig_session` and `sdram_reset_forwarding`, `ring_full`, `completion_drop`, `worst_mix_steady` in its seeded form, and both rate runs (runs/verification) |
+| Rate runs (DR-1, DR-9) | on commit 5bb085c, and with the same figures on commit 4bd6446, every stream of `line_rate` at 99.99 % of line rate or more and of `line_rate_small` at 99.76 % or more (port 3 read, 512-byte blocks); link packets at most 87.1 % device to SoC and 86.7 % SoC to device; `line_rate_small` sent 4 PAUSE frames on port 3 for the backlog, `line_rate` none; `worst_mix_steady` is below the bar (known issues, item 45) |
+| Line coverage | 95.8 % of 7,665 RTL lines on commit 4bd6446, 66 of 66 tests passing (`make coverage`, JOBS=6, clean clone, 21 min 55 s, with the exclusions of commit bef647c: 65 lines of constant functions excluded, runs/verification) |
 | Smoke test on the synthesized netlist | passes on the netlist of commit 5bb085c (`make netlist-smoke`, clean clone, 28 checks, 314.2 µs simulated, 425 s to build and 169 s to run) |
 | Four-state run after reset | passes on commit 5bb085c (`make four-state`, clean clone, 6,330,000 checks over 30 µs from 8.9 µs, the same 32 unknown `link_tx` data samples as before, 288 s) |
-| Planted faults | 4 of 4 caught on commit 5bb085c (CI dry run) |
+| Planted faults | 4 of 4 caught on commit 4bd6446 (CI dry run); the load of `cpl_start` removed from `link_tl_rx` fails `completion_drop` and the host link suite (runs/verification) |
 | Flow self-test (CI) | PLL reference path and flash image checks pass on a routed test design and fail on a planted fabric reference and a planted jump address; the hold check passes on a register pair with its capture clock on the global network and fails with that clock delayed through six LUTs and on a report without net timings |
 | Synthesis | 45,923 LUT4, 4,110 CCU2C, 948 DPR16X4, 46,727 FF, 190 DP16KD and 3 DCCA on commit 5bb085c; area per unit in runs/area (commit fa4b95c) |
 | Out of context | on the RTL of the repairs before the 16 KiB RX FIFO, the host link gives clk_core 119.26 and 109.79 MHz, link RX 181.19 and 176.62 MHz and link TX 193.61 and 207.17 MHz routed on seeds 1 and 2 (commit d40895a), and the transport 121.46 MHz routed on seed 1 (commit 08edf5c, seed 2 not run), each a third above its clock; the MAC of commit 4186f7b (16 KiB RX FIFO, held station address) gives rgmii_rxc 191.20, clk_port_tx 185.74 and clk_core 116.27 MHz routed on seed 2, a third above, and its seed 1 was stopped after 13 min in the static placer (18 % block RAM overlap left); the reset controller and the other units were not run again, and their last figures are in runs/ooc |
@@ -463,3 +467,16 @@ The plan's findings and the cases of the second reading are tracked in doc/desig
     (commit 8099cd3), so the cycle after any ring register write grants no entry or control slot
     while the flag is formed again. An entry can wait one cycle more than before; no bench measures
     entry latency at that grain.
+49. **A start behind two active reads of its port was not seen taken.** In a trial of
+    `completion_drop` with a third read set, a start posted on port 0 behind two active reads was
+    not seen taken within the runner's 50 µs, while completions were being dropped and replayed. The
+    runner counts a start as taken when `CMD_STATUS` bits 6:0 rise or its refusal lands, so a start
+    taken while another I/O of the same port ends leaves the count unchanged and is missed. Whether
+    the device or that measure caused it was not separated, and the specification gives no start
+    latency behind active I/Os. The scenario posts two sets, so no test holds this case.
+50. **Dropped completions are checked through their outcome.** The device counts NAKs but not
+    duplicates, so `completion_drop` shows that a duplicate CPL was dropped only by exact frames,
+    entries and the absence of a NAK, over about six duplicates a run. The host link suite's case
+    breaks and repeats only three-column completions, because its peer answers with 8-byte reads,
+    and it relies on that peer answering in request order. Its duplicate checks fail with the
+    `cpl_start` fault only because the receiver has stopped, not on a cause of their own.
