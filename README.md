@@ -86,7 +86,8 @@ machine shared with the layout runs, and of commit 74fe202 in 10 min 24 s, each 
 and an empty build folder. Commits fbe862d and 4bd6446 add tests of completions that the data link
 layer drops (`completion_drop` in the short set and a case of the host link suite) and change no
 RTL, and their rows below name commit 4bd6446, whose `.ci/run` passed in 13 min 35 s on a fresh
-clone with an empty HOME and build folder, beside the long set's run. Later commits change the
+clone with an empty HOME and build folder, beside the long set's run, and that of commit f4b0f3a in
+15 min 34 s with nothing else running (the host link suite 678 s of it). Later commits change the
 README and the run records only.
 
 | Item | State |
